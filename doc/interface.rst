@@ -1,0 +1,161 @@
+=========================
+Ogallala-EVM interface
+=========================
+
+This is what chip integration and the testbench see of ``ogallala_evm``: its
+ports, its registers and result words, and the outcome wherever two requests
+can meet on one address or resource. The numbers of the measurement itself are
+in the block plan (Ogallala-EVM block plan, Signal processing).
+
+Ports
+=====
+
+=====================  =====  =====  ==========================================================
+port                   dir    clock  use
+=====================  =====  =====  ==========================================================
+``clk``                in     -      core clock, 76.8 MHz
+``rst_n``              in     -      core reset, active low, asynchronous to ``clk``
+``smp_i[15:0]``        in     clk    sample I, two's complement
+``smp_q[15:0]``        in     clk    sample Q, two's complement
+``smp_valid``          in     clk    sample present; high at most once in any five cycles
+``smp_frame``          in     clk    with ``smp_valid``: first sample of a 10 ms frame
+``res_data[63:0]``     out    clk    result word
+``res_valid``          out    clk    ``res_data`` holds a word
+``res_ready``          in     clk    the capture-memory controller takes the word
+``pclk``               in     -      APB clock, 50 MHz, asynchronous to ``clk``
+``presetn``            in     -      APB reset, active low
+``apb_paddr[13:0]``    in     pclk   byte address; bits 1:0 are ignored
+``apb_psel``           in     pclk   APB3 select
+``apb_penable``        in     pclk   APB3 enable (access phase)
+``apb_pwrite``         in     pclk   write when high
+``apb_pwdata[31:0]``   in     pclk   write data
+``apb_prdata[31:0]``   out    pclk   read data, registered
+``apb_pready``         out    pclk   access complete, registered
+``apb_pslverr``        out    pclk   with ``apb_pready``: the access failed and had no effect
+``scan_en``            in     -      scan shift enable; 0 in functional mode
+``test_mode``          in     -      test mode; 0 in functional mode
+``scan_in[7:0]``       in     -      scan chain inputs
+``scan_out[7:0]``      out    -      scan chain outputs (0 until the chains are stitched)
+=====================  =====  =====  ==========================================================
+
+A word moves on ``res_data`` at a rising edge of ``clk`` where ``res_valid``
+and ``res_ready`` are both high. ``res_valid`` stays high and ``res_data``
+stays unchanged until the word moves. Every output is driven from a register.
+
+The APB slave follows APB3: setup phase with ``apb_psel``, access phase with
+``apb_penable``, completed in the cycle where ``apb_pready`` is high. Register
+accesses complete in the first access cycle. Memory accesses hold
+``apb_pready`` low until the core answers.
+
+Registers
+=========
+
+Configuration registers are read-write in the ``pclk`` domain. They reach the
+core only through ``APPLY``: a write of ``APPLY.apply`` copies them all into a
+shadow, which stays frozen with ``STATUS.pending`` set until the core has taken
+it. Writes to configuration registers while pending change only the registers,
+never the shadow. Front-end fields take effect at the next symbol's capture
+start and back-end fields travel with each symbol from its capture start.
+
+==========  ===============  ======  =======  ==========================================================
+offset      name             access  reset    fields
+==========  ===============  ======  =======  ==========================================================
+0x000       ``ID``           R       0x0E7A0100  block identity and revision
+0x004       ``CTRL``         RW      0        [0] run, [1] nr_mode, [2] track
+0x008       ``NCO_STEP``     RW      0        [27:0] signed phase step per sample
+0x00C       ``WINDOW``       RW      8        [4:0] advance d, 0 to 16 (larger values read and act as 16)
+0x010       ``FRAME``        RW      0        [17:0] samples from ``smp_frame`` to the first CP start
+0x014       ``REF``          RW      0x5503   [1:0] comb spacing code (1, 2, 3, 6), [15:8] start m0, [24:16] cell_id
+0x018       ``RB_MASK``      RW      0x1FFFFFF  [24:0] allocated resource blocks
+0x01C       ``MEAS_LEN``     RW      1        [9:0] symbols per measurement, 1 to 1023 (0 acts as 1)
+0x020       ``APPLY``        W       -        [0] apply, [1] start: apply and arm a measurement
+0x024       ``STATUS``       R       -        see below
+0x028       ``DROPPED``      R       0        [15:0] records dropped at a full FIFO (saturating)
+0x02C       ``SYMBOLS``      R       0        [15:0] symbols given a record since the grid started
+0x040-0x074 ``SYMTAB[0:13]`` RW      0        [1:0] type, [3:2] modulation, [6:4] comb offset v
+0x1000      channel memory   RW      -        words 0 to 511 at 0x1000 + 4 word
+0x2000      accumulator mem  RW      -        words 0 to 511 at 0x2000 + 4 word
+==========  ===============  ======  =======  ==========================================================
+
+``STATUS`` fields: [0] pending, [1] core in reset, [2] estimate valid, [3]
+measurement armed, [4] measurement running, [5] dump running, [6] grid running,
+[7] symbol overrun seen. Bits 2 to 7 come from the core through the status
+crossing and are a few ``pclk`` cycles old.
+
+A write to ``APPLY`` while pending completes with ``apb_pslverr`` and no effect.
+A write to ``APPLY`` with neither bit set does nothing. A read of ``APPLY``
+returns 0. Accesses to undefined offsets read 0, ignore writes and complete
+without error. A memory access to a word above 511 is an access to word
+``word mod 512``.
+
+Result words
+============
+
+Every word carries its type in bits 63:60, so the stream can be parsed from any
+word boundary that follows a header or a dump word.
+
+=========  ==================================================================================
+type       layout
+=========  ==================================================================================
+1 header   [47:32] symbol number, [31:27] slot, [26:24] symbol, [23:22] modulation,
+           [21:20] type, [19] in measurement, [18] first of measurement, [17] last of measurement,
+           [16] estimate valid, [9:0] index in the measurement
+2 field    [59:56] field number 1 to 6, data below
+3 dump     [40:32] subcarrier, [31:0] accumulated error power
+=========  ==================================================================================
+
+A record is a header followed by six fields, in order:
+
+=====  ===============================================================
+field  data
+=====  ===============================================================
+1      [47:32] timing error tau, [31:16] frequency error, [15:0] common phase error (signed)
+2      [51:48] exponent E, [47:0] error power ERR
+3      [47:0] reference power REF
+4      [47:0] carrier power PC
+5      [47:0] lower adjacent power PL
+6      [47:0] upper adjacent power PU
+=====  ===============================================================
+
+Unused bits are 0. The dump of a measurement is 300 dump words, subcarriers 0
+to 299 in order, after the record of its last symbol.
+
+Where requests meet
+===================
+
+=========================================  ==================================================================
+case                                       outcome
+=========================================  ==================================================================
+record and dump word at the FIFO           A record enters whole when 7 words are free, else it is dropped
+                                           whole and counted in ``DROPPED``. A dump word enters only while
+                                           8 words are free, so the dump never causes a record to be lost.
+APB access and the estimate pass           The access waits for the end of the pass, then takes effect.
+APB write and the pilot or data pass on    The order is free: the pass reads the old or the new word.
+the channel memory
+APB write and the data pass on the         A write to a word that the pass is adding to may be lost. The
+accumulator memory                         order is free. Software writes accumulators only between
+                                           measurements.
+APB read and a pass                        Returns the word before or after the pass's write.
+APB access and the dump                    Served in the dump's free slots; the dump only reads.
+capture write and CP read of a location    The read sees the old word: it always comes first.
+FFT reads and writes                       A stage reads a location before writing it, and starts only after
+                                           the previous stage's last write.
+apply and a capture start                  An apply taken by the core before a symbol's capture start applies
+                                           to that symbol's front-end and back-end fields, else to the next.
+start and a running dump                   The measurement begins at the first reference symbol that starts
+                                           after the dump has ended.
+``rst_n`` alone                            The core stops: ``res_valid`` falls, ``smp_valid`` is ignored, the
+                                           FIFO and the grid clear, the estimate becomes invalid. APB register
+                                           accesses go on; memory accesses and ``APPLY`` return
+                                           ``apb_pslverr``. A memory access in flight when ``rst_n`` falls
+                                           returns ``apb_pslverr`` and may have taken effect. After the
+                                           release the core takes the last applied configuration again only
+                                           on the next ``APPLY``.
+``presetn`` alone                          The APB registers return to their reset values; the core keeps
+                                           measuring with the configuration it holds. A shadow not yet taken
+                                           by the core is taken whole or not at all.
+first cycle after a reset ends             An APB access in the first ``pclk`` cycle after ``presetn`` rises
+                                           completes normally. A sample in the first ``clk`` cycle after the
+                                           core leaves reset is ignored unless the grid is running; the grid
+                                           needs an ``APPLY`` with ``CTRL.run`` after a core reset.
+=========================================  ==================================================================
