@@ -82,11 +82,19 @@ measurement armed, [4] measurement running, [5] dump running, [6] grid running,
 [7] symbol overrun seen. Bits 2 to 7 come from the core through the status
 crossing and are a few ``pclk`` cycles old.
 
-A write to ``APPLY`` while pending completes with ``apb_pslverr`` and no effect.
-A write to ``APPLY`` with neither bit set does nothing. A read of ``APPLY``
-returns 0. Accesses to undefined offsets read 0, ignore writes and complete
-without error. A memory access to a word above 511 is an access to word
-``word mod 512``.
+A write to ``APPLY`` while pending, or while the core is in reset, completes
+with ``apb_pslverr`` and no effect, even with neither bit set. Otherwise a
+write with neither bit set does nothing. A read of ``APPLY`` returns 0. Writes
+to ``ID``, ``STATUS``, ``DROPPED`` and ``SYMBOLS`` are ignored without error.
+Accesses to undefined offsets (0x3000 to 0x3FFF among them) read 0, ignore
+writes and complete without error. A memory access to a word above 511 is an
+access to word ``word mod 512``. ``MEAS_LEN`` reads back as written, and 0
+reaches the core as 1.
+
+``SYMBOLS`` counts records that entered the FIFO and wraps at 16 bits.
+``DROPPED`` saturates. While the core is in reset, ``STATUS`` bits 2 to 7,
+``DROPPED`` and ``SYMBOLS`` read 0; for a few ``pclk`` cycles after the release
+they can still show the values from before the reset.
 
 Result words
 ============
@@ -148,14 +156,20 @@ start and a running dump                   The measurement begins at the first r
                                            FIFO and the grid clear, the estimate becomes invalid. APB register
                                            accesses go on; memory accesses and ``APPLY`` return
                                            ``apb_pslverr``. A memory access in flight when ``rst_n`` falls
-                                           returns ``apb_pslverr`` and may have taken effect. After the
+                                           returns ``apb_pslverr`` and may have taken effect. An ``APPLY``
+                                           taken just as the core enters reset completes without error but is
+                                           dropped: pending clears and the core never sees it. After the
                                            release the core takes the last applied configuration again only
                                            on the next ``APPLY``.
 ``presetn`` alone                          The APB registers return to their reset values; the core keeps
                                            measuring with the configuration it holds. A shadow not yet taken
                                            by the core is taken whole or not at all.
 first cycle after a reset ends             An APB access in the first ``pclk`` cycle after ``presetn`` rises
-                                           completes normally. A sample in the first ``clk`` cycle after the
+                                           is held with ``apb_pready`` low until the slave leaves its reset
+                                           synchronizer (five ``pclk`` edges), then completes normally. A memory
+                                           access or ``APPLY`` in the first cycles after ``rst_n`` rises gets
+                                           ``apb_pslverr`` until ``STATUS`` stops showing the core in reset
+                                           (about five ``clk`` and three ``pclk`` cycles). A sample in the first ``clk`` cycle after the
                                            core leaves reset is ignored unless the grid is running; the grid
                                            needs an ``APPLY`` with ``CTRL.run`` after a core reset.
 =========================================  ==================================================================

@@ -71,6 +71,17 @@ grid then continues from the moved symbol. A move is applied only at a
 reference symbol, so that a reference symbol and the data symbols equalized
 with its estimate share one alignment.
 
+A reference symbol's correction becomes pending when the next symbol starts,
+and is dropped if that symbol itself started with a move (it was measured
+before the move). The pending correction is applied and cleared at the next
+reference symbol when ``CTRL.track`` is set; with tracking off the latest value
+is kept. Every configuration field, the NCO step included, is taken at a
+symbol's capture start: the first sample of the symbol is turned with the old
+phase, then P adds the new step. The symbol number counts every symbol from 0
+at the grid start and wraps at 16 bits. delta, the number of samples between
+the last reference symbol's window start (CP start + L - d) and this symbol's,
+saturates at 16,383 and is 0 before the grid's first reference symbol.
+
 NCO and derotation
 ------------------
 
@@ -126,28 +137,36 @@ the same location before the copy may overwrite it) form
 
     p_I = x_I y_I + x_Q y_Q,    p_Q = x_Q y_I - x_I y_Q
 
-at full precision. The products with c < L/2 add into the early sum S_E and
-the rest into the late sum S_L (40-bit accumulators). At the symbol end the CP
-synchronizer finds:
+at full precision, together with the power term ``|x|^2 + |y|^2``. The
+products with c < L/2 add into the early sum S_E and the rest into the late sum
+S_L (40-bit accumulators), and the power terms into P_E and P_L. At the symbol
+end the CP synchronizer finds:
 
 * k, the smallest shift that brings all of S_E, S_L and S = S_E + S_L within
   -2^22..2^22 - 1 after ``>> k``, and applies it to all three;
-* the magnitudes |S_E| and |S_L| and the angle of S by the CORDIC below;
-* the timing error in sixteenths of a sample,
-  ``tau = sign(num) floor(|num| / den)`` with ``num = 8 L (|S_L| - |S_E|)`` and
-  ``den = max(|S_L|, |S_E|)`` (tau = 0 when den = 0). A late signal gives a
-  positive tau. The correction in samples is ``(tau + 8) >> 4``, clamped;
+* the magnitudes of S_E and S_L and the angle of S by the CORDIC below;
+* each half's normalized correlation ``rho = min(65535, floor((m << (k + 16))
+  / P))`` with ``m = (magnitude 19898) >> 15`` (the CORDIC gain taken out), and
+  rho = 0 when P = 0. A half whose samples all match gives 32,768;
+* the timing error in sixteenths of a sample, ``tau = (L (rho_L - rho_E)) >>
+  12``. A late signal gives a positive tau. The correction in samples is
+  ``(tau + 8) >> 4``, clamped to -16..+16;
 * the frequency error, the angle of S in 65,536ths of a turn per 1,024
   samples (signed 16 bits). A residual offset f gives ``65536 f 1024 / 15.36
   MHz``.
+
+Each half is normalized by its own power because an OFDM signal's power
+differs between the two halves of a CP. Comparing bare magnitudes gave about
+10 samples rms of timing noise on a clean, aligned signal, and tracking then
+moved the grid at random.
 
 The CORDIC (vectoring mode, 16 iterations) takes a 24-bit (x, y). If x < 0 it
 starts from (-x, -y) with z = 32768, else with z = 0. Iteration i = 0..15 uses
 the old x and y: if y >= 0, ``x += y >> i``, ``y -= x >> i``, ``z += A[i]``;
 else ``x -= y >> i``, ``y += x >> i``, ``z -= A[i]``, with
 ``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0``.
-The magnitude is the final x (1.6468 times the true one, left uncorrected) and
-the angle is z as a signed 16-bit number.
+The magnitude is the final x (1.6468 times the true one, up to 9.8 million, so
+x and y are kept in 26 bits) and the angle is z as a signed 16-bit number.
 
 FFT
 ---
@@ -260,12 +279,17 @@ subcarrier m_j. With sign bits a = c(2(j+m0)) and b = c(2(j+m0)+1) (1 for -1),
 (+-1 +- i) and ``h_j = sat16((u 23170 + 2^14) >> 15)`` (likewise v), so that
 h_j = Y conj(r_j) for Y = Y_r at the symbol's own exponent.
 
-The raw estimates are smoothed over five neighbours:
-``hs_j = (sum_{j' = j-2}^{j+2} h_j' D[cnt] + 2^14) >> 15``, summing only the
-estimates that exist, with cnt their number (3, 4 or 5) and D = 10923, 8192,
-6554. Smoothing keeps a single reference symbol's estimation noise to a fifth,
-so that even the first reference symbol of a measurement adds under 10% to a
-measured EVM at comb spacing 6.
+The raw estimates are smoothed over nine neighbours:
+``hs_j = sat16((sum_{j' = j-4}^{j+4} h_j' D[cnt] + 2^14) >> 15)``, summing
+only the estimates that exist, with cnt their number and
+``D[cnt] = round(32768 / cnt)``. Smoothing keeps the estimation noise of a
+single reference symbol low enough that even the first reference symbol of a
+measurement adds under 10% to a measured EVM at comb spacing 6. Five
+neighbours were not enough: the overlapping windows left about 0.19 of the
+raw noise after interpolation, and a single reference symbol read 11.7% high
+at 3% EVM; seven read 10.0% high and nine 8.5%. The cost is a bias on a
+strongly frequency-selective channel, which a conducted test connection does
+not have.
 
 Subcarriers between references are interpolated linearly. For m between the
 references at m_a and m_b = m_a + S, with t = m - m_a,
@@ -283,7 +307,9 @@ symbol since the average restarted then stores
 ``H_st = H_old' + (((H_new - H_old') G[min(n, 16)] + 2^14) >> 15)`` with
 ``G[n] = round(32768 / n)``; the first (n = 1) stores H_new. The new exponent
 E_H is the symbol's E. The average restarts at the start of a measurement, at
-a core reset and when the grid starts.
+a core reset and when the grid starts, and n saturates at 16. Word 450 of the
+channel memory holds E_H in bits 3:0, n in bits 15:8 and the valid flag in bit
+16. Only a core reset makes the estimate invalid.
 
 Common phase error
 ------------------
@@ -302,8 +328,10 @@ A symbol without reference elements has no pilots. Its phase is predicted from
 the averaged CP frequency error F_avg: ``phi = (F_avg delta) >> 10``, with
 delta the number of samples from the last reference symbol's window start to
 this symbol's. F_avg takes the first symbol's CP frequency error after the
-grid starts and then ``F_avg += (f - F_avg) >> 3`` on every symbol. Its data
-elements are turned by ``W[phi_1024]`` after equalization.
+grid starts and then ``F_avg += (f - F_avg) >> 3`` on every symbol, before
+that symbol's prediction. The predicted phi wraps to 16 bits. Its data
+elements are turned by ``W[phi_1024]`` after equalization. A reference symbol
+without a valid estimate reports phi = 0.
 
 Equalizer, slicer and error power
 ---------------------------------
@@ -324,12 +352,13 @@ after ramp removal and ``align(Y_r, E - E_H)``, and H the stored estimate:
 5. On a symbol without reference elements, ``X = W[phi_1024] X``.
 6. Slicer, per axis: ``d = clamp(2 (X >> 9) + 1, -(R - 1), R - 1)`` with R = 2,
    4, 8, 16 levels, and the ideal point is ``256 d``.
-7. ``err = ((e_I^2 + e_Q^2) A_M) >> 16`` with e = X - 256 d, and
-   ``ref = (d_I^2 + d_Q^2) A_M``, with A_M = 32768, 6554, 1560, 386. Both are
-   in 65,536ths of the constellation's mean power.
+7. ``err = ((e_I^2 + e_Q^2) A_M) >> 8`` with e = X - 256 d, and
+   ``ref = ((d_I^2 + d_Q^2) A_M) << 8``, with A_M = 32768, 6554, 1560, 386.
+   Both are in 2^-24 of the constellation's mean power. A coarser unit
+   (2^-16) read errors below 0.4% as 0.
 
 The symbol's error power ERR and reference power REF are the sums over its
-data elements (48 bits). Per-symbol EVM is ``sqrt(ERR / REF)``. During a
+data elements (48 bits), 0 on a symbol without data elements. Per-symbol EVM is ``sqrt(ERR / REF)``. During a
 measurement, the accumulator of each subcarrier adds the element's err
 (saturating at 2^32 - 1). On the measurement's first symbol every subcarrier is
 written rather than added, with 0 where the element is not data, so no clearing
@@ -348,9 +377,12 @@ word ``300 + (i >> 1)``, bits 15:0 for even i and 31:16 for odd i.
 Measurements
 ------------
 
-A write of ``APPLY.start`` arms a measurement of ``MEAS_LEN`` symbols. It begins
-with the first reference symbol whose capture starts after the arm and after
-the previous dump has ended, and takes that many consecutive symbols. Every
+A write of ``APPLY.start`` arms a measurement of ``MEAS_LEN`` symbols (the
+length is fixed at that write). It begins with the first reference symbol whose
+capture starts after the arm, at least two symbols after the previous
+measurement's last symbol and after that measurement's dump has ended, and
+takes that many consecutive symbols. A grid start drops a running measurement
+without a dump. Every
 symbol while running gives a record; those of a measurement are flagged with
 their index. After the record of the measurement's last symbol, the dump sends
 the 300 subcarrier accumulators, one word each.
@@ -394,9 +426,14 @@ A reset of one domain leaves the other running. While the core is in reset,
 ``smp_valid`` is ignored, ``res_valid`` is low, and an APB access that needs the
 core completes with ``apb_pslverr`` and no effect. While the APB side is in
 reset, the core keeps measuring with the configuration it last received. The
-held data across the boundary and each side's toggle are never cleared by the
-other side's reset, and a side leaving reset takes the other side's toggle as
-its reference, so that no request is seen twice or lost.
+held data across the boundary and each side's handshake level are never
+cleared by the other side's reset. Each crossing is a four-phase handshake of
+request and acknowledge levels, each cleared only by its own side's reset: a
+source drops its request when the other side shows that it is in reset, and a
+destination leaving reset ignores a request that is already up and never
+acknowledges a request that fell while it was served. Two-phase toggles were
+rejected, because a toggle cleared by its own side's reset looks like a new
+request to the other side. No request is seen twice or lost.
 
 ``func`` holds ``scan_en`` and ``test_mode`` at 0. ``shift`` holds both at 1
 with both clocks at 25 MHz. In test mode every SRAM is deselected, the clock

@@ -17,8 +17,8 @@ NCO_SINE = [rnd(32767 * math.sin(math.pi * i / 1024)) for i in range(513)]
 # CORDIC arctangents in 65,536ths of a turn
 CORDIC_ATAN = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0]
 
-# smoothing divisors for 3, 4 and 5 estimates
-SMOOTH_DIV = {1: 32768, 2: 16384, 3: 10923, 4: 8192, 5: 6554}
+# smoothing divisors D[cnt] = round(32768 / cnt) for 1 to 9 estimates
+SMOOTH_DIV = {n: rnd(32768 / n) for n in range(1, 10)}
 
 # averaging weights G[n] = round(32768 / n)
 AVERAGE_WEIGHT = [0] + [rnd(32768 / n) for n in range(1, 17)]

@@ -1,0 +1,375 @@
+"""The reference model's own checks against the plan's accuracy targets and review cases.
+
+Run from the repository root: python3 -m model.check_model [--break] [check ...]
+With --break every check runs on a deliberately wrong model setting and must fail.
+"""
+
+import argparse
+import functools
+import sys
+
+import numpy as np
+
+from . import backend, evm, fft, frontend
+from .registers import APPLY
+from .signal import Options, generate, lte_config, true_evm
+
+SAMPLE_RATE = frontend.SAMPLE_RATE
+
+
+def setup(config, start=True):
+    return [(0, address, value) for address, value in config.to_registers()] + [(0, APPLY, 3 if start else 1)]
+
+
+def run(config, options, start=True, arm_at=None):
+    """Model run of a generated stimulus; arm_at starts the measurement at that sample index instead."""
+    stimulus = generate(config, options)
+    writes = setup(config, start and arm_at is None)
+    if arm_at is not None:
+        writes.append((arm_at, APPLY, 3))
+    block = evm.Block()
+    block.run(stimulus.samples, writes)
+    return block, stimulus
+
+
+def symbol_start(stimulus, symbol):
+    """Sample index of a grid symbol's CP start when FRAME.offset is 0."""
+    return stimulus.frame_index + sum(frontend.cp_length(g % 7) + 1024 for g in range(symbol))
+
+
+def ideal_evm(block, stimulus, numbers):
+    """EVM that a receiver knowing the channel and each symbol's common phase would see on the same windows."""
+    k = backend.subcarrier_bins()
+    error = 0.0
+    power = 0.0
+    for result in block.symbols:
+        d = result.descriptor
+        if d.number not in numbers:
+            continue
+        captured = result.captured
+        window = captured.re + 1j * captured.im
+        bins = np.fft.fft(window)[k % 1024] * np.exp(2j * np.pi * k * d.window / 1024)
+        truth = stimulus.symbols[d.number]
+        received = bins / (stimulus.channel * truth.gain * stimulus.scale * 1024 / np.sqrt(backend.SUBCARRIERS))
+        received *= np.exp(-1j * np.angle(np.sum(received * np.conj(truth.values))))
+        data = result.classes == backend.DATA
+        error += np.sum(np.abs(received[data] - truth.values[data]) ** 2)
+        power += np.sum(np.abs(truth.values[data]) ** 2)
+    return float(np.sqrt(error / power))
+
+
+def datapath_evm(block, stimulus, symbols=None):
+    """EVM of the equalized data elements against the points sent, at full precision."""
+    error = 0.0
+    power = 0.0
+    for result in block.symbols:
+        number = result.descriptor.number
+        if symbols is not None and number not in symbols:
+            continue
+        truth = stimulus.symbols[number]
+        data = result.classes == backend.DATA
+        x = result.equalized[0][data] + 1j * result.equalized[1][data]
+        ideal = 256 * (truth.levels[0][data] + 1j * truth.levels[1][data])
+        error += np.sum(np.abs(x - ideal) ** 2)
+        power += np.sum(np.abs(ideal) ** 2)
+    return float(np.sqrt(error / power))
+
+
+def measured_evm(results):
+    error = sum(r.error_power for r in results)
+    reference = sum(r.reference_power for r in results)
+    return float(np.sqrt(error / reference)) if reference else 0.0
+
+
+def report(name, passed, lines):
+    print("{} {}".format("PASS" if passed else "FAIL", name))
+    for line in lines:
+        print("    " + line)
+    return passed
+
+
+class Patch:
+    """Replaces module attributes for the length of a with-block."""
+
+    def __init__(self, active, replacements):
+        self.active = active
+        self.replacements = replacements
+        self.saved = []
+
+    def __enter__(self):
+        if self.active:
+            for module, name, value in self.replacements:
+                self.saved.append((module, name, getattr(module, name)))
+                setattr(module, name, value)
+        return self
+
+    def __exit__(self, *exc):
+        for module, name, value in reversed(self.saved):
+            setattr(module, name, value)
+
+
+# checks
+
+def check_datapath(broken):
+    """R5: datapath EVM under 0.3% on clean 256-QAM, at full scale and on the four-point pattern."""
+    limited = functools.partial(fft.transform, max_shift=2)
+    with Patch(broken, [(fft, "transform", limited)]):
+        config = lte_config(mod=3, window=8)
+        block, stimulus = run(config, Options(symbols=14, level=-15, seed=31))
+        normal = datapath_evm(block, stimulus)
+        block, stimulus = run(config, Options(symbols=14, peak=32767, seed=32))
+        full = datapath_evm(block, stimulus)
+        full_measured = measured_evm(block.symbols)
+
+        n = np.arange(1024)
+        pattern = 30000 * (1 + 1j) * (1j) ** (n // 256)
+        re, im, shifts, exponent = fft.transform(pattern.real.astype(np.int64), pattern.imag.astype(np.int64))
+        bin_re, bin_im = fft.bins(re, im)
+        exact = np.fft.fft(pattern) / 2 ** exponent
+        pattern_error = float(np.sqrt(np.sum(np.abs(bin_re + 1j * bin_im - exact) ** 2) / np.sum(np.abs(exact) ** 2)))
+
+    turned = frontend.derotate(32767, 32767, 1 << 25)
+    passed = normal < 0.003 and full < 0.003 and pattern_error < 0.003 and turned == (32767, 0)
+    return report("datapath EVM (R5)", passed, [
+        "clean 256-QAM at -15 dBFS: {:.4f}%".format(100 * normal),
+        "clean 256-QAM at full scale (peak 32767): {:.4f}% (record ERR/REF reads {:.4f}%)".format(
+            100 * full, 100 * full_measured),
+        "four-point pattern 30000 (1+j, -1+j, -1-j, 1-j): FFT error {:.4f}%, shifts {}, E = {}".format(
+            100 * pattern_error, shifts, exponent),
+        "derotator on (32767, 32767) turned by -45 degrees: {} (saturated)".format(turned),
+        "limit 0.3%"])
+
+
+def check_window_ramp(broken):
+    """R3: window advance 16 at comb spacing 6 on a perfect signal gives a near-zero EVM."""
+    def unturned(re, im, k, advance):
+        return np.asarray(re, dtype=np.int64), np.asarray(im, dtype=np.int64)
+
+    with Patch(broken, [(backend, "remove_ramp", unturned)]):
+        config = lte_config(mod=3, window=16)
+        block, stimulus = run(config, Options(symbols=14, level=-15, gain=0.7 * np.exp(2.0j), seed=33))
+    value = datapath_evm(block, stimulus)
+    passed = value < 0.003
+    return report("window ramp at d = 16, comb spacing 6 (R3)", passed, [
+        "datapath EVM {:.4f}% (limit 0.3%), record EVM {:.4f}%".format(100 * value, 100 * measured_evm(block.symbols))])
+
+
+def check_exponent_step(broken):
+    """R4: an input level stepped across an exponent boundary between reference and data symbols."""
+    def unaligned(re, im, difference):
+        return np.asarray(re, dtype=np.int64), np.asarray(im, dtype=np.int64)
+
+    config = lte_config(mod=2, window=8)
+    steps = {g: (0.0 if g % 7 in (0, 4) else 0.8) for g in range(14)}
+    with Patch(broken, [(backend, "align", unaligned)]):
+        best = None
+        for level in np.arange(-12.0, -15.01, -0.5):
+            block, stimulus = run(config, Options(symbols=14, level=float(level), level_steps=steps, seed=34))
+            stepped = []
+            reference_exponent = None
+            for result in block.symbols:
+                if result.descriptor.reference:
+                    reference_exponent = result.exponent
+                elif result.exponent != reference_exponent:
+                    stepped.append(result)
+            if best is None or len(stepped) > len(best[2]):
+                best = (level, block, stepped, stimulus)
+    level, block, stepped, stimulus = best
+    wrong = 0
+    elements = 0
+    for result in stepped:
+        truth = stimulus.symbols[result.descriptor.number]
+        data = result.classes == backend.DATA
+        wrong += int(np.sum(result.decisions[0][data] != truth.levels[0][data]))
+        wrong += int(np.sum(result.decisions[1][data] != truth.levels[1][data]))
+        elements += 2 * int(np.sum(data))
+    differences = sorted({r.exponent for r in stepped})
+    passed = len(stepped) > 0 and wrong == 0
+    return report("level step across an exponent boundary (R4)", passed, [
+        "base level {:.1f} dBFS, data symbols 0.8 dB higher, 64-QAM".format(level),
+        "{} data symbols at exponents {} against their reference symbol's".format(len(stepped), differences),
+        "wrong decisions {} of {}".format(wrong, elements)])
+
+
+def check_estimation_noise(broken):
+    """R7: estimation noise adds under 10% to a known EVM, single reference symbol and averaged."""
+    def unsmoothed(re, im):
+        return np.asarray(re, dtype=np.int64), np.asarray(im, dtype=np.int64)
+
+    def replaced(stored_re, stored_im, new_re, new_im, *rest):
+        return np.asarray(new_re, dtype=np.int64), np.asarray(new_im, dtype=np.int64)
+
+    target = 0.03
+    with Patch(broken, [(backend, "smooth", unsmoothed), (backend, "average", replaced)]):
+        single = []
+        for seed in range(40, 46):
+            config = lte_config(mod=3, window=8, meas_len=4)
+            options = Options(symbols=11, level=-15, evm=target, seed=seed)
+            block, stimulus = run(config, options, arm_at=symbol_start(generate(config, options), 5) + 500)
+            measured = [r for r in block.symbols if r.descriptor.meas]
+            numbers = [r.descriptor.number for r in measured]
+            single.append((measured_evm(measured), true_evm(stimulus, config, numbers)))
+        config = lte_config(mod=3, window=8, meas_len=28)
+        block, stimulus = run(config, Options(symbols=28, level=-15, evm=target, seed=47))
+        measured = [r for r in block.symbols if r.descriptor.meas]
+        several = (measured_evm(measured), true_evm(stimulus, config, [r.descriptor.number for r in measured]))
+    single_ratio = np.sqrt(sum(m * m for m, _ in single) / sum(t * t for _, t in single))
+    worst = max(m / t for m, t in single)
+    several_ratio = several[0] / several[1]
+    passed = single_ratio < 1.10 and several_ratio < 1.10
+    return report("estimation noise at comb spacing 6 (R7)", passed, [
+        "single reference symbol, 6 measurements of symbols 7 to 10 at {:.1f}% EVM: measured/true {:.3f} "
+        "(worst single measurement {:.3f})".format(100 * target, single_ratio, worst),
+        "8 reference symbols averaged (28 symbols): measured {:.3f}%, true {:.3f}%, ratio {:.3f}".format(
+            100 * several[0], 100 * several[1], several_ratio),
+        "limit 1.10"])
+
+
+def check_partial_measurement(broken):
+    """R10: a measurement after a partial one cut by a core reset reads the same as a fresh one."""
+    def adding(accumulators, err, classes, first):
+        return original_accumulate(accumulators, err, classes, False)
+
+    original_accumulate = backend.accumulate
+    config = lte_config(mod=3, window=8, meas_len=14)
+    first = generate(config, Options(symbols=9, level=-15, evm=0.02, seed=50))
+    second = generate(config, Options(symbols=14, level=-15, evm=0.02, seed=51))
+    with Patch(broken, [(backend, "accumulate", adding)]):
+        reused = evm.Block()
+        reused.run(first.samples, setup(config))
+        reused.reset_core()
+        again = reused.run(second.samples, setup(config))
+        fresh = evm.Block()
+        clean = fresh.run(second.samples, setup(config))
+    differing = sum(1 for a, b in zip(again, clean) if a != b) + abs(len(again) - len(clean))
+    dumped = [w & 0xFFFFFFFF for w in again if w >> 60 == evm.DUMP]
+    passed = differing == 0 and len(dumped) == backend.SUBCARRIERS
+    return report("measurement after a partial one (R10)", passed, [
+        "reset after 9 of 14 symbols, then a full measurement: {} of {} words differ from a fresh block".format(
+            differing, len(clean)),
+        "dump words {}, largest accumulator {}".format(len(dumped), max(dumped) if dumped else 0)])
+
+
+def residual_offset_run(seed=60):
+    config = lte_config(mod=3, window=8, meas_len=35)
+    options = Options(symbols=35, level=-15, evm=0.01, frequency=100.0, gain=0.8 * np.exp(0.5j), seed=seed)
+    return config, options
+
+
+def check_residual_offset(broken):
+    """Second review, case 1: 100 Hz residual offset over ten reference symbols."""
+    def unturned(stored_re, stored_im, new_re, new_im, count, k, move, phi, stored_exponent, exponent):
+        return original_average(stored_re, stored_im, new_re, new_im, count, k, move, 0, stored_exponent, exponent)
+
+    original_average = backend.average
+    config, options = residual_offset_run()
+    with Patch(broken, [(backend, "average", unturned)]):
+        block, stimulus = run(config, options)
+    stored_re, stored_im = block.estimate()
+    magnitude = np.abs(stored_re + 1j * stored_im)
+    expected = np.abs(stimulus.channel) * stimulus.scale * 1024 / np.sqrt(backend.SUBCARRIERS) / 2 ** block.estimate_exponent()
+    ratio = float(np.mean(magnitude) / np.mean(expected))
+    references = sum(1 for r in block.symbols if r.descriptor.reference and r.descriptor.meas)
+    measured = [r for r in block.symbols if r.descriptor.meas]
+    numbers = [r.descriptor.number for r in measured]
+    floor = ideal_evm(block, stimulus, numbers)
+    evm_ratio = measured_evm(measured) / floor
+    passed = abs(ratio - 1) < 0.02 and evm_ratio < 1.10
+    return report("100 Hz residual over ten reference symbols (second review, case 1)", passed, [
+        "{} reference symbols averaged: estimate magnitude / true {:.4f} (limit 1 +- 0.02)".format(references, ratio),
+        "measured EVM {:.3f}%, noise EVM {:.3f}%, ideal receiver on the same windows {:.3f}% "
+        "(noise and the offset's own inter-carrier interference)".format(
+            100 * measured_evm(measured), 100 * true_evm(stimulus, config, numbers), 100 * floor),
+        "measured / ideal receiver {:.3f} (limit 1.10)".format(evm_ratio)])
+
+
+def check_phase_prediction(broken):
+    """Second review, case 2: data symbols without pilots at 100 Hz residual get their phase within 1 degree."""
+    def stale(average_frequency, delta):
+        return original_predict(average_frequency, 0)
+
+    original_predict = backend.predict_phase
+    config, options = residual_offset_run(seed=61)
+    with Patch(broken, [(backend, "predict_phase", stale)]):
+        block, stimulus = run(config, options)
+    errors = []
+    for result in block.symbols:
+        d = result.descriptor
+        if d.type != 1:
+            continue
+        true_phase = 360.0 * options.frequency * d.delta / SAMPLE_RATE
+        predicted = result.phase * 360.0 / 65536
+        errors.append(abs(predicted - true_phase))
+    worst = max(errors)
+    passed = worst < 1.0
+    return report("phase prediction without pilots (second review, case 2)", passed, [
+        "{} data symbols, largest phase error {:.3f} degrees, mean {:.3f} (limit 1 degree)".format(
+            len(errors), worst, float(np.mean(errors)))])
+
+
+def check_early_move(broken):
+    """Second review, case 5: a window moved 8 samples early forms only the remaining CP products."""
+    original_begin = frontend.Frontend.begin_symbol
+
+    def begin_all_products(self, now):
+        original_begin(self, now)
+        if self.current is not None:
+            self.current["descriptor"].first = 0
+
+    config = lte_config(mod=3, window=8, track=True)
+    stimulus = generate(config, Options(symbols=6, level=-15, evm=0.01, seed=70))
+    boundary = symbol_start(stimulus, 4)
+    with Patch(broken, [(frontend.Frontend, "begin_symbol", begin_all_products)]):
+        block = evm.Block()
+        block.run(stimulus.samples[:boundary], setup(config))
+        block.frontend.pending_move = -8
+        block.run(stimulus.samples[boundary:])
+    moved = block.symbols[4].captured
+    d = moved.descriptor
+    length = d.length
+    x = moved.samples_i + 1j * moved.samples_q
+    products = x[1024 + 8:1024 + length] * np.conj(x[8:length])
+    split = length // 2 - 8
+    early = products[:split].sum()
+    late = products[split:].sum()
+    sums_match = (moved.early == (int(early.real), int(early.imag)) and moved.late == (int(late.real), int(late.imag)))
+    window_ok = bool(np.all(moved.re == moved.samples_i[length - d.window:length - d.window + 1024]))
+    passed = d.move == -8 and d.first == 8 and moved.products == length - 8 and sums_match and window_ok
+    return report("window moved 8 samples early (second review, case 5)", passed, [
+        "symbol {} move {} n0 {}: {} CP products of L = {} (expected {})".format(
+            d.number, d.move, d.first, moved.products, length, length - 8),
+        "early and late sums match products c = 8..{}: {}; window holds n = L - d onward: {}".format(
+            length - 1, sums_match, window_ok)])
+
+
+CHECKS = {
+    "datapath": check_datapath,
+    "window_ramp": check_window_ramp,
+    "exponent_step": check_exponent_step,
+    "estimation_noise": check_estimation_noise,
+    "partial_measurement": check_partial_measurement,
+    "residual_offset": check_residual_offset,
+    "phase_prediction": check_phase_prediction,
+    "early_move": check_early_move,
+}
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Checks of the reference model.")
+    parser.add_argument("checks", nargs="*", help="check names (all when none)")
+    parser.add_argument("--break", dest="broken", action="store_true",
+                        help="run every check on a deliberately wrong model setting; each must fail")
+    args = parser.parse_args(argv)
+    names = args.checks or list(CHECKS)
+    failed = 0
+    for name in names:
+        if name not in CHECKS:
+            sys.exit("unknown check " + name)
+        if not CHECKS[name](args.broken):
+            failed += 1
+    print("{} of {} checks failed".format(failed, len(names)))
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
