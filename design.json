@@ -2,6 +2,8 @@
   "top": "ogallala_evm",
   "files": [
     "rtl/evm_multiplier.v",
+    "rtl/evm_prefix_adder.v",
+    "rtl/evm_carry_save_adder.v",
     "rtl/evm_clock_gate.v",
     "rtl/evm_sync.v",
     "rtl/evm_reset_sync.v",
@@ -9,6 +11,7 @@
     "rtl/evm_apb_regs.v",
     "rtl/evm_sram_256x32.v",
     "rtl/evm_sram_512x32.v",
+    "rtl/evm_nco_table.v",
     "rtl/evm_nco.v",
     "rtl/evm_derotator.v",
     "rtl/evm_capture.v",
@@ -24,6 +27,8 @@
     "rtl/evm_refgen.v",
     "rtl/evm_chest.v",
     "rtl/evm_cpe.v",
+    "rtl/evm_power.v",
+    "rtl/evm_complex_product.v",
     "rtl/evm_reciprocal.v",
     "rtl/evm_equalizer.v",
     "rtl/evm_slicer.v",
@@ -35,24 +40,63 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 13.02, "target_ns": 13.02},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 13.02,
+      "target_ns": 13.02
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ogallala_evm_tb",
-    "files": ["tb/ogallala_evm_tb.sv"],
+    "files": [
+      "tb/ogallala_evm_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/evm.py",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/ogallala_evm/setup.tcl", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "bench_symbol_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ogallala_evm/setup.tcl",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbol_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

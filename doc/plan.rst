@@ -361,7 +361,8 @@ The symbol's error power ERR and reference power REF are the sums over its
 data elements (48 bits), 0 on a symbol without data elements. Per-symbol EVM is ``sqrt(ERR / REF)``. During a
 measurement, the accumulator of each subcarrier adds the element's err
 (saturating at 2^32 - 1). On the measurement's first symbol every subcarrier is
-written rather than added, with 0 where the element is not data, so no clearing
+written rather than added (err, saturated the same way, or 0 where the
+element is not data), so no clearing
 pass is needed and no value from an earlier measurement survives.
 
 Adjacent channel power

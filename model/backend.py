@@ -334,5 +334,5 @@ def accumulate(accumulators, err, classes, first):
     err = np.asarray(err, dtype=np.int64)
     data = np.asarray(classes) == DATA
     if first:
-        return np.where(data, err, 0)
+        return np.where(data, np.minimum(err, ACCUMULATOR_MAX), 0)
     return np.where(data, np.minimum(accumulators + err, ACCUMULATOR_MAX), accumulators)

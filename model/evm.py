@@ -229,7 +229,7 @@ class Block:
                                                    d.move, phase, stored_exponent, exponent)
             stored_exponent = exponent
             self.channel_memory[:backend.SUBCARRIERS] = fft.to_words(stored_re, stored_im)
-            self.channel_memory[backend.EXPONENT_WORD] = exponent
+            self.channel_memory[backend.EXPONENT_WORD] = (1 << 16) | (self.average_count << 8) | exponent
             self.estimate_valid = True
             result.raw_estimate = (h_re, h_im)
             result.new_estimate = (new_re, new_im)

@@ -11,6 +11,7 @@ module evm_multiplier #(
 
   localparam LOW_WIDTH = B_WIDTH / 2;
   localparam HIGH_WIDTH = B_WIDTH - LOW_WIDTH;
+  localparam WIDTH = A_WIDTH + B_WIDTH;
 
   wire signed [LOW_WIDTH:0]    b_low = {1'b0, b[LOW_WIDTH-1:0]};
   wire signed [HIGH_WIDTH-1:0] b_high = b[B_WIDTH-1:LOW_WIDTH];
@@ -18,15 +19,28 @@ module evm_multiplier #(
   reg signed [A_WIDTH+LOW_WIDTH:0]    low_product;
   reg signed [A_WIDTH+HIGH_WIDTH-1:0] high_product;
 
+  wire signed [WIDTH-1:0] low_extended = low_product;
+  wire signed [WIDTH-1:0] high_shifted = high_product <<< LOW_WIDTH;
+  wire        [WIDTH-1:0] sum;
+
   // partial products
   always @(posedge clk) begin
     low_product <= a * b_low;
     high_product <= a * b_high;
   end
 
-  // final sum
+  // final sum; a plain adder here maps to a ripple chain
+  evm_prefix_adder #(
+    .WIDTH (WIDTH)
+  ) u_final_adder (
+    .a        (low_extended),
+    .b        (high_shifted),
+    .carry_in (1'b0),
+    .sum      (sum)
+  );
+
   always @(posedge clk) begin
-    p <= (high_product <<< LOW_WIDTH) + low_product;
+    p <= sum;
   end
 
 endmodule

@@ -1,0 +1,202 @@
+// Common phase error: pilot angle and prediction from the CP frequency error
+//
+// Each symbol's CP frequency error updates the average F_avg, and a shift-and-add
+// multiply then forms the predicted phase (F_avg delta) >> 10 in fourteen cycles.
+// On a reference symbol with pilots the correlation products are summed, the sum
+// is shifted into 24 bits, and the CORDIC angle replaces the prediction.
+module evm_cpe (
+  input  wire               clk,
+  input  wire               rst_n,
+
+  // CP frequency error of every symbol
+  input  wire               freq_valid,
+  input  wire [15:0]        freq,
+  input  wire               freq_first,
+  input  wire [13:0]        delta,
+  output wire               predict_busy,
+
+  // pilot correlation
+  input  wire               pilot_start,
+  input  wire               product_valid,
+  input  wire [32:0]        product_i,
+  input  wire [32:0]        product_q,
+  input  wire               pilot_end,
+  output reg                angle_done,
+
+  // symbol phase
+  input  wire               phase_clear,
+  output reg  [15:0]        phase,
+  output reg  [9:0]         phase_index
+);
+
+  localparam STATE_IDLE  = 2'd0;
+  localparam STATE_SCALE = 2'd1;
+  localparam STATE_ANGLE = 2'd2;
+
+  reg signed [15:0] freq_average;
+  reg        [3:0]  predict_steps;
+  reg        [13:0] predict_delta;
+  reg        [24:0] predict_sum;
+  reg        [1:0]  state;
+  reg signed [39:0] sum_i;
+  reg signed [39:0] sum_q;
+  reg               cordic_start;
+
+  wire        cordic_done;
+  wire [15:0] cordic_angle;
+
+  // frequency average
+  wire [16:0] freq_step;
+  wire [15:0] freq_next;
+
+  evm_prefix_adder #(.WIDTH(17)) u_freq_step (
+    .a        ({freq[15], freq}),
+    .b        (~{freq_average[15], freq_average}),
+    .carry_in (1'b1),
+    .sum      (freq_step)
+  );
+
+  evm_prefix_adder #(.WIDTH(16)) u_freq_next (
+    .a        (freq_average),
+    .b        ({{2{freq_step[16]}}, freq_step[16:3]}),
+    .carry_in (1'b0),
+    .sum      (freq_next)
+  );
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      freq_average <= 16'sd0;
+    else if (freq_valid)
+      freq_average <= freq_first ? freq : freq_next;
+  end
+
+  // phase prediction
+  // Only the low 26 bits of the product are kept, because the phase wraps at 16 bits.
+  wire [25:0] predict_next;
+
+  evm_prefix_adder #(.WIDTH(26)) u_predict (
+    .a        ({predict_sum[24:0], 1'b0}),
+    .b        (predict_delta[13] ? {{10{freq_average[15]}}, freq_average} : 26'd0),
+    .carry_in (1'b0),
+    .sum      (predict_next)
+  );
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      predict_steps <= 4'd0;
+      predict_delta <= 14'd0;
+      predict_sum <= 25'd0;
+    end else if (freq_valid) begin
+      predict_steps <= 4'd14;
+      predict_delta <= delta;
+      predict_sum <= 25'd0;
+    end else if (predict_steps != 4'd0) begin
+      predict_steps <= predict_steps - 4'd1;
+      predict_delta <= {predict_delta[12:0], 1'b0};
+      predict_sum <= predict_next[24:0];
+    end
+  end
+
+  assign predict_busy = (predict_steps != 4'd0);
+
+  // correlation sums and scaling
+  // A shift by 4 is taken only while the sums would still be out of range after
+  // it, so the loop ends on the smallest shift, as a one-bit loop would.
+  wire coarse_fits = ((&sum_i[39:26]) | ~(|sum_i[39:26])) & ((&sum_q[39:26]) | ~(|sum_q[39:26]));
+  wire fine_fits = ((&sum_i[39:22]) | ~(|sum_i[39:22])) & ((&sum_q[39:22]) | ~(|sum_q[39:22]));
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= STATE_IDLE;
+      cordic_start <= 1'b0;
+      angle_done <= 1'b0;
+    end else begin
+      cordic_start <= 1'b0;
+      angle_done <= 1'b0;
+      case (state)
+        STATE_IDLE: begin
+          if (pilot_end)
+            state <= STATE_SCALE;
+        end
+        STATE_SCALE: begin
+          if (fine_fits) begin
+            cordic_start <= 1'b1;
+            state <= STATE_ANGLE;
+          end
+        end
+        default: begin
+          if (cordic_done) begin
+            angle_done <= 1'b1;
+            state <= STATE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  wire [39:0] sum_next_i;
+  wire [39:0] sum_next_q;
+
+  evm_prefix_adder #(.WIDTH(40)) u_sum_i (
+    .a        (sum_i),
+    .b        ({{7{product_i[32]}}, product_i}),
+    .carry_in (1'b0),
+    .sum      (sum_next_i)
+  );
+
+  evm_prefix_adder #(.WIDTH(40)) u_sum_q (
+    .a        (sum_q),
+    .b        ({{7{product_q[32]}}, product_q}),
+    .carry_in (1'b0),
+    .sum      (sum_next_q)
+  );
+
+  always @(posedge clk) begin
+    if (pilot_start) begin
+      sum_i <= 40'sd0;
+      sum_q <= 40'sd0;
+    end else if (product_valid) begin
+      sum_i <= sum_next_i;
+      sum_q <= sum_next_q;
+    end else if ((state == STATE_SCALE) && !coarse_fits) begin
+      sum_i <= sum_i >>> 4;
+      sum_q <= sum_q >>> 4;
+    end else if ((state == STATE_SCALE) && !fine_fits) begin
+      sum_i <= sum_i >>> 1;
+      sum_q <= sum_q >>> 1;
+    end
+  end
+
+  evm_cordic u_cordic (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start     (cordic_start),
+    .x_in      (sum_i[23:0]),
+    .y_in      (sum_q[23:0]),
+    .busy      (),
+    .done      (cordic_done),
+    .magnitude (),
+    .angle     (cordic_angle)
+  );
+
+  // symbol phase
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      phase <= 16'd0;
+    else if (phase_clear)
+      phase <= 16'd0;
+    else if (cordic_done)
+      phase <= cordic_angle;
+    else if (predict_steps == 4'd1)
+      phase <= predict_next[25:10];
+  end
+
+  // phase twiddle index, one cycle behind
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      phase_index <= 10'd0;
+    else
+      phase_index <= phase[15:6] + {9'd0, phase[5]};
+  end
+
+endmodule

@@ -1,0 +1,162 @@
+#!/usr/bin/env python3
+"""Write the pilot and estimate pass cases for the channel-estimate unit testbench from the reference model."""
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
+sys.path.insert(0, ROOT)
+
+from model import backend  # noqa: E402
+from model.tables import AVERAGE_WEIGHT, COMB_SPACING  # noqa: E402
+
+SIZE = 1024
+
+
+def words(re, im):
+    return ((np.asarray(im, dtype=np.int64) & 0xFFFF) << 16) | (np.asarray(re, dtype=np.int64) & 0xFFFF)
+
+
+def halves(word_array):
+    word_array = np.asarray(word_array, dtype=np.int64)
+    re = word_array & 0xFFFF
+    im = (word_array >> 16) & 0xFFFF
+    return np.where(re >= 0x8000, re - 0x10000, re), np.where(im >= 0x8000, im - 0x10000, im)
+
+
+def build_case(generator, code, offset, nr_mode, window, move, slot, symbol, cell_id, m0, exponent,
+               stored_exponent, count, valid, kind):
+    spacing = COMB_SPACING[code]
+    positions = np.arange(offset % spacing, backend.SUBCARRIERS, spacing)
+    k_all = np.asarray(backend.subcarrier_bins(nr_mode))
+    k_ref = k_all[positions]
+
+    # transformed bins, indexed by bin
+    bin_re = generator.integers(-32768, 32767, SIZE, endpoint=True)
+    bin_im = generator.integers(-32768, 32767, SIZE, endpoint=True)
+    memory = generator.integers(0, 1 << 32, 512, dtype=np.int64)
+    if kind == "channel":
+        # a smooth channel seen through the window ramp; the stored estimate is the same
+        # channel a little turned, so the pilot angle is a real measurement
+        turn = 2 * np.pi * 0.013
+        gain = 9000 * np.exp(1j * (0.4 + 0.01 * k_all)) * (1 + 0.2 * np.cos(k_all / 40))
+        signs_a, signs_b = backend.reference_signs(slot, symbol, cell_id, m0, len(positions))
+        reference = ((1 - 2 * signs_a) + 1j * (1 - 2 * signs_b)) / np.sqrt(2)
+        ramp = np.exp(-2j * np.pi * k_ref * window / SIZE)
+        noise = generator.normal(0, 150, len(positions)) + 1j * generator.normal(0, 150, len(positions))
+        received = gain[positions] * np.exp(1j * turn) * reference * ramp + noise
+        bin_re[k_ref % SIZE] = np.round(received.real)
+        bin_im[k_ref % SIZE] = np.round(received.imag)
+        stored = gain * 2.0 ** (exponent - stored_exponent)
+        stored = stored * np.exp(2j * np.pi * k_all * move / SIZE)
+        memory[:300] = words(np.clip(np.round(stored.real), -32768, 32767),
+                             np.clip(np.round(stored.imag), -32768, 32767))
+    stored_re, stored_im = halves(memory[:300])
+
+    # raw estimates at the symbol's own exponent
+    a, b = backend.reference_signs(slot, symbol, cell_id, m0, len(positions))
+    turned_re, turned_im = backend.remove_ramp(bin_re[k_ref % SIZE], bin_im[k_ref % SIZE], k_ref, window)
+    h_re, h_im = backend.raw_estimate(turned_re, turned_im, a, b)
+
+    phase = 0
+    if valid:
+        phase, _, _ = backend.pilot_cpe(h_re, h_im, stored_re[positions], stored_im[positions], k_ref, move,
+                                        spacing)
+    hs_re, hs_im = backend.smooth(h_re, h_im)
+    new_re, new_im = backend.interpolate(hs_re, hs_im, positions, spacing)
+    count_next = min(count + 1, 16)
+    out_re, out_im = backend.average(stored_re, stored_im, new_re, new_im, count_next, k_all, move, phase,
+                                     stored_exponent, exponent)
+
+    expected = memory.copy()
+    expected[:300] = words(out_re, out_im)
+    exponent_word = (1 << 16) | (count_next << 8) | exponent
+    expected[backend.EXPONENT_WORD] = exponent_word
+    weight = AVERAGE_WEIGHT[min(count_next, 16)]
+    info = [code, offset, int(nr_mode), window, move & 0x3F, slot, symbol, cell_id, m0, exponent,
+            stored_exponent, count, phase & 0xFFFF, weight, exponent_word, int(valid)]
+    return words(bin_re, bin_im), memory, expected, info
+
+
+def prediction_steps(generator):
+    """(frequency, first, delta, expected phase) over a run of symbols."""
+    average = 0
+    steps = []
+    for index in range(24):
+        frequency = int(generator.integers(-32768, 32767, endpoint=True))
+        if index > 12:
+            frequency = int(generator.integers(-300, 300))
+        first = index in (0, 9)
+        delta = int(generator.integers(0, 1 << 14))
+        if index % 6 == 5:
+            delta = 0
+        average = backend.update_frequency(average, frequency, first)
+        phase = backend.predict_phase(average, delta)
+        steps.append([frequency & 0xFFFF, int(first), delta, phase & 0xFFFF])
+    return steps
+
+
+def sequence_vectors():
+    """Sign bits of the first 48 used elements for a few (slot, symbol, cell, m0, stride)."""
+    settings = [(0, 0, 0, 85, 1), (19, 6, 503, 85, 1), (7, 4, 301, 0, 2), (11, 2, 88, 255, 3), (3, 1, 17, 1, 1),
+                (19, 0, 0, 12, 3)]
+    lines = []
+    for slot, symbol, cell_id, m0, stride in settings:
+        a, b = backend.reference_signs(slot, symbol, cell_id, m0, 48 * stride)
+        bits = 0
+        for element in range(48):
+            bits |= (int(a[element * stride]) << (2 * element + 1)) | (int(b[element * stride]) << (2 * element))
+        lines += [slot, symbol, cell_id, m0, stride, bits >> 64, (bits >> 32) & 0xFFFFFFFF, bits & 0xFFFFFFFF]
+    return lines
+
+
+def build_cases():
+    generator = np.random.default_rng(31415)
+    settings = [
+        # code, v, nr, d, move, slot, symbol, cell, m0, E, E_H, n, valid, kind
+        (3, 0, False, 0, 0, 0, 0, 0, 85, 9, 9, 0, False, "channel"),
+        (3, 3, False, 16, 0, 0, 4, 1, 85, 9, 9, 1, True, "channel"),
+        (3, 7, False, 8, -5, 7, 0, 301, 85, 10, 9, 2, True, "channel"),
+        (3, 5, True, 16, 9, 19, 4, 503, 85, 8, 10, 15, True, "channel"),
+        (2, 1, False, 16, 3, 3, 1, 17, 0, 12, 12, 3, True, "channel"),
+        (2, 5, False, 0, -16, 11, 6, 88, 255, 7, 11, 16, True, "random"),
+        (1, 1, False, 4, 1, 5, 2, 250, 12, 11, 11, 1, True, "channel"),
+        (1, 0, True, 16, -2, 2, 3, 99, 110, 13, 15, 0, False, "random"),
+        (0, 0, False, 16, 0, 1, 0, 444, 85, 9, 8, 1, True, "channel"),
+        (0, 6, True, 3, 16, 18, 5, 12, 1, 6, 0, 12, True, "random"),
+        (3, 2, False, 16, 4, 9, 0, 7, 85, 15, 0, 4, True, "random"),
+        (3, 4, False, 12, -7, 14, 4, 400, 85, 0, 15, 7, True, "random"),
+        (2, 0, False, 16, 2, 4, 4, 21, 85, 9, 9, 0, True, "channel"),
+        (0, 0, True, 0, -1, 0, 0, 0, 0, 9, 9, 0, True, "channel"),
+    ]
+    return [build_case(generator, *setting) for setting in settings], prediction_steps(generator)
+
+
+def write_words(path, values, digits):
+    with open(path, "w") as handle:
+        for value in values:
+            handle.write(f"{int(value) & ((1 << (4 * digits)) - 1):0{digits}x}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folder")
+    folder = parser.parse_args().folder
+    os.makedirs(folder, exist_ok=True)
+    cases, steps = build_cases()
+    for index, (bins, memory, expected, info) in enumerate(cases):
+        write_words(os.path.join(folder, f"case{index}_bins.hex"), bins, 8)
+        write_words(os.path.join(folder, f"case{index}_memory.hex"), memory, 8)
+        write_words(os.path.join(folder, f"case{index}_expected.hex"), expected, 8)
+        write_words(os.path.join(folder, f"case{index}_info.hex"), info, 8)
+    write_words(os.path.join(folder, "prediction.hex"), [value for step in steps for value in step], 8)
+    write_words(os.path.join(folder, "sequence.hex"), sequence_vectors(), 8)
+    with open(os.path.join(folder, "count"), "w") as handle:
+        handle.write(f"{len(cases)} {len(steps)}\n")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,202 @@
+#!/usr/bin/env python3
+"""Write the front-end unit cases: samples, configuration events and the model's captures."""
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
+sys.path.insert(0, ROOT)
+
+from model import fft, frontend  # noqa: E402
+from model.registers import Config, SymbolRow  # noqa: E402
+
+CYCLES_PER_SAMPLE = 5
+
+
+def symbol_table(reference_symbols=(0, 4)):
+    # reference and data on the listed symbols, data elsewhere, two slots a subframe
+    rows = []
+    for t in range(14):
+        if t % 7 in reference_symbols:
+            rows.append(SymbolRow(type=2, mod=t % 4, offset=t % 6))
+        else:
+            rows.append(SymbolRow(type=1, mod=(t + 1) % 4, offset=0))
+    return rows
+
+
+def ofdm_signal(generator, symbols, level, delay, frequency, lead):
+    # random bodies with true cyclic prefixes on the LTE grid, started `lead` samples after the
+    # first sample and `delay` samples late (negative: early), then turned by a carrier offset
+    parts = []
+    for index in range(symbols):
+        length = frontend.cp_length(index % 7)
+        body = generator.normal(0, level, fft.SIZE) + 1j * generator.normal(0, level, fft.SIZE)
+        parts.append(np.concatenate([body[-length:], body]))
+    wave = np.concatenate(parts)
+    start = lead + delay
+    total = lead + len(wave) + 64
+    samples = generator.normal(0, level / 8, total) + 1j * generator.normal(0, level / 8, total)
+    if start >= 0:
+        samples[start:start + len(wave)] = wave[:total - start]
+    else:
+        samples[:len(wave) + start] = wave[-start:]
+    turn = np.exp(2j * np.pi * frequency * np.arange(total) / frontend.SAMPLE_RATE)
+    samples = samples * turn
+    i = np.clip(np.round(samples.real), -32768, 32767).astype(np.int64)
+    q = np.clip(np.round(samples.imag), -32768, 32767).astype(np.int64)
+    return i, q
+
+
+def config_words(config, start):
+    symtab = 0
+    for t, row in enumerate(config.symtab):
+        symtab |= row.to_word() << (7 * t)
+    return [int(config.run), int(config.nr_mode), int(config.track), config.nco_step & 0xFFFFFFF,
+            config.window, config.frame_offset, config.comb_code, config.ref_start, config.cell_id,
+            config.rb_mask, config.meas_len, int(start), symtab]
+
+
+def run_case(directory, i, q, frames, events):
+    # frames: sample indices with the frame strobe; events: (sample index, Config, start),
+    # each applied before its sample
+    os.makedirs(directory, exist_ok=True)
+    model = frontend.Frontend()
+    pending = sorted(events, key=lambda event: event[0])
+    captured = []
+    writes = []
+    for index in range(len(i)):
+        while pending and pending[0][0] == index:
+            _, config, start = pending.pop(0)
+            model.accept(config, start)
+        handed = model.push(int(i[index]), int(q[index]), index in frames)
+        if handed is not None:
+            captured.append(handed)
+
+    # every capture write in order, the unfinished last symbol's included
+    images = [(symbol.descriptor, symbol.buffer, symbol.samples_i, symbol.samples_q, frontend.SIZE + 200)
+              for symbol in captured]
+    if model.current is not None:
+        d = model.current["descriptor"]
+        images.append((d, model.capture_sel, model.current["samples_i"], model.current["samples_q"],
+                       model.count - 1 - d.cp_start))
+    for d, buffer, samples_i, samples_q, reached in images:
+        for n in range(d.first, min(frontend.last_written(d.length, d.window), reached) + 1):
+            location = frontend.location(n, d.length, d.window)
+            word = (int(samples_q[n]) & 0xFFFF) << 16 | (int(samples_i[n]) & 0xFFFF)
+            writes.append(buffer << 42 | fft.bank(location) << 40 | fft.address(location) << 32 | word)
+
+    with open(os.path.join(directory, "samples.hex"), "w") as f:
+        for index in range(len(i)):
+            frame = 1 if index in frames else 0
+            f.write(f"{frame << 32 | (int(q[index]) & 0xFFFF) << 16 | (int(i[index]) & 0xFFFF):09x}\n")
+
+    with open(os.path.join(directory, "config.txt"), "w") as f:
+        for index, config, start in sorted(events, key=lambda event: event[0]):
+            f.write(" ".join(f"{value:x}" for value in [index] + config_words(config, start)) + "\n")
+
+    with open(os.path.join(directory, "writes.hex"), "w") as f:
+        for word in writes:
+            f.write(f"{word:011x}\n")
+
+    # per symbol: descriptor, M0, CP sums and results
+    with open(os.path.join(directory, "symbols.txt"), "w") as f:
+        for symbol in captured:
+            d = symbol.descriptor
+            early, late, _, powers = frontend.cp_sums(symbol.samples_i, symbol.samples_q, d.length, d.first)
+            assert (early, late) == (symbol.early, symbol.late)
+            fields = [d.slot, d.symbol, d.number, int(d.cp_long), d.window, d.move & 0x3F, d.delta,
+                      int(d.grid_first), d.type, d.mod, d.comb_offset, d.comb_code, d.ref_start, d.cell_id,
+                      d.rb_mask, int(d.nr_mode), int(d.meas), int(d.meas_first), int(d.meas_last),
+                      d.meas_index, symbol.buffer, symbol.peak,
+                      symbol.early[0] & (2**40 - 1), symbol.early[1] & (2**40 - 1),
+                      symbol.late[0] & (2**40 - 1), symbol.late[1] & (2**40 - 1),
+                      symbol.cp.tau & 0xFFFF, symbol.cp.frequency & 0xFFFF,
+                      powers[0], powers[1]]
+            f.write(" ".join(f"{value:x}" for value in fields) + "\n")
+
+    # buffer image at each hand-off, in location order
+    with open(os.path.join(directory, "buffers.hex"), "w") as f:
+        for symbol in captured:
+            for location in range(fft.SIZE):
+                word = (int(symbol.im[location]) & 0xFFFF) << 16 | (int(symbol.re[location]) & 0xFFFF)
+                f.write(f"{word:08x}\n")
+
+    with open(os.path.join(directory, "counts.txt"), "w") as f:
+        f.write(f"{len(i)} {len(events)} {len(writes)} {len(captured)}\n")
+
+    moves = [symbol.descriptor.move for symbol in captured]
+    taus = [symbol.cp.tau for symbol in captured]
+    print(f"{os.path.basename(directory)}: {len(i)} samples, {len(captured)} symbols, "
+          f"{len(writes)} writes, moves {moves}, tau {taus}")
+
+
+def base_config(**fields):
+    config = Config(run=True, symtab=symbol_table())
+    for name, value in fields.items():
+        setattr(config, name, value)
+    return config
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("out")
+    arguments = parser.parse_args()
+    generator = np.random.default_rng(20240611)
+    names = []
+
+    # d = 0, residual carrier offset, no tracking
+    lead = 40
+    i, q = ofdm_signal(generator, 10, 3000, 0, 1200.0, lead)
+    config = base_config(window=0, nco_step=frontend.nco_step(1000.0))
+    run_case(os.path.join(arguments.out, "window0"), i, q, {lead}, [(0, config, False)])
+    names.append("window0")
+
+    # d = 8, frame offset, signal 9 samples late, tracking on, measurement of three symbols
+    lead = 30
+    i, q = ofdm_signal(generator, 14, 4000, 9 + 37, -2500.0, lead)
+    config = base_config(window=8, frame_offset=37, track=True, nco_step=frontend.nco_step(-2000.0), meas_len=3)
+    run_case(os.path.join(arguments.out, "late_track"), i, q, {lead}, [(0, config, True)])
+    names.append("late_track")
+
+    # d = 16 (WINDOW 20 acts as 16), signal 7 samples early, tracking on
+    lead = 60
+    i, q = ofdm_signal(generator, 14, 2500, -7, 300.0, lead)
+    config = base_config(window=20, track=True)
+    run_case(os.path.join(arguments.out, "early_track"), i, q, {lead}, [(0, config, False)])
+    names.append("early_track")
+
+    # configuration changes: NCO step and window in mid-run, a measurement armed late,
+    # then run cleared and the grid restarted on a later frame strobe
+    lead = 20
+    i, q = ofdm_signal(generator, 12, 30000, 0, 7000.0, lead)
+    first = base_config(window=4, nco_step=frontend.nco_step(6500.0), meas_len=2)
+    second = base_config(window=12, nco_step=frontend.nco_step(7100.0), meas_len=2, nr_mode=True,
+                         cell_id=301, ref_start=17, comb_code=1, rb_mask=0x0F0F0F0)
+    stopped = base_config(run=False, window=12)
+    restarted = base_config(window=2, frame_offset=5, nco_step=frontend.nco_step(-300.0))
+    events = [(0, first, False), (lead + 1500, second, True), (lead + 5000, stopped, False),
+              (lead + 6800, restarted, True)]
+    run_case(os.path.join(arguments.out, "config_change"), i, q, {lead, lead + 7000, lead + 8000}, events)
+    names.append("config_change")
+
+    # CORDIC vectors: corners of the 24-bit range and random vectors
+    corners = [(0, 0), (1, 0), (-1, 0), (0, 1), (0, -1), (-(1 << 23), 0), (-(1 << 23), -(1 << 23)),
+               ((1 << 23) - 1, (1 << 23) - 1), (-(1 << 23), (1 << 23) - 1), ((1 << 22) - 1, -(1 << 22)),
+               (-5, 3), (-5, -3), (12345, -1)]
+    vectors = corners + [tuple(int(v) for v in generator.integers(-(1 << 23), 1 << 23, 2)) for _ in range(400)]
+    vectors += [tuple(int(v) for v in generator.integers(-(1 << 10), 1 << 10, 2)) for _ in range(100)]
+    with open(os.path.join(arguments.out, "cordic.hex"), "w") as f:
+        for x, y in vectors:
+            magnitude, angle = frontend.cordic(x, y)
+            f.write(f"{x & 0xFFFFFF:06x}{y & 0xFFFFFF:06x}{magnitude:07x}{angle & 0xFFFF:04x}\n")
+    print(f"cordic: {len(vectors)} vectors")
+
+    with open(os.path.join(arguments.out, "cases.txt"), "w") as f:
+        f.write("\n".join(names) + "\n")
+
+
+if __name__ == "__main__":
+    main()
