@@ -74,7 +74,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=orders",
+      "+test=offsets",
+      "+test=level_step",
+      "+test=fullscale",
+      "+test=config_change",
+      "+test=map",
+      "+test=apb +case=nr",
+      "+test=resets +case=cp_mix",
+      "+test=backpressure +case=early"
     ]
   },
   "spec": "doc/plan.rst",

@@ -50,7 +50,9 @@ accesses complete in the first access cycle. Memory accesses hold
 Registers
 =========
 
-Configuration registers are read-write in the ``pclk`` domain. They reach the
+Configuration registers are read-write in the ``pclk`` domain. The core takes
+an applied configuration a few cycles after the ``APPLY`` write, through the
+crossing; software sees it taken when ``STATUS.pending`` clears. They reach the
 core only through ``APPLY``: a write of ``APPLY.apply`` copies them all into a
 shadow, which stays frozen with ``STATUS.pending`` set until the core has taken
 it. Writes to configuration registers while pending change only the registers,
@@ -126,7 +128,10 @@ field  data
 =====  ===============================================================
 
 Unused bits are 0. The dump of a measurement is 300 dump words, subcarriers 0
-to 299 in order, after the record of its last symbol.
+to 299 in order, after the record of its last symbol. A record that is ready
+while the dump waits for FIFO space goes ahead of the remaining dump words, so
+records and dump words can interleave at record boundaries. Records stay in
+order and whole, and so do dump words.
 
 Where requests meet
 ===================
@@ -152,7 +157,8 @@ apply and a capture start                  An apply taken by the core before a s
                                            to that symbol's front-end and back-end fields, else to the next.
 start and a running dump                   The measurement begins at the first reference symbol that starts
                                            after the dump has ended.
-``rst_n`` alone                            The core stops: ``res_valid`` falls, ``smp_valid`` is ignored, the
+``rst_n`` alone                            The core stops: ``res_valid`` falls within six ``clk`` edges (the
+                                           reset passes a synchronizer), ``smp_valid`` is ignored, the
                                            FIFO and the grid clear, the estimate becomes invalid. APB register
                                            accesses go on; memory accesses and ``APPLY`` return
                                            ``apb_pslverr``. A memory access in flight when ``rst_n`` falls

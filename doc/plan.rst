@@ -465,21 +465,36 @@ reads a cycle, then the back end's reads. The roles swap at every symbol end.
 Back-end passes
 ---------------
 
-Each pass that uses a 512x32 macro leaves at least one cycle in three of that
-macro for an APB access, except the estimate pass, which holds the channel
-memory for about 320 cycles once per reference symbol.
+APB accesses to the channel memory use port 0 at all times. The pilot and data
+passes read it on port 1 only, so an APB access there waits at most one cycle
+(when port 1 reads the same word). The estimate pass holds both ports for
+about 320 to 360 cycles once per reference symbol, word 450 included, and an
+APB access then waits for its end. The accumulator memory serves the data pass
+first (two cycles in three), then the dump (one word every four cycles or
+more), then APB.
 
-================  ====================================  ============================  ======================
+================  ====================================  ============================  ==========================
 pass              symbol buffer                         channel memory                accumulator memory
-================  ====================================  ============================  ======================
-pilot             one pilot bin a slot, slots 0-1       port 1 reads, slot 2 free     not used
+================  ====================================  ============================  ==========================
+pilot             one pilot bin a cycle                 port 1 reads, port 0 for APB  not used
 estimate          reference bins, ahead of the writes   port 1 reads, port 0 writes   not used
-data              in-band, lower, upper bin per triple  slots 0-1 read, slot 2 free   slot 0 read, slot 2 write, slot 1 free
-dump              not used                              not used                      slot 0 read, slots 1-2 free
-================  ====================================  ============================  ======================
+data              in-band, lower, upper bin per triple  port 1 reads, port 0 for APB  read, write 5 cycles later,
+                                                                                      one cycle in three free
+dump              not used                              not used                      one read, then free cycles
+================  ====================================  ============================  ==========================
 
-An APB memory access therefore waits at most about 330 core cycles plus the
-crossing, and never for ``res_ready``.
+An APB memory access therefore waits at most about 360 core cycles plus the
+crossing, and never for ``res_ready``. A memory request is answered three core
+cycles after it is granted.
+
+Every symbol gets a data pass, excluded and reference-only symbols too, so
+every record carries ACLR powers. The pilot pass runs whenever the estimate is
+valid, on a measurement's first reference symbol too, where it only gives the
+reported phase. The data pass starts at the estimate pass's last read. On a
+reference symbol the passes take 1,436 cycles at most (pilot pass and angle
+160, estimate pass 333 to 360, data pass with the equalizer's tail 949),
+36 over the 1,400 planned. The CORDIC takes 32 cycles, and nine-neighbour
+smoothing needs five references of look-ahead at comb spacing 6.
 
 Unit interfaces
 ===============
@@ -511,11 +526,11 @@ from - to              signals                                   protocol
 =====================  ========================================  ==========================================
 front end - buffer     ``cap_we``, ``cap_bank[1:0]``,            one capture write a cycle into the
                        ``cap_addr[7:0]``, ``cap_data[31:0]``     capturing buffer
-CP sync - buffer       ``cp_re``, ``cp_bank``, ``cp_addr``,      read of the capturing buffer, data two
-                       ``cp_rdata``                              cycles after the request
+CP sync - buffer       ``cp_re``, ``cp_bank``, ``cp_addr``,      read of the capturing buffer, data
+                       ``cp_rdata``                              right after edge E + 4
 front end - buffer     ``capture_sel`` (0: A captures)           swaps at the hand-off
-FFT - buffer           ``fft_rd_en[3:0]``, ``fft_rd_addr[31:0]``  index = bank; data two cycles after
-                       ``fft_rd_data[127:0]``, ``fft_wr_en[3:0]``,  the request
+FFT - buffer           ``fft_rd_en[3:0]``, ``fft_rd_addr[31:0]``  index = bank; data right after
+                       ``fft_rd_data[127:0]``, ``fft_wr_en[3:0]``,  edge E + 4
                        ``fft_wr_addr[31:0]``, ``fft_wr_data[127:0]``
 back end - buffer      ``be_rd_en``, ``be_rd_bank[1:0]``,         reads of the transforming buffer when the
                        ``be_rd_addr[7:0]``, ``be_rd_data[31:0]``  FFT is idle
@@ -530,6 +545,23 @@ control - core         configuration fields, ``cfg_update``,      core-domain co
                        ``mem_we``, ``mem_addr``, ``mem_wdata``,
                        ``mem_ack``, ``mem_rdata``; status
 =====================  ========================================  ==========================================
+
+The symbol buffer samples every request at edge E with its multiplexer
+register; the wrapper's pin registers take it at E + 1 and the macro acts at
+E + 2. Read data leaves the wrapper's read register at E + 3 and the buffer's
+output register at E + 4. A CP read is made at edge 6 of its copy's path, one
+edge before the capture write of the same location at edge 7.
+
+The FFT's ``busy`` rises at the edge that samples ``start``, which is ignored
+while busy. ``done`` is a one-cycle pulse one edge after the last write leaves
+the FFT, and the exponent is final from ``done`` until the next ``start``.
+``start_max`` is an unsigned magnitude (0 to 32,768). Butterflies go in
+ascending order within a stage; with one or two multipliers they issue in the
+first one or two cycles of every three.
+
+The equalizer takes one element every three cycles (or a multiple of three),
+and its settings with the pass's first element. It has 35 cycles of latency
+and the slicer one.
 
 The symbol descriptor carries slot, symbol, symbol number, CP length, window
 advance, the applied move tau, delta, M0, the symbol-table row, the comb

@@ -414,12 +414,13 @@ module evm_capture (
         meas_armed <= 1'b0;
       end
 
-      if (in_idle) begin
-        meas_active <= 1'b0;
-      end else if (meas_begin) begin
+      // at a frame offset of 0 the first symbol begins while the grid is still idle
+      if (meas_begin) begin
         meas_active <= ~meas_single;
         meas_index <= 10'd1;
         meas_last_index <= meas_last_configured;
+      end else if (in_idle) begin
+        meas_active <= 1'b0;
       end else if (symbol_begin & meas_active) begin
         meas_active <= ~meas_continued_last;
         meas_index <= meas_index + 10'd1;

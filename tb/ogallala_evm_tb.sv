@@ -1,0 +1,1122 @@
+// Self-checking top-level testbench of ogallala_evm
+`timescale 1ns/1ps
+
+module ogallala_evm_tb;
+
+  localparam int MAX_SAMPLES = 131072;
+  localparam int MAX_WRITES = 8192;
+  localparam int MAX_WORDS = 32768;
+  localparam int SYMBOL_PERIOD = 5480;
+  localparam int APB_HANG = 20000;
+
+  // register map
+  localparam logic [13:0] ID_ADDR = 14'h000;
+  localparam logic [13:0] CTRL_ADDR = 14'h004;
+  localparam logic [13:0] NCO_STEP_ADDR = 14'h008;
+  localparam logic [13:0] WINDOW_ADDR = 14'h00C;
+  localparam logic [13:0] FRAME_ADDR = 14'h010;
+  localparam logic [13:0] REF_ADDR = 14'h014;
+  localparam logic [13:0] RB_MASK_ADDR = 14'h018;
+  localparam logic [13:0] MEAS_LEN_ADDR = 14'h01C;
+  localparam logic [13:0] APPLY_ADDR = 14'h020;
+  localparam logic [13:0] STATUS_ADDR = 14'h024;
+  localparam logic [13:0] DROPPED_ADDR = 14'h028;
+  localparam logic [13:0] SYMBOLS_ADDR = 14'h02C;
+  localparam logic [13:0] SYMTAB_ADDR = 14'h040;
+  localparam logic [13:0] CHANNEL_BASE = 14'h1000;
+  localparam logic [13:0] ACCUM_BASE = 14'h2000;
+  localparam logic [31:0] ID_VALUE = 32'h0E7A_0100;
+
+  // ports
+  logic        clk;
+  logic        rst_n;
+  logic [15:0] smp_i;
+  logic [15:0] smp_q;
+  logic        smp_valid;
+  logic        smp_frame;
+  logic [63:0] res_data;
+  logic        res_valid;
+  logic        res_ready;
+  logic        pclk;
+  logic        presetn;
+  logic [13:0] apb_paddr;
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        scan_en;
+  logic        test_mode;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  ogallala_evm dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .smp_i       (smp_i),
+    .smp_q       (smp_q),
+    .smp_valid   (smp_valid),
+    .smp_frame   (smp_frame),
+    .res_data    (res_data),
+    .res_valid   (res_valid),
+    .res_ready   (res_ready),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_paddr   (apb_paddr),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // clocks
+  real clk_period;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 13.02;
+    clk = 1'b0;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // pclk starts off phase so that the two clocks drift against each other
+  initial begin
+    pclk = 1'b0;
+    #3.7;
+    forever #10 pclk = ~pclk;
+  end
+
+  longint clk_cycle = 0;
+
+  always @(posedge clk)
+    clk_cycle <= clk_cycle + 1;
+
+  // verdict
+  int misses = 0;
+
+  function automatic void miss(input string text);
+    misses++;
+    if (misses <= 30)
+      $display("MISS at %0t ns: %s", $time, text);
+  endfunction
+
+  task automatic finish_run();
+    if (misses > 30)
+      $display("%0d misses in all", misses);
+    if (misses == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // run selection
+  string test_name;
+  string case_name;
+  bit figure_run;
+  bit apb_run;
+  bit reset_run;
+  bit pressure_run;
+  bit pending_run;
+
+  // case files
+  logic [35:0] sample_mem [0:MAX_SAMPLES-1];
+  logic [71:0] write_mem [0:MAX_WRITES-1];
+  logic [63:0] expect_mem [0:MAX_WORDS-1];
+  logic [31:0] count_mem [0:2];
+  int sample_count;
+  int write_count;
+  int expect_count;
+  longint sample_edge [0:MAX_SAMPLES-1];
+  longint watchdog_cycles = 64'd2000000;
+
+  task automatic load_case();
+    string folder;
+    int handle;
+    folder = {"tests/cases/", case_name, "/"};
+    handle = $fopen({folder, "counts.hex"}, "r");
+    if (handle == 0) begin
+      miss({"case ", case_name, " has no counts.hex"});
+      finish_run();
+    end
+    $fclose(handle);
+    $readmemh({folder, "counts.hex"}, count_mem);
+    sample_count = count_mem[0];
+    write_count = count_mem[1];
+    expect_count = count_mem[2];
+    if (sample_count > MAX_SAMPLES || write_count > MAX_WRITES || expect_count > MAX_WORDS) begin
+      miss($sformatf("case %s is larger than the bench's tables", case_name));
+      finish_run();
+    end
+    if (sample_count > 0)
+      $readmemh({folder, "samples.hex"}, sample_mem, 0, sample_count - 1);
+    if (write_count > 0)
+      $readmemh({folder, "apb.hex"}, write_mem, 0, write_count - 1);
+    if (expect_count > 0)
+      $readmemh({folder, "expect.hex"}, expect_mem, 0, expect_count - 1);
+    watchdog_cycles = 12 * sample_count + 80 * write_count + 30 * SYMBOL_PERIOD;
+    $display("case %s: %0d samples, %0d APB writes, %0d result words", case_name, sample_count, write_count,
+             expect_count);
+  endtask
+
+  // watchdog
+  always @(posedge clk) begin
+    if (clk_cycle == watchdog_cycles) begin
+      miss("watchdog: the run did not finish in time");
+      finish_run();
+    end
+  end
+
+  // Register and memory images
+  // The bench keeps what it has written, so that reads can be checked and registers restored.
+  logic [31:0] register_image [0:31];
+  logic [31:0] channel_image [0:511];
+  bit          channel_known [0:511];
+  logic [31:0] accum_image [0:511];
+  bit          accum_known [0:511];
+
+  function automatic logic [31:0] reset_value(input int index);
+    case (index)
+      3: reset_value = 32'd8;
+      5: reset_value = 32'h0000_5503;
+      6: reset_value = 32'h01FF_FFFF;
+      7: reset_value = 32'd1;
+      default: reset_value = 32'h0;
+    endcase
+  endfunction
+
+  // readable bits of each read-write register
+  function automatic logic [31:0] register_mask(input int index);
+    case (index)
+      1: register_mask = 32'h0000_0007;
+      2: register_mask = 32'h0FFF_FFFF;
+      3: register_mask = 32'h0000_001F;
+      4: register_mask = 32'h0003_FFFF;
+      5: register_mask = 32'h01FF_FF03;
+      6: register_mask = 32'h01FF_FFFF;
+      7: register_mask = 32'h0000_03FF;
+      default: register_mask = (index >= 16 && index <= 29) ? 32'h0000_007F : 32'h0;
+    endcase
+  endfunction
+
+  function automatic bit is_config(input int index);
+    is_config = (index >= 1 && index <= 7) || (index >= 16 && index <= 29);
+  endfunction
+
+  // what a read returns after a write of value
+  function automatic logic [31:0] read_after_write(input int index, input logic [31:0] value);
+    read_after_write = value & register_mask(index);
+    if (index == 3 && read_after_write > 32'd16)
+      read_after_write = 32'd16;
+  endfunction
+
+  function automatic void clear_images();
+    clear_registers_image();
+    for (int word = 0; word < 512; word++) begin
+      channel_known[word] = 1'b0;
+      accum_known[word] = 1'b0;
+    end
+  endfunction
+
+  function automatic void note_write(input logic [13:0] address, input logic [31:0] value);
+    if (address[13:12] == 2'b01) begin
+      channel_image[address[10:2]] = value;
+      channel_known[address[10:2]] = 1'b1;
+    end else if (address[13:12] >= 2'b10) begin
+      accum_image[address[10:2]] = value;
+      accum_known[address[10:2]] = 1'b1;
+    end else if (address[13:7] == 7'd0 && is_config(address[6:2])) begin
+      register_image[address[6:2]] = value;
+    end
+  endfunction
+
+  // APB master
+  // Every task below starts and ends 1 ns after a pclk edge. pready, prdata and pslverr are read there,
+  // so what is seen is what the slave presents at the next edge.
+  bit apb_lock = 1'b0;
+  int memory_wait_most = 0;
+
+  task automatic apb_cycle(input bit write, input logic [13:0] address, input logic [31:0] data,
+                           output logic [31:0] read_data, output bit error, output int waited);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(posedge pclk);
+    #1;
+    apb_penable = 1'b1;
+    waited = 0;
+    while (!apb_pready) begin
+      @(posedge pclk);
+      #1;
+      waited++;
+      if (waited == APB_HANG) begin
+        miss($sformatf("APB access to 0x%04h never completed", address));
+        finish_run();
+      end
+    end
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    @(posedge pclk);
+    #1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  task automatic apb_access(input bit write, input logic [13:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit error, output int waited);
+    while (apb_lock)
+      @(posedge pclk);
+    apb_lock = 1'b1;
+    @(posedge pclk);
+    #1;
+    apb_cycle(write, address, data, read_data, error, waited);
+    apb_lock = 1'b0;
+  endtask
+
+  function automatic void check_wait(input logic [13:0] address, input int waited);
+    // Register accesses complete in the first access cycle. Memory accesses wait at most about
+    // 330 core cycles plus the crossing: 450 core cycles and 12 pclk cycles are allowed.
+    if (address[13:12] == 2'b00) begin
+      if (waited != 0)
+        miss($sformatf("register access to 0x%04h took %0d wait cycles", address, waited));
+    end else begin
+      if (waited > memory_wait_most)
+        memory_wait_most = waited;
+      if (waited * 20.0 > 450.0 * clk_period + 240.0)
+        miss($sformatf("memory access to 0x%04h waited %0d pclk cycles", address, waited));
+    end
+  endfunction
+
+  task automatic apb_write(input logic [13:0] address, input logic [31:0] data, input bit error_expected);
+    logic [31:0] ignored;
+    bit error;
+    int waited;
+    apb_access(1'b1, address, data, ignored, error, waited);
+    if (error != error_expected)
+      miss($sformatf("write of 0x%08h to 0x%04h: pslverr %0d, expected %0d", data, address, error, error_expected));
+    if (!error_expected)
+      check_wait(address, waited);
+    if (!error)
+      note_write(address, data);
+  endtask
+
+  task automatic apb_read(input logic [13:0] address, output logic [31:0] data, input bit error_expected);
+    bit error;
+    int waited;
+    apb_access(1'b0, address, 32'h0, data, error, waited);
+    if (error != error_expected)
+      miss($sformatf("read of 0x%04h: pslverr %0d, expected %0d", address, error, error_expected));
+    if (!error_expected)
+      check_wait(address, waited);
+  endtask
+
+  task automatic apb_read_check(input logic [13:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    apb_read(address, data, 1'b0);
+    if (data !== expected)
+      miss($sformatf("%s: 0x%04h reads 0x%08h, expected 0x%08h", what, address, data, expected));
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    apb_read(STATUS_ADDR, status, 1'b0);
+  endtask
+
+  // An APPLY is followed by a wait for the core to take it, with the samples held, so that it lands
+  // between the same two samples as in the model.
+  task automatic wait_apply_taken();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    read_status(status);
+    while (status[0]) begin
+      polls++;
+      if (polls == 200) begin
+        miss("STATUS.pending did not clear while samples were held");
+        return;
+      end
+      read_status(status);
+    end
+  endtask
+
+  // case writes
+  int write_next = 0;
+
+  task automatic case_write(input int number);
+    logic [13:0] address;
+    logic [31:0] data;
+    address = write_mem[number][45:32];
+    data = write_mem[number][31:0];
+    apb_write(address, data, 1'b0);
+    if (address == APPLY_ADDR && data[1:0] != 2'b00) begin
+      if (pending_run)
+        writes_while_pending();
+      wait_apply_taken();
+      if (pending_run)
+        restore_registers();
+    end
+  endtask
+
+  // Configuration writes while the shadow is pending must reach only the registers: the second APPLY
+  // fails, and scrambled values are put back before any later APPLY.
+  logic [31:0] saved_step;
+  logic [31:0] saved_mask;
+  logic [31:0] saved_row;
+
+  task automatic writes_while_pending();
+    saved_step = register_image[2];
+    saved_mask = register_image[6];
+    saved_row = register_image[17];
+    apb_write(APPLY_ADDR, 32'h1, 1'b1);
+    apb_write(NCO_STEP_ADDR, ~saved_step, 1'b0);
+    apb_write(RB_MASK_ADDR, ~saved_mask, 1'b0);
+    apb_write(SYMTAB_ADDR + 14'd4, ~saved_row, 1'b0);
+  endtask
+
+  task automatic restore_registers();
+    apb_write(NCO_STEP_ADDR, saved_step, 1'b0);
+    apb_write(RB_MASK_ADDR, saved_mask, 1'b0);
+    apb_write(SYMTAB_ADDR + 14'd4, saved_row, 1'b0);
+  endtask
+
+  // samples
+  int samples_sent = 0;
+
+  task automatic align_clk();
+    @(posedge clk);
+    #1;
+  endtask
+
+  task automatic send_sample(input int number);
+    smp_i = sample_mem[number][15:0];
+    smp_q = sample_mem[number][31:16];
+    smp_frame = sample_mem[number][32];
+    smp_valid = 1'b1;
+    sample_edge[number] = clk_cycle + 1;
+    samples_sent = number + 1;
+    align_clk();
+    smp_valid = 1'b0;
+    smp_frame = 1'b0;
+    repeat (4)
+      align_clk();
+  endtask
+
+  // Play samples first to last - 1 with the case writes that fall due before each.
+  task automatic play(input int first, input int last);
+    for (int number = first; number < last; number++) begin
+      while (write_next < write_count && write_mem[write_next][71:48] <= number) begin
+        case_write(write_next);
+        write_next++;
+        align_clk();
+      end
+      send_sample(number);
+    end
+  endtask
+
+  // result stream
+  bit   drops_allowed = 1'b0;
+  int   words_received = 0;
+  int   records_dropped = 0;
+  int   dump_words_received = 0;
+  int   parse_next = 0;
+  bit   was_stalled = 1'b0;
+  logic [63:0] stalled_word;
+  int   core_reset_edges = 0;
+  bit   judging = 1'b0;
+
+  // result-port rules and the word parser
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_reset_edges = core_reset_edges + 1;
+      parse_next = 0;
+      was_stalled = 1'b0;
+      if (core_reset_edges >= 6 && res_valid)
+        miss("res_valid is high while the core is in reset");
+    end else begin
+      core_reset_edges = 0;
+      if (was_stalled) begin
+        if (!res_valid)
+          miss("res_valid fell before its word moved");
+        else if (res_data !== stalled_word)
+          miss("res_data changed before its word moved");
+      end
+      was_stalled = res_valid && !res_ready;
+      stalled_word = res_data;
+      if (res_valid && res_ready && judging)
+        take_word(res_data, clk_cycle + 1);
+    end
+  end
+
+  function automatic void parse_word(input logic [63:0] word);
+    logic [3:0] kind;
+    logic [3:0] field;
+    kind = word[63:60];
+    field = word[59:56];
+    assert (kind == 4'd1 || kind == 4'd2 || kind == 4'd3)
+      else miss($sformatf("parse: word 0x%016h has type %0d", word, kind));
+    case (kind)
+      4'd1: begin
+        assert (parse_next == 0)
+          else miss($sformatf("parse: header 0x%016h where field %0d was due", word, parse_next));
+        assert (word[59:48] == 12'd0 && word[15:10] == 6'd0)
+          else miss($sformatf("parse: header 0x%016h has unused bits set", word));
+        parse_next = 1;
+      end
+      4'd2: begin
+        assert (parse_next != 0 && field == parse_next[3:0])
+          else miss($sformatf("parse: field %0d where %0d was due", field, parse_next));
+        assert (field == 4'd2 ? word[55:52] == 4'd0 : word[55:48] == 8'd0)
+          else miss($sformatf("parse: field word 0x%016h has unused bits set", word));
+        parse_next = (field == 4'd6) ? 0 : int'(field) + 1;
+      end
+      4'd3: begin
+        assert (parse_next == 0)
+          else miss($sformatf("parse: dump word inside a record, field %0d due", parse_next));
+        assert (word[59:41] == 19'd0)
+          else miss($sformatf("parse: dump word 0x%016h has unused bits set", word));
+      end
+      default: parse_next = 0;
+    endcase
+  endfunction
+
+  // symbol latency, from the symbol's last sample at the port to field 6 of its record
+  int   grid_start = -1;
+  int   frame_offset = 0;
+  int   frames_passed = 0;
+  int   last_position = -1;
+  int   record_position = 0;
+  longint latency_most = 0;
+  int   latency_records = 0;
+
+  function automatic void find_grid_start();
+    logic [31:0] ctrl;
+    logic [31:0] frame;
+    int apply_at;
+    ctrl = 32'h0;
+    frame = 32'h0;
+    apply_at = -1;
+    for (int number = 0; number < write_count && apply_at < 0; number++) begin
+      if (write_mem[number][45:32] == CTRL_ADDR)
+        ctrl = write_mem[number][31:0];
+      if (write_mem[number][45:32] == FRAME_ADDR)
+        frame = write_mem[number][31:0];
+      if (write_mem[number][45:32] == APPLY_ADDR && write_mem[number][1:0] != 2'b00 && ctrl[0])
+        apply_at = int'(write_mem[number][71:48]);
+    end
+    frame_offset = int'(frame[17:0]);
+    for (int number = (apply_at < 0 ? sample_count : apply_at); number < sample_count && grid_start < 0; number++)
+      if (sample_mem[number][32])
+        grid_start = number;
+  endfunction
+
+  function automatic void time_symbol(input logic [63:0] word, input longint moved_at);
+    int last_sample;
+    if (word[63:60] == 4'd1) begin
+      record_position = int'(word[31:27]) * 7 + int'(word[26:24]);
+      if (record_position <= last_position)
+        frames_passed++;
+      last_position = record_position;
+    end else if (word[63:60] == 4'd2 && word[59:56] == 4'd6 && grid_start >= 0) begin
+      last_sample = grid_start + frame_offset + frames_passed * 153600 + (record_position / 7) * 7680 + 1104
+                    + 1096 * (record_position % 7) - 1;
+      if (last_sample >= 0 && last_sample < samples_sent) begin
+        latency_records++;
+        if (moved_at - sample_edge[last_sample] > latency_most)
+          latency_most = moved_at - sample_edge[last_sample];
+      end
+    end
+  endfunction
+
+  // stalls of res_ready
+  longint stall_until = 0;
+  bit     one_in_eight = 1'b0;
+  bit     dump_stall = 1'b0;
+  int     dump_first = -1;
+
+  // The stream is compared as two sequences: records in order, and dump words in order, each dump word
+  // after the record of its measurement's last symbol. A record may pass a dump word that waits for
+  // FIFO space, so the two may interleave at record boundaries.
+  int record_start [0:MAX_WORDS-1];
+  int dump_at [0:MAX_WORDS-1];
+  int dump_behind [0:MAX_WORDS-1];
+  int record_total = 0;
+  int dump_total = 0;
+  int record_pointer = 0;
+  int field_pointer = 0;
+  int dump_pointer = 0;
+
+  function automatic void split_expected();
+    record_total = 0;
+    dump_total = 0;
+    for (int number = 0; number < expect_count; number++)
+      if (expect_mem[number][63:60] == 4'd3) begin
+        dump_at[dump_total] = number;
+        dump_behind[dump_total] = record_total;
+        dump_total++;
+      end else if (expect_mem[number][63:60] == 4'd1) begin
+        record_start[record_total] = number;
+        record_total++;
+      end
+  endfunction
+
+  function automatic void restart_compare();
+    record_pointer = 0;
+    field_pointer = 0;
+    dump_pointer = 0;
+    records_dropped = 0;
+  endfunction
+
+  function automatic bit stream_complete();
+    stream_complete = (record_pointer >= record_total && dump_pointer >= dump_total);
+  endfunction
+
+  function automatic void compare_word(input logic [63:0] word);
+    logic [63:0] expected;
+    if (field_pointer != 0) begin
+      expected = expect_mem[record_start[record_pointer] + field_pointer];
+      if (word !== expected)
+        miss($sformatf("stream: field %0d of record %0d is 0x%016h, expected 0x%016h", field_pointer, record_pointer,
+                       word, expected));
+      field_pointer = (field_pointer == 6) ? 0 : field_pointer + 1;
+      if (field_pointer == 0)
+        record_pointer++;
+    end else if (word[63:60] == 4'd1) begin
+      // Only whole records may go missing, and only at a full FIFO.
+      if (drops_allowed)
+        while (record_pointer < record_total && word !== expect_mem[record_start[record_pointer]]) begin
+          record_pointer++;
+          records_dropped++;
+        end
+      if (record_pointer >= record_total) begin
+        miss($sformatf("stream: extra record 0x%016h", word));
+      end else begin
+        expected = expect_mem[record_start[record_pointer]];
+        if (word !== expected)
+          miss($sformatf("stream: header of record %0d is 0x%016h, expected 0x%016h", record_pointer, word,
+                         expected));
+        field_pointer = 1;
+      end
+    end else if (word[63:60] == 4'd3) begin
+      if (dump_pointer >= dump_total) begin
+        miss($sformatf("stream: extra dump word 0x%016h", word));
+      end else begin
+        expected = expect_mem[dump_at[dump_pointer]];
+        if (word !== expected)
+          miss($sformatf("stream: dump word %0d is 0x%016h, expected 0x%016h", dump_pointer, word, expected));
+        if (!drops_allowed && record_pointer < dump_behind[dump_pointer])
+          miss($sformatf("stream: dump word %0d came before record %0d", dump_pointer, dump_behind[dump_pointer] - 1));
+        dump_pointer++;
+      end
+    end else begin
+      miss($sformatf("stream: word 0x%016h outside a record", word));
+    end
+  endfunction
+
+  function automatic void take_word(input logic [63:0] word, input longint moved_at);
+    parse_word(word);
+    compare_word(word);
+    if (figure_run)
+      time_symbol(word, moved_at);
+    words_received++;
+    if (word[63:60] == 4'd3)
+      dump_words_received++;
+    if (pressure_run)
+      pressure_steps(moved_at);
+  endfunction
+
+  // Back-pressure run. After two records res_ready stays low for three and a half symbol periods, so
+  // that two records fill the FIFO and the next is dropped. From the first dump word it is high one
+  // cycle in eight, with a stall in the dump long enough for the next record to pass the waiting dump.
+  function automatic void pressure_steps(input longint moved_at);
+    if (words_received == 14) begin
+      stall_until = moved_at + 7 * SYMBOL_PERIOD / 2;
+      $display("res_ready low for %0d cycles from cycle %0d", 7 * SYMBOL_PERIOD / 2, moved_at);
+    end
+    if (dump_words_received == 1 && !one_in_eight) begin
+      one_in_eight = 1'b1;
+      $display("res_ready high one cycle in eight from cycle %0d", moved_at);
+    end
+    if (dump_words_received == 40 && !dump_stall) begin
+      dump_stall = 1'b1;
+      stall_until = moved_at + 6000;
+      $display("res_ready low for 6000 cycles in the dump from cycle %0d", moved_at);
+    end
+    if (dump_words_received == 300 && one_in_eight) begin
+      one_in_eight = 1'b0;
+      $display("res_ready high from cycle %0d", moved_at);
+    end
+  endfunction
+
+  initial begin
+    res_ready = 1'b1;
+    forever begin
+      align_clk();
+      if (clk_cycle < stall_until)
+        res_ready = 1'b0;
+      else if (one_in_eight)
+        res_ready = (clk_cycle % 8 == 0);
+      else
+        res_ready = 1'b1;
+    end
+  end
+
+  // dump values of the last dump in the expected stream, and whether a measurement ran after it
+  logic [31:0] dump_value [0:299];
+  bit          accum_final = 1'b0;
+
+  function automatic void find_dumps();
+    int last;
+    last = -1;
+    dump_first = -1;
+    for (int number = 0; number < expect_count; number++)
+      if (expect_mem[number][63:60] == 4'd3) begin
+        if (dump_first < 0)
+          dump_first = number;
+        last = number;
+      end
+    accum_final = 1'b0;
+    if (last >= 299) begin
+      accum_final = 1'b1;
+      for (int subcarrier = 0; subcarrier < 300; subcarrier++)
+        dump_value[subcarrier] = expect_mem[last - 299 + subcarrier][31:0];
+      for (int number = last + 1; number < expect_count; number++)
+        if (expect_mem[number][63:60] == 4'd1 && expect_mem[number][19])
+          accum_final = 1'b0;
+    end
+  endfunction
+
+  // end of a case
+  task automatic wait_stream_end();
+    longint limit;
+    limit = clk_cycle + 6 * SYMBOL_PERIOD + 3000;
+    while (!stream_complete() && clk_cycle < limit)
+      align_clk();
+    repeat (1000)
+      align_clk();
+  endtask
+
+  task automatic end_checks();
+    logic [31:0] data;
+    if (!stream_complete())
+      miss($sformatf("stream: %0d of %0d records and %0d of %0d dump words arrived", record_pointer, record_total,
+                     dump_pointer, dump_total));
+    apb_read_check(DROPPED_ADDR, records_dropped, "DROPPED");
+    read_status(data);
+    if (data[0])
+      miss("STATUS.pending is still set at the end");
+    if (data[1])
+      miss("STATUS says the core is in reset at the end");
+    if (data[5])
+      miss("STATUS says a dump is still running at the end");
+    if (data[7])
+      miss("STATUS reports a symbol overrun");
+    if (record_total > 0 && data[2] !== expect_mem[record_start[record_total - 1]][16])
+      miss($sformatf("STATUS.estimate_valid is %0d at the end", data[2]));
+    for (int word = 300; word < 450; word += 7)
+      if (channel_known[word])
+        apb_read_check(CHANNEL_BASE + 14'(4 * word), channel_image[word], "weight");
+    if (accum_final)
+      for (int subcarrier = 0; subcarrier < 300; subcarrier += 13)
+        apb_read_check(ACCUM_BASE + 14'(4 * subcarrier), dump_value[subcarrier], "accumulator after its dump");
+    if (figure_run) begin
+      apb_read_check(SYMBOLS_ADDR, record_total & 32'hFFFF, "SYMBOLS");
+      $display("symbol latency measured on %0d records", latency_records);
+      $display("FIGURE symbol_cycles %0d", latency_most);
+      if (latency_records == 0)
+        miss("no record could be timed");
+      if (latency_most > SYMBOL_PERIOD)
+        miss($sformatf("a symbol took %0d cycles from its last sample to its record", latency_most));
+    end
+  endtask
+
+  // register map
+  task automatic check_reset_values(input string what);
+    apb_read_check(ID_ADDR, ID_VALUE, what);
+    for (int index = 1; index < 30; index++)
+      if (is_config(index))
+        apb_read_check({7'd0, index[4:0], 2'b00}, reset_value(index), what);
+    apb_read_check(APPLY_ADDR, 32'h0, what);
+    apb_read_check(STATUS_ADDR, 32'h0, what);
+    apb_read_check(DROPPED_ADDR, 32'h0, what);
+    apb_read_check(SYMBOLS_ADDR, 32'h0, what);
+  endtask
+
+  task automatic check_register_map();
+    logic [31:0] patterns [0:2];
+    logic [31:0] status;
+    logic [13:0] address;
+    logic [13:0] holes [0:7];
+    patterns[0] = 32'hFFFF_FFFF;
+    patterns[1] = 32'h5A5A_5A5A;
+    patterns[2] = 32'hA5A5_A5A5;
+    holes[0] = 14'h030;
+    holes[1] = 14'h034;
+    holes[2] = 14'h03C;
+    holes[3] = 14'h078;
+    holes[4] = 14'h07C;
+    holes[5] = 14'h100;
+    holes[6] = 14'h800;
+    holes[7] = 14'hFFC;
+    check_reset_values("reset value");
+
+    // APPLY with neither bit, then APPLY while pending
+    apb_write(APPLY_ADDR, 32'h0, 1'b0);
+    read_status(status);
+    if (status[0])
+      miss("an APPLY with neither bit set made the shadow pending");
+    apb_write(APPLY_ADDR, 32'h1, 1'b0);
+    apb_write(APPLY_ADDR, 32'h1, 1'b1);
+    wait_apply_taken();
+
+    // read back
+    for (int index = 1; index < 30; index++)
+      if (is_config(index))
+        for (int pattern = 0; pattern < 3; pattern++) begin
+          address = {7'd0, index[4:0], 2'b00};
+          apb_write(address, patterns[pattern], 1'b0);
+          apb_read_check(address, read_after_write(index, patterns[pattern]), "read back");
+        end
+    apb_write(WINDOW_ADDR, 32'd16, 1'b0);
+    apb_read_check(WINDOW_ADDR, 32'd16, "read back");
+    apb_write(NCO_STEP_ADDR | 14'h3, 32'h0123_4567, 1'b0);
+    apb_read_check(NCO_STEP_ADDR, 32'h0123_4567, "address bits 1:0 ignored");
+
+    // read-only registers and holes
+    apb_write(ID_ADDR, 32'h0, 1'b0);
+    apb_read_check(ID_ADDR, ID_VALUE, "ID after a write");
+    apb_write(DROPPED_ADDR, 32'hFFFF, 1'b0);
+    apb_read_check(DROPPED_ADDR, 32'h0, "DROPPED after a write");
+    apb_write(SYMBOLS_ADDR, 32'hFFFF, 1'b0);
+    apb_read_check(SYMBOLS_ADDR, 32'h0, "SYMBOLS after a write");
+    for (int hole = 0; hole < 8; hole++) begin
+      apb_write(holes[hole], 32'hFFFF_FFFF, 1'b0);
+      apb_read_check(holes[hole], 32'h0, "undefined offset");
+    end
+
+    // memories, with the word number taken mod 512
+    apb_write(CHANNEL_BASE + 14'(4 * 470), 32'h1357_9BDF, 1'b0);
+    apb_read_check(CHANNEL_BASE + 14'(4 * 470), 32'h1357_9BDF, "channel memory");
+    apb_read_check(CHANNEL_BASE + 14'(4 * (512 + 470)), 32'h1357_9BDF, "channel memory word 982");
+    apb_write(ACCUM_BASE + 14'(4 * 400) + 14'd2, 32'h2468_ACE0, 1'b0);
+    apb_read_check(ACCUM_BASE + 14'(4 * 400), 32'h2468_ACE0, "accumulator memory");
+    apb_write(CHANNEL_BASE + 14'(4 * (512 + 471)), 32'h0F0F_0F0F, 1'b0);
+    apb_read_check(CHANNEL_BASE + 14'(4 * 471), 32'h0F0F_0F0F, "channel memory word 983");
+
+    // presetn alone returns every register to its reset value
+    pulse_presetn();
+    check_reset_values("reset value after presetn");
+  endtask
+
+  task automatic pulse_presetn();
+    while (apb_lock)
+      @(posedge pclk);
+    apb_lock = 1'b1;
+    @(posedge pclk);
+    #1;
+    presetn = 1'b0;
+    repeat (5)
+      @(posedge pclk);
+    #1;
+    presetn = 1'b1;
+    repeat (20)
+      @(posedge pclk);
+    #1;
+    apb_lock = 1'b0;
+    clear_registers_image();
+  endtask
+
+  function automatic void clear_registers_image();
+    for (int index = 0; index < 32; index++)
+      register_image[index] = reset_value(index);
+  endfunction
+
+  // memory traffic through every pass of the case
+  bit traffic_on = 1'b0;
+  int traffic_count = 0;
+
+  task automatic memory_traffic();
+    logic [31:0] data;
+    int word;
+    int step;
+    step = 0;
+    while (traffic_on) begin
+      case (step % 7)
+        0: begin
+          word = 300 + $urandom_range(0, 149);
+          apb_read(CHANNEL_BASE + 14'(4 * word), data, 1'b0);
+          if (channel_known[word] && data !== channel_image[word])
+            miss($sformatf("weight %0d reads 0x%08h, expected 0x%08h", word, data, channel_image[word]));
+        end
+        1: begin
+          word = 451 + $urandom_range(0, 60);
+          apb_write(CHANNEL_BASE + 14'(4 * word), $urandom, 1'b0);
+        end
+        2: begin
+          word = 451 + $urandom_range(0, 60);
+          apb_read(CHANNEL_BASE + 14'(4 * word), data, 1'b0);
+          if (channel_known[word] && data !== channel_image[word])
+            miss($sformatf("channel word %0d reads 0x%08h, expected 0x%08h", word, data, channel_image[word]));
+        end
+        3: begin
+          word = $urandom_range(0, 299);
+          apb_read(ACCUM_BASE + 14'(4 * word), data, 1'b0);
+        end
+        4: begin
+          word = 300 + $urandom_range(0, 211);
+          apb_write(ACCUM_BASE + 14'(4 * word), $urandom, 1'b0);
+        end
+        5: begin
+          word = 300 + $urandom_range(0, 211);
+          apb_read(ACCUM_BASE + 14'(4 * word), data, 1'b0);
+          if (accum_known[word] && data !== accum_image[word])
+            miss($sformatf("accumulator word %0d reads 0x%08h, expected 0x%08h", word, data, accum_image[word]));
+        end
+        default: begin
+          // a weight written again with its own value, while the passes read it
+          word = 300 + $urandom_range(0, 149);
+          if (channel_known[word])
+            apb_write(CHANNEL_BASE + 14'(4 * word), channel_image[word], 1'b0);
+          else
+            apb_read(CHANNEL_BASE + 14'(4 * word), data, 1'b0);
+        end
+      endcase
+      step++;
+      traffic_count++;
+      repeat ($urandom_range(0, 12))
+        @(posedge pclk);
+    end
+  endtask
+
+  // memory reads while the dump is stalled
+  task automatic reads_in_stalled_dump();
+    int subcarrier;
+    wait (dump_stall);
+    for (int read = 0; read < 8; read++) begin
+      subcarrier = $urandom_range(0, 299);
+      apb_read_check(ACCUM_BASE + 14'(4 * subcarrier), expect_mem[dump_first + subcarrier][31:0],
+                     "accumulator during a stalled dump");
+    end
+    if (clk_cycle >= stall_until)
+      miss("the dump stall ended before its memory reads did");
+  endtask
+
+  // core reset alone, in mid-traffic
+  bit release_due = 1'b0;
+
+  task automatic core_reset_side();
+    logic [31:0] data;
+    bit error;
+    int waited;
+    apb_write(CHANNEL_BASE + 14'(4 * 460), 32'h1234_5678, 1'b0);
+    fork
+      apb_access(1'b0, CHANNEL_BASE + 14'(4 * 461), 32'h0, data, error, waited);
+      begin
+        wait (apb_psel && apb_penable);
+        rst_n = 1'b0;
+      end
+    join
+    if (!error)
+      miss("a memory access in flight when rst_n fell completed without pslverr");
+    repeat (10)
+      @(posedge pclk);
+    read_status(data);
+    if (!data[1])
+      miss("STATUS does not say the core is in reset");
+    apb_read_check(ID_ADDR, ID_VALUE, "ID in core reset");
+    apb_write(FRAME_ADDR, 32'h0002_ABCD, 1'b0);
+    apb_read_check(FRAME_ADDR, 32'h0002_ABCD, "register in core reset");
+    apb_write(CHANNEL_BASE + 14'(4 * 460), 32'hDEAD_0001, 1'b1);
+    apb_read(CHANNEL_BASE + 14'(4 * 460), data, 1'b1);
+    apb_read(ACCUM_BASE + 14'(4 * 400), data, 1'b1);
+    apb_write(APPLY_ADDR, 32'h3, 1'b1);
+    read_status(data);
+    if (data[0])
+      miss("an APPLY in core reset made the shadow pending");
+    repeat (400)
+      @(posedge pclk);
+    release_due = 1'b1;
+  endtask
+
+  task automatic core_reset_run();
+    int reset_at;
+    int number;
+    reset_at = sample_count / 3;
+    if (write_count > 0 && int'(write_mem[write_count - 1][71:48]) >= reset_at)
+      reset_at = int'(write_mem[write_count - 1][71:48]) + 1;
+    play(0, reset_at);
+    fork
+      core_reset_side();
+    join_none
+    number = reset_at;
+    while (!release_due) begin
+      if (number < sample_count) begin
+        send_sample(number);
+        number++;
+      end else begin
+        align_clk();
+      end
+    end
+    $display("core reset over samples %0d to %0d", reset_at, number);
+
+    // The sample in the first cycle after the release carries a frame strobe. The grid is stopped, so it
+    // must be ignored, and the rerun below must match the model from its own first frame.
+    restart_compare();
+    align_clk();
+    rst_n = 1'b1;
+    smp_i = sample_mem[0][15:0];
+    smp_q = sample_mem[0][31:16];
+    smp_frame = 1'b1;
+    smp_valid = 1'b1;
+    align_clk();
+    smp_valid = 1'b0;
+    smp_frame = 1'b0;
+    samples_sent = 0;
+    repeat (100)
+      align_clk();
+    apb_read_check(CHANNEL_BASE + 14'(4 * 460), 32'h1234_5678, "memory word after a write in core reset");
+
+    // rerun the case from its start after putting back the reset values
+    for (int index = 1; index < 30; index++)
+      if (is_config(index))
+        apb_write({7'd0, index[4:0], 2'b00}, reset_value(index), 1'b0);
+    write_next = 0;
+    fork
+      presetn_side(sample_count / 2);
+    join_none
+    play(0, sample_count);
+    while (write_next < write_count) begin
+      case_write(write_next);
+      write_next++;
+    end
+  endtask
+
+  // presetn alone, in mid-traffic, with an access in its first cycle after the release
+  task automatic presetn_side(input int at_sample);
+    logic [31:0] data;
+    bit error;
+    int waited;
+    wait (samples_sent >= at_sample && write_next >= write_count);
+    while (apb_lock)
+      @(posedge pclk);
+    apb_lock = 1'b1;
+    @(posedge pclk);
+    #1;
+    presetn = 1'b0;
+    repeat (5)
+      @(posedge pclk);
+    #1;
+    presetn = 1'b1;
+    // The slave may hold pready low until its own synchronized reset ends, since no port accepts a
+    // transfer while the logic behind it is in reset. The write must then complete without error.
+    apb_cycle(1'b1, FRAME_ADDR, 32'h0001_5A5A, data, error, waited);
+    if (error || waited > 8)
+      miss($sformatf("the write in the first pclk cycle after presetn gave pslverr %0d after %0d wait cycles", error,
+                     waited));
+    apb_lock = 1'b0;
+    apb_read_check(FRAME_ADDR, 32'h0001_5A5A, "write in the first cycle after presetn");
+    apb_read_check(CTRL_ADDR, 32'h0, "CTRL after presetn");
+    apb_read_check(WINDOW_ADDR, 32'd8, "WINDOW after presetn");
+    apb_read_check(REF_ADDR, 32'h5503, "REF after presetn");
+    repeat (20)
+      @(posedge pclk);
+    read_status(data);
+    if (data[0] || !data[6])
+      miss($sformatf("STATUS after presetn alone is 0x%08h: not pending, grid running expected", data));
+    $display("presetn alone at sample %0d", samples_sent);
+  endtask
+
+  // main sequence
+  initial begin
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    smp_i = 16'h0;
+    smp_q = 16'h0;
+    smp_valid = 1'b0;
+    smp_frame = 1'b0;
+    apb_paddr = 14'h0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_pwdata = 32'h0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 8'h0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = test_name;
+    figure_run = (test_name == "workload");
+    apb_run = (test_name == "apb");
+    reset_run = (test_name == "resets");
+    pressure_run = (test_name == "backpressure");
+    pending_run = (test_name == "config_change");
+    drops_allowed = pressure_run;
+    $display("test %s on case %s", test_name, case_name);
+    load_case();
+    clear_images();
+    find_grid_start();
+    find_dumps();
+    split_expected();
+
+    // power-up reset of both domains
+    repeat (10)
+      align_clk();
+    presetn = 1'b1;
+    rst_n = 1'b1;
+    repeat (60)
+      align_clk();
+    judging = 1'b1;
+
+    if (apb_run)
+      check_register_map();
+
+    if (reset_run) begin
+      core_reset_run();
+    end else begin
+      if (apb_run) begin
+        traffic_on = 1'b1;
+        fork
+          begin
+            wait (write_next > 0 && samples_sent > 0);
+            memory_traffic();
+          end
+        join_none
+      end
+      if (pressure_run)
+        fork
+          reads_in_stalled_dump();
+        join_none
+      play(0, sample_count);
+      while (write_next < write_count) begin
+        case_write(write_next);
+        write_next++;
+      end
+    end
+    wait_stream_end();
+    traffic_on = 1'b0;
+    if (apb_run)
+      $display("%0d memory accesses during the case, longest wait %0d pclk cycles", traffic_count, memory_wait_most);
+    if (pressure_run) begin
+      $display("%0d records dropped", records_dropped);
+      if (records_dropped == 0)
+        miss("the long stall dropped no record");
+      if (!dump_stall)
+        miss("the case has no dump to stall");
+    end
+    end_checks();
+    finish_run();
+  end
+
+endmodule
