@@ -408,6 +408,36 @@ The bench reports ``FIGURE symbol_cycles N``, the longest time over its
 workload from a symbol's last sample at the port to the last word of its record
 at the result port. It must be at most 5,480.
 
+Size
+====
+
+The first synthesis counted the cells per unit (flat mapping at ss_100C_1v60,
+each unit kept as a module for counting; run 2 in runs/).
+
+=====================  =======================  =========  =======  ===========
+unit                   module                   planned    cells    flip-flops
+=====================  =======================  =========  =======  ===========
+front end              ``evm_frontend``         5,000      9,802    1,040
+CP synchronizer        ``evm_cp_sync``          2,500      8,624    1,238
+symbol buffer          ``evm_symbol_buffer``    2,500      3,581    1,304
+FFT, 1 multiplier      ``evm_fft``              7,500      11,053   1,331
+back end with ACLR     ``evm_backend``          13,500     60,518   6,919
+results                ``evm_results``          3,500      6,010    1,294
+control                ``evm_apb_regs``         2,000      3,048    880
+total                                           36,500     101,045  13,909
+=====================  =======================  =========  =======  ===========
+
+At three multipliers the FFT is 24,300 cells and the block 115,400, at two about
+107,000. ``TWIDDLE_MULTIPLIERS`` is therefore 1, the value nearest the planned
+38,000 cells; its throughput figure is 5,332 of 5,480 cycles. The plan's
+estimate left out the cost of multipliers in sky130hd: a 16x16 product is about
+1,200 cells (11,000 um2) even Booth-encoded, and the elaborated design holds
+66 partial-product multipliers, about 33 full products. The channel estimate
+alone holds 30 of the partial products, because it writes one subcarrier a
+cycle. Running it at two cycles a subcarrier would save about
+8,000 cells but add 300 cycles to every reference symbol, which needs two FFT
+multipliers (another 6,000 cells), so the estimate pass stays as it is.
+
 Clocks, resets and modes
 ========================
 

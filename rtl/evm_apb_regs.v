@@ -125,7 +125,8 @@ module evm_apb_regs (
   reg [8:0]  cell_id;
   reg [24:0] rb_mask;
   reg [9:0]  meas_len;
-  reg [97:0] symtab;
+  wire [97:0] symtab;
+  wire [6:0]  symtab_row [0:13];
 
   // access decode
   // Every access is decided in its setup phase, which APB3 allows because the
@@ -183,12 +184,24 @@ module evm_apb_regs (
   end
 
   // symbol table, row t at bits 7t+6:7t
-  always @(posedge pclk or negedge presetn) begin
-    if (!presetn)
-      symtab <= 98'd0;
-    else if (register_write & symtab_word)
-      symtab[7*symtab_index +: 7] <= apb_pwdata[6:0];
-  end
+  // One register per row with a constant slice: Yosys's reading of a write to
+  // symtab[7*index +: 7] put the row in the wrong place.
+  genvar row;
+  generate
+    for (row = 0; row < 14; row = row + 1) begin : g_symtab
+      reg [6:0] value;
+
+      always @(posedge pclk or negedge presetn) begin
+        if (!presetn)
+          value <= 7'd0;
+        else if (register_write & symtab_word & (symtab_index == row))
+          value <= apb_pwdata[6:0];
+      end
+
+      assign symtab[7*row +: 7] = value;
+      assign symtab_row[row] = value;
+    end
+  endgenerate
 
   // configuration crossing
   wire                    config_idle;
@@ -318,7 +331,7 @@ module evm_apb_regs (
   always @* begin
     register_value = 32'd0;
     if (symtab_word) begin
-      register_value[6:0] = symtab[7*symtab_index +: 7];
+      register_value[6:0] = symtab_row[symtab_index];
     end else begin
       case (word)
         WORD_ID:       register_value = IDENTITY;

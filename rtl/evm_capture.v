@@ -175,7 +175,15 @@ module evm_capture (
 
   // upcoming symbol's row of the symbol table
   wire [3:0]  row_index = slot[0] ? {1'b0, symbol} + 4'd7 : {1'b0, symbol};
-  wire [6:0]  row = cfg_symtab[row_index * 7 +: 7];
+  wire [6:0]  table_row [0:13];
+  wire [6:0]  row = table_row[row_index];
+
+  genvar table_index;
+  generate
+    for (table_index = 0; table_index < 14; table_index = table_index + 1) begin : g_table_row
+      assign table_row[table_index] = cfg_symtab[7*table_index +: 7];
+    end
+  endgenerate
   wire        row_reference = row[1];
 
   // configuration values

@@ -260,12 +260,23 @@ module evm_symbol_buffer (
   wire [127:0] be_buffer_data = be_track[2][2] ? buffer_b_data : buffer_a_data;
   wire [127:0] fft_buffer_data = fft_track[2][0] ? buffer_b_data : buffer_a_data;
 
+  wire [31:0]  cp_bank_data [0:3];
+  wire [31:0]  be_bank_data [0:3];
+
+  genvar word;
+  generate
+    for (word = 0; word < 4; word = word + 1) begin : g_bank_word
+      assign cp_bank_data[word] = cp_buffer_data[32*word +: 32];
+      assign be_bank_data[word] = be_buffer_data[32*word +: 32];
+    end
+  endgenerate
+
   always @(posedge clk) begin
     if (cp_track[2][3]) begin
-      cp_rdata <= cp_buffer_data[32 * cp_index +: 32];
+      cp_rdata <= cp_bank_data[cp_index];
     end
     if (be_track[2][3]) begin
-      be_rd_data <= be_buffer_data[32 * be_index +: 32];
+      be_rd_data <= be_bank_data[be_index];
     end
   end
 
