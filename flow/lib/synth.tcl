@@ -1,0 +1,76 @@
+# Synthesis in Yosys, mapped for delay at the slow corner
+#
+# env: FLOW_DIR, BLOCK_DIR, RTL_FILES, SYNTH_PASS (flat writes the netlist, units counts cells per unit)
+yosys -import
+
+set flow_dir $env(FLOW_DIR)
+source $flow_dir/kit/kit.tcl
+source $env(BLOCK_DIR)/setup.tcl
+set pass $env(SYNTH_PASS)
+set top $flow(top)
+
+set dont_use {}
+foreach cell $kit(synth_dont_use) {
+    lappend dont_use -dont_use $cell
+}
+
+# sources
+# The macros and the kit's cells stand as black boxes, with their ports from Liberty.
+foreach lib [list $kit(slow_lib) {*}$kit(macro_lib)] {
+    read_liberty -lib -ignore_miss_dir -setattr blackbox $lib
+}
+foreach file $env(RTL_FILES) {
+    read_verilog -defer $file
+}
+hierarchy -check -top $top
+
+# coarse synthesis
+# The counting pass keeps each unit under the top as a module of its own, so its cells can be counted.
+if {$pass eq "units"} {
+    select -set units $top/c:* %M
+    setattr -mod -set keep_hierarchy 1 @units
+    select -clear
+}
+# Generic ABC is left out: its area mapping turned wide adders into ripple chains that the delay
+# mapping below could not recover. Multipliers are Booth encoded, and carry chains are mapped as
+# Han-Carlson prefix trees, because a 33-bit ripple add in the channel estimate missed by 7.8 ns after
+# placement.
+synth -flatten -top $top -booth -noabc -run :fine
+synth -top $top -noabc -extra-map +/choices/han-carlson.v -run fine:check
+
+# register names
+# Flops take the names of the registers they drive, so equivalence and the SDC can find them.
+splitnets
+yosys rename -wire t:*DFF*
+opt -purge
+
+# mapping
+dfflibmap -liberty $kit(slow_lib) {*}$dont_use
+opt
+set constraints $flow_dir/abc_$pass.constr
+set channel [open $constraints w]
+puts $channel "set_driving_cell $flow(abc_driver)"
+puts $channel "set_load [expr {$flow(abc_load_ff) / 1000.0}]"
+close $channel
+abc -D $flow(abc_delay_ps) -constr $constraints -liberty $kit(slow_lib) {*}$dont_use
+setundef -zero
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}[list $kit(tie_cell) HI] -locell {*}[list $kit(tie_cell) LO]
+insbuf -buf sky130_fd_sc_hd__buf_2 A X
+
+# checks and reports
+tee -o $flow_dir/reports/synth_check_$pass.txt check -mapped
+tee -q -o $flow_dir/reports/synth_stat_$pass.json stat -json -liberty $kit(slow_lib)
+
+if {$pass eq "flat"} {
+    write_verilog -noattr -noexpr -nohex -nodec $flow_dir/1_synth.v
+} else {
+    set channel [open $flow_dir/reports/synth_units.txt w]
+    foreach module [split [string trim [tee -q -s result.string select -list @units]] \n] {
+        foreach instance [split [string trim [tee -q -s result.string select -list $top/t:$module]] \n] {
+            puts $channel "[lindex [split $instance /] 1] $module"
+        }
+    }
+    close $channel
+}

@@ -1,0 +1,44 @@
+# Ogallala-EVM block settings
+
+set flow(top) ogallala_evm
+set flow(threads) 6
+
+# synthesis
+# ABC maps for delay against most of the core period, leaving room for clock-to-output, setup and wire.
+set flow(abc_delay_ps) 10000
+set flow(abc_driver) sky130_fd_sc_hd__buf_2
+set flow(abc_load_ff) 10
+
+# constraints
+set flow(sdc) constraints/func.sdc
+set flow(sdc_modes) {func constraints/func.sdc shift constraints/shift.sdc}
+
+# floorplan
+# Macros are found by master and instance path, whichever separator the flattened names use.
+set flow(macros) {
+    buffer_a sky130_sram_1kbyte_1rw1r_32x256_8 {*u_symbol_buffer?u_bank_a[0-3]*u_sram}
+    buffer_b sky130_sram_1kbyte_1rw1r_32x256_8 {*u_symbol_buffer?u_bank_b[0-3]*u_sram}
+    channel_memory sky130_sram_2kbyte_1rw1r_32x512_8 {*u_backend?u_chan_mem?u_sram}
+    accumulator_memory sky130_sram_2kbyte_1rw1r_32x512_8 {*u_backend?u_acc_mem?u_sram}
+}
+set flow(utilization) 0.45
+set flow(aspect) 1.6
+set flow(core_margin) 10.0
+
+# placement
+set flow(place_density) 0.55
+set flow(max_fanout) 24
+set flow(split_fanout) 200
+set flow(split_group) 32
+set flow(ideal_clock_transition) 0.15
+
+# setup margins
+# Each stage repairs to its own margin, which shrinks as the parasitics firm up and is zero at sign-off.
+set flow(place_setup_margin) 0.3
+set flow(cts_setup_margin) 0.2
+set flow(route_setup_margin) 0.1
+set flow(eco_setup_margin) 0.0
+
+# routing
+# Each signal layer keeps a fifth of its tracks back from the global router for detailed routing.
+set flow(route_adjustment) 0.2

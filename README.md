@@ -1,0 +1,75 @@
+# Ogallala-EVM
+
+Ogallala-EVM is a hard block for sky130hd that measures one 5 MHz LTE or NR
+downlink carrier: error-vector magnitude per subcarrier and per symbol, and the
+power of the carrier and both adjacent channels through the measurement filter.
+It takes 15.36 Msps complex samples from the down-converter, removes the carrier
+offset, tracks symbol timing from the cyclic prefix, transforms each symbol
+with a 1,024-point radix-4 FFT, then equalizes, slices and measures it. The
+block (`ogallala_evm`) runs its core at 76.8 MHz (13.02 ns) with ten SRAM
+macros, and has an APB3 slave on its own 50 MHz clock.
+
+![placed ogallala_evm](runs/layout.png)
+
+## Targets and measured results
+
+Figures come from commit `FIGURES_COMMIT` (see runs/README.rst for the runs
+that made them). Nothing is signed off yet: the block has been placed, not
+routed, so every layout, timing and deck check of `signoff` is still open.
+
+| target | specification | measured | state |
+|---|---|---|---|
+| function, bit-exact against the model | all bench runs pass | 10 of 10 runs pass (`signoff --only lock,design,bench`) | closed |
+| throughput | `bench_symbol_cycles` at most 5,480 | 5,332 | closed |
+| core clock, func, ss 1.60 V 100 C, 5% OCV, 0.4 ns | 13.02 ns, WNS 0 at sign-off | PLACE_WNS at placement | open |
+| APB clock | 20 ns | PCLK_WNS at placement | open |
+| hold (ff -40 C 1.95 V, 50 ps) | no violation | not yet timed (no clock tree) | open |
+| size | about 38,000 cells (estimate) | SYNTH_CELLS cells at `TWIDDLE_MULTIPLIERS` = 1 | open, see below |
+| outline | 1.6:1, 45% starting utilization | DIE_SIZE, START_UTIL | set, fixed at RTL freeze |
+| pin edges, macro rows, keep-outs | plan's floorplan | `make check-floorplan` passes | closed at placement |
+| static IR drop | 3% per rail, 6 mW per SRAM | not run (no routed grid analysis yet) | open |
+| RC correlation and stage margins | plan's limits | not run (needs the routed database) | open |
+| DRC, LVS, antennas | clean | not run | open |
+| scan | eight chains, shift at 25 MHz | flops replaced; chains not stitched yet | open |
+
+The block is one flat level, so no flat-timing script across levels is needed.
+
+The requirements estimate 38,000 cells. Trial synthesis gives about SYNTH_CELLS
+standard cells at one twiddle multiplier, the smallest setting, which is the one
+nearest the estimate. Most of the excess is multipliers: every 16x16 product
+costs about 1,200 cells in sky130hd, and the channel estimate's one subcarrier a
+cycle needs twelve of them. doc/plan.rst (Size) gives the counts per unit.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | the Verilog, one module per file; top `ogallala_evm` |
+| `tb/` | the sign-off testbench and the SRAM simulation models |
+| `model/` | the bit-exact reference model (Python, NumPy) and its checks |
+| `tests/cases/` | generated stimulus and expected result words; `tests/unit/` unit benches |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | the flow library: `flow/lib` stage scripts, `flow/ogallala_evm` block settings, floorplan, clock and ECO files |
+| `scripts/` | the project's own checks (floorplan, four-state, table generators) |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `doc/` | plan (the specification), interface, design review |
+| `runs/` | the run table, run records, layout picture and report excerpts |
+
+## Tools
+
+The project needs the `signoff` command of this machine (the sign-off of
+record; only SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD,
+Verilator 5, Icarus Verilog 13, Python 3 with NumPy, and the sky130A kit with
+its SRAM macros under `$PDK_ROOT`.
+
+## Test command
+
+    make ci
+
+This runs the model's checks, `signoff run signoff/ogallala_evm.toml --only
+lock,design,bench,mutants`, the flow through global placement with its
+constraint, macro and supply checks, `signoff run --early` on the placed
+database, and the floorplan check on the good and on a deliberately bad
+database. `.ci/run` installs what this uses and calls it. `make place` runs the
+flow through placement repair; `make signoff` (the whole flow to GDS and every
+check) is not written yet.
