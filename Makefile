@@ -26,7 +26,7 @@ KIT_SOURCES := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd_
 STAGE_COMMON := flow/lib/open.tcl $(BLOCK_DIR)/setup.tcl
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
 
-.PHONY: all kit synth floorplan scan global scan-stitch check-scan check-scan-bad place ci ci-place check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: all kit synth floorplan scan global scan-stitch check-scan check-scan-bad place ci ci-model ci-signoff ci-early ci-place check-floorplan check-floorplan-bad clean-flow FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -111,11 +111,29 @@ $(FLOW_DIR)/4_place.odb: $(STAMPS)/place.sha1 $(FLOW_DIR)/4_1_scan.odb
 
 # CI: the flow through global placement, then constraints, macros and supplies checked in each mode
 # CI: the flow through global placement with its checks, and the floorplan check on that database
-ci: ci-place check-floorplan
+# The README's test command is `make -j3 ci`: model checks and generated cases, sign-off of the function
+# (lock, design, bench and mutants), the flow through global placement and scan stitching with its
+# checks, the early sign-off run on that database, and the floorplan check on a good and a bad database.
+ci: ci-model ci-signoff ci-place ci-early
+	$(MAKE) check-floorplan CHECK_STAGE=4_1_scan
+	$(MAKE) check-floorplan-bad
+
+ci-model:
+	python3 -m model.check_model
+	rm -rf build/cases_check
+	python3 -m model.gen_cases --out build/cases_check > /dev/null
+	diff -r tests/cases build/cases_check --exclude=floorplan_bad --exclude=scan_bad \
+		|| (echo "ci-model: committed cases differ from model/gen_cases.py"; exit 1)
+
+ci-signoff:
+	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants --out build/signoff_ci
+
+ci-early: $(FLOW_DIR)/4_1_scan.odb
+	signoff run signoff/$(BLOCK).toml --early $(FLOW_DIR)/4_1_scan.odb
 
 # OpenSTA only warns when an SDC name matches nothing, so those warnings are read from the logs.
 UNMATCHED := 'STA-(0363|0364|0365|0366|0367|0368|0471)|not found'
-ci-place: $(FLOW_DIR)/4_1_global.odb
+ci-place: $(FLOW_DIR)/4_1_scan.odb
 	@for mode in func shift; do \
 		MODE=$$mode $(OPENROAD) -log $(FLOW_DIR)/logs/ci_$$mode.log flow/lib/ci_checks.tcl > /dev/null || exit 1; \
 		if grep -E $(UNMATCHED) $(FLOW_DIR)/logs/ci_$$mode.log; then \

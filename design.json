@@ -96,8 +96,7 @@
   "flow": {
     "config": "flow/ogallala_evm/setup.tcl",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

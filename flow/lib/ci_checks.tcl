@@ -5,7 +5,7 @@
 # warnings from this session's log.
 source flow/lib/open.tcl
 load_libraries
-read_db $flow_dir/4_1_global.odb
+read_db $flow_dir/4_1_scan.odb
 set mode $::env(MODE)
 read_sdc [dict get $flow(sdc_modes) $mode]
 source $kit(layer_rc)

@@ -180,6 +180,28 @@ foreach row [list $buffer_a $buffer_b] {
     }
 }
 
+# narrow strips
+# Between a macro and a core edge closer than the tap distance, rows are too short for taps, so
+# cells placed there have no tap within reach. Such strips (the accumulator memory stands 20 um in)
+# are kept free of cells.
+set core_box [[ord::get_db_block] getCoreArea]
+set core_x0 [microns [$core_box xMin]]
+set core_y0 [microns [$core_box yMin]]
+set core_x1 [microns [$core_box xMax]]
+set core_y1 [microns [$core_box yMax]]
+set strip_limit [expr {$halo + $kit(tap_distance)}]
+foreach inst [concat $buffer_a $buffer_b $channel_memory $accumulator_memory] {
+    set box [$inst getBBox]
+    set x0 [microns [$box xMin]]
+    set y0 [microns [$box yMin]]
+    set x1 [microns [$box xMax]]
+    set y1 [microns [$box yMax]]
+    if {$x0 - $core_x0 < $strip_limit} { create_blockage -region [list $core_x0 $y0 $x0 $y1] }
+    if {$core_x1 - $x1 < $strip_limit} { create_blockage -region [list $x1 $y0 $core_x1 $y1] }
+    if {$y0 - $core_y0 < $strip_limit} { create_blockage -region [list $x0 $core_y0 $x1 $y0] }
+    if {$core_y1 - $y1 < $strip_limit} { create_blockage -region [list $x0 $y1 $x1 $core_y1] }
+}
+
 # pins
 # Samples, clk and rst_n enter on the west edge of the centre band, results leave on the east between
 # the 512x32 macros, and APB and scan sit in the middle of the south edge. Each group runs in data-flow

@@ -64,7 +64,7 @@ its SRAM macros under `$PDK_ROOT`.
 
 ## Test command
 
-    make ci
+    make -j3 ci
 
 This runs the model's checks, `signoff run signoff/ogallala_evm.toml --only
 lock,design,bench,mutants`, the flow through global placement with its
