@@ -4,8 +4,8 @@ Design review
 
 The plan was reviewed before design work by reading only the requirements and
 the plan, and working concrete cases through it. A second reading of the plan
-added five cases (S1 to S5), and the first trial of the specification added
-the rows marked T. Each row gives the failing case, its severity, the fix now
+added five cases (S1 to S5), and writing the reference model and the RTL
+from the specification added the rows marked T. Each row gives the failing case, its severity, the fix now
 in the specification, and the test or run that covers it. Bench runs are named
 by their plusargs (``test=...``); model checks are those of
 ``model/check_model.py``.
@@ -28,15 +28,16 @@ Serious
      - Capture starts at the CP start and writes sample n at (n - L + d) mod
        1024. Each location is read on port 1 before its copy overwrites it, so
        all L products are formed.
-     - ``test=offsets`` (20 samples late), ``test=early``; CP results in the
-       front-end unit bench
+     - ``test=offsets`` (20 samples late), ``test=backpressure,case=early``
+       (early move); CP results in the front-end unit bench
    * - R2
      - A window at a fixed offset into the CP shifted 80-sample-CP symbols by
        8 samples against 72-sample ones, leaving a phase slope of 0.049 rad per
        subcarrier on symbols equalized with symbol 0's estimate.
      - The window advance d counts back from the body start, the same for both
        CP lengths.
-     - ``test=cp_mix`` (reference on the 80-sample symbol, data on 72)
+     - ``test=resets,case=cp_mix`` (reference on the 80-sample symbol, data
+       on 72, played in full after the reset checks)
    * - R3
      - The window advance puts a ramp of 2 pi k d / 1024 into the estimates.
        At d = 36 and comb spacing 6, linear interpolation left 15% rms error on
@@ -44,14 +45,14 @@ Serious
      - Every bin is turned back by the known ramp before estimation and
        equalization, so estimates are stored ramp-free; d is limited to 16 and
        the window moves only at a reference symbol.
-     - model check ``ramp`` (d = 16, spacing 6); ``test=offsets``
+     - model check ``window_ramp`` (d = 16, spacing 6); ``test=offsets``
    * - R4
      - Each symbol has its own FFT exponent, but estimates were stored as
        plain values, so a data symbol one exponent step from its reference was
        equalized at half or twice the scale.
      - The channel memory keeps the estimate's exponent; bins are aligned by
        the difference before equalization.
-     - model check ``level_step``; ``test=level_step``
+     - model check ``exponent_step``; ``test=level_step``
    * - R5
      - Shifts of 0 to 2 cannot hold a radix-4 stage's growth of 4 times root 2:
        30,000 x (1+j, -1+j, -1-j, 1-j) reached 42,426 after a 2-bit shift. The
@@ -78,7 +79,7 @@ Serious
      - APPLY loads a frozen shadow with a pending bit until the core takes it;
        every field is snapshot at the capture start and travels with the
        symbol.
-     - ``test=config_change``; ``test=apb`` (APPLY while pending)
+     - ``test=config_change`` (APPLY while pending too)
    * - R9
      - Either reset cleared both sides of every crossing, so a lone reset could
        land a half-reset value or address, and a core reset could change SRAM
@@ -86,26 +87,26 @@ Serious
      - Held crossing data and toggles are never cleared by the other side's
        reset; a side leaving reset realigns to the other's toggle; SRAM pin
        registers take the reset synchronously (see S3).
-     - ``test=resets``; control unit bench
+     - ``test=resets,case=cp_mix``; control unit bench
    * - R10
      - Only a dump cleared the accumulators, so a reset in mid-measurement left
        old partial sums: the next measurement read 1.18 times too high.
      - The first symbol of a measurement writes instead of adding (see T1); a
        measurement starts on a reference symbol; the estimate is invalid after
        a core reset.
-     - model check ``fresh_measurement``; ``test=resets``
+     - model check ``partial_measurement``; ``test=resets,case=cp_mix``
    * - R11
      - Dump words filled all 64 bits and records could land between them; a
        slow consumer let the dump fill the FIFO and records were lost.
      - Every word carries its type; a dump word enters only while a whole
        record fits behind it.
-     - ``test=backpressure``
+     - ``test=backpressure,case=early``
    * - R12
      - The APB wait bound left out the dump and the pilot pass, so an access
        could wait as long as ``res_ready`` stayed low.
      - Every pass but the estimate pass leaves one cycle in three of each
        512x32 macro; the dump only reads and never waits with the port held.
-     - ``test=apb``; back-end unit bench
+     - ``test=apb,case=nr``; back-end unit bench
    * - R13
      - Only one and three multipliers were scheduled, and the results unit was
        under-counted.
@@ -131,19 +132,19 @@ Serious
        of one sample left 53 degrees between estimates at subcarrier 150.
      - Before each average the stored estimate is turned by the window move
        and by the common phase error measured against it in the pilot pass.
-     - model check ``offset_average``; ``test=offsets``
+     - model check ``residual_offset``; ``test=offsets``
    * - S2
      - A data symbol has no pilots, so its common phase error was the angle of
        a zero sum; 7.7 degrees of drift at 100 Hz broke 256-QAM.
      - On a symbol without pilots the phase is predicted from the averaged CP
        frequency error and the time since the last reference symbol.
-     - model check ``predicted_phase``; ``test=offsets``
+     - model check ``phase_prediction``; ``test=offsets``
    * - S3
      - An asynchronous reset assertion into the SRAM pin registers could
        capture a half-cleared address with the write enable still active.
      - The reset's assertion is synchronized too. The SRAM pin registers take
        it first, synchronously, and the rest of the core one cycle later.
-     - ``test=resets``; control unit bench
+     - ``test=resets,case=cp_mix``; control unit bench
    * - S4
      - A measurement's first reference symbol has no earlier estimates, so at
        comb spacing 6 EVM read up to 29% high.
@@ -154,20 +155,42 @@ Serious
      - Moving the window earlier made two symbols need the same samples.
      - An early move shortens the moved symbol's CP capture; the missing
        products are left out of both halves; each move is at most 16 samples.
-     - model check ``early_move``; ``test=early``
+     - model check ``early_move``; ``test=backpressure,case=early``
    * - T1
      - On a measurement's first symbol, only data elements were written, so
        subcarriers that are reference elements of that (reference) symbol kept
        an earlier measurement's sums.
      - The first symbol writes every subcarrier, 0 where the element is not
        data.
-     - model check ``fresh_measurement``
+     - model check ``partial_measurement``
    * - T2
      - At comb spacing 1 the pilot pass needed 300 pilots, 450 cycles with the
        APB slots, which breaks the one-multiplier schedule.
      - The pilot pass uses at most 100 pilots (every second or third reference
        element at spacing 2 or 1).
      - back-end unit bench pass cycle counts
+
+   * - T5
+     - The timing error 8 L (abs(S_L) - abs(S_E)) / max compared bare
+       correlation magnitudes, which follow the OFDM signal's power in each
+       CP half: about 10 samples rms of noise on a clean, aligned signal, so
+       tracking moved the grid at random and the offset cases read 14 to 65%
+       EVM.
+     - Each half's correlation is normalized by its own power before the
+       difference.
+     - ``test=offsets``; front-end unit bench (CP results)
+   * - T6
+     - The handshake toggles of the plan, cleared by their own side's reset,
+       look like a new request to the other side, so a request could be seen
+       twice after a lone reset.
+     - Four-phase request and acknowledge levels, each cleared only by its
+       own side's reset; a side leaving reset ignores a request already up.
+     - control unit bench; ``test=resets,case=cp_mix``
+   * - T7
+     - Error power in 2^-16 of the mean power per element read errors below
+       0.4% as zero, so records read 0.21% for a true 0.3%.
+     - Error and reference power in 2^-24 units.
+     - model check ``datapath`` (record EVM against datapath EVM)
 
 Minor
 =====

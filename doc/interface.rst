@@ -59,25 +59,25 @@ it. Writes to configuration registers while pending change only the registers,
 never the shadow. Front-end fields take effect at the next symbol's capture
 start and back-end fields travel with each symbol from its capture start.
 
-==========  ===============  ======  =======  ==========================================================
-offset      name             access  reset    fields
-==========  ===============  ======  =======  ==========================================================
-0x000       ``ID``           R       0x0E7A0100  block identity and revision
-0x004       ``CTRL``         RW      0        [0] run, [1] nr_mode, [2] track
-0x008       ``NCO_STEP``     RW      0        [27:0] signed phase step per sample
-0x00C       ``WINDOW``       RW      8        [4:0] advance d, 0 to 16 (larger values read and act as 16)
-0x010       ``FRAME``        RW      0        [17:0] samples from ``smp_frame`` to the first CP start
-0x014       ``REF``          RW      0x5503   [1:0] comb spacing code (1, 2, 3, 6), [15:8] start m0, [24:16] cell_id
-0x018       ``RB_MASK``      RW      0x1FFFFFF  [24:0] allocated resource blocks
-0x01C       ``MEAS_LEN``     RW      1        [9:0] symbols per measurement, 1 to 1023 (0 acts as 1)
-0x020       ``APPLY``        W       -        [0] apply, [1] start: apply and arm a measurement
-0x024       ``STATUS``       R       -        see below
-0x028       ``DROPPED``      R       0        [15:0] records dropped at a full FIFO (saturating)
-0x02C       ``SYMBOLS``      R       0        [15:0] symbols given a record since the grid started
-0x040-0x074 ``SYMTAB[0:13]`` RW      0        [1:0] type, [3:2] modulation, [6:4] comb offset v
-0x1000      channel memory   RW      -        words 0 to 511 at 0x1000 + 4 word
-0x2000      accumulator mem  RW      -        words 0 to 511 at 0x2000 + 4 word
-==========  ===============  ======  =======  ==========================================================
+============  =================  =======  ==========  ======================================================================
+offset        name               access   reset       fields
+============  =================  =======  ==========  ======================================================================
+0x000         ``ID``             R        0x0E7A0100  block identity and revision
+0x004         ``CTRL``           RW       0           [0] run, [1] nr_mode, [2] track
+0x008         ``NCO_STEP``       RW       0           [27:0] signed phase step per sample
+0x00C         ``WINDOW``         RW       8           [4:0] advance d, 0 to 16 (larger values read and act as 16)
+0x010         ``FRAME``          RW       0           [17:0] samples from ``smp_frame`` to the first CP start
+0x014         ``REF``            RW       0x5503      [1:0] comb spacing code (1, 2, 3, 6), [15:8] start m0, [24:16] cell_id
+0x018         ``RB_MASK``        RW       0x1FFFFFF   [24:0] allocated resource blocks
+0x01C         ``MEAS_LEN``       RW       1           [9:0] symbols per measurement, 1 to 1023 (0 acts as 1)
+0x020         ``APPLY``          W        -           [0] apply, [1] start: apply and arm a measurement
+0x024         ``STATUS``         R        -           see below
+0x028         ``DROPPED``        R        0           [15:0] records dropped at a full FIFO (saturating)
+0x02C         ``SYMBOLS``        R        0           [15:0] symbols given a record since the grid started
+0x040-0x074   ``SYMTAB[0:13]``   RW       0           [1:0] type, [3:2] modulation, [6:4] comb offset v
+0x1000        channel memory     RW       -           words 0 to 511 at 0x1000 + 4 word
+0x2000        accumulator mem    RW       -           words 0 to 511 at 0x2000 + 4 word
+============  =================  =======  ==========  ======================================================================
 
 ``STATUS`` fields: [0] pending, [1] core in reset, [2] estimate valid, [3]
 measurement armed, [4] measurement running, [5] dump running, [6] grid running,

@@ -551,30 +551,28 @@ mode the macro is deselected.
 Internal buses
 --------------
 
-=====================  ========================================  ==========================================
-from - to              signals                                   protocol
-=====================  ========================================  ==========================================
-front end - buffer     ``cap_we``, ``cap_bank[1:0]``,            one capture write a cycle into the
-                       ``cap_addr[7:0]``, ``cap_data[31:0]``     capturing buffer
-CP sync - buffer       ``cp_re``, ``cp_bank``, ``cp_addr``,      read of the capturing buffer, data
-                       ``cp_rdata``                              right after edge E + 4
-front end - buffer     ``capture_sel`` (0: A captures)           swaps at the hand-off
-FFT - buffer           ``fft_rd_en[3:0]``, ``fft_rd_addr[31:0]``  index = bank; data right after
-                       ``fft_rd_data[127:0]``, ``fft_wr_en[3:0]``,  edge E + 4
-                       ``fft_wr_addr[31:0]``, ``fft_wr_data[127:0]``
-back end - buffer      ``be_rd_en``, ``be_rd_bank[1:0]``,         reads of the transforming buffer when the
-                       ``be_rd_addr[7:0]``, ``be_rd_data[31:0]``  FFT is idle
-front end - FFT        ``hand_valid`` (pulse), ``sym_max``        starts the transform; ``fft_busy`` back
-FFT - back end         ``fft_done`` (pulse), ``fft_exponent``     starts the passes
-front end - back end   the symbol's descriptor                    captured at ``hand_valid``
-back end - results     record fields with ``rec_valid``;          record taken whole or dropped; dump word
-                       ``dump_valid``, ``dump_ready``,            moves when both are high
-                       ``dump_index``, ``dump_value``
-control - core         configuration fields, ``cfg_update``,      core-domain copies; the memory request is
-                       ``cmd_start``; ``mem_req``, ``mem_sel``,   held until ``mem_ack``
-                       ``mem_we``, ``mem_addr``, ``mem_wdata``,
-                       ``mem_ack``, ``mem_rdata``; status
-=====================  ========================================  ==========================================
+======================  ==========================================================  ==========================================
+from - to               signals                                                     protocol
+======================  ==========================================================  ==========================================
+front end - buffer      ``cap_we``, ``cap_bank[1:0]``, ``cap_addr[7:0]``,           one capture write a cycle into the
+                        ``cap_data[31:0]``                                          capturing buffer
+CP sync - buffer        ``cp_re``, ``cp_bank``, ``cp_addr``, ``cp_rdata``           read of the capturing buffer, data
+                                                                                    right after edge E + 4
+front end - buffer      ``capture_sel`` (0: A captures)                             swaps at the hand-off
+FFT - buffer            ``fft_rd_en[3:0]``, ``fft_rd_addr[31:0]``,                  index = bank; data right after
+                        ``fft_rd_data[127:0]``, ``fft_wr_en[3:0]``,                 edge E + 4
+                        ``fft_wr_addr[31:0]``, ``fft_wr_data[127:0]``
+back end - buffer       ``be_rd_en``, ``be_rd_bank[1:0]``, ``be_rd_addr[7:0]``,     reads of the transforming buffer when
+                        ``be_rd_data[31:0]``                                        the FFT is idle
+front end - FFT         ``hand_valid`` (pulse), ``sym_max``                         starts the transform; ``fft_busy`` back
+FFT - back end          ``fft_done`` (pulse), ``fft_exponent``                      starts the passes
+front end - back end    the symbol's descriptor                                     captured at ``hand_valid``
+back end - results      record fields with ``rec_valid``; ``dump_valid``,           record taken whole or dropped; dump word
+                        ``dump_ready``, ``dump_index``, ``dump_value``              moves when both are high
+control - core          configuration fields, ``cfg_update``, ``cmd_start``;        core-domain copies; the memory request is
+                        ``mem_req``, ``mem_sel``, ``mem_we``, ``mem_addr``,         held until ``mem_ack``
+                        ``mem_wdata``, ``mem_ack``, ``mem_rdata``; status
+======================  ==========================================================  ==========================================
 
 The symbol buffer samples every request at edge E with its multiplexer
 register; the wrapper's pin registers take it at E + 1 and the macro acts at

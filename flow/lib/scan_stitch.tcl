@@ -274,5 +274,8 @@ if {$latches} {
     set_placement_padding -masters $kit(tie_cell) -left 1 -right 1
     detailed_placement
 }
+# the lockup latches join the supply nets
+global_connect
+
 write_db $flow_dir/4_1_scan.odb
 stage_done scan_stitch
