@@ -79,10 +79,16 @@ offset        name               access   reset       fields
 0x2000        accumulator mem    RW       -           words 0 to 511 at 0x2000 + 4 word
 ============  =================  =======  ==========  ======================================================================
 
+Each reset port must stay low for at least three cycles of its clock, with the
+clock running: the synchronizer samples the assertion too, so a shorter pulse
+may be missed.
+
 ``STATUS`` fields: [0] pending, [1] core in reset, [2] estimate valid, [3]
 measurement armed, [4] measurement running, [5] dump running, [6] grid running,
 [7] symbol overrun seen. Bits 2 to 7 come from the core through the status
-crossing and are a few ``pclk`` cycles old.
+crossing and are a few ``pclk`` cycles old. They can lag ``STATUS.pending``: a
+read right after pending clears may not yet show a measurement armed by that
+``APPLY``.
 
 A write to ``APPLY`` while pending, or while the core is in reset, completes
 with ``apb_pslverr`` and no effect, even with neither bit set. Otherwise a

@@ -933,6 +933,10 @@ module ogallala_evm_tb;
     read_status(data);
     if (!data[1])
       miss("STATUS does not say the core is in reset");
+    if (data[7:2] != 6'd0)
+      miss($sformatf("STATUS bits 7:2 read 0x%02h in core reset", data[7:2]));
+    apb_read_check(DROPPED_ADDR, 32'h0, "DROPPED in core reset");
+    apb_read_check(SYMBOLS_ADDR, 32'h0, "SYMBOLS in core reset");
     apb_read_check(ID_ADDR, ID_VALUE, "ID in core reset");
     apb_write(FRAME_ADDR, 32'h0002_ABCD, 1'b0);
     apb_read_check(FRAME_ADDR, 32'h0002_ABCD, "register in core reset");
