@@ -88,8 +88,8 @@ detailed_placement
 
 # port buffers
 # Every port gets its own buffer, so that no two ports share a net (a chain's last flop can also drive a
-# result port) and the port loads stay off the logic.
-buffer_ports
+# result port) and the port loads stay off the logic. Left to itself the command picks a delay cell.
+buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
 
 # electrical repair, then setup repair on legal positions
 # A fanout limit makes repair split the large nets by location first.

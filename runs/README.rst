@@ -1,0 +1,172 @@
+====
+Runs
+====
+
+Every flow run that decided something, failed ones included. Timing is the
+``func`` mode at ss_100C_1v60 with 5% OCV and 0.4 ns setup uncertainty, ideal
+clocks (no tree yet) and placement parasitics. Hold is not timed before the
+clock tree. Overflow is the global-route estimate made at the end of the
+placement stage; no run has reached detailed routing, so there is no DRC count
+yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - design and flow
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - GR overflow
+     - DRC
+     - cells / cell area (um2)
+   * - 1
+     - 3 multipliers, generic ABC in synthesis
+     - global placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 115,437 / 928,355
+   * - 1a
+     - as 1, placement repair (side run)
+     - placement
+     - -7.76
+     - -2,118
+     - -
+     - -
+     - -
+     - -
+   * - 2
+     - 1 multiplier, Booth and Han-Carlson mapping, split fanout trees
+     - placement
+     - -0.688
+     - -28.8
+     - -
+     - 13 cells by one track
+     - -
+     - 101,045 / 836,368
+   * - 3
+     - as 2 with the three-slice multiplier, stitched scan chains, port buffers
+     - placement
+     - -0.727
+     - -1.83
+     - -
+     - 11 cells by one track
+     - -
+     - 107,954 / see below
+   * - 4
+     - as 3 with ABC at 8 ns, narrow strips blocked, buf_4 port buffers
+     - running at the end of the session
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+Run 1: trial synthesis and the ripple adders
+============================================
+
+The first synthesis of the whole RTL, with Yosys's generic ABC pass inside
+``synth`` and ``TWIDDLE_MULTIPLIERS`` = 3, gave 115,437 cells (14,244 flops).
+Placement repair on it (run 1a, a side run) ended at -7.76 ns with 1,296
+failing endpoints. The worst path was a chain of 28 ``maj3`` cells::
+
+    Startpoint: u_backend.u_chest.u_average_q.p[0]$_DFF_P_
+    Endpoint: u_backend.u_chest.product_q[32]$_DFF_P_
+         2    0.008    0.116    0.659    1.569 v _105658_/X (sky130_fd_sc_hd__maj3_4)
+         ...
+         1    0.016    0.142    0.724   19.624 v _105691_/X (sky130_fd_sc_hd__maj3_4)
+                                        -7.759   slack (VIOLATED)
+
+The generic ABC pass maps every adder for area, as a ripple chain, and the
+delay-driven mapping after it cannot rebuild the carry tree. Fix: synthesis
+runs without the generic pass, maps multipliers Booth-encoded and carry
+chains as Han-Carlson trees, and calls ABC once for delay. The sizing rule then
+set ``TWIDDLE_MULTIPLIERS`` to 1 (doc/plan.rst, Size).
+
+Placement repair also stalled for tens of minutes on the 14,500-pin
+``scan_en`` net and the reset nets: the placement stage now splits every
+signal net over 200 loads into groups of 32 nearby loads behind a buffer,
+level by level, before repair.
+
+Run 2: first placed design
+==========================
+
+101,045 cells, 13,909 flops, die 3,304 x 2,065 um at 45.0% starting
+utilization. The stage took 48.5 minutes (22 in ``repair_design``, 22 in
+``repair_timing``). Excerpt of ``place_slack.txt``::
+
+    clk    WNS   -0.688 ns  TNS    -28.842 ns  failing endpoints 121
+    pclk   WNS    0.000 ns  TNS      0.000 ns  failing endpoints 0
+
+Every failing path ends inside the first stage of ``evm_multiplier`` (the
+ACLR weight product, the FFT lane, the equalizer gain, the CP synchronizer)
+or in the CORDIC of ``evm_cpe``::
+
+    -0.688 u_backend.u_aclr.weight_late[3] -> u_backend.u_aclr.u_weight_low.low_product[23]
+    -0.685 u_fft.u_butterfly...u_multiplier_minus.p[15] -> u_fft.u_butterfly...upper_i[19]
+    -0.619 u_backend.u_cpe.u_cordic.y[25] -> u_backend.u_cpe.u_cordic.x[25]
+    -0.567 u_cp_sync.multiplier_b[9] -> u_cp_sync.u_multiplier.high_product[23]
+
+The first multiplier stage holds half of the partial-product rows and its own
+carry-propagate adder, 12.8 ns at the slow corner. Fix (run 3): the
+multiplier cuts its second operand into three slices, so the first stage
+holds a third of the rows, and the second stage adds the three products with
+one carry-save level and a prefix adder. Latency and results are unchanged;
+every unit bench and all ten bench runs still pass bit for bit.
+
+Also seen: 210 slew, 6 capacitance and 1 fanout violations remain after
+repair (worst slew 1.30 ns against 0.75), and the routing estimate overflows
+by one track in 13 cells, all at the pin edges of buffer A (y = 1,953 um) and
+of the accumulator memory (y = 449 um). The 100 um bands outside the macro
+rows stay almost empty: the placer pulls the port-1 read registers into the
+centre band. Run 2's picture is ``run2_place.png``.
+
+Run 3
+=====
+
+Run 3 used the RTL of commit 59a0c39 (three-slice multiplier) and its
+flow, without two fixes made while it ran: the blockage of the narrow strips
+beside the 512x32 macros and the ``global_connect`` of the scan stage (the
+placement stage connects the lockup latches' supplies itself). Synthesis gave
+107,954 cells and 14,413 flops, 7% more than run 2, for the third slice of
+every multiplier and the Han-Carlson trees. Eight chains of 1,801 or 1,802
+flops were stitched, with three lockup latches. The stage took 53.6 minutes.
+Excerpt of ``place_slack.txt``::
+
+    clk    WNS   -0.727 ns  TNS     -1.826 ns  failing endpoints 4
+    pclk   WNS    0.000 ns  TNS      0.000 ns  failing endpoints 0
+
+Failing endpoints went from 121 to 4 and TNS from -28.8 to -1.83 ns. The
+four left::
+
+    -0.727 u_backend.u_chest.ramp_s[1] -> u_backend.u_chest.u_ramp_is.low_product[21]
+    -0.675 u_backend.u_chest.ramp_s[1] -> u_backend.u_chest.u_ramp_is.low_product[20]
+    -0.249 u_fft...u_multiply.factor_cos[11] -> u_fft...u_multiplier_sum.high_product[23]
+    -0.174 u_backend.u_chest.ramp_s[1] -> u_backend.u_chest.u_ramp_is.low_product[19]
+
+The worst path is 5 ns of Booth partial products and then a ripple run of
+eight ``maj3`` cells (5.25 to 10.3 ns) inside the product's own final adder.
+ABC was asked for 10 ns, and by its own delay model (no wires, no derate, no
+repair buffers) the ripple run meets that; placed, the path arrives at
+12.9 ns. Run 4 asks ABC for 8 ns, so that it keeps the carry tree on these
+paths. The worst path is still 0.08 ns outside the 5% target (-0.65 ns).
+
+``buffer_ports`` without a cell name buffered the 192 ports with
+``clkdlybuf4s25_1`` delay cells. The port paths still met their budgets, but
+run 4 names ``buf_4``. The routing estimate overflows by one track in 11
+cells, at the port-1 pin edges of buffer A and the channel memory
+(y = 1,966 um) and of the accumulator memory (y = 449 um); 255 slew
+violations remain against the design-wide 0.75 ns (worst 0.96 ns). The
+layout picture of this run is ``layout.png``.
+
+Run 4
+=====
+
+Started at the end of the session from the committed flow with
+``abc_delay_ps`` = 8000 in a separate build folder; its figures are not in
+this table yet.

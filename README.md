@@ -13,32 +13,34 @@ macros, and has an APB3 slave on its own 50 MHz clock.
 
 ## Targets and measured results
 
-Figures come from commit `FIGURES_COMMIT` (see runs/README.rst for the runs
-that made them). Nothing is signed off yet: the block has been placed, not
-routed, so every layout, timing and deck check of `signoff` is still open.
+Function figures come from `make -j3 ci` at commit 9040603; layout and timing
+figures from placement run 3 (RTL and flow of commit 59a0c39), recorded in
+runs/README.rst. Nothing is signed off: the block is placed but has no clock
+tree and is not routed, so every layout, timing and deck check of `signoff`
+is open and listed in signoff/pending.
 
 | target | specification | measured | state |
 |---|---|---|---|
 | function, bit-exact against the model | all bench runs pass | 10 of 10 runs pass (`signoff --only lock,design,bench`) | closed |
+| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 98.8% lines, 97.6% branches; 28 of 30 and 16 of 20 | closed |
 | throughput | `bench_symbol_cycles` at most 5,480 | 5,332 | closed |
-| core clock, func, ss 1.60 V 100 C, 5% OCV, 0.4 ns | 13.02 ns, WNS 0 at sign-off | PLACE_WNS at placement | open |
-| APB clock | 20 ns | PCLK_WNS at placement | open |
-| hold (ff -40 C 1.95 V, 50 ps) | no violation | not yet timed (no clock tree) | open |
-| size | about 38,000 cells (estimate) | SYNTH_CELLS cells at `TWIDDLE_MULTIPLIERS` = 1 | open, see below |
-| outline | 1.6:1, 45% starting utilization | DIE_SIZE, START_UTIL | set, fixed at RTL freeze |
-| pin edges, macro rows, keep-outs | plan's floorplan | `make check-floorplan` passes | closed at placement |
-| static IR drop | 3% per rail, 6 mW per SRAM | not run (no routed grid analysis yet) | open |
-| RC correlation and stage margins | plan's limits | not run (needs the routed database) | open |
+| core clock, func, ss 1.60 V 100 C, 5% OCV, 0.4 ns | 13.02 ns, WNS 0 at sign-off | placed, ideal clocks: WNS -0.727 ns, TNS -1.83 ns, 4 endpoints | open |
+| APB clock | 20 ns | placed: met (WNS 0) | open until routed |
+| hold, ff -40 C 1.95 V, 50 ps | no violation | not timed (no clock tree) | open |
+| size | about 38,000 cells (estimate) | 107,954 cells at `TWIDDLE_MULTIPLIERS` = 1 | see below |
+| outline | 1.6:1, 45% starting utilization | die 3,328 x 2,080 um, 45.0% | set; fixed at RTL freeze |
+| pin edges, macro rows, keep-outs, eight chains | the plan's floorplan | `make check-floorplan` passes (chains of 1,801 and 1,802 flops) | closed at placement |
+| static IR drop | 3% per rail, 6 mW per SRAM | not run | open |
+| RC correlation and stage margins | the plan's limits | not run (needs the routed database) | open |
 | DRC, LVS, antennas | clean | not run | open |
-| scan | eight chains, shift at 25 MHz | flops replaced; chains not stitched yet | open |
 
 The block is one flat level, so no flat-timing script across levels is needed.
 
-The requirements estimate 38,000 cells. Trial synthesis gives about SYNTH_CELLS
-standard cells at one twiddle multiplier, the smallest setting, which is the one
-nearest the estimate. Most of the excess is multipliers: every 16x16 product
-costs about 1,200 cells in sky130hd, and the channel estimate's one subcarrier a
-cycle needs twelve of them. doc/plan.rst (Size) gives the counts per unit.
+The requirements estimate 38,000 cells. Trial synthesis gives 107,954 standard
+cells at one twiddle multiplier, the smallest setting and so the one nearest
+the estimate. Most of the excess is multipliers: a 16x16 product costs about
+1,200 cells in sky130hd, and the channel estimate's one subcarrier a cycle needs
+fifteen of them. doc/plan.rst (Size) gives the counts per unit.
 
 ## Layout of the repository
 
@@ -66,10 +68,16 @@ its SRAM macros under `$PDK_ROOT`.
 
     make -j3 ci
 
-This runs the model's checks, `signoff run signoff/ogallala_evm.toml --only
-lock,design,bench,mutants`, the flow through global placement with its
-constraint, macro and supply checks, `signoff run --early` on the placed
-database, and the floorplan check on the good and on a deliberately bad
-database. `.ci/run` installs what this uses and calls it. `make place` runs the
-flow through placement repair; `make signoff` (the whole flow to GDS and every
-check) is not written yet.
+This runs the model's checks and compares the committed cases with freshly
+generated ones, `signoff run signoff/ogallala_evm.toml --only
+lock,design,bench,mutants`, the flow through global placement and scan
+stitching with its constraint, macro and supply checks, `signoff run --early`
+on that database, and the floorplan check on the good and on a deliberately
+bad database. It takes about 12 minutes on 15 cores. `.ci/run` installs what
+this uses and calls it.
+
+Other targets: `make place` runs the flow through placement repair (about an
+hour), `make check-scan` and `make check-scan-bad` the scan shift simulation
+through all eight chains and its failing case, and `scripts/xcheck.sh` the
+four-state check that no control output is unknown after reset. The clock
+tree, routing, GDS, hand-off views and `make signoff` are not written yet.
