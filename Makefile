@@ -26,7 +26,7 @@ KIT_SOURCES := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd_
 STAGE_COMMON := flow/lib/open.tcl $(BLOCK_DIR)/setup.tcl
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
 
-.PHONY: all kit synth floorplan scan global scan-stitch check-scan check-scan-bad place ci ci-model ci-signoff ci-early ci-place check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: all kit synth floorplan scan global scan-stitch check-scan check-scan-bad place ci ci-model ci-signoff ci-early ci-place unit check-floorplan check-floorplan-bad clean-flow FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -117,6 +117,16 @@ $(FLOW_DIR)/4_place.odb: $(STAMPS)/place.sha1 $(FLOW_DIR)/4_1_scan.odb
 ci: ci-model ci-signoff ci-place ci-early
 	$(MAKE) check-floorplan CHECK_STAGE=4_1_scan
 	$(MAKE) check-floorplan-bad
+
+# unit benches against the model (the front end's includes the seven-edge latency test and its failing
+# case); the back end's ends with its cycle-budget check, which fails at 1,436 of 1,400 cycles
+unit:
+	sh tests/unit/fft/run.sh
+	sh tests/unit/frontend/run.sh
+	sh tests/unit/backend/est_run.sh
+	sh tests/unit/backend/dp_run.sh
+	sh tests/unit/control/run.sh
+	sh tests/unit/backend/be_run.sh
 
 ci-model:
 	python3 -m model.check_model

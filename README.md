@@ -76,7 +76,7 @@ on that database, and the floorplan check on the good and on a deliberately
 bad database. It takes about 12 minutes on 15 cores. `.ci/run` installs what
 this uses and calls it.
 
-Other targets: `make place` runs the flow through placement repair (about an
+Other targets: `make unit` runs the unit benches, `make place` the flow through placement repair (about an
 hour), `make check-scan` and `make check-scan-bad` the scan shift simulation
 through all eight chains and its failing case, and `scripts/xcheck.sh` the
 four-state check that no control output is unknown after reset. The clock
