@@ -58,7 +58,7 @@ yet.
      - -
      - 107,954 / see below
    * - 4
-     - as 3 with ABC at 8 ns, narrow strips blocked, buf_4 port buffers
+     - as 3 with narrow strips blocked and buf_4 port buffers (ABC at 8 ns gave the same netlist)
      - running at the end of the session
      - -
      - -
@@ -153,8 +153,9 @@ The worst path is 5 ns of Booth partial products and then a ripple run of
 eight ``maj3`` cells (5.25 to 10.3 ns) inside the product's own final adder.
 ABC was asked for 10 ns, and by its own delay model (no wires, no derate, no
 repair buffers) the ripple run meets that; placed, the path arrives at
-12.9 ns. Run 4 asks ABC for 8 ns, so that it keeps the carry tree on these
-paths. The worst path is still 0.08 ns outside the 5% target (-0.65 ns).
+12.9 ns. Run 4 asked ABC for 8 ns, to make it keep a carry tree on these
+paths; it did not change the netlist (see run 4). The worst path is 0.08 ns outside the 5%
+target (-0.65 ns).
 
 ``buffer_ports`` without a cell name buffered the 192 ports with
 ``clkdlybuf4s25_1`` delay cells. The port paths still met their budgets, but
@@ -167,6 +168,14 @@ layout picture of this run is ``layout.png``.
 Run 4
 =====
 
-Started at the end of the session from the committed flow with
-``abc_delay_ps`` = 8000 in a separate build folder; its figures are not in
-this table yet.
+Started from commit 9040603 with ``buffer_ports`` naming ``buf_4`` (as
+committed since) and ``abc_delay_ps`` set to 8000, in a separate build
+folder. ABC ran with ``-D 8000`` and returned a netlist identical to run 3's,
+byte for byte (107,954 cells). The ripple runs are built before ABC, by the
+Booth lowering's own final adders, and ABC's delay mapping does not rebuild
+them, so the ABC target is not the fix and stays at 10 ns. The fix in
+progress is structural: ``evm_multiplier``'s first stage leaves each slice's
+product in carry-save form (sum and carry words), and the second stage adds
+all six words with a carry-save tree and one prefix adder. Run 4 still checks
+the blocked strips beside the 512x32 macros and the ``buf_4`` port buffers
+through placement; its figures were not in when this record was written.
