@@ -32,10 +32,11 @@ if {$pass eq "units"} {
     select -clear
 }
 # Generic ABC is left out: its area mapping turned wide adders into ripple chains that the delay
-# mapping below could not recover. Multipliers are Booth encoded, and carry chains are mapped as
-# Han-Carlson prefix trees, because a 33-bit ripple add in the channel estimate missed by 7.8 ns after
-# placement.
-synth -flatten -top $top -booth -noabc -run :fine
+# mapping below could not recover. Carry chains are mapped as Han-Carlson prefix trees, because a 33-bit
+# ripple add in the channel estimate missed by 7.8 ns after placement. Multipliers are not Booth
+# encoded: the Booth lowering builds each product's final adder before this mapping, partly as a
+# ripple chain, and a 16x16 multiplier then took 17.7 ns unplaced against 10.3 ns without it.
+synth -flatten -top $top -noabc -run :fine
 synth -top $top -noabc -extra-map +/choices/han-carlson.v -run fine:check
 
 # register names
