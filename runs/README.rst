@@ -58,14 +58,23 @@ yet.
      - -
      - 107,954 / see below
    * - 4
-     - as 3 with narrow strips blocked and buf_4 port buffers (ABC at 8 ns gave the same netlist)
-     - running at the end of the session
+     - as 3 with ABC at 8 ns (same netlist as run 3)
+     - stopped in placement repair
      - -
      - -
      - -
      - -
      - -
+     - 107,954
+   * - 5
+     - as 3 without Booth lowering, narrow strips blocked, buf_4 port buffers
+     - placement repair running at the end of the session
      - -
+     - -
+     - -
+     - -
+     - -
+     - 105,788 / 866,388
 
 Run 1: trial synthesis and the ripple adders
 ============================================
@@ -171,11 +180,33 @@ Run 4
 Started from commit 9040603 with ``buffer_ports`` naming ``buf_4`` (as
 committed since) and ``abc_delay_ps`` set to 8000, in a separate build
 folder. ABC ran with ``-D 8000`` and returned a netlist identical to run 3's,
-byte for byte (107,954 cells). The ripple runs are built before ABC, by the
-Booth lowering's own final adders, and ABC's delay mapping does not rebuild
-them, so the ABC target is not the fix and stays at 10 ns. The fix in
-progress is structural: ``evm_multiplier``'s first stage leaves each slice's
-product in carry-save form (sum and carry words), and the second stage adds
-all six words with a carry-save tree and one prefix adder. Run 4 still checks
-the blocked strips beside the 512x32 macros and the ``buf_4`` port buffers
-through placement; its figures were not in when this record was written.
+byte for byte (107,954 cells): the ripple runs are built before ABC, and
+ABC's delay mapping does not rebuild them. The ABC target therefore stays at
+10 ns, and run 4 was stopped during placement repair.
+
+To find where the ripple runs come from, a standalone 16x16
+``evm_multiplier`` between registers went through the flow's synthesis steps
+and OpenSTA (unplaced, ss_100C_1v60, 13.02 ns):
+
+==================================  ===========  =========  ==========
+synthesis                           arrival      slack      area (um2)
+==================================  ===========  =========  ==========
+Booth lowering (``synth -booth``)   17.65 ns     -4.79 ns   12,638
+no Booth lowering                   10.33 ns     +2.40 ns   12,952
+==================================  ===========  =========  ==========
+
+The Booth pass builds each product's final adder itself, partly as a ripple
+chain of ``maj3`` cells, before the Han-Carlson mapping can see it. Synthesis
+now leaves multipliers to the ordinary mapping (commit c7568e9).
+
+Run 5
+=====
+
+Run 5 places the block from commit c7568e9 (no Booth lowering, narrow strips
+blocked, ``buf_4`` port buffers) in a separate build folder. Synthesis gave
+105,788 cells (866,388 um2), 2% fewer than run 3. Global placement and
+stitching passed CI's checks on it: every endpoint constrained in both modes,
+macros legal, supplies connected, the early sign-off run (exceptions,
+constrained, sdc, placement with the tap rule) and the floorplan check with
+eight chains of 1,800 and 1,801 flops. Its placement repair was still
+running when this record was written.
