@@ -13,9 +13,11 @@ macros, and has an APB3 slave on its own 50 MHz clock.
 
 ## Targets and measured results
 
-Function figures come from `make -j3 ci` at commit 9040603; layout and timing
-figures from placement run 3 (RTL and flow of commit 59a0c39), recorded in
-runs/README.rst. Nothing is signed off: the block is placed but has no clock
+Function figures come from `make -j3 ci` at commit 9040603 (the RTL has not
+changed since); layout and timing figures from placement run 3 (RTL and flow
+of commit 59a0c39), recorded in runs/README.rst. Run 5, with the synthesis
+fix for run 3's last failing paths (commit c7568e9), was still in placement
+repair when these figures were written. Nothing is signed off: the block is placed but has no clock
 tree and is not routed, so every layout, timing and deck check of `signoff`
 is open and listed in signoff/pending.
 
@@ -27,16 +29,16 @@ is open and listed in signoff/pending.
 | core clock, func, ss 1.60 V 100 C, 5% OCV, 0.4 ns | 13.02 ns, WNS 0 at sign-off | placed, ideal clocks: WNS -0.727 ns, TNS -1.83 ns, 4 endpoints | open |
 | APB clock | 20 ns | placed: met (WNS 0) | open until routed |
 | hold, ff -40 C 1.95 V, 50 ps | no violation | not timed (no clock tree) | open |
-| size | about 38,000 cells (estimate) | 107,954 cells at `TWIDDLE_MULTIPLIERS` = 1 | see below |
-| outline | 1.6:1, 45% starting utilization | die 3,328 x 2,080 um, 45.0% | set; fixed at RTL freeze |
-| pin edges, macro rows, keep-outs, eight chains | the plan's floorplan | `make check-floorplan` passes (chains of 1,801 and 1,802 flops) | closed at placement |
+| size | about 38,000 cells (estimate) | 105,788 cells at `TWIDDLE_MULTIPLIERS` = 1 (run 5; run 3 had 107,954) | see below |
+| outline | 1.6:1, 45% starting utilization | die 3,320 x 2,075 um, 45.0% (run 5) | derived from the area until RTL freeze |
+| pin edges, macro rows, keep-outs, eight chains | the plan's floorplan | `make check-floorplan` passes (run 5: chains of 1,800 and 1,801 flops) | closed at global placement |
 | static IR drop | 3% per rail, 6 mW per SRAM | not run | open |
 | RC correlation and stage margins | the plan's limits | not run (needs the routed database) | open |
 | DRC, LVS, antennas | clean | not run | open |
 
 The block is one flat level, so no flat-timing script across levels is needed.
 
-The requirements estimate 38,000 cells. Trial synthesis gives 107,954 standard
+The requirements estimate 38,000 cells. Synthesis gives 105,788 standard
 cells at one twiddle multiplier, the smallest setting and so the one nearest
 the estimate. Most of the excess is multipliers: a 16x16 product costs about
 1,200 cells in sky130hd, and the channel estimate's one subcarrier a cycle needs
