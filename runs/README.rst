@@ -68,7 +68,7 @@ yet.
      - 107,954
    * - 5
      - as 3 without Booth lowering, narrow strips blocked, buf_4 port buffers
-     - placement repair running at the end of the session
+     - failed at the placement check after repair
      - -
      - -
      - -
@@ -208,5 +208,16 @@ blocked, ``buf_4`` port buffers) in a separate build folder. Synthesis gave
 stitching passed CI's checks on it: every endpoint constrained in both modes,
 macros legal, supplies connected, the early sign-off run (exceptions,
 constrained, sdc, placement with the tap rule) and the floorplan check with
-eight chains of 1,800 and 1,801 flops. Its placement repair was still
-running when this record was written.
+eight chains of 1,800 and 1,801 flops. Placement repair then ran to its end
+(54 minutes), but the stage's final check failed::
+
+    [WARNING DPL-0004] Placed in rows check failed (763).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The 763 cells are taps (TAP_TAPCELL_ROW_3_*) in the rows under the hard
+blockages that now keep cells out of the narrow strips beside the 512x32
+macros (commit 59a0c39, first placed here). Its timing figures were not
+written. The fix for the next run is to cut those rows (or place the
+blockages as row cuts before the taps) rather than block them; until then
+``make place`` fails at its check, while CI, which ends at global placement
+and stitching, passes.

@@ -16,8 +16,10 @@ macros, and has an APB3 slave on its own 50 MHz clock.
 Function figures come from `make -j3 ci` at commit 9040603 (the RTL has not
 changed since); layout and timing figures from placement run 3 (RTL and flow
 of commit 59a0c39), recorded in runs/README.rst. Run 5, with the synthesis
-fix for run 3's last failing paths (commit c7568e9), was still in placement
-repair when these figures were written. Nothing is signed off: the block is placed but has no clock
+fix for run 3's last failing paths (commit c7568e9), failed the placement
+stage's final check (763 taps under the blocked strips beside the 512x32
+macros lie outside rows), so `make place` fails at HEAD until those strips
+are cut as rows; CI, which ends at global placement, passes. Nothing is signed off: the block is placed but has no clock
 tree and is not routed, so every layout, timing and deck check of `signoff`
 is open and listed in signoff/pending.
 
