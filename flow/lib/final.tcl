@@ -10,8 +10,9 @@ global_connect
 check_placement -verbose
 
 # unique names
-# The database lets a net share its name with an instance (the placement stage names each fanout
-# buffer and its output net alike), but a Verilog netlist does not, so such nets take a suffix.
+# The database lets a net share its name with an instance, but a Verilog netlist does not, so such a
+# net takes a suffix. The placement stage names its fanout-buffer nets apart (run 9 had 707 clashes
+# from it); this stays as a guard for any other stage.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {

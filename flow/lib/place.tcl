@@ -47,7 +47,8 @@ proc split_net {block net group master level} {
     foreach members $groups {
         set name "split_[$net getId]_${level}_$index"
         set buffer [odb::dbInst_create $block $master $name]
-        set branch [odb::dbNet_create $block $name]
+        # A Verilog netlist cannot give a net and an instance the same name.
+        set branch [odb::dbNet_create $block "${name}_net"]
         set sum_x 0
         set sum_y 0
         foreach member $members {
