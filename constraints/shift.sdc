@@ -78,3 +78,15 @@ set_input_delay {*}$apb 0.0 [get_ports presetn]
 set resets [get_ports {rst_n presetn}]
 set_max_delay $shift_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
+
+# clock-domain crossings
+# The functional crossings between pclk and clk are synchronizers and held words, as in the functional
+# constraints, and are bounded the same way: one shift period with no hold check. Timed as synchronous
+# they failed hold by up to 2.58 ns (run 9), only because the pclk tree is 3.7 ns shorter than the clk
+# tree; a scan flop does not capture its D input while shifting. The hold exception starts only from
+# pclk's edge-triggered registers, so the chain's step from pclk to clk, launched by its lockup latch
+# (transparent while pclk is low), keeps its hold check.
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [all_registers -edge_triggered -clock [get_clocks pclk]] -to [get_clocks clk]
