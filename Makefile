@@ -25,10 +25,12 @@ KIT_SOURCES := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd_
 	$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 STAGE_COMMON := flow/lib/open.tcl flow/lib/settings.tcl
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
+# The layout stages read only the functional SDC (flow(sdc)); the views and the checks read every mode's.
+FLOW_SDC := constraints/func.sdc
 # The block's layer RC table scales the kit's per-layer R and C in every stage that estimates parasitics.
 LAYER_RC_TABLE := $(wildcard $(BLOCK_DIR)/layer_rc.tcl)
 
-.PHONY: all kit synth floorplan scan global scan-stitch check-scan check-scan-bad place cts groute route final check-xcheck check-xcheck-bad views check-power-sources extract rc-correlation check-rc-bad stage-margins check-margins-bad signoff own-checks check-scan-final check-floorplan-final ci ci-model ci-signoff ci-early ci-place unit check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: all kit synth floorplan scan global scan-stitch check-scan check-scan-bad place cts groute route eco final check-xcheck check-xcheck-bad views check-power-sources extract rc-correlation check-rc-bad stage-margins check-margins-bad signoff own-checks check-scan-final check-floorplan-final ci ci-model ci-signoff ci-early ci-place unit check-floorplan check-floorplan-bad clean-flow FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -49,11 +51,12 @@ $(eval $(call stamp,floorplan,flow/lib/floorplan.tcl $(BLOCK_DIR)/floorplan.tcl 
 $(eval $(call stamp,scan,flow/lib/scan.tcl $(STAGE_COMMON),threads))
 $(eval $(call stamp,global,flow/lib/global_place.tcl $(STAGE_COMMON),threads|place_density))
 $(eval $(call stamp,scan_stitch,flow/lib/scan_stitch.tcl $(BLOCK_DIR)/scan.tcl $(STAGE_COMMON),threads))
-$(eval $(call stamp,place,flow/lib/place.tcl $(LAYER_RC_TABLE) $(STAGE_COMMON) $(CONSTRAINTS),threads|sdc|place_[a-z_]+|max_fanout|split_[a-z]+|ideal_clock_transition|route_adjustment))
-$(eval $(call stamp,cts,flow/lib/clock_tree.tcl flow/lib/clock_report.tcl $(LAYER_RC_TABLE) $(BLOCK_DIR)/clock.tcl $(STAGE_COMMON) $(CONSTRAINTS),threads|sdc|cts_[a-z_]+|hold_margin))
-$(eval $(call stamp,groute,flow/lib/global_route.tcl flow/lib/endpoint_slack.tcl $(LAYER_RC_TABLE) $(STAGE_COMMON) $(CONSTRAINTS),threads|sdc|route_[a-z_]+|groute_adjustment|hold_margin|antenna_[a-z_]+))
+$(eval $(call stamp,place,flow/lib/place.tcl $(LAYER_RC_TABLE) $(STAGE_COMMON) $(FLOW_SDC),threads|sdc|place_[a-z_]+|max_fanout|split_[a-z]+|ideal_clock_transition|route_adjustment))
+$(eval $(call stamp,cts,flow/lib/clock_tree.tcl flow/lib/clock_balance.tcl flow/lib/clock_report.tcl $(LAYER_RC_TABLE) $(BLOCK_DIR)/clock.tcl $(STAGE_COMMON) $(FLOW_SDC),threads|sdc|cts_[a-z_]+|hold_margin))
+$(eval $(call stamp,groute,flow/lib/global_route.tcl flow/lib/endpoint_slack.tcl $(LAYER_RC_TABLE) $(STAGE_COMMON) $(FLOW_SDC),threads|sdc|route_[a-z_]+|groute_adjustment|hold_margin|antenna_[a-z_]+))
 $(eval $(call stamp,droute,flow/lib/detail_route.tcl $(STAGE_COMMON),route_threads|antenna_[a-z_]+))
-$(eval $(call stamp,final,flow/lib/final.tcl flow/lib/gds.py $(STAGE_COMMON) $(CONSTRAINTS),threads|sdc|fill_[a-z_]+))
+$(eval $(call stamp,eco,flow/lib/eco.tcl flow/lib/rcx.tcl $(LAYER_RC_TABLE) $(STAGE_COMMON) $(FLOW_SDC),threads|sdc|route_threads|eco_[a-z_]+|antenna_[a-z_]+))
+$(eval $(call stamp,final,flow/lib/final.tcl flow/lib/gds.py $(STAGE_COMMON) $(FLOW_SDC),threads|sdc|fill_[a-z_]+))
 
 # kit setup
 kit: $(FLOW_DIR)/kit/kit.tcl
@@ -148,9 +151,15 @@ route: $(FLOW_DIR)/5_3_route.odb
 $(FLOW_DIR)/5_3_route.odb: $(STAMPS)/droute.sha1 $(FLOW_DIR)/5_2_groute.odb
 	$(OPENROAD) flow/lib/detail_route.tcl > $(FLOW_DIR)/logs/5_3_route.log 2>&1 || (tail -n 20 $(FLOW_DIR)/logs/5_3_route.log; exit 1)
 
+# ECO on extracted parasitics
+eco: $(FLOW_DIR)/5_4_eco.odb
+$(FLOW_DIR)/5_4_eco.odb: $(STAMPS)/eco.sha1 $(FLOW_DIR)/5_3_route.odb
+	$(OPENROAD) flow/lib/eco.tcl > $(FLOW_DIR)/logs/5_4_eco.log 2>&1 || (tail -n 20 $(FLOW_DIR)/logs/5_4_eco.log; exit 1)
+	@cat $(FLOW_DIR)/reports/eco_slack.txt $(FLOW_DIR)/reports/eco_hold.txt
+
 # fill, final database and GDS
 final: $(FLOW_DIR)/6_final.gds
-$(FLOW_DIR)/6_final.odb: $(STAMPS)/final.sha1 $(FLOW_DIR)/5_3_route.odb
+$(FLOW_DIR)/6_final.odb: $(STAMPS)/final.sha1 $(FLOW_DIR)/5_4_eco.odb
 	$(OPENROAD) flow/lib/final.tcl > $(FLOW_DIR)/logs/6_final.log 2>&1 || (tail -n 20 $(FLOW_DIR)/logs/6_final.log; exit 1)
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
@@ -196,7 +205,7 @@ check-power-sources: $(FLOW_DIR)/6_final.odb
 	@echo "check-power-sources: the [power] table matches the final DEF"
 
 # extraction of the final database, max RC for the slow corner and min RC for the fast one
-$(eval $(call stamp,extract,scripts/extract.tcl))
+$(eval $(call stamp,extract,scripts/extract.tcl flow/lib/rcx.tcl))
 $(FLOW_DIR)/6_final.spef: $(STAMPS)/extract.sha1 $(FLOW_DIR)/6_final.odb
 	DB=$(FLOW_DIR)/6_final.odb SPEF=$@ RC=max $(OPENROAD) scripts/extract.tcl > $(FLOW_DIR)/logs/6_extract_max.log 2>&1 \
 		|| (tail -n 20 $(FLOW_DIR)/logs/6_extract_max.log; exit 1)

@@ -2,6 +2,7 @@
 source flow/lib/open.tcl
 open_stage $flow_dir/4_place.odb
 source $block_dir/clock.tcl
+source flow/lib/clock_balance.tcl
 set_placement_padding -masters $kit(tie_cell) -left 1 -right 1
 set reports $flow_dir/reports
 puts "clock tree: start [clock format [clock seconds] -format %H:%M:%S]"
@@ -21,6 +22,56 @@ clock_tree_synthesis -buf_list $clock(buffers) -root_buf $clock(root_buffer) -si
 set_propagated_clock [all_clocks]
 detailed_placement
 puts "clock tree: built [clock format [clock seconds] -format %H:%M:%S]"
+
+# clock port buffers
+# Each clock port drives the roots of its trees, which stand at the centre of their sinks, 1.7 mm from
+# the clk port. In run 9 the clk port drove 330 fF of that wire with the SDC's driving cell, at 0.86 ns
+# of slew (0.75 allowed). A root buffer now stands beside each port, and further root buffers at even
+# steps of at most clock(root_step) um on the way to the centre of the loads.
+proc buffer_clock_port {name cell step} {
+    set block [ord::get_db_block]
+    set pin_box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + 2000), [$core xMax] - 12000)}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + 2000), [$core yMax] - 4000)}]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[$block findNet $name] getITerms] {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set sum_x [expr {$sum_x + $load_x}]
+        set sum_y [expr {$sum_y + $load_y}]
+        incr count
+    }
+    if {!$count} {
+        error "clock tree: port $name drives no cell"
+    }
+    set to_x [expr {$sum_x / $count}]
+    set to_y [expr {$sum_y / $count}]
+    set length [ord::dbu_to_microns [expr {abs($to_x - $x) + abs($to_y - $y)}]]
+    set buffers [expr {max(1, int(ceil($length / $step)))}]
+    set net [get_nets $name]
+    for {set index 0} {$index < $buffers} {incr index} {
+        set fraction [expr {double($index) / $buffers}]
+        set bx [ord::dbu_to_microns [expr {round($x + ($to_x - $x) * $fraction)}]]
+        set by [ord::dbu_to_microns [expr {round($y + ($to_y - $y) * $fraction)}]]
+        set buffer "clock_port_${name}_$index"
+        insert_buffer -net $net -buffer_cell $cell -location [list $bx $by] -buffer_name $buffer -net_name "${buffer}_net"
+        set net [get_nets "${buffer}_net"]
+    }
+    puts [format "clock tree: %d root buffers from port %s over %.0f um" $buffers $name $length]
+}
+foreach port $clock(ports) {
+    buffer_clock_port $port $clock(root_buffer) $clock(root_step)
+}
+detailed_placement
+
+# early gates and leaves
+# Delay cells ahead of clock gates and leaf buffers whose sinks arrive early (flow/lib/clock_balance.tcl).
+estimate_parasitics -placement
+balance_clock $clock(name) $clock(gate_pattern) $clock(gate_tolerance) $clock(leaf_tolerance) \
+    $clock(balance_long_cell) $clock(balance_short_cell) $reports/cts_balance.txt
+detailed_placement
 
 # port budgets from the mean arrival
 # The SDC counts the port delays from the registers' mean clock arrival once the tree exists.

@@ -1,7 +1,7 @@
 # Final stage: fill, supplies, and the database, DEF and netlist that sign-off and the GDS read
 source flow/lib/open.tcl
 set ::clock_tree_built 1
-open_stage $flow_dir/5_3_route.odb
+open_stage $flow_dir/5_4_eco.odb
 set reports $flow_dir/reports
 
 # Fill cells carry no metal, so they go in after routing without touching a wire.

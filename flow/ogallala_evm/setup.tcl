@@ -57,3 +57,11 @@ set flow(route_adjustment) 0.2
 set flow(groute_adjustment) {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
 set flow(route_threads) 12
 set flow(antenna_ratio_margin) 30
+# rounds of diodes and rerouting after detailed routing
+set flow(antenna_rounds) 2
+
+# ECO after detailed routing, on extracted parasitics: at most this many rounds, each with its own
+# detailed route; hold is repaired there to a small margin, for the fast corner's extraction is what
+# sign-off reads.
+set flow(eco_rounds) 2
+set flow(eco_hold_margin) 0.03

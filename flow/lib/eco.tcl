@@ -1,0 +1,172 @@
+# ECO stage: setup and hold repair of the routed database against its own OpenRCX extraction, then the
+# changed nets routed again
+#
+# Global-route parasitics are an estimate, and in run 9 endpoints that met the route margin there failed
+# extracted sign-off by up to 1.49 ns. Here timing is read from max-RC extraction at the slow corner and
+# min-RC at the fast one, as sign-off reads it. Repair then changes a few cells: the cells that were
+# there before stay locked while the new and resized ones are legalized, every net whose pins changed or
+# moved loses its wires, and incremental global and detailed routing connect those nets again. Each round
+# ends with the antenna check and repair of the detailed-route stage. A round runs only while an
+# endpoint fails or a pin is over a slew or capacitance limit; at most flow(eco_rounds).
+source flow/lib/open.tcl
+source flow/lib/rcx.tcl
+set ::clock_tree_built 1
+open_stage $flow_dir/5_3_route.odb
+set reports $flow_dir/reports
+set eco_dir $flow_dir/eco
+file mkdir $eco_dir
+lassign $kit(corners) slow fast
+puts "eco: start [clock format [clock seconds] -format %H:%M:%S]"
+
+proc read_extraction {tag} {
+    global eco_dir slow fast
+    extract_rc max $eco_dir/${tag}_max.spef
+    extract_rc min $eco_dir/${tag}_min.spef
+    read_spef -corner $slow $eco_dir/${tag}_max.spef
+    read_spef -corner $fast $eco_dir/${tag}_min.spef
+}
+
+# failing setup and hold endpoints, and pins over a slew or capacitance limit
+proc failing_endpoints {} {
+    set setup [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]]
+    set hold [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]]
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    return [list $setup $hold $electrical]
+}
+
+# each instance's master and location, and each net's pins
+proc snapshot {} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+set round 0
+read_extraction round0
+report_clock_slack $reports/eco_slack_before.txt
+report_clock_slack $reports/eco_hold_before.txt min
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.txt
+lassign [failing_endpoints] setup_failing hold_failing electrical_failing
+puts "eco: extracted, $setup_failing setup and $hold_failing hold endpoints failing, $electrical_failing slew and capacitance violations"
+
+while {($setup_failing || $hold_failing || $electrical_failing) && $round < $flow(eco_rounds)} {
+    incr round
+    set block [ord::get_db_block]
+    set before [snapshot]
+    set pins_before {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+
+    # Global routing tracks from here on which nets change. Repair estimates the nets it changes from
+    # placement, and keeps the extraction of the others: with the routing's own estimate, rebuffering
+    # stopped with RSZ-0074 on run 9's database, whose guides no longer reach every pin.
+    global_route -start_incremental
+    estimate_parasitics -placement
+    read_spef -corner $slow $eco_dir/round[expr {$round - 1}]_max.spef
+    read_spef -corner $fast $eco_dir/round[expr {$round - 1}]_min.spef
+    # Slew and capacitance first: on run 9's database sign-off found 18,391 pins over the 0.75 ns slew
+    # limit at the slow corner where the global-route estimate had shown 30, and SRAM outputs over their
+    # own capacitance limit.
+    repair_design
+    repair_timing -setup -setup_margin $flow(eco_setup_margin) -repair_tns 100
+    set barred {}
+    foreach cell [get_lib_cells -quiet {*/sky130_fd_sc_hd__buf_* */sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__dlymetal* */sky130_fd_sc_hd__clkdlybuf*}] {
+        if {[get_name $cell] ni $kit(hold_buffers)} {
+            lappend barred $cell
+        }
+    }
+    set_dont_use $barred
+    repair_timing -hold -hold_margin $flow(eco_hold_margin) -setup_margin 0.0 -max_buffer_percent 5
+    unset_dont_use $barred
+    set_dont_use $kit(dont_use)
+
+    # Only new and resized cells move.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -masters $kit(tie_cell) -left 1 -right 1
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # nets whose pins changed, or whose cells changed or moved, are routed again
+    set changed_cells {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+            dict set changed_cells $name 1
+        }
+    }
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        set dirty [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+        if {!$dirty} {
+            foreach iterm [$net getITerms] {
+                if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+                    set dirty 1
+                    break
+                }
+            }
+        }
+        if {$dirty} {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            incr rerouted
+        }
+    }
+    puts "eco: round $round, [dict size $changed_cells] cells new, resized or moved, $rerouted nets to route again [clock format [clock seconds] -format %H:%M:%S]"
+    global_route -end_incremental -congestion_report_file $reports/eco_congestion_$round.rpt
+
+    set_thread_count $flow(route_threads)
+    detailed_route -output_drc $reports/eco_drc_$round.rpt -save_guide_updates -verbose 1
+    set antenna_round 0
+    while {[set violations [check_antennas]] > 0 && $antenna_round < $flow(antenna_rounds)} {
+        incr antenna_round
+        puts "eco: round $round, antenna round $antenna_round, $violations nets"
+        repair_antennas $kit(diode_cell) -iterations 5 -ratio_margin $flow(antenna_ratio_margin)
+        detailed_route -output_drc $reports/eco_drc_${round}_antenna_$antenna_round.rpt -save_guide_updates -verbose 1
+    }
+    set_thread_count $flow(threads)
+
+    read_extraction round$round
+    lassign [failing_endpoints] setup_failing hold_failing electrical_failing
+    puts "eco: round $round extracted, $setup_failing setup and $hold_failing hold endpoints failing, $electrical_failing slew and capacitance violations [clock format [clock seconds] -format %H:%M:%S]"
+}
+
+report_clock_slack $reports/eco_slack.txt
+report_clock_slack $reports/eco_hold.txt min
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 3 > $reports/eco_paths.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 3 > $reports/eco_hold_paths.txt
+check_antennas -report_file $reports/eco_antenna.txt
+puts "eco: $round rounds"
+write_db $flow_dir/5_4_eco.odb
+stage_done eco
