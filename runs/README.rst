@@ -457,7 +457,47 @@ read from the next run on.
 ``make check-rc-bad`` failed on the global-route SPEF scaled by 1.3, as it
 must. The stage-margin check first stopped on an input port among the
 unannotated drivers (``STA-0100 unsupported object type Port``); with that
-fixed it was still running, with its failing case, when these lines were
-written, so its count of endpoints is not recorded yet. Sign-off's slack
-shows the miss itself: endpoints that met the 0.1 ns route margin fail
-extracted by up to 1.49 ns.
+fixed it ran to its end and missed::
+
+    stage  margin ns    met at global route    failing extracted
+    place      0.300                  31852                  195
+    cts        0.200                  31958                  265
+    route      0.100                  32089                  355
+    eco        0.000                  32212                  446
+
+    slack change from global route to extracted: worst -2.309 ns,
+    1st percentile -1.386 ns, median -0.033 ns
+
+355 endpoints met the 0.1 ns route margin at global route and fail extracted.
+Its failing case (``make check-margins-bad``) and the sign-off run's DRC were
+both still running when the session ended, which stopped them; neither has a
+verdict for run 9.
+
+Run 9 after the session: electrical and shift hold
+--------------------------------------------------
+
+With the SRAM pin names corrected, ``signoff run --only electrical,antenna``
+on run 9's database, in an output folder of its own, judged
+electrical for the first time: 18,391 pins over the SDC's 0.75 ns slew limit
+at ss (worst 1.424 ns at ``_108186_/B1``, where global route had estimated
+0.96 ns and counted about 30 pins over), 8 at tt, and SRAM data outputs over
+their own 27.56 fF limit (``u_chan_mem`` ``dout1[13]`` at 40.7 fF). The
+antenna count was the same 100 nets.
+
+The shift-mode hold misses were all functional crossings from pclk registers
+into clk synchronizers and held words (``u_config_cross``, ``u_status_cross``),
+timed as synchronous because both clocks come from one tester waveform. The
+shift SDC now bounds them as the functional SDC does (one period, no hold
+check), with the hold exception starting only from pclk's edge-triggered
+registers. OpenSTA on run 9's final database and SPEF with that SDC: the
+worst shift hold is -0.124 ns at ff on ``u_cp_sync`` D pins (the same skew
+as func hold), and the chain's step from the lockup latch ``scan_lockup_5_0``
+to its clk flop keeps its check at +17.3 ns at ss.
+
+A closer look at the worst setup path shows the gated registers were not
+early on the clock tree's own estimate: on run 9's placement, with the layer
+RC table, the registers behind the CP-synchronizer gates arrive at 5.46 to
+5.69 ns against the free registers' 5.44 ns mean. What moved is the register
+tree itself, ten levels of clock buffers on met3 and met4, whose capacitance
+global route carried at 63% of the extraction. Its leaves came out 1.2 ns
+later at sign-off than the gates' shorter branch.

@@ -48,13 +48,13 @@ proc buffer_clock_port {name cell step} {
     }
     set to_x [expr {$sum_x / $count}]
     set to_y [expr {$sum_y / $count}]
-    set length [ord::dbu_to_microns [expr {abs($to_x - $x) + abs($to_y - $y)}]]
+    set length [ord::dbu_to_microns [expr {int(abs($to_x - $x) + abs($to_y - $y))}]]
     set buffers [expr {max(1, int(ceil($length / $step)))}]
     set net [get_nets $name]
     for {set index 0} {$index < $buffers} {incr index} {
         set fraction [expr {double($index) / $buffers}]
-        set bx [ord::dbu_to_microns [expr {round($x + ($to_x - $x) * $fraction)}]]
-        set by [ord::dbu_to_microns [expr {round($y + ($to_y - $y) * $fraction)}]]
+        set bx [ord::dbu_to_microns [expr {int(round($x + ($to_x - $x) * $fraction))}]]
+        set by [ord::dbu_to_microns [expr {int(round($y + ($to_y - $y) * $fraction))}]]
         set buffer "clock_port_${name}_$index"
         insert_buffer -net $net -buffer_cell $cell -location [list $bx $by] -buffer_name $buffer -net_name "${buffer}_net"
         set net [get_nets "${buffer}_net"]

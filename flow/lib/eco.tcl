@@ -73,10 +73,10 @@ while {($setup_failing || $hold_failing || $electrical_failing) && $round < $flo
         dict set pins_before [$net getName] [net_pins $net]
     }
 
-    # Global routing tracks from here on which nets change. Repair estimates the nets it changes from
-    # placement, and keeps the extraction of the others: with the routing's own estimate, rebuffering
-    # stopped with RSZ-0074 on run 9's database, whose guides no longer reach every pin.
-    global_route -start_incremental
+    # Repair estimates the nets it changes from placement, and keeps the extraction of the others.
+    # Global routing joins only once the changes are made: with its own estimate, repair stopped on run
+    # 9's database (RSZ-0074 while rebuffering, GRT-0703 while sizing), whose guides no longer reach
+    # every pin.
     estimate_parasitics -placement
     read_spef -corner $slow $eco_dir/round[expr {$round - 1}]_max.spef
     read_spef -corner $fast $eco_dir/round[expr {$round - 1}]_min.spef
@@ -121,6 +121,7 @@ while {($setup_failing || $hold_failing || $electrical_failing) && $round < $flo
         }
     }
     set rerouted 0
+    set dirty_nets {}
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
         set name [$net getName]
@@ -138,10 +139,23 @@ while {($setup_failing || $hold_failing || $electrical_failing) && $round < $flo
             if {$wire ne "NULL"} {
                 odb::dbWire_destroy $wire
             }
+            lappend dirty_nets $name
             incr rerouted
         }
     }
     puts "eco: round $round, [dict size $changed_cells] cells new, resized or moved, $rerouted nets to route again [clock format [clock seconds] -format %H:%M:%S]"
+
+    # Incremental global routing routes the nets that change after it starts: each net to be routed
+    # again is taken off one of its pins and put back.
+    global_route -start_incremental
+    foreach name $dirty_nets {
+        set net [$block findNet $name]
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
     global_route -end_incremental -congestion_report_file $reports/eco_congestion_$round.rpt
 
     set_thread_count $flow(route_threads)
