@@ -57,13 +57,13 @@ proc buffer_clock_port {name cell step} {
         set by [ord::dbu_to_microns [expr {int(round($y + ($to_y - $y) * $fraction))}]]
         set buffer "clock_port_${name}_$index"
         insert_buffer -net $net -buffer_cell $cell -location [list $bx $by] -buffer_name $buffer -net_name "${buffer}_net"
-        # The command appends a number to the names it is given, so the new buffer is found as the only
-        # load left on the net.
-        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-        if {[llength $loads] != 1} {
-            error "clock tree: [llength $loads] loads on [get_full_name $net] after its root buffer"
+        # The command appends a number to the names it is given. The next buffer goes on the net that
+        # this one drives.
+        set cells [get_cells -quiet "${buffer}*"]
+        if {[llength $cells] != 1} {
+            error "clock tree: [llength $cells] cells named ${buffer}* after inserting a root buffer"
         }
-        set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $loads] -filter "direction == output"]]
+        set net [get_nets -of_objects [get_pins -of_objects $cells -filter "direction == output"]]
     }
     puts [format "clock tree: %d root buffers from port %s over %.0f um" $buffers $name $length]
 }
