@@ -4,9 +4,10 @@
 # against the register tree by its own estimate. In run 9 the registers behind the 22 gates were clocked
 # 1.4 ns before the free registers at the slow corner after extraction, and the gated sums failed setup
 # by as much. A few leaf clusters near the clock port also come out early, among them sample-port
-# registers (0.547 ns from the mean arrival at sign-off, where 0.5 ns is allowed).
+# registers (0.547 ns from the mean arrival at sign-off, where 0.5 ns is allowed). A register on a port
+# path that is still early after that gets its own delay cell.
 #
-# Here a driver of the tree (a clock gate, or a leaf buffer) whose sinks arrive early on average gets a
+# Here a driver of the tree (a clock gate, a leaf buffer or a port register) whose sinks arrive early on average gets a
 # chain of delay cells ahead of its clock input, placed beside it, until the mean slow arrival of its sinks
 # comes within the tolerance of the free registers' mean. Late sinks get nothing, since no delay can be
 # taken out here. The fast corner is reported, not balanced.
@@ -167,9 +168,25 @@ proc balance_clock_arrivals {entries target tolerance long_cell short_cell chann
     return $total
 }
 
-# balance_clock CLOCK GATE_PATTERN GATE_TOLERANCE LEAF_TOLERANCE LONG_CELL SHORT_CELL REPORT
-# Gates first, then leaf buffers, against the free registers' mean arrival before either.
-proc balance_clock {clock gate_pattern gate_tolerance leaf_tolerance long_cell short_cell report} {
+# registers on the paths of the given ports, each alone: {register clock-pin-name {clock pin}}
+proc port_register_entries {clock ports} {
+    set entries {}
+    foreach direction {in out} {
+        foreach pin [port_register_clock_pins [get_ports $ports] $direction] {
+            set cell [get_cells -of_objects $pin]
+            set pin_clocks [get_property $pin clocks]
+            if {[llength $pin_clocks] != 1 || [get_name [lindex $pin_clocks 0]] ne $clock} continue
+            set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+            lappend entries [list $inst [get_property $pin lib_pin_name] [list $pin]]
+        }
+    }
+    return $entries
+}
+
+# balance_clock CLOCK GATE_PATTERN GATE_TOLERANCE LEAF_TOLERANCE PORTS PORT_TOLERANCE LONG_CELL SHORT_CELL REPORT
+# Gates first, then leaf buffers, then single port registers, against the free registers' mean arrival
+# before any of them. The port registers need flow/lib/clock_report.tcl.
+proc balance_clock {clock gate_pattern gate_tolerance leaf_tolerance ports port_tolerance long_cell short_cell report} {
     set free [free_register_pins $clock $gate_pattern]
     set target [mean_arrival $free arrival_max_rise]
     set channel [open $report w]
@@ -180,10 +197,12 @@ proc balance_clock {clock gate_pattern gate_tolerance leaf_tolerance long_cell s
     set gates [balance_clock_arrivals [clock_gate_entries $gate_pattern] $target $gate_tolerance $long_cell $short_cell $channel]
     puts $channel "leaf buffers, within $leaf_tolerance ns:"
     set leaves [balance_clock_arrivals [clock_leaf_entries $free] $target $leaf_tolerance $long_cell $short_cell $channel]
-    puts $channel "delay cells added: $gates ahead of clock gates, $leaves ahead of leaf buffers"
+    puts $channel "port registers, within $port_tolerance ns:"
+    set singles [balance_clock_arrivals [port_register_entries $clock $ports] $target $port_tolerance $long_cell $short_cell $channel]
+    puts $channel "delay cells added: $gates ahead of clock gates, $leaves ahead of leaf buffers, $singles ahead of port registers"
     set free [free_register_pins $clock $gate_pattern]
     puts $channel [format "free registers' mean arrival after: slow %.3f ns, fast %.3f ns" \
         [mean_arrival $free arrival_max_rise] [mean_arrival $free arrival_min_rise]]
     close $channel
-    puts "clock balance: $gates delay cells ahead of clock gates, $leaves ahead of leaf buffers, report in $report"
+    puts "clock balance: $gates delay cells ahead of clock gates, $leaves ahead of leaf buffers, $singles ahead of port registers, report in $report"
 }

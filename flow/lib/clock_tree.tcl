@@ -3,6 +3,7 @@ source flow/lib/open.tcl
 open_stage $flow_dir/4_place.odb
 source $block_dir/clock.tcl
 source flow/lib/clock_balance.tcl
+source flow/lib/clock_report.tcl
 set_placement_padding -masters $kit(tie_cell) -left 1 -right 1
 set reports $flow_dir/reports
 puts "clock tree: start [clock format [clock seconds] -format %H:%M:%S]"
@@ -76,7 +77,7 @@ detailed_placement
 # Delay cells ahead of clock gates and leaf buffers whose sinks arrive early (flow/lib/clock_balance.tcl).
 estimate_parasitics -placement
 balance_clock $clock(name) $clock(gate_pattern) $clock(gate_tolerance) $clock(leaf_tolerance) \
-    $clock(balance_long_cell) $clock(balance_short_cell) $reports/cts_balance.txt
+    $clock(port_names) $clock(port_tolerance) $clock(balance_long_cell) $clock(balance_short_cell) $reports/cts_balance.txt
 detailed_placement
 
 # port budgets from the mean arrival
@@ -116,7 +117,6 @@ report_clock_slack $reports/cts_slack.txt
 report_clock_slack $reports/cts_hold.txt min
 tee -file $reports/cts_area.txt -quiet {report_design_area}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
-source flow/lib/clock_report.tcl
 clock_report $reports/cts_clocks.txt
 
 write_db $flow_dir/5_1_cts.odb

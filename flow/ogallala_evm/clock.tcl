@@ -28,5 +28,10 @@ set clock(name) clk
 set clock(gate_pattern) sky130_fd_sc_hd__sdlclkp_*
 set clock(gate_tolerance) 0.1
 set clock(leaf_tolerance) 0.2
+# Registers on the core's port paths more than 0.3 ns early get a delay cell each: with the gates and
+# leaves balanced, one sample register still lay 0.526 ns before the mean at the slow corner (run 10's
+# first clock tree).
+set clock(port_names) {smp_i[*] smp_q[*] smp_valid smp_frame res_ready res_data[*] res_valid}
+set clock(port_tolerance) 0.3
 set clock(balance_long_cell) sky130_fd_sc_hd__clkdlybuf4s50_2
 set clock(balance_short_cell) sky130_fd_sc_hd__clkbuf_2
