@@ -176,7 +176,8 @@ proc port_register_entries {clock ports} {
             set cell [get_cells -of_objects $pin]
             set pin_clocks [get_property $pin clocks]
             if {[llength $pin_clocks] != 1 || [get_name [lindex $pin_clocks 0]] ne $clock} continue
-            set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+            # The database escapes the brackets of bus-register names, so the timer's cell is mapped.
+            set inst [sta::sta_to_db_inst $cell]
             lappend entries [list $inst [get_property $pin lib_pin_name] [list $pin]]
         }
     }
