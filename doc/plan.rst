@@ -896,9 +896,15 @@ Shift mode
 ----------
 
 In ``shift`` the tester drives ``clk`` and ``pclk`` with one 25 MHz (40 ns)
-waveform. Both clocks are timed together, with no exception between them, so
-the lockup latches where a chain passes from ``pclk`` flops to ``clk`` flops get
-setup and hold checks. The functional ports keep their functional delays.
+waveform, and both clocks are timed together, so the lockup latches where a
+chain passes from ``pclk`` flops to ``clk`` flops get setup and hold checks. The
+functional crossings between the two clocks are bounded as in ``func``: one
+period with no hold check, the hold exception starting only from ``pclk``'s
+edge-triggered registers so that the lockup latch keeps its own. Timed as
+synchronous they missed hold by up to 2.58 ns in run 9, because the ``pclk``
+tree is 3.7 ns shorter than the ``clk`` tree, although a scan flop does not
+capture its functional input while shifting. The functional ports keep their
+functional delays.
 
 ===========================================  =============  ===========
 ports                                        delay          budget
@@ -948,6 +954,13 @@ disabled arcs.
      - ``clk`` and ``pclk`` are asynchronous. Every crossing is a synchronizer
        or a word held behind one, so the data path gets one core period and
        no hold check.
+   * - ``set_max_delay 40 -ignore_clock_latency`` between ``clk`` and
+       ``pclk`` both ways; ``set_false_path -hold`` from ``clk`` to ``pclk``,
+       and from ``pclk``'s edge-triggered registers to ``clk``
+     - shift
+     - The same crossings as in ``func``. The chain's step from ``pclk`` to
+       ``clk`` starts at its lockup latch, not at a ``pclk`` flop, so it keeps
+       its hold check (Shift mode).
 
 Implementation flow
 ===================
@@ -1016,7 +1029,10 @@ placement repair          ``place``        ``4_place.odb``, ``4_place.def``, ``r
 clock tree                ``cts``          ``5_1_cts.odb``, ``reports/cts_*``
 global route              ``groute``       ``5_2_groute.odb``, its SPEF per corner,
                                            ``reports/groute_endpoints.txt``
-detailed route            ``route``        ``5_3_route.odb``, ``reports/route_drc.rpt``
+detailed route            ``route``        ``5_3_route.odb``, ``reports/route_drc.rpt``,
+                                           ``reports/route_antenna.txt``
+ECO, extracted            ``eco``          ``5_4_eco.odb``, ``eco/`` (SPEF per round),
+                                           ``reports/eco_*``
 final and fill            ``final``        ``6_final.odb``, ``6_final.def``, ``6_final.v``
 GDS                       ``final``        ``6_final.gds``, ``reports/final.png``
 views                     ``views``        ``views/``, ``6_final.spef``, ``6_final_min.spef``
@@ -1035,8 +1051,18 @@ every signal net of over 200 loads into groups of 32 nearby loads behind a
 buffer, buffers every port with ``buf_4``, and repairs with ideal clocks of
 0.15 ns transition. Global route keeps a fifth of each signal layer's tracks for
 detailed routing, stops on overflow, and adds antenna diodes with a ratio margin
-of 30%. Detailed routing uses met1 to met4. The final stage adds fill cells and
-writes the database, DEF and netlist that the GDS, the views and sign-off read.
+of 30%. Detailed routing uses met1 to met4, and then gives the nets that still
+break an antenna rule diodes on their routed wires and routes them again, up to
+two rounds (run 9 left 100 such nets). The ECO stage times the routed database
+on its own OpenRCX extraction, max RC at the slow corner and min RC at the fast
+one as sign-off does, and while an endpoint fails or a pin is over a slew or
+capacitance limit it repairs slew and capacitance, setup to 0.0 ns and hold to
+0.03 ns, legalizes only the new and resized cells, takes the wires off every
+net whose pins changed or moved, and routes those nets again by incremental
+global and detailed routing, nets over an antenna rule getting their diodes before that route and the same antenna rounds after it; one round.
+Repair there estimates the nets it changes from placement and keeps the
+extraction of the others. The final stage adds fill cells and writes the
+database, DEF and netlist that the GDS, the views and sign-off read.
 
 ``make signoff`` runs ``signoff run signoff/ogallala_evm.toml`` on the final
 database and GDS, and then our own checks on the same database: the scan shift
@@ -1063,12 +1089,13 @@ placement      0.3 ns        placement estimate, ideal      -
                              clocks
 clock tree     0.2 ns        placement estimate, real tree  0.1 ns
 global route   0.1 ns        global-route guides            0.1 ns
-ECO            0.0 ns        routed database                -
+ECO            0.0 ns        OpenRCX extraction of the      0.03 ns
+                             routed database
 =============  ============  =============================  ===============
 
 The hold margin leaves room for the change from estimated to extracted wires.
-An ECO works on the frozen, routed database, where the margin is zero as at
-sign-off. Before the freeze the block's ECO file lists no patches.
+The ECO stage works on the routed database with extracted parasitics, where
+the setup margin is zero as at sign-off.
 
 ``scripts/stage_margins.tcl`` (``make stage-margins``) holds the flow to the
 target that no endpoint which meets its global-route margin fails extracted
@@ -1111,8 +1138,16 @@ three in the ACLR unit and one on the symbol's error and reference power sums.
 copies in the south band, so its tree stays small.
 
 The tree uses the kit setup's clock-tree cells on met3 and met4 with default
-rules. Sinks are clustered in groups of 20 within 60 um, which suits the 100 um
-register bands outside the macro rows. After the tree the stage reads the SDC
+rules. Sinks are clustered in groups of at most 12 within 50 um: groups of 20
+within 60 um left 1,065 clock pins over the 150 ps slew limit at tt in run 9.
+Each clock port then gets a root buffer beside it and more at most 800 um apart
+on the way to its trees' roots, since the ``clk`` port drove the 1.7 mm root
+wire at 0.86 ns of slew in run 9. Then ``flow/lib/clock_balance.tcl`` puts delay
+cells, beside the driver they feed, ahead of every clock gate whose registers
+arrive more than 0.1 ns before the free registers' mean at the slow corner,
+ahead of every leaf buffer whose registers arrive more than 0.2 ns early, and
+ahead of each core port register still more than 0.3 ns early
+(``reports/cts_balance.txt``). After that the stage reads the SDC
 again, repairs setup to 0.2 ns and hold to 0.1 ns, and writes its clock report
 (``flow/lib/clock_report.tcl``, ``reports/cts_clocks.txt``). For each clock the
 report gives the insertion delay at its registers (mean, least, most and
@@ -1120,6 +1155,8 @@ spread) at the slow corner's latest rise and the fast corner's earliest rise.
 For each port group (samples, ``res_ready``, results, APB inputs and outputs)
 it gives how far the port registers lie from their clock's mean arrival, which
 sign-off's ``clocks`` check limits. The tree builder places the 22 clock gates
-on its macro tree beside the SRAM pins rather than among the registers, so
-the registers behind a gate can arrive up to 1.3 ns after the mean (run 7);
-the port registers of run 9 lie within 0.39 ns of it.
+on its macro tree beside the SRAM pins rather than among the registers, and
+balances that tree against the register tree by its own estimate: in run 7 the
+registers behind a gate arrived up to 1.3 ns after the mean, in run 9 at
+sign-off 1.4 ns before it. Run 10's first tree, on the layer RC table, had six
+SRAM gates' pins 0.2 to 0.9 ns early, which the balancing takes up.

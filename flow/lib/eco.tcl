@@ -112,6 +112,12 @@ while {($setup_failing || $hold_failing || $electrical_failing) && $round < $flo
         $inst setPlacementStatus PLACED
     }
 
+    # Nets that break an antenna rule on their routed wires get diodes now, so that one detailed route
+    # serves both; the rounds after it take what remains.
+    if {[check_antennas] > 0} {
+        repair_antennas $kit(diode_cell) -iterations 5 -ratio_margin $flow(antenna_ratio_margin)
+    }
+
     # nets whose pins changed, or whose cells changed or moved, are routed again
     set changed_cells {}
     foreach inst [$block getInsts] {

@@ -61,7 +61,7 @@ set flow(antenna_ratio_margin) 30
 set flow(antenna_rounds) 2
 
 # ECO after detailed routing, on extracted parasitics: at most this many rounds, each with its own
-# detailed route; hold is repaired there to a small margin, for the fast corner's extraction is what
-# sign-off reads.
-set flow(eco_rounds) 2
+# detailed route of 20 to 30 minutes; hold is repaired there to a small margin, for the fast corner's
+# extraction is what sign-off reads.
+set flow(eco_rounds) 1
 set flow(eco_hold_margin) 0.03
