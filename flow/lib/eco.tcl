@@ -134,7 +134,10 @@ while {($setup_failing || $hold_failing || $electrical_failing) && $round < $flo
         set dirty [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
         if {!$dirty} {
             foreach iterm [$net getITerms] {
-                if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+                # Nets on SRAM pins are routed again too: the detailed router cannot read back its own
+                # access to the channel memory's off-track pins (DRT-1010, non-orthogonal wire, on run 9's
+                # database).
+                if {[dict exists $changed_cells [[$iterm getInst] getName]] || [[[$iterm getInst] getMaster] isBlock]} {
                     set dirty 1
                     break
                 }
