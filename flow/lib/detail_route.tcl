@@ -1,5 +1,6 @@
 # Detailed-route stage
 source flow/lib/open.tcl
+source flow/lib/route_wires.tcl
 open_stage $flow_dir/5_2_groute.odb 0
 set_thread_count $flow(route_threads)
 set reports $flow_dir/reports
@@ -9,6 +10,7 @@ puts "detailed route: start [clock format [clock seconds] -format %H:%M:%S]"
 # shared with the chip.
 detailed_route -output_drc $reports/route_drc.rpt -save_guide_updates -verbose 1
 puts "detailed route: done [clock format [clock seconds] -format %H:%M:%S]"
+write_db $flow_dir/5_3_route_first.odb
 
 # antennas on the routed wires
 # Repair at global route works on the guides; run 9 still had 100 nets over the rule after detailed
@@ -19,6 +21,7 @@ while {[set violations [check_antennas]] > 0 && $round < $flow(antenna_rounds)} 
     incr round
     puts "detailed route: antenna round $round, $violations nets [clock format [clock seconds] -format %H:%M:%S]"
     repair_antennas $kit(diode_cell) -iterations 5 -ratio_margin $flow(antenna_ratio_margin)
+    puts "detailed route: [unroute_macro_nets] nets on SRAM pins to route again"
     detailed_route -output_drc $reports/route_drc_antenna_$round.rpt -save_guide_updates -verbose 1
 }
 check_antennas -report_file $reports/route_antenna.txt

@@ -10,6 +10,7 @@
 # endpoint fails or a pin is over a slew or capacitance limit; at most flow(eco_rounds).
 source flow/lib/open.tcl
 source flow/lib/rcx.tcl
+source flow/lib/route_wires.tcl
 set ::clock_tree_built 1
 open_stage $flow_dir/5_3_route.odb
 set reports $flow_dir/reports
@@ -174,6 +175,7 @@ while {($setup_failing || $hold_failing || $electrical_failing) && $round < $flo
         incr antenna_round
         puts "eco: round $round, antenna round $antenna_round, $violations nets"
         repair_antennas $kit(diode_cell) -iterations 5 -ratio_margin $flow(antenna_ratio_margin)
+        unroute_macro_nets
         detailed_route -output_drc $reports/eco_drc_${round}_antenna_$antenna_round.rpt -save_guide_updates -verbose 1
     }
     set_thread_count $flow(threads)
