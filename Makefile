@@ -258,8 +258,10 @@ check-margins-bad: $(FLOW_DIR)/5_2_groute.odb $(FLOW_DIR)/6_final.spef $(FLOW_DI
 # sign-off: the command in every mode and corner on the final database and GDS, then the project's own
 # scripts on the same database
 SIGNOFF_OUT ?= build/signoff
+# The whole run records its figures in runs/signoff.csv; --only runs leave it.
+SIGNOFF_ARGS ?= --record
 signoff: $(FLOW_DIR)/6_final.gds
-	signoff run signoff/$(BLOCK).toml --out $(SIGNOFF_OUT) > $(FLOW_DIR)/logs/signoff.log 2>&1; \
+	signoff run signoff/$(BLOCK).toml -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(FLOW_DIR)/logs/signoff.log 2>&1; \
 		status=$$?; tail -n 60 $(FLOW_DIR)/logs/signoff.log; \
 		$(MAKE) own-checks; own=$$?; \
 		test $$status -eq 0 && test $$own -eq 0

@@ -3,10 +3,14 @@ include = "signoff/ogallala_evm.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's output folder; another folder of the same flow is judged with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 [[mode]]
 name = "func"
