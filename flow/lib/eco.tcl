@@ -56,6 +56,7 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
+check_antennas -report_file $reports/eco_antenna_before.txt
 set round 0
 read_extraction round0
 report_clock_slack $reports/eco_slack_before.txt
@@ -113,12 +114,6 @@ while {($setup_failing || $hold_failing || $electrical_failing) && $round < $flo
         $inst setPlacementStatus PLACED
     }
 
-    # Nets that break an antenna rule on their routed wires get diodes now, so that one detailed route
-    # serves both; the rounds after it take what remains.
-    if {[check_antennas] > 0} {
-        repair_antennas $kit(diode_cell) -iterations 5 -ratio_margin $flow(antenna_ratio_margin)
-    }
-
     # nets whose pins changed, or whose cells changed or moved, are routed again
     set changed_cells {}
     foreach inst [$block getInsts] {
@@ -153,6 +148,31 @@ while {($setup_failing || $hold_failing || $electrical_failing) && $round < $flo
             incr rerouted
         }
     }
+    # Nets that break an antenna rule on their remaining wires get diodes now, so that one detailed
+    # route serves both; the rounds after it take what remains. This comes after the stale wires are
+    # gone, which the antenna check would misread (DRT-1010 on run 9's database). Diodes only: the
+    # jumpers that the repair also puts into routed wires are wires that the detailed router then
+    # refuses to read. Each net that gains a diode is routed again as well.
+    if {[check_antennas] > 0} {
+        repair_antennas $kit(diode_cell) -iterations 5 -ratio_margin $flow(antenna_ratio_margin) -diode_only
+        set dirty_names {}
+        foreach name $dirty_nets {
+            dict set dirty_names $name 1
+        }
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND}} continue
+            set name [$net getName]
+            if {[dict exists $dirty_names $name]} continue
+            if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                }
+                lappend dirty_nets $name
+                incr rerouted
+            }
+        }
+    }
     puts "eco: round $round, [dict size $changed_cells] cells new, resized or moved, $rerouted nets to route again [clock format [clock seconds] -format %H:%M:%S]"
 
     # Incremental global routing routes the nets that change after it starts: each net to be routed
@@ -174,7 +194,7 @@ while {($setup_failing || $hold_failing || $electrical_failing) && $round < $flo
     while {[set violations [check_antennas]] > 0 && $antenna_round < $flow(antenna_rounds)} {
         incr antenna_round
         puts "eco: round $round, antenna round $antenna_round, $violations nets"
-        repair_antennas $kit(diode_cell) -iterations 5 -ratio_margin $flow(antenna_ratio_margin)
+        repair_antennas $kit(diode_cell) -iterations 5 -ratio_margin $flow(antenna_ratio_margin) -diode_only
         unroute_macro_nets
         detailed_route -output_drc $reports/eco_drc_${round}_antenna_$antenna_round.rpt -save_guide_updates -verbose 1
     }
