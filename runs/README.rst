@@ -501,3 +501,48 @@ RC table, the registers behind the CP-synchronizer gates arrive at 5.46 to
 tree itself, ten levels of clock buffers on met3 and met4, whose capacitance
 global route carried at 63% of the extraction. Its leaves came out 1.2 ns
 later at sign-off than the gates' shorter branch.
+
+Run 10: clock balancing, layer RC table and an ECO stage
+========================================================
+
+Run 10 starts from an empty build folder at commit 6d2e170 (the frozen RTL,
+the layer RC table of run 9, fanout-buffer nets named apart from their
+buffers) and takes each later stage from the commit current when it started:
+the clock tree from 331cb4f after five earlier starts (from 8c0a941 on: a
+type error, two slips in finding the new root buffers and a register name
+that the timer and the database write differently stopped four, and one
+complete tree was set aside for the port-register step), global route
+from 331cb4f and detailed route from a396d40. After placement the placement stamp was rewritten
+by hand, without running the stage again: the layout stages' stamps stopped
+listing the shift-mode SDC, which they do not read, when that SDC changed.
+
+Synthesis gave the same 113,042 cells and 14,408 flops as run 9, and the same
+eight chains of 1,801 flops with four lockup latches.
+
+=====================  ==========  ==========  ===========  ==============
+stage                  clk WNS     clk TNS     hold         time
+=====================  ==========  ==========  ===========  ==============
+placement              0.000       0           -            52 minutes
+clock tree             0.000       0           0            7 minutes
+global route           -0.446      -17.49      -0.107 (24)  35 minutes
+=====================  ==========  ==========  ===========  ==============
+
+With the layer RC table the placement estimate is more pessimistic, and
+placement repair took 52 minutes against 36 in run 9. The clock tree, with
+clusters of at most 12 sinks within 50 um, has a mean insertion of 5.60 ns at
+the slow corner (run 9's tree estimated 4.17 ns without the table), spread
+1.54 ns, and 2.01 ns at the fast corner. The ``clk`` port now drives three
+root buffers 700 um apart on the way to the trees' roots (2,094 um), and
+``pclk`` two. The balancing step (``reports/cts_balance.txt``) put 20 delay
+cells ahead of six SRAM clock gates whose pins were 0.2 to 0.9 ns early, 24
+ahead of early leaf buffers, and one ahead of the sample register
+``u_frontend.in_i[12]``, which had been 0.53 ns early and is the same register
+that sign-off flagged in run 9. The sample-port registers then lie within
+0.32 ns of the mean at ss, the other port groups within 0.13 ns. Hold repair
+added 456 buffers.
+
+Global route had no overflow (met1 37%, met2 33%, met3 27%, met4 16% of its
+tracks). Its repair left 156 endpoints up to 0.446 ns short, most in the
+equalizer (35) and the FFT butterfly lane (23), and 24 hold endpoints up to
+0.107 ns short after the antenna diodes (3,442 in the first pass, 55 in the
+last).
