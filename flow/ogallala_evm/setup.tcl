@@ -62,8 +62,10 @@ set flow(antenna_rounds) 2
 
 # ECO after detailed routing, on extracted parasitics: at most this many rounds, each with its own
 # detailed route of 20 to 30 minutes; hold is repaired there to a small margin, for the fast corner's
-# extraction is what sign-off reads. Run 10's main flow has no round, so that its whole sign-off run fits
-# the session: the stage then only extracts and reports. Its round runs beside it in a folder of its
-# own (runs/README.rst, run 10).
+# extraction is what sign-off reads. No round runs for now: on run 9's routed database, opened from its
+# .odb in a session of its own, three trials of the round's detailed route stopped on wires that the
+# router could not read (DRT-1010, non-orthogonal wire); the last of them, with stale wires removed and
+# diodes only, still stopped in its first iteration, and the cause is not found. The stage then only
+# extracts and reports (runs/README.rst, run 10).
 set flow(eco_rounds) 0
 set flow(eco_hold_margin) 0.03
