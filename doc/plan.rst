@@ -1059,9 +1059,14 @@ one as sign-off does, and while an endpoint fails or a pin is over a slew or
 capacitance limit it repairs slew and capacitance, setup to 0.0 ns and hold to
 0.03 ns, legalizes only the new and resized cells, takes the wires off every
 net whose pins changed or moved, and routes those nets again by incremental
-global and detailed routing, nets over an antenna rule getting their diodes before that route and the same antenna rounds after it; one round.
+global and detailed routing, nets over an antenna rule getting their diodes
+before that route and the same antenna rounds after it.
 Repair there estimates the nets it changes from placement and keeps the
-extraction of the others. The final stage adds fill cells and writes the
+extraction of the others. For now no round runs (``flow(eco_rounds)`` is 0):
+on run 9's database the round's detailed route, in a session opened from the
+routed ``.odb``, stopped three times on wires that the router could not read
+(DRT-1010), so the stage only extracts, reports and passes the database on.
+The final stage adds fill cells and writes the
 database, DEF and netlist that the GDS, the views and sign-off read.
 
 ``make signoff`` runs ``signoff run signoff/ogallala_evm.toml`` on the final

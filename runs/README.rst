@@ -546,3 +546,30 @@ tracks). Its repair left 156 endpoints up to 0.446 ns short, most in the
 equalizer (35) and the FFT butterfly lane (23), and 24 hold endpoints up to
 0.107 ns short after the antenna diodes (3,442 in the first pass, 55 in the
 last).
+
+Detailed routing on 12 threads went from 48,483 violations after its first
+iteration to 19,864, 18,519, 3,345, 864, 336, 240, 137, 65, 27, 7, 7 and none
+in its 13th iteration, after 79 minutes (06:07 to 07:26). Its own antenna
+check then found 103 nets (110 pins) over the kit's ratios. The first round
+gave them 437 diodes and 23 jumpers (on 17 nets), took the wires off the 848
+nets on SRAM pins, and routed again: 5,824 violations after the first
+iteration, none after the seventh (15 minutes), and 3 nets still over an
+antenna rule. The second round (11 diodes, 922 nets on SRAM pins) reached no
+violation after four iterations, and the check then found no antenna
+violation. The stage took 106 minutes in all. Its stamp was written again by
+hand after the stage: it had been computed when ``make route`` started,
+before the script gained the SRAM-net step that this run used.
+
+The ECO stage could not take its round here. Three trials on run 9's routed
+database, each in a session opened from the ``.odb``, stopped in the round's
+detailed route on wires that the router refused (DRT-1010, non-orthogonal
+wire): first on the channel memory's off-track pins, then on nets that the
+antenna repair had given jumpers, and last, with the stale wires of every
+changed net removed and diodes only, on a few nets in its first iteration.
+The cause is not found. In those trials the round itself worked up to that
+point: on run 9's extraction (497 failing setup endpoints, 6 hold, 18,254
+slew and capacitance violations) it resized about 1,850 cells, added about
+470 buffers for slew and 29 for hold, and incremental global routing took the
+8,570 changed nets in 15 to 20 minutes. Run 10's main flow therefore has no
+ECO round: its ECO stage only extracts and reports, and the database goes on
+to the final stage as routed.

@@ -68,11 +68,14 @@ components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re
 masters = set(re.findall(r"^\s*- \S+ (\S+)", components[1], re.M)) if components else set()
 pins_section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
 pins = set(re.findall(r"^\s*- (\S+) \+ NET", pins_section[1], re.M)) if pins_section else set()
-# In routing, a name after a point is a via, known or not.
+# In routing, a name after a point is a via, known or not, and so is each further name after it: the
+# router writes a stack as vias in a row at one point (85,352 of them in run 10).
+via_name = r"(?!(?:NEW|RECT|VIRTUAL|MASK)\s)[A-Za-z_][\w.\[\]$-]*(?:\s+DO \d+ BY \d+)?"
 via_count = 0
 for section in re.findall(r"^(?:SPECIALNETS|NETS) \d+ ;(.*?)^END (?:SPECIALNETS|NETS)", text, re.M | re.S):
-    for columns, rows in re.findall(r"\)\s+(?!(?:NEW|RECT|VIRTUAL|MASK)\s)[A-Za-z_][\w.\[\]$-]*(?:\s+DO (\d+) BY (\d+))?", section):
-        via_count += int(columns or 1) * int(rows or 1)
+    for run in re.findall(r"\)((?:\s+" + via_name + r")+)", section):
+        for columns, rows in re.findall(r"(?:^|\s)(?!(?:NEW|RECT|VIRTUAL|MASK)\s)[A-Za-z_][\w.\[\]$-]*(?:\s+DO (\d+) BY (\d+))?", run):
+            via_count += int(columns or 1) * int(rows or 1)
 del text
 
 # pins as metal
