@@ -257,7 +257,7 @@ check-margins-bad: $(FLOW_DIR)/5_2_groute.odb $(FLOW_DIR)/6_final.spef $(FLOW_DI
 
 # sign-off: the command in every mode and corner on the final database and GDS, then the project's own
 # scripts on the same database
-SIGNOFF_OUT ?= build/signoff
+SIGNOFF_OUT ?= build/signoff/$(BLOCK)
 # The whole run records its figures in runs/signoff.csv; --only runs leave it.
 SIGNOFF_ARGS ?= --record
 signoff: $(FLOW_DIR)/6_final.gds
