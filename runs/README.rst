@@ -573,3 +573,37 @@ slew and capacitance violations) it resized about 1,850 cells, added about
 8,570 changed nets in 15 to 20 minutes. Run 10's main flow therefore has no
 ECO round: its ECO stage only extracts and reports, and the database goes on
 to the final stage as routed.
+
+The ECO stage's extraction of the routed database (max RC at ss, min RC at ff)
+found 85 failing setup endpoints, 28 failing hold endpoints and 3,985 slew and
+capacitance violations, against 497, 6 and 18,254 on run 9's database. The
+final stage renamed no net. Its first GDS was removed by the stream's own
+check: the router now writes stacked vias as names in a row after one point
+(85,352 of them), and the check counted only the first of each, so it found
+1,026,121 vias in the DEF against 1,144,261 streamed. With the count fixed
+(commit 16d21e9) the GDS holds 236 masters, 1,144,261 vias and 207 pin labels.
+
+Sign-off of run 10
+------------------
+
+The whole ``signoff run`` (``--record -j 10``, commit 1a887fb, output folder
+``build/signoff_run10``) ran beside ``make own-checks``, the two halves of
+``make signoff`` side by side. Passed: lock, design, size, bench, structure
+(the constant result bits and unread APB inputs now listed), crossings,
+antenna (none; the pending row from run 9 is gone), equiv, coverage,
+placement, gatesim, power, grid, mutants, parasitics, corners, ir, macros,
+exceptions, constrained and sdc. Open:
+
+- ``slack``: func setup at ss -0.372 ns on 73 endpoints, the worst from
+  ``u_cp_sync.square_operand[4]`` into the power multiplier. Its launch leaf
+  is on the late side of the register tree (6.59 ns) and its capture leaf on
+  the early side (5.38 ns); the tree's leaves spread over 1.5 ns at ss, and the
+  balancing delays only early branches. Hold misses in both modes at every
+  corner, in the FFT butterfly lane and the CP synchronizer: -0.106 ns at ff
+  (28 endpoints), -0.170 ns at tt (21) and -0.272 ns at ss (15). Run 9's 254
+  shift-mode misses between pclk and clk are gone.
+- ``electrical``: 3,985 pins over the 0.75 ns slew limit at ss (worst
+  1.163 ns at ``output109/A``), none at tt or ff; capacitance passes.
+- ``clocks``: two port registers over 0.5 ns from the mean, the worst
+  ``u_frontend.in_valid`` 0.820 ns late at ss; clock-pin slew at tt over
+  150 ps on 2 of 14,412 pins (176 ps).
