@@ -19,8 +19,12 @@ file mkdir $eco_dir
 lassign $kit(corners) slow fast
 puts "eco: start [clock format [clock seconds] -format %H:%M:%S]"
 
+# OpenRCX drops the router's patches (min-area and the like) from the wires it extracts, so the stage's
+# database is written before each extraction and never after one. Run 10's first ECO stage wrote it
+# after, and sign-off's routing check then found 2,495 met3 min-area markers.
 proc read_extraction {tag} {
-    global eco_dir slow fast
+    global eco_dir slow fast flow_dir
+    write_db $flow_dir/5_4_eco.odb
     extract_rc max $eco_dir/${tag}_max.spef
     extract_rc min $eco_dir/${tag}_min.spef
     read_spef -corner $slow $eco_dir/${tag}_max.spef
@@ -213,5 +217,4 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 3 > $reports/eco_hold_paths.txt
 check_antennas -report_file $reports/eco_antenna.txt
 puts "eco: $round rounds"
-write_db $flow_dir/5_4_eco.odb
 stage_done eco

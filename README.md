@@ -14,32 +14,36 @@ macros, and has an APB3 slave on its own 50 MHz clock.
 ## State
 
 The RTL is frozen at commit d2fb504, and the outline was derived from that
-netlist: 3,336 x 2,085 um. Run 9 took the frozen RTL and the flow of commit
-994fbeb (with the final stage's net renaming of the next commit) from synthesis to a routed database and GDS (runs/README.rst). The first whole `signoff run` on it gives the verdicts in the table and in runs/README.rst (run 9).
-The block is not signed off. Every open check stands in signoff/pending with
-its figure.
+netlist: 3,336 x 2,085 um. Run 10 took the frozen RTL from an empty build
+folder through every stage to a routed database and GDS, with the flow of
+commits 6d2e170 to a396d40 (runs/README.rst, run 10, says which commit made
+each stage and which stamps were rewritten by hand), and the whole `signoff
+run` on it (`--record`, commit ACTUAL_COMMIT) gives the verdicts below. The
+block is not signed off. Every open check stands in signoff/pending with its
+figure.
 
-| target | specification | measured | state |
+| target | specification | measured (run 10 unless named) | state |
 |---|---|---|---|
 | function, bit-exact against the model | all bench runs pass | 10 of 10 runs pass on the RTL, and on the synthesized and final netlists (gatesim) | closed |
 | coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 98.8% lines, 97.6% branches; 28 of 30 and 16 of 20 caught | closed |
 | throughput | `bench_symbol_cycles` at most 5,480 | 5,332 | closed |
 | size | about 38,000 cells (estimate); sign-off allows 1.5 x 76,000 | 113,042 cells at `TWIDDLE_MULTIPLIERS` = 1; size check passes | estimate exceeded, see below |
-| placed timing | func WNS no worse than -0.65 ns (5% of the period), ideal clocks | 0.000 ns, no failing endpoint (runs 8 and 9) | closed |
-| core clock, func, ss 1.60 V 100 C, 5% OCV, 0.4 ns | WNS 0 at sign-off, extracted | -1.493 ns on 473 endpoints (gated sums clocked 1.4 ns early; global-route estimate optimistic on long nets) | open |
-| hold, ff -40 C 1.95 V, 50 ps | no violation | func -0.040 ns on 6 endpoints; shift -2.58 ns on 254 endpoints between pclk and clk | open |
-| equivalence, RTL match, crossings, placement, macros, grid, power, constraints (sdc, constrained, exceptions) | sign-off checks | pass (run 9) | closed |
-| clock tree | port registers within 0.5 ns of the mean; clock slew at most 150 ps at tt | one sample register 0.547 ns off; 1,065 clock pins over 150 ps (172 ps) | open |
+| placed timing | func WNS no worse than -0.65 ns (5% of the period), ideal clocks | 0.000 ns, no failing endpoint (runs 8, 9 and 10) | closed |
+| core clock, func, ss 1.60 V 100 C, 5% OCV, 0.4 ns | WNS 0 at sign-off, extracted | -0.372 ns on 73 endpoints (run 9: -1.493 ns on 473); the worst paths are launched from the late side of the register tree, whose leaves spread over 1.5 ns | open |
+| hold, every corner, 50 ps | no violation | func and shift: -0.106 ns at ff (28 endpoints), -0.170 ns at tt (21), -0.272 ns at ss (15), all in the FFT lane and CP synchronizer; run 9's 254 shift misses between pclk and clk are gone with the shift SDC's crossing bounds | open |
+| electrical | Liberty's and the SDC's limits | capacitance passes; 3,985 pins over the 0.75 ns slew limit at ss (worst 1.163 ns; run 9: 18,391) and none at tt or ff | open |
+| clock tree | port registers within 0.5 ns of the mean; clock slew at most 150 ps at tt | 2 of 111 port registers over, `u_frontend.in_valid` 0.820 ns late; 2 of 14,412 clock pins over 150 ps (176 ps; run 9: 1,065) | open |
+| equivalence, RTL match, crossings, structure, placement, macros, grid, power, parasitics, corners, constraints (sdc, constrained, exceptions) | sign-off checks | pass | closed |
+| antennas | no violation | none (run 9: 100 nets); two rounds of diodes after detailed routing | closed |
 | outline | 1.6:1, 45% starting utilization, fixed at RTL freeze | die 3,336 x 2,085 um, 44.9%, from the frozen netlist | closed |
-| pin edges, macro rows, keep-outs, eight chains | the plan's floorplan | the floorplan check passes on the final database: 44.9%, pins on their edges, orientations, keep-outs, eight chains of 1,801 flops, no signal above met4 | closed |
+| pin edges, macro rows, keep-outs, eight chains | the plan's floorplan | the floorplan check passes on the final database | closed |
 | scan shift through every chain | flush pattern in and out of all eight | passes on the final netlist (chains of 1,801 flops) | closed |
-| static IR drop | 3% per rail, 6 mW per SRAM, fed at the met5 strap ends | 0.45% on VPWR and VGND at 156 mW (estimate: typical-only SRAM views) | closed |
-| RC correlation | median within 5% on met1-met4; 90% of long nets within 15% | medians 0.911, 0.973, 0.632, 0.624 on met1 to met4; 6.0% of long nets within 15%; the layer RC table now corrects met1, met3 and met4 | open |
-| stage margins | no endpoint that meets its global-route margin fails extracted | extracted sign-off misses by up to 1.49 ns on endpoints that met the 0.1 ns route margin; the own check's count was not finished | open |
-| routing | no DRC marker, open or short | none (sign-off routing check passes) | closed |
-| antennas | no violation | 100 nets over the kit's ratios | open |
-| LVS | every pin and port on its net | passes (SRAMs as the kit's black boxes) | closed |
-| DRC | the kit's deck finds nothing | still running when this commit was made | open |
+| static IR drop | 3% per rail, 6 mW per SRAM, fed at the met5 strap ends | IR_FIGURE | closed |
+| RC correlation | median within 5% on met1-met4; 90% of long nets within 15% | medians 1.003, 1.019, 0.990, 0.995 on met1 to met4 (run 9: 0.911, 0.973, 0.632, 0.624); 59.7% of long nets within 15% (run 9: 6.0%) | open |
+| stage margins | no endpoint that meets its global-route margin fails extracted | MARGIN_FIGURE | open |
+| routing | no DRC marker, open or short | ROUTING_FIGURE | ROUTING_STATE |
+| LVS | every pin and port on its net | LVS_FIGURE | LVS_STATE |
+| DRC | the kit's deck finds nothing | DRC_FIGURE | DRC_STATE |
 
 The block is one flat level, so no flat-timing script across levels is needed.
 
@@ -96,12 +100,13 @@ bad database. It took 12 minutes on 15 idle cores and 35 with a detailed route
 beside it. `.ci/run` installs what this uses and calls it.
 
 Other targets: `make unit` runs the unit benches; `make place`, `cts`,
-`groute`, `route` and `final` run the flow to each stage (placement about 40
-minutes, detailed routing about 70 on 12 threads); `make views` builds the
-hand-off views (abstract LEF, Liberty per corner, SPEF, netlists, SDC per mode)
-from the final database and `make final` the GDS; `make signoff` rebuilds
-everything from a clean checkout to the GDS, runs `signoff run` in every mode
-and corner, and then the own checks (`make own-checks`): scan shift through
-all eight chains on the final netlist, the four-state check, the floorplan
-check, the IR feed points against the DEF, RC correlation and stage margins,
-each beside its failing case.
+`groute`, `route`, `eco` and `final` run the flow to each stage (placement
+about 50 minutes, detailed routing about 80 on 12 threads and up to 30 more for
+its antenna rounds; the ECO stage only extracts and reports for now);
+`make views` builds the hand-off views (abstract LEF, Liberty per corner, SPEF,
+netlists, SDC per mode) from the final database and `make final` the GDS;
+`make signoff` builds every stage that is missing or out of date, runs
+`signoff run` in every mode and corner with `--record`, and then the own
+checks (`make own-checks`): scan shift through all eight chains on the final
+netlist, the four-state check, the floorplan check, the IR feed points against
+the DEF, RC correlation and stage margins, each beside its failing case.
