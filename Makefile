@@ -30,7 +30,7 @@ FLOW_SDC := constraints/func.sdc
 # The block's layer RC table scales the kit's per-layer R and C in every stage that estimates parasitics.
 LAYER_RC_TABLE := $(wildcard $(BLOCK_DIR)/layer_rc.tcl)
 
-.PHONY: all kit synth floorplan scan global scan-stitch check-scan check-scan-bad place cts groute route eco final check-xcheck check-xcheck-bad views check-power-sources extract rc-correlation check-rc-bad stage-margins check-margins-bad signoff own-checks check-scan-final check-floorplan-final ci ci-model ci-signoff ci-early ci-place unit check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: layer-rc-table all kit synth floorplan scan global scan-stitch check-scan check-scan-bad place cts groute route eco final check-xcheck check-xcheck-bad views check-power-sources extract rc-correlation check-rc-bad stage-margins check-margins-bad signoff own-checks check-scan-final check-floorplan-final ci ci-model ci-signoff ci-early ci-place unit check-floorplan check-floorplan-bad clean-flow FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -214,15 +214,22 @@ $(FLOW_DIR)/6_final_min.spef: $(STAMPS)/extract.sha1 $(FLOW_DIR)/6_final.odb
 	DB=$(FLOW_DIR)/6_final.odb SPEF=$@ RC=min $(OPENROAD) scripts/extract.tcl > $(FLOW_DIR)/logs/6_extract_min.log 2>&1 \
 		|| (tail -n 20 $(FLOW_DIR)/logs/6_extract_min.log; exit 1)
 
-# RC correlation of the global-route estimate with extraction, which rewrites the layer RC table, and the
-# same check shown failing on a global-route SPEF with 30% more capacitance
+# RC correlation of the global-route estimate with extraction, which writes the corrected layer RC table
+# into the reports, and the same check shown failing on a global-route SPEF with 30% more capacitance.
+# make layer-rc-table then takes the corrected table into the block's settings; every stage from
+# placement on runs again after that. (Written in place, the table made the own checks that follow
+# rebuild the flow from placement in run 10.)
 # estimate_parasitics writes one SPEF per corner, named after it.
 GROUTE_SPEF := $(FLOW_DIR)/5_2_groute_ss_100C_1v60.spef
 RC_INPUTS = DB=$(FLOW_DIR)/6_final.odb SPEF=$(FLOW_DIR)/6_final.spef
 rc-correlation: $(FLOW_DIR)/5_2_groute.odb $(FLOW_DIR)/6_final.spef
-	@$(RC_INPUTS) GROUTE_SPEF=$(GROUTE_SPEF) LAYER_RC=$(BLOCK_DIR)/layer_rc.tcl \
+	@cp $(BLOCK_DIR)/layer_rc.tcl $(FLOW_DIR)/reports/layer_rc.tcl
+	@$(RC_INPUTS) GROUTE_SPEF=$(GROUTE_SPEF) LAYER_RC=$(FLOW_DIR)/reports/layer_rc.tcl \
 		$(OPENROAD) -log $(FLOW_DIR)/logs/rc_correlation.log scripts/rc_correlation.tcl > /dev/null; \
 	status=$$?; grep -E "^(PASS|MISS|FAIL|rc_correlation)" $(FLOW_DIR)/logs/rc_correlation.log; exit $$status
+
+layer-rc-table: $(FLOW_DIR)/reports/layer_rc.tcl
+	cp $< $(BLOCK_DIR)/layer_rc.tcl
 
 check-rc-bad: $(FLOW_DIR)/5_2_groute.odb $(FLOW_DIR)/6_final.spef
 	@rm -rf $(FLOW_DIR)/rc_bad && mkdir -p $(FLOW_DIR)/rc_bad

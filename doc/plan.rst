@@ -1118,8 +1118,10 @@ Layer RC table
 --------------
 
 The block's layer RC table, ``flow/ogallala_evm/layer_rc.tcl``, is written by
-``scripts/rc_correlation.tcl`` (``make rc-correlation``) from this block's
-routed database. The script compares each net's wire capacitance in the
+``scripts/rc_correlation.tcl`` from this block's routed database: ``make
+rc-correlation`` writes the corrected table into the run's reports, and
+``make layer-rc-table`` takes it into the block's settings, after which every
+stage from placement runs again. The script compares each net's wire capacitance in the
 global-route SPEF with OpenRCX extraction of the final database, and counts a
 net for a layer that holds 70% or more of its routed length. The target is a
 median ratio within 5% on each of met1 to met4, and 90% of nets over 100 um
