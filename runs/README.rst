@@ -586,13 +586,13 @@ check: the router now writes stacked vias as names in a row after one point
 Sign-off of run 10
 ------------------
 
-The whole ``signoff run`` (``--record -j 10``, commit 1a887fb, output folder
-``build/signoff_run10``) ran beside ``make own-checks``, the two halves of
-``make signoff`` side by side. Passed: lock, design, size, bench, structure
+The first whole ``signoff run`` (``--record -j 10``, commit 1a887fb, output
+folder ``build/signoff_run10``) ran beside ``make own-checks``, the two halves
+of ``make signoff`` side by side. Passed: lock, design, size, bench, structure
 (the constant result bits and unread APB inputs now listed), crossings,
 antenna (none; the pending row from run 9 is gone), equiv, coverage,
 placement, gatesim, power, grid, mutants, parasitics, corners, ir, macros,
-exceptions, constrained and sdc. Open:
+exceptions, constrained, sdc, rtl and lvs. Open:
 
 - ``slack``: func setup at ss -0.372 ns on 73 endpoints, the worst from
   ``u_cp_sync.square_operand[4]`` into the power multiplier. Its launch leaf
@@ -607,3 +607,35 @@ exceptions, constrained and sdc. Open:
 - ``clocks``: two port registers over 0.5 ns from the mean, the worst
   ``u_frontend.in_valid`` 0.820 ns late at ss; clock-pin slew at tt over
   150 ps on 2 of 14,412 pins (176 ps).
+
+Two faults of the flow's own showed in that run, and both are fixed:
+
+- ``routing`` failed on 2,495 met3 min-area markers. The ECO stage wrote its
+  database after its OpenRCX extraction, and the extraction drops the
+  router's patches from the wires (sign-off notes that no wire had a patch).
+  The stage now writes its database before each extraction (commit e77b79c),
+  and the ECO, final and GDS stages were run again on the same routed
+  database, with ``make final -o build/flow/5_3_route.odb``: the placement,
+  clock-tree and global-route stamps had changed meanwhile (next item), and
+  the routed database stands for them.
+- The own check ``rc-correlation`` wrote its corrected layer RC table over the
+  block's own, so the next own check asked make for the global-route database
+  and make started placement again; that was stopped within a minute, before
+  it wrote anything. The correlation now writes its table into the run's
+  reports, and ``make layer-rc-table`` takes it into the block's settings. The
+  corrected table from run 10 is committed (met1 to met4 capacitance times
+  1.111, 0.987, 1.698 and 1.671), for the next run.
+
+That sign-off run was stopped during its DRC, and the whole run was started
+again on the new final database (below).
+
+The second whole ``signoff run`` (``--record -j 10``, started at commit
+1dc7309, output folder ``build/signoff_run10b``) judges the new final
+database, beside the own checks (run one by one with ``make -o`` on the
+routed, ECO and final databases, for the reason above). When this was written
+it had passed lock, design, size, bench, structure, coverage, equiv, antenna,
+crossings, gatesim, placement, mutants, parasitics, corners, grid and power;
+electrical and slack were open with the same figures as the first run; the
+rest, DRC among them, was still running. The own checks had passed the scan
+shift on the final netlist and its broken-chain case, and the four-state check
+and its failing case.

@@ -18,7 +18,7 @@ netlist: 3,336 x 2,085 um. Run 10 took the frozen RTL from an empty build
 folder through every stage to a routed database and GDS, with the flow of
 commits 6d2e170 to a396d40 (runs/README.rst, run 10, says which commit made
 each stage and which stamps were rewritten by hand), and the whole `signoff
-run` on it (`--record`, commit ACTUAL_COMMIT) gives the verdicts below. The
+run` on it (`--record`, started at commit 1dc7309) gives the verdicts below; the checks it had not finished when this commit was made are marked so. The
 block is not signed off. Every open check stands in signoff/pending with its
 figure.
 
@@ -38,12 +38,21 @@ figure.
 | outline | 1.6:1, 45% starting utilization, fixed at RTL freeze | die 3,336 x 2,085 um, 44.9%, from the frozen netlist | closed |
 | pin edges, macro rows, keep-outs, eight chains | the plan's floorplan | the floorplan check passes on the final database | closed |
 | scan shift through every chain | flush pattern in and out of all eight | passes on the final netlist (chains of 1,801 flops) | closed |
-| static IR drop | 3% per rail, 6 mW per SRAM, fed at the met5 strap ends | IR_FIGURE | closed |
+| static IR drop | 3% per rail, 6 mW per SRAM, fed at the met5 strap ends | passes (run 10); run 9: 0.45% on VPWR and VGND at 156 mW (estimate: typical-only SRAM views) | closed |
 | RC correlation | median within 5% on met1-met4; 90% of long nets within 15% | medians 1.003, 1.019, 0.990, 0.995 on met1 to met4 (run 9: 0.911, 0.973, 0.632, 0.624); 59.7% of long nets within 15% (run 9: 6.0%) | open |
-| stage margins | no endpoint that meets its global-route margin fails extracted | MARGIN_FIGURE | open |
-| routing | no DRC marker, open or short | ROUTING_FIGURE | ROUTING_STATE |
-| LVS | every pin and port on its net | LVS_FIGURE | LVS_STATE |
-| DRC | the kit's deck finds nothing | DRC_FIGURE | DRC_STATE |
+| stage margins | no endpoint that meets its global-route margin fails extracted | not finished on run 10 when this commit was made; run 9: 355 endpoints that met the 0.1 ns route margin fail extracted | open |
+| routing | no DRC marker, open or short | the first run-10 final database had 2,495 met3 min-area markers (the ECO stage wrote it after an extraction that drops patches; fixed); the rerun on the new final database had not finished when this commit was made | open |
+| LVS | every pin and port on its net | passes on the first run-10 final database (SRAMs as the kit's black boxes); the rerun had not finished | open |
+| DRC | the kit's deck finds nothing | running when this commit was made (run 9's never finished) | open |
+
+What holds closure now: the register tree's leaves spread over 1.5 ns at the
+slow corner, and the worst setup and hold paths run between its late and early
+sides; the flow's balancing delays only early branches. The ECO stage that
+would repair setup, hold and slew on the extracted parasitics works up to its
+detailed route, which stopped on wires that the router could not read
+(DRT-1010) in three trials on run 9's database, so run 10 has no ECO round
+(runs/README.rst, run 10). The hand-off views target (`make views`) has not
+yet been run on the block.
 
 The block is one flat level, so no flat-timing script across levels is needed.
 
