@@ -631,11 +631,35 @@ again on the new final database (below).
 
 The second whole ``signoff run`` (``--record -j 10``, started at commit
 1dc7309, output folder ``build/signoff_run10b``) judges the new final
-database, beside the own checks (run one by one with ``make -o`` on the
-routed, ECO and final databases, for the reason above). When this was written
-it had passed lock, design, size, bench, structure, coverage, equiv, antenna,
-crossings, gatesim, placement, mutants, parasitics, corners, grid and power;
-electrical and slack were open with the same figures as the first run; the
-rest, DRC among them, was still running. The own checks had passed the scan
-shift on the final netlist and its broken-chain case, and the four-state check
-and its failing case.
+database. It passed lock, design, size, bench, structure, coverage, equiv,
+antenna, crossings, gatesim, placement, mutants, parasitics, corners, grid,
+power, ir, macros, exceptions, constrained, sdc, routing (no marker, open or
+short), lvs and rtl. Electrical, slack and clocks are open with the same
+figures as the first run. Its DRC (the kit's KLayout deck on the 385 MB
+checked GDS) had not finished when this was written: after 53 minutes it was at line 572 of the deck's 912 (the mcon and via rules), so DRC has no verdict for run 10 yet.
+
+The own checks ran beside it. Their first pass, by ``make -o`` on the routed,
+ECO and final databases, passed the scan shift on the final netlist and its
+broken-chain case, and the four-state check and its failing case; it was
+stopped when ``check-floorplan-final`` called make again without those
+options and so began placement again (stopped before it wrote anything). The
+rest then ran as direct commands with the Makefile's inputs: the floorplan
+check on the final database passes (119,669 routed nets, none above met4;
+eight chains of 1,801); extraction wrote 119,669 nets at max and at min RC;
+RC correlation passes its four medians (1.003, 1.019, 0.990, 0.995) and
+misses the long nets (59.7% of 12,277 within 15%, 90% needed). The stage
+margins miss on 6 endpoints (run 9: 355)::
+
+    stage  margin ns    met at global route    failing extracted
+    place      0.300                  31550                    0
+    cts        0.200                  31718                    0
+    route      0.100                  31919                    6
+    eco        0.000                  32085                   20
+
+    slack change from global route to extracted: worst -0.626 ns,
+    1st percentile -0.347 ns, median +0.009 ns
+
+The floorplan check's failing case and the IR feed-point check passed in the
+own checks' run on the first run-10 final database (the same cells and
+pins), and were not run again. The failing cases of the RC correlation and
+of the stage margins were not run on run 10.

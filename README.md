@@ -33,16 +33,16 @@ figure.
 | hold, every corner, 50 ps | no violation | func and shift: -0.106 ns at ff (28 endpoints), -0.170 ns at tt (21), -0.272 ns at ss (15), all in the FFT lane and CP synchronizer; run 9's 254 shift misses between pclk and clk are gone with the shift SDC's crossing bounds | open |
 | electrical | Liberty's and the SDC's limits | capacitance passes; 3,985 pins over the 0.75 ns slew limit at ss (worst 1.163 ns; run 9: 18,391) and none at tt or ff | open |
 | clock tree | port registers within 0.5 ns of the mean; clock slew at most 150 ps at tt | 2 of 111 port registers over, `u_frontend.in_valid` 0.820 ns late; 2 of 14,412 clock pins over 150 ps (176 ps; run 9: 1,065) | open |
-| equivalence, RTL match, crossings, structure, placement, macros, grid, power, parasitics, corners, constraints (sdc, constrained, exceptions) | sign-off checks | pass | closed |
+| equivalence, RTL match, crossings, structure, placement, macros, grid, power, parasitics, corners, constraints (sdc, constrained, exceptions) | sign-off checks | pass (run 10) | closed |
 | antennas | no violation | none (run 9: 100 nets); two rounds of diodes after detailed routing | closed |
 | outline | 1.6:1, 45% starting utilization, fixed at RTL freeze | die 3,336 x 2,085 um, 44.9%, from the frozen netlist | closed |
 | pin edges, macro rows, keep-outs, eight chains | the plan's floorplan | the floorplan check passes on the final database | closed |
 | scan shift through every chain | flush pattern in and out of all eight | passes on the final netlist (chains of 1,801 flops) | closed |
 | static IR drop | 3% per rail, 6 mW per SRAM, fed at the met5 strap ends | passes (run 10); run 9: 0.45% on VPWR and VGND at 156 mW (estimate: typical-only SRAM views) | closed |
 | RC correlation | median within 5% on met1-met4; 90% of long nets within 15% | medians 1.003, 1.019, 0.990, 0.995 on met1 to met4 (run 9: 0.911, 0.973, 0.632, 0.624); 59.7% of long nets within 15% (run 9: 6.0%) | open |
-| stage margins | no endpoint that meets its global-route margin fails extracted | not finished on run 10 when this commit was made; run 9: 355 endpoints that met the 0.1 ns route margin fail extracted | open |
-| routing | no DRC marker, open or short | the first run-10 final database had 2,495 met3 min-area markers (the ECO stage wrote it after an extraction that drops patches; fixed); the rerun on the new final database had not finished when this commit was made | open |
-| LVS | every pin and port on its net | passes on the first run-10 final database (SRAMs as the kit's black boxes); the rerun had not finished | open |
+| stage margins | no endpoint that meets its global-route margin fails extracted | 6 endpoints that met the 0.1 ns route margin fail extracted (run 9: 355); slack change from global route to extracted at worst -0.626 ns, median +0.009 ns | open |
+| routing | no DRC marker, open or short | none on the new final database (the first run-10 final database had 2,495 met3 min-area markers: the ECO stage wrote it after an extraction that drops the router's patches; fixed) | closed |
+| LVS | every pin and port on its net | passes (SRAMs as the kit's black boxes) | closed |
 | DRC | the kit's deck finds nothing | running when this commit was made (run 9's never finished) | open |
 
 What holds closure now: the register tree's leaves spread over 1.5 ns at the
