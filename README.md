@@ -18,7 +18,7 @@ netlist: 3,336 x 2,085 um. Run 10 took the frozen RTL from an empty build
 folder through every stage to a routed database and GDS, with the flow of
 commits 6d2e170 to a396d40 (runs/README.rst, run 10, says which commit made
 each stage and which stamps were rewritten by hand), and the whole `signoff
-run` on it (`--record`, started at commit 1dc7309) gives the verdicts below; the checks it had not finished when this commit was made are marked so. The
+run` on it (`--record`, started at commit 1dc7309) gives the verdicts below and wrote runs/signoff.csv. Its last line was SIGNOFF FAIL only because the pending rows of drc and record, which both passed, were still listed; they are gone, and what fails is on the pending list. The
 block is not signed off. Every open check stands in signoff/pending with its
 figure.
 
@@ -38,12 +38,12 @@ figure.
 | outline | 1.6:1, 45% starting utilization, fixed at RTL freeze | die 3,336 x 2,085 um, 44.9%, from the frozen netlist | closed |
 | pin edges, macro rows, keep-outs, eight chains | the plan's floorplan | the floorplan check passes on the final database | closed |
 | scan shift through every chain | flush pattern in and out of all eight | passes on the final netlist (chains of 1,801 flops) | closed |
-| static IR drop | 3% per rail, 6 mW per SRAM, fed at the met5 strap ends | passes (run 10); run 9: 0.45% on VPWR and VGND at 156 mW (estimate: typical-only SRAM views) | closed |
+| static IR drop | 3% per rail, 6 mW per SRAM, fed at the met5 strap ends | 0.48% on VPWR and VGND (8.7 mV) at 163 mW (estimate: typical-only SRAM views) | closed |
 | RC correlation | median within 5% on met1-met4; 90% of long nets within 15% | medians 1.003, 1.019, 0.990, 0.995 on met1 to met4 (run 9: 0.911, 0.973, 0.632, 0.624); 59.7% of long nets within 15% (run 9: 6.0%) | open |
 | stage margins | no endpoint that meets its global-route margin fails extracted | 6 endpoints that met the 0.1 ns route margin fail extracted (run 9: 355); slack change from global route to extracted at worst -0.626 ns, median +0.009 ns | open |
 | routing | no DRC marker, open or short | none on the new final database (the first run-10 final database had 2,495 met3 min-area markers: the ECO stage wrote it after an extraction that drops the router's patches; fixed) | closed |
 | LVS | every pin and port on its net | passes (SRAMs as the kit's black boxes) | closed |
-| DRC | the kit's deck finds nothing | running when this commit was made (run 9's never finished) | open |
+| DRC | the kit's deck finds nothing | passes (85 minutes; the SRAMs as the kit's black boxes; density not checked) | closed |
 
 What holds closure now: the register tree's leaves spread over 1.5 ns at the
 slow corner, and the worst setup and hold paths run between its late and early
