@@ -16,9 +16,10 @@ macros, and has an APB3 slave on its own 50 MHz clock.
 The RTL is frozen at commit d2fb504, and the outline was derived from that
 netlist: 3,336 x 2,085 um. Run 10 took the frozen RTL from an empty build
 folder through every stage to a routed database and GDS, with the flow of
-commits 6d2e170 to a396d40 (runs/README.rst, run 10, says which commit made
-each stage and which stamps were rewritten by hand), and the whole `signoff
-run` on it (`--record`, started at commit 1dc7309) gives the verdicts below and wrote runs/signoff.csv. Its last line was SIGNOFF FAIL only because the pending rows of drc and record, which both passed, were still listed; they are gone, and what fails is on the pending list. The
+commits 6d2e170 to e77b79c (runs/README.rst, run 10, says which commit made
+each stage, which stamps were rewritten by hand, and which steps after the
+final stage ran by hand rather than as one `make signoff`), and the whole
+`signoff run` on it (`--record`, started at commit 1dc7309) gives the verdicts below and wrote runs/signoff.csv. Its last line was SIGNOFF FAIL only because the pending rows of drc and record, which both passed, were still listed; they are gone, and what fails is on the pending list. The
 block is not signed off. Every open check stands in signoff/pending with its
 figure.
 
