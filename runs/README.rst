@@ -647,7 +647,7 @@ The own checks ran beside it. Their first pass, by ``make -o`` on the routed,
 ECO and final databases, passed the scan shift on the final netlist and its
 broken-chain case, and the four-state check and its failing case; it was
 stopped when ``check-floorplan-final`` called make again without those
-options and so began placement again (stopped before it wrote anything). The
+options and so began placement again (stopped before it wrote a database; its log replaced the placement log of run 10). The
 rest then ran as direct commands with the Makefile's inputs: the floorplan
 check on the final database passes (119,669 routed nets, none above met4;
 eight chains of 1,801); extraction wrote 119,669 nets at max and at min RC;
