@@ -620,8 +620,8 @@ Two faults of the flow's own showed in that run, and both are fixed:
   the routed database stands for them.
 - The own check ``rc-correlation`` wrote its corrected layer RC table over the
   block's own, so the next own check asked make for the global-route database
-  and make started placement again; that was stopped within a minute, before
-  it wrote anything. The correlation now writes its table into the run's
+  and make started placement again; that was stopped after 20 minutes,
+  before it wrote a database. The correlation now writes its table into the run's
   reports, and ``make layer-rc-table`` takes it into the block's settings. The
   corrected table from run 10 is committed (met1 to met4 capacitance times
   1.111, 0.987, 1.698 and 1.671), for the next run.
