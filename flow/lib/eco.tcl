@@ -3,13 +3,15 @@
 #
 # Global-route parasitics are an estimate, and in run 9 endpoints that met the route margin there failed
 # extracted sign-off by up to 1.49 ns. Here timing is read from max-RC extraction at the slow corner and
-# min-RC at the fast one, as sign-off reads it. Repair then changes a few cells: the cells that were
-# there before stay locked while the new and resized ones are legalized, every net whose pins changed or
-# moved loses its wires, and incremental global and detailed routing connect those nets again. Each round
-# ends with the antenna check and repair of the detailed-route stage. A round runs only while an
-# endpoint fails or a pin is over a slew or capacitance limit; at most flow(eco_rounds).
+# min-RC at the fast one, as sign-off reads it. Each round opens incremental global routing, repairs, and
+# legalizes the new and resized cells while the cells that were there before stay locked; every net whose
+# pins changed or moved then loses its wires, the incremental global route closes and gives the new and
+# changed nets their guides, and the detailed route connects them. Each round ends with the antenna check
+# and repair of the detailed-route stage. Rounds run while an endpoint fails or a pin is over a slew or
+# capacitance limit, at most flow(eco_rounds), and stop early on a round that gains nothing.
 source flow/lib/open.tcl
 source flow/lib/route_wires.tcl
+source flow/lib/unrouted.tcl
 set ::clock_tree_built 1
 open_stage $flow_dir/5_3_route.odb
 set reports $flow_dir/reports
@@ -45,12 +47,13 @@ proc read_extraction {tag} {
     read_spef -corner $fast $eco_dir/${tag}_min.spef
 }
 
-# failing setup and hold endpoints, and pins over a slew or capacitance limit
+# failing setup and hold endpoints, pins over a slew or capacitance limit, and the worst setup and hold
+# slack
 proc failing_endpoints {} {
     set setup [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]]
     set hold [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]]
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    return [list $setup $hold $electrical]
+    return [list $setup $hold $electrical [worst_slack -max] [worst_slack -min]]
 }
 
 # each instance's master and location, and each net's pins
@@ -74,26 +77,16 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
-# Incremental global routing routes the nets that change after it starts: each net to be routed again is
-# taken off one of its pins and put back.
-proc route_globally {names report} {
-    set block [ord::get_db_block]
-    global_route -start_incremental
-    foreach name $names {
-        set net [$block findNet $name]
-        set iterm [lindex [$net getITerms] 0]
-        if {$iterm ne ""} {
-            $iterm disconnect
-            $iterm connect $net
-        }
+proc destroy_wire {net} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
     }
-    global_route -end_incremental -congestion_report_file $report
 }
 
 # The detailed route can stop with DRT-1231 (a pin without an access point) on a net that the round did not
 # touch but that the router takes up near the changes (u_cp_sync.late_q[25] RESET_B on run 10's database).
-# Those nets lose their wires and are routed globally again, and the route starts over, at most three
-# times.
+# Those nets lose their wires and the route starts over on their guides, at most three times.
 proc route_in_detail {tag} {
     global eco_dir reports
     set block [ord::get_db_block]
@@ -124,31 +117,11 @@ proc route_in_detail {tag} {
                 error "eco: no instance for pin $pin of DRT-1231"
             }
             set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
+            destroy_wire $net
             lappend names [$net getName]
         }
         puts "eco: detailed route $tag stopped on DRT-1231 at [llength $names] pins, nets [join $names {, }] routed again [clock format [clock seconds] -format %H:%M:%S]"
-        route_globally $names $reports/eco_congestion_${tag}_$attempt.rpt
     }
-}
-
-# Nets with two or more pins and no wire after the round's route
-# Run 11b's round left the 82 nets of its new buffers without wires: the incremental global route
-# never took them, and the detailed router skips a net that has no guides.
-proc unrouted_nets {names} {
-    set block [ord::get_db_block]
-    set unrouted {}
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
-            lappend unrouted $name
-        }
-    }
-    return $unrouted
 }
 
 check_antennas -report_file $reports/eco_antenna_before.txt
@@ -157,10 +130,11 @@ read_extraction round0
 report_clock_slack $reports/eco_slack_before.txt
 report_clock_slack $reports/eco_hold_before.txt min
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.txt
-lassign [failing_endpoints] setup_failing hold_failing electrical_failing
-puts "eco: extracted, $setup_failing setup and $hold_failing hold endpoints failing, $electrical_failing slew and capacitance violations"
+lassign [failing_endpoints] setup_failing hold_failing electrical_failing worst_setup worst_hold
+puts "eco: extracted, $setup_failing setup and $hold_failing hold endpoints failing, $electrical_failing slew and capacitance violations, worst setup [format %.3f $worst_setup] ns, hold [format %.3f $worst_hold] ns"
 
-while {($setup_failing || $hold_failing || $electrical_failing) && $round < $flow(eco_rounds)} {
+set gained 1
+while {($setup_failing || $hold_failing || $electrical_failing) && $gained && $round < $flow(eco_rounds)} {
     incr round
     set block [ord::get_db_block]
     set before [snapshot]
@@ -169,11 +143,28 @@ while {($setup_failing || $hold_failing || $electrical_failing) && $round < $flo
         if {[$net getSigType] in {POWER GROUND}} continue
         dict set pins_before [$net getName] [net_pins $net]
     }
+    set failing_before [expr {$setup_failing + $hold_failing + $electrical_failing}]
+    set worst_before [expr {min($worst_setup, $worst_hold)}]
 
-    # Repair estimates the nets it changes from placement, and keeps the extraction of the others.
-    # Global routing joins only once the changes are made: with its own estimate, repair stopped on run
-    # 9's database (RSZ-0074 while rebuffering, GRT-0703 while sizing), whose guides no longer reach
-    # every pin.
+    # The nets on SRAM pins lose their wires ahead of the repair, since each round routes them again
+    # (DRT-1010, below). The design is then no longer fully routed, which keeps repair_timing on placement
+    # estimates. On a fully routed design it builds its buffer trees from the global routes, which on a
+    # routed database read from disk miss pins: a third repair on run 12e's second-round database stopped
+    # on that (RSZ-0074).
+    set macro_nets [unroute_macro_nets]
+    if {[design_is_routed]} {
+        error "eco: round $round, the design is still fully routed after $macro_nets nets on SRAM pins lost their wires"
+    }
+
+    # Incremental global routing opens ahead of the repair, so that it takes up every net that the repair
+    # creates or changes. Run 11b opened it only after the repair: the 82 nets of its new buffers never got
+    # guides, and the detailed router left them open.
+    global_route -start_incremental
+
+    # Repair estimates the nets it changes from placement and keeps the extraction of the others. It
+    # removes no buffer: the global router would then join the two nets' routes at the buffer's pins,
+    # and on a routed database read from disk it finds no route segment there (GRT-0703 on run 11's
+    # database).
     estimate_parasitics -placement
     read_spef -corner $slow $eco_dir/round[expr {$round - 1}]_max.spef
     read_spef -corner $fast $eco_dir/round[expr {$round - 1}]_min.spef
@@ -181,7 +172,7 @@ while {($setup_failing || $hold_failing || $electrical_failing) && $round < $flo
     # limit at the slow corner where the global-route estimate had shown 30, and SRAM outputs over their
     # own capacitance limit.
     repair_design
-    repair_timing -setup -setup_margin $flow(eco_setup_margin) -repair_tns 100
+    repair_timing -setup -setup_margin $flow(eco_setup_margin) -repair_tns 100 -skip_buffer_removal
     set barred {}
     foreach cell [get_lib_cells -quiet {*/sky130_fd_sc_hd__buf_* */sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__dlymetal* */sky130_fd_sc_hd__clkdlybuf*}] {
         if {[get_name $cell] ni $kit(hold_buffers)} {
@@ -209,7 +200,7 @@ while {($setup_failing || $hold_failing || $electrical_failing) && $round < $flo
         $inst setPlacementStatus PLACED
     }
 
-    # nets whose pins changed, or whose cells changed or moved, are routed again
+    # nets whose pins changed, or whose cells changed or moved, lose their wires
     set changed_cells {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -217,7 +208,6 @@ while {($setup_failing || $hold_failing || $electrical_failing) && $round < $flo
             dict set changed_cells $name 1
         }
     }
-    set rerouted 0
     set dirty_nets {}
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
@@ -235,42 +225,17 @@ while {($setup_failing || $hold_failing || $electrical_failing) && $round < $flo
             }
         }
         if {$dirty} {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
+            destroy_wire $net
             lappend dirty_nets $name
-            incr rerouted
         }
     }
-    # Nets that break an antenna rule on their remaining wires get diodes now, so that one detailed
-    # route serves both; the rounds after it take what remains. This comes after the stale wires are
-    # gone, which the antenna check would misread (DRT-1010 on run 9's database). Diodes only: the
-    # jumpers that the repair also puts into routed wires are wires that the detailed router then
-    # refuses to read. Each net that gains a diode is routed again as well.
-    if {[check_antennas] > 0} {
-        repair_antennas $kit(diode_cell) -iterations 5 -ratio_margin $flow(antenna_ratio_margin) -diode_only
-        set dirty_names {}
-        foreach name $dirty_nets {
-            dict set dirty_names $name 1
-        }
-        foreach net [$block getNets] {
-            if {[$net getSigType] in {POWER GROUND}} continue
-            set name [$net getName]
-            if {[dict exists $dirty_names $name]} continue
-            if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-                set wire [$net getWire]
-                if {$wire ne "NULL"} {
-                    odb::dbWire_destroy $wire
-                }
-                lappend dirty_nets $name
-                incr rerouted
-            }
-        }
-    }
-    puts "eco: round $round, [dict size $changed_cells] cells new, resized or moved, $rerouted nets to route again [clock format [clock seconds] -format %H:%M:%S]"
+    puts "eco: round $round, [dict size $changed_cells] cells new, resized or moved, [llength $dirty_nets] nets to route again [clock format [clock seconds] -format %H:%M:%S]"
+    global_route -end_incremental -congestion_report_file $reports/eco_congestion_$round.rpt
+    puts "eco: round $round, incremental global route closed [clock format [clock seconds] -format %H:%M:%S]"
 
-    route_globally $dirty_nets $reports/eco_congestion_$round.rpt
+    # Antenna diodes come only after the detailed route, on its wires. repair_antennas sets the global
+    # router up afresh on a routed database, so inside the open incremental route it would drop the nets
+    # taken up so far.
     set_thread_count $flow(route_threads)
     route_in_detail $round
     set antenna_round 0
@@ -288,8 +253,15 @@ while {($setup_failing || $hold_failing || $electrical_failing) && $round < $flo
     }
 
     read_extraction round$round
-    lassign [failing_endpoints] setup_failing hold_failing electrical_failing
-    puts "eco: round $round extracted, $setup_failing setup and $hold_failing hold endpoints failing, $electrical_failing slew and capacitance violations [clock format [clock seconds] -format %H:%M:%S]"
+    lassign [failing_endpoints] setup_failing hold_failing electrical_failing worst_setup worst_hold
+    puts "eco: round $round extracted, $setup_failing setup and $hold_failing hold endpoints failing, $electrical_failing slew and capacitance violations, worst setup [format %.3f $worst_setup] ns, hold [format %.3f $worst_hold] ns [clock format [clock seconds] -format %H:%M:%S]"
+
+    # A round that leaves no fewer failures and no better worst slack ends the rounds.
+    set gained [expr {$setup_failing + $hold_failing + $electrical_failing < $failing_before
+        || min($worst_setup, $worst_hold) > $worst_before}]
+    if {!$gained} {
+        puts "eco: round $round gained nothing, no further round"
+    }
 }
 
 report_clock_slack $reports/eco_slack.txt

@@ -61,9 +61,7 @@ set flow(antenna_ratio_margin) 30
 set flow(antenna_rounds) 2
 
 # ECO after detailed routing, on extracted parasitics: at most this many rounds, each with its own
-# detailed route; hold is repaired there to a small margin, for the fast corner's extraction is what
-# sign-off reads. No round runs for now. The one round of run 11b left the nets of its 82 new buffers
-# without wires (the incremental global route never took them), and the stage now stops on that; the
-# stage then only extracts and reports (runs/README.rst, run 11b).
-set flow(eco_rounds) 0
+# detailed route, and none after a round that gains nothing; hold is repaired there to a small margin,
+# for the fast corner's extraction is what sign-off reads.
+set flow(eco_rounds) 2
 set flow(eco_hold_margin) 0.03
