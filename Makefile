@@ -31,7 +31,7 @@ FLOW_SDC := constraints/func.sdc
 # The block's layer RC table scales the kit's per-layer R and C in every stage that estimates parasitics.
 LAYER_RC_TABLE := $(wildcard $(BLOCK_DIR)/layer_rc.tcl)
 
-.PHONY: layer-rc-table all kit synth floorplan scan global scan-stitch check-scan check-scan-bad place cts groute route eco final check-xcheck check-xcheck-bad views check-power-sources extract rc-correlation check-rc-bad stage-margins check-margins-bad signoff own-checks check-scan-final check-floorplan-final ci ci-model ci-signoff ci-early ci-place unit check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: layer-rc-table all kit synth floorplan scan global scan-stitch check-scan check-scan-bad place cts groute route eco check-eco-routes-bad final check-xcheck check-xcheck-bad views check-power-sources extract rc-correlation check-rc-bad stage-margins check-margins-bad signoff own-checks check-scan-final check-floorplan-final ci ci-model ci-signoff ci-early ci-place unit check-floorplan check-floorplan-bad clean-flow FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -158,6 +158,16 @@ $(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/5_3_route.odb $(STAMPS)/eco.sha1
 	$(OPENROAD) flow/lib/eco.tcl > $(FLOW_DIR)/logs/5_4_eco.log 2>&1 || (tail -n 20 $(FLOW_DIR)/logs/5_4_eco.log; exit 1)
 	@cat $(FLOW_DIR)/reports/eco_slack.txt $(FLOW_DIR)/reports/eco_hold.txt
 
+# The ECO stage stops when a round leaves a changed net without wires. Its check is shown failing on the
+# routed database with one buffer put into a routed net outside the incremental route.
+check-eco-routes-bad: $(FLOW_DIR)/5_3_route.odb
+	@if DB=$(FLOW_DIR)/5_3_route.odb $(OPENROAD) -log $(FLOW_DIR)/logs/eco_routes_bad.log \
+		tests/cases/eco_routes_bad/new_buffer.tcl > /dev/null; then \
+		echo "check-eco-routes-bad: the check passed a buffer net without wires"; exit 1; \
+	fi
+	@grep "^FAIL  eco:" $(FLOW_DIR)/logs/eco_routes_bad.log
+	@echo "check-eco-routes-bad: the check found the new buffer's net without wires, as it must"
+
 # fill, final database and GDS
 final: $(FLOW_DIR)/6_final.gds
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_4_eco.odb $(STAMPS)/final.sha1
@@ -282,7 +292,7 @@ signoff: $(FLOW_DIR)/6_final.gds
 own-checks: $(FLOW_DIR)/6_final.odb
 	@status=0; \
 	for target in check-scan-final check-scan-bad check-xcheck check-xcheck-bad check-floorplan-final check-floorplan-bad \
-		check-power-sources rc-correlation check-rc-bad stage-margins check-margins-bad; do \
+		check-power-sources rc-correlation check-rc-bad stage-margins check-margins-bad check-eco-routes-bad; do \
 		$(MAKE) $$target > $(FLOW_DIR)/logs/$$target.log 2>&1 && echo "own check $$target: pass" \
 			|| { echo "own check $$target: FAIL (log $(FLOW_DIR)/logs/$$target.log)"; status=1; }; \
 	done; exit $$status
@@ -317,7 +327,7 @@ ci-model:
 	python3 -m model.check_model
 	rm -rf build/cases_check
 	python3 -m model.gen_cases --out build/cases_check > /dev/null
-	diff -r tests/cases build/cases_check --exclude=floorplan_bad --exclude=scan_bad --exclude=rc_bad --exclude=margins_bad \
+	diff -r tests/cases build/cases_check --exclude=floorplan_bad --exclude=scan_bad --exclude=rc_bad --exclude=margins_bad --exclude=eco_routes_bad \
 		|| (echo "ci-model: committed cases differ from model/gen_cases.py"; exit 1)
 
 ci-signoff:

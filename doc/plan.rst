@@ -1078,17 +1078,20 @@ of 30%. Detailed routing uses met1 to met4, and then gives the nets that still
 break an antenna rule diodes on their routed wires and routes them again, up to
 two rounds (run 9 left 100 such nets). The ECO stage times the routed database
 on its own OpenRCX extraction, max RC at the slow corner and min RC at the fast
-one as sign-off does, and while an endpoint fails or a pin is over a slew or
-capacitance limit it repairs slew and capacitance, setup to 0.0 ns and hold to
-0.03 ns, legalizes only the new and resized cells, takes the wires off every
-net whose pins changed or moved, and routes those nets again by incremental
-global and detailed routing, nets over an antenna rule getting their diodes
-before that route and the same antenna rounds after it.
-Repair there estimates the nets it changes from placement and keeps the
-extraction of the others. For now no round runs (``flow(eco_rounds)`` is 0):
-on run 9's database the round's detailed route, in a session opened from the
-routed ``.odb``, stopped three times on wires that the router could not read
-(DRT-1010), so the stage only extracts, reports and passes the database on.
+one as sign-off does. While an endpoint fails or a pin is over a slew or
+capacitance limit, each round opens incremental global routing, repairs slew
+and capacitance, setup to 0.0 ns and hold to 0.03 ns, legalizes only the new
+and resized cells and takes the wires off every net whose pins changed or
+moved. Closing the incremental route then gives every new and changed net its
+guides, and the detailed route and the antenna rounds follow. Repair there
+estimates the nets it changes from placement and keeps the extraction of the
+others. It removes no buffer: the global router would have to join the two
+nets' routes at the buffer's pins, and on a database read from disk it finds
+no route segment there (GRT-0703). The stage stops when a round leaves a
+changed net without wires, and ``make check-eco-routes-bad`` shows that check
+failing on a buffer put in outside the incremental route. At most two rounds
+run (``flow(eco_rounds)``), and none after a round that leaves no fewer
+failures and no better worst slack.
 The final stage adds fill cells and writes the
 database, DEF and netlist that the GDS, the views and sign-off read.
 
@@ -1096,9 +1099,9 @@ database, DEF and netlist that the GDS, the views and sign-off read.
 database and GDS, and then our own checks on the same database: the scan shift
 simulation through every chain, the four-state check, the views, the feed-point
 table, extraction, the RC correlation, the stage margins and the floorplan
-check. The four-state check, the RC correlation and the stage margins are also
-shown failing on their bad cases. CI (``make -j3 ci``) runs the flow through
-scan stitching only.
+check. The four-state check, the RC correlation, the stage margins and the ECO
+stage's check for nets without wires are also shown failing on their bad
+cases. CI (``make -j3 ci``) runs the flow through scan stitching only.
 
 Stage margins
 -------------
