@@ -31,7 +31,7 @@ FLOW_SDC := constraints/func.sdc
 # The block's layer RC table scales the kit's per-layer R and C in every stage that estimates parasitics.
 LAYER_RC_TABLE := $(wildcard $(BLOCK_DIR)/layer_rc.tcl)
 
-.PHONY: layer-rc-table records clock-insertion all kit synth floorplan scan global scan-stitch check-scan check-scan-bad place cts guides groute route eco final check-xcheck check-xcheck-bad views handoff-views check-views check-views-bad check-power-sources extract rc-correlation check-rc-bad stage-margins check-margins-bad check-scan-domains check-scan-domains-bad signoff own-checks check-scan-final check-floorplan-final ci ci-model ci-signoff ci-early ci-place unit check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: layer-rc-table records clock-insertion all kit synth floorplan scan global scan-stitch check-scan check-scan-bad place cts guides groute route eco check-eco-routes-bad final check-xcheck check-xcheck-bad views handoff-views check-views check-views-bad check-power-sources extract rc-correlation check-rc-bad stage-margins check-margins-bad check-scan-domains check-scan-domains-bad signoff own-checks check-scan-final check-floorplan-final ci ci-model ci-signoff ci-early ci-place unit check-floorplan check-floorplan-bad clean-flow FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -57,7 +57,7 @@ $(eval $(call stamp,cts,flow/lib/clock_tree.tcl flow/lib/clock_balance.tcl flow/
 $(eval $(call stamp,guides,flow/lib/global_route_guides.tcl flow/lib/clock_report.tcl $(LAYER_RC_TABLE) $(STAGE_COMMON) $(FLOW_SDC),threads|sdc|groute_adjustment))
 $(eval $(call stamp,groute,flow/lib/global_route.tcl flow/lib/endpoint_slack.tcl flow/lib/clock_report.tcl $(LAYER_RC_TABLE) $(STAGE_COMMON) $(FLOW_SDC),threads|sdc|route_[a-z_]+|groute_adjustment|hold_margin|antenna_[a-z_]+))
 $(eval $(call stamp,droute,flow/lib/detail_route.tcl flow/lib/route_wires.tcl $(STAGE_COMMON),route_threads|antenna_[a-z_]+))
-$(eval $(call stamp,eco,flow/lib/eco.tcl flow/lib/rcx.tcl scripts/extract.tcl flow/lib/route_wires.tcl $(LAYER_RC_TABLE) $(STAGE_COMMON) $(FLOW_SDC),threads|sdc|route_threads|eco_[a-z_]+|antenna_[a-z_]+))
+$(eval $(call stamp,eco,flow/lib/eco.tcl flow/lib/unrouted.tcl flow/lib/rcx.tcl scripts/extract.tcl flow/lib/route_wires.tcl $(LAYER_RC_TABLE) $(STAGE_COMMON) $(FLOW_SDC),threads|sdc|route_threads|eco_[a-z_]+|antenna_[a-z_]+))
 $(eval $(call stamp,final,flow/lib/final.tcl flow/lib/gds.py $(STAGE_COMMON) $(FLOW_SDC),threads|sdc|fill_[a-z_]+))
 
 # kit setup
@@ -163,6 +163,16 @@ eco: $(FLOW_DIR)/5_4_eco.odb
 $(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/5_3_route.odb $(STAMPS)/eco.sha1
 	$(OPENROAD) flow/lib/eco.tcl > $(FLOW_DIR)/logs/5_4_eco.log 2>&1 || (tail -n 20 $(FLOW_DIR)/logs/5_4_eco.log; exit 1)
 	@cat $(FLOW_DIR)/reports/eco_slack.txt $(FLOW_DIR)/reports/eco_hold.txt
+
+# The ECO stage stops when a round leaves a changed net without wires. Its check is shown failing on the
+# routed database with one buffer put into a routed net outside the incremental route.
+check-eco-routes-bad: $(FLOW_DIR)/5_3_route.odb
+	@if DB=$(FLOW_DIR)/5_3_route.odb $(OPENROAD) -log $(FLOW_DIR)/logs/eco_routes_bad.log \
+		tests/cases/eco_routes_bad/new_buffer.tcl > /dev/null; then \
+		echo "check-eco-routes-bad: the check passed a buffer net without wires"; exit 1; \
+	fi
+	@grep "^FAIL  eco:" $(FLOW_DIR)/logs/eco_routes_bad.log
+	@echo "check-eco-routes-bad: the check found the new buffer's net without wires, as it must"
 
 # fill, final database and GDS
 final: $(FLOW_DIR)/6_final.gds
@@ -436,7 +446,7 @@ signoff: $(FLOW_DIR)/6_final.gds
 own-checks: $(FLOW_DIR)/6_final.odb
 	@status=0; \
 	for target in check-scan-final check-scan-bad check-xcheck check-xcheck-bad check-floorplan-final check-floorplan-bad \
-		check-power-sources rc-correlation check-rc-bad stage-margins check-margins-bad check-views check-views-bad \
+		check-power-sources rc-correlation check-rc-bad stage-margins check-margins-bad check-eco-routes-bad check-views check-views-bad \
 		check-scan-domains check-scan-domains-bad; do \
 		$(MAKE) $$target > $(FLOW_DIR)/logs/$$target.log 2>&1 && echo "own check $$target: pass" \
 			|| { echo "own check $$target: FAIL (log $(FLOW_DIR)/logs/$$target.log)"; status=1; }; \
@@ -474,7 +484,7 @@ ci-model:
 	python3 -m model.check_model
 	rm -rf build/cases_check
 	python3 -m model.gen_cases --out build/cases_check > /dev/null
-	diff -r tests/cases build/cases_check --exclude=floorplan_bad --exclude=scan_bad --exclude=rc_bad --exclude=margins_bad --exclude=views_bad --exclude=scan_domain_bad \
+	diff -r tests/cases build/cases_check --exclude=floorplan_bad --exclude=scan_bad --exclude=rc_bad --exclude=margins_bad --exclude=views_bad --exclude=scan_domain_bad --exclude=eco_routes_bad \
 		|| (echo "ci-model: committed cases differ from model/gen_cases.py"; exit 1)
 
 ci-signoff:
