@@ -57,7 +57,7 @@ $(eval $(call stamp,cts,flow/lib/clock_tree.tcl flow/lib/clock_balance.tcl flow/
 $(eval $(call stamp,guides,flow/lib/global_route_guides.tcl flow/lib/clock_report.tcl $(LAYER_RC_TABLE) $(STAGE_COMMON) $(FLOW_SDC),threads|sdc|groute_adjustment))
 $(eval $(call stamp,groute,flow/lib/global_route.tcl flow/lib/endpoint_slack.tcl flow/lib/clock_report.tcl $(LAYER_RC_TABLE) $(STAGE_COMMON) $(FLOW_SDC),threads|sdc|route_[a-z_]+|groute_adjustment|hold_margin|antenna_[a-z_]+))
 $(eval $(call stamp,droute,flow/lib/detail_route.tcl flow/lib/route_wires.tcl $(STAGE_COMMON),route_threads|antenna_[a-z_]+))
-$(eval $(call stamp,eco,flow/lib/eco.tcl flow/lib/unrouted.tcl flow/lib/rcx.tcl scripts/extract.tcl flow/lib/route_wires.tcl $(LAYER_RC_TABLE) $(STAGE_COMMON) $(FLOW_SDC),threads|sdc|route_threads|eco_[a-z_]+|antenna_[a-z_]+))
+$(eval $(call stamp,eco,flow/lib/eco.tcl $(BLOCK_DIR)/eco.tcl flow/lib/unrouted.tcl flow/lib/rcx.tcl scripts/extract.tcl flow/lib/route_wires.tcl $(LAYER_RC_TABLE) $(STAGE_COMMON) $(FLOW_SDC),threads|sdc|route_threads|eco_[a-z_]+|antenna_[a-z_]+))
 $(eval $(call stamp,final,flow/lib/final.tcl flow/lib/gds.py $(STAGE_COMMON) $(FLOW_SDC),threads|sdc|fill_[a-z_]+))
 
 # kit setup

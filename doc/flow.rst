@@ -33,10 +33,9 @@ ones after it again.
        each mode; the macros, found by master and instance pattern; target
        utilization, aspect ratio and core margin, and the die once it is fixed
        at the RTL freeze (``flow(die_size)``); placement density and fanout
-       splitting; the setup margin of each stage and the hold margins; routing
-       adjustments, antenna margin and rounds; the ECO settings
-       (``flow(eco_rounds)``, ``flow(eco_setup_margin)``,
-       ``flow(eco_hold_margin)``)
+       splitting; the setup margin of each stage up to global route and the
+       hold margin; routing adjustments, antenna margin and rounds. It
+       sources ``eco.tcl``.
    * - ``floorplan.tcl``
      - floorplan stage
      - outline, macro placement, keep-outs, pins, taps and the power grid, as
@@ -49,14 +48,18 @@ ones after it again.
      - scan stitching
      - number of chains, scan ports, domain order and lockup cell,
        synchronizer first stages, serpentine stripe pitch
+   * - ``eco.tcl``
+     - ECO stage
+     - the number of ECO rounds (``flow(eco_rounds)``) and the ECO stage's
+       setup and hold margins (``flow(eco_setup_margin)``,
+       ``flow(eco_hold_margin)``)
    * - ``layer_rc.tcl``
      - placement, clock tree, global route, ECO
      - the block's layer RC table, a factor per layer on the kit setup's R and
        C. It is generated (see below) and absent on a block's first run, when
        the kit setup's values stand alone.
 
-There is no separate ECO file. The ECO stage reads its settings from the ECO
-section of ``setup.tcl``. Outside ``flow``, a block brings its constraints per
+Outside ``flow``, a block brings its constraints per
 mode (``constraints/``), ``design.json`` for the RTL file list and its sign-off
 configuration (``signoff/<block>.toml``).
 

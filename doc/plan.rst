@@ -1233,9 +1233,10 @@ them we take the 1st percentile, 0.75 ns, because the global-route stage still
 repairs what they leave: in run 11 it took the endpoints failing on its guides
 from 957 (-1.170 ns) to 89 (-0.345 ns). Their worst data-path loss is one path,
 ``res_ready`` into ``u_results.res_valid``, which the global-route hold repair
-lengthened with a 1.36 ns delay cell, so it is no estimate error. Nothing
-repairs after global route (the ECO stage takes no round), and the target
-allows no exception, so the route margin covers the worst data-path loss,
+lengthened with a 1.36 ns delay cell, so it is no estimate error. The ECO
+stage repairs after global route, but only what extraction still shows
+failing, and the target allows no exception, so the route margin covers the
+worst data-path loss,
 0.264 ns, rounded up to 0.3 ns. On run 11's own slacks no endpoint with
 0.3 ns at global route fails extracted; the highest that fails had 0.243 ns.
 The margins stand in ``flow/ogallala_evm/setup.tcl``.

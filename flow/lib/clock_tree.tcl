@@ -25,6 +25,42 @@ set_propagated_clock [all_clocks]
 detailed_placement
 puts "clock tree: built [clock format [clock seconds] -format %H:%M:%S]"
 
+# registers on trunk nets
+# The tree builder leaves a few registers on trunk nets, which drive two or more clock buffers (a leaf
+# net drives at most one). In run 12 the accumulator memory's read register sat 100 um from the driver of
+# such a net and saw 166 ps of clock slew at tt, where 150 ps is allowed, and it was clocked one leaf
+# stage early. Each such register gets a leaf buffer of its own beside it (20 registers on 19 nets of
+# run 13's tree). The buffer and net are named here, since insert_buffer crashed while naming them
+# itself (signal 11 in makeNewInstName).
+set trunk_registers 0
+foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_buffer [[[$driver getInst] getMaster] getName]]} continue
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set master [[$iterm getInst] getMaster]
+        if {[is_clock_buffer [$master getName]]} {
+            incr buffers
+        } elseif {![$master isBlock] && [$master isSequential]} {
+            lappend registers $iterm
+        }
+    }
+    if {$buffers < 2} continue
+    foreach iterm $registers {
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] x y
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        insert_buffer -buffer_cell $clock(sink_buffer) -load_pins $pin \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name clkbuf_trunk_$trunk_registers -net_name clknet_trunk_$trunk_registers
+        incr trunk_registers
+    }
+}
+puts "clock tree: $trunk_registers registers on trunk nets given leaf buffers"
+detailed_placement
+
 # clock port buffers
 # Each clock port drives the roots of its trees, which stand at the centre of their sinks, 1.7 mm from
 # the clk port. In run 9 the clk port drove 330 fF of that wire with the SDC's driving cell, at 0.86 ns

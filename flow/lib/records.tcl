@@ -58,6 +58,7 @@ set kit_file $flow_dir/kit/kit.tcl
 set kit_rc_file $flow_dir/kit/layer_rc.tcl
 set block_rc_file $block_dir/layer_rc.tcl
 set setup_file $block_dir/setup.tcl
+set eco_file $block_dir/eco.tcl
 set correlation_file $flow_dir/logs/rc_correlation.log
 set corrected_file $flow_dir/reports/layer_rc.tcl
 set margins_file $flow_dir/reports/stage_margins.txt
@@ -189,7 +190,7 @@ foreach pattern {{^endpoints compared } {^slack change from global route } {^hol
     lappend summary $found
 }
 
-set lines [header "Stage setup margins of [file tail $block_dir] ($setup_file)" [list $setup_file $margins_file]]
+set lines [header "Stage setup margins of [file tail $block_dir] ($setup_file)" [list $setup_file $eco_file $margins_file]]
 lappend lines "The derivation of each margin stands in the block plan (Ogallala-EVM block plan, Stage margins)." ""
 lappend lines [format "%-6s %16s %24s %26s" stage "setup margin ns" "endpoints met it at GR" "of those failing extracted"]
 foreach stage $stages {

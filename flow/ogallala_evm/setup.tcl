@@ -39,12 +39,11 @@ set flow(ideal_clock_transition) 0.15
 # setup margins
 # Each covers the data-path slack that its stage's endpoints lost by extracted sign-off in run 11
 # (Ogallala-EVM block plan, Stage margins): the 1st percentile at placement and clock tree, whose losses
-# the global-route repair still sees, and the worst at global route, after which nothing repairs.
+# the global-route repair still sees, and the worst at global route, after which only the ECO stage repairs, on extraction.
 # Placement and the clock tree estimate data wires alike, so their margins are equal.
 set flow(place_setup_margin) 0.75
 set flow(cts_setup_margin) 0.75
 set flow(route_setup_margin) 0.3
-set flow(eco_setup_margin) 0.0
 
 # slew margins
 # Placement and global-route repair aim this far (percent) under each slew limit. Run 11's extraction
@@ -70,8 +69,5 @@ set flow(antenna_ratio_margin) 30
 # rounds of diodes and rerouting after detailed routing
 set flow(antenna_rounds) 2
 
-# ECO after detailed routing, on extracted parasitics: at most this many rounds, each with its own
-# detailed route, and none after a round that gains nothing; hold is repaired there to a small margin,
-# for the fast corner's extraction is what sign-off reads.
-set flow(eco_rounds) 2
-set flow(eco_hold_margin) 0.03
+# ECO stage
+source [file join [file dirname [info script]] eco.tcl]

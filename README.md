@@ -68,11 +68,12 @@ accumulators, which synthesis maps to a carry chain of about 11.7 ns at ss.
 CI (`.ci/run`, empty HOME) passed at commit dae1403 in 15 minutes; the
 commits after it change only documents and run records.
 
-The ECO stage still only extracts and reports: its repair round needs the
-incremental global route opened before the repairs, so that the new cells'
-nets get guides (run 11b), and that change is not in the flow yet. The next
-steps are that round, one `make signoff` from an empty build folder, and a
-synthesis change for the accumulator adders.
+The ECO stage repairs on its own extraction in up to two rounds, each with the
+incremental global route opened before the repair so that every new net gets
+guides; on run 11's routed database two rounds took setup from -0.669 to
+-0.240 ns with hold clean (run 12e in runs/README.rst). The next steps are a
+synthesis change for the accumulator adders and one `make signoff` from an
+empty build folder.
 
 | target | specification | measured (run 11 unless named) | state |
 |---|---|---|---|
@@ -160,8 +161,8 @@ beside it. `.ci/run` installs what this uses and calls it.
 Other targets: `make unit` runs the unit benches; `make place`, `cts`, `guides`,
 `groute`, `route`, `eco` and `final` run the flow to each stage (placement
 about 50 minutes, detailed routing about 80 on 12 threads and up to 30 more for
-its antenna rounds; the ECO stage only extracts and reports for now, see
-run 11b in runs/README.rst);
+its antenna rounds; each ECO round about 30 to 80 more, see run 12e in
+runs/README.rst);
 `make final` builds the GDS, and `make views` the hand-off views (GDS, abstract
 LEF, Liberty per mode and corner, SPEF per corner, netlists with and without
 scan, SDC per mode) from the final database; `make handoff-views` copies the
