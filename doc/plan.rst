@@ -1082,8 +1082,13 @@ sign-off and own checks   ``signoff``      ``build/signoff``, ``logs/``
 ========================  ===============  ========================================================
 
 Synthesis maps carry chains as Han-Carlson trees and leaves multipliers to the
-ordinary mapping, then calls ABC once for delay at 10 ns. A second pass keeps
-each unit as a module for counting. The scan stage replaces every flip-flop by
+ordinary mapping, then maps to cells with ABC for a delay of 8 ns. ABC relaxes
+every path that it maps up to the slowest path that it cannot speed up, and in
+one run over the whole design that is an equalizer multiplier at about 10 ns,
+so every adder came out near 10 ns without wires. The register inputs of the
+ACLR, error-power, CP-correlation and results units are therefore mapped first,
+each unit's cone in an ABC run of its own. A second pass keeps each unit as a
+module for counting. The scan stage replaces every flip-flop by
 its scan twin, which shifts its own output until the chains are stitched. Global
 placement is wirelength-driven at a density of 0.55 and is legalized, so that
 the CI checks can judge keep-outs on it. Stitching cuts the flops into eight

@@ -4,8 +4,14 @@ set flow(top) ogallala_evm
 set flow(threads) 6
 
 # synthesis
-# ABC maps for delay against most of the core period, leaving room for clock-to-output, setup and wire.
-set flow(abc_delay_ps) 10000
+# ABC's delay target, at ss without wires. Between two registers the core period leaves about 10.7 ns
+# once uncertainty, clock-to-output, setup and the earlier arrival of gated clocks are taken off, and the
+# 5% derate and the wires of this die take about a fifth of that.
+set flow(abc_delay_ps) 8000
+# Registers whose input cones are mapped in ABC runs of their own, so that the multiplier paths that
+# cannot meet the target elsewhere do not relax them. These units held the accumulators that missed
+# setup at run 12's sign-off (ACLR channel sums, error power, CP correlation sums) and the result FIFO.
+set flow(abc_groups) {u_backend.u_aclr.* u_backend.u_evm_accum.* u_cp_sync.* u_results.*}
 set flow(abc_driver) sky130_fd_sc_hd__buf_2
 set flow(abc_load_ff) 10
 
