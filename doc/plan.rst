@@ -1008,8 +1008,9 @@ Implementation flow
 
 The flow is our own Tcl for Yosys and OpenROAD, in a small library
 (``flow/lib``) with the block's settings, floorplan, scan, clock and ECO files
-in ``flow/ogallala_evm``, driven by make. Every stage reads the database of the
-stage before it from ``build/flow`` and writes its own. A stage runs again only
+and its layer RC table in ``flow/ogallala_evm``, driven by make. Every stage
+reads the database of the stage before it from ``build/flow`` and writes its
+own. A stage runs again only
 when the SHA-1 sums of its scripts and inputs, or the block settings it reads,
 change. Run 9 took the frozen RTL through every stage to the GDS, and the
 measured figures of each run are in runs/README.rst.
@@ -1068,6 +1069,8 @@ global placement          ``global``       ``4_1_global.odb``
 scan stitching            ``scan-stitch``  ``4_1_scan.odb``, ``reports/scan_chains.txt``
 placement repair          ``place``        ``4_place.odb``, ``4_place.def``, ``reports/place_*``
 clock tree                ``cts``          ``5_1_cts.odb``, ``reports/cts_*``
+global-route guides       ``guides``       ``5_2_guides.odb``,
+                                           ``reports/groute_clock_routes_guides.txt``
 global route              ``groute``       ``5_2_groute.odb``, its SPEF per corner,
                                            ``reports/groute_endpoints.txt``
 detailed route            ``route``        ``5_3_route.odb``, ``reports/route_drc.rpt``,
@@ -1085,50 +1088,79 @@ Synthesis maps carry chains as Han-Carlson trees and leaves multipliers to the
 ordinary mapping, then maps to cells with ABC for a delay of 8 ns. ABC relaxes
 every path that it maps up to the slowest path that it cannot speed up, and in
 one run over the whole design that is an equalizer multiplier at about 10 ns,
-so every adder came out near 10 ns without wires. The register inputs of the
-ACLR, error-power, CP-correlation and results units are therefore mapped first,
-each unit's cone in an ABC run of its own. A second pass keeps each unit as a
-module for counting. The scan stage replaces every flip-flop by
-its scan twin, which shifts its own output until the chains are stitched. Global
+so every adder was allowed about 10 ns without wires. The input cones of the
+registers in the ACLR, error-power, CP synchronizer and results units
+(``flow(abc_groups)``) are therefore mapped first, each unit's in an ABC run of
+its own, and the rest of the design after them. A second pass keeps each unit
+as a module for counting. The scan stage replaces every flip-flop by its scan
+twin, which shifts its own output until the chains are stitched. Global
 placement is wirelength-driven at a density of 0.55 and is legalized, so that
 the CI checks can judge keep-outs on it. Stitching cuts the flops into eight
 chains by location, as serpentines of 20 um stripes, with the ``pclk`` flops
 first and a lockup latch before the ``clk`` flops. Placement repair first splits
 every signal net of over 200 loads into groups of 32 nearby loads behind a
 buffer, buffers every port with ``buf_4``, and repairs with ideal clocks of
-0.15 ns transition. Global route keeps a fifth of each signal layer's tracks for
-detailed routing, stops on overflow, and adds antenna diodes with a ratio margin
-of 30%. Detailed routing uses met1 to met4, and then gives the nets that still
-break an antenna rule diodes on their routed wires and routes them again, up to
-two rounds (run 9 left 100 such nets). The ECO stage times the routed database
-on its own OpenRCX extraction, max RC at the slow corner and min RC at the fast
-one as sign-off does. While an endpoint fails or a pin is over a slew or
-capacitance limit, each round opens incremental global routing, repairs slew
-and capacitance, setup to 0.0 ns and hold to 0.03 ns, legalizes only the new
-and resized cells and takes the wires off every net whose pins changed or
-moved. Closing the incremental route then gives every new and changed net its
-guides, and the detailed route and the antenna rounds follow. Repair there
-estimates the nets it changes from placement and keeps the extraction of the
-others. It removes no buffer: the global router would have to join the two
-nets' routes at the buffer's pins, and on a database read from disk it finds
-no route segment there (GRT-0703). The stage stops when a round leaves a
-changed net without wires, and ``make check-eco-routes-bad`` shows that check
-failing on a buffer put in outside the incremental route. At most two rounds
-run (``flow(eco_rounds)``), and none after a round that leaves no fewer
-failures and no better worst slack.
-The final stage adds fill cells and writes the
+0.15 ns transition, aiming 20% under the slew limit. The clock-tree stage
+builds the tree and repairs on it (Clock tree, below).
+
+The guides stage routes the clock trunk nets alone and then every other net
+around them, and stops on overflow. It holds back part of each layer's tracks
+for detailed routing: 60% of met1, which the cell pins need, 45% of met2, 20%
+of met3 and 15% of met4, so that the wires go up to met3 and met4. The
+global-route stage reads those guides back, repairs slew, setup and hold on
+their parasitics inside an incremental route, and adds antenna diodes with a
+ratio margin of 30%. Nothing is repaired after the diodes, because the
+incremental route that followed them ended in congestion (GRT-0116) in runs 12
+and 13. The slew that the diodes add waits for the ECO stage. Detailed routing
+uses met1 to met4, and then gives the nets that still break an antenna rule
+diodes on their routed wires and routes them again, up to two rounds (run 9
+left 100 such nets).
+
+The ECO stage times the routed database on its own OpenRCX extraction, max RC
+at the slow corner and min RC at the fast one as sign-off does. While an
+endpoint fails or a pin is over a slew or capacitance limit, it runs a round:
+
+1. The nets on SRAM pins lose their wires. The round routes them again anyway,
+   because the detailed router cannot read back its own access to the channel
+   memory's off-track pins (DRT-1010). With the design no longer fully routed,
+   repair stays on placement estimates. On a fully routed database read from
+   disk it would build its buffer trees from global routes that miss pins
+   (RSZ-0074), so the stage stops if the design is still fully routed here.
+2. Incremental global routing opens, so that it takes up every net that the
+   repair creates or changes.
+3. Repair fixes slew and capacitance, setup to 0.0 ns and hold to 0.03 ns. It
+   estimates the nets it changes from placement and keeps the extraction of
+   the others. It removes no buffer, because the global router would have to
+   join the two nets' routes at the buffer's pins, and on a database read from
+   disk it finds no route segment there (GRT-0703).
+4. Only the new and resized cells are legalized, and every net whose pins
+   changed or whose cells changed or moved loses its wires. Closing the
+   incremental route gives every new and changed net its guides.
+5. The detailed route connects them, and antenna diodes follow on its wires,
+   in up to two rounds as in the detailed-route stage. Diodes go in only after
+   the detailed route, because ``repair_antennas`` sets the global router up
+   afresh on a routed database and would drop the nets taken up inside the
+   open incremental route.
+6. A changed net left without wires stops the stage. Otherwise the round
+   ends with a new extraction.
+
+``make check-eco-routes-bad`` shows the check of step 6 failing on a buffer put
+into a routed net outside the incremental route. At most ``flow(eco_rounds)``
+rounds run (two), and none after a round that leaves no fewer failures and no
+better worst slack. The final stage adds fill cells and writes the
 database, DEF and netlist that the GDS, the views and sign-off read.
 
-``make signoff`` builds the views, runs ``signoff run signoff/ogallala_evm.toml``
-on the final database and GDS, which also compares the committed abstract and
-Liberty views with the new ones, and then our own checks on the same database:
-the scan shift simulation through every chain, the four-state check, the
-feed-point table, extraction, the RC correlation, the stage margins, the scan
-chain domains, the floorplan check and the read-back of every view. The
-four-state check, the RC correlation, the stage margins, the scan chain domains,
-the view checks and the ECO stage's check for nets without wires are also shown
-failing on their bad cases. CI (``make -j3 ci``) runs the flow through scan
-stitching only.
+``make signoff`` builds the views and then runs ``signoff run
+signoff/ogallala_evm.toml`` on the final database and GDS, which also compares
+the committed abstract and Liberty views with the new ones. While it runs, our
+own checks (``make own-checks``) read the same database: the scan shift
+simulation through every chain, the four-state check, the floorplan check, the
+feed-point table against the final DEF, the RC correlation, the stage margins,
+the read-back of every view and the scan chain domains. Each of them but the
+feed-point table is also shown failing on its bad case, and so is the ECO
+stage's check for nets without wires (``make check-eco-routes-bad``). CI
+(``make -j3 ci``) runs the flow through scan stitching only, with the floorplan
+and scan chain domain checks and their bad cases.
 
 Stage margins
 -------------
@@ -1244,7 +1276,8 @@ failing, and the target allows no exception, so the route margin covers the
 worst data-path loss,
 0.264 ns, rounded up to 0.3 ns. On run 11's own slacks no endpoint with
 0.3 ns at global route fails extracted; the highest that fails had 0.243 ns.
-The margins stand in ``flow/ogallala_evm/setup.tcl``.
+The margins stand in ``flow/ogallala_evm/setup.tcl``, and the ECO stage's in
+``flow/ogallala_evm/eco.tcl``.
 
 The clock part is left out, because a margin is the wrong fix for it: it comes
 from clock arrivals that the stage could not see. Repairing data paths against
@@ -1296,10 +1329,10 @@ gcells: the global route joins every pin at its gcell's centre, so in run 11 a
 net under 10 um came out at 2.7 times its routed length at the median, against
 1.07 times over 100 um. A table fitted to all nets would undo that error on met1
 and met2, where most nets are that short, and estimate every long net low.
-Placement, clock tree and global route read the table over the kit setup's
-values, and their stamps include it, so a new table runs them again. ``make
-check-rc-bad`` shows the check failing on a global-route SPEF with 30% more
-capacitance. Run 9 gave the first correlation, and the committed table comes
+Placement, clock tree, both global-route stages and the ECO stage's repair
+read the table over the kit setup's values, and their stamps include it, so a
+new table runs them again. ``make check-rc-bad`` shows the check failing on a
+global-route SPEF with 30% more capacitance. Run 9 gave the first correlation, and the committed table comes
 from run 11's, fitted on its nets over 100 um (runs/README.rst, rc2), and
 run 11's correlation is kept with the flow library records (Flow library, Flow
 library records).
@@ -1324,6 +1357,12 @@ tree builder then spreads an H-tree from the root over the band to clusters of
 setup's root buffer (clkbuf_16) or its largest tree buffer (clkbuf_8). The
 tree builder hangs the clock gates on a small tree of their own, placed beside
 the SRAM pins and the accumulators, and builds a subtree behind each gate.
+It also leaves a few registers on trunk nets, which drive two or more clock
+buffers where a leaf net drives at most one. Such a register is clocked one
+leaf stage early and can lie far from its driver. In run 12 the accumulator
+memory's read register sat on one and saw 166 ps of clock slew at tt (the
+limit is given below). The stage therefore gives every register left on a
+trunk net a clkbuf_16 leaf buffer of its own beside it, before the balancing.
 After the tree, ``flow/lib/clock_balance.tcl`` puts delay cells, beside the
 driver they feed, ahead of every clock gate whose registers arrive more than
 0.1 ns before the free flip-flops' mean at the slow corner, ahead of every
