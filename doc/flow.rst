@@ -29,13 +29,15 @@ ones after it again.
      - holds
    * - ``setup.tcl``
      - every stage
-     - the top module and thread count; synthesis delay target; the SDC of
-       each mode; the macros, found by master and instance pattern; target
+     - The top module and thread count, and the settings of each stage up to
+       detailed routing: ABC's delay target and the registers whose input
+       cones are mapped in ABC runs of their own (``flow(abc_groups)``), the
+       SDC of each mode, the macros by master and instance pattern, target
        utilization, aspect ratio and core margin, and the die once it is fixed
-       at the RTL freeze (``flow(die_size)``); placement density and fanout
-       splitting; the setup margin of each stage up to global route and the
-       hold margin; routing adjustments, antenna margin and rounds. It
-       sources ``eco.tcl``.
+       at the RTL freeze (``flow(die_size)``), placement density, fanout
+       splitting and the ideal clock transition, the setup margins up to
+       global route with the slew and hold margins, and the per-layer routing
+       adjustments, antenna margin and rounds. It sources ``eco.tcl``.
    * - ``floorplan.tcl``
      - floorplan stage
      - outline, macro placement, keep-outs, pins, taps and the power grid, as
@@ -49,12 +51,12 @@ ones after it again.
      - number of chains, scan ports, domain order and lockup cell,
        synchronizer first stages, serpentine stripe pitch
    * - ``eco.tcl``
-     - ECO stage
-     - the number of ECO rounds (``flow(eco_rounds)``) and the ECO stage's
-       setup and hold margins (``flow(eco_setup_margin)``,
+     - ECO stage, through ``setup.tcl``
+     - the most ECO rounds (``flow(eco_rounds)``) and the ECO stage's setup
+       and hold margins (``flow(eco_setup_margin)``,
        ``flow(eco_hold_margin)``)
    * - ``layer_rc.tcl``
-     - placement, clock tree, global route, ECO
+     - placement, clock tree, both global-route stages, ECO
      - the block's layer RC table, a factor per layer on the kit setup's R and
        C. It is generated (see below) and absent on a block's first run, when
        the kit setup's values stand alone.
@@ -168,7 +170,8 @@ cannot read, so a record is never written from part of its inputs.
      - each stage's setup margin and the hold margins, with how many
        endpoints met each margin at global route and how many of those fail
        extracted
-     - ``flow/<block>/setup.tcl``, ``build/flow/reports/stage_margins.txt``
+     - ``flow/<block>/setup.tcl``, ``flow/<block>/eco.tcl``,
+       ``build/flow/reports/stage_margins.txt``
 
 The committed records come from run 11 (commit 537b6d8). Its build was made
 with the layer RC table that run 10's correlation wrote (capacitance factors
@@ -177,11 +180,17 @@ within 1% on all four layers, and the corrected table of run 11 differs from it
 by at most 0.8%. The long nets miss, with 59.2% of 12,254 within 15%, and 17
 endpoints that met the 0.1 ns route margin at global route fail extracted. So
 neither figure meets the requirements yet, and the closing run's records will
-replace these.
+replace these. The layer RC table and the stage margins in use have changed
+since: the table is run 11's refit on its nets over 100 um (block plan, Layer
+RC table), and the margins are those derived below.
 
 Stage margins
 -------------
 
-The margins in use are those of ``setup.tcl``. Their derivation stands in the
-block plan (Ogallala-EVM block plan, Stage margins), and
-``stage_margins.txt`` shows how they held on the recorded run.
+The margins in use are those of ``setup.tcl`` and, for the ECO stage,
+``eco.tcl``. They were derived from run 11's measured slack changes, and the
+derivation stands in the block plan (Ogallala-EVM block plan, Stage margins).
+``stage_margins.txt`` shows run 11's own margins (0.3, 0.2 and 0.1 ns at
+placement, clock tree and global route), not the current ones. No run with the
+current margins has reached the stage-margin check yet, since run 13 took them
+to global route only.
