@@ -52,8 +52,8 @@ ones after it again.
        synchronizer first stages, serpentine stripe pitch
    * - ``eco.tcl``
      - ECO stage, through ``setup.tcl``
-     - the most ECO rounds (``flow(eco_rounds)``) and the ECO stage's setup
-       and hold margins (``flow(eco_setup_margin)``,
+     - the largest number of ECO rounds (``flow(eco_rounds)``) and the ECO
+       stage's setup and hold margins (``flow(eco_setup_margin)``,
        ``flow(eco_hold_margin)``)
    * - ``layer_rc.tcl``
      - placement, clock tree, both global-route stages, ECO
@@ -181,8 +181,8 @@ by at most 0.8%. The long nets miss, with 59.2% of 12,254 within 15%, and 17
 endpoints that met the 0.1 ns route margin at global route fail extracted. So
 neither figure meets the requirements yet, and the closing run's records will
 replace these. The layer RC table and the stage margins in use have changed
-since: the table is run 11's refit on its nets over 100 um (block plan, Layer
-RC table), and the margins are those derived below.
+since then. The table is run 11's refit on its nets over 100 um (block plan,
+Layer RC table), and the margins are the ones described below.
 
 Stage margins
 -------------
