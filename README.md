@@ -133,8 +133,8 @@ time cut elsewhere first.
 | `model/` | the bit-exact reference model (Python, NumPy) and its checks |
 | `tests/cases/` | generated stimulus and expected result words, and the bad inputs of the own checks; `tests/unit/` unit benches |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | the flow library: `flow/lib` stage scripts, `flow/ogallala_evm` block settings, floorplan, scan, clock and ECO files |
-| `scripts/` | the project's own checks (floorplan, scan shift, four-state, extraction, RC correlation, stage margins, IR feed points) and table generators |
+| `flow/` | the flow library: `flow/lib` stage scripts, `flow/ogallala_evm` block settings, floorplan, scan, clock and ECO files and the layer RC table, `flow/records` the flow library records |
+| `scripts/` | the project's own checks (floorplan, scan shift, scan chain domains, four-state, RC correlation, stage margins, IR feed points, view read-back), extraction and table generators |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | plan (the specification, with floorplan, timing budgets and flow), interface, integration notes, design review |
 | `runs/` | the run table, run records, layout pictures and report excerpts |
@@ -154,9 +154,9 @@ This runs the model's checks and compares the committed cases with freshly
 generated ones, `signoff run signoff/ogallala_evm.toml --only
 lock,design,bench,mutants`, the flow through global placement and scan
 stitching with its constraint, macro and supply checks, `signoff run --early`
-on that database, and the floorplan check on the good and on a deliberately
-bad database. It took 12 minutes on 15 idle cores and 35 with a detailed route
-beside it. `.ci/run` installs what this uses and calls it.
+on that database, and the floorplan and scan chain domain checks, each on that
+database and on a deliberately bad one. It took 12 minutes on 15 idle cores and
+35 with a detailed route beside it. `.ci/run` installs what this uses and calls it.
 
 Other targets: `make unit` runs the unit benches; `make place`, `cts`, `guides`,
 `groute`, `route`, `eco` and `final` run the flow to each stage (placement
@@ -168,8 +168,10 @@ LEF, Liberty per mode and corner, SPEF per corner, netlists with and without
 scan, SDC per mode) from the final database; `make handoff-views` copies the
 LEF and Liberty views into views/ for commit;
 `make signoff` builds every stage that is missing or out of date and the views,
-runs `signoff run` in every mode and corner with `--record`, and then the own
-checks (`make own-checks`): scan shift through all eight chains on the final
-netlist, the four-state check, the floorplan check, the IR feed points against
-the DEF, RC correlation, stage margins and the read-back of every view, each
-beside its failing case.
+then runs `signoff run` in every mode and corner with `--record` and, beside
+it, the own checks (`make own-checks`): scan shift through all eight chains on
+the final netlist, the four-state check, the floorplan check, the IR feed
+points against the DEF, RC correlation, stage margins, the read-back of every
+view and the scan chain domains. Each of them but the IR feed points is also
+shown failing on its bad case, and so is the ECO stage's check for nets left
+without wires (`make check-eco-routes-bad`).
