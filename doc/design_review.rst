@@ -317,8 +317,10 @@ These changed the architecture or the floorplan after the plan was fixed.
      - back-end unit bench budget check (1,397 cycles at most, comb spacing 3
        at offset 0); estimate unit bench (``est_tb_cpe``, pilot sums around the
        24-bit scaling bounds, bit-exact); ``test=low_level`` (pilot sums small
-       enough to need no shift). Partial: no flow run has taken this RTL yet,
-       since run 11 uses the frozen RTL, so its timing and layout are unchecked.
+       enough to need no shift). Partial: run 12 laid this RTL out through
+       the detailed route and ran sign-off's timing and layout checks on it,
+       where setup still fails, but no whole ``make signoff`` has taken it, so
+       its DRC, LVS, IR drop and netlist simulation are unchecked.
    * - B2
      - The plan sized the outline for about 0.45 mm2 of cells, but the frozen
        netlist has 113,042 cells and 977,427 um2 with scan twins.
