@@ -31,7 +31,7 @@ FLOW_SDC := constraints/func.sdc
 # The block's layer RC table scales the kit's per-layer R and C in every stage that estimates parasitics.
 LAYER_RC_TABLE := $(wildcard $(BLOCK_DIR)/layer_rc.tcl)
 
-.PHONY: layer-rc-table records clock-insertion all kit synth floorplan scan global scan-stitch check-scan check-scan-bad place cts guides groute route eco check-eco-routes-bad final check-xcheck check-xcheck-bad views handoff-views check-views check-views-bad check-power-sources extract rc-correlation check-rc-bad stage-margins check-margins-bad check-scan-domains check-scan-domains-bad signoff own-checks check-scan-final check-floorplan-final ci ci-model ci-signoff ci-early ci-place unit check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: layer-rc-table records clock-insertion all kit synth floorplan scan global scan-stitch check-scan check-scan-bad place cts guides groute route eco check-eco-routes-bad final check-xcheck check-xcheck-bad views handoff-views check-views check-views-bad check-power-sources check-power-sources-bad extract rc-correlation check-rc-bad stage-margins check-margins-bad check-scan-domains check-scan-domains-bad signoff own-checks check-scan-final check-floorplan-final ci ci-model ci-signoff ci-early ci-place unit check-floorplan check-floorplan-bad clean-flow FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -330,6 +330,16 @@ check-power-sources: $(FLOW_DIR)/6_final.odb
 		|| (echo "check-power-sources: the [power] table in signoff/$(BLOCK).toml differs from $(FLOW_DIR)/reports/power_sources.toml"; exit 1)
 	@echo "check-power-sources: the [power] table matches the final DEF"
 
+# the same table from a DEF whose die reaches 20 um past the east ends of the met5 straps, which must fail
+check-power-sources-bad: $(FLOW_DIR)/6_final.odb
+	python3 tests/cases/power_sources_bad/widen_die.py $(FLOW_DIR)/6_final.def $(FLOW_DIR)/power_sources_bad.def
+	@if python3 scripts/power_sources.py $(FLOW_DIR)/power_sources_bad.def > $(FLOW_DIR)/reports/power_sources_bad.toml \
+		2> $(FLOW_DIR)/logs/power_sources_bad.log; then \
+		echo "check-power-sources-bad: a die wider than its met5 straps passed"; exit 1; \
+	fi
+	@grep "no met5 strap end on the east edge" $(FLOW_DIR)/logs/power_sources_bad.log
+	@echo "check-power-sources-bad: the script found no feed point on the east edge, as it must"
+
 # extraction of the final database, max RC for the slow corner and min RC for the fast one
 $(eval $(call stamp,extract,scripts/extract.tcl flow/lib/rcx.tcl))
 $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb $(STAMPS)/extract.sha1
@@ -446,7 +456,7 @@ signoff: $(FLOW_DIR)/6_final.gds
 own-checks: $(FLOW_DIR)/6_final.odb
 	@status=0; \
 	for target in check-scan-final check-scan-bad check-xcheck check-xcheck-bad check-floorplan-final check-floorplan-bad \
-		check-power-sources rc-correlation check-rc-bad stage-margins check-margins-bad check-eco-routes-bad check-views check-views-bad \
+		check-power-sources check-power-sources-bad rc-correlation check-rc-bad stage-margins check-margins-bad check-eco-routes-bad check-views check-views-bad \
 		check-scan-domains check-scan-domains-bad; do \
 		$(MAKE) $$target > $(FLOW_DIR)/logs/$$target.log 2>&1 && echo "own check $$target: pass" \
 			|| { echo "own check $$target: FAIL (log $(FLOW_DIR)/logs/$$target.log)"; status=1; }; \

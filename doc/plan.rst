@@ -1156,8 +1156,9 @@ the committed abstract and Liberty views with the new ones. While it runs, our
 own checks (``make own-checks``) read the same database: the scan shift
 simulation through every chain, the four-state check, the floorplan check, the
 feed-point table against the final DEF, the RC correlation, the stage margins,
-the read-back of every view and the scan chain domains. Each of them but the
-feed-point table is also shown failing on its bad case, and so is the ECO
+the read-back of every view and the scan chain domains. Each of them is also
+shown failing on its bad case (the feed-point table on a die 20 um wider than
+its met5 straps), and so is the ECO
 stage's check for nets without wires (``make check-eco-routes-bad``). CI
 (``make -j3 ci``) runs the flow through scan stitching only, with the floorplan
 and scan chain domain checks and their bad cases.

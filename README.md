@@ -172,6 +172,6 @@ then runs `signoff run` in every mode and corner with `--record` and, beside
 it, the own checks (`make own-checks`): scan shift through all eight chains on
 the final netlist, the four-state check, the floorplan check, the IR feed
 points against the DEF, RC correlation, stage margins, the read-back of every
-view and the scan chain domains. Each of them but the IR feed points is also
-shown failing on its bad case, and so is the ECO stage's check for nets left
+view and the scan chain domains. Each of them is also shown failing on its bad
+case, and so is the ECO stage's check for nets left
 without wires (`make check-eco-routes-bad`).
