@@ -171,7 +171,7 @@ while {($setup_failing || $hold_failing || $electrical_failing) && $gained && $r
     # Slew and capacitance first: on run 9's database sign-off found 18,391 pins over the 0.75 ns slew
     # limit at the slow corner where the global-route estimate had shown 30, and SRAM outputs over their
     # own capacitance limit.
-    repair_design
+    repair_design -slew_margin $flow(eco_slew_margin) -cap_margin $flow(eco_cap_margin)
     repair_timing -setup -setup_margin $flow(eco_setup_margin) -repair_tns 100 -skip_buffer_removal
     set barred {}
     foreach cell [get_lib_cells -quiet {*/sky130_fd_sc_hd__buf_* */sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__dlymetal* */sky130_fd_sc_hd__clkdlybuf*}] {

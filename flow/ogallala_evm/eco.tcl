@@ -10,3 +10,11 @@ set flow(eco_rounds) 2
 # is what sign-off reads.
 set flow(eco_setup_margin) 0.0
 set flow(eco_hold_margin) 0.03
+
+# repair margins
+# The SRAM-pin nets and every net that a round changes are repaired on placement estimates. Run 12's two
+# rounds left one SRAM output 2.9% over its capacitance limit and one pin 0.7% over the slew limit, so
+# repair aims this far (percent) under both. A wider slew margin would send hundreds of nets that
+# extraction already puts under the limit through the round.
+set flow(eco_slew_margin) 5
+set flow(eco_cap_margin) 10
