@@ -14,7 +14,7 @@ set flow(eco_hold_margin) 0.03
 # repair margins
 # The SRAM-pin nets and every net that a round changes are repaired on placement estimates. Run 12's two
 # rounds left one SRAM output 2.9% over its capacitance limit and one pin 0.7% over the slew limit, so
-# repair aims this far (percent) under both. A wider slew margin would send hundreds of nets that
-# extraction already puts under the limit through the round.
+# repair aims this far (percent) under both. A wider margin would send more of the nets that extraction
+# already puts under the limit through the round.
 set flow(eco_slew_margin) 5
 set flow(eco_cap_margin) 10
