@@ -94,7 +94,6 @@ module evm_aclr (
   );
 
   wire [31:0] term_sum;
-  reg  [31:0] term;
 
   evm_prefix_adder #(
     .WIDTH (32)
@@ -105,11 +104,22 @@ module evm_aclr (
     .sum      (term_sum)
   );
 
+  // Each channel's term is selected as it is registered, so that the channel select does not fan out
+  // ahead of the 48-bit adders.
+  wire [2:0] channel_early = channel_delay[12:10];
+  reg  [31:0] carrier_term;
+  reg  [31:0] lower_term;
+  reg  [31:0] upper_term;
+
   always @(posedge clk) begin
-    term <= term_sum;
+    carrier_term <= channel_early[0] ? term_sum : 32'd0;
+    lower_term <= channel_early[1] ? term_sum : 32'd0;
+    upper_term <= channel_early[2] ? term_sum : 32'd0;
   end
 
   // channel sums, one adder each; the start bin clears the other two
+  // The start bin's clear selects after the adders, as pc_next = start ? term : pc + term, so that its
+  // fan-out over 144 bits runs beside the carry and not ahead of it.
   wire [2:0]  channel = channel_delay[15:13];
   wire        start = start_delay[5];
   wire        valid = valid_delay[5];
@@ -120,8 +130,8 @@ module evm_aclr (
   evm_prefix_adder #(
     .WIDTH (48)
   ) u_carrier_adder (
-    .a        (start ? 48'd0 : pc),
-    .b        (channel[0] ? {16'd0, term} : 48'd0),
+    .a        (pc),
+    .b        ({16'd0, carrier_term}),
     .carry_in (1'b0),
     .sum      (carrier_sum)
   );
@@ -129,8 +139,8 @@ module evm_aclr (
   evm_prefix_adder #(
     .WIDTH (48)
   ) u_lower_adder (
-    .a        (start ? 48'd0 : pl),
-    .b        (channel[1] ? {16'd0, term} : 48'd0),
+    .a        (pl),
+    .b        ({16'd0, lower_term}),
     .carry_in (1'b0),
     .sum      (lower_sum)
   );
@@ -138,8 +148,8 @@ module evm_aclr (
   evm_prefix_adder #(
     .WIDTH (48)
   ) u_upper_adder (
-    .a        (start ? 48'd0 : pu),
-    .b        (channel[2] ? {16'd0, term} : 48'd0),
+    .a        (pu),
+    .b        ({16'd0, upper_term}),
     .carry_in (1'b0),
     .sum      (upper_sum)
   );
@@ -173,21 +183,21 @@ module evm_aclr (
     if (!rst_n)
       pc <= 48'd0;
     else
-      pc <= carrier_sum;
+      pc <= start ? {16'd0, carrier_term} : carrier_sum;
   end
 
   always @(posedge lower_clock or negedge rst_n) begin
     if (!rst_n)
       pl <= 48'd0;
     else
-      pl <= lower_sum;
+      pl <= start ? {16'd0, lower_term} : lower_sum;
   end
 
   always @(posedge upper_clock or negedge rst_n) begin
     if (!rst_n)
       pu <= 48'd0;
     else
-      pu <= upper_sum;
+      pu <= start ? {16'd0, upper_term} : upper_sum;
   end
 
   always @(posedge clk or negedge rst_n) begin
