@@ -55,13 +55,12 @@ puts $channel "set_load [expr {$flow(abc_load_ff) / 1000.0}]"
 close $channel
 # ABC relaxes every path that it maps up to the slowest one that it cannot speed up, which in one run
 # over the whole design is a multiplier at about 10 ns. The input cones of the registers named in
-# flow(abc_groups) are therefore mapped in runs of their own, each against its own target and its own
-# slowest path, ahead of the run for the rest. A cone stops at registers, so the boundaries between
-# runs are register outputs and the logic shared with a later cone.
+# flow(abc_groups) are therefore mapped in runs of their own, each against its own slowest path, ahead
+# of the run for the rest. A cone stops at registers, so the boundaries between runs are register
+# outputs and the logic shared with a later cone.
 foreach group $flow(abc_groups) {
-    lassign $group pattern delay
-    select -set cone $top/c:$pattern %ci1 %cie*
-    abc -D $delay -constr $constraints -liberty $kit(slow_lib) {*}$dont_use @cone
+    select -set cone $top/c:$group %ci1 %cie*
+    abc -D $flow(abc_delay_ps) -constr $constraints -liberty $kit(slow_lib) {*}$dont_use @cone
     select -clear
 }
 abc -D $flow(abc_delay_ps) -constr $constraints -liberty $kit(slow_lib) {*}$dont_use

@@ -8,17 +8,12 @@ set flow(threads) 6
 # once uncertainty, clock-to-output, setup and the earlier arrival of gated clocks are taken off, and the
 # 5% derate and the wires of this die take about a fifth of that.
 set flow(abc_delay_ps) 8000
-# Registers whose input cones are mapped in ABC runs of their own, in this order, each with its own
-# delay target, so that the multiplier paths that cannot meet the target elsewhere do not relax them.
-# These units held the registers that missed setup at run 12's sign-off. Their accumulators come first
-# and alone, with 1 ns less: they capture on gated clocks that arrive about 0.4 ns early, and their clear
-# and select signals fan out over 48 bits through about 1 ns of buffers. At 8 ns in one run with the
-# rest of the ACLR unit they kept a carry chain of five maj3 cells (run 15, -0.121 ns at global route).
-set flow(abc_groups) {
-    {u_backend.u_aclr.pc* 7000} {u_backend.u_aclr.pl* 7000} {u_backend.u_aclr.pu* 7000}
-    {u_backend.u_evm_accum.err_sum* 7000} {u_cp_sync.early_* 7000} {u_cp_sync.late_* 7000}
-    {u_backend.u_aclr.* 8000} {u_backend.u_evm_accum.* 8000} {u_cp_sync.* 8000} {u_results.* 8000}
-}
+# Registers whose input cones are mapped in ABC runs of their own, so that the multiplier paths that
+# cannot meet the target elsewhere do not relax them. These units held the accumulators that missed
+# setup at run 12's sign-off (ACLR channel sums, error power, CP correlation sums) and the result FIFO.
+# Mapping the accumulators alone as well, at 8 or 7 ns, moved the old ACLR sums by under 0.3 ns and made
+# the run for the rest slower (runs 16 to 18). The ACLR sums were mended in the RTL instead.
+set flow(abc_groups) {u_backend.u_aclr.* u_backend.u_evm_accum.* u_cp_sync.* u_results.*}
 set flow(abc_driver) sky130_fd_sc_hd__buf_2
 set flow(abc_load_ff) 10
 
