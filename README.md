@@ -9,71 +9,52 @@ with a 1,024-point radix-4 FFT, then equalizes, slices and measures it. The
 block (`ogallala_evm`) runs its core at 76.8 MHz (13.02 ns) with ten SRAM
 macros, and has an APB3 slave on its own 50 MHz clock.
 
-![routed ogallala_evm, run 12](runs/run12/layout.png)
+![placed ogallala_evm, run 19](runs/run19/placement.png)
 
-The picture is run 12's routed database: the ten SRAMs in their two rows and the
-north-east and south-east corners, with the cells and wires of the middle band.
+The picture is run 19's placement (cell and macro outlines): the eight symbol
+buffer SRAMs in two rows, the channel and accumulator memories in the
+north-east and south-east corners, and the logic in the middle band.
 
 ## State
 
 The RTL was frozen at commit d2fb504, and the outline was derived from that
-netlist: 3,336 x 2,085 um. One RTL change came after the freeze, for a failing
-test: the back end's cycle-budget check stood at 1,436 of 1,400 cycles, and
-commits 14c90b0 to ae3ab7c overlap its passes (1,397 now) and add the tests
-that go with it. The current RTL synthesizes to 113,210 cells (113,042 frozen).
+netlist: 3,336 x 2,085 um. Two RTL changes came after the freeze, each for a
+failing test or report. The back end's cycle-budget check stood at 1,436 of
+1,400 cycles, and commits 14c90b0 to ae3ab7c overlap its passes (1,397 now).
+The ACLR unit's channel sums failed setup after layout in runs 12 and 15, and
+commit 231e088 selects each channel's term as it is registered and takes the
+start bin's clear after the adder, with the same results bit for bit. The
+current RTL synthesizes to 113,591 cells (run 19).
 
-Run 11 is still the last `make signoff` from an empty build folder in one
-command (a fresh clone at commit 537b6d8, on the frozen RTL): synthesis to GDS,
-the whole `signoff run --record` in both modes and every corner, the own
-checks and the hand-off views. Its verdict is SIGNOFF OPEN (25 checks pass;
-slack, clocks and electrical are open), and `make signoff` ended with exit 2
-because the own checks RC correlation and stage margins miss. The sign-off
-figures below are run 11's unless named, and runs/signoff.csv is its record.
-The block is not signed off.
+Run 11 is still the last `make signoff` that finished in one command (a fresh
+clone at commit 537b6d8, on the frozen RTL). Its verdict was SIGNOFF OPEN
+(slack, clocks and electrical open), with the own checks RC correlation and
+stage margins missing, and runs/signoff.csv is its record. The block is not
+signed off. A whole run now takes seven to eight hours on this machine
+(placement one, detailed routing two, the ECO rounds one or two, sign-off
+under two), and none has finished since.
 
-Since run 11 the flow has changed where run 11 failed (runs/README.rst, run 12):
+Since then the flow has changed where run 11 failed (runs/README.rst, runs 12
+to 19): a clock tree of clkbuf_16 stages to the plan's targets, with the
+registers left on trunk nets given leaf buffers; clock trunk nets routed
+first; slew margins and derived stage margins; ABC mapping the ACLR,
+error-power, CP-correlation and results registers in runs of their own; and
+an ECO stage that repairs on extraction in up to two rounds. On run 12's
+routed database that stage took sign-off setup from -0.308 to -0.156 ns and
+the slew misses from 13 pins to 1 (run 12e2).
 
-- The clock tree is built of clkbuf_16 stages with clkbuf_16 leaves over
-  clusters of 16, to targets for insertion, flip-flop spread and an SRAM pin
-  window that the plan derives (Clock tree) and the clock report holds. On
-  the same placement the insertion fell from 5.61 to 4.86 ns at ss, and the
-  tree's cells are fixed once it is built.
-- The clock trunk nets are routed ahead of the signals, alone, in a stage of
-  their own, so that no router detours them (run 11's worst path came from one
-  such detour).
-- Placement and global-route repair aim 20% under the slew limit, the layer RC
-  table is fitted on nets over 100 um, and the RC check counts the estimate's
-  whole net capacitance.
-- The stage margins are derived from run 11's measured slack changes (plan,
-  Stage margins): 0.75 ns at placement and clock tree, 0.3 ns at global route.
-- The hand-off views (GDS, LEF, Liberty for func and shift at ss, tt and ff,
-  netlists, SPEF, SDC) are read back by the tools that take them, and the LEF
-  and Liberty views are committed in views/ from run 11's database. The flow
-  library records in flow/records are also run 11's, and predate the current
-  layer RC table and margins.
+Run 19 is commit 7454a9d in a fresh clone and empty build folder, on the
+current RTL. It has no failing endpoint through placement, clock tree (4.73 ns
+insertion, 0.44 ns flip-flop spread at ss) and global route (worst +0.063 ns),
+and was in detailed routing at commit ee364ab. Run 15, the same flow on the
+RTL before the ACLR change, routed without a marker and extracted -0.110 ns on
+4 endpoints with hold clean before its ECO round. The figures in the table
+below are run 11's unless another run is named. The next step is run 19's ECO
+stage, final stage and sign-off, then the views and records from it.
 
-Run 12 is the first layout of the current RTL, on a fresh clone and build
-folder: placement with the flow of commit e986044, the new clock tree and the
-clock-first global route of commit 5a00134, detailed routing, and the ECO
-stage's extraction without a repair round. Run 13 takes commit 99c3d64 (the
-current flow, new margins included) to global route. Neither ran the whole
-`make signoff`.
-
-Run 12's figures, from sign-off's timing and layout checks on its final
-database: setup -0.308 ns on 44 endpoints at ss (run 11: -0.669 ns on 101),
-hold passing everywhere, 13 pins over the slew limit (3,862) and one SRAM
-output over its capacitance limit, two clock pins at 166 ps at tt, and routing
-and antennas passing. The worst path is now logic, not clock: the ACLR unit's 48-bit
-accumulators, which synthesis maps to a carry chain of about 11.7 ns at ss.
-CI (`.ci/run`, empty HOME) passed at commit dae1403 in 15 minutes; the
-commits after it change only documents and run records.
-
-The ECO stage repairs on its own extraction in up to two rounds, each with the
-incremental global route opened before the repair so that every new net gets
-guides; on run 11's routed database two rounds took setup from -0.669 to
--0.240 ns with hold clean (run 12e in runs/README.rst). The next steps are a
-synthesis change for the accumulator adders and one `make signoff` from an
-empty build folder.
+CI (`.ci/run`, empty HOME) passed at commit 231e088 in 21 minutes, with the
+bench (15 of 15 runs) and the mutant draw (28 of 30 and 16 of 20 caught) on
+the current RTL.
 
 | target | specification | measured (run 11 unless named) | state |
 |---|---|---|---|
@@ -81,12 +62,12 @@ empty build folder.
 | coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 98.8% lines, 97.6% branches (run 10); 28 of 30 and 16 of 20 caught on the current RTL | closed |
 | throughput | `bench_symbol_cycles` at most 5,480 | 5,332 on the frozen RTL, 5,292 on the current RTL | closed |
 | back-end budget (the plan's schedule) | 1,400 cycles on a reference symbol | 1,397 on the current RTL (back-end unit bench), laid out in run 12; 1,436 on the frozen RTL of run 11 | closed on the current RTL |
-| size | about 38,000 cells (estimate); sign-off allows 1.5 x 76,000 | 113,042 cells at `TWIDDLE_MULTIPLIERS` = 1; size check passes | estimate exceeded, see below |
+| size | about 38,000 cells (estimate); sign-off allows 1.5 x 76,000 | 113,591 cells at `TWIDDLE_MULTIPLIERS` = 1 (run 19); size check passed on the frozen RTL's 113,042 | estimate exceeded, see below |
 | placed timing | func WNS no worse than -0.65 ns (5% of the period), ideal clocks | 0.000 ns, no failing endpoint | closed |
-| core clock, func, ss 1.60 V 100 C, 5% OCV, 0.4 ns | WNS 0 at sign-off, extracted | run 12: -0.308 ns on 44 endpoints (ACLR accumulator adders), no ECO round; run 11: -0.669 ns on 101 | open |
+| core clock, func, ss 1.60 V 100 C, 5% OCV, 0.4 ns | WNS 0 at sign-off, extracted | run 19: no failing endpoint at global route; run 15: -0.110 ns on 4 extracted before ECO; run 12e2: -0.156 ns on 15 at sign-off; run 11: -0.669 ns on 101 | open |
 | hold, every corner, 50 ps | no violation | run 12: passes in both modes at every corner; run 11: -0.005 ns at ff on 3 | open until a whole run passes |
-| electrical | Liberty's and the SDC's limits | run 12: 13 pins over the 0.75 ns slew limit at ss (worst 0.811 ns), one SRAM output at 28.37 fF against 27.56; run 11: 3,862 slew pins | open |
-| clock tree | port registers within 0.5 ns of the mean; clock slew at most 150 ps at tt; the plan's insertion and spread targets | run 12: port registers pass, 2 of 14,421 clock pins at 166 ps at tt; tree targets met at the clock-tree stage (4.74 ns, 0.84 ns spread at ss) | open |
+| electrical | Liberty's and the SDC's limits | run 12e2: 1 pin over the 0.75 ns slew limit at ss (0.755 ns), one SRAM output at 28.36 fF against 27.56 (the ECO stage now repairs with margins); run 11: 3,862 slew pins | open |
+| clock tree | port registers within 0.5 ns of the mean; clock slew at most 150 ps at tt; the plan's insertion and spread targets | run 19: targets met at the clock-tree stage (4.73 ns, 0.44 ns spread at ss), 11 registers moved off trunk nets; run 12: port registers pass, 2 of 14,421 clock pins at 166 ps at tt (registers on a trunk net) | open |
 | equivalence, RTL match, crossings, structure, placement, macros, grid, power, parasitics, corners, constraints (sdc, constrained, exceptions) | sign-off checks | pass | closed |
 | antennas | no violation | none; two rounds of diodes after detailed routing | closed |
 | outline | 1.6:1, 45% starting utilization, fixed at RTL freeze | die 3,336 x 2,085 um, 44.9%, from the frozen netlist | closed |
