@@ -346,3 +346,15 @@ These changed the architecture or the floorplan after the plan was fixed.
        subcarrier would need a second FFT multiplier (block plan, Size).
      - sign-off ``size`` (113,042 cells within 1.5 times the locked 76,000);
        ``bench_symbol_cycles`` within 5,480 at one multiplier (``test=workload``).
+   * - B5
+     - After layout the ACLR channel sums failed setup at ss (run 12's sign-off
+       -0.308 ns, run 15's global route -0.121 ns): the start bin's clear and
+       the channel select fanned out over 144 bits through about 1 ns of
+       buffers ahead of the 48-bit adders.
+     - Commit 231e088 selects each channel's term as it is registered and
+       takes the clear after the adder (``pc_next = start ? term : pc +
+       term``). The sums and their timing at the unit's ports do not change.
+       It adds 64 flip-flops.
+     - ACLR unit bench (``dp_tb_aclr``, 4 passes, bit-exact) and the whole
+       bench in CI; run 19 has no failing endpoint at global route. Partial:
+       no sign-off run has taken this RTL yet.
