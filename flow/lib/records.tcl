@@ -167,10 +167,10 @@ spill layer_rc.txt $lines
 source $setup_file
 set stages {place cts route eco}
 foreach stage $stages {
-    if {![info exists flow(${stage}_setup_margin)]} { fail "$setup_file sets no flow(${stage}_setup_margin)" }
+    if {![info exists flow(${stage}_setup_margin)]} { fail "$setup_file and $eco_file set no flow(${stage}_setup_margin)" }
 }
 foreach name {hold_margin eco_hold_margin} {
-    if {![info exists flow($name)]} { fail "$setup_file sets no flow($name)" }
+    if {![info exists flow($name)]} { fail "$setup_file and $eco_file set no flow($name)" }
 }
 set report [split [slurp $margins_file] \n]
 set measured {}
