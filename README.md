@@ -52,9 +52,10 @@ RTL before the ACLR change, routed without a marker and extracted -0.110 ns on
 below are run 11's unless another run is named. The next step is run 19's ECO
 stage, final stage and sign-off, then the views and records from it.
 
-CI (`.ci/run`, empty HOME) passed at commit 231e088 in 21 minutes, with the
-bench (15 of 15 runs) and the mutant draw (28 of 30 and 16 of 20 caught) on
-the current RTL.
+CI (`.ci/run`, empty HOME) passed at commit 210499f in 17 minutes, and at
+231e088 with the bench (15 of 15 runs) and the mutant draw (28 of 30 and 16 of
+20 caught) on the current RTL. The commits after 210499f change documents and
+the records script only.
 
 | target | specification | measured (run 11 unless named) | state |
 |---|---|---|---|
