@@ -50,7 +50,9 @@ and was in detailed routing at commit ee364ab. Run 15, the same flow on the
 RTL before the ACLR change, routed without a marker and extracted -0.110 ns on
 4 endpoints with hold clean before its ECO round. The figures in the table
 below are run 11's unless another run is named. The next step is run 19's ECO
-stage, final stage and sign-off, then the views and records from it.
+stage, final stage and sign-off, then the views and records from it: the
+flow library records (flow/records) and the committed LEF and Liberty views
+are still run 11's.
 
 CI (`.ci/run`, empty HOME) passed at commit 210499f in 17 minutes, and at
 231e088 with the bench (15 of 15 runs) and the mutant draw (28 of 30 and 16 of
