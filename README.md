@@ -91,7 +91,7 @@ The requirements estimate 38,000 cells. Synthesis of the frozen RTL gives
 the one nearest the estimate, within the sign-off size check's allowance of
 1.5 times the locked 76,000. Most of the excess is multipliers: a 16x16 product
 costs about 1,200 cells in sky130hd, and the channel estimate's one subcarrier
-a cycle needs fifteen of them. doc/plan.rst (Size) gives the counts per unit.
+a cycle needs fifteen of them. The block plan (Ogallala-EVM block plan, Size) gives the counts per unit.
 
 Six mutants of the last mutant draw survive (28 of 30 and 16 of 20 are
 caught, above the check's bars). Each was traced in the RTL and shown not to
