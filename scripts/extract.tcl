@@ -1,7 +1,8 @@
 # OpenRCX extraction of a routed database
 #
-# usage: DB=build/flow/6_final.odb SPEF=build/flow/6_final.spef [RC=max|min] openroad -exit scripts/extract.tcl
-# Sign-off takes max RC at the slow corner and min RC at the fast one. The extraction itself is
+# usage: DB=build/flow/6_final.odb SPEF=build/flow/6_final.spef [RC=max|nom|min] openroad -exit scripts/extract.tcl
+# Sign-off takes max RC at the slow corner and min RC at the fast one; the typical corner's SPEF view
+# takes nom. The extraction itself is
 # flow/lib/rcx.tcl, which the ECO stage uses too.
 proc fail {text} {
     puts "FAIL  extract: $text"

@@ -2,7 +2,7 @@
 # each via cut given the kit's own resistance per contact from the magic technology file (the rules hold
 # none, and the database carries the flow's estimate).
 #
-# extract_rc RC SPEF: RC is max (slow corner) or min (fast corner); writes SPEF and returns its net count.
+# extract_rc RC SPEF: RC is max (slow corner), nom (typical) or min (fast corner); writes SPEF and returns its net count.
 proc extract_rc {corner spef} {
     set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$corner.calibre
     set magic_tech $::env(PDK_ROOT)/sky130A/libs.tech/magic/sky130A.tech

@@ -39,7 +39,7 @@ set clock(port_tolerance) 0.3
 set clock(balance_long_cell) sky130_fd_sc_hd__clkdlybuf4s50_2
 set clock(balance_short_cell) sky130_fd_sc_hd__clkbuf_2
 
-# targets, held by the clock report at the clock-tree stage (doc/plan.rst, Clock tree)
+# targets, held by the clock report at the clock-tree stage (Ogallala-EVM block plan, Clock tree)
 # Insertion is the flip-flops' mean arrival at the slow corner's latest and the fast corner's earliest
 # rise. Spread is the latest less the earliest flip-flop, and the SRAM clock pins are held to a window
 # around the flip-flops' mean, late side wider, since an SRAM clocked late only moves time from its
