@@ -124,6 +124,86 @@ proc route_in_detail {tag} {
     }
 }
 
+# One buffer after the driver of each net that the extraction still puts over a slew or capacitance
+# limit once repair_design has run, where that repair left the net as it was. repair_design finds such a
+# net on its extracted parasitics but sizes its buffering on the placement estimate, which puts a long
+# net on its average layer and without its antenna diodes under the limit. Run 20 left 31 pins over a
+# limit after two rounds, on three nets that repair_design counted and did not change: scan_in[2] to the
+# first flop of chain 2 (about 1.1 mm behind a buf_12 that repair had put there, 27 antenna diodes at the
+# flop, 0.82 ns at ss), test_mode to three OR gates (1.2 mm, 0.81 ns), and an SRAM output 29 fF against
+# its 27.6 fF limit. The repeater goes halfway between the driver and the centroid of the other loads,
+# and an SRAM output's buffer next to the SRAM pin, so that the SRAM drives only a short wire. Legalizing
+# and the detailed route of the round take both nets up like any other changed net.
+proc pin_center {object} {
+    set box [$object getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
+proc repair_extracted_electrical {round pins_before} {
+    global flow kit
+    set block [ord::get_db_block]
+    sta::with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+    set kinds {}
+    set section ""
+    foreach line [split $text \n] {
+        if {[regexp {^max (slew|capacitance)} $line -> section]} continue
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                error "eco: round $round, no pin $name of the electrical report"
+            }
+            set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+            dict lappend kinds [$net getName] $section
+        }
+    }
+    set inserted 0
+    dict for {name sections} $kinds {
+        set net [$block findNet $name]
+        if {[$net getSigType] in {CLOCK POWER GROUND}} continue
+        # a net that repair changed is timed on estimates, which repair has already met
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} continue
+        set driver ""
+        set macro 0
+        set loads {}
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isOutputSignal]} {
+                set driver [pin_center $iterm]
+                set macro [$master isBlock]
+            } elseif {[$master getName] ne $kit(diode_cell)} {
+                lappend loads [pin_center $iterm]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set driver [pin_center $bterm]
+            }
+        }
+        if {$driver eq "" || ![llength $loads]} {
+            error "eco: round $round, net $name over a limit has no driver or no load"
+        }
+        if {$macro && "capacitance" in $sections} {
+            set cell $flow(eco_macro_buffer)
+            set location $driver
+        } else {
+            set cell $flow(eco_repeater)
+            set x 0.0
+            set y 0.0
+            foreach load $loads {
+                set x [expr {$x + [lindex $load 0]}]
+                set y [expr {$y + [lindex $load 1]}]
+            }
+            set location [list [expr {([lindex $driver 0] + $x / [llength $loads]) / 2.0}] \
+                [expr {([lindex $driver 1] + $y / [llength $loads]) / 2.0}]]
+        }
+        set buffer [insert_buffer -buffer_cell $cell -net [get_nets $name] -location $location \
+            -buffer_name eco_electrical -net_name eco_electrical_net]
+        puts "eco: round $round, net $name over its [join [lsort -unique $sections] { and }] limit: [get_full_name $buffer] ([string map {sky130_fd_sc_hd__ {}} $cell]) after its driver at ([format %.1f [lindex $location 0]], [format %.1f [lindex $location 1]]) um"
+        incr inserted
+    }
+    return $inserted
+}
+
 check_antennas -report_file $reports/eco_antenna_before.txt
 set round 0
 read_extraction round0
@@ -172,6 +252,7 @@ while {($setup_failing || $hold_failing || $electrical_failing) && $gained && $r
     # limit at the slow corner where the global-route estimate had shown 30, and SRAM outputs over their
     # own capacitance limit.
     repair_design -slew_margin $flow(eco_slew_margin) -cap_margin $flow(eco_cap_margin)
+    repair_extracted_electrical $round $pins_before
     repair_timing -setup -setup_margin $flow(eco_setup_margin) -repair_tns 100 -skip_buffer_removal
     set barred {}
     foreach cell [get_lib_cells -quiet {*/sky130_fd_sc_hd__buf_* */sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__dlymetal* */sky130_fd_sc_hd__clkdlybuf*}] {

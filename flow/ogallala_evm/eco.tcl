@@ -18,3 +18,9 @@ set flow(eco_hold_margin) 0.03
 # already puts under the limit through the round.
 set flow(eco_slew_margin) 5
 set flow(eco_cap_margin) 10
+
+# buffers after the drivers of nets that the extraction still puts over a limit once repair_design has
+# run (flow/lib/eco.tcl): a strong repeater halfway along a long net, and a small buffer at an SRAM output,
+# whose input adds 2.4 fF where the SRAM drove the whole wire
+set flow(eco_repeater) sky130_fd_sc_hd__buf_8
+set flow(eco_macro_buffer) sky130_fd_sc_hd__buf_4
