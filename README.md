@@ -26,6 +26,22 @@ commit 231e088 selects each channel's term as it is registered and takes the
 start bin's clear after the adder, with the same results bit for bit. The
 current RTL synthesizes to 113,591 cells (run 19).
 
+Run 20 (this session's figures) is commit 1e2bec1 in a fresh clone and an
+empty build folder, every stage through the final database and the views,
+then `signoff run` with every check on that database (without `--record`,
+and before its views were committed). The ECO stage's extraction had no
+failing setup or hold endpoint (worst +0.149 and +0.053 ns), and sign-off
+passed slack, clocks, DRC, LVS, routing, antenna, equivalence, RTL match,
+gatesim, power, IR and the rest. It failed only on: electrical (30 pins over
+the slew limit at ss on two long test-input nets, 0.821 ns against 0.75, and
+one SRAM output at 29.38 fF against 27.56); the pending rows of slack and
+clocks, which had nothing left to fail and are now removed; rebuilt (the
+committed views are still run 11's); and record (runs/signoff.csv is run
+11's). runs/run20 holds the stage excerpts and the sign-off summary. The ECO
+stage now buffers the nets that repair_design leaves over a limit on the
+extraction; that change was tried on run 20's ECO database only and has not
+been through a whole run. The block is not signed off.
+
 Run 11 is still the last `make signoff` that finished in one command (a fresh
 clone at commit 537b6d8, on the frozen RTL). Its verdict was SIGNOFF OPEN
 (slack, clocks and electrical open), with the own checks RC correlation and
@@ -67,10 +83,10 @@ the records script only.
 | back-end budget (the plan's schedule) | 1,400 cycles on a reference symbol | 1,397 on the current RTL (back-end unit bench), laid out in run 12; 1,436 on the frozen RTL of run 11 | closed on the current RTL |
 | size | about 38,000 cells (estimate); sign-off allows 1.5 x 76,000 | 113,591 cells at `TWIDDLE_MULTIPLIERS` = 1 (run 19); size check passed on the frozen RTL's 113,042 | estimate exceeded, see below |
 | placed timing | func WNS no worse than -0.65 ns (5% of the period), ideal clocks | 0.000 ns, no failing endpoint | closed |
-| core clock, func, ss 1.60 V 100 C, 5% OCV, 0.4 ns | WNS 0 at sign-off, extracted | run 19: no failing endpoint at global route; run 15: -0.110 ns on 4 extracted before ECO; run 12e2: -0.156 ns on 15 at sign-off; run 11: -0.669 ns on 101 | open |
-| hold, every corner, 50 ps | no violation | run 12: passes in both modes at every corner; run 11: -0.005 ns at ff on 3 | open until a whole run passes |
-| electrical | Liberty's and the SDC's limits | run 12e2: 1 pin over the 0.75 ns slew limit at ss (0.755 ns), one SRAM output at 28.36 fF against 27.56 (the ECO stage now repairs with margins); run 11: 3,862 slew pins | open |
-| clock tree | port registers within 0.5 ns of the mean; clock slew at most 150 ps at tt; the plan's insertion and spread targets | run 19: targets met at the clock-tree stage (4.73 ns, 0.44 ns spread at ss), 11 registers moved off trunk nets; run 12: port registers pass, 2 of 14,421 clock pins at 166 ps at tt (registers on a trunk net) | open |
+| core clock, func, ss 1.60 V 100 C, 5% OCV, 0.4 ns | WNS 0 at sign-off, extracted | run 20: sign-off slack passes in both modes at every corner (worst setup +0.149 ns at ss); run 11: -0.669 ns on 101 | closed in run 20 (pending row removed) |
+| hold, every corner, 50 ps | no violation | run 20: sign-off passes (worst +0.053 ns on the ECO extraction at ff); run 11: -0.005 ns at ff on 3 | closed in run 20 |
+| electrical | Liberty's and the SDC's limits | run 20: 30 pins over the 0.75 ns slew limit at ss on two long test-input nets (0.821 ns), one SRAM output at 29.38 fF against 27.56; the ECO stage's new extracted-net buffering is not yet run; run 11: 3,862 slew pins | open |
+| clock tree | port registers within 0.5 ns of the mean; clock slew at most 150 ps at tt; the plan's insertion and spread targets | run 20: sign-off clocks passes; clock-tree stage 4.73 ns insertion, 0.44 ns flip-flop spread at ss | closed in run 20 (pending row removed) |
 | equivalence, RTL match, crossings, structure, placement, macros, grid, power, parasitics, corners, constraints (sdc, constrained, exceptions) | sign-off checks | pass | closed |
 | antennas | no violation | none; two rounds of diodes after detailed routing | closed |
 | outline | 1.6:1, 45% starting utilization, fixed at RTL freeze | die 3,336 x 2,085 um, 44.9%, from the frozen netlist | closed |
