@@ -2,8 +2,10 @@
 
 # rounds
 # At most this many rounds on extracted parasitics, each with its own detailed route, and none after a
-# round that gains nothing.
-set flow(eco_rounds) 2
+# round that gains nothing. Run 20b's first round with the extracted-net buffers left 2 pins over a limit
+# (from 40), which a second round takes up; a third is there for what the second round's own buffers and
+# reroutes leave, and costs a round's time (about 20 minutes here) only when the second is not clean.
+set flow(eco_rounds) 3
 
 # margins
 # Sign-off takes setup at zero. Hold is repaired to a small margin, because the fast corner's extraction
