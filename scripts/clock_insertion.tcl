@@ -1,4 +1,5 @@
-# Clock insertion delay of the final database at one corner, for the integration notes
+# Clock insertion delay of the final database at one corner, and the worst slack at each port group, for
+# the integration notes
 #
 # usage: DB=build/flow/6_final.odb SPEF=build/flow/6_final.spef CORNER=ss_100C_1v60 \
 #     REPORT=build/flow/reports/clock_insertion_ss_100C_1v60.txt openroad -exit scripts/clock_insertion.tcl
@@ -107,6 +108,34 @@ foreach {clock group direction names} $groups {
     set clock_mean [expr {($mean_of($clock,early) + $mean_of($clock,late)) / 2.0}]
     lappend lines [format "%-5s %-28s %6d %8.3f %8.3f %8.3f %+8.3f" $clock $group [llength $values] $mean \
         [lindex $sorted 0] [lindex $sorted end] [expr {$mean - $clock_mean}]]
+}
+
+# worst slack from each input group and to each output group at this corner, setup and hold, as the
+# mode's port delays leave it: the part of each port budget that the block does not use
+set port_groups {
+    samples in {smp_i[*] smp_q[*] smp_valid smp_frame}
+    res_ready in {res_ready}
+    apb_in in {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}
+    scan_in in {scan_in[*]}
+    results out {res_data[*] res_valid}
+    apb_out out {apb_prdata[*] apb_pready apb_pslverr}
+    scan_out out {scan_out[*]}
+}
+lappend lines "" [format "%-34s %8s %8s" "port slack" setup hold]
+foreach {group direction names} $port_groups {
+    set ports [get_ports $names]
+    if {![llength $ports]} { fail "no port in the $group group" }
+    set slacks {}
+    foreach delay {max min} {
+        if {$direction eq "in"} {
+            set paths [find_timing_paths -from $ports -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+        } else {
+            set paths [find_timing_paths -to $ports -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+        }
+        if {![llength $paths]} { fail "no timed path on the $group ports ($delay)" }
+        lappend slacks [get_property [lindex $paths 0] slack]
+    }
+    lappend lines [format "%-34s %8.3f %8.3f" $group {*}$slacks]
 }
 
 set channel [open $::env(REPORT) w]
