@@ -11,14 +11,12 @@ copies share nothing but the supply grid. The ports, registers and result words 
 (Ogallala-EVM interface), and the floorplan, budgets and flow are derived in
 the block plan (Ogallala-EVM block plan).
 
-The figures here come from run 11 (commit 537b6d8, the frozen RTL of commit
-d2fb504), the first run from an empty build folder to the sign-off report.
-The block is not signed off. Sign-off gave SIGNOFF OPEN: setup misses by
-0.669 ns at ss on 101 internal endpoints, hold by 0.005 ns at ff on 3, and
-3,862 pins exceed the slew limit at ss. None of the failing setup or hold
-paths starts or ends at a port. The back end's cycle-budget change after the
-freeze (block plan, Outline) is not in run 11. The closing run will replace
-every figure below.
+The figures here come from run 21 (commit 8a3bc20 in a fresh clone and an
+empty build folder, sign-off at commit 50621ef with the views of that run),
+unless another run is named. Its sign-off run passed slack in both modes at
+every corner (worst setup +0.108 ns at ss, worst hold +0.052 ns at ff),
+clocks, electrical, DRC, LVS and the rest; what the block's pending list
+still holds is in the README (State).
 
 Outline and placement
 =====================
@@ -113,26 +111,26 @@ drop up to the strap ends within whatever remains of its budget.
 
    * - rail
      - share of the block
-     - static drop, run 11
-     - current, run 11
+     - static drop, run 21
+     - current, run 21
    * - ``VPWR``
      - 3%, 54 mV at 1.80 V
-     - 0.48% (8.69 mV), 148 feed points
-     - 90.5 mA, 45.6 mA from the west and 45.0 mA from the east, at most
-       1.76 mA at one strap end
+     - 0.50% (8.98 mV), 148 feed points
+     - 92.9 mA, 46.7 mA from the west and 46.2 mA from the east, at most
+       1.79 mA at one strap end
    * - ``VGND``
      - 3%, 54 mV at 1.80 V
-     - 0.48% (8.68 mV), 150 feed points
-     - 90.5 mA, 45.3 mA to the west and 45.2 mA to the east, at most
-       2.62 mA at one strap end
+     - 0.50% (8.98 mV), 150 feed points
+     - 92.9 mA, 46.4 mA to the west and 46.5 mA to the east, at most
+       2.67 mA at one strap end
 
 These come from sign-off's ``ir`` check at the typical corner (1.80 V). The
-power is 162.9 mW, with the activity of the sustained workload bench run
+power is 167.3 mW, with the activity of the sustained workload bench run
 (``test=workload``) at 76.8 MHz and 50 MHz. It includes 66.8 mW for the SRAMs,
 of which 60 mW are the 6 mW added per macro. The worst drop lies in the middle
-of the block, at (1,741.6, 971.0) um. We summed the currents from the
-solver's current report over the met5 segments at the two edges. Both copies
-together draw about 181 mA per rail. The power and the drop are estimates,
+of the block, under a clock buffer at (1,741.1, 971.0) um. The currents per edge are the sums, over the straps, of the
+current in each strap's met5 segment at the die edge in the solver's current
+report. Both copies together draw about 186 mA per rail. The power and the drop are estimates,
 because the SRAMs have a typical view only and the activity comes from a run
 without cell delays, which leaves glitch power out.
 
@@ -170,12 +168,12 @@ of the two over all registers, which is what the port budgets count from.
 clock  corner  early mean  late mean   mean        registers, earliest to
                                                    latest
 =====  ======  ==========  ==========  ==========  =========================
-clk    ss      5.163       5.706       5.434       4.527 to 6.252
-clk    tt      -           -           3.019       -
-clk    ff      1.874       2.071       1.972       1.646 to 2.251
-pclk   ss      1.941       2.146       2.043       1.891 to 2.181
-pclk   tt      -           -           1.168       -
-pclk   ff      0.744       0.822       0.783       0.725 to 0.836
+clk    ss      4.246       4.693       4.470       3.885 to 5.009
+clk    tt      -           -           2.538       -
+clk    ff      1.600       1.768       1.684       1.417 to 1.849
+pclk   ss      1.980       2.189       2.084       1.939 to 2.228
+pclk   tt      -           -           1.192       -
+pclk   ff      0.757       0.837       0.797       0.742 to 0.853
 =====  ======  ==========  ==========  ==========  =========================
 
 All figures are in ns. The port registers lie close to their clock's mean:
@@ -183,33 +181,35 @@ All figures are in ns. The port registers lie close to their clock's mean:
 =======================  ==========================  ==========================
 port registers           mean at ss                  mean at ff
 =======================  ==========================  ==========================
-samples (34)             5.563, 0.129 after the      2.018, 0.046 after the
+samples (34)             4.371, 0.099 before the     1.650, 0.034 before the
                          ``clk`` mean                ``clk`` mean
-``res_ready`` (66) and    5.382, 0.053 before         1.953, 0.020 before
+``res_ready`` (66) and    4.462, 0.008 before         1.683, 0.001 before
 results (58)
-APB inputs (492)         2.042                       0.783
-APB outputs (34)         2.050                       0.785
+APB inputs (492)         2.082                       0.796
+APB outputs (34)         2.099                       0.802
 =======================  ==========================  ==========================
 
-We measured the ss and ff figures on run 11's final database with
+The ss and ff figures come from run 21's final database through
 ``scripts/clock_insertion.tcl`` (``make clock-insertion``), with the max-RC
 extraction at ss and the min-RC one at ff, each corner in an OpenROAD session of
 its own, in ``func`` with propagated clocks. They include 0.03 ns (ss) and
 0.01 ns (ff) from the pin to the root buffer's input, with the assumed
-clkbuf_8 driver. The means agree with those of sign-off's ``clocks`` check on
-the same database, which gives the tt figures.
+clkbuf_8 driver. The means agree within 1 ps with the reference registers
+that sign-off's timing check picks nearest each clock's mean on the same
+database (4.470 and 2.084 ns at ss, 1.684 and 0.797 ns at ff), and those give
+the tt figures.
 
 For the chip's clock tree this means that the down-converter's output
 registers, the capture-memory controller's input registers and the APB
 master's registers must see their clock edge when the block's mean register
 sees its own. For example, at ss the chip must deliver ``clk`` to the block's
-pin about 5.4 ns before it reaches the down-converter's registers, and at ff
-about 2.0 ns before. The ``clk`` tree is 42% of the core period deep at ss. A
+pin about 4.4 ns before it reaches the down-converter's registers, and at ff
+about 1.7 ns before. The ``clk`` tree is 34% of the core period deep at ss. A
 chip tree that balances it at one corner leaves the difference between the
 block's scaling and its own as skew at the other, and that skew comes out of
 the port budgets below. The clock-tree stage's own estimate on placement
-parasitics (run 11, ``reports/cts_clocks.txt``) gave a late mean of 5.61 ns at
-ss and an early mean of 2.02 ns at ff for ``clk``, against 5.71 and 1.87 ns
+parasitics (run 21, ``reports/cts_clocks.txt``) gave a mean of 4.731 ns at ss
+and 1.730 ns at ff for ``clk``, against late means of 4.693 and 1.768 ns
 extracted, so the extracted figures above are the ones to use.
 
 The Liberty views time each port from its clock pin with this insertion
@@ -281,27 +281,30 @@ last decimator drives its output unregistered.
      - asynchronous, at most one core period (13.02 ns) of wire, no hold check
      - at most 40 ns, no hold check
 
-Run 11's sign-off timing leaves this much of each budget unused at the port
-registers, in ns:
+Run 21's final database leaves this much of each budget unused at the port
+registers, in ns (``make clock-insertion``: the worst path from each input
+group and to each output group, ``func``, each corner with its own extraction
+in a session of its own):
 
 =====================================  ================  ================
 ports                                  setup slack, ss   hold slack, ff
 =====================================  ================  ================
-samples                                1.037             0.077
-``res_ready``                          0.054             0.289
-APB inputs                             1.738             0.251
-``scan_in`` (``func``)                 0.210             0.136
-every output                           4.712 or more     0.288 or more
+samples                                1.470             0.125
+``res_ready``                          0.446             0.163
+APB inputs                             1.077             0.247
+``scan_in`` (``func``)                 1.339             0.111
+every output                           5.034 or more     0.318 or more
 =====================================  ================  ================
 
-``res_ready`` has almost nothing left at ss, so the chip must deliver it within
-its 8.46 ns. The sample hold slack at ff is small as well.
+``res_ready`` has the least left at ss, under half a nanosecond, so the chip
+must deliver it within its 8.46 ns. The hold slack at ff of the samples and
+``scan_in`` is small as well.
 
 The block's timing assumes that every input is driven by a
 sky130_fd_sc_hd__buf_4, that ``clk`` and ``pclk`` are driven by a
 sky130_fd_sc_hd__clkbuf_8, and that every output sees 20 fF, about 150 um of
-wire and one buffer input. The port registers lie within 0.47 ns of their
-clock's mean arrival at ss in run 11 (sign-off's ``clocks`` check allows
+wire and one buffer input. The port registers lie within 0.15 ns of their
+clock's mean arrival at ss in run 21 (sign-off's ``clocks`` check allows
 0.5 ns for ``clk`` and 0.6 ns for ``pclk``).
 
 The APB slave decides every access in its setup phase and never reads
@@ -335,28 +338,28 @@ Scan chains
 ===========
 
 Each copy has eight chains, from ``scan_in[n]`` to ``scan_out[n]``, stitched
-by placement. All 14,408 flip-flops are scanned. A chain that holds ``pclk``
+by placement. All 14,481 flip-flops are scanned. A chain that holds ``pclk``
 flops takes them first and passes to the ``clk`` flops through a lockup
 latch (sky130_fd_sc_hd__dlxtn_1, named ``scan_lockup_<chain>_0``), which holds
 the data for half a period so that the skew between the two trees cannot
-cause a hold miss. No chain ends on a synchronizer's first stage. In run 11:
+cause a hold miss. No chain ends on a synchronizer's first stage. In run 21:
 
 =====  =====  =============  ===================================  ============
 chain  flops  lockup latch   order of domains                     wire (mm)
 =====  =====  =============  ===================================  ============
-0      1,801  none           ``clk`` 1,801                        35.6
-1      1,801  none           ``clk`` 1,801                        30.0
-2      1,801  1              ``pclk`` 47, latch, ``clk`` 1,754    30.1
-3      1,801  1              ``pclk`` 290, latch, ``clk`` 1,511   27.8
-4      1,801  1              ``pclk`` 205, latch, ``clk`` 1,596   30.8
-5      1,801  1              ``pclk`` 4, latch, ``clk`` 1,797     33.5
-6      1,801  none           ``clk`` 1,801                        31.4
-7      1,801  none           ``clk`` 1,801                        54.1
+0      1,811  none           ``clk`` 1,811                        36.2
+1      1,810  none           ``clk`` 1,810                        29.6
+2      1,810  1              ``pclk`` 48, latch, ``clk`` 1,762    30.0
+3      1,810  1              ``pclk`` 290, latch, ``clk`` 1,520   28.7
+4      1,810  1              ``pclk`` 201, latch, ``clk`` 1,609   30.4
+5      1,810  1              ``pclk`` 7, latch, ``clk`` 1,803     33.2
+6      1,810  none           ``clk`` 1,810                        31.7
+7      1,810  none           ``clk`` 1,810                        55.0
 =====  =====  =============  ===================================  ============
 
-The lockup latch adds no shift cycle, so a full load takes 1,801 cycles,
-72.0 us at 25 MHz. The scan shift simulation passed a pattern through all eight
-chains of run 11's final netlist in exactly that many cycles, and it fails on
+The lockup latch adds no shift cycle, so a full load takes 1,811 cycles,
+72.4 us at 25 MHz. The scan shift simulation passed a pattern through all eight
+chains of run 21's final netlist in exactly that many cycles, and it fails on
 a chain cut one flop short. The chain order changes with every placement, so
 the test patterns must come from the closing run's netlist.
 
@@ -367,7 +370,7 @@ Views
 ``build/flow/views``, running the flow up to it first. The abstract and the
 Liberty views are also committed in ``views/``, where ``make handoff-views``
 copies them, and sign-off compares the committed files with each new build.
-They will be replaced from the run that closes the block. The GDS, the netlists and the SPEF are not
+The committed views are run 21's. The GDS, the netlists and the SPEF are not
 committed, since make rebuilds them.
 
 .. list-table::
@@ -414,7 +417,7 @@ committed, since make rebuilds them.
 The chip times both modes, because its scan chains run through the block's
 scan ports, so there is a Liberty view for each. In ``func`` the test inputs
 are held at 0, and in ``shift`` at 1, where the resets reach the registers
-through the test bypass. The two differ only in the reset arcs on run 11's
+through the test bypass. The two differ only in the reset arcs on run 21's
 database.
 
 Each Liberty view is written in a session that loads its corner alone. With
@@ -455,7 +458,7 @@ among the own checks of ``make signoff``.
    * - view
      - read by
      - compared with the final database
-     - run 11
+     - run 21
    * - abstract
      - OpenROAD
      - size; every pin's name, direction and shapes; each pin on the die edge;
@@ -469,22 +472,22 @@ among the own checks of ``make signoff``.
        against each clock, with the flat timing of the database at the same
        corner, its SPEF and the mode's constraints (no derates)
      - 380 arcs in each of the six views; setup and hold within 0.01 ps,
-       clock-to-output within 6.9 ps at ss, 3.7 ps at tt and 2.5 ps at ff
+       clock-to-output within 6.9 ps at ss, 3.7 ps at tt and 2.6 ps at ff
    * - netlist, SPEF
      - OpenSTA
      - links; every cell with a signal pin in the same number; every name in
        each corner's SPEF found, and every driver with a load annotated
-     - 125,454 instances; 1,518 drivers without a load, none unannotated
+     - 127,043 instances; 1,241 drivers without a load, none unannotated
    * - netlist without scan
      - OpenSTA
      - links with the block's ports and no scan flop
-     - 113,052 instances
+     - 113,601 instances
    * - GDS
      - KLayout
      - one top cell, the die as its extent, a label inside every signal
        port's shape, and the placed cells of each master in the same number,
        each with a layout
-     - 661,489 cells of 235 masters, 205 labels
+     - 655,013 cells of 244 masters, 205 labels
 
 The Liberty check runs the same procedure on both sides. Each input gets an
 input delay of 0 from one clock at a time, and each output an output delay,
@@ -495,7 +498,7 @@ same ports and times that with propagated clocks. Setup and hold must agree
 within 1 ps, since the view writes them as scalars to 0.01 ps. Clock-to-output
 must agree within 10 ps. The view adds the chip's load to its pin capacitance,
 which is the block's own wire to the port (1.2 to 2 fF), and that shows as up
-to 7 ps at ss on run 11's database. A load counted twice (74 ps or more) or the
+to 7 ps at ss on run 21's database. A load counted twice (74 ps or more) or the
 slow corner's arcs in a fast view fails by far.
 
 Estimates
@@ -506,6 +509,6 @@ timing uses at every corner under a 10% derate. Every figure of a path into or
 out of a macro is therefore an estimate, and so are the block's power, its IR
 drop and the currents above. No port path passes through a macro, so the
 port budgets, the insertion delays and the Liberty views' port arcs do not
-rest on the SRAM views. The Liberty views model the ports only, so they do
-not show the block's own open setup, hold and slew misses, which stand in the
-block's pending list until the closing run.
+rest on the SRAM views. The Liberty views model the ports only; the block's
+internal setup, hold and slew are sign-off's, which run 21 passed at every
+corner on the SRAMs' typical views.

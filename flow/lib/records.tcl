@@ -164,27 +164,33 @@ lappend lines "" "The corrected table that this correlation wrote ($corrected_fi
 spill layer_rc.txt $lines
 
 # stage margins
+# The own check's report (scripts/stage_margins.tcl) has a row for each stage with its margin, the
+# endpoints it compared, those that met the margin at that stage and those of them that fail extracted,
+# and a row for the extraction with the ECO stage's margin.
 source $setup_file
-set stages {place cts route eco}
-foreach stage $stages {
-    if {![info exists flow(${stage}_setup_margin)]} { fail "$setup_file and $eco_file set no flow(${stage}_setup_margin)" }
-}
-foreach name {hold_margin eco_hold_margin} {
+set stages {place placement cts {clock tree} route {global route}}
+foreach name {place_setup_margin cts_setup_margin route_setup_margin eco_setup_margin hold_margin eco_hold_margin} {
     if {![info exists flow($name)]} { fail "$setup_file and $eco_file set no flow($name)" }
 }
 set report [split [slurp $margins_file] \n]
 set measured {}
-foreach stage $stages {
-    set found [lsearch -regexp -inline $report "^$stage\\s+\[0-9.\]+\\s+\\d+\\s+\\d+$"]
-    if {$found eq ""} { fail "$margins_file has no row for $stage" }
-    lassign $found name margin met failing
+foreach {stage label} $stages {
+    set found [lsearch -regexp -inline $report "^$label\\s+\[0-9.\]+\\s+\\d+\\s+\\d+\\s+\\d+$"]
+    if {$found eq ""} { fail "$margins_file has no row for $label" }
+    regexp "^$label\\s+(\\S+)\\s+(\\d+)\\s+(\\d+)\\s+(\\d+)$" $found -> margin compared met failing
     if {abs($margin - $flow(${stage}_setup_margin)) > 1e-6} {
-        fail "$margins_file has $margin ns for $stage, $setup_file $flow(${stage}_setup_margin) ns"
+        fail "$margins_file has $margin ns for $label, $setup_file $flow(${stage}_setup_margin) ns"
     }
-    dict set measured $stage [list $met $failing]
+    dict set measured $stage [list $compared $met $failing]
+}
+set found [lsearch -regexp -inline $report {^extracted\s+[0-9.]+\s+\d+$}]
+if {$found eq ""} { fail "$margins_file has no row for extracted" }
+lassign $found name margin endpoints
+if {abs($margin - $flow(eco_setup_margin)) > 1e-6} {
+    fail "$margins_file has $margin ns extracted, $eco_file $flow(eco_setup_margin) ns"
 }
 set summary {}
-foreach pattern {{^endpoints compared } {^slack change from global route } {^hold at }} {
+foreach pattern {{^global route\s+total\s} {^hold at }} {
     set found [lsearch -regexp -inline $report $pattern]
     if {$found eq ""} { fail "$margins_file has no line matching $pattern" }
     lappend summary $found
@@ -192,12 +198,16 @@ foreach pattern {{^endpoints compared } {^slack change from global route } {^hol
 
 set lines [header "Stage setup margins of [file tail $block_dir] ($setup_file)" [list $setup_file $eco_file $margins_file]]
 lappend lines "The derivation of each margin stands in the block plan (Ogallala-EVM block plan, Stage margins)." ""
-lappend lines [format "%-6s %16s %24s %26s" stage "setup margin ns" "endpoints met it at GR" "of those failing extracted"]
-foreach stage $stages {
-    lassign [dict get $measured $stage] met failing
-    lappend lines [format "%-6s %16.3f %24d %26d" $stage $flow(${stage}_setup_margin) $met $failing]
+lappend lines [format "%-6s %16s %20s %22s %26s" stage "setup margin ns" "endpoints compared" "meeting it at the stage" \
+    "of those failing extracted"]
+foreach {stage label} $stages {
+    lassign [dict get $measured $stage] compared met failing
+    lappend lines [format "%-6s %16.3f %20d %22d %26d" $stage $flow(${stage}_setup_margin) $compared $met $failing]
 }
+lappend lines [format "%-6s %16.3f %20d" eco $flow(eco_setup_margin) $endpoints]
 lappend lines "" "Hold margin at the fast corner: $flow(hold_margin) ns in the clock-tree and global-route stages,\
     $flow(eco_hold_margin) ns in the ECO stage." ""
-lappend lines "Measured on the final database against its extraction ($margins_file):" {*}[lmap line $summary { string cat "    " $line }]
+lappend lines "Measured on the final database against its extraction ($margins_file):" \
+    "    slack change from global route to extracted (stage, part, endpoints under 1.0 ns, median, 1%, 0.1%, worst):" \
+    {*}[lmap line $summary { string cat "    " $line }]
 spill stage_margins.txt $lines
