@@ -173,16 +173,15 @@ cannot read, so a record is never written from part of its inputs.
      - ``flow/<block>/setup.tcl``, ``flow/<block>/eco.tcl``,
        ``build/flow/reports/stage_margins.txt``
 
-The committed records come from run 11 (commit 537b6d8). Its build was made
-with the layer RC table that run 10's correlation wrote (capacitance factors
-1.111, 0.987, 1.698 and 1.671 on met1 to met4). With that table the medians lie
-within 1% on all four layers, and the corrected table of run 11 differs from it
-by at most 0.8%. The long nets miss, with 59.2% of 12,254 within 15%, and 17
-endpoints that met the 0.1 ns route margin at global route fail extracted. So
-neither figure meets the requirements yet, and the closing run's records will
-replace these. The layer RC table and the stage margins in use have changed
-since then. The table is run 11's refit on its nets over 100 um (block plan,
-Layer RC table), and the margins are the ones described below.
+The committed records come from run 21 (commit 8a3bc20, a fresh clone and an
+empty build folder), whose build used the layer RC table in use (capacitance
+factors 1.277, 1.155, 1.625 and 1.614 on met1 to met4, run 11's refit on its
+nets over 100 um; block plan, Layer RC table). On run 21's nets the medians of
+met3 and met4 lie within 2%, and those of met1 and met2 miss (1.479 and 1.589),
+since they are set by nets under 10 um that a table fitted to long nets cannot
+also meet; 73.7% of 13,654 nets over 100 um lie within 15%, against 90%. The
+RC correlation therefore stays open in the block's pending list. No endpoint
+that met its stage's margin fails extracted.
 
 Stage margins
 -------------
@@ -190,7 +189,7 @@ Stage margins
 The margins in use are those of ``setup.tcl`` and, for the ECO stage,
 ``eco.tcl``. They were derived from run 11's measured slack changes, and the
 derivation stands in the block plan (Ogallala-EVM block plan, Stage margins).
-``stage_margins.txt`` shows run 11's own margins (0.3, 0.2 and 0.1 ns at
-placement, clock tree and global route), not the current ones. No run with the
-current margins has reached the stage-margin check yet, since run 13 took them
-to global route only.
+``stage_margins.txt`` shows them on run 21, the first run with these margins to
+reach the stage-margin check: of 32,394 endpoints, 32,182, 32,353 and 32,319
+met the placement, clock-tree and global-route margins (0.75, 0.75 and
+0.3 ns), and none of those fails extracted.

@@ -1280,6 +1280,17 @@ worst data-path loss,
 The margins stand in ``flow/ogallala_evm/setup.tcl``, and the ECO stage's in
 ``flow/ogallala_evm/eco.tcl``.
 
+Run 21 is the first run with these margins to reach sign-off (runs/README.rst,
+Run 21; ``make stage-margins``). No endpoint that met its margin at
+placement, clock tree or global route fails extracted, and nothing fails
+extracted at all. Its changes from global route to extracted, over the 982
+endpoints under 1.0 ns at either end, have a median of +0.267 ns, a 1st
+percentile of -0.263 ns and a worst of -0.371 ns; the worst data-path part is
+-0.353 ns, on ``u_frontend.u_nco.table_cos[7]``, which had +0.875 ns at global
+route. That loss exceeds the 0.3 ns route margin by 0.053 ns, so an endpoint on
+such a path with between 0.3 and 0.353 ns at global route could still fail
+extracted; the stage-margin check would show it, and none did in run 21.
+
 The clock part is left out, because a margin is the wrong fix for it: it comes
 from clock arrivals that the stage could not see. Repairing data paths against
 them would only move slack between paths. In run 11 it has three causes:
