@@ -47,13 +47,78 @@ proc read_extraction {tag} {
     read_spef -corner $fast $eco_dir/${tag}_min.spef
 }
 
-# failing setup and hold endpoints, pins over a slew or capacitance limit, and the worst setup and hold
-# slack
+# Pins over a slew or capacitance limit, as a dictionary from each pin to its checks (slew, capacitance),
+# with the report's lines in text. The timer's violator report (report_check_types -violators, and the
+# violation counts) can leave out an SRAM output pin: on run 21's final database it listed nothing, while
+# the same timer's report for the net of u_symbol_buffer.u_bank_a3.u_sram/dout1[1] (-net) gave 28.3 fF
+# against its 27.56 fF limit, and sign-off failed on that pin alone. So the net of every SRAM output is
+# also checked on its own.
+proc parse_electrical {text violations_name} {
+    upvar 1 $violations_name violations
+    set section ""
+    foreach line [split $text \n] {
+        if {[regexp {^max (slew|capacitance)} $line -> section]} continue
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
+            if {$section eq ""} {
+                error "eco: electrical report line without its check: $line"
+            }
+            if {![dict exists $violations $name] || $section ni [dict get $violations $name]} {
+                dict lappend violations $name $section
+            }
+        }
+    }
+}
+
+proc electrical_violations {text_name} {
+    upvar 1 $text_name text
+    set violations {}
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    parse_electrical $text violations
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+            sta::redirect_string_begin
+            report_check_types -max_slew -max_capacitance -net [get_nets [$net getName]]
+            set net_text [sta::redirect_string_end]
+            if {[string match *VIOLATED* $net_text]} {
+                append text "\nSRAM output net [$net getName]\n" $net_text
+                parse_electrical $net_text violations
+            }
+        }
+    }
+    return $violations
+}
+
+proc electrical_count {violations} {
+    set count 0
+    dict for {name sections} $violations {
+        incr count [llength $sections]
+    }
+    return $count
+}
+
+# failing setup and hold endpoints, pins over a slew or capacitance limit (one for each pin and check),
+# and the worst setup and hold slack
 proc failing_endpoints {} {
     set setup [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]]
     set hold [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]]
-    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set electrical [electrical_count [electrical_violations text]]
     return [list $setup $hold $electrical [worst_slack -max] [worst_slack -min]]
+}
+
+# the violator report and the SRAM output nets over a limit, to a file
+proc report_electrical {file} {
+    electrical_violations text
+    sta::redirect_string_begin
+    report_check_types -max_fanout -violators
+    append text \n [sta::redirect_string_end]
+    set channel [open $file w]
+    puts $channel $text
+    close $channel
 }
 
 # each instance's master and location, and each net's pins
@@ -142,17 +207,14 @@ proc pin_center {object} {
 proc repair_extracted_electrical {round pins_before} {
     global flow kit
     set block [ord::get_db_block]
-    sta::with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
     set kinds {}
-    set section ""
-    foreach line [split $text \n] {
-        if {[regexp {^max (slew|capacitance)} $line -> section]} continue
-        if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
-            set pin [get_pins -quiet $name]
-            if {$pin eq ""} {
-                error "eco: round $round, no pin $name of the electrical report"
-            }
-            set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict for {name sections} [electrical_violations text] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            error "eco: round $round, no pin $name of the electrical report"
+        }
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        foreach section $sections {
             dict lappend kinds [$net getName] $section
         }
     }
@@ -209,7 +271,7 @@ set round 0
 read_extraction round0
 report_clock_slack $reports/eco_slack_before.txt
 report_clock_slack $reports/eco_hold_before.txt min
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.txt
+report_electrical $reports/eco_electrical_before.txt
 lassign [failing_endpoints] setup_failing hold_failing electrical_failing worst_setup worst_hold
 puts "eco: extracted, $setup_failing setup and $hold_failing hold endpoints failing, $electrical_failing slew and capacitance violations, worst setup [format %.3f $worst_setup] ns, hold [format %.3f $worst_hold] ns"
 
@@ -347,7 +409,7 @@ while {($setup_failing || $hold_failing || $electrical_failing) && $gained && $r
 
 report_clock_slack $reports/eco_slack.txt
 report_clock_slack $reports/eco_hold.txt min
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
+report_electrical $reports/eco_electrical.txt
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
     -digits 3 > $reports/eco_paths.txt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 3 > $reports/eco_hold_paths.txt
