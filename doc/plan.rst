@@ -1133,6 +1133,15 @@ endpoint fails or a pin is over a slew or capacitance limit, it runs a round:
    the others. It removes no buffer, because the global router would have to
    join the two nets' routes at the buffer's pins, and on a database read from
    disk it finds no route segment there (GRT-0703).
+   A net that the extraction still puts over a slew or capacitance limit,
+   and that this repair left as it was, then gets one buffer after its
+   driver: a buf_8 halfway between the driver and its loads' centroid, or a
+   buf_4 beside an SRAM output over its capacitance limit. repair_design finds
+   such a net on the extraction but sizes its buffering on the placement
+   estimate, which put run 20's two long test-input nets and one SRAM output
+   under their limits. Besides the timer's violator report, the net of every
+   SRAM output is checked on its own, since that report left out the one SRAM
+   output over its limit on run 21.
 4. Only the new and resized cells are legalized, and every net whose pins
    changed or whose cells changed or moved loses its wires. Closing the
    incremental route gives every new and changed net its guides.
@@ -1146,7 +1155,7 @@ endpoint fails or a pin is over a slew or capacitance limit, it runs a round:
 
 ``make check-eco-routes-bad`` shows the check of step 6 failing on a buffer put
 into a routed net outside the incremental route. At most ``flow(eco_rounds)``
-rounds run (two), and none after a round that leaves no fewer failures and no
+rounds run (three), and none after a round that leaves no fewer failures and no
 better worst slack. The final stage adds fill cells and writes the
 database, DEF and netlist that the GDS, the views and sign-off read.
 
