@@ -173,8 +173,9 @@ cannot read, so a record is never written from part of its inputs.
      - ``flow/<block>/setup.tcl``, ``flow/<block>/eco.tcl``,
        ``build/flow/reports/stage_margins.txt``
 
-The committed records come from run 21 (commit 8a3bc20, a fresh clone and an
-empty build folder), whose build used the layer RC table in use (capacitance
+The committed records come from run 21b (run 21 at commit 8a3bc20, a fresh
+clone and an empty build folder, through the ECO stage of commit 9407f0b),
+whose build used the layer RC table in use (capacitance
 factors 1.277, 1.155, 1.625 and 1.614 on met1 to met4, run 11's refit on its
 nets over 100 um; block plan, Layer RC table). On run 21's nets the medians of
 met3 and met4 lie within 2%, and those of met1 and met2 miss (1.479 and 1.589),

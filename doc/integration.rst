@@ -11,12 +11,13 @@ copies share nothing but the supply grid. The ports, registers and result words 
 (Ogallala-EVM interface), and the floorplan, budgets and flow are derived in
 the block plan (Ogallala-EVM block plan).
 
-The figures here come from run 21 (commit 8a3bc20 in a fresh clone and an
-empty build folder, sign-off at commit 50621ef with the views of that run),
-unless another run is named. Its sign-off run passed slack in both modes at
-every corner (worst setup +0.108 ns at ss, worst hold +0.052 ns at ff),
-clocks, electrical, DRC, LVS and the rest; what the block's pending list
-still holds is in the README (State).
+The figures here come from run 21b unless another run is named: run 21
+(commit 8a3bc20 in a fresh clone and an empty build folder) through detailed
+routing, then the ECO stage of commit 9407f0b, the final stage and the views,
+with ``make signoff`` at commit 27fd03a. Sign-off passed slack in both modes
+at every corner (worst setup +0.111 ns at ss, worst hold +0.052 ns at ff),
+clocks, electrical, DRC, LVS and the rest; what the block's pending list still
+holds is in the README (State).
 
 Outline and placement
 =====================
@@ -111,8 +112,8 @@ drop up to the strap ends within whatever remains of its budget.
 
    * - rail
      - share of the block
-     - static drop, run 21
-     - current, run 21
+     - static drop, run 21b
+     - current, run 21b
    * - ``VPWR``
      - 3%, 54 mV at 1.80 V
      - 0.50% (8.98 mV), 148 feed points
@@ -168,12 +169,12 @@ of the two over all registers, which is what the port budgets count from.
 clock  corner  early mean  late mean   mean        registers, earliest to
                                                    latest
 =====  ======  ==========  ==========  ==========  =========================
-clk    ss      4.246       4.693       4.470       3.885 to 5.009
+clk    ss      4.246       4.693       4.470       3.886 to 5.014
 clk    tt      -           -           2.538       -
-clk    ff      1.600       1.768       1.684       1.417 to 1.849
-pclk   ss      1.980       2.189       2.084       1.939 to 2.228
-pclk   tt      -           -           1.192       -
-pclk   ff      0.757       0.837       0.797       0.742 to 0.853
+clk    ff      1.600       1.768       1.684       1.418 to 1.849
+pclk   ss      1.983       2.192       2.088       1.942 to 2.232
+pclk   tt      -           -           1.193       -
+pclk   ff      0.759       0.839       0.799       0.744 to 0.855
 =====  ======  ==========  ==========  ==========  =========================
 
 All figures are in ns. The port registers lie close to their clock's mean:
@@ -185,18 +186,18 @@ samples (34)             4.371, 0.099 before the     1.650, 0.034 before the
                          ``clk`` mean                ``clk`` mean
 ``res_ready`` (66) and    4.462, 0.008 before         1.683, 0.001 before
 results (58)
-APB inputs (492)         2.082                       0.796
-APB outputs (34)         2.099                       0.802
+APB inputs (492)         2.085                       0.798
+APB outputs (34)         2.102                       0.803
 =======================  ==========================  ==========================
 
-The ss and ff figures come from run 21's final database through
+The ss and ff figures come from run 21b's final database through
 ``scripts/clock_insertion.tcl`` (``make clock-insertion``), with the max-RC
 extraction at ss and the min-RC one at ff, each corner in an OpenROAD session of
 its own, in ``func`` with propagated clocks. They include 0.03 ns (ss) and
 0.01 ns (ff) from the pin to the root buffer's input, with the assumed
 clkbuf_8 driver. The means agree within 1 ps with the reference registers
 that sign-off's timing check picks nearest each clock's mean on the same
-database (4.470 and 2.084 ns at ss, 1.684 and 0.797 ns at ff), and those give
+database (4.470 and 2.087 ns at ss, 1.684 and 0.798 ns at ff), and those give
 the tt figures.
 
 For the chip's clock tree this means that the down-converter's output
@@ -281,7 +282,7 @@ last decimator drives its output unregistered.
      - asynchronous, at most one core period (13.02 ns) of wire, no hold check
      - at most 40 ns, no hold check
 
-Run 21's final database leaves this much of each budget unused at the port
+Run 21b's final database leaves this much of each budget unused at the port
 registers, in ns (``make clock-insertion``: the worst path from each input
 group and to each output group, ``func``, each corner with its own extraction
 in a session of its own):
@@ -291,7 +292,7 @@ ports                                  setup slack, ss   hold slack, ff
 =====================================  ================  ================
 samples                                1.470             0.125
 ``res_ready``                          0.446             0.163
-APB inputs                             1.077             0.247
+APB inputs                             1.076             0.248
 ``scan_in`` (``func``)                 1.339             0.111
 every output                           5.034 or more     0.318 or more
 =====================================  ================  ================
@@ -304,7 +305,7 @@ The block's timing assumes that every input is driven by a
 sky130_fd_sc_hd__buf_4, that ``clk`` and ``pclk`` are driven by a
 sky130_fd_sc_hd__clkbuf_8, and that every output sees 20 fF, about 150 um of
 wire and one buffer input. The port registers lie within 0.15 ns of their
-clock's mean arrival at ss in run 21 (sign-off's ``clocks`` check allows
+clock's mean arrival at ss in run 21b (sign-off's ``clocks`` check allows
 0.5 ns for ``clk`` and 0.6 ns for ``pclk``).
 
 The APB slave decides every access in its setup phase and never reads
@@ -359,7 +360,7 @@ chain  flops  lockup latch   order of domains                     wire (mm)
 
 The lockup latch adds no shift cycle, so a full load takes 1,811 cycles,
 72.4 us at 25 MHz. The scan shift simulation passed a pattern through all eight
-chains of run 21's final netlist in exactly that many cycles, and it fails on
+chains of run 21b's final netlist in exactly that many cycles, and it fails on
 a chain cut one flop short. The chain order changes with every placement, so
 the test patterns must come from the closing run's netlist.
 
@@ -370,7 +371,7 @@ Views
 ``build/flow/views``, running the flow up to it first. The abstract and the
 Liberty views are also committed in ``views/``, where ``make handoff-views``
 copies them, and sign-off compares the committed files with each new build.
-The committed views are run 21's. The GDS, the netlists and the SPEF are not
+The committed views are run 21b's. The GDS, the netlists and the SPEF are not
 committed, since make rebuilds them.
 
 .. list-table::
@@ -417,7 +418,7 @@ committed, since make rebuilds them.
 The chip times both modes, because its scan chains run through the block's
 scan ports, so there is a Liberty view for each. In ``func`` the test inputs
 are held at 0, and in ``shift`` at 1, where the resets reach the registers
-through the test bypass. The two differ only in the reset arcs on run 21's
+through the test bypass. The two differ only in the reset arcs on run 21b's
 database.
 
 Each Liberty view is written in a session that loads its corner alone. With
@@ -458,7 +459,7 @@ among the own checks of ``make signoff``.
    * - view
      - read by
      - compared with the final database
-     - run 21
+     - run 21b
    * - abstract
      - OpenROAD
      - size; every pin's name, direction and shapes; each pin on the die edge;
@@ -498,7 +499,7 @@ same ports and times that with propagated clocks. Setup and hold must agree
 within 1 ps, since the view writes them as scalars to 0.01 ps. Clock-to-output
 must agree within 10 ps. The view adds the chip's load to its pin capacitance,
 which is the block's own wire to the port (1.2 to 2 fF), and that shows as up
-to 7 ps at ss on run 21's database. A load counted twice (74 ps or more) or the
+to 7 ps at ss on run 21b's database. A load counted twice (74 ps or more) or the
 slow corner's arcs in a fast view fails by far.
 
 Estimates
@@ -510,5 +511,5 @@ out of a macro is therefore an estimate, and so are the block's power, its IR
 drop and the currents above. No port path passes through a macro, so the
 port budgets, the insertion delays and the Liberty views' port arcs do not
 rest on the SRAM views. The Liberty views model the ports only; the block's
-internal setup, hold and slew are sign-off's, which run 21 passed at every
+internal setup, hold and slew are sign-off's, which run 21b passed at every
 corner on the SRAMs' typical views.
