@@ -42,6 +42,12 @@ database was open on one SRAM output 0.75 fF over its capacitance limit, which
 the ECO stage's violator report had not listed; the stage now checks every
 SRAM output net on its own (run 21b).
 
+The release run (`signoff run signoff/ogallala_evm.toml --release`, at commit
+73d6560 on the same final database; runs/run21/release.txt) gave SIGNOFF
+PASS: 31 checks passed, the record among them (every figure within 2% of
+runs/signoff.csv), with frozen, levels and faults not applicable. This
+README's commit is tagged v1.0.
+
 The one requirement target still missed is the RC correlation between the
 global-route estimate and the extraction: 73.7% of the nets over 100 um lie
 within 15%, against 90%, and the met1 and met2 medians over all nets are
@@ -53,7 +59,7 @@ value per layer, so it needs a SPEF rewrite step in the global-route stage
 that is not written). The estimate's error is absorbed by the derived stage
 margins, and no endpoint that met its margin fails extracted. It stays in
 signoff/pending, and because of it the block is not signed off against its
-requirements in full.
+requirements in full, although the sign-off command passes.
 
 CI (`.ci/run`, empty HOME) passed at commit e562cd0 (465 s); the commits
 after it change the ECO stage, documents, records and views, which CI does
