@@ -2,7 +2,7 @@
 Flow library
 ============
 
-Our flow is a small library of Tcl stages for Yosys and OpenROAD in
+The flow is a small library of Tcl stages for Yosys and OpenROAD in
 ``flow/lib``, driven by make, and every block keeps its own settings in a
 folder of its own, ``flow/<block>``. Ogallala-EVM is the first block, so its
 folder is ``flow/ogallala_evm``. The stages are the same for every block. What
@@ -120,7 +120,7 @@ them on its own routed database:
    table into ``build/flow/reports/layer_rc.tcl``.
 3. ``make layer-rc-table`` copies the corrected table into
    ``flow/<block>/layer_rc.tcl``. Every stage from placement then runs again,
-   because their stamps include the table. We repeat steps 2 and 3 until the
+   because their stamps include the table. Steps 2 and 3 repeat until the
    corrected table stays within about 1% of the one in use.
 4. ``make stage-margins`` times the final database on its extraction as
    sign-off does (``scripts/stage_margins.tcl``) and compares every endpoint

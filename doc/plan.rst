@@ -1006,7 +1006,7 @@ disabled arcs.
 Implementation flow
 ===================
 
-The flow is our own Tcl for Yosys and OpenROAD, in a small library
+The flow is the project's own Tcl for Yosys and OpenROAD, in a small library
 (``flow/lib``) with the block's settings, floorplan, scan, clock and ECO files
 and its layer RC table in ``flow/ogallala_evm``, driven by make. Every stage
 reads the database of the stage before it from ``build/flow`` and writes its
@@ -1161,7 +1161,7 @@ database, DEF and netlist that the GDS, the views and sign-off read.
 
 ``make signoff`` builds the views and then runs ``signoff run
 signoff/ogallala_evm.toml`` on the final database and GDS, which also compares
-the committed abstract and Liberty views with the new ones. While it runs, our
+the committed abstract and Liberty views with the new ones. While it runs, the project's
 own checks (``make own-checks``) read the same database: the scan shift
 simulation through every chain, the four-state check, the floorplan check, the
 feed-point table against the final DEF, the RC correlation, the stage margins,
@@ -1276,7 +1276,7 @@ path kept its start. The others lost less, at worst 1.191, 0.893 and
 
 Only the data part sets a margin. Placement and the clock tree estimate data
 wires alike, from placement, and lose the same, so they share one margin. For
-them we take the 1st percentile, 0.75 ns, because the global-route stage still
+them the margin is the 1st percentile, 0.75 ns, because the global-route stage still
 repairs what they leave: in run 11 it took the endpoints failing on its guides
 from 957 (-1.170 ns) to 89 (-0.345 ns). Their worst data-path loss is one path,
 ``res_ready`` into ``u_results.res_valid``, which the global-route hold repair
@@ -1407,7 +1407,7 @@ each side.
 The spread of arrival over the flip-flops sets the skew that a path between
 two of them can meet. The balancing holds the clusters to 0.2 ns of the mean,
 and what remains is the wire inside clusters and the H-tree's own imbalance.
-We hold it to 0.9 ns at the slow corner, 7% of the period, and 0.35 ns at the
+The plan holds it to 0.9 ns at the slow corner, 7% of the period, and 0.35 ns at the
 fast corner, where the hold repair covers it. The SRAM clock pins are held to
 a window from 0.3 ns before to 1.0 ns after the flip-flops' mean. A macro
 clocked late only moves time from its read data to its address and write
