@@ -30,6 +30,8 @@ CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
 FLOW_SDC := constraints/func.sdc
 # The block's layer RC table scales the kit's per-layer R and C in every stage that estimates parasitics.
 LAYER_RC_TABLE := $(wildcard $(BLOCK_DIR)/layer_rc.tcl)
+# Its guide capacitance table sets the global-route stage's estimate.
+GUIDE_RC_TABLE := $(wildcard $(BLOCK_DIR)/guide_rc.tcl)
 
 .PHONY: layer-rc-table records clock-insertion all kit synth floorplan scan global scan-stitch check-scan check-scan-bad place cts guides groute route eco check-eco-routes-bad final check-xcheck check-xcheck-bad views handoff-views check-views check-views-bad check-power-sources check-power-sources-bad extract rc-correlation check-rc-bad stage-margins check-margins-bad check-scan-domains check-scan-domains-bad signoff own-checks check-scan-final check-floorplan-final ci ci-model ci-signoff ci-early ci-place unit check-floorplan check-floorplan-bad clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -55,7 +57,7 @@ $(eval $(call stamp,scan_stitch,flow/lib/scan_stitch.tcl $(BLOCK_DIR)/scan.tcl $
 $(eval $(call stamp,place,flow/lib/place.tcl flow/lib/endpoint_slack.tcl $(LAYER_RC_TABLE) $(STAGE_COMMON) $(FLOW_SDC),threads|sdc|place_[a-z_]+|max_fanout|split_[a-z]+|ideal_clock_transition|route_adjustment))
 $(eval $(call stamp,cts,flow/lib/clock_tree.tcl flow/lib/clock_balance.tcl flow/lib/clock_report.tcl flow/lib/endpoint_slack.tcl $(LAYER_RC_TABLE) $(BLOCK_DIR)/clock.tcl $(STAGE_COMMON) $(FLOW_SDC),threads|sdc|cts_[a-z_]+|hold_margin))
 $(eval $(call stamp,guides,flow/lib/global_route_guides.tcl flow/lib/clock_report.tcl $(LAYER_RC_TABLE) $(STAGE_COMMON) $(FLOW_SDC),threads|sdc|groute_adjustment))
-$(eval $(call stamp,groute,flow/lib/global_route.tcl flow/lib/endpoint_slack.tcl flow/lib/clock_report.tcl $(LAYER_RC_TABLE) $(STAGE_COMMON) $(FLOW_SDC),threads|sdc|route_[a-z_]+|groute_adjustment|hold_margin|antenna_[a-z_]+))
+$(eval $(call stamp,groute,flow/lib/global_route.tcl flow/lib/groute_estimate.tcl flow/lib/endpoint_slack.tcl flow/lib/clock_report.tcl $(LAYER_RC_TABLE) $(GUIDE_RC_TABLE) $(STAGE_COMMON) $(FLOW_SDC),threads|sdc|route_[a-z_]+|groute_adjustment|hold_margin|antenna_[a-z_]+))
 $(eval $(call stamp,droute,flow/lib/detail_route.tcl flow/lib/route_wires.tcl $(STAGE_COMMON),route_threads|antenna_[a-z_]+))
 $(eval $(call stamp,eco,flow/lib/eco.tcl $(BLOCK_DIR)/eco.tcl flow/lib/unrouted.tcl flow/lib/rcx.tcl scripts/extract.tcl flow/lib/route_wires.tcl $(LAYER_RC_TABLE) $(STAGE_COMMON) $(FLOW_SDC),threads|sdc|route_threads|eco_[a-z_]+|antenna_[a-z_]+))
 $(eval $(call stamp,final,flow/lib/final.tcl flow/lib/gds.py $(STAGE_COMMON) $(FLOW_SDC),threads|sdc|fill_[a-z_]+))
@@ -355,17 +357,23 @@ $(FLOW_DIR)/6_final_min.spef: $(FLOW_DIR)/6_final.odb $(STAMPS)/extract.sha1
 # make layer-rc-table then takes the corrected table into the block's settings; every stage from
 # placement on runs again after that. (Written in place, the table made the own checks that follow
 # rebuild the flow from placement in run 10.)
-# estimate_parasitics writes one SPEF per corner, named after it.
+# estimate_parasitics writes one SPEF per corner, named after it. The global-route stage keeps OpenROAD's
+# own estimate as the plain SPEF, on which the layer factors are fitted, and the guide features, on which
+# the guide capacitance table is fitted.
 GROUTE_SPEF := $(FLOW_DIR)/5_2_groute_ss_100C_1v60.spef
+PLAIN_SPEF := $(FLOW_DIR)/5_2_groute_plain_ss_100C_1v60.spef
 RC_INPUTS = DB=$(FLOW_DIR)/6_final.odb SPEF=$(FLOW_DIR)/6_final.spef
 rc-correlation: $(FLOW_DIR)/5_2_groute.odb $(FLOW_DIR)/6_final.spef
 	@cp $(BLOCK_DIR)/layer_rc.tcl $(FLOW_DIR)/reports/layer_rc.tcl
-	@$(RC_INPUTS) GROUTE_SPEF=$(GROUTE_SPEF) LAYER_RC=$(FLOW_DIR)/reports/layer_rc.tcl \
+	@cp $(BLOCK_DIR)/guide_rc.tcl $(FLOW_DIR)/reports/guide_rc.tcl
+	@$(RC_INPUTS) GROUTE_SPEF=$(GROUTE_SPEF) PLAIN_SPEF=$(PLAIN_SPEF) LAYER_RC=$(FLOW_DIR)/reports/layer_rc.tcl \
+		GUIDE_NETS=$(FLOW_DIR)/reports/groute_nets.txt GUIDE_RC=$(FLOW_DIR)/reports/guide_rc.tcl \
 		$(OPENROAD) -log $(FLOW_DIR)/logs/rc_correlation.log scripts/rc_correlation.tcl > /dev/null; \
 	status=$$?; grep -E "^(PASS|MISS|FAIL|rc_correlation)" $(FLOW_DIR)/logs/rc_correlation.log; exit $$status
 
-layer-rc-table: $(FLOW_DIR)/reports/layer_rc.tcl
-	cp $< $(BLOCK_DIR)/layer_rc.tcl
+layer-rc-table: $(FLOW_DIR)/reports/layer_rc.tcl $(FLOW_DIR)/reports/guide_rc.tcl
+	cp $(FLOW_DIR)/reports/layer_rc.tcl $(BLOCK_DIR)/layer_rc.tcl
+	cp $(FLOW_DIR)/reports/guide_rc.tcl $(BLOCK_DIR)/guide_rc.tcl
 
 check-rc-bad: $(FLOW_DIR)/5_2_groute.odb $(FLOW_DIR)/6_final.spef
 	@rm -rf $(FLOW_DIR)/rc_bad && mkdir -p $(FLOW_DIR)/rc_bad

@@ -60,6 +60,12 @@ ones after it again.
      - the block's layer RC table, a factor per layer on the kit setup's R and
        C. It is generated (see below) and absent on a block's first run, when
        the kit setup's values stand alone.
+   * - ``guide_rc.tcl``
+     - global route
+     - the block's guide capacitance table: per layer a capacitance per micron
+       of guide and its growth with track occupancy, a term per pin, and a
+       pin-span estimate for short nets. It is generated (see below), and
+       without it the global-route stage keeps OpenROAD's estimate.
 
 Outside ``flow``, a block brings its constraints per
 mode (``constraints/``), ``design.json`` for the RTL file list and its sign-off
@@ -117,11 +123,15 @@ them on its own routed database:
    more of its routed length. The figures are the median ratio per layer on
    met1 to met4, which must lie within 5%, and the share of nets over 100 um
    within 15%, which must be at least 90%. The script writes a corrected
-   table into ``build/flow/reports/layer_rc.tcl``.
-3. ``make layer-rc-table`` copies the corrected table into
-   ``flow/<block>/layer_rc.tcl``. Every stage from placement then runs again,
-   because their stamps include the table. Steps 2 and 3 repeat until the
-   corrected table stays within about 1% of the one in use.
+   table into ``build/flow/reports/layer_rc.tcl``, fitted on OpenROAD's own
+   global-route estimate, and a guide capacitance table into
+   ``build/flow/reports/guide_rc.tcl``, fitted on the guide features that the
+   global-route stage wrote (``build/flow/reports/groute_nets.txt``).
+3. ``make layer-rc-table`` copies both into ``flow/<block>/``. Every stage
+   from placement then runs again after a new layer table, and the
+   global-route stage on after a new guide table, because their stamps
+   include them. Steps 2 and 3 repeat until the corrected tables stay within
+   about 1% of the ones in use.
 4. ``make stage-margins`` times the final database on its extraction as
    sign-off does (``scripts/stage_margins.tcl``) and compares every endpoint
    with its slack at global route. It fails on every endpoint that met the
@@ -162,10 +172,13 @@ cannot read, so a record is never written from part of its inputs.
      - the kit's R and C per layer, the block's factors and the resulting
        values; the correlation measured with that table in place (median
        ratio and net count per layer, share of long nets within 15%); how far
-       the corrected table lies from the one in use
+       the corrected table lies from the one in use; the guide capacitance
+       table in use and as refitted
      - ``build/flow/kit/layer_rc.tcl``, ``flow/<block>/layer_rc.tcl``,
+       ``flow/<block>/guide_rc.tcl``,
        ``build/flow/logs/rc_correlation.log``,
-       ``build/flow/reports/layer_rc.tcl``
+       ``build/flow/reports/layer_rc.tcl``,
+       ``build/flow/reports/guide_rc.tcl``
    * - ``stage_margins.txt``
      - each stage's setup margin and the hold margins, with how many
        endpoints met each margin at global route and how many of those fail

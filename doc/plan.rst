@@ -1358,6 +1358,34 @@ from run 11's, fitted on its nets over 100 um (runs/README.rst, rc2), and
 run 11's correlation is kept with the flow library records (Flow library, Flow
 library records).
 
+A per-layer value cannot meet the target on this block. With exact routed
+lengths it leaves only 83% of the long nets within 15%, because extraction
+gives a wire between 0.15 and 0.23 fF/um depending on how many neighbours it
+has, and the gcell centres set the length of every net shorter than a gcell
+or two. The global-route stage therefore brings each net to the block's guide
+capacitance table, ``flow/ogallala_evm/guide_rc.tcl``
+(``flow/lib/groute_estimate.tcl``). From the guides it takes each net's length
+on met1 to met4 (a guide's extent along the layer's direction less one gcell)
+and the track occupancy of the gcells under it (nets whose guides cover the
+gcell, over the tracks that cross it). Per layer the table gives a capacitance
+per micron and its growth with occupancy, plus a term per pin. A net with
+less than two and a half gcells of guide length takes its pins' span in x
+and y instead. OpenROAD's estimate is written as SPEF, every capacitance of a
+net is scaled to the table's figure, and the SPEF is read back for each
+corner. The half pin stubs that OpenROAD lumps on pin nodes but leaves out of
+the SPEF are put back on those nodes first, so the SPEF read back unscaled
+times exactly as the estimate did. The stage repairs on these parasitics and
+writes its reports and endpoint slacks from them. The resizer estimates the
+nets that it changes with the layer RC table, so every net is scaled again
+before the reports. OpenROAD's own estimate is kept beside the scaled SPEF,
+and the layer factors are fitted on it, since placement, the clock tree and
+the resizer use them. ``make rc-correlation`` also fits the guide table by
+least squares on the relative error (the per-layer terms on nets over 100 um,
+the pin-span terms on the short nets), from the features that the
+global-route stage writes, and ``make layer-rc-table`` takes both tables. The
+committed guide table was fitted on run 21's guides and extraction
+(runs/README.rst, rc5).
+
 Clock tree
 ----------
 

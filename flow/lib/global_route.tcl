@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 open_stage $flow_dir/5_2_guides.odb
 source flow/lib/endpoint_slack.tcl
 source flow/lib/clock_report.tcl
+source flow/lib/groute_estimate.tcl
 set_placement_padding -masters $kit(tie_cell) -left 1 -right 1
 set reports $flow_dir/reports
 foreach {layer adjustment} $flow(groute_adjustment) {
@@ -14,6 +15,18 @@ puts "global route: start [clock format [clock seconds] -format %H:%M:%S]"
 # The guides come from flow/lib/global_route_guides.tcl, which routes the clock trunk nets first.
 # This session reads them from the database.
 
+# global-route parasitics, from the block's guide capacitance table where it has one
+proc groute_parasitics {spef_base {feature_report ""}} {
+    global block_dir
+    set table $block_dir/guide_rc.tcl
+    if {![file exists $table]} {
+        estimate_parasitics -global_routing -spef_file $spef_base.spef
+        return
+    }
+    uplevel #0 [list source $table]
+    estimate_guide_parasitics $spef_base $feature_report
+}
+
 # port budgets from the mean arrival on the guides' parasitics
 # The SDC counts the port budgets from the register nearest the mean clock arrival, which it chooses
 # when it is read. Read only before any parasitics, as in run 11, it chose a clk register 0.10 ns away
@@ -21,7 +34,8 @@ puts "global route: start [clock format [clock seconds] -format %H:%M:%S]"
 # are estimated again because the timer keeps the nets that it reduced for that choice.
 estimate_parasitics -global_routing
 read_sdc $flow(sdc)
-estimate_parasitics -global_routing
+groute_parasitics $flow_dir/5_2_repair
+file delete {*}[glob -nocomplain $flow_dir/5_2_repair_*.spef]
 
 # repair on global-route parasitics
 report_clock_slack $reports/groute_slack_before.txt
@@ -55,7 +69,9 @@ check_placement -verbose
 puts "global route: antennas [clock format [clock seconds] -format %H:%M:%S]"
 
 # reports
-estimate_parasitics -global_routing -spef_file $flow_dir/5_2_groute.spef
+# The repair estimated the nets that it changed with the layer RC table alone, so every net is
+# estimated again.
+groute_parasitics $flow_dir/5_2_groute $reports/groute_nets.txt
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
     -digits 3 > $reports/groute_paths.txt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 3 > $reports/groute_hold_paths.txt
