@@ -186,15 +186,17 @@ cannot read, so a record is never written from part of its inputs.
      - ``flow/<block>/setup.tcl``, ``flow/<block>/eco.tcl``,
        ``build/flow/reports/stage_margins.txt``
 
-The committed records come from run 21b (run 21 at commit 8a3bc20, a fresh
-clone and an empty build folder, through the ECO stage of commit 9407f0b),
-whose build used the layer RC table in use (capacitance
-factors 1.277, 1.155, 1.625 and 1.614 on met1 to met4, run 11's refit on its
-nets over 100 um; block plan, Layer RC table). On run 21's nets the medians of
-met3 and met4 lie within 2%, and those of met1 and met2 miss (1.479 and 1.589),
-since they are set by nets under 10 um that a table fitted to long nets cannot
-also meet; 73.7% of 13,654 nets over 100 um lie within 15%, against 90%. The
-RC correlation therefore stays open in the block's pending list. No endpoint
+The committed records come from run 22 (a clone with an empty build folder,
+commit e1cde08 through the clock tree and de98d09 from global route on). Its
+build used the layer RC table in use (capacitance factors 1.277, 1.155, 1.625
+and 1.614 on met1 to met4, run 11's refit on its nets over 100 um) and the
+guide capacitance table fitted on run 21's guides and extraction (block plan,
+Layer RC table). On run 22's nets the global-route estimate meets the RC
+correlation target: medians of 0.985, 0.992, 0.995 and 0.991 on met1 to met4,
+and 93.5% of 13,638 nets over 100 um within 15%. The guide table refitted on
+run 22 lies within 3% of the one in use. The layer factors refitted on
+OpenROAD's own estimate still lie up to 11.8% from the ones in use, which only
+placement, the clock tree and the resizer's own estimates read. No endpoint
 that met its stage's margin fails extracted.
 
 Stage margins

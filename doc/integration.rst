@@ -11,13 +11,12 @@ copies share nothing but the supply grid. The ports, registers and result words 
 (Ogallala-EVM interface), and the floorplan, budgets and flow are derived in
 the block plan (Ogallala-EVM block plan).
 
-The figures here come from run 21b unless another run is named: run 21
-(commit 8a3bc20 in a fresh clone and an empty build folder) through detailed
-routing, then the ECO stage of commit 9407f0b, the final stage and the views,
-with ``make signoff`` at commit 27fd03a. Sign-off passed slack in both modes
-at every corner (worst setup +0.111 ns at ss, worst hold +0.052 ns at ff),
-clocks, electrical, DRC, LVS and the rest; what the block's pending list still
-holds is in the README (State).
+The figures here come from run 22 unless another run is named: every stage
+in a clone with an empty build folder (commit e1cde08 through the clock tree,
+de98d09 from global route on), with ``make signoff`` at commit 63ae243.
+Sign-off passed slack in both modes at every corner (worst setup +0.128 ns at
+ss, worst hold +0.054 ns at ff), clocks, electrical, DRC, LVS and the rest,
+and every own check of the block passed.
 
 Outline and placement
 =====================
@@ -169,12 +168,12 @@ of the two over all registers, which is what the port budgets count from.
 clock  corner  early mean  late mean   mean        registers, earliest to
                                                    latest
 =====  ======  ==========  ==========  ==========  =========================
-clk    ss      4.246       4.693       4.470       3.886 to 5.014
+clk    ss      4.257       4.705       4.481       3.903 to 5.068
 clk    tt      -           -           2.538       -
-clk    ff      1.600       1.768       1.684       1.418 to 1.849
-pclk   ss      1.983       2.192       2.088       1.942 to 2.232
+clk    ff      1.603       1.772       1.688       1.424 to 1.851
+pclk   ss      1.988       2.197       2.092       1.944 to 2.229
 pclk   tt      -           -           1.193       -
-pclk   ff      0.759       0.839       0.799       0.744 to 0.855
+pclk   ff      0.761       0.841       0.801       0.746 to 0.854
 =====  ======  ==========  ==========  ==========  =========================
 
 All figures are in ns. The port registers lie close to their clock's mean:
@@ -182,15 +181,15 @@ All figures are in ns. The port registers lie close to their clock's mean:
 =======================  ==========================  ==========================
 port registers           mean at ss                  mean at ff
 =======================  ==========================  ==========================
-samples (34)             4.371, 0.099 before the     1.650, 0.034 before the
+samples (34)             4.377, 0.103 before the     1.651, 0.037 before the
                          ``clk`` mean                ``clk`` mean
-``res_ready`` (66) and    4.462, 0.008 before         1.683, 0.001 before
+``res_ready`` (66) and    4.473, 0.008 before         1.687, 0.001 before
 results (58)
-APB inputs (492)         2.085                       0.798
-APB outputs (34)         2.102                       0.803
+APB inputs (492)         2.091                       0.800
+APB outputs (34)         2.107                       0.806
 =======================  ==========================  ==========================
 
-The ss and ff figures come from run 21b's final database through
+The ss and ff figures come from run 22's final database through
 ``scripts/clock_insertion.tcl`` (``make clock-insertion``), with the max-RC
 extraction at ss and the min-RC one at ff, each corner in an OpenROAD session of
 its own, in ``func`` with propagated clocks. They include 0.03 ns (ss) and
@@ -209,8 +208,8 @@ about 1.7 ns before. The ``clk`` tree is 34% of the core period deep at ss. A
 chip tree that balances it at one corner leaves the difference between the
 block's scaling and its own as skew at the other, and that skew comes out of
 the port budgets below. The clock-tree stage's own estimate on placement
-parasitics (run 21, ``reports/cts_clocks.txt``) gave a mean of 4.731 ns at ss
-and 1.730 ns at ff for ``clk``, against late means of 4.693 and 1.768 ns
+parasitics (runs 21 and 22, ``reports/cts_clocks.txt``) gave a mean of 4.731 ns at ss
+and 1.730 ns at ff for ``clk``, against late means of 4.705 and 1.772 ns
 extracted, so the extracted figures above are the ones to use.
 
 The Liberty views time each port from its clock pin with this insertion
@@ -282,7 +281,7 @@ last decimator drives its output unregistered.
      - asynchronous, at most one core period (13.02 ns) of wire, no hold check
      - at most 40 ns, no hold check
 
-Run 21b's final database leaves this much of each budget unused at the port
+Run 22's final database leaves this much of each budget unused at the port
 registers, in ns (``make clock-insertion``: the worst path from each input
 group and to each output group, ``func``, each corner with its own extraction
 in a session of its own):
@@ -290,11 +289,11 @@ in a session of its own):
 =====================================  ================  ================
 ports                                  setup slack, ss   hold slack, ff
 =====================================  ================  ================
-samples                                1.470             0.125
-``res_ready``                          0.446             0.163
-APB inputs                             1.076             0.248
-``scan_in`` (``func``)                 1.339             0.111
-every output                           5.034 or more     0.318 or more
+samples                                1.464             0.153
+``res_ready``                          0.443             0.161
+APB inputs                             0.975             0.233
+``scan_in`` (``func``)                 1.342             0.136
+every output                           5.005 or more     0.317 or more
 =====================================  ================  ================
 
 ``res_ready`` has the least left at ss, under half a nanosecond, so the chip
@@ -305,7 +304,7 @@ The block's timing assumes that every input is driven by a
 sky130_fd_sc_hd__buf_4, that ``clk`` and ``pclk`` are driven by a
 sky130_fd_sc_hd__clkbuf_8, and that every output sees 20 fF, about 150 um of
 wire and one buffer input. The port registers lie within 0.15 ns of their
-clock's mean arrival at ss in run 21b (sign-off's ``clocks`` check allows
+clock's mean arrival at ss in run 22 (sign-off's ``clocks`` check allows
 0.5 ns for ``clk`` and 0.6 ns for ``pclk``).
 
 The APB slave decides every access in its setup phase and never reads
@@ -343,7 +342,8 @@ by placement. All 14,481 flip-flops are scanned. A chain that holds ``pclk``
 flops takes them first and passes to the ``clk`` flops through a lockup
 latch (sky130_fd_sc_hd__dlxtn_1, named ``scan_lockup_<chain>_0``), which holds
 the data for half a period so that the skew between the two trees cannot
-cause a hold miss. No chain ends on a synchronizer's first stage. In run 21:
+cause a hold miss. No chain ends on a synchronizer's first stage. In runs 21
+and 22, whose placements stitched the same chains:
 
 =====  =====  =============  ===================================  ============
 chain  flops  lockup latch   order of domains                     wire (mm)
@@ -360,7 +360,7 @@ chain  flops  lockup latch   order of domains                     wire (mm)
 
 The lockup latch adds no shift cycle, so a full load takes 1,811 cycles,
 72.4 us at 25 MHz. The scan shift simulation passed a pattern through all eight
-chains of run 21b's final netlist in exactly that many cycles, and it fails on
+chains of run 22's final netlist in exactly that many cycles, and it fails on
 a chain cut one flop short. The chain order changes with every placement, so
 the test patterns must come from the closing run's netlist.
 
@@ -371,7 +371,7 @@ Views
 ``build/flow/views``, running the flow up to it first. The abstract and the
 Liberty views are also committed in ``views/``, where ``make handoff-views``
 copies them, and sign-off compares the committed files with each new build.
-The committed views are run 21b's. The GDS, the netlists and the SPEF are not
+The committed views are run 22's. The GDS, the netlists and the SPEF are not
 committed, since make rebuilds them.
 
 .. list-table::
@@ -418,7 +418,7 @@ committed, since make rebuilds them.
 The chip times both modes, because its scan chains run through the block's
 scan ports, so there is a Liberty view for each. In ``func`` the test inputs
 are held at 0, and in ``shift`` at 1, where the resets reach the registers
-through the test bypass. The two differ only in the reset arcs on run 21b's
+through the test bypass. The two differ only in the reset arcs on run 22's
 database.
 
 Each Liberty view is written in a session that loads its corner alone. With
@@ -459,7 +459,7 @@ among the own checks of ``make signoff``.
    * - view
      - read by
      - compared with the final database
-     - run 21b
+     - run 22
    * - abstract
      - OpenROAD
      - size; every pin's name, direction and shapes; each pin on the die edge;
@@ -473,12 +473,12 @@ among the own checks of ``make signoff``.
        against each clock, with the flat timing of the database at the same
        corner, its SPEF and the mode's constraints (no derates)
      - 380 arcs in each of the six views; setup and hold within 0.01 ps,
-       clock-to-output within 6.9 ps at ss, 3.7 ps at tt and 2.6 ps at ff
+       clock-to-output within 6.9 ps at ss, 3.6 ps at tt and 2.5 ps at ff
    * - netlist, SPEF
      - OpenSTA
      - links; every cell with a signal pin in the same number; every name in
        each corner's SPEF found, and every driver with a load annotated
-     - 127,043 instances; 1,241 drivers without a load, none unannotated
+     - 126,974 instances; 1,241 drivers without a load, none unannotated
    * - netlist without scan
      - OpenSTA
      - links with the block's ports and no scan flop
@@ -488,7 +488,7 @@ among the own checks of ``make signoff``.
      - one top cell, the die as its extent, a label inside every signal
        port's shape, and the placed cells of each master in the same number,
        each with a layout
-     - 655,013 cells of 244 masters, 205 labels
+     - 655,307 cells of 244 masters, 205 labels
 
 The Liberty check runs the same procedure on both sides. Each input gets an
 input delay of 0 from one clock at a time, and each output an output delay,
@@ -499,7 +499,7 @@ same ports and times that with propagated clocks. Setup and hold must agree
 within 1 ps, since the view writes them as scalars to 0.01 ps. Clock-to-output
 must agree within 10 ps. The view adds the chip's load to its pin capacitance,
 which is the block's own wire to the port (1.2 to 2 fF), and that shows as up
-to 7 ps at ss on run 21b's database. A load counted twice (74 ps or more) or the
+to 7 ps at ss on run 22's database. A load counted twice (74 ps or more) or the
 slow corner's arcs in a fast view fails by far.
 
 Estimates
@@ -511,5 +511,5 @@ out of a macro is therefore an estimate, and so are the block's power, its IR
 drop and the currents above. No port path passes through a macro, so the
 port budgets, the insertion delays and the Liberty views' port arcs do not
 rest on the SRAM views. The Liberty views model the ports only; the block's
-internal setup, hold and slew are sign-off's, which run 21b passed at every
+internal setup, hold and slew are sign-off's, which run 22 passed at every
 corner on the SRAMs' typical views.

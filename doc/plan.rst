@@ -1300,6 +1300,14 @@ route. That loss exceeds the 0.3 ns route margin by 0.053 ns, so an endpoint on
 such a path with between 0.3 and 0.353 ns at global route could still fail
 extracted; the stage-margin check would show it, and none did in run 21.
 
+Run 22 estimates global route from the guide capacitance table (Layer RC
+table), which is no longer pessimistic on short nets. Over its 838 endpoints
+under 1.0 ns the change from global route to extracted has a median of
++0.047 ns, a 1st percentile of -0.193 ns and a worst of -0.263 ns, and the
+worst data-path part is -0.289 ns, within the 0.3 ns margin. Again no endpoint
+that met a stage's margin fails extracted. The margins were kept, since the
+data loss that sets the route margin hardly changed.
+
 The clock part is left out, because a margin is the wrong fix for it: it comes
 from clock arrivals that the stage could not see. Repairing data paths against
 them would only move slack between paths. In run 11 it has three causes:
