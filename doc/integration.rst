@@ -111,8 +111,8 @@ drop up to the strap ends within whatever remains of its budget.
 
    * - rail
      - share of the block
-     - static drop, run 21b
-     - current, run 21b
+     - static drop, run 22
+     - current, run 22
    * - ``VPWR``
      - 3%, 54 mV at 1.80 V
      - 0.50% (8.98 mV), 148 feed points
@@ -124,8 +124,9 @@ drop up to the strap ends within whatever remains of its budget.
      - 92.9 mA, 46.4 mA to the west and 46.5 mA to the east, at most
        2.67 mA at one strap end
 
-These come from sign-off's ``ir`` check at the typical corner (1.80 V). The
-power is 167.3 mW, with the activity of the sustained workload bench run
+These come from sign-off's ``ir`` check at the typical corner (1.80 V), in
+the release run on run 22's final database, and equal run 21b's. The
+power is 167.2 mW, with the activity of the sustained workload bench run
 (``test=workload``) at 76.8 MHz and 50 MHz. It includes 66.8 mW for the SRAMs,
 of which 60 mW are the 6 mW added per macro. The worst drop lies in the middle
 of the block, under a clock buffer at (1,741.1, 971.0) um. The currents per edge are the sums, over the straps, of the
@@ -194,10 +195,11 @@ The ss and ff figures come from run 22's final database through
 extraction at ss and the min-RC one at ff, each corner in an OpenROAD session of
 its own, in ``func`` with propagated clocks. They include 0.03 ns (ss) and
 0.01 ns (ff) from the pin to the root buffer's input, with the assumed
-clkbuf_8 driver. The means agree within 1 ps with the reference registers
-that sign-off's timing check picks nearest each clock's mean on the same
-database (4.470 and 2.087 ns at ss, 1.684 and 0.798 ns at ff), and those give
-the tt figures.
+clkbuf_8 driver. On run 21b's database the means agreed within 1 ps with the
+reference registers that sign-off's timing check picks nearest each clock's
+mean (4.470 and 2.087 ns at ss, 1.684 and 0.798 ns at ff), and those gave the
+tt figures, which were not measured again on run 22. Its ss and ff means lie
+within 12 ps of run 21b's.
 
 For the chip's clock tree this means that the down-converter's output
 registers, the capture-memory controller's input registers and the APB

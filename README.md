@@ -9,9 +9,9 @@ with a 1,024-point radix-4 FFT, then equalizes, slices and measures it. The
 block (`ogallala_evm`) runs its core at 76.8 MHz (13.02 ns) with ten SRAM
 macros, and has an APB3 slave on its own 50 MHz clock.
 
-![routed ogallala_evm, run 21b](runs/run21/placement.png)
+![routed ogallala_evm, run 22](runs/run22/placement.png)
 
-The picture is run 21b's ECO database before fill (cell and macro outlines):
+The picture is run 22's ECO database before fill (cell and macro outlines):
 the eight symbol-buffer SRAMs in two rows, the channel and accumulator
 memories in the north-east and south-east corners, the logic in the middle
 band, and the tap columns.
@@ -26,46 +26,44 @@ The ACLR unit's channel sums failed setup after layout in runs 12 and 15, and
 commit 231e088 selects each channel's term as it is registered and takes the
 start bin's clear after the adder, with the same results bit for bit.
 
-The figures below come from run 21b unless named: run 21 is commit 8a3bc20 in
-a fresh clone and an empty build folder, every stage through detailed routing;
-its routed database then went through the ECO stage of commit 9407f0b (run
-21b), the final stage and the views, and `make signoff` ran at commit 27fd03a
-with those views committed (runs/README.rst, Run 21; runs/run21). `make
-signoff` gave SIGNOFF PASS: 30 checks passed, slack in both modes at every
-corner (worst setup +0.111 ns at ss, worst hold +0.052 ns at ff), electrical,
-clocks, DRC, LVS, routing, antenna, equivalence, RTL match, gatesim, power and
-IR among them, and runs/signoff.csv is its record (commit 73d6560). Every own
-check passed but the RC correlation: scan shift, four-state, floorplan, IR
-feed points, stage margins, the view read-back and the scan chain domains,
-each also failing on its bad case. The first sign-off run on run 21's own ECO
-database was open on one SRAM output 0.75 fF over its capacitance limit, which
-the ECO stage's violator report had not listed; the stage now checks every
-SRAM output net on its own (run 21b).
+The figures below come from run 22 unless named. Run 22 was built in a
+clone with an empty build folder: placement and the clock tree at commit
+e1cde08, then every stage from global route on at commit de98d09, which
+estimates global route from the guide capacitance table (the stamps show no
+earlier stage's inputs changed). Its views were committed (63ae243) and `make
+signoff` ran at that commit (runs/README.rst, Run 22; runs/run22). It gave
+SIGNOFF PASS: 30 checks passed, slack in both modes at every corner (worst
+setup +0.128 ns at ss, worst hold +0.054 ns at ff), electrical, clocks, DRC,
+LVS, routing, antenna, equivalence, RTL match, gatesim, power and IR among
+them, and runs/signoff.csv is its record (commit 517a95c). Every own check
+passed, each also failing on its bad case: scan shift, four-state,
+floorplan, IR feed points, RC correlation, stage margins, the view read-back
+and the scan chain domains. Every target of the requirements is met (the cell
+count is an estimate, which synthesis exceeds; see below), and signoff/pending
+is empty and removed.
+
+The RC correlation was the last target to close. A per-layer table could not
+meet it (runs/README.rst, rc1 to rc4): in run 21 only 73.7% of the nets over
+100 um lay within 15% and the met1 and met2 medians were 1.479 and 1.589. The
+global-route stage now brings each net to a table fitted on this block's
+extraction, with a capacitance per micron of guide that grows with the track
+occupancy along it and a pin-span estimate for short nets (rc5). In run 22,
+the first run routed on it, the medians are 0.985, 0.992, 0.995 and 0.991 on
+met1 to met4, and 93.5% of 13,638 long nets lie within 15%.
 
 The release run (`signoff run signoff/ogallala_evm.toml --release`, at commit
-73d6560 on the same final database; runs/run21/release.txt) gave SIGNOFF
-PASS: 31 checks passed, the record among them (every figure within 2% of
-runs/signoff.csv), with frozen, levels and faults not applicable. This
-README's commit is tagged v1.0.
+517a95c on run 22's final database; runs/run22/release.txt) gave SIGNOFF
+PASS: 31 checks passed, the record among them (16 of 16 items against
+runs/signoff.csv), with frozen, levels and faults not
+applicable. This README's commit is tagged v1.1. Release 1.0 (tag v1.0, run
+21b) was signed off by the command with the RC correlation target still
+missed; release 1.1 meets every target as well.
 
-The one requirement target still missed is the RC correlation between the
-global-route estimate and the extraction: 73.7% of the nets over 100 um lie
-within 15%, against 90%, and the met1 and met2 medians over all nets are
-1.479 and 1.589. Three different attempts have not closed it (runs/README.rst,
-rc1 to rc4): a per-layer table fitted on long nets (in use), finer gcells (the
-global router here has no gcell size command), and capacitance scaled by track
-occupancy (89.6% when fitted on run 11's guides, but `set_layer_rc` takes one
-value per layer, so it needs a SPEF rewrite step in the global-route stage
-that is not written). The estimate's error is absorbed by the derived stage
-margins, and no endpoint that met its margin fails extracted. It stays in
-signoff/pending, and because of it the block is not signed off against its
-requirements in full, although the sign-off command passes.
+`.ci/run` with an empty HOME passed at commit de98d09 on this machine; the
+commits after it change documents, records, views and the sign-off record,
+which CI does not build.
 
-CI (`.ci/run`, empty HOME) passed at commit e562cd0 (465 s); the commits
-after it change the ECO stage, documents, records and views, which CI does
-not build.
-
-| target | specification | measured (run 21b unless named) | state |
+| target | specification | measured (run 22 unless named) | state |
 |---|---|---|---|
 | function, bit-exact against the model | all bench runs pass | 11 of 11 bench runs pass on the current RTL, and on the synthesized and final netlists (gatesim, 22 of 22) | closed |
 | coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 98.9% lines, 97.8% branches; 28 of 30 and 16 of 20 caught | closed |
@@ -73,22 +71,22 @@ not build.
 | back-end budget (the plan's schedule) | 1,400 cycles on a reference symbol | 1,397 on the current RTL (back-end unit bench) | closed |
 | size | about 38,000 cells (estimate); sign-off allows 1.5 x 76,000 | 113,591 synthesized cells at `TWIDDLE_MULTIPLIERS` = 1; size check passes | estimate exceeded, see below |
 | placed timing | func WNS no worse than -0.65 ns (5% of the period), ideal clocks | 0.000 ns, no failing endpoint | closed |
-| core clock, func, ss 1.60 V 100 C, 5% OCV, 0.4 ns | WNS 0 at sign-off, extracted | sign-off slack passes in both modes at every corner; worst setup +0.111 ns at ss (run 11: -0.669 ns on 101) | closed |
-| hold, every corner, 50 ps | no violation | sign-off passes; worst hold +0.052 ns at ff (run 11: -0.005 ns on 3) | closed |
-| electrical | Liberty's and the SDC's limits | sign-off electrical passes, 19 of 19 items (run 21's own ECO database: one SRAM output at 28.31 fF against 27.56; run 11: 3,862 slew pins) | closed |
+| core clock, func, ss 1.60 V 100 C, 5% OCV, 0.4 ns | WNS 0 at sign-off, extracted | sign-off slack passes in both modes at every corner; worst setup +0.128 ns at ss (run 11: -0.669 ns on 101) | closed |
+| hold, every corner, 50 ps | no violation | sign-off passes; worst hold +0.054 ns at ff (run 11: -0.005 ns on 3) | closed |
+| electrical | Liberty's and the SDC's limits | sign-off electrical passes, 19 of 19 items (run 21's ECO database before the per-net SRAM output check: one SRAM output at 28.31 fF against 27.56; run 11: 3,862 slew pins) | closed |
 | clock tree | port registers within 0.5 ns of the mean; clock slew at most 150 ps at tt; the plan's insertion and spread targets | sign-off clocks passes; 4.731 ns insertion and 0.437 ns flip-flop spread at ss (targets 5.0 and 0.9), 1.730 and 0.166 ns at ff (2.0 and 0.35); port registers within 0.15 ns of the mean at ss | closed |
 | equivalence, RTL match, crossings, structure, placement, macros, grid, power, parasitics, corners, constraints (sdc, constrained, exceptions) | sign-off checks | pass | closed |
 | antennas | no violation | none | closed |
 | outline | 1.6:1, 45% starting utilization, fixed at RTL freeze | die 3,336 x 2,085 um, 44.9%, from the frozen netlist | closed |
 | pin edges, macro rows, keep-outs, eight chains | the plan's floorplan | the floorplan check passes on the final database, and fails on its bad case | closed |
 | scan shift through every chain | flush pattern in and out of all eight | passes on the final netlist (chains of 1,810 and 1,811 flops), and fails on its broken chain | closed |
-| static IR drop | 3% per rail, 6 mW per SRAM, fed at the met5 strap ends | 0.50% on VPWR and VGND (8.98 mV) at 167.3 mW (estimate: typical-only SRAM views) | closed |
-| RC correlation | median within 5% on met1-met4; 90% of long nets within 15% | 73.7% of 13,654 long nets within 15%; medians 1.479, 1.589, 1.017, 0.999 over all nets (met1 and met2 set by nets under 10 um), 0.926, 0.899, 0.986, 0.992 over long nets; best of three attempts: run 12, 73.0% | open (three attempts) |
-| stage margins | no endpoint that meets its global-route margin fails extracted | none fails extracted (margins 0.75, 0.75, 0.3 ns; worst global-route to extracted data loss 0.353 ns) | closed |
+| static IR drop | 3% per rail, 6 mW per SRAM, fed at the met5 strap ends | 0.50% on VPWR and VGND (8.98 mV) at 167.2 mW (estimate: typical-only SRAM views) | closed |
+| RC correlation | median within 5% on met1-met4; 90% of long nets within 15% | medians 0.985, 0.992, 0.995, 0.991; 93.5% of 13,638 nets over 100 um within 15% (run 21 with the layer table alone: 1.479, 1.589, 1.017, 0.999 and 73.7%) | closed |
+| stage margins | no endpoint that meets its global-route margin fails extracted | none fails extracted (margins 0.75, 0.75, 0.3 ns; worst global-route to extracted data loss 0.289 ns, run 21: 0.353 ns) | closed |
 | routing | no DRC marker, open or short | none | closed |
 | LVS | every pin and port on its net | passes (SRAMs as the kit's black boxes) | closed |
 | DRC | the kit's deck finds nothing | passes (the SRAMs as the kit's black boxes; density not checked) | closed |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from run 21's final database (Liberty for func and shift at ss, tt and ff, each in a session of its own) and each read back by the tool that takes it (`make check-views`): the six Liberty views match the flat port timing within 0.01 ps (setup, hold) and 6.9 ps (clock-to-output); the LEF and Liberty views are committed in views/ | made |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from run 22's final database (Liberty for func and shift at ss, tt and ff, each in a session of its own) and each read back by the tool that takes it (`make check-views`): the six Liberty views match the flat port timing within 0.01 ps (setup, hold) and 6.9 ps (clock-to-output); the LEF and Liberty views are committed in views/ | made |
 
 The block is one flat level, so no flat-timing script across levels is needed.
 
@@ -123,7 +121,7 @@ time cut elsewhere first.
 | `model/` | the bit-exact reference model (Python, NumPy) and its checks |
 | `tests/cases/` | generated stimulus and expected result words, and the bad inputs of the own checks; `tests/unit/` unit benches |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | the flow library: `flow/lib` stage scripts, `flow/ogallala_evm` block settings, floorplan, scan, clock and ECO files and the layer RC table, `flow/records` the flow library records |
+| `flow/` | the flow library: `flow/lib` stage scripts, `flow/ogallala_evm` block settings, floorplan, scan, clock and ECO files, the layer RC table and the guide capacitance table, `flow/records` the flow library records |
 | `scripts/` | the project's own checks (floorplan, scan shift, scan chain domains, four-state, RC correlation, stage margins, IR feed points, view read-back), extraction and table generators |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | plan (the specification, with floorplan, timing budgets and flow), interface, integration notes, design review |
@@ -149,10 +147,10 @@ database and on a deliberately bad one. It took 12 minutes on 15 idle cores and
 35 with a detailed route beside it. `.ci/run` installs what this uses and calls it.
 
 Other targets: `make unit` runs the unit benches; `make place`, `cts`, `guides`,
-`groute`, `route`, `eco` and `final` run the flow to each stage (in run 21 on
-15 cores: placement 32 minutes, detailed routing 60 on 12 threads with its
-antenna rounds, the ECO stage 31 for one round; the whole flow about 2.5 hours
-and `make signoff` about 45 minutes more);
+`groute`, `route`, `eco` and `final` run the flow to each stage (in run 22 on
+15 cores: placement 33 minutes, global route 7, detailed routing 64 on 12
+threads with its antenna rounds, the ECO stage 35 for one round; the whole
+flow about 2.5 hours and `make signoff` about 45 minutes more);
 `make final` builds the GDS, and `make views` the hand-off views (GDS, abstract
 LEF, Liberty per mode and corner, SPEF per corner, netlists with and without
 scan, SDC per mode) from the final database; `make handoff-views` copies the
