@@ -33,7 +33,7 @@ LAYER_RC_TABLE := $(wildcard $(BLOCK_DIR)/layer_rc.tcl)
 # Its guide capacitance table sets the global-route stage's estimate.
 GUIDE_RC_TABLE := $(wildcard $(BLOCK_DIR)/guide_rc.tcl)
 
-.PHONY: layer-rc-table records clock-insertion all kit synth floorplan scan global scan-stitch check-scan check-scan-bad place cts guides groute route eco check-eco-routes-bad final check-xcheck check-xcheck-bad views handoff-views check-views check-views-bad check-power-sources check-power-sources-bad extract rc-correlation check-rc-bad stage-margins check-margins-bad check-scan-domains check-scan-domains-bad signoff own-checks check-scan-final check-floorplan-final ci ci-model ci-signoff ci-early ci-place unit check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: layer-rc-table records clock-insertion all kit synth floorplan scan global scan-stitch check-scan check-scan-bad place cts guides groute route eco check-eco-routes-bad final check-xcheck check-xcheck-bad views handoff-views check-views check-views-bad check-power-sources check-power-sources-bad extract rc-correlation check-rc-bad stage-margins check-margins-bad check-scan-domains check-scan-domains-bad signoff own-checks check-scan-final check-floorplan-final ci ci-model ci-signoff ci-early ci-place unit check-floorplan check-floorplan-bad check-repeat check-repeat-bad compare-builds clean-flow FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -54,8 +54,8 @@ $(eval $(call stamp,floorplan,flow/lib/floorplan.tcl $(BLOCK_DIR)/floorplan.tcl 
 $(eval $(call stamp,scan,flow/lib/scan.tcl $(STAGE_COMMON),threads))
 $(eval $(call stamp,global,flow/lib/global_place.tcl $(STAGE_COMMON),threads|place_density))
 $(eval $(call stamp,scan_stitch,flow/lib/scan_stitch.tcl $(BLOCK_DIR)/scan.tcl $(STAGE_COMMON),threads))
-$(eval $(call stamp,place,flow/lib/place.tcl flow/lib/endpoint_slack.tcl $(LAYER_RC_TABLE) $(STAGE_COMMON) $(FLOW_SDC),threads|sdc|place_[a-z_]+|max_fanout|split_[a-z]+|ideal_clock_transition|route_adjustment))
-$(eval $(call stamp,cts,flow/lib/clock_tree.tcl flow/lib/clock_balance.tcl flow/lib/clock_report.tcl flow/lib/endpoint_slack.tcl $(LAYER_RC_TABLE) $(BLOCK_DIR)/clock.tcl $(STAGE_COMMON) $(FLOW_SDC),threads|sdc|cts_[a-z_]+|hold_margin))
+$(eval $(call stamp,place,flow/lib/place.tcl flow/lib/mirror.tcl flow/lib/endpoint_slack.tcl $(LAYER_RC_TABLE) $(STAGE_COMMON) $(FLOW_SDC),threads|sdc|place_[a-z_]+|max_fanout|split_[a-z]+|ideal_clock_transition|route_adjustment))
+$(eval $(call stamp,cts,flow/lib/clock_tree.tcl flow/lib/mirror.tcl flow/lib/clock_balance.tcl flow/lib/clock_report.tcl flow/lib/endpoint_slack.tcl $(LAYER_RC_TABLE) $(BLOCK_DIR)/clock.tcl $(STAGE_COMMON) $(FLOW_SDC),threads|sdc|cts_[a-z_]+|hold_margin))
 $(eval $(call stamp,guides,flow/lib/global_route_guides.tcl flow/lib/clock_report.tcl $(LAYER_RC_TABLE) $(STAGE_COMMON) $(FLOW_SDC),threads|sdc|groute_adjustment))
 $(eval $(call stamp,groute,flow/lib/global_route.tcl flow/lib/groute_estimate.tcl flow/lib/endpoint_slack.tcl flow/lib/clock_report.tcl $(LAYER_RC_TABLE) $(GUIDE_RC_TABLE) $(STAGE_COMMON) $(FLOW_SDC),threads|sdc|route_[a-z_]+|groute_adjustment|hold_margin|antenna_[a-z_]+))
 $(eval $(call stamp,droute,flow/lib/detail_route.tcl flow/lib/route_wires.tcl $(STAGE_COMMON),route_threads|antenna_[a-z_]+))
@@ -486,6 +486,8 @@ ci: ci-model ci-signoff ci-place ci-early
 	$(MAKE) check-floorplan-bad
 	$(MAKE) check-scan-domains SCAN_STAGE=4_1_scan
 	$(MAKE) check-scan-domains-bad
+	$(MAKE) check-repeat
+	$(MAKE) check-repeat-bad
 
 # unit benches against the model (the front end's includes the seven-edge latency test and its failing
 # case); the back end's ends with its cycle-budget check of 1,400 cycles
@@ -540,5 +542,32 @@ check-floorplan-bad: $(FLOW_DIR)/4_1_global.odb
 	@grep -q "^MISS  buffer_a orientations" $(FLOW_DIR)/logs/check_floorplan_bad.log
 	@echo "check-floorplan-bad: the check failed on the flipped bank, as it must"
 
+# A stage run again from the same input must write the same database. CI repeats global placement, the
+# first threaded stage; the check is shown failing on an input with one SRAM moved by a site.
+REPEAT_WORK := build/repeat
+REPEAT_SCRIPT ?= flow/lib/global_place.tcl
+REPEAT_INPUT ?= 3_scan.odb
+REPEAT_OUTPUT ?= 4_1_global.odb
+check-repeat: $(FLOW_DIR)/$(REPEAT_OUTPUT)
+	scripts/check_repeat.sh $(REPEAT_SCRIPT) $(REPEAT_INPUT) $(REPEAT_OUTPUT) $(REPEAT_WORK)/$(basename $(REPEAT_OUTPUT))
+
+check-repeat-bad: $(FLOW_DIR)/4_1_global.odb
+	@mkdir -p $(REPEAT_WORK)
+	DB=$(FLOW_DIR)/3_scan.odb OUT=$(REPEAT_WORK)/3_scan_moved.odb $(OPENROAD) tests/cases/repeat_bad/move_macro.tcl \
+		> $(REPEAT_WORK)/move_macro.log 2>&1 || (tail -n 20 $(REPEAT_WORK)/move_macro.log; exit 1)
+	@grep "^moved " $(REPEAT_WORK)/move_macro.log
+	@if scripts/check_repeat.sh flow/lib/global_place.tcl 3_scan.odb 4_1_global.odb $(REPEAT_WORK)/global_bad \
+		$(REPEAT_WORK)/3_scan_moved.odb > $(REPEAT_WORK)/global_bad.txt; then \
+		echo "check-repeat-bad: the check passed a database placed from a different input"; exit 1; \
+	fi
+	@cat $(REPEAT_WORK)/global_bad.txt
+	@grep -q "^check-repeat: FAIL, 4_1_global.odb written again .* differs" $(REPEAT_WORK)/global_bad.txt
+	@echo "check-repeat-bad: the check failed on the moved SRAM, as it must"
+
+# every stage's database and the views of this build against another build folder (OTHER=...)
+compare-builds:
+	scripts/compare_builds.sh $(FLOW_DIR) $(OTHER)/flow build/compare
+
 clean-flow:
 	rm -rf $(FLOW_DIR)
+

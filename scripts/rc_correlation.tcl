@@ -133,12 +133,12 @@ if {![dict size $lengths]} { fail "no routed signal net in $::env(DB)" }
 # ratios
 # Each net counts for a layer that holds 70% or more of its routed length.
 set compared 0
-set unmatched 0
+set unmatched {}
 set long_nets 0
 set long_within 0
 foreach {net by_layer} $lengths {
     if {![dict exists $groute $net] || ![dict exists $extracted $net]} {
-        incr unmatched
+        lappend unmatched $net
         continue
     }
     lassign [dict get $groute $net] groute_cap groute_res
@@ -169,12 +169,35 @@ foreach {net by_layer} $lengths {
             }
             if {$groute_res > 0.0 && $extracted_res > 0.0} {
                 lappend resistance_ratios($layer) [expr {$groute_res / $extracted_res}]
+                if {$total > 100.0} {
+                    lappend long_resistance($layer) [expr {$groute_res / $extracted_res}]
+                }
             }
         }
     }
 }
 if {!$compared} { fail "no net is in both SPEFs and the database" }
-puts [format "rc_correlation: %d nets compared, %d routed nets missing from a SPEF" $compared $unmatched]
+puts [format "rc_correlation: %d nets compared, %d routed nets missing from a SPEF" $compared [llength $unmatched]]
+# A routed net that a SPEF lacks is named with the SPEF and the cell that drives it: a net that the ECO
+# stage or the antenna repair created after global route has no global-route entry.
+foreach net $unmatched {
+    set missing {}
+    if {![dict exists $groute $net]} { lappend missing "global-route" }
+    if {![dict exists $extracted $net]} { lappend missing "extracted" }
+    set driver "no driver"
+    set db_net [$block findNet $net]
+    if {$db_net ne "NULL"} {
+        foreach iterm [$db_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver "driven by [[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName])"
+            }
+        }
+        foreach bterm [$db_net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { set driver "driven by port [$bterm getName]" }
+        }
+    }
+    puts "rc_correlation: missing from the [join $missing { and }] SPEF: $net, $driver"
+}
 
 # figures
 set misses 0
@@ -199,6 +222,14 @@ foreach layer $layers {
     }
 }
 puts "rc_correlation: median capacitance ratio of nets over 100 um: [join $long_medians {, }]"
+set long_resistance_medians {}
+foreach layer $layers {
+    if {[info exists long_resistance($layer)]} {
+        lappend long_resistance_medians [format "%s %.3f over %d" $layer [median $long_resistance($layer)] \
+            [llength $long_resistance($layer)]]
+    }
+}
+puts "rc_correlation: median resistance ratio of nets over 100 um: [join $long_resistance_medians {, }]"
 if {!$long_nets} {
     puts "MISS  no routed net is longer than 100 um"
     incr misses

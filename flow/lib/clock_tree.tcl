@@ -1,5 +1,6 @@
 # Clock-tree stage: tree, port budgets from the mean arrival, setup and hold repair to the stage margin
 source flow/lib/open.tcl
+source flow/lib/mirror.tcl
 open_stage $flow_dir/4_place.odb
 source $block_dir/clock.tcl
 source flow/lib/clock_balance.tcl
@@ -142,7 +143,8 @@ set_dont_use $kit(dont_use)
 puts "clock tree: hold repaired [clock format [clock seconds] -format %H:%M:%S]"
 
 detailed_placement
-optimize_mirroring
+# optimize_mirroring is not repeatable (flow/lib/mirror.tcl)
+mirror_cells
 check_placement -verbose
 estimate_parasitics -placement
 

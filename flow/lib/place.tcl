@@ -1,6 +1,7 @@
 # Placement stage: repair to the stage's setup margin, then detailed placement
 source flow/lib/open.tcl
 source flow/lib/endpoint_slack.tcl
+source flow/lib/mirror.tcl
 open_stage $flow_dir/4_1_scan.odb
 set_placement_padding -masters $kit(tie_cell) -left 1 -right 1
 
@@ -106,7 +107,8 @@ repair_timing -setup -setup_margin $flow(place_setup_margin) -repair_tns 100
 
 # detailed placement
 detailed_placement
-optimize_mirroring
+# optimize_mirroring is not repeatable (flow/lib/mirror.tcl)
+mirror_cells
 check_placement -verbose
 estimate_parasitics -placement
 

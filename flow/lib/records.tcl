@@ -133,8 +133,23 @@ foreach layer $layers {
 if {![regexp {\n(PASS|MISS)  nets over 100 um: ([0-9.]+)% of (\d+) within 15%, 90% needed} $correlation -> long_verdict long_share long_count]} {
     fail "$correlation_file has no figure for nets over 100 um"
 }
-if {![regexp {rc_correlation: (\d+) nets compared} $correlation -> compared]} {
+if {![regexp {rc_correlation: (\d+) nets compared, (\d+) routed nets missing} $correlation -> compared missing_count]} {
     fail "$correlation_file does not say how many nets it compared"
+}
+set missing_nets [regexp -all -inline -line {^rc_correlation: missing from the .*$} $correlation]
+if {[llength $missing_nets] != $missing_count} {
+    fail "$correlation_file counts $missing_count missing nets but names [llength $missing_nets]"
+}
+foreach {kind quantity} {capacitance long_c resistance long_r} {
+    if {![regexp "rc_correlation: median $kind ratio of nets over 100 um: (\[^\n\]*)" $correlation -> text]} {
+        fail "$correlation_file has no median $kind ratio of nets over 100 um"
+    }
+    foreach layer $layers {
+        if {![regexp "$layer (\\S+) over (\\d+)" $text -> value count]} {
+            fail "$correlation_file has no median $kind ratio of $layer nets over 100 um"
+        }
+        set ${quantity}($layer) [list $value $count]
+    }
 }
 
 set lines [header "Layer RC table of [file tail $block_dir] ($block_rc_file)" \
@@ -156,12 +171,24 @@ foreach layer $layers {
     set largest_change [expr {max($largest_change, $change)}]
 }
 lappend lines "" "Correlation of global-route with extracted wire capacitance, this table in place ($compared nets):" ""
-lappend lines [format "%-6s %14s %8s %18s %9s" layer "median C ratio" nets "median R ratio" "0.95-1.05"]
+lappend lines [format "%-6s %10s %8s %10s %9s   %10s %10s %8s" layer "C ratio" nets "R ratio" "0.95-1.05" \
+    "C >100um" "R >100um" "nets"]
+set resistance_spread 0.0
 foreach layer $layers {
     lassign $median($layer) verdict ratio count resistance
-    lappend lines [format "%-6s %14s %8s %18s %9s" $layer $ratio $count $resistance [string tolower $verdict]]
+    lassign $long_c($layer) long_ratio long_count_layer
+    lassign $long_r($layer) long_resistance
+    lappend lines [format "%-6s %10s %8s %10s %9s   %10s %10s %8s" $layer $ratio $count $resistance \
+        [string tolower $verdict] $long_ratio $long_resistance $long_count_layer]
+    set resistance_spread [expr {max($resistance_spread, abs($long_resistance - 1.0))}]
 }
+lappend lines "" "The ratios are medians of global-route over extracted figures, over nets that lie 70% or more on the" \
+    "layer, all of them and those over 100 um. Resistance stays at the rules' value in every estimate."
 lappend lines "" "Nets over 100 um within 15%: $long_share% of $long_count, 90% needed ([string tolower $long_verdict])"
+lappend lines "" "Routed nets that a SPEF lacks ($missing_count), with the cell that drives each:"
+foreach line $missing_nets {
+    lappend lines "    [string range $line [string length {rc_correlation: }] end]"
+}
 lappend lines "" "The corrected table that this correlation wrote ($corrected_file) has capacitance factors" \
     "[join [lmap layer $layers { lindex $corrected($layer) 1 }] {, }] on met1 to met4, at most\
     [format %.1f [expr {100.0 * $largest_change}]]% from the table in use."
