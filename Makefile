@@ -488,6 +488,7 @@ ci: ci-model ci-signoff ci-place ci-early
 	$(MAKE) check-scan-domains-bad
 	$(MAKE) check-repeat
 	$(MAKE) check-repeat-bad
+	$(MAKE) ci-eco1
 
 # unit benches against the model (the front end's includes the seven-edge latency test and its failing
 # case); the back end's ends with its cycle-budget check of 1,400 cycles
@@ -571,3 +572,4 @@ compare-builds:
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
+include eco/eco1/eco.mk

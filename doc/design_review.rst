@@ -358,3 +358,215 @@ These changed the architecture or the floorplan after the plan was fixed.
      - ACLR unit bench (``dp_tb_aclr``, 4 passes, bit-exact) and the whole
        bench in CI; run 19 has no failing endpoint at global route. Partial:
        no sign-off run has taken this RTL yet.
+
+Revision 0x0E7A0101
+===================
+
+The ECO 1 plan was worked through against the frozen RTL before its patch was
+written, and each row gives a case that the plan gets wrong or leaves open,
+with the fix or the reason to keep the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 30 32
+
+   * - id
+     - case
+     - fix or decision
+     - covered by
+   * - E1
+     - Serious. The data pass holds a write from the first clk cycle of the
+       data state (data cycle 0) to the accumulator's done pulse in data cycle
+       947, the same on every symbol. A write whose request reaches the core
+       in data cycle 0 is granted in cycle 948, or 949 when an earlier
+       measurement's dump reads in 948. Its transfer then lasts 626 pclk
+       cycles from the setup phase (12.52 us), against 9 for a free access
+       and about 240 for a channel access in the estimate pass. One more
+       behind an earlier dump, two more when the write follows another memory
+       access and one for each synchronizer that resolves late give 631
+       (12.62 us). Every other access on the APB port waits behind it, a
+       ``STATUS`` poll included, and an ``APPLY`` behind it can miss the
+       capture start it was meant for. A time-out in the interconnect that
+       ends the transfer early leaves ``memory_busy`` high, so the slave
+       decides no new access and later raises ``apb_pready`` in whatever
+       transfer is then on the bus. A register read then returns
+       ``memory_reply`` and a register write is dropped, both without
+       ``apb_pslverr``. The plan puts off the exact bound until the patch
+       exists, and the integration notes (Port budgets) refer to the
+       interface for wait bounds that it does not give.
+     - The ECO 1 plan states the bound now, because the bench is written from
+       the specification ahead of the patch. The interface gives it for
+       revision 0x0E7A0101 (an accumulator write waits at most 949 clk cycles
+       for a data pass and completes within 631 pclk cycles, whatever
+       ``res_ready`` does, and a channel access keeps its estimate-pass
+       bound). It adds that a burst of writes waits at most once per data
+       pass, 948 of every 5,480 clk cycles. The integration notes require any
+       APB time-out to exceed 631 pclk cycles and a ``presetn`` after any
+       transfer that a time-out has ended. The 360-cycle bound in the block
+       plan (Back-end passes) is marked as revision 0x0E7A0100's.
+     - ``test=acc_wait,case=longest`` (a write to word 17 whose request
+       reaches the core in data cycle 0 of a reference symbol at comb spacing
+       3, offset 0, with a ``STATUS`` read and an ``APPLY`` queued behind it,
+       failing above 631 pclk cycles). ``test=acc_wait,case=burst`` (512
+       back-to-back writes that meet at least one data pass, failing if more
+       than one write per pass is held or a word does not read back).
+   * - E2
+     - Serious. On a measurement's last symbol the last write-back is
+       requested in data cycle 946 and the done pulse comes in 947. A held
+       write is granted in 948, while the back end enters its record state
+       only in 948 and starts the dump a cycle later, so the dump reads word 0
+       in cycle 949 at the earliest and word w no earlier than 949 + 4w. The
+       held write therefore always lands first, and the dump reports the
+       written value in place of the measurement's sum. The plan says that the
+       dump keeps revision 0x0E7A0100's outcome and takes port 0 ahead of
+       APB, yet there such a write could be summed, lost or reported. A write
+       that reaches the core after the pass is served in the dump's free
+       cycles, so its order against the dump's read of its word is free. One
+       to word 0 reaching the core in cycle 949 lands after that read, and
+       one to word 10 lands before it.
+     - No change to the design. Holding a write until the dump has read its
+       word would make the wait depend on ``res_ready``, which R12 rules out.
+       The interface's row for APB access and the dump says that a write held
+       through a measurement's last data pass lands before the dump, and that
+       a later write lands before or after the dump's read of its word (the
+       order is free). Software that needs the measurement's sums writes no
+       accumulator word below 300 while ``STATUS`` shows a measurement or a
+       dump running. The plan's sentence on the dump is corrected.
+     - ``test=acc_wait,case=dump`` (a write to word 17 held through a
+       measurement's last data pass, so dump word 17 must carry the written
+       value, and a write to word 0 issued once the dump has begun, so dump
+       word 0 must carry the sum).
+   * - E3
+     - Minor. The interface says that an APB access waits for the end of the
+       estimate pass and then takes effect, but only channel accesses do
+       (``chan_apb`` has the ``estimate_busy`` term and ``acc_apb`` has not).
+       At comb spacing 3, offset 0, the estimate pass starts in cycle 120 and
+       the data state in cycle 450, while ``estimate_busy`` is still high. An
+       accumulator write reaching the core in cycle 300 takes effect at once,
+       and one in cycle 451 takes effect in cycle 1,398, long after the
+       estimate pass. Read beside the new row, the interface would add both
+       passes to an accumulator write's wait (about 1,300 clk cycles).
+     - The interface's row for the estimate pass names the channel memory. The
+       accumulator row says that accumulator accesses never wait for the
+       estimate pass, so that a write in its last cycles waits for the data
+       pass instead.
+     - ``test=acc_wait,case=estimate`` (on a reference symbol, accumulator
+       writes reaching the core in cycles 300 and 451, which must complete in
+       the free-access time and after the done pulse, and a channel write in
+       the estimate pass, which must complete after that pass).
+   * - E4
+     - Minor. A write to word 40 is held from data cycle 100, and ``presetn``
+       is low for three pclk cycles from data cycle 200. The core keeps the
+       request and grants it in cycle 948, after the APB side has left reset.
+       A read of word 40 issued as the slave leaves its reset synchronizer is
+       sent at once, but the core takes it only once the held write has been
+       served (``take`` needs ``dst_valid`` low). It completes about 490 pclk
+       cycles after the release, and up to the bound of E1 in general, where
+       the interface says it completes normally after five pclk edges. The
+       plan says that the APB side realigns to the crossing, while in the RTL
+       it sends at once and the core queues the new request.
+     - No change to the design. The interface's row for ``presetn`` alone
+       adds that a memory write taken by the core before the reset still takes
+       effect, at the end of the data pass if it waits there. The row for the
+       first cycle after a reset adds that a memory access then waits for such
+       a write, up to the bound of E1, while register accesses do not. The
+       plan's sentence is reworded to match.
+     - ``test=acc_wait,case=apb_reset`` (the case above, with a ``STATUS``
+       read in the first cycle after the release, which must complete after
+       five edges, followed by the read of word 40, which must return the
+       written value, and word 40 written exactly once).
+   * - E5
+     - Minor. With a write to word 40 held, ``rst_n`` falls in data cycle
+       400. The core enters reset at the third clk edge, which clears the
+       taken request (``dst_valid``), and the slave answers with
+       ``apb_pslverr`` about five pclk cycles after the fall, once it sees
+       ``core_ready`` low. The write has no effect unless the pass ended in
+       those three clk cycles, as the plan says. A write now stays in the core
+       for up to 948 clk cycles instead of a few, so this becomes the usual
+       outcome of a core reset during accumulator writes, and no run covers
+       it (R9's run has a read in flight).
+     - None to the design or the interface, whose row for ``rst_n`` alone
+       already says that a memory access in flight returns ``apb_pslverr``
+       and may have taken effect. Software rewrites the word after
+       ``STATUS`` stops showing the core in reset if it needs it, although a
+       measurement's first symbol writes every word below 300 anyway (T1).
+     - ``test=acc_wait,case=core_reset`` (the case above with ``rst_n`` low
+       for three clk cycles, word 40 unchanged, then a write to word 40 in the
+       first cycle in which ``STATUS`` no longer shows the core in reset,
+       which must complete normally and read back).
+   * - E6
+     - Minor. The plan says both that the done pulse ends the pass and that a
+       held write is granted in the first cycle after the pass ends, so a
+       request reaching the core in data cycle 947 may be granted in 947 or
+       948. Both are safe, because the last write-back was requested in 946,
+       but the bound and the order against the dump depend on the choice. On
+       a measurement's last symbol, writes to word 0 that reach the core in
+       cycles 947, 948 and 949 are granted in 948, 948 and 950, because the
+       dump's read of word 0 takes cycle 949 ahead of APB. Dump word 0 then
+       shows the written value, the written value and the sum.
+     - The plan states that the hold covers data cycles 0 to 947, the done
+       pulse included, so that a held write is granted in cycle 948 at the
+       earliest. Software is told that a write reaching the core after the
+       pass is served at once and lands after the pass's last write-back.
+     - Back-end unit bench (``be_tb_backend``) driving ``mem_req`` into
+       cycles 947, 948 and 949 of a measurement's last symbol and checking
+       the grant cycles and dump word 0 as above.
+       ``test=acc_wait,case=after_pass`` (writes stepped one pclk cycle at a
+       time across the done pulse, each read back afterwards).
+   * - E7
+     - Minor. The plan's premise, that software has no safe moment to clear
+       accumulator words while the grid runs, does not hold. A symbol outside
+       a measurement neither reads nor writes the accumulator memory
+       (``acc_en`` stays low), so in revision 0x0E7A0100 a write outside a
+       measurement was never lost. A measurement's first symbol writes every
+       word below 300 without reading it (T1), so no clearing is needed
+       before a measurement. Under the plan such writes still wait up to 948
+       clk cycles in every symbol period of 5,480 (17%) while the grid runs,
+       for no gain.
+     - The hold stays on every data pass. Limiting it to measurement symbols
+       would leave the bound that software and integration must allow for
+       unchanged and add a case to verify. The plan's premise is corrected,
+       since what the ECO fixes is the outcome of a write during a
+       measurement. Software is told that a write outside a measurement takes
+       effect and stays until a measurement's first symbol writes the word,
+       and that it may wait up to the bound while the grid runs but never
+       while the grid is stopped.
+     - ``test=acc_wait,case=outside`` (writes to words 0, 150 and 299 during
+       data passes of symbols outside a measurement, read back afterwards,
+       then the same with the grid stopped, failing if any of these waits
+       longer than a free access).
+   * - E8
+     - Minor. The back-end unit bench's APB agent writes accumulator words 300
+       to 511 at random and fails an access that waits more than 8 clk
+       cycles in the data state, or 380 while ``estimate_busy`` is high. Under
+       the plan such a write waits up to 951 cycles from ``mem_req`` to
+       ``mem_ack``, and one made in the data state's first cycles is counted
+       as an estimate-pass access, so the bench fails on the first write that
+       meets a data pass. The plan names only the top-level bench among the
+       files that the patch touches.
+     - The patch includes the unit bench, which classes an accumulator write
+       by the hold instead of by the back end's state and bounds it at 956
+       cycles (the 948-cycle hold added to the 8 that the bench allows a free
+       access). Reads and channel accesses keep their bounds of 8 and 380.
+     - Back-end unit bench (``be_tb_backend``) with the patch and the new
+       bound, in ``make unit``.
+   * - E9
+     - Minor. The slave decides no access while ``memory_busy`` is high, so no
+       APB read can wait beside a held write, and the dump (E2) is the only
+       reader beside one. Reads are still granted in free cycles during a
+       pass, though, so a read-modify-write by software can still drop a
+       symbol's error. On a data symbol after a measurement's first, the pass
+       reads word 40 in data cycle 164 and writes it back in 169. A software
+       read of word 40 granted in cycle 100 returns the sum before this
+       symbol, and the write of that value plus a change is held to cycle
+       948, where it replaces the symbol's sum.
+     - No change. APB has no atomic read-modify-write, and holding reads as
+       well would only move the window to a later pass. The interface keeps
+       its row for an APB read and a pass (the word before or after the pass's
+       write) and adds that a read after a held write returns the written
+       value. Software changes accumulator words during a measurement only by
+       plain writes.
+     - ``test=acc_wait,case=read_beside`` (the read and write above on a
+       measurement's last symbol, with dump word 40 checked against the model,
+       and a read issued right after a held write, which must return the
+       written value).

@@ -63,7 +63,7 @@ start and back-end fields travel with each symbol from its capture start.
 ============  =================  =======  ==========  ======================================================================
 offset        name               access   reset       fields
 ============  =================  =======  ==========  ======================================================================
-0x000         ``ID``             R        0x0E7A0100  block identity and revision
+0x000         ``ID``             R        see below   block identity and revision
 0x004         ``CTRL``           RW       0           [0] run, [1] nr_mode, [2] track
 0x008         ``NCO_STEP``       RW       0           [27:0] signed phase step per sample
 0x00C         ``WINDOW``         RW       8           [4:0] advance d, 0 to 16 (larger values read and act as 16)
@@ -79,6 +79,9 @@ offset        name               access   reset       fields
 0x1000        channel memory     RW       -           words 0 to 511 at 0x1000 + 4 word
 0x2000        accumulator mem    RW       -           words 0 to 511 at 0x2000 + 4 word
 ============  =================  =======  ==========  ======================================================================
+
+``ID`` reads the revision: 0x0E7A0100 for the released block and 0x0E7A0101
+for the revision made by ECO 1 (Revisions, below).
 
 Each reset port must stay low for at least three cycles of its clock, with the
 clock running: the synchronizer samples the assertion too, so a shorter pulse
@@ -149,14 +152,24 @@ case                                       outcome
 record and dump word at the FIFO           A record enters whole when 7 words are free, else it is dropped
                                            whole and counted in ``DROPPED``. A dump word enters only while
                                            8 words are free, so the dump never causes a record to be lost.
-APB access and the estimate pass           The access waits for the end of the pass, then takes effect.
+APB channel access and the estimate pass   The access waits for the end of the pass, then takes effect.
+                                           Accumulator accesses never wait for the estimate pass.
 APB write and the pilot or data pass on    The order is free: the pass reads the old or the new word.
 the channel memory
-APB write and the data pass on the         A write to a word that the pass is adding to may be lost. The
-accumulator memory                         order is free. Software writes accumulators only between
-                                           measurements.
-APB read and a pass                        Returns the word before or after the pass's write.
-APB access and the dump                    Served in the dump's free slots; the dump only reads.
+APB write and the data pass on the         Revision 0x0E7A0100: a write to a word that the pass is adding
+accumulator memory                         to may be lost, so software writes accumulators only between
+                                           measurements. Revision 0x0E7A0101: the write waits with
+                                           ``apb_pready`` low from the pass's first cycle through the
+                                           accumulator's done pulse, then takes effect in the next free
+                                           cycle, so the word holds the written value after the pass.
+                                           See Accumulator write wait.
+APB read and a pass                        Returns the word before or after the pass's write. A read after
+                                           a write that waited returns the written value.
+APB access and the dump                    Served in the dump's free slots; the dump only reads. Revision
+                                           0x0E7A0101: a write that waited through a measurement's last
+                                           data pass lands before the dump reads its word, so the dump
+                                           carries the written value. A later write lands before or after
+                                           the dump's read of its word (the order is free).
 capture write and CP read of a location    The read sees the old word: it always comes first.
 FFT reads and writes                       A stage reads a location before writing it, and starts only after
                                            the previous stage's last write.
@@ -176,13 +189,60 @@ start and a running dump                   The measurement begins at the first r
                                            on the next ``APPLY``.
 ``presetn`` alone                          The APB registers return to their reset values; the core keeps
                                            measuring with the configuration it holds. A shadow not yet taken
-                                           by the core is taken whole or not at all.
+                                           by the core is taken whole or not at all. A memory write that the
+                                           core has taken still takes effect, in revision 0x0E7A0101 at the
+                                           end of the data pass if it waits there.
 first cycle after a reset ends             An APB access in the first ``pclk`` cycle after ``presetn`` rises
                                            is held with ``apb_pready`` low until the slave leaves its reset
-                                           synchronizer (five ``pclk`` edges), then completes normally. A memory
+                                           synchronizer (five ``pclk`` edges), then completes normally. A
+                                           memory access then also waits for a write still held in the core
+                                           from before the reset (revision 0x0E7A0101, up to the bound
+                                           below); register accesses do not. A memory
                                            access or ``APPLY`` in the first cycles after ``rst_n`` rises gets
                                            ``apb_pslverr`` until ``STATUS`` stops showing the core in reset
                                            (about five ``clk`` and three ``pclk`` cycles). A sample in the first ``clk`` cycle after the
                                            core leaves reset is ignored unless the grid is running; the grid
                                            needs an ``APPLY`` with ``CTRL.run`` after a core reset.
 =========================================  ==================================================================
+
+Revisions
+=========
+
+Revision 0x0E7A0101 is made by ECO 1 on the routed layout of revision
+0x0E7A0100. It changes one outcome: an APB write to the accumulator memory
+that meets a data pass waits for the pass instead of possibly being lost.
+Reads, the dump, the channel memory and every register other than ``ID``
+behave as in revision 0x0E7A0100.
+
+Accumulator write wait
+----------------------
+
+In revision 0x0E7A0101 the core holds an accumulator write from the first
+``clk`` cycle of a data pass (data cycle 0) through the accumulator's done
+pulse in data cycle 947. Every symbol has a data pass, inside a measurement or
+not, so the wait applies whenever the grid runs and never while it is stopped.
+A held write is granted in cycle 948, or in 949 when a dump read takes cycle
+948, and then completes like any memory access.
+
+The longest wait is therefore 949 ``clk`` cycles inside the core. Counted at
+the APB port from the setup phase, such a transfer completes within 631
+``pclk`` cycles (12.62 us), against 9 for an access that does not wait, and it
+never depends on ``res_ready``. The APB port serves one transfer at a time, so
+every access behind a held write waits too, ``STATUS`` polls and ``APPLY``
+included. A burst of writes is held at most once for each data pass, which
+takes 948 of every 5,480 ``clk`` cycles.
+
+An interconnect time-out must therefore exceed 631 ``pclk`` cycles. A transfer
+that a time-out ends early leaves the slave waiting for the core, and its late
+``apb_pready`` would complete whatever transfer is then on the bus, so a
+``presetn`` must follow any such time-out.
+
+A write that reaches the core after the done pulse is served at once and lands
+after the pass's last write-back. A measurement's first symbol writes every
+word below 300 without reading it, so no clearing is needed ahead of a
+measurement. Software that changes accumulator words during a measurement uses
+plain writes: a read-modify-write can still drop one symbol's error, because
+reads are served during the pass and the write that follows waits for its end.
+
+A held write when ``rst_n`` falls completes with ``apb_pslverr`` and has no
+effect unless the pass ended within the reset's first three ``clk`` edges.
