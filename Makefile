@@ -505,7 +505,7 @@ ci-model:
 	python3 -m model.check_model
 	rm -rf build/cases_check
 	python3 -m model.gen_cases --out build/cases_check > /dev/null
-	diff -r tests/cases build/cases_check --exclude=floorplan_bad --exclude=scan_bad --exclude=rc_bad --exclude=margins_bad --exclude=views_bad --exclude=scan_domain_bad --exclude=eco_routes_bad --exclude=power_sources_bad \
+	diff -r tests/cases build/cases_check --exclude=floorplan_bad --exclude=scan_bad --exclude=rc_bad --exclude=margins_bad --exclude=views_bad --exclude=scan_domain_bad --exclude=eco_routes_bad --exclude=power_sources_bad --exclude=repeat_bad \
 		|| (echo "ci-model: committed cases differ from model/gen_cases.py"; exit 1)
 
 ci-signoff:

@@ -184,6 +184,25 @@ foreach layer $layers {
 }
 lappend lines "" "The ratios are medians of global-route over extracted figures, over nets that lie 70% or more on the" \
     "layer, all of them and those over 100 um. Resistance stays at the rules' value in every estimate."
+set worst_layer ""
+set worst_value 1.0
+foreach layer $layers {
+    set value [lindex $long_r($layer) 0]
+    if {abs($value - 1.0) >= abs($worst_value - 1.0)} {
+        set worst_layer $layer
+        set worst_value $value
+    }
+}
+if {$resistance_spread <= 0.10} {
+    lappend lines "" "Fitting R: not needed for the next block. On nets over 100 um, where wire resistance sets the" \
+        "delay, every layer's median lies within [format %.0f [expr {100.0 * $resistance_spread}]]% of 1 ($worst_layer        [format %.3f $worst_value]). The larger medians over all nets come from short nets, whose" \
+        "estimate runs from gcell centres and so charges length that the routed wire does not have, and whose" \
+        "delay the driver's resistance sets. A factor fitted on them would make every long net look faster than it is."
+} else {
+    lappend lines "" "Fitting R: the next block should fit a resistance factor per layer as well. On nets over 100 um" \
+        "$worst_layer reads [format %.3f $worst_value], [format %.0f [expr {100.0 * $resistance_spread}]]% from 1, so the        global-route estimate misjudges the delay of long nets on that layer, which the capacitance table" \
+        "alone does not correct."
+}
 lappend lines "" "Nets over 100 um within 15%: $long_share% of $long_count, 90% needed ([string tolower $long_verdict])"
 lappend lines "" "Routed nets that a SPEF lacks ($missing_count), with the cell that drives each:"
 foreach line $missing_nets {
