@@ -144,6 +144,35 @@ them on its own routed database:
 on a global-route SPEF with 30% more capacitance and on an extraction with ten
 times the wire RC.
 
+Repeatable builds
+=================
+
+Two builds from the same commit must give the same databases, GDS and views,
+byte for byte, so that chip integration can rebuild a released block from its
+checkout. Thread counts are set in the block's settings (``flow(threads)``,
+``flow(route_threads)``) and never taken from the machine, since some steps
+divide their work by thread count.
+
+OpenROAD's ``optimize_mirroring`` is not repeatable. It collects the nets in a
+hash table keyed by their addresses and sorts them by length without breaking
+ties, so the order in which cells are tried depends on where the heap lies. On
+run 23's scan database it mirrored 38,605 cells in one session and 38,606 in
+another whose only difference was malloc's settings, and two clean builds of
+the placement stage parted on four cell orientations. The placement and
+clock-tree stages therefore call ``mirror_cells`` (``flow/lib/mirror.tcl``),
+which makes the same greedy pass with the nets in a fixed order, longest first
+and then by name. On the database above it gave exactly the cells that
+``optimize_mirroring`` gave in its default session, in 20 seconds.
+
+``make check-repeat`` runs a stage a second time from the build's own input
+into a scratch folder and compares the two databases. CI repeats global
+placement, the first stage that runs on several threads, and ``make
+check-repeat-bad`` shows the check failing on an input with one SRAM moved by
+a site. ``REPEAT_SCRIPT``, ``REPEAT_INPUT`` and ``REPEAT_OUTPUT`` name another
+stage. ``make compare-builds OTHER=...`` compares every stage's database and
+the views of two build folders and counts the DEF lines of the first
+database that differs.
+
 Flow library records
 ====================
 

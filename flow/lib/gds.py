@@ -87,9 +87,11 @@ for number in metals.values():
     if pin_layer is not None:
         top.shapes(layout.layer(number, 20)).insert(top.shapes(pin_layer))
 
+# Without timestamps two builds of the same database give the same file, byte for byte.
 output = db.SaveLayoutOptions()
 output.format = "GDS2"
 output.write_context_info = False
+output.gds2_write_timestamps = False
 top.write(os.path.abspath(gds), output)
 
 # checks on the written file
