@@ -217,19 +217,22 @@ $(VIEWS)/$(BLOCK)_noscan.v: $(FLOW_DIR)/1_synth.v
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-# The slow and fast SPEF views are the extractions that the correlation and margin checks read.
+# The slow and fast SPEF views are the extractions that the correlation and margin checks read. Their
+# *DATE line is emptied, so that two builds of the same database give the same views.
+SPEF_DATE := sed 's/^\*DATE ".*"$$/*DATE ""/'
 $(VIEWS)/$(BLOCK)_$(SLOW).spef: $(FLOW_DIR)/6_final.spef
 	@mkdir -p $(VIEWS)
-	cp $< $@
+	$(SPEF_DATE) $< > $@
 
 $(VIEWS)/$(BLOCK)_$(FAST).spef: $(FLOW_DIR)/6_final_min.spef
 	@mkdir -p $(VIEWS)
-	cp $< $@
+	$(SPEF_DATE) $< > $@
 
 $(VIEWS)/$(BLOCK)_$(TYPICAL).spef: $(FLOW_DIR)/6_final.odb $(STAMPS)/extract.sha1
 	@mkdir -p $(VIEWS)
-	DB=$(FLOW_DIR)/6_final.odb SPEF=$@ RC=nom $(OPENROAD) scripts/extract.tcl > $(FLOW_DIR)/logs/7_extract_nom.log 2>&1 \
+	DB=$(FLOW_DIR)/6_final.odb SPEF=$@.dated RC=nom $(OPENROAD) scripts/extract.tcl > $(FLOW_DIR)/logs/7_extract_nom.log 2>&1 \
 		|| (tail -n 20 $(FLOW_DIR)/logs/7_extract_nom.log; exit 1)
+	$(SPEF_DATE) $@.dated > $@ && rm $@.dated
 
 # liberty_view MODE, CORNER: one session for each, with that corner alone
 define liberty_view
