@@ -16,7 +16,9 @@ for file in 1_synth.v 2_floorplan.odb 3_scan.odb 4_1_global.odb 4_1_scan.odb 4_p
         views/ogallala_evm_func_ss_100C_1v60.lib views/ogallala_evm_func_tt_025C_1v80.lib \
         views/ogallala_evm_func_ff_n40C_1v95.lib views/ogallala_evm_shift_ss_100C_1v60.lib \
         views/ogallala_evm_shift_tt_025C_1v80.lib views/ogallala_evm_shift_ff_n40C_1v95.lib \
-        views/ogallala_evm_ss_100C_1v60.spef views/ogallala_evm_ff_n40C_1v95.spef; do
+        views/ogallala_evm_ss_100C_1v60.spef views/ogallala_evm_tt_025C_1v80.spef views/ogallala_evm_ff_n40C_1v95.spef \
+        views/ogallala_evm.gds views/ogallala_evm_pg.v views/ogallala_evm_noscan.v views/ogallala_evm_func.sdc \
+        views/ogallala_evm_shift.sdc; do
     if [ ! -f "$first/$file" ] || [ ! -f "$second/$file" ]; then
         printf "%-40s missing\n" "$file"
         status=1
