@@ -195,18 +195,24 @@ foreach layer $layers {
 }
 if {$resistance_spread <= 0.10} {
     lappend lines "" "Fitting R: not needed for the next block. On nets over 100 um, where wire resistance sets the" \
-        "delay, every layer's median lies within [format %.0f [expr {100.0 * $resistance_spread}]]% of 1 ($worst_layer        [format %.3f $worst_value]). The larger medians over all nets come from short nets, whose" \
+        "delay, every layer's median lies within [format %.0f [expr {100.0 * $resistance_spread}]]% of 1 ($worst_layer [format %.3f $worst_value])." \
+        "The larger medians over all nets come from short nets, whose" \
         "estimate runs from gcell centres and so charges length that the routed wire does not have, and whose" \
         "delay the driver's resistance sets. A factor fitted on them would make every long net look faster than it is."
 } else {
     lappend lines "" "Fitting R: the next block should fit a resistance factor per layer as well. On nets over 100 um" \
-        "$worst_layer reads [format %.3f $worst_value], [format %.0f [expr {100.0 * $resistance_spread}]]% from 1, so the        global-route estimate misjudges the delay of long nets on that layer, which the capacitance table" \
-        "alone does not correct."
+        "$worst_layer reads [format %.3f $worst_value], [format %.0f [expr {100.0 * $resistance_spread}]]% from 1, so the global-route" \
+        "estimate misjudges the delay of long nets on that layer, which the capacitance table alone does not" \
+        "correct."
 }
 lappend lines "" "Nets over 100 um within 15%: $long_share% of $long_count, 90% needed ([string tolower $long_verdict])"
 lappend lines "" "Routed nets that a SPEF lacks ($missing_count), with the cell that drives each:"
 foreach line $missing_nets {
     lappend lines "    [string range $line [string length {rc_correlation: }] end]"
+}
+if {[llength $missing_nets] && ![llength [lsearch -all -inline -not $missing_nets {*missing from the global-route SPEF:*}]]} {
+    lappend lines "Each lacks only a global-route entry: the ECO stage made these nets (its buffers after a driver over" \
+        "a limit, and repair_design's wire buffers) after the global-route SPEF was written."
 }
 lappend lines "" "The corrected table that this correlation wrote ($corrected_file) has capacitance factors" \
     "[join [lmap layer $layers { lindex $corrected($layer) 1 }] {, }] on met1 to met4, at most\
