@@ -317,10 +317,9 @@ These changed the architecture or the floorplan after the plan was fixed.
      - back-end unit bench budget check (1,397 cycles at most, comb spacing 3
        at offset 0); estimate unit bench (``est_tb_cpe``, pilot sums around the
        24-bit scaling bounds, bit-exact); ``test=low_level`` (pilot sums small
-       enough to need no shift). Partial: run 12 laid this RTL out through
-       the detailed route and ran sign-off's timing and layout checks on it,
-       where setup still fails, but no whole ``make signoff`` has taken it, so
-       its DRC, LVS, IR drop and netlist simulation are unchecked.
+       enough to need no shift). Every check of sign-off, DRC, LVS, IR drop
+       and netlist simulation among them, passed on this RTL in run 22's
+       ``make signoff`` and in run 23, the run of release 1.2.
    * - B2
      - The plan sized the outline for about 0.45 mm2 of cells, but the frozen
        netlist has 113,042 cells and 977,427 um2 with scan twins.
@@ -356,8 +355,9 @@ These changed the architecture or the floorplan after the plan was fixed.
        term``). The sums and their timing at the unit's ports do not change.
        It adds 64 flip-flops.
      - ACLR unit bench (``dp_tb_aclr``, 4 passes, bit-exact) and the whole
-       bench in CI; run 19 has no failing endpoint at global route. Partial:
-       no sign-off run has taken this RTL yet.
+       bench in CI; run 19 has no failing endpoint at global route, and
+       sign-off's slack check passed on this RTL in run 22 and in run 23, the
+       run of release 1.2.
 
 Revision 0x0E7A0101
 ===================

@@ -215,18 +215,19 @@ cannot read, so a record is never written from part of its inputs.
      - ``flow/<block>/setup.tcl``, ``flow/<block>/eco.tcl``,
        ``build/flow/reports/stage_margins.txt``
 
-The committed records come from run 22 (a clone with an empty build folder,
-commit e1cde08 through the clock tree and de98d09 from global route on). Its
+The committed records come from run 23 (build C, a clone with an empty build
+folder at commit e530324, whose second build gave the same databases). Its
 build used the layer RC table in use (capacitance factors 1.277, 1.155, 1.625
 and 1.614 on met1 to met4, run 11's refit on its nets over 100 um) and the
 guide capacitance table fitted on run 21's guides and extraction (block plan,
-Layer RC table). On run 22's nets the global-route estimate meets the RC
-correlation target: medians of 0.985, 0.992, 0.995 and 0.991 on met1 to met4,
-and 93.5% of 13,638 nets over 100 um within 15%. The guide table refitted on
-run 22 lies within 3% of the one in use. The layer factors refitted on
-OpenROAD's own estimate still lie up to 11.8% from the ones in use, which only
-placement, the clock tree and the resizer's own estimates read. No endpoint
-that met its stage's margin fails extracted.
+Layer RC table). On run 23's nets the global-route estimate meets the RC
+correlation target: medians of 0.985, 0.992, 0.998 and 0.992 on met1 to met4,
+and 93.5% of 13,655 nets over 100 um within 15%. The layer factors refitted on
+OpenROAD's own estimate lie up to 12.2% from the ones in use, which only
+placement, the clock tree and the resizer's own estimates read. On nets over
+100 um the estimate's resistance is 0.65 to 0.92 times the extracted one, so
+the records advise the next block to fit resistance per layer as well. No
+endpoint that met its stage's margin fails extracted.
 
 Stage margins
 -------------

@@ -11,11 +11,11 @@ copies share nothing but the supply grid. The ports, registers and result words 
 (Ogallala-EVM interface), and the floorplan, budgets and flow are derived in
 the block plan (Ogallala-EVM block plan).
 
-The figures here come from run 22 unless another run is named: every stage
-in a clone with an empty build folder (commit e1cde08 through the clock tree,
-de98d09 from global route on), with ``make signoff`` at commit 63ae243.
-Sign-off passed slack in both modes at every corner (worst setup +0.128 ns at
-ss, worst hold +0.054 ns at ff), clocks, electrical, DRC, LVS and the rest,
+The figures here come from run 23, the run of release 1.2, unless another run
+is named: two clean builds that gave the same databases and views, byte for
+byte, with ``make signoff`` at commit 052013d and the release run after it.
+Sign-off passed slack in both modes at every corner (worst setup +0.133 ns at
+ss, worst hold +0.050 ns at ff), clocks, electrical, DRC, LVS and the rest,
 and every own check of the block passed.
 
 Outline and placement
@@ -111,7 +111,7 @@ drop up to the strap ends within whatever remains of its budget.
 
    * - rail
      - share of the block
-     - static drop, run 22
+     - static drop, run 23
      - current, run 22
    * - ``VPWR``
      - 3%, 54 mV at 1.80 V
@@ -124,9 +124,10 @@ drop up to the strap ends within whatever remains of its budget.
      - 92.9 mA, 46.4 mA to the west and 46.5 mA to the east, at most
        2.67 mA at one strap end
 
-These come from sign-off's ``ir`` check at the typical corner (1.80 V), in
-the release run on run 22's final database, and equal run 21b's. The
-power is 167.2 mW, with the activity of the sustained workload bench run
+These come from sign-off's ``ir`` check at the typical corner (1.80 V). The
+drops are run 23's, at the same place and of the same size as run 22's; the
+currents were summed from run 22's ``ir`` check and not summed again for run
+23, whose power differs from run 22's by 0.01 mW. The power is 167.2 mW, with the activity of the sustained workload bench run
 (``test=workload``) at 76.8 MHz and 50 MHz. It includes 66.8 mW for the SRAMs,
 of which 60 mW are the 6 mW added per macro. The worst drop lies in the middle
 of the block, under a clock buffer at (1,741.1, 971.0) um. The currents per edge are the sums, over the straps, of the
@@ -169,12 +170,12 @@ of the two over all registers, which is what the port budgets count from.
 clock  corner  early mean  late mean   mean        registers, earliest to
                                                    latest
 =====  ======  ==========  ==========  ==========  =========================
-clk    ss      4.257       4.705       4.481       3.903 to 5.068
-clk    tt      -           -           2.538       -
-clk    ff      1.603       1.772       1.688       1.424 to 1.851
-pclk   ss      1.988       2.197       2.092       1.944 to 2.229
-pclk   tt      -           -           1.193       -
-pclk   ff      0.761       0.841       0.801       0.746 to 0.854
+clk    ss      4.258       4.706       4.482       3.912 to 5.062
+clk    tt      -           -           2.546       -
+clk    ff      1.604       1.773       1.688       1.429 to 1.852
+pclk   ss      1.990       2.199       2.094       1.947 to 2.232
+pclk   tt      -           -           1.198       -
+pclk   ff      0.762       0.842       0.801       0.746 to 0.855
 =====  ======  ==========  ==========  ==========  =========================
 
 All figures are in ns. The port registers lie close to their clock's mean:
@@ -182,24 +183,24 @@ All figures are in ns. The port registers lie close to their clock's mean:
 =======================  ==========================  ==========================
 port registers           mean at ss                  mean at ff
 =======================  ==========================  ==========================
-samples (34)             4.377, 0.103 before the     1.651, 0.037 before the
+samples (34)             4.389, 0.093 before the     1.655, 0.033 before the
                          ``clk`` mean                ``clk`` mean
-``res_ready`` (66) and    4.473, 0.008 before         1.687, 0.001 before
+``res_ready`` (66) and    4.474, 0.008 before         1.687, 0.002 before
 results (58)
-APB inputs (492)         2.091                       0.800
-APB outputs (34)         2.107                       0.806
+APB inputs (492)         2.093                       0.801
+APB outputs (34)         2.109                       0.806
 =======================  ==========================  ==========================
 
-The ss and ff figures come from run 22's final database through
+The ss and ff figures come from run 23's final database through
 ``scripts/clock_insertion.tcl`` (``make clock-insertion``), with the max-RC
 extraction at ss and the min-RC one at ff, each corner in an OpenROAD session of
 its own, in ``func`` with propagated clocks. They include 0.03 ns (ss) and
 0.01 ns (ff) from the pin to the root buffer's input, with the assumed
-clkbuf_8 driver. On run 21b's database the means agreed within 1 ps with the
-reference registers that sign-off's timing check picks nearest each clock's
-mean (4.470 and 2.087 ns at ss, 1.684 and 0.798 ns at ff), and those gave the
-tt figures, which were not measured again on run 22. Its ss and ff means lie
-within 12 ps of run 21b's.
+clkbuf_8 driver. The tt means are the clock arrivals that sign-off's timing
+check reports for run 23 at tt (``clock_arrival_*`` in its record), since that
+script loads only the slow and fast libraries. At ss and ff those arrivals
+(4.482 and 2.094 ns, 1.688 and 0.801 ns) agree with the script's means within
+1 ps.
 
 For the chip's clock tree this means that the down-converter's output
 registers, the capture-memory controller's input registers and the APB
@@ -283,7 +284,7 @@ last decimator drives its output unregistered.
      - asynchronous, at most one core period (13.02 ns) of wire, no hold check
      - at most 40 ns, no hold check
 
-Run 22's final database leaves this much of each budget unused at the port
+Run 23's final database leaves this much of each budget unused at the port
 registers, in ns (``make clock-insertion``: the worst path from each input
 group and to each output group, ``func``, each corner with its own extraction
 in a session of its own):
@@ -291,11 +292,11 @@ in a session of its own):
 =====================================  ================  ================
 ports                                  setup slack, ss   hold slack, ff
 =====================================  ================  ================
-samples                                1.464             0.153
-``res_ready``                          0.443             0.161
-APB inputs                             0.975             0.233
-``scan_in`` (``func``)                 1.342             0.136
-every output                           5.005 or more     0.317 or more
+samples                                1.474             0.115
+``res_ready``                          0.444             0.162
+APB inputs                             1.064             0.242
+``scan_in`` (``func``)                 1.298             0.136
+every output                           5.033 or more     0.317 or more
 =====================================  ================  ================
 
 ``res_ready`` has the least left at ss, under half a nanosecond, so the chip
@@ -306,7 +307,7 @@ The block's timing assumes that every input is driven by a
 sky130_fd_sc_hd__buf_4, that ``clk`` and ``pclk`` are driven by a
 sky130_fd_sc_hd__clkbuf_8, and that every output sees 20 fF, about 150 um of
 wire and one buffer input. The port registers lie within 0.15 ns of their
-clock's mean arrival at ss in run 22 (sign-off's ``clocks`` check allows
+clock's mean arrival at ss in run 23 (sign-off's ``clocks`` check allows
 0.5 ns for ``clk`` and 0.6 ns for ``pclk``).
 
 The APB slave decides every access in its setup phase and never reads
@@ -362,7 +363,7 @@ chain  flops  lockup latch   order of domains                     wire (mm)
 
 The lockup latch adds no shift cycle, so a full load takes 1,811 cycles,
 72.4 us at 25 MHz. The scan shift simulation passed a pattern through all eight
-chains of run 22's final netlist in exactly that many cycles, and it fails on
+chains of run 23's final netlist in exactly that many cycles, and it fails on
 a chain cut one flop short. The chain order changes with every placement, so
 the test patterns must come from the closing run's netlist.
 
@@ -373,7 +374,7 @@ Views
 ``build/flow/views``, running the flow up to it first. The abstract and the
 Liberty views are also committed in ``views/``, where ``make handoff-views``
 copies them, and sign-off compares the committed files with each new build.
-The committed views are run 22's. The GDS, the netlists and the SPEF are not
+The committed views are run 23's (the abstract unchanged since run 22). The GDS, the netlists and the SPEF are not
 committed, since make rebuilds them.
 
 .. list-table::
@@ -420,7 +421,7 @@ committed, since make rebuilds them.
 The chip times both modes, because its scan chains run through the block's
 scan ports, so there is a Liberty view for each. In ``func`` the test inputs
 are held at 0, and in ``shift`` at 1, where the resets reach the registers
-through the test bypass. The two differ only in the reset arcs on run 22's
+through the test bypass. The two differ only in the reset arcs on run 23's
 database.
 
 Each Liberty view is written in a session that loads its corner alone. With
@@ -501,7 +502,7 @@ same ports and times that with propagated clocks. Setup and hold must agree
 within 1 ps, since the view writes them as scalars to 0.01 ps. Clock-to-output
 must agree within 10 ps. The view adds the chip's load to its pin capacitance,
 which is the block's own wire to the port (1.2 to 2 fF), and that shows as up
-to 7 ps at ss on run 22's database. A load counted twice (74 ps or more) or the
+to 7 ps at ss on run 23's database. A load counted twice (74 ps or more) or the
 slow corner's arcs in a fast view fails by far.
 
 Estimates
@@ -513,5 +514,5 @@ out of a macro is therefore an estimate, and so are the block's power, its IR
 drop and the currents above. No port path passes through a macro, so the
 port budgets, the insertion delays and the Liberty views' port arcs do not
 rest on the SRAM views. The Liberty views model the ports only; the block's
-internal setup, hold and slew are sign-off's, which run 22 passed at every
+internal setup, hold and slew are sign-off's, which run 23 passed at every
 corner on the SRAMs' typical views.

@@ -124,16 +124,17 @@ $(ECO1_VIEWS)/$(BLOCK)_noscan.v: $(ECO1_FLOW)/1_synth.v
 
 $(ECO1_VIEWS)/$(BLOCK)_$(SLOW).spef: $(ECO1_FLOW)/6_final.spef
 	@mkdir -p $(ECO1_VIEWS)
-	cp $< $@
+	$(SPEF_DATE) $< > $@
 
 $(ECO1_VIEWS)/$(BLOCK)_$(FAST).spef: $(ECO1_FLOW)/6_final_min.spef
 	@mkdir -p $(ECO1_VIEWS)
-	cp $< $@
+	$(SPEF_DATE) $< > $@
 
 $(ECO1_VIEWS)/$(BLOCK)_$(TYPICAL).spef: $(ECO1_FLOW)/6_final.odb $(ECO1_STAMPS)/extract.sha1
 	@mkdir -p $(ECO1_VIEWS)
-	DB=$(ECO1_FLOW)/6_final.odb SPEF=$@ RC=nom $(OPENROAD) scripts/extract.tcl > $(ECO1_FLOW)/logs/7_extract_nom.log 2>&1 \
+	DB=$(ECO1_FLOW)/6_final.odb SPEF=$@.dated RC=nom $(OPENROAD) scripts/extract.tcl > $(ECO1_FLOW)/logs/7_extract_nom.log 2>&1 \
 		|| (tail -n 20 $(ECO1_FLOW)/logs/7_extract_nom.log; exit 1)
+	$(SPEF_DATE) $@.dated > $@ && rm $@.dated
 
 # eco1_liberty_view MODE, CORNER: one session for each, with that corner alone
 define eco1_liberty_view
