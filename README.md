@@ -9,12 +9,12 @@ with a 1,024-point radix-4 FFT, then equalizes, slices and measures it. The
 block (`ogallala_evm`) runs its core at 76.8 MHz (13.02 ns) with ten SRAM
 macros, and has an APB3 slave on its own 50 MHz clock.
 
-![routed ogallala_evm, run 22](runs/run22/placement.png)
+![placed ogallala_evm, run 23](runs/run23/placement.png)
 
-The picture is run 22's ECO database before fill (cell and macro outlines):
-the eight symbol-buffer SRAMs in two rows, the channel and accumulator
-memories in the north-east and south-east corners, the logic in the middle
-band, and the tap columns.
+The picture is run 23's placed database (cell and macro outlines): the eight
+symbol-buffer SRAMs in two rows, the channel and accumulator memories in the
+north-east and south-east corners, the logic in the middle band, and the tap
+columns.
 
 ## State
 
@@ -26,44 +26,52 @@ The ACLR unit's channel sums failed setup after layout in runs 12 and 15, and
 commit 231e088 selects each channel's term as it is registered and takes the
 start bin's clear after the adder, with the same results bit for bit.
 
-The figures below come from run 22 unless named. Run 22 was built in a
-clone with an empty build folder: placement and the clock tree at commit
-e1cde08, then every stage from global route on at commit de98d09, which
-estimates global route from the guide capacitance table (the stamps show no
-earlier stage's inputs changed). Its views were committed (63ae243) and `make
-signoff` ran at that commit (runs/README.rst, Run 22; runs/run22). It gave
-SIGNOFF PASS: 30 checks passed, slack in both modes at every corner (worst
-setup +0.128 ns at ss, worst hold +0.054 ns at ff), electrical, clocks, DRC,
-LVS, routing, antenna, equivalence, RTL match, gatesim, power and IR among
-them, and runs/signoff.csv is its record (commit 517a95c). Every own check
-passed, each also failing on its bad case: scan shift, four-state,
-floorplan, IR feed points, RC correlation, stage margins, the view read-back
-and the scan chain domains. Every target of the requirements is met (the cell
-count is an estimate, which synthesis exceeds; see below), and signoff/pending
-is empty and removed.
+The block now rebuilds exactly. Two clean builds from one commit gave the same
+database at every stage, the same GDS and the same views, byte for byte
+(runs/README.rst, Run 23; runs/run23/builds.txt). Before that, OpenROAD's
+`optimize_mirroring` chose cells in the order of their nets' addresses, so
+two builds parted in the placement stage and the detailed route then went its
+own way, and release 1.1's Liberty views could not be rebuilt from its
+checkout. The flow library now mirrors cells in a fixed order, writes the GDS
+and the SPEF views without a date, and CI repeats global placement and
+compares the two databases (`make check-repeat`).
 
-The RC correlation was the last target to close. A per-layer table could not
-meet it (runs/README.rst, rc1 to rc4): in run 21 only 73.7% of the nets over
-100 um lay within 15% and the met1 and met2 medians were 1.479 and 1.589. The
-global-route stage now brings each net to a table fitted on this block's
-extraction, with a capacitance per micron of guide that grows with the track
-occupancy along it and a pin-span estimate for short nets (rc5). In run 22,
-the first run routed on it, the medians are 0.985, 0.992, 0.995 and 0.991 on
-met1 to met4, and 93.5% of 13,638 long nets lie within 15%.
+The figures below come from run 23. Build C was made in a fresh clone with an
+empty build folder at commit e530324 and taken through the final stage and the
+views at commit fd38bce, whose changes touch only the GDS writer and the SPEF
+views (the stamps show that no earlier stage's inputs changed). Build A, a
+second clone, gave the same checksums for every database and view. Build A's six
+Liberty views were committed (052013d), and `make signoff` at that commit
+(runs/run23/signoff.txt) gave SIGNOFF PASS: 30 checks passed, `rebuilt` among
+them (the committed views equal build C's), slack in both modes at every corner
+(worst setup +0.133 ns at ss, worst hold +0.050 ns at ff), electrical, clocks,
+DRC, LVS, routing, antenna, equivalence, RTL match, gatesim, power and IR.
+runs/signoff.csv is its record (c25632d). Every own check passed, each also
+failing on its bad case: scan shift, four-state, floorplan, IR feed points, RC
+correlation, stage margins, the view read-back and the scan chain domains.
+Every target of the requirements is met (the cell count is an estimate, which
+synthesis exceeds; see below), and signoff/pending is empty.
 
-The release run (`signoff run signoff/ogallala_evm.toml --release`, at commit
-517a95c on run 22's final database; runs/run22/release.txt) gave SIGNOFF
-PASS: 31 checks passed, the record among them (16 of 16 items against
-runs/signoff.csv), with frozen, levels and faults not
-applicable. This README's commit is tagged v1.1. Release 1.0 (tag v1.0, run
-21b) was signed off by the command with the RC correlation target still
-missed; release 1.1 meets every target as well.
+Not yet done: no `make signoff` ran from an empty build folder at the release
+commit itself. Build C's stages through the ECO stage ran at e530324, which
+differs from the release commit in no file that those stages read.
 
-`.ci/run` with an empty HOME passed at commit de98d09 on this machine; the
-commits after it change documents, records, views and the sign-off record,
-which CI does not build.
+The RC correlation, the last target to close, stays met on the guide
+capacitance table (rc5): in run 23 the medians are 0.985, 0.992, 0.998 and 0.992 on met1 to met4,
+and 93.5% of the 13,655 nets over 100 um lie within 15%.
 
-| target | specification | measured (run 22 unless named) | state |
+| release | commit | run | verdict |
+|---|---|---|---|
+| 1.0 | fb94f79 | 21b (release run at 73d6560) | SIGNOFF PASS; RC correlation target missed |
+| 1.1 | 306978a | 22 (release run at 517a95c) | SIGNOFF PASS, every own check passing; not rebuilt exactly from a clean checkout |
+| 1.2 | c25632d | 23 (release run at c25632d; documents in the commits after it) | SIGNOFF PASS (31 passed, record 16 of 16), every own check passing; two clean builds equal byte for byte |
+
+`.ci/run` with an empty HOME passed at commit b8b1413 on this machine (21
+minutes, with two detailed routes running beside it). The commits after it
+change the final stage's GDS writer, the SPEF views, records, documents and
+views, none of which CI builds.
+
+| target | specification | measured (run 23 unless named) | state |
 |---|---|---|---|
 | function, bit-exact against the model | all bench runs pass | 11 of 11 bench runs pass on the current RTL, and on the synthesized and final netlists (gatesim, 22 of 22) | closed |
 | coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 98.9% lines, 97.8% branches; 28 of 30 and 16 of 20 caught | closed |
@@ -71,8 +79,8 @@ which CI does not build.
 | back-end budget (the plan's schedule) | 1,400 cycles on a reference symbol | 1,397 on the current RTL (back-end unit bench) | closed |
 | size | about 38,000 cells (estimate); sign-off allows 1.5 x 76,000 | 113,591 synthesized cells at `TWIDDLE_MULTIPLIERS` = 1; size check passes | estimate exceeded, see below |
 | placed timing | func WNS no worse than -0.65 ns (5% of the period), ideal clocks | 0.000 ns, no failing endpoint | closed |
-| core clock, func, ss 1.60 V 100 C, 5% OCV, 0.4 ns | WNS 0 at sign-off, extracted | sign-off slack passes in both modes at every corner; worst setup +0.128 ns at ss (run 11: -0.669 ns on 101) | closed |
-| hold, every corner, 50 ps | no violation | sign-off passes; worst hold +0.054 ns at ff (run 11: -0.005 ns on 3) | closed |
+| core clock, func, ss 1.60 V 100 C, 5% OCV, 0.4 ns | WNS 0 at sign-off, extracted | sign-off slack passes in both modes at every corner; worst setup +0.133 ns at ss (run 11: -0.669 ns on 101) | closed |
+| hold, every corner, 50 ps | no violation | sign-off passes; worst hold +0.050 ns at ff (run 11: -0.005 ns on 3) | closed |
 | electrical | Liberty's and the SDC's limits | sign-off electrical passes, 19 of 19 items (run 21's ECO database before the per-net SRAM output check: one SRAM output at 28.31 fF against 27.56; run 11: 3,862 slew pins) | closed |
 | clock tree | port registers within 0.5 ns of the mean; clock slew at most 150 ps at tt; the plan's insertion and spread targets | sign-off clocks passes; 4.731 ns insertion and 0.437 ns flip-flop spread at ss (targets 5.0 and 0.9), 1.730 and 0.166 ns at ff (2.0 and 0.35); port registers within 0.15 ns of the mean at ss | closed |
 | equivalence, RTL match, crossings, structure, placement, macros, grid, power, parasitics, corners, constraints (sdc, constrained, exceptions) | sign-off checks | pass | closed |
@@ -81,12 +89,12 @@ which CI does not build.
 | pin edges, macro rows, keep-outs, eight chains | the plan's floorplan | the floorplan check passes on the final database, and fails on its bad case | closed |
 | scan shift through every chain | flush pattern in and out of all eight | passes on the final netlist (chains of 1,810 and 1,811 flops), and fails on its broken chain | closed |
 | static IR drop | 3% per rail, 6 mW per SRAM, fed at the met5 strap ends | 0.50% on VPWR and VGND (8.98 mV) at 167.2 mW (estimate: typical-only SRAM views) | closed |
-| RC correlation | median within 5% on met1-met4; 90% of long nets within 15% | medians 0.985, 0.992, 0.995, 0.991; 93.5% of 13,638 nets over 100 um within 15% (run 21 with the layer table alone: 1.479, 1.589, 1.017, 0.999 and 73.7%) | closed |
-| stage margins | no endpoint that meets its global-route margin fails extracted | none fails extracted (margins 0.75, 0.75, 0.3 ns; worst global-route to extracted data loss 0.289 ns, run 21: 0.353 ns) | closed |
+| RC correlation | median within 5% on met1-met4; 90% of long nets within 15% | medians 0.985, 0.992, 0.998, 0.992; 93.5% of 13,655 nets over 100 um within 15% (run 21 with the layer table alone: 1.479, 1.589, 1.017, 0.999 and 73.7%) | closed |
+| stage margins | no endpoint that meets its global-route margin fails extracted | none fails extracted (margins 0.75, 0.75, 0.3 ns; worst global-route to extracted data loss 0.318 ns, run 21: 0.353 ns) | closed |
 | routing | no DRC marker, open or short | none | closed |
 | LVS | every pin and port on its net | passes (SRAMs as the kit's black boxes) | closed |
 | DRC | the kit's deck finds nothing | passes (the SRAMs as the kit's black boxes; density not checked) | closed |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from run 22's final database (Liberty for func and shift at ss, tt and ff, each in a session of its own) and each read back by the tool that takes it (`make check-views`): the six Liberty views match the flat port timing within 0.01 ps (setup, hold) and 6.9 ps (clock-to-output); the LEF and Liberty views are committed in views/ | made |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from run 23's final database, the same in both of its clean builds (Liberty for func and shift at ss, tt and ff, each in a session of its own) and each read back by the tool that takes it (`make check-views`): the six Liberty views match the flat port timing within 0.01 ps (setup, hold) and 6.9 ps (clock-to-output); the LEF and Liberty views are committed in views/ | made |
 
 The block is one flat level, so no flat-timing script across levels is needed.
 
@@ -111,6 +119,31 @@ no run could see because every bench sum was large; the `low_level` run (a
 at its 40 s budget (38 s on a loaded machine, 47 to 53 s under heavier load,
 which sign-off notes but does not fail), so a test for any of the six needs
 time cut elsewhere first.
+
+## Revision 0x0E7A0101 (ECO 1)
+
+In revision 0x0E7A0101 an APB write to the accumulator memory that meets a
+data pass waits, with `apb_pready` low, until the pass has ended, where
+revision 0x0E7A0100 could lose it (doc/interface.rst, Revisions). It is made
+as a functional ECO on release 1.2's routed database, while `make signoff`
+still rebuilds and signs off the released block as it is: the change is the
+patches in eco/eco1/ (RTL, bench and unit benches), which `make eco1-design`
+applies to a copy, and the ECO stage (`make eco1`, eco/lib/ and
+eco/eco1/patch.tcl) takes the changed registers' fan-in cones from a new
+synthesis into the released database, sweeps the dead gates, places only the
+new cells, routes them and runs the flow's ECO rounds. Its plan was reviewed
+before the patch was written (doc/design_review.rst, rows E1 to E9).
+It is not signed off yet.
+
+| target | specification | measured (ECO 1, first run) | state |
+|---|---|---|---|
+| function | all bench runs pass, `test=acc_wait` fails on the released RTL | 12 of 12 runs (16 items) pass on the patched copy, in CI too; `acc_wait` fails on the released RTL | closed |
+| setup, hold | as the block | +0.133 ns at ss, +0.049 ns at ff (sign-off slack passes) | closed |
+| electrical | as the block | 2 pins at 0.843 ns against the 0.75 ns slew limit, behind the patch's `a222oi_1` | open |
+| frozen start | ports, pins, pin order, outline, placement and clock tree of release 1.2 | all but placement pass; the 11 swept gates and 3 other cells are not yet listed as exceptions | open |
+| own checks, goals | scan shift, four-state, floorplan, IR feed points, views, scan domains; cells added, none moved, nets rerouted | not run, goals not set | open |
+
+The first sign-off run of the revision (`signoff run signoff/ogallala_evm_eco1.toml`, on the ECO's database from run 23's) had passed lock, rebuilt, design, size, bench, structure, equiv, crossings, placement, antenna, coverage, grid, gatesim, parasitics, slack, corners, power, macros, mutants and failed frozen and electrical when these figures were written; its DRC, LVS and IR checks had not ended (runs/README.rst, ECO 1, first run).
 
 ## Layout of the repository
 
@@ -142,15 +175,22 @@ This runs the model's checks and compares the committed cases with freshly
 generated ones, `signoff run signoff/ogallala_evm.toml --only
 lock,design,bench,mutants`, the flow through global placement and scan
 stitching with its constraint, macro and supply checks, `signoff run --early`
-on that database, and the floorplan and scan chain domain checks, each on that
-database and on a deliberately bad one. It took 12 minutes on 15 idle cores and
-35 with a detailed route beside it. `.ci/run` installs what this uses and calls it.
+on that database, the floorplan and scan chain domain checks, each on that
+database and on a deliberately bad one, the repeatability check (global
+placement run a second time from its input must give the same database, and
+differs on an input with one SRAM moved), and `signoff run
+signoff/ogallala_evm_eco1.toml --only lock,design,bench` on the patched copy
+of revision 0x0E7A0101. It took 12 minutes on 15 idle cores before the last
+two were added, and 21 minutes with them and two detailed routes beside it.
+`.ci/run` installs what this uses and calls it.
 
 Other targets: `make unit` runs the unit benches; `make place`, `cts`, `guides`,
-`groute`, `route`, `eco` and `final` run the flow to each stage (in run 22 on
-15 cores: placement 33 minutes, global route 7, detailed routing 64 on 12
-threads with its antenna rounds, the ECO stage 35 for one round; the whole
-flow about 2.5 hours and `make signoff` about 45 minutes more);
+`groute`, `route`, `eco` and `final` run the flow to each stage (in run 23 on
+15 cores with two builds side by side: placement 35 minutes, global route 7,
+detailed routing 88 on 12 threads with its antenna rounds, the ECO stage 18
+for one round; the whole flow about 2.5 hours and `make signoff` about 50
+minutes more); `make compare-builds OTHER=...` compares every stage's
+database and view with another build folder;
 `make final` builds the GDS, and `make views` the hand-off views (GDS, abstract
 LEF, Liberty per mode and corner, SPEF per corner, netlists with and without
 scan, SDC per mode) from the final database; `make handoff-views` copies the
