@@ -66,10 +66,9 @@ and 93.5% of the 13,655 nets over 100 um lie within 15%.
 | 1.1 | 306978a | 22 (release run at 517a95c) | SIGNOFF PASS, every own check passing; not rebuilt exactly from a clean checkout |
 | 1.2 | c25632d | 23 (release run at c25632d; documents in the commits after it) | SIGNOFF PASS (31 passed, record 16 of 16), every own check passing; two clean builds equal byte for byte |
 
-`.ci/run` with an empty HOME passed at commit b8b1413 on this machine (21
-minutes, with two detailed routes running beside it). The commits after it
-change the final stage's GDS writer, the SPEF views, records, documents and
-views, none of which CI builds.
+`.ci/run` with an empty HOME passed in a fresh clone at commit e8a9461 on
+this machine (16 minutes, with a sign-off run beside it); this commit changes
+only this paragraph.
 
 | target | specification | measured (run 23 unless named) | state |
 |---|---|---|---|
