@@ -455,6 +455,7 @@ SIGNOFF_OUT ?= build/signoff/$(BLOCK)
 SIGNOFF_ARGS ?= --record
 # The views are made first, since the command compares the committed ones with them. It then runs in the
 # background while the own checks read the same final database and views, which it only reads.
+# Revision 0x0E7A0101 follows, as its ECO on this final database with its own sign-off (eco/eco1/eco.mk).
 signoff: $(FLOW_DIR)/6_final.gds
 	$(MAKE) -j2 views > $(FLOW_DIR)/logs/views.log 2>&1; views=$$?; \
 		test $$views -eq 0 && echo "views: made in $(VIEWS)" || echo "views: FAIL (log $(FLOW_DIR)/logs/views.log)"; \
@@ -462,7 +463,9 @@ signoff: $(FLOW_DIR)/6_final.gds
 		run=$$!; \
 		$(MAKE) own-checks; own=$$?; \
 		wait $$run; status=$$?; tail -n 60 $(FLOW_DIR)/logs/signoff.log; \
-		test $$status -eq 0 && test $$own -eq 0 && test $$views -eq 0
+		test $$status -eq 0 && test $$own -eq 0 && test $$views -eq 0; block=$$?; \
+		$(MAKE) eco1-signoff RELEASED_FLOW=$(FLOW_DIR); eco=$$?; \
+		test $$block -eq 0 && test $$eco -eq 0
 
 own-checks: $(FLOW_DIR)/6_final.odb
 	@status=0; \

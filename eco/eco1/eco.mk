@@ -151,3 +151,97 @@ $(ECO1_VIEWS)/$(BLOCK)_%.sdc: $(ECO1_VIEWS)/$(BLOCK)_$(SLOW).spef $(ECO1_STAMPS)
 .PHONY: ci-eco1
 ci-eco1: $(ECO1_DESIGN)/design.json
 	signoff run signoff/ogallala_evm_eco1.toml --only lock,design,bench --out build/signoff_eco1_ci
+
+# the revision's own checks on the ECO's final database, each calling its script directly
+# RC correlation and stage margins are the flow's own figures, measured on the block's global route and
+# extraction; the ECO has no global-route stage of its own and repairs on extracted parasitics only.
+ECO1_CHECK := $(ECO1_FLOW)/views_check
+ECO1_FLAT := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(ECO1_CHECK)/flat_$(mode)_$(corner).txt))
+ECO1_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(corner) $(ECO1_VIEWS)/$(BLOCK)_$(corner).spef)
+ECO1_OWN := eco1-check-scan eco1-check-xcheck eco1-check-floorplan eco1-check-power-sources eco1-check-views \
+	eco1-check-scan-domains
+.PHONY: eco1-own-checks eco1-signoff $(ECO1_OWN)
+
+eco1-own-checks: $(ECO1_FLOW)/6_final.odb
+	@status=0; \
+	for target in $(ECO1_OWN); do \
+		$(MAKE) $$target > $(ECO1_FLOW)/logs/$$target.log 2>&1 && echo "own check $$target: pass" \
+			|| { echo "own check $$target: FAIL (log $(ECO1_FLOW)/logs/$$target.log)"; status=1; }; \
+	done; exit $$status
+
+# scan shift through all eight chains, with the lengths traced by the patch stage
+eco1-check-scan: $(ECO1_FLOW)/6_final.odb
+	scripts/scan_shift.sh $(ECO1_FLOW)/6_final.odb $(ECO1_FLOW)/reports/scan_chains.txt $(ECO1_FLOW)/scan_shift_final
+
+# four-state simulation of the patched RTL
+eco1-check-xcheck: $(ECO1_DESIGN)/design.json
+	RTL_ROOT=$(ECO1_DESIGN) XCHECK_OUT=$(ECO1)/xcheck scripts/xcheck.sh
+
+eco1-check-floorplan: $(ECO1_FLOW)/6_final.odb
+	CHECK_DB=$(ECO1_FLOW)/6_final.odb $(ECO1_ENV) $(OPENROAD) -log $(ECO1_FLOW)/logs/check_floorplan.log \
+		scripts/check_floorplan.tcl > /dev/null || (grep -E "^(ok|MISS|note|check)" $(ECO1_FLOW)/logs/check_floorplan.log; exit 1)
+	@grep -E "^(ok|MISS|note|check)" $(ECO1_FLOW)/logs/check_floorplan.log
+
+# the revision's [power] table against the feed points of its final DEF
+eco1-check-power-sources: $(ECO1_FLOW)/6_final.odb
+	python3 scripts/power_sources.py $(ECO1_FLOW)/6_final.def > $(ECO1_FLOW)/reports/power_sources.toml
+	sed -n '/^# power sources: written/,/^# power sources: end/p' signoff/$(BLOCK)_eco1.toml > $(ECO1_FLOW)/reports/power_sources.committed
+	@diff -I '^# power sources: written' $(ECO1_FLOW)/reports/power_sources.committed $(ECO1_FLOW)/reports/power_sources.toml > /dev/null \
+		|| (echo "eco1-check-power-sources: the [power] table in signoff/$(BLOCK)_eco1.toml differs from $(ECO1_FLOW)/reports/power_sources.toml"; exit 1)
+	@echo "eco1-check-power-sources: the [power] table matches the ECO's final DEF"
+
+# every view read back against the ECO's final database
+define eco1_flat_ports
+$(ECO1_CHECK)/flat_$(1)_$(2).txt: $(ECO1_FLOW)/6_final.odb $(ECO1_VIEWS)/$(BLOCK)_$(2).spef
+	@mkdir -p $(ECO1_CHECK)
+	$(ECO1_ENV) MODE=$(1) CORNER=$(2) SPEF=$(ECO1_VIEWS)/$(BLOCK)_$(2).spef TABLE=$$@ $$(OPENROAD) -log $(ECO1_CHECK)/flat_$(1)_$(2).log \
+		scripts/check_liberty.tcl > /dev/null || (grep -E "^(FAIL|Error)" $(ECO1_CHECK)/flat_$(1)_$(2).log; exit 1)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call eco1_flat_ports,$(mode),$(corner)))))
+
+eco1-check-views: eco1-views $(ECO1_FLAT)
+	@status=0; \
+	$(ECO1_ENV) DB=$(ECO1_FLOW)/6_final.odb LEF=$(ECO1_VIEWS)/$(BLOCK).lef FACTS=$(ECO1_CHECK)/database.txt \
+		$(OPENROAD) -log $(ECO1_CHECK)/abstract.log scripts/check_abstract.tcl > /dev/null || status=1; \
+	grep -E "^(ok|MISS|FAIL|check_abstract)" $(ECO1_CHECK)/abstract.log; \
+	for table in $(ECO1_FLAT); do \
+		view=$$(basename $$table .txt | sed 's/^flat_/$(BLOCK)_/'); \
+		LIBERTY=$(ECO1_VIEWS)/$$view.lib TABLE=$$table sta -no_splash -exit scripts/check_liberty.tcl \
+			> $(ECO1_CHECK)/$$view.log 2>&1 || status=1; \
+		grep -E "^(group|MISS|FAIL|Error|check_liberty)|^[a-z_]+ +(clk|pclk) " $(ECO1_CHECK)/$$view.log; \
+	done; \
+	$(ECO1_ENV) NETLIST=$(ECO1_VIEWS)/$(BLOCK).v SPEFS="$(ECO1_SPEFS)" FACTS=$(ECO1_CHECK)/database.txt \
+		sta -no_splash -exit scripts/check_netlist.tcl > $(ECO1_CHECK)/netlist.log 2>&1 || status=1; \
+	$(ECO1_ENV) NETLIST=$(ECO1_VIEWS)/$(BLOCK)_noscan.v SCAN=0 FACTS=$(ECO1_CHECK)/database.txt \
+		sta -no_splash -exit scripts/check_netlist.tcl > $(ECO1_CHECK)/netlist_noscan.log 2>&1 || status=1; \
+	grep -hE "^(ok|MISS|FAIL|Error|check_netlist)" $(ECO1_CHECK)/netlist.log $(ECO1_CHECK)/netlist_noscan.log; \
+	klayout -zz -r scripts/check_gds.py -rd gds=$(ECO1_VIEWS)/$(BLOCK).gds -rd facts=$(ECO1_CHECK)/database.txt \
+		> $(ECO1_CHECK)/gds.log 2>&1 || status=1; \
+	grep -E "^(MISS|FAIL|check_gds)|Error" $(ECO1_CHECK)/gds.log; \
+	test $$status -eq 0 && echo "eco1-check-views: every view read back and matches the ECO's final database" \
+		|| { echo "eco1-check-views: FAIL (logs in $(ECO1_CHECK))"; exit 1; }
+
+eco1-check-scan-domains: $(ECO1_FLOW)/6_final.odb
+	SCAN_DB=$(ECO1_FLOW)/6_final.odb $(ECO1_ENV) $(OPENROAD) -log $(ECO1_FLOW)/logs/check_scan_domains.log \
+		scripts/check_scan_domains.tcl > /dev/null || (grep -E "^(chain|MISS|FAIL|check)" $(ECO1_FLOW)/logs/check_scan_domains.log; exit 1)
+	@grep -E "^(chain|steps|  |check_scan_domains)" $(ECO1_FLOW)/logs/check_scan_domains.log
+
+# sign-off of the revision: the command in every mode and corner, with the own checks beside it
+ECO1_SIGNOFF_OUT ?= build/signoff/$(BLOCK)_eco1
+ECO1_SIGNOFF_ARGS ?= --record
+eco1-signoff: $(ECO1_FLOW)/6_final.gds
+	$(MAKE) -j2 eco1-views > $(ECO1_FLOW)/logs/views.log 2>&1; views=$$?; \
+		test $$views -eq 0 && echo "eco1 views: made in $(ECO1_VIEWS)" || echo "eco1 views: FAIL (log $(ECO1_FLOW)/logs/views.log)"; \
+		signoff run signoff/$(BLOCK)_eco1.toml -D flow=$(ECO1_FLOW) -D released=$(RELEASED_FLOW) --out $(ECO1_SIGNOFF_OUT) \
+			$(ECO1_SIGNOFF_ARGS) > $(ECO1_FLOW)/logs/signoff.log 2>&1 & \
+		run=$$!; \
+		$(MAKE) eco1-own-checks; own=$$?; \
+		wait $$run; status=$$?; tail -n 60 $(ECO1_FLOW)/logs/signoff.log; \
+		test $$status -eq 0 && test $$own -eq 0 && test $$views -eq 0
+
+# layout pictures with the cells that the ECO added, resized or moved in red: the die and the patched region
+.PHONY: eco1-image
+eco1-image: $(ECO1_FLOW)/6_final.odb
+	klayout -zz -r eco/lib/eco_image.py -rd kit=$(ECO1_FLOW)/kit/kit.tcl -rd design=$(ECO1_FLOW)/6_final.def \
+		-rd released=$(RELEASED_FLOW)/6_final.def -rd png=$(ECO1_FLOW)/reports/eco1_layout.png \
+		-rd zoom_png=$(ECO1_FLOW)/reports/eco1_layout_zoom.png

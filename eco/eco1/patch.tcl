@@ -5,6 +5,7 @@ source flow/lib/open.tcl
 source flow/lib/route_wires.tcl
 source flow/lib/unrouted.tcl
 source eco/lib/functional.tcl
+source $block_dir/scan.tcl
 set released_flow [expr {[info exists env(RELEASED_FLOW)] ? $env(RELEASED_FLOW) : "build/flow"}]
 open_stage $released_flow/6_final.odb 0
 set block [ord::get_db_block]
@@ -33,8 +34,19 @@ puts "eco1 patch: [llength $patch(endpoints)] endpoints patched, [llength $added
 place_near_pins $added
 set joined [join_scan_chains]
 legalize_new_cells $added
+
+# weak new drivers
+# A buffer goes after each new gate that the kit has in one size alone and that is over half the
+# constraints' slew limit (0.75 ns) on placement. The estimate leaves out the routed detours and diodes.
+set buffered [buffer_weak_drivers $added 0.75 0.5 sky130_fd_sc_hd__buf_2]
+set buffers [lmap entry $buffered {$block findInst [lindex $entry 2]}]
+if {[llength $buffers]} {
+    legalize_new_cells $buffers
+    set added [concat $added $buffers]
+}
 global_connect
 check_placement -verbose
+set chains [write_chain_report $reports/scan_chains.txt]
 
 # Every net whose pins changed loses its wires. So do the nets on SRAM pins, which any later detailed
 # route takes up again (flow/lib/route_wires.tcl).
@@ -78,6 +90,11 @@ foreach endpoint $patch(endpoints) {
     lassign $endpoint name pin signal
     puts $channel [format "    %-60s %s" [expr {$name eq "" ? "port" : $name}] $pin]
 }
+puts $channel "new gates buffered at their output: [llength $buffered]"
+foreach entry $buffered {
+    puts $channel [format "    %-24s %.3f ns on placement, now drives %s" {*}$entry]
+}
+puts $channel "scan chains traced: [join [lmap line $chains {format "%d: %d flops" [lindex $line 0] [lindex $line 1]}] {, }]"
 puts $channel "registers added: [llength $joined]"
 foreach pair $joined {
     puts $channel [format "    %-60s ahead of %s in its scan chain" {*}$pair]

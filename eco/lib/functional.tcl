@@ -380,6 +380,93 @@ proc legalize_new_cells {insts} {
     return [llength $locked]
 }
 
+# A buffer after each new gate that the kit has in no stronger size and whose output slew, estimated
+# from placement at the slow corner, exceeds the share of the slew limit given. The ECO rounds resize
+# the other gates, but can only buffer such a gate's net further on: on run 23's database an a222oi_1
+# of the patch drove its net at 0.843 ns after extraction, and the rounds' buf_8 halfway along loaded
+# it further. A small buffer right at the output takes the net over, and the rounds can size it.
+# Returns {gate slew buffer} for each buffered gate.
+proc buffer_weak_drivers {insts limit share buffer_cell} {
+    global eco kit
+    load_layer_rc
+    estimate_parasitics -placement
+    set buffered {}
+    foreach inst $insts {
+        set master [[$inst getMaster] getName]
+        set stronger 0
+        if {[regexp {^(.*)_([0-9]+)$} $master -> base size]} {
+            foreach cell [get_lib_cells -quiet */${base}_*] {
+                set name [get_name $cell]
+                if {[regexp {_([0-9]+)$} $name -> other] && $other > $size && $name ni $kit(dont_use)} {
+                    set stronger 1
+                }
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            set slew [get_property $pin slew_max]
+            puts [format "eco: %-24s %-28s output slew %.3f ns on placement%s" [$inst getName] $master $slew \
+                [expr {$stronger ? "" : ", no stronger size"}]]
+            if {$stronger || $slew <= $share * $limit} continue
+            set box [$iterm getBBox]
+            set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+            set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_nets [[$iterm getNet] getName]] \
+                -location $location -buffer_name $eco(prefix)_drive -net_name $eco(prefix)_drive_net]
+            lappend buffered [list [$inst getName] $slew [get_full_name $buffer]]
+        }
+    }
+    return $buffered
+}
+
+# Chain lengths of the patched database, traced from each scan output back to its input through scan
+# flops, lockup latches and buffers, in the form of the stitching stage's chain report, which the scan
+# shift simulation reads. Returns the flops per chain.
+proc write_chain_report {path} {
+    global scan
+    set block [ord::get_db_block]
+    set lockup_cells "[regsub {_[0-9]+$} $scan(lockup_cell) {}]_*"
+    set lengths {}
+    for {set chain 0} {$chain < $scan(chains)} {incr chain} {
+        set net [[$block findBTerm "$scan(outputs)\[$chain\]"] getNet]
+        set flops 0
+        set latches 0
+        set start ""
+        for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
+            set input [lsearch -inline -glob [lmap port [$net getBTerms] {$port getName}] "$scan(inputs)\\\[*"]
+            if {$input ne ""} {
+                set start $input
+                break
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            if {[$inst findITerm SCD] ne "NULL"} {
+                incr flops
+                set net [[$inst findITerm SCD] getNet]
+            } elseif {[string match $lockup_cells [[$inst getMaster] getName]]} {
+                incr latches
+                set net [[$inst findITerm D] getNet]
+            } elseif {[$inst findITerm A] ne "NULL" && [llength [$inst getITerms]] <= 6} {
+                set net [[$inst findITerm A] getNet]
+            } else {
+                break
+            }
+        }
+        if {$start ne "$scan(inputs)\[$chain\]"} {
+            error "eco: scan chain $chain does not trace back from $scan(outputs)\[$chain\] to $scan(inputs)\[$chain\]"
+        }
+        lappend lengths [list $chain $flops $latches]
+    }
+    set channel [open $path w]
+    puts $channel [format "%-5s %6s %7s  %s" chain flops lockups "traced on the patched database"]
+    foreach line $lengths {
+        puts $channel [format "%-5d %6d %7d" {*}$line]
+    }
+    close $channel
+    return $lengths
+}
+
 # each signal net's pins
 proc pin_snapshot {} {
     set pins {}
