@@ -50,16 +50,19 @@ index = view.load_layout(design, options, True)
 layout = view.cellview(index).layout()
 top = view.cellview(index).cell
 
-# markers: each changed cell as a 12 um square, which stays visible on the whole die
+# markers: each changed cell as a 20 um square, which stays visible on the whole die
+# They go into a cell of their own, since the drawing starts below the top cell.
 marker_layer = layout.layer(251, 0)
+marker_cell = layout.create_cell("eco_markers")
+top.insert(db.CellInstArray(marker_cell.cell_index(), db.Trans()))
 scale = layout.dbu * 1000.0
-half = int(6.0 / layout.dbu)
+half = int(10.0 / layout.dbu)
 box = db.Box()
 for name in changed:
     master, x, y = after[name]
     centre = db.Point(int(x / scale), int(y / scale))
     square = db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half)
-    top.shapes(marker_layer).insert(square)
+    marker_cell.shapes(marker_layer).insert(square)
     box += square
 
 outlines = lay.LayerPropertiesNode()
