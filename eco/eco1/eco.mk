@@ -242,6 +242,6 @@ eco1-signoff: $(ECO1_FLOW)/6_final.gds
 # layout pictures with the cells that the ECO added, resized or moved in red: the die and the patched region
 .PHONY: eco1-image
 eco1-image: $(ECO1_FLOW)/6_final.odb
-	klayout -zz -r eco/lib/eco_image.py -rd kit=$(ECO1_FLOW)/kit/kit.tcl -rd design=$(ECO1_FLOW)/6_final.def \
+	klayout -zz -r scripts/eco_image.py -rd kit=$(ECO1_FLOW)/kit/kit.tcl -rd design=$(ECO1_FLOW)/6_final.def \
 		-rd released=$(RELEASED_FLOW)/6_final.def -rd png=$(ECO1_FLOW)/reports/eco1_layout.png \
 		-rd zoom_png=$(ECO1_FLOW)/reports/eco1_layout_zoom.png

@@ -1,6 +1,6 @@
 # Picture of an ECO's final database with the cells that the ECO added or changed marked in red
 #
-# usage: klayout -zz -r eco/lib/eco_image.py -rd kit=KIT_TCL -rd design=ECO.def -rd released=RELEASED.def
+# usage: klayout -zz -r scripts/eco_image.py -rd kit=KIT_TCL -rd design=ECO.def -rd released=RELEASED.def
 #        -rd png=X.png -rd zoom_png=Y.png
 import re
 
