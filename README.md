@@ -52,9 +52,12 @@ correlation, stage margins, the view read-back and the scan chain domains.
 Every target of the requirements is met (the cell count is an estimate, which
 synthesis exceeds; see below), and signoff/pending is empty.
 
-Not yet done: no `make signoff` ran from an empty build folder at the release
-commit itself. Build C's stages through the ECO stage ran at e530324, which
-differs from the release commit in no file that those stages read.
+Run 24 then ran `make signoff` once more, as a new user would: a fresh clone
+at commit fff5b05 (release 1.2 with its documents), an empty build folder and
+another machine of the same kind. Every stage database, the GDS and every view
+came out equal to run 23's byte for byte (runs/run24/builds.txt), and it gave
+SIGNOFF PASS with 30 checks passed and every own check passing, with the same
+figures to the last digit (runs/run24/signoff.txt).
 
 The RC correlation, the last target to close, stays met on the guide
 capacitance table (rc5): in run 23 the medians are 0.985, 0.992, 0.998 and 0.992 on met1 to met4,
