@@ -128,24 +128,42 @@ In revision 0x0E7A0101 an APB write to the accumulator memory that meets a
 data pass waits, with `apb_pready` low, until the pass has ended, where
 revision 0x0E7A0100 could lose it (doc/interface.rst, Revisions). It is made
 as a functional ECO on release 1.2's routed database, while `make signoff`
-still rebuilds and signs off the released block as it is: the change is the
+still rebuilds and signs off the released block as it is. The change is the
 patches in eco/eco1/ (RTL, bench and unit benches), which `make eco1-design`
-applies to a copy, and the ECO stage (`make eco1`, eco/lib/ and
-eco/eco1/patch.tcl) takes the changed registers' fan-in cones from a new
-synthesis into the released database, sweeps the dead gates, places only the
-new cells, routes them and runs the flow's ECO rounds. Its plan was reviewed
-before the patch was written (doc/design_review.rst, rows E1 to E9).
-It is not signed off yet.
+applies to a copy. The ECO stage (`make eco1`, eco/lib/ and
+eco/eco1/patch.tcl) synthesizes the patched copy, takes the changed registers'
+fan-in cones into the released database, sweeps the dead gates, places only
+the new cells, buffers a new gate that the kit has in one size alone where it
+would drive its net too slowly, routes the changed nets and runs the flow's
+ECO rounds. Its plan was reviewed before the patch was written
+(doc/design_review.rst, rows E1 to E9). `make eco1-signoff` runs
+`signoff run signoff/ogallala_evm_eco1.toml` with the revision's own checks
+beside it, and `make signoff` runs it after the block.
 
-| target | specification | measured (ECO 1, first run) | state |
+![ECO 1: cells that the ECO added, resized or moved, in red](runs/eco1/layout.png)
+
+The figures below come from the ECO's second run, made in a fresh clone at
+commit e8ff70d on run 24's final database (runs/README.rst, ECO 1, second
+run). The patch added 15 gates and 2 buffers, swept 11 gates and routed 70
+changed nets and the 926 nets on SRAM pins again, and one ECO round repaired
+the new cones' paths with 7 buffers and 3 resized cells.
+
+| target | specification | measured (ECO 1, second run) | state |
 |---|---|---|---|
-| function | all bench runs pass, `test=acc_wait` fails on the released RTL | 12 of 12 runs (16 items) pass on the patched copy, in CI too; `acc_wait` fails on the released RTL | closed |
-| setup, hold | as the block | +0.133 ns at ss, +0.049 ns at ff (sign-off slack passes) | closed |
-| electrical | as the block | 2 pins at 0.843 ns against the 0.75 ns slew limit, behind the patch's `a222oi_1` | open |
-| frozen start | ports, pins, pin order, outline, placement and clock tree of release 1.2 | all but placement pass; the 11 swept gates and 3 other cells are not yet listed as exceptions | open |
-| own checks, goals | scan shift, four-state, floorplan, IR feed points, views, scan domains; cells added, none moved, nets rerouted | not run, goals not set | open |
+| function | all bench runs pass; `test=acc_wait` fails on the released RTL | 16 of 16 bench items pass on the patched copy, in CI too, and gatesim 24 of 24 on the ECO's netlists; `acc_wait` fails on the released RTL | closed |
+| setup, hold | as the block | sign-off slack passes in both modes at every corner; worst setup +0.133 ns at ss, worst hold +0.049 ns at ff | closed |
+| electrical | as the block | sign-off electrical passes, 19 of 19 items | closed |
+| frozen start | ports, pins, pin order, outline, placement and clock tree of release 1.2 | frozen passes, 7 of 7 items; the except list names the 11 swept gates and the 2 resized cells that moved | closed |
+| cells added | the patch's record | 24 (goal at most 24) | closed |
+| no start cell moved | 0 | 2, both resized by the ECO round, moved 13.6 and 3.0 um by legalizing | open (signoff/pending) |
+| nets rerouted | the patch's record | 408 (goal at most 408) | closed |
+| own checks | scan shift through all eight chains, four-state, floorplan, IR feed points, view read-back, scan chain domains | every one passes on the ECO's database and views | closed |
+| hand-off views | LEF and Liberty committed | eco/eco1/views, from this run; the abstract equals the block's | made |
 
-The first sign-off run of the revision (`signoff run signoff/ogallala_evm_eco1.toml`, on the ECO's database from run 23's) had passed lock, rebuilt, design, size, bench, structure, equiv, crossings, placement, antenna, coverage, grid, gatesim, parasitics, slack, corners, power, macros, mutants and failed frozen and electrical when these figures were written; its DRC, LVS and IR checks had not ended (runs/README.rst, ECO 1, first run).
+RC correlation and stage margins are figures of the flow library, measured on
+the block's global route and extraction, and are not run on the revision: the
+ECO has no global-route stage of its own, and it repairs on extracted
+parasitics alone.
 
 ## Layout of the repository
 
@@ -159,6 +177,7 @@ The first sign-off run of the revision (`signoff run signoff/ogallala_evm_eco1.t
 | `flow/` | the flow library: `flow/lib` stage scripts, `flow/ogallala_evm` block settings, floorplan, scan, clock and ECO files, the layer RC table and the guide capacitance table, `flow/records` the flow library records |
 | `scripts/` | the project's own checks (floorplan, scan shift, scan chain domains, four-state, RC correlation, stage margins, IR feed points, view read-back), extraction and table generators |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `eco/` | revision patches and ECO stages: `eco/lib` the cone comparison and patch procedures, `eco/eco1` revision 0x0E7A0101's patches, stage script, make rules, sign-off settings and views |
 | `doc/` | plan (the specification, with floorplan, timing budgets and flow), interface, integration notes, design review |
 | `runs/` | the run table, run records, layout pictures and report excerpts |
 
@@ -199,7 +218,9 @@ scan, SDC per mode) from the final database; `make handoff-views` copies the
 LEF and Liberty views into views/ for commit;
 `make signoff` builds every stage that is missing or out of date and the views,
 then runs `signoff run` in every mode and corner with `--record` and, beside
-it, the own checks (`make own-checks`): scan shift through all eight chains on
+it, the own checks (`make own-checks`), and then does the same for revision
+0x0E7A0101 (`make eco1-signoff`, with its ECO stages and own checks). The
+block's own checks are: scan shift through all eight chains on
 the final netlist, the four-state check, the floorplan check, the IR feed
 points against the DEF, RC correlation, stage margins, the read-back of every
 view and the scan chain domains. Each of them is also shown failing on its bad
