@@ -50,7 +50,8 @@ runs/signoff.csv is its record (c25632d). Every own check passed, each also
 failing on its bad case: scan shift, four-state, floorplan, IR feed points, RC
 correlation, stage margins, the view read-back and the scan chain domains.
 Every target of the requirements is met (the cell count is an estimate, which
-synthesis exceeds; see below), and signoff/pending is empty.
+synthesis exceeds; see below), and signoff/pending holds no row of the block.
+Its one row is revision 0x0E7A0101's (below).
 
 Run 24 then ran `make signoff` once more, as a new user would: a fresh clone
 at commit fff5b05 (release 1.2 with its documents), an empty build folder and
@@ -158,12 +159,19 @@ the new cones' paths with 7 buffers and 3 resized cells.
 | no start cell moved | 0 | 2, both resized by the ECO round, moved 13.6 and 3.0 um by legalizing | open (signoff/pending) |
 | nets rerouted | the patch's record | 408 (goal at most 408) | closed |
 | own checks | scan shift through all eight chains, four-state, floorplan, IR feed points, view read-back, scan chain domains | every one passes on the ECO's database and views | closed |
+| DRC, LVS, routing, antennas, IR | as the block | pass; DRC 0, IR drop 8.985 mV (0.50%) at 167.24 mW | closed |
 | hand-off views | LEF and Liberty committed | eco/eco1/views, from this run; the abstract equals the block's | made |
 
 RC correlation and stage margins are figures of the flow library, measured on
 the block's global route and extraction, and are not run on the revision: the
 ECO has no global-route stage of its own, and it repairs on extracted
 parasitics alone.
+
+`make eco1-signoff` in a fresh clone at commit c6e8183 gave SIGNOFF OPEN: 30
+checks passed, frozen, equiv, gatesim, slack, electrical, DRC and LVS among
+them, and goals is open on `cells_moved` alone, which signoff/pending lists
+(runs/eco1/signoff.txt). The revision is therefore not signed off. Every one of
+its own checks passed. Its record is in runs/signoff.csv.
 
 ## Layout of the repository
 
