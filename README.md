@@ -69,10 +69,11 @@ and 93.5% of the 13,655 nets over 100 um lie within 15%.
 | 1.0 | fb94f79 | 21b (release run at 73d6560) | SIGNOFF PASS; RC correlation target missed |
 | 1.1 | 306978a | 22 (release run at 517a95c) | SIGNOFF PASS, every own check passing; not rebuilt exactly from a clean checkout |
 | 1.2 | c25632d | 23 (release run at c25632d; documents in the commits after it) | SIGNOFF PASS (31 passed, record 16 of 16), every own check passing; two clean builds equal byte for byte |
+| 1.3 | 4808cd4 | block: 24; revision 0x0E7A0101: ECO 1, second run | block SIGNOFF PASS (run 24, fresh clone, equal to run 23 byte for byte); revision SIGNOFF OPEN, 30 passed, `cells_moved` pending; no release run |
 
-`.ci/run` with an empty HOME passed in a fresh clone at commit e8a9461 on
-this machine (16 minutes, with a sign-off run beside it); this commit changes
-only this paragraph.
+`.ci/run` with an empty HOME passed in a fresh clone at commit d6ec526 on
+this machine (14 minutes, with the revision's sign-off run beside it). The
+commits after it change records and documents only.
 
 | target | specification | measured (run 23 unless named) | state |
 |---|---|---|---|
