@@ -29,13 +29,13 @@ $(ECO1_STAMPS)/$(1).sha1: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: eco1 $(1) inputs changed"; fi
 endef
 
-ECO1_LIB := $(wildcard eco/lib/*.tcl eco/lib/*.py)
+ECO1_LIB := $(filter-out eco/lib/eco_round.tcl,$(wildcard eco/lib/*.tcl eco/lib/*.py))
 $(eval $(call eco1_stamp,design,$(ECO1_PATCHES) $(ECO1_SOURCES)))
 $(eval $(call eco1_stamp,kit,flow/lib/kit.tcl $(KIT_SOURCES)))
 $(eval $(call eco1_stamp,synth,flow/lib/synth.tcl flow/lib/settings.tcl $(ECO1_RTL_FILES),top|abc_[a-z_]+))
 $(eval $(call eco1_stamp,patch,eco/eco1/patch.tcl $(ECO1_LIB) flow/lib/route_wires.tcl $(STAGE_COMMON) \
 	$(RELEASED_FLOW)/1_synth.v $(RELEASED_FLOW)/6_final.odb,threads|route_threads|antenna_[a-z_]+))
-$(eval $(call eco1_stamp,eco,flow/lib/eco.tcl $(BLOCK_DIR)/eco.tcl flow/lib/unrouted.tcl flow/lib/rcx.tcl scripts/extract.tcl \
+$(eval $(call eco1_stamp,eco,eco/lib/eco_round.tcl eco/lib/start_cells.tcl flow/lib/eco.tcl $(BLOCK_DIR)/eco.tcl flow/lib/unrouted.tcl flow/lib/rcx.tcl scripts/extract.tcl \
 	flow/lib/route_wires.tcl $(LAYER_RC_TABLE) $(STAGE_COMMON) $(FLOW_SDC),threads|sdc|route_threads|eco_[a-z_]+|antenna_[a-z_]+))
 $(eval $(call eco1_stamp,final,flow/lib/final.tcl flow/lib/gds.py $(STAGE_COMMON) $(FLOW_SDC),threads|sdc|fill_[a-z_]+))
 $(eval $(call eco1_stamp,extract,scripts/extract.tcl flow/lib/rcx.tcl))
@@ -80,10 +80,10 @@ $(ECO1_FLOW)/5_3_route.odb: $(ECO1_FLOW)/1_synth.v $(ECO1_STAMPS)/patch.sha1
 		|| (tail -n 20 $(ECO1_FLOW)/logs/5_3_patch.log; exit 1)
 	@grep "^eco1 patch:" $(ECO1_FLOW)/logs/5_3_patch.log
 
-# the flow's ECO rounds on extracted parasitics
+# the flow's ECO rounds on extracted parasitics, with the start cells kept in place
 eco1-eco: $(ECO1_FLOW)/5_4_eco.odb
 $(ECO1_FLOW)/5_4_eco.odb: $(ECO1_FLOW)/5_3_route.odb $(ECO1_STAMPS)/eco.sha1
-	$(ECO1_ENV) $(OPENROAD) flow/lib/eco.tcl > $(ECO1_FLOW)/logs/5_4_eco.log 2>&1 || (tail -n 20 $(ECO1_FLOW)/logs/5_4_eco.log; exit 1)
+	$(ECO1_ENV) $(OPENROAD) eco/lib/eco_round.tcl > $(ECO1_FLOW)/logs/5_4_eco.log 2>&1 || (tail -n 20 $(ECO1_FLOW)/logs/5_4_eco.log; exit 1)
 	@grep "^eco:" $(ECO1_FLOW)/logs/5_4_eco.log
 	@cat $(ECO1_FLOW)/reports/eco_slack.txt $(ECO1_FLOW)/reports/eco_hold.txt
 

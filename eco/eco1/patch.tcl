@@ -5,6 +5,7 @@ source flow/lib/open.tcl
 source flow/lib/route_wires.tcl
 source flow/lib/unrouted.tcl
 source eco/lib/functional.tcl
+source eco/lib/start_cells.tcl
 source $block_dir/scan.tcl
 set released_flow [expr {[info exists env(RELEASED_FLOW)] ? $env(RELEASED_FLOW) : "build/flow"}]
 open_stage $released_flow/6_final.odb 0
@@ -20,7 +21,8 @@ if {![llength $patch(endpoints)]} {
 }
 
 # cones in, dead logic out
-set start_cells [llength [$block getInsts]]
+set start_names [lmap inst [$block getInsts] {$inst getName}]
+set start_cells [llength $start_names]
 remove_fillers
 set fillers [expr {$start_cells - [llength [$block getInsts]]}]
 set before [pin_snapshot]
@@ -30,16 +32,25 @@ set removed [sweep_unloaded $left]
 set added $eco(added)
 puts "eco1 patch: [llength $patch(endpoints)] endpoints patched, [llength $added] cells added, [llength $removed] removed"
 
+# Start cells stay locked through the stage. Legalizing locks them anyway, but the antenna repair
+# legalizes its diodes with every placed cell free: on the third run's first trial seven diodes at a new
+# gate's input moved five start cells beside it by up to 1.84 um.
+set start_places [lock_start_cells $start_names]
+
 # new cells next to their pins, added registers into the chains
 place_near_pins $added
 set joined [join_scan_chains]
 legalize_new_cells $added
 
-# weak new drivers
-# A buffer goes after each new gate that the kit has in one size alone and that is over half the
-# constraints' slew limit (0.75 ns) on placement. The estimate leaves out the routed detours and diodes.
+# loaded start drivers and weak new drivers
+# A buffer takes the new loads of a released net whose driver is over 0.8 of the constraints' slew limit
+# (0.75 ns) on placement, since the rounds would size that driver up. One goes after each new gate that
+# the kit has in one size alone and that is over half the limit, since the rounds cannot size it. The
+# estimate leaves out the routed detours and diodes. The five start drivers that the second run's
+# extraction put over the limit (0.75 to 1.19 ns) read 0.674 to 1.011 ns here on placement.
+set tapped [buffer_released_taps $added 0.75 0.8 sky130_fd_sc_hd__buf_4]
 set buffered [buffer_weak_drivers $added 0.75 0.5 sky130_fd_sc_hd__buf_2]
-set buffers [lmap entry $buffered {$block findInst [lindex $entry 2]}]
+set buffers [lmap entry [concat $tapped $buffered] {$block findInst [lindex $entry 2]}]
 if {[llength $buffers]} {
     legalize_new_cells $buffers
     set added [concat $added $buffers]
@@ -80,7 +91,20 @@ set unrouted [unrouted_nets $rerouted]
 if {[llength $unrouted]} {
     error "eco1 patch: [llength $unrouted] changed nets without wires, [join [lrange $unrouted 0 9] {, }]"
 }
+set moved [unlock_start_cells $start_places]
+if {[llength $moved]} {
+    error "eco1 patch: [llength $moved] start cells moved, [join [lrange $moved 0 9] {, }]"
+}
 write_db $flow_dir/5_3_route.odb
+
+# the start cells that remain, which the ECO rounds keep in place
+set channel [open $flow_dir/start_cells.txt w]
+foreach name $start_names {
+    if {[$block findInst $name] ne "NULL"} {
+        puts $channel $name
+    }
+}
+close $channel
 
 # report
 set channel [open $reports/eco1_patch.txt w]
@@ -89,6 +113,10 @@ puts $channel "endpoints patched: [llength $patch(endpoints)]"
 foreach endpoint $patch(endpoints) {
     lassign $endpoint name pin signal
     puts $channel [format "    %-60s %s" [expr {$name eq "" ? "port" : $name}] $pin]
+}
+puts $channel "released nets whose new loads were buffered next to the driver: [llength $tapped]"
+foreach entry $tapped {
+    puts $channel [format "    %-36s %.3f ns on placement, new loads behind %s" {*}$entry]
 }
 puts $channel "new gates buffered at their output: [llength $buffered]"
 foreach entry $buffered {

@@ -419,6 +419,50 @@ proc buffer_weak_drivers {insts limit share buffer_cell} {
     return $buffered
 }
 
+# Every released net that the new gates read keeps its start driver, which the ECO rounds may resize
+# only where the larger cell fits in place (eco/lib/eco_round.tcl). Where such a driver is over the share
+# of the slew limit on placement once the new gates load it, a buffer next to the driver takes the new
+# gates' pins over, so the driver sees only a short stub. On the second run of revision 0x0E7A0101 a new
+# nand2_1 on _045002_ put its nor2_4 driver at 1.19 ns after extraction, and the round sized the driver
+# up and moved it 13.6 um. Returns {net slew buffer} for each buffered net.
+proc buffer_released_taps {insts limit share buffer_cell} {
+    global eco
+    set block [ord::get_db_block]
+    set new {}
+    foreach inst $insts {
+        dict set new [$inst getName] 1
+    }
+    set taps {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            set driver [net_driver $net]
+            if {$driver eq "NULL" || ![is_iterm $driver] || [dict exists $new [[$driver getInst] getName]]
+                || [[[$driver getInst] getMaster] isBlock]} continue
+            dict lappend taps [$net getName] "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+
+    load_layer_rc
+    estimate_parasitics -placement
+    set buffered {}
+    dict for {name pins} $taps {
+        set driver [net_driver [$block findNet $name]]
+        set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        set slew [get_property $pin slew_max]
+        puts [format "eco: released net %-36s driver %-32s output slew %.3f ns on placement, %d new loads" \
+            $name [get_full_name $pin] $slew [llength $pins]]
+        if {$slew <= $share * $limit} continue
+        set box [$driver getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+        set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $pins] -location $location \
+            -buffer_name $eco(prefix)_tap -net_name $eco(prefix)_tap_net]
+        lappend buffered [list $name $slew [get_full_name $buffer]]
+    }
+    return $buffered
+}
+
 # Chain lengths of the patched database, traced from each scan output back to its input through scan
 # flops, lockup latches and buffers, in the form of the stitching stage's chain report, which the scan
 # shift simulation reads. Returns the flops per chain.
