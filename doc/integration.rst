@@ -453,10 +453,10 @@ Revision 0x0E7A0101
 
 The revision made by ECO 1 (Ogallala-EVM interface, Revisions) has its own
 views, built by ``make eco1-views`` into ``build/eco1/flow/views`` from the
-ECO's final database. Its abstract and Liberty views are committed in
-``eco/eco1/views``. The abstract equals the block's: the ECO changes no pin,
+ECO's final database. Its abstract and Liberty views, from the ECO's third
+run, are committed in ``eco/eco1/views``. The abstract equals the block's: the ECO changes no pin,
 port or outline. The Liberty views are written as the block's are, one corner
-to a session. Their tables differ from the block's (593 lines of the
+to a session. Their tables differ from the block's (617 lines of the
 ``func`` view at ss), since the ECO changed cells and routed the nets on the
 SRAM pins again. A chip that
 takes the revision takes all of its views together, since its GDS holds the

@@ -14,16 +14,16 @@ ogallala_evm,synth_cells,113591
 ogallala_evm,timed_endpoints,65119
 ogallala_evm,wire_length_um,5.12166e+06
 ogallala_evm_eco1,bench_symbol_cycles,5292
-ogallala_evm_eco1,cell_area_um2,1.20517e+06
+ogallala_evm_eco1,cell_area_um2,1.20518e+06
 ogallala_evm_eco1,core_area_um2,6.83614e+06
 ogallala_evm_eco1,die_area_um2,6.95556e+06
-ogallala_evm_eco1,excepted_endpoints,8734
+ogallala_evm_eco1,excepted_endpoints,8750
 ogallala_evm_eco1,exceptions,16
-ogallala_evm_eco1,hold_slack_ns,0.048581
+ogallala_evm_eco1,hold_slack_ns,0.053116
 ogallala_evm_eco1,max_delays_ns,53.02
 ogallala_evm_eco1,period_ns,13.02
-ogallala_evm_eco1,power_mw,167.245
-ogallala_evm_eco1,setup_slack_ns,0.133134
+ogallala_evm_eco1,power_mw,167.246
+ogallala_evm_eco1,setup_slack_ns,0.132474
 ogallala_evm_eco1,synth_cells,112763
-ogallala_evm_eco1,timed_endpoints,65161
-ogallala_evm_eco1,wire_length_um,5.12702e+06
+ogallala_evm_eco1,timed_endpoints,65169
+ogallala_evm_eco1,wire_length_um,5.12755e+06

@@ -50,8 +50,9 @@ runs/signoff.csv is its record (c25632d). Every own check passed, each also
 failing on its bad case: scan shift, four-state, floorplan, IR feed points, RC
 correlation, stage margins, the view read-back and the scan chain domains.
 Every target of the requirements is met (the cell count is an estimate, which
-synthesis exceeds; see below), and signoff/pending holds no row of the block.
-Its one row is revision 0x0E7A0101's (below).
+synthesis exceeds; see below), and signoff/pending holds no row. Its last
+row, revision 0x0E7A0101's `cells_moved`, left it with the ECO's third run
+(below).
 
 Run 24 then ran `make signoff` once more, as a new user would: a fresh clone
 at commit fff5b05 (release 1.2 with its documents), an empty build folder and
@@ -71,8 +72,12 @@ and 93.5% of the 13,655 nets over 100 um lie within 15%.
 | 1.2 | c25632d | 23 (release run at c25632d; documents in the commits after it) | SIGNOFF PASS (31 passed, record 16 of 16), every own check passing; two clean builds equal byte for byte |
 | 1.3 | 4808cd4 | block: 24; revision 0x0E7A0101: ECO 1, second run | block SIGNOFF PASS (run 24, fresh clone, equal to run 23 byte for byte); revision SIGNOFF OPEN, 30 passed, `cells_moved` pending; no release run |
 
-`.ci/run` with an empty HOME passed in a fresh clone at commit d6ec526 on
-this machine (14 minutes, with the revision's sign-off run beside it). The
+Release 1.4 is to be the block and revision 0x0E7A0101 signed off from one
+`make signoff` in a fresh clone at one commit, with a release run of each; it
+has not been made yet.
+
+`.ci/run` with an empty HOME passed in a fresh clone at commit 1846000 on
+this machine (20 minutes, with the revision's sign-off run beside it). The
 commits after it change records and documents only.
 
 | target | specification | measured (run 23 unless named) | state |
@@ -136,31 +141,34 @@ applies to a copy. The ECO stage (`make eco1`, eco/lib/ and
 eco/eco1/patch.tcl) synthesizes the patched copy, takes the changed registers'
 fan-in cones into the released database, sweeps the dead gates, places only
 the new cells, buffers a new gate that the kit has in one size alone where it
-would drive its net too slowly, routes the changed nets and runs the flow's
-ECO rounds. Its plan was reviewed before the patch was written
+would drive its net too slowly, and buffers the new loads of a released net
+whose driver they would overload. It routes the changed nets and runs the
+flow's ECO rounds through eco/lib/eco_round.tcl, which keeps every start cell
+where it was released. Its plan was reviewed before the patch was written
 (doc/design_review.rst, rows E1 to E9). `make eco1-signoff` runs
 `signoff run signoff/ogallala_evm_eco1.toml` with the revision's own checks
 beside it, and `make signoff` runs it after the block.
 
 ![ECO 1: cells that the ECO added, resized or moved, in red](runs/eco1/layout.png)
 
-The figures below come from the ECO's second run, made in a fresh clone at
-commit e8ff70d on run 24's final database (runs/README.rst, ECO 1, second
-run). The patch added 15 gates and 2 buffers, swept 11 gates and routed 70
-changed nets and the 926 nets on SRAM pins again, and one ECO round repaired
-the new cones' paths with 7 buffers and 3 resized cells.
+The figures below come from the ECO's third run, made in build U on run 24's
+final database with the scripts of commit 1846000 (runs/README.rst, ECO 1,
+third run). The patch added 15 gates and 7 buffers, swept 11 gates and routed
+75 changed nets and the 926 nets on SRAM pins again. One ECO round repaired
+the new cones' paths with 3 buffers and 5 resized new cells. No start cell was
+resized or moved.
 
-| target | specification | measured (ECO 1, second run) | state |
+| target | specification | measured (ECO 1, third run) | state |
 |---|---|---|---|
 | function | all bench runs pass; `test=acc_wait` fails on the released RTL | 16 of 16 bench items pass on the patched copy, in CI too, and gatesim 24 of 24 on the ECO's netlists; `acc_wait` fails on the released RTL | closed |
-| setup, hold | as the block | sign-off slack passes in both modes at every corner; worst setup +0.133 ns at ss, worst hold +0.049 ns at ff | closed |
+| setup, hold | as the block | sign-off slack passes in both modes at every corner; worst setup +0.132 ns at ss, worst hold +0.053 ns at ff | closed |
 | electrical | as the block | sign-off electrical passes, 19 of 19 items | closed |
-| frozen start | ports, pins, pin order, outline, placement and clock tree of release 1.2 | frozen passes, 7 of 7 items; the except list names the 11 swept gates and the 2 resized cells that moved | closed |
-| cells added | the patch's record | 24 (goal at most 24) | closed |
-| no start cell moved | 0 | 2, both resized by the ECO round, moved 13.6 and 3.0 um by legalizing | open (signoff/pending) |
-| nets rerouted | the patch's record | 408 (goal at most 408) | closed |
+| frozen start | ports, pins, pin order, outline, placement and clock tree of release 1.2 | frozen passes, 7 of 7 items; the except list names the 11 swept gates alone | closed |
+| cells added | the patch's record | 25 (goal at most 25): 15 gates and 7 buffers of the patch, 3 repeaters of the ECO round | closed |
+| no start cell resized or moved | 0 and 0 | 0 and 0 (second run: 3 resized, 2 of them moved) | closed |
+| nets rerouted | the patch's record | 340 (goal at most 340) | closed |
 | own checks | scan shift through all eight chains, four-state, floorplan, IR feed points, view read-back, scan chain domains | every one passes on the ECO's database and views | closed |
-| DRC, LVS, routing, antennas, IR | as the block | pass; DRC 0, IR drop 8.985 mV (0.50%) at 167.24 mW | closed |
+| DRC, LVS, routing, antennas, IR | as the block | pass; DRC 0, IR drop 8.985 mV (0.50%) at 167.25 mW | closed |
 | hand-off views | LEF and Liberty committed | eco/eco1/views, from this run; the abstract equals the block's | made |
 
 RC correlation and stage margins are figures of the flow library, measured on
@@ -168,11 +176,13 @@ the block's global route and extraction, and are not run on the revision: the
 ECO has no global-route stage of its own, and it repairs on extracted
 parasitics alone.
 
-`make eco1-signoff` in a fresh clone at commit c6e8183 gave SIGNOFF OPEN: 30
-checks passed, frozen, equiv, gatesim, slack, electrical, DRC and LVS among
-them, and goals is open on `cells_moved` alone, which signoff/pending lists
-(runs/eco1/signoff.txt). The revision is therefore not signed off. Every one of
-its own checks passed. Its record is in runs/signoff.csv.
+`make eco1-signoff` in build U, a copy of the working tree at commit 1846000,
+passed every check of the command but one item of goals, the pending row of
+`cells_moved`, under which nothing failed any more. The row is gone, and
+goals then passed 7 of 7 (runs/eco1/signoff.txt). Every one of the
+revision's own checks passed. Its record is in runs/signoff.csv. The revision
+is not yet signed off from a clean checkout: `make signoff` has not run in one
+piece, block and revision, from an empty build folder at one commit.
 
 ## Layout of the repository
 
