@@ -33,7 +33,7 @@ set added $eco(added)
 puts "eco1 patch: [llength $patch(endpoints)] endpoints patched, [llength $added] cells added, [llength $removed] removed"
 
 # Start cells stay locked through the stage. Legalizing locks them anyway, but the antenna repair
-# legalizes its diodes with every placed cell free: on the third run's first trial seven diodes at a new
+# legalizes its diodes with every placed cell free: on a trial of the third run seven diodes at a new
 # gate's input moved five start cells beside it by up to 1.84 um.
 set start_places [lock_start_cells $start_names]
 

@@ -180,9 +180,13 @@ parasitics alone.
 passed every check of the command but one item of goals, the pending row of
 `cells_moved`, under which nothing failed any more. The row is gone, and
 goals then passed 7 of 7 (runs/eco1/signoff.txt). Every one of the
-revision's own checks passed. Its record is in runs/signoff.csv. The revision
-is not yet signed off from a clean checkout: `make signoff` has not run in one
-piece, block and revision, from an empty build folder at one commit.
+revision's own checks passed. Its record is in runs/signoff.csv, and the
+release run (`--release`) on build U at commit faf6c60 gave SIGNOFF PASS, 32
+passed (runs/eco1/release.txt). A fresh clone at faf6c60 with an empty build
+folder rebuilt the revision from run 24's database with every database and
+view equal to build U's (runs/eco1/builds3.txt). What remains is the
+sign-off of record for release 1.4: `make signoff` in one piece, block and
+revision, from an empty build folder at one commit.
 
 ## Layout of the repository
 
