@@ -76,9 +76,9 @@ Release 1.4 is to be the block and revision 0x0E7A0101 signed off from one
 `make signoff` in a fresh clone at one commit, with a release run of each; it
 has not been made yet.
 
-`.ci/run` with an empty HOME passed in a fresh clone at commit 1846000 on
-this machine (20 minutes, with the revision's sign-off run beside it). The
-commits after it change records and documents only.
+`.ci/run` with an empty HOME passed in a fresh clone at commit a928c1e on
+this machine (14 minutes). The commits after it change records and documents
+only.
 
 | target | specification | measured (run 23 unless named) | state |
 |---|---|---|---|
