@@ -147,7 +147,8 @@ flow's ECO rounds through eco/lib/eco_round.tcl, which keeps every start cell
 where it was released. Its plan was reviewed before the patch was written
 (doc/design_review.rst, rows E1 to E9). `make eco1-signoff` runs
 `signoff run signoff/ogallala_evm_eco1.toml` with the revision's own checks
-beside it, and `make signoff` runs it after the block.
+beside it. `make signoff` runs the revision's ECO stages beside the block's
+sign-off, and the revision's sign-off after it.
 
 ![ECO 1: cells that the ECO added, resized or moved, in red](runs/eco1/layout.png)
 
