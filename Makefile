@@ -455,21 +455,14 @@ SIGNOFF_OUT ?= build/signoff/$(BLOCK)
 SIGNOFF_ARGS ?= --record
 # The views are made first, since the command compares the committed ones with them. It then runs in the
 # background while the own checks read the same final database and views, which it only reads.
-# Revision 0x0E7A0101 follows, as its ECO on this final database with its own sign-off (eco/eco1/eco.mk).
-# Its stages up to the final database run beside the block's sign-off, which reads the same database.
 signoff: $(FLOW_DIR)/6_final.gds
 	$(MAKE) -j2 views > $(FLOW_DIR)/logs/views.log 2>&1; views=$$?; \
 		test $$views -eq 0 && echo "views: made in $(VIEWS)" || echo "views: FAIL (log $(FLOW_DIR)/logs/views.log)"; \
-		$(MAKE) eco1-final RELEASED_FLOW=$(FLOW_DIR) > $(FLOW_DIR)/logs/eco1_final.log 2>&1 & \
-		revision=$$!; \
 		signoff run signoff/$(BLOCK).toml -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(FLOW_DIR)/logs/signoff.log 2>&1 & \
 		run=$$!; \
 		$(MAKE) own-checks; own=$$?; \
 		wait $$run; status=$$?; tail -n 60 $(FLOW_DIR)/logs/signoff.log; \
-		test $$status -eq 0 && test $$own -eq 0 && test $$views -eq 0; block=$$?; \
-		wait $$revision || { echo "eco1 final: FAIL (log $(FLOW_DIR)/logs/eco1_final.log)"; tail -n 20 $(FLOW_DIR)/logs/eco1_final.log; }; \
-		$(MAKE) eco1-signoff RELEASED_FLOW=$(FLOW_DIR); eco=$$?; \
-		test $$block -eq 0 && test $$eco -eq 0
+		test $$status -eq 0 && test $$own -eq 0 && test $$views -eq 0
 
 own-checks: $(FLOW_DIR)/6_final.odb
 	@status=0; \
@@ -498,7 +491,6 @@ ci: ci-model ci-signoff ci-place ci-early
 	$(MAKE) check-scan-domains-bad
 	$(MAKE) check-repeat
 	$(MAKE) check-repeat-bad
-	$(MAKE) ci-eco1
 
 # unit benches against the model (the front end's includes the seven-edge latency test and its failing
 # case); the back end's ends with its cycle-budget check of 1,400 cycles
@@ -582,4 +574,3 @@ compare-builds:
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
-include eco/eco1/eco.mk

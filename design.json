@@ -85,7 +85,8 @@
       "+test=low_level",
       "+test=apb +case=nr",
       "+test=resets +case=cp_mix",
-      "+test=backpressure +case=early"
+      "+test=backpressure +case=early",
+      "+test=acc_wait +case=workload"
     ]
   },
   "spec": "doc/plan.rst",
