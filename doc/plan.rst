@@ -53,11 +53,12 @@ have L = 72, each followed by the 1,024-sample body. ``smp_frame`` marks the
 first sample of a frame.
 
 The symbol grid starts at the first ``smp_frame`` after the core has accepted a
-configuration with ``CTRL.run`` set while it was stopped. The grid's first CP
-starts ``FRAME.offset`` samples after that sample (the sample with
-``smp_frame`` is sample 0). From there symbols follow back to back, counting
-slot s = 0..19 and symbol l = 0..6. Later ``smp_frame`` pulses are ignored
-while running. Clearing ``CTRL.run`` stops the grid at the next symbol
+configuration with ``CTRL.run`` set while it was stopped. An ``APPLY`` without
+``CTRL.run`` that the core takes before that strobe cancels the start. The
+grid's first CP starts ``FRAME.offset`` samples after that sample (the sample
+with ``smp_frame`` is sample 0). From there symbols follow back to back,
+counting slot s = 0..19 and symbol l = 0..6. Later ``smp_frame`` pulses are
+ignored while running. Clearing ``CTRL.run`` stops the grid at the next symbol
 boundary.
 
 Timing correction moves the grid. The timing error measured on a reference
@@ -73,11 +74,13 @@ with its estimate share one alignment.
 
 A reference symbol's correction becomes pending when the next symbol starts,
 and is dropped if that symbol itself started with a move (it was measured
-before the move). The pending correction is applied and cleared at the next
-reference symbol when ``CTRL.track`` is set; with tracking off the latest value
-is kept. Every configuration field, the NCO step included, is taken at a
-symbol's capture start: the first sample of the symbol is turned with the old
-phase, then P adds the new step. The symbol number counts every symbol from 0
+before the move). A correction of 0 counts as no move. The pending correction
+is applied and cleared at the next reference symbol when ``CTRL.track`` is set;
+with tracking off the latest value is kept. A grid start clears a pending
+correction. Every configuration field, the NCO step included, is taken where a
+symbol begins on the grid, before the gap of a positive correction: the sample
+there is turned with the old phase, then P adds the new step, which the samples
+of the gap therefore already use. The symbol number counts every symbol from 0
 at the grid start and wraps at 16 bits. delta, the number of samples between
 the last reference symbol's window start (CP start + L - d) and this symbol's,
 saturates at 16,383 and is 0 before the grid's first reference symbol.
@@ -110,10 +113,10 @@ Capture
 Capture starts at the symbol's first CP sample (n = 0, or n0 after an early
 move). Sample n of the symbol, counted from its CP start, is written to buffer
 location ``(n - L + d) mod 1024``, where d is ``WINDOW.advance`` (0 to 16) as
-it stood at the symbol's capture start. Writing stops after the window's last
-sample, n = L - d + 1023. The samples L - d + 1024 .. L + 1023 (the last d of
-the body) are read for the CP correlation only. The buffer then holds the FFT
-window, the body advanced by exactly d samples, whatever the CP length.
+it stood where the symbol began on the grid. Writing stops after the window's
+last sample, n = L - d + 1023. The samples L - d + 1024 .. L + 1023 (the last
+d of the body) are read for the CP correlation only. The buffer then holds the
+FFT window, the body advanced by exactly d samples, whatever the CP length.
 
 Location n (ten bits, five base-4 digits) lives in bank ``(n4 + n3 + n2 + n1 +
 n0) mod 4`` at address ``n[9:2]``. A word holds I in bits 15:0 and Q in bits
@@ -309,7 +312,9 @@ symbol since the average restarted then stores
 E_H is the symbol's E. The average restarts at the start of a measurement, at
 a core reset and when the grid starts, and n saturates at 16. Word 450 of the
 channel memory holds E_H in bits 3:0, n in bits 15:8 and the valid flag in bit
-16. Only a core reset makes the estimate invalid.
+16. The back end reads E_H from word 450 at every hand-off. n and the valid
+flag there are only copies, and writing them changes nothing. Only a core
+reset makes the estimate invalid.
 
 Common phase error
 ------------------
@@ -379,14 +384,16 @@ Measurements
 ------------
 
 A write of ``APPLY.start`` arms a measurement of ``MEAS_LEN`` symbols (the
-length is fixed at that write). It begins with the first reference symbol whose
-capture starts after the arm, at least two symbols after the previous
+length is fixed at that write). It begins with the first reference symbol that
+begins on the grid after the arm, at least two symbols after the previous
 measurement's last symbol and after that measurement's dump has ended, and
-takes that many consecutive symbols. A grid start drops a running measurement
-without a dump. Every
-symbol while running gives a record; those of a measurement are flagged with
-their index. After the record of the measurement's last symbol, the dump sends
-the 300 subcarrier accumulators, one word each.
+takes that many consecutive symbols. Another ``APPLY.start`` before the
+measurement has begun replaces the armed one. A grid start ends the wait of two
+symbols but not the wait for the dump. Stopping the grid drops a running
+measurement without a dump. Every symbol while running gives a record; those
+of a measurement are flagged with their index. After the record of the
+measurement's last symbol, the dump sends the 300 subcarrier accumulators, one
+word each.
 
 Throughput
 ==========
@@ -610,8 +617,8 @@ and the slicer one.
 The symbol descriptor carries slot, symbol, symbol number, CP length, window
 advance, the applied move tau, delta, M0, the symbol-table row, the comb
 spacing, ``REF.start``, ``REF.cell_id``, ``RB_MASK``, ``CTRL.nr_mode`` and the
-measurement flags, all as they stood at the symbol's capture start. The CP
-results (tau, frequency error) follow from the CP synchronizer before the
+measurement flags, all as they stood where the symbol began on the grid. The
+CP results (tau, frequency error) follow from the CP synchronizer before the
 transform ends.
 
 Floorplan
