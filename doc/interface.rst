@@ -57,12 +57,17 @@ crossing; software sees it taken when ``STATUS.pending`` clears. They reach the
 core only through ``APPLY``: a write of ``APPLY.apply`` copies them all into a
 shadow, which stays frozen with ``STATUS.pending`` set until the core has taken
 it. Writes to configuration registers while pending change only the registers,
-never the shadow. Front-end fields take effect at the next symbol's capture
-start and back-end fields travel with each symbol from its capture start.
+never the shadow. Front-end fields take effect where the next symbol begins on
+the grid, which is before the gap that a positive timing correction leaves,
+and back-end fields travel with each symbol from there. The sample where the
+symbol begins is still turned with the old NCO phase, then the phase
+accumulator adds the new step, so the samples of the gap already use it. Bits
+outside a register's fields read 0 and ignore writes (``NCO_STEP`` reads bits
+31:28 as 0).
 
-============  =================  =======  ==========  ======================================================================
+============  =================  =======  ==========  ==========================================================================
 offset        name               access   reset       fields
-============  =================  =======  ==========  ======================================================================
+============  =================  =======  ==========  ==========================================================================
 0x000         ``ID``             R        see below   block identity and revision
 0x004         ``CTRL``           RW       0           [0] run, [1] nr_mode, [2] track
 0x008         ``NCO_STEP``       RW       0           [27:0] signed phase step per sample
@@ -73,12 +78,12 @@ offset        name               access   reset       fields
 0x01C         ``MEAS_LEN``       RW       1           [9:0] symbols per measurement, 1 to 1023 (0 acts as 1)
 0x020         ``APPLY``          W        -           [0] apply, [1] start: apply and arm a measurement
 0x024         ``STATUS``         R        -           see below
-0x028         ``DROPPED``        R        0           [15:0] records dropped at a full FIFO (saturating)
+0x028         ``DROPPED``        R        0           [15:0] records dropped at a full FIFO since the core reset (saturating)
 0x02C         ``SYMBOLS``        R        0           [15:0] symbols given a record since the grid started
 0x040-0x074   ``SYMTAB[0:13]``   RW       0           [1:0] type, [3:2] modulation, [6:4] comb offset v
 0x1000        channel memory     RW       -           words 0 to 511 at 0x1000 + 4 word
 0x2000        accumulator mem    RW       -           words 0 to 511 at 0x2000 + 4 word
-============  =================  =======  ==========  ======================================================================
+============  =================  =======  ==========  ==========================================================================
 
 ``ID`` reads the revision: 0x0E7A0100 for the released block and 0x0E7A0101
 for the revision made by ECO 1 (Revisions, below).
@@ -104,9 +109,13 @@ access to word ``word mod 512``. ``MEAS_LEN`` reads back as written, and 0
 reaches the core as 1.
 
 ``SYMBOLS`` counts records that entered the FIFO and wraps at 16 bits.
-``DROPPED`` saturates. While the core is in reset, ``STATUS`` bits 2 to 7,
-``DROPPED`` and ``SYMBOLS`` read 0; for a few ``pclk`` cycles after the release
-they can still show the values from before the reset.
+``DROPPED`` saturates, and a grid start leaves it as it is. While the core is
+in reset, ``STATUS`` bits 2 to 7, ``DROPPED`` and ``SYMBOLS`` read 0; for a few
+``pclk`` cycles after the release they can still show the values from before
+the reset. A ``presetn`` clears the APB side's copy of them, so they also read
+0 after ``presetn`` rises until the core's next status snapshot has crossed.
+That takes 9 ``pclk`` cycles from the rise, and at most 12 when synchronizers
+resolve late, so a read whose setup phase lies in that time may return 0.
 
 Result words
 ============
@@ -119,7 +128,7 @@ type       layout
 =========  ==================================================================================
 1 header   [47:32] symbol number, [31:27] slot, [26:24] symbol, [23:22] modulation,
            [21:20] type, [19] in measurement, [18] first of measurement, [17] last of measurement,
-           [16] estimate valid, [9:0] index in the measurement
+           [16] estimate valid after this symbol's passes, [9:0] index in the measurement
 2 field    [59:56] field number 1 to 6, data below
 3 dump     [40:32] subcarrier, [31:0] accumulated error power
 =========  ==================================================================================
@@ -137,7 +146,8 @@ field  data
 6      [47:0] upper adjacent power PU
 =====  ===============================================================
 
-Unused bits are 0. The dump of a measurement is 300 dump words, subcarriers 0
+Unused bits are 0. ERR and REF are undefined in a record whose header has
+bit 16 at 0. The dump of a measurement is 300 dump words, subcarriers 0
 to 299 in order, after the record of its last symbol. A record that is ready
 while the dump waits for FIFO space goes ahead of the remaining dump words, so
 records and dump words can interleave at record boundaries. Records stay in
@@ -149,9 +159,10 @@ Where requests meet
 =========================================  ==================================================================
 case                                       outcome
 =========================================  ==================================================================
-record and dump word at the FIFO           A record enters whole when 7 words are free, else it is dropped
-                                           whole and counted in ``DROPPED``. A dump word enters only while
-                                           8 words are free, so the dump never causes a record to be lost.
+record and dump word at the FIFO           The result FIFO holds 16 words. A record enters whole when 7
+                                           words are free, else it is dropped whole and counted in
+                                           ``DROPPED``. A dump word enters only while 8 words are free, so
+                                           the dump never causes a record to be lost.
 APB channel access and the estimate pass   The access waits for the end of the pass, then takes effect.
                                            Accumulator accesses never wait for the estimate pass.
 APB write and the pilot or data pass on    The order is free: the pass reads the old or the new word.
@@ -173,8 +184,10 @@ APB access and the dump                    Served in the dump's free slots; the 
 capture write and CP read of a location    The read sees the old word: it always comes first.
 FFT reads and writes                       A stage reads a location before writing it, and starts only after
                                            the previous stage's last write.
-apply and a capture start                  An apply taken by the core before a symbol's capture start applies
-                                           to that symbol's front-end and back-end fields, else to the next.
+apply and the start of a symbol            An apply taken by the core before a symbol begins on the grid
+                                           applies to that symbol's front-end and back-end fields, else to
+                                           the next. A symbol begins before the gap that a positive timing
+                                           correction leaves.
 start and a running dump                   The measurement begins at the first reference symbol that starts
                                            after the dump has ended.
 ``rst_n`` alone                            The core stops: ``res_valid`` falls within six ``clk`` edges (the
@@ -188,10 +201,12 @@ start and a running dump                   The measurement begins at the first r
                                            release the core takes the last applied configuration again only
                                            on the next ``APPLY``.
 ``presetn`` alone                          The APB registers return to their reset values; the core keeps
-                                           measuring with the configuration it holds. A shadow not yet taken
-                                           by the core is taken whole or not at all. A memory write that the
-                                           core has taken still takes effect, in revision 0x0E7A0101 at the
-                                           end of the data pass if it waits there.
+                                           measuring with the configuration it holds. ``STATUS`` bits 2 to
+                                           7, ``DROPPED`` and ``SYMBOLS`` read 0 until the core's next status
+                                           snapshot arrives (Registers). A shadow not yet taken by the core
+                                           is taken whole or not at all. A memory write that the core has
+                                           taken still takes effect, in revision 0x0E7A0101 at the end of
+                                           the data pass if it waits there.
 first cycle after a reset ends             An APB access in the first ``pclk`` cycle after ``presetn`` rises
                                            is held with ``apb_pready`` low until the slave leaves its reset
                                            synchronizer (five ``pclk`` edges), then completes normally. A
@@ -226,11 +241,12 @@ A held write is granted in cycle 948, or in 949 when a dump read takes cycle
 
 The longest wait is therefore 949 ``clk`` cycles inside the core. Counted at
 the APB port from the setup phase, such a transfer completes within 631
-``pclk`` cycles (12.62 us), against 9 for an access that does not wait, and it
-never depends on ``res_ready``. The APB port serves one transfer at a time, so
-every access behind a held write waits too, ``STATUS`` polls and ``APPLY``
-included. A burst of writes is held at most once for each data pass, which
-takes 948 of every 5,480 ``clk`` cycles.
+``pclk`` cycles (12.62 us), against 9 for a memory access that does not wait
+(11 right after another memory access), and it never depends on
+``res_ready``. The APB port serves one transfer at a time, so every access
+behind a held write waits too, ``STATUS`` polls and ``APPLY`` included. A
+burst of writes is held at most once for each data pass, which takes 948 of
+every 5,480 ``clk`` cycles.
 
 An interconnect time-out must therefore exceed 631 ``pclk`` cycles. A transfer
 that a time-out ends early leaves the slave waiting for the core, and its late
