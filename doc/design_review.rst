@@ -100,7 +100,8 @@ Serious
        write could reach it half old, half new, and symbols already captured
        got new settings.
      - APPLY loads a frozen shadow with a pending bit until the core takes it.
-       Every field is taken at the capture start and travels with the symbol.
+       Every field is taken where the symbol begins on the grid and travels
+       with the symbol.
      - ``test=config_change`` (new settings applied during symbol 5 of a
        measurement; a second APPLY while pending fails, and register writes
        while pending do not reach the shadow); APPLY while pending in the
