@@ -102,15 +102,17 @@ module ogallala_evm_tb;
 
   // verdict
   int misses = 0;
+  int case_misses = 0;
 
   function automatic void miss(input string text);
     misses++;
-    if (misses <= 30)
+    case_misses++;
+    if (case_misses <= 30)
       $display("MISS at %0t ns: %s", $time, text);
   endfunction
 
   task automatic finish_run();
-    if (misses > 30)
+    if (misses > 0)
       $display("%0d misses in all", misses);
     if (misses == 0)
       $display("BENCH PASS");
@@ -122,6 +124,7 @@ module ogallala_evm_tb;
   // run selection
   string test_name;
   string case_name;
+  string case_list [$];
   bit figure_run;
   bit apb_run;
   bit reset_run;
@@ -139,6 +142,12 @@ module ogallala_evm_tb;
   int expect_count;
   longint sample_edge [0:MAX_SAMPLES-1];
   longint watchdog_cycles = 64'd2000000;
+
+  // what the stimulus holds, for the property checks: carrier timing in samples and the true EVM in millionths
+  logic [31:0] truth_mem [0:1];
+  bit truth_known;
+  int carrier_timing;
+  real true_evm;
 
   task automatic load_case();
     string folder;
@@ -164,7 +173,16 @@ module ogallala_evm_tb;
       $readmemh({folder, "apb.hex"}, write_mem, 0, write_count - 1);
     if (expect_count > 0)
       $readmemh({folder, "expect.hex"}, expect_mem, 0, expect_count - 1);
-    watchdog_cycles = 12 * sample_count + 80 * write_count + 30 * SYMBOL_PERIOD;
+    truth_known = 1'b0;
+    handle = $fopen({folder, "truth.hex"}, "r");
+    if (handle != 0) begin
+      $fclose(handle);
+      $readmemh({folder, "truth.hex"}, truth_mem);
+      truth_known = 1'b1;
+      carrier_timing = int'($signed(truth_mem[0]));
+      true_evm = real'(truth_mem[1]) / 1.0e6;
+    end
+    watchdog_cycles = clk_cycle + 12 * sample_count + 80 * write_count + 30 * SYMBOL_PERIOD;
     $display("case %s: %0d samples, %0d APB writes, %0d result words", case_name, sample_count, write_count,
              expect_count);
   endtask
@@ -358,11 +376,18 @@ module ogallala_evm_tb;
   // case writes
   int write_next = 0;
 
+  // Each APPLY.start arms a measurement whose length is MEAS_LEN as written at that moment.
+  int     arm_length [$];
+  longint arm_issued [$];
+  longint arm_taken [$];
+
   task automatic case_write(input int number);
     logic [13:0] address;
     logic [31:0] data;
+    longint issued;
     address = write_mem[number][45:32];
     data = write_mem[number][31:0];
+    issued = clk_cycle;
     apb_write(address, data, 1'b0);
     if (address == APPLY_ADDR && data[1:0] != 2'b00) begin
       if (pending_run)
@@ -370,6 +395,11 @@ module ogallala_evm_tb;
       wait_apply_taken();
       if (pending_run)
         restore_registers();
+    end
+    if (address == APPLY_ADDR && data[1]) begin
+      arm_length.push_back(register_image[7][9:0] == 10'd0 ? 1 : int'(register_image[7][9:0]));
+      arm_issued.push_back(issued);
+      arm_taken.push_back(clk_cycle);
     end
   endtask
 
@@ -581,6 +611,7 @@ module ogallala_evm_tb;
     field_pointer = 0;
     dump_pointer = 0;
     records_dropped = 0;
+    restart_records();
   endfunction
 
   function automatic bit stream_complete();
@@ -632,6 +663,7 @@ module ogallala_evm_tb;
   function automatic void take_word(input logic [63:0] word, input longint moved_at);
     parse_word(word);
     compare_word(word);
+    note_record(word, moved_at);
     if (word[63:60] == 4'd1 && record_pointer < record_total)
       header_at[record_pointer] = moved_at;
     if (figure_run)
@@ -641,6 +673,100 @@ module ogallala_evm_tb;
       dump_words_received++;
     if (pressure_run)
       pressure_steps(moved_at);
+  endfunction
+
+  // Records as they arrive
+  // These serve the checks that do not depend on the model's words.
+  localparam int MAX_RECORDS = MAX_WORDS / 7;
+
+  int          received = 0;
+  int          received_field = 0;
+  logic [63:0] received_header [0:MAX_RECORDS-1];
+  int          received_tau [0:MAX_RECORDS-1];
+  logic [47:0] received_error [0:MAX_RECORDS-1];
+  logic [47:0] received_reference [0:MAX_RECORDS-1];
+  longint      received_at [0:MAX_RECORDS-1];
+  longint      received_end [0:MAX_RECORDS-1];
+  int          dumps_received = 0;
+  longint      dump_moved [0:MAX_WORDS-1];
+
+  // measurement flags against the lengths armed
+  int measure_length = 0;
+  int measure_next = 0;
+  int measure_count = 0;
+  int dump_due = 0;
+
+  function automatic void restart_records();
+    received = 0;
+    received_field = 0;
+    dumps_received = 0;
+    measure_length = 0;
+    measure_next = 0;
+    measure_count = 0;
+    dump_due = 0;
+    arm_length.delete();
+    arm_issued.delete();
+    arm_taken.delete();
+  endfunction
+
+  function automatic void note_record(input logic [63:0] word, input longint moved_at);
+    if (word[63:60] == 4'd1 && received < MAX_RECORDS) begin
+      received_header[received] = word;
+      received_at[received] = moved_at;
+      received_field = 1;
+      if (!drops_allowed)
+        check_measurement_flags(word);
+    end else if (word[63:60] == 4'd2 && received_field != 0 && received < MAX_RECORDS) begin
+      case (word[59:56])
+        4'd1: received_tau[received] = int'($signed(word[47:32]));
+        4'd2: received_error[received] = word[47:0];
+        4'd3: received_reference[received] = word[47:0];
+        default: ;
+      endcase
+      if (word[59:56] == 4'd6) begin
+        received_end[received] = moved_at;
+        received++;
+        received_field = 0;
+      end
+    end else if (word[63:60] == 4'd3) begin
+      dump_moved[dumps_received] = moved_at;
+      dumps_received++;
+      if (!drops_allowed) begin
+        if (dump_due == 0)
+          miss($sformatf("dump word 0x%016h arrived with no measurement's dump due", word));
+        else
+          dump_due--;
+      end
+    end
+  endfunction
+
+  function automatic void check_measurement_flags(input logic [63:0] header);
+    int index;
+    int number;
+    index = int'(header[9:0]);
+    number = int'(header[47:32]);
+    if (!header[19])
+      return;
+    if (header[18]) begin
+      measure_count++;
+      measure_next = 0;
+      if (arm_length.size() < measure_count) begin
+        miss($sformatf("the record of symbol %0d begins measurement %0d, which no APPLY.start armed", number,
+                       measure_count));
+        measure_length = 1024;
+      end else begin
+        measure_length = arm_length[measure_count - 1];
+      end
+    end
+    if (index != measure_next || index >= measure_length)
+      miss($sformatf("the record of symbol %0d has index %0d in measurement %0d, armed with MEAS_LEN %0d; %0d was due",
+                     number, index, measure_count, measure_length, measure_next));
+    if (header[17] != (index == measure_length - 1))
+      miss($sformatf("the record of symbol %0d, index %0d of measurement %0d (MEAS_LEN %0d), has last flag %0d",
+                     number, index, measure_count, measure_length, header[17]));
+    measure_next = index + 1;
+    if (header[17])
+      dump_due += 300;
   endfunction
 
   // Back-pressure run. After two records res_ready stays low for three and a half symbol periods, so
@@ -1344,6 +1470,510 @@ module ogallala_evm_tb;
     apb_read_check(ACCUM_BASE + 14'(4 * 299), 32'h0F1E_2D3C, "accumulator word written after the core reset");
   endtask
 
+  // Grid positions
+  // Samples from a grid's first CP start to the CP start of its symbol number, without moves.
+  function automatic int symbol_start(input int number);
+    symbol_start = (number / 7) * 7680 + ((number % 7 == 0) ? 0 : 1104 + 1096 * (number % 7 - 1));
+  endfunction
+
+  function automatic int symbol_end(input int number);
+    symbol_end = symbol_start(number) + ((number % 7 == 0) ? 80 : 72) + 1023;
+  endfunction
+
+  // Grids of a case, from its writes: the strobe that starts each, its FRAME.offset and the sample at
+  // which it stops (sample_count while it runs to the end).
+  localparam int MAX_GRIDS = 8;
+
+  int grid_total = 0;
+  bit grid_tracks = 1'b0;
+  int grid_strobe [0:MAX_GRIDS-1];
+  int grid_offset [0:MAX_GRIDS-1];
+  int grid_stop [0:MAX_GRIDS-1];
+
+  function automatic void find_grids();
+    logic [31:0] ctrl;
+    logic [31:0] frame;
+    int at;
+    int boundary;
+    bit running;
+    ctrl = 32'h0;
+    frame = 32'h0;
+    running = 1'b0;
+    grid_total = 0;
+    grid_tracks = 1'b0;
+    for (int number = 0; number < write_count; number++) begin
+      at = int'(write_mem[number][71:48]);
+      if (write_mem[number][45:32] == CTRL_ADDR)
+        ctrl = write_mem[number][31:0];
+      if (write_mem[number][45:32] == FRAME_ADDR)
+        frame = write_mem[number][31:0];
+      if (write_mem[number][45:32] == APPLY_ADDR && write_mem[number][1:0] != 2'b00) begin
+        if (ctrl[0] && !running && grid_total < MAX_GRIDS) begin
+          for (int sample = at; sample < sample_count; sample++)
+            if (sample_mem[sample][32]) begin
+              grid_strobe[grid_total] = sample;
+              grid_offset[grid_total] = int'(frame[17:0]);
+              grid_stop[grid_total] = sample_count;
+              if (grid_total == 0)
+                grid_tracks = ctrl[2];
+              grid_total++;
+              running = 1'b1;
+              break;
+            end
+        end else if (!ctrl[0] && running) begin
+          for (int symbol = 0; symbol < 1000; symbol++) begin
+            boundary = grid_strobe[grid_total - 1] + grid_offset[grid_total - 1] + symbol_start(symbol);
+            if (boundary >= at) begin
+              grid_stop[grid_total - 1] = boundary;
+              break;
+            end
+          end
+          running = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  // Record numbers restart at every grid start, and the cases let a grid's last record leave before
+  // the next grid starts.
+  int received_grid [0:MAX_RECORDS-1];
+
+  function automatic void assign_grids();
+    int grid;
+    grid = 0;
+    for (int record = 0; record < received; record++) begin
+      if (record > 0 && received_header[record][47:32] <= received_header[record - 1][47:32])
+        grid++;
+      received_grid[record] = grid;
+    end
+  endfunction
+
+  function automatic int record_sample(input int record, input bit last);
+    int grid;
+    int number;
+    grid = received_grid[record];
+    number = int'(received_header[record][47:32]);
+    record_sample = grid_strobe[grid] + grid_offset[grid] + (last ? symbol_end(number) : symbol_start(number));
+  endfunction
+
+  // STATUS and SYMBOLS through the status crossing
+  // A value may be read up to STATUS_LAG core cycles after the event that set it, and FRONT_LAG covers
+  // the front end's pipeline from a sample's port edge to the capture.
+  localparam int STATUS_LAG = 48;
+  localparam int FRONT_LAG = 8;
+  localparam longint NEVER = 64'h0FFF_FFFF_FFFF_FFFF;
+
+  bit          polling = 1'b0;
+  longint      status_at [$];
+  logic [7:0]  status_seen [$];
+  longint      symbols_at [$];
+  logic [15:0] symbols_seen [$];
+
+  task automatic control_polls();
+    logic [31:0] data;
+    status_at.delete();
+    status_seen.delete();
+    symbols_at.delete();
+    symbols_seen.delete();
+    while (polling) begin
+      apb_read(STATUS_ADDR, data, 1'b0);
+      status_at.push_back(clk_cycle);
+      status_seen.push_back(data[7:0]);
+      // two edges apart, so that a waiting case write takes the bus first
+      repeat (2)
+        @(posedge pclk);
+      apb_read(SYMBOLS_ADDR, data, 1'b0);
+      symbols_at.push_back(clk_cycle);
+      symbols_seen.push_back(data[15:0]);
+      repeat (2)
+        @(posedge pclk);
+    end
+  endtask
+
+  // One span per measurement and STATUS bit: the bit rises somewhere in [rise_low, rise_high] and falls
+  // in [fall_low, fall_high], each seen up to STATUS_LAG later.
+  longint span_rise_low [$];
+  longint span_rise_high [$];
+  longint span_fall_low [$];
+  longint span_fall_high [$];
+
+  function automatic void add_span(input longint rise_low, input longint rise_high, input longint fall_low,
+                                   input longint fall_high);
+    span_rise_low.push_back(rise_low);
+    span_rise_high.push_back(rise_high);
+    span_fall_low.push_back(fall_low);
+    span_fall_high.push_back(fall_high);
+  endfunction
+
+  function automatic void clear_spans();
+    span_rise_low.delete();
+    span_rise_high.delete();
+    span_fall_low.delete();
+    span_fall_high.delete();
+  endfunction
+
+  // Reads that disagree are reported once per stretch.
+  function automatic void judge_status_bit(input int position, input string name);
+    int expected;
+    int wrong_first;
+    int wrong_count;
+    bit sure;
+    longint time_read;
+    wrong_first = -1;
+    wrong_count = 0;
+    for (int read = 0; read <= status_at.size(); read++) begin
+      sure = 1'b0;
+      expected = 0;
+      if (read < status_at.size()) begin
+        time_read = status_at[read];
+        sure = 1'b1;
+        foreach (span_rise_low[span]) begin
+          if ((time_read >= span_rise_low[span] && time_read < span_rise_high[span] + STATUS_LAG)
+              || (time_read >= span_fall_low[span] && time_read < span_fall_high[span] + STATUS_LAG))
+            sure = 1'b0;
+          else if (time_read >= span_rise_high[span] + STATUS_LAG && time_read < span_fall_low[span])
+            expected = 1;
+        end
+      end
+      if (sure && int'(status_seen[read][position]) != expected) begin
+        if (wrong_count == 0)
+          wrong_first = read;
+        wrong_count++;
+      end else if (wrong_count > 0) begin
+        miss($sformatf("STATUS reads 0x%02h at cycle %0d: %s %0d, expected %0d, in %0d reads to cycle %0d",
+                       status_seen[wrong_first], status_at[wrong_first], name, status_seen[wrong_first][position],
+                       1 - int'(status_seen[wrong_first][position]), wrong_count, status_at[read - 1]));
+        wrong_count = 0;
+      end
+    end
+  endfunction
+
+  function automatic void show_status_changes();
+    logic [2:0] shown;
+    shown = 3'b000;
+    foreach (status_seen[read])
+      if (status_seen[read][5:3] != shown) begin
+        shown = status_seen[read][5:3];
+        $display("STATUS dump, running, armed = %b from cycle %0d", shown, status_at[read]);
+      end
+  endfunction
+
+  function automatic void judge_status();
+    int arm;
+    int dump_block;
+    int last_of_grid;
+    longint first_start;
+    longint running_end_low;
+    longint running_end_high;
+    longint dump_start;
+    longint dump_end;
+
+    // armed: from the APPLY.start to the first symbol's capture start
+    clear_spans();
+    arm = 0;
+    for (int record = 0; record < received; record++)
+      if (received_header[record][19] && received_header[record][18]) begin
+        if (arm < arm_issued.size()) begin
+          first_start = sample_edge[record_sample(record, 1'b0)];
+          add_span(arm_issued[arm], arm_taken[arm], first_start, first_start + FRONT_LAG);
+          $display("measurement %0d: armed at cycle %0d, taken by cycle %0d, first symbol %0d starts at cycle %0d",
+                   arm + 1, arm_issued[arm], arm_taken[arm], received_header[record][47:32], first_start);
+        end
+        arm++;
+      end
+    while (arm < arm_issued.size()) begin
+      add_span(arm_issued[arm], arm_taken[arm], NEVER, NEVER);
+      arm++;
+    end
+    judge_status_bit(3, "armed");
+
+    // running: from the first symbol's start to the last symbol's record, or to the drop at a grid stop
+    clear_spans();
+    for (int record = 0; record < received; record++)
+      if (received_header[record][19] && received_header[record][18]) begin
+        first_start = sample_edge[record_sample(record, 1'b0)];
+        running_end_low = NEVER;
+        running_end_high = NEVER;
+        last_of_grid = record;
+        for (int later = record; later < received && received_grid[later] == received_grid[record]
+                                 && !(later > record && received_header[later][18]); later++) begin
+          last_of_grid = later;
+          if (received_header[later][17]) begin
+            running_end_low = received_at[later] - 16;
+            running_end_high = received_at[later];
+            break;
+          end
+        end
+        if (running_end_low == NEVER && grid_stop[received_grid[record]] < samples_sent) begin
+          running_end_low = sample_edge[grid_stop[received_grid[record]]] - 16;
+          running_end_high = received_end[last_of_grid];
+        end
+        add_span(first_start, first_start + FRONT_LAG, running_end_low, running_end_high);
+      end
+    judge_status_bit(4, "running");
+
+    // dump: from the end of the last symbol's capture to its last dump word
+    clear_spans();
+    dump_block = 0;
+    for (int record = 0; record < received; record++)
+      if (received_header[record][19] && received_header[record][17]) begin
+        dump_start = sample_edge[record_sample(record, 1'b1)];
+        dump_end = NEVER;
+        if (dumps_received >= 300 * (dump_block + 1))
+          dump_end = dump_moved[300 * (dump_block + 1) - 1];
+        add_span(dump_start, dump_start + FRONT_LAG, dump_end - 16, dump_end);
+        dump_block++;
+      end
+    judge_status_bit(5, "dump");
+  endfunction
+
+  // SYMBOLS counts the records of a grid from its start. While the grid is stopped the count is left open.
+  function automatic void judge_symbols();
+    int expected;
+    int grid;
+    int wrong_first;
+    int wrong_count;
+    int wrong_expected;
+    int wrong_grid;
+    bit sure;
+    longint time_read;
+    longint strobe_at;
+    wrong_first = -1;
+    wrong_count = 0;
+    for (int read = 0; read <= symbols_at.size(); read++) begin
+      sure = 1'b0;
+      expected = 0;
+      if (read < symbols_at.size()) begin
+        time_read = symbols_at[read];
+        sure = 1'b1;
+        grid = -1;
+        for (int number = 0; number < grid_total; number++)
+          if (grid_strobe[number] < samples_sent) begin
+            strobe_at = sample_edge[grid_strobe[number]];
+            if (time_read >= strobe_at + FRONT_LAG + STATUS_LAG)
+              grid = number;
+            else if (time_read >= strobe_at)
+              sure = 1'b0;
+          end
+        if (grid >= 0 && grid_stop[grid] < samples_sent && time_read >= sample_edge[grid_stop[grid]])
+          sure = 1'b0;
+        for (int record = 0; record < received; record++)
+          if (received_grid[record] == grid) begin
+            if (time_read >= received_end[record] + STATUS_LAG)
+              expected++;
+            else if (time_read >= received_at[record] - 16)
+              sure = 1'b0;
+          end
+      end
+      if (sure && int'(symbols_seen[read]) != expected) begin
+        if (wrong_count == 0) begin
+          wrong_first = read;
+          wrong_expected = expected;
+          wrong_grid = grid;
+        end
+        wrong_count++;
+      end else if (wrong_count > 0) begin
+        miss($sformatf("SYMBOLS reads %0d at cycle %0d, %0d records into grid %0d, in %0d reads to cycle %0d",
+                       symbols_seen[wrong_first], symbols_at[wrong_first], wrong_expected, wrong_grid + 1, wrong_count,
+                       symbols_at[read - 1]));
+        wrong_count = 0;
+      end
+    end
+  endfunction
+
+  // Timing tracking
+  // A data symbol's record leaves a fixed time after its last sample, and the grid moves only at
+  // reference symbols, so each data record shows the grid's position since the reference symbol
+  // before it. The first data record, before any move, gives that time.
+  function automatic int grid_offset_of(input int record, input longint latency);
+    int nominal;
+    longint last_edge;
+    nominal = grid_start + frame_offset + symbol_end(int'(received_header[record][47:32]));
+    last_edge = received_at[record] - latency;
+    grid_offset_of = 1000;
+    for (int offset = -64; offset <= 64; offset++)
+      if (nominal + offset >= 0 && nominal + offset < samples_sent
+          && sample_edge[nominal + offset] >= last_edge - 2 && sample_edge[nominal + offset] <= last_edge + 2)
+        grid_offset_of = offset;
+  endfunction
+
+  function automatic int magnitude(input int value);
+    magnitude = (value < 0) ? -value : value;
+  endfunction
+
+  function automatic void check_tracking();
+    int reference_count;
+    int calibration;
+    int offset;
+    int grid_now;
+    int reference_record;
+    int reference_number;
+    int number;
+    int tau;
+    int previous_distance;
+    int distance;
+    longint latency;
+
+    calibration = -1;
+    for (int record = 0; record < received && calibration < 0; record++)
+      if (received_header[record][21:20] == 2'd1 && received_header[record][47:32] < 4)
+        calibration = record;
+    if (calibration < 0) begin
+      miss("tracking: the case has no data record before the first possible move");
+      return;
+    end
+    latency = received_at[calibration] - sample_edge[grid_start + frame_offset
+                                                      + symbol_end(int'(received_header[calibration][47:32]))];
+    $display("tracking: data records leave %0d cycles after their last sample; the carrier is %0d samples late",
+             latency, carrier_timing);
+
+    reference_count = 0;
+    grid_now = 0;
+    reference_record = -1;
+    for (int record = 0; record < received; record++) begin
+      number = int'(received_header[record][47:32]);
+      if (received_header[record][21:20] != 2'd1) begin
+        reference_record = record;
+        reference_count++;
+        continue;
+      end
+      offset = grid_offset_of(record, latency);
+      if (offset == 1000) begin
+        miss($sformatf("tracking: the record of symbol %0d left at cycle %0d, at no sample's fixed latency",
+                       number, received_at[record]));
+        continue;
+      end
+
+      // the first data record after a reference symbol judges that symbol and the move at it
+      if (reference_record >= 0 && record == reference_record + 1) begin
+        reference_number = int'(received_header[reference_record][47:32]);
+        tau = received_tau[reference_record];
+        previous_distance = carrier_timing - grid_now;
+        distance = carrier_timing - offset;
+        $display("tracking: reference symbol %0d moved the grid %0d samples, the carrier stands %0d off, tau %0d",
+                 reference_number, offset - grid_now, distance, tau);
+        if (magnitude(tau - 16 * distance) > 16)
+          miss($sformatf("tracking: symbol %0d reports tau %0d, the carrier %0d samples off, expected %0d to %0d",
+                         reference_number, tau, distance, 16 * distance - 16, 16 * distance + 16));
+        if (magnitude(distance) > magnitude(previous_distance))
+          miss($sformatf("tracking: a move of %0d at symbol %0d takes the carrier from %0d to %0d samples off",
+                         offset - grid_now, reference_number, previous_distance, distance));
+        if (reference_count > 6 && distance != 0)
+          miss($sformatf("tracking: reference symbol %0d, the %0dth, stands %0d samples off the carrier, expected 0",
+                         reference_number, reference_count, distance));
+      end else if (offset != grid_now) begin
+        miss($sformatf("tracking: the grid moved %0d samples at data symbol %0d", offset - grid_now, number));
+      end
+      grid_now = offset;
+    end
+  endfunction
+
+  // EVM over the measurement from its records' ERR and REF
+  function automatic void check_measured_evm();
+    real error_sum;
+    real reference_sum;
+    real measured;
+    int records;
+    error_sum = 0.0;
+    reference_sum = 0.0;
+    records = 0;
+    for (int record = 0; record < received; record++)
+      if (received_header[record][19]) begin
+        error_sum += real'(received_error[record]);
+        reference_sum += real'(received_reference[record]);
+        records++;
+      end
+    if (reference_sum <= 0.0) begin
+      miss("EVM: the measurement has no reference power");
+      return;
+    end
+    measured = $sqrt(error_sum / reference_sum);
+    $display("EVM over the measurement's %0d records %.3f%%, the injected noise's %.3f%%", records, 100.0 * measured,
+             100.0 * true_evm);
+    if (measured > 1.1 * true_evm || measured < 0.9 * true_evm)
+      miss($sformatf("EVM over the measurement is %.3f%%, expected within 10%% of the injected %.3f%%",
+                     100.0 * measured, 100.0 * true_evm));
+  endfunction
+
+  // checks of a case beside the comparison with the model's words
+  task automatic case_starts();
+    case_misses = 0;
+    find_grids();
+    if (case_name == "measurement") begin
+      polling = 1'b1;
+      fork
+        control_polls();
+      join_none
+    end
+  endtask
+
+  task automatic case_ends();
+    assign_grids();
+    if (polling) begin
+      polling = 1'b0;
+      repeat (10)
+        @(posedge pclk);
+      show_status_changes();
+      judge_status();
+      judge_symbols();
+    end
+    if (truth_known && grid_tracks)
+      check_tracking();
+    if (truth_known && true_evm > 0.0)
+      check_measured_evm();
+  endtask
+
+  // A later case of the run starts after a core reset alone, as the model starts from one.
+  task automatic next_case(input string name);
+    logic [31:0] status;
+    int polls;
+    figure_run = 1'b0;
+    pending_run = 1'b0;
+    case_name = name;
+    $display("test %s on case %s", test_name, case_name);
+    align_clk();
+    rst_n = 1'b0;
+    repeat (10)
+      align_clk();
+    rst_n = 1'b1;
+    polls = 0;
+    read_status(status);
+    while (status[1] && polls < 50) begin
+      polls++;
+      read_status(status);
+    end
+    load_case();
+    grid_start = -1;
+    find_grid_start();
+    find_dumps();
+    split_expected();
+    restart_compare();
+    write_next = 0;
+    samples_sent = 0;
+    case_starts();
+    play(0, sample_count);
+    while (write_next < write_count) begin
+      case_write(write_next);
+      write_next++;
+    end
+    wait_stream_end();
+    case_ends();
+    end_checks();
+  endtask
+
+  // A run plays its cases one after another, named in +case= and separated by commas.
+  function automatic void split_cases(input string names);
+    int from;
+    from = 0;
+    case_list.delete();
+    for (int position = 0; position <= names.len(); position++)
+      if (position == names.len() || names[position] == ",") begin
+        if (position > from)
+          case_list.push_back(names.substr(from, position - 1));
+        from = position + 1;
+      end
+  endfunction
+
   // main sequence
   initial begin
     rst_n = 1'b0;
@@ -1365,6 +1995,8 @@ module ogallala_evm_tb;
       test_name = "workload";
     if (!$value$plusargs("case=%s", case_name))
       case_name = test_name;
+    split_cases(case_name);
+    case_name = case_list[0];
     figure_run = (test_name == "workload");
     apb_run = (test_name == "apb");
     reset_run = (test_name == "resets");
@@ -1398,6 +2030,7 @@ module ogallala_evm_tb;
       join_none
     end
 
+    case_starts();
     if (reset_run) begin
       core_reset_run();
     end else begin
@@ -1433,6 +2066,7 @@ module ogallala_evm_tb;
       if (!dump_stall)
         miss("the case has no dump to stall");
     end
+    case_ends();
     end_checks();
     if (hold_run) begin
       foreach (written_words[number])
@@ -1441,6 +2075,8 @@ module ogallala_evm_tb;
       resets_in_held_writes();
       apb_read_check(ID_ADDR, ID_VALUE, "ID");
     end
+    for (int number = 1; number < case_list.size(); number++)
+      next_case(case_list[number]);
     finish_run();
   end
 
