@@ -77,10 +77,10 @@
     "plusargs": [
       "+test=workload",
       "+test=orders",
-      "+test=offsets",
+      "+test=offsets +case=offsets,tracking,off_grid",
       "+test=level_step",
-      "+test=fullscale",
-      "+test=config_change",
+      "+test=fullscale +case=fullscale,m0",
+      "+test=config_change +case=config_change,measurement",
       "+test=map",
       "+test=low_level",
       "+test=apb +case=nr",
