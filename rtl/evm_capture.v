@@ -121,6 +121,7 @@ module evm_capture (
   reg        meas_active;
   reg [9:0]  meas_index;
   reg [9:0]  meas_last_index;
+  reg [9:0]  armed_last_index;
   reg        dump_wait;
   reg        dump_busy_last;
 
@@ -218,7 +219,7 @@ module evm_capture (
 
   // measurement sequencing at a symbol's begin
   wire        meas_begin = symbol_begin & row_reference & meas_armed & ~meas_active & ~dump_wait & ~dump_busy;
-  wire        meas_single = (meas_last_configured == 10'd0);
+  wire        meas_single = (armed_last_index == 10'd0);
   wire        meas_continued_last = (meas_index == meas_last_index);
   wire        meas_last_now = (meas_begin & meas_single) | (symbol_begin & meas_active & meas_continued_last);
 
@@ -411,6 +412,7 @@ module evm_capture (
       meas_active <= 1'b0;
       meas_index <= 10'd0;
       meas_last_index <= 10'd0;
+      armed_last_index <= 10'd0;
       dump_wait <= 1'b0;
       dump_busy_last <= 1'b0;
     end else begin
@@ -418,6 +420,7 @@ module evm_capture (
 
       if (cmd_start) begin
         meas_armed <= 1'b1;
+        armed_last_index <= meas_last_configured;
       end else if (meas_begin) begin
         meas_armed <= 1'b0;
       end
@@ -426,7 +429,7 @@ module evm_capture (
       if (meas_begin) begin
         meas_active <= ~meas_single;
         meas_index <= 10'd1;
-        meas_last_index <= meas_last_configured;
+        meas_last_index <= armed_last_index;
       end else if (in_idle) begin
         meas_active <= 1'b0;
       end else if (symbol_begin & meas_active) begin

@@ -194,6 +194,17 @@ def main():
             f.write(f"{x & 0xFFFFFF:06x}{y & 0xFFFFFF:06x}{magnitude:07x}{angle & 0xFFFF:04x}\n")
     print(f"cordic: {len(vectors)} vectors")
 
+    # a measurement of two symbols armed between reference symbols, then MEAS_LEN 6 applied
+    # without start before the measurement begins
+    lead = 25
+    i, q = ofdm_signal(generator, 10, 3000, 0, 0.0, lead)
+    plain = base_config()
+    armed = base_config(meas_len=2)
+    longer = base_config(meas_len=6)
+    events = [(0, plain, False), (lead + 300, armed, True), (lead + 900, longer, False)]
+    run_case(os.path.join(arguments.out, "meas_length"), i, q, {lead}, events)
+    names.append("meas_length")
+
     with open(os.path.join(arguments.out, "cases.txt"), "w") as f:
         f.write("\n".join(names) + "\n")
 
