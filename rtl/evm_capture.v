@@ -329,7 +329,7 @@ module evm_capture (
       late_flag <= 1'b0;
     end else if (symbol_sample) begin
       write_flag <= write_flag & ~at_write_last;
-      window_flag <= sample_window;
+      window_flag <= sample_window & ~at_write_last;
       copy_flag <= sample_copy;
       late_flag <= sample_late;
     end

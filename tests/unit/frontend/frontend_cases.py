@@ -205,6 +205,25 @@ def main():
     run_case(os.path.join(arguments.out, "meas_length"), i, q, {lead}, events)
     names.append("meas_length")
 
+    # clipped noise with one large Q sample among the last d samples of each symbol, which
+    # only the CP correlation reads; WINDOW 9, then 16, then 4
+    lead = 10
+    symbols = 9
+    total = lead + sum(frontend.cp_length(s % 7) + fft.SIZE for s in range(symbols)) + 64
+    i = np.clip(np.round(generator.normal(0, 900, total)), -3500, 3500).astype(np.int64)
+    q = np.clip(np.round(generator.normal(0, 900, total)), -3500, 3500).astype(np.int64)
+    cp_start = lead
+    starts = []
+    for s in range(symbols):
+        length = frontend.cp_length(s % 7)
+        starts.append(cp_start)
+        q[cp_start + length + fft.SIZE - 1 - s % 4] = -12000
+        cp_start += length + fft.SIZE
+    events = [(0, base_config(window=9), False), (starts[3] - 100, base_config(window=16), False),
+              (starts[6] - 100, base_config(window=4), False)]
+    run_case(os.path.join(arguments.out, "m0_tail"), i, q, {lead}, events)
+    names.append("m0_tail")
+
     with open(os.path.join(arguments.out, "cases.txt"), "w") as f:
         f.write("\n".join(names) + "\n")
 
