@@ -94,6 +94,25 @@ crossing and are a few ``pclk`` cycles old. They can lag ``STATUS.pending``: a
 read right after pending clears may not yet show a measurement armed by that
 ``APPLY``.
 
+The three measurement bits follow one measurement from its start to its dump:
+
+===  ===========  ==========================================  ===================================================
+bit  name         rises                                       falls
+===  ===========  ==========================================  ===================================================
+3    armed        when the core takes ``APPLY.start``         at the capture start of the measurement's first
+                                                              symbol
+4    running      at the capture start of the measurement's   when the record of its last symbol is made, or when
+                  first symbol                                the measurement is dropped
+5    dump         at the end of the capture of the            when its last dump word enters the result FIFO
+                  measurement's last symbol
+===  ===========  ==========================================  ===================================================
+
+Armed falls in the core cycle where running rises, and dump rises before
+running falls, so at least one of bits 3 to 5 is set from the take of the start
+until the last dump word. Software can therefore wait for all three to clear.
+A measurement is dropped, with no dump, when the grid stops while symbols of it
+are still to come, or when its last symbol is lost to a symbol overrun.
+
 A write to ``APPLY`` while pending, or while the core is in reset, completes
 with ``apb_pslverr`` and no effect, even with neither bit set. Otherwise a
 write with neither bit set does nothing. A read of ``APPLY`` returns 0. Writes

@@ -126,7 +126,7 @@ class Block:
         if offset == STATUS:
             front = self.frontend
             return ((int(self.estimate_valid) << 2) | (int(front.armed) << 3)
-                    | (int(front.measurement is not None) << 4) | (int(front.running) << 6))
+                    | (int(front.measuring) << 4) | (int(front.running) << 6))
         if offset == SYMBOLS:
             return self.symbol_count & 0xFFFF
         if offset == DROPPED:

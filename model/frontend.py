@@ -282,6 +282,16 @@ class Frontend:
         self.measurement = None
         self.free_from = 0
 
+    @property
+    def measuring(self):
+        """STATUS.running: from the measurement's first symbol start to its last symbol's record.
+
+        The model makes the record at the hand-off, so a symbol still in capture counts.
+        """
+        if self.measurement is not None:
+            return True
+        return self.current is not None and self.current["descriptor"].meas_last
+
     def accept(self, config, start=False):
         """The core takes a new configuration (and arms a measurement when start is set)."""
         self.config = config
@@ -332,6 +342,7 @@ class Frontend:
         if not config.run:
             self.running = False
             self.next_boundary = None
+            self.measurement = None
             return
         self.step = config.step
         row = config.symtab[7 * (self.slot % 2) + self.symbol]

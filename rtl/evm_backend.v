@@ -88,7 +88,7 @@ module evm_backend (
   // status
   output reg         est_valid,
   output reg         dump_busy,
-  output reg         meas_running
+  output reg         meas_recorded
 );
 
   localparam STATE_IDLE     = 3'd0;
@@ -849,14 +849,9 @@ module evm_backend (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dump_busy <= 1'b0;
-      meas_running <= 1'b0;
+      meas_recorded <= 1'b0;
     end else begin
-      if ((state == STATE_IDLE) & hand_valid & desc_meas & desc_meas_first)
-        meas_running <= 1'b1;
-      else if ((state == STATE_IDLE) & hand_valid & desc_grid_first)
-        meas_running <= 1'b0;
-      else if ((state == STATE_RECORD) & rec_meas & rec_meas_last)
-        meas_running <= 1'b0;
+      meas_recorded <= (state == STATE_RECORD) & rec_meas & rec_meas_last;
       if ((state == STATE_IDLE) & hand_valid & desc_meas & desc_meas_last)
         dump_busy <= 1'b1;
       else if (dump_valid & dump_ready & (dump_index == 9'd299))

@@ -38,6 +38,7 @@ module evm_capture (
   input  wire        dump_busy,
   input  wire        cp_valid,
   input  wire [15:0] cp_timing,
+  input  wire        meas_recorded,
 
   // NCO
   output reg         nco_advance,
@@ -88,7 +89,8 @@ module evm_capture (
   // status
   output wire        grid_running,
   output reg         overrun,
-  output reg         meas_armed
+  output reg         meas_armed,
+  output reg         meas_running
 );
 
   localparam PHASE_IDLE = 2'd0;
@@ -406,9 +408,14 @@ module evm_capture (
   end
 
   // measurement
+  // A grid stop drops a measurement with symbols still to come, and a lost last
+  // symbol drops it too, since no record of that symbol will follow.
+  wire        meas_dropped = (in_idle & meas_active) | (tag4_last & xform_busy & sym_meas_last);
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       meas_armed <= 1'b0;
+      meas_running <= 1'b0;
       meas_active <= 1'b0;
       meas_index <= 10'd0;
       meas_last_index <= 10'd0;
@@ -423,6 +430,12 @@ module evm_capture (
         armed_last_index <= meas_last_configured;
       end else if (meas_begin) begin
         meas_armed <= 1'b0;
+      end
+
+      if (meas_begin) begin
+        meas_running <= 1'b1;
+      end else if (meas_dropped | meas_recorded) begin
+        meas_running <= 1'b0;
       end
 
       // at a frame offset of 0 the first symbol begins while the grid is still idle

@@ -30,6 +30,7 @@ module evm_frontend (
   input  wire        dump_busy,
   input  wire        cp_valid,
   input  wire [15:0] cp_timing,
+  input  wire        meas_recorded,
 
   // capture writes
   output wire        cap_we,
@@ -76,7 +77,8 @@ module evm_frontend (
   // status
   output wire        grid_running,
   output wire        overrun,
-  output wire        meas_armed
+  output wire        meas_armed,
+  output wire        meas_running
 );
 
   reg        in_valid;
@@ -153,6 +155,7 @@ module evm_frontend (
     .dump_busy        (dump_busy),
     .cp_valid         (cp_valid),
     .cp_timing        (cp_timing),
+    .meas_recorded    (meas_recorded),
     .nco_advance      (nco_advance),
     .nco_clear        (nco_clear),
     .nco_step         (nco_step),
@@ -193,7 +196,8 @@ module evm_frontend (
     .desc_meas_index  (desc_meas_index),
     .grid_running     (grid_running),
     .overrun          (overrun),
-    .meas_armed       (meas_armed)
+    .meas_armed       (meas_armed),
+    .meas_running     (meas_running)
   );
 
   assign corr_sample = {rotated_q, rotated_i};

@@ -80,6 +80,7 @@ module ogallala_evm #(
   wire        est_valid;
   wire        meas_armed;
   wire        meas_running;
+  wire        meas_recorded;
   wire        dump_busy;
   wire        grid_running;
   wire        overrun;
@@ -197,6 +198,7 @@ module ogallala_evm #(
     .dump_busy        (dump_busy),
     .cp_valid         (cp_valid),
     .cp_timing        (cp_timing),
+    .meas_recorded    (meas_recorded),
     .cap_we           (cap_we),
     .cap_bank         (cap_bank),
     .cap_addr         (cap_addr),
@@ -235,7 +237,8 @@ module ogallala_evm #(
     .desc_meas_index  (desc_meas_index),
     .grid_running     (grid_running),
     .overrun          (overrun),
-    .meas_armed       (meas_armed)
+    .meas_armed       (meas_armed),
+    .meas_running     (meas_running)
   );
 
   // CP synchronizer
@@ -422,7 +425,7 @@ module ogallala_evm #(
     .dump_value       (dump_value),
     .est_valid        (est_valid),
     .dump_busy        (dump_busy),
-    .meas_running     (meas_running)
+    .meas_recorded    (meas_recorded)
   );
 
   // results

@@ -74,7 +74,7 @@ module be_tb_backend;
   wire [31:0] dump_value;
   wire        est_valid;
   wire        dump_busy;
-  wire        meas_running;
+  wire        meas_recorded;
 
   evm_backend u_backend (
     .clk             (clk),
@@ -145,7 +145,7 @@ module be_tb_backend;
     .dump_value      (dump_value),
     .est_valid       (est_valid),
     .dump_busy       (dump_busy),
-    .meas_running    (meas_running)
+    .meas_recorded   (meas_recorded)
   );
 
   // transformed buffer, bank-major, with the symbol buffer's back-end read latency:
@@ -419,6 +419,21 @@ module be_tb_backend;
     end
   end
 
+  // the front end's measurement end, with the record of a measurement's last symbol
+  integer recorded_count = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (meas_recorded !== (rec_valid & rec_meas & rec_meas_last)) begin
+        $display("ERROR meas_recorded %b with record %b, measurement flags %b %b", meas_recorded, rec_valid,
+                 rec_meas, rec_meas_last);
+        record_errors = record_errors + 1;
+      end
+      if (meas_recorded === 1'b1)
+        recorded_count = recorded_count + 1;
+    end
+  end
+
   // one symbol: descriptor at the hand-off, CP results, then the transform's end
   task run_symbol(input integer index, input string folder, input integer run);
     integer line;
@@ -615,6 +630,7 @@ module be_tb_backend;
       $readmemh($sformatf("%s/run%0d_channel.hex", folder, run), expected_channel);
       record_count = 0;
       dump_count = 0;
+      recorded_count = 0;
       for (index = 0; index < symbols[run]; index = index + 1) begin
         last_symbol = symbol_table[22 * index + 15][0] && symbol_table[22 * index + 17][0];
         if (last_symbol || (run == 0 && index == 0)) begin
@@ -650,7 +666,12 @@ module be_tb_backend;
           memory_errors = memory_errors + 1;
         end
       end
-      $display("RUN %0d records %0d dump words %0d", run, record_count, dump_count);
+      $display("RUN %0d records %0d dump words %0d measurement ends %0d", run, record_count, dump_count,
+               recorded_count);
+      if (recorded_count * 300 != dump_count) begin
+        $display("ERROR run %0d: %0d measurement ends for %0d dump words", run, recorded_count, dump_count);
+        failures = failures + 1;
+      end
 
       // A core reset in the middle of an estimate pass: every request stops, the
       // estimate becomes invalid and the memories keep their words. An APB access
@@ -668,7 +689,7 @@ module be_tb_backend;
         rst_n <= 1'b0;
         repeat (2) @(posedge clk);
         if (busy !== 1'b0 || be_rd_en !== 1'b0 || rec_valid !== 1'b0 || dump_valid !== 1'b0 || est_valid !== 1'b0 ||
-            meas_running !== 1'b0 || dump_busy !== 1'b0 || mem_ack !== 1'b0 ||
+            meas_recorded !== 1'b0 || dump_busy !== 1'b0 || mem_ack !== 1'b0 ||
             u_backend.u_chan_mem.csb0_q !== 1'b1 || u_backend.u_chan_mem.csb1_q !== 1'b1 ||
             u_backend.u_acc_mem.csb0_q !== 1'b1) begin
           $display("ERROR outputs or macro selects active in a core reset");

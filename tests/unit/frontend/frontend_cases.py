@@ -67,11 +67,15 @@ def run_case(directory, i, q, frames, events):
     pending = sorted(events, key=lambda event: event[0])
     captured = []
     writes = []
+    status = []
     for index in range(len(i)):
         while pending and pending[0][0] == index:
             _, config, start = pending.pop(0)
             model.accept(config, start)
         handed = model.push(int(i[index]), int(q[index]), index in frames)
+        # the record of a measurement's last symbol is made just after its hand-off
+        recording = handed is not None and handed.descriptor.meas_last
+        status.append(int(model.armed) << 1 | int(model.measuring or recording))
         if handed is not None:
             captured.append(handed)
 
@@ -96,6 +100,9 @@ def run_case(directory, i, q, frames, events):
     with open(os.path.join(directory, "config.txt"), "w") as f:
         for index, config, start in sorted(events, key=lambda event: event[0]):
             f.write(" ".join(f"{value:x}" for value in [index] + config_words(config, start)) + "\n")
+
+    with open(os.path.join(directory, "status.hex"), "w") as f:
+        f.write("".join(f"{value:x}\n" for value in status))
 
     with open(os.path.join(directory, "writes.hex"), "w") as f:
         for word in writes:

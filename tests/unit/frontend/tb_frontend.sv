@@ -39,6 +39,7 @@ module tb_frontend;
   // transform and dump, as the FFT and back end would report them
   reg         xform_busy = 1'b0;
   reg         dump_busy = 1'b0;
+  reg         meas_recorded = 1'b0;
 
   wire        cap_we;
   wire [1:0]  cap_bank;
@@ -79,6 +80,7 @@ module tb_frontend;
   wire        grid_running;
   wire        overrun;
   wire        meas_armed;
+  wire        meas_running;
   wire        cp_re;
   wire [1:0]  cp_bank;
   wire [7:0]  cp_addr;
@@ -112,6 +114,7 @@ module tb_frontend;
     .dump_busy        (dump_busy),
     .cp_valid         (cp_valid),
     .cp_timing        (cp_timing),
+    .meas_recorded    (meas_recorded),
     .cap_we           (cap_we),
     .cap_bank         (cap_bank),
     .cap_addr         (cap_addr),
@@ -150,7 +153,8 @@ module tb_frontend;
     .desc_meas_index  (desc_meas_index),
     .grid_running     (grid_running),
     .overrun          (overrun),
-    .meas_armed       (meas_armed)
+    .meas_armed       (meas_armed),
+    .meas_running     (meas_running)
   );
 
   evm_cp_sync u_cp_sync (
@@ -210,6 +214,7 @@ module tb_frontend;
   reg [31:0]  event_words [0:MAX_EVENTS-1][0:11];
   reg [97:0]  event_symtab [0:MAX_EVENTS-1];
   reg [63:0]  expected [0:MAX_SYMBOLS-1][0:29];
+  reg [1:0]   status [0:MAX_SAMPLES-1];
   integer     sample_count;
   integer     event_count;
   integer     write_count;
@@ -230,6 +235,7 @@ module tb_frontend;
       $readmemh({case_dir, "/samples.hex"}, samples);
       $readmemh({case_dir, "/writes.hex"}, writes);
       $readmemh({case_dir, "/buffers.hex"}, images);
+      $readmemh({case_dir, "/status.hex"}, status);
       file = $fopen({case_dir, "/config.txt"}, "r");
       for (k = 0; k < event_count; k = k + 1) begin
         fields = $fscanf(file, "%h", event_index[k]);
@@ -280,11 +286,14 @@ module tb_frontend;
   endtask
 
   // transform and dump occupancy
+  // The record of a measurement's last symbol is taken to follow its hand-off at
+  // once, as in the model.
   integer busy_left = 0;
   integer dump_start_in = -1;
   integer dump_left = 0;
 
   always @(posedge clk) begin
+    meas_recorded <= hand_valid & desc_meas & desc_meas_last;
     if (hand_valid) begin
       busy_left <= 3000;
       xform_busy <= 1'b1;
@@ -447,6 +456,22 @@ module tb_frontend;
     end
   end
 
+  // measurement armed and running after each sample
+  integer status_errors = 0;
+
+  task automatic check_status(input integer sample);
+    begin
+      if ({meas_armed, meas_running} !== status[sample]) begin
+        if (status_errors < 10) begin
+          $display("ERROR sample %0d: armed %b running %b, expected %b %b", sample, meas_armed, meas_running,
+                   status[sample][1], status[sample][0]);
+        end
+        status_errors = status_errors + 1;
+        errors = errors + 1;
+      end
+    end
+  endtask
+
   // stimulus
   integer index;
   integer next_event;
@@ -486,6 +511,7 @@ module tb_frontend;
       smp_valid = 1'b0;
       smp_frame = 1'b0;
       repeat (3) @(negedge clk);
+      check_status(index);
     end
     repeat (400) @(posedge clk);
 

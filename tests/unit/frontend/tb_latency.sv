@@ -63,6 +63,7 @@ module tb_latency;
     .dump_busy        (1'b0),
     .cp_valid         (cp_valid),
     .cp_timing        (cp_timing),
+    .meas_recorded    (1'b0),
     .cap_we           (cap_we),
     .cap_bank         (cap_bank),
     .cap_addr         (cap_addr),
@@ -101,7 +102,8 @@ module tb_latency;
     .desc_meas_index  (),
     .grid_running     (),
     .overrun          (),
-    .meas_armed       ()
+    .meas_armed       (),
+    .meas_running     ()
   );
 
   evm_cp_sync u_cp_sync (
