@@ -141,7 +141,10 @@ class Block:
 
     def push(self, i, q, frame=False):
         """One valid sample; returns the result words that it completes."""
+        was_running = self.frontend.running
         captured = self.frontend.push(int(i), int(q), bool(frame))
+        if self.frontend.running and not was_running:
+            self.symbol_count = 0
         if captured is None:
             return []
         return self.process(captured)
@@ -186,7 +189,6 @@ class Block:
                                                           d.grid_first)
         if d.grid_first:
             self.average_count = 0
-            self.symbol_count = 0
         if d.meas_first:
             self.average_count = 0
 

@@ -8,6 +8,7 @@
 module evm_results (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        grid_running,
 
   input  wire        rec_valid,
   input  wire [15:0] rec_number,
@@ -167,16 +168,24 @@ module evm_results (
   end
 
   // counters
-  // A record numbered 0 is the first since the grid started and restarts the
-  // symbol count.
+  // The symbol count restarts when the grid starts. grid_running comes from the
+  // front end, across the block, so it is registered before the edge is taken.
+  reg  grid_seen;
+  reg  grid_seen_last;
+  wire grid_begin = grid_seen & ~grid_seen_last;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      grid_seen <= 1'b0;
+      grid_seen_last <= 1'b0;
       dropped <= 16'd0;
       symbols <= 16'd0;
     end else begin
+      grid_seen <= grid_running;
+      grid_seen_last <= grid_seen;
       if (record_drop & (dropped != 16'hFFFF))
         dropped <= dropped + 16'd1;
-      if (rec_valid & (rec_number == 16'd0))
+      if (grid_begin)
         symbols <= {15'd0, record_admit};
       else if (record_admit)
         symbols <= symbols + 16'd1;

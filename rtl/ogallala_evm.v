@@ -432,6 +432,7 @@ module ogallala_evm #(
   evm_results u_results (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .grid_running   (grid_running),
     .rec_valid      (rec_valid),
     .rec_number     (rec_number),
     .rec_slot       (rec_slot),

@@ -8,6 +8,7 @@ module tb_results;
 
   always #6.51 clk = ~clk;
 
+  reg         grid_running = 1'b0;
   reg         rec_valid = 1'b0;
   reg  [15:0] rec_number = 16'd0;
   reg  [4:0]  rec_slot = 5'd0;
@@ -41,6 +42,7 @@ module tb_results;
   evm_results u_results (
     .clk            (clk),
     .rst_n          (rst_n),
+    .grid_running   (grid_running),
     .rec_valid      (rec_valid),
     .rec_number     (rec_number),
     .rec_slot       (rec_slot),
@@ -92,6 +94,8 @@ module tb_results;
   integer    record_words = 0;
   integer    model_dropped = 0;
   integer    model_symbols = 0;
+  reg        model_grid_seen = 1'b0;
+  reg        model_grid_seen_last = 1'b0;
   integer    records_admitted = 0;
   integer    dump_words = 0;
   integer    words_out = 0;
@@ -137,9 +141,14 @@ module tb_results;
 
   always @(posedge clk) begin
     if (rst_n) begin
-      // decisions from the state before this edge
+      // decisions from the state before this edge; the count restarts two edges
+      // after grid_running rises
       committed_before = committed;
       record_words_before = record_words;
+      if (model_grid_seen && !model_grid_seen_last)
+        model_symbols = 0;
+      model_grid_seen_last = model_grid_seen;
+      model_grid_seen = grid_running;
       if (check_ready && dump_ready !== (committed_before <= 8 && record_words_before == 0))
         fail("dump_ready disagrees with the free space");
       if (dump_valid && dump_ready) begin
@@ -161,12 +170,10 @@ module tb_results;
           committed = committed + 7;
           record_words = 7;
           records_admitted = records_admitted + 1;
-          model_symbols = (rec_number == 16'd0) ? 1 : (model_symbols + 1) % 65536;
+          model_symbols = (model_symbols + 1) % 65536;
         end else begin
           if (model_dropped < 65535)
             model_dropped = model_dropped + 1;
-          if (rec_number == 16'd0)
-            model_symbols = 0;
         end
       end
       if (res_valid && res_ready) begin
@@ -309,6 +316,7 @@ module tb_results;
     repeat (3) @(posedge clk);
     #1;
     rst_n = 1'b1;
+    grid_running = 1'b1;
 
     // a single record, read straight away
     $display("test record layout");
@@ -395,13 +403,35 @@ module tb_results;
       fail("dropped count did not saturate");
     drain;
 
-    // symbol count restarts at record number 0
+    // symbol count: a record numbered 0 does not restart it, a grid start does,
+    // and a record from the stopped grid still counts until then
     $display("test symbol count");
+    count = symbols;
+    send_record(16'd0);
+    repeat (10) @(posedge clk);
+    if (symbols !== count + 1)
+      fail("symbols did not count a record numbered 0");
+    #1;
+    grid_running = 1'b0;
+    repeat (10) @(posedge clk);
+    send_record(16'd1);
+    repeat (10) @(posedge clk);
+    if (symbols !== count + 2)
+      fail("symbols changed at a grid stop");
+    #1;
+    grid_running = 1'b1;
+    repeat (3) @(posedge clk);
+    #1;
+    if (symbols !== 16'd0)
+      fail("symbols did not restart at the grid start");
+    repeat (200) @(posedge clk);
+    if (symbols !== 16'd0)
+      fail("symbols moved before the new grid's first record");
     send_record(16'd0);
     send_record(16'd1);
     repeat (10) @(posedge clk);
     if (symbols !== 16'd2)
-      fail("symbols did not restart at record 0");
+      fail("symbols did not count the new grid's records");
 
     // one cycle in eight across a dump, with a record every 200 cycles
     $display("test one cycle in eight");
@@ -441,6 +471,9 @@ module tb_results;
     record_words = 0;
     model_dropped = 0;
     model_symbols = 0;
+    grid_running = 1'b0;
+    model_grid_seen = 1'b0;
+    model_grid_seen_last = 1'b0;
     repeat (3) @(posedge clk);
     #1;
     rst_n = 1'b1;
