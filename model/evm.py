@@ -126,7 +126,7 @@ class Block:
         if offset == STATUS:
             front = self.frontend
             return ((int(self.estimate_valid) << 2) | (int(front.armed) << 3)
-                    | (int(front.measurement is not None) << 4) | (int(front.running) << 6))
+                    | (int(front.measuring) << 4) | (int(front.running) << 6))
         if offset == SYMBOLS:
             return self.symbol_count & 0xFFFF
         if offset == DROPPED:
@@ -141,7 +141,10 @@ class Block:
 
     def push(self, i, q, frame=False):
         """One valid sample; returns the result words that it completes."""
+        was_running = self.frontend.running
         captured = self.frontend.push(int(i), int(q), bool(frame))
+        if self.frontend.running and not was_running:
+            self.symbol_count = 0
         if captured is None:
             return []
         return self.process(captured)
@@ -186,7 +189,6 @@ class Block:
                                                           d.grid_first)
         if d.grid_first:
             self.average_count = 0
-            self.symbol_count = 0
         if d.meas_first:
             self.average_count = 0
 

@@ -38,6 +38,7 @@ module evm_capture (
   input  wire        dump_busy,
   input  wire        cp_valid,
   input  wire [15:0] cp_timing,
+  input  wire        meas_recorded,
 
   // NCO
   output reg         nco_advance,
@@ -88,7 +89,8 @@ module evm_capture (
   // status
   output wire        grid_running,
   output reg         overrun,
-  output reg         meas_armed
+  output reg         meas_armed,
+  output reg         meas_running
 );
 
   localparam PHASE_IDLE = 2'd0;
@@ -121,6 +123,7 @@ module evm_capture (
   reg        meas_active;
   reg [9:0]  meas_index;
   reg [9:0]  meas_last_index;
+  reg [9:0]  armed_last_index;
   reg        dump_wait;
   reg        dump_busy_last;
 
@@ -218,7 +221,7 @@ module evm_capture (
 
   // measurement sequencing at a symbol's begin
   wire        meas_begin = symbol_begin & row_reference & meas_armed & ~meas_active & ~dump_wait & ~dump_busy;
-  wire        meas_single = (meas_last_configured == 10'd0);
+  wire        meas_single = (armed_last_index == 10'd0);
   wire        meas_continued_last = (meas_index == meas_last_index);
   wire        meas_last_now = (meas_begin & meas_single) | (symbol_begin & meas_active & meas_continued_last);
 
@@ -328,7 +331,7 @@ module evm_capture (
       late_flag <= 1'b0;
     end else if (symbol_sample) begin
       write_flag <= write_flag & ~at_write_last;
-      window_flag <= sample_window;
+      window_flag <= sample_window & ~at_write_last;
       copy_flag <= sample_copy;
       late_flag <= sample_late;
     end
@@ -405,12 +408,18 @@ module evm_capture (
   end
 
   // measurement
+  // A grid stop drops a measurement with symbols still to come, and a lost last
+  // symbol drops it too, since no record of that symbol will follow.
+  wire        meas_dropped = (in_idle & meas_active) | (tag4_last & xform_busy & sym_meas_last);
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       meas_armed <= 1'b0;
+      meas_running <= 1'b0;
       meas_active <= 1'b0;
       meas_index <= 10'd0;
       meas_last_index <= 10'd0;
+      armed_last_index <= 10'd0;
       dump_wait <= 1'b0;
       dump_busy_last <= 1'b0;
     end else begin
@@ -418,15 +427,22 @@ module evm_capture (
 
       if (cmd_start) begin
         meas_armed <= 1'b1;
+        armed_last_index <= meas_last_configured;
       end else if (meas_begin) begin
         meas_armed <= 1'b0;
+      end
+
+      if (meas_begin) begin
+        meas_running <= 1'b1;
+      end else if (meas_dropped | meas_recorded) begin
+        meas_running <= 1'b0;
       end
 
       // at a frame offset of 0 the first symbol begins while the grid is still idle
       if (meas_begin) begin
         meas_active <= ~meas_single;
         meas_index <= 10'd1;
-        meas_last_index <= meas_last_configured;
+        meas_last_index <= armed_last_index;
       end else if (in_idle) begin
         meas_active <= 1'b0;
       end else if (symbol_begin & meas_active) begin

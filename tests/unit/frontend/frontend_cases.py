@@ -67,11 +67,15 @@ def run_case(directory, i, q, frames, events):
     pending = sorted(events, key=lambda event: event[0])
     captured = []
     writes = []
+    status = []
     for index in range(len(i)):
         while pending and pending[0][0] == index:
             _, config, start = pending.pop(0)
             model.accept(config, start)
         handed = model.push(int(i[index]), int(q[index]), index in frames)
+        # the record of a measurement's last symbol is made just after its hand-off
+        recording = handed is not None and handed.descriptor.meas_last
+        status.append(int(model.armed) << 1 | int(model.measuring or recording))
         if handed is not None:
             captured.append(handed)
 
@@ -96,6 +100,9 @@ def run_case(directory, i, q, frames, events):
     with open(os.path.join(directory, "config.txt"), "w") as f:
         for index, config, start in sorted(events, key=lambda event: event[0]):
             f.write(" ".join(f"{value:x}" for value in [index] + config_words(config, start)) + "\n")
+
+    with open(os.path.join(directory, "status.hex"), "w") as f:
+        f.write("".join(f"{value:x}\n" for value in status))
 
     with open(os.path.join(directory, "writes.hex"), "w") as f:
         for word in writes:
@@ -193,6 +200,36 @@ def main():
             magnitude, angle = frontend.cordic(x, y)
             f.write(f"{x & 0xFFFFFF:06x}{y & 0xFFFFFF:06x}{magnitude:07x}{angle & 0xFFFF:04x}\n")
     print(f"cordic: {len(vectors)} vectors")
+
+    # a measurement of two symbols armed between reference symbols, then MEAS_LEN 6 applied
+    # without start before the measurement begins
+    lead = 25
+    i, q = ofdm_signal(generator, 10, 3000, 0, 0.0, lead)
+    plain = base_config()
+    armed = base_config(meas_len=2)
+    longer = base_config(meas_len=6)
+    events = [(0, plain, False), (lead + 300, armed, True), (lead + 900, longer, False)]
+    run_case(os.path.join(arguments.out, "meas_length"), i, q, {lead}, events)
+    names.append("meas_length")
+
+    # clipped noise with one large Q sample among the last d samples of each symbol, which
+    # only the CP correlation reads; WINDOW 9, then 16, then 4
+    lead = 10
+    symbols = 9
+    total = lead + sum(frontend.cp_length(s % 7) + fft.SIZE for s in range(symbols)) + 64
+    i = np.clip(np.round(generator.normal(0, 900, total)), -3500, 3500).astype(np.int64)
+    q = np.clip(np.round(generator.normal(0, 900, total)), -3500, 3500).astype(np.int64)
+    cp_start = lead
+    starts = []
+    for s in range(symbols):
+        length = frontend.cp_length(s % 7)
+        starts.append(cp_start)
+        q[cp_start + length + fft.SIZE - 1 - s % 4] = -12000
+        cp_start += length + fft.SIZE
+    events = [(0, base_config(window=9), False), (starts[3] - 100, base_config(window=16), False),
+              (starts[6] - 100, base_config(window=4), False)]
+    run_case(os.path.join(arguments.out, "m0_tail"), i, q, {lead}, events)
+    names.append("m0_tail")
 
     with open(os.path.join(arguments.out, "cases.txt"), "w") as f:
         f.write("\n".join(names) + "\n")
