@@ -85,8 +85,7 @@ offset        name               access   reset       fields
 0x2000        accumulator mem    RW       -           words 0 to 511 at 0x2000 + 4 word
 ============  =================  =======  ==========  ==========================================================================
 
-``ID`` reads the revision: 0x0E7A0100 for the released block and 0x0E7A0101
-for the revision made by ECO 1 (Revisions, below).
+``ID`` reads the revision, 0x0E7A0200 (Revisions, below).
 
 Each reset port must stay low for at least three cycles of its clock, with the
 clock running: the synchronizer samples the assertion too, so a shorter pulse
@@ -186,17 +185,15 @@ APB channel access and the estimate pass   The access waits for the end of the p
                                            Accumulator accesses never wait for the estimate pass.
 APB write and the pilot or data pass on    The order is free: the pass reads the old or the new word.
 the channel memory
-APB write and the data pass on the         Revision 0x0E7A0100: a write to a word that the pass is adding
-accumulator memory                         to may be lost, so software writes accumulators only between
-                                           measurements. Revision 0x0E7A0101: the write waits with
-                                           ``apb_pready`` low from the pass's first cycle through the
+APB write and the data pass on the         The write waits with
+accumulator memory                         ``apb_pready`` low from the pass's first cycle through the
                                            accumulator's done pulse, then takes effect in the next free
                                            cycle, so the word holds the written value after the pass.
                                            See Accumulator write wait.
 APB read and a pass                        Returns the word before or after the pass's write. A read after
                                            a write that waited returns the written value.
-APB access and the dump                    Served in the dump's free slots; the dump only reads. Revision
-                                           0x0E7A0101: a write that waited through a measurement's last
+APB access and the dump                    Served in the dump's free slots; the dump only reads. A write
+                                           that waited through a measurement's last
                                            data pass lands before the dump reads its word, so the dump
                                            carries the written value. A later write lands before or after
                                            the dump's read of its word (the order is free).
@@ -224,14 +221,14 @@ start and a running dump                   The measurement begins at the first r
                                            7, ``DROPPED`` and ``SYMBOLS`` read 0 until the core's next status
                                            snapshot arrives (Registers). A shadow not yet taken by the core
                                            is taken whole or not at all. A memory write that the core has
-                                           taken still takes effect, in revision 0x0E7A0101 at the end of
-                                           the data pass if it waits there.
+                                           taken still takes effect, at the end of the data pass if it
+                                           waits there.
 first cycle after a reset ends             An APB access in the first ``pclk`` cycle after ``presetn`` rises
                                            is held with ``apb_pready`` low until the slave leaves its reset
                                            synchronizer (five ``pclk`` edges), then completes normally. A
                                            memory access then also waits for a write still held in the core
-                                           from before the reset (revision 0x0E7A0101, up to the bound
-                                           below); register accesses do not. A memory
+                                           from before the reset (up to the bound of Accumulator write
+                                           wait); register accesses do not. A memory
                                            access or ``APPLY`` in the first cycles after ``rst_n`` rises gets
                                            ``apb_pslverr`` until ``STATUS`` stops showing the core in reset
                                            (about five ``clk`` and three ``pclk`` cycles). A sample in the first ``clk`` cycle after the
@@ -251,7 +248,7 @@ behave as in revision 0x0E7A0100.
 Accumulator write wait
 ----------------------
 
-In revision 0x0E7A0101 the core holds an accumulator write from the first
+The core holds an accumulator write from the first
 ``clk`` cycle of a data pass (data cycle 0) through the accumulator's done
 pulse in data cycle 947. Every symbol has a data pass, inside a measurement or
 not, so the wait applies whenever the grid runs and never while it is stopped.
