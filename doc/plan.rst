@@ -592,6 +592,8 @@ FFT - back end          ``fft_done`` (pulse), ``fft_exponent``                  
 front end - back end    the symbol's descriptor                                     captured at ``hand_valid``
 back end - results      record fields with ``rec_valid``; ``dump_valid``,           record taken whole or dropped; dump word
                         ``dump_ready``, ``dump_index``, ``dump_value``              moves when both are high
+back end - front end    ``dump_busy`` (level), ``meas_recorded`` (pulse)            dump from the last symbol's capture end
+                                                                                    to its last word; the last symbol's record
 control - core          configuration fields, ``cfg_update``, ``cmd_start``;        core-domain copies; the memory request is
                         ``mem_req``, ``mem_sel``, ``mem_we``, ``mem_addr``,         held until ``mem_ack``
                         ``mem_wdata``, ``mem_ack``, ``mem_rdata``; status
