@@ -51,8 +51,23 @@ def nco_sincos(phase):
     return sine, cosine
 
 
+def derotate_sample(i, q, phase):
+    """derotate() of one sample given as Python integers."""
+    index = (phase & PHASE_MASK) >> 17
+    quadrant = index >> 9
+    r = index & 511
+    low = NCO_SINE[r]
+    high = NCO_SINE[512 - r]
+    sine, cosine = ((low, high), (high, -low), (-low, -high), (-high, low))[quadrant]
+    out_i = (i * cosine + q * sine + (1 << 14)) >> 15
+    out_q = (q * cosine - i * sine + (1 << 14)) >> 15
+    return max(-32768, min(32767, out_i)), max(-32768, min(32767, out_q))
+
+
 def derotate(i, q, phase):
     """Sample (I, Q) turned by -2 pi P / 2^28 with rounding and saturation (works on arrays)."""
+    if isinstance(i, int) and isinstance(q, int) and isinstance(phase, int):
+        return derotate_sample(i, q, phase)
     sine, cosine = nco_sincos(phase)
     i = np.asarray(i, dtype=np.int64)
     q = np.asarray(q, dtype=np.int64)
