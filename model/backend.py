@@ -119,7 +119,7 @@ def rotate(re, im, e, conjugate=False):
 
 
 def remove_ramp(re, im, k, advance):
-    """Y_r = W*[(k d) mod 1024] Y for in-band bins k of a window advanced by d."""
+    """Y_r = W*[(k a) mod 1024] Y for in-band bins k, a the window advance plus the carrier delay."""
     return rotate(re, im, (np.asarray(k) * advance) % SIZE, conjugate=True)
 
 
@@ -155,21 +155,31 @@ def raw_estimate(re, im, a, b):
 
 
 SMOOTH_REACH = 4
+SMOOTH_SPAN = 2 * SMOOTH_REACH + 1
+EDGE_SLOPE = 546
 
 
 def smooth(re, im):
-    """Nine-neighbour smoothing hs_j of the raw estimates, saturated to 16 bits."""
+    """Nine-neighbour smoothing hs_j of the raw estimates, saturated to 16 bits.
+
+    Within four references of a band edge the estimate is the least-squares line through
+    the nine references at that edge, evaluated at j, so that a phase slope leaves no bias.
+    """
     re = np.asarray(re, dtype=np.int64)
     im = np.asarray(im, dtype=np.int64)
     count = len(re)
     out_re = np.zeros(count, dtype=np.int64)
     out_im = np.zeros(count, dtype=np.int64)
+    weight = SMOOTH_DIV[SMOOTH_SPAN]
+    offsets = np.arange(-SMOOTH_REACH, SMOOTH_REACH + 1)
     for j in range(count):
-        low = max(0, j - SMOOTH_REACH)
-        high = min(count, j + SMOOTH_REACH + 1)
-        weight = SMOOTH_DIV[high - low]
-        out_re[j] = (int(re[low:high].sum()) * weight + (1 << 14)) >> 15
-        out_im[j] = (int(im[low:high].sum()) * weight + (1 << 14)) >> 15
+        centre = min(max(j, SMOOTH_REACH), count - 1 - SMOOTH_REACH)
+        window = slice(centre - SMOOTH_REACH, centre + SMOOTH_REACH + 1)
+        step = (j - centre) * EDGE_SLOPE
+        for values, out in ((re, out_re), (im, out_im)):
+            total = int(values[window].sum()) * weight
+            slope = int(np.dot(offsets, values[window]))
+            out[j] = (total + step * slope + (1 << 14)) >> 15
     return sat16(out_re), sat16(out_im)
 
 
@@ -200,13 +210,13 @@ def pilot_step(spacing):
     return {1: 3, 2: 2}.get(spacing, 1)
 
 
-def pilot_cpe(h_re, h_im, stored_re, stored_im, k, move, spacing):
+def pilot_cpe(h_re, h_im, stored_re, stored_im, k, turn, spacing):
     """Common phase error phi (65,536ths) of a reference symbol against the stored estimate.
 
     h are the raw estimates and stored the stored estimate at the reference subcarriers
-    (bins k); the stored estimate is first turned by the window move. Returns (phi, Z_I, Z_Q).
+    (bins k); the stored estimate is first turned by k turn. Returns (phi, Z_I, Z_Q).
     """
-    turned_re, turned_im = rotate(stored_re, stored_im, (np.asarray(k) * move) % SIZE, conjugate=True)
+    turned_re, turned_im = rotate(stored_re, stored_im, (np.asarray(k) * turn) % SIZE, conjugate=True)
     used = np.arange(len(h_re)) % pilot_step(spacing) == 0
     h_re = np.asarray(h_re, dtype=np.int64)[used]
     h_im = np.asarray(h_im, dtype=np.int64)[used]
@@ -218,17 +228,33 @@ def pilot_cpe(h_re, h_im, stored_re, stored_im, k, move, spacing):
     return cordic(x, y)[1], z_re, z_im
 
 
-def average(stored_re, stored_im, new_re, new_im, count, k, move, phi, stored_exponent, exponent):
+def average(stored_re, stored_im, new_re, new_im, count, k, turn, phi, stored_exponent, exponent):
     """Averaged estimate of the count-th reference symbol since the restart (count >= 1)."""
     if count == 1:
         return np.asarray(new_re, dtype=np.int64), np.asarray(new_im, dtype=np.int64)
-    e = (np.asarray(k) * move + phase_index(phi)) % SIZE
+    e = (np.asarray(k) * turn + phase_index(phi)) % SIZE
     old_re, old_im = rotate(stored_re, stored_im, e, conjugate=True)
     old_re, old_im = align(old_re, old_im, stored_exponent - exponent)
     weight = AVERAGE_WEIGHT[min(count, 16)]
     out_re = old_re + (((np.asarray(new_re) - old_re) * weight + (1 << 14)) >> 15)
     out_im = old_im + (((np.asarray(new_im) - old_im) * weight + (1 << 14)) >> 15)
     return out_re, out_im
+
+
+def reference_delay(tau):
+    """Carrier delay D in whole samples that a reference symbol's estimate is taken at, from its tau."""
+    return tau >> 4
+
+
+def estimate_word(count, exponent, delay):
+    """Channel memory word 450: E_H, the average count n, the valid flag and the delay D_H."""
+    return ((delay & 0xFF) << 24) | (1 << 16) | (count << 8) | exponent
+
+
+def word_delay(word):
+    """Signed delay D_H in bits 31:24 of word 450."""
+    delay = (int(word) >> 24) & 0xFF
+    return delay - 0x100 if delay & 0x80 else delay
 
 
 # phase prediction

@@ -328,18 +328,145 @@ def check_early_move(broken):
     d = moved.descriptor
     length = d.length
     x = moved.samples_i + 1j * moved.samples_q
-    products = x[1024 + 8:1024 + length] * np.conj(x[8:length])
-    split = length // 2 - 8
-    early = products[:split].sum()
-    late = products[split:].sum()
-    sums_match = (moved.early == (int(early.real), int(early.imag)) and moved.late == (int(late.real), int(late.imag)))
+    formed = moved.tracker.products
+    indices_match = [c for c, *_ in formed] == list(range(8, length))
+    products_match = all(complex(p_i, p_q) == x[1024 + c] * np.conj(x[c]) for c, p_i, p_q, _, _ in formed)
+    matched = [complex(p_i, p_q) for _, p_i, p_q, _, flag in formed if flag]
+    sums_match = complex(*moved.tracker.matched_sum) == sum(matched, 0j)
     window_ok = bool(np.all(moved.re == moved.samples_i[length - d.window:length - d.window + 1024]))
-    passed = d.move == -8 and d.first == 8 and moved.products == length - 8 and sums_match and window_ok
+    passed = d.move == -8 and d.first == 8 and indices_match and products_match and sums_match and window_ok
     return report("window moved 8 samples early (second review, case 5)", passed, [
-        "symbol {} move {} n0 {}: {} CP products of L = {} (expected {})".format(
-            d.number, d.move, d.first, moved.products, length, length - 8),
-        "early and late sums match products c = 8..{}: {}; window holds n = L - d onward: {}".format(
-            length - 1, sums_match, window_ok)])
+        "symbol {} move {} n0 {}: {} CP products of L = {} (expected {}), c = 8..{}: {}".format(
+            d.number, d.move, d.first, len(formed), length, length - 8, length - 1, indices_match),
+        "products x[c + 1024] conj(x[c]) exact: {}; matched sum ({} products) exact: {}; "
+        "window holds n = L - d onward: {}".format(products_match, len(matched), sums_match, window_ok)])
+
+
+# timing and off-grid targets: seed i of an offset case picks the mode, modulation and noise
+
+EVM_LEVELS = (0.005, 0.02, 0.05)
+
+
+def case_settings(i):
+    """(NR mode, modulation order, EVM) of seed i of a case."""
+    return bool((i // 3) % 2), (i // 6) % 4, EVM_LEVELS[i % 3]
+
+
+def frontend_run(config, options):
+    """Captured symbols of a stimulus through the front end alone (the transform and back end play no part)."""
+    stimulus = generate(config, options)
+    front = frontend.Frontend()
+    front.accept(config)
+    captured = []
+    for i, q, frame in stimulus.samples:
+        symbol = front.push(int(i), int(q), bool(frame))
+        if symbol is not None:
+            captured.append(symbol)
+    return captured
+
+
+TIMING_OFFSETS = list(range(-16, 17)) + [-36, -24, 24, 36]
+
+
+def check_timing_accuracy(broken):
+    """Plan, CP correlation: a reference symbol's timing error against the carrier's offset, 50 seeds per offset."""
+    def loose(mean, match_class):
+        return 8 * original_threshold(mean, match_class)
+
+    original_threshold = frontend.match_threshold
+    counts = {e: [0, 0] for e in EVM_LEVELS}
+    aligned_wrong = 0
+    worst = []
+    with Patch(broken, [(frontend, "match_threshold", loose)]):
+        for offset in TIMING_OFFSETS:
+            for i in range(50):
+                nr_mode, mod, level = case_settings(i)
+                config = lte_config(mod=mod, window=8, nr_mode=nr_mode)
+                options = Options(symbols=6, level=-15, evm=level, timing=offset, seed=9000 + 100 * offset + i)
+                for symbol in frontend_run(config, options):
+                    if not symbol.descriptor.reference:
+                        continue
+                    error = symbol.cp.tau - 16 * offset
+                    counts[level][0] += 1
+                    if abs(error) > 16:
+                        counts[level][1] += 1
+                        worst.append((abs(error), offset, i, symbol.descriptor.number, symbol.cp.tau / 16))
+                    if offset == 0 and error != 0 and level < 0.05:
+                        aligned_wrong += 1
+    rates = {e: counts[e][1] / counts[e][0] for e in EVM_LEVELS}
+    passed = aligned_wrong == 0 and rates[0.005] <= 0.01 and rates[0.02] <= 0.01 and rates[0.05] <= 0.03
+    lines = ["offsets -16..16, +-24, +-36 samples, 50 seeds each (LTE and NR, QPSK to 256-QAM), "
+             "reference symbols 0 and 4"]
+    for e in EVM_LEVELS:
+        lines.append("{:.1f}% EVM: {} of {} estimates more than one sample off ({:.2f}%, limit {}%)".format(
+            100 * e, counts[e][1], counts[e][0], 100 * rates[e], 3 if e == 0.05 else 1))
+    lines.append("aligned carrier: {} estimates other than 0 at 0.5% and 2% EVM (limit 0)".format(aligned_wrong))
+    for error, offset, i, number, samples in sorted(worst, reverse=True)[:3]:
+        lines.append("worst: carrier {:+d} samples, seed {}, symbol {} read {:+.1f}".format(offset, i, number, samples))
+    return report("timing error of a reference symbol (CP correlation)", passed, lines)
+
+
+def check_tracking(broken):
+    """Plan, Frame and symbol grid: no move takes the grid further from the carrier, and it settles at 0."""
+    def unconfirmed(value, decisive, earlier):
+        return value
+
+    offsets = [-16, -8, -3, -2, -1, 0, 1, 2, 3, 8]
+    further = []
+    unsettled = []
+    with Patch(broken, [(frontend, "confirmed", unconfirmed)]):
+        for offset in offsets:
+            for i in range(50):
+                nr_mode, mod, level = case_settings(i)
+                config = lte_config(mod=mod, window=8, track=True, nr_mode=nr_mode)
+                options = Options(symbols=30, level=-15, evm=level, timing=offset, seed=8000 + 100 * offset + i)
+                standing = offset
+                history = []
+                for symbol in frontend_run(config, options):
+                    d = symbol.descriptor
+                    if d.reference:
+                        history.append((standing, standing - d.move))
+                        standing -= d.move
+                if any(abs(after) > abs(before) for before, after in history):
+                    further.append((offset, i, [after for _, after in history]))
+                settled = next((r for r in range(len(history)) if all(after == 0 for _, after in history[r:])), None)
+                if settled is None or settled > 5:
+                    unsettled.append((offset, i, [after for _, after in history]))
+    passed = not further and not unsettled
+    lines = ["offsets {} samples, 50 seeds each (LTE and NR, QPSK to 256-QAM, 0.5%, 2% and 5% EVM), "
+             "30 symbols, 9 reference symbols".format(offsets),
+             "runs with a move away from the carrier: {}; not at 0 from the 6th reference symbol on: {}".format(
+                 len(further), len(unsettled))]
+    for offset, i, standing in (further + unsettled)[:3]:
+        lines.append("offset {} seed {}: grid against the carrier after each reference symbol {}".format(
+            offset, i, standing))
+    return report("timing tracking (Frame and symbol grid)", passed, lines)
+
+
+def check_offgrid_evm(broken):
+    """Plan, Channel estimate: a carrier off the grid, tracking off, reads its true EVM over 14 symbols."""
+    def aligned(tau):
+        return 0
+
+    offsets = [-8, -3, -2, -1, 0, 1, 2, 3, 8]
+    lines = []
+    passed = True
+    with Patch(broken, [(backend, "reference_delay", aligned)]):
+        for offset in offsets:
+            ratios = []
+            for seed in range(1, 51):
+                config = lte_config(mod=1, window=8, track=False, meas_len=14)
+                block, stimulus = run(config, Options(symbols=16, level=-15, evm=0.02, timing=offset, seed=seed))
+                measured = [r for r in block.symbols if r.descriptor.meas]
+                numbers = [r.descriptor.number for r in measured]
+                ratios.append(measured_evm(measured) / true_evm(stimulus, config, numbers))
+            ratios = np.array(ratios)
+            ratio = float(np.sqrt(np.mean(ratios ** 2)))
+            passed = passed and ratio < 1.10
+            lines.append("carrier {:+d} samples: measured/true {:.3f} (worst single measurement {:.3f})".format(
+                offset, ratio, ratios.max()))
+    lines.append("16-QAM at 2% EVM, 50 seeds per offset; limit 1.10 on the rms ratio")
+    return report("EVM of a carrier off the grid (Channel estimate)", passed, lines)
 
 
 CHECKS = {
@@ -351,6 +478,9 @@ CHECKS = {
     "residual_offset": check_residual_offset,
     "phase_prediction": check_phase_prediction,
     "early_move": check_early_move,
+    "timing_accuracy": check_timing_accuracy,
+    "tracking": check_tracking,
+    "offgrid_evm": check_offgrid_evm,
 }
 
 

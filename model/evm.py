@@ -171,6 +171,10 @@ class Block:
         """Stored exponent E_H."""
         return int(self.channel_memory[backend.EXPONENT_WORD]) & 0xF
 
+    def estimate_delay(self):
+        """Stored delay D_H."""
+        return backend.word_delay(self.channel_memory[backend.EXPONENT_WORD])
+
     def accumulators(self):
         """Accumulator memory words 0..299."""
         return self.accumulator_memory[:backend.SUBCARRIERS].copy()
@@ -199,11 +203,14 @@ class Block:
         k = backend.subcarrier_bins(d.nr_mode)
         band_re = bin_re[k % fft.SIZE]
         band_im = bin_im[k % fft.SIZE]
-        turned_re, turned_im = backend.remove_ramp(band_re, band_im, k, d.window)
         spacing = COMB_SPACING[d.comb_code]
         classes = backend.element_map(d.type, d.comb_offset, spacing, d.rb_mask)
         stored_re, stored_im = self.estimate()
         stored_exponent = self.estimate_exponent()
+        stored_delay = self.estimate_delay()
+        delay = backend.reference_delay(captured.cp.tau) if d.reference else stored_delay
+        turned_re, turned_im = backend.remove_ramp(band_re, band_im, k, d.window + delay)
+        estimate_turn = d.move + delay - stored_delay
 
         result = SymbolResult(descriptor=d, captured=captured if self.keep_symbols else None,
                               exponent=exponent, shifts=shifts, tau=captured.cp.tau,
@@ -221,15 +228,15 @@ class Block:
             phase = 0
             if self.estimate_valid:
                 phase = backend.pilot_cpe(h_re, h_im, stored_re[positions], stored_im[positions], k[positions],
-                                          d.move, spacing)[0]
+                                          estimate_turn, spacing)[0]
             hs_re, hs_im = backend.smooth(h_re, h_im)
             new_re, new_im = backend.interpolate(hs_re, hs_im, positions, spacing)
             self.average_count = min(self.average_count + 1, 16)
             stored_re, stored_im = backend.average(stored_re, stored_im, new_re, new_im, self.average_count, k,
-                                                   d.move, phase, stored_exponent, exponent)
+                                                   estimate_turn, phase, stored_exponent, exponent)
             stored_exponent = exponent
             self.channel_memory[:backend.SUBCARRIERS] = fft.to_words(stored_re, stored_im)
-            self.channel_memory[backend.EXPONENT_WORD] = (1 << 16) | (self.average_count << 8) | exponent
+            self.channel_memory[backend.EXPONENT_WORD] = backend.estimate_word(self.average_count, exponent, delay)
             self.estimate_valid = True
             result.raw_estimate = (h_re, h_im)
             result.new_estimate = (new_re, new_im)

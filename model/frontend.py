@@ -6,7 +6,7 @@ import numpy as np
 
 from .fft import SIZE, address, bank
 from .registers import Config
-from .tables import CORDIC_ATAN, NCO_SINE
+from .tables import CORDIC_ATAN, NCO_SINE, sat
 
 SAMPLE_RATE = 15.36e6
 PHASE_BITS = 28
@@ -103,6 +103,18 @@ def last_written(length, advance):
 
 # CP correlation
 
+POWER_FIRST = 512
+POWER_SHIFT = 9
+POWER_BITS = 20
+POWER_SHIFT_LOW = -10
+ROTATION_START = 9949
+ROTATION_UNITY = 16384
+MATCH_CLASS_START = 2
+MATCH_CLASS_TOP = 4
+NOISE_STEPS = (3, 7, 11)
+CONFIRM_DEPTH = 2
+
+
 def cp_product(x_i, x_q, y_i, y_q):
     """CP product x conj(y) of the later copy x and the stored sample y, full precision."""
     return x_i * y_i + x_q * y_q, x_q * y_i - x_i * y_q
@@ -111,30 +123,6 @@ def cp_product(x_i, x_q, y_i, y_q):
 def cp_power(x_i, x_q, y_i, y_q):
     """Power term |x|^2 + |y|^2 of one CP product's two samples."""
     return x_i * x_i + x_q * x_q + y_i * y_i + y_q * y_q
-
-
-def cp_sums(samples_i, samples_q, length, first=0):
-    """Early and late CP sums of one symbol's derotated samples n = 0..L+1023 (first = n0).
-
-    Returns ((early_i, early_q), (late_i, late_q), product count, (early power, late power)).
-    """
-    early_i = early_q = late_i = late_q = 0
-    early_power = late_power = 0
-    count = 0
-    for c in range(first, length):
-        x_i, x_q = int(samples_i[c + SIZE]), int(samples_q[c + SIZE])
-        y_i, y_q = int(samples_i[c]), int(samples_q[c])
-        p_i, p_q = cp_product(x_i, x_q, y_i, y_q)
-        if c < length // 2:
-            early_i += p_i
-            early_q += p_q
-            early_power += cp_power(x_i, x_q, y_i, y_q)
-        else:
-            late_i += p_i
-            late_q += p_q
-            late_power += cp_power(x_i, x_q, y_i, y_q)
-        count += 1
-    return (early_i, early_q), (late_i, late_q), count, (early_power, late_power)
 
 
 def scale24(values):
@@ -159,20 +147,56 @@ def cordic(x, y):
     return x, z - 0x10000 if z & 0x8000 else z
 
 
-CORDIC_GAIN_INVERSE = 19898
+def cordic_rotate(angle):
+    """Rotating CORDIC: (C, S), about 16384 times the cosine and sine of a signed 16-bit angle."""
+    x, y, z = ROTATION_START, 0, angle
+    if not -16384 <= z <= 16384:
+        x = -x
+        z = z - 32768 if z > 0 else z + 32768
+    for i in range(16):
+        if z >= 0:
+            x, y, z = x - (y >> i), y + (x >> i), z - CORDIC_ATAN[i]
+        else:
+            x, y, z = x + (y >> i), y - (x >> i), z + CORDIC_ATAN[i]
+    return x, y
 
 
-def correlation(magnitude, shift, power):
-    """Normalized correlation rho = floor(m 2^(k+16) / P), m the gain-corrected magnitude; 32,768 for a full match."""
-    if power <= 0:
-        return 0
-    m = (magnitude * CORDIC_GAIN_INVERSE) >> 15
-    return min(65535, (m << (shift + 16)) // power)
+def shift_right(value, k):
+    """value >> k, or value << -k for a negative k."""
+    return value >> k if k >= 0 else value << -k
 
 
-def timing_error(early_rho, late_rho, length):
-    """Timing error tau in sixteenths of a sample from the two halves' normalized correlations."""
-    return (length * (late_rho - early_rho)) >> 12
+def window_scale(power):
+    """Shift k and scaled mean power P' = W >> (9 + k) of the window power W (n = 512..1023).
+
+    k goes down to -10, so that P' keeps ten bits for a weak carrier.
+    """
+    k = max(POWER_SHIFT_LOW, power.bit_length() - POWER_BITS)
+    return k, shift_right(power, POWER_SHIFT + k)
+
+
+def match_threshold(mean, match_class):
+    """Match threshold (lambda P') >> 5 of match class lambda = 1..4."""
+    return (match_class * mean) >> 5
+
+
+def match_error(p_i, p_q, power, shift, rotation):
+    """Scaled |x - y e^(j theta)|^2 of one product: (P >> k) - 2 ((u C + v S) >> 14)."""
+    u = sat(shift_right(p_i, shift))
+    v = sat(shift_right(p_q, shift))
+    return shift_right(power, shift) - 2 * ((u * rotation[0] + v * rotation[1]) >> 14)
+
+
+def match_score(error, threshold):
+    """Score th - min(max(e, 0), 2 th) of one product, in -th..th."""
+    return threshold - min(max(error, 0), 2 * threshold)
+
+
+def next_class(noise, matched, mean):
+    """Match class of the next symbol from this symbol's noise sum and matched count."""
+    if matched == 0:
+        return MATCH_CLASS_TOP
+    return 1 + sum(1 for step in NOISE_STEPS if (noise << 9) >= step * matched * mean)
 
 
 def correction(tau):
@@ -180,28 +204,121 @@ def correction(tau):
     return max(-MAX_MOVE, min(MAX_MOVE, (tau + 8) >> 4))
 
 
+class CpTracker:
+    """CP match detection of one symbol, one product at a time in CP order c = n0..L-1."""
+
+    def __init__(self, length, first, rotation, match_class):
+        self.length = length
+        self.first = first
+        self.rotation = rotation
+        self.match_class = match_class
+        self.power = 0
+        self.shift = None
+        self.mean = 0
+        self.threshold = 0
+        self.run = 0
+        self.run_start = first
+        self.total = 0
+        self.best = 0
+        self.start = first
+        self.end = first
+        self.product_sum = [0, 0]
+        self.matched_sum = [0, 0]
+        self.matched_count = 0
+        self.noise = 0
+        self.products = []
+
+    def add_power(self, x_i, x_q):
+        self.power += x_i * x_i + x_q * x_q
+
+    def add_product(self, c, x_i, x_q, y_i, y_q):
+        if self.shift is None:
+            self.shift, self.mean = window_scale(self.power)
+            self.threshold = match_threshold(self.mean, self.match_class)
+        p_i, p_q = cp_product(x_i, x_q, y_i, y_q)
+        self.product_sum[0] += p_i
+        self.product_sum[1] += p_q
+        error = match_error(p_i, p_q, cp_power(x_i, x_q, y_i, y_q), self.shift, self.rotation)
+        matched = error < self.threshold
+        if matched:
+            self.matched_sum[0] += p_i
+            self.matched_sum[1] += p_q
+            self.matched_count += 1
+            self.noise += max(error, 0)
+
+        # longest run of greatest score
+        score = match_score(error, self.threshold)
+        self.total += score
+        if self.run < 0:
+            self.run = 0
+            self.run_start = c
+        self.run += score
+        if self.run > 0 and self.run >= self.best:
+            self.best = self.run
+            self.start = self.run_start
+            self.end = c + 1
+        self.products.append((c, p_i, p_q, error, matched))
+
+    def timing(self):
+        """Timing error in whole samples: late by the products before the run, early by those after it.
+
+        A run worth less than a quarter of the CP's products gives 0.
+        """
+        if self.best <= 0 or self.best < self.threshold * (self.length >> 2):
+            return 0
+        return (self.start - self.first) - (self.length - self.end)
+
+    def decisive(self, samples):
+        """Whether an estimate of two samples or more stands alone: every product left out of the run
+        scores a full threshold against it."""
+        return abs(samples) >= 2 and self.best - self.total >= abs(samples) * self.threshold
+
+    def frequency(self):
+        """Angle of the matched products' sum, or of all the products' sum when fewer than a quarter of
+        the CP's products matched, and 0 for a sum of 0; returns (shift, angle)."""
+        total = self.matched_sum if self.matched_count >= self.length >> 2 else self.product_sum
+        if total == [0, 0]:
+            return 0, 0
+        shift, (x, y) = scale24(total)
+        return shift, cordic(x, y)[1]
+
+
+def confirmed(value, decisive, earlier):
+    """Correction that becomes pending after a reference symbol that gave value.
+
+    A decisive one stands alone. Any other needs one of the last two reference symbols before it, on
+    the same grid alignment (earlier, the latest first), to lean the same way, and the smaller of
+    the two is taken.
+    """
+    if decisive:
+        return value
+    for last in earlier:
+        if value * last > 0:
+            return value if abs(value) <= abs(last) else last
+    return 0
+
+
 @dataclass
 class CpResult:
     """CP synchronizer results of one symbol."""
     shift: int
-    early_magnitude: int
-    late_magnitude: int
     tau: int
     frequency: int
     correction: int
+    decisive: bool
+    match_class: int
+    start: int
+    end: int
+    matched: int
 
 
-def cp_results(early, late, length, powers):
-    """CP results (CpResult) from the early and late sums (each (I, Q)) and powers of a symbol."""
-    total = (early[0] + late[0], early[1] + late[1])
-    shift, (e_i, e_q, l_i, l_q, s_i, s_q) = scale24([*early, *late, *total])
-    early_magnitude = cordic(e_i, e_q)[0]
-    late_magnitude = cordic(l_i, l_q)[0]
-    frequency = cordic(s_i, s_q)[1]
-    early_rho = correlation(early_magnitude, shift, powers[0])
-    late_rho = correlation(late_magnitude, shift, powers[1])
-    tau = timing_error(early_rho, late_rho, length)
-    return CpResult(shift, early_magnitude, late_magnitude, tau, frequency, correction(tau))
+def cp_results(tracker):
+    """CP results (CpResult) of a symbol's tracker."""
+    samples = tracker.timing()
+    tau = 16 * samples
+    shift, frequency = tracker.frequency()
+    return CpResult(shift, tau, frequency, correction(tau), tracker.decisive(samples), tracker.match_class,
+                    tracker.start, tracker.end, tracker.matched_count)
 
 
 # symbol grid and capture
@@ -254,9 +371,7 @@ class CapturedSymbol:
     re: np.ndarray
     im: np.ndarray
     peak: int
-    early: tuple
-    late: tuple
-    products: int
+    tracker: CpTracker
     cp: CpResult
     samples_i: np.ndarray
     samples_q: np.ndarray
@@ -291,11 +406,14 @@ class Frontend:
         self.grid_first = False
         self.pending_move = None
         self.arriving = None
+        self.earlier = []
         self.last_reference_window = None
         self.armed = False
         self.armed_length = 1
         self.measurement = None
         self.free_from = 0
+        self.rotation = (ROTATION_UNITY, 0)
+        self.match_class = MATCH_CLASS_START
 
     def accept(self, config, start=False):
         """The core takes a new configuration (and arms a measurement when start is set)."""
@@ -338,8 +456,11 @@ class Frontend:
         self.grid_first = True
         self.pending_move = None
         self.arriving = None
+        self.earlier = []
         self.last_reference_window = None
         self.measurement = None
+        self.rotation = (ROTATION_UNITY, 0)
+        self.match_class = MATCH_CLASS_START
 
     def begin_symbol(self, now):
         """Symbol boundary: take the configuration, apply a pending move, set the descriptor."""
@@ -358,9 +479,13 @@ class Frontend:
         if row.reference and config.track and self.pending_move is not None:
             move = self.pending_move
             self.pending_move = None
+        if move != 0:
+            self.earlier = []
         if self.arriving is not None:
             if move == 0:
-                self.pending_move = self.arriving
+                value, decisive = self.arriving
+                self.pending_move = confirmed(value, decisive, self.earlier)
+                self.earlier = [value] + self.earlier[:CONFIRM_DEPTH - 1]
             self.arriving = None
         cp_start = now + move
         first = -move if move < 0 else 0
@@ -400,9 +525,7 @@ class Frontend:
             "descriptor": descriptor,
             "samples_i": np.zeros(length + SIZE, dtype=np.int64),
             "samples_q": np.zeros(length + SIZE, dtype=np.int64),
-            "early": [0, 0, 0],
-            "late": [0, 0, 0],
-            "products": 0,
+            "tracker": CpTracker(length, first, self.rotation, self.match_class),
             "peak": 0,
         }
         self.grid_first = False
@@ -427,15 +550,13 @@ class Frontend:
         symbol["samples_i"][n] = x_i
         symbol["samples_q"][n] = x_q
 
-        # CP read ahead of the write; products of CP samples before n0 are left out
+        # window power ahead of the products, then the CP read ahead of the write
+        tracker = symbol["tracker"]
+        if POWER_FIRST <= n < SIZE:
+            tracker.add_power(x_i, x_q)
         c = n - SIZE
         if c >= descriptor.first:
-            p_i, p_q = cp_product(x_i, x_q, int(re[loc]), int(im[loc]))
-            half = symbol["early"] if c < length // 2 else symbol["late"]
-            half[0] += p_i
-            half[1] += p_q
-            half[2] += cp_power(x_i, x_q, int(re[loc]), int(im[loc]))
-            symbol["products"] += 1
+            tracker.add_product(c, x_i, x_q, int(re[loc]), int(im[loc]))
 
         if n <= last_written(length, advance):
             re[loc] = x_i
@@ -448,18 +569,18 @@ class Frontend:
         return self.hand_off(symbol)
 
     def hand_off(self, symbol):
-        """Symbol end: CP results, the buffer to the transform, swap buffers."""
+        """Symbol end: CP results, the next symbol's match settings, the buffer to the transform, swap buffers."""
         descriptor = symbol["descriptor"]
-        early = tuple(symbol["early"][:2])
-        late = tuple(symbol["late"][:2])
-        powers = (symbol["early"][2], symbol["late"][2])
-        result = cp_results(early, late, descriptor.length, powers)
+        tracker = symbol["tracker"]
+        result = cp_results(tracker)
+        self.rotation = cordic_rotate(result.frequency)
+        self.match_class = next_class(tracker.noise, tracker.matched_count, tracker.mean)
         if descriptor.reference:
-            self.arriving = result.correction
+            self.arriving = (result.correction, result.decisive)
         re, im = self.buffers[self.capture_sel]
         captured = CapturedSymbol(descriptor=descriptor, buffer=self.capture_sel, re=re.copy(), im=im.copy(),
-                                  peak=symbol["peak"], early=early, late=late, products=symbol["products"],
-                                  cp=result, samples_i=symbol["samples_i"], samples_q=symbol["samples_q"])
+                                  peak=symbol["peak"], tracker=tracker, cp=result,
+                                  samples_i=symbol["samples_i"], samples_q=symbol["samples_q"])
         self.capture_sel ^= 1
         self.current = None
         return captured
