@@ -60,9 +60,9 @@ slot s = 0..19 and symbol l = 0..6. Later ``smp_frame`` pulses are ignored
 while running. Clearing ``CTRL.run`` stops the grid at the next symbol
 boundary.
 
-Timing correction moves the grid. The timing error measured on a reference
-symbol (see below) is rounded to whole samples, clamped to -16..+16 and
-applied at the start of the next reference symbol, when ``CTRL.track`` is set.
+Timing correction moves the grid. A reference symbol's correction is its
+timing error in whole samples, clamped to -16..+16 (CP correlation), and it is
+applied at the start of a later reference symbol when ``CTRL.track`` is set.
 A positive correction (signal late) delays that symbol's CP start by the
 correction: the samples in between are not captured. A negative correction
 starts the symbol's capture at CP sample n0 = -correction instead of 0: the
@@ -71,16 +71,32 @@ grid then continues from the moved symbol. A move is applied only at a
 reference symbol, so that a reference symbol and the data symbols equalized
 with its estimate share one alignment.
 
-A reference symbol's correction becomes pending when the next symbol starts,
-and is dropped if that symbol itself started with a move (it was measured
-before the move). The pending correction is applied and cleared at the next
-reference symbol when ``CTRL.track`` is set; with tracking off the latest value
-is kept. Every configuration field, the NCO step included, is taken at a
-symbol's capture start: the first sample of the symbol is turned with the old
-phase, then P adds the new step. The symbol number counts every symbol from 0
-at the grid start and wraps at 16 bits. delta, the number of samples between
-the last reference symbol's window start (CP start + L - d) and this symbol's,
-saturates at 16,383 and is 0 before the grid's first reference symbol.
+A reference symbol's correction is taken up when the next symbol starts, and is
+dropped if that symbol itself started with a move (it was measured before the
+move). A decisive correction (CP correlation), which is always one of two
+samples or more, then becomes pending as it is. Any other becomes pending only
+if one of the last two reference symbols before it, with no move since, gave a
+correction of the same sign, and then as the smaller of the two (taking the
+later symbol when both did). Otherwise 0 becomes pending. A move and the grid
+start clear this memory. The pending correction is applied and cleared at the
+next reference symbol when ``CTRL.track`` is set; with tracking off the latest
+value is kept.
+
+This rule keeps a lone misreading from moving the grid, such as the one sample
+that 7 in 100 first symbols of a grid read for an aligned carrier at 5% EVM, or
+an overestimate by two samples of a carrier one sample off, which would take
+the grid further away. Over 50 seeds per offset (0, +-1, +-2, +-3, +-8 and +-16
+samples, 0.5%, 2% and 5% EVM, LTE and NR, 30 symbols), and at 2% EVM with
+residual offsets of 300 Hz, 1 kHz and 3 kHz, no move took the grid further from
+the carrier, and the grid stood at the carrier's timing from the fifth
+reference symbol on (the sixth at 1 kHz and more).
+
+Every configuration field, the NCO step included, is taken at a symbol's
+capture start: the first sample of the symbol is turned with the old phase,
+then P adds the new step. The symbol number counts every symbol from 0 at the
+grid start and wraps at 16 bits. delta, the number of samples between the last
+reference symbol's window start (CP start + L - d) and this symbol's, saturates
+at 16,383 and is 0 before the grid's first reference symbol.
 
 NCO and derotation
 ------------------
@@ -131,34 +147,66 @@ multiplexer and the SRAM pin register.
 CP correlation
 --------------
 
+A CP sample equals its copy 1,024 samples later only where both belong to the
+same symbol. A carrier T samples late against the grid therefore leaves the
+first T products of the CP unmatched, since they pair the previous symbol's
+tail with this symbol's body, and a carrier T samples early leaves the last T.
+The CP synchronizer decides for every product whether it matches, finds the
+run of matched products, and reads the timing error from the products outside
+that run and the frequency error from the matched products.
+
+While samples n = 512..1023 of the symbol arrive, which every capture
+includes, the synchronizer sums their power ``W = sum (x_I^2 + x_Q^2)`` (41
+bits). W sets the shift ``k = max(-10, b(W) - 20)``, with b(W) the number of
+bits of W (the position of its leading one plus one, 0 for W = 0), and the
+scaled mean power ``P' = W >> (9 + k)``, which lies in 1,024..2,047 for any W
+of 2^10 or more. Here and below a shift right by a negative amount is a shift
+left.
+
 For every CP sample c = n0..L-1, when its copy n = c + 1024 arrives, the
 derotated sample x = x[c + 1024] and the stored y = x[c] (read on port 1 from
 the same location before the copy may overwrite it) form
 
-    p_I = x_I y_I + x_Q y_Q,    p_Q = x_Q y_I - x_I y_Q
+    p_I = x_I y_I + x_Q y_Q,    p_Q = x_Q y_I - x_I y_Q,    P = x_I^2 + x_Q^2 + y_I^2 + y_Q^2
 
-at full precision, together with the power term ``|x|^2 + |y|^2``. The
-products with c < L/2 add into the early sum S_E and the rest into the late sum
-S_L (40-bit accumulators), and the power terms into P_E and P_L. At the symbol
-end the CP synchronizer finds:
+at full precision. Every product adds into S_A, and its match error is
 
-* k, the smallest shift that brings all of S_E, S_L and S = S_E + S_L within
-  -2^22..2^22 - 1 after ``>> k``, and applies it to all three;
-* the magnitudes of S_E and S_L and the angle of S by the CORDIC below;
-* each half's normalized correlation ``rho = min(65535, floor((m << (k + 16))
-  / P))`` with ``m = (magnitude 19898) >> 15`` (the CORDIC gain taken out), and
-  rho = 0 when P = 0. A half whose samples all match gives 32,768;
-* the timing error in sixteenths of a sample, ``tau = (L (rho_L - rho_E)) >>
-  12``. A late signal gives a positive tau. The correction in samples is
-  ``(tau + 8) >> 4``, clamped to -16..+16;
-* the frequency error, the angle of S in 65,536ths of a turn per 1,024
-  samples (signed 16 bits). A residual offset f gives ``65536 f 1024 / 15.36
-  MHz``.
+    e = (P >> k) - 2 ((u C_f + v S_f) >> 14),    u = sat16(p_I >> k),
+                                                 v = sat16(p_Q >> k)
 
-Each half is normalized by its own power because an OFDM signal's power
-differs between the two halves of a CP. Comparing bare magnitudes gave about
-10 samples rms of timing noise on a clean, aligned signal, and tracking then
-moved the grid at random.
+that is ``|x - y exp(i theta)|^2`` in units of 2^k, where (C_f, S_f), about
+16384 (cos theta, sin theta), turns the stored sample by the frequency error
+theta of the symbol before (see below). With the threshold ``th = (lambda P')
+>> 5`` of the symbol's match class lambda = 1..4, the product matches when
+e < th, and it scores ``w = th - min(max(e, 0), 2 th)``, from -th to th. A
+matched product adds into S_M, the count m and the noise sum
+``N = sum max(e, 0)``. S_A and S_M are 40-bit accumulators for I and Q.
+
+In CP order the synchronizer keeps the run of products with the greatest
+score. It holds a running sum r with its start a, the best sum B with its run
+[s, t), and the total score Q. All start at 0, with a = s = t = n0. For each
+product Q adds w. If r < 0, r restarts at 0 with a = c. Then r adds w, and if
+r > 0 and r >= B, B takes r with s = a and t = c + 1. A run restarts only on a
+negative sum, and a later end replaces an equal sum, so ties keep the longer
+run. At the symbol end the synchronizer finds:
+
+* the timing error in whole samples, ``tau_s = (s - n0) - (L - t)``, late by
+  the products before the run and early by those after it, or 0 when
+  ``B < th (L >> 2)``, a run worth less than a quarter of the CP. A late
+  signal gives a positive tau_s. The record's tau is ``16 tau_s``, in
+  sixteenths of a sample. The correction is tau_s clamped to -16..+16. It is
+  decisive when ``|tau_s| >= 2`` and every product left out of the run scores
+  a full threshold against it, ``B - Q >= |tau_s| th``;
+* the frequency error f, the angle of S_M when at least ``L >> 2`` products
+  matched and of S_A otherwise, in 65,536ths of a turn per 1,024 samples (signed
+  16 bits). The smallest shift that brings both parts of the sum within
+  -2^22..2^22 - 1 is applied, and the CORDIC below gives the angle, or f = 0
+  for a sum of 0. A residual offset f_r gives ``65536 f_r 1024 / 15.36 MHz``;
+* the next symbol's match class: lambda = 4 when m = 0, else 1 plus the number
+  of steps q of 3, 7 and 11 for which ``512 N >= q m P'``;
+* the next symbol's turn (C_f, S_f), by the CORDIC in rotating mode from f.
+
+The grid's first symbol is taken with lambda = 2 and (C_f, S_f) = (16384, 0).
 
 The CORDIC (vectoring mode, 16 iterations) takes a 24-bit (x, y). If x < 0 it
 starts from (-x, -y) with z = 32768, else with z = 0. Iteration i = 0..15 uses
@@ -166,7 +214,56 @@ the old x and y: if y >= 0, ``x += y >> i``, ``y -= x >> i``, ``z += A[i]``;
 else ``x -= y >> i``, ``y += x >> i``, ``z -= A[i]``, with
 ``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0``.
 The magnitude is the final x (1.6468 times the true one, up to 9.8 million, so
-x and y are kept in 26 bits) and the angle is z as a signed 16-bit number.
+x and y are kept in 26 bits) and the angle is z as a signed 16-bit number. In
+rotating mode it starts from x = 9949 (2^14 over the CORDIC gain), y = 0 and
+z = f, or, when ``|f| > 16384``, from x = -9949 with z = f - 32768 for a positive
+f and z = f + 32768 for a negative one. Iteration i then goes by the sign of z:
+if z >= 0, ``x -= y >> i``, ``y += x >> i``, ``z -= A[i]``; else
+``x += y >> i``, ``y -= x >> i``, ``z += A[i]``. C_f and S_f are the final x
+and y, within 10 of 16384 cos f and 16384 sin f.
+
+We decide on every product because a sum of CP products measures a share of
+power, not a number of samples. With 300 of 1,024 subcarriers the samples are
+correlated over about 3.4 samples, so half a CP holds only about 11
+independent ones, and the share of power carried by one to three samples
+varies severalfold. Normalizing each product by its own power first still
+leaves about 1.2 samples rms at 2 samples off and 3.9 at 16, because the
+products of a few unmatched samples add up almost coherently. The threshold follows the mean power rather than each product's
+own, so that a weak matched product, which noise dominates, still matches.
+The class follows the noise: N over m estimates twice the noise power, and
+the steps choose a threshold of about four to six times that, class 1 for a
+carrier up to about 2.9% EVM, class 2 up to 4.5% and class 3 up to 5.6%. The
+turn matters because a residual offset turns every matched product, by 7
+degrees at 300 Hz, which lifts e of the strongest samples over the threshold.
+S_A stands in for S_M when few products match, as on the grid's first symbol
+with a large residual offset, so that the next symbol's turn is still right.
+
+Two cases still misread, and no threshold removes them. Unmatched products
+whose two samples both lie in a deep fade of the OFDM envelope score as
+matched ones, and at 5% EVM the noise of a matched product at the run's end
+now and then passes the threshold. Over 50 seeds per offset (every offset
+from -20 to +20 samples and every fourth out to +-36), two reference symbols
+each (symbols 0 and 4), in LTE and NR mode and from QPSK to 256-QAM, the model
+reads:
+
+=========  ==============================  ============================
+EVM        more than one sample off        of them on the grid's first
+                                           symbol
+=========  ==============================  ============================
+0.5%       34 of 9,800 (0.35%)             29
+2%         36 of 9,800 (0.37%)             27
+5%         157 of 9,800 (1.6%)             73
+=========  ==============================  ============================
+
+An aligned carrier reads 0 on every reference symbol at 0.5% and 2% EVM. At
+5% EVM, 7 of 100 first symbols of a grid read it one sample off, which the
+rule for small moves (Frame and symbol grid) keeps from moving the grid. The
+grid's first symbol misreads most because its class is not yet fitted to the
+noise and it has no turn. At 2% EVM it holds up to a residual offset of about
+150 Hz (0.4% of first symbols more than one sample off), misreads 4.4% at
+300 Hz and gives no estimate (0) at 1 kHz, while the later symbols stay at
+0.1% at 1 and 3 kHz. The range extends to +-48 samples (0.8% off at 0.5% and
+2% EVM). Beyond that the run grows too short.
 
 FFT
 ---
@@ -260,10 +357,13 @@ Back-end input scaling
 ----------------------
 
 Every in-band bin Y of a symbol is first turned back by the window's known
-ramp: ``Y_r = W*[(k d) mod 1024] Y`` with k the signed bin and d the symbol's
-window advance. The window starts d samples early, which multiplies bin k by
-``exp(-2 pi i k d / 1024)``; the turn removes it. Stored estimates are kept in
-this window-free form.
+ramp and by the carrier's delay: ``Y_r = W*[(k (d + D)) mod 1024] Y`` with k
+the signed bin, d the symbol's window advance and D the carrier's delay in
+whole samples. A reference symbol takes D = tau_s, its own timing error (CP
+correlation); every other symbol takes D_H, the delay of the stored estimate.
+A window that starts d + D samples before the carrier's body multiplies bin k
+by ``exp(-2 pi i k (d + D) / 1024)``, and the turn removes it. Stored
+estimates are kept in this delay-free form.
 
 The channel memory keeps the estimate's exponent E_H. A bin of a symbol with
 exponent E is brought to that scale by ``align(Y, E - E_H)``: a shift left by a
@@ -279,17 +379,28 @@ subcarrier m_j. With sign bits a = c(2(j+m0)) and b = c(2(j+m0)+1) (1 for -1),
 (+-1 +- i) and ``h_j = sat16((u 23170 + 2^14) >> 15)`` (likewise v), so that
 h_j = Y conj(r_j) for Y = Y_r at the symbol's own exponent.
 
-The raw estimates are smoothed over nine neighbours:
-``hs_j = sat16((sum_{j' = j-4}^{j+4} h_j' D[cnt] + 2^14) >> 15)``, summing
-only the estimates that exist, with cnt their number and
-``D[cnt] = round(32768 / cnt)``. Smoothing keeps the estimation noise of a
-single reference symbol low enough that even the first reference symbol of a
-measurement adds under 10% to a measured EVM at comb spacing 6. Five
-neighbours were not enough: the overlapping windows left about 0.19 of the
-raw noise after interpolation, and a single reference symbol read 11.7% high
-at 3% EVM; seven read 10.0% high and nine 8.5%. The cost is a bias on a
-strongly frequency-selective channel, which a conducted test connection does
-not have.
+The N raw estimates are smoothed over nine neighbours. Reference j takes the
+nine references centred on ``g = min(max(j, 4), N - 5)``:
+
+    hs_j = sat16((D9 sum_{n=g-4}^{g+4} h_n
+                  + 546 (j - g) sum_{n=g-4}^{g+4} (n - g) h_n + 2^14) >> 15)
+
+with ``D9 = round(32768 / 9) = 3641`` and ``546 = round(32768 / 60)``, 60 being
+the sum of (n - g)^2. Away from the band edges g = j and hs_j is the mean of
+its nine neighbours. Within four references of either edge, hs_j lies on the
+least-squares line through the nine references at that edge. That line keeps
+a residual phase slope, a delay of part of a sample, from turning the edge
+estimates, whereas a mean of the references that exist there would take the
+phase of their centroid, up to two references away. The lower edge needs the
+first nine raw estimates before its first smoothed one.
+
+Smoothing keeps the estimation noise of a single reference symbol low enough
+that even the first reference symbol of a measurement adds under 10% to a
+measured EVM at comb spacing 6. Over 50 seeds at 3% EVM a single reference
+symbol reads 7.7% high with nine neighbours, 9.0% with seven and 11.1% with
+five (each with its own edge line). The cost is a bias on a strongly
+frequency-selective channel, which a conducted test connection does not
+have.
 
 Subcarriers between references are interpolated linearly. For m between the
 references at m_a and m_b = m_a + S, with t = m - m_a,
@@ -298,18 +409,39 @@ references at m_a and m_b = m_a + S, with t = m - m_a,
 above the last take the nearest reference's value.
 
 The estimates are averaged over the reference symbols of a measurement. Before
-the average, the stored estimate is turned onto the new symbol: by the window
-move tau applied at this symbol's start and by the common phase error phi
-measured against it in the pilot pass, ``H_old' = W*[(k tau + phi_1024) mod
-1024] H_st`` with ``phi_1024 = ((phi + 32) >> 6) mod 1024``, and it is brought
-to the new symbol's exponent, ``align(H_old', E_H - E)``. The n-th reference
-symbol since the average restarted then stores
+the average, the stored estimate is turned onto the new symbol: by the grid
+move mv applied at this symbol's start, by the change of delay from D_H to the
+symbol's D, and by the common phase error phi measured against it in the
+pilot pass, ``H_old' = W*[(k (mv + D - D_H) + phi_1024) mod 1024] H_st`` with
+``phi_1024 = ((phi + 32) >> 6) mod 1024``, and it is brought to the new
+symbol's exponent, ``align(H_old', E_H - E)``. The n-th reference symbol since
+the average restarted then stores
 ``H_st = H_old' + (((H_new - H_old') G[min(n, 16)] + 2^14) >> 15)`` with
 ``G[n] = round(32768 / n)``; the first (n = 1) stores H_new. The new exponent
-E_H is the symbol's E. The average restarts at the start of a measurement, at
-a core reset and when the grid starts, and n saturates at 16. Word 450 of the
-channel memory holds E_H in bits 3:0, n in bits 15:8 and the valid flag in bit
-16. Only a core reset makes the estimate invalid.
+E_H is the symbol's E and the new delay D_H its D. The average restarts at the
+start of a measurement, at a core reset and when the grid starts, and n
+saturates at 16. Word 450 of the channel memory holds E_H in bits 3:0, n in
+bits 15:8, the valid flag in bit 16 and D_H in bits 31:24 (signed). Only a
+core reset makes the estimate invalid.
+
+Because each estimate is taken at its own delay and the turn carries the
+difference exactly, a timing error that is off by a sample or changes from one
+reference symbol to the next leaves only a residual slope for smoothing to
+bear. With tracking off, a 16-QAM carrier at 2% EVM measured over 14 symbols
+(50 seeds per offset) reads as follows against the noise alone:
+
+=========================  ==========================  ========================
+carrier against the grid   measured / true EVM (rms)   worst single measurement
+=========================  ==========================  ========================
+on the grid                1.065                       1.207
+1 to 3 samples late        1.057 to 1.063              1.199
+1 to 3 samples early       1.068 to 1.071              1.194
+5 and 8 samples late       1.063, 1.060                1.168
+5 and 8 samples early      1.069, 1.068                1.218
+=========================  ==========================  ========================
+
+What remains is the estimation noise of the measurement's first reference
+symbols, the same on and off the grid.
 
 Common phase error
 ------------------
@@ -317,12 +449,12 @@ Common phase error
 On a reference symbol with a valid stored estimate, the pilot pass takes the
 common phase error phi (65,536ths of a turn) as the angle of
 ``Z = sum_j h_j conj(H_st'(m_j))`` over the used pilots, where H_st' is the
-stored estimate turned by the window move, ``W*[(k tau) mod 1024] H_st``. It
-uses every reference element at comb spacing 3 or 6, every second at spacing 2
-and every third at spacing 1 (j mod q = 0), so at most 100. Z is scaled into
-24 bits like the CP sums and its angle is taken by the CORDIC. The data
-elements of a reference symbol are equalized with the updated estimate and are
-not turned further.
+stored estimate turned by the move and the change of delay,
+``W*[(k (mv + D - D_H)) mod 1024] H_st``. It uses every reference element at
+comb spacing 3 or 6, every second at spacing 2 and every third at spacing 1
+(j mod q = 0), so at most 100. Z is scaled into 24 bits like the matched CP
+sum and its angle is taken by the CORDIC. The data elements of a reference
+symbol are equalized with the updated estimate and are not turned further.
 
 A symbol without reference elements has no pilots. Its phase is predicted from
 the averaged CP frequency error F_avg: ``phi = (F_avg delta) >> 10``, with
@@ -331,7 +463,9 @@ this symbol's. F_avg takes the first symbol's CP frequency error after the
 grid starts and then ``F_avg += (f - F_avg) >> 3`` on every symbol, before
 that symbol's prediction. The predicted phi wraps to 16 bits. Its data
 elements are turned by ``W[phi_1024]`` after equalization. A reference symbol
-without a valid estimate reports phi = 0.
+without a valid estimate reports phi = 0. Since f counts only matched
+products, a carrier off the grid leaves F_avg and the predicted phase where
+they are on the grid.
 
 Equalizer, slicer and error power
 ---------------------------------
@@ -480,14 +614,14 @@ eight chains stitched by placement.
 Memories and schedule
 =====================
 
-========================  ==========================================  =====================================
-macro                     contents                                    access
-========================  ==========================================  =====================================
-buffer A, banks 0-3       captured window, then FFT in place          port 0 writes, port 1 reads
-buffer B, banks 0-3       the same, alternating with A                port 0 writes, port 1 reads
-channel memory (512x32)   0-299 estimate, 300-449 weights, 450 E_H    port 1 reads, port 0 writes
-accumulator memory        0-299 error power per subcarrier            port 0 only, port 1 tied off
-========================  ==========================================  =====================================
+========================  ================================================  =====================================
+macro                     contents                                          access
+========================  ================================================  =====================================
+buffer A, banks 0-3       captured window, then FFT in place                port 0 writes, port 1 reads
+buffer B, banks 0-3       the same, alternating with A                      port 0 writes, port 1 reads
+channel memory (512x32)   0-299 estimate, 300-449 weights, 450 E_H, D_H     port 1 reads, port 0 writes
+accumulator memory        0-299 error power per subcarrier                  port 0 only, port 1 tied off
+========================  ================================================  =====================================
 
 The capturing buffer takes capture writes on port 0 and CP reads on port 1. A
 CP read of a location always comes at an earlier edge than the capture write of
@@ -539,8 +673,11 @@ start, the estimate pass 317 to 344 up to the data start, and the data pass
 with the equalizer's tail 948. The worst case is comb spacing 3 at offset 0.
 Its 100 pilot products are summed by cycle 118, the CORDIC and the estimate
 pass start at 120, the data pass starts at 449 and the record follows at
-1,397. Nine-neighbour smoothing needs five references of
-look-ahead at comb spacing 6.
+1,397. Nine-neighbour smoothing needs five references of look-ahead at comb
+spacing 6. The line at the lower band edge needs the first nine raw estimates
+before its first output, which adds up to 4 S cycles (24 at spacing 6) to the
+estimate pass. The figures above are without it, and the one-multiplier symbol
+time then still stays within 5,480 cycles.
 
 Unit interfaces
 ===============
@@ -611,8 +748,9 @@ The symbol descriptor carries slot, symbol, symbol number, CP length, window
 advance, the applied move tau, delta, M0, the symbol-table row, the comb
 spacing, ``REF.start``, ``REF.cell_id``, ``RB_MASK``, ``CTRL.nr_mode`` and the
 measurement flags, all as they stood at the symbol's capture start. The CP
-results (tau, frequency error) follow from the CP synchronizer before the
-transform ends.
+synchronizer takes samples 512 to 1023 of every symbol for its window power
+besides the CP copies, and its results (tau, the decisive flag and the
+frequency error) follow before the transform ends.
 
 Floorplan
 =========
