@@ -41,8 +41,9 @@ Serious
        all L products are formed.
      - ``test=offsets`` (signal 20 samples late, tracking on);
        ``test=backpressure,case=early`` (12 samples early, negative moves);
-       CP sums and timing error per symbol in the front-end unit bench. No
-       model sweep of the timing error over offsets was written.
+       CP results per symbol in the front-end unit bench; the model check
+       ``timing_accuracy`` sweeps the timing error over offsets of -36 to +36
+       samples.
    * - R2
      - A window at a fixed offset into the CP shifted 80-sample-CP symbols by
        8 samples against 72-sample ones, leaving a phase slope of 0.049 rad per
@@ -235,9 +236,12 @@ Serious
        CP half: about 10 samples rms of noise on a clean, aligned signal, so
        tracking moved the grid at random and the offset cases read 14 to 65%
        EVM.
-     - Each half's correlation is normalized by its own power before the
-       difference.
-     - ``test=offsets``; front-end unit bench (CP results).
+     - Each CP product is judged matched or not against the window's mean
+       power, and the timing error is read from the products outside the run
+       of matched ones (the plan, CP correlation), so it counts samples instead of comparing
+       power.
+     - ``test=offsets``; front-end unit bench (CP results); model checks
+       ``timing_accuracy`` and ``tracking``.
    * - T6
      - The handshake toggles of the plan, cleared by their own side's reset,
        look like a new request to the other side, so a request could be seen
