@@ -241,9 +241,24 @@ def average(stored_re, stored_im, new_re, new_im, count, k, turn, phi, stored_ex
     return out_re, out_im
 
 
-def reference_delay(tau):
-    """Carrier delay D in whole samples that a reference symbol's estimate is taken at, from its tau."""
-    return tau >> 4
+DELAY_LIMIT = 60
+
+
+def reference_delay(tau, usable, predicted, trusted=False, late_unknown=False):
+    """Carrier delay D in whole samples that a reference symbol's estimate is taken at.
+
+    Without a usable estimate D is the symbol's own reading tau_s. Otherwise the reading stands when
+    it is trusted (decisive, or within a sample of the last reading on the same alignment) or within
+    a sample of the stored delay carried over the move, predicted = D_H - mv, and the prediction
+    stands in for any other reading and for one whose late side is unknown, so that a lone
+    misreading leaves no slope in the estimate.
+    """
+    samples = tau >> 4
+    if not usable:
+        return samples
+    if not late_unknown and (trusted or abs(samples - predicted) <= 1):
+        return samples
+    return max(-DELAY_LIMIT, min(DELAY_LIMIT, predicted))
 
 
 def estimate_word(count, exponent, delay):
@@ -259,11 +274,21 @@ def word_delay(word):
 
 # phase prediction
 
+def wrap16(value):
+    """Signed 16-bit angle of an integer."""
+    value &= 0xFFFF
+    return value - 0x10000 if value & 0x8000 else value
+
+
 def update_frequency(average_frequency, frequency, first):
-    """F_avg after a symbol's CP frequency error f (first: the grid's first symbol)."""
+    """F_avg after a symbol's CP frequency error f (first: the grid's first symbol).
+
+    The difference f - F_avg wraps to 16 bits, so that an average near half a turn follows f across
+    the wrap, and so does the sum.
+    """
     if first:
         return frequency
-    return average_frequency + ((frequency - average_frequency) >> 3)
+    return wrap16(average_frequency + (wrap16(frequency - average_frequency) >> 3))
 
 
 def predict_phase(average_frequency, delta):

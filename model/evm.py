@@ -193,6 +193,7 @@ class Block:
                                                           d.grid_first)
         if d.grid_first:
             self.average_count = 0
+            self.estimate_valid = False
         if d.meas_first:
             self.average_count = 0
 
@@ -210,7 +211,11 @@ class Block:
         stored_re, stored_im = self.estimate()
         stored_exponent = self.estimate_exponent()
         stored_delay = self.estimate_delay()
-        delay = backend.reference_delay(captured.cp.tau) if d.reference else stored_delay
+        delay = stored_delay
+        if d.reference:
+            cp = captured.cp
+            delay = backend.reference_delay(cp.tau, self.estimate_valid, stored_delay - d.move, cp.trusted,
+                                            cp.late_unknown)
         turned_re, turned_im = backend.remove_ramp(band_re, band_im, k, d.window + delay)
         estimate_turn = d.move + delay - stored_delay
 

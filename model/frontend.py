@@ -113,6 +113,7 @@ MATCH_CLASS_START = 2
 MATCH_CLASS_TOP = 4
 NOISE_STEPS = (3, 7, 11)
 CONFIRM_DEPTH = 2
+POWER_LIMIT = (1 << 17) - 1
 
 
 def cp_product(x_i, x_q, y_i, y_q):
@@ -181,10 +182,14 @@ def match_threshold(mean, match_class):
 
 
 def match_error(p_i, p_q, power, shift, rotation):
-    """Scaled |x - y e^(j theta)|^2 of one product: (P >> k) - 2 ((u C + v S) >> 14)."""
+    """Scaled |x - y e^(j theta)|^2 of one product: min(P >> k, 2^17 - 1) - 2 ((u C + v S) >> 14).
+
+    P >> k saturates because a loud tail against a quiet window reaches 2^42 at k = -10; a saturated
+    error is still far above the largest 2 th, so no decision changes.
+    """
     u = sat(shift_right(p_i, shift))
     v = sat(shift_right(p_q, shift))
-    return shift_right(power, shift) - 2 * ((u * rotation[0] + v * rotation[1]) >> 14)
+    return min(shift_right(power, shift), POWER_LIMIT) - 2 * ((u * rotation[0] + v * rotation[1]) >> 14)
 
 
 def match_score(error, threshold):
@@ -260,18 +265,26 @@ class CpTracker:
         self.products.append((c, p_i, p_q, error, matched))
 
     def timing(self):
-        """Timing error in whole samples: late by the products before the run, early by those after it.
+        """Timing error in whole samples: late by s when the run starts after the first formed product,
+        early by the products after it.
 
-        A run worth less than a quarter of the CP's products gives 0.
+        A run of score 0 or worth less than a quarter of the CP's products gives 0.
         """
         if self.best <= 0 or self.best < self.threshold * (self.length >> 2):
             return 0
-        return (self.start - self.first) - (self.length - self.end)
+        late = self.start if self.start > self.first else 0
+        return late - (self.length - self.end)
+
+    def late_unknown(self):
+        """After an early move a run from the first formed product to the CP end says nothing of a
+        carrier up to n0 samples late."""
+        return self.first > 0 and self.start == self.first and self.end == self.length
 
     def decisive(self, samples):
-        """Whether an estimate of two samples or more stands alone: every product left out of the run
-        scores a full threshold against it."""
-        return abs(samples) >= 2 and self.best - self.total >= abs(samples) * self.threshold
+        """Whether an estimate of two samples or more stands alone: the run reaches one end of the formed
+        products and every product left out scores a full threshold against it."""
+        one_side = self.start == self.first or self.end == self.length
+        return abs(samples) >= 2 and one_side and self.best - self.total >= abs(samples) * self.threshold
 
     def frequency(self):
         """Angle of the matched products' sum, or of all the products' sum when fewer than a quarter of
@@ -283,19 +296,29 @@ class CpTracker:
         return shift, cordic(x, y)[1]
 
 
-def confirmed(value, decisive, earlier):
-    """Correction that becomes pending after a reference symbol that gave value.
+def confirmed(samples, decisive, earlier):
+    """Correction that becomes pending after a reference symbol that read samples (tau_s).
 
-    A decisive one stands alone. Any other needs one of the last two reference symbols before it, on
-    the same grid alignment (earlier, the latest first), to lean the same way, and the smaller of
-    the two is taken.
+    A decisive one stands alone. Any other needs one of the last two readings before it, on the same
+    grid alignment (earlier, the latest first), to lean the same way, and the one of smaller magnitude
+    is taken. The result is clamped to -16..16.
     """
     if decisive:
-        return value
+        return clamp_move(samples)
     for last in earlier:
-        if value * last > 0:
-            return value if abs(value) <= abs(last) else last
+        if samples * last > 0:
+            return clamp_move(samples if abs(samples) <= abs(last) else last)
     return 0
+
+
+def clamp_move(samples):
+    return max(-MAX_MOVE, min(MAX_MOVE, samples))
+
+
+def trusted(samples, decisive, earlier):
+    """Whether a reading stands for the carrier's delay on its own: decisive, or within one sample of the
+    latest reading on the same grid alignment."""
+    return decisive or (len(earlier) > 0 and abs(samples - earlier[0]) <= 1)
 
 
 @dataclass
@@ -310,15 +333,19 @@ class CpResult:
     start: int
     end: int
     matched: int
+    late_unknown: bool = False
+    trusted: bool = False
 
 
-def cp_results(tracker):
-    """CP results (CpResult) of a symbol's tracker."""
+def cp_results(tracker, earlier=()):
+    """CP results (CpResult) of a symbol's tracker; earlier holds the readings on the same alignment."""
     samples = tracker.timing()
     tau = 16 * samples
     shift, frequency = tracker.frequency()
-    return CpResult(shift, tau, frequency, correction(tau), tracker.decisive(samples), tracker.match_class,
-                    tracker.start, tracker.end, tracker.matched_count)
+    decisive = tracker.decisive(samples)
+    return CpResult(shift, tau, frequency, correction(tau), decisive, tracker.match_class,
+                    tracker.start, tracker.end, tracker.matched_count, tracker.late_unknown(),
+                    trusted(samples, decisive, list(earlier)) and not tracker.late_unknown())
 
 
 # symbol grid and capture
@@ -494,9 +521,9 @@ class Frontend:
             self.earlier = []
         if self.arriving is not None:
             if move == 0:
-                value, decisive = self.arriving
-                self.pending_move = confirmed(value, decisive, self.earlier)
-                self.earlier = [value] + self.earlier[:CONFIRM_DEPTH - 1]
+                samples, decisive = self.arriving
+                self.pending_move = confirmed(samples, decisive, self.earlier)
+                self.earlier = [samples] + self.earlier[:CONFIRM_DEPTH - 1]
             self.arriving = None
         cp_start = now + move
         first = -move if move < 0 else 0
@@ -583,11 +610,11 @@ class Frontend:
         """Symbol end: CP results, the next symbol's match settings, the buffer to the transform, swap buffers."""
         descriptor = symbol["descriptor"]
         tracker = symbol["tracker"]
-        result = cp_results(tracker)
+        result = cp_results(tracker, self.earlier)
         self.rotation = cordic_rotate(result.frequency)
         self.match_class = next_class(tracker.noise, tracker.matched_count, tracker.mean)
         if descriptor.reference:
-            self.arriving = (result.correction, result.decisive)
+            self.arriving = (result.tau >> 4, result.decisive)
         re, im = self.buffers[self.capture_sel]
         captured = CapturedSymbol(descriptor=descriptor, buffer=self.capture_sel, re=re.copy(), im=im.copy(),
                                   peak=symbol["peak"], tracker=tracker, cp=result,
