@@ -11,7 +11,7 @@ import sys
 import numpy as np
 
 from . import backend, evm, fft, frontend
-from .registers import APPLY
+from .registers import APPLY, SymbolRow
 from .signal import Options, generate, lte_config, true_evm
 
 SAMPLE_RATE = frontend.SAMPLE_RATE
@@ -408,8 +408,8 @@ def check_timing_accuracy(broken):
 
 def check_tracking(broken):
     """Plan, Frame and symbol grid: no move takes the grid further from the carrier, and it settles at 0."""
-    def unconfirmed(value, decisive, earlier):
-        return value
+    def unconfirmed(samples, decisive, earlier):
+        return frontend.clamp_move(samples)
 
     offsets = [-16, -8, -3, -2, -1, 0, 1, 2, 3, 8]
     further = []
@@ -445,7 +445,7 @@ def check_tracking(broken):
 
 def check_offgrid_evm(broken):
     """Plan, Channel estimate: a carrier off the grid, tracking off, reads its true EVM over 14 symbols."""
-    def aligned(tau):
+    def aligned(tau, *rest, **options):
         return 0
 
     offsets = [-8, -3, -2, -1, 0, 1, 2, 3, 8]
@@ -469,6 +469,182 @@ def check_offgrid_evm(broken):
     return report("EVM of a carrier off the grid (Channel estimate)", passed, lines)
 
 
+def check_silent_input(broken):
+    """Design review D1: a silent or nearly silent input moves the grid nowhere, and the carrier that follows
+    is tracked from where the grid stands."""
+    def literal_timing(self):
+        if self.best < self.threshold * (self.length >> 2):
+            return 0
+        return (self.start - self.first) - (self.length - self.end)
+
+    config = lte_config(mod=1, window=8, track=True)
+    quiet = symbol_start(generate(config, Options(symbols=1)), 6)
+    lines = []
+    passed = True
+    with Patch(broken, [(frontend.CpTracker, "timing", literal_timing)]):
+        for name, level in (("silent", 0), ("one LSB in 64", 1)):
+            stimulus = generate(config, Options(symbols=14, level=-15, evm=0.01, seed=90))
+            samples = stimulus.samples.copy()
+            samples[:quiet, :2] = 0
+            if level:
+                samples[:quiet:64, 0] = level
+            front = frontend.Frontend()
+            front.accept(config)
+            symbols = [s for s in (front.push(int(i), int(q), bool(f)) for i, q, f in samples) if s is not None]
+            moves = [s.descriptor.move for s in symbols]
+            silent = [s for s in symbols if s.descriptor.cp_start + s.descriptor.length + 1024 <= quiet]
+            readings = [(s.cp.tau // 16, s.cp.decisive) for s in silent]
+            ok = all(m == 0 for m in moves) and all(r == (0, False) for r in readings)
+            passed = passed and ok
+            lines.append("{}: {} silent symbols read {}, thresholds {}; moves over 14 symbols {}".format(
+                name, len(silent), sorted(set(readings)), sorted({s.tracker.threshold for s in silent}), moves))
+    lines.append("limit: no move, every silent symbol reads 0 and is not decisive")
+    return report("silent input before the carrier (design review, D1)", passed, lines)
+
+
+def early_move_run(old, move, seed):
+    """A carrier old samples off the grid, and a move applied at reference symbol 4; returns the block."""
+    config = lte_config(mod=1, window=8, track=True)
+    stimulus = generate(config, Options(symbols=6, level=-15, evm=0.01, timing=old, seed=seed))
+    boundary = symbol_start(stimulus, 4)
+    block = evm.Block()
+    block.run(stimulus.samples[:boundary], setup(config))
+    block.frontend.pending_move = move
+    block.run(stimulus.samples[boundary:])
+    return block
+
+
+def check_late_after_early_move(broken):
+    """Design review D2: after an early move a carrier late against the moved grid reads its whole delay,
+    or the estimate takes the stored delay carried over the move."""
+    def formed_only(self):
+        if self.best <= 0 or self.best < self.threshold * (self.length >> 2):
+            return 0
+        return (self.start - self.first) - (self.length - self.end)
+
+    def trusting(tau, usable, predicted, trusted=False, late_unknown=False):
+        return tau >> 4
+
+    cases = [(4, -16, 20), (14, -16, 30), (-2, -16, 14), (-6, -10, 4)]
+    lines = []
+    passed = True
+    with Patch(broken, [(frontend.CpTracker, "timing", formed_only), (backend, "reference_delay", trusting)]):
+        for old, move, late in cases:
+            for seed in range(2):
+                block = early_move_run(old, move, 300 + 10 * old + seed)
+                moved = block.symbols[4]
+                reading = moved.tau // 16
+                delay = block.estimate_delay()
+                if late > -move:
+                    ok = abs(reading - late) <= 1 and not moved.captured.cp.decisive
+                else:
+                    ok = not moved.captured.cp.decisive and abs(delay - late) <= 1
+                ok = ok and moved.descriptor.move == move and abs(delay - late) <= 1
+                passed = passed and ok
+                lines.append("carrier {:+d} late after a move of {:+d} (seed {}): tau_s {:+d}, decisive {}, "
+                             "D {:+d}{}".format(late, move, seed, reading, moved.captured.cp.decisive, delay,
+                                                "" if ok else "  FAIL"))
+    lines.append("limit: D within one sample of the carrier's delay; tau_s within one sample when the carrier "
+                 "is later than n0, and no decisive reading")
+    return report("late carrier after an early move (design review, D2)", passed, lines)
+
+
+def check_grid_restart(broken):
+    """Design review D3: a grid start discards the old grid's corrections and its estimate."""
+    def keeping(self, now):
+        held = self.pending_move, self.arriving, self.earlier
+        original_start(self, now)
+        self.pending_move, self.arriving, self.earlier = held
+
+    def kept_valid(self, captured):
+        valid = self.estimate_valid
+        words = original_process(self, captured)
+        if captured.descriptor.grid_first:
+            self.estimate_valid = self.estimate_valid or valid
+        return words
+
+    original_start = frontend.Frontend.start_grid
+    original_process = evm.Block.process
+
+    # grid 1 runs untracked against a carrier 10 samples early and stops after reference symbol 11;
+    # grid 2 starts on the carrier's slot 2 with tracking on and takes symbol 0 as data
+    old = lte_config(mod=1, window=8, track=False)
+    stimulus = generate(old, Options(symbols=24, level=-15, evm=0.01, timing=-10, seed=95))
+    samples = stimulus.samples.copy()
+    strobe = stimulus.symbols[14].cp_start - 40
+    samples[strobe, 2] = 1
+    stop = stimulus.symbols[11].cp_start + 500
+    stopped = lte_config(mod=1, window=8, track=False, run=False)
+    new = lte_config(mod=1, window=8, track=True, frame_offset=40)
+    new.symtab = list(new.symtab)
+    new.symtab[0] = SymbolRow(1, 1, 0)
+    writes = setup(old) + [(stop, a, v) for a, v in stopped.to_registers()] + [(stop, APPLY, 1)]
+    writes += [(stop + 1200, a, v) for a, v in new.to_registers()] + [(stop + 1200, APPLY, 1)]
+    with Patch(broken, [(frontend.Frontend, "start_grid", keeping), (evm.Block, "process", kept_valid)]):
+        block = evm.Block()
+        block.run(samples, writes)
+    second = [r for r in block.symbols if r.descriptor.cp_start >= strobe]
+    last_old = [r for r in block.symbols if r.descriptor.cp_start < strobe][-1]
+    references = [r for r in second if r.descriptor.reference]
+    before = [r for r in second if r.descriptor.number < references[0].descriptor.number]
+    moves = [r.descriptor.move for r in second]
+    passed = (last_old.descriptor.reference and all(m == 0 for m in moves) and all(not r.estimate_valid for r in before)
+              and references[0].phase == 0 and all(r.tau == 0 for r in references))
+    return report("grid stop and start (design review, D3)", passed, [
+        "grid 1 ends on reference symbol {} reading {:+d} (decisive {}) with tracking off; grid 2 starts on the "
+        "carrier with tracking on".format(last_old.descriptor.number, last_old.tau // 16, last_old.captured.cp.decisive),
+        "grid 2 moves {} (limit none)".format(moves),
+        "grid 2 records before its first reference symbol that show the estimate valid: {} of {} (limit 0)".format(
+            sum(r.estimate_valid for r in before), len(before)),
+        "its first reference symbol reports phi {} (limit 0); readings of its reference symbols {} (limit 0)".format(
+            references[0].phase, [r.tau // 16 for r in references])])
+
+
+def scored_run(errors, threshold=32, first=0):
+    """A CP tracker fed with prepared match errors for products c = first..first + len - 1."""
+    tracker = frontend.CpTracker(first + len(errors), first, (frontend.ROTATION_UNITY, 0), 1)
+    tracker.shift, tracker.mean, tracker.threshold = 0, 0, threshold
+    errors = iter(errors)
+    with Patch(True, [(frontend, "match_error", lambda *args: next(errors))]):
+        for c in range(tracker.first, tracker.length):
+            tracker.add_product(c, 0, 0, 0, 0)
+    return tracker
+
+
+def check_cp_rules(broken):
+    """Design review D5 to D12: the run, decision, width and wrap rules on prepared cases."""
+    def both_sides(self, samples):
+        return abs(samples) >= 2 and self.best - self.total >= abs(samples) * self.threshold
+
+    def full_width(average_frequency, frequency, first):
+        return frequency if first else average_frequency + ((frequency - average_frequency) >> 3)
+
+    lines = []
+    with Patch(broken, [(frontend.CpTracker, "decisive", both_sides), (backend, "update_frequency", full_width)]):
+        # products 0..2 and the last one left out, the last by half a threshold
+        tracker = scored_run([64, 64, 64] + [0] * 68 + [48])
+        samples = tracker.timing()
+        two_sided = (samples, tracker.decisive(samples))
+        # two separate runs of equal sum: the later one is kept
+        tracker = scored_run([32 - w for w in (16, 16, 16, 16, -32, -32, -32, 32, 32)])
+        separate = (tracker.start, tracker.end)
+        # a loud tail against a quiet window at k = -10
+        loud = frontend.match_error(0, 0, 1 << 32, -10, (frontend.ROTATION_UNITY, 0))
+        # frequency average across the wrap
+        wrapped = backend.update_frequency(32700, -32700, False)
+    rotation = max(max(abs(c - 16384 * np.cos(2 * np.pi * f / 65536)), abs(v - 16384 * np.sin(2 * np.pi * f / 65536)))
+                   for f in range(-32768, 32768) for c, v in [frontend.cordic_rotate(f)])
+    passed = (two_sided == (2, False) and separate == (7, 9) and loud == (1 << 17) - 1 and wrapped == 32717
+              and rotation < 11)
+    lines.append("products 0..2 at -th and the last at -th/2: tau_s {}, decisive {} (limit not decisive)".format(
+        *two_sided))
+    lines.append("scores 16,16,16,16,-32,-32,-32,32,32: run [{}, {}) kept (the later of equal sums)".format(*separate))
+    lines.append("P = 2^32 at k = -10: e = {} (saturated at 2^17 - 1)".format(loud))
+    lines.append("F_avg 32,700 after f = -32,700: {} (limit 32,717)".format(wrapped))
+    lines.append("rotating CORDIC over every angle: largest error {:.2f} (limit 11)".format(rotation))
+    return report("CP correlation rules on prepared cases (design review, D5 to D12)", passed, lines)
+
+
 CHECKS = {
     "datapath": check_datapath,
     "window_ramp": check_window_ramp,
@@ -481,6 +657,10 @@ CHECKS = {
     "timing_accuracy": check_timing_accuracy,
     "tracking": check_tracking,
     "offgrid_evm": check_offgrid_evm,
+    "silent_input": check_silent_input,
+    "late_after_early_move": check_late_after_early_move,
+    "grid_restart": check_grid_restart,
+    "cp_rules": check_cp_rules,
 }
 
 
