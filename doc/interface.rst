@@ -126,6 +126,11 @@ writes and complete without error. A memory access to a word above 511 is an
 access to word ``word mod 512``. ``MEAS_LEN`` reads back as written, and 0
 reaches the core as 1.
 
+The estimate (``STATUS`` bit 2 and header bit 16) becomes valid with the
+passes of a reference symbol. A core reset makes it invalid, and so does a
+grid start, with the passes of the grid's first symbol. Records of a new
+grid's symbols before its first reference symbol therefore show it invalid.
+
 ``SYMBOLS`` counts records that entered the FIFO and wraps at 16 bits.
 ``DROPPED`` saturates, and a grid start leaves it as it is. While the core is
 in reset, ``STATUS`` bits 2 to 7, ``DROPPED`` and ``SYMBOLS`` read 0; for a few

@@ -72,17 +72,23 @@ grid then continues from the moved symbol. A move is applied only at a
 reference symbol, so that a reference symbol and the data symbols equalized
 with its estimate share one alignment.
 
-A reference symbol's correction is taken up when the next symbol starts, and is
-dropped if that symbol itself started with a move (it was measured before the
-move). A correction of 0 counts as no move. A decisive correction (CP
-correlation), which is always one of two samples or more, then becomes pending
-as it is. Any other becomes pending only if one of the last two reference
-symbols before it, with no move since, gave a correction of the same sign, and
-then as the smaller of the two (taking the later symbol when both did).
-Otherwise 0 becomes pending. A move and the grid start clear this memory, and a
-grid start clears a pending correction. The pending correction is applied and
+A reference symbol's reading tau_s is taken up when the next symbol starts,
+and is dropped if that symbol itself started with a move (it was measured
+before the move). A decisive reading (CP correlation), which is always one of
+two samples or more, then becomes pending as its correction, tau_s clamped to
+-16..+16. Any other becomes pending only if one of the last two readings before
+it, with no move since, has the same sign, and then the one of smaller
+magnitude, clamped (the later reading when both have the same sign). Otherwise 0
+becomes pending, and a correction of 0 counts as no move. A move and the grid
+start clear the readings that are kept. The pending correction is applied and
 cleared at the next reference symbol when ``CTRL.track`` is set; with tracking
 off the latest value is kept.
+
+A symbol start takes these steps in order. A grid start first clears the
+kept readings, the pending correction and a reading not yet taken up. Then a
+pending correction is applied, and then the previous reference symbol's
+reading is taken up. The reading of the old grid's last symbol is therefore
+never carried onto a new grid, even when that symbol is a reference symbol.
 
 This rule keeps a lone misreading from moving the grid, such as the one sample
 that 7 in 100 first symbols of a grid read for an aligned carrier at 5% EVM, or
@@ -94,9 +100,13 @@ the carrier, and the grid stood at the carrier's timing from the fifth
 reference symbol on (the sixth at 1 kHz and more).
 
 Every configuration field, the NCO step included, is taken where a symbol
-begins on the grid, before the gap of a positive correction: the sample there
-is turned with the old phase, then P adds the new step, which the samples of
-the gap therefore already use. The symbol number counts every symbol from 0 at
+begins on the grid: at the sample after the previous symbol's last sample (for
+the grid's first symbol, at its CP start). With a positive correction that
+sample begins the gap. After an early move it is the symbol's first captured
+sample (CP sample n0), because the symbol's CP starts n0 samples earlier,
+inside the previous symbol. The sample there is turned with the old phase,
+then P adds the new step, which the samples of a gap therefore already use.
+The symbol number counts every symbol from 0 at
 the grid start and wraps at 16 bits. delta, the number of samples between the
 last reference symbol's window start (CP start + L - d) and this symbol's,
 saturates at 16,383 and is 0 before the grid's first reference symbol.
@@ -174,8 +184,8 @@ the same location before the copy may overwrite it) form
 
 at full precision. Every product adds into S_A, and its match error is
 
-    e = (P >> k) - 2 ((u C_f + v S_f) >> 14),    u = sat16(p_I >> k),
-                                                 v = sat16(p_Q >> k)
+    e = min(P >> k, 2^17 - 1) - 2 ((u C_f + v S_f) >> 14),    u = sat16(p_I >> k),
+                                                             v = sat16(p_Q >> k)
 
 that is ``|x - y exp(i theta)|^2`` in units of 2^k, where (C_f, S_f), about
 16384 (cos theta, sin theta), turns the stored sample by the frequency error
@@ -185,21 +195,35 @@ e < th, and it scores ``w = th - min(max(e, 0), 2 th)``, from -th to th. A
 matched product adds into S_M, the count m and the noise sum
 ``N = sum max(e, 0)``. S_A and S_M are 40-bit accumulators for I and Q.
 
+e is a 19-bit signed number. P >> k saturates because at k = -10 a loud tail
+of the previous symbol against a quiet window would reach 2^42. The second
+term stays under 93,000, which leaves a saturated e over 38,000, far above the
+largest 2 th of 510, and the saturation changes no decision.
+
 In CP order the synchronizer keeps the run of products with the greatest
 score. It holds a running sum r with its start a, the best sum B with its run
 [s, t), and the total score Q. All start at 0, with a = s = t = n0. For each
 product Q adds w. If r < 0, r restarts at 0 with a = c. Then r adds w, and if
 r > 0 and r >= B, B takes r with s = a and t = c + 1. A run restarts only on a
-negative sum, and a later end replaces an equal sum, so ties keep the longer
-run. At the symbol end the synchronizer finds:
+negative sum, and a later end replaces an equal sum. Within one run a tie
+therefore keeps the longer run, and of two separate runs with equal sums the
+later one is kept. At the symbol end the synchronizer finds:
 
-* the timing error in whole samples, ``tau_s = (s - n0) - (L - t)``, late by
-  the products before the run and early by those after it, or 0 when
-  ``B < th (L >> 2)``, a run worth less than a quarter of the CP. A late
-  signal gives a positive tau_s. The record's tau is ``16 tau_s``, in
-  sixteenths of a sample. The correction is tau_s clamped to -16..+16. It is
-  decisive when ``|tau_s| >= 2`` and every product left out of the run scores
-  a full threshold against it, ``B - Q >= |tau_s| th``;
+* the timing error in whole samples, ``tau_s = s' - (L - t)`` with s' = s when
+  the run starts after the first formed product (s > n0) and s' = 0
+  otherwise, or 0 when ``B = 0`` or ``B < th (L >> 2)``, a run worth less than
+  a quarter of the CP. A late signal gives a positive tau_s. The record's tau
+  is ``16 tau_s``, in sixteenths of a sample, and the correction is tau_s
+  clamped to -16..+16;
+* whether tau_s is decisive: ``|tau_s| >= 2``, the run reaches one end of the
+  formed products (s = n0 or t = L, because a carrier cannot be both late and
+  early), and every product left out of the run scores a full threshold
+  against it, ``B - Q >= |tau_s| th``;
+* whether the late side is unknown, which holds after an early move when the
+  run covers every formed product (n0 > 0, s = n0 and t = L);
+* whether tau_s is trusted: decisive, or within one sample of the latest
+  reading kept with no move since (Frame and symbol grid), and never when the
+  late side is unknown;
 * the frequency error f, the angle of S_M when at least ``L >> 2`` products
   matched and of S_A otherwise, in 65,536ths of a turn per 1,024 samples (signed
   16 bits). The smallest shift that brings both parts of the sum within
@@ -223,7 +247,7 @@ z = f, or, when ``|f| > 16384``, from x = -9949 with z = f - 32768 for a positiv
 f and z = f + 32768 for a negative one. Iteration i then goes by the sign of z:
 if z >= 0, ``x -= y >> i``, ``y += x >> i``, ``z -= A[i]``; else
 ``x += y >> i``, ``y -= x >> i``, ``z += A[i]``. C_f and S_f are the final x
-and y, within 10 of 16384 cos f and 16384 sin f.
+and y, within 11 of 16384 cos f and 16384 sin f (10.54 at f = 155).
 
 We decide on every product because a sum of CP products measures a share of
 power, not a number of samples. With 300 of 1,024 subcarriers the samples are
@@ -240,6 +264,17 @@ turn matters because a residual offset turns every matched product, by 7
 degrees at 300 Hz, which lifts e of the strongest samples over the threshold.
 S_A stands in for S_M when few products match, as on the grid's first symbol
 with a large residual offset, so that the next symbol's turn is still right.
+
+A late carrier leaves every product before its own start unmatched, formed or
+not, which is why a run that starts after the first formed product reads s and
+not s - n0. After an early move of 16, a carrier 20 samples late against the
+moved grid thus reads 20 from 4 unmatched products. With so few of them left
+out such a reading is never decisive, and it has to be confirmed before it
+moves the grid. A carrier up to n0 samples late leaves no formed product
+unmatched and reads 0 with its late side unknown, and the back end then takes
+the stored delay carried over the move (Back-end input scaling). A silent
+input has W = 0, th = 0 and B = 0, and reads 0 without a decision, as does any
+input quiet enough that ``lambda P' < 32``.
 
 Two cases still misread, and no threshold removes them. Unmatched products
 whose two samples both lie in a deep fade of the OFDM envelope score as
@@ -326,10 +361,11 @@ Element map
 Every symbol takes its row of the symbol table by its place in the subframe,
 ``t = 7 (s mod 2) + l``. The row gives the symbol type, the modulation order of
 its data elements and its comb offset v. With the comb spacing S (1, 2, 3 or
-6), subcarrier m is a reference element of a reference symbol if
-``m mod S = v mod S``. A data element is a subcarrier of an allocated resource
-block (``RB_MASK`` bit ``m div 12``) that is not a reference element, on a
-symbol of type data or reference-and-data. All other elements are excluded.
+6, the only values that the two-bit code in ``REF`` selects), subcarrier m is
+a reference element of a reference symbol if ``m mod S = v mod S``. A data
+element is a subcarrier of an allocated resource block (``RB_MASK`` bit
+``m div 12``) that is not a reference element, on a symbol of type data or
+reference-and-data. All other elements are excluded.
 
 =====  =====================  ====================  ==============
 type   name                   reference elements    data elements
@@ -362,11 +398,33 @@ Back-end input scaling
 Every in-band bin Y of a symbol is first turned back by the window's known
 ramp and by the carrier's delay: ``Y_r = W*[(k (d + D)) mod 1024] Y`` with k
 the signed bin, d the symbol's window advance and D the carrier's delay in
-whole samples. A reference symbol takes D = tau_s, its own timing error (CP
-correlation); every other symbol takes D_H, the delay of the stored estimate.
+whole samples. Every symbol without reference elements takes D_H, the delay
+of the stored estimate. A reference symbol takes its own timing error tau_s
+(CP correlation) or the prediction ``D_p = D_H - mv``, the stored delay
+carried over the move mv applied at the symbol's start and limited to
+-60..60:
+
+=========================================================  ==========
+reference symbol                                           D
+=========================================================  ==========
+estimate not valid                                         tau_s
+late side unknown                                          D_p
+tau_s trusted, or ``|tau_s - D_p| <= 1``                   tau_s
+any other reading                                          D_p
+=========================================================  ==========
+
 A window that starts d + D samples before the carrier's body multiplies bin k
 by ``exp(-2 pi i k (d + D) / 1024)``, and the turn removes it. Stored
 estimates are kept in this delay-free form.
+
+A reading off by delta samples leaves a slope of delta samples in the new
+estimate, which smoothing bears only in part: at comb spacing 6 the mean of
+nine references keeps 0.96 of the magnitude at delta = 3 and 0.89 at 5. A
+reading that neither the prediction nor the previous reading confirms
+therefore gives way to the prediction. When the prediction is the one that is
+wrong, as after a move that overshot, the next reading that agrees with its
+predecessor is trusted, so a wrong prediction stands for at most two
+reference symbols.
 
 The channel memory keeps the estimate's exponent E_H. A bin of a symbol with
 exponent E is brought to that scale by ``align(Y, E - E_H)``: a shift left by a
@@ -424,10 +482,21 @@ the average restarted then stores
 E_H is the symbol's E and the new delay D_H its D. The average restarts at the
 start of a measurement, at a core reset and when the grid starts, and n
 saturates at 16. Word 450 of the channel memory holds E_H in bits 3:0, n in
-bits 15:8, the valid flag in bit 16 and D_H in bits 31:24 (signed). Only a
-core reset makes the estimate invalid. The back end reads E_H and D_H from
-word 450 at every hand-off. n and the valid flag there are only copies, and
-writing them changes nothing.
+bits 15:8, the valid flag in bit 16 and D_H in bits 31:24 (signed). A core
+reset and a grid start make the estimate invalid, and the passes of the next
+reference symbol make it valid. The back end reads E_H and D_H from word 450
+at every hand-off. n and the valid flag there are only copies, and writing
+them changes nothing.
+
+The back end takes a grid start with the grid's first symbol, in symbol order:
+that symbol's passes restart the average and clear the valid flag before they
+begin. The passes of the old grid's last symbol can still run after the new
+grid has started (an estimate pass ends up to about 4,450 cycles after the
+symbol), and they finish as the old grid's. The new grid's first reference
+symbol then has no pilot pass and reports phi = 0, stores its own estimate
+(n = 1) and takes D = tau_s, because the jump of the grid is not part of mv.
+Data symbols of the new grid before it are equalized with the memory as it
+stands, and their records show the estimate invalid.
 
 Because each estimate is taken at its own delay and the turn carries the
 difference exactly, a timing error that is off by a sample or changes from one
@@ -466,9 +535,12 @@ the averaged CP frequency error F_avg: ``phi = (F_avg delta) >> 10``, with
 delta the number of samples from the last reference symbol's window start to
 this symbol's. F_avg takes the first symbol's CP frequency error after the
 grid starts and then ``F_avg += (f - F_avg) >> 3`` on every symbol, before
-that symbol's prediction. The predicted phi wraps to 16 bits. Its data
-elements are turned by ``W[phi_1024]`` after equalization. A reference symbol
-without a valid estimate reports phi = 0. Since f counts only matched
+that symbol's prediction. F_avg is a signed 16-bit angle, and the difference
+f - F_avg wraps to 16 bits before the shift, so that an average near half a
+turn follows f across the wrap (F_avg = 32,700 and f = -32,700 give 32,717).
+The predicted phi wraps to 16 bits. Its data elements are turned by
+``W[phi_1024]`` after equalization. A reference symbol without a valid
+estimate reports phi = 0. Since f counts only matched
 products, a carrier off the grid leaves F_avg and the predicted phase where
 they are on the grid.
 
@@ -533,7 +605,12 @@ Throughput
 ==========
 
 A buffer handed to the transform at a symbol end must be free when the symbol
-after next starts capturing, 1,096 samples or 5,480 cycles later.
+after next starts capturing. That is one symbol later, 1,096 samples or 5,480
+cycles for an undisturbed symbol, but a symbol that starts with an early move
+of 16 captures only from CP sample 16 and, with L = 72, lasts 1,080 samples.
+The budget is therefore 5,400 cycles. It is tightest for two consecutive
+reference symbols, the second moved early, as on LTE's cell-specific
+reference symbols 0 and 1 with four antenna ports.
 
 =========================================  ===========  ===========  ==========
 step                                       3 multipl.   2 multipl.   1 multipl.
@@ -542,12 +619,14 @@ FFT with stage drains                      1,380        2,020        3,940
 pilot pass and angle (at most 100 pilots)  150          150          150
 estimate pass                              350          350          350
 data pass                                  900          900          900
-total, of 5,480                            2,780        3,420        5,340
+total, of 5,400                            2,780        3,420        5,340
 =========================================  ===========  ===========  ==========
 
 The bench reports ``FIGURE symbol_cycles N``, the longest time over its
 workload from a symbol's last sample at the port to the last word of its record
-at the result port. It must be at most 5,480.
+at the result port. It must be at most 5,400, and the workload must include two
+consecutive reference symbols of which the second starts with an early move
+of 16.
 
 Size
 ====
@@ -572,7 +651,7 @@ At three multipliers the FFT is 24,300 cells and the block 115,400, at two about
 107,000. Cutting every multiplier's second operand into three slices for
 timing (runs/README.rst, run 3) brought the block at one multiplier to 107,954
 cells. ``TWIDDLE_MULTIPLIERS`` is therefore 1, the value nearest the planned
-38,000 cells; its throughput figure is 5,292 of 5,480 cycles. The plan's
+38,000 cells; its throughput figure is 5,292 of the 5,400 cycles allowed. The plan's
 estimate left out the cost of multipliers in sky130hd: a 16x16 product is about
 1,200 cells (11,000 um2) even Booth-encoded, and the elaborated design holds
 66 partial-product multipliers, about 33 full products. The channel estimate
@@ -640,9 +719,9 @@ Back-end passes
 
 APB accesses to the channel memory use port 0 at all times. The pilot and data
 passes read it on port 1 only, so an APB access there waits at most one cycle
-(when port 1 reads the same word). The estimate pass holds both ports for
-about 320 to 360 cycles once per reference symbol, word 450 included, and an
-APB access then waits for its end. The accumulator memory serves the data pass
+(when port 1 reads the same word). The estimate pass holds both ports once per
+reference symbol, from its first read of the stored estimate to the write of
+word 450, for at most 360 cycles, and an APB access then waits for its end. The accumulator memory serves the data pass
 first (two cycles in three), then the dump (one word every four cycles or
 more), then APB.
 
@@ -666,25 +745,32 @@ valid, on a measurement's first reference symbol too, where it only gives the
 reported phase. The pilot sum is brought into 24 bits in one cycle. The
 CORDIC's last arctangent is 0, so its angle is final 31 cycles after its
 start, two before its done pulse, and the phase is taken there. The estimate
-pass first needs the phase when it turns its first stored estimate, and it
-must have it the interpolation delay less the offset less 4 cycles after its
-start (20 to 47 cycles). It therefore starts while the CORDIC still runs, as
-soon as the angle will arrive in time. The data pass starts two reads before
+pass reads the reference bins from the cycle after the pilot pass's last bin
+read, while the CORDIC still runs, and only its first turn of a stored
+estimate waits for the phase. The raw estimates, the smoothing's look-ahead
+and the nine raw estimates that the lower edge line needs are therefore formed
+during the angle. The reads of the stored estimate start so that the first one
+reaches the turn no earlier than the cycle in which the phase is final, and
+the hold of the channel memory starts with that read. The data pass starts two reads before
 the estimate pass's last read of the channel memory, so that its own first
 read follows directly, and the record follows the accumulator's done pulse
 without a wait.
 
-On a reference symbol the passes take 1,397 cycles at most, against the 1,400
-planned. The pilot pass and angle take 70 to 131 cycles up to the estimate
-start, the estimate pass 317 to 344 up to the data start, and the data pass
-with the equalizer's tail 948. The worst case is comb spacing 3 at offset 0.
-Its 100 pilot products are summed by cycle 118, the CORDIC and the estimate
-pass start at 120, the data pass starts at 449 and the record follows at
-1,397. Nine-neighbour smoothing needs five references of look-ahead at comb
-spacing 6. The line at the lower band edge needs the first nine raw estimates
-before its first output, which adds up to 4 S cycles (24 at spacing 6) to the
-estimate pass. The figures above are without it, and the one-multiplier symbol
-time then still stays within 5,480 cycles.
+On a reference symbol the passes, the edge line included, must end within
+1,400 cycles. Nine-neighbour smoothing needs five references of look-ahead,
+and the line at the lower band edge needs the first nine raw estimates before
+its first output, 3 S + v cycles more (9 at comb spacing 3 and offset 0, up to
+23 at spacing 6). Before the edge line the passes took 1,397 cycles at most:
+the pilot pass and angle 70 to 131 cycles up to the estimate start, the
+estimate pass 317 to 344 up to the data start, and the data pass with the
+equalizer's tail 948. The worst case is comb spacing 3 at offset 0. Its 100
+pilot products are summed by cycle 118, the CORDIC and the estimate pass start
+at 120, the data pass starts at 449 and the record follows at 1,397. An
+estimate pass that still started its bin reads at cycle 120 would take that
+case to 1,406 cycles with the edge line, which is why the bin reads now start
+with the end of the pilot reads. The back-end unit bench's budget check gives
+the figure. With 1,400 cycles on a reference symbol the one-multiplier symbol
+time stays within the 5,400 cycles of Throughput.
 
 Unit interfaces
 ===============
@@ -755,11 +841,12 @@ and the slicer one.
 
 The symbol descriptor carries slot, symbol, symbol number, CP length, window
 advance, the applied move tau, delta, M0, the symbol-table row, the comb
-spacing, ``REF.start``, ``REF.cell_id``, ``RB_MASK``, ``CTRL.nr_mode`` and the
-measurement flags, all as they stood where the symbol began on the grid. The
-CP synchronizer takes samples 512 to 1023 of every symbol for its window power
-besides the CP copies, and its results (tau, the decisive flag and the
-frequency error) follow before the transform ends.
+spacing, ``REF.start``, ``REF.cell_id``, ``RB_MASK``, ``CTRL.nr_mode``, the
+measurement flags and the flag of the grid's first symbol, all as they stood
+where the symbol began on the grid. The CP synchronizer takes samples 512 to
+1023 of every symbol for its window power besides the CP copies, and its
+results (tau, the decisive, trusted and late-unknown flags and the frequency
+error) follow before the transform ends.
 
 Floorplan
 =========
