@@ -575,3 +575,175 @@ with the fix or the reason to keep the plan.
        measurement's last symbol, with dump word 40 checked against the model,
        and a read issued right after a held write, which must return the
        written value).
+
+Revision 0x0E7A0200
+===================
+
+This revision replaced the CP correlation's sums with a decision on every CP
+product and reads the timing error from the run of greatest score. A move now
+needs a decisive reading or a confirmed one, and every reference symbol's
+estimate is taken at the carrier's delay and turned by the change of delay
+before the average, with least-squares lines at the band edges. The review of
+these sections read only the requirements and the plan. Cases marked as
+reproduced were run on the model as it stood before the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 30 32
+
+   * - id
+     - case
+     - fix or decision
+     - covered by
+   * - D1
+     - Serious. A silent input gives W = 0, k = -10, P' = 0 and th = 0.
+       Every product then scores 0 and B = 0, and the plan's test
+       B < th (L >> 2) reads 0 < 0, which is false. With s = t = n0 = 0 the
+       reading is tau_s = -72, and B - Q >= 72 th holds, which makes it
+       decisive. With tracking on the grid slides 16 samples early at every
+       reference symbol and never locks when the carrier appears. Any input
+       with lambda P' < 32 does the same. The model already read 0 for B = 0,
+       and the fault was in the plan alone.
+     - tau_s is 0 when B = 0 or B < th (L >> 2), and a reading of 0 is never
+       decisive. The model is unchanged.
+     - ``silent_input`` (an all-zero input and one of a single LSB every 64
+       samples, each for six symbols before an aligned carrier, tracking on:
+       no move, every silent symbol reads 0 and not decisive). Run with
+       ``--break`` on the plan's former test it reads -72 and -80 and moves
+       the grid. RTL bench to follow.
+   * - D2
+     - Serious. After an early move of n0 the reading counted only the formed
+       products before the run, so a carrier T samples late against the moved
+       grid read 0 for T <= n0 and T - n0 above, and the estimate took that
+       reading as its delay. Reproduced: after a move of -16 a carrier 20 late
+       read +4 (decisive) with D = 4, one 30 late read +14, and one 14 late
+       read 0 with D = 0.
+     - tau_s = s - (L - t) when the run starts after the first formed product,
+       since a late carrier leaves every product before its start unmatched.
+       Such a reading is never decisive. A run over every formed product
+       (n0 > 0, s = n0, t = L) leaves the late side unknown, and the
+       estimate then takes D = D_H - mv. Forming all L products from the last
+       16 samples kept was rejected because it costs 512 flip-flops.
+     - ``late_after_early_move`` (carriers 20, 30 and 14 samples late after a
+       move of -16 and 4 late after -10, two seeds each: the reading within a
+       sample of the carrier when it is later than n0, never decisive, and D
+       within a sample of the carrier). All eight cases failed before the fix.
+       RTL bench to follow.
+   * - D3
+     - Serious. A grid stop and a quick start. Read literally, the old grid's
+       last reference symbol's correction is taken up at the new grid's first
+       symbol, after the grid start has cleared the memory. Its back end can
+       still run after the new grid has started and become the first estimate
+       of the new average. The new grid's data symbols before its first
+       reference symbol are equalized with the old estimate and D_H, and the
+       first reference symbol's pilot pass measures phi against an estimate
+       turned without the jump of the grid. Reproduced in part: the model
+       already dropped the correction, but the new grid's records before its
+       first reference symbol showed the estimate valid, and that symbol
+       reported phi = 27,538.
+     - The plan gives the order at a symbol start: a grid start clears the
+       kept readings, the pending correction and a reading not yet taken up,
+       then a pending correction is applied, then the previous reading is
+       taken up. A grid start makes the estimate invalid, taken by the back
+       end with the grid's first symbol in symbol order, so the old grid's
+       last passes finish as the old grid's. The new grid's first reference
+       symbol has no pilot pass, reports phi = 0, stores its own estimate
+       (n = 1) and takes D = tau_s. The interface states when the valid flag
+       is set and cleared.
+     - ``grid_restart`` (an untracked grid 10 samples early stops after a
+       reference symbol, and a tracked grid starts on the carrier with a data
+       symbol first: no move, no record before the first reference symbol
+       with the estimate valid, phi = 0 there, readings 0). It failed before
+       the fix. RTL bench to follow.
+   * - D4
+     - Serious. The lower edge line needs the first nine raw estimates, 3 S +
+       v cycles of look-ahead more than the interior smoothing. In the worst
+       case (comb spacing 3, offset 0) the estimate pass starts with the
+       CORDIC at cycle 120, so the reference symbol's passes grow from 1,397
+       to 1,406 cycles, over the budget of 1,400, and the channel memory is
+       held longer than the plan's 360 cycles.
+     - The estimate pass reads the reference bins from the end of the pilot
+       reads, during the CORDIC, and only its first turn of a stored estimate
+       waits for the phase. The hold of the channel memory starts with the
+       first read of the stored estimate and lasts at most 360 cycles. The
+       budget of 1,400 cycles includes the edge line.
+     - Back-end unit bench's budget check, once the RTL reads the bins early.
+       RTL bench to follow.
+   * - D5
+     - Minor. A symbol moved 16 samples early with L = 72 lasts 1,080 samples,
+       5,400 cycles, so the buffer handed before it must be free 80 cycles
+       sooner than the plan's 5,480 allow. The worst pair is two consecutive
+       reference symbols (LTE symbols 0 and 1 with four antenna ports), which
+       need about 5,357 cycles.
+     - The plan's buffer budget is 5,400 cycles, and the bench's workload must
+       include that pair with an early move of 16. The sign-off limit on
+       ``bench_symbol_cycles`` stays at 5,480.
+     - RTL bench to follow (``symbol_cycles`` at most 5,400 on that pair).
+   * - D6
+     - Minor. The estimate took the raw reading as its delay while moves are
+       filtered. A misreading by delta leaves a slope of delta samples in the
+       new estimate, and at comb spacing 6 the nine-reference mean keeps only
+       0.96 of the magnitude at delta = 3 and 0.89 at 5.
+     - A reference symbol takes tau_s when the estimate is invalid, when the
+       reading is decisive or within a sample of the previous reading on the
+       same alignment, or when it is within a sample of D_H - mv. Otherwise it
+       takes D_H - mv, limited to -60..60.
+     - ``late_after_early_move`` (D from the prediction), ``offgrid_evm``
+       (1.057 to 1.071 of the true EVM, as before). RTL bench to follow.
+   * - D7
+     - Minor. "The smaller of the two" is ambiguous for negative corrections
+       (between -3 and -1 it could be -3).
+     - The plan says the one of smaller magnitude, as the model took it.
+     - ``tracking``.
+   * - D8
+     - Minor. With th = 32, products 0 to 2 scoring -th and the last -th/2,
+       tau_s = 2 and B - Q = 3.5 th, so the reading was decisive although a
+       carrier cannot be both late and early and one left-out product does not
+       score a full threshold. Reproduced.
+     - A decisive reading also needs the run to reach one end of the formed
+       products (s = n0 or t = L).
+     - ``cp_rules`` (the case reads 2, not decisive), ``tracking``,
+       ``timing_accuracy``.
+   * - D9
+     - Minor. "Ties keep the longer run" is false for separate runs: the
+       scores 16, 16, 16, 16, -32, -32, -32, 32, 32 keep the later run of two
+       products over the earlier one of four with the same sum. Reproduced.
+     - The text now says that within one run a tie keeps the longer run and
+       that of two separate runs with equal sums the later one is kept. The
+       rule is unchanged.
+     - ``cp_rules`` (run [7, 9) kept).
+   * - D10
+     - Minor. The rotating CORDIC is not within 10 of the true values: at
+       f = 155, S_f = 254 against 243.5.
+     - The plan says within 11 (10.54 at f = 155).
+     - ``cp_rules`` (every angle, largest error 10.54).
+   * - D11
+     - Minor. The width of e was not given. At k = -10 a loud tail of the
+       previous symbol against a quiet window gives P up to 2^32, and P >> k
+       up to 2^42.
+     - P >> k saturates at 2^17 - 1 and e is 19 bits signed. A saturated e
+       stays over 38,000, far above 2 th, so no decision changes.
+     - ``cp_rules`` (P = 2^32 at k = -10); every other check gives the same
+       figures as before.
+   * - D12
+     - Minor. F_avg near the wrap: with F_avg = 32,700 and f = -32,700 the
+       full-width difference gives 24,525 instead of 32,717, and the predicted
+       phase is off by about 145 degrees at delta = 3,288. Reproduced.
+     - F_avg is a signed 16-bit angle, and f - F_avg wraps to 16 bits before
+       the shift.
+     - ``cp_rules`` (32,717), ``phase_prediction``.
+   * - D13
+     - Minor. After an early move the symbol begins on the grid n0 samples
+       before its first captured sample, inside the previous symbol, so the
+       sample at which configuration and the NCO step are taken was not
+       defined.
+     - Fields and the NCO step are taken at the sample after the previous
+       symbol's last, which after an early move is the first captured sample
+       (CP sample n0). The model already did so.
+     - RTL bench to follow (no model check tells the two samples apart).
+   * - D14
+     - Minor. If the comb spacing field could hold 4 or 5, the pilot step q
+       and the interpolation fractions would be undefined.
+     - No change to the design. The spacing is a two-bit code that selects
+       only 1, 2, 3 or 6, and the plan now says so.
+     - None needed.
