@@ -612,7 +612,7 @@ def scored_run(errors, threshold=32, first=0):
 
 
 def check_cp_rules(broken):
-    """Design review D5 to D12: the run, decision, width and wrap rules on prepared cases."""
+    """Design review D8 to D12: the run, decision, width, CORDIC and wrap rules on prepared cases."""
     def both_sides(self, samples):
         return abs(samples) >= 2 and self.best - self.total >= abs(samples) * self.threshold
 
@@ -642,7 +642,7 @@ def check_cp_rules(broken):
     lines.append("P = 2^32 at k = -10: e = {} (saturated at 2^17 - 1)".format(loud))
     lines.append("F_avg 32,700 after f = -32,700: {} (limit 32,717)".format(wrapped))
     lines.append("rotating CORDIC over every angle: largest error {:.2f} (limit 11)".format(rotation))
-    return report("CP correlation rules on prepared cases (design review, D5 to D12)", passed, lines)
+    return report("CP correlation rules on prepared cases (design review, D8 to D12)", passed, lines)
 
 
 CHECKS = {
