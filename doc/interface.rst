@@ -241,17 +241,8 @@ first cycle after a reset ends             An APB access in the first ``pclk`` c
                                            needs an ``APPLY`` with ``CTRL.run`` after a core reset.
 =========================================  ==================================================================
 
-Revisions
-=========
-
-Revision 0x0E7A0101 is made by ECO 1 on the routed layout of revision
-0x0E7A0100. It changes one outcome: an APB write to the accumulator memory
-that meets a data pass waits for the pass instead of possibly being lost.
-Reads, the dump, the channel memory and every register other than ``ID``
-behave as in revision 0x0E7A0100.
-
 Accumulator write wait
-----------------------
+======================
 
 The core holds an accumulator write from the first
 ``clk`` cycle of a data pass (data cycle 0) through the accumulator's done
@@ -283,3 +274,29 @@ reads are served during the pass and the write that follows waits for its end.
 
 A held write when ``rst_n`` falls completes with ``apb_pslverr`` and has no
 effect unless the pass ended within the reset's first three ``clk`` edges.
+
+Revisions
+=========
+
+``ID`` tells the revisions apart. Each row gives what a revision changes
+against the one before it; everything else behaves the same.
+
+==========  ==========================================================================
+revision    change
+==========  ==========================================================================
+0x0E7A0100  first release
+0x0E7A0101  made by ECO 1 on the routed layout of 0x0E7A0100: an APB write to the
+            accumulator memory that meets a data pass waits for the pass
+            (Accumulator write wait) where 0x0E7A0100 could lose it
+0x0E7A0200  laid out anew from the RTL, with 0x0E7A0101's write wait. The timing
+            error counts the CP products outside the run of matched ones, and small
+            corrections need a second reference symbol's agreement, so tracking no
+            longer overshoots; channel estimates are taken at the carrier's delay,
+            so a carrier a few samples off the grid reads its own EVM (the plan, CP
+            correlation and Channel estimate). A measurement keeps the length taken
+            with its start, M0 covers the FFT window alone, ``STATUS.running``
+            spans the whole measurement and clears when it is dropped, ``SYMBOLS``
+            reads 0 from the grid start, and a grid start leaves the estimate
+            invalid until the new grid's first reference symbol
+==========  ==========================================================================
+
