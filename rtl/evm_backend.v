@@ -118,6 +118,8 @@ module evm_backend (
   reg        exponent_read;
   reg [2:0]  exponent_pipe;
   reg        exponent_loaded;
+  reg [7:0]  stored_delay;
+  reg [2:0]  delay_settle;
   reg [4:0]  average_count;
 
   wire reference_symbol = rec_type[1];
@@ -155,7 +157,7 @@ module evm_backend (
   wire [31:0] chan_p1_rdata;
   wire [31:0] acc_p0_rdata;
 
-  wire passes_ready = fft_seen & cp_seen & ~predict_busy & refgen_ready & exponent_loaded;
+  wire passes_ready = fft_seen & ~predict_busy & refgen_ready & delay_settle[2];
   wire pilot_start = (state == STATE_WAIT) & passes_ready & reference_symbol & est_valid;
   wire direct_estimate = (state == STATE_WAIT) & passes_ready & reference_symbol & ~est_valid;
   // The estimate pass starts while the CORDIC still runs, as soon as the angle
@@ -301,14 +303,15 @@ module evm_backend (
     end
   end
 
-  // E_H lives in word 450, which outlasts a core reset and may be written over
-  // APB, so every symbol reads it back before its passes.
+  // E_H and D_H live in word 450, which outlasts a core reset and may be written
+  // over APB, so every symbol reads them back before its passes.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       exponent_read <= 1'b0;
       exponent_pipe <= 3'd0;
       exponent_loaded <= 1'b0;
       stored_exponent <= 4'd0;
+      stored_delay <= 8'd0;
     end else begin
       exponent_read <= (state == STATE_IDLE) & hand_valid;
       exponent_pipe <= {exponent_pipe[1:0], exponent_read};
@@ -320,6 +323,38 @@ module evm_backend (
         stored_exponent <= chan_p1_rdata[3:0];
       else if (estimate_done)
         stored_exponent <= rec_exponent;
+      if (exponent_pipe[2])
+        stored_delay <= chan_p1_rdata[31:24];
+    end
+  end
+
+  // carrier delay and the turns that follow from it, all modulo 1024
+  // A reference symbol is taken at its own delay D = tau >> 4, any other at D_H.
+  // The turns settle in three registered steps after the CP results and word
+  // 450 are in, and the passes wait for them.
+  reg [9:0] symbol_delay;
+  reg [9:0] ramp_advance;
+  reg [9:0] estimate_turn;
+  reg [9:0] ramp_first;
+
+  wire [9:0] stored_delay_wide = {{2{stored_delay[7]}}, stored_delay};
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_settle <= 3'd0;
+      symbol_delay <= 10'd0;
+      ramp_advance <= 10'd0;
+      estimate_turn <= 10'd0;
+      ramp_first <= 10'd0;
+    end else begin
+      if ((state == STATE_IDLE) & hand_valid)
+        delay_settle <= 3'd0;
+      else
+        delay_settle <= {delay_settle[1:0], cp_seen & exponent_loaded};
+      symbol_delay <= reference_symbol ? rec_timing[13:4] : stored_delay_wide;
+      ramp_advance <= {5'd0, symbol_window} + symbol_delay;
+      estimate_turn <= {{4{symbol_move[5]}}, symbol_move} + symbol_delay - stored_delay_wide;
+      ramp_first <= 10'd0 - ramp_advance * 10'd150;
     end
   end
 
@@ -349,7 +384,7 @@ module evm_backend (
   end
 
   // exponent word
-  wire [31:0] exponent_word = {15'd0, 1'b1, 3'd0, average_next, 4'd0, rec_exponent};
+  wire [31:0] exponent_word = {symbol_delay[7:0], 7'd0, 1'b1, 3'd0, average_next, 4'd0, rec_exponent};
 
   // reference sequence
   evm_refgen u_refgen (
@@ -404,8 +439,8 @@ module evm_backend (
     .comb_code        (symbol_comb_code),
     .comb_offset      (symbol_comb_offset),
     .nr_mode          (symbol_nr_mode),
-    .window           (symbol_window),
-    .move             (symbol_move),
+    .advance          (ramp_advance),
+    .turn             (estimate_turn),
     .phase_index      (phase_index),
     .exponent         (rec_exponent),
     .stored_exponent  (stored_exponent),
@@ -529,10 +564,11 @@ module evm_backend (
 
   wire       out_reference = reference_symbol & (out_comb_phase == 3'd0);
   wire       out_data = (rec_type == 2'd1 || rec_type == 2'd2) & symbol_rb_mask[out_block] & ~out_reference;
-  wire [9:0] out_subcarrier_bin = {1'b0, out_position} - 10'd150 + ((!symbol_nr_mode && (out_position >= 9'd150)) ? 10'd1 : 10'd0);
+  reg  [9:0] out_ramp;
 
   // Subcarrier m is on the comb when m mod S = v mod S. The comb phase counts
-  // down from v mod S and wraps at S, so it is 0 exactly there.
+  // down from v mod S and wraps at S, so it is 0 exactly there. The ramp index
+  // k (d + D) steps by the advance, and by twice that over LTE's skipped DC bin.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_position <= 9'd0;
@@ -540,16 +576,19 @@ module evm_backend (
       out_comb_phase <= 3'd0;
       out_block_phase <= 4'd0;
       out_block <= 5'd0;
+      out_ramp <= 10'd0;
     end else if (data_start) begin
       out_position <= 9'd0;
       out_slot <= 2'd0;
       out_comb_phase <= comb_phase_start;
       out_block_phase <= 4'd0;
       out_block <= 5'd0;
+      out_ramp <= ramp_first;
     end else if (data_valid[4]) begin
       out_slot <= (out_slot == 2'd2) ? 2'd0 : out_slot + 2'd1;
       if (out_slot == 2'd2) begin
         out_position <= out_position + 9'd1;
+        out_ramp <= out_ramp + ((!symbol_nr_mode && (out_position == 9'd149)) ? {ramp_advance[8:0], 1'b0} : ramp_advance);
         out_comb_phase <= (out_comb_phase == 3'd0) ? spacing - 3'd1 : out_comb_phase - 3'd1;
         out_block_phase <= (out_block_phase == 4'd11) ? 4'd0 : out_block_phase + 4'd1;
         if (out_block_phase == 4'd11)
@@ -595,7 +634,7 @@ module evm_backend (
     if (data_valid[4] & (out_slot == 2'd0)) begin
       eq_bin <= be_rd_data;
       eq_h <= chan_p1_rdata;
-      eq_ramp <= out_subcarrier_bin * {5'd0, symbol_window};
+      eq_ramp <= out_ramp;
     end
   end
 

@@ -1,9 +1,11 @@
 // Channel estimate: the pilot pass and the estimate pass of a reference symbol
 //
-// Both passes turn each reference bin back by the window ramp and multiply it by
-// the conjugate reference value, and both turn the stored estimate by the window
-// move. The pilot pass sends the products of the two to the CPE sum. The estimate
-// pass smooths, interpolates and averages, and writes one subcarrier a cycle.
+// Both passes turn each reference bin back by the window ramp and the carrier's
+// delay and multiply it by the conjugate reference value, and both turn the
+// stored estimate by the move and the change of delay. The pilot pass sends the
+// products of the two to the CPE sum. The estimate pass smooths, with a line
+// through the nine references at each band edge, interpolates and averages, and
+// writes one subcarrier a cycle.
 module evm_chest (
   input  wire               clk,
   input  wire               rst_n,
@@ -21,8 +23,8 @@ module evm_chest (
   input  wire [1:0]         comb_code,
   input  wire [2:0]         comb_offset,
   input  wire               nr_mode,
-  input  wire [4:0]         window,
-  input  wire [5:0]         move,
+  input  wire [9:0]         advance,
+  input  wire [9:0]         turn,
   input  wire [9:0]         phase_index,
   input  wire [3:0]         exponent,
   input  wire [3:0]         stored_exponent,
@@ -57,16 +59,20 @@ module evm_chest (
 );
 
   // comb geometry
-  // The estimate pass reads reference slot j at cycle j S and interpolates
-  // subcarrier m at cycle m - v' + B (interp_delay). Each B is the one value that
+  // The estimate pass reads reference slots 0 to 8 on cycles 0 to 8, for the
+  // lower edge line, and slot j >= 9 at cycle j S + G. It interpolates
+  // subcarrier m at cycle m - v' + B (interp_delay). G is the least delay that
+  // leaves the edge line time to form, and each B - G is the one value that
   // delivers every smoothed estimate just in time and puts every smoothing
   // multiply on a cycle whose interpolation needs none, so the two share a
-  // multiplier pair.
+  // multiplier pair. burst_gap is 9 S + G - 9, and lower_first is 4 S + G + 13.
   reg [2:0] spacing;
   reg [2:0] pilot_spacing;
   reg [1:0] pilot_stride;
   reg [2:0] offset;
   reg [5:0] interp_delay;
+  reg [5:0] burst_gap;
+  reg [5:0] lower_first;
   reg [8:0] last_slot;
 
   always @* begin
@@ -75,7 +81,9 @@ module evm_chest (
         spacing = 3'd1;
         pilot_spacing = 3'd3;
         pilot_stride = 2'd3;
-        interp_delay = 6'd24;
+        interp_delay = 6'd29;
+        burst_gap = 6'd5;
+        lower_first = 6'd22;
         last_slot = 9'd303;
         offset = 3'd0;
       end
@@ -83,7 +91,9 @@ module evm_chest (
         spacing = 3'd2;
         pilot_spacing = 3'd4;
         pilot_stride = 2'd2;
-        interp_delay = 6'd29;
+        interp_delay = 6'd30;
+        burst_gap = 6'd10;
+        lower_first = 6'd22;
         last_slot = 9'd153;
         offset = {2'd0, comb_offset[0]};
       end
@@ -92,6 +102,8 @@ module evm_chest (
         pilot_spacing = 3'd3;
         pilot_stride = 2'd1;
         interp_delay = 6'd36;
+        burst_gap = 6'd18;
+        lower_first = 6'd25;
         last_slot = 9'd103;
         offset = (comb_offset >= 3'd6) ? comb_offset - 3'd6 : (comb_offset >= 3'd3) ? comb_offset - 3'd3 : comb_offset;
       end
@@ -100,14 +112,18 @@ module evm_chest (
         pilot_spacing = 3'd6;
         pilot_stride = 2'd1;
         interp_delay = 6'd51;
+        burst_gap = 6'd45;
+        lower_first = 6'd37;
         last_slot = 9'd53;
         offset = (comb_offset >= 3'd6) ? comb_offset - 3'd6 : comb_offset;
       end
     endcase
   end
 
-  // last reference subcarrier
+  // last reference subcarrier, and the arrivals that bound the upper edge window
   wire [9:0] last_reference = 10'd300 - {7'd0, spacing} + {7'd0, offset};
+  wire [8:0] upper_first = last_slot - 9'd12;
+  wire [8:0] upper_centre = last_slot - 9'd3;
 
   // FFT bin of subcarrier m
   function [9:0] subcarrier_bin;
@@ -168,14 +184,14 @@ module evm_chest (
   assign sign_rewind = pilot_start | estimate_start;
 
   // reference stream
-  // The last four slots of the estimate pass read nothing and only flush the
-  // smoothing window.
+  // The last four slots of the estimate pass read nothing and only time the
+  // upper edge estimates.
   reg       ref_on;
   reg [9:0] ref_m;
-  reg [2:0] ref_wait;
+  reg [5:0] ref_wait;
   reg [8:0] ref_slot;
 
-  wire ref_issue = ref_on & (ref_wait == 3'd0);
+  wire ref_issue = ref_on & (ref_wait == 6'd0);
   wire ref_real = ref_issue & (ref_m < 10'd300);
   wire ref_final = pilot_mode ? (ref_m + {7'd0, pilot_spacing} >= 10'd300) : (ref_slot == last_slot);
 
@@ -186,20 +202,25 @@ module evm_chest (
     if (!rst_n) begin
       ref_on <= 1'b0;
       ref_m <= 10'd0;
-      ref_wait <= 3'd0;
+      ref_wait <= 6'd0;
       ref_slot <= 9'd0;
     end else if (pilot_start | estimate_start) begin
       ref_on <= 1'b1;
       ref_m <= {7'd0, offset};
-      ref_wait <= 3'd0;
+      ref_wait <= 6'd0;
       ref_slot <= 9'd0;
     end else if (ref_issue) begin
       ref_on <= ~ref_final;
       ref_m <= ref_m + {7'd0, pilot_mode ? pilot_spacing : spacing};
-      ref_wait <= pilot_mode ? 3'd0 : spacing - 3'd1;
+      if (pilot_mode | (ref_slot < 9'd8))
+        ref_wait <= 6'd0;
+      else if (ref_slot == 9'd8)
+        ref_wait <= burst_gap;
+      else
+        ref_wait <= {3'd0, spacing} - 6'd1;
       ref_slot <= ref_slot + 9'd1;
     end else if (ref_on) begin
-      ref_wait <= ref_wait - 3'd1;
+      ref_wait <= ref_wait - 6'd1;
     end
   end
 
@@ -208,7 +229,9 @@ module evm_chest (
   reg [13:0] raw_arrive;
   reg [16:0] raw_last;
   reg [19:0] raw_signs;
-  reg [39:0] raw_ramps;
+  reg [9:0]  ramp_low;
+  reg [4:0]  ramp_high;
+  reg [29:0] raw_ramps;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -226,14 +249,19 @@ module evm_chest (
     end
   end
 
+  // ramp index k (d + D) mod 1024
+  // The high half of the advance only needs bin_index modulo 32, and it gets
+  // its own step.
   always @(posedge clk) begin
     raw_signs <= {raw_signs[17:0], sign_a, sign_b};
-    raw_ramps <= {raw_ramps[29:0], bin_index * {5'd0, window}};
+    ramp_low <= bin_index * {5'd0, advance[4:0]};
+    ramp_high <= bin_index[4:0] * advance[9:5];
+    raw_ramps <= {raw_ramps[19:0], ramp_low + {ramp_high, 5'd0}};
   end
 
   // ramp removal
   // Index 0 must pass the word unchanged, so its cosine operand is 32768.
-  wire [9:0]  ramp_index = raw_ramps[39:30];
+  wire [9:0]  ramp_index = raw_ramps[29:20];
   wire [15:0] ramp_cos;
   wire [15:0] ramp_sin;
   reg         ramp_zero;
@@ -363,7 +391,7 @@ module evm_chest (
 
   // smoothing window
   // The nine-term sum runs. Each arrival adds the newest estimate and drops the
-  // one that leaves the window, and absent neighbours enter as 0.
+  // one that leaves the window.
   reg  [143:0] window_i;
   reg  [143:0] window_q;
   reg  [15:0]  leaving_i;
@@ -398,19 +426,11 @@ module evm_chest (
     end
   end
 
-  // running sum and divisor
+  // running sum
   reg  [19:0] smooth_sum_i;
   reg  [19:0] smooth_sum_q;
-  reg  [15:0] smooth_divisor;
-  reg  [3:0]  smooth_go;
   wire [19:0] smooth_next_i;
   wire [19:0] smooth_next_q;
-
-  wire [8:0] before_centre = arrivals - 9'd5;
-  wire [8:0] after_centre = last_slot + 9'd1 - arrivals;
-  wire [2:0] front = (before_centre > 9'd4) ? 3'd4 : before_centre[2:0];
-  wire [2:0] back = (after_centre > 9'd4) ? 3'd4 : after_centre[2:0];
-  wire [3:0] present = {1'b0, front} + {1'b0, back} + 4'd1;
 
   evm_carry_save_adder #(.WIDTH(20)) u_smooth_sum_i (
     .a          (smooth_sum_i),
@@ -430,13 +450,6 @@ module evm_chest (
     .sum        (smooth_next_q)
   );
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      smooth_go <= 4'd0;
-    else
-      smooth_go <= {smooth_go[2:0], raw_arrive[13] & ~pilot_mode & (arrivals >= 9'd5)};
-  end
-
   always @(posedge clk) begin
     if (estimate_start) begin
       smooth_sum_i <= 20'd0;
@@ -445,12 +458,157 @@ module evm_chest (
       smooth_sum_i <= smooth_next_i;
       smooth_sum_q <= smooth_next_q;
     end
-    case (present)
-      4'd5:    smooth_divisor <= 16'd6554;
-      4'd6:    smooth_divisor <= 16'd5461;
-      4'd7:    smooth_divisor <= 16'd4681;
-      4'd8:    smooth_divisor <= 16'd4096;
-      default: smooth_divisor <= 16'd3641;
+  end
+
+  // edge slopes
+  // B = sum (n - g) h_n over the nine references at a band edge takes one term
+  // (n - g) h_n per arrival. A term of 3 is formed as 4 h - h, and the one
+  // negation takes the adder's carry input. B of the lower edge is held until
+  // the upper edge window begins.
+  reg        slope_on;
+  reg        slope_first;
+  reg        slope_negative;
+  reg [2:0]  slope_size;
+  reg [21:0] slope_i;
+  reg [21:0] slope_q;
+
+  wire [3:0] lower_weight = arrivals[3:0] - 4'd4;
+  wire [3:0] upper_weight = arrivals[3:0] - upper_first[3:0] - 4'd4;
+  wire [3:0] slope_weight = (arrivals <= 9'd8) ? lower_weight : upper_weight;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slope_on <= 1'b0;
+      slope_first <= 1'b0;
+      slope_negative <= 1'b0;
+      slope_size <= 3'd0;
+    end else if (raw_arrive[12]) begin
+      slope_on <= ~pilot_mode & ((arrivals <= 9'd8) | ((arrivals >= upper_first) & (arrivals < upper_centre)));
+      slope_first <= (arrivals == 9'd0) | (arrivals == upper_first);
+      slope_negative <= slope_weight[3];
+      slope_size <= slope_weight[3] ? 3'd0 - slope_weight[2:0] : slope_weight[2:0];
+    end
+  end
+
+  function [21:0] slope_term;
+    input [15:0] value;
+    input [2:0]  size;
+    input        negative;
+    reg   [21:0] wide;
+    begin
+      wide = {{6{value[15]}}, value};
+      case (size)
+        3'd0:    slope_term = 22'd0;
+        3'd1:    slope_term = wide ^ {22{negative}};
+        3'd2:    slope_term = {wide[20:0], 1'b0} ^ {22{negative}};
+        default: slope_term = {wide[19:0], 2'b00} ^ {22{negative}};
+      endcase
+    end
+  endfunction
+
+  wire [21:0] slope_back_i = (slope_size == 3'd3) ? {{6{newest_i[15]}}, newest_i} ^ {22{~slope_negative}} : 22'd0;
+  wire [21:0] slope_back_q = (slope_size == 3'd3) ? {{6{newest_q[15]}}, newest_q} ^ {22{~slope_negative}} : 22'd0;
+  wire        slope_carry = slope_negative ? (slope_size != 3'd0) : (slope_size == 3'd3);
+  wire [21:0] slope_next_i;
+  wire [21:0] slope_next_q;
+
+  evm_carry_save_adder #(.WIDTH(22)) u_slope_i (
+    .a          (slope_first ? 22'd0 : slope_i),
+    .b          (slope_term(newest_i, slope_size, slope_negative)),
+    .c          (slope_back_i),
+    .carry_save (1'b0),
+    .carry_in   (slope_carry),
+    .sum        (slope_next_i)
+  );
+
+  evm_carry_save_adder #(.WIDTH(22)) u_slope_q (
+    .a          (slope_first ? 22'd0 : slope_q),
+    .b          (slope_term(newest_q, slope_size, slope_negative)),
+    .c          (slope_back_q),
+    .carry_save (1'b0),
+    .carry_in   (slope_carry),
+    .sum        (slope_next_q)
+  );
+
+  always @(posedge clk) begin
+    if (raw_arrive[13] & slope_on) begin
+      slope_i <= slope_next_i;
+      slope_q <= slope_next_q;
+    end
+  end
+
+  // lower edge slots
+  // hs_0 to hs_4 are formed on the cycles that their smoothing would take in a
+  // stream without the burst, one every S cycles from lower_first + 1.
+  reg       lower_on;
+  reg [2:0] lower_left;
+  reg [2:0] lower_wait;
+
+  wire lower_tick = lower_on & (lower_wait == 3'd0);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lower_on <= 1'b0;
+      lower_left <= 3'd0;
+      lower_wait <= 3'd0;
+    end else if (pilot_start | estimate_start) begin
+      lower_on <= 1'b0;
+    end else if (~pilot_mode & (cycle == {4'd0, lower_first})) begin
+      lower_on <= 1'b1;
+      lower_left <= 3'd4;
+      lower_wait <= 3'd0;
+    end else if (lower_tick) begin
+      lower_on <= (lower_left != 3'd0);
+      lower_left <= lower_left - 3'd1;
+      lower_wait <= spacing - 3'd1;
+    end else if (lower_on) begin
+      lower_wait <= lower_wait - 3'd1;
+    end
+  end
+
+  // smoothing slots
+  // Arrival 9 multiplies the lower window sum by D9 into edge_base, arrivals 10
+  // to N give hs_5 to hs_(N-5), and N also keeps its product in edge_base. The
+  // edge slots multiply B by 546 (j - g) and add edge_base before the rounding.
+  wire       arrival_slot = raw_arrive[13] & ~pilot_mode & (arrivals >= 9'd9);
+  reg  [3:0] smooth_go;
+  reg  [3:0] smooth_edge;
+  reg  [3:0] smooth_write;
+  reg  [3:0] smooth_keep;
+  reg  [3:0] smooth_step;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      smooth_go <= 4'd0;
+      smooth_edge <= 4'd0;
+      smooth_write <= 4'd0;
+      smooth_keep <= 4'd0;
+    end else begin
+      smooth_go <= {smooth_go[2:0], arrival_slot | lower_tick};
+      smooth_edge <= {smooth_edge[2:0], lower_tick | (arrival_slot & (arrivals > upper_centre))};
+      smooth_write <= {smooth_write[2:0], lower_tick | (arrival_slot & (arrivals != 9'd9))};
+      smooth_keep <= {smooth_keep[2:0], arrival_slot & ((arrivals == 9'd9) | (arrivals == upper_centre))};
+    end
+  end
+
+  always @(posedge clk) begin
+    smooth_step <= lower_tick ? 4'd0 - {1'b0, lower_left} : arrivals[3:0] - upper_centre[3:0];
+  end
+
+  // 546 (j - g)
+  reg [15:0] edge_factor;
+
+  always @* begin
+    case (smooth_step)
+      4'd1:    edge_factor = 16'd546;
+      4'd2:    edge_factor = 16'd1092;
+      4'd3:    edge_factor = 16'd1638;
+      4'd4:    edge_factor = 16'd2184;
+      4'd12:   edge_factor = -16'd2184;
+      4'd13:   edge_factor = -16'd1638;
+      4'd14:   edge_factor = -16'd1092;
+      4'd15:   edge_factor = -16'd546;
+      default: edge_factor = 16'd0;
     endcase
   end
 
@@ -458,7 +616,8 @@ module evm_chest (
   reg       store_on;
   reg [9:0] store_m;
   reg [9:0] store_turn_bin;
-  reg [9:0] store_turn_move;
+  reg [9:0] turn_low;
+  reg [4:0] turn_high;
   reg [9:0] store_turn;
 
   wire [9:0] store_begin = pilot_mode ? 10'd4 : {4'd0, interp_delay} - {7'd0, offset} - 10'd7;
@@ -501,11 +660,12 @@ module evm_chest (
     end
   end
 
-  // turn index
+  // turn index k (mv + D - D_H) + phi, split like the ramp index
   always @(posedge clk) begin
     store_turn_bin <= subcarrier_bin(store_m, nr_mode);
-    store_turn_move <= store_turn_bin * {{4{move[5]}}, move};
-    store_turn <= store_turn_move + (pilot_mode ? 10'd0 : phase_index);
+    turn_low <= store_turn_bin * {5'd0, turn[4:0]};
+    turn_high <= store_turn_bin[4:0] * turn[9:5];
+    store_turn <= turn_low + {turn_high, 5'd0} + (pilot_mode ? 10'd0 : phase_index);
   end
 
   // stored estimate turn and alignment
@@ -659,42 +819,52 @@ module evm_chest (
   end
 
   // shared multiplier pair
-  reg  [19:0] share_a_i;
+  // B needs 21 bits (up to 10 x 65535).
+  reg  [20:0] share_a_i;
   reg  [15:0] share_b_i;
-  reg  [19:0] share_a_q;
+  reg  [20:0] share_a_q;
   reg  [15:0] share_b_q;
-  wire [35:0] share_p_i;
-  wire [35:0] share_p_q;
+  wire [36:0] share_p_i;
+  wire [36:0] share_p_q;
 
   always @(posedge clk) begin
     if (pilot_mode) begin
-      share_a_i <= {{4{newest_i[15]}}, newest_i};
+      share_a_i <= {{5{newest_i[15]}}, newest_i};
       share_b_i <= old_i;
-      share_a_q <= {{4{newest_q[15]}}, newest_q};
+      share_a_q <= {{5{newest_q[15]}}, newest_q};
       share_b_q <= old_q;
+    end else if (smooth_go[0] & smooth_edge[0]) begin
+      share_a_i <= slope_i[20:0];
+      share_b_i <= edge_factor;
+      share_a_q <= slope_q[20:0];
+      share_b_q <= edge_factor;
     end else if (smooth_go[0]) begin
-      share_a_i <= smooth_sum_i;
-      share_b_i <= smooth_divisor;
-      share_a_q <= smooth_sum_q;
-      share_b_q <= smooth_divisor;
+      share_a_i <= {smooth_sum_i[19], smooth_sum_i};
+      share_b_i <= 16'd3641;
+      share_a_q <= {smooth_sum_q[19], smooth_sum_q};
+      share_b_q <= 16'd3641;
     end else begin
-      share_a_i <= {{3{span_i[16]}}, span_i};
+      share_a_i <= {{4{span_i[16]}}, span_i};
       share_b_i <= fraction;
-      share_a_q <= {{3{span_q[16]}}, span_q};
+      share_a_q <= {{4{span_q[16]}}, span_q};
       share_b_q <= fraction;
     end
   end
 
-  evm_multiplier #(.A_WIDTH(20), .B_WIDTH(16)) u_share_i (.clk(clk), .a(share_a_i), .b(share_b_i), .p(share_p_i));
-  evm_multiplier #(.A_WIDTH(20), .B_WIDTH(16)) u_share_q (.clk(clk), .a(share_a_q), .b(share_b_q), .p(share_p_q));
+  evm_multiplier #(.A_WIDTH(21), .B_WIDTH(16)) u_share_i (.clk(clk), .a(share_a_i), .b(share_b_i), .p(share_p_i));
+  evm_multiplier #(.A_WIDTH(21), .B_WIDTH(16)) u_share_q (.clk(clk), .a(share_a_q), .b(share_b_q), .p(share_p_q));
 
   // smoothed estimate
+  // An edge estimate adds the product D9 sum h_n that edge_base keeps from its
+  // window's centre slot.
+  reg  [35:0] edge_base_i;
+  reg  [35:0] edge_base_q;
   wire [35:0] smooth_round_i;
   wire [35:0] smooth_round_q;
 
   evm_carry_save_adder #(.WIDTH(36)) u_smooth_round_i (
-    .a          (share_p_i),
-    .b          (36'd0),
+    .a          (share_p_i[35:0]),
+    .b          (smooth_edge[3] ? edge_base_i : 36'd0),
     .c          (36'h4000),
     .carry_save (1'b0),
     .carry_in   (1'b0),
@@ -702,8 +872,8 @@ module evm_chest (
   );
 
   evm_carry_save_adder #(.WIDTH(36)) u_smooth_round_q (
-    .a          (share_p_q),
-    .b          (36'd0),
+    .a          (share_p_q[35:0]),
+    .b          (smooth_edge[3] ? edge_base_q : 36'd0),
     .c          (36'h4000),
     .carry_save (1'b0),
     .carry_in   (1'b0),
@@ -711,7 +881,11 @@ module evm_chest (
   );
 
   always @(posedge clk) begin
-    if (smooth_go[3]) begin
+    if (smooth_go[3] & smooth_keep[3]) begin
+      edge_base_i <= share_p_i[35:0];
+      edge_base_q <= share_p_q[35:0];
+    end
+    if (smooth_go[3] & smooth_write[3]) begin
       smoothed_i <= saturate_high(smooth_round_i[35:15]);
       smoothed_q <= saturate_high(smooth_round_q[35:15]);
     end

@@ -28,9 +28,10 @@ def halves(word_array):
     return np.where(re >= 0x8000, re - 0x10000, re), np.where(im >= 0x8000, im - 0x10000, im)
 
 
-def build_case(generator, code, offset, nr_mode, window, move, slot, symbol, cell_id, m0, exponent,
-               stored_exponent, count, valid, kind):
+def build_case(generator, code, offset, nr_mode, window, move, delay, stored_delay, slot, symbol, cell_id, m0,
+               exponent, stored_exponent, count, valid, kind):
     spacing = COMB_SPACING[code]
+    turn = move + delay - stored_delay
     positions = np.arange(offset % spacing, backend.SUBCARRIERS, spacing)
     k_all = np.asarray(backend.subcarrier_bins(nr_mode))
     k_ref = k_all[positions]
@@ -39,46 +40,48 @@ def build_case(generator, code, offset, nr_mode, window, move, slot, symbol, cel
     bin_re = generator.integers(-32768, 32767, SIZE, endpoint=True)
     bin_im = generator.integers(-32768, 32767, SIZE, endpoint=True)
     memory = generator.integers(0, 1 << 32, 512, dtype=np.int64)
+    memory[backend.EXPONENT_WORD] = backend.estimate_word(count, stored_exponent, stored_delay)
     if kind == "channel":
-        # a smooth channel seen through the window ramp; the stored estimate is the same
-        # channel a little turned, so the pilot angle is a real measurement
-        turn = 2 * np.pi * 0.013
+        # a smooth channel D samples late, seen through the window ramp; the stored estimate
+        # is the same channel a little turned, so the pilot angle is a real measurement
+        phase_turn = 2 * np.pi * 0.013
         gain = 9000 * np.exp(1j * (0.4 + 0.01 * k_all)) * (1 + 0.2 * np.cos(k_all / 40))
         signs_a, signs_b = backend.reference_signs(slot, symbol, cell_id, m0, len(positions))
         reference = ((1 - 2 * signs_a) + 1j * (1 - 2 * signs_b)) / np.sqrt(2)
-        ramp = np.exp(-2j * np.pi * k_ref * window / SIZE)
+        ramp = np.exp(-2j * np.pi * k_ref * (window + delay) / SIZE)
         noise = generator.normal(0, 150, len(positions)) + 1j * generator.normal(0, 150, len(positions))
-        received = gain[positions] * np.exp(1j * turn) * reference * ramp + noise
+        received = gain[positions] * np.exp(1j * phase_turn) * reference * ramp + noise
         bin_re[k_ref % SIZE] = np.round(received.real)
         bin_im[k_ref % SIZE] = np.round(received.imag)
         stored = gain * 2.0 ** (exponent - stored_exponent)
-        stored = stored * np.exp(2j * np.pi * k_all * move / SIZE)
+        stored = stored * np.exp(2j * np.pi * k_all * turn / SIZE)
         memory[:300] = words(np.clip(np.round(stored.real), -32768, 32767),
                              np.clip(np.round(stored.imag), -32768, 32767))
     stored_re, stored_im = halves(memory[:300])
 
     # raw estimates at the symbol's own exponent
     a, b = backend.reference_signs(slot, symbol, cell_id, m0, len(positions))
-    turned_re, turned_im = backend.remove_ramp(bin_re[k_ref % SIZE], bin_im[k_ref % SIZE], k_ref, window)
+    turned_re, turned_im = backend.remove_ramp(bin_re[k_ref % SIZE], bin_im[k_ref % SIZE], k_ref, window + delay)
     h_re, h_im = backend.raw_estimate(turned_re, turned_im, a, b)
 
     phase = 0
     if valid:
-        phase, _, _ = backend.pilot_cpe(h_re, h_im, stored_re[positions], stored_im[positions], k_ref, move,
+        phase, _, _ = backend.pilot_cpe(h_re, h_im, stored_re[positions], stored_im[positions], k_ref, turn,
                                         spacing)
     hs_re, hs_im = backend.smooth(h_re, h_im)
     new_re, new_im = backend.interpolate(hs_re, hs_im, positions, spacing)
     count_next = min(count + 1, 16)
-    out_re, out_im = backend.average(stored_re, stored_im, new_re, new_im, count_next, k_all, move, phase,
+    out_re, out_im = backend.average(stored_re, stored_im, new_re, new_im, count_next, k_all, turn, phase,
                                      stored_exponent, exponent)
 
     expected = memory.copy()
     expected[:300] = words(out_re, out_im)
-    exponent_word = (1 << 16) | (count_next << 8) | exponent
+    exponent_word = backend.estimate_word(count_next, exponent, delay)
     expected[backend.EXPONENT_WORD] = exponent_word
     weight = AVERAGE_WEIGHT[min(count_next, 16)]
-    info = [code, offset, int(nr_mode), window, move & 0x3F, slot, symbol, cell_id, m0, exponent,
-            stored_exponent, count, phase & 0xFFFF, weight, exponent_word, int(valid)]
+    info = [code, offset, int(nr_mode), (window + delay) % SIZE, turn % SIZE, slot, symbol, cell_id, m0, exponent,
+            stored_exponent, count, phase & 0xFFFF, weight, exponent_word, int(valid), window, move & 0xFF,
+            delay & 0xFF, stored_delay & 0xFF]
     return words(bin_re, bin_im), memory, expected, info
 
 
@@ -185,22 +188,25 @@ def pilot_sums():
 
 def build_cases():
     generator = np.random.default_rng(31415)
+    # Delays D of 0 and +-1 to 3 samples, a D_H that differs from D, and the extremes of word 450
     settings = [
-        # code, v, nr, d, move, slot, symbol, cell, m0, E, E_H, n, valid, kind
-        (3, 0, False, 0, 0, 0, 0, 0, 85, 9, 9, 0, False, "channel"),
-        (3, 3, False, 16, 0, 0, 4, 1, 85, 9, 9, 1, True, "channel"),
-        (3, 7, False, 8, -5, 7, 0, 301, 85, 10, 9, 2, True, "channel"),
-        (3, 5, True, 16, 9, 19, 4, 503, 85, 8, 10, 15, True, "channel"),
-        (2, 1, False, 16, 3, 3, 1, 17, 0, 12, 12, 3, True, "channel"),
-        (2, 5, False, 0, -16, 11, 6, 88, 255, 7, 11, 16, True, "random"),
-        (1, 1, False, 4, 1, 5, 2, 250, 12, 11, 11, 1, True, "channel"),
-        (1, 0, True, 16, -2, 2, 3, 99, 110, 13, 15, 0, False, "random"),
-        (0, 0, False, 16, 0, 1, 0, 444, 85, 9, 8, 1, True, "channel"),
-        (0, 6, True, 3, 16, 18, 5, 12, 1, 6, 0, 12, True, "random"),
-        (3, 2, False, 16, 4, 9, 0, 7, 85, 15, 0, 4, True, "random"),
-        (3, 4, False, 12, -7, 14, 4, 400, 85, 0, 15, 7, True, "random"),
-        (2, 0, False, 16, 2, 4, 4, 21, 85, 9, 9, 0, True, "channel"),
-        (0, 0, True, 0, -1, 0, 0, 0, 0, 9, 9, 0, True, "channel"),
+        # code, v, nr, d, move, D, D_H, slot, symbol, cell, m0, E, E_H, n, valid, kind
+        (3, 0, False, 0, 0, 0, 0, 0, 0, 0, 85, 9, 9, 0, False, "channel"),
+        (3, 3, False, 16, 0, 1, 0, 0, 4, 1, 85, 9, 9, 1, True, "channel"),
+        (3, 7, False, 8, -5, -1, 1, 7, 0, 301, 85, 10, 9, 2, True, "channel"),
+        (3, 5, True, 16, 9, 3, -3, 19, 4, 503, 85, 8, 10, 15, True, "channel"),
+        (2, 1, False, 16, 3, 2, 2, 3, 1, 17, 0, 12, 12, 3, True, "channel"),
+        (2, 5, False, 0, -16, -2, 5, 11, 6, 88, 255, 7, 11, 16, True, "random"),
+        (1, 1, False, 4, 1, -3, -1, 5, 2, 250, 12, 11, 11, 1, True, "channel"),
+        (1, 0, True, 16, -2, 0, -80, 2, 3, 99, 110, 13, 15, 0, False, "random"),
+        (0, 0, False, 16, 0, 1, 1, 1, 0, 444, 85, 9, 8, 1, True, "channel"),
+        (0, 6, True, 3, 16, -1, 3, 18, 5, 12, 1, 6, 0, 12, True, "random"),
+        (3, 2, False, 16, 4, 2, -2, 9, 0, 7, 85, 15, 0, 4, True, "random"),
+        (3, 4, False, 12, -7, -3, 0, 14, 4, 400, 85, 0, 15, 7, True, "random"),
+        (2, 0, False, 16, 2, 0, -1, 4, 4, 21, 85, 9, 9, 0, True, "channel"),
+        (0, 0, True, 0, -1, 3, 0, 0, 0, 0, 0, 9, 9, 0, True, "channel"),
+        (1, 1, False, 8, 0, -2, 127, 6, 1, 31, 85, 10, 10, 5, True, "channel"),
+        (2, 0, False, 0, 16, 80, -128, 8, 4, 77, 85, 11, 9, 2, True, "random"),
     ]
     return [build_case(generator, *setting) for setting in settings], prediction_steps(generator)
 

@@ -13,8 +13,8 @@ module est_tb_chest;
   reg  [1:0]  comb_code = 2'd0;
   reg  [2:0]  comb_offset = 3'd0;
   reg         nr_mode = 1'b0;
-  reg  [4:0]  window = 5'd0;
-  reg  [5:0]  move = 6'd0;
+  reg  [9:0]  advance = 10'd0;
+  reg  [9:0]  turn = 10'd0;
   reg  [4:0]  slot = 5'd0;
   reg  [2:0]  symbol = 3'd0;
   reg  [8:0]  cell_id = 9'd0;
@@ -106,8 +106,8 @@ module est_tb_chest;
     .comb_code        (comb_code),
     .comb_offset      (comb_offset),
     .nr_mode          (nr_mode),
-    .window           (window),
-    .move             (move),
+    .advance          (advance),
+    .turn             (turn),
     .phase_index      (phase_index),
     .exponent         (exponent),
     .stored_exponent  (stored_exponent),
@@ -180,7 +180,7 @@ module est_tb_chest;
   // cases
   reg [31:0] memory_image [0:511];
   reg [31:0] expected_image [0:511];
-  reg [31:0] info [0:15];
+  reg [31:0] info [0:19];
   reg [31:0] prediction [0:95];
 
   integer case_count;
@@ -212,8 +212,8 @@ module est_tb_chest;
       comb_code <= info[0][1:0];
       comb_offset <= info[1][2:0];
       nr_mode <= info[2][0];
-      window <= info[3][4:0];
-      move <= info[4][5:0];
+      advance <= info[3][9:0];
+      turn <= info[4][9:0];
       slot <= info[5][4:0];
       symbol <= info[6][2:0];
       cell_id <= info[7][8:0];
@@ -277,9 +277,9 @@ module est_tb_chest;
         longest_pilot = pilot_cycles;
       if (estimate_cycles > longest_estimate)
         longest_estimate = estimate_cycles;
-      $display("CASE %0d spacing code %0d offset %0d d %0d move %0d n %0d pilot %0d cycles estimate %0d cycles mismatches %0d",
-               index, info[0], info[1], info[3], $signed(info[4][5:0]), info[11], pilot_cycles, estimate_cycles,
-               mismatches);
+      $display("CASE %0d spacing code %0d offset %0d d %0d move %0d D %0d D_H %0d n %0d pilot %0d cycles estimate %0d cycles mismatches %0d",
+               index, info[0], info[1], info[16], $signed(info[17][7:0]), $signed(info[18][7:0]), $signed(info[19][7:0]),
+               info[11], pilot_cycles, estimate_cycles, mismatches);
       repeat (3) @(posedge clk);
     end
   endtask
