@@ -61,6 +61,12 @@ class BackEnd:
     def stored(self):
         return fft.from_words(self.channel_memory[:backend.SUBCARRIERS])
 
+    def delay(self, d):
+        """Carrier delay D that a symbol is taken at: its own for a reference symbol, else D_H."""
+        if d.type in (2, 3):
+            return backend.reference_delay(d.timing)
+        return backend.word_delay(self.channel_memory[backend.EXPONENT_WORD])
+
     def process(self, d, bin_re, bin_im):
         """Record fields and dump of one symbol."""
         self.average_frequency = backend.update_frequency(self.average_frequency, d.frequency, d.grid_first)
@@ -70,10 +76,12 @@ class BackEnd:
         k = np.asarray(backend.subcarrier_bins(d.nr_mode))
         band_re = bin_re[k % SIZE]
         band_im = bin_im[k % SIZE]
-        turned_re, turned_im = backend.remove_ramp(band_re, band_im, k, d.window)
+        delay = self.delay(d)
+        turned_re, turned_im = backend.remove_ramp(band_re, band_im, k, d.window + delay)
         classes = backend.element_map(d.type, d.offset, spacing, d.rb_mask)
         stored_re, stored_im = self.stored()
         stored_exponent = int(self.channel_memory[backend.EXPONENT_WORD]) & 0xF
+        estimate_turn = d.move + delay - backend.word_delay(self.channel_memory[backend.EXPONENT_WORD])
         turn = None
         if d.type in (2, 3):
             positions = np.flatnonzero(classes == backend.REFERENCE)
@@ -82,15 +90,15 @@ class BackEnd:
             phase = 0
             if self.estimate_valid:
                 phase = backend.pilot_cpe(h_re, h_im, stored_re[positions], stored_im[positions], k[positions],
-                                          d.move, spacing)[0]
+                                          estimate_turn, spacing)[0]
             hs_re, hs_im = backend.smooth(h_re, h_im)
             new_re, new_im = backend.interpolate(hs_re, hs_im, positions, spacing)
             self.average_count = min(self.average_count + 1, 16)
             stored_re, stored_im = backend.average(stored_re, stored_im, new_re, new_im, self.average_count, k,
-                                                   d.move, phase, stored_exponent, d.exponent)
+                                                   estimate_turn, phase, stored_exponent, d.exponent)
             stored_exponent = d.exponent
             self.channel_memory[:backend.SUBCARRIERS] = fft.to_words(stored_re, stored_im)
-            self.channel_memory[backend.EXPONENT_WORD] = (1 << 16) | (self.average_count << 8) | d.exponent
+            self.channel_memory[backend.EXPONENT_WORD] = backend.estimate_word(self.average_count, d.exponent, delay)
             self.estimate_valid = True
         else:
             phase = backend.predict_phase(self.average_frequency, d.delta)
@@ -139,7 +147,7 @@ def symbol_bins(generator, engine, d, channel, level):
     if d.type not in (2, 3):
         average = backend.update_frequency(engine.average_frequency, d.frequency, d.grid_first)
         phase = backend.predict_phase(average, d.delta) / 65536
-    received = channel * values * np.exp(2j * np.pi * (phase - k * d.window / SIZE)) * level
+    received = channel * values * np.exp(2j * np.pi * (phase - k * (d.window + engine.delay(d)) / SIZE)) * level
     received += generator.normal(0, 25, backend.SUBCARRIERS) + 1j * generator.normal(0, 25, backend.SUBCARRIERS)
     re[k % SIZE] = received.real
     im[k % SIZE] = received.imag
@@ -161,26 +169,32 @@ def bank_image(re, im):
 
 
 def runs():
-    """Two runs of symbols; the core is reset between them."""
+    """Two runs of symbols; the core is reset between them.
+
+    The reference symbols' timing gives delays D of 0, +-1, +-2 and +-3 samples, changing from one
+    reference symbol to the next, with fractional taus that round down; data symbols take D_H.
+    """
     first = [
         Symbol(19, 6, 1, 2, grid_first=True, exponent=10, delta=600, frequency=-250),
         Symbol(0, 0, 2, 3, offset=0, window=8, exponent=9, frequency=120, timing=3),
-        Symbol(0, 1, 1, 2, delta=1096 + 8, exponent=9, frequency=-40),
+        Symbol(0, 1, 1, 2, delta=1096 + 8, exponent=9, frequency=-40, timing=40),
         Symbol(0, 2, 0, 0, delta=2 * 1096 + 8, exponent=10, frequency=200),
         Symbol(0, 3, 1, 1, delta=3 * 1096 + 8, exponent=8, frequency=90),
-        Symbol(0, 4, 2, 0, offset=3, move=2, exponent=9, meas=True, meas_first=True, meas_index=0, frequency=33),
+        Symbol(0, 4, 2, 0, offset=3, move=2, exponent=9, meas=True, meas_first=True, meas_index=0, frequency=33,
+               timing=16),
         Symbol(0, 5, 1, 3, delta=1096, exponent=9, meas=True, meas_index=1, frequency=-12),
-        Symbol(1, 0, 2, 3, offset=0, move=-1, exponent=9, meas=True, meas_index=2, frequency=7),
+        Symbol(1, 0, 2, 3, offset=0, move=-1, exponent=9, meas=True, meas_index=2, frequency=7, timing=-32),
         Symbol(1, 1, 1, 3, delta=1096 + 8, exponent=9, rb_mask=0x0F0F0F3, meas=True, meas_index=3),
-        Symbol(1, 4, 2, 2, offset=3, exponent=8, meas=True, meas_last=True, meas_index=4, frequency=-70),
+        Symbol(1, 4, 2, 2, offset=3, exponent=8, meas=True, meas_last=True, meas_index=4, frequency=-70,
+               timing=55),
         Symbol(1, 5, 1, 3, delta=1096, exponent=8, frequency=5),
-        Symbol(1, 6, 3, 0, offset=3, exponent=8, frequency=11),
+        Symbol(1, 6, 3, 0, offset=3, exponent=8, frequency=11, timing=-21),
     ]
     second = [
         Symbol(4, 0, 2, 2, code=0, nr_mode=True, window=16, grid_first=True, exponent=11, cell_id=7,
-               ref_start=0, meas=True, meas_first=True, meas_last=False, meas_index=0, frequency=-300),
+               ref_start=0, meas=True, meas_first=True, meas_last=False, meas_index=0, frequency=-300, timing=-16),
         Symbol(4, 1, 2, 1, code=1, offset=1, nr_mode=True, window=16, move=3, exponent=11, cell_id=7,
-               ref_start=0, meas=True, meas_index=1, frequency=-280),
+               ref_start=0, meas=True, meas_index=1, frequency=-280, timing=32),
         Symbol(4, 2, 1, 3, nr_mode=True, window=16, delta=1096, exponent=12, meas=True, meas_index=2,
                meas_last=True, frequency=-310),
         Symbol(4, 3, 2, 3, code=2, offset=5, nr_mode=True, window=0, move=-4, exponent=10, cell_id=7,
@@ -188,9 +202,9 @@ def runs():
                frequency=150),
         # the longest reference symbols: spacing 3 at offset 0, and spacing 1 with its pilots
         Symbol(5, 0, 2, 3, code=2, offset=3, nr_mode=True, window=16, move=1, exponent=10, cell_id=7,
-               ref_start=0, frequency=140),
+               ref_start=0, frequency=140, timing=-48),
         Symbol(5, 1, 2, 2, code=0, nr_mode=True, window=16, move=-2, exponent=10, cell_id=7,
-               ref_start=0, frequency=120),
+               ref_start=0, frequency=120, timing=48),
     ]
     return [first, second]
 
