@@ -668,23 +668,40 @@ CORDIC's last arctangent is 0, so its angle is final 31 cycles after its
 start, two before its done pulse, and the phase is taken there. The estimate
 pass first needs the phase when it turns its first stored estimate, and it
 must have it the interpolation delay less the offset less 4 cycles after its
-start (20 to 47 cycles). It therefore starts while the CORDIC still runs, as
+start (25 to 47 cycles). It therefore starts while the CORDIC still runs, as
 soon as the angle will arrive in time. The data pass starts two reads before
 the estimate pass's last read of the channel memory, so that its own first
 read follows directly, and the record follows the accumulator's done pulse
 without a wait.
 
 On a reference symbol the passes take 1,397 cycles at most, against the 1,400
-planned. The pilot pass and angle take 70 to 131 cycles up to the estimate
-start, the estimate pass 317 to 344 up to the data start, and the data pass
+planned. The pilot pass and angle take 70 to 126 cycles up to the estimate
+start, the estimate pass 322 to 344 up to the data start, and the data pass
 with the equalizer's tail 948. The worst case is comb spacing 3 at offset 0.
 Its 100 pilot products are summed by cycle 118, the CORDIC and the estimate
 pass start at 120, the data pass starts at 449 and the record follows at
 1,397. Nine-neighbour smoothing needs five references of look-ahead at comb
-spacing 6. The line at the lower band edge needs the first nine raw estimates
-before its first output, which adds up to 4 S cycles (24 at spacing 6) to the
-estimate pass. The figures above are without it, and the one-multiplier symbol
-time then still stays within 5,480 cycles.
+spacing 6.
+
+The line at the lower band edge needs the first nine raw estimates before
+hs_0, four references more than a plain mean. Read at one reference every S
+cycles they would arrive 4 S cycles late (24 at spacing 6). The estimate pass
+therefore reads references 0 to 8 on its first nine cycles and reference
+j >= 9 at cycle j S + G, with G = 5, 1, 0 and 0 at spacings 1, 2, 3 and 6.
+The lower window's sum and slope B are complete by cycle 23, and hs_0 to hs_4
+leave the smoothing on the cycles that a stream without the burst would give
+them. The interpolation delay grows by G as well, so the phase is needed G
+cycles later and the estimate pass starts G cycles earlier against the
+CORDIC. The line adds no cycle to a reference symbol with a pilot pass. Without
+a valid estimate there is no pilot pass, and the estimate pass is then up to 5
+cycles longer.
+
+Each edge estimate takes the shared multiplier pair once, for 546 (j - g) B,
+and the rounding adds D9 times the window sum, kept from the slot of the
+window's centre. These are the slots that a regular stream would give hs_0 to
+hs_4 and the last four estimates, so they never meet an interpolation
+product. The lower window's D9 product takes one more slot, at cycle 23,
+before the interpolation starts. B gains one term (n - g) h_n per arrival.
 
 Unit interfaces
 ===============
