@@ -855,35 +855,31 @@ module evm_chest (
   evm_multiplier #(.A_WIDTH(21), .B_WIDTH(16)) u_share_q (.clk(clk), .a(share_a_q), .b(share_b_q), .p(share_p_q));
 
   // smoothed estimate
-  // An edge estimate adds the product D9 sum h_n that edge_base keeps from its
-  // window's centre slot.
+  // An edge estimate adds the product D9 sum h_n of its window's centre slot,
+  // kept in edge_base with the rounding constant already added.
   reg  [35:0] edge_base_i;
   reg  [35:0] edge_base_q;
   wire [35:0] smooth_round_i;
   wire [35:0] smooth_round_q;
 
-  evm_carry_save_adder #(.WIDTH(36)) u_smooth_round_i (
-    .a          (share_p_i[35:0]),
-    .b          (smooth_edge[3] ? edge_base_i : 36'd0),
-    .c          (36'h4000),
-    .carry_save (1'b0),
-    .carry_in   (1'b0),
-    .sum        (smooth_round_i)
+  evm_prefix_adder #(.WIDTH(36)) u_smooth_round_i (
+    .a        (share_p_i[35:0]),
+    .b        (smooth_edge[3] ? edge_base_i : 36'h4000),
+    .carry_in (1'b0),
+    .sum      (smooth_round_i)
   );
 
-  evm_carry_save_adder #(.WIDTH(36)) u_smooth_round_q (
-    .a          (share_p_q[35:0]),
-    .b          (smooth_edge[3] ? edge_base_q : 36'd0),
-    .c          (36'h4000),
-    .carry_save (1'b0),
-    .carry_in   (1'b0),
-    .sum        (smooth_round_q)
+  evm_prefix_adder #(.WIDTH(36)) u_smooth_round_q (
+    .a        (share_p_q[35:0]),
+    .b        (smooth_edge[3] ? edge_base_q : 36'h4000),
+    .carry_in (1'b0),
+    .sum      (smooth_round_q)
   );
 
   always @(posedge clk) begin
     if (smooth_go[3] & smooth_keep[3]) begin
-      edge_base_i <= share_p_i[35:0];
-      edge_base_q <= share_p_q[35:0];
+      edge_base_i <= smooth_round_i;
+      edge_base_q <= smooth_round_q;
     end
     if (smooth_go[3] & smooth_write[3]) begin
       smoothed_i <= saturate_high(smooth_round_i[35:15]);

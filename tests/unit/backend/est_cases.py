@@ -57,6 +57,18 @@ def build_case(generator, code, offset, nr_mode, window, move, delay, stored_del
         stored = stored * np.exp(2j * np.pi * k_all * turn / SIZE)
         memory[:300] = words(np.clip(np.round(stored.real), -32768, 32767),
                              np.clip(np.round(stored.imag), -32768, 32767))
+    if kind == "step":
+        # full-scale steps across both edge windows, so the edge lines extrapolate beyond 16 bits
+        target = np.zeros(len(positions), dtype=complex)
+        target[:4] = -32000
+        target[5:9] = 32000
+        target[-9:-5] = 32000j
+        target[-4:] = -32000j
+        signs_a, signs_b = backend.reference_signs(slot, symbol, cell_id, m0, len(positions))
+        reference = ((1 - 2 * signs_a) + 1j * (1 - 2 * signs_b)) / np.sqrt(2)
+        received = target * reference * np.exp(-2j * np.pi * k_ref * (window + delay) / SIZE)
+        bin_re[k_ref % SIZE] = np.clip(np.round(received.real), -32768, 32767)
+        bin_im[k_ref % SIZE] = np.clip(np.round(received.imag), -32768, 32767)
     stored_re, stored_im = halves(memory[:300])
 
     # raw estimates at the symbol's own exponent
@@ -207,6 +219,8 @@ def build_cases():
         (0, 0, True, 0, -1, 3, 0, 0, 0, 0, 0, 9, 9, 0, True, "channel"),
         (1, 1, False, 8, 0, -2, 127, 6, 1, 31, 85, 10, 10, 5, True, "channel"),
         (2, 0, False, 0, 16, 80, -128, 8, 4, 77, 85, 11, 9, 2, True, "random"),
+        (3, 1, False, 16, 0, 2, 2, 3, 0, 5, 85, 9, 9, 3, True, "step"),
+        (0, 0, True, 4, -3, -1, 2, 12, 4, 5, 85, 9, 9, 0, False, "step"),
     ]
     return [build_case(generator, *setting) for setting in settings], prediction_steps(generator)
 
