@@ -38,6 +38,7 @@ module evm_capture (
   input  wire        dump_busy,
   input  wire        cp_valid,
   input  wire [15:0] cp_timing,
+  input  wire        cp_decisive,
   input  wire        meas_recorded,
 
   // NCO
@@ -54,10 +55,10 @@ module evm_capture (
 
   // CP correlation
   output reg         corr_request,
+  output reg         corr_window,
   output reg  [1:0]  corr_bank,
   output reg  [7:0]  corr_addr,
   output reg         corr_valid,
-  output reg         corr_late,
   output reg         corr_end,
   output reg         corr_handed,
   output reg         corr_long,
@@ -110,12 +111,13 @@ module evm_capture (
   reg        write_flag;
   reg        window_flag;
   reg        copy_flag;
-  reg        late_flag;
   reg [6:0]  limit_window;
   reg [6:0]  limit_write;
   reg        move_valid;
   reg [5:0]  move_value;
   reg        moved_last;
+  reg [5:0]  earlier_first;
+  reg [5:0]  earlier_second;
   reg [15:0] number;
   reg        first_pending;
   reg [13:0] distance;
@@ -154,14 +156,14 @@ module evm_capture (
   reg        tag1_window;
   reg        tag1_window_first;
   reg        tag1_copy;
-  reg        tag1_late;
+  reg        tag1_power;
   reg        tag1_last;
   reg [9:0]  tag1_location;
   reg        tag2_write;
   reg        tag2_window;
   reg        tag2_window_first;
   reg        tag2_copy;
-  reg        tag2_late;
+  reg        tag2_power;
   reg        tag2_last;
   reg [9:0]  tag2_location;
   reg        tag3_write;
@@ -229,11 +231,10 @@ module evm_capture (
   wire        at_window_start = (count == {4'd0, limit_window});
   wire        at_write_last = (count == {4'b1000, limit_write});
   wire        at_copy_first = (count == {6'b100000, sym_start});
-  wire        at_late_first = (count == (sym_long ? 11'd1064 : 11'd1060));
   wire        at_last = (count == (sym_long ? 11'd1103 : 11'd1095));
   wire        sample_window = window_flag | at_window_start;
   wire        sample_copy = copy_flag | at_copy_first;
-  wire        sample_late = late_flag | at_late_first;
+  wire        sample_power = (count[10:9] == 2'b01);
 
   // first location of the symbol, from its own settings
   wire [6:0]  cp_length = sym_long ? 7'd80 : 7'd72;
@@ -323,17 +324,14 @@ module evm_capture (
       write_flag <= 1'b0;
       window_flag <= 1'b0;
       copy_flag <= 1'b0;
-      late_flag <= 1'b0;
     end else if (capture_begin) begin
       write_flag <= 1'b1;
       window_flag <= 1'b0;
       copy_flag <= 1'b0;
-      late_flag <= 1'b0;
     end else if (symbol_sample) begin
       write_flag <= write_flag & ~at_write_last;
       window_flag <= sample_window & ~at_write_last;
       copy_flag <= sample_copy;
-      late_flag <= sample_late;
     end
   end
 
@@ -343,31 +341,63 @@ module evm_capture (
   wire [11:0] correction = timing_rounded[15:4];
   wire        correction_high = ~correction[11] & (correction[10:0] > 11'd16);
   wire        correction_low = correction[11] & (correction[10:0] < 11'h7f0);
+  wire [5:0]  arrived = correction_high ? 6'd16 : correction_low ? 6'b110000 : correction[5:0];
+
+  // a small correction needs one of the last two results on this alignment
+  // leaning the same way, and then the smaller of the two is taken
+  wire        arrived_zero = (arrived == 6'd0);
+  wire        first_agrees = ~arrived_zero & (earlier_first != 6'd0) & (earlier_first[5] == arrived[5]);
+  wire        second_agrees = ~arrived_zero & (earlier_second != 6'd0) & (earlier_second[5] == arrived[5]);
+  wire        first_smaller = arrived[5] ? ($signed(earlier_first) > $signed(arrived))
+                                         : ($signed(earlier_first) < $signed(arrived));
+  wire        second_smaller = arrived[5] ? ($signed(earlier_second) > $signed(arrived))
+                                          : ($signed(earlier_second) < $signed(arrived));
+  reg  [5:0]  confirmed;
+
+  always @* begin
+    if (cp_decisive) begin
+      confirmed = arrived;
+    end else if (first_agrees) begin
+      confirmed = first_smaller ? earlier_first : arrived;
+    end else if (second_agrees) begin
+      confirmed = second_smaller ? earlier_second : arrived;
+    end else begin
+      confirmed = 6'd0;
+    end
+  end
+
+  wire        result_taken = cp_valid & desc_type[1] & ~moved_last;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       move_valid <= 1'b0;
       move_value <= 6'd0;
       moved_last <= 1'b0;
+      earlier_first <= 6'd0;
+      earlier_second <= 6'd0;
     end else if (in_idle) begin
       move_valid <= 1'b0;
       moved_last <= 1'b0;
+      earlier_first <= 6'd0;
+      earlier_second <= 6'd0;
     end else begin
       if (symbol_begin) begin
         moved_last <= move_apply;
       end
 
-      if (cp_valid & desc_type[1] & ~moved_last) begin
+      if (result_taken) begin
         move_valid <= 1'b1;
-        if (correction_high) begin
-          move_value <= 6'd16;
-        end else if (correction_low) begin
-          move_value <= 6'b110000;
-        end else begin
-          move_value <= correction[5:0];
-        end
+        move_value <= confirmed;
       end else if (symbol_begin & move_take) begin
         move_valid <= 1'b0;
+      end
+
+      if (symbol_begin & move_apply) begin
+        earlier_first <= 6'd0;
+        earlier_second <= 6'd0;
+      end else if (result_taken) begin
+        earlier_first <= arrived;
+        earlier_second <= earlier_first;
       end
     end
   end
@@ -529,7 +559,7 @@ module evm_capture (
       tag1_window <= 1'b0;
       tag1_window_first <= 1'b0;
       tag1_copy <= 1'b0;
-      tag1_late <= 1'b0;
+      tag1_power <= 1'b0;
       tag1_last <= 1'b0;
     end else begin
       tag1_begin <= capture_begin;
@@ -537,7 +567,7 @@ module evm_capture (
       tag1_window <= symbol_sample & sample_window;
       tag1_window_first <= symbol_sample & at_window_start;
       tag1_copy <= symbol_sample & sample_copy;
-      tag1_late <= symbol_sample & sample_late;
+      tag1_power <= symbol_sample & sample_power;
       tag1_last <= symbol_sample & at_last;
     end
   end
@@ -553,17 +583,19 @@ module evm_capture (
       tag2_window <= 1'b0;
       tag2_window_first <= 1'b0;
       tag2_copy <= 1'b0;
-      tag2_late <= 1'b0;
+      tag2_power <= 1'b0;
       tag2_last <= 1'b0;
       corr_request <= 1'b0;
+      corr_window <= 1'b0;
     end else begin
       tag2_write <= tag1_write;
       tag2_window <= tag1_window;
       tag2_window_first <= tag1_window_first;
       tag2_copy <= tag1_copy;
-      tag2_late <= tag1_late;
+      tag2_power <= tag1_power;
       tag2_last <= tag1_last;
       corr_request <= tag1_copy;
+      corr_window <= tag1_power;
     end
   end
 
@@ -581,14 +613,12 @@ module evm_capture (
       tag3_window_first <= 1'b0;
       tag3_last <= 1'b0;
       corr_valid <= 1'b0;
-      corr_late <= 1'b0;
     end else begin
       tag3_write <= tag2_write;
       tag3_window <= tag2_window;
       tag3_window_first <= tag2_window_first;
       tag3_last <= tag2_last;
-      corr_valid <= tag2_copy;
-      corr_late <= tag2_late;
+      corr_valid <= tag2_copy | tag2_power;
     end
   end
 

@@ -1,20 +1,27 @@
-// Iterative vectoring CORDIC: magnitude and angle of a 24-bit vector
+// Iterative CORDIC: magnitude and angle of a 24-bit vector, or the turn of an angle
 //
 // A start pulse loads (x, y), folded into the right half-plane, and sixteen
 // iterations follow. Each takes two cycles, the shifts in the first and the adds
 // in the second, so no barrel shifter sits in front of an adder. The done pulse
 // comes 32 edges after the start edge; magnitude (1.6468 times the true one,
 // uncorrected) and angle (65,536ths of a turn) then hold until the next start.
+// With rotate set at the start, the unit turns (9949, 0) by angle_in instead and
+// leaves about 16384 (cos, sin) in cosine and sine; the same adds serve both
+// modes, steered by the sign of z rather than of y.
 module evm_cordic (
   input  wire               clk,
   input  wire               rst_n,
   input  wire               start,
+  input  wire               rotate,
   input  wire signed [23:0] x_in,
   input  wire signed [23:0] y_in,
+  input  wire        [15:0] angle_in,
   output reg                busy,
   output reg                done,
   output wire        [24:0] magnitude,
-  output wire        [15:0] angle
+  output wire        [15:0] angle,
+  output wire        [15:0] cosine,
+  output wire        [15:0] sine
 );
 
   reg signed [25:0] x;
@@ -25,10 +32,16 @@ module evm_cordic (
   reg        [3:0]  iteration;
   reg               adding;
   reg        [15:0] arctangent;
+  reg               rotating;
 
   wire signed [25:0] x_wide = {{2{x_in[23]}}, x_in};
   wire signed [25:0] y_wide = {{2{y_in[23]}}, y_in};
   wire               y_negative = y[25];
+  wire               turn_back = rotating ? ~z[15] : y_negative;
+
+  // rotation start, folded to within a quarter turn
+  localparam signed [25:0] ROTATION_START = 26'sd9949;
+  wire angle_wide = (angle_in[15:14] == 2'b10) | ((angle_in[15:14] == 2'b01) & (angle_in[13:0] != 14'd0));
 
   // arctangent table
   always @* begin
@@ -55,6 +68,7 @@ module evm_cordic (
   // sequence
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      rotating <= 1'b0;
       busy <= 1'b0;
       done <= 1'b0;
       iteration <= 4'd0;
@@ -62,6 +76,7 @@ module evm_cordic (
     end else begin
       done <= busy & adding & (iteration == 4'd15);
       if (start) begin
+        rotating <= rotate;
         busy <= 1'b1;
         iteration <= 4'd0;
         adding <= 1'b0;
@@ -83,9 +98,13 @@ module evm_cordic (
     end
   end
 
-  // vector; a left half-plane input starts half a turn round
+  // vector; a left half-plane input, or an angle beyond a quarter turn, starts half a turn round
   always @(posedge clk) begin
-    if (start) begin
+    if (start & rotate) begin
+      x <= angle_wide ? -ROTATION_START : ROTATION_START;
+      y <= 26'sd0;
+      z <= {angle_in[15] ^ angle_wide, angle_in[14:0]};
+    end else if (start) begin
       if (x_in[23]) begin
         x <= -x_wide;
         y <= -y_wide;
@@ -96,7 +115,7 @@ module evm_cordic (
         z <= 16'h0000;
       end
     end else if (busy & adding) begin
-      if (y_negative) begin
+      if (turn_back) begin
         x <= x - y_shifted;
         y <= y + x_shifted;
         z <= z - arctangent;
@@ -110,5 +129,7 @@ module evm_cordic (
 
   assign magnitude = x[24:0];
   assign angle = z;
+  assign cosine = x[15:0];
+  assign sine = y[15:0];
 
 endmodule

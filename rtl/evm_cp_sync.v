@@ -1,13 +1,13 @@
-// CP synchronizer: lag-1,024 correlation of the cyclic prefix
+// CP synchronizer: matched CP products, timing and frequency error
 //
-// For each CP copy the front end asks for the stored CP sample, which we read
-// on port 1 of the capturing buffer before the copy overwrites it. One
-// multiplier forms the four real products and a second the four squares of
-// the power term. A shared adder with registered operands takes five updates
-// per sample (I, Q, I, Q, power), so a sum is never read while its last
-// update is in flight. At the symbol end the sums are scaled into 24 bits, the
-// CORDIC gives the angle of their total and both magnitudes, and a serial
-// unit normalizes each half by its power for the timing error.
+// Every window sample (n = 512..1023) and every CP copy opens a frame of at
+// least five cycles. A copy's frame forms its product with the stored CP
+// sample and the power term, and its idle fifth multiplier slot turns the
+// previous product by the last symbol's frequency error, so that product's
+// match error, score and run update follow inside this frame. One flush frame
+// after the last copy scores the last product. At the symbol end the sequence
+// reads the run for tau, the matched or total sum for the frequency error,
+// and turns that error into the next symbol's (C_f, S_f) with the CORDIC.
 module evm_cp_sync (
   input  wire        clk,
   input  wire        rst_n,
@@ -15,14 +15,15 @@ module evm_cp_sync (
 
   // front end
   input  wire        corr_request,
+  input  wire        corr_window,
   input  wire [1:0]  corr_bank,
   input  wire [7:0]  corr_addr,
   input  wire        corr_valid,
-  input  wire        corr_late,
   input  wire [31:0] corr_sample,
   input  wire        corr_end,
   input  wire        corr_handed,
   input  wire        corr_long,
+  input  wire        grid_running,
 
   // CP read of the capturing buffer
   output reg         cp_re,
@@ -33,51 +34,32 @@ module evm_cp_sync (
   // result
   output reg         cp_valid,
   output reg  [15:0] cp_timing,
-  output reg  [15:0] cp_freq
+  output reg  [15:0] cp_freq,
+  output reg         cp_decisive
 );
 
-  localparam STATE_IDLE = 4'd0;
-  localparam STATE_SUM_I = 4'd1;
-  localparam STATE_SUM_Q = 4'd2;
-  localparam STATE_SUM_WAIT = 4'd3;
-  localparam STATE_SCALE = 4'd4;
-  localparam STATE_ANGLE = 4'd5;
-  localparam STATE_EARLY = 4'd6;
-  localparam STATE_LATE = 4'd7;
-  localparam STATE_RATIO = 4'd8;
-  localparam STATE_TIMING = 4'd9;
-  localparam STATE_RESULT = 4'd10;
+  localparam STATE_IDLE = 3'd0;
+  localparam STATE_MEASURE = 3'd1;
+  localparam STATE_CLASS = 3'd2;
+  localparam STATE_SCALE = 3'd3;
+  localparam STATE_ANGLE = 3'd4;
+  localparam STATE_RESULT = 3'd5;
+  localparam STATE_TURN = 3'd6;
 
-  localparam STEP_START = 3'd0;
-  localparam STEP_MULTIPLY = 3'd1;
-  localparam STEP_SCALE = 3'd2;
-  localparam STEP_SHIFT = 3'd3;
-  localparam STEP_COMPARE = 3'd4;
-  localparam STEP_DIVIDE = 3'd5;
-
-  localparam SOURCE_SUM = 2'd0;
-  localparam SOURCE_EARLY = 2'd1;
-  localparam SOURCE_LATE = 2'd2;
-
-  // sum registers by index
-  localparam TARGET_EARLY_I = 3'd0;
-  localparam TARGET_EARLY_Q = 3'd1;
-  localparam TARGET_LATE_I = 3'd2;
-  localparam TARGET_LATE_Q = 3'd3;
-  localparam TARGET_TOTAL_I = 3'd4;
-  localparam TARGET_TOTAL_Q = 3'd5;
-  localparam TARGET_POWER_EARLY = 3'd6;
-  localparam TARGET_POWER_LATE = 3'd7;
-
-  // CORDIC gain taken out of a magnitude, 2^15 / 1.6468
-  localparam [14:0] GAIN_INVERSE = 15'd19898;
+  localparam [15:0] ROTATION_UNITY = 16'd16384;
+  localparam [2:0]  CLASS_START = 3'd2;
+  localparam [2:0]  CLASS_TOP = 3'd4;
 
   // read request, one edge after the front end's
+  reg window_request;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cp_re <= 1'b0;
+      window_request <= 1'b0;
     end else begin
       cp_re <= corr_request;
+      window_request <= corr_window;
     end
   end
 
@@ -86,65 +68,126 @@ module evm_cp_sync (
     cp_addr <= corr_addr;
   end
 
-  // read data follows the request by five edges
+  // frame starts; read data follows the request by five edges
   reg [4:0]  read_pending;
+  reg [4:0]  window_pending;
   reg [31:0] copy_hold;
-  reg        late_hold;
   reg [31:0] copy_sample;
   reg [31:0] stored_sample;
-  reg        late_work;
+  reg        end_pending;
+  reg        product_waiting;
+
+  reg [11:0] stage;
+  reg [8:0]  product_stage;
+  reg [9:0]  window_stage;
+  reg [11:0] rotate_stage;
+  reg [4:0]  last_stage;
+  reg [12:0] flush_stage;
+
+  wire flush_start = product_stage[4] & last_stage[4];
+  wire product_start = read_pending[4];
+  wire window_start = window_pending[4];
+  wire frame_start = product_start | window_start | flush_start;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 5'd0;
+      window_pending <= 5'd0;
+      stage <= 12'd0;
+      product_stage <= 9'd0;
+      window_stage <= 10'd0;
+      rotate_stage <= 12'd0;
+      last_stage <= 5'd0;
+      flush_stage <= 13'd0;
+      product_waiting <= 1'b0;
     end else begin
       read_pending <= {read_pending[3:0], cp_re};
+      window_pending <= {window_pending[3:0], window_request};
+      stage <= {stage[10:0], frame_start};
+      product_stage <= {product_stage[7:0], product_start};
+      window_stage <= {window_stage[8:0], window_start};
+      rotate_stage <= {rotate_stage[10:0], frame_start & product_waiting};
+      last_stage <= {last_stage[3:0], product_start & end_pending};
+      flush_stage <= {flush_stage[11:0], flush_start};
+      if (frame_start) begin
+        product_waiting <= product_start;
+      end
     end
   end
 
   always @(posedge clk) begin
     if (corr_valid) begin
       copy_hold <= corr_sample;
-      late_hold <= corr_late;
     end
-    if (read_pending[4]) begin
+    if (frame_start) begin
       copy_sample <= copy_hold;
       stored_sample <= cp_rdata;
-      late_work <= late_hold;
     end
   end
-
-  // products xI yI, xQ yI, xQ yQ, xI yQ on the shared multiplier
-  reg [3:0]  operand_phase;
-  reg [15:0] multiplier_a;
-  reg [15:0] multiplier_b;
-  reg [2:0]  product_valid;
-  reg [1:0]  product_step [0:2];
-  reg [2:0]  product_late;
 
   wire [15:0] copy_i = copy_sample[15:0];
   wire [15:0] copy_q = copy_sample[31:16];
   wire [15:0] stored_i = stored_sample[15:0];
   wire [15:0] stored_q = stored_sample[31:16];
-  wire [31:0] product;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      operand_phase <= 4'd0;
-      product_valid <= 3'd0;
-    end else begin
-      operand_phase <= {operand_phase[2:0], read_pending[4]};
-      product_valid <= {product_valid[1:0], |operand_phase};
-    end
-  end
+  // finishing sequence state, used by the shared units below
+  reg  [2:0]  state;
+  reg  [2:0]  step;
+  wire        in_measure = (state == STATE_MEASURE);
+
+  // multiplier operands: xI yI, xQ yQ, xQ yI, xI yQ, then u C_f of the previous product
+  reg  [15:0] multiplier_a;
+  reg  [15:0] multiplier_b;
+  reg  [15:0] square_a;
+  reg  [15:0] square_b;
+  wire [31:0] product;
+  wire [31:0] square;
+
+  reg  [15:0] turn_u;
+  reg  [15:0] turn_v;
+  reg  [15:0] rotation_c;
+  reg  [15:0] rotation_s;
+  reg  [7:0]  threshold;
+  reg  [10:0] mean;
+  reg  [6:0]  matched_count;
+  reg  [7:0]  timing_raw;
+  reg         cp_long;
+
+  wire [7:0]  timing_magnitude = timing_raw[7] ? 8'd0 - timing_raw : timing_raw;
+  wire [4:0]  quarter_cp = cp_long ? 5'd20 : 5'd18;
 
   always @(posedge clk) begin
-    multiplier_a <= (operand_phase[1] | operand_phase[2]) ? copy_q : copy_i;
-    multiplier_b <= (operand_phase[2] | operand_phase[3]) ? stored_q : stored_i;
-    product_step[0] <= {operand_phase[2] | operand_phase[3], operand_phase[1] | operand_phase[3]};
-    product_step[1] <= product_step[0];
-    product_step[2] <= product_step[1];
-    product_late <= {product_late[1:0], late_work};
+    if (stage[4] & rotate_stage[4]) begin
+      multiplier_a <= turn_u;
+      multiplier_b <= rotation_c;
+      square_a <= turn_v;
+      square_b <= rotation_s;
+    end else if (in_measure & (step == 3'd0)) begin
+      multiplier_a <= {11'd0, quarter_cp};
+      multiplier_b <= {8'd0, threshold};
+      square_a <= {9'd0, matched_count};
+      square_b <= {5'd0, mean};
+    end else if (in_measure & (step == 3'd1)) begin
+      multiplier_a <= {8'd0, timing_magnitude};
+      multiplier_b <= {8'd0, threshold};
+      square_a <= copy_i;
+      square_b <= copy_i;
+    end else begin
+      multiplier_a <= (stage[1] | stage[2]) ? copy_q : copy_i;
+      multiplier_b <= (stage[1] | stage[3]) ? stored_q : stored_i;
+      case ({stage[3], stage[2], stage[1]})
+        3'b001: square_a <= copy_q;
+        3'b010: square_a <= stored_i;
+        3'b100: square_a <= stored_q;
+        default: square_a <= copy_i;
+      endcase
+      case ({stage[3], stage[2], stage[1]})
+        3'b001: square_b <= copy_q;
+        3'b010: square_b <= stored_i;
+        3'b100: square_b <= stored_q;
+        default: square_b <= copy_i;
+      endcase
+    end
   end
 
   evm_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_multiplier (
@@ -154,80 +197,251 @@ module evm_cp_sync (
     .p   (product)
   );
 
-  // power term: squares of xI, xQ, yI, yQ, summed per sample
-  reg  [15:0] square_operand;
-  reg  [32:0] sample_power;
-  reg         power_ready;
-  reg         power_late;
-  wire [31:0] square;
-  wire        square_first = (product_step[2] == 2'd0);
-  wire [32:0] power_sum;
-
-  always @(posedge clk) begin
-    case (operand_phase)
-      4'b0010: square_operand <= copy_q;
-      4'b0100: square_operand <= stored_i;
-      4'b1000: square_operand <= stored_q;
-      default: square_operand <= copy_i;
-    endcase
-  end
-
   evm_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_power_multiplier (
     .clk (clk),
-    .a   (square_operand),
-    .b   (square_operand),
+    .a   (square_a),
+    .b   (square_b),
     .p   (square)
   );
 
+  // power term: |x|^2 after two squares, P after four
+  reg  [32:0] sample_power;
+  wire [32:0] power_sum;
+
   evm_prefix_adder #(.WIDTH(33)) u_power_adder (
-    .a        (square_first ? 33'd0 : sample_power),
+    .a        (stage[3] ? 33'd0 : sample_power),
     .b        ({2'd0, square[30:0]}),
     .carry_in (1'b0),
     .sum      (power_sum)
   );
 
   always @(posedge clk) begin
-    if (product_valid[2]) begin
+    if (stage[3] | stage[4] | stage[5] | stage[6]) begin
       sample_power <= power_sum;
     end
-    power_late <= product_late[2];
   end
+
+  // pair adder: p_I, p_Q, then T = (u C_f + v S_f) >> 14 of the turned product
+  reg  [32:0] pair_hold;
+  reg  [32:0] product_i;
+  reg  [32:0] product_q;
+  reg  [18:0] turned;
+  wire [32:0] product_wide = {product[31], product};
+  wire [32:0] square_wide = {square[31], square};
+  wire [32:0] pair_sum;
+
+  evm_prefix_adder #(.WIDTH(33)) u_pair_adder (
+    .a        (stage[7] ? square_wide : pair_hold),
+    .b        (stage[6] ? ~product_wide : product_wide),
+    .carry_in (stage[6]),
+    .sum      (pair_sum)
+  );
+
+  always @(posedge clk) begin
+    if (stage[3] | stage[5]) begin
+      pair_hold <= product_wide;
+    end
+    if (stage[4] & product_stage[4]) begin
+      product_i <= pair_sum;
+    end
+    if (stage[6] & product_stage[6]) begin
+      product_q <= pair_sum;
+    end
+    if (stage[7] & rotate_stage[7]) begin
+      turned <= pair_sum[32:14];
+    end
+  end
+
+  // the previous product, held while its match is decided
+  reg [32:0] held_i;
+  reg [32:0] held_q;
+
+  always @(posedge clk) begin
+    if (stage[4] & rotate_stage[4]) begin
+      held_i <= product_i;
+      held_q <= product_q;
+    end
+  end
+
+  // scaling by 2^-k: u, v and P >> k for products, P' from W after a window sample
+  reg  [40:0] window_power;
+  reg  [4:0]  scale_shift;
+  reg  [18:0] power_scaled;
+
+  wire        window_low = (scale_shift < 5'd10);
+  wire        scale_mean = stage[8] & window_stage[8];
+  reg  [33:0] scale_value;
+  reg  [4:0]  scale_amount;
+
+  always @* begin
+    scale_amount = scale_shift;
+    if (scale_mean) begin
+      scale_value = window_low ? {15'd0, window_power[18:0]} : {2'd0, window_power[40:9]};
+      scale_amount = window_low ? scale_shift + 5'd9 : scale_shift;
+    end else if (stage[5]) begin
+      scale_value = {product_i[32], product_i};
+    end else if (stage[7]) begin
+      scale_value = {product_q[32], product_q};
+    end else begin
+      scale_value = {1'b0, sample_power};
+    end
+  end
+
+  wire signed [43:0] scale_left = {scale_value, 10'd0};
+  wire signed [43:0] scaled = scale_left >>> scale_amount;
+  wire        fits16 = (scaled[43:15] == {29{1'b0}}) | (scaled[43:15] == {29{1'b1}});
+  wire [15:0] saturated16 = fits16 ? scaled[15:0] : {scaled[43], {15{~scaled[43]}}};
+  wire        fits19 = (scaled[43:19] == 25'd0);
+
+  always @(posedge clk) begin
+    if (stage[5] & product_stage[5]) begin
+      turn_u <= saturated16;
+    end
+    if (stage[7] & product_stage[7]) begin
+      turn_v <= saturated16;
+    end
+    if (stage[8] & product_stage[8]) begin
+      power_scaled <= fits19 ? scaled[18:0] : 19'h7ffff;
+    end
+  end
+
+  // bit length of W sets k; scale_shift holds k + 10
+  function [5:0] bit_length;
+    input [40:0] value;
+    integer index;
+    begin
+      bit_length = 6'd0;
+      for (index = 0; index < 41; index = index + 1) begin
+        if (value[index]) begin
+          bit_length = index[5:0] + 6'd1;
+        end
+      end
+    end
+  endfunction
+
+  wire [5:0] window_bits = bit_length(window_power);
+  reg  [2:0] match_class;
+  wire [12:0] class_mean = (match_class[2] ? {mean, 2'd0} : 13'd0)
+                         + (match_class[1] ? {1'b0, mean, 1'b0} : 13'd0)
+                         + (match_class[0] ? {2'd0, mean} : 13'd0);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      power_ready <= 1'b0;
+      scale_shift <= 5'd0;
+      mean <= 11'd0;
+      threshold <= 8'd0;
     end else begin
-      power_ready <= product_valid[2] & (product_step[2] == 2'd3);
+      if (stage[7] & window_stage[7]) begin
+        scale_shift <= (window_bits > 6'd10) ? window_bits[4:0] - 5'd10 : 5'd0;
+      end
+      if (scale_mean) begin
+        mean <= scaled[10:0];
+      end
+      if (stage[9] & window_stage[9]) begin
+        threshold <= class_mean[12:5];
+      end
     end
   end
 
-  // finishing sequence state
-  reg [3:0]  state;
-  reg        end_pending;
-  reg        handed;
-  reg        cp_long;
-  reg        cordic_start;
-  reg [1:0]  cordic_source;
-  reg [15:0] angle_total;
-  reg [4:0]  scale_count;
+  // match error e = (P >> k) - 2 T and score of the turned product
+  reg  signed [20:0] match_error;
+  reg         matched;
+  reg  [7:0]  noise_term;
+  reg  signed [9:0]  score;
 
-  wire        cordic_done;
-  wire [24:0] cordic_magnitude;
-  wire [15:0] cordic_angle;
+  wire signed [20:0] threshold_wide = {13'd0, threshold};
+  wire        matched_now = (match_error < threshold_wide);
+  wire [8:0]  double_threshold = {threshold, 1'b0};
+  wire [8:0]  error_clamped = match_error[20] ? 9'd0
+                            : (match_error > {12'd0, double_threshold}) ? double_threshold
+                            : match_error[8:0];
 
-  wire        in_scale = (state == STATE_SCALE);
-  wire        in_result = (state == STATE_RESULT);
+  always @(posedge clk) begin
+    if (stage[8] & rotate_stage[8]) begin
+      match_error <= {2'd0, power_scaled} - {turned[18], turned, 1'b0};
+    end
+    if (stage[9] & rotate_stage[9]) begin
+      matched <= matched_now;
+      noise_term <= match_error[20] ? 8'd0 : match_error[7:0];
+      score <= {2'd0, threshold} - {1'b0, error_clamped};
+    end
+  end
 
-  // sums: early and late per component, and their total
-  reg  [39:0] early_i;
-  reg  [39:0] early_q;
-  reg  [39:0] late_i;
-  reg  [39:0] late_q;
-  reg  [39:0] total_i;
-  reg  [39:0] total_q;
-  reg  [39:0] power_early_sum;
-  reg  [39:0] power_late_sum;
+  // run of greatest score
+  reg  signed [15:0] run_sum;
+  reg  [6:0]  run_start;
+  reg  signed [15:0] total_score;
+  reg  [14:0] best_sum;
+  reg  [6:0]  best_start;
+  reg  [6:0]  best_end;
+  reg  [6:0]  product_index;
+  reg  [14:0] noise_sum;
+  reg         clear_sums;
 
+  wire signed [15:0] score_wide = {{6{score[9]}}, score};
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_sum <= 16'd0;
+      run_start <= 7'd0;
+      total_score <= 16'd0;
+      best_sum <= 15'd0;
+      best_start <= 7'd0;
+      best_end <= 7'd0;
+      product_index <= 7'd0;
+      noise_sum <= 15'd0;
+      matched_count <= 7'd0;
+    end else if (clear_sums) begin
+      run_sum <= 16'd0;
+      run_start <= 7'd0;
+      total_score <= 16'd0;
+      best_sum <= 15'd0;
+      best_start <= 7'd0;
+      best_end <= 7'd0;
+      product_index <= 7'd0;
+      noise_sum <= 15'd0;
+      matched_count <= 7'd0;
+    end else begin
+      if (stage[10] & rotate_stage[10]) begin
+        total_score <= total_score + score_wide;
+        if (run_sum[15]) begin
+          run_sum <= score_wide;
+          run_start <= product_index;
+        end else begin
+          run_sum <= run_sum + score_wide;
+        end
+        if (matched) begin
+          noise_sum <= noise_sum + {7'd0, noise_term};
+          matched_count <= matched_count + 7'd1;
+        end
+      end
+      if (stage[11] & rotate_stage[11]) begin
+        if (~run_sum[15] & (run_sum != 16'd0) & (run_sum[14:0] >= best_sum)) begin
+          best_sum <= run_sum[14:0];
+          best_start <= run_start;
+          best_end <= product_index + 7'd1;
+        end
+        product_index <= product_index + 7'd1;
+      end
+    end
+  end
+
+  // shared accumulator adder: S_A and W at +6 and +8, S_M at +9 and +10
+  localparam TARGET_ALL_I = 3'd0;
+  localparam TARGET_ALL_Q = 3'd1;
+  localparam TARGET_MATCHED_I = 3'd2;
+  localparam TARGET_MATCHED_Q = 3'd3;
+  localparam TARGET_WINDOW = 3'd4;
+
+  reg  [39:0] all_i;
+  reg  [39:0] all_q;
+  reg  [39:0] matched_i;
+  reg  [39:0] matched_q;
+  reg         add_valid;
+  reg  [2:0]  add_target;
+  reg  [40:0] add_a;
+  reg  [40:0] add_b;
+  wire [40:0] add_result;
   // 24-bit range check for the scaling
   function fits;
     input [39:0] value;
@@ -236,491 +450,328 @@ module evm_cp_sync (
     end
   endfunction
 
-  wire all_fit = fits(early_i) & fits(early_q) & fits(late_i) & fits(late_q) & fits(total_i) & fits(total_q);
-  wire scale_shift = in_scale & ~all_fit;
+  wire all_fit = fits(all_i) & fits(all_q);
 
-  // shared 40-bit adder with registered operands
-  reg         add_valid;
-  reg  [2:0]  add_target;
-  reg  [39:0] add_a;
-  reg  [39:0] add_b;
-  reg         add_carry;
+  reg         use_matched;
+  wire        scale_step = (state == STATE_SCALE) & ~all_fit;
 
-  wire        engine_busy = (|read_pending) | (|operand_phase) | (|product_valid) | power_ready | add_valid;
-  wire        step_q = product_step[2][0];
-  wire        step_subtract = (product_step[2] == 2'd3);
-  wire        step_late = product_late[2];
-  wire [39:0] product_wide = {{8{product[31]}}, product};
-  wire [39:0] add_result;
-
-  evm_prefix_adder #(.WIDTH(40)) u_adder (
+  evm_prefix_adder #(.WIDTH(41)) u_adder (
     .a        (add_a),
     .b        (add_b),
-    .carry_in (add_carry),
+    .carry_in (1'b0),
     .sum      (add_result)
   );
+
+  wire add_all_i = stage[5] & product_stage[5];
+  wire add_all_q = stage[7] & product_stage[7];
+  wire add_matched_i = stage[8] & rotate_stage[8];
+  wire add_matched_q = stage[9] & rotate_stage[9];
+  wire add_window = stage[5] & window_stage[5];
+  wire copy_i_now = in_measure & (step == 3'd0) & use_matched;
+  wire copy_q_now = in_measure & (step == 3'd1) & use_matched;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       add_valid <= 1'b0;
-      add_target <= TARGET_EARLY_I;
+      add_target <= TARGET_ALL_I;
     end else begin
-      add_valid <= product_valid[2] | power_ready | (state == STATE_SUM_I) | (state == STATE_SUM_Q);
-      if (state == STATE_SUM_I) begin
-        add_target <= TARGET_TOTAL_I;
-      end else if (state == STATE_SUM_Q) begin
-        add_target <= TARGET_TOTAL_Q;
-      end else if (power_ready) begin
-        add_target <= power_late ? TARGET_POWER_LATE : TARGET_POWER_EARLY;
+      add_valid <= add_all_i | add_all_q | add_matched_i | add_matched_q | add_window | copy_i_now | copy_q_now;
+      if (add_window) begin
+        add_target <= TARGET_WINDOW;
+      end else if (add_all_q | copy_q_now) begin
+        add_target <= TARGET_ALL_Q;
+      end else if (add_matched_i) begin
+        add_target <= TARGET_MATCHED_I;
+      end else if (add_matched_q) begin
+        add_target <= TARGET_MATCHED_Q;
       end else begin
-        add_target <= {1'b0, step_late, step_q};
+        add_target <= TARGET_ALL_I;
       end
     end
   end
 
   always @(posedge clk) begin
-    if (state == STATE_SUM_I) begin
-      add_a <= early_i;
-      add_b <= late_i;
-      add_carry <= 1'b0;
-    end else if (state == STATE_SUM_Q) begin
-      add_a <= early_q;
-      add_b <= late_q;
-      add_carry <= 1'b0;
-    end else if (power_ready) begin
-      add_a <= power_late ? power_late_sum : power_early_sum;
-      add_b <= {7'd0, sample_power};
-      add_carry <= 1'b0;
+    if (add_window) begin
+      add_a <= window_power;
+      add_b <= {8'd0, sample_power};
+    end else if (add_all_i) begin
+      add_a <= {all_i[39], all_i};
+      add_b <= {{8{product_i[32]}}, product_i};
+    end else if (add_all_q) begin
+      add_a <= {all_q[39], all_q};
+      add_b <= {{8{product_q[32]}}, product_q};
+    end else if (add_matched_i) begin
+      add_a <= {matched_i[39], matched_i};
+      add_b <= {{8{held_i[32]}}, held_i};
+    end else if (add_matched_q) begin
+      add_a <= {matched_q[39], matched_q};
+      add_b <= {{8{held_q[32]}}, held_q};
+    end else if (copy_i_now) begin
+      add_a <= {matched_i[39], matched_i};
+      add_b <= 41'd0;
     end else begin
-      case ({step_late, step_q})
-        2'b00:   add_a <= early_i;
-        2'b01:   add_a <= early_q;
-        2'b10:   add_a <= late_i;
-        default: add_a <= late_q;
-      endcase
-      add_b <= step_subtract ? ~product_wide : product_wide;
-      add_carry <= step_subtract;
+      add_a <= {matched_q[39], matched_q};
+      add_b <= 41'd0;
     end
   end
 
-  // sum registers, each on its own clock gate
-  wire write_early_i = add_valid & (add_target == TARGET_EARLY_I);
-  wire write_early_q = add_valid & (add_target == TARGET_EARLY_Q);
-  wire write_late_i = add_valid & (add_target == TARGET_LATE_I);
-  wire write_late_q = add_valid & (add_target == TARGET_LATE_Q);
-  wire write_total_i = add_valid & (add_target == TARGET_TOTAL_I);
-  wire write_total_q = add_valid & (add_target == TARGET_TOTAL_Q);
-  wire write_power_early = add_valid & (add_target == TARGET_POWER_EARLY);
-  wire write_power_late = add_valid & (add_target == TARGET_POWER_LATE);
+  // a matched product's sums are written only once its match is known
+  wire write_all_i = add_valid & (add_target == TARGET_ALL_I);
+  wire write_all_q = add_valid & (add_target == TARGET_ALL_Q);
+  wire write_matched_i = add_valid & (add_target == TARGET_MATCHED_I) & matched_now;
+  wire write_matched_q = add_valid & (add_target == TARGET_MATCHED_Q) & matched;
+  wire write_window = add_valid & (add_target == TARGET_WINDOW);
 
-  wire clock_early_i;
-  wire clock_early_q;
-  wire clock_late_i;
-  wire clock_late_q;
-  wire clock_total_i;
-  wire clock_total_q;
-  wire clock_power_early;
-  wire clock_power_late;
+  wire clock_all_i;
+  wire clock_all_q;
+  wire clock_matched_i;
+  wire clock_matched_q;
+  wire clock_window;
 
-  evm_clock_gate u_gate_early_i (
+  evm_clock_gate u_gate_all_i (
     .clk         (clk),
-    .enable      (write_early_i | scale_shift | in_result),
+    .enable      (write_all_i | scale_step | clear_sums),
     .test_enable (scan_en),
-    .gated_clk   (clock_early_i)
+    .gated_clk   (clock_all_i)
   );
 
-  evm_clock_gate u_gate_early_q (
+  evm_clock_gate u_gate_all_q (
     .clk         (clk),
-    .enable      (write_early_q | scale_shift | in_result),
+    .enable      (write_all_q | scale_step | clear_sums),
     .test_enable (scan_en),
-    .gated_clk   (clock_early_q)
+    .gated_clk   (clock_all_q)
   );
 
-  evm_clock_gate u_gate_late_i (
+  evm_clock_gate u_gate_matched_i (
     .clk         (clk),
-    .enable      (write_late_i | scale_shift | in_result),
+    .enable      (write_matched_i | clear_sums),
     .test_enable (scan_en),
-    .gated_clk   (clock_late_i)
+    .gated_clk   (clock_matched_i)
   );
 
-  evm_clock_gate u_gate_late_q (
+  evm_clock_gate u_gate_matched_q (
     .clk         (clk),
-    .enable      (write_late_q | scale_shift | in_result),
+    .enable      (write_matched_q | clear_sums),
     .test_enable (scan_en),
-    .gated_clk   (clock_late_q)
+    .gated_clk   (clock_matched_q)
   );
 
-  evm_clock_gate u_gate_total_i (
+  evm_clock_gate u_gate_window (
     .clk         (clk),
-    .enable      (write_total_i | scale_shift),
+    .enable      (write_window | clear_sums),
     .test_enable (scan_en),
-    .gated_clk   (clock_total_i)
+    .gated_clk   (clock_window)
   );
 
-  evm_clock_gate u_gate_total_q (
-    .clk         (clk),
-    .enable      (write_total_q | scale_shift),
-    .test_enable (scan_en),
-    .gated_clk   (clock_total_q)
-  );
-
-  evm_clock_gate u_gate_power_early (
-    .clk         (clk),
-    .enable      (write_power_early | in_result),
-    .test_enable (scan_en),
-    .gated_clk   (clock_power_early)
-  );
-
-  evm_clock_gate u_gate_power_late (
-    .clk         (clk),
-    .enable      (write_power_late | in_result),
-    .test_enable (scan_en),
-    .gated_clk   (clock_power_late)
-  );
-
-  // the sums clear after each symbol's result
-  always @(posedge clock_early_i or negedge rst_n) begin
+  // the sums clear after each symbol's sequence
+  always @(posedge clock_all_i or negedge rst_n) begin
     if (!rst_n) begin
-      early_i <= 40'd0;
-    end else if (in_result) begin
-      early_i <= 40'd0;
-    end else if (scale_shift) begin
-      early_i <= {early_i[39], early_i[39:1]};
+      all_i <= 40'd0;
+    end else if (clear_sums) begin
+      all_i <= 40'd0;
+    end else if (scale_step) begin
+      all_i <= {all_i[39], all_i[39:1]};
     end else begin
-      early_i <= add_result;
+      all_i <= add_result[39:0];
     end
   end
 
-  always @(posedge clock_early_q or negedge rst_n) begin
+  always @(posedge clock_all_q or negedge rst_n) begin
     if (!rst_n) begin
-      early_q <= 40'd0;
-    end else if (in_result) begin
-      early_q <= 40'd0;
-    end else if (scale_shift) begin
-      early_q <= {early_q[39], early_q[39:1]};
+      all_q <= 40'd0;
+    end else if (clear_sums) begin
+      all_q <= 40'd0;
+    end else if (scale_step) begin
+      all_q <= {all_q[39], all_q[39:1]};
     end else begin
-      early_q <= add_result;
+      all_q <= add_result[39:0];
     end
   end
 
-  always @(posedge clock_late_i or negedge rst_n) begin
+  always @(posedge clock_matched_i or negedge rst_n) begin
     if (!rst_n) begin
-      late_i <= 40'd0;
-    end else if (in_result) begin
-      late_i <= 40'd0;
-    end else if (scale_shift) begin
-      late_i <= {late_i[39], late_i[39:1]};
+      matched_i <= 40'd0;
+    end else if (clear_sums) begin
+      matched_i <= 40'd0;
     end else begin
-      late_i <= add_result;
+      matched_i <= add_result[39:0];
     end
   end
 
-  always @(posedge clock_late_q or negedge rst_n) begin
+  always @(posedge clock_matched_q or negedge rst_n) begin
     if (!rst_n) begin
-      late_q <= 40'd0;
-    end else if (in_result) begin
-      late_q <= 40'd0;
-    end else if (scale_shift) begin
-      late_q <= {late_q[39], late_q[39:1]};
+      matched_q <= 40'd0;
+    end else if (clear_sums) begin
+      matched_q <= 40'd0;
     end else begin
-      late_q <= add_result;
+      matched_q <= add_result[39:0];
     end
   end
 
-  always @(posedge clock_power_early or negedge rst_n) begin
+  always @(posedge clock_window or negedge rst_n) begin
     if (!rst_n) begin
-      power_early_sum <= 40'd0;
-    end else if (in_result) begin
-      power_early_sum <= 40'd0;
+      window_power <= 41'd0;
+    end else if (clear_sums) begin
+      window_power <= 41'd0;
     end else begin
-      power_early_sum <= add_result;
+      window_power <= add_result;
     end
   end
 
-  always @(posedge clock_power_late or negedge rst_n) begin
-    if (!rst_n) begin
-      power_late_sum <= 40'd0;
-    end else if (in_result) begin
-      power_late_sum <= 40'd0;
-    end else begin
-      power_late_sum <= add_result;
-    end
-  end
+  wire sum_zero = (all_i == 40'd0) & (all_q == 40'd0);
 
-  always @(posedge clock_total_i) begin
-    if (scale_shift) begin
-      total_i <= {total_i[39], total_i[39:1]};
-    end else begin
-      total_i <= add_result;
-    end
-  end
-
-  always @(posedge clock_total_q) begin
-    if (scale_shift) begin
-      total_q <= {total_q[39], total_q[39:1]};
-    end else begin
-      total_q <= add_result;
-    end
-  end
-
-  // CORDIC, shared by the angle of the total and both magnitudes
-  reg [23:0] cordic_x;
-  reg [23:0] cordic_y;
-
-  always @* begin
-    case (cordic_source)
-      SOURCE_SUM: begin
-        cordic_x = total_i[23:0];
-        cordic_y = total_q[23:0];
-      end
-      SOURCE_EARLY: begin
-        cordic_x = early_i[23:0];
-        cordic_y = early_q[23:0];
-      end
-      default: begin
-        cordic_x = late_i[23:0];
-        cordic_y = late_q[23:0];
-      end
-    endcase
-  end
+  // CORDIC: angle of the sum, then the turn of that angle
+  reg         cordic_start;
+  reg         cordic_rotate;
+  wire        cordic_done;
+  wire [15:0] cordic_angle;
+  wire [15:0] cordic_cosine;
+  wire [15:0] cordic_sine;
 
   evm_cordic u_cordic (
     .clk       (clk),
     .rst_n     (rst_n),
     .start     (cordic_start),
-    .x_in      (cordic_x),
-    .y_in      (cordic_y),
+    .rotate    (cordic_rotate),
+    .x_in      (all_i[23:0]),
+    .y_in      (all_q[23:0]),
+    .angle_in  (cp_freq),
     .busy      (),
     .done      (cordic_done),
-    .magnitude (cordic_magnitude),
-    .angle     (cordic_angle)
+    .magnitude (),
+    .angle     (cordic_angle),
+    .cosine    (cordic_cosine),
+    .sine      (cordic_sine)
   );
 
-  // normalized correlation of each half: rho = min(65535, (m << (k + 16)) / P)
-  // with m the gain-corrected magnitude. Every step of the serial unit is an
-  // add into the trial register and then a select, so the adder stands alone.
-  reg [24:0] magnitude_early;
-  reg        ratio_half;
-  reg [2:0]  ratio_step;
-  reg        ratio_select;
-  reg [4:0]  ratio_count;
-  reg [41:0] ratio;
-  reg [42:0] trial;
-  reg [14:0] quotient;
-  reg [15:0] rho_early;
-  reg [15:0] rho_late;
-  reg [16:0] rho_difference;
-  reg [24:0] ratio_magnitude;
-  reg [39:0] ratio_power;
-  reg [14:0] gain_bits;
+  // next match class: 1 plus the steps q = 3, 7, 11 with 512 N >= q m P'
+  reg  [17:0] class_base;
+  reg  [21:0] class_bound;
+  reg  [1:0]  class_steps;
+  reg  [14:0] timing_limit;
+  reg  [14:0] decisive_limit;
 
-  wire        ratio_multiply = (ratio_step == STEP_MULTIPLY);
-  wire        ratio_compare = (ratio_step == STEP_COMPARE);
-  wire        trial_negative = trial[42];
-  wire        power_zero = (ratio_power == 40'd0);
-  wire [42:0] trial_a = ratio_compare ? {1'b0, ratio} : {ratio, 1'b0};
-  wire [42:0] trial_b = ratio_multiply ? (gain_bits[14] ? {18'd0, ratio_magnitude} : 43'd0)
-                                       : ~{3'd0, ratio_power};
-  wire [42:0] trial_sum;
+  wire [21:0] class_addend = (step == 3'd0) ? {3'd0, class_base, 1'b0} : {2'd0, class_base, 2'd0};
+  wire [21:0] class_next = ((step == 3'd0) ? {4'd0, class_base} : class_bound) + class_addend;
+  wire        noise_above = ({noise_sum, 9'd0} >= {2'd0, class_bound});
 
-  evm_prefix_adder #(.WIDTH(43)) u_ratio_adder (
-    .a        (trial_a),
-    .b        (trial_b),
-    .carry_in (~ratio_multiply),
-    .sum      (trial_sum)
-  );
+  // timing error from the run, and whether it stands alone
+  wire        run_weak = (best_sum == 15'd0) | (best_sum < timing_limit);
+  wire signed [16:0] run_margin = {2'd0, best_sum} - {total_score[15], total_score};
+  wire        run_decisive = (timing_magnitude >= 8'd2) & (run_margin >= $signed({2'd0, decisive_limit}));
+  wire [7:0]  timing_samples = run_weak ? 8'd0 : timing_raw;
 
-  // operands of the half being normalized, held so that no multiplexer sits before the adder
-  always @(posedge clk) begin
-    if (state == STATE_EARLY & cordic_done) begin
-      magnitude_early <= cordic_magnitude;
-    end
-    if (state == STATE_RATIO & ratio_step == STEP_START) begin
-      ratio_magnitude <= ratio_half ? cordic_magnitude : magnitude_early;
-      ratio_power <= ratio_half ? power_late_sum : power_early_sum;
-      gain_bits <= GAIN_INVERSE;
-    end else if (ratio_multiply & ratio_select) begin
-      gain_bits <= {gain_bits[13:0], 1'b0};
-    end
-    trial <= trial_sum;
-  end
+  // results are kept for the next symbol only while the grid runs on. A grid
+  // start restores the first symbol's settings once the products of the last
+  // grid's final symbol have been scored, since a start can follow a stop closely.
+  reg         handed;
+  reg         keep_result;
+  reg         grid_was_running;
+  reg         restart_pending;
+  wire        quiet = (state == STATE_IDLE) & ~end_pending & ~product_waiting & (read_pending == 5'd0)
+                    & (stage == 12'd0) & (flush_stage == 13'd0);
 
-  // L (rho_L - rho_E) >> 12 with L = 80 (64 + 16) or 72 (64 + 8)
-  wire [23:0] rho_scaled = {{7{rho_difference[16]}}, rho_difference} << 6;
-  wire [23:0] rho_tail = cp_long ? {{7{rho_difference[16]}}, rho_difference} << 4
-                                 : {{7{rho_difference[16]}}, rho_difference} << 3;
-  wire [23:0] rho_product = rho_scaled + rho_tail;
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ratio_half <= 1'b0;
-      ratio_step <= STEP_START;
-      ratio_select <= 1'b0;
-      ratio_count <= 5'd0;
-      ratio <= 42'd0;
-      quotient <= 15'd0;
-      rho_early <= 16'd0;
-      rho_late <= 16'd0;
-      rho_difference <= 17'd0;
-    end else if (state == STATE_LATE & cordic_done) begin
-      ratio_half <= 1'b0;
-      ratio_step <= STEP_START;
-    end else if (state == STATE_RATIO) begin
-      case (ratio_step)
-        STEP_START: begin
-          ratio <= 42'd0;
-          ratio_count <= 5'd14;
-          ratio_select <= 1'b0;
-          ratio_step <= STEP_MULTIPLY;
-        end
-        STEP_MULTIPLY: begin
-          ratio_select <= ~ratio_select;
-          if (ratio_select) begin
-            ratio <= trial[41:0];
-            ratio_count <= ratio_count - 5'd1;
-            if (ratio_count == 5'd0) begin
-              ratio_step <= STEP_SCALE;
-            end
-          end
-        end
-        STEP_SCALE: begin
-          ratio <= {15'd0, ratio[41:15]};
-          ratio_count <= scale_count;
-          ratio_step <= STEP_SHIFT;
-        end
-        STEP_SHIFT: begin
-          if (ratio_count == 5'd0) begin
-            ratio_select <= 1'b0;
-            ratio_step <= STEP_COMPARE;
-          end else begin
-            ratio <= {ratio[40:0], 1'b0};
-            ratio_count <= ratio_count - 5'd1;
-          end
-        end
-        STEP_COMPARE: begin
-          ratio_select <= ~ratio_select;
-          if (ratio_select) begin
-            quotient <= 15'd0;
-            ratio_count <= 5'd15;
-            if (power_zero | ~trial_negative) begin
-              if (ratio_half) begin
-                rho_late <= power_zero ? 16'd0 : 16'hffff;
-              end else begin
-                rho_early <= power_zero ? 16'd0 : 16'hffff;
-              end
-              ratio_half <= 1'b1;
-              ratio_step <= STEP_START;
-            end else begin
-              ratio_step <= STEP_DIVIDE;
-            end
-          end
-        end
-        default: begin
-          ratio_select <= ~ratio_select;
-          if (ratio_select) begin
-            ratio <= trial_negative ? {ratio[40:0], 1'b0} : trial[41:0];
-            quotient <= {quotient[13:0], ~trial_negative};
-            ratio_count <= ratio_count - 5'd1;
-            if (ratio_count == 5'd0) begin
-              if (ratio_half) begin
-                rho_late <= {quotient[14:0], ~trial_negative};
-              end else begin
-                rho_early <= {quotient[14:0], ~trial_negative};
-              end
-              ratio_half <= 1'b1;
-              ratio_step <= STEP_START;
-            end
-          end
-        end
-      endcase
-    end else if (state == STATE_TIMING) begin
-      rho_difference <= {1'b0, rho_late} - {1'b0, rho_early};
-    end
-  end
-
-  wire ratio_finished = (state == STATE_RATIO) & ratio_half & ratio_select
-                      & (((ratio_step == STEP_COMPARE) & (power_zero | ~trial_negative))
-                         | ((ratio_step == STEP_DIVIDE) & (ratio_count == 5'd0)));
-
-  // sequence
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
+      step <= 3'd0;
       end_pending <= 1'b0;
       handed <= 1'b0;
       cp_long <= 1'b0;
+      keep_result <= 1'b0;
+      grid_was_running <= 1'b0;
+      restart_pending <= 1'b0;
+      use_matched <= 1'b0;
+      timing_raw <= 8'd0;
+      timing_limit <= 15'd0;
+      decisive_limit <= 15'd0;
+      class_base <= 18'd0;
+      class_bound <= 22'd0;
+      class_steps <= 2'd0;
+      clear_sums <= 1'b0;
       cordic_start <= 1'b0;
-      cordic_source <= SOURCE_SUM;
-      angle_total <= 16'd0;
-      scale_count <= 5'd0;
+      cordic_rotate <= 1'b0;
       cp_valid <= 1'b0;
       cp_timing <= 16'd0;
       cp_freq <= 16'd0;
+      cp_decisive <= 1'b0;
+      match_class <= CLASS_START;
+      rotation_c <= ROTATION_UNITY;
+      rotation_s <= 16'd0;
     end else begin
       cordic_start <= 1'b0;
       cp_valid <= 1'b0;
+      clear_sums <= 1'b0;
 
       case (state)
         STATE_IDLE: begin
-          if (end_pending & ~engine_busy) begin
-            end_pending <= 1'b0;
-            state <= STATE_SUM_I;
+          if (flush_stage[12]) begin
+            state <= STATE_MEASURE;
+            step <= 3'd0;
+            use_matched <= (matched_count >= {2'd0, quarter_cp});
+            timing_raw <= {1'b0, best_start} + {1'b0, best_end} - {1'b0, product_index};
           end
         end
-        STATE_SUM_I: begin
-          scale_count <= 5'd0;
-          state <= STATE_SUM_Q;
+        STATE_MEASURE: begin
+          step <= step + 3'd1;
+          if (step == 3'd3) begin
+            timing_limit <= product[14:0];
+            class_base <= square[17:0];
+          end
+          if (step == 3'd4) begin
+            decisive_limit <= product[14:0];
+            step <= 3'd0;
+            state <= STATE_CLASS;
+          end
         end
-        STATE_SUM_Q: begin
-          state <= STATE_SUM_WAIT;
-        end
-        STATE_SUM_WAIT: begin
-          state <= STATE_SCALE;
+        STATE_CLASS: begin
+          step <= step + 3'd1;
+          class_bound <= class_next;
+          if (step == 3'd0) begin
+            class_steps <= 2'd0;
+          end else if (noise_above) begin
+            class_steps <= class_steps + 2'd1;
+          end
+          if (step == 3'd3) begin
+            state <= STATE_SCALE;
+          end
         end
         STATE_SCALE: begin
           if (all_fit) begin
-            cordic_start <= 1'b1;
-            cordic_source <= SOURCE_SUM;
-            state <= STATE_ANGLE;
-          end else begin
-            scale_count <= scale_count + 5'd1;
+            if (sum_zero) begin
+              cp_freq <= 16'd0;
+              state <= STATE_RESULT;
+            end else begin
+              cordic_start <= 1'b1;
+              cordic_rotate <= 1'b0;
+              state <= STATE_ANGLE;
+            end
           end
         end
         STATE_ANGLE: begin
           if (cordic_done) begin
-            angle_total <= cordic_angle;
-            cordic_start <= 1'b1;
-            cordic_source <= SOURCE_EARLY;
-            state <= STATE_EARLY;
+            cp_freq <= cordic_angle;
+            state <= STATE_RESULT;
           end
         end
-        STATE_EARLY: begin
-          if (cordic_done) begin
-            cordic_start <= 1'b1;
-            cordic_source <= SOURCE_LATE;
-            state <= STATE_LATE;
-          end
-        end
-        STATE_LATE: begin
-          if (cordic_done) begin
-            state <= STATE_RATIO;
-          end
-        end
-        STATE_RATIO: begin
-          if (ratio_finished) begin
-            state <= STATE_TIMING;
-          end
-        end
-        STATE_TIMING: begin
-          state <= STATE_RESULT;
+        STATE_RESULT: begin
+          cp_valid <= handed;
+          cp_timing <= {{4{timing_samples[7]}}, timing_samples, 4'd0};
+          cp_decisive <= run_decisive & ~run_weak;
+          cordic_start <= 1'b1;
+          cordic_rotate <= 1'b1;
+          state <= STATE_TURN;
         end
         default: begin
-          if (handed) begin
-            cp_valid <= 1'b1;
-            cp_freq <= angle_total;
-            cp_timing <= {{4{rho_product[23]}}, rho_product[23:12]};
+          if (cordic_done) begin
+            if (keep_result) begin
+              rotation_c <= cordic_cosine;
+              rotation_s <= cordic_sine;
+              match_class <= (matched_count == 7'd0) ? CLASS_TOP : {1'b0, class_steps} + 3'd1;
+            end
+            clear_sums <= 1'b1;
+            state <= STATE_IDLE;
           end
-          state <= STATE_IDLE;
         end
       endcase
 
@@ -728,6 +779,27 @@ module evm_cp_sync (
         end_pending <= 1'b1;
         handed <= corr_handed;
         cp_long <= corr_long;
+      end else if (product_start) begin
+        end_pending <= 1'b0;
+      end
+
+      if (corr_end) begin
+        keep_result <= grid_running;
+      end else if (~grid_running) begin
+        keep_result <= 1'b0;
+      end
+
+      grid_was_running <= grid_running;
+      if (grid_running & ~grid_was_running) begin
+        restart_pending <= 1'b1;
+      end else if (quiet) begin
+        restart_pending <= 1'b0;
+      end
+
+      if (restart_pending & quiet) begin
+        match_class <= CLASS_START;
+        rotation_c <= ROTATION_UNITY;
+        rotation_s <= 16'd0;
       end
     end
   end

@@ -30,6 +30,7 @@ module evm_frontend (
   input  wire        dump_busy,
   input  wire        cp_valid,
   input  wire [15:0] cp_timing,
+  input  wire        cp_decisive,
   input  wire        meas_recorded,
 
   // capture writes
@@ -41,10 +42,10 @@ module evm_frontend (
 
   // CP correlation
   output wire        corr_request,
+  output wire        corr_window,
   output wire [1:0]  corr_bank,
   output wire [7:0]  corr_addr,
   output wire        corr_valid,
-  output wire        corr_late,
   output wire [31:0] corr_sample,
   output wire        corr_end,
   output wire        corr_handed,
@@ -155,6 +156,7 @@ module evm_frontend (
     .dump_busy        (dump_busy),
     .cp_valid         (cp_valid),
     .cp_timing        (cp_timing),
+    .cp_decisive      (cp_decisive),
     .meas_recorded    (meas_recorded),
     .nco_advance      (nco_advance),
     .nco_clear        (nco_clear),
@@ -165,10 +167,10 @@ module evm_frontend (
     .cap_data         (cap_data),
     .capture_sel      (capture_sel),
     .corr_request     (corr_request),
+    .corr_window      (corr_window),
     .corr_bank        (corr_bank),
     .corr_addr        (corr_addr),
     .corr_valid       (corr_valid),
-    .corr_late        (corr_late),
     .corr_end         (corr_end),
     .corr_handed      (corr_handed),
     .corr_long        (corr_long),

@@ -137,10 +137,10 @@ module ogallala_evm #(
   wire [31:0] cap_data;
   wire        capture_sel;
   wire        corr_request;
+  wire        corr_window;
   wire [1:0]  corr_bank;
   wire [7:0]  corr_addr;
   wire        corr_valid;
-  wire        corr_late;
   wire [31:0] corr_sample;
   wire        corr_end;
   wire        corr_handed;
@@ -169,6 +169,7 @@ module ogallala_evm #(
   wire        cp_valid;
   wire [15:0] cp_timing;
   wire [15:0] cp_freq;
+  wire        cp_decisive;
   wire        fft_busy;
   wire        backend_busy;
   wire        xform_busy = fft_busy | backend_busy;
@@ -198,6 +199,7 @@ module ogallala_evm #(
     .dump_busy        (dump_busy),
     .cp_valid         (cp_valid),
     .cp_timing        (cp_timing),
+    .cp_decisive      (cp_decisive),
     .meas_recorded    (meas_recorded),
     .cap_we           (cap_we),
     .cap_bank         (cap_bank),
@@ -205,10 +207,10 @@ module ogallala_evm #(
     .cap_data         (cap_data),
     .capture_sel      (capture_sel),
     .corr_request     (corr_request),
+    .corr_window      (corr_window),
     .corr_bank        (corr_bank),
     .corr_addr        (corr_addr),
     .corr_valid       (corr_valid),
-    .corr_late        (corr_late),
     .corr_sample      (corr_sample),
     .corr_end         (corr_end),
     .corr_handed      (corr_handed),
@@ -252,21 +254,23 @@ module ogallala_evm #(
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .corr_request (corr_request),
+    .corr_window  (corr_window),
     .corr_bank    (corr_bank),
     .corr_addr    (corr_addr),
     .corr_valid   (corr_valid),
-    .corr_late    (corr_late),
     .corr_sample  (corr_sample),
     .corr_end     (corr_end),
     .corr_handed  (corr_handed),
     .corr_long    (corr_long),
+    .grid_running (grid_running),
     .cp_re        (cp_re),
     .cp_bank      (cp_bank),
     .cp_addr      (cp_addr),
     .cp_rdata     (cp_rdata),
     .cp_valid     (cp_valid),
     .cp_timing    (cp_timing),
-    .cp_freq      (cp_freq)
+    .cp_freq      (cp_freq),
+    .cp_decisive  (cp_decisive)
   );
 
   // symbol buffer

@@ -10,10 +10,11 @@ import numpy as np
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
 sys.path.insert(0, ROOT)
 
-from model import fft, frontend  # noqa: E402
+from model import fft, frontend, signal  # noqa: E402
 from model.registers import Config, SymbolRow  # noqa: E402
 
 CYCLES_PER_SAMPLE = 5
+MASK40 = (1 << 40) - 1
 
 
 def symbol_table(reference_symbols=(0, 4)):
@@ -108,20 +109,23 @@ def run_case(directory, i, q, frames, events):
         for word in writes:
             f.write(f"{word:011x}\n")
 
-    # per symbol: descriptor, M0, CP sums and results
+    # per symbol: descriptor, M0, CP results, then the synchronizer's state at the symbol end
     with open(os.path.join(directory, "symbols.txt"), "w") as f:
         for symbol in captured:
             d = symbol.descriptor
-            early, late, _, powers = frontend.cp_sums(symbol.samples_i, symbol.samples_q, d.length, d.first)
-            assert (early, late) == (symbol.early, symbol.late)
+            tracker = symbol.tracker
+            cp = symbol.cp
             fields = [d.slot, d.symbol, d.number, int(d.cp_long), d.window, d.move & 0x3F, d.delta,
                       int(d.grid_first), d.type, d.mod, d.comb_offset, d.comb_code, d.ref_start, d.cell_id,
                       d.rb_mask, int(d.nr_mode), int(d.meas), int(d.meas_first), int(d.meas_last),
                       d.meas_index, symbol.buffer, symbol.peak,
-                      symbol.early[0] & (2**40 - 1), symbol.early[1] & (2**40 - 1),
-                      symbol.late[0] & (2**40 - 1), symbol.late[1] & (2**40 - 1),
-                      symbol.cp.tau & 0xFFFF, symbol.cp.frequency & 0xFFFF,
-                      powers[0], powers[1]]
+                      cp.tau & 0xFFFF, cp.frequency & 0xFFFF, int(cp.decisive),
+                      tracker.start - tracker.first, tracker.end - tracker.first, tracker.matched_count,
+                      tracker.best, tracker.total & 0xFFFF, tracker.noise, tracker.match_class,
+                      tracker.threshold, tracker.shift + 10, tracker.mean,
+                      tracker.product_sum[0] & MASK40, tracker.product_sum[1] & MASK40,
+                      tracker.matched_sum[0] & MASK40, tracker.matched_sum[1] & MASK40, tracker.power,
+                      tracker.rotation[0] & 0xFFFF, tracker.rotation[1] & 0xFFFF]
             f.write(" ".join(f"{value:x}" for value in fields) + "\n")
 
     # buffer image at each hand-off, in location order
@@ -135,9 +139,24 @@ def run_case(directory, i, q, frames, events):
         f.write(f"{len(i)} {len(events)} {len(writes)} {len(captured)}\n")
 
     moves = [symbol.descriptor.move for symbol in captured]
-    taus = [symbol.cp.tau for symbol in captured]
+    taus = [symbol.cp.tau // 16 for symbol in captured]
+    decisive = sum(symbol.cp.decisive for symbol in captured)
     print(f"{os.path.basename(directory)}: {len(i)} samples, {len(captured)} symbols, "
-          f"{len(writes)} writes, moves {moves}, tau {taus}")
+          f"{len(writes)} writes, moves {moves}, tau {taus}, {decisive} decisive")
+
+
+def carrier_case(out, name, timing, evm, frequency=0.0, removed=0.0, symbols=20, seed=1, **fields):
+    # an LTE-like carrier (QPSK to 256-QAM, reference symbols 0 and 4) `timing` samples late against
+    # the grid with noise for the given EVM, turned by `frequency` of which the NCO removes `removed`
+    config = signal.lte_config(mod=seed % 4, track=True, nco_step=frontend.nco_step(removed), **fields)
+    options = signal.Options(symbols=symbols, lead=40, tail=200, evm=evm, frequency=frequency, timing=timing,
+                             seed=seed)
+    stimulus = signal.generate(config, options)
+    i = stimulus.samples[:, 0]
+    q = stimulus.samples[:, 1]
+    frames = set(int(index) for index in np.flatnonzero(stimulus.samples[:, 2]))
+    run_case(os.path.join(out, name), i, q, frames, [(0, config, False)])
+    return name
 
 
 def base_config(**fields):
@@ -230,6 +249,16 @@ def main():
               (starts[6] - 100, base_config(window=4), False)]
     run_case(os.path.join(arguments.out, "m0_tail"), i, q, {lead}, events)
     names.append("m0_tail")
+
+    # LTE-like carriers: aligned, late and early, residual offsets, 0.5% to 5% EVM
+    names.append(carrier_case(arguments.out, "aligned_evm5", 0, 0.05, symbols=22, seed=3))
+    names.append(carrier_case(arguments.out, "late3_evm2", 3, 0.02, seed=4))
+    names.append(carrier_case(arguments.out, "early6_evm05", -6, 0.005, seed=5, window=4))
+    names.append(carrier_case(arguments.out, "late12_evm5", 12, 0.05, seed=6))
+    names.append(carrier_case(arguments.out, "late1_offset300", 1, 0.02, frequency=5300.0, removed=5000.0,
+                              seed=7))
+    names.append(carrier_case(arguments.out, "early2_offset1k", -2, 0.02, frequency=1000.0, seed=8,
+                              window=12))
 
     with open(os.path.join(arguments.out, "cases.txt"), "w") as f:
         f.write("\n".join(names) + "\n")

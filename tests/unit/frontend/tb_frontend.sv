@@ -7,6 +7,7 @@ module tb_frontend;
   localparam MAX_WRITES = 40000;
   localparam MAX_SYMBOLS = 64;
   localparam MAX_EVENTS = 16;
+  localparam FIELDS = 42;
 
   reg clk = 1'b0;
   reg rst_n = 1'b0;
@@ -50,7 +51,7 @@ module tb_frontend;
   wire [1:0]  corr_bank;
   wire [7:0]  corr_addr;
   wire        corr_valid;
-  wire        corr_late;
+  wire        corr_window;
   wire [31:0] corr_sample;
   wire        corr_end;
   wire        corr_handed;
@@ -87,6 +88,7 @@ module tb_frontend;
   wire [31:0] cp_rdata;
   wire        cp_valid;
   wire [15:0] cp_timing;
+  wire        cp_decisive;
   wire [15:0] cp_freq;
 
   evm_frontend u_frontend (
@@ -114,6 +116,7 @@ module tb_frontend;
     .dump_busy        (dump_busy),
     .cp_valid         (cp_valid),
     .cp_timing        (cp_timing),
+    .cp_decisive      (cp_decisive),
     .meas_recorded    (meas_recorded),
     .cap_we           (cap_we),
     .cap_bank         (cap_bank),
@@ -121,10 +124,10 @@ module tb_frontend;
     .cap_data         (cap_data),
     .capture_sel      (capture_sel),
     .corr_request     (corr_request),
+    .corr_window      (corr_window),
     .corr_bank        (corr_bank),
     .corr_addr        (corr_addr),
     .corr_valid       (corr_valid),
-    .corr_late        (corr_late),
     .corr_sample      (corr_sample),
     .corr_end         (corr_end),
     .corr_handed      (corr_handed),
@@ -162,21 +165,23 @@ module tb_frontend;
     .rst_n        (rst_n),
     .scan_en      (1'b0),
     .corr_request (corr_request),
+    .corr_window  (corr_window),
     .corr_bank    (corr_bank),
     .corr_addr    (corr_addr),
     .corr_valid   (corr_valid),
-    .corr_late    (corr_late),
     .corr_sample  (corr_sample),
     .corr_end     (corr_end),
     .corr_handed  (corr_handed),
     .corr_long    (corr_long),
+    .grid_running (grid_running),
     .cp_re        (cp_re),
     .cp_bank      (cp_bank),
     .cp_addr      (cp_addr),
     .cp_rdata     (cp_rdata),
     .cp_valid     (cp_valid),
     .cp_timing    (cp_timing),
-    .cp_freq      (cp_freq)
+    .cp_freq      (cp_freq),
+    .cp_decisive  (cp_decisive)
   );
 
   evm_symbol_buffer u_symbol_buffer (
@@ -213,7 +218,7 @@ module tb_frontend;
   reg [31:0]  event_index [0:MAX_EVENTS-1];
   reg [31:0]  event_words [0:MAX_EVENTS-1][0:11];
   reg [97:0]  event_symtab [0:MAX_EVENTS-1];
-  reg [63:0]  expected [0:MAX_SYMBOLS-1][0:29];
+  reg [63:0]  expected [0:MAX_SYMBOLS-1][0:FIELDS-1];
   reg [1:0]   status [0:MAX_SAMPLES-1];
   integer     sample_count;
   integer     event_count;
@@ -248,7 +253,7 @@ module tb_frontend;
       $fclose(file);
       file = $fopen({case_dir, "/symbols.txt"}, "r");
       for (k = 0; k < symbol_count; k = k + 1) begin
-        for (j = 0; j < 30; j = j + 1) begin
+        for (j = 0; j < FIELDS; j = j + 1) begin
           fields = $fscanf(file, "%h", value);
           expected[k][j] = value;
         end
@@ -256,10 +261,6 @@ module tb_frontend;
       $fclose(file);
     end
   endtask
-
-  function automatic [63:0] sign40(input [63:0] value);
-    sign40 = {{24{value[39]}}, value[39:0]};
-  endfunction
 
   // configuration taken by the core between two samples
   task automatic apply_event(input integer k);
@@ -433,24 +434,36 @@ module tb_frontend;
     end
   end
 
-  // CP sums when the finishing sequence starts, then the results
+  // synchronizer state when the symbol-end sequence starts, then the results
   integer sums_seen = 0;
   integer results_seen = 0;
 
   always @(posedge clk) begin
-    if (rst_n && u_cp_sync.state == 4'd1 && sums_seen < symbol_count) begin
-      check_field(sums_seen, 22, sign40(u_cp_sync.early_i), "early I");
-      check_field(sums_seen, 23, sign40(u_cp_sync.early_q), "early Q");
-      check_field(sums_seen, 24, sign40(u_cp_sync.late_i), "late I");
-      check_field(sums_seen, 25, sign40(u_cp_sync.late_q), "late Q");
-      check_field(sums_seen, 28, u_cp_sync.power_early_sum, "early power");
-      check_field(sums_seen, 29, u_cp_sync.power_late_sum, "late power");
+    if (rst_n && u_cp_sync.flush_stage[12] && sums_seen < symbol_count) begin
+      check_field(sums_seen, 25, u_cp_sync.best_start, "run start");
+      check_field(sums_seen, 26, u_cp_sync.best_end, "run end");
+      check_field(sums_seen, 27, u_cp_sync.matched_count, "matched count");
+      check_field(sums_seen, 28, u_cp_sync.best_sum, "best score");
+      check_field(sums_seen, 29, u_cp_sync.total_score[15:0], "total score");
+      check_field(sums_seen, 30, u_cp_sync.noise_sum, "noise sum");
+      check_field(sums_seen, 31, u_cp_sync.match_class, "match class");
+      check_field(sums_seen, 32, u_cp_sync.threshold, "threshold");
+      check_field(sums_seen, 33, u_cp_sync.scale_shift, "shift");
+      check_field(sums_seen, 34, u_cp_sync.mean, "mean power");
+      check_field(sums_seen, 35, u_cp_sync.all_i, "S_A I");
+      check_field(sums_seen, 36, u_cp_sync.all_q, "S_A Q");
+      check_field(sums_seen, 37, u_cp_sync.matched_i, "S_M I");
+      check_field(sums_seen, 38, u_cp_sync.matched_q, "S_M Q");
+      check_field(sums_seen, 39, u_cp_sync.window_power, "W");
+      check_field(sums_seen, 40, u_cp_sync.rotation_c, "C_f");
+      check_field(sums_seen, 41, u_cp_sync.rotation_s, "S_f");
       sums_seen = sums_seen + 1;
     end
     if (rst_n && cp_valid) begin
       if (results_seen < symbol_count) begin
-        check_field(results_seen, 26, cp_timing, "tau");
-        check_field(results_seen, 27, cp_freq, "frequency");
+        check_field(results_seen, 22, cp_timing, "tau");
+        check_field(results_seen, 23, cp_freq, "frequency");
+        check_field(results_seen, 24, cp_decisive, "decisive");
       end
       results_seen = results_seen + 1;
     end
@@ -482,12 +495,6 @@ module tb_frontend;
       $finish;
     end
     load_case();
-    for (index = 0; index < symbol_count; index = index + 1) begin
-      expected[index][22] = sign40(expected[index][22]);
-      expected[index][23] = sign40(expected[index][23]);
-      expected[index][24] = sign40(expected[index][24]);
-      expected[index][25] = sign40(expected[index][25]);
-    end
 
     repeat (3) @(posedge clk);
     @(negedge clk);

@@ -26,7 +26,7 @@ module tb_latency;
   wire [1:0]  corr_bank;
   wire [7:0]  corr_addr;
   wire        corr_valid;
-  wire        corr_late;
+  wire        corr_window;
   wire [31:0] corr_sample;
   wire        corr_end;
   wire        corr_handed;
@@ -37,6 +37,8 @@ module tb_latency;
   wire [31:0] cp_rdata;
   wire        cp_valid;
   wire [15:0] cp_timing;
+  wire        cp_decisive;
+  wire        grid_running;
 
   evm_frontend u_frontend (
     .clk              (clk),
@@ -63,6 +65,7 @@ module tb_latency;
     .dump_busy        (1'b0),
     .cp_valid         (cp_valid),
     .cp_timing        (cp_timing),
+    .cp_decisive      (cp_decisive),
     .meas_recorded    (1'b0),
     .cap_we           (cap_we),
     .cap_bank         (cap_bank),
@@ -70,10 +73,10 @@ module tb_latency;
     .cap_data         (cap_data),
     .capture_sel      (capture_sel),
     .corr_request     (corr_request),
+    .corr_window      (corr_window),
     .corr_bank        (corr_bank),
     .corr_addr        (corr_addr),
     .corr_valid       (corr_valid),
-    .corr_late        (corr_late),
     .corr_sample      (corr_sample),
     .corr_end         (corr_end),
     .corr_handed      (corr_handed),
@@ -100,7 +103,7 @@ module tb_latency;
     .desc_meas_first  (),
     .desc_meas_last   (),
     .desc_meas_index  (),
-    .grid_running     (),
+    .grid_running     (grid_running),
     .overrun          (),
     .meas_armed       (),
     .meas_running     ()
@@ -111,21 +114,23 @@ module tb_latency;
     .rst_n        (rst_n),
     .scan_en      (1'b0),
     .corr_request (corr_request),
+    .corr_window  (corr_window),
     .corr_bank    (corr_bank),
     .corr_addr    (corr_addr),
     .corr_valid   (corr_valid),
-    .corr_late    (corr_late),
     .corr_sample  (corr_sample),
     .corr_end     (corr_end),
     .corr_handed  (corr_handed),
     .corr_long    (corr_long),
+    .grid_running (grid_running),
     .cp_re        (cp_re),
     .cp_bank      (cp_bank),
     .cp_addr      (cp_addr),
     .cp_rdata     (cp_rdata),
     .cp_valid     (cp_valid),
     .cp_timing    (cp_timing),
-    .cp_freq      ()
+    .cp_freq      (),
+    .cp_decisive  (cp_decisive)
   );
 
   evm_symbol_buffer u_symbol_buffer (
