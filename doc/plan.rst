@@ -1545,11 +1545,11 @@ Clock tree
 ----------
 
 ``clk`` enters on the west edge beside the samples, at y = 1,525 um, and
-reaches 13,862 flip-flops, the 20 SRAM clock pins and 22 clock gates. Ten
+reaches 13,862 flip-flops, the 20 SRAM clock pins and 19 clock gates. Ten
 gates sit one per SRAM, with the macro's ``clk0`` and ``clk1`` pins behind
-them. The other twelve gate the accumulator registers, eight in the CP
-synchronizer, three in the ACLR unit and one on the symbol's error and
-reference power sums. ``pclk`` enters on the south edge and reaches the 550
+them. The other nine gate the accumulator registers, five in the CP
+synchronizer (S_A, S_M and W), three in the ACLR unit and one on the symbol's
+error and reference power sums. ``pclk`` enters on the south edge and reaches the 550
 flops of the APB slave and its register copies in the south band.
 
 The registers fill the middle band between the two macro rows, about 3.0 by

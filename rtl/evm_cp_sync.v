@@ -40,7 +40,6 @@ module evm_cp_sync (
 
   localparam STATE_IDLE = 3'd0;
   localparam STATE_MEASURE = 3'd1;
-  localparam STATE_CLASS = 3'd2;
   localparam STATE_SCALE = 3'd3;
   localparam STATE_ANGLE = 3'd4;
   localparam STATE_RESULT = 3'd5;
@@ -132,7 +131,7 @@ module evm_cp_sync (
 
   // finishing sequence state, used by the shared units below
   reg  [2:0]  state;
-  reg  [2:0]  step;
+  reg  [3:0]  step;
   wire        in_measure = (state == STATE_MEASURE);
 
   // multiplier operands: xI yI, xQ yQ, xQ yI, xI yQ, then u C_f of the previous product
@@ -162,16 +161,17 @@ module evm_cp_sync (
       multiplier_b <= rotation_c;
       square_a <= turn_v;
       square_b <= rotation_s;
-    end else if (in_measure & (step == 3'd0)) begin
-      multiplier_a <= {11'd0, quarter_cp};
-      multiplier_b <= {8'd0, threshold};
-      square_a <= {9'd0, matched_count};
-      square_b <= {5'd0, mean};
-    end else if (in_measure & (step == 3'd1)) begin
-      multiplier_a <= {8'd0, timing_magnitude};
-      multiplier_b <= {8'd0, threshold};
-      square_a <= copy_i;
-      square_b <= copy_i;
+    end else if (in_measure & (step < 4'd8)) begin
+      case (step)
+        4'd0: multiplier_a <= {11'd0, quarter_cp};
+        4'd1: multiplier_a <= {8'd0, timing_magnitude};
+        4'd2: multiplier_a <= 16'd3;
+        4'd3: multiplier_a <= 16'd7;
+        default: multiplier_a <= 16'd11;
+      endcase
+      multiplier_b <= (step < 4'd2) ? {8'd0, threshold} : {9'd0, matched_count};
+      square_a <= {5'd0, mean};
+      square_b <= {6'd0, product[9:0]};
     end else begin
       multiplier_a <= (stage[1] | stage[2]) ? copy_q : copy_i;
       multiplier_b <= (stage[1] | stage[3]) ? stored_q : stored_i;
@@ -467,8 +467,8 @@ module evm_cp_sync (
   wire add_matched_i = stage[8] & rotate_stage[8];
   wire add_matched_q = stage[9] & rotate_stage[9];
   wire add_window = stage[5] & window_stage[5];
-  wire copy_i_now = in_measure & (step == 3'd0) & use_matched;
-  wire copy_q_now = in_measure & (step == 3'd1) & use_matched;
+  wire copy_i_now = in_measure & (step == 4'd0) & use_matched;
+  wire copy_q_now = in_measure & (step == 4'd1) & use_matched;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -644,16 +644,13 @@ module evm_cp_sync (
     .sine      (cordic_sine)
   );
 
-  // next match class: 1 plus the steps q = 3, 7, 11 with 512 N >= q m P'
-  reg  [17:0] class_base;
-  reg  [21:0] class_bound;
+  // next match class: 1 plus the steps q = 3, 7, 11 with 512 N >= q m P',
+  // with q m and then q m P' from the two multipliers
   reg  [1:0]  class_steps;
   reg  [14:0] timing_limit;
   reg  [14:0] decisive_limit;
 
-  wire [21:0] class_addend = (step == 3'd0) ? {3'd0, class_base, 1'b0} : {2'd0, class_base, 2'd0};
-  wire [21:0] class_next = ((step == 3'd0) ? {4'd0, class_base} : class_bound) + class_addend;
-  wire        noise_above = ({noise_sum, 9'd0} >= {2'd0, class_bound});
+  wire        noise_above = ({noise_sum, 9'd0} >= {3'd0, square[20:0]});
 
   // timing error from the run, and whether it stands alone
   wire        run_weak = (best_sum == 15'd0) | (best_sum < timing_limit);
@@ -674,7 +671,7 @@ module evm_cp_sync (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
-      step <= 3'd0;
+      step <= 4'd0;
       end_pending <= 1'b0;
       handed <= 1'b0;
       cp_long <= 1'b0;
@@ -685,8 +682,6 @@ module evm_cp_sync (
       timing_raw <= 8'd0;
       timing_limit <= 15'd0;
       decisive_limit <= 15'd0;
-      class_base <= 18'd0;
-      class_bound <= 22'd0;
       class_steps <= 2'd0;
       clear_sums <= 1'b0;
       cordic_start <= 1'b0;
@@ -707,32 +702,26 @@ module evm_cp_sync (
         STATE_IDLE: begin
           if (flush_stage[12]) begin
             state <= STATE_MEASURE;
-            step <= 3'd0;
+            step <= 4'd0;
             use_matched <= (matched_count >= {2'd0, quarter_cp});
             timing_raw <= {1'b0, best_start} + {1'b0, best_end} - {1'b0, product_index};
           end
         end
         STATE_MEASURE: begin
-          step <= step + 3'd1;
-          if (step == 3'd3) begin
-            timing_limit <= product[14:0];
-            class_base <= square[17:0];
-          end
-          if (step == 3'd4) begin
-            decisive_limit <= product[14:0];
-            step <= 3'd0;
-            state <= STATE_CLASS;
-          end
-        end
-        STATE_CLASS: begin
-          step <= step + 3'd1;
-          class_bound <= class_next;
-          if (step == 3'd0) begin
+          step <= step + 4'd1;
+          if (step == 4'd0) begin
             class_steps <= 2'd0;
-          end else if (noise_above) begin
+          end
+          if (step == 4'd3) begin
+            timing_limit <= product[14:0];
+          end
+          if (step == 4'd4) begin
+            decisive_limit <= product[14:0];
+          end
+          if ((step >= 4'd8) & noise_above) begin
             class_steps <= class_steps + 2'd1;
           end
-          if (step == 3'd3) begin
+          if (step == 4'd10) begin
             state <= STATE_SCALE;
           end
         end

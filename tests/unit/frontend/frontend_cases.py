@@ -220,6 +220,15 @@ def main():
             f.write(f"{x & 0xFFFFFF:06x}{y & 0xFFFFFF:06x}{magnitude:07x}{angle & 0xFFFF:04x}\n")
     print(f"cordic: {len(vectors)} vectors")
 
+    # rotating CORDIC: the quarter-turn folds and their neighbours, then random angles
+    angles = [0, 1, -1, 16383, 16384, 16385, -16383, -16384, -16385, 32767, -32768, -32767, 8192, -8192, 24576]
+    angles += [int(a) for a in generator.integers(-32768, 32768, 300)]
+    with open(os.path.join(arguments.out, "cordic_turns.hex"), "w") as f:
+        for angle in angles:
+            cosine, sine = frontend.cordic_rotate(angle)
+            f.write(f"{angle & 0xFFFF:04x}{cosine & 0xFFFF:04x}{sine & 0xFFFF:04x}\n")
+    print(f"cordic: {len(angles)} angles")
+
     # a measurement of two symbols armed between reference symbols, then MEAS_LEN 6 applied
     # without start before the measurement begins
     lead = 25

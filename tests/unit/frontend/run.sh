@@ -18,16 +18,25 @@ sources="$sources $root/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v $cells/pri
 
 iverilog -g2012 -Wall -Wno-timescale -DFUNCTIONAL -DUNIT_DELAY=#0 -o "$out/tb_frontend.vvp" \
   "$root/tests/unit/frontend/tb_frontend.sv" $sources 2>&1 | grep -v "^$cells" || true
-for name in $(cat "$out/cases/cases.txt"); do
-  vvp -n "$out/tb_frontend.vvp" +case="$out/cases/$name" > "$out/tb_frontend_$name.log" 2>&1 || true
-  grep "^CASE" "$out/tb_frontend_$name.log" || true
-  grep -E "^(PASS|FAIL) tb_frontend" "$out/tb_frontend_$name.log" || tail -n 3 "$out/tb_frontend_$name.log"
-  grep -q "^PASS tb_frontend" "$out/tb_frontend_$name.log" || status=1
+# every case, then one with samples up to three cycles further apart than the port
+# allows at its fastest; JOBS runs them side by side (default 1)
+runs="$(cat "$out/cases/cases.txt") late_track:spread"
+echo $runs | tr ' ' '\n' | xargs -P "${JOBS:-1}" -I RUN sh -c '
+  name=${1%%:*}
+  plus=""
+  [ "$name" = "$1" ] || plus=+${1#*:}
+  vvp -n "$0/tb_frontend.vvp" +case="$0/cases/$name" $plus > "$0/tb_frontend_$(echo $1 | tr : _).log" 2>&1 || true
+' "$out" RUN
+for run in $runs; do
+  log="$out/tb_frontend_$(echo $run | tr : _).log"
+  grep "^CASE" "$log" || true
+  grep -E "^(PASS|FAIL) tb_frontend" "$log" || tail -n 3 "$log"
+  grep -q "^PASS tb_frontend" "$log" || status=1
 done
 
 iverilog -g2012 -Wall -Wno-timescale -DFUNCTIONAL -DUNIT_DELAY=#0 -o "$out/tb_cordic.vvp" \
   "$root/tests/unit/frontend/tb_cordic.sv" "$root/rtl/evm_cordic.v"
-vvp -n "$out/tb_cordic.vvp" +vectors="$out/cases/cordic.hex" > "$out/tb_cordic.log" 2>&1 || true
+vvp -n "$out/tb_cordic.vvp" +vectors="$out/cases/cordic.hex" +turns="$out/cases/cordic_turns.hex" > "$out/tb_cordic.log" 2>&1 || true
 grep -E "^(PASS|FAIL) tb_cordic" "$out/tb_cordic.log" || tail -n 3 "$out/tb_cordic.log"
 grep -q "^PASS tb_cordic" "$out/tb_cordic.log" || status=1
 

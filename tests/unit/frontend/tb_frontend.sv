@@ -488,6 +488,7 @@ module tb_frontend;
   // stimulus
   integer index;
   integer next_event;
+  reg     spread = 1'b0;
 
   initial begin
     if (!$value$plusargs("case=%s", case_dir)) begin
@@ -495,6 +496,7 @@ module tb_frontend;
       $finish;
     end
     load_case();
+    spread = $test$plusargs("spread");
 
     repeat (3) @(posedge clk);
     @(negedge clk);
@@ -519,6 +521,9 @@ module tb_frontend;
       smp_frame = 1'b0;
       repeat (3) @(negedge clk);
       check_status(index);
+      if (spread) begin
+        repeat ($urandom % 4) @(negedge clk);
+      end
     end
     repeat (400) @(posedge clk);
 
