@@ -129,6 +129,31 @@ at its 40 s budget (38 s on a loaded machine, 47 to 53 s under heavier load,
 which sign-off notes but does not fail), so a test for any of the six needs
 time cut elsewhere first.
 
+## Revision 0x0E7A0200
+
+Revision 0x0E7A0200 is the RTL in the tree since commit 63fa83f, and `ID`
+reads it. It carries revision 0x0E7A0101's accumulator write wait in the RTL
+and repairs six defects (doc/interface.rst, Revisions):
+
+- The timing error counts the CP products outside the run of matched ones,
+  and a move of one sample needs a second reference symbol's agreement, so
+  tracking no longer overshoots (the plan, CP correlation and Frame and symbol
+  grid).
+- Channel estimates are taken at the carrier's delay and the band edges are
+  smoothed on a least-squares line, so a carrier a few samples off the grid
+  reads its own EVM (the plan, Channel estimate).
+- A measurement keeps the length taken with its start, M0 covers the FFT
+  window alone, `STATUS.running` spans the whole measurement and clears when
+  it is dropped, and `SYMBOLS` reads 0 from the grid start.
+
+The new algorithm was reviewed from the requirements and the plan alone
+(doc/design_review.rst, rows D1 to D14), and the plan and the model answer
+every row. The revision has not been laid out. Its `make signoff` is the next
+run, so every layout and sign-off figure in this file is still release 1.2's
+design.
+
+STATE_TABLE_0200
+
 ## Revision 0x0E7A0101 (ECO 1)
 
 In revision 0x0E7A0101 an APB write to the accumulator memory that meets a
@@ -147,8 +172,10 @@ flow's ECO rounds through eco/lib/eco_round.tcl, which keeps every start cell
 where it was released. Its plan was reviewed before the patch was written
 (doc/design_review.rst, rows E1 to E9). `make eco1-signoff` runs
 `signoff run signoff/ogallala_evm_eco1.toml` with the revision's own checks
-beside it. `make signoff` runs the revision's ECO stages beside the block's
-sign-off, and the revision's sign-off after it.
+beside it. Revision 0x0E7A0200 carries the change in its RTL, so ECO 1's
+stages are no longer part of `make signoff` or CI. They run at commit
+b12974b, the last whose rtl/ is revision 0x0E7A0100, where `make signoff`
+still runs them beside the block's sign-off.
 
 ![ECO 1: cells that the ECO added, resized or moved, in red](runs/eco1/layout.png)
 
@@ -201,7 +228,7 @@ revision, from an empty build folder at one commit.
 | `flow/` | the flow library: `flow/lib` stage scripts, `flow/ogallala_evm` block settings, floorplan, scan, clock and ECO files, the layer RC table and the guide capacitance table, `flow/records` the flow library records |
 | `scripts/` | the project's own checks (floorplan, scan shift, scan chain domains, four-state, RC correlation, stage margins, IR feed points, view read-back), extraction and table generators |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `eco/` | revision patches and ECO stages: `eco/lib` the cone comparison and patch procedures, `eco/eco1` revision 0x0E7A0101's patches, stage script, make rules, sign-off settings and views |
+| `eco/` | ECO 1, which made revision 0x0E7A0101 on release 1.2's routed database: `eco/lib` the cone comparison and patch procedures, `eco/eco1` its patches, stage script, make rules, sign-off settings and views; outside the build and CI since revision 0x0E7A0200 carries its change in the RTL |
 | `doc/` | plan (the specification, with floorplan, timing budgets and flow), interface, integration notes, design review |
 | `runs/` | the run table, run records, layout pictures and report excerpts |
 
@@ -223,11 +250,8 @@ stitching with its constraint, macro and supply checks, `signoff run --early`
 on that database, the floorplan and scan chain domain checks, each on that
 database and on a deliberately bad one, the repeatability check (global
 placement run a second time from its input must give the same database, and
-differs on an input with one SRAM moved), and `signoff run
-signoff/ogallala_evm_eco1.toml --only lock,design,bench` on the patched copy
-of revision 0x0E7A0101. It took 12 minutes on 15 idle cores before the last
-two were added, and 21 minutes with them and two detailed routes beside it.
-`.ci/run` installs what this uses and calls it.
+differs on an input with one SRAM moved). `.ci/run` installs what this uses
+and calls it.
 
 Other targets: `make unit` runs the unit benches; `make place`, `cts`, `guides`,
 `groute`, `route`, `eco` and `final` run the flow to each stage (in run 23 on
@@ -242,9 +266,7 @@ scan, SDC per mode) from the final database; `make handoff-views` copies the
 LEF and Liberty views into views/ for commit;
 `make signoff` builds every stage that is missing or out of date and the views,
 then runs `signoff run` in every mode and corner with `--record` and, beside
-it, the own checks (`make own-checks`), and then does the same for revision
-0x0E7A0101 (`make eco1-signoff`, with its ECO stages and own checks). The
-block's own checks are: scan shift through all eight chains on
+it, the own checks (`make own-checks`). The block's own checks are: scan shift through all eight chains on
 the final netlist, the four-state check, the floorplan check, the IR feed
 points against the DEF, RC correlation, stage margins, the read-back of every
 view and the scan chain domains. Each of them is also shown failing on its bad
