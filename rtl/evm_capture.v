@@ -62,6 +62,9 @@ module evm_capture (
   output reg         corr_end,
   output reg         corr_handed,
   output reg         corr_long,
+  output reg  [4:0]  corr_first,
+  output reg         corr_kept,
+  output reg  [6:0]  corr_reading,
 
   // hand-off and descriptor
   output reg         hand_valid,
@@ -116,8 +119,10 @@ module evm_capture (
   reg        move_valid;
   reg [5:0]  move_value;
   reg        moved_last;
-  reg [5:0]  earlier_first;
-  reg [5:0]  earlier_second;
+  reg        reading_stale;
+  reg        earlier_kept;
+  reg [6:0]  earlier_first;
+  reg [6:0]  earlier_second;
   reg [15:0] number;
   reg        first_pending;
   reg [13:0] distance;
@@ -335,54 +340,64 @@ module evm_capture (
     end
   end
 
-  // timing moves from the CP result of a reference symbol; a result measured
-  // before a move that has just been applied is dropped, so it is not applied twice
-  wire [15:0] timing_rounded = cp_timing + 16'd8;
-  wire [11:0] correction = timing_rounded[15:4];
-  wire        correction_high = ~correction[11] & (correction[10:0] > 11'd16);
-  wire        correction_low = correction[11] & (correction[10:0] < 11'h7f0);
-  wire [5:0]  arrived = correction_high ? 6'd16 : correction_low ? 6'b110000 : correction[5:0];
+  // timing moves from the readings tau_s of reference symbols. A reading
+  // measured before a move that has just been applied is dropped, so it is not
+  // applied twice, and so is one that arrives after a grid stop.
+  wire [6:0]  arrived = cp_timing[10:4];
 
-  // a small correction needs one of the last two results on this alignment
-  // leaning the same way, and then the smaller of the two is taken
-  wire        arrived_zero = (arrived == 6'd0);
-  wire        first_agrees = ~arrived_zero & (earlier_first != 6'd0) & (earlier_first[5] == arrived[5]);
-  wire        second_agrees = ~arrived_zero & (earlier_second != 6'd0) & (earlier_second[5] == arrived[5]);
-  wire        first_smaller = arrived[5] ? ($signed(earlier_first) > $signed(arrived))
-                                         : ($signed(earlier_first) < $signed(arrived));
-  wire        second_smaller = arrived[5] ? ($signed(earlier_second) > $signed(arrived))
-                                          : ($signed(earlier_second) < $signed(arrived));
-  reg  [5:0]  confirmed;
+  // a reading that is not decisive needs one of the last two on this alignment
+  // leaning the same way, and then the one of smaller magnitude is taken
+  wire [6:0]  arrived_magnitude = arrived[6] ? 7'd0 - arrived : arrived;
+  wire [6:0]  first_magnitude = earlier_first[6] ? 7'd0 - earlier_first : earlier_first;
+  wire [6:0]  second_magnitude = earlier_second[6] ? 7'd0 - earlier_second : earlier_second;
+  wire        arrived_zero = (arrived == 7'd0);
+  wire        first_agrees = ~arrived_zero & (earlier_first != 7'd0) & (earlier_first[6] == arrived[6]);
+  wire        second_agrees = ~arrived_zero & (earlier_second != 7'd0) & (earlier_second[6] == arrived[6]);
+  wire        first_smaller = (first_magnitude < arrived_magnitude);
+  wire        second_smaller = (second_magnitude < arrived_magnitude);
+  reg  [6:0]  chosen;
 
   always @* begin
     if (cp_decisive) begin
-      confirmed = arrived;
+      chosen = arrived;
     end else if (first_agrees) begin
-      confirmed = first_smaller ? earlier_first : arrived;
+      chosen = first_smaller ? earlier_first : arrived;
     end else if (second_agrees) begin
-      confirmed = second_smaller ? earlier_second : arrived;
+      chosen = second_smaller ? earlier_second : arrived;
     end else begin
-      confirmed = 6'd0;
+      chosen = 7'd0;
     end
   end
 
-  wire        result_taken = cp_valid & desc_type[1] & ~moved_last;
+  wire        chosen_high = ~chosen[6] & (chosen[5:0] > 6'd16);
+  wire        chosen_low = chosen[6] & (chosen[5:0] < 6'd48);
+  wire [5:0]  confirmed = chosen_high ? 6'd16 : chosen_low ? 6'b110000 : chosen[5:0];
+
+  wire        result_taken = cp_valid & desc_type[1] & ~moved_last & ~reading_stale;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       move_valid <= 1'b0;
       move_value <= 6'd0;
       moved_last <= 1'b0;
-      earlier_first <= 6'd0;
-      earlier_second <= 6'd0;
+      reading_stale <= 1'b0;
+      earlier_kept <= 1'b0;
+      earlier_first <= 7'd0;
+      earlier_second <= 7'd0;
     end else if (in_idle) begin
       move_valid <= 1'b0;
       moved_last <= 1'b0;
-      earlier_first <= 6'd0;
-      earlier_second <= 6'd0;
+      reading_stale <= 1'b1;
+      earlier_kept <= 1'b0;
+      earlier_first <= 7'd0;
+      earlier_second <= 7'd0;
     end else begin
       if (symbol_begin) begin
         moved_last <= move_apply;
+      end
+
+      if (tag4_last) begin
+        reading_stale <= 1'b0;
       end
 
       if (result_taken) begin
@@ -393,9 +408,11 @@ module evm_capture (
       end
 
       if (symbol_begin & move_apply) begin
-        earlier_first <= 6'd0;
-        earlier_second <= 6'd0;
+        earlier_kept <= 1'b0;
+        earlier_first <= 7'd0;
+        earlier_second <= 7'd0;
       end else if (result_taken) begin
+        earlier_kept <= 1'b1;
         earlier_first <= arrived;
         earlier_second <= earlier_first;
       end
@@ -678,12 +695,18 @@ module evm_capture (
       corr_end <= 1'b0;
       corr_handed <= 1'b0;
       corr_long <= 1'b0;
+      corr_first <= 5'd0;
+      corr_kept <= 1'b0;
+      corr_reading <= 7'd0;
     end else begin
       hand_valid <= tag4_last & ~xform_busy;
       corr_end <= tag4_last;
       corr_handed <= ~xform_busy;
       if (tag4_last) begin
         corr_long <= sym_long;
+        corr_first <= sym_start;
+        corr_kept <= earlier_kept;
+        corr_reading <= earlier_first;
       end
       if (tag4_last & ~xform_busy) begin
         capture_sel <= ~capture_sel;

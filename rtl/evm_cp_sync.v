@@ -23,6 +23,9 @@ module evm_cp_sync (
   input  wire        corr_end,
   input  wire        corr_handed,
   input  wire        corr_long,
+  input  wire [4:0]  corr_first,
+  input  wire        corr_kept,
+  input  wire [6:0]  corr_reading,
   input  wire        grid_running,
 
   // CP read of the capturing buffer
@@ -35,7 +38,9 @@ module evm_cp_sync (
   output reg         cp_valid,
   output reg  [15:0] cp_timing,
   output reg  [15:0] cp_freq,
-  output reg         cp_decisive
+  output reg         cp_decisive,
+  output reg         cp_late_unknown,
+  output reg         cp_trusted
 );
 
   localparam STATE_IDLE = 3'd0;
@@ -151,6 +156,11 @@ module evm_cp_sync (
   reg  [6:0]  matched_count;
   reg  [7:0]  timing_raw;
   reg         cp_long;
+  reg  [4:0]  first_index;
+  reg         kept;
+  reg  [6:0]  kept_reading;
+  reg         run_one_side;
+  reg         run_late_unknown;
 
   wire [7:0]  timing_magnitude = timing_raw[7] ? 8'd0 - timing_raw : timing_raw;
   wire [4:0]  quarter_cp = cp_long ? 5'd20 : 5'd18;
@@ -225,7 +235,7 @@ module evm_cp_sync (
   reg  [32:0] pair_hold;
   reg  [32:0] product_i;
   reg  [32:0] product_q;
-  reg  [18:0] turned;
+  reg  [17:0] turned;
   wire [32:0] product_wide = {product[31], product};
   wire [32:0] square_wide = {square[31], square};
   wire [32:0] pair_sum;
@@ -248,7 +258,7 @@ module evm_cp_sync (
       product_q <= pair_sum;
     end
     if (stage[7] & rotate_stage[7]) begin
-      turned <= pair_sum[32:14];
+      turned <= pair_sum[31:14];
     end
   end
 
@@ -266,7 +276,7 @@ module evm_cp_sync (
   // scaling by 2^-k: u, v and P >> k for products, P' from W after a window sample
   reg  [40:0] window_power;
   reg  [4:0]  scale_shift;
-  reg  [18:0] power_scaled;
+  reg  [16:0] power_scaled;
 
   wire        window_low = (scale_shift < 5'd10);
   wire        scale_mean = stage[8] & window_stage[8];
@@ -291,7 +301,7 @@ module evm_cp_sync (
   wire signed [43:0] scaled = scale_left >>> scale_amount;
   wire        fits16 = (scaled[43:15] == {29{1'b0}}) | (scaled[43:15] == {29{1'b1}});
   wire [15:0] saturated16 = fits16 ? scaled[15:0] : {scaled[43], {15{~scaled[43]}}};
-  wire        fits19 = (scaled[43:19] == 25'd0);
+  wire        fits17 = (scaled[43:17] == 27'd0);
 
   always @(posedge clk) begin
     if (stage[5] & product_stage[5]) begin
@@ -301,7 +311,7 @@ module evm_cp_sync (
       turn_v <= saturated16;
     end
     if (stage[8] & product_stage[8]) begin
-      power_scaled <= fits19 ? scaled[18:0] : 19'h7ffff;
+      power_scaled <= fits17 ? scaled[16:0] : 17'h1ffff;
     end
   end
 
@@ -343,26 +353,26 @@ module evm_cp_sync (
     end
   end
 
-  // match error e = (P >> k) - 2 T and score of the turned product
-  reg  signed [20:0] match_error;
+  // match error e = min(P >> k, 2^17 - 1) - 2 T and score of the turned product
+  reg  signed [18:0] match_error;
   reg         matched;
   reg  [7:0]  noise_term;
   reg  signed [9:0]  score;
 
-  wire signed [20:0] threshold_wide = {13'd0, threshold};
+  wire signed [18:0] threshold_wide = {11'd0, threshold};
   wire        matched_now = (match_error < threshold_wide);
   wire [8:0]  double_threshold = {threshold, 1'b0};
-  wire [8:0]  error_clamped = match_error[20] ? 9'd0
-                            : (match_error > {12'd0, double_threshold}) ? double_threshold
+  wire [8:0]  error_clamped = match_error[18] ? 9'd0
+                            : (match_error > {10'd0, double_threshold}) ? double_threshold
                             : match_error[8:0];
 
   always @(posedge clk) begin
     if (stage[8] & rotate_stage[8]) begin
-      match_error <= {2'd0, power_scaled} - {turned[18], turned, 1'b0};
+      match_error <= {2'd0, power_scaled} - {turned, 1'b0};
     end
     if (stage[9] & rotate_stage[9]) begin
       matched <= matched_now;
-      noise_term <= match_error[20] ? 8'd0 : match_error[7:0];
+      noise_term <= match_error[18] ? 8'd0 : match_error[7:0];
       score <= {2'd0, threshold} - {1'b0, error_clamped};
     end
   end
@@ -652,11 +662,20 @@ module evm_cp_sync (
 
   wire        noise_above = ({noise_sum, 9'd0} >= {3'd0, square[20:0]});
 
-  // timing error from the run, and whether it stands alone
+  // timing error from the run, and whether it stands alone. A run that starts
+  // at the first formed product n0 reads no late part, because after an early
+  // move a carrier up to n0 samples late looks the same.
+  wire [7:0]  run_late = (best_start == 7'd0) ? 8'd0 : {1'b0, best_start} + {3'd0, first_index};
+  wire        run_to_end = (best_end == product_index);
   wire        run_weak = (best_sum == 15'd0) | (best_sum < timing_limit);
   wire signed [16:0] run_margin = {2'd0, best_sum} - {total_score[15], total_score};
-  wire        run_decisive = (timing_magnitude >= 8'd2) & (run_margin >= $signed({2'd0, decisive_limit}));
+  wire        run_decisive = (timing_magnitude >= 8'd2) & run_one_side & (run_margin >= $signed({2'd0, decisive_limit}));
   wire [7:0]  timing_samples = run_weak ? 8'd0 : timing_raw;
+
+  // trusted when decisive or within one sample of the last kept reading
+  wire [7:0]  kept_distance = timing_samples - {kept_reading[6], kept_reading};
+  wire        kept_near = kept & ((kept_distance == 8'd0) | (kept_distance == 8'd1) | (kept_distance == 8'hff));
+  wire        result_decisive = run_decisive & ~run_weak;
 
   // results are kept for the next symbol only while the grid runs on. A grid
   // start restores the first symbol's settings once the products of the last
@@ -690,6 +709,13 @@ module evm_cp_sync (
       cp_timing <= 16'd0;
       cp_freq <= 16'd0;
       cp_decisive <= 1'b0;
+      cp_late_unknown <= 1'b0;
+      cp_trusted <= 1'b0;
+      first_index <= 5'd0;
+      kept <= 1'b0;
+      kept_reading <= 7'd0;
+      run_one_side <= 1'b0;
+      run_late_unknown <= 1'b0;
       match_class <= CLASS_START;
       rotation_c <= ROTATION_UNITY;
       rotation_s <= 16'd0;
@@ -704,7 +730,9 @@ module evm_cp_sync (
             state <= STATE_MEASURE;
             step <= 4'd0;
             use_matched <= (matched_count >= {2'd0, quarter_cp});
-            timing_raw <= {1'b0, best_start} + {1'b0, best_end} - {1'b0, product_index};
+            timing_raw <= run_late + {1'b0, best_end} - {1'b0, product_index};
+            run_one_side <= (best_start == 7'd0) | run_to_end;
+            run_late_unknown <= (first_index != 5'd0) & (best_start == 7'd0) & run_to_end;
           end
         end
         STATE_MEASURE: begin
@@ -746,7 +774,9 @@ module evm_cp_sync (
         STATE_RESULT: begin
           cp_valid <= handed;
           cp_timing <= {{4{timing_samples[7]}}, timing_samples, 4'd0};
-          cp_decisive <= run_decisive & ~run_weak;
+          cp_decisive <= result_decisive;
+          cp_late_unknown <= run_late_unknown;
+          cp_trusted <= (result_decisive | kept_near) & ~run_late_unknown;
           cordic_start <= 1'b1;
           cordic_rotate <= 1'b1;
           state <= STATE_TURN;
@@ -768,6 +798,9 @@ module evm_cp_sync (
         end_pending <= 1'b1;
         handed <= corr_handed;
         cp_long <= corr_long;
+        first_index <= corr_first;
+        kept <= corr_kept;
+        kept_reading <= corr_reading;
       end else if (product_start) begin
         end_pending <= 1'b0;
       end

@@ -50,6 +50,9 @@ module evm_frontend (
   output wire        corr_end,
   output wire        corr_handed,
   output wire        corr_long,
+  output wire [4:0]  corr_first,
+  output wire        corr_kept,
+  output wire [6:0]  corr_reading,
 
   // hand-off and descriptor
   output wire        hand_valid,
@@ -174,6 +177,9 @@ module evm_frontend (
     .corr_end         (corr_end),
     .corr_handed      (corr_handed),
     .corr_long        (corr_long),
+    .corr_first       (corr_first),
+    .corr_kept        (corr_kept),
+    .corr_reading     (corr_reading),
     .hand_valid       (hand_valid),
     .sym_max          (sym_max),
     .desc_slot        (desc_slot),

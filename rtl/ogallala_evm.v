@@ -145,6 +145,9 @@ module ogallala_evm #(
   wire        corr_end;
   wire        corr_handed;
   wire        corr_long;
+  wire [4:0]  corr_first;
+  wire        corr_kept;
+  wire [6:0]  corr_reading;
   wire        hand_valid;
   wire [15:0] sym_max;
   wire [4:0]  desc_slot;
@@ -170,6 +173,8 @@ module ogallala_evm #(
   wire [15:0] cp_timing;
   wire [15:0] cp_freq;
   wire        cp_decisive;
+  wire        cp_late_unknown;
+  wire        cp_trusted;
   wire        fft_busy;
   wire        backend_busy;
   wire        xform_busy = fft_busy | backend_busy;
@@ -215,6 +220,9 @@ module ogallala_evm #(
     .corr_end         (corr_end),
     .corr_handed      (corr_handed),
     .corr_long        (corr_long),
+    .corr_first       (corr_first),
+    .corr_kept        (corr_kept),
+    .corr_reading     (corr_reading),
     .hand_valid       (hand_valid),
     .sym_max          (sym_max),
     .desc_slot        (desc_slot),
@@ -262,6 +270,9 @@ module ogallala_evm #(
     .corr_end     (corr_end),
     .corr_handed  (corr_handed),
     .corr_long    (corr_long),
+    .corr_first   (corr_first),
+    .corr_kept    (corr_kept),
+    .corr_reading (corr_reading),
     .grid_running (grid_running),
     .cp_re        (cp_re),
     .cp_bank      (cp_bank),
@@ -270,7 +281,9 @@ module ogallala_evm #(
     .cp_valid     (cp_valid),
     .cp_timing    (cp_timing),
     .cp_freq      (cp_freq),
-    .cp_decisive  (cp_decisive)
+    .cp_decisive  (cp_decisive),
+    .cp_late_unknown (cp_late_unknown),
+    .cp_trusted   (cp_trusted)
   );
 
   // symbol buffer
@@ -389,6 +402,8 @@ module ogallala_evm #(
     .cp_valid         (cp_valid),
     .cp_timing        (cp_timing),
     .cp_freq          (cp_freq),
+    .cp_late_unknown  (cp_late_unknown),
+    .cp_trusted       (cp_trusted),
     .fft_done         (fft_done),
     .fft_exponent     (fft_exponent),
     .busy             (backend_busy),

@@ -7,7 +7,7 @@ module tb_frontend;
   localparam MAX_WRITES = 40000;
   localparam MAX_SYMBOLS = 64;
   localparam MAX_EVENTS = 16;
-  localparam FIELDS = 42;
+  localparam FIELDS = 44;
 
   reg clk = 1'b0;
   reg rst_n = 1'b0;
@@ -56,6 +56,9 @@ module tb_frontend;
   wire        corr_end;
   wire        corr_handed;
   wire        corr_long;
+  wire [4:0]  corr_first;
+  wire        corr_kept;
+  wire [6:0]  corr_reading;
   wire        hand_valid;
   wire [15:0] sym_max;
   wire [4:0]  desc_slot;
@@ -89,6 +92,8 @@ module tb_frontend;
   wire        cp_valid;
   wire [15:0] cp_timing;
   wire        cp_decisive;
+  wire        cp_late_unknown;
+  wire        cp_trusted;
   wire [15:0] cp_freq;
 
   evm_frontend u_frontend (
@@ -132,6 +137,9 @@ module tb_frontend;
     .corr_end         (corr_end),
     .corr_handed      (corr_handed),
     .corr_long        (corr_long),
+    .corr_first       (corr_first),
+    .corr_kept        (corr_kept),
+    .corr_reading     (corr_reading),
     .hand_valid       (hand_valid),
     .sym_max          (sym_max),
     .desc_slot        (desc_slot),
@@ -173,6 +181,9 @@ module tb_frontend;
     .corr_end     (corr_end),
     .corr_handed  (corr_handed),
     .corr_long    (corr_long),
+    .corr_first   (corr_first),
+    .corr_kept    (corr_kept),
+    .corr_reading (corr_reading),
     .grid_running (grid_running),
     .cp_re        (cp_re),
     .cp_bank      (cp_bank),
@@ -181,7 +192,9 @@ module tb_frontend;
     .cp_valid     (cp_valid),
     .cp_timing    (cp_timing),
     .cp_freq      (cp_freq),
-    .cp_decisive  (cp_decisive)
+    .cp_decisive  (cp_decisive),
+    .cp_late_unknown (cp_late_unknown),
+    .cp_trusted   (cp_trusted)
   );
 
   evm_symbol_buffer u_symbol_buffer (
@@ -464,6 +477,8 @@ module tb_frontend;
         check_field(results_seen, 22, cp_timing, "tau");
         check_field(results_seen, 23, cp_freq, "frequency");
         check_field(results_seen, 24, cp_decisive, "decisive");
+        check_field(results_seen, 42, cp_late_unknown, "late unknown");
+        check_field(results_seen, 43, cp_trusted, "trusted");
       end
       results_seen = results_seen + 1;
     end

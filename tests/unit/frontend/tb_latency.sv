@@ -31,6 +31,9 @@ module tb_latency;
   wire        corr_end;
   wire        corr_handed;
   wire        corr_long;
+  wire [4:0]  corr_first;
+  wire        corr_kept;
+  wire [6:0]  corr_reading;
   wire        cp_re;
   wire [1:0]  cp_bank;
   wire [7:0]  cp_addr;
@@ -38,6 +41,8 @@ module tb_latency;
   wire        cp_valid;
   wire [15:0] cp_timing;
   wire        cp_decisive;
+  wire        cp_late_unknown;
+  wire        cp_trusted;
   wire        grid_running;
 
   evm_frontend u_frontend (
@@ -81,6 +86,9 @@ module tb_latency;
     .corr_end         (corr_end),
     .corr_handed      (corr_handed),
     .corr_long        (corr_long),
+    .corr_first       (corr_first),
+    .corr_kept        (corr_kept),
+    .corr_reading     (corr_reading),
     .hand_valid       (),
     .sym_max          (),
     .desc_slot        (),
@@ -122,6 +130,9 @@ module tb_latency;
     .corr_end     (corr_end),
     .corr_handed  (corr_handed),
     .corr_long    (corr_long),
+    .corr_first   (corr_first),
+    .corr_kept    (corr_kept),
+    .corr_reading (corr_reading),
     .grid_running (grid_running),
     .cp_re        (cp_re),
     .cp_bank      (cp_bank),
@@ -130,7 +141,9 @@ module tb_latency;
     .cp_valid     (cp_valid),
     .cp_timing    (cp_timing),
     .cp_freq      (),
-    .cp_decisive  (cp_decisive)
+    .cp_decisive  (cp_decisive),
+    .cp_late_unknown (cp_late_unknown),
+    .cp_trusted   (cp_trusted)
   );
 
   evm_symbol_buffer u_symbol_buffer (
