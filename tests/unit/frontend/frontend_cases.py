@@ -260,6 +260,17 @@ def main():
     run_case(os.path.join(arguments.out, "m0_tail"), i, q, {lead}, events)
     names.append("m0_tail")
 
+    # a carrier 5 samples late with tracking on, the grid stopped after its first symbol and
+    # restarted two samples later, before that symbol's reading arrives
+    lead = 30
+    i, q = ofdm_signal(generator, 12, 4000, 5, 0.0, lead)
+    boundary = lead + frontend.LONG_CP + fft.SIZE
+    tracking = base_config(window=4, track=True)
+    events = [(0, tracking, False), (lead + 500, base_config(run=False, window=4, track=True), False),
+              (boundary + 1, tracking, False)]
+    run_case(os.path.join(arguments.out, "restart_reading"), i, q, {lead, boundary + 2}, events)
+    names.append("restart_reading")
+
     # LTE-like carriers: aligned, late and early, residual offsets, 0.5% to 5% EVM
     names.append(carrier_case(arguments.out, "aligned_evm5", 0, 0.05, symbols=22, seed=3))
     names.append(carrier_case(arguments.out, "late3_evm2", 3, 0.02, seed=4))
