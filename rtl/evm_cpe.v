@@ -49,19 +49,21 @@ module evm_cpe (
   wire [15:0] cordic_angle;
 
   // frequency average
-  wire [16:0] freq_step;
+  // The difference wraps to 16 bits before the shift, so an average near half a
+  // turn follows f across the wrap instead of stepping the long way round.
+  wire [15:0] freq_step;
   wire [15:0] freq_next;
 
-  evm_prefix_adder #(.WIDTH(17)) u_freq_step (
-    .a        ({freq[15], freq}),
-    .b        (~{freq_average[15], freq_average}),
+  evm_prefix_adder #(.WIDTH(16)) u_freq_step (
+    .a        (freq),
+    .b        (~freq_average),
     .carry_in (1'b1),
     .sum      (freq_step)
   );
 
   evm_prefix_adder #(.WIDTH(16)) u_freq_next (
     .a        (freq_average),
-    .b        ({{2{freq_step[16]}}, freq_step[16:3]}),
+    .b        ({{3{freq_step[15]}}, freq_step[15:3]}),
     .carry_in (1'b0),
     .sum      (freq_next)
   );
@@ -193,12 +195,16 @@ module evm_cpe (
     .clk       (clk),
     .rst_n     (rst_n),
     .start     (cordic_start),
+    .rotate    (1'b0),
     .x_in      (sum_i[23:0]),
     .y_in      (sum_q[23:0]),
+    .angle_in  (16'd0),
     .busy      (),
     .done      (),
     .magnitude (),
-    .angle     (cordic_angle)
+    .angle     (cordic_angle),
+    .cosine    (),
+    .sine      ()
   );
 
   // symbol phase
