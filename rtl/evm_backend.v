@@ -37,6 +37,8 @@ module evm_backend (
   // CP results and transform
   input  wire        cp_valid,
   input  wire [15:0] cp_timing,
+  input  wire        cp_late_unknown,
+  input  wire        cp_trusted,
   input  wire [15:0] cp_freq,
   input  wire        fft_done,
   input  wire [3:0]  fft_exponent,
@@ -119,7 +121,10 @@ module evm_backend (
   reg [2:0]  exponent_pipe;
   reg        exponent_loaded;
   reg [7:0]  stored_delay;
-  reg [2:0]  delay_settle;
+  reg        symbol_estimate_valid;
+  reg        timing_late_unknown;
+  reg        timing_trusted;
+  reg [3:0]  delay_settle;
   reg [4:0]  average_count;
 
   wire reference_symbol = rec_type[1];
@@ -157,7 +162,7 @@ module evm_backend (
   wire [31:0] chan_p1_rdata;
   wire [31:0] acc_p0_rdata;
 
-  wire passes_ready = fft_seen & ~predict_busy & refgen_ready & delay_settle[2];
+  wire passes_ready = fft_seen & ~predict_busy & refgen_ready & delay_settle[3];
   wire pilot_start = (state == STATE_WAIT) & passes_ready & reference_symbol & est_valid;
   wire direct_estimate = (state == STATE_WAIT) & passes_ready & reference_symbol & ~est_valid;
   // The estimate pass starts while the CORDIC still runs, as soon as the angle
@@ -176,6 +181,7 @@ module evm_backend (
       symbol_move <= 6'd0;
       symbol_delta <= 14'd0;
       symbol_grid_first <= 1'b0;
+      symbol_estimate_valid <= 1'b0;
       symbol_comb_offset <= 3'd0;
       symbol_comb_code <= 2'd0;
       symbol_rb_mask <= 25'd0;
@@ -194,6 +200,7 @@ module evm_backend (
       symbol_move <= desc_move;
       symbol_delta <= desc_delta;
       symbol_grid_first <= desc_grid_first;
+      symbol_estimate_valid <= est_valid & ~desc_grid_first;
       symbol_comb_offset <= desc_comb_offset;
       symbol_comb_code <= desc_comb_code;
       symbol_rb_mask <= desc_rb_mask;
@@ -223,6 +230,8 @@ module evm_backend (
       rec_exponent <= 4'd0;
       rec_timing <= 16'd0;
       rec_freq <= 16'd0;
+      timing_late_unknown <= 1'b0;
+      timing_trusted <= 1'b0;
     end else begin
       rec_valid <= 1'b0;
       if (fft_done) begin
@@ -233,6 +242,8 @@ module evm_backend (
         cp_seen <= 1'b1;
         rec_timing <= cp_timing;
         rec_freq <= cp_freq;
+        timing_late_unknown <= cp_late_unknown;
+        timing_trusted <= cp_trusted;
       end
       if (data_start) begin
         accum_seen <= 1'b0;
@@ -286,8 +297,8 @@ module evm_backend (
   end
 
   // estimate state
-  // The average restarts at a measurement or grid start. Only a core reset makes
-  // the estimate invalid.
+  // A grid start clears the estimate when its first symbol's passes begin, so the
+  // old grid's last passes still finish against the old estimate.
   wire [4:0] average_next = (average_count == 5'd16) ? 5'd16 : average_count + 5'd1;
 
   always @(posedge clk or negedge rst_n) begin
@@ -297,6 +308,8 @@ module evm_backend (
     end else if ((state == STATE_IDLE) & hand_valid) begin
       if (desc_grid_first | desc_meas_first)
         average_count <= 5'd0;
+      if (desc_grid_first)
+        est_valid <= 1'b0;
     end else if (estimate_done) begin
       est_valid <= 1'b1;
       average_count <= average_next;
@@ -329,9 +342,13 @@ module evm_backend (
   end
 
   // carrier delay and the turns that follow from it, all modulo 1024
-  // A reference symbol is taken at its own delay D = tau >> 4, any other at D_H.
-  // The turns settle in three registered steps after the CP results and word
-  // 450 are in, and the passes wait for them.
+  // Any symbol without reference elements is taken at D_H. A reference symbol
+  // takes its own reading tau_s = tau >> 4 or the prediction D_p, as the
+  // reading's flags and its distance from D_p decide. The turns settle in four
+  // registered steps after the CP results and word 450 are in, and the passes
+  // wait for them.
+  reg [8:0] predicted_full;
+  reg [7:0] predicted_delay;
   reg [9:0] symbol_delay;
   reg [9:0] ramp_advance;
   reg [9:0] estimate_turn;
@@ -339,19 +356,47 @@ module evm_backend (
 
   wire [9:0] stored_delay_wide = {{2{stored_delay[7]}}, stored_delay};
 
+  // prediction D_p = D_H - mv, limited to -60..60
+  // The reading is compared with D_H - mv before the limit, as in the reference
+  // model, and only the delay taken is limited.
+  wire signed [8:0] predicted_next = $signed({stored_delay[7], stored_delay}) - $signed({{3{symbol_move[5]}}, symbol_move});
+  wire predicted_high = predicted_next > 9'sd60;
+  wire predicted_low = predicted_next < -9'sd60;
+
+  // reading against the prediction
+  wire signed [12:0] reading_offset = $signed({rec_timing[15], rec_timing[15:4]}) - $signed({{4{predicted_full[8]}}, predicted_full});
+  wire reading_near = (reading_offset >= -13'sd1) & (reading_offset <= 13'sd1);
+  // The choice uses the estimate's state at the hand-off, because est_valid rises
+  // with the estimate pass and the data pass must keep the same delay.
+  wire take_reading = ~symbol_estimate_valid | (~timing_late_unknown & (timing_trusted | reading_near));
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      delay_settle <= 3'd0;
+      delay_settle <= 4'd0;
+      predicted_full <= 9'd0;
+      predicted_delay <= 8'd0;
       symbol_delay <= 10'd0;
       ramp_advance <= 10'd0;
       estimate_turn <= 10'd0;
       ramp_first <= 10'd0;
     end else begin
       if ((state == STATE_IDLE) & hand_valid)
-        delay_settle <= 3'd0;
+        delay_settle <= 4'd0;
       else
-        delay_settle <= {delay_settle[1:0], cp_seen & exponent_loaded};
-      symbol_delay <= reference_symbol ? rec_timing[13:4] : stored_delay_wide;
+        delay_settle <= {delay_settle[2:0], cp_seen & exponent_loaded};
+      predicted_full <= predicted_next;
+      if (predicted_high)
+        predicted_delay <= 8'sd60;
+      else if (predicted_low)
+        predicted_delay <= -8'sd60;
+      else
+        predicted_delay <= predicted_next[7:0];
+      if (~reference_symbol)
+        symbol_delay <= stored_delay_wide;
+      else if (take_reading)
+        symbol_delay <= rec_timing[13:4];
+      else
+        symbol_delay <= {{2{predicted_delay[7]}}, predicted_delay};
       ramp_advance <= {5'd0, symbol_window} + symbol_delay;
       estimate_turn <= {{4{symbol_move[5]}}, symbol_move} + symbol_delay - stored_delay_wide;
       ramp_first <= 10'd0 - ramp_advance * 10'd150;

@@ -40,6 +40,8 @@ class Symbol:
     meas_index: int = 0
     exponent: int = 9
     timing: int = 0
+    late_unknown: bool = False
+    trusted: bool = False
     frequency: int = 0
 
 
@@ -62,16 +64,19 @@ class BackEnd:
         return fft.from_words(self.channel_memory[:backend.SUBCARRIERS])
 
     def delay(self, d):
-        """Carrier delay D that a symbol is taken at: its own for a reference symbol, else D_H."""
+        """Carrier delay D that a symbol is taken at: tau_s or D_p for a reference symbol, else D_H."""
+        stored = backend.word_delay(self.channel_memory[backend.EXPONENT_WORD])
         if d.type in (2, 3):
-            return backend.reference_delay(d.timing)
-        return backend.word_delay(self.channel_memory[backend.EXPONENT_WORD])
+            return backend.reference_delay(d.timing, self.estimate_valid, stored - d.move, d.trusted, d.late_unknown)
+        return stored
 
     def process(self, d, bin_re, bin_im):
         """Record fields and dump of one symbol."""
         self.average_frequency = backend.update_frequency(self.average_frequency, d.frequency, d.grid_first)
         if d.grid_first or d.meas_first:
             self.average_count = 0
+        if d.grid_first:
+            self.estimate_valid = False
         spacing = COMB_SPACING[d.code]
         k = np.asarray(backend.subcarrier_bins(d.nr_mode))
         band_re = bin_re[k % SIZE]
@@ -171,8 +176,11 @@ def bank_image(re, im):
 def runs():
     """Two runs of symbols; the core is reset between them.
 
-    The reference symbols' timing gives delays D of 0, +-1, +-2 and +-3 samples, changing from one
-    reference symbol to the next, with fractional taus that round down; data symbols take D_H.
+    The reference symbols' timing gives delays D of a few samples, changing from one reference symbol
+    to the next, with fractional taus that round down; data symbols take D_H. Each row of the delay
+    rule is taken at least once, and the prediction is limited at both ends. A grid start on a data
+    symbol leaves the estimate invalid until the next reference symbol, which then takes its own
+    far reading.
     """
     first = [
         Symbol(19, 6, 1, 2, grid_first=True, exponent=10, delta=600, frequency=-250),
@@ -181,14 +189,21 @@ def runs():
         Symbol(0, 2, 0, 0, delta=2 * 1096 + 8, exponent=10, frequency=200),
         Symbol(0, 3, 1, 1, delta=3 * 1096 + 8, exponent=8, frequency=90),
         Symbol(0, 4, 2, 0, offset=3, move=2, exponent=9, meas=True, meas_first=True, meas_index=0, frequency=33,
-               timing=16),
+               timing=16, trusted=True),
         Symbol(0, 5, 1, 3, delta=1096, exponent=9, meas=True, meas_index=1, frequency=-12),
         Symbol(1, 0, 2, 3, offset=0, move=-1, exponent=9, meas=True, meas_index=2, frequency=7, timing=-32),
         Symbol(1, 1, 1, 3, delta=1096 + 8, exponent=9, rb_mask=0x0F0F0F3, meas=True, meas_index=3),
         Symbol(1, 4, 2, 2, offset=3, exponent=8, meas=True, meas_last=True, meas_index=4, frequency=-70,
                timing=55),
         Symbol(1, 5, 1, 3, delta=1096, exponent=8, frequency=5),
-        Symbol(1, 6, 3, 0, offset=3, exponent=8, frequency=11, timing=-21),
+        Symbol(1, 6, 3, 0, offset=3, exponent=8, frequency=11, timing=69, late_unknown=True),
+        Symbol(3, 0, 1, 2, grid_first=True, delta=1096 + 8, exponent=9, frequency=32700),
+        Symbol(3, 1, 2, 3, offset=0, move=5, exponent=9, frequency=-32700, timing=62 * 16 + 7),
+        Symbol(3, 2, 1, 1, delta=1096 + 8, exponent=9, frequency=-32650),
+        Symbol(3, 4, 2, 0, offset=3, move=-3, exponent=9, frequency=32710, timing=20 * 16),
+        Symbol(3, 5, 2, 3, offset=0, exponent=9, frequency=-32700, timing=-61 * 16 + 3, trusted=True),
+        Symbol(3, 6, 2, 2, offset=3, move=3, exponent=9, frequency=-32690, timing=-59 * 16 + 9),
+        Symbol(4, 0, 2, 3, offset=0, exponent=9, frequency=-32690, timing=5),
     ]
     second = [
         Symbol(4, 0, 2, 2, code=0, nr_mode=True, window=16, grid_first=True, exponent=11, cell_id=7,
@@ -219,7 +234,8 @@ def descriptor_words(d, number):
     """The bench's symbol line: descriptor, CP results, exponent."""
     return [d.slot, d.symbol, number, d.window, d.move & 0x3F, d.delta, int(d.grid_first), d.type, d.mod,
             d.offset, d.code, d.ref_start, d.cell_id, d.rb_mask, int(d.nr_mode), int(d.meas), int(d.meas_first),
-            int(d.meas_last), d.meas_index, d.timing & 0xFFFF, d.frequency & 0xFFFF, d.exponent]
+            int(d.meas_last), d.meas_index, d.timing & 0xFFFF, d.frequency & 0xFFFF, d.exponent, int(d.late_unknown),
+            int(d.trusted)]
 
 
 def main():
