@@ -610,7 +610,8 @@ reproduced were run on the model as it stood before the fixes.
        samples, each for six symbols before an aligned carrier, tracking on:
        no move, every silent symbol reads 0 and not decisive). Run with
        ``--break`` on the plan's former test it reads -72 and -80 and moves
-       the grid. RTL bench to follow.
+       the grid. The RTL has the rule, but no unit or bench case feeds it a
+       silent input yet.
    * - D2
      - Serious. After an early move of n0 the reading counted only the formed
        products before the run, so a carrier T samples late against the moved
@@ -628,7 +629,9 @@ reproduced were run on the model as it stood before the fixes.
        move of -16 and 4 late after -10, two seeds each: the reading within a
        sample of the carrier when it is later than n0, never decisive, and D
        within a sample of the carrier). All eight cases failed before the fix.
-       RTL bench to follow.
+       Front-end unit bench: early-move cases with the late side unknown,
+       bit-exact. No RTL case has a carrier later than n0 after an early move
+       yet.
    * - D3
      - Serious. A grid stop and a quick start. Read literally, the old grid's
        last reference symbol's correction is taken up at the new grid's first
@@ -654,7 +657,11 @@ reproduced were run on the model as it stood before the fixes.
        reference symbol, and a tracked grid starts on the carrier with a data
        symbol first: no move, no record before the first reference symbol
        with the estimate valid, phi = 0 there, readings 0). It failed before
-       the fix. RTL bench to follow.
+       the fix. Back-end unit bench (a grid start on a data symbol and on a
+       reference symbol); bench case ``measurement`` (a grid stop and start,
+       phi 0 at the new grid's first reference symbol). The front-end case
+       ``restart_reading`` passes with or without the RTL's drop of a late
+       reading, so it does not test that drop.
    * - D4
      - Serious. The lower edge line needs the first nine raw estimates, 3 S +
        v cycles of look-ahead more than the interior smoothing. In the worst
@@ -662,13 +669,13 @@ reproduced were run on the model as it stood before the fixes.
        CORDIC at cycle 120, so the reference symbol's passes grow from 1,397
        to 1,406 cycles, over the budget of 1,400, and the channel memory is
        held longer than the plan's 360 cycles.
-     - The estimate pass reads the reference bins from the end of the pilot
-       reads, during the CORDIC, and only its first turn of a stored estimate
-       waits for the phase. The hold of the channel memory starts with the
-       first read of the stored estimate and lasts at most 360 cycles. The
+     - The estimate pass reads references 0 to 8 on its first nine cycles,
+       so the lower window is complete before its first output and the line
+       adds no cycle to a symbol with a pilot pass (the plan, Back-end
+       passes). The hold of the channel memory lasts at most 360 cycles. The
        budget of 1,400 cycles includes the edge line.
-     - Back-end unit bench's budget check, once the RTL reads the bins early.
-       RTL bench to follow.
+     - Back-end unit bench's budget check: 1,397 cycles at most, estimate
+       pass at most 360.
    * - D5
      - Minor. A symbol moved 16 samples early with L = 72 lasts 1,080 samples,
        5,400 cycles, so the buffer handed before it must be free 80 cycles
@@ -678,7 +685,8 @@ reproduced were run on the model as it stood before the fixes.
      - The plan's buffer budget is 5,400 cycles, and the bench's workload must
        include that pair with an early move of 16. The sign-off limit on
        ``bench_symbol_cycles`` stays at 5,480.
-     - RTL bench to follow (``symbol_cycles`` at most 5,400 on that pair).
+     - Not covered yet: the bench's workload has no such pair, so
+       ``symbol_cycles`` (5,292) is not measured on it.
    * - D6
      - Minor. The estimate took the raw reading as its delay while moves are
        filtered. A misreading by delta leaves a slope of delta samples in the
@@ -689,7 +697,8 @@ reproduced were run on the model as it stood before the fixes.
        same alignment, or when it is within a sample of D_H - mv. Otherwise it
        takes D_H - mv, limited to -60..60.
      - ``late_after_early_move`` (D from the prediction), ``offgrid_evm``
-       (1.057 to 1.071 of the true EVM, as before). RTL bench to follow.
+       (1.057 to 1.071 of the true EVM, as before); back-end unit bench
+       (every row of the rule and both limits); bench case ``off_grid``.
    * - D7
      - Minor. "The smaller of the two" is ambiguous for negative corrections
        (between -3 and -1 it could be -3).
@@ -740,7 +749,8 @@ reproduced were run on the model as it stood before the fixes.
      - Fields and the NCO step are taken at the sample after the previous
        symbol's last, which after an early move is the first captured sample
        (CP sample n0). The model already did so.
-     - RTL bench to follow (no model check tells the two samples apart).
+     - Not covered: no model check or bench case tells the two samples
+       apart.
    * - D14
      - Minor. If the comb spacing field could hold 4 or 5, the pilot step q
        and the interpolation fractions would be undefined.

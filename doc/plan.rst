@@ -401,8 +401,8 @@ the signed bin, d the symbol's window advance and D the carrier's delay in
 whole samples. Every symbol without reference elements takes D_H, the delay
 of the stored estimate. A reference symbol takes its own timing error tau_s
 (CP correlation) or the prediction ``D_p = D_H - mv``, the stored delay
-carried over the move mv applied at the symbol's start and limited to
--60..60:
+carried over the move mv applied at the symbol's start. The table compares
+tau_s with D_p as it is, and D_p is limited to -60..60 where it is taken:
 
 =========================================================  ==========
 reference symbol                                           D
