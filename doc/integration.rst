@@ -16,7 +16,9 @@ is named: two clean builds that gave the same databases and views, byte for
 byte, with ``make signoff`` at commit 052013d and the release run after it.
 Sign-off passed slack in both modes at every corner (worst setup +0.133 ns at
 ss, worst hold +0.050 ns at ff), clocks, electrical, DRC, LVS and the rest,
-and every own check of the block passed.
+and every own check of the block passed. Those views are revision 0x0E7A0100.
+The RTL in the tree is revision 0x0E7A0200 (Ogallala-EVM interface,
+Revisions), which has not been laid out, so no view of it exists yet.
 
 Outline and placement
 =====================
@@ -460,7 +462,9 @@ to a session. Their tables differ from the block's (617 lines of the
 ``func`` view at ss), since the ECO changed cells and routed the nets on the
 SRAM pins again. A chip that
 takes the revision takes all of its views together, since its GDS holds the
-ECO's cells and wires.
+ECO's cells and wires. ECO 1's stages run at commit b12974b, the last whose
+RTL is revision 0x0E7A0100; revision 0x0E7A0200 carries its change in the
+RTL.
 
 Checks of the views
 -------------------

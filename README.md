@@ -18,6 +18,11 @@ columns.
 
 ## State
 
+The tree holds revision 0x0E7A0200 (below), which has not been laid out. Every
+layout and sign-off figure in this file is that of release 1.2's design,
+revision 0x0E7A0100, built from commit c25632d's RTL and scripts in runs 23,
+24 and 25. The last commit whose rtl/ is revision 0x0E7A0100 is b12974b.
+
 The RTL was frozen at commit d2fb504, and the outline was derived from that
 netlist: 3,336 x 2,085 um. Two RTL changes came after the freeze, each for a
 failing test or report. The back end's cycle-budget check stood at 1,436 of
@@ -49,10 +54,9 @@ DRC, LVS, routing, antenna, equivalence, RTL match, gatesim, power and IR.
 runs/signoff.csv is its record (c25632d). Every own check passed, each also
 failing on its bad case: scan shift, four-state, floorplan, IR feed points, RC
 correlation, stage margins, the view read-back and the scan chain domains.
-Every target of the requirements is met (the cell count is an estimate, which
-synthesis exceeds; see below), and signoff/pending holds no row. Its last
-row, revision 0x0E7A0101's `cells_moved`, left it with the ECO's third run
-(below).
+Every target of the requirements is met by that design (the cell count is an
+estimate, which synthesis exceeds; see below), and signoff/pending holds no
+row.
 
 Run 24 then ran `make signoff` once more, as a new user would: a fresh clone
 at commit fff5b05 (release 1.2 with its documents), an empty build folder and
@@ -60,6 +64,16 @@ another machine of the same kind. Every stage database, the GDS and every view
 came out equal to run 23's byte for byte (runs/run24/builds.txt), and it gave
 SIGNOFF PASS with 30 checks passed and every own check passing, with the same
 figures to the last digit (runs/run24/signoff.txt).
+
+Run 25 was the same at commit b12974b on a new machine of this kind (build F,
+runs/README.rst, Run 25). Its 30 block files and the revision's 23 of 25 came
+out equal to the recorded sums (the other two are the revision's final SPEFs,
+which carry their date; the database they come from is equal). Every own check
+of the block and of the revision passed. Both `--record` sign-off runs were
+ended by the kernel's out-of-memory killer, because two release runs and RTL
+simulations ran beside them on 47 GB and each sign-off run holds 12 to 15 GB,
+so the make gave no verdict. A `--release` run of the block's configuration,
+alone beside the revision's run, on the same build gave RELEASE_VERDICT.
 
 The RC correlation, the last target to close, stays met on the guide
 capacitance table (rc5): in run 23 the medians are 0.985, 0.992, 0.998 and 0.992 on met1 to met4,
@@ -72,9 +86,10 @@ and 93.5% of the 13,655 nets over 100 um lie within 15%.
 | 1.2 | c25632d | 23 (release run at c25632d; documents in the commits after it) | SIGNOFF PASS (31 passed, record 16 of 16), every own check passing; two clean builds equal byte for byte |
 | 1.3 | 4808cd4 | block: 24; revision 0x0E7A0101: ECO 1, second run | block SIGNOFF PASS (run 24, fresh clone, equal to run 23 byte for byte); revision SIGNOFF OPEN, 30 passed, `cells_moved` pending; no release run |
 
-Release 1.4 is to be the block and revision 0x0E7A0101 signed off from one
-`make signoff` in a fresh clone at one commit, with a release run of each; it
-has not been made yet.
+Release 1.4, the block and revision 0x0E7A0101 signed off from one `make
+signoff` in a fresh clone at one commit with a release run of each, has not
+been made: run 25's sign-off runs were lost to memory. On this machine kind one
+sign-off run at a time is safe.
 
 `.ci/run` with an empty HOME passed in a fresh clone at commit a928c1e on
 this machine (14 minutes). The commits after it change records and documents
@@ -124,10 +139,10 @@ and the status crossing's acknowledge wait, which only a torn STATUS word in
 silicon would show and no simulation can. The back-end change after the
 freeze brought a seventh, a low bit of the scaled pilot sum stuck at 0, which
 no run could see because every bench sum was large; the `low_level` run (a
--82 dBFS carrier whose pilot sums need no shift) now catches it. The bench is
-at its 40 s budget (38 s on a loaded machine, 47 to 53 s under heavier load,
-which sign-off notes but does not fail), so a test for any of the six needs
-time cut elsewhere first.
+-82 dBFS carrier whose pilot sums need no shift) now catches it. The bench was
+at its 40 s budget for that RTL (38 s on a loaded machine). With revision
+0x0E7A0200's cases its runs take 58 to 63 s on a loaded machine, which
+sign-off notes but does not fail, and which makes gatesim and mutants slower.
 
 ## Revision 0x0E7A0200
 
@@ -152,7 +167,21 @@ every row. The revision has not been laid out. Its `make signoff` is the next
 run, so every layout and sign-off figure in this file is still release 1.2's
 design.
 
-STATE_TABLE_0200
+Figures at commit 68e8c47, the merge of these repairs:
+
+| target | specification | measured | state |
+|---|---|---|---|
+| function, bit-exact against the model | all bench runs pass; each new check fails on revision 0x0E7A0101's RTL | 16 of 16 bench items pass (`signoff run --only design,bench`, and CI); the checks for tracking, off-grid EVM, M0, measurement length, `STATUS` and `SYMBOLS` failed on commit b12974b's RTL (commit df0d564) | closed |
+| model checks | every check passes; each new one fails on the former model | 15 of 15 pass (`python3 -m model.check_model`); the new ones fail with `--break` | closed |
+| EVM of a carrier off the grid | within 10% of the true EVM (the plan, Channel estimate) | model, 50 seeds per offset, tracking off: 1.057 to 1.071 of the true EVM for carriers up to 8 samples late or early (former RTL: 1.60 at 1 sample, 4.14 at 3); bench case `off_grid` passes | closed |
+| tracking | no move away from the carrier; settled by the sixth reference symbol | model: no move away in 500 runs, settled by the fifth (sixth at 1 kHz residual); bench case `tracking` passes | closed |
+| timing reading | within one sample of the carrier | model: 0.35%, 0.37% and 1.6% of reference symbols more than one sample off at 0.5%, 2% and 5% EVM (the plan, CP correlation) | a rate, not every symbol |
+| unit benches | bit-exact against the model | front end and back end pass on their branches (`tests/unit/frontend`, `tests/unit/backend`); `make unit` was not run on the merged tree | partly run |
+| back-end budget | 1,400 cycles on a reference symbol | 1,397 (back-end unit bench) | closed |
+| buffer budget after an early move | 5,400 cycles (the plan, Throughput) | not measured: the workload has no pair of reference symbols with an early move | open |
+| mutants | the sign-off bars | MUTANTS_RESULT | MUTANTS_STATE |
+| size | sign-off allows 1.5 x 76,000 = 114,000 synthesized cells | 118,307 at `TWIDDLE_MULTIPLIERS` = 1 (CI's synthesis; 113,591 before), about 4,700 more from the CP synchronizer and the back end's edge lines and delay turn | open, in signoff/pending |
+| layout, timing and the rest of sign-off | as the block | not run | open |
 
 ## Revision 0x0E7A0101 (ECO 1)
 
@@ -212,9 +241,9 @@ revision's own checks passed. Its record is in runs/signoff.csv, and the
 release run (`--release`) on build U at commit faf6c60 gave SIGNOFF PASS, 32
 passed (runs/eco1/release.txt). A fresh clone at faf6c60 with an empty build
 folder rebuilt the revision from run 24's database with every database and
-view equal to build U's (runs/eco1/builds3.txt). What remains is the
-sign-off of record for release 1.4: `make signoff` in one piece, block and
-revision, from an empty build folder at one commit.
+view equal to build U's (runs/eco1/builds3.txt), and so did run 25's build F
+from its own block database at commit b12974b (runs/run25/builds.txt), whose
+`--record` sign-off run was lost to memory (State, above).
 
 ## Layout of the repository
 
