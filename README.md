@@ -73,7 +73,10 @@ of the block and of the revision passed. Both `--record` sign-off runs were
 ended by the kernel's out-of-memory killer, because two release runs and RTL
 simulations ran beside them on 47 GB and each sign-off run holds 12 to 15 GB,
 so the make gave no verdict. A `--release` run of the block's configuration,
-alone beside the revision's run, on the same build gave RELEASE_VERDICT.
+alone beside the revision's run, on the same build gave SIGNOFF PASS, 31
+passed, record 16 of 16 (the figures equal runs/signoff.csv), setup +0.133 ns
+at ss and hold +0.050 ns at ff (runs/run25/release.txt). The revision got no
+verdict in run 25.
 
 The RC correlation, the last target to close, stays met on the guide
 capacitance table (rc5): in run 23 the medians are 0.985, 0.992, 0.998 and 0.992 on met1 to met4,
@@ -91,9 +94,9 @@ signoff` in a fresh clone at one commit with a release run of each, has not
 been made: run 25's sign-off runs were lost to memory. On this machine kind one
 sign-off run at a time is safe.
 
-`.ci/run` with an empty HOME passed in a fresh clone at commit a928c1e on
-this machine (14 minutes). The commits after it change records and documents
-only.
+`.ci/run` with an empty HOME passed in a fresh clone at commit 68e8c47 on
+this machine (15 minutes, beside a sign-off run). The commits after it change
+records and documents only.
 
 | target | specification | measured (run 23 unless named) | state |
 |---|---|---|---|
@@ -179,7 +182,7 @@ Figures at commit 68e8c47, the merge of these repairs:
 | unit benches | bit-exact against the model | front end and back end pass on their branches (`tests/unit/frontend`, `tests/unit/backend`); `make unit` was not run on the merged tree | partly run |
 | back-end budget | 1,400 cycles on a reference symbol | 1,397 (back-end unit bench) | closed |
 | buffer budget after an early move | 5,400 cycles (the plan, Throughput) | not measured: the workload has no pair of reference symbols with an early move | open |
-| mutants | the sign-off bars | MUTANTS_RESULT | MUTANTS_STATE |
+| mutants | the sign-off bars; a survivor gets a better test | the check passes in CI; of its eight survivors two lie in the new logic: the drop of a reading that arrives after a grid stop (`evm_capture.v`, `in_idle` stuck at 0) and the one-sided run condition of a decisive reading (`evm_cp_sync.v`, `flush_stage[12]` inverted) | open: two tests to write |
 | size | sign-off allows 1.5 x 76,000 = 114,000 synthesized cells | 118,307 at `TWIDDLE_MULTIPLIERS` = 1 (CI's synthesis; 113,591 before), about 4,700 more from the CP synchronizer and the back end's edge lines and delay turn | open, in signoff/pending |
 | layout, timing and the rest of sign-off | as the block | not run | open |
 
