@@ -569,7 +569,10 @@ after ramp removal and ``align(Y_r, E - E_H)``, and H the stored estimate:
    (2^-16) read errors below 0.4% as 0.
 
 The symbol's error power ERR and reference power REF are the sums over its
-data elements (48 bits), 0 on a symbol without data elements. Per-symbol EVM is ``sqrt(ERR / REF)``. During a
+data elements (48 bits), 0 on a symbol without data elements. Per-symbol EVM is ``sqrt(ERR / REF)``. The
+block's own arithmetic reads about 0.04% EVM on a clean 256-QAM carrier in
+the model (check ``datapath``: 0.035% at -15 dBFS, 0.037% at full scale from
+the records), and it adds in quadrature to the carrier's own EVM. During a
 measurement, the accumulator of each subcarrier adds the element's err
 (saturating at 2^32 - 1). On the measurement's first symbol every subcarrier is
 written rather than added (err, saturated the same way, or 0 where the
