@@ -55,8 +55,8 @@ runs/signoff.csv is its record (c25632d). Every own check passed, each also
 failing on its bad case: scan shift, four-state, floorplan, IR feed points, RC
 correlation, stage margins, the view read-back and the scan chain domains.
 Every target of the requirements is met by that design (the cell count is an
-estimate, which synthesis exceeds; see below), and signoff/pending holds no
-row.
+estimate, which synthesis exceeds; see below). signoff/pending holds one
+row, revision 0x0E7A0200's cell count (below).
 
 Run 24 then ran `make signoff` once more, as a new user would: a fresh clone
 at commit fff5b05 (release 1.2 with its documents), an empty build folder and
@@ -73,7 +73,8 @@ of the block and of the revision passed. Both `--record` sign-off runs were
 ended by the kernel's out-of-memory killer, because two release runs and RTL
 simulations ran beside them on 47 GB and each sign-off run holds 12 to 15 GB,
 so the make gave no verdict. A `--release` run of the block's configuration,
-alone beside the revision's run, on the same build gave SIGNOFF PASS, 31
+with only the revision's record run beside it, on the same build gave
+SIGNOFF PASS, 31
 passed, record 16 of 16 (the figures equal runs/signoff.csv), setup +0.133 ns
 at ss and hold +0.050 ns at ff (runs/run25/release.txt). The revision got no
 verdict in run 25.
