@@ -180,7 +180,7 @@ Figures at commit 68e8c47, the merge of these repairs:
 | EVM of a carrier off the grid | within 10% of the true EVM (the plan, Channel estimate) | model, 50 seeds per offset, tracking off: 1.057 to 1.071 of the true EVM for carriers up to 8 samples late or early (former RTL: 1.60 at 1 sample, 4.14 at 3); bench case `off_grid` passes | closed |
 | tracking | no move away from the carrier; settled by the sixth reference symbol | model: no move away in 500 runs, settled by the fifth (sixth at 1 kHz residual); bench case `tracking` passes | closed |
 | timing reading | within one sample of the carrier | model: 0.35%, 0.37% and 1.6% of reference symbols more than one sample off at 0.5%, 2% and 5% EVM (the plan, CP correlation) | a rate, not every symbol |
-| unit benches | bit-exact against the model | front end and back end pass on their branches (`tests/unit/frontend`, `tests/unit/backend`); `make unit` was not run on the merged tree | partly run |
+| unit benches | bit-exact against the model | every unit bench of `make unit` passes on commit 2f915e4 (its scripts run side by side, the front end's with JOBS=3): arithmetic, FFT, front end (14 cases with the new CP synchronizer's readings, flags and moves), channel estimate, CPE, reference sequence, equalizer, accumulator, ACLR, control and the back end with its budget check | closed |
 | back-end budget | 1,400 cycles on a reference symbol | 1,397 (back-end unit bench) | closed |
 | buffer budget after an early move | 5,400 cycles (the plan, Throughput) | not measured: the workload has no pair of reference symbols with an early move | open |
 | mutants | the sign-off bars; a survivor gets a better test | the check passes in CI; of its eight survivors two lie in the new logic: the drop of a reading that arrives after a grid stop (`evm_capture.v`, `in_idle` stuck at 0) and the one-sided run condition of a decisive reading (`evm_cp_sync.v`, `flush_stage[12]` inverted) | open: two tests to write |
