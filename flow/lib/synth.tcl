@@ -58,12 +58,15 @@ close $channel
 # flow(abc_groups) are therefore mapped in runs of their own, each against its own slowest path, ahead
 # of the run for the rest. A cone stops at registers, so the boundaries between runs are register
 # outputs and the logic shared with a later cone.
+# The script is Yosys's own for a delay target with constraints, less its buffering step. Global
+# placement removes every buffer before it places, so buffers mapped here would only be counted.
+set script "+strash;&get,-n;&fraig,-x;&put;scorr;dc2;dretime;retime,-o,{D};strash;&get,-n;&dch,-f;&nf,{D};&put;upsize,{D};dnsize,{D};stime,-p"
 foreach group $flow(abc_groups) {
     select -set cone $top/c:$group %ci1 %cie*
-    abc -D $flow(abc_delay_ps) -constr $constraints -liberty $kit(slow_lib) {*}$dont_use @cone
+    abc -D $flow(abc_delay_ps) -constr $constraints -script $script -liberty $kit(slow_lib) {*}$dont_use @cone
     select -clear
 }
-abc -D $flow(abc_delay_ps) -constr $constraints -liberty $kit(slow_lib) {*}$dont_use
+abc -D $flow(abc_delay_ps) -constr $constraints -script $script -liberty $kit(slow_lib) {*}$dont_use
 setundef -zero
 splitnets
 opt_clean -purge
