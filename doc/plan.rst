@@ -634,34 +634,41 @@ of 16.
 Size
 ====
 
-The first synthesis counted the cells per unit (flat mapping at ss_100C_1v60,
-each unit kept as a module for counting; run 2 in runs/).
+Synthesis counts the cells per unit (flat mapping at ss_100C_1v60, each unit
+kept as a module for counting). The table gives the first synthesis (run 2 in
+runs/) and revision 0x0E7A0200 at commit 2e75541.
 
-=====================  =======================  =========  =======  ===========
-unit                   module                   planned    cells    flip-flops
-=====================  =======================  =========  =======  ===========
-front end              ``evm_frontend``         5,000      9,802    1,040
-CP synchronizer        ``evm_cp_sync``          2,500      8,624    1,238
-symbol buffer          ``evm_symbol_buffer``    2,500      3,581    1,304
-FFT, 1 multiplier      ``evm_fft``              7,500      11,053   1,331
-back end with ACLR     ``evm_backend``          13,500     60,518   6,919
-results                ``evm_results``          3,500      6,010    1,294
-control                ``evm_apb_regs``         2,000      3,048    880
-total                                           36,500     101,045  13,909
-=====================  =======================  =========  =======  ===========
+=====================  =======================  =========  ===========  ==========  ===========
+unit                   module                   planned    first        0x0E7A0200  flip-flops
+=====================  =======================  =========  ===========  ==========  ===========
+front end              ``evm_frontend``         5,000      9,802        11,009      1,146
+CP synchronizer        ``evm_cp_sync``          2,500      8,624        10,385      1,411
+symbol buffer          ``evm_symbol_buffer``    2,500      3,581        3,484       1,304
+FFT, 1 multiplier      ``evm_fft``              7,500      11,053       11,596      1,389
+back end with ACLR     ``evm_backend``          13,500     60,518       67,729      7,570
+results                ``evm_results``          3,500      6,010        4,838       1,296
+control                ``evm_apb_regs``         2,000      3,048        2,422       880
+total                                           36,500     101,045      111,565     14,888
+=====================  =======================  =========  ===========  ==========  ===========
+
+The first count included the buffers that ABC adds for fanout. Global
+placement removes every buffer before it places, so synthesis now maps without
+ABC's buffering step, and the later count holds only logic and flip-flops
+(6,581 buffers fewer on the same RTL). The total is the flat netlist's, so it
+differs slightly from the sum of the units.
 
 At three multipliers the FFT is 24,300 cells and the block 115,400, at two about
-107,000. Cutting every multiplier's second operand into three slices for
-timing (runs/README.rst, run 3) brought the block at one multiplier to 107,954
-cells. ``TWIDDLE_MULTIPLIERS`` is therefore 1, the value nearest the planned
-38,000 cells; its throughput figure is 5,292 of the 5,400 cycles allowed. The plan's
-estimate left out the cost of multipliers in sky130hd: a 16x16 product is about
-1,200 cells (11,000 um2) even Booth-encoded, and the elaborated design holds
-66 partial-product multipliers, about 33 full products. The channel estimate
-alone holds 30 of the partial products, because it writes one subcarrier a
-cycle. Running it at two cycles a subcarrier would save about
-8,000 cells but add 300 cycles to every reference symbol, which needs two FFT
-multipliers (another 6,000 cells), so the estimate pass stays as it is.
+107,000 (first synthesis). Cutting every multiplier's second operand into three
+slices for timing (runs/README.rst, run 3) brought the block at one multiplier
+to 107,954 cells. ``TWIDDLE_MULTIPLIERS`` is therefore 1, the value nearest the
+planned 38,000 cells. The plan's estimate left out the cost of multipliers in
+sky130hd: a 16x16 product is about 1,700 cells in the sliced form (12,000 um2),
+and the design holds 29 multipliers of 16 to 21 bits. The channel estimate
+alone holds 14 of them, because it writes one subcarrier a cycle and turns both
+the new and the stored estimate. Running it at two cycles a subcarrier would
+save several thousand cells but add 300 cycles to every reference symbol, which
+needs two FFT multipliers (another 6,000 cells), so the estimate pass stays as
+it is.
 
 Clocks, resets and modes
 ========================
@@ -821,6 +828,16 @@ front end - buffer      ``cap_we``, ``cap_bank[1:0]``, ``cap_addr[7:0]``,       
 CP sync - buffer        ``cp_re``, ``cp_bank``, ``cp_addr``, ``cp_rdata``           read of the capturing buffer, data
                                                                                     right after edge E + 4
 front end - buffer      ``capture_sel`` (0: A captures)                             swaps at the hand-off
+front end - CP sync     ``corr_request``, ``corr_bank``, ``corr_addr``,             a CP copy's read of its stored sample,
+                        ``corr_window``, ``corr_valid``, ``corr_sample[31:0]``      one edge after the request, and the
+                                                                                    derotated copy or window sample two
+                                                                                    edges later
+front end - CP sync     ``corr_end`` (pulse), ``corr_handed``, ``corr_long``,       at the symbol's last sample: handed to
+                        ``corr_first[4:0]``, ``corr_kept``, ``corr_reading[6:0]``   the FFT or not, CP of 80, the first
+                                                                                    formed product n0 and the last reading
+                                                                                    kept without a move since
+CP sync - front end,    ``cp_valid`` (pulse), ``cp_timing``, ``cp_freq``,           the symbol's readings, before its
+back end                ``cp_decisive``, ``cp_late_unknown``, ``cp_trusted``        transform ends
 FFT - buffer            ``fft_rd_en[3:0]``, ``fft_rd_addr[31:0]``,                  index = bank; data right after
                         ``fft_rd_data[127:0]``, ``fft_wr_en[3:0]``,                 edge E + 4
                         ``fft_wr_addr[31:0]``, ``fft_wr_data[127:0]``
@@ -1341,8 +1358,10 @@ one run over the whole design that is an equalizer multiplier at about 10 ns,
 so every adder was allowed about 10 ns without wires. The input cones of the
 registers in the ACLR, error-power, CP synchronizer and results units
 (``flow(abc_groups)``) are therefore mapped first, each unit's in an ABC run of
-its own, and the rest of the design after them. A second pass keeps each unit
-as a module for counting. The scan stage replaces every flip-flop by its scan
+its own, and the rest of the design after them. Each run uses Yosys's own
+script for a delay target without its buffering step, because global placement
+removes every buffer before it places. A second pass keeps each unit as a
+module for counting. The scan stage replaces every flip-flop by its scan
 twin, which shifts its own output until the chains are stitched. Global
 placement is wirelength-driven at a density of 0.55 and is legalized, so that
 the CI checks can judge keep-outs on it. Stitching cuts the flops into eight
