@@ -56,14 +56,48 @@ def mid_symbol(options, config, symbol):
 
 # cases
 
+def four_port_table(mod):
+    """LTE symbol table with four antenna ports: reference elements on symbols 0, 1 and 4 of every slot."""
+    rows = lte_symbol_table(mod)
+    for t in (1, 8):
+        rows[t] = SymbolRow(2, mod, 3)
+    return rows
+
+
 def case_workload():
-    config = lte_config(mod=3, window=8, frame_offset=37, meas_len=14)
-    options = Options(symbols=14, level=-14, evm=0.01, gain=0.8 * np.exp(0.7j),
+    # Tracking is switched on during symbol 7, so the correction that the carrier's readings left pending
+    # moves the second of the reference symbols 7 and 8 by -16. The APPLY 8 samples before symbol 8's
+    # first captured sample lands inside its moved CP, and symbol 8 must already take it.
+    config = lte_config(mod=3, window=16, frame_offset=37, meas_len=14, symtab=four_port_table(3))
+    options = Options(symbols=14, level=-14, evm=0.01, gain=0.8 * np.exp(0.7j), timing=-16,
                       taps=[(0, 1.0), (3, 0.3j)], adjacent=(-40, -43), seed=11)
+    stimulus = generate(config, options)
+    first_captured = boundary_index(options, config, 8)
+    samples = frequency_step(stimulus.samples, first_captured, 1000.0)
+    writes = setup_writes(config)
+    writes += [(mid_symbol(options, config, 7), CTRL, 5), (mid_symbol(options, config, 7), APPLY, 1)]
+    writes += [(first_captured - 8, WINDOW, 12), (first_captured - 8, NCO_STEP, nco_step(1000.0)),
+               (first_captured - 8, APPLY, 1)]
     text = ("Sustained workload: 256-QAM, two slots back to back at one sample every five cycles, "
             "one measurement of 14 symbols with its dump, 1% EVM noise, a two-path channel and both "
-            "adjacent channels occupied.")
-    return config, options, setup_writes(config), text
+            "adjacent channels occupied. Reference elements lie on symbols 0, 1 and 4 of each slot (four "
+            "antenna ports). The carrier is 16 samples early with window advance 16, and tracking is "
+            "switched on during symbol 7, so reference symbol 8 starts with an early move of 16 right "
+            "after reference symbol 7 and lasts 1,080 samples. An APPLY taken 8 samples before symbol 8's "
+            "first captured sample sets window advance 12 and an NCO step of 1,000 Hz, and the carrier's "
+            "frequency steps by 1,000 Hz at that first captured sample.")
+    return config, samples, writes, text, {"carrier": lambda grid, number: -16}
+
+
+def frequency_step(samples, first, frequency):
+    """Samples with a phase-continuous carrier offset of frequency Hz from sample first on."""
+    x = samples[:, 0] + 1j * samples[:, 1]
+    later = np.arange(len(x)) - first
+    x = np.where(later > 0, x * np.exp(2j * np.pi * frequency * np.maximum(later, 0) / SAMPLE_RATE), x)
+    stepped = samples.copy()
+    stepped[:, 0] = np.clip(np.floor(x.real + 0.5), -32768, 32767)
+    stepped[:, 1] = np.clip(np.floor(x.imag + 0.5), -32768, 32767)
+    return stepped
 
 
 def case_orders():
@@ -288,6 +322,105 @@ def case_measurement():
     return config, samples, writes, text
 
 
+def doctored_misreading(samples, cp_start, length, lead):
+    """A reference symbol whose CP reads 16 samples early for a carrier lead samples late.
+
+    The first lead CP samples are made copies of their partners 1,024 samples on, and the last 16 body
+    samples, which only the CP correlation reads at window advance 16, are made loud, so the run of
+    matched products covers CP samples 0 to L - 17.
+    """
+    doctored = samples.copy()
+    for c in range(lead):
+        doctored[cp_start + c, :2] = samples[cp_start + c + 1024, :2]
+    last = cp_start + length + 1024
+    doctored[last - 16:last, 0] = 20000
+    doctored[last - 16:last, 1] = -20000
+    return doctored
+
+
+def case_late_after_early_move():
+    # Symbol 0 misreads -16, decisively, so -16 is pending. Symbol 2 reads the carrier's +4 with tracking
+    # still off and the measurement restarting there, and symbol 3 is moved 16 early with tracking on.
+    symtab = [SymbolRow(2 if t % 7 in (0, 2, 3) else 1, 2, 0) for t in range(14)]
+    config = lte_config(window=16, frame_offset=20, meas_len=4, symtab=symtab)
+    options = Options(symbols=6, level=-15, evm=0.02, gain=1.1 * np.exp(0.3j), timing=4, seed=51)
+    stimulus = generate(config, options)
+    cp_start = boundary_index(options, config, 0)
+    samples = doctored_misreading(stimulus.samples, cp_start, cp_length(0), options.timing)
+    writes = setup_writes(config, start=False)
+    writes += [(mid_symbol(options, config, 1), APPLY, 3)]
+    writes += [(mid_symbol(options, config, 2), CTRL, 5), (mid_symbol(options, config, 2), APPLY, 1)]
+    text = ("Late carrier after an early move: a 64-QAM carrier 4 samples late at 2% EVM, window advance 16, "
+            "reference symbols 0, 2 and 3. Symbol 0 is doctored to read -16 (its first 4 CP samples copy their "
+            "partners and its last 16 body samples are loud), so -16 becomes pending. Symbol 2 reads +4 with "
+            "tracking off and begins a measurement of 4 symbols, tracking is switched on during it, and "
+            "symbol 3 starts with the early move of 16, which leaves the carrier 20 samples late.")
+    extras = {"carrier": lambda grid, number: options.timing,
+              "counted": {(0, 4), (0, 5)},
+              "doctored": {(0, 0)},
+              "stimuli": {0: (stimulus, 0)}}
+    return config, samples, writes, text, extras
+
+
+def silent_case(level, seed, counted):
+    symtab = [SymbolRow(2 if t in (0, 4, 6, 7) else 1, 1, 3 * (t % 2)) for t in range(14)]
+    config = lte_config(window=8, frame_offset=30, track=True, meas_len=4, symtab=symtab)
+    options = Options(symbols=10, level=-15, evm=0.02, gain=0.9 * np.exp(-1.2j), seed=seed)
+    stimulus = generate(config, options)
+    quiet = boundary_index(options, config, 6)
+    samples = stimulus.samples.copy()
+    samples[:quiet, :2] = 0
+    if level:
+        samples[:quiet:64, 0] = level
+    writes = setup_writes(config, start=False)
+    writes += [(mid_symbol(options, config, 5), APPLY, 3)]
+    extras = {"carrier": lambda grid, number: None if number < 6 else 0,
+              "counted": {(0, number) for number in counted},
+              "stimuli": {0: (stimulus, 0)}}
+    return config, samples, writes, extras
+
+
+def case_silent_zero():
+    config, samples, writes, extras = silent_case(0, 32, range(6, 10))
+    text = ("Silent input, tracking on: samples of 0 for six symbols, reference symbols 0 and 4 among them, "
+            "then an aligned 16-QAM carrier at 2% EVM with reference symbols 6 and 7 and a measurement of "
+            "symbols 6 to 9.")
+    return config, samples, writes, text, extras
+
+
+def case_silent_lsb():
+    config, samples, writes, extras = silent_case(1, 33, (6, 7))
+    text = ("Nearly silent input, tracking on: I = 1 on every 64th sample and 0 elsewhere for six symbols, "
+            "reference symbols 0 and 4 among them, then an aligned 16-QAM carrier at 2% EVM with reference "
+            "symbols 6 and 7 and a measurement of symbols 6 to 9. The EVM check takes the data elements of "
+            "symbols 6 and 7 only: the silent symbols read a frequency error of -1,798 (the CORDIC's angle of a "
+            "CP sum of 1), which the averaged frequency error still carries on symbols 8 and 9, so their "
+            "predicted phase is off by 6 and 10 degrees.")
+    return config, samples, writes, text, extras
+
+
+def case_grid_restart():
+    # Grid 1 runs untracked on a carrier 10 samples early and is stopped at the end of its reference
+    # symbol 1, whose reading arrives after the stop. Grid 2 starts 64 samples later on an aligned carrier.
+    old = lte_config(mod=1, window=8, symtab=four_port_table(1))
+    new = lte_config(mod=1, window=8, track=True, symtab=four_port_table(1))
+    new.symtab[0] = SymbolRow(1, 1, 0)
+    first = generate(old, Options(symbols=2, level=-15, evm=0.01, timing=-10, seed=34))
+    second = generate(new, Options(symbols=4, level=-15, evm=0.01, seed=35))
+    samples = np.concatenate([first.samples, second.samples])
+    stop = mid_symbol(Options(), old, 1)
+    restart = len(first.samples) + 1
+    writes = setup_writes(old, start=False)
+    writes += [(stop, CTRL, 0), (stop, APPLY, 1)]
+    writes += [(restart, address, value) for address, value in new.to_registers()] + [(restart, APPLY, 1)]
+    text = ("Grid stop and quick restart: grid 1 runs with tracking off on a 16-QAM carrier 10 samples early "
+            "and stops at the end of its reference symbol 1, so that symbol's reading arrives after the stop. "
+            "Grid 2 starts at the frame strobe 64 samples later, with tracking on, on an aligned carrier, and "
+            "its symbol 0 is a data symbol. Neither the pending correction nor that reading may move grid 2.")
+    extras = {"carrier": lambda grid, number: -10 if grid == 0 else 0}
+    return new, samples, writes, text, extras
+
+
 CASES = {
     "workload": case_workload,
     "orders": case_orders,
@@ -304,11 +437,16 @@ CASES = {
     "off_grid": case_off_grid,
     "m0": case_m0,
     "measurement": case_measurement,
+    "late_after_early_move": case_late_after_early_move,
+    "silent_zero": case_silent_zero,
+    "silent_lsb": case_silent_lsb,
+    "grid_restart": case_grid_restart,
 }
 
 # What the bench cannot know from the model's words: the carrier's timing against the nominal grid, in
 # samples (late is positive), and the injected noise's EVM over the measurement of symbols 0 to MEAS_LEN - 1,
-# in millionths.
+# in millionths. Cases that return extras write grid.hex (grid_lines) instead of the timing, and their
+# EVM covers the records that grid.hex marks.
 TRUTH_CASES = ("tracking", "off_grid")
 
 
@@ -327,10 +465,12 @@ def write_hex(path, lines):
             handle.write(line + "\n")
 
 
-def write_case(directory, name, samples, writes, words, text, truth=None):
+def write_case(directory, name, samples, writes, words, text, truth=None, grid=None):
     os.makedirs(directory, exist_ok=True)
     if truth is not None:
         write_hex(os.path.join(directory, "truth.hex"), truth)
+    if grid is not None:
+        write_hex(os.path.join(directory, "grid.hex"), grid)
     write_hex(os.path.join(directory, "samples.hex"),
               ["{:09x}".format((int(frame) << 32) | ((int(q) & 0xFFFF) << 16) | (int(i) & 0xFFFF))
                for i, q, frame in samples])
@@ -344,10 +484,55 @@ def write_case(directory, name, samples, writes, words, text, truth=None):
         handle.write("{} samples, {} APB writes, {} result words.\n".format(len(samples), len(writes), len(words)))
 
 
+def window_evm(records, stimuli):
+    """EVM of the added noise alone over the data elements of the given records, each taken at the
+    window that the block used for it."""
+    k = backend.subcarrier_bins() % 1024
+    error = 0.0
+    power = 0.0
+    for grid, result in records:
+        stimulus, offset = stimuli[grid]
+        d = result.descriptor
+        truth = stimulus.symbols[d.number]
+        start = d.window_start - offset
+        noise_bins = np.fft.fft(stimulus.noise[start:start + 1024])[k]
+        noise_bins /= stimulus.scale * 1024 / np.sqrt(backend.SUBCARRIERS)
+        data = truth.classes == backend.DATA
+        error += np.sum(np.abs(noise_bins[data] / (stimulus.channel[data] * truth.gain)) ** 2)
+        power += np.sum(np.abs(truth.values[data]) ** 2)
+    return float(np.sqrt(error / power))
+
+
+def grid_lines(symbols, extras):
+    """One line per record: the symbol's last sample as the model's grid placed it, the carrier's timing
+    against the grid without moves, whether the symbol holds no carrier, whether it counts in the EVM
+    check and whether its CP was doctored; and the injected noise's EVM over the counted records."""
+    lines = []
+    counted = []
+    grid = -1
+    for result in symbols:
+        d = result.descriptor
+        if d.grid_first:
+            grid += 1
+        timing = extras["carrier"](grid, d.number)
+        silent = timing is None
+        count = (grid, d.number) in extras.get("counted", ())
+        doctored = (grid, d.number) in extras.get("doctored", ())
+        if count:
+            counted.append((grid, result))
+        word = (d.cp_start + d.length + 1023) | ((0 if silent else timing) & 0xFFFF) << 32
+        word |= int(silent) << 48 | int(count) << 49 | int(doctored) << 50
+        lines.append("{:013x}".format(word))
+    evm_ppm = int(round(1e6 * window_evm(counted, extras["stimuli"]))) if counted else 0
+    return lines, evm_ppm
+
+
 def build(name):
-    """(samples, writes, words, text, truth) of one case; a case may give its samples instead of options."""
-    config, options, writes, text = CASES[name]()
+    """(samples, writes, words, text, truth, grid) of one case; a case may give its samples instead of
+    options, and extras that give the carrier's timing per symbol."""
+    config, options, writes, text, *extras = CASES[name]()
     truth = None
+    grid = None
     if isinstance(options, np.ndarray):
         samples = options
     else:
@@ -355,9 +540,13 @@ def build(name):
         samples = stimulus.samples
         if name in TRUTH_CASES:
             truth = case_truth(config, options, stimulus, writes)
-    block = evm.Block(keep_symbols=False)
+    block = evm.Block(keep_symbols=bool(extras))
     words = block.run(samples, writes)
-    return samples, writes, words, text, truth
+    if extras:
+        grid, evm_ppm = grid_lines(block.symbols, extras[0])
+        timing = extras[0]["carrier"](0, 0) or 0
+        truth = ["{:08x}".format(timing & 0xFFFFFFFF), "{:08x}".format(evm_ppm)]
+    return samples, writes, words, text, truth, grid
 
 
 def main(argv=None):
@@ -369,8 +558,8 @@ def main(argv=None):
     for name in names:
         if name not in CASES:
             sys.exit("unknown case " + name)
-        samples, writes, words, text, truth = build(name)
-        write_case(os.path.join(args.out, name), name, samples, writes, words, text, truth)
+        samples, writes, words, text, truth, grid = build(name)
+        write_case(os.path.join(args.out, name), name, samples, writes, words, text, truth, grid)
         print("{:14s} {:6d} samples {:4d} writes {:5d} words".format(name, len(samples), len(writes), len(words)))
 
 

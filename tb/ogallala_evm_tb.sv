@@ -7,6 +7,8 @@ module ogallala_evm_tb;
   localparam int MAX_WRITES = 8192;
   localparam int MAX_WORDS = 32768;
   localparam int SYMBOL_PERIOD = 5480;
+  localparam int SYMBOL_BUDGET = 5400;
+  localparam int MOVED_SYMBOL = 1080;
   localparam int APB_HANG = 20000;
 
   // register map
@@ -149,9 +151,27 @@ module ogallala_evm_tb;
   int carrier_timing;
   real true_evm;
 
+  // Where a case has grid.hex, one line per record: [31:0] the symbol's last sample as the model's grid
+  // placed it, [47:32] the carrier's timing against the grid without moves, [48] no carrier in the symbol,
+  // [49] the record counts in the EVM check, which then takes truth.hex's EVM over these records alone,
+  // [50] the stimulus doctors the symbol's CP, so its reading is not judged.
+  localparam int MAX_GRID_RECORDS = MAX_WORDS / 7;
+
+  logic [50:0] grid_mem [0:MAX_GRID_RECORDS-1];
+  bit grid_known;
+
+  function automatic int grid_last(input int record);
+    grid_last = int'(grid_mem[record][31:0]);
+  endfunction
+
+  function automatic int grid_carrier(input int record);
+    grid_carrier = int'($signed(grid_mem[record][47:32]));
+  endfunction
+
   task automatic load_case();
     string folder;
     int handle;
+    int grid_lines;
     folder = {"tests/cases/", case_name, "/"};
     handle = $fopen({folder, "counts.hex"}, "r");
     if (handle == 0) begin
@@ -181,6 +201,19 @@ module ogallala_evm_tb;
       truth_known = 1'b1;
       carrier_timing = int'($signed(truth_mem[0]));
       true_evm = real'(truth_mem[1]) / 1.0e6;
+    end
+    grid_known = 1'b0;
+    handle = $fopen({folder, "grid.hex"}, "r");
+    if (handle != 0) begin
+      $fclose(handle);
+      grid_lines = 0;
+      for (int number = 0; number < expect_count; number++)
+        if (expect_mem[number][63:60] == 4'd1)
+          grid_lines++;
+      if (grid_lines > 0 && grid_lines <= MAX_GRID_RECORDS) begin
+        $readmemh({folder, "grid.hex"}, grid_mem, 0, grid_lines - 1);
+        grid_known = 1'b1;
+      end
     end
     watchdog_cycles = clk_cycle + 12 * sample_count + 80 * write_count + 30 * SYMBOL_PERIOD;
     $display("case %s: %0d samples, %0d APB writes, %0d result words", case_name, sample_count, write_count,
@@ -533,6 +566,9 @@ module ogallala_evm_tb;
   int   record_position = 0;
   longint latency_most = 0;
   int   latency_records = 0;
+  int   latency_symbol = -1;
+  int   timed_record = -1;
+  int   timed_symbol = -1;
 
   function automatic void find_grid_start();
     logic [31:0] ctrl;
@@ -562,13 +598,19 @@ module ogallala_evm_tb;
       if (record_position <= last_position)
         frames_passed++;
       last_position = record_position;
+      timed_record++;
+      timed_symbol = int'(word[47:32]);
     end else if (word[63:60] == 4'd2 && word[59:56] == 4'd6 && grid_start >= 0) begin
       last_sample = grid_start + frame_offset + frames_passed * 153600 + (record_position / 7) * 7680 + 1104
                     + 1096 * (record_position % 7) - 1;
+      if (grid_known)
+        last_sample = grid_last(timed_record);
       if (last_sample >= 0 && last_sample < samples_sent) begin
         latency_records++;
-        if (moved_at - sample_edge[last_sample] > latency_most)
+        if (moved_at - sample_edge[last_sample] > latency_most) begin
           latency_most = moved_at - sample_edge[last_sample];
+          latency_symbol = timed_symbol;
+        end
       end
     end
   endfunction
@@ -683,6 +725,7 @@ module ogallala_evm_tb;
   int          received_field = 0;
   logic [63:0] received_header [0:MAX_RECORDS-1];
   int          received_tau [0:MAX_RECORDS-1];
+  int          received_phase [0:MAX_RECORDS-1];
   logic [47:0] received_error [0:MAX_RECORDS-1];
   logic [47:0] received_reference [0:MAX_RECORDS-1];
   longint      received_at [0:MAX_RECORDS-1];
@@ -718,7 +761,10 @@ module ogallala_evm_tb;
         check_measurement_flags(word);
     end else if (word[63:60] == 4'd2 && received_field != 0 && received < MAX_RECORDS) begin
       case (word[59:56])
-        4'd1: received_tau[received] = int'($signed(word[47:32]));
+        4'd1: begin
+          received_tau[received] = int'($signed(word[47:32]));
+          received_phase[received] = int'($signed(word[15:0]));
+        end
         4'd2: received_error[received] = word[47:0];
         4'd3: received_reference[received] = word[47:0];
         default: ;
@@ -867,10 +913,13 @@ module ogallala_evm_tb;
       apb_read_check(SYMBOLS_ADDR, record_total & 32'hFFFF, "SYMBOLS");
       $display("symbol latency measured on %0d records", latency_records);
       $display("FIGURE symbol_cycles %0d", latency_most);
+      $display("the longest is that of symbol %0d", latency_symbol);
       if (latency_records == 0)
         miss("no record could be timed");
-      if (latency_most > SYMBOL_PERIOD)
-        miss($sformatf("a symbol took %0d cycles from its last sample to its record", latency_most));
+      if (latency_most > SYMBOL_BUDGET)
+        miss($sformatf("symbol %0d took %0d cycles from its last sample to its record, over the %0d allowed",
+                       latency_symbol, latency_most, SYMBOL_BUDGET));
+      check_moved_pair();
     end
   endtask
 
@@ -1193,6 +1242,8 @@ module ogallala_evm_tb;
     header = expect_mem[record_start[record]];
     position = int'(header[31:27]) * 7 + int'(header[26:24]);
     record_last_sample = grid_start + frame_offset + (position / 7) * 7680 + 1104 + 1096 * (position % 7) - 1;
+    if (grid_known)
+      record_last_sample = grid_last(record);
   endfunction
 
   function automatic void expect_accumulator(input int subcarrier, input logic [31:0] value);
@@ -1868,6 +1919,136 @@ module ogallala_evm_tb;
     end
   endfunction
 
+  // A grid start makes the estimate invalid until the passes of the grid's first reference symbol, which
+  // has no pilot pass and so reports a phase of 0.
+  function automatic void check_new_grids();
+    bit before_reference;
+    int number;
+    before_reference = 1'b1;
+    for (int record = 0; record < received; record++) begin
+      if (record > 0 && received_grid[record] != received_grid[record - 1])
+        before_reference = 1'b1;
+      if (!before_reference)
+        continue;
+      number = int'(received_header[record][47:32]);
+      if (received_header[record][21:20] < 2'd2) begin
+        if (received_header[record][16])
+          miss($sformatf("grid %0d: the record of symbol %0d, ahead of its first reference symbol, shows the estimate valid",
+                         received_grid[record] + 1, number));
+      end else begin
+        if (received_phase[record] != 0)
+          miss($sformatf("grid %0d: its first reference symbol %0d reports phase %0d, expected 0",
+                         received_grid[record] + 1, number, received_phase[record]));
+        before_reference = 1'b0;
+      end
+    end
+  endfunction
+
+  // Grid position and readings
+  // Data records leave a fixed time after their last sample, so each shows where the grid stands. It
+  // must stand where the model's grid does, and every reference symbol must read the carrier within a
+  // sample of where it stands against that grid. A symbol without signal must read 0, and where the
+  // case has one the grid must not move at all.
+  function automatic int grid_offset_at(input int record, input longint latency);
+    int nominal;
+    longint last_edge;
+    nominal = record_sample(record, 1'b1);
+    last_edge = received_at[record] - latency;
+    grid_offset_at = 1000;
+    for (int offset = -64; offset <= 64; offset++)
+      if (nominal + offset >= 0 && nominal + offset < samples_sent
+          && sample_edge[nominal + offset] >= last_edge - 2 && sample_edge[nominal + offset] <= last_edge + 2)
+        grid_offset_at = offset;
+  endfunction
+
+  function automatic void check_grid();
+    int calibration;
+    int number;
+    int grid;
+    int measured;
+    int modelled;
+    int shown;
+    int expected;
+    bit silence;
+    longint latency;
+
+    silence = 1'b0;
+    calibration = -1;
+    for (int record = 0; record < received; record++) begin
+      if (grid_mem[record][48])
+        silence = 1'b1;
+      if (calibration < 0 && received_header[record][21:20] == 2'd1)
+        calibration = record;
+    end
+    if (calibration < 0) begin
+      miss("grid: the case has no data record to time");
+      return;
+    end
+    latency = received_at[calibration] - sample_edge[grid_last(calibration)];
+
+    shown = 0;
+    grid = 0;
+    for (int record = 0; record < received; record++) begin
+      number = int'(received_header[record][47:32]);
+      modelled = grid_last(record) - record_sample(record, 1'b1);
+      if (received_grid[record] != grid) begin
+        grid = received_grid[record];
+        shown = 0;
+      end
+      if (modelled != shown) begin
+        $display("grid %0d: from symbol %0d the grid stands %0d samples off its nominal position", grid + 1, number,
+                 modelled);
+        shown = modelled;
+      end
+
+      if (received_header[record][21:20] == 2'd1) begin
+        measured = grid_offset_at(record, latency);
+        if (measured != modelled)
+          miss($sformatf("grid %0d: the record of data symbol %0d shows the grid %0d samples off, the model %0d",
+                         grid + 1, number, measured, modelled));
+        else if (silence && measured != 0)
+          miss($sformatf("grid %0d: the grid moved %0d samples by data symbol %0d, where no signal gave a reason",
+                         grid + 1, measured, number));
+      end
+
+      if (grid_mem[record][48]) begin
+        if (received_tau[record] != 0)
+          miss($sformatf("grid %0d: symbol %0d carries no signal and reads tau %0d, expected 0", grid + 1, number,
+                         received_tau[record]));
+      end else if (received_header[record][21:20] >= 2'd2 && !grid_mem[record][50]) begin
+        expected = 16 * (grid_carrier(record) - modelled);
+        $display("grid %0d: reference symbol %0d reads tau %0d, the carrier stands %0d samples off", grid + 1, number,
+                 received_tau[record], grid_carrier(record) - modelled);
+        if (magnitude(received_tau[record] - expected) > 16)
+          miss($sformatf("grid %0d: reference symbol %0d reads tau %0d, the carrier %0d samples off, expected %0d to %0d",
+                         grid + 1, number, received_tau[record], grid_carrier(record) - modelled, expected - 16,
+                         expected + 16));
+      end
+    end
+  endfunction
+
+  // The workload must hold two consecutive reference symbols of which the second starts with an early
+  // move of 16 and so lasts 1,080 samples, and both must be timed.
+  function automatic void check_moved_pair();
+    int pairs;
+    pairs = 0;
+    if (!grid_known) begin
+      miss("the workload has no grid.hex, so its symbols cannot be placed");
+      return;
+    end
+    for (int record = 1; record < received; record++)
+      if (received_header[record][21:20] >= 2'd2 && received_header[record - 1][21:20] >= 2'd2
+          && grid_last(record) - grid_last(record - 1) == MOVED_SYMBOL && grid_last(record) < samples_sent) begin
+        pairs++;
+        $display("reference symbols %0d and %0d, the second moved 16 samples early: %0d and %0d cycles",
+                 received_header[record - 1][47:32], received_header[record][47:32],
+                 received_end[record - 1] - sample_edge[grid_last(record - 1)],
+                 received_end[record] - sample_edge[grid_last(record)]);
+      end
+    if (pairs == 0)
+      miss("the workload has no two consecutive reference symbols of which the second starts 16 samples early");
+  endfunction
+
   // EVM over the measurement from its records' ERR and REF
   function automatic void check_measured_evm();
     real error_sum;
@@ -1878,7 +2059,7 @@ module ogallala_evm_tb;
     reference_sum = 0.0;
     records = 0;
     for (int record = 0; record < received; record++)
-      if (received_header[record][19]) begin
+      if (grid_known ? grid_mem[record][49] : received_header[record][19]) begin
         error_sum += real'(received_error[record]);
         reference_sum += real'(received_reference[record]);
         records++;
@@ -1888,10 +2069,10 @@ module ogallala_evm_tb;
       return;
     end
     measured = $sqrt(error_sum / reference_sum);
-    $display("EVM over the measurement's %0d records %.3f%%, the injected noise's %.3f%%", records, 100.0 * measured,
+    $display("EVM over %0d records %.3f%%, the injected noise's %.3f%%", records, 100.0 * measured,
              100.0 * true_evm);
     if (measured > 1.1 * true_evm || measured < 0.9 * true_evm)
-      miss($sformatf("EVM over the measurement is %.3f%%, expected within 10%% of the injected %.3f%%",
+      miss($sformatf("EVM over %0d records is %.3f%%, expected within 10%% of the injected %.3f%%", records,
                      100.0 * measured, 100.0 * true_evm));
   endfunction
 
@@ -1917,7 +2098,11 @@ module ogallala_evm_tb;
       judge_status();
       judge_symbols();
     end
-    if (truth_known && grid_tracks)
+    if (!drops_allowed)
+      check_new_grids();
+    if (grid_known && !drops_allowed)
+      check_grid();
+    if (truth_known && grid_tracks && !grid_known)
       check_tracking();
     if (truth_known && true_evm > 0.0)
       check_measured_evm();
