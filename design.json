@@ -81,8 +81,8 @@
       "+test=level_step",
       "+test=fullscale +case=fullscale,m0",
       "+test=config_change +case=config_change,measurement",
-      "+test=map",
-      "+test=low_level",
+      "+test=map +case=map,late_after_early_move,grid_restart",
+      "+test=low_level +case=low_level,silent_zero,silent_lsb",
       "+test=apb +case=nr",
       "+test=resets +case=cp_mix",
       "+test=backpressure +case=early",
