@@ -76,7 +76,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=orders",
+      "+test=orders +case=orders,cp_sides",
       "+test=offsets +case=offsets,tracking,off_grid",
       "+test=level_step",
       "+test=fullscale +case=fullscale,m0",

@@ -399,6 +399,25 @@ def case_silent_lsb():
     return config, samples, writes, text, extras
 
 
+def case_cp_sides():
+    # CP samples 0 to 2 and the last body sample of reference symbol 0 are made loud, so its run of
+    # matched products is [3, L - 1): it reads 2 with a margin of four thresholds, but reaches neither end.
+    symtab = [SymbolRow(2 if t % 7 in (0, 2) else 1, 1, 0) for t in range(14)]
+    config = lte_config(window=8, frame_offset=12, track=True, symtab=symtab)
+    options = Options(symbols=4, level=-15, evm=0.01, gain=np.exp(0.8j), seed=36)
+    stimulus = generate(config, options)
+    cp_start = boundary_index(options, config, 0)
+    samples = stimulus.samples.copy()
+    for n in (0, 1, 2, cp_length(0) + 1023):
+        samples[cp_start + n, :2] = (20000, -20000)
+    text = ("One-sided rule of a decisive reading: an aligned 16-QAM carrier with tracking on and reference "
+            "symbols 0 and 2. CP samples 0 to 2 and the last body sample of symbol 0 are loud, so it reads 2 "
+            "from a run that reaches neither end of the CP. That reading is not decisive and has no earlier one "
+            "to confirm it, so symbol 2 must not move.")
+    extras = {"carrier": lambda grid, number: 0, "doctored": {(0, 0)}}
+    return config, samples, setup_writes(config, start=False), text, extras
+
+
 def case_grid_restart():
     # Grid 1 runs untracked on a carrier 10 samples early and is stopped at the end of its reference
     # symbol 1, whose reading arrives after the stop. Grid 2 starts 64 samples later on an aligned carrier.
@@ -441,6 +460,7 @@ CASES = {
     "silent_zero": case_silent_zero,
     "silent_lsb": case_silent_lsb,
     "grid_restart": case_grid_restart,
+    "cp_sides": case_cp_sides,
 }
 
 # What the bench cannot know from the model's words: the carrier's timing against the nominal grid, in
