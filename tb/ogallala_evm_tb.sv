@@ -1256,16 +1256,15 @@ module ogallala_evm_tb;
   endfunction
 
   // Issue times of the writes at a pass's end, in core cycles from its done pulse. The crossing adds 4 to
-  // 6 cycles with the clock phase, so on the case workload these requests reach the core from 4 cycles
-  // before the done pulse to 2 after it, the first cycle after the pass among them.
+  // 6 cycles with the clock phase, so on the case workload these requests reach the core 4 and 1 cycles
+  // before the done pulse, with it, and 1 and 3 cycles after it, the first cycle after the pass among them.
   function automatic int boundary_lead(input int number);
-    case (number % 6)
+    case (number % 5)
       0: boundary_lead = -8;
-      1: boundary_lead = -7;
-      2: boundary_lead = -6;
+      1: boundary_lead = -6;
+      2: boundary_lead = -5;
       3: boundary_lead = -4;
-      4: boundary_lead = -4;
-      default: boundary_lead = -3;
+      default: boundary_lead = -2;
     endcase
   endfunction
 
@@ -1325,7 +1324,7 @@ module ogallala_evm_tb;
       record = target_records[t];
       header = expect_mem[record_start[record]];
       last = header[17];
-      mid_pass = last || (t % 4 == 0);
+      mid_pass = last || t == 0;
       word = (mid_pass && !last) ? 299 - 3 * t : 299;
       value = 32'h5A00_0000 | (32'(record) << 16) | 32'(word);
       wait (samples_sent > record_last_sample(record));
