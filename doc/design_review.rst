@@ -610,8 +610,15 @@ reproduced were run on the model as it stood before the fixes.
        samples, each for six symbols before an aligned carrier, tracking on:
        no move, every silent symbol reads 0 and not decisive). Run with
        ``--break`` on the plan's former test it reads -72 and -80 and moves
-       the grid. The RTL has the rule, but no unit or bench case feeds it a
-       silent input yet.
+       the grid. Bench cases ``silent_zero`` and ``silent_lsb`` (the same
+       inputs, six symbols each, tracking on): no move, every silent symbol
+       reads 0. With one LSB every 64 samples each silent symbol reads a
+       frequency error of -1,798, because a CP sum of (1, 0) is too small
+       for the CORDIC to give an angle, and the frequency average keeps it,
+       so the first two data symbols after the carrier appears read 9.9% and
+       17.8% EVM against 2.0% (model and RTL alike). That case's EVM check
+       counts only the reference symbols. Open: a weak sum's frequency error
+       is not yet kept out of the average.
    * - D2
      - Serious. After an early move of n0 the reading counted only the formed
        products before the run, so a carrier T samples late against the moved
@@ -630,8 +637,9 @@ reproduced were run on the model as it stood before the fixes.
        sample of the carrier when it is later than n0, never decisive, and D
        within a sample of the carrier). All eight cases failed before the fix.
        Front-end unit bench: early-move cases with the late side unknown,
-       bit-exact. No RTL case has a carrier later than n0 after an early move
-       yet.
+       bit-exact. Bench case ``late_after_early_move`` (a decisive misreading
+       of -16 moves reference symbol 3 early against a carrier 4 late: it
+       reads 20, and the data symbols after it read 1.040 of the true EVM).
    * - D3
      - Serious. A grid stop and a quick start. Read literally, the old grid's
        last reference symbol's correction is taken up at the new grid's first
@@ -659,9 +667,12 @@ reproduced were run on the model as it stood before the fixes.
        with the estimate valid, phi = 0 there, readings 0). It failed before
        the fix. Back-end unit bench (a grid start on a data symbol and on a
        reference symbol); bench case ``measurement`` (a grid stop and start,
-       phi 0 at the new grid's first reference symbol). The front-end case
-       ``restart_reading`` passes with or without the RTL's drop of a late
-       reading, so it does not test that drop.
+       phi 0 at the new grid's first reference symbol). Bench case
+       ``grid_restart``: a reading that arrives after a grid stop must not
+       move the tracked grid that starts 64 samples later. It fails with the
+       RTL's drop of that reading removed. Every bench case checks that a
+       grid's records ahead of its first reference symbol show the estimate
+       invalid and that this symbol reports phi = 0.
    * - D4
      - Serious. The lower edge line needs the first nine raw estimates, 3 S +
        v cycles of look-ahead more than the interior smoothing. In the worst
@@ -685,8 +696,9 @@ reproduced were run on the model as it stood before the fixes.
      - The plan's buffer budget is 5,400 cycles, and the bench's workload must
        include that pair with an early move of 16. The sign-off limit on
        ``bench_symbol_cycles`` stays at 5,480.
-     - Not covered yet: the bench's workload has no such pair, so
-       ``symbol_cycles`` (5,292) is not measured on it.
+     - Bench workload: reference symbols 7 and 8 of the LTE four-port table,
+       symbol 8 moved 16 samples early. ``symbol_cycles`` is 5,292 (symbol 7)
+       and 5,289 at the moved symbol, and the bench holds it to 5,400.
    * - D6
      - Minor. The estimate took the raw reading as its delay while moves are
        filtered. A misreading by delta leaves a slope of delta samples in the
@@ -712,7 +724,8 @@ reproduced were run on the model as it stood before the fixes.
      - A decisive reading also needs the run to reach one end of the formed
        products (s = n0 or t = L).
      - ``cp_rules`` (the case reads 2, not decisive), ``tracking``,
-       ``timing_accuracy``.
+       ``timing_accuracy``. Bench case ``cp_sides``: a reading of 2 from a
+       run that reaches neither end must not move the grid.
    * - D9
      - Minor. "Ties keep the longer run" is false for separate runs: the
        scores 16, 16, 16, 16, -32, -32, -32, 32, 32 keep the later run of two
@@ -749,8 +762,10 @@ reproduced were run on the model as it stood before the fixes.
      - Fields and the NCO step are taken at the sample after the previous
        symbol's last, which after an early move is the first captured sample
        (CP sample n0). The model already did so.
-     - Not covered: no model check or bench case tells the two samples
-       apart.
+     - Bench workload: an APPLY lands 8 samples before the moved symbol 8's
+       first captured sample and sets window 12 and a new NCO step, and the
+       carrier's frequency steps at that sample. Taken one symbol later, it
+       would change 334 of the case's 398 words.
    * - D14
      - Minor. If the comb spacing field could hold 4 or 5, the pilot step q
        and the interpolation fractions would be undefined.
