@@ -440,6 +440,33 @@ def case_grid_restart():
     return new, samples, writes, text, extras
 
 
+def case_reading_after_restart():
+    # The stop already applies grid 2's symbol table and tracking, so the restart is CTRL and APPLY alone,
+    # one sample after the stop, and grid 2 starts at the next sample. The CP result of grid 1's symbol 1
+    # leaves the synchronizer some 80 core cycles after that symbol's end, inside grid 2's symbol 0. Grid 1
+    # needs two symbols because its symbol 0 reads -10 without a decision, and only symbol 1 is decisive.
+    old = lte_config(mod=1, window=8, symtab=four_port_table(1))
+    new = lte_config(mod=1, window=8, track=True, symtab=four_port_table(1))
+    new.symtab[0] = SymbolRow(1, 1, 0)
+    first = generate(old, Options(symbols=2, level=-15, evm=0.01, timing=-10, seed=52))
+    second = generate(new, Options(symbols=2, lead=1, level=-15, evm=0.01, seed=53))
+    samples = np.concatenate([first.samples, second.samples])
+    stop = mid_symbol(Options(), old, 1)
+    restart = len(first.samples) + 1
+    writes = setup_writes(old, start=False)
+    writes += [(stop, SYMTAB, new.symtab[0].to_word()), (stop, CTRL, 4), (stop, APPLY, 1)]
+    writes += [(restart, CTRL, 5), (restart, APPLY, 1)]
+    text = ("Reading that arrives after a restart: grid 1 runs with tracking off on a 16-QAM carrier 10 samples "
+            "early. During its reference symbol 1 an APPLY without CTRL.run sets grid 2's symbol table and "
+            "tracking and stops grid 1 at the end of that symbol. One sample later CTRL.run is applied again, "
+            "and grid 2 starts at the frame strobe on the next sample, on an aligned carrier with tracking on. "
+            "Symbol 0 of grid 1 reads -10 without a decision and symbol 1 reads -10 decisively. That second "
+            "reading arrives while grid 2's data symbol 0 is captured, and it must not move grid 2's reference "
+            "symbol 1.")
+    extras = {"carrier": lambda grid, number: -10 if grid == 0 else 0}
+    return new, samples, writes, text, extras
+
+
 CASES = {
     "workload": case_workload,
     "orders": case_orders,
@@ -460,6 +487,7 @@ CASES = {
     "silent_zero": case_silent_zero,
     "silent_lsb": case_silent_lsb,
     "grid_restart": case_grid_restart,
+    "reading_after_restart": case_reading_after_restart,
     "cp_sides": case_cp_sides,
 }
 
