@@ -144,6 +144,13 @@ def run_case(directory, i, q, frames, events):
     decisive = sum(symbol.cp.decisive for symbol in captured)
     print(f"{os.path.basename(directory)}: {len(i)} samples, {len(captured)} symbols, "
           f"{len(writes)} writes, moves {moves}, tau {taus}, {decisive} decisive")
+    return captured
+
+
+def require(name, condition, what):
+    # stop when the model's outcome is no longer the one a case is written for
+    if not condition:
+        sys.exit(f"{name}: the model no longer gives {what}")
 
 
 def carrier_case(out, name, timing, evm, frequency=0.0, removed=0.0, symbols=20, seed=1, **fields):
@@ -280,6 +287,47 @@ def main():
                               seed=7))
     names.append(carrier_case(arguments.out, "early2_offset1k", -2, 0.02, frequency=1000.0, seed=8,
                               window=12))
+
+    # the cases below seed their own generators, so their stimuli stay put when cases are added above
+
+    # a grid stop and start before the last reading is taken up: an untracked grid against a carrier
+    # 10 samples late stops after reference symbol 4 and restarts two samples on, with a tracked
+    # grid on the carrier's next slot. The new grid begins with a data symbol, so that a reading
+    # carried over would still be pending at its first reference symbol and move it.
+    lead = 30
+    i, q = ofdm_signal(np.random.default_rng(45), 12, 4000, 10, 0.0, lead)
+    lengths = [frontend.cp_length(s % 7) + fft.SIZE for s in range(12)]
+    boundary = lead + sum(lengths[:5])
+    strobe = boundary + 2
+    table = symbol_table()
+    table[0] = SymbolRow(type=1, mod=1, offset=0)
+    tracked = base_config(track=True, frame_offset=lead + 10 + sum(lengths[:7]) - strobe, symtab=table)
+    events = [(0, base_config(), False), (boundary - 500, base_config(run=False), False),
+              (boundary + 1, tracked, False)]
+    captured = run_case(os.path.join(arguments.out, "restart_stale"), i, q, {lead, strobe}, events)
+    require("restart_stale", captured[4].cp.tau == 160 and captured[4].cp.decisive,
+            "a decisive reading of 10 on the old grid's last symbol")
+    require("restart_stale", len(captured) == 10 and all(symbol.descriptor.move == 0 for symbol in captured),
+            "ten symbols and no move")
+    names.append("restart_stale")
+
+    # a carrier 5 samples late whose last CP sample never matches: the run stops one product short
+    # of the CP end and reads 4, which is not decisive although every product left out scores a
+    # full threshold against it
+    lead = 30
+    i, q = ofdm_signal(np.random.default_rng(46), 8, 4000, 5, 0.0, lead)
+    cp_start = lead
+    for s in range(8):
+        length = frontend.cp_length(s % 7)
+        i[cp_start + length - 1] = 12000
+        q[cp_start + length - 1] = -12000
+        cp_start += length + fft.SIZE
+    captured = run_case(os.path.join(arguments.out, "run_short_of_end"), i, q, {lead}, [(0, base_config(), False)])
+    require("run_short_of_end",
+            all(symbol.cp.tau == 64 and not symbol.cp.decisive and symbol.tracker.end == symbol.tracker.length - 1
+                and symbol.tracker.best - symbol.tracker.total >= 4 * symbol.tracker.threshold
+                for symbol in captured), "a reading of 4 with the margin but not decisive")
+    names.append("run_short_of_end")
 
     with open(os.path.join(arguments.out, "cases.txt"), "w") as f:
         f.write("\n".join(names) + "\n")
