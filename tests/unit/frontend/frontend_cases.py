@@ -28,7 +28,7 @@ def symbol_table(reference_symbols=(0, 4)):
     return rows
 
 
-def ofdm_signal(generator, symbols, level, delay, frequency, lead):
+def ofdm_signal(generator, symbols, level, delay, frequency, lead, jump=None):
     # random bodies with true cyclic prefixes on the LTE grid, started `lead` samples after the
     # first sample and `delay` samples late (negative: early), then turned by a carrier offset
     parts = []
@@ -36,6 +36,10 @@ def ofdm_signal(generator, symbols, level, delay, frequency, lead):
         length = frontend.cp_length(index % 7)
         body = generator.normal(0, level, fft.SIZE) + 1j * generator.normal(0, level, fft.SIZE)
         parts.append(np.concatenate([body[-length:], body]))
+    if jump is not None:
+        # (symbol, samples): that symbol and the rest come later by that much noise
+        index, extra = jump
+        parts.insert(index, generator.normal(0, level / 8, extra) + 1j * generator.normal(0, level / 8, extra))
     wave = np.concatenate(parts)
     start = lead + delay
     total = lead + len(wave) + 64
@@ -289,6 +293,39 @@ def main():
                               window=12))
 
     # the cases below seed their own generators, so their stimuli stay put when cases are added above
+
+    # silent input before an aligned carrier, tracking on: all zero, then a single LSB every 64 samples
+    for name, level, seed in (("silent_zero", 0, 41), ("silent_lsb", 1, 42)):
+        lead = 20
+        i, q = ofdm_signal(np.random.default_rng(seed), 9, 3000, 0, 0.0, lead)
+        quiet = lead + sum(frontend.cp_length(s % 7) + fft.SIZE for s in range(6))
+        i[:quiet] = 0
+        q[:quiet] = 0
+        i[:quiet:64] = level
+        captured = run_case(os.path.join(arguments.out, name), i, q, {lead}, [(0, base_config(track=True), False)])
+        silent = captured[:6]
+        require(name, all(symbol.cp.tau == 0 and not symbol.cp.decisive for symbol in silent),
+                "reading 0, not decisive, on every silent symbol")
+        require(name, all(symbol.descriptor.move == 0 for symbol in captured), "no move")
+        names.append(name)
+
+    # a carrier 16 early moves the grid at reference symbol 7, where the carrier jumps to 20 or 14
+    # samples late against the moved grid. Tracking goes on only in symbol 6, so that the move lands
+    # on symbol 7 whether symbol 0 or symbol 4 made it pending.
+    for name, late, seed in (("late20_after_move", 20, 43), ("late14_after_move", 14, 44)):
+        lead = 40
+        i, q = ofdm_signal(np.random.default_rng(seed), 11, 3000, -16, 0.0, lead, jump=(7, late))
+        tracking = lead + sum(frontend.cp_length(s % 7) + fft.SIZE for s in range(6))
+        events = [(0, base_config(), False), (tracking, base_config(track=True), False)]
+        captured = run_case(os.path.join(arguments.out, name), i, q, {lead}, events)
+        moved = captured[7]
+        require(name, [symbol.descriptor.move for symbol in captured[:8]] == [0] * 7 + [-16],
+                "the move of -16 at symbol 7")
+        reading = late if late > 16 else 0
+        require(name, moved.cp.tau == 16 * reading and not moved.cp.decisive,
+                f"the reading {reading}, not decisive, on the moved symbol")
+        require(name, moved.cp.late_unknown == (late <= 16), "the late side unknown only up to n0")
+        names.append(name)
 
     # a grid stop and start before the last reading is taken up: an untracked grid against a carrier
     # 10 samples late stops after reference symbol 4 and restarts two samples on, with a tracked
