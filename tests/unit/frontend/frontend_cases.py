@@ -28,7 +28,7 @@ def symbol_table(reference_symbols=(0, 4)):
     return rows
 
 
-def ofdm_signal(generator, symbols, level, delay, frequency, lead):
+def ofdm_signal(generator, symbols, level, delay, frequency, lead, jump=None):
     # random bodies with true cyclic prefixes on the LTE grid, started `lead` samples after the
     # first sample and `delay` samples late (negative: early), then turned by a carrier offset
     parts = []
@@ -36,6 +36,10 @@ def ofdm_signal(generator, symbols, level, delay, frequency, lead):
         length = frontend.cp_length(index % 7)
         body = generator.normal(0, level, fft.SIZE) + 1j * generator.normal(0, level, fft.SIZE)
         parts.append(np.concatenate([body[-length:], body]))
+    if jump is not None:
+        # (symbol, samples): that symbol and the rest come later by that much noise
+        index, extra = jump
+        parts.insert(index, generator.normal(0, level / 8, extra) + 1j * generator.normal(0, level / 8, extra))
     wave = np.concatenate(parts)
     start = lead + delay
     total = lead + len(wave) + 64
@@ -144,6 +148,13 @@ def run_case(directory, i, q, frames, events):
     decisive = sum(symbol.cp.decisive for symbol in captured)
     print(f"{os.path.basename(directory)}: {len(i)} samples, {len(captured)} symbols, "
           f"{len(writes)} writes, moves {moves}, tau {taus}, {decisive} decisive")
+    return captured
+
+
+def require(name, condition, what):
+    # stop when the model's outcome is no longer the one a case is written for
+    if not condition:
+        sys.exit(f"{name}: the model no longer gives {what}")
 
 
 def carrier_case(out, name, timing, evm, frequency=0.0, removed=0.0, symbols=20, seed=1, **fields):
@@ -280,6 +291,80 @@ def main():
                               seed=7))
     names.append(carrier_case(arguments.out, "early2_offset1k", -2, 0.02, frequency=1000.0, seed=8,
                               window=12))
+
+    # the cases below seed their own generators, so their stimuli stay put when cases are added above
+
+    # silent input before an aligned carrier, tracking on: all zero, then a single LSB every 64 samples
+    for name, level, seed in (("silent_zero", 0, 41), ("silent_lsb", 1, 42)):
+        lead = 20
+        i, q = ofdm_signal(np.random.default_rng(seed), 9, 3000, 0, 0.0, lead)
+        quiet = lead + sum(frontend.cp_length(s % 7) + fft.SIZE for s in range(6))
+        i[:quiet] = 0
+        q[:quiet] = 0
+        i[:quiet:64] = level
+        captured = run_case(os.path.join(arguments.out, name), i, q, {lead}, [(0, base_config(track=True), False)])
+        silent = captured[:6]
+        require(name, all(symbol.cp.tau == 0 and not symbol.cp.decisive for symbol in silent),
+                "reading 0, not decisive, on every silent symbol")
+        require(name, all(symbol.descriptor.move == 0 for symbol in captured), "no move")
+        names.append(name)
+
+    # a carrier 16 early moves the grid at reference symbol 7, where the carrier jumps to 20 or 14
+    # samples late against the moved grid. Tracking goes on only in symbol 6, so that the move lands
+    # on symbol 7 whether symbol 0 or symbol 4 made it pending.
+    for name, late, seed in (("late20_after_move", 20, 43), ("late14_after_move", 14, 44)):
+        lead = 40
+        i, q = ofdm_signal(np.random.default_rng(seed), 11, 3000, -16, 0.0, lead, jump=(7, late))
+        tracking = lead + sum(frontend.cp_length(s % 7) + fft.SIZE for s in range(6))
+        events = [(0, base_config(), False), (tracking, base_config(track=True), False)]
+        captured = run_case(os.path.join(arguments.out, name), i, q, {lead}, events)
+        moved = captured[7]
+        require(name, [symbol.descriptor.move for symbol in captured[:8]] == [0] * 7 + [-16],
+                "the move of -16 at symbol 7")
+        reading = late if late > 16 else 0
+        require(name, moved.cp.tau == 16 * reading and not moved.cp.decisive,
+                f"the reading {reading}, not decisive, on the moved symbol")
+        require(name, moved.cp.late_unknown == (late <= 16), "the late side unknown only up to n0")
+        names.append(name)
+
+    # a grid stop and start before the last reading is taken up: an untracked grid against a carrier
+    # 10 samples late stops after reference symbol 4 and restarts two samples on, with a tracked
+    # grid on the carrier's next slot. The new grid begins with a data symbol, so that a reading
+    # carried over would still be pending at its first reference symbol and move it.
+    lead = 30
+    i, q = ofdm_signal(np.random.default_rng(45), 12, 4000, 10, 0.0, lead)
+    lengths = [frontend.cp_length(s % 7) + fft.SIZE for s in range(12)]
+    boundary = lead + sum(lengths[:5])
+    strobe = boundary + 2
+    table = symbol_table()
+    table[0] = SymbolRow(type=1, mod=1, offset=0)
+    tracked = base_config(track=True, frame_offset=lead + 10 + sum(lengths[:7]) - strobe, symtab=table)
+    events = [(0, base_config(), False), (boundary - 500, base_config(run=False), False),
+              (boundary + 1, tracked, False)]
+    captured = run_case(os.path.join(arguments.out, "restart_stale"), i, q, {lead, strobe}, events)
+    require("restart_stale", captured[4].cp.tau == 160 and captured[4].cp.decisive,
+            "a decisive reading of 10 on the old grid's last symbol")
+    require("restart_stale", len(captured) == 10 and all(symbol.descriptor.move == 0 for symbol in captured),
+            "ten symbols and no move")
+    names.append("restart_stale")
+
+    # a carrier 5 samples late whose last CP sample never matches: the run stops one product short
+    # of the CP end and reads 4, which is not decisive although every product left out scores a
+    # full threshold against it
+    lead = 30
+    i, q = ofdm_signal(np.random.default_rng(46), 8, 4000, 5, 0.0, lead)
+    cp_start = lead
+    for s in range(8):
+        length = frontend.cp_length(s % 7)
+        i[cp_start + length - 1] = 12000
+        q[cp_start + length - 1] = -12000
+        cp_start += length + fft.SIZE
+    captured = run_case(os.path.join(arguments.out, "run_short_of_end"), i, q, {lead}, [(0, base_config(), False)])
+    require("run_short_of_end",
+            all(symbol.cp.tau == 64 and not symbol.cp.decisive and symbol.tracker.end == symbol.tracker.length - 1
+                and symbol.tracker.best - symbol.tracker.total >= 4 * symbol.tracker.threshold
+                for symbol in captured), "a reading of 4 with the margin but not decisive")
+    names.append("run_short_of_end")
 
     with open(os.path.join(arguments.out, "cases.txt"), "w") as f:
         f.write("\n".join(names) + "\n")
