@@ -859,25 +859,40 @@ module evm_chest (
   // kept in edge_base with the rounding constant already added.
   reg  [35:0] edge_base_i;
   reg  [35:0] edge_base_q;
+  reg  [35:0] round_addend_i;
+  reg  [35:0] round_addend_q;
   wire [35:0] smooth_round_i;
   wire [35:0] smooth_round_q;
 
+  // rounding addend, chosen a cycle ahead
+  // It takes the edge base as it will stand after this edge, since a keep can
+  // come just before an edge slot. The select and its fanout then leave the
+  // rounding adder's path, which missed setup after global routing.
+  wire        edge_keep = smooth_go[3] & smooth_keep[3];
+  wire [35:0] edge_next_i = edge_keep ? smooth_round_i : edge_base_i;
+  wire [35:0] edge_next_q = edge_keep ? smooth_round_q : edge_base_q;
+
+  always @(posedge clk) begin
+    round_addend_i <= smooth_edge[2] ? edge_next_i : 36'h4000;
+    round_addend_q <= smooth_edge[2] ? edge_next_q : 36'h4000;
+  end
+
   evm_prefix_adder #(.WIDTH(36)) u_smooth_round_i (
     .a        (share_p_i[35:0]),
-    .b        (smooth_edge[3] ? edge_base_i : 36'h4000),
+    .b        (round_addend_i),
     .carry_in (1'b0),
     .sum      (smooth_round_i)
   );
 
   evm_prefix_adder #(.WIDTH(36)) u_smooth_round_q (
     .a        (share_p_q[35:0]),
-    .b        (smooth_edge[3] ? edge_base_q : 36'h4000),
+    .b        (round_addend_q),
     .carry_in (1'b0),
     .sum      (smooth_round_q)
   );
 
   always @(posedge clk) begin
-    if (smooth_go[3] & smooth_keep[3]) begin
+    if (edge_keep) begin
       edge_base_i <= smooth_round_i;
       edge_base_q <= smooth_round_q;
     end

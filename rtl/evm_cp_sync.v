@@ -672,10 +672,23 @@ module evm_cp_sync (
   wire        run_decisive = (timing_magnitude >= 8'd2) & run_one_side & (run_margin >= $signed({2'd0, decisive_limit}));
   wire [7:0]  timing_samples = run_weak ? 8'd0 : timing_raw;
 
-  // trusted when decisive or within one sample of the last kept reading
-  wire [7:0]  kept_distance = timing_samples - {kept_reading[6], kept_reading};
-  wire        kept_near = kept & ((kept_distance == 8'd0) | (kept_distance == 8'd1) | (kept_distance == 8'hff));
   wire        result_decisive = run_decisive & ~run_weak;
+
+  // reading and decision registered ahead of the result
+  // Their inputs are final from step 4 of the measure state, and the sequence
+  // passes the scale state before the result, so the registered values equal
+  // the current ones there. The comparison chain missed setup after placement.
+  reg  [7:0]  timing_held;
+  reg         decisive_held;
+
+  always @(posedge clk) begin
+    timing_held <= timing_samples;
+    decisive_held <= result_decisive;
+  end
+
+  // trusted when decisive or within one sample of the last kept reading
+  wire [7:0]  kept_distance = timing_held - {kept_reading[6], kept_reading};
+  wire        kept_near = kept & ((kept_distance == 8'd0) | (kept_distance == 8'd1) | (kept_distance == 8'hff));
 
   // results are kept for the next symbol only while the grid runs on. A grid
   // start restores the first symbol's settings once the products of the last
@@ -773,10 +786,10 @@ module evm_cp_sync (
         end
         STATE_RESULT: begin
           cp_valid <= handed;
-          cp_timing <= {{4{timing_samples[7]}}, timing_samples, 4'd0};
-          cp_decisive <= result_decisive;
+          cp_timing <= {{4{timing_held[7]}}, timing_held, 4'd0};
+          cp_decisive <= decisive_held;
           cp_late_unknown <= run_late_unknown;
-          cp_trusted <= (result_decisive | kept_near) & ~run_late_unknown;
+          cp_trusted <= (decisive_held | kept_near) & ~run_late_unknown;
           cordic_start <= 1'b1;
           cordic_rotate <= 1'b1;
           state <= STATE_TURN;
