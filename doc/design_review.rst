@@ -670,7 +670,13 @@ reproduced were run on the model as it stood before the fixes.
        phi 0 at the new grid's first reference symbol). Bench case
        ``grid_restart``: a reading that arrives after a grid stop must not
        move the tracked grid that starts 64 samples later. It fails with the
-       RTL's drop of that reading removed. Every bench case checks that a
+       RTL's drop of that reading removed. Bench case
+       ``reading_after_restart``: the old grid stops after its reference
+       symbol 1 with a decisive reading of -10 still on its way, the new grid
+       starts one sample later with tracking on, the reading reaches the front
+       end 51 core cycles after the grid start, and the new grid's reference
+       symbol 1 must not move; it fails with ``in_idle`` held at 0 in the logic
+       of the stale-reading flag. Every bench case checks that a
        grid's records ahead of its first reference symbol show the estimate
        invalid and that this symbol reports phi = 0.
    * - D4
