@@ -387,9 +387,11 @@ with the fix or the reason to keep the plan.
        measurement's dump reads in 948. Its transfer then lasts 626 pclk
        cycles from the setup phase (12.52 us), against 9 for a free access
        and about 240 for a channel access in the estimate pass. One more
-       behind an earlier dump, two more when the write follows another memory
-       access and one for each synchronizer that resolves late give 631
-       (12.62 us). Every other access on the APB port waits behind it, a
+       behind an earlier dump and two more when the write follows another
+       memory access give 629. Such a write passes four synchronizer
+       crossings, the previous access's request and acknowledge falls and its
+       own rises, and with each resolving a cycle late the transfer takes 633
+       (12.66 us). Every other access on the APB port waits behind it, a
        ``STATUS`` poll included, and an ``APPLY`` behind it can miss the
        capture start it was meant for. A time-out in the interconnect that
        ends the transfer early leaves ``memory_busy`` high, so the slave
@@ -402,19 +404,24 @@ with the fix or the reason to keep the plan.
      - The ECO 1 plan states the bound now, because the bench is written from
        the specification ahead of the patch. The interface gives it for
        revision 0x0E7A0101 (an accumulator write waits at most 949 clk cycles
-       for a data pass and completes within 631 pclk cycles, whatever
+       for a data pass and completes within 633 pclk cycles, whatever
        ``res_ready`` does, and a channel access keeps its estimate-pass
        bound). It adds that a burst of writes waits at most once per data
-       pass, 948 of every 5,480 clk cycles. The integration notes require any
-       APB time-out to exceed 631 pclk cycles and a ``presetn`` after any
-       transfer that a time-out has ended. The 360-cycle bound in the block
+       pass, 948 of every 5,480 clk cycles. The interface requires any APB
+       time-out to exceed 633 pclk cycles and a ``presetn`` after any
+       transfer that a time-out has ended, and the integration notes refer to
+       it for the wait bounds. The 360-cycle bound in the block
        plan (Back-end passes) is marked as revision 0x0E7A0100's.
-     - ``test=acc_wait,case=longest`` (a write to word 17 whose request
-       reaches the core in data cycle 0 of a reference symbol at comb spacing
-       3, offset 0, with a ``STATUS`` read and an ``APPLY`` queued behind it,
-       failing above 631 pclk cycles). ``test=acc_wait,case=burst`` (512
-       back-to-back writes that meet at least one data pass, failing if more
-       than one write per pass is held or a word does not read back).
+     - Back-end unit bench (``be_tb_backend``): a write requested in data
+       cycle 0 waits 952 cycles from ``mem_req`` to ``mem_ack``, no
+       accumulator write is granted inside the hold, and every access is
+       bounded at 956 cycles. Bench run ``test=acc_wait`` (workload case):
+       writes that meet the data passes of measured data symbols complete
+       only after the pass, each within 949 core cycles and 12 pclk cycles of
+       crossing. Not covered: the port-level wait of a write that reaches the
+       core in data cycle 0, a reference symbol's data pass, a burst of
+       writes, and late synchronizers, which no simulation resolves. The 633
+       is a count of the crossings, not a simulated figure.
    * - E2
      - Serious. On a measurement's last symbol the last write-back is
        requested in data cycle 946 and the done pulse comes in 947. A held
@@ -437,10 +444,12 @@ with the fix or the reason to keep the plan.
        order is free). Software that needs the measurement's sums writes no
        accumulator word below 300 while ``STATUS`` shows a measurement or a
        dump running. The plan's sentence on the dump is corrected.
-     - ``test=acc_wait,case=dump`` (a write to word 17 held through a
-       measurement's last data pass, so dump word 17 must carry the written
-       value, and a write to word 0 issued once the dump has begun, so dump
-       word 0 must carry the sum).
+     - Back-end unit bench hold cases: writes to word 0 requested in data
+       cycles 947, 948 and 949 of a measurement's last symbol are granted in
+       948, 948 and 950, and dump word 0 carries the written value, the
+       written value and the sum. Bench run ``test=acc_wait``: the write held
+       through the last measured symbol's data pass must appear in the dump.
+       Not covered: a write issued once the dump has begun.
    * - E3
      - Minor. The interface says that an APB access waits for the end of the
        estimate pass and then takes effect, but only channel accesses do
@@ -455,10 +464,9 @@ with the fix or the reason to keep the plan.
        accumulator row says that accumulator accesses never wait for the
        estimate pass, so that a write in its last cycles waits for the data
        pass instead.
-     - ``test=acc_wait,case=estimate`` (on a reference symbol, accumulator
-       writes reaching the core in cycles 300 and 451, which must complete in
-       the free-access time and after the done pulse, and a channel write in
-       the estimate pass, which must complete after that pass).
+     - Back-end unit bench: its APB agent's accumulator writes are bounded
+       by the hold alone, and channel accesses at 380 cycles in the estimate
+       pass. No bench run makes accumulator writes on a reference symbol.
    * - E4
      - Minor. A write to word 40 is held from data cycle 100, and ``presetn``
        is low for three pclk cycles from data cycle 200. The core keeps the
@@ -476,10 +484,10 @@ with the fix or the reason to keep the plan.
        first cycle after a reset adds that a memory access then waits for such
        a write, up to the bound of E1, while register accesses do not. The
        plan's sentence is reworded to match.
-     - ``test=acc_wait,case=apb_reset`` (the case above, with a ``STATUS``
-       read in the first cycle after the release, which must complete after
-       five edges, followed by the read of word 40, which must return the
-       written value, and word 40 written exactly once).
+     - Bench run ``test=acc_wait``: ``presetn`` falls under a held write,
+       and the word reads the new value afterwards. Not covered: the
+       ``STATUS`` read in the first cycle after the release and a read of the
+       same word queued behind the held write.
    * - E5
      - Minor. With a write to word 40 held, ``rst_n`` falls in data cycle
        400. The core enters reset at the third clk edge, which clears the
@@ -495,10 +503,9 @@ with the fix or the reason to keep the plan.
        and may have taken effect. Software rewrites the word after
        ``STATUS`` stops showing the core in reset if it needs it, although a
        measurement's first symbol writes every word below 300 anyway (T1).
-     - ``test=acc_wait,case=core_reset`` (the case above with ``rst_n`` low
-       for three clk cycles, word 40 unchanged, then a write to word 40 in the
-       first cycle in which ``STATUS`` no longer shows the core in reset,
-       which must complete normally and read back).
+     - Bench run ``test=acc_wait``: ``rst_n`` falls under a held write,
+       which completes with ``apb_pslverr`` while the word keeps its old
+       value, and a write after the core reset does not wait.
    * - E6
      - Minor. The plan says both that the done pulse ends the pass and that a
        held write is granted in the first cycle after the pass ends, so a
@@ -516,8 +523,9 @@ with the fix or the reason to keep the plan.
      - Back-end unit bench (``be_tb_backend``) driving ``mem_req`` into
        cycles 947, 948 and 949 of a measurement's last symbol and checking
        the grant cycles and dump word 0 as above.
-       ``test=acc_wait,case=after_pass`` (writes stepped one pclk cycle at a
-       time across the done pulse, each read back afterwards).
+       Bench run ``test=acc_wait``: writes that reach the core 4 and 1 cycles
+       before the done pulse, with it, and 1 and 3 cycles after it, each read
+       back.
    * - E7
      - Minor. The plan's premise, that software has no safe moment to clear
        accumulator words while the grid runs, does not hold. A symbol outside
@@ -536,10 +544,8 @@ with the fix or the reason to keep the plan.
        effect and stays until a measurement's first symbol writes the word,
        and that it may wait up to the bound while the grid runs but never
        while the grid is stopped.
-     - ``test=acc_wait,case=outside`` (writes to words 0, 150 and 299 during
-       data passes of symbols outside a measurement, read back afterwards,
-       then the same with the grid stopped, failing if any of these waits
-       longer than a free access).
+     - Not covered by a run of its own. The accumulator-wait run writes
+       during a measurement only.
    * - E8
      - Minor. The back-end unit bench's APB agent writes accumulator words 300
        to 511 at random and fails an access that waits more than 8 clk
@@ -571,10 +577,11 @@ with the fix or the reason to keep the plan.
        write) and adds that a read after a held write returns the written
        value. Software changes accumulator words during a measurement only by
        plain writes.
-     - ``test=acc_wait,case=read_beside`` (the read and write above on a
-       measurement's last symbol, with dump word 40 checked against the model,
-       and a read issued right after a held write, which must return the
-       written value).
+     - Bench run ``test=acc_wait``: a read of a word outside the
+       subcarriers just before each write in a pass must not wait, and reads
+       just after the write and after the record return the written value.
+       Not covered: the read-modify-write of a measured word with its dump
+       word checked.
 
 Revision 0x0E7A0200
 ===================
@@ -612,13 +619,16 @@ reproduced were run on the model as it stood before the fixes.
        ``--break`` on the plan's former test it reads -72 and -80 and moves
        the grid. Bench cases ``silent_zero`` and ``silent_lsb`` (the same
        inputs, six symbols each, tracking on): no move, every silent symbol
-       reads 0. With one LSB every 64 samples each silent symbol reads a
-       frequency error of -1,798, because a CP sum of (1, 0) is too small
-       for the CORDIC to give an angle, and the frequency average keeps it,
-       so the first two data symbols after the carrier appears read 9.9% and
-       17.8% EVM against 2.0% (model and RTL alike). That case's EVM check
-       counts only the reference symbols. Open: a weak sum's frequency error
-       is not yet kept out of the average.
+       reads 0. With one LSB every 64 samples four of the six silent symbols
+       read a frequency error of -1,798, because a CP sum of (1, 0) is too
+       small for the CORDIC to give an angle, and the frequency average keeps
+       it, so the first two data symbols after the carrier appears read 9.9%
+       and 17.8% EVM against 2.0% (model and RTL alike). The model, run on
+       for 30 symbols from the same input, reads 22% to 30% on data symbols
+       10 to 13, and noise of 3 LSB rms before the carrier gives random
+       angles that keep data symbols at 5% to 37% for over twenty symbols.
+       That case's EVM check counts only the reference symbols. Open: a weak
+       or noise-only sum's frequency error is not kept out of the average.
    * - D2
      - Serious. After an early move of n0 the reading counted only the formed
        products before the run, so a carrier T samples late against the moved

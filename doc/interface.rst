@@ -252,15 +252,16 @@ A held write is granted in cycle 948, or in 949 when a dump read takes cycle
 948, and then completes like any memory access.
 
 The longest wait is therefore 949 ``clk`` cycles inside the core. Counted at
-the APB port from the setup phase, such a transfer completes within 631
-``pclk`` cycles (12.62 us), against 9 for a memory access that does not wait
+the APB port from the setup phase, such a transfer completes within 633
+``pclk`` cycles (12.66 us), against 9 for a memory access that does not wait
 (11 right after another memory access), and it never depends on
-``res_ready``. The APB port serves one transfer at a time, so every access
+``res_ready``. The bound allows each of the four synchronizer crossings of a
+write that follows another memory access to resolve a cycle late. The APB port serves one transfer at a time, so every access
 behind a held write waits too, ``STATUS`` polls and ``APPLY`` included. A
 burst of writes is held at most once for each data pass, which takes 948 of
 every 5,480 ``clk`` cycles.
 
-An interconnect time-out must therefore exceed 631 ``pclk`` cycles. A transfer
+An interconnect time-out must therefore exceed 633 ``pclk`` cycles. A transfer
 that a time-out ends early leaves the slave waiting for the core, and its late
 ``apb_pready`` would complete whatever transfer is then on the bus, so a
 ``presetn`` must follow any such time-out.

@@ -393,8 +393,8 @@ def case_silent_lsb():
     text = ("Nearly silent input, tracking on: I = 1 on every 64th sample and 0 elsewhere for six symbols, "
             "reference symbols 0 and 4 among them, then an aligned 16-QAM carrier at 2% EVM with reference "
             "symbols 6 and 7 and a measurement of symbols 6 to 9. The EVM check takes the data elements of "
-            "symbols 6 and 7 only: the silent symbols read a frequency error of -1,798 (the CORDIC's angle of a "
-            "CP sum of 1), which the averaged frequency error still carries on symbols 8 and 9, so their "
+            "symbols 6 and 7 only: four of the silent symbols read a frequency error of -1,798 (the CORDIC's angle "
+            "of a CP sum of 1), which the averaged frequency error still carries on symbols 8 and 9, so their "
             "predicted phase is off by 6 and 10 degrees.")
     return config, samples, writes, text, extras
 

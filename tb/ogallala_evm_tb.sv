@@ -341,8 +341,9 @@ module ogallala_evm_tb;
     real core_cycles;
     // Register accesses complete in the first access cycle. Memory accesses wait at most about
     // 330 core cycles plus the crossing: 450 core cycles and 12 pclk cycles are allowed. An accumulator
-    // write may also wait out a data pass, 949 core cycles, which with the same 12 pclk cycles gives the
-    // specified 631 pclk cycles from the setup phase.
+    // write may also wait out a data pass, 949 core cycles, which with the same 12 pclk cycles gives about
+    // 630 pclk cycles from the setup phase. The specified 633 also allows for late synchronizers, which
+    // simulation never shows.
     core_cycles = (write && address[13:12] == 2'b10) ? 949.0 : 450.0;
     if (address[13:12] == 2'b00) begin
       if (waited != 0)

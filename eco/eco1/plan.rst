@@ -46,9 +46,10 @@ Longest wait
 
 A write whose request reaches the core in data cycle 0 waits 949 core cycles at
 most. Counted at the APB port from the setup phase, such a transfer completes
-within 631 ``pclk`` cycles (12.62 us), against 9 for a free access: 626 for
-the hold and the crossings, one more behind a dump read, two more after
-another memory access and one for each synchronizer that resolves late. The
+within 633 ``pclk`` cycles (12.66 us), against 9 for a free access: 626 for
+the hold and the crossings, one more behind a dump read and two more after
+another memory access, with each of the four synchronizer crossings of such a
+write resolving a cycle late. The
 wait never depends on ``res_ready``. A burst of writes is held at most once per
 data pass, and every access on the APB port waits behind a held write.
 
