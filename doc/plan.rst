@@ -636,19 +636,19 @@ Size
 
 Synthesis counts the cells per unit (flat mapping at ss_100C_1v60, each unit
 kept as a module for counting). The table gives the first synthesis (run 2 in
-runs/) and revision 0x0E7A0200 at commit 2e75541.
+runs/) and revision 0x0E7A0200 at commit 65b26bd, the RTL of run 26.
 
 =====================  =======================  =========  ===========  ==========  ===========
 unit                   module                   planned    first        0x0E7A0200  flip-flops
 =====================  =======================  =========  ===========  ==========  ===========
 front end              ``evm_frontend``         5,000      9,802        11,009      1,146
-CP synchronizer        ``evm_cp_sync``          2,500      8,624        10,385      1,411
+CP synchronizer        ``evm_cp_sync``          2,500      8,624        10,400      1,420
 symbol buffer          ``evm_symbol_buffer``    2,500      3,581        3,484       1,304
 FFT, 1 multiplier      ``evm_fft``              7,500      11,053       11,596      1,389
-back end with ACLR     ``evm_backend``          13,500     60,518       67,729      7,570
+back end with ACLR     ``evm_backend``          13,500     60,518       67,581      7,641
 results                ``evm_results``          3,500      6,010        4,838       1,296
 control                ``evm_apb_regs``         2,000      3,048        2,422       880
-total                                           36,500     101,045      111,565     14,888
+total                                           36,500     101,045      111,475     14,968
 =====================  =======================  =========  ===========  ==========  ===========
 
 The first count included the buffers that ABC adds for fanout. Global
