@@ -204,6 +204,46 @@ proc pin_center {object} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
 }
 
+# clock repeaters
+# The tree builder's repair of clock wires works on placement estimates, and a trunk net that global
+# routing detours can come out over the slew limit once extracted (run 26: clknet_1_0_0_clk, 2.9 mm of
+# guides for a 2.2 mm span, 0.94 ns at ss). Every load beyond flow(eco_clock_reach) gets a clock buffer of
+# its own halfway from the driver, which takes that leg off the driver's net.
+proc repeat_clock_net {round net} {
+    global flow kit
+    set driver ""
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [pin_center $iterm]
+        }
+    }
+    if {$driver eq ""} {
+        error "eco: round $round, clock net [$net getName] over its slew limit has no driver"
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [pin_center $iterm]
+        set reach [expr {abs([lindex $load 0] - [lindex $driver 0]) + abs([lindex $load 1] - [lindex $driver 1])}]
+        if {$reach > $flow(eco_clock_reach)} {
+            lappend far [list $iterm $load]
+        }
+    }
+    if {![llength $far]} {
+        error "eco: round $round, clock net [$net getName] over its slew limit has no load beyond $flow(eco_clock_reach) um"
+    }
+    foreach entry $far {
+        lassign $entry iterm load
+        set location [list [expr {([lindex $driver 0] + [lindex $load 0]) / 2.0}] \
+            [expr {([lindex $driver 1] + [lindex $load 1]) / 2.0}]]
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        insert_buffer -buffer_cell $kit(cts_root_buffer) -load_pins $pin -location $location \
+            -buffer_name eco_clock -net_name eco_clock_net
+        puts "eco: round $round, clock net [$net getName] over its slew limit: $kit(cts_root_buffer) at\
+            ([format %.1f [lindex $location 0]], [format %.1f [lindex $location 1]]) um for [[$iterm getInst] getName]"
+    }
+}
+
 proc repair_extracted_electrical {round pins_before} {
     global flow kit
     set block [ord::get_db_block]
@@ -221,6 +261,10 @@ proc repair_extracted_electrical {round pins_before} {
     set inserted 0
     dict for {name sections} $kinds {
         set net [$block findNet $name]
+        if {[$net getSigType] eq "CLOCK" && "slew" in $sections} {
+            repeat_clock_net $round $net
+            continue
+        }
         if {[$net getSigType] in {CLOCK POWER GROUND}} continue
         # a net that repair changed is timed on estimates, which repair has already met
         if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} continue

@@ -26,3 +26,8 @@ set flow(eco_cap_margin) 10
 # whose input adds 2.4 fF where the SRAM drove the whole wire
 set flow(eco_repeater) sky130_fd_sc_hd__buf_8
 set flow(eco_macro_buffer) sky130_fd_sc_hd__buf_4
+
+# clock repeaters
+# A clock net that extraction puts over the slew limit gets a clock buffer for each load further than this
+# (um, Manhattan) from its driver. Run 26's far loads lay 1.4 mm from the driver and its near one 0.3 mm.
+set flow(eco_clock_reach) 800
