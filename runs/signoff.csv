@@ -1,18 +1,18 @@
 name,figure,value
 ogallala_evm,bench_symbol_cycles,5292
-ogallala_evm,cell_area_um2,1.20487e+06
+ogallala_evm,cell_area_um2,1.25101e+06
 ogallala_evm,core_area_um2,6.83614e+06
 ogallala_evm,die_area_um2,6.95556e+06
-ogallala_evm,excepted_endpoints,8650
+ogallala_evm,excepted_endpoints,9470
 ogallala_evm,exceptions,16
-ogallala_evm,hold_slack_ns,0.050065
+ogallala_evm,hold_slack_ns,0.033106
 ogallala_evm,max_delays_ns,53.02
 ogallala_evm,period_ns,13.02
-ogallala_evm,power_mw,167.235
-ogallala_evm,setup_slack_ns,0.133221
-ogallala_evm,synth_cells,113591
-ogallala_evm,timed_endpoints,65119
-ogallala_evm,wire_length_um,5.12166e+06
+ogallala_evm,power_mw,174.169
+ogallala_evm,setup_slack_ns,0.216776
+ogallala_evm,synth_cells,111475
+ogallala_evm,timed_endpoints,67710
+ogallala_evm,wire_length_um,5.34567e+06
 ogallala_evm_eco1,bench_symbol_cycles,5292
 ogallala_evm_eco1,cell_area_um2,1.20518e+06
 ogallala_evm_eco1,core_area_um2,6.83614e+06
