@@ -20,7 +20,7 @@ columns.
 
 The tree holds revision 0x0E7A0200, which run 26 laid out from a fresh clone
 with an empty build folder (commit 65b26bd, the ECO stage at commit 7c3ef6c;
-runs/README.rst, Run 26). `make signoff` at commit f4e924a, where that
+the run records, Run 26). `make signoff` at commit f4e924a, where that
 build's views are committed, built no stage again and gave SIGNOFF PASS:
 30 checks passed, `rebuilt` among them, and every own check passed, each
 also failing on its bad case (runs/run26/signoff.txt). runs/signoff.csv is
@@ -163,7 +163,7 @@ has a fix in this revision, and none is exercised by a bench case that fails.
 ## Revisions
 
 `ID` reads 0x0E7A0200, the revision that run 26 laid out. Against revision
-0x0E7A0101 it repairs six defects (doc/interface.rst, Revisions):
+0x0E7A0101 it repairs six defects (Ogallala-EVM interface, Revisions):
 
 - The timing error counts the CP products outside the run of matched ones,
   and a move of one sample needs a second reference symbol's agreement, so
@@ -177,7 +177,7 @@ has a fix in this revision, and none is exercised by a bench case that fails.
   it is dropped, and `SYMBOLS` reads 0 from the grid start.
 
 The changed algorithm was reviewed from the requirements and the plan alone
-(doc/design_review.rst, rows D1 to D14), and the plan, the model and the RTL
+(Ogallala-EVM design review, rows D1 to D14), and the plan, the model and the RTL
 answer every row.
 
 | figure | revision 0x0E7A0101 (commit b12974b) | revision 0x0E7A0200 |
@@ -194,7 +194,7 @@ APB write to the accumulator memory that meets a data pass waits, with
 change in its RTL, so ECO 1's patches, stage scripts and views (eco/) stay in
 the tree outside the build and CI. They run at commit b12974b, the last whose
 rtl/ is revision 0x0E7A0100, where `make eco1-signoff` signs the revision off
-(runs/README.rst, ECO 1).
+(the run records, ECO 1).
 
 ## Layout of the repository
 
