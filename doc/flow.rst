@@ -215,17 +215,17 @@ cannot read, so a record is never written from part of its inputs.
      - ``flow/<block>/setup.tcl``, ``flow/<block>/eco.tcl``,
        ``build/flow/reports/stage_margins.txt``
 
-The committed records come from run 23 (build C, a clone with an empty build
-folder at commit e530324, whose second build gave the same databases). Its
-build used the layer RC table in use (capacitance factors 1.277, 1.155, 1.625
-and 1.614 on met1 to met4, run 11's refit on its nets over 100 um) and the
-guide capacitance table fitted on run 21's guides and extraction (block plan,
-Layer RC table). On run 23's nets the global-route estimate meets the RC
-correlation target: medians of 0.985, 0.992, 0.998 and 0.992 on met1 to met4,
-and 93.5% of 13,655 nets over 100 um within 15%. The layer factors refitted on
-OpenROAD's own estimate lie up to 12.2% from the ones in use, which only
+The committed records come from run 26 (build H, a fresh clone with an empty
+build folder at commit 65b26bd, whose ECO stage and later stages ran at commit
+7c3ef6c). Its build used the layer RC table in use (capacitance factors 1.277,
+1.155, 1.625 and 1.614 on met1 to met4, run 11's refit on its nets over
+100 um) and the guide capacitance table fitted on run 21's guides and
+extraction (block plan, Layer RC table). On run 26's nets the global-route estimate meets the RC
+correlation target: medians of 0.982, 0.989, 0.996 and 0.985 on met1 to met4,
+and 93.4% of 14,151 nets over 100 um within 15%. The layer factors refitted on
+OpenROAD's own estimate lie up to 11.3% from the ones in use, which only
 placement, the clock tree and the resizer's own estimates read. On nets over
-100 um the estimate's resistance is 0.65 to 0.92 times the extracted one, so
+100 um the estimate's resistance is 0.65 to 0.90 times the extracted one, so
 the records advise the next block to fit resistance per layer as well. No
 endpoint that met its stage's margin fails extracted.
 
@@ -235,7 +235,7 @@ Stage margins
 The margins in use are those of ``setup.tcl`` and, for the ECO stage,
 ``eco.tcl``. They were derived from run 11's measured slack changes, and the
 derivation stands in the block plan (Ogallala-EVM block plan, Stage margins).
-``stage_margins.txt`` shows them on run 21, the first run with these margins to
-reach the stage-margin check: of 32,394 endpoints, 32,182, 32,353 and 32,319
-met the placement, clock-tree and global-route margins (0.75, 0.75 and
-0.3 ns), and none of those fails extracted.
+``stage_margins.txt`` shows them on run 26: of 33,604 endpoints (33,606 at
+global route), 33,429, 33,520 and 33,580 met the placement, clock-tree and
+global-route margins (0.75, 0.75 and 0.3 ns), and none of those fails
+extracted.

@@ -11,14 +11,14 @@ copies share nothing but the supply grid. The ports, registers and result words 
 (Ogallala-EVM interface), and the floorplan, budgets and flow are derived in
 the block plan (Ogallala-EVM block plan).
 
-The figures here come from run 23, the run of release 1.2, unless another run
-is named: two clean builds that gave the same databases and views, byte for
-byte, with ``make signoff`` at commit 052013d and the release run after it.
-Sign-off passed slack in both modes at every corner (worst setup +0.133 ns at
-ss, worst hold +0.050 ns at ff), clocks, electrical, DRC, LVS and the rest,
-and every own check of the block passed. Those views are revision 0x0E7A0100.
-The RTL in the tree is revision 0x0E7A0200 (Ogallala-EVM interface,
-Revisions), which has not been laid out, so no view of it exists yet.
+The figures here come from run 26 unless another run is named. Run 26 is the
+layout of revision 0x0E7A0200 (Ogallala-EVM interface, Revisions), the RTL in
+the tree, built from a fresh clone at commit 65b26bd with an empty build
+folder. Its ECO stage and everything after it ran at commit 7c3ef6c, which
+changes the ECO stage only. Run 26's sign-off passed slack in both modes at
+every corner (worst setup +0.217 ns at ss, worst hold +0.033 ns at ff),
+clocks, electrical, DRC, LVS and the rest, and every own check of the block
+passed.
 
 Outline and placement
 =====================
@@ -49,7 +49,8 @@ Pins
 
 Each group runs in data-flow order along its edge, evenly spaced on the
 routing tracks, and every pin sits at the die edge. The north edge has no
-pins. The abstract gives every position.
+pins. The abstract gives every position. Run 26's abstract puts every pin and
+strap where run 23's did.
 
 .. list-table::
    :header-rows: 1
@@ -113,28 +114,26 @@ drop up to the strap ends within whatever remains of its budget.
 
    * - rail
      - share of the block
-     - static drop, run 23
-     - current, run 22
+     - static drop, run 26
+     - current, run 26
    * - ``VPWR``
      - 3%, 54 mV at 1.80 V
-     - 0.50% (8.98 mV), 148 feed points
-     - 92.9 mA, 46.7 mA from the west and 46.2 mA from the east, at most
-       1.79 mA at one strap end
+     - 0.51% (9.25 mV), 148 feed points
+     - 96.8 mA, 48.9 mA from the west and 47.8 mA from the east, at most
+       1.81 mA at one strap end
    * - ``VGND``
      - 3%, 54 mV at 1.80 V
-     - 0.50% (8.98 mV), 150 feed points
-     - 92.9 mA, 46.4 mA to the west and 46.5 mA to the east, at most
-       2.67 mA at one strap end
+     - 0.51% (9.27 mV), 150 feed points
+     - 96.8 mA, 48.6 mA to the west and 48.1 mA to the east, at most
+       2.72 mA at one strap end
 
-These come from sign-off's ``ir`` check at the typical corner (1.80 V). The
-drops are run 23's, at the same place and of the same size as run 22's; the
-currents were summed from run 22's ``ir`` check and not summed again for run
-23, whose power differs from run 22's by 0.01 mW. The power is 167.2 mW, with the activity of the sustained workload bench run
+These come from run 26's sign-off ``ir`` check at the typical corner
+(1.80 V). The power is 174.2 mW, with the activity of the sustained workload bench run
 (``test=workload``) at 76.8 MHz and 50 MHz. It includes 66.8 mW for the SRAMs,
-of which 60 mW are the 6 mW added per macro. The worst drop lies in the middle
-of the block, under a clock buffer at (1,741.1, 971.0) um. The currents per edge are the sums, over the straps, of the
+of which 60 mW are the 6 mW added per macro. The worst ``VPWR`` drop lies in
+the middle of the block, under a clock buffer at (1,514.8, 894.9) um. The currents per edge are the sums, over the straps, of the
 current in each strap's met5 segment at the die edge in the solver's current
-report. Both copies together draw about 186 mA per rail. The power and the drop are estimates,
+report. Both copies together draw about 194 mA per rail. The power and the drop are estimates,
 because the SRAMs have a typical view only and the activity comes from a run
 without cell delays, which leaves glitch power out.
 
@@ -172,12 +171,12 @@ of the two over all registers, which is what the port budgets count from.
 clock  corner  early mean  late mean   mean        registers, earliest to
                                                    latest
 =====  ======  ==========  ==========  ==========  =========================
-clk    ss      4.258       4.706       4.482       3.912 to 5.062
-clk    tt      -           -           2.546       -
-clk    ff      1.604       1.773       1.688       1.429 to 1.852
-pclk   ss      1.990       2.199       2.094       1.947 to 2.232
-pclk   tt      -           -           1.198       -
-pclk   ff      0.762       0.842       0.801       0.746 to 0.855
+clk    ss      4.203       4.645       4.424       3.727 to 4.865
+clk    tt      -           -           2.512       -
+clk    ff      1.587       1.754       1.671       1.366 to 1.828
+pclk   ss      2.000       2.210       2.105       1.911 to 2.273
+pclk   tt      -           -           1.205       -
+pclk   ff      0.767       0.848       0.807       0.735 to 0.872
 =====  ======  ==========  ==========  ==========  =========================
 
 All figures are in ns. The port registers lie close to their clock's mean:
@@ -185,23 +184,23 @@ All figures are in ns. The port registers lie close to their clock's mean:
 =======================  ==========================  ==========================
 port registers           mean at ss                  mean at ff
 =======================  ==========================  ==========================
-samples (34)             4.389, 0.093 before the     1.655, 0.033 before the
+samples (34)             4.434, 0.010 after the      1.675, 0.004 after the
                          ``clk`` mean                ``clk`` mean
-``res_ready`` (66) and    4.474, 0.008 before         1.687, 0.002 before
-results (58)
-APB inputs (492)         2.093                       0.801
-APB outputs (34)         2.109                       0.806
+``res_ready`` (66)       4.401, 0.023 before         1.665, 0.006 before
+results (58)             4.408, 0.016 before         1.667, 0.004 before
+APB inputs (492)         2.103                       0.806
+APB outputs (34)         2.132                       0.817
 =======================  ==========================  ==========================
 
-The ss and ff figures come from run 23's final database through
+The ss and ff figures come from run 26's final database through
 ``scripts/clock_insertion.tcl`` (``make clock-insertion``), with the max-RC
 extraction at ss and the min-RC one at ff, each corner in an OpenROAD session of
 its own, in ``func`` with propagated clocks. They include 0.03 ns (ss) and
 0.01 ns (ff) from the pin to the root buffer's input, with the assumed
-clkbuf_8 driver. The tt means are the clock arrivals that sign-off's timing
-check reports for run 23 at tt (``clock_arrival_*`` in its record), since that
+clkbuf_8 driver. The tt means are the clock arrivals that run 26's sign-off
+timing check reports at tt (``clock_arrival_*`` in its record), since that
 script loads only the slow and fast libraries. At ss and ff those arrivals
-(4.482 and 2.094 ns, 1.688 and 0.801 ns) agree with the script's means within
+(4.424 and 2.104 ns, 1.671 and 0.807 ns) agree with the script's means within
 1 ps.
 
 For the chip's clock tree this means that the down-converter's output
@@ -213,8 +212,8 @@ about 1.7 ns before. The ``clk`` tree is 34% of the core period deep at ss. A
 chip tree that balances it at one corner leaves the difference between the
 block's scaling and its own as skew at the other, and that skew comes out of
 the port budgets below. The clock-tree stage's own estimate on placement
-parasitics (runs 21 and 22, ``reports/cts_clocks.txt``) gave a mean of 4.731 ns at ss
-and 1.730 ns at ff for ``clk``, against late means of 4.705 and 1.772 ns
+parasitics (run 26, ``reports/cts_clocks.txt``) gave a mean of 4.759 ns at ss
+and 1.741 ns at ff for ``clk``, against late means of 4.645 and 1.754 ns
 extracted, so the extracted figures above are the ones to use.
 
 The Liberty views time each port from its clock pin with this insertion
@@ -286,7 +285,7 @@ last decimator drives its output unregistered.
      - asynchronous, at most one core period (13.02 ns) of wire, no hold check
      - at most 40 ns, no hold check
 
-Run 23's final database leaves this much of each budget unused at the port
+Run 26's final database leaves this much of each budget unused at the port
 registers, in ns (``make clock-insertion``: the worst path from each input
 group and to each output group, ``func``, each corner with its own extraction
 in a session of its own):
@@ -294,22 +293,22 @@ in a session of its own):
 =====================================  ================  ================
 ports                                  setup slack, ss   hold slack, ff
 =====================================  ================  ================
-samples                                1.474             0.115
-``res_ready``                          0.444             0.162
-APB inputs                             1.064             0.242
-``scan_in`` (``func``)                 1.298             0.136
-every output                           5.033 or more     0.317 or more
+samples                                1.553             0.238
+``res_ready``                          0.433             0.191
+APB inputs                             1.745             0.210
+``scan_in`` (``func``)                 1.592             0.081
+every output                           4.606 or more     0.276 or more
 =====================================  ================  ================
 
 ``res_ready`` has the least left at ss, under half a nanosecond, so the chip
-must deliver it within its 8.46 ns. The hold slack at ff of the samples and
-``scan_in`` is small as well.
+must deliver it within its 8.46 ns. At ff, ``scan_in`` has the least hold
+slack left, 0.081 ns.
 
 The block's timing assumes that every input is driven by a
 sky130_fd_sc_hd__buf_4, that ``clk`` and ``pclk`` are driven by a
 sky130_fd_sc_hd__clkbuf_8, and that every output sees 20 fF, about 150 um of
-wire and one buffer input. The port registers lie within 0.15 ns of their
-clock's mean arrival at ss in run 23 (sign-off's ``clocks`` check allows
+wire and one buffer input. The port registers lie within 0.11 ns of their
+clock's mean arrival at ss in run 26 (sign-off's ``clocks`` check allows
 0.5 ns for ``clk`` and 0.6 ns for ``pclk``).
 
 The APB slave decides every access in its setup phase and never reads
@@ -343,29 +342,29 @@ Scan chains
 ===========
 
 Each copy has eight chains, from ``scan_in[n]`` to ``scan_out[n]``, stitched
-by placement. All 14,481 flip-flops are scanned. A chain that holds ``pclk``
+by placement. All 14,968 flip-flops are scanned. A chain that holds ``pclk``
 flops takes them first and passes to the ``clk`` flops through a lockup
 latch (sky130_fd_sc_hd__dlxtn_1, named ``scan_lockup_<chain>_0``), which holds
 the data for half a period so that the skew between the two trees cannot
-cause a hold miss. No chain ends on a synchronizer's first stage. In runs 21
-and 22, whose placements stitched the same chains:
+cause a hold miss. No chain ends on a synchronizer's first stage. Run 26
+stitched these chains:
 
 =====  =====  =============  ===================================  ============
 chain  flops  lockup latch   order of domains                     wire (mm)
 =====  =====  =============  ===================================  ============
-0      1,811  none           ``clk`` 1,811                        36.2
-1      1,810  none           ``clk`` 1,810                        29.6
-2      1,810  1              ``pclk`` 48, latch, ``clk`` 1,762    30.0
-3      1,810  1              ``pclk`` 290, latch, ``clk`` 1,520   28.7
-4      1,810  1              ``pclk`` 201, latch, ``clk`` 1,609   30.4
-5      1,810  1              ``pclk`` 7, latch, ``clk`` 1,803     33.2
-6      1,810  none           ``clk`` 1,810                        31.7
-7      1,810  none           ``clk`` 1,810                        55.0
+0      1,871  none           ``clk`` 1,871                        35.5
+1      1,871  none           ``clk`` 1,871                        30.7
+2      1,871  1              ``pclk`` 22, latch, ``clk`` 1,849    30.3
+3      1,871  1              ``pclk`` 296, latch, ``clk`` 1,575   30.5
+4      1,871  1              ``pclk`` 225, latch, ``clk`` 1,646   31.9
+5      1,871  1              ``pclk`` 3, latch, ``clk`` 1,868     34.4
+6      1,871  none           ``clk`` 1,871                        33.1
+7      1,871  none           ``clk`` 1,871                        54.9
 =====  =====  =============  ===================================  ============
 
-The lockup latch adds no shift cycle, so a full load takes 1,811 cycles,
-72.4 us at 25 MHz. The scan shift simulation passed a pattern through all eight
-chains of run 23's final netlist in exactly that many cycles, and it fails on
+The lockup latch adds no shift cycle, so a full load takes 1,871 cycles,
+74.8 us at 25 MHz. The scan shift simulation passed a pattern through all eight
+chains of run 26's final netlist in exactly that many cycles, and it fails on
 a chain cut one flop short. The chain order changes with every placement, so
 the test patterns must come from the closing run's netlist.
 
@@ -376,8 +375,10 @@ Views
 ``build/flow/views``, running the flow up to it first. The abstract and the
 Liberty views are also committed in ``views/``, where ``make handoff-views``
 copies them, and sign-off compares the committed files with each new build.
-The committed views are run 23's (the abstract unchanged since run 22). The GDS, the netlists and the SPEF are not
-committed, since make rebuilds them.
+The committed views are still run 23's, of revision 0x0E7A0100 (the abstract
+unchanged since run 22). Run 26's abstract differs from the committed one
+only in the gate area of 26 input pins. The GDS, the netlists and the SPEF are
+not committed, since make rebuilds them.
 
 .. list-table::
    :header-rows: 1
@@ -423,8 +424,9 @@ committed, since make rebuilds them.
 The chip times both modes, because its scan chains run through the block's
 scan ports, so there is a Liberty view for each. In ``func`` the test inputs
 are held at 0, and in ``shift`` at 1, where the resets reach the registers
-through the test bypass. The two differ only in the reset arcs on run 23's
-database.
+through the test bypass. On run 26's database the two differ only in the
+reset arcs, apart from 0.01 ps of rounding in one clock-tree path at ss and at
+tt.
 
 Each Liberty view is written in a session that loads its corner alone. With
 several corners loaded, every view would get the slow corner's clock-to-output,
@@ -480,7 +482,7 @@ among the own checks of ``make signoff``.
    * - view
      - read by
      - compared with the final database
-     - run 22
+     - run 26
    * - abstract
      - OpenROAD
      - size; every pin's name, direction and shapes; each pin on the die edge;
@@ -494,22 +496,22 @@ among the own checks of ``make signoff``.
        against each clock, with the flat timing of the database at the same
        corner, its SPEF and the mode's constraints (no derates)
      - 380 arcs in each of the six views; setup and hold within 0.01 ps,
-       clock-to-output within 6.9 ps at ss, 3.6 ps at tt and 2.5 ps at ff
+       clock-to-output within 6.9 ps at ss, 3.6 ps at tt and 2.6 ps at ff
    * - netlist, SPEF
      - OpenSTA
      - links; every cell with a signal pin in the same number; every name in
        each corner's SPEF found, and every driver with a load annotated
-     - 126,974 instances; 1,241 drivers without a load, none unannotated
+     - 132,095 instances; 1,255 drivers without a load, none unannotated
    * - netlist without scan
      - OpenSTA
      - links with the block's ports and no scan flop
-     - 113,601 instances
+     - 111,485 instances
    * - GDS
      - KLayout
      - one top cell, the die as its extent, a label inside every signal
        port's shape, and the placed cells of each master in the same number,
        each with a layout
-     - 655,307 cells of 244 masters, 205 labels
+     - 657,532 cells of 254 masters, 205 labels
 
 The Liberty check runs the same procedure on both sides. Each input gets an
 input delay of 0 from one clock at a time, and each output an output delay,
@@ -519,8 +521,8 @@ side times the database. The view side wraps the view in a netlist with the
 same ports and times that with propagated clocks. Setup and hold must agree
 within 1 ps, since the view writes them as scalars to 0.01 ps. Clock-to-output
 must agree within 10 ps. The view adds the chip's load to its pin capacitance,
-which is the block's own wire to the port (1.2 to 2 fF), and that shows as up
-to 7 ps at ss on run 23's database. A load counted twice (74 ps or more) or the
+which is the block's own wire to the port (1.1 to 2 fF), and that shows as up
+to 7 ps at ss on run 26's database. A load counted twice (74 ps or more) or the
 slow corner's arcs in a fast view fails by far.
 
 Estimates
@@ -532,5 +534,5 @@ out of a macro is therefore an estimate, and so are the block's power, its IR
 drop and the currents above. No port path passes through a macro, so the
 port budgets, the insertion delays and the Liberty views' port arcs do not
 rest on the SRAM views. The Liberty views model the ports only; the block's
-internal setup, hold and slew are sign-off's, which run 23 passed at every
+internal setup, hold and slew are sign-off's, which run 26 passed at every
 corner on the SRAMs' typical views.
