@@ -375,9 +375,9 @@ Views
 ``build/flow/views``, running the flow up to it first. The abstract and the
 Liberty views are also committed in ``views/``, where ``make handoff-views``
 copies them, and sign-off compares the committed files with each new build.
-The committed views are still run 23's, of revision 0x0E7A0100 (the abstract
-unchanged since run 22). Run 26's abstract differs from the committed one
-only in the gate area of 26 input pins. The GDS, the netlists and the SPEF are
+The committed views are run 26's, of revision 0x0E7A0200. Its abstract puts
+every pin and strap where run 23's did and differs from it only in the gate
+area of 26 input pins. The GDS, the netlists and the SPEF are
 not committed, since make rebuilds them.
 
 .. list-table::
