@@ -26,9 +26,19 @@ build's views are committed, built no stage again and gave SIGNOFF PASS:
 also failing on its bad case (runs/run26/signoff.txt). runs/signoff.csv is
 its record. signoff/pending is empty.
 
+The build is one build folder, but not of one commit. Its stages up to
+detailed routing were built at commit 65b26bd, and the ECO stage and the
+rest again at commit 7c3ef6c, after the first ECO stage had left a clock net
+over its slew limit. Make takes a stage as up to date when its inputs'
+content is unchanged, and at f4e924a it found every stage so. A `make
+signoff` from an empty build folder at one commit, which runs 23 and 24
+showed to give the same databases byte for byte, has not been run for this
+revision.
+
 Closed: every target below. Open: the known weaknesses further down, none of
-which a target or a bench case measures, and a `--release` run of this
-result, which was running on build H at commit 1d89173 when this was written.
+which a target or a bench case measures, the clean rebuild above, and a
+`--release` run of this result, which was running on build H at commit
+1d89173 when this was written.
 
 `.ci/run` with an empty HOME passed in a fresh clone at commit a13551c (17
 minutes, beside the layout run). The commits after it change the ECO
@@ -83,7 +93,8 @@ step, since global placement removes those buffers anyway.
 ## Mutants
 
 The mutant check passes with 28 of 30 mutants of its full draw and 16 of 20
-of its control-logic draw caught (bars 85% and 70%; CI at commit a13551c).
+of its control-logic draw caught (bars 85% and 70%; run 26's sign-off, and
+CI at commit a13551c with the same draw).
 Six survive. Each was traced in the RTL and argued not to reach the ports:
 
 - a clock-gate term that another term of the same enable implies (the ACLR
