@@ -35,10 +35,12 @@ signoff` from an empty build folder at one commit, which runs 23 and 24
 showed to give the same databases byte for byte, has not been run for this
 revision.
 
+A `--release` run on build H at commit 1d89173 gave SIGNOFF PASS, 31 checks
+passed, record 16 of 16: its figures equal runs/signoff.csv
+(runs/run26/release.txt). That commit is release 1.4.
+
 Closed: every target below. Open: the known weaknesses further down, none of
-which a target or a bench case measures, the clean rebuild above, and a
-`--release` run of this result, which was running on build H at commit
-1d89173 when this was written.
+which a target or a bench case measures, and the clean rebuild above.
 
 `.ci/run` with an empty HOME passed in a fresh clone at commit a13551c (17
 minutes, beside the layout run). The commits after it change the ECO
@@ -51,6 +53,7 @@ runs the flow only up to global placement.
 | 1.1 | 306978a | 22 (release run at 517a95c) | SIGNOFF PASS, every own check passing; not rebuilt exactly from a clean checkout |
 | 1.2 | c25632d | 23 (release run at c25632d) | SIGNOFF PASS, every own check passing; two clean builds equal byte for byte |
 | 1.3 | 4808cd4 | block: 24; revision 0x0E7A0101: ECO 1, second run | block SIGNOFF PASS; revision SIGNOFF OPEN, `cells_moved` pending; no release run |
+| 1.4 | 1d89173 | 26 (release run at 1d89173; documents in the commits after it) | revision 0x0E7A0200: SIGNOFF PASS (31 passed, record 16 of 16), every own check passing; built in one build folder at commits 65b26bd and 7c3ef6c |
 
 | target | specification | measured (run 26) | state |
 |---|---|---|---|
