@@ -389,13 +389,36 @@ def case_silent_zero():
 
 
 def case_silent_lsb():
-    config, samples, writes, extras = silent_case(1, 33, (6, 7))
+    config, samples, writes, extras = silent_case(1, 33, range(6, 10))
     text = ("Nearly silent input, tracking on: I = 1 on every 64th sample and 0 elsewhere for six symbols, "
             "reference symbols 0 and 4 among them, then an aligned 16-QAM carrier at 2% EVM with reference "
-            "symbols 6 and 7 and a measurement of symbols 6 to 9. The EVM check takes the data elements of "
-            "symbols 6 and 7 only: four of the silent symbols read a frequency error of -1,798 (the CORDIC's angle "
-            "of a CP sum of 1), which the averaged frequency error still carries on symbols 8 and 9, so their "
-            "predicted phase is off by 6 and 10 degrees.")
+            "symbols 6 and 7 and a measurement of symbols 6 to 9. The silent symbols' CP sums are small but not "
+            "zero, so four of them read a frequency error of -1,798, which the carrier does not have. The bench checks that the EVM measured over "
+            "the four symbols of the measurement lies within 10% of the injected noise's own EVM.")
+    return config, samples, writes, text, extras
+
+
+def case_noise_before_carrier():
+    # The down-converter delivers its own noise until the transmitter is switched on, so the grid starts
+    # on noise and the carrier begins with symbol 6, aligned to the grid.
+    config = lte_config(mod=1, window=8, frame_offset=0, meas_len=14)
+    options = Options(symbols=25, lead=20, level=-20, evm=0.02, seed=37)
+    stimulus = generate(config, options)
+    carrier = boundary_index(options, config, 6)
+    rng = np.random.default_rng(38)
+    samples = stimulus.samples.copy()
+    samples[:carrier, :2] = np.floor(rng.normal(scale=4.4, size=(carrier, 2)) + 0.5).astype(np.int64)
+    writes = setup_writes(config, start=False)
+    writes += [(mid_symbol(options, config, 7), APPLY, 3)]
+    text = ("Receiver noise before the carrier, tracking off: the grid starts at the frame strobe on Gaussian "
+            "noise of 4.4 LSB rms on I and Q, which fills slot 0 symbols 0 to 5, reference symbols 0 and 4 "
+            "among them. From symbol 6 on, an aligned 16-QAM carrier at -20 dBFS with 2% EVM replaces the "
+            "noise. A start applied during reference symbol 7 arms a measurement of 14 symbols, which begins "
+            "at reference symbol 11 and takes symbols 11 to 24. The noise symbols must read tau 0, and the "
+            "EVM measured over the 14 records must lie within 10% of the injected noise's own EVM.")
+    extras = {"carrier": lambda grid, number: None if number < 6 else 0,
+              "counted": {(0, number) for number in range(11, 25)},
+              "stimuli": {0: (stimulus, 0)}}
     return config, samples, writes, text, extras
 
 
@@ -486,6 +509,7 @@ CASES = {
     "late_after_early_move": case_late_after_early_move,
     "silent_zero": case_silent_zero,
     "silent_lsb": case_silent_lsb,
+    "noise_before_carrier": case_noise_before_carrier,
     "grid_restart": case_grid_restart,
     "reading_after_restart": case_reading_after_restart,
     "cp_sides": case_cp_sides,
