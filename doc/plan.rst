@@ -229,6 +229,8 @@ later one is kept. At the symbol end the synchronizer finds:
   16 bits). The smallest shift that brings both parts of the sum within
   -2^22..2^22 - 1 is applied, and the CORDIC below gives the angle, or f = 0
   for a sum of 0. A residual offset f_r gives ``65536 f_r 1024 / 15.36 MHz``;
+* whether f is kept for the frequency average: at least ``L >> 2`` products
+  matched and ``W >= 2^10`` (k above -10);
 * the next symbol's match class: lambda = 4 when m = 0, else 1 plus the number
   of steps q of 3, 7 and 11 for which ``512 N >= q m P'``;
 * the next symbol's turn (C_f, S_f), by the CORDIC in rotating mode from f.
@@ -264,6 +266,13 @@ turn matters because a residual offset turns every matched product, by 7
 degrees at 300 Hz, which lifts e of the strongest samples over the threshold.
 S_A stands in for S_M when few products match, as on the grid's first symbol
 with a large residual offset, so that the next symbol's turn is still right.
+Such an f is not kept for the frequency average (Common phase error), because
+receiver noise without a carrier also matches few products and its S_A has a
+random angle. An input quieter than ``W = 2^10`` (a mean power of 2, about
+1 LSB rms on I and on Q) can match well, since zeros match zeros, but its sums
+are too small for the CORDIC. One
+LSB every 64 samples gives S_M = (1, 0) and an angle of -1,798, so such an f is
+not kept either.
 
 A late carrier leaves every product before its own start unmatched, formed or
 not, which is why a run that starts after the first formed product reads s and
@@ -533,10 +542,14 @@ symbol are equalized with the updated estimate and are not turned further.
 A symbol without reference elements has no pilots. Its phase is predicted from
 the averaged CP frequency error F_avg: ``phi = (F_avg delta) >> 10``, with
 delta the number of samples from the last reference symbol's window start to
-this symbol's. F_avg takes the first symbol's CP frequency error after the
-grid starts and then ``F_avg += (f - F_avg) >> 3`` on every symbol, before
-that symbol's prediction. F_avg is a signed 16-bit angle, and the difference
-f - F_avg wraps to 16 bits before the shift, so that an average near half a
+this symbol's. F_avg averages only the CP frequency errors that are kept (CP
+correlation), so that symbols of noise before the carrier appears, or between
+its bursts, leave it alone. The grid start empties F_avg and sets it to 0. The
+first kept f after that loads it, and every later kept f adds
+``(f - F_avg) >> 3``, before that symbol's prediction. A symbol whose f is not
+kept leaves F_avg as it stands, and a measurement start does not change it.
+Until the first kept f the predicted phase is 0. F_avg is a signed 16-bit
+angle, and the difference f - F_avg wraps to 16 bits before the shift, so that an average near half a
 turn follows f across the wrap (F_avg = 32,700 and f = -32,700 give 32,717).
 The predicted phi wraps to 16 bits. Its data elements are turned by
 ``W[phi_1024]`` after equalization. A reference symbol without a valid
@@ -837,7 +850,8 @@ front end - CP sync     ``corr_end`` (pulse), ``corr_handed``, ``corr_long``,   
                                                                                     formed product n0 and the last reading
                                                                                     kept without a move since
 CP sync - front end,    ``cp_valid`` (pulse), ``cp_timing``, ``cp_freq``,           the symbol's readings, before its
-back end                ``cp_decisive``, ``cp_late_unknown``, ``cp_trusted``        transform ends
+back end                ``cp_decisive``, ``cp_late_unknown``, ``cp_trusted``,       transform ends
+                        ``cp_freq_kept``
 FFT - buffer            ``fft_rd_en[3:0]``, ``fft_rd_addr[31:0]``,                  index = bank; data right after
                         ``fft_rd_data[127:0]``, ``fft_wr_en[3:0]``,                 edge E + 4
                         ``fft_wr_addr[31:0]``, ``fft_wr_data[127:0]``
@@ -878,8 +892,8 @@ spacing, ``REF.start``, ``REF.cell_id``, ``RB_MASK``, ``CTRL.nr_mode``, the
 measurement flags and the flag of the grid's first symbol, all as they stood
 where the symbol began on the grid. The CP synchronizer takes samples 512 to
 1023 of every symbol for its window power besides the CP copies, and its
-results (tau, the decisive, trusted and late-unknown flags and the frequency
-error) follow before the transform ends.
+results (tau, the decisive, trusted and late-unknown flags, the frequency
+error and whether it is kept) follow before the transform ends.
 
 Floorplan
 =========

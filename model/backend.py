@@ -280,15 +280,20 @@ def wrap16(value):
     return value - 0x10000 if value & 0x8000 else value
 
 
-def update_frequency(average_frequency, frequency, first):
-    """F_avg after a symbol's CP frequency error f (first: the grid's first symbol).
+def update_frequency(average_frequency, loaded, frequency, kept, first):
+    """(F_avg, loaded) after a symbol's CP frequency error f (kept: f may enter the average; first: the
+    grid's first symbol, which clears the average).
 
-    The difference f - F_avg wraps to 16 bits, so that an average near half a turn follows f across
-    the wrap, and so does the sum.
+    The first kept f loads the average, and every later one adds (f - F_avg) >> 3. The difference wraps
+    to 16 bits, so that an average near half a turn follows f across the wrap, and so does the sum.
     """
     if first:
-        return frequency
-    return wrap16(average_frequency + (wrap16(frequency - average_frequency) >> 3))
+        average_frequency, loaded = 0, False
+    if not kept:
+        return average_frequency, loaded
+    if not loaded:
+        return frequency, True
+    return wrap16(average_frequency + (wrap16(frequency - average_frequency) >> 3)), True
 
 
 def predict_phase(average_frequency, delta):

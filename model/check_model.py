@@ -502,6 +502,43 @@ def check_silent_input(broken):
     return report("silent input before the carrier (design review, D1)", passed, lines)
 
 
+def check_noise_before_carrier(broken):
+    """Plan, Common phase error: receiver noise before the carrier leaves the frequency average alone, so a
+    measurement that starts after the carrier appears reads the carrier's own EVM."""
+    def every_symbol(average_frequency, loaded, frequency, kept, first):
+        if first or not loaded:
+            return frequency, True
+        return backend.wrap16(average_frequency + (backend.wrap16(frequency - average_frequency) >> 3)), True
+
+    lines = []
+    passed = True
+    with Patch(broken, [(backend, "update_frequency", every_symbol)]):
+        for track in (False, True):
+            for level in (1.0, 3.0, 5.0):
+                ratios = []
+                for seed in range(1, 11):
+                    config = lte_config(mod=1, window=8, track=track, meas_len=14)
+                    stimulus = generate(config, Options(symbols=26, level=-20, evm=0.02, seed=seed))
+                    carrier = symbol_start(stimulus, 6)
+                    rng = np.random.default_rng(1000 + seed)
+                    samples = stimulus.samples.copy()
+                    samples[:carrier, :2] = np.floor(rng.normal(scale=level, size=(carrier, 2)) + 0.5)
+                    writes = setup(config, start=False) + [(symbol_start(stimulus, 7) + 500, APPLY, 3)]
+                    block = evm.Block()
+                    block.run(samples, writes)
+                    measured = [r for r in block.symbols if r.descriptor.meas]
+                    numbers = [r.descriptor.number for r in measured]
+                    ratios.append(measured_evm(measured) / true_evm(stimulus, config, numbers))
+                ratios = np.array(ratios)
+                ratio = float(np.sqrt(np.mean(ratios ** 2)))
+                passed = passed and ratio < 1.10 and numbers == list(range(11, 25))
+                lines.append("tracking {}, noise {:.0f} LSB rms: measured/true {:.3f} (worst {:.3f}), symbols "
+                             "{} to {}".format("on" if track else "off", level, ratio, ratios.max(), numbers[0],
+                                               numbers[-1]))
+    lines.append("six symbols of noise, then 16-QAM at 2% EVM, 10 seeds each; limit 1.10 on the rms ratio")
+    return report("receiver noise before the carrier (Common phase error)", passed, lines)
+
+
 def early_move_run(old, move, seed):
     """A carrier old samples off the grid, and a move applied at reference symbol 4; returns the block."""
     config = lte_config(mod=1, window=8, track=True)
@@ -616,8 +653,10 @@ def check_cp_rules(broken):
     def both_sides(self, samples):
         return abs(samples) >= 2 and self.best - self.total >= abs(samples) * self.threshold
 
-    def full_width(average_frequency, frequency, first):
-        return frequency if first else average_frequency + ((frequency - average_frequency) >> 3)
+    def full_width(average_frequency, loaded, frequency, kept, first):
+        if first or not loaded:
+            return frequency, True
+        return average_frequency + ((frequency - average_frequency) >> 3), True
 
     lines = []
     with Patch(broken, [(frontend.CpTracker, "decisive", both_sides), (backend, "update_frequency", full_width)]):
@@ -631,7 +670,7 @@ def check_cp_rules(broken):
         # a loud tail against a quiet window at k = -10
         loud = frontend.match_error(0, 0, 1 << 32, -10, (frontend.ROTATION_UNITY, 0))
         # frequency average across the wrap
-        wrapped = backend.update_frequency(32700, -32700, False)
+        wrapped = backend.update_frequency(32700, True, -32700, True, False)[0]
     rotation = max(max(abs(c - 16384 * np.cos(2 * np.pi * f / 65536)), abs(v - 16384 * np.sin(2 * np.pi * f / 65536)))
                    for f in range(-32768, 32768) for c, v in [frontend.cordic_rotate(f)])
     passed = (two_sided == (2, False) and separate == (7, 9) and loud == (1 << 17) - 1 and wrapped == 32717
@@ -658,6 +697,7 @@ CHECKS = {
     "tracking": check_tracking,
     "offgrid_evm": check_offgrid_evm,
     "silent_input": check_silent_input,
+    "noise_before_carrier": check_noise_before_carrier,
     "late_after_early_move": check_late_after_early_move,
     "grid_restart": check_grid_restart,
     "cp_rules": check_cp_rules,

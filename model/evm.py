@@ -92,6 +92,7 @@ class Block:
         self.estimate_valid = False
         self.average_count = 0
         self.average_frequency = 0
+        self.frequency_loaded = False
         self.symbol_count = 0
 
     def reset_apb(self):
@@ -189,8 +190,9 @@ class Block:
         d = captured.descriptor
 
         # frequency average and restarts
-        self.average_frequency = backend.update_frequency(self.average_frequency, captured.cp.frequency,
-                                                          d.grid_first)
+        self.average_frequency, self.frequency_loaded = backend.update_frequency(
+            self.average_frequency, self.frequency_loaded, captured.cp.frequency, captured.cp.kept,
+            d.grid_first)
         if d.grid_first:
             self.average_count = 0
             self.estimate_valid = False

@@ -286,6 +286,11 @@ class CpTracker:
         one_side = self.start == self.first or self.end == self.length
         return abs(samples) >= 2 and one_side and self.best - self.total >= abs(samples) * self.threshold
 
+    def frequency_kept(self):
+        """Whether f may enter the frequency average: it comes from the matched products, and the window
+        is loud enough (W of 2^10 or more) for the sums to carry an angle."""
+        return self.matched_count >= self.length >> 2 and self.power >= 1 << 10
+
     def frequency(self):
         """Angle of the matched products' sum, or of all the products' sum when fewer than a quarter of
         the CP's products matched, and 0 for a sum of 0; returns (shift, angle)."""
@@ -335,6 +340,7 @@ class CpResult:
     matched: int
     late_unknown: bool = False
     trusted: bool = False
+    kept: bool = False
 
 
 def cp_results(tracker, earlier=()):
@@ -345,7 +351,8 @@ def cp_results(tracker, earlier=()):
     decisive = tracker.decisive(samples)
     return CpResult(shift, tau, frequency, correction(tau), decisive, tracker.match_class,
                     tracker.start, tracker.end, tracker.matched_count, tracker.late_unknown(),
-                    trusted(samples, decisive, list(earlier)) and not tracker.late_unknown())
+                    trusted(samples, decisive, list(earlier)) and not tracker.late_unknown(),
+                    tracker.frequency_kept())
 
 
 # symbol grid and capture

@@ -40,7 +40,8 @@ module evm_cp_sync (
   output reg  [15:0] cp_freq,
   output reg         cp_decisive,
   output reg         cp_late_unknown,
-  output reg         cp_trusted
+  output reg         cp_trusted,
+  output reg         cp_freq_kept
 );
 
   localparam STATE_IDLE = 3'd0;
@@ -463,6 +464,7 @@ module evm_cp_sync (
   wire all_fit = fits(all_i) & fits(all_q);
 
   reg         use_matched;
+  reg         freq_kept;
   wire        scale_step = (state == STATE_SCALE) & ~all_fit;
 
   evm_prefix_adder #(.WIDTH(41)) u_adder (
@@ -711,6 +713,7 @@ module evm_cp_sync (
       grid_was_running <= 1'b0;
       restart_pending <= 1'b0;
       use_matched <= 1'b0;
+      freq_kept <= 1'b0;
       timing_raw <= 8'd0;
       timing_limit <= 15'd0;
       decisive_limit <= 15'd0;
@@ -724,6 +727,7 @@ module evm_cp_sync (
       cp_decisive <= 1'b0;
       cp_late_unknown <= 1'b0;
       cp_trusted <= 1'b0;
+      cp_freq_kept <= 1'b0;
       first_index <= 5'd0;
       kept <= 1'b0;
       kept_reading <= 7'd0;
@@ -743,6 +747,7 @@ module evm_cp_sync (
             state <= STATE_MEASURE;
             step <= 4'd0;
             use_matched <= (matched_count >= {2'd0, quarter_cp});
+            freq_kept <= (matched_count >= {2'd0, quarter_cp}) & (window_power[40:10] != 31'd0);
             timing_raw <= run_late + {1'b0, best_end} - {1'b0, product_index};
             run_one_side <= (best_start == 7'd0) | run_to_end;
             run_late_unknown <= (first_index != 5'd0) & (best_start == 7'd0) & run_to_end;
@@ -790,6 +795,7 @@ module evm_cp_sync (
           cp_decisive <= decisive_held;
           cp_late_unknown <= run_late_unknown;
           cp_trusted <= (decisive_held | kept_near) & ~run_late_unknown;
+          cp_freq_kept <= freq_kept;
           cordic_start <= 1'b1;
           cordic_rotate <= 1'b1;
           state <= STATE_TURN;

@@ -1,6 +1,6 @@
 // Common phase error: pilot angle and prediction from the CP frequency error
 //
-// Each symbol's CP frequency error updates the average F_avg, and a shift-and-add
+// Each kept CP frequency error updates the average F_avg, and a shift-and-add
 // multiply then forms the predicted phase (F_avg delta) >> 10 in fourteen cycles.
 // On a reference symbol with pilots the correlation products are summed, the sum
 // is shifted into 24 bits in one step, and the CORDIC angle replaces the
@@ -13,6 +13,7 @@ module evm_cpe (
   // CP frequency error of every symbol
   input  wire               freq_valid,
   input  wire [15:0]        freq,
+  input  wire               freq_kept,
   input  wire               freq_first,
   input  wire [13:0]        delta,
   output wire               predict_busy,
@@ -38,6 +39,7 @@ module evm_cpe (
   localparam STATE_ANGLE = 2'd2;
 
   reg signed [15:0] freq_average;
+  reg               average_loaded;
   reg        [3:0]  predict_steps;
   reg        [13:0] predict_delta;
   reg        [24:0] predict_sum;
@@ -68,11 +70,22 @@ module evm_cpe (
     .sum      (freq_next)
   );
 
+  // A frequency error that is not kept (noise or a near-silent input) leaves the average as it is.
+  // The grid's first symbol empties it, and the first kept error after that loads it.
+  wire average_empty = freq_first | ~average_loaded;
+
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       freq_average <= 16'sd0;
-    else if (freq_valid)
-      freq_average <= freq_first ? freq : freq_next;
+      average_loaded <= 1'b0;
+    end else if (freq_valid) begin
+      if (freq_kept)
+        freq_average <= average_empty ? freq : freq_next;
+      else if (freq_first)
+        freq_average <= 16'sd0;
+      if (freq_kept | freq_first)
+        average_loaded <= freq_kept;
+    end
   end
 
   // phase prediction

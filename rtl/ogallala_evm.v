@@ -175,6 +175,7 @@ module ogallala_evm #(
   wire        cp_decisive;
   wire        cp_late_unknown;
   wire        cp_trusted;
+  wire        cp_freq_kept;
   wire        fft_busy;
   wire        backend_busy;
   wire        xform_busy = fft_busy | backend_busy;
@@ -283,7 +284,8 @@ module ogallala_evm #(
     .cp_freq      (cp_freq),
     .cp_decisive  (cp_decisive),
     .cp_late_unknown (cp_late_unknown),
-    .cp_trusted   (cp_trusted)
+    .cp_trusted   (cp_trusted),
+    .cp_freq_kept (cp_freq_kept)
   );
 
   // symbol buffer
@@ -404,6 +406,7 @@ module ogallala_evm #(
     .cp_freq          (cp_freq),
     .cp_late_unknown  (cp_late_unknown),
     .cp_trusted       (cp_trusted),
+    .cp_freq_kept     (cp_freq_kept),
     .fft_done         (fft_done),
     .fft_exponent     (fft_exponent),
     .busy             (backend_busy),

@@ -43,6 +43,7 @@ class Symbol:
     late_unknown: bool = False
     trusted: bool = False
     frequency: int = 0
+    kept: bool = True
 
 
 class BackEnd:
@@ -59,6 +60,7 @@ class BackEnd:
         self.estimate_valid = False
         self.average_count = 0
         self.average_frequency = 0
+        self.frequency_loaded = False
 
     def stored(self):
         return fft.from_words(self.channel_memory[:backend.SUBCARRIERS])
@@ -72,7 +74,8 @@ class BackEnd:
 
     def process(self, d, bin_re, bin_im):
         """Record fields and dump of one symbol."""
-        self.average_frequency = backend.update_frequency(self.average_frequency, d.frequency, d.grid_first)
+        self.average_frequency, self.frequency_loaded = backend.update_frequency(
+            self.average_frequency, self.frequency_loaded, d.frequency, d.kept, d.grid_first)
         if d.grid_first or d.meas_first:
             self.average_count = 0
         if d.grid_first:
@@ -150,7 +153,8 @@ def symbol_bins(generator, engine, d, channel, level):
     # the phase that a data symbol's equalizer takes off is put on here, so decisions stay right
     phase = 0.0
     if d.type not in (2, 3):
-        average = backend.update_frequency(engine.average_frequency, d.frequency, d.grid_first)
+        average = backend.update_frequency(engine.average_frequency, engine.frequency_loaded, d.frequency, d.kept,
+                                           d.grid_first)[0]
         phase = backend.predict_phase(average, d.delta) / 65536
     received = channel * values * np.exp(2j * np.pi * (phase - k * (d.window + engine.delay(d)) / SIZE)) * level
     received += generator.normal(0, 25, backend.SUBCARRIERS) + 1j * generator.normal(0, 25, backend.SUBCARRIERS)
@@ -183,11 +187,11 @@ def runs():
     far reading.
     """
     first = [
-        Symbol(19, 6, 1, 2, grid_first=True, exponent=10, delta=600, frequency=-250),
+        Symbol(19, 6, 1, 2, grid_first=True, exponent=10, delta=600, frequency=-250, kept=False),
         Symbol(0, 0, 2, 3, offset=0, window=8, exponent=9, frequency=120, timing=3),
         Symbol(0, 1, 1, 2, delta=1096 + 8, exponent=9, frequency=-40, timing=40),
         Symbol(0, 2, 0, 0, delta=2 * 1096 + 8, exponent=10, frequency=200),
-        Symbol(0, 3, 1, 1, delta=3 * 1096 + 8, exponent=8, frequency=90),
+        Symbol(0, 3, 1, 1, delta=3 * 1096 + 8, exponent=8, frequency=9000, kept=False),
         Symbol(0, 4, 2, 0, offset=3, move=2, exponent=9, meas=True, meas_first=True, meas_index=0, frequency=33,
                timing=16, trusted=True),
         Symbol(0, 5, 1, 3, delta=1096, exponent=9, meas=True, meas_index=1, frequency=-12),
@@ -211,15 +215,18 @@ def runs():
         Symbol(4, 1, 2, 1, code=1, offset=1, nr_mode=True, window=16, move=3, exponent=11, cell_id=7,
                ref_start=0, meas=True, meas_index=1, frequency=-280, timing=32),
         Symbol(4, 2, 1, 3, nr_mode=True, window=16, delta=1096, exponent=12, meas=True, meas_index=2,
-               meas_last=True, frequency=-310),
+               meas_last=True, frequency=-310, kept=False),
         Symbol(4, 3, 2, 3, code=2, offset=5, nr_mode=True, window=0, move=-4, exponent=10, cell_id=7,
                ref_start=0, grid_first=True, meas=True, meas_first=True, meas_last=True, meas_index=0,
-               frequency=150),
+               frequency=150, kept=False),
         # the longest reference symbols: spacing 3 at offset 0, and spacing 1 with its pilots
         Symbol(5, 0, 2, 3, code=2, offset=3, nr_mode=True, window=16, move=1, exponent=10, cell_id=7,
-               ref_start=0, frequency=140, timing=-48),
+               ref_start=0, frequency=140, timing=-48, kept=False),
         Symbol(5, 1, 2, 2, code=0, nr_mode=True, window=16, move=-2, exponent=10, cell_id=7,
-               ref_start=0, frequency=120, timing=48),
+               ref_start=0, frequency=120, timing=48, kept=False),
+        # a grid start empties the average, and errors that are not kept leave it empty
+        Symbol(5, 2, 1, 2, nr_mode=True, window=16, delta=2 * 1096, exponent=10, cell_id=7, ref_start=0,
+               frequency=-5000, kept=False),
     ]
     return [first, second]
 
@@ -235,7 +242,7 @@ def descriptor_words(d, number):
     return [d.slot, d.symbol, number, d.window, d.move & 0x3F, d.delta, int(d.grid_first), d.type, d.mod,
             d.offset, d.code, d.ref_start, d.cell_id, d.rb_mask, int(d.nr_mode), int(d.meas), int(d.meas_first),
             int(d.meas_last), d.meas_index, d.timing & 0xFFFF, d.frequency & 0xFFFF, d.exponent, int(d.late_unknown),
-            int(d.trusted)]
+            int(d.trusted), int(d.kept)]
 
 
 def main():

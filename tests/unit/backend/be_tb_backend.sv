@@ -34,6 +34,7 @@ module be_tb_backend;
   reg  [15:0] cp_timing = 16'd0;
   reg         cp_late_unknown = 1'b0;
   reg         cp_trusted = 1'b0;
+  reg         cp_freq_kept = 1'b0;
   reg  [15:0] cp_freq = 16'd0;
   reg         fft_done = 1'b0;
   reg  [3:0]  fft_exponent = 4'd0;
@@ -108,6 +109,7 @@ module be_tb_backend;
     .cp_timing       (cp_timing),
     .cp_late_unknown (cp_late_unknown),
     .cp_trusted      (cp_trusted),
+    .cp_freq_kept    (cp_freq_kept),
     .cp_freq         (cp_freq),
     .fft_done        (fft_done),
     .fft_exponent    (fft_exponent),
@@ -355,8 +357,8 @@ module be_tb_backend;
 
   // results side: records are compared in order; dump words move when dump_ready is high,
   // which it is one cycle in three
-  reg  [31:0] symbol_line [0:23];
-  reg  [31:0] symbol_table [0:24*20-1];
+  reg  [31:0] symbol_line [0:24];
+  reg  [31:0] symbol_table [0:25*20-1];
   reg  [31:0] record_table [0:12*20-1];
   reg  [31:0] dump_table [0:1023];
   integer     record_count = 0;
@@ -398,7 +400,7 @@ module be_tb_backend;
     integer line;
     if (rec_valid) begin
       base = 12 * record_count;
-      line = 24 * record_count;
+      line = 25 * record_count;
       check_field("number", rec_number, symbol_table[line + 2]);
       check_field("slot", rec_slot, symbol_table[line]);
       check_field("symbol", rec_symbol, symbol_table[line + 1]);
@@ -442,8 +444,8 @@ module be_tb_backend;
   task run_symbol(input integer index, input string folder, input integer run);
     integer line;
     begin
-      line = 24 * index;
-      for (field = 0; field < 24; field = field + 1)
+      line = 25 * index;
+      for (field = 0; field < 25; field = field + 1)
         symbol_line[field] = symbol_table[line + field];
       if (symbol_line[16][0]) begin
         while (dump_busy)
@@ -479,6 +481,7 @@ module be_tb_backend;
       cp_freq <= symbol_line[20][15:0];
       cp_late_unknown <= symbol_line[22][0];
       cp_trusted <= symbol_line[23][0];
+      cp_freq_kept <= symbol_line[24][0];
       cp_valid <= 1'b1;
       @(posedge clk);
       cp_valid <= 1'b0;
@@ -638,7 +641,7 @@ module be_tb_backend;
       dump_count = 0;
       recorded_count = 0;
       for (index = 0; index < symbols[run]; index = index + 1) begin
-        last_symbol = symbol_table[24 * index + 15][0] && symbol_table[24 * index + 17][0];
+        last_symbol = symbol_table[25 * index + 15][0] && symbol_table[25 * index + 17][0];
         if (last_symbol || (run == 0 && index == 0)) begin
           while (busy || dump_busy)
             @(posedge clk);

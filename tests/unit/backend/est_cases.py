@@ -98,20 +98,23 @@ def build_case(generator, code, offset, nr_mode, window, move, delay, stored_del
 
 
 def prediction_steps(generator):
-    """(frequency, first, delta, expected phase) over a run of symbols."""
+    """(frequency, kept and first, delta, expected phase) over a run of symbols; two grid starts, one of
+    them on an error that is not kept, and a few more errors that are not kept."""
     average = 0
+    loaded = False
     steps = []
     for index in range(24):
         frequency = int(generator.integers(-32768, 32767, endpoint=True))
         if index > 12:
             frequency = int(generator.integers(-300, 300))
         first = index in (0, 9)
+        kept = index not in (0, 1, 5, 10, 16, 17)
         delta = int(generator.integers(0, 1 << 14))
         if index % 6 == 5:
             delta = 0
-        average = backend.update_frequency(average, frequency, first)
+        average, loaded = backend.update_frequency(average, loaded, frequency, kept, first)
         phase = backend.predict_phase(average, delta)
-        steps.append([frequency & 0xFFFF, int(first), delta, phase & 0xFFFF])
+        steps.append([frequency & 0xFFFF, int(kept) << 1 | int(first), delta, phase & 0xFFFF])
     return steps
 
 

@@ -32,6 +32,7 @@ module est_tb_chest;
   reg         freq_valid = 1'b0;
   reg  [15:0] freq = 16'd0;
   reg         freq_first = 1'b0;
+  reg         freq_kept = 1'b0;
   reg  [13:0] delta = 14'd0;
 
   wire        ready;
@@ -80,6 +81,7 @@ module est_tb_chest;
     .rst_n         (rst_n),
     .freq_valid    (freq_valid),
     .freq          (freq),
+    .freq_kept     (freq_kept),
     .freq_first    (freq_first),
     .delta         (delta),
     .predict_busy  (predict_busy),
@@ -292,6 +294,7 @@ module est_tb_chest;
       for (step = 0; step < step_count; step = step + 1) begin
         freq <= prediction[4 * step][15:0];
         freq_first <= prediction[4 * step + 1][0];
+        freq_kept <= prediction[4 * step + 1][1];
         delta <= prediction[4 * step + 2][13:0];
         freq_valid <= 1'b1;
         @(posedge clk);

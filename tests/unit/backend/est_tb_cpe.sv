@@ -22,6 +22,7 @@ module est_tb_cpe;
     .rst_n         (rst_n),
     .freq_valid    (1'b0),
     .freq          (16'd0),
+    .freq_kept     (1'b0),
     .freq_first    (1'b0),
     .delta         (14'd0),
     .predict_busy  (predict_busy),

@@ -130,7 +130,7 @@ def run_case(directory, i, q, frames, events):
                       tracker.product_sum[0] & MASK40, tracker.product_sum[1] & MASK40,
                       tracker.matched_sum[0] & MASK40, tracker.matched_sum[1] & MASK40, tracker.power,
                       tracker.rotation[0] & 0xFFFF, tracker.rotation[1] & 0xFFFF,
-                      int(cp.late_unknown), int(cp.trusted)]
+                      int(cp.late_unknown), int(cp.trusted), int(cp.kept)]
             f.write(" ".join(f"{value:x}" for value in fields) + "\n")
 
     # buffer image at each hand-off, in location order

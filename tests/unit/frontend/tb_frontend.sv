@@ -7,7 +7,7 @@ module tb_frontend;
   localparam MAX_WRITES = 40000;
   localparam MAX_SYMBOLS = 64;
   localparam MAX_EVENTS = 16;
-  localparam FIELDS = 44;
+  localparam FIELDS = 45;
 
   reg clk = 1'b0;
   reg rst_n = 1'b0;
@@ -94,6 +94,7 @@ module tb_frontend;
   wire        cp_decisive;
   wire        cp_late_unknown;
   wire        cp_trusted;
+  wire        cp_freq_kept;
   wire [15:0] cp_freq;
 
   evm_frontend u_frontend (
@@ -194,7 +195,8 @@ module tb_frontend;
     .cp_freq      (cp_freq),
     .cp_decisive  (cp_decisive),
     .cp_late_unknown (cp_late_unknown),
-    .cp_trusted   (cp_trusted)
+    .cp_trusted   (cp_trusted),
+    .cp_freq_kept (cp_freq_kept)
   );
 
   evm_symbol_buffer u_symbol_buffer (
@@ -479,6 +481,7 @@ module tb_frontend;
         check_field(results_seen, 24, cp_decisive, "decisive");
         check_field(results_seen, 42, cp_late_unknown, "late unknown");
         check_field(results_seen, 43, cp_trusted, "trusted");
+        check_field(results_seen, 44, cp_freq_kept, "frequency kept");
       end
       results_seen = results_seen + 1;
     end
