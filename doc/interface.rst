@@ -85,7 +85,7 @@ offset        name               access   reset       fields
 0x2000        accumulator mem    RW       -           words 0 to 511 at 0x2000 + 4 word
 ============  =================  =======  ==========  ==========================================================================
 
-``ID`` reads the revision, 0x0E7A0200 (Revisions, below).
+``ID`` reads the revision, 0x0E7A0300 (Revisions, below).
 
 Each reset port must stay low for at least three cycles of its clock, with the
 clock running: the synchronizer samples the assertion too, so a shorter pulse
@@ -299,5 +299,12 @@ revision    change
             spans the whole measurement and clears when it is dropped, ``SYMBOLS``
             reads 0 from the grid start, and a grid start leaves the estimate
             invalid until the new grid's first reference symbol
+0x0E7A0300  laid out anew from the RTL. The frequency average that predicts the
+            common phase error of data symbols takes only the frequency errors of
+            symbols that carry a carrier (at least a quarter of the CP products
+            matched, window power of 2^10 or more), so receiver noise before a
+            carrier or between its bursts no longer turns the data symbols of a
+            measurement (the plan, Common phase error). Field 1 of a data symbol's
+            record reads a predicted phase of 0 until the grid's first such symbol
 ==========  ==========================================================================
 

@@ -212,7 +212,8 @@ def correction(tau):
 class CpTracker:
     """CP match detection of one symbol, one product at a time in CP order c = n0..L-1."""
 
-    def __init__(self, length, first, rotation, match_class):
+    def __init__(self, length, first, rotation, match_class, turn_kept=True):
+        self.turn_kept = turn_kept
         self.length = length
         self.first = first
         self.rotation = rotation
@@ -293,8 +294,10 @@ class CpTracker:
 
     def frequency(self):
         """Angle of the matched products' sum, or of all the products' sum when fewer than a quarter of
-        the CP's products matched, and 0 for a sum of 0; returns (shift, angle)."""
-        total = self.matched_sum if self.matched_count >= self.length >> 2 else self.product_sum
+        the CP's products matched or the turn came from an f that was not kept, and 0 for a sum of 0;
+        returns (shift, angle)."""
+        matched = self.matched_count >= self.length >> 2 and self.turn_kept
+        total = self.matched_sum if matched else self.product_sum
         if total == [0, 0]:
             return 0, 0
         shift, (x, y) = scale24(total)
@@ -447,6 +450,7 @@ class Frontend:
         self.measurement = None
         self.free_from = 0
         self.rotation = (ROTATION_UNITY, 0)
+        self.turn_kept = True
         self.match_class = MATCH_CLASS_START
 
     @property
@@ -504,6 +508,7 @@ class Frontend:
         self.last_reference_window = None
         self.measurement = None
         self.rotation = (ROTATION_UNITY, 0)
+        self.turn_kept = True
         self.match_class = MATCH_CLASS_START
 
     def begin_symbol(self, now):
@@ -570,7 +575,7 @@ class Frontend:
             "descriptor": descriptor,
             "samples_i": np.zeros(length + SIZE, dtype=np.int64),
             "samples_q": np.zeros(length + SIZE, dtype=np.int64),
-            "tracker": CpTracker(length, first, self.rotation, self.match_class),
+            "tracker": CpTracker(length, first, self.rotation, self.match_class, self.turn_kept),
             "peak": 0,
         }
         self.grid_first = False
@@ -619,6 +624,7 @@ class Frontend:
         tracker = symbol["tracker"]
         result = cp_results(tracker, self.earlier)
         self.rotation = cordic_rotate(result.frequency)
+        self.turn_kept = result.kept
         self.match_class = next_class(tracker.noise, tracker.matched_count, tracker.mean)
         if descriptor.reference:
             self.arriving = (result.tau >> 4, result.decisive)

@@ -465,6 +465,7 @@ module evm_cp_sync (
 
   reg         use_matched;
   reg         freq_kept;
+  reg         turn_kept;
   wire        scale_step = (state == STATE_SCALE) & ~all_fit;
 
   evm_prefix_adder #(.WIDTH(41)) u_adder (
@@ -714,6 +715,7 @@ module evm_cp_sync (
       restart_pending <= 1'b0;
       use_matched <= 1'b0;
       freq_kept <= 1'b0;
+      turn_kept <= 1'b1;
       timing_raw <= 8'd0;
       timing_limit <= 15'd0;
       decisive_limit <= 15'd0;
@@ -746,7 +748,9 @@ module evm_cp_sync (
           if (flush_stage[12]) begin
             state <= STATE_MEASURE;
             step <= 4'd0;
-            use_matched <= (matched_count >= {2'd0, quarter_cp});
+            // A turn from an error that was not kept (noise) lets through mostly products whose noise
+            // lies along it, so the matched sum would lean toward that turn. Take the total sum then.
+            use_matched <= (matched_count >= {2'd0, quarter_cp}) & turn_kept;
             freq_kept <= (matched_count >= {2'd0, quarter_cp}) & (window_power[40:10] != 31'd0);
             timing_raw <= run_late + {1'b0, best_end} - {1'b0, product_index};
             run_one_side <= (best_start == 7'd0) | run_to_end;
@@ -805,6 +809,7 @@ module evm_cp_sync (
             if (keep_result) begin
               rotation_c <= cordic_cosine;
               rotation_s <= cordic_sine;
+              turn_kept <= freq_kept;
               match_class <= (matched_count == 7'd0) ? CLASS_TOP : {1'b0, class_steps} + 3'd1;
             end
             clear_sums <= 1'b1;
@@ -841,6 +846,7 @@ module evm_cp_sync (
         match_class <= CLASS_START;
         rotation_c <= ROTATION_UNITY;
         rotation_s <= 16'd0;
+        turn_kept <= 1'b1;
       end
     end
   end
