@@ -398,27 +398,46 @@ def case_silent_lsb():
     return config, samples, writes, text, extras
 
 
-def case_noise_before_carrier():
+def noise_case(error, seeds, start, measured):
     # The down-converter delivers its own noise until the transmitter is switched on, so the grid starts
-    # on noise and the carrier begins with symbol 6, aligned to the grid.
+    # on noise and the carrier begins with symbol 6, aligned to the grid. The stimulus ends with the last
+    # measured symbol.
     config = lte_config(mod=1, window=8, frame_offset=0, meas_len=14)
-    options = Options(symbols=25, lead=20, level=-20, evm=0.02, seed=37)
+    carrier_seed, noise_seed = seeds
+    options = Options(symbols=measured.stop, lead=20, level=-20, evm=error, seed=carrier_seed)
     stimulus = generate(config, options)
     carrier = boundary_index(options, config, 6)
-    rng = np.random.default_rng(38)
+    rng = np.random.default_rng(noise_seed)
     samples = stimulus.samples.copy()
     samples[:carrier, :2] = np.floor(rng.normal(scale=4.4, size=(carrier, 2)) + 0.5).astype(np.int64)
     writes = setup_writes(config, start=False)
-    writes += [(mid_symbol(options, config, 7), APPLY, 3)]
+    writes += [(mid_symbol(options, config, start), APPLY, 3)]
+    extras = {"carrier": lambda grid, number: None if number < 6 else 0,
+              "counted": {(0, number) for number in measured},
+              "stimuli": {0: (stimulus, 0)}}
+    return config, samples, writes, extras
+
+
+def case_noise_before_carrier():
+    config, samples, writes, extras = noise_case(0.02, (37, 38), 7, range(11, 25))
     text = ("Receiver noise before the carrier, tracking off: the grid starts at the frame strobe on Gaussian "
             "noise of 4.4 LSB rms on I and Q, which fills slot 0 symbols 0 to 5, reference symbols 0 and 4 "
             "among them. From symbol 6 on, an aligned 16-QAM carrier at -20 dBFS with 2% EVM replaces the "
             "noise. A start applied during reference symbol 7 arms a measurement of 14 symbols, which begins "
             "at reference symbol 11 and takes symbols 11 to 24. The noise symbols must read tau 0, and the "
             "EVM measured over the 14 records must lie within 10% of the injected noise's own EVM.")
-    extras = {"carrier": lambda grid, number: None if number < 6 else 0,
-              "counted": {(0, number) for number in range(11, 25)},
-              "stimuli": {0: (stimulus, 0)}}
+    return config, samples, writes, text, extras
+
+
+def case_noise_before_carrier_early():
+    config, samples, writes, extras = noise_case(0.05, (123, 124), 6, range(7, 21))
+    text = ("Receiver noise before the carrier, measured from the carrier's second symbol, tracking off: the "
+            "grid starts at the frame strobe on Gaussian noise of 4.4 LSB rms on I and Q, which fills slot 0 "
+            "symbols 0 to 5, reference symbols 0 and 4 among them. From symbol 6 on, an aligned 16-QAM carrier "
+            "at -20 dBFS with 5% EVM replaces the noise. A start applied during symbol 6 arms a measurement of "
+            "14 symbols, which begins at reference symbol 7 and takes symbols 7 to 20. The noise symbols must "
+            "read tau 0, and the EVM measured over the 14 records must lie within 10% of the injected noise's "
+            "own EVM.")
     return config, samples, writes, text, extras
 
 
@@ -510,6 +529,7 @@ CASES = {
     "silent_zero": case_silent_zero,
     "silent_lsb": case_silent_lsb,
     "noise_before_carrier": case_noise_before_carrier,
+    "noise_before_carrier_early": case_noise_before_carrier_early,
     "grid_restart": case_grid_restart,
     "reading_after_restart": case_reading_after_restart,
     "cp_sides": case_cp_sides,
