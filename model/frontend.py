@@ -287,17 +287,20 @@ class CpTracker:
         one_side = self.start == self.first or self.end == self.length
         return abs(samples) >= 2 and one_side and self.best - self.total >= abs(samples) * self.threshold
 
-    def frequency_kept(self):
-        """Whether f may enter the frequency average: it comes from the matched products, and the window
-        is loud enough (W of 2^10 or more) for the sums to carry an angle."""
+    def matches(self):
+        """Whether the symbol matches like a carrier: at least a quarter of the CP's products matched, and
+        the window is loud enough (W of 2^10 or more) for the sums to carry an angle."""
         return self.matched_count >= self.length >> 2 and self.power >= 1 << 10
+
+    def frequency_kept(self):
+        """Whether f may enter the frequency average: the symbol matches, and so did the one whose f gave
+        its turn (the grid's first symbol counts as turned by a match)."""
+        return self.matches() and self.turn_kept
 
     def frequency(self):
         """Angle of the matched products' sum, or of all the products' sum when fewer than a quarter of
-        the CP's products matched or the turn came from an f that was not kept, and 0 for a sum of 0;
-        returns (shift, angle)."""
-        matched = self.matched_count >= self.length >> 2 and self.turn_kept
-        total = self.matched_sum if matched else self.product_sum
+        the CP's products matched, and 0 for a sum of 0; returns (shift, angle)."""
+        total = self.matched_sum if self.matched_count >= self.length >> 2 else self.product_sum
         if total == [0, 0]:
             return 0, 0
         shift, (x, y) = scale24(total)
@@ -624,7 +627,7 @@ class Frontend:
         tracker = symbol["tracker"]
         result = cp_results(tracker, self.earlier)
         self.rotation = cordic_rotate(result.frequency)
-        self.turn_kept = result.kept
+        self.turn_kept = tracker.matches()
         self.match_class = next_class(tracker.noise, tracker.matched_count, tracker.mean)
         if descriptor.reference:
             self.arriving = (result.tau >> 4, result.decisive)

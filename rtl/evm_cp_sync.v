@@ -464,6 +464,7 @@ module evm_cp_sync (
   wire all_fit = fits(all_i) & fits(all_q);
 
   reg         use_matched;
+  reg         symbol_matches;
   reg         freq_kept;
   reg         turn_kept;
   wire        scale_step = (state == STATE_SCALE) & ~all_fit;
@@ -714,6 +715,7 @@ module evm_cp_sync (
       grid_was_running <= 1'b0;
       restart_pending <= 1'b0;
       use_matched <= 1'b0;
+      symbol_matches <= 1'b0;
       freq_kept <= 1'b0;
       turn_kept <= 1'b1;
       timing_raw <= 8'd0;
@@ -748,10 +750,11 @@ module evm_cp_sync (
           if (flush_stage[12]) begin
             state <= STATE_MEASURE;
             step <= 4'd0;
-            // A turn from an error that was not kept (noise) lets through mostly products whose noise
-            // lies along it, so the matched sum would lean toward that turn. Take the total sum then.
-            use_matched <= (matched_count >= {2'd0, quarter_cp}) & turn_kept;
-            freq_kept <= (matched_count >= {2'd0, quarter_cp}) & (window_power[40:10] != 31'd0);
+            use_matched <= (matched_count >= {2'd0, quarter_cp});
+            symbol_matches <= (matched_count >= {2'd0, quarter_cp}) & (window_power[40:10] != 31'd0);
+            // A turn from a symbol that did not match (noise) lets through mostly products whose noise
+            // lies along it, so the matched sum leans toward that turn and is not averaged.
+            freq_kept <= (matched_count >= {2'd0, quarter_cp}) & (window_power[40:10] != 31'd0) & turn_kept;
             timing_raw <= run_late + {1'b0, best_end} - {1'b0, product_index};
             run_one_side <= (best_start == 7'd0) | run_to_end;
             run_late_unknown <= (first_index != 5'd0) & (best_start == 7'd0) & run_to_end;
@@ -809,7 +812,7 @@ module evm_cp_sync (
             if (keep_result) begin
               rotation_c <= cordic_cosine;
               rotation_s <= cordic_sine;
-              turn_kept <= freq_kept;
+              turn_kept <= symbol_matches;
               match_class <= (matched_count == 7'd0) ? CLASS_TOP : {1'b0, class_steps} + 3'd1;
             end
             clear_sums <= 1'b1;
