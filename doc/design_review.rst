@@ -619,16 +619,9 @@ reproduced were run on the model as it stood before the fixes.
        ``--break`` on the plan's former test it reads -72 and -80 and moves
        the grid. Bench cases ``silent_zero`` and ``silent_lsb`` (the same
        inputs, six symbols each, tracking on): no move, every silent symbol
-       reads 0. With one LSB every 64 samples four of the six silent symbols
-       read a frequency error of -1,798, because a CP sum of (1, 0) is too
-       small for the CORDIC to give an angle, and the frequency average keeps
-       it, so the first two data symbols after the carrier appears read 9.9%
-       and 17.8% EVM against 2.0% (model and RTL alike). The model, run on
-       for 30 symbols from the same input, reads 22% to 30% on data symbols
-       10 to 13, and noise of 3 LSB rms before the carrier gives random
-       angles that keep data symbols at 5% to 37% for over twenty symbols.
-       That case's EVM check counts only the reference symbols. Open: a weak
-       or noise-only sum's frequency error is not kept out of the average.
+       reads 0, and the EVM over the whole measurement lies within 10% of
+       the injected noise's. The frequency errors of such symbols are kept
+       out of the frequency average since revision 0x0E7A0300 (row F1).
    * - D2
      - Serious. After an early move of n0 the reading counted only the formed
        products before the run, so a carrier T samples late against the moved
@@ -788,3 +781,158 @@ reproduced were run on the model as it stood before the fixes.
      - No change to the design. The spacing is a two-bit code that selects
        only 1, 2, 3 or 6, and the plan now says so.
      - None needed.
+
+Revision 0x0E7A0300
+===================
+
+This revision keeps the CP frequency errors of symbols without a carrier
+out of the frequency average that predicts the phase of data symbols. A
+frequency error counts only when its symbol matches like a carrier and so
+did the symbol whose error gave its turn. The change was reviewed from the
+requirements and the plan alone, twice: once as first proposed (rows F1 to
+F8) and once with a second rule for F2 (rows F9 to F12). The figures are
+the model's over seeds, with "true" the injected noise's EVM and "ideal" a
+receiver that knows the channel and each symbol's phase on the same
+windows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 30 32
+
+   * - id
+     - case
+     - fix or decision
+     - covered by
+   * - F1
+     - Serious. Every symbol fed its CP frequency error into F_avg. Six
+       symbols of receiver noise (4.4 LSB rms) before an aligned 16-QAM
+       carrier at 2% EVM gave random angles that F_avg kept for twenty
+       symbols and more, and a measurement of symbols 11 to 24 read 25.0%
+       against 1.977%. One LSB every 64 samples gives -1,798 from a CP sum of
+       (1, 0), which turned the data symbols of the measurement that follows
+       by 6 and 10 degrees.
+     - f is kept when at least ``L >> 2`` products matched and
+       ``W >= 2^10``. The grid start empties F_avg, the first kept f loads
+       it, and only kept ones update it (the plan, CP correlation and Common
+       phase error).
+     - Bench case ``noise_before_carrier`` (25.0% before, 2.053% after,
+       against 1.977%) and ``silent_lsb``, which now counts the whole
+       measurement (10.8% before, 2.145% after, against 2.018%). Model check
+       ``noise_before_carrier``: measured over true 1.051 rms for noise of 1,
+       3 and 5 LSB, tracking on and off, 10 seeds each, and 11.0 with the
+       former rule under ``--break``.
+   * - F2
+     - Serious. The first carrier symbol after noise is turned by the last
+       noise symbol's random f. The products that still match are mostly those
+       whose noise lies along that turn, so S_M leans toward it, and that f
+       was loaded into F_avg whole. At 5% EVM with a measurement that begins
+       on the carrier's first reference symbol, 15 of 100 seed pairs read
+       more than 1.1 times the true EVM (rms 1.178, worst 3.04); at 300 Hz
+       residual offset one symbol read 20.5%.
+     - f is kept only when the symbol whose f gave its turn matched too (the
+       grid start counts as a match), so the first carrier symbol after noise
+       never enters F_avg and the next one loads it. A first fix, f from S_A
+       after such a turn, was withdrawn (row F9).
+     - Bench case ``noise_before_carrier_early`` (7.109% with F1's rule
+       alone, 5.116% now, against 4.956%). Over the same 100 seed pairs 10
+       still read more than 1.1 times the true EVM (rms 1.062, worst 1.20),
+       which includes the estimation noise of a measurement's first
+       reference symbol (the plan, Channel estimate).
+   * - F3
+     - Minor. An input of +-1 LSB on both I and Q at random has W = 2^10
+       exactly, and pairs that equal y, -y or +-jy match exactly, so 77 of
+       200 such symbols are kept with f near 0, +-16,400 or +-32,600. A 2%
+       carrier at 300 Hz after it read 15.9% (20.9% before the change)
+       against 4.1% ideal. Gaussian noise of 0.7 to 5 LSB rms kept none of
+       200 symbols.
+     - No change. Such an input is the output of a one-bit quantizer, not a
+       down-converter's noise. Listed in the README's known weaknesses.
+     - None.
+   * - F4
+     - Minor, or serious where the down-converter passes a DC offset or a
+       spur. A coherent input before the carrier (4 LSB of DC on I and Q
+       with 1 LSB rms of noise) matches like a carrier, so every symbol is
+       kept with f from -258 to -482. A carrier at 300 Hz after it read 9.67%
+       against 4.11% ideal, as before the change.
+     - No change. The CP test cannot tell a periodic input from a carrier.
+       Listed in the README's known weaknesses.
+     - None.
+   * - F5
+     - Minor, worse than before the change. QPSK at 30% to 35% EVM keeps only
+       a third or less of its symbols, and the average rests on a few biased
+       f. At 30% and 100 Hz a measurement read 32.4% (31.3% before) against
+       30.0% ideal.
+     - No change. Such a carrier is far beyond any modulation's EVM limit.
+       Listed in the README's known weaknesses.
+     - None.
+   * - F6
+     - Serious, the same before the change. A carrier at -80 to -87 dBFS
+       with a residual offset of 100 or 300 Hz reads f near -8 on almost
+       every symbol, because below W of about 2^12 a difference of one LSB
+       exceeds the threshold, only exactly equal pairs match and S_M is
+       real. At -80 dBFS and 100 Hz a measurement read 10.8% against 6.8%
+       ideal, and at -80 to -84 dBFS and 300 Hz 28 to 36 of 80 reference
+       symbols read their timing more than one sample off.
+     - No change in this revision. Listed in the README's known weaknesses.
+     - None. Bench case ``low_level`` runs at 2 kHz, where this does not
+       happen.
+   * - F7
+     - Serious, the same before the change. A carrier off the grid that
+       appears after noise takes a wrong delay: the noise symbols' reference
+       passes make the estimate valid with D_H = 0, and the carrier's first
+       reference symbol, whose reading is not decisive, then takes D_p = 0
+       (the plan, Back-end input scaling). With tracking off, 2% EVM and a
+       measurement from symbol 11, a carrier 16 samples late reads 21 times
+       its true EVM (8 late: 1.08 times); measured from the carrier's first
+       reference symbol, one 8 samples late reads 8 times and one 16 late
+       101 times (rms over 20 seeds).
+     - No change in this revision. Listed in the README's known weaknesses.
+     - None.
+   * - F8
+     - Minor, the same before the change. At 300 Hz and 5% EVM the grid's
+       first symbol can read its timing 8 samples off, and with no valid
+       estimate yet that reading is taken as D, so a measurement that starts
+       there read 1.47 times the ideal EVM over 50 seeds (worst 29.5% against
+       6.2%).
+     - No change. The plan gives the first symbol's misreadings (CP
+       correlation). Listed in the README's known weaknesses.
+     - None.
+   * - F9
+     - Serious. The first fix for F2 took f from S_A after a turn that was
+       not kept. Off the grid, S_A also holds the unmatched products that
+       pair this symbol with its neighbours at full power, so a wrong f was
+       kept and loaded whole. A carrier 48 samples late after noise read
+       f = 3,914 on its second symbol and 521% EVM against 1.96%, and one 30
+       samples late that returns after a gap of noise read 166 times its
+       EVM (20 seeds, 300 Hz). Over the review's 3,280 runs that rule was
+       more than 10% worse than F1's rule alone in 467.
+     - Withdrawn. The rule of row F2 keeps S_M and drops the symbol's f from
+       the average instead.
+     - Model runs of the review: F2's rule is more than 10% worse than F1's
+       rule alone in 96 of the 3,280 runs (row F12) and better in 118. No
+       bench case plays a carrier off the grid after noise.
+   * - F10
+     - Minor. With F9's rule the plan's sentence that a carrier off the grid
+       leaves F_avg where it is on the grid no longer held.
+     - Holds again with F2's rule, since f counts only matched products.
+     - None needed.
+   * - F11
+     - Minor, the same before the change. The grid's first symbol is turned
+       by unity, so with a residual offset its S_M leans toward 0 too: at 5%
+       EVM its rms error is 289, 802 and 1,490 units at 300 Hz, 600 Hz and
+       1 kHz, against 123 for S_A. Counting the unity turn as not kept helps
+       on the grid (600 Hz, 5%: 1.306 to 1.048 times the ideal EVM) but not
+       off it (300 Hz, 16 samples late: first error 50 to 854 units).
+     - No change. The plan gives the first symbol's limits (CP
+       correlation).
+     - None.
+   * - F12
+     - Minor, the cost of F2's rule. A carrier switched on 300 to 1,090
+       samples into a symbol at 5% EVM and 300 Hz, measured from the next
+       reference symbol, reads about 1.49 times the true EVM against 1.30
+       with F1's rule alone, in 14 to 19 of 20 seeds (300 Hz alone reads
+       about 1.29 times on the grid). A grid start at 1 kHz measured from symbol 0 reads 13.4% against
+       13.1% (rms over 15 seeds).
+     - Accepted for the gain of F2. The plan states the delay of one symbol
+       (CP correlation).
+     - None.

@@ -225,12 +225,16 @@ later one is kept. At the symbol end the synchronizer finds:
   reading kept with no move since (Frame and symbol grid), and never when the
   late side is unknown;
 * the frequency error f, the angle of S_M when at least ``L >> 2`` products
-  matched and of S_A otherwise, in 65,536ths of a turn per 1,024 samples (signed
-  16 bits). The smallest shift that brings both parts of the sum within
-  -2^22..2^22 - 1 is applied, and the CORDIC below gives the angle, or f = 0
-  for a sum of 0. A residual offset f_r gives ``65536 f_r 1024 / 15.36 MHz``;
-* whether f is kept for the frequency average: at least ``L >> 2`` products
-  matched and ``W >= 2^10`` (k above -10);
+  matched and of S_A otherwise, in 65,536ths of a turn per 1,024 samples
+  (signed 16 bits). The smallest shift that brings both parts of the sum
+  within -2^22..2^22 - 1 is applied, and the CORDIC below gives the angle, or
+  f = 0 for a sum of 0. A residual offset f_r gives
+  ``65536 f_r 1024 / 15.36 MHz``;
+* whether the symbol matches: at least ``L >> 2`` products matched and
+  ``W >= 2^10`` (k above -10);
+* whether f is kept for the frequency average: the symbol matches, and so did
+  the symbol whose f gave its turn. The grid's first symbol counts as turned
+  by a symbol that matched;
 * the next symbol's match class: lambda = 4 when m = 0, else 1 plus the number
   of steps q of 3, 7 and 11 for which ``512 N >= q m P'``;
 * the next symbol's turn (C_f, S_f), by the CORDIC in rotating mode from f.
@@ -266,13 +270,19 @@ turn matters because a residual offset turns every matched product, by 7
 degrees at 300 Hz, which lifts e of the strongest samples over the threshold.
 S_A stands in for S_M when few products match, as on the grid's first symbol
 with a large residual offset, so that the next symbol's turn is still right.
-Such an f is not kept for the frequency average (Common phase error), because
-receiver noise without a carrier also matches few products and its S_A has a
-random angle. An input quieter than ``W = 2^10`` (a mean power of 2, about
-1 LSB rms on I and on Q) can match well, since zeros match zeros, but its sums
-are too small for the CORDIC. One
-LSB every 64 samples gives S_M = (1, 0) and an angle of -1,798, so such an f is
-not kept either.
+Such a symbol does not match, and its f is not kept for the frequency average
+(Common phase error), because receiver noise without a carrier also matches
+few products and its S_A has a random angle. The symbol after it is not kept
+either. Its turn came from that angle, and under a wrong turn the products
+that still match are mostly those whose noise lies along it, so S_M leans
+toward the turn, by several hundred on the first carrier symbol after noise.
+The cost is one symbol of delay: after a grid start with about 1 kHz of
+residual offset, where the first symbol does not match, the second is not
+kept, and a data symbol between them is predicted from an empty F_avg. An
+input quieter than ``W = 2^10`` (a mean power of 2, about 1 LSB rms on I and
+on Q) can match well, since zeros match zeros, but its sums are too small for
+the CORDIC. One LSB every 64 samples gives ``S_M = (1, 0)`` and an angle of
+-1,798, so such a symbol does not match.
 
 A late carrier leaves every product before its own start unmatched, formed or
 not, which is why a run that starts after the first formed product reads s and
@@ -546,16 +556,15 @@ this symbol's. F_avg averages only the CP frequency errors that are kept (CP
 correlation), so that symbols of noise before the carrier appears, or between
 its bursts, leave it alone. The grid start empties F_avg and sets it to 0. The
 first kept f after that loads it, and every later kept f adds
-``(f - F_avg) >> 3``, before that symbol's prediction. A symbol whose f is not
-kept leaves F_avg as it stands, and a measurement start does not change it.
-Until the first kept f the predicted phase is 0. F_avg is a signed 16-bit
-angle, and the difference f - F_avg wraps to 16 bits before the shift, so that an average near half a
-turn follows f across the wrap (F_avg = 32,700 and f = -32,700 give 32,717).
-The predicted phi wraps to 16 bits. Its data elements are turned by
-``W[phi_1024]`` after equalization. A reference symbol without a valid
-estimate reports phi = 0. Since f counts only matched
-products, a carrier off the grid leaves F_avg and the predicted phase where
-they are on the grid.
+``(f - F_avg) >> 3``, before that symbol's prediction. A symbol whose f is
+not kept leaves F_avg as it stands, and a measurement start does not change
+it. Until the first kept f the predicted phase is 0. F_avg is a signed 16-bit
+angle, and the difference f - F_avg wraps to 16 bits before the shift, so that an average
+near half a turn follows f across the wrap (F_avg = 32,700 and f = -32,700
+give 32,717). The predicted phi wraps to 16 bits. Its data elements are turned
+by ``W[phi_1024]`` after equalization. A reference symbol without a valid
+estimate reports phi = 0. Since f counts only matched products, a carrier
+off the grid leaves F_avg and the predicted phase where they are on the grid.
 
 Equalizer, slicer and error power
 ---------------------------------
@@ -649,19 +658,19 @@ Size
 
 Synthesis counts the cells per unit (flat mapping at ss_100C_1v60, each unit
 kept as a module for counting). The table gives the first synthesis (run 2 in
-runs/) and revision 0x0E7A0200 at commit 65b26bd, the RTL of run 26.
+runs/) and revision 0x0E7A0300 at commit 3437724, the RTL of run 27.
 
 =====================  =======================  =========  ===========  ==========  ===========
-unit                   module                   planned    first        0x0E7A0200  flip-flops
+unit                   module                   planned    first        0x0E7A0300  flip-flops
 =====================  =======================  =========  ===========  ==========  ===========
 front end              ``evm_frontend``         5,000      9,802        11,009      1,146
-CP synchronizer        ``evm_cp_sync``          2,500      8,624        10,400      1,420
+CP synchronizer        ``evm_cp_sync``          2,500      8,624        10,347      1,424
 symbol buffer          ``evm_symbol_buffer``    2,500      3,581        3,484       1,304
 FFT, 1 multiplier      ``evm_fft``              7,500      11,053       11,596      1,389
-back end with ACLR     ``evm_backend``          13,500     60,518       67,581      7,641
+back end with ACLR     ``evm_backend``          13,500     60,518       67,474      7,642
 results                ``evm_results``          3,500      6,010        4,838       1,296
-control                ``evm_apb_regs``         2,000      3,048        2,422       880
-total                                           36,500     101,045      111,475     14,968
+control                ``evm_apb_regs``         2,000      3,048        2,315       880
+total                                           36,500     101,045      110,588     14,973
 =====================  =======================  =========  ===========  ==========  ===========
 
 The first count included the buffers that ABC adds for fanout. Global

@@ -124,18 +124,45 @@ down.
 
 ## Known weaknesses
 
-These were found by probes of the model and the RTL and by reasoning. None
-has a fix in this revision, and none is exercised by a bench case that fails.
+These were found by probes of the model and the RTL, by the design review of
+revision 0x0E7A0300 (Ogallala-EVM design review, rows F3 to F8) and by
+reasoning. None has a fix in this revision, and no bench case that fails
+exercises them. Figures are the model's.
 
-- Every symbol feeds its CP frequency error into the frequency average, a
-  symbol that carries no signal included (the block plan, Common phase
-  error). On near-silence the CORDIC reads -1,798 from a CP sum of (1, 0), and
-  on noise alone the angle is random, so data symbols after the carrier
-  appears are turned by a wrong predicted phase. Bench case `silent_lsb`
-  shows 9.9% and 17.8% EVM against 2.0% on the first two data symbols, and
-  the model gives 5% to 37% for more than twenty symbols after noise of
-  3 LSB rms. A measurement start does not restart the average, so software
-  should start the grid only once the carrier is present.
+- A carrier off the grid that appears after receiver noise takes a wrong
+  delay. The noise symbols' reference passes make the channel estimate valid
+  with a delay of 0, and the carrier's first reference symbol, whose reading
+  is not decisive, keeps that delay (the block plan, Back-end input
+  scaling). With a measurement from symbol 11, a 2% carrier 16 samples late
+  reads 21 times its true EVM, and measured from the carrier's first
+  reference symbol one 8 samples late reads 8 times. A carrier on the grid
+  is not affected.
+- A frequency error counts for the average only when the symbol before also
+  matched, so the average starts one symbol after the carrier appears. A
+  5% carrier switched on 300 to 1,090 samples into a symbol at 300 Hz
+  residual offset, measured from the next reference symbol, reads about 1.49
+  times its true EVM, where a receiver that knows each symbol's phase reads
+  1.29 times, and at 5% EVM a measurement that begins on the carrier's first reference
+  symbol after noise reads more than 1.1 times the true EVM for 10 of 100
+  seed pairs (rms 1.06, worst 1.20).
+- A coherent input before the carrier, such as a DC offset or a spur of a
+  few LSB, matches its CP like a carrier, so its frequency errors enter the
+  frequency average. With 4 LSB of DC before a carrier at 300 Hz residual
+  offset, a measurement reads 9.7% against 4.1% ideal.
+- An input of +-1 LSB on I and Q at random passes the test that keeps a
+  frequency error (window power exactly 2^10, pairs that match exactly), and
+  about a third of its symbols are kept. Gaussian noise of 0.7 to 5 LSB rms
+  keeps none.
+- A carrier at -80 to -87 dBFS with a residual offset of 100 Hz or more
+  reads a frequency error near 0, because only exactly equal CP pairs match
+  at that level. At -80 dBFS and 100 Hz a measurement reads 10.8% against
+  6.8% ideal, and at 300 Hz a third of the reference symbols read their
+  timing more than one sample off.
+- A QPSK carrier at 30% to 35% EVM keeps only a third of its frequency errors
+  or fewer, and reads 32.4% against 30.0% ideal at 100 Hz.
+- At 300 Hz residual offset and 5% EVM the grid's first symbol can misread
+  its timing by several samples, and a measurement that starts there reads
+  1.47 times the ideal EVM over 50 seeds.
 - Before it averages, the back end turns the stored channel estimate by the
   grid move and by the change of the carrier's delay. That assumes the
   carrier keeps its own timing, so that a change of reading corrects an
