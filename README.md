@@ -18,34 +18,28 @@ columns.
 
 ## State
 
-The tree holds revision 0x0E7A0200, which run 26 laid out from a fresh clone
-with an empty build folder (commit 65b26bd, the ECO stage at commit 7c3ef6c;
-the run records, Run 26). `make signoff` at commit f4e924a, where that
-build's views are committed, built no stage again and gave SIGNOFF PASS:
-30 checks passed, `rebuilt` among them, and every own check passed, each
-also failing on its bad case (runs/run26/signoff.txt). runs/signoff.csv is
-its record. signoff/pending is empty.
+The tree holds revision 0x0E7A0300 (RTL of commit 3437724). It keeps the CP
+frequency errors of symbols that carry no carrier out of the frequency
+average that predicts the phase of data symbols, so a carrier that appears
+after receiver noise reads its own EVM (Ogallala-EVM interface, Revisions).
+The bench passes all 16 of its items on this RTL, the model's 16 checks
+pass, and the mutant check catches 28 of 30 and 16 of 20 (`signoff run
+--only lock,design,bench,mutants` on the tree of commit 3437724; see
+Mutants).
 
-The build is one build folder, but not of one commit. Its stages up to
-detailed routing were built at commit 65b26bd, and the ECO stage and the
-rest again at commit 7c3ef6c, after the first ECO stage had left a clock net
-over its slew limit. Make takes a stage as up to date when its inputs'
-content is unchanged, and at f4e924a it found every stage so. A `make
-signoff` from an empty build folder at one commit, which runs 23 and 24
-showed to give the same databases byte for byte, has not been run for this
-revision.
+Revision 0x0E7A0300 is not laid out yet. Run 27, `make -j2 views` and then
+`make signoff` in a fresh clone with an empty build folder at commit
+3437724, is in progress, and nothing of it is signed off. The figures in
+the table below are run 26's, of revision 0x0E7A0200, whose layout was
+signed off with SIGNOFF PASS (runs/run26/signoff.txt) and released as 1.4.
+signoff/pending is empty.
 
-A `--release` run on build H at commit 1d89173 gave SIGNOFF PASS, 31 checks
-passed, record 16 of 16: its figures equal runs/signoff.csv
-(runs/run26/release.txt). That commit is release 1.4.
-
-Closed: every target below. Open: the known weaknesses further down, none of
-which a target or a bench case measures, and the clean rebuild above.
+Closed for revision 0x0E7A0200: every target below. Open: the layout and
+sign-off of revision 0x0E7A0300, and the known weaknesses further down,
+none of which a target or a bench case measures.
 
 `.ci/run` with an empty HOME passed in a fresh clone at commit a13551c (17
-minutes, beside the layout run). The commits after it change the ECO
-stage's clock-net repair, the committed views, records and documents; CI
-runs the flow only up to global placement.
+minutes), before revision 0x0E7A0300.
 
 | release | commit | run | verdict |
 |---|---|---|---|
@@ -55,7 +49,7 @@ runs the flow only up to global placement.
 | 1.3 | 4808cd4 | block: 24; revision 0x0E7A0101: ECO 1, second run | block SIGNOFF PASS; revision SIGNOFF OPEN, `cells_moved` pending; no release run |
 | 1.4 | 1d89173 | 26 (release run at 1d89173; documents in the commits after it) | revision 0x0E7A0200: SIGNOFF PASS (31 passed, record 16 of 16), every own check passing; built in one build folder at commits 65b26bd and 7c3ef6c |
 
-| target | specification | measured (run 26) | state |
+| target | specification | measured (run 26, revision 0x0E7A0200) | state |
 |---|---|---|---|
 | function, bit-exact against the model | all bench runs pass | 16 of 16 bench items on the RTL, and gatesim 24 of 24 on the synthesized and final netlists | closed |
 | coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 99.2% lines, 98.2% branches; 28 of 30 and 16 of 20 caught | closed |
@@ -84,8 +78,8 @@ The block is one flat level, so no flat-timing script across levels is needed.
 
 ## Size
 
-The requirements estimate 38,000 cells. Synthesis gives 111,475 standard
-cells at one twiddle multiplier, the smallest setting and so the one nearest
+The requirements estimate 38,000 cells. Synthesis gives 110,588 standard
+cells (run 27, commit 3437724) at one twiddle multiplier, the smallest setting and so the one nearest
 the estimate, inside the size check's allowance of 1.5 times the locked
 76,000. Most of the excess is multipliers: a 16x16 product costs about 1,700
 cells in sky130hd, and the block has 29 of them, fourteen in the channel
@@ -96,8 +90,12 @@ step, since global placement removes those buffers anyway.
 ## Mutants
 
 The mutant check passes with 28 of 30 mutants of its full draw and 16 of 20
-of its control-logic draw caught (bars 85% and 70%; run 26's sign-off, and
-CI at commit a13551c with the same draw).
+of its control-logic draw caught (bars 85% and 70%; `signoff run --only
+lock,design,bench,mutants` on the tree of commit 3437724, the same draw as
+run 26's sign-off). No mutant of that draw lies in the logic that revision
+0x0E7A0300 adds. Bench cases `noise_before_carrier` and `silent_lsb` fail
+on revision 0x0E7A0200's logic, and `noise_before_carrier_early` on the first
+form of the rule (commit 65fc7b6).
 Six survive. Each was traced in the RTL and argued not to reach the ports:
 
 - a clock-gate term that another term of the same enable implies (the ACLR
@@ -118,8 +116,8 @@ Six survive. Each was traced in the RTL and argued not to reach the ports:
 The last two bench cases written for revision 0x0E7A0200, `cp_sides` and
 `reading_after_restart`, catch the two mutants of its new logic that had
 survived (the one-sided run condition of a decisive reading, and the drop of
-a reading that arrives after a grid restart). The bench's runs take 45 to
-60 s, over the 40 s at which sign-off notes that gatesim and mutants slow
+a reading that arrives after a grid restart). The bench's runs take 40 to
+52 s, over the 40 s at which sign-off notes that gatesim and mutants slow
 down.
 
 ## Known weaknesses
@@ -203,37 +201,39 @@ exercises them. Figures are the model's.
 
 ## Revisions
 
-`ID` reads 0x0E7A0200, the revision that run 26 laid out. Against revision
-0x0E7A0101 it repairs six defects (Ogallala-EVM interface, Revisions):
+`ID` reads 0x0E7A0300. Against revision 0x0E7A0200 it changes one rule
+(Ogallala-EVM interface, Revisions). A symbol's CP frequency error enters
+the frequency average only when the symbol matches like a carrier (at least
+a quarter of its CP products matched, window power of 2^10 or more) and so
+did the symbol whose error gave its turn, and the grid start empties the
+average (the block plan, CP correlation and Common phase error). Receiver
+noise before the carrier or between its bursts therefore no longer turns
+the data symbols of a measurement. The rule was reviewed from the
+requirements and the plan alone (Ogallala-EVM design review, rows F1 to
+F12), and the plan, the model and the RTL answer every row or list it
+below under Known weaknesses.
 
-- The timing error counts the CP products outside the run of matched ones,
-  and a move of one sample needs a second reference symbol's agreement, so
-  tracking no longer overshoots (the plan, CP correlation and Frame and symbol
-  grid).
-- Channel estimates are taken at the carrier's delay and the band edges are
-  smoothed on a least-squares line, so a carrier a few samples off the grid
-  reads its own EVM (the plan, Channel estimate).
-- A measurement keeps the length taken with its start, M0 covers the FFT
-  window alone, `STATUS.running` spans the whole measurement and clears when
-  it is dropped, and `SYMBOLS` reads 0 from the grid start.
-
-The changed algorithm was reviewed from the requirements and the plan alone
-(Ogallala-EVM design review, rows D1 to D14), and the plan, the model and the RTL
-answer every row.
-
-| figure | revision 0x0E7A0101 (commit b12974b) | revision 0x0E7A0200 |
+| figure | revision 0x0E7A0200 | revision 0x0E7A0300 |
 |---|---|---|
-| tracking, carrier 2 samples late: first reading | 7.4 samples, moves of up to 15 | 2.0 samples, one move; model: no move away from the carrier in 500 runs, settled by the fifth reference symbol |
-| EVM of a carrier 3 samples off the grid, measured / true | 4.14 (model rms) | 1.06 (model, 50 seeds per offset, up to 8 samples late or early: 1.057 to 1.071) |
-| model checks | 11 | 15 of 15 (`python3 -m model.check_model`); the new ones fail with `--break` |
-| back-end cycles on a reference symbol | 1,397 of 1,400 | 1,397 of 1,400 |
-| buffer budget after an early move of 16 (the plan, Throughput) | not measured | 5,292 cycles (5,289 at the moved symbol) of 5,400 |
+| bench `noise_before_carrier`: six symbols of noise, then a 2% carrier, measurement of symbols 11 to 24 | 25.0% against 1.977% | 2.041% |
+| bench `silent_lsb`, whole measurement | 10.8% against 2.018% | 2.101% |
+| bench `noise_before_carrier_early`: 5% carrier, measurement from its first reference symbol | not run | 5.116% against 4.956% |
+| model check `noise_before_carrier`: measured / true, noise of 1 to 5 LSB, tracking on and off, 60 runs | 10.97 to 11.15 (the former rule under `--break`) | 1.054 |
+| model checks | 15 of 15 | 16 of 16 |
+
+Revision 0x0E7A0200 repaired six defects of revision 0x0E7A0101: the timing
+error counts the CP products outside the run of matched ones and a move of
+one sample needs a second reference symbol's agreement; channel estimates
+are taken at the carrier's delay with least-squares band edges; and a
+measurement keeps the length taken with its start, M0 covers the FFT window
+alone, `STATUS.running` spans the whole measurement and `SYMBOLS` reads 0
+from the grid start (design review, rows D1 to D14).
 
 Revision 0x0E7A0101 was made by ECO 1 on release 1.2's routed database: an
 APB write to the accumulator memory that meets a data pass waits, with
-`apb_pready` low, until the pass has ended. Revision 0x0E7A0200 carries that
-change in its RTL, so ECO 1's patches, stage scripts and views (eco/) stay in
-the tree outside the build and CI. They run at commit b12974b, the last whose
+`apb_pready` low, until the pass has ended. Revisions 0x0E7A0200 and
+0x0E7A0300 carry that change in their RTL, so ECO 1's patches, stage scripts
+and views (eco/) stay in the tree outside the build and CI. They run at commit b12974b, the last whose
 rtl/ is revision 0x0E7A0100, where `make eco1-signoff` signs the revision off
 (the run records, ECO 1).
 
