@@ -1379,9 +1379,11 @@ ordinary mapping, then maps to cells with ABC for a delay of 8 ns. ABC relaxes
 every path that it maps up to the slowest path that it cannot speed up, and in
 one run over the whole design that is an equalizer multiplier at about 10 ns,
 so every adder was allowed about 10 ns without wires. The input cones of the
-registers in the ACLR, error-power, CP synchronizer and results units
-(``flow(abc_groups)``) are therefore mapped first, each unit's in an ABC run of
-its own, and the rest of the design after them. Each run uses Yosys's own
+registers in the ACLR, error-power, CP synchronizer and results units and
+the FFT (``flow(abc_groups)``) are therefore mapped first, each unit's in an
+ABC run of its own, and the rest of the design after them. Mapped with the
+rest, the FFT's butterfly multiplier came out 1.9 ns apart without wires from
+one synthesis of the same FFT RTL to the next (run records, Run 27). Each run uses Yosys's own
 script for a delay target without its buffering step, because global placement
 removes every buffer before it places. A second pass keeps each unit as a
 module for counting. The scan stage replaces every flip-flop by its scan

@@ -27,12 +27,15 @@ pass, and the mutant check catches 28 of 30 and 16 of 20 (`signoff run
 --only lock,design,bench,mutants` on the tree of commit 3437724; see
 Mutants).
 
-Revision 0x0E7A0300 is not laid out yet. Run 27, `make -j2 views` and then
-`make signoff` in a fresh clone with an empty build folder at commit
-3437724, is in progress, and nothing of it is signed off. The figures in
-the table below are run 26's, of revision 0x0E7A0200, whose layout was
-signed off with SIGNOFF PASS (runs/run26/signoff.txt) and released as 1.4.
-signoff/pending is empty.
+Revision 0x0E7A0300 is not laid out yet, and nothing of its layout is
+signed off. Run 27 (`make -j2 views` in a fresh clone with an empty build
+folder at commit 3437724) was stopped at global route with setup missed by
+0.565 ns on the FFT multiplier, whose mapping by ABC had come out 1.9 ns
+slower than run 26's from the same FFT RTL (the run records, Run 27). Commit
+9a1c423 maps the FFT in an ABC run of its own. Run 28, the same build with
+that setting, is in progress. The figures in the table below are run 26's,
+of revision 0x0E7A0200, whose layout was signed off with SIGNOFF PASS
+(runs/run26/signoff.txt) and released as 1.4. signoff/pending is empty.
 
 Closed for revision 0x0E7A0200: every target below. Open: the layout and
 sign-off of revision 0x0E7A0300, and the known weaknesses further down,
