@@ -12,7 +12,7 @@ module evm_multiplier #(
   // b is cut into three slices, so the first stage holds only a third of the
   // partial-product rows. With two slices the first stage missed 13.02 ns at
   // the slow corner after placement.
-  localparam LOW_WIDTH = B_WIDTH / 3;
+  localparam LOW_WIDTH = (B_WIDTH + 2) / 3;
   localparam HIGH_WIDTH = B_WIDTH - 2 * LOW_WIDTH;
   localparam WIDTH = A_WIDTH + B_WIDTH;
 

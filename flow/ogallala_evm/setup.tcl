@@ -13,10 +13,9 @@ set flow(abc_delay_ps) 8000
 # setup at run 12's sign-off (ACLR channel sums, error power, CP correlation sums) and the result FIFO.
 # Mapping the accumulators alone as well, at 8 or 7 ns, moved the old ACLR sums by under 0.3 ns and made
 # the run for the rest slower (runs 16 to 18). The ACLR sums were mended in the RTL instead.
-# The FFT is mapped alone too. In the run for the rest, the same FFT RTL came out 1.9 ns apart
-# unplaced from one synthesis to the next (run 27), with the butterfly multiplier's high slice as a
-# ripple of majority gates 0.4 ns short of the period.
-set flow(abc_groups) {u_backend.u_aclr.* u_backend.u_evm_accum.* u_cp_sync.* u_results.* u_fft.*}
+# Mapping the FFT alone as well mended its multiplier but left the ACLR power sum 0.85 ns short
+# after placement (run 28a), so the multipliers' slices were balanced in the RTL instead.
+set flow(abc_groups) {u_backend.u_aclr.* u_backend.u_evm_accum.* u_cp_sync.* u_results.*}
 set flow(abc_driver) sky130_fd_sc_hd__buf_2
 set flow(abc_load_ff) 10
 
