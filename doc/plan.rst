@@ -658,19 +658,19 @@ Size
 
 Synthesis counts the cells per unit (flat mapping at ss_100C_1v60, each unit
 kept as a module for counting). The table gives the first synthesis (run 2 in
-runs/) and revision 0x0E7A0300 at commit 3437724, the RTL of run 27.
+runs/) and revision 0x0E7A0300 at commit c2793ef, the RTL of run 28.
 
 =====================  =======================  =========  ===========  ==========  ===========
 unit                   module                   planned    first        0x0E7A0300  flip-flops
 =====================  =======================  =========  ===========  ==========  ===========
-front end              ``evm_frontend``         5,000      9,802        11,009      1,146
-CP synchronizer        ``evm_cp_sync``          2,500      8,624        10,347      1,424
+front end              ``evm_frontend``         5,000      9,802        10,981      1,146
+CP synchronizer        ``evm_cp_sync``          2,500      8,624        10,377      1,424
 symbol buffer          ``evm_symbol_buffer``    2,500      3,581        3,484       1,304
-FFT, 1 multiplier      ``evm_fft``              7,500      11,053       11,596      1,389
-back end with ACLR     ``evm_backend``          13,500     60,518       67,474      7,642
+FFT, 1 multiplier      ``evm_fft``              7,500      11,053       11,446      1,389
+back end with ACLR     ``evm_backend``          13,500     60,518       66,920      7,637
 results                ``evm_results``          3,500      6,010        4,838       1,296
 control                ``evm_apb_regs``         2,000      3,048        2,315       880
-total                                           36,500     101,045      110,588     14,973
+total                                           36,500     101,045      110,797     14,968
 =====================  =======================  =========  ===========  ==========  ===========
 
 The first count included the buffers that ABC adds for fanout. Global
@@ -682,8 +682,10 @@ differs slightly from the sum of the units.
 At three multipliers the FFT is 24,300 cells and the block 115,400, at two about
 107,000 (first synthesis). Cutting every multiplier's second operand into three
 slices for timing (runs/README.rst, run 3) brought the block at one multiplier
-to 107,954 cells. ``TWIDDLE_MULTIPLIERS`` is therefore 1, the value nearest the
-planned 38,000 cells. The plan's estimate left out the cost of multipliers in
+to 107,954 cells. The slices are as even as the width allows (6, 6 and 5 bits
+of a 17-bit operand), since a 19 x 7 top slice missed setup by 0.57 ns after
+global route (run records, Run 27). ``TWIDDLE_MULTIPLIERS`` is 1, the value
+nearest the planned 38,000 cells. The plan's estimate left out the cost of multipliers in
 sky130hd: a 16x16 product is about 1,700 cells in the sliced form (12,000 um2),
 and the design holds 29 multipliers of 16 to 21 bits. The channel estimate
 alone holds 14 of them, because it writes one subcarrier a cycle and turns both
@@ -1379,11 +1381,9 @@ ordinary mapping, then maps to cells with ABC for a delay of 8 ns. ABC relaxes
 every path that it maps up to the slowest path that it cannot speed up, and in
 one run over the whole design that is an equalizer multiplier at about 10 ns,
 so every adder was allowed about 10 ns without wires. The input cones of the
-registers in the ACLR, error-power, CP synchronizer and results units and
-the FFT (``flow(abc_groups)``) are therefore mapped first, each unit's in an
-ABC run of its own, and the rest of the design after them. Mapped with the
-rest, the FFT's butterfly multiplier came out 1.9 ns apart without wires from
-one synthesis of the same FFT RTL to the next (run records, Run 27). Each run uses Yosys's own
+registers in the ACLR, error-power, CP synchronizer and results units
+(``flow(abc_groups)``) are therefore mapped first, each unit's in an ABC run of
+its own, and the rest of the design after them. Each run uses Yosys's own
 script for a delay target without its buffering step, because global placement
 removes every buffer before it places. A second pass keeps each unit as a
 module for counting. The scan stage replaces every flip-flop by its scan

@@ -18,7 +18,7 @@ columns.
 
 ## State
 
-The tree holds revision 0x0E7A0300 (RTL of commit 3437724). It keeps the CP
+The tree holds revision 0x0E7A0300 (RTL of commit c2793ef). It keeps the CP
 frequency errors of symbols that carry no carrier out of the frequency
 average that predicts the phase of data symbols, so a carrier that appears
 after receiver noise reads its own EVM (Ogallala-EVM interface, Revisions).
@@ -31,11 +31,12 @@ Revision 0x0E7A0300 is not laid out yet, and nothing of its layout is
 signed off. Run 27 (`make -j2 views` in a fresh clone with an empty build
 folder at commit 3437724) was stopped at global route with setup missed by
 0.565 ns on the FFT multiplier, whose mapping by ABC had come out 1.9 ns
-slower than run 26's from the same FFT RTL (the run records, Run 27). Commit
-9a1c423 maps the FFT in an ABC run of its own. Run 28, the same build with
-that setting, is in progress. The figures in the table below are run 26's,
-of revision 0x0E7A0200, whose layout was signed off with SIGNOFF PASS
-(runs/run26/signoff.txt) and released as 1.4. signoff/pending is empty.
+slower than run 26's from the same FFT RTL (the run records, Run 27).
+Commit c2793ef slices the multipliers' second operand evenly, and run 28 at
+that commit placed with no failing endpoint and is in progress. The figures
+in the table below are run 26's, of revision 0x0E7A0200, whose layout was
+signed off with SIGNOFF PASS (runs/run26/signoff.txt) and released as 1.4.
+signoff/pending is empty.
 
 Closed for revision 0x0E7A0200: every target below. Open: the layout and
 sign-off of revision 0x0E7A0300, and the known weaknesses further down,
@@ -81,8 +82,8 @@ The block is one flat level, so no flat-timing script across levels is needed.
 
 ## Size
 
-The requirements estimate 38,000 cells. Synthesis gives 110,588 standard
-cells (run 27, commit 3437724) at one twiddle multiplier, the smallest setting and so the one nearest
+The requirements estimate 38,000 cells. Synthesis gives 110,797 standard
+cells (run 28, commit c2793ef) at one twiddle multiplier, the smallest setting and so the one nearest
 the estimate, inside the size check's allowance of 1.5 times the locked
 76,000. Most of the excess is multipliers: a 16x16 product costs about 1,700
 cells in sky130hd, and the block has 29 of them, fourteen in the channel
