@@ -24,7 +24,7 @@ average that predicts the phase of data symbols, so a carrier that appears
 after receiver noise reads its own EVM (Ogallala-EVM interface, Revisions).
 The bench passes all 16 of its items on this RTL, the model's 16 checks
 pass, and the mutant check catches 28 of 30 and 16 of 20 (`signoff run
---only lock,design,bench,mutants` on the tree of commit 3437724; see
+--only lock,design,bench,mutants` on the tree of commit c2793ef; see
 Mutants).
 
 Revision 0x0E7A0300 is not laid out yet, and nothing of its layout is
@@ -95,8 +95,8 @@ step, since global placement removes those buffers anyway.
 
 The mutant check passes with 28 of 30 mutants of its full draw and 16 of 20
 of its control-logic draw caught (bars 85% and 70%; `signoff run --only
-lock,design,bench,mutants` on the tree of commit 3437724, the same draw as
-run 26's sign-off). No mutant of that draw lies in the logic that revision
+lock,design,bench,mutants` on the tree of commit c2793ef; the six
+survivors are the same as at run 26's sign-off). No mutant of that draw lies in the logic that revision
 0x0E7A0300 adds. Bench cases `noise_before_carrier` and `silent_lsb` fail
 on revision 0x0E7A0200's logic, and `noise_before_carrier_early` on the first
 form of the rule (commit 65fc7b6).
