@@ -33,7 +33,8 @@ folder at commit 3437724) was stopped at global route with setup missed by
 0.565 ns on the FFT multiplier, whose mapping by ABC had come out 1.9 ns
 slower than run 26's from the same FFT RTL (the run records, Run 27).
 Commit c2793ef slices the multipliers' second operand evenly, and run 28 at
-that commit placed with no failing endpoint and is in progress. The figures
+that commit reached global route with no failing endpoint and no overflow
+(worst +0.019 ns); its detailed routing is in progress. The figures
 in the table below are run 26's, of revision 0x0E7A0200, whose layout was
 signed off with SIGNOFF PASS (runs/run26/signoff.txt) and released as 1.4.
 signoff/pending is empty.
