@@ -43,8 +43,9 @@ Closed for revision 0x0E7A0200: every target below. Open: the layout and
 sign-off of revision 0x0E7A0300, and the known weaknesses further down,
 none of which a target or a bench case measures.
 
-`.ci/run` with an empty HOME passed in a fresh clone at commit a13551c (17
-minutes), before revision 0x0E7A0300.
+`.ci/run` with an empty HOME passed in a fresh clone at commit 12e9bf1 (21
+minutes, beside run 28); the commits after it change records and documents.
+The unit benches (`make unit`) pass on the RTL of commit c2793ef.
 
 | release | commit | run | verdict |
 |---|---|---|---|
