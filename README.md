@@ -27,17 +27,23 @@ pass, and the mutant check catches 28 of 30 and 16 of 20 (`signoff run
 --only lock,design,bench,mutants` on the tree of commit c2793ef; see
 Mutants).
 
-Revision 0x0E7A0300 is not laid out yet, and nothing of its layout is
-signed off. Run 27 (`make -j2 views` in a fresh clone with an empty build
-folder at commit 3437724) was stopped at global route with setup missed by
-0.565 ns on the FFT multiplier, whose mapping by ABC had come out 1.9 ns
-slower than run 26's from the same FFT RTL (the run records, Run 27).
-Commit c2793ef slices the multipliers' second operand evenly, and run 28 at
-that commit reached global route with no failing endpoint and no overflow
-(worst +0.019 ns); its detailed routing is in progress. The figures
-in the table below are run 26's, of revision 0x0E7A0200, whose layout was
-signed off with SIGNOFF PASS (runs/run26/signoff.txt) and released as 1.4.
-signoff/pending is empty.
+Revision 0x0E7A0300 is laid out but not signed off. Run 27 (a fresh clone
+with an empty build folder at commit 3437724) was stopped at global route with
+setup missed by 0.565 ns on the FFT multiplier, whose mapping by ABC had come
+out 1.9 ns slower than run 26's from the same FFT RTL (the run records, Run
+27). Commit c2793ef slices the multipliers' second operand evenly. Run 28,
+`make -j2 views` in a fresh clone with an empty build folder of that content,
+routed with no violation, and its ECO stage left no failing endpoint and no
+electrical violation (flow's own extracted timing: setup +0.011 ns, hold
++0.031 ns). Its views are committed (commit ddcd40a). No `make signoff` has
+run on revision 0x0E7A0300, so nothing of it is signed off. The next step is
+one `make signoff` in an empty build folder at one commit that holds these
+views, about 4 h 10 min.
+
+The figures in the table below are run 26's, of revision 0x0E7A0200, whose
+layout was signed off with SIGNOFF PASS (runs/run26/signoff.txt) and
+released as 1.4. signoff/pending is empty, since no sign-off of this revision
+has run.
 
 Closed for revision 0x0E7A0200: every target below. Open: the layout and
 sign-off of revision 0x0E7A0300, and the known weaknesses further down,
