@@ -85,7 +85,7 @@ offset        name               access   reset       fields
 0x2000        accumulator mem    RW       -           words 0 to 511 at 0x2000 + 4 word
 ============  =================  =======  ==========  ==========================================================================
 
-``ID`` reads the revision, 0x0E7A0300 (Revisions, below).
+``ID`` reads the revision, 0x0E7A0400 (Revisions, below).
 
 Each reset port must stay low for at least three cycles of its clock, with the
 clock running: the synchronizer samples the assertion too, so a shorter pulse
@@ -306,5 +306,15 @@ revision    change
             carrier or between its bursts no longer turns the data symbols of a
             measurement (the plan, Common phase error). Field 1 of a data symbol's
             record reads a predicted phase of 0 until the grid's first such symbol
+0x0E7A0400  laid out anew from the RTL. What comes before the carrier no longer
+            reaches it (the plan, CP correlation, Channel estimate and Common
+            phase error). A reference symbol that does not match like a carrier
+            gives no timing reading and leaves the channel estimate invalid, so
+            the carrier's first reference symbol takes its own delay. A symbol
+            of noise passes no turn or match class on to the next. The frequency
+            average starts anew when the window power changes more than 8 times,
+            as when a carrier appears over a DC offset, and its first errors
+            after a load follow a running mean. After a reference symbol of
+            noise, the records' estimate flag and bit 16 of word 450 read 0
 ==========  ==========================================================================
 

@@ -74,7 +74,8 @@ with its estimate share one alignment.
 
 A reference symbol's reading tau_s is taken up when the next symbol starts,
 and is dropped if that symbol itself started with a move (it was measured
-before the move). A decisive reading (CP correlation), which is always one of
+before the move) or if it does not match (CP correlation), since a reading of
+noise says nothing of the carrier. A decisive reading (CP correlation), which is always one of
 two samples or more, then becomes pending as its correction, tau_s clamped to
 -16..+16. Any other becomes pending only if one of the last two readings before
 it, with no move since, has the same sign, and then the one of smaller
@@ -231,7 +232,12 @@ later one is kept. At the symbol end the synchronizer finds:
   f = 0 for a sum of 0. A residual offset f_r gives
   ``65536 f_r 1024 / 15.36 MHz``;
 * whether the symbol matches: at least ``L >> 2`` products matched and
-  ``W >= 2^10`` (k above -10);
+  ``W >= 2^10`` (k above -10). Only a symbol that matches gives a reading
+  (Frame and symbol grid) or a valid estimate (Channel estimate);
+* whether S_A is coherent, for a symbol with fewer than ``L >> 2`` matched
+  products and ``W >= 2^10``: ``2 M >= P_S >> j``, with M the CORDIC's
+  magnitude of S_A after its scaling shift j (M = 0 and j = 0 for a sum of 0)
+  and P_S the sum of P over the formed products;
 * whether f is kept for the frequency average: the symbol matches, and so did
   the symbol whose f gave its turn. The grid's first symbol counts as turned
   by a symbol that matched;
@@ -239,7 +245,9 @@ later one is kept. At the symbol end the synchronizer finds:
   of steps q of 3, 7 and 11 for which ``512 N >= q m P'``;
 * the next symbol's turn (C_f, S_f), by the CORDIC in rotating mode from f.
 
-The grid's first symbol is taken with lambda = 2 and (C_f, S_f) = (16384, 0).
+The grid's first symbol is taken with lambda = 2 and (C_f, S_f) = (16384, 0),
+and so is every symbol after one that neither matches nor has a coherent S_A.
+Such a symbol counts as turned by a symbol that matched.
 
 The CORDIC (vectoring mode, 16 iterations) takes a 24-bit (x, y). If x < 0 it
 starts from (-x, -y) with z = 32768, else with z = 0. Iteration i = 0..15 uses
@@ -271,18 +279,27 @@ degrees at 300 Hz, which lifts e of the strongest samples over the threshold.
 S_A stands in for S_M when few products match, as on the grid's first symbol
 with a large residual offset, so that the next symbol's turn is still right.
 Such a symbol does not match, and its f is not kept for the frequency average
-(Common phase error), because receiver noise without a carrier also matches
-few products and its S_A has a random angle. The symbol after it is not kept
-either. Its turn came from that angle, and under a wrong turn the products
-that still match are mostly those whose noise lies along it, so S_M leans
-toward the turn, by several hundred on the first carrier symbol after noise.
-The cost is one symbol of delay: after a grid start with about 1 kHz of
-residual offset, where the first symbol does not match, the second is not
-kept, and a data symbol between them is predicted from an empty F_avg. An
-input quieter than ``W = 2^10`` (a mean power of 2, about 1 LSB rms on I and
-on Q) can match well, since zeros match zeros, but its sums are too small for
-the CORDIC. One LSB every 64 samples gives ``S_M = (1, 0)`` and an angle of
--1,798, so such a symbol does not match.
+(Common phase error). The symbol after it is not kept either, because under a
+wrong turn the products that still match are mostly those whose noise lies
+along it, so S_M leans toward the turn. The cost is one symbol of delay: after
+a grid start with about 1 kHz of residual offset, where the first symbol does
+not match, the second is not kept, and a data symbol between them is predicted
+from an empty F_avg.
+
+Receiver noise without a carrier also matches few products, but its products
+have random angles, so its S_A is not coherent. In the model ``|S_A|`` is on
+average a tenth of ``P_S / 2`` for white noise and a fifth for noise of the
+carrier's bandwidth (at most 0.46 over 60 symbols), while the unturned first
+symbol of a carrier at 1 or 3 kHz keeps all of it. The test asks for 0.61
+(2 M against P_S, with the CORDIC gain of 1.65). A
+symbol of noise therefore passes neither its random turn nor the loose match
+class of its few matches to the next symbol, which may be the carrier's first.
+Taken with them, the first reference symbol of a carrier 16 samples late after
+noise misread its delay by up to ten samples in 5 of 48 model runs. An input
+quieter than ``W = 2^10`` (a mean power of 2, about 1 LSB rms on I and on Q)
+can match well, since zeros match zeros, but its sums are too small for the
+CORDIC. One LSB every 64 samples gives ``S_M = (1, 0)`` and an angle of
+-1,798, so such a symbol neither matches nor counts as coherent.
 
 A late carrier leaves every product before its own start unmatched, formed or
 not, which is why a run that starts after the first formed product reads s and
@@ -503,9 +520,12 @@ start of a measurement, at a core reset and when the grid starts, and n
 saturates at 16. Word 450 of the channel memory holds E_H in bits 3:0, n in
 bits 15:8, the valid flag in bit 16 and D_H in bits 31:24 (signed). A core
 reset and a grid start make the estimate invalid, and the passes of the next
-reference symbol make it valid. The back end reads E_H and D_H from word 450
-at every hand-off. n and the valid flag there are only copies, and writing
-them changes nothing.
+reference symbol that matches (CP correlation) make it valid. A reference
+symbol that does not match, such as one of receiver noise before the carrier,
+stores its estimate but leaves it invalid (bit 16 of word 450 reads 0), and the
+next reference symbol restarts the average and takes D = tau_s. The back end
+reads E_H and D_H from word 450 at every hand-off. n and the valid flag there
+are only copies, and writing them changes nothing.
 
 The back end takes a grid start with the grid's first symbol, in symbol order:
 that symbol's passes restart the average and clear the valid flag before they
@@ -555,10 +575,23 @@ delta the number of samples from the last reference symbol's window start to
 this symbol's. F_avg averages only the CP frequency errors that are kept (CP
 correlation), so that symbols of noise before the carrier appears, or between
 its bursts, leave it alone. The grid start empties F_avg and sets it to 0. The
-first kept f after that loads it, and every later kept f adds
-``(f - F_avg) >> 3``, before that symbol's prediction. A symbol whose f is
-not kept leaves F_avg as it stands, and a measurement start does not change
-it. Until the first kept f the predicted phase is 0. F_avg is a signed 16-bit
+first kept f after that loads it, and so does a kept f whose symbol's window
+shift k (CP correlation) lies 4 or more from that of the last kept f. Every
+other kept f adds ``(f - F_avg) >> s``, before that symbol's prediction, with
+s = 1 for the second and third f since the load, 2 for the fourth to seventh
+and 3 from the eighth on. A symbol whose f is not kept leaves F_avg as it
+stands, and a measurement start does not change it. Until the first kept f
+the predicted phase is 0.
+
+A DC offset or a spur matches its CP like a carrier, so its f is kept, but a
+carrier that appears over it is far louder. A change of k by 4 or more, a
+window power more than 8 times higher or lower, therefore starts the average
+anew with the new input. A carrier at -20 dBFS over 18.5 LSB of DC offset
+changes k by about 15, while a steady carrier's window power varies by a few
+percent from symbol to symbol. The weights after a load follow a running
+mean, so that the first data symbols of a carrier are not predicted from its
+first f alone, whose noise the prediction multiplies by up to three symbols'
+distance. F_avg is a signed 16-bit
 angle, and the difference f - F_avg wraps to 16 bits before the shift, so that an average
 near half a turn follows f across the wrap (F_avg = 32,700 and f = -32,700
 give 32,717). The predicted phi wraps to 16 bits. Its data elements are turned

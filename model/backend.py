@@ -12,6 +12,7 @@ UPPER_FIRST = 183
 WEIGHT_BASE = 300
 EXPONENT_WORD = 450
 ACCUMULATOR_MAX = (1 << 32) - 1
+POWER_STEP = 4
 EXCLUDED, REFERENCE, DATA = 0, 1, 2
 
 
@@ -261,9 +262,9 @@ def reference_delay(tau, usable, predicted, trusted=False, late_unknown=False):
     return max(-DELAY_LIMIT, min(DELAY_LIMIT, predicted))
 
 
-def estimate_word(count, exponent, delay):
+def estimate_word(count, exponent, delay, valid=True):
     """Channel memory word 450: E_H, the average count n, the valid flag and the delay D_H."""
-    return ((delay & 0xFF) << 24) | (1 << 16) | (count << 8) | exponent
+    return ((delay & 0xFF) << 24) | (int(valid) << 16) | (count << 8) | exponent
 
 
 def word_delay(word):
@@ -280,20 +281,26 @@ def wrap16(value):
     return value - 0x10000 if value & 0x8000 else value
 
 
-def update_frequency(average_frequency, loaded, frequency, kept, first):
-    """(F_avg, loaded) after a symbol's CP frequency error f (kept: f may enter the average; first: the
-    grid's first symbol, which clears the average).
+def update_frequency(average_frequency, count, level, frequency, kept, first, symbol_level):
+    """(F_avg, count, level) after a symbol's CP frequency error f (count: the kept errors in the average,
+    saturating at 8, 0 for an empty one; kept: f may enter the average; first: the grid's first symbol,
+    which empties the average; symbol_level: the symbol's window shift k).
 
-    The first kept f loads the average, and every later one adds (f - F_avg) >> 3. The difference wraps
-    to 16 bits, so that an average near half a turn follows f across the wrap, and so does the sum.
+    The first kept f loads the average, and so does a kept f whose symbol's k differs by POWER_STEP or
+    more from that of the last kept one, since a new input has taken over. Every other kept f adds
+    (f - F_avg) >> s, with s = 1 for the second and third error, 2 for the fourth to seventh and 3 from
+    the eighth on. The difference wraps to 16 bits, so that an average near half a turn follows f across
+    the wrap, and so does the sum.
     """
     if first:
-        average_frequency, loaded = 0, False
+        average_frequency, count = 0, 0
     if not kept:
-        return average_frequency, loaded
-    if not loaded:
-        return frequency, True
-    return wrap16(average_frequency + (wrap16(frequency - average_frequency) >> 3)), True
+        return average_frequency, count, level
+    if count == 0 or abs(symbol_level - level) >= POWER_STEP:
+        return frequency, 1, symbol_level
+    shift = 1 if count <= 2 else 2 if count <= 6 else 3
+    average_frequency = wrap16(average_frequency + (wrap16(frequency - average_frequency) >> shift))
+    return average_frequency, min(count + 1, 8), symbol_level
 
 
 def predict_phase(average_frequency, delta):

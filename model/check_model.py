@@ -505,10 +505,11 @@ def check_silent_input(broken):
 def check_noise_before_carrier(broken):
     """Plan, Common phase error: receiver noise before the carrier leaves the frequency average alone, so a
     measurement that starts after the carrier appears reads the carrier's own EVM."""
-    def every_symbol(average_frequency, loaded, frequency, kept, first):
+    def every_symbol(average_frequency, loaded, level, frequency, kept, first, symbol_level):
         if first or not loaded:
-            return frequency, True
-        return backend.wrap16(average_frequency + (backend.wrap16(frequency - average_frequency) >> 3)), True
+            return frequency, True, symbol_level
+        return (backend.wrap16(average_frequency + (backend.wrap16(frequency - average_frequency) >> 3)), True,
+                symbol_level)
 
     lines = []
     passed = True
@@ -653,10 +654,10 @@ def check_cp_rules(broken):
     def both_sides(self, samples):
         return abs(samples) >= 2 and self.best - self.total >= abs(samples) * self.threshold
 
-    def full_width(average_frequency, loaded, frequency, kept, first):
+    def full_width(average_frequency, loaded, level, frequency, kept, first, symbol_level):
         if first or not loaded:
-            return frequency, True
-        return average_frequency + ((frequency - average_frequency) >> 3), True
+            return frequency, True, symbol_level
+        return average_frequency + ((frequency - average_frequency) >> 3), True, symbol_level
 
     lines = []
     with Patch(broken, [(frontend.CpTracker, "decisive", both_sides), (backend, "update_frequency", full_width)]):
@@ -670,7 +671,7 @@ def check_cp_rules(broken):
         # a loud tail against a quiet window at k = -10
         loud = frontend.match_error(0, 0, 1 << 32, -10, (frontend.ROTATION_UNITY, 0))
         # frequency average across the wrap
-        wrapped = backend.update_frequency(32700, True, -32700, True, False)[0]
+        wrapped = backend.update_frequency(32700, True, 0, -32700, True, False, 0)[0]
     rotation = max(max(abs(c - 16384 * np.cos(2 * np.pi * f / 65536)), abs(v - 16384 * np.sin(2 * np.pi * f / 65536)))
                    for f in range(-32768, 32768) for c, v in [frontend.cordic_rotate(f)])
     passed = (two_sided == (2, False) and separate == (7, 9) and loud == (1 << 17) - 1 and wrapped == 32717

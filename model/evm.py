@@ -92,7 +92,8 @@ class Block:
         self.estimate_valid = False
         self.average_count = 0
         self.average_frequency = 0
-        self.frequency_loaded = False
+        self.frequency_count = 0
+        self.frequency_level = 0
         self.symbol_count = 0
 
     def reset_apb(self):
@@ -190,9 +191,9 @@ class Block:
         d = captured.descriptor
 
         # frequency average and restarts
-        self.average_frequency, self.frequency_loaded = backend.update_frequency(
-            self.average_frequency, self.frequency_loaded, captured.cp.frequency, captured.cp.kept,
-            d.grid_first)
+        self.average_frequency, self.frequency_count, self.frequency_level = backend.update_frequency(
+            self.average_frequency, self.frequency_count, self.frequency_level, captured.cp.frequency,
+            captured.cp.kept, d.grid_first, captured.cp.level)
         if d.grid_first:
             self.average_count = 0
             self.estimate_valid = False
@@ -245,8 +246,14 @@ class Block:
                                                    estimate_turn, phase, stored_exponent, exponent)
             stored_exponent = exponent
             self.channel_memory[:backend.SUBCARRIERS] = fft.to_words(stored_re, stored_im)
-            self.channel_memory[backend.EXPONENT_WORD] = backend.estimate_word(self.average_count, exponent, delay)
-            self.estimate_valid = True
+            # A reference symbol that does not match like a carrier (noise, a near-silent input) leaves the
+            # estimate invalid, and the next one restarts the average.
+            matches = captured.cp.matches
+            self.channel_memory[backend.EXPONENT_WORD] = backend.estimate_word(self.average_count, exponent, delay,
+                                                                               matches)
+            self.estimate_valid = matches
+            if not matches:
+                self.average_count = 0
             result.raw_estimate = (h_re, h_im)
             result.new_estimate = (new_re, new_im)
         else:

@@ -232,6 +232,7 @@ class CpTracker:
         self.matched_sum = [0, 0]
         self.matched_count = 0
         self.noise = 0
+        self.power_sum = 0
         self.products = []
 
     def add_power(self, x_i, x_q):
@@ -242,6 +243,7 @@ class CpTracker:
             self.shift, self.mean = window_scale(self.power)
             self.threshold = match_threshold(self.mean, self.match_class)
         p_i, p_q = cp_product(x_i, x_q, y_i, y_q)
+        self.power_sum += cp_power(x_i, x_q, y_i, y_q)
         self.product_sum[0] += p_i
         self.product_sum[1] += p_q
         error = match_error(p_i, p_q, cp_power(x_i, x_q, y_i, y_q), self.shift, self.rotation)
@@ -291,6 +293,17 @@ class CpTracker:
         """Whether the symbol matches like a carrier: at least a quarter of the CP's products matched, and
         the window is loud enough (W of 2^10 or more) for the sums to carry an angle."""
         return self.matched_count >= self.length >> 2 and self.power >= 1 << 10
+
+    def coherent(self):
+        """Whether a symbol with few matched products still has a coherent S_A, as a carrier with a large
+        residual offset does: twice the CORDIC magnitude of the scaled S_A reaches the total product power
+        shifted alike, and W is 2^10 or more. Noise, whose products have random angles, does not."""
+        if self.matched_count >= self.length >> 2 or self.power < 1 << 10:
+            return False
+        if self.product_sum == [0, 0]:
+            return self.power_sum == 0
+        shift, (x, y) = scale24(self.product_sum)
+        return 2 * cordic(x, y)[0] >= self.power_sum >> shift
 
     def frequency_kept(self):
         """Whether f may enter the frequency average: the symbol matches, and so did the one whose f gave
@@ -347,6 +360,8 @@ class CpResult:
     late_unknown: bool = False
     trusted: bool = False
     kept: bool = False
+    matches: bool = False
+    level: int = 0
 
 
 def cp_results(tracker, earlier=()):
@@ -358,7 +373,7 @@ def cp_results(tracker, earlier=()):
     return CpResult(shift, tau, frequency, correction(tau), decisive, tracker.match_class,
                     tracker.start, tracker.end, tracker.matched_count, tracker.late_unknown(),
                     trusted(samples, decisive, list(earlier)) and not tracker.late_unknown(),
-                    tracker.frequency_kept())
+                    tracker.frequency_kept(), tracker.matches(), window_scale(tracker.power)[0])
 
 
 # symbol grid and capture
@@ -626,10 +641,16 @@ class Frontend:
         descriptor = symbol["descriptor"]
         tracker = symbol["tracker"]
         result = cp_results(tracker, self.earlier)
-        self.rotation = cordic_rotate(result.frequency)
-        self.turn_kept = tracker.matches()
-        self.match_class = next_class(tracker.noise, tracker.matched_count, tracker.mean)
-        if descriptor.reference:
+        if tracker.matches() or tracker.coherent():
+            self.rotation = cordic_rotate(result.frequency)
+            self.turn_kept = tracker.matches()
+            self.match_class = next_class(tracker.noise, tracker.matched_count, tracker.mean)
+        else:
+            # noise or a near-silent input says nothing of a carrier: the next symbol starts like the grid's first
+            self.rotation = (ROTATION_UNITY, 0)
+            self.turn_kept = True
+            self.match_class = MATCH_CLASS_START
+        if descriptor.reference and result.matches:
             self.arriving = (result.tau >> 4, result.decisive)
         re, im = self.buffers[self.capture_sel]
         captured = CapturedSymbol(descriptor=descriptor, buffer=self.capture_sel, re=re.copy(), im=im.copy(),

@@ -41,6 +41,8 @@ module evm_backend (
   input  wire        cp_trusted,
   input  wire [15:0] cp_freq,
   input  wire        cp_freq_kept,
+  input  wire        cp_matches,
+  input  wire [4:0]  cp_level,
   input  wire        fft_done,
   input  wire [3:0]  fft_exponent,
   output reg         busy,
@@ -125,6 +127,7 @@ module evm_backend (
   reg        symbol_estimate_valid;
   reg        timing_late_unknown;
   reg        timing_trusted;
+  reg        symbol_matches;
   reg [3:0]  delay_settle;
   reg [4:0]  average_count;
 
@@ -233,6 +236,7 @@ module evm_backend (
       rec_freq <= 16'd0;
       timing_late_unknown <= 1'b0;
       timing_trusted <= 1'b0;
+      symbol_matches <= 1'b0;
     end else begin
       rec_valid <= 1'b0;
       if (fft_done) begin
@@ -245,6 +249,7 @@ module evm_backend (
         rec_freq <= cp_freq;
         timing_late_unknown <= cp_late_unknown;
         timing_trusted <= cp_trusted;
+        symbol_matches <= cp_matches;
       end
       if (data_start) begin
         accum_seen <= 1'b0;
@@ -299,7 +304,9 @@ module evm_backend (
 
   // estimate state
   // A grid start clears the estimate when its first symbol's passes begin, so the
-  // old grid's last passes still finish against the old estimate.
+  // old grid's last passes still finish against the old estimate. A reference
+  // symbol that does not match like a carrier (noise) stores its estimate but
+  // leaves it invalid, and the next one restarts the average.
   wire [4:0] average_next = (average_count == 5'd16) ? 5'd16 : average_count + 5'd1;
 
   always @(posedge clk or negedge rst_n) begin
@@ -312,8 +319,8 @@ module evm_backend (
       if (desc_grid_first)
         est_valid <= 1'b0;
     end else if (estimate_done) begin
-      est_valid <= 1'b1;
-      average_count <= average_next;
+      est_valid <= symbol_matches;
+      average_count <= symbol_matches ? average_next : 5'd0;
     end
   end
 
@@ -430,7 +437,7 @@ module evm_backend (
   end
 
   // exponent word
-  wire [31:0] exponent_word = {symbol_delay[7:0], 7'd0, 1'b1, 3'd0, average_next, 4'd0, rec_exponent};
+  wire [31:0] exponent_word = {symbol_delay[7:0], 7'd0, symbol_matches, 3'd0, average_next, 4'd0, rec_exponent};
 
   // reference sequence
   evm_refgen u_refgen (
@@ -456,6 +463,7 @@ module evm_backend (
     .freq_valid   (cp_valid & (state == STATE_WAIT)),
     .freq         (cp_freq),
     .freq_kept    (cp_freq_kept),
+    .freq_level   (cp_level),
     .freq_first   (symbol_grid_first),
     .delta        (symbol_delta),
     .predict_busy (predict_busy),

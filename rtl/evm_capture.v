@@ -39,6 +39,7 @@ module evm_capture (
   input  wire        cp_valid,
   input  wire [15:0] cp_timing,
   input  wire        cp_decisive,
+  input  wire        cp_matches,
   input  wire        meas_recorded,
 
   // NCO
@@ -373,7 +374,8 @@ module evm_capture (
   wire        chosen_low = chosen[6] & (chosen[5:0] < 6'd48);
   wire [5:0]  confirmed = chosen_high ? 6'd16 : chosen_low ? 6'b110000 : chosen[5:0];
 
-  wire        result_taken = cp_valid & desc_type[1] & ~moved_last & ~reading_stale;
+  // A reference symbol that does not match like a carrier (noise) gives no reading.
+  wire        result_taken = cp_valid & desc_type[1] & ~moved_last & ~reading_stale & cp_matches;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -41,7 +41,9 @@ module evm_cp_sync (
   output reg         cp_decisive,
   output reg         cp_late_unknown,
   output reg         cp_trusted,
-  output reg         cp_freq_kept
+  output reg         cp_freq_kept,
+  output reg         cp_matches,
+  output reg  [4:0]  cp_level
 );
 
   localparam STATE_IDLE = 3'd0;
@@ -467,6 +469,7 @@ module evm_cp_sync (
   reg         symbol_matches;
   reg         freq_kept;
   reg         turn_kept;
+  reg         sum_coherent;
   wire        scale_step = (state == STATE_SCALE) & ~all_fit;
 
   evm_prefix_adder #(.WIDTH(41)) u_adder (
@@ -632,6 +635,38 @@ module evm_cp_sync (
     end
   end
 
+  // total product power, scaled along with S_A
+  reg  [39:0] power_total;
+  wire [39:0] power_next;
+  wire        clock_power;
+  wire        add_power = stage[7] & product_stage[7];
+
+  evm_prefix_adder #(.WIDTH(40)) u_power_total (
+    .a        (power_total),
+    .b        ({7'd0, sample_power}),
+    .carry_in (1'b0),
+    .sum      (power_next)
+  );
+
+  evm_clock_gate u_gate_power (
+    .clk         (clk),
+    .enable      (add_power | scale_step | clear_sums),
+    .test_enable (scan_en),
+    .gated_clk   (clock_power)
+  );
+
+  always @(posedge clock_power or negedge rst_n) begin
+    if (!rst_n) begin
+      power_total <= 40'd0;
+    end else if (clear_sums) begin
+      power_total <= 40'd0;
+    end else if (scale_step) begin
+      power_total <= {1'b0, power_total[39:1]};
+    end else begin
+      power_total <= power_next;
+    end
+  end
+
   wire sum_zero = (all_i == 40'd0) & (all_q == 40'd0);
 
   // CORDIC: angle of the sum, then the turn of that angle
@@ -641,6 +676,11 @@ module evm_cp_sync (
   wire [15:0] cordic_angle;
   wire [15:0] cordic_cosine;
   wire [15:0] cordic_sine;
+  wire [24:0] cordic_magnitude;
+
+  // S_A is coherent when twice its magnitude (with the CORDIC gain) reaches the scaled total power
+  wire        magnitude_coherent = (power_total[39:26] == 14'd0)
+                                 & ({cordic_magnitude, 1'b0} >= power_total[25:0]);
 
   evm_cordic u_cordic (
     .clk       (clk),
@@ -652,7 +692,7 @@ module evm_cp_sync (
     .angle_in  (cp_freq),
     .busy      (),
     .done      (cordic_done),
-    .magnitude (),
+    .magnitude (cordic_magnitude),
     .angle     (cordic_angle),
     .cosine    (cordic_cosine),
     .sine      (cordic_sine)
@@ -694,6 +734,9 @@ module evm_cp_sync (
   wire [7:0]  kept_distance = timing_held - {kept_reading[6], kept_reading};
   wire        kept_near = kept & ((kept_distance == 8'd0) | (kept_distance == 8'd1) | (kept_distance == 8'hff));
 
+  wire        window_loud = (window_power[40:10] != 31'd0);
+  wire        turn_coherent = ~use_matched & window_loud & sum_coherent;
+
   // results are kept for the next symbol only while the grid runs on. A grid
   // start restores the first symbol's settings once the products of the last
   // grid's final symbol have been scored, since a start can follow a stop closely.
@@ -718,6 +761,7 @@ module evm_cp_sync (
       symbol_matches <= 1'b0;
       freq_kept <= 1'b0;
       turn_kept <= 1'b1;
+      sum_coherent <= 1'b0;
       timing_raw <= 8'd0;
       timing_limit <= 15'd0;
       decisive_limit <= 15'd0;
@@ -732,6 +776,8 @@ module evm_cp_sync (
       cp_late_unknown <= 1'b0;
       cp_trusted <= 1'b0;
       cp_freq_kept <= 1'b0;
+      cp_matches <= 1'b0;
+      cp_level <= 5'd0;
       first_index <= 5'd0;
       kept <= 1'b0;
       kept_reading <= 7'd0;
@@ -782,6 +828,7 @@ module evm_cp_sync (
           if (all_fit) begin
             if (sum_zero) begin
               cp_freq <= 16'd0;
+              sum_coherent <= (power_total == 40'd0);
               state <= STATE_RESULT;
             end else begin
               cordic_start <= 1'b1;
@@ -793,6 +840,7 @@ module evm_cp_sync (
         STATE_ANGLE: begin
           if (cordic_done) begin
             cp_freq <= cordic_angle;
+            sum_coherent <= magnitude_coherent;
             state <= STATE_RESULT;
           end
         end
@@ -803,17 +851,26 @@ module evm_cp_sync (
           cp_late_unknown <= run_late_unknown;
           cp_trusted <= (decisive_held | kept_near) & ~run_late_unknown;
           cp_freq_kept <= freq_kept;
+          cp_matches <= symbol_matches;
+          cp_level <= scale_shift;
           cordic_start <= 1'b1;
           cordic_rotate <= 1'b1;
           state <= STATE_TURN;
         end
         default: begin
           if (cordic_done) begin
-            if (keep_result) begin
+            // A symbol that neither matches nor has a coherent S_A (noise, a near-silent input)
+            // says nothing of a carrier, so the next one starts like the grid's first.
+            if (keep_result & (symbol_matches | turn_coherent)) begin
               rotation_c <= cordic_cosine;
               rotation_s <= cordic_sine;
               turn_kept <= symbol_matches;
               match_class <= (matched_count == 7'd0) ? CLASS_TOP : {1'b0, class_steps} + 3'd1;
+            end else if (keep_result) begin
+              rotation_c <= ROTATION_UNITY;
+              rotation_s <= 16'd0;
+              turn_kept <= 1'b1;
+              match_class <= CLASS_START;
             end
             clear_sums <= 1'b1;
             state <= STATE_IDLE;

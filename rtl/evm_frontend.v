@@ -31,6 +31,7 @@ module evm_frontend (
   input  wire        cp_valid,
   input  wire [15:0] cp_timing,
   input  wire        cp_decisive,
+  input  wire        cp_matches,
   input  wire        meas_recorded,
 
   // capture writes
@@ -160,6 +161,7 @@ module evm_frontend (
     .cp_valid         (cp_valid),
     .cp_timing        (cp_timing),
     .cp_decisive      (cp_decisive),
+    .cp_matches       (cp_matches),
     .meas_recorded    (meas_recorded),
     .nco_advance      (nco_advance),
     .nco_clear        (nco_clear),

@@ -176,6 +176,8 @@ module ogallala_evm #(
   wire        cp_late_unknown;
   wire        cp_trusted;
   wire        cp_freq_kept;
+  wire        cp_matches;
+  wire [4:0]  cp_level;
   wire        fft_busy;
   wire        backend_busy;
   wire        xform_busy = fft_busy | backend_busy;
@@ -206,6 +208,7 @@ module ogallala_evm #(
     .cp_valid         (cp_valid),
     .cp_timing        (cp_timing),
     .cp_decisive      (cp_decisive),
+    .cp_matches       (cp_matches),
     .meas_recorded    (meas_recorded),
     .cap_we           (cap_we),
     .cap_bank         (cap_bank),
@@ -285,7 +288,9 @@ module ogallala_evm #(
     .cp_decisive  (cp_decisive),
     .cp_late_unknown (cp_late_unknown),
     .cp_trusted   (cp_trusted),
-    .cp_freq_kept (cp_freq_kept)
+    .cp_freq_kept (cp_freq_kept),
+    .cp_matches   (cp_matches),
+    .cp_level     (cp_level)
   );
 
   // symbol buffer
@@ -407,6 +412,8 @@ module ogallala_evm #(
     .cp_late_unknown  (cp_late_unknown),
     .cp_trusted       (cp_trusted),
     .cp_freq_kept     (cp_freq_kept),
+    .cp_matches       (cp_matches),
+    .cp_level         (cp_level),
     .fft_done         (fft_done),
     .fft_exponent     (fft_exponent),
     .busy             (backend_busy),
