@@ -398,23 +398,34 @@ def case_silent_lsb():
     return config, samples, writes, text, extras
 
 
-def noise_case(error, seeds, start, measured):
+def noise_case(error, seeds, start, measured, timing=0, frequency=0.0, noise=4.4, dc=0j):
     # The down-converter delivers its own noise until the transmitter is switched on, so the grid starts
-    # on noise and the carrier begins with symbol 6, aligned to the grid. The stimulus ends with the last
-    # measured symbol.
+    # on noise and the carrier begins with symbol 6, timing samples late against the grid. A DC offset of
+    # the down-converter stays under the carrier. The stimulus ends with the last measured symbol.
     config = lte_config(mod=1, window=8, frame_offset=0, meas_len=14)
     carrier_seed, noise_seed = seeds
-    options = Options(symbols=measured.stop, lead=20, level=-20, evm=error, seed=carrier_seed)
+    options = Options(symbols=measured.stop, lead=20, level=-20, evm=error, frequency=frequency, timing=timing,
+                      seed=carrier_seed)
     stimulus = generate(config, options)
-    carrier = boundary_index(options, config, 6)
+    carrier = boundary_index(options, config, 6) + timing
     rng = np.random.default_rng(noise_seed)
     samples = stimulus.samples.copy()
-    samples[:carrier, :2] = np.floor(rng.normal(scale=4.4, size=(carrier, 2)) + 0.5).astype(np.int64)
+    samples[:carrier, :2] = np.floor(rng.normal(scale=noise, size=(carrier, 2)) + 0.5).astype(np.int64)
+    if dc:
+        offset = np.array([dc.real, dc.imag])
+        samples[:, :2] = np.clip(np.floor(samples[:, :2] + offset + 0.5), -32768, 32767).astype(np.int64)
     writes = setup_writes(config, start=False)
     writes += [(mid_symbol(options, config, start), APPLY, 3)]
-    extras = {"carrier": lambda grid, number: None if number < 6 else 0,
+    extras = {"carrier": lambda grid, number: None if number < 6 else timing,
               "counted": {(0, number) for number in measured},
               "stimuli": {0: (stimulus, 0)}}
+    if dc:
+        # A DC offset matches itself over the whole CP, so a reading of the symbols before the carrier
+        # tells nothing about timing and is not judged.
+        extras["carrier"] = lambda grid, number: 0 if number < 6 else timing
+        extras["doctored"] = {(0, number) for number in range(6)}
+    if frequency:
+        extras["leakage"] = (np.pi * frequency / 15000.0) ** 2 / 3
     return config, samples, writes, extras
 
 
@@ -438,6 +449,38 @@ def case_noise_before_carrier_early():
             "14 symbols, which begins at reference symbol 7 and takes symbols 7 to 20. The noise symbols must "
             "read tau 0, and the EVM measured over the 14 records must lie within 10% of the injected noise's "
             "own EVM.")
+    return config, samples, writes, text, extras
+
+
+def case_noise_off_grid_first_reference():
+    config, samples, writes, extras = noise_case(0.02, (61, 62), 6, range(7, 21), timing=16)
+    text = ("Receiver noise before a late carrier, tracking off: the grid starts at the frame strobe on Gaussian "
+            "noise of 4.4 LSB rms on I and Q, which fills slot 0 symbols 0 to 5, reference symbols 0 and 4 "
+            "among them. From symbol 6 on, a 16-QAM carrier at -20 dBFS with 2% EVM replaces the noise, 16 "
+            "samples late against the grid (its CP starts 16 samples after the grid's), so the noise also "
+            "fills the first 16 samples of grid symbol 6. A start applied during symbol 6 arms a measurement "
+            "of 14 symbols, which begins at reference symbol 7, the carrier's first, and takes symbols 7 to "
+            "20. The noise symbols must read tau 0, the carrier's reference symbols must read its 16 samples "
+            "within one sample, and the EVM measured over the 14 records must lie within 10% of the injected "
+            "noise's own EVM.")
+    return config, samples, writes, text, extras
+
+
+def case_dc_before_offset_carrier():
+    config, samples, writes, extras = noise_case(0.02, (81, 82), 7, range(11, 25), frequency=-104.0, noise=3.0,
+                                                 dc=complex(13, 13))
+    text = ("DC offset and receiver noise before a carrier with a residual frequency offset, tracking off: the "
+            "grid starts at the frame strobe on Gaussian noise of 3 LSB rms on I and Q plus a DC offset of "
+            "13 + 13j LSB, which fills slot 0 symbols 0 to 5, reference symbols 0 and 4 among them. From "
+            "symbol 6 on, an aligned 16-QAM carrier at -20 dBFS with 2% EVM replaces the noise, turned by a "
+            "residual offset of -104 Hz (NCO off), and the DC offset stays under it. A start applied during "
+            "reference symbol 7 arms a measurement of 14 symbols, which begins at reference symbol 11 and "
+            "takes symbols 11 to 24. The CP readings of symbols 0 to 5 are not judged, because the DC offset "
+            "matches itself over the whole CP. The residual offset f leaks (pi f / 15 kHz)^2 / 3 of the "
+            "carrier power between subcarriers (1.26% EVM at 104 Hz), so the EVM in truth.hex is the injected "
+            "noise's EVM over the 14 records with that leakage added in power, "
+            "sqrt(EVM^2 + (pi f / 15 kHz)^2 / 3). The EVM measured over the 14 records must lie within 10% "
+            "of it.")
     return config, samples, writes, text, extras
 
 
@@ -530,6 +573,8 @@ CASES = {
     "silent_lsb": case_silent_lsb,
     "noise_before_carrier": case_noise_before_carrier,
     "noise_before_carrier_early": case_noise_before_carrier_early,
+    "noise_off_grid_first_reference": case_noise_off_grid_first_reference,
+    "dc_before_offset_carrier": case_dc_before_offset_carrier,
     "grid_restart": case_grid_restart,
     "reading_after_restart": case_reading_after_restart,
     "cp_sides": case_cp_sides,
@@ -538,7 +583,8 @@ CASES = {
 # What the bench cannot know from the model's words: the carrier's timing against the nominal grid, in
 # samples (late is positive), and the injected noise's EVM over the measurement of symbols 0 to MEAS_LEN - 1,
 # in millionths. Cases that return extras write grid.hex (grid_lines) instead of the timing, and their
-# EVM covers the records that grid.hex marks.
+# EVM covers the records that grid.hex marks. A case with a residual carrier offset adds the power that
+# the offset leaks between subcarriers, extras["leakage"] as a share of the carrier power.
 TRUTH_CASES = ("tracking", "off_grid")
 
 
@@ -598,7 +644,8 @@ def window_evm(records, stimuli):
 def grid_lines(symbols, extras):
     """One line per record: the symbol's last sample as the model's grid placed it, the carrier's timing
     against the grid without moves, whether the symbol holds no carrier, whether it counts in the EVM
-    check and whether its CP was doctored; and the injected noise's EVM over the counted records."""
+    check and whether its CP reading is left unjudged (a doctored CP, or a DC offset without carrier); and the injected noise's EVM over the counted records, with any
+    leakage of a residual offset added in power."""
     lines = []
     counted = []
     grid = -1
@@ -615,7 +662,12 @@ def grid_lines(symbols, extras):
         word = (d.cp_start + d.length + 1023) | ((0 if silent else timing) & 0xFFFF) << 32
         word |= int(silent) << 48 | int(count) << 49 | int(doctored) << 50
         lines.append("{:013x}".format(word))
-    evm_ppm = int(round(1e6 * window_evm(counted, extras["stimuli"]))) if counted else 0
+    evm_ppm = 0
+    if counted:
+        reference = window_evm(counted, extras["stimuli"])
+        if "leakage" in extras:
+            reference = np.sqrt(reference ** 2 + extras["leakage"])
+        evm_ppm = int(round(1e6 * reference))
     return lines, evm_ppm
 
 

@@ -154,7 +154,7 @@ module ogallala_evm_tb;
   // Where a case has grid.hex, one line per record: [31:0] the symbol's last sample as the model's grid
   // placed it, [47:32] the carrier's timing against the grid without moves, [48] no carrier in the symbol,
   // [49] the record counts in the EVM check, which then takes truth.hex's EVM over these records alone,
-  // [50] the stimulus doctors the symbol's CP, so its reading is not judged.
+  // [50] the symbol's CP reading is not judged (a doctored CP, or a DC offset without carrier).
   localparam int MAX_GRID_RECORDS = MAX_WORDS / 7;
 
   logic [50:0] grid_mem [0:MAX_GRID_RECORDS-1];
