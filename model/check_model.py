@@ -540,6 +540,96 @@ def check_noise_before_carrier(broken):
     return report("receiver noise before the carrier (Common phase error)", passed, lines)
 
 
+def noise_then_carrier(config, options, noise, start, seed, offset=0j):
+    """Samples with receiver noise (and a DC offset that stays) until the carrier's symbol 6, and the
+    writes that arm a measurement during grid symbol start; returns (stimulus, samples, writes)."""
+    stimulus = generate(config, options)
+    carrier = symbol_start(stimulus, 6) + options.timing
+    rng = np.random.default_rng(5000 + seed)
+    samples = stimulus.samples.astype(float)
+    samples[:carrier, :2] = rng.normal(scale=noise, size=(carrier, 2))
+    samples[:, 0] += offset.real
+    samples[:, 1] += offset.imag
+    samples = np.floor(samples + 0.5).astype(np.int64)
+    writes = setup(config, start=False) + [(symbol_start(stimulus, start) + 500, APPLY, 3)]
+    return stimulus, samples, writes
+
+
+def check_noise_off_grid(broken):
+    """Plan, CP correlation and Channel estimate: a carrier off the grid that appears after receiver noise,
+    measured from its first reference symbol, reads its own EVM."""
+    original = frontend.cp_results
+
+    def always_matches(tracker, earlier=()):
+        result = original(tracker, earlier)
+        result.matches = True
+        return result
+
+    lines = []
+    passed = True
+    with Patch(broken, [(frontend, "cp_results", always_matches),
+                        (frontend.CpTracker, "coherent", lambda self: True)]):
+        for track, timing, seeds in ((False, 16, range(1, 13)), (True, 16, range(1, 7)), (False, -8, range(1, 7))):
+            ratios = []
+            for seed in seeds:
+                config = lte_config(mod=1, window=8, track=track, meas_len=14)
+                options = Options(symbols=22, level=-20, evm=0.02, timing=timing, seed=seed)
+                stimulus, samples, writes = noise_then_carrier(config, options, 4.4, 6, seed)
+                block = evm.Block()
+                block.run(samples, writes)
+                measured = [r for r in block.symbols if r.descriptor.meas]
+                numbers = [r.descriptor.number for r in measured]
+                ratios.append(measured_evm(measured) / true_evm(stimulus, config, numbers))
+            ratios = np.array(ratios)
+            ratio = float(np.sqrt(np.mean(ratios ** 2)))
+            passed = passed and ratio < 1.10 and numbers == list(range(7, 21))
+            lines.append("carrier {} samples {}, tracking {}: measured/true {:.3f} (worst {:.3f}) over {} runs, "
+                         "symbols {} to {}".format(abs(timing), "late" if timing > 0 else "early",
+                                                  "on" if track else "off", ratio, ratios.max(), len(ratios),
+                                                  numbers[0], numbers[-1]))
+    lines.append("six symbols of 4.4 LSB noise, then 16-QAM at 2% EVM measured from its first reference symbol; "
+                 "limit 1.10 on the rms ratio")
+    return report("carrier off the grid after receiver noise (Channel estimate)", passed, lines)
+
+
+def check_offset_before_carrier(broken):
+    """Plan, Common phase error: a DC offset before the carrier does not hold the frequency average of a
+    carrier with a residual offset."""
+    def one_eighth(average_frequency, count, level, frequency, kept, first, symbol_level):
+        if first:
+            average_frequency, count = 0, 0
+        if not kept:
+            return average_frequency, count, level
+        if not count:
+            return frequency, 1, symbol_level
+        return backend.wrap16(average_frequency + (backend.wrap16(frequency - average_frequency) >> 3)), 1, level
+
+    lines = []
+    passed = True
+    with Patch(broken, [(backend, "update_frequency", one_eighth)]):
+        for frequency, offset in ((-104.0, 18.5 + 6j), (85.0, -40 + 20j), (-120.0, 64j)):
+            ratios = []
+            for seed in range(1, 5):
+                config = lte_config(mod=1, window=8, meas_len=14)
+                options = Options(symbols=26, level=-20, evm=0.02, frequency=frequency, seed=seed)
+                stimulus, samples, writes = noise_then_carrier(config, options, 2.8, 7, seed, offset)
+                block = evm.Block()
+                block.run(samples, writes)
+                measured = [r for r in block.symbols if r.descriptor.meas]
+                numbers = [r.descriptor.number for r in measured]
+                true = true_evm(stimulus, config, numbers)
+                leakage = (np.pi * frequency / 15000) ** 2 / 3
+                ratios.append(measured_evm(measured) / np.sqrt(true * true + leakage))
+            ratios = np.array(ratios)
+            ratio = float(np.sqrt(np.mean(ratios ** 2)))
+            passed = passed and ratio < 1.10 and numbers == list(range(11, 25))
+            lines.append("{:+.0f} Hz after a DC offset of {:.1f} LSB: measured/reference {:.3f} (worst {:.3f}) over "
+                         "{} runs".format(frequency, abs(offset), ratio, ratios.max(), len(ratios)))
+    lines.append("six symbols of 2.8 LSB noise and the offset, which stays, then 16-QAM at 2% EVM; the reference "
+                 "adds the residual offset's inter-carrier leakage (pi f / 15 kHz)^2 / 3; limit 1.10 on the rms ratio")
+    return report("carrier with a residual offset after a DC offset (Common phase error)", passed, lines)
+
+
 def early_move_run(old, move, seed):
     """A carrier old samples off the grid, and a move applied at reference symbol 4; returns the block."""
     config = lte_config(mod=1, window=8, track=True)
@@ -699,6 +789,8 @@ CHECKS = {
     "offgrid_evm": check_offgrid_evm,
     "silent_input": check_silent_input,
     "noise_before_carrier": check_noise_before_carrier,
+    "noise_off_grid": check_noise_off_grid,
+    "offset_before_carrier": check_offset_before_carrier,
     "late_after_early_move": check_late_after_early_move,
     "grid_restart": check_grid_restart,
     "cp_rules": check_cp_rules,
