@@ -761,7 +761,7 @@ def check_cp_rules(broken):
         # a loud tail against a quiet window at k = -10
         loud = frontend.match_error(0, 0, 1 << 32, -10, (frontend.ROTATION_UNITY, 0))
         # frequency average across the wrap
-        wrapped = backend.update_frequency(32700, True, 0, -32700, True, False, 0)[0]
+        wrapped = backend.update_frequency(32700, 8, 0, -32700, True, False, 0)[0]
     rotation = max(max(abs(c - 16384 * np.cos(2 * np.pi * f / 65536)), abs(v - 16384 * np.sin(2 * np.pi * f / 65536)))
                    for f in range(-32768, 32768) for c, v in [frontend.cordic_rotate(f)])
     passed = (two_sided == (2, False) and separate == (7, 9) and loud == (1 << 17) - 1 and wrapped == 32717
