@@ -281,26 +281,23 @@ def wrap16(value):
     return value - 0x10000 if value & 0x8000 else value
 
 
-def update_frequency(average_frequency, count, level, frequency, kept, first, symbol_level):
-    """(F_avg, count, level) after a symbol's CP frequency error f (count: the kept errors in the average,
-    saturating at 8, 0 for an empty one; kept: f may enter the average; first: the grid's first symbol,
-    which empties the average; symbol_level: the symbol's window shift k).
+def update_frequency(average_frequency, loaded, level, frequency, kept, first, symbol_level):
+    """(F_avg, loaded, level) after a symbol's CP frequency error f (kept: f may enter the average; first:
+    the grid's first symbol, which empties the average; symbol_level: the symbol's window shift k; level:
+    that of the last kept f).
 
-    The first kept f loads the average, and so does a kept f whose symbol's k differs by POWER_STEP or
-    more from that of the last kept one, since a new input has taken over. Every other kept f adds
-    (f - F_avg) >> s, with s = 1 for the second and third error, 2 for the fourth to seventh and 3 from
-    the eighth on. The difference wraps to 16 bits, so that an average near half a turn follows f across
-    the wrap, and so does the sum.
+    The first kept f loads the average, and so does a kept f whose symbol's k lies POWER_STEP or more
+    above that of the last kept one, since a louder input has taken over. Every other kept f adds
+    (f - F_avg) >> 3. The difference wraps to 16 bits, so that an average near half a turn follows f
+    across the wrap, and so does the sum.
     """
     if first:
-        average_frequency, count = 0, 0
+        average_frequency, loaded = 0, False
     if not kept:
-        return average_frequency, count, level
-    if count == 0 or abs(symbol_level - level) >= POWER_STEP:
-        return frequency, 1, symbol_level
-    shift = 1 if count <= 2 else 2 if count <= 6 else 3
-    average_frequency = wrap16(average_frequency + (wrap16(frequency - average_frequency) >> shift))
-    return average_frequency, min(count + 1, 8), symbol_level
+        return average_frequency, loaded, level
+    if not loaded or symbol_level - level >= POWER_STEP:
+        return frequency, True, symbol_level
+    return wrap16(average_frequency + (wrap16(frequency - average_frequency) >> 3)), True, symbol_level
 
 
 def predict_phase(average_frequency, delta):

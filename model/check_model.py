@@ -595,14 +595,14 @@ def check_noise_off_grid(broken):
 def check_offset_before_carrier(broken):
     """Plan, Common phase error: a DC offset before the carrier does not hold the frequency average of a
     carrier with a residual offset."""
-    def one_eighth(average_frequency, count, level, frequency, kept, first, symbol_level):
+    def one_eighth(average_frequency, loaded, level, frequency, kept, first, symbol_level):
         if first:
-            average_frequency, count = 0, 0
+            average_frequency, loaded = 0, False
         if not kept:
-            return average_frequency, count, level
-        if not count:
-            return frequency, 1, symbol_level
-        return backend.wrap16(average_frequency + (backend.wrap16(frequency - average_frequency) >> 3)), 1, level
+            return average_frequency, loaded, level
+        if not loaded:
+            return frequency, True, symbol_level
+        return backend.wrap16(average_frequency + (backend.wrap16(frequency - average_frequency) >> 3)), True, level
 
     lines = []
     passed = True
@@ -761,7 +761,7 @@ def check_cp_rules(broken):
         # a loud tail against a quiet window at k = -10
         loud = frontend.match_error(0, 0, 1 << 32, -10, (frontend.ROTATION_UNITY, 0))
         # frequency average across the wrap
-        wrapped = backend.update_frequency(32700, 8, 0, -32700, True, False, 0)[0]
+        wrapped = backend.update_frequency(32700, True, 0, -32700, True, False, 0)[0]
     rotation = max(max(abs(c - 16384 * np.cos(2 * np.pi * f / 65536)), abs(v - 16384 * np.sin(2 * np.pi * f / 65536)))
                    for f in range(-32768, 32768) for c, v in [frontend.cordic_rotate(f)])
     passed = (two_sided == (2, False) and separate == (7, 9) and loud == (1 << 17) - 1 and wrapped == 32717

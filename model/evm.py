@@ -92,7 +92,8 @@ class Block:
         self.estimate_valid = False
         self.average_count = 0
         self.average_frequency = 0
-        self.frequency_count = 0
+        self.frequency_loaded = False
+        self.estimate_level = 0
         self.frequency_level = 0
         self.symbol_count = 0
 
@@ -191,8 +192,8 @@ class Block:
         d = captured.descriptor
 
         # frequency average and restarts
-        self.average_frequency, self.frequency_count, self.frequency_level = backend.update_frequency(
-            self.average_frequency, self.frequency_count, self.frequency_level, captured.cp.frequency,
+        self.average_frequency, self.frequency_loaded, self.frequency_level = backend.update_frequency(
+            self.average_frequency, self.frequency_loaded, self.frequency_level, captured.cp.frequency,
             captured.cp.kept, d.grid_first, captured.cp.level)
         if d.grid_first:
             self.average_count = 0
@@ -217,6 +218,10 @@ class Block:
         delay = stored_delay
         if d.reference:
             cp = captured.cp
+            # a reference symbol far louder or quieter than the last (a carrier after a DC offset) starts anew
+            if self.estimate_valid and abs(cp.level - self.estimate_level) >= backend.POWER_STEP:
+                self.estimate_valid = False
+                self.average_count = 0
             delay = backend.reference_delay(cp.tau, self.estimate_valid, stored_delay - d.move, cp.trusted,
                                             cp.late_unknown)
         turned_re, turned_im = backend.remove_ramp(band_re, band_im, k, d.window + delay)
@@ -249,6 +254,7 @@ class Block:
             # A reference symbol that does not match like a carrier (noise, a near-silent input) leaves the
             # estimate invalid, and the next one restarts the average.
             matches = captured.cp.matches
+            self.estimate_level = captured.cp.level
             self.channel_memory[backend.EXPONENT_WORD] = backend.estimate_word(self.average_count, exponent, delay,
                                                                                matches)
             self.estimate_valid = matches

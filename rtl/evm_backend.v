@@ -128,10 +128,18 @@ module evm_backend (
   reg        timing_late_unknown;
   reg        timing_trusted;
   reg        symbol_matches;
+  reg [4:0]  symbol_level;
+  reg [4:0]  estimate_level;
   reg [3:0]  delay_settle;
   reg [4:0]  average_count;
 
   wire reference_symbol = rec_type[1];
+
+  // A reference symbol far louder or quieter than the one before (a carrier after a DC offset)
+  // restarts the estimate and takes its own delay.
+  wire [5:0] estimate_step = {1'b0, cp_level} - {1'b0, estimate_level};
+  wire       estimate_jump = estimate_step[5] ? (estimate_step[4:0] <= 5'd28) : (estimate_step[4:0] >= 5'd4);
+  wire       level_restart = cp_valid & (state == STATE_WAIT) & reference_symbol & est_valid & estimate_jump;
 
   // unit handshakes
   wire        refgen_ready;
@@ -218,6 +226,8 @@ module evm_backend (
       rec_meas <= desc_meas;
       rec_meas_first <= desc_meas_first;
       rec_meas_last <= desc_meas_last;
+    end else if (level_restart) begin
+      symbol_estimate_valid <= 1'b0;
     end
   end
 
@@ -237,6 +247,7 @@ module evm_backend (
       timing_late_unknown <= 1'b0;
       timing_trusted <= 1'b0;
       symbol_matches <= 1'b0;
+      symbol_level <= 5'd0;
     end else begin
       rec_valid <= 1'b0;
       if (fft_done) begin
@@ -250,6 +261,7 @@ module evm_backend (
         timing_late_unknown <= cp_late_unknown;
         timing_trusted <= cp_trusted;
         symbol_matches <= cp_matches;
+        symbol_level <= cp_level;
       end
       if (data_start) begin
         accum_seen <= 1'b0;
@@ -313,14 +325,19 @@ module evm_backend (
     if (!rst_n) begin
       est_valid <= 1'b0;
       average_count <= 5'd0;
+      estimate_level <= 5'd0;
     end else if ((state == STATE_IDLE) & hand_valid) begin
       if (desc_grid_first | desc_meas_first)
         average_count <= 5'd0;
       if (desc_grid_first)
         est_valid <= 1'b0;
+    end else if (level_restart) begin
+      est_valid <= 1'b0;
+      average_count <= 5'd0;
     end else if (estimate_done) begin
       est_valid <= symbol_matches;
       average_count <= symbol_matches ? average_next : 5'd0;
+      estimate_level <= symbol_level;
     end
   end
 

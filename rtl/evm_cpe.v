@@ -40,7 +40,7 @@ module evm_cpe (
   localparam STATE_ANGLE = 2'd2;
 
   reg signed [15:0] freq_average;
-  reg        [3:0]  average_count;
+  reg               average_loaded;
   reg        [4:0]  average_level;
   reg        [3:0]  predict_steps;
   reg        [13:0] predict_delta;
@@ -55,13 +55,8 @@ module evm_cpe (
   // frequency average
   // The difference wraps to 16 bits before the shift, so an average near half a
   // turn follows f across the wrap instead of stepping the long way round.
-  // The first errors after a load enter at 1/2, then 1/4, then 1/8, close to a running mean.
   wire [15:0] freq_step;
   wire [15:0] freq_next;
-  wire [1:0]  freq_shift = (average_count <= 4'd2) ? 2'd1 : (average_count <= 4'd6) ? 2'd2 : 2'd3;
-  wire [15:0] freq_weighted = (freq_shift == 2'd1) ? {freq_step[15], freq_step[15:1]}
-                            : (freq_shift == 2'd2) ? {{2{freq_step[15]}}, freq_step[15:2]}
-                            : {{3{freq_step[15]}}, freq_step[15:3]};
 
   evm_prefix_adder #(.WIDTH(16)) u_freq_step (
     .a        (freq),
@@ -72,35 +67,32 @@ module evm_cpe (
 
   evm_prefix_adder #(.WIDTH(16)) u_freq_next (
     .a        (freq_average),
-    .b        (freq_weighted),
+    .b        ({{3{freq_step[15]}}, freq_step[15:3]}),
     .carry_in (1'b0),
     .sum      (freq_next)
   );
 
   // A frequency error that is not kept (noise or a near-silent input) leaves the average as it is.
   // The grid's first symbol empties it, and the first kept error after that loads it. So does one
-  // whose window level lies four or more steps from the last kept one's, because a different
-  // input (a carrier after a DC offset or a spur) has taken over.
+  // whose window level lies four or more steps above the last kept one's, because a louder input
+  // (a carrier after a DC offset or a spur) has taken over.
   wire [5:0] level_step = {1'b0, freq_level} - {1'b0, average_level};
-  wire       level_jump = level_step[5] ? (level_step[4:0] <= 5'd28) : (level_step[4:0] >= 5'd4);
-  wire average_empty = freq_first | (average_count == 4'd0) | level_jump;
+  wire       level_jump = ~level_step[5] & (level_step[4:0] >= 5'd4);
+  wire average_empty = freq_first | ~average_loaded | level_jump;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       freq_average <= 16'sd0;
-      average_count <= 4'd0;
+      average_loaded <= 1'b0;
       average_level <= 5'd0;
     end else if (freq_valid) begin
       if (freq_kept) begin
         average_level <= freq_level;
         freq_average <= average_empty ? freq : freq_next;
-        if (average_empty)
-          average_count <= 4'd1;
-        else if (average_count != 4'd8)
-          average_count <= average_count + 4'd1;
+        average_loaded <= 1'b1;
       end else if (freq_first) begin
         freq_average <= 16'sd0;
-        average_count <= 4'd0;
+        average_loaded <= 1'b0;
       end
     end
   end
