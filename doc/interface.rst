@@ -310,11 +310,12 @@ revision    change
             reaches it (the plan, CP correlation, Channel estimate and Common
             phase error). A reference symbol that does not match like a carrier
             gives no timing reading and leaves the channel estimate invalid, so
-            the carrier's first reference symbol takes its own delay. A symbol
-            of noise passes no turn or match class on to the next. The frequency
-            average starts anew when the window power changes more than 8 times,
-            as when a carrier appears over a DC offset, and its first errors
-            after a load follow a running mean. After a reference symbol of
-            noise, the records' estimate flag and bit 16 of word 450 read 0
+            the carrier's first reference symbol takes its own delay. So does a
+            reference symbol whose window power is far above or below the one
+            before, as when a carrier appears over a DC offset, and the
+            frequency average starts anew when the window power rises that far.
+            A symbol of noise passes no turn or match class on to the next.
+            After a reference symbol of noise, the records' estimate flag and
+            bit 16 of word 450 read 0
 ==========  ==========================================================================
 

@@ -523,8 +523,13 @@ reset and a grid start make the estimate invalid, and the passes of the next
 reference symbol that matches (CP correlation) make it valid. A reference
 symbol that does not match, such as one of receiver noise before the carrier,
 stores its estimate but leaves it invalid (bit 16 of word 450 reads 0), and the
-next reference symbol restarts the average and takes D = tau_s. The back end
-reads E_H and D_H from word 450 at every hand-off. n and the valid flag there
+next reference symbol restarts the average and takes D = tau_s. A reference
+symbol whose window shift k (CP correlation) lies 4 or more above or below
+that of the reference symbol before it is taken as if the estimate were
+invalid: it takes D = tau_s, has no pilot pass and restarts the average. A DC
+offset or a spur matches like a carrier, and a carrier that appears over it
+has nothing to do with its estimate or delay. The back end reads E_H and D_H
+from word 450 at every hand-off. n and the valid flag there
 are only copies, and writing them changes nothing.
 
 The back end takes a grid start with the grid's first symbol, in symbol order:
@@ -576,22 +581,20 @@ this symbol's. F_avg averages only the CP frequency errors that are kept (CP
 correlation), so that symbols of noise before the carrier appears, or between
 its bursts, leave it alone. The grid start empties F_avg and sets it to 0. The
 first kept f after that loads it, and so does a kept f whose symbol's window
-shift k (CP correlation) lies 4 or more from that of the last kept f. Every
-other kept f adds ``(f - F_avg) >> s``, before that symbol's prediction, with
-s = 1 for the second and third f since the load, 2 for the fourth to seventh
-and 3 from the eighth on. A symbol whose f is not kept leaves F_avg as it
-stands, and a measurement start does not change it. Until the first kept f
-the predicted phase is 0.
+shift k (CP correlation) lies 4 or more above that of the last kept f. Every
+other kept f adds ``(f - F_avg) >> 3``, before that symbol's prediction. A
+symbol whose f is not kept leaves F_avg as it stands, and a measurement start
+does not change it. Until the first kept f the predicted phase is 0.
 
 A DC offset or a spur matches its CP like a carrier, so its f is kept, but a
-carrier that appears over it is far louder. A change of k by 4 or more, a
-window power more than 8 times higher or lower, therefore starts the average
-anew with the new input. A carrier at -20 dBFS over 18.5 LSB of DC offset
-changes k by about 15, while a steady carrier's window power varies by a few
-percent from symbol to symbol. The weights after a load follow a running
-mean, so that the first data symbols of a carrier are not predicted from its
-first f alone, whose noise the prediction multiplies by up to three symbols'
-distance. F_avg is a signed 16-bit
+carrier that appears over it is far louder. A rise of k by 4 or more, which a
+window power 16 times higher always gives and one 8 times higher can, starts
+the average anew with the louder input. A carrier at -20 dBFS over 18.5 LSB of
+DC offset raises k by about 15, while a steady carrier's window power varies
+by a few percent from symbol to symbol. Only a rise counts. A partly
+allocated carrier, whose data symbols can be far quieter than its reference
+and control symbols, would otherwise reload F_avg from the noisy f of a weak
+symbol at each fall, and the next rise loads it from a loud one. F_avg is a signed 16-bit
 angle, and the difference f - F_avg wraps to 16 bits before the shift, so that an average
 near half a turn follows f across the wrap (F_avg = 32,700 and f = -32,700
 give 32,717). The predicted phi wraps to 16 bits. Its data elements are turned
