@@ -311,9 +311,9 @@ revision    change
             phase error). A reference symbol that does not match like a carrier
             gives no timing reading and leaves the channel estimate invalid, so
             the carrier's first reference symbol takes its own delay. So does a
-            reference symbol whose window power is far above or below the one
-            before, as when a carrier appears over a DC offset, and the
-            frequency average starts anew when the window power rises that far.
+            reference symbol whose window power is far above the one before, as
+            when a carrier appears over a DC offset, and the frequency average
+            starts anew when the window power rises that far.
             A symbol of noise passes no turn or match class on to the next.
             After a reference symbol of noise, the records' estimate flag and
             bit 16 of word 450 read 0

@@ -524,11 +524,13 @@ reference symbol that matches (CP correlation) make it valid. A reference
 symbol that does not match, such as one of receiver noise before the carrier,
 stores its estimate but leaves it invalid (bit 16 of word 450 reads 0), and the
 next reference symbol restarts the average and takes D = tau_s. A reference
-symbol whose window shift k (CP correlation) lies 4 or more above or below
-that of the reference symbol before it is taken as if the estimate were
-invalid: it takes D = tau_s, has no pilot pass and restarts the average. A DC
-offset or a spur matches like a carrier, and a carrier that appears over it
-has nothing to do with its estimate or delay. The back end reads E_H and D_H
+symbol whose window shift k (CP correlation) lies 4 or more above that of the
+reference symbol before it is taken as if the estimate were invalid: it takes
+D = tau_s, has no pilot pass and restarts the average. A DC offset or a spur
+matches like a carrier, and a carrier that appears over it has nothing to do
+with its estimate or delay. A fall of k does not count, because the first
+reference symbol of a carrier that steps down by 12 dB can misread its delay,
+which the estimate's prediction then rightly overrules. The back end reads E_H and D_H
 from word 450 at every hand-off. n and the valid flag there
 are only copies, and writing them changes nothing.
 

@@ -218,8 +218,8 @@ class Block:
         delay = stored_delay
         if d.reference:
             cp = captured.cp
-            # a reference symbol far louder or quieter than the last (a carrier after a DC offset) starts anew
-            if self.estimate_valid and abs(cp.level - self.estimate_level) >= backend.POWER_STEP:
+            # a reference symbol far louder than the last (a carrier after a DC offset) starts anew
+            if self.estimate_valid and cp.level - self.estimate_level >= backend.POWER_STEP:
                 self.estimate_valid = False
                 self.average_count = 0
             delay = backend.reference_delay(cp.tau, self.estimate_valid, stored_delay - d.move, cp.trusted,

@@ -135,10 +135,10 @@ module evm_backend (
 
   wire reference_symbol = rec_type[1];
 
-  // A reference symbol far louder or quieter than the one before (a carrier after a DC offset)
-  // restarts the estimate and takes its own delay.
+  // A reference symbol far louder than the one before (a carrier after a DC offset) restarts
+  // the estimate and takes its own delay.
   wire [5:0] estimate_step = {1'b0, cp_level} - {1'b0, estimate_level};
-  wire       estimate_jump = estimate_step[5] ? (estimate_step[4:0] <= 5'd28) : (estimate_step[4:0] >= 5'd4);
+  wire       estimate_jump = ~estimate_step[5] & (estimate_step[4:0] >= 5'd4);
   wire       level_restart = cp_valid & (state == STATE_WAIT) & reference_symbol & est_valid & estimate_jump;
 
   // unit handshakes
