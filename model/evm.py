@@ -94,6 +94,7 @@ class Block:
         self.average_frequency = 0
         self.frequency_loaded = False
         self.estimate_level = 0
+        self.delay_unconfirmed = False
         self.frequency_level = 0
         self.symbol_count = 0
 
@@ -222,6 +223,12 @@ class Block:
             if self.estimate_valid and cp.level - self.estimate_level >= backend.POWER_STEP:
                 self.estimate_valid = False
                 self.average_count = 0
+            # a delay taken from an unconfirmed reading gives way to a later reading that disagrees
+            if (self.estimate_valid and self.delay_unconfirmed and not cp.late_unknown
+                    and abs((cp.tau >> 4) - (stored_delay - d.move)) > 1):
+                self.estimate_valid = False
+                self.average_count = 0
+            unconfirmed = not self.estimate_valid and not cp.trusted
             delay = backend.reference_delay(cp.tau, self.estimate_valid, stored_delay - d.move, cp.trusted,
                                             cp.late_unknown)
         turned_re, turned_im = backend.remove_ramp(band_re, band_im, k, d.window + delay)
@@ -255,6 +262,7 @@ class Block:
             # estimate invalid, and the next one restarts the average.
             matches = captured.cp.matches
             self.estimate_level = captured.cp.level
+            self.delay_unconfirmed = unconfirmed
             self.channel_memory[backend.EXPONENT_WORD] = backend.estimate_word(self.average_count, exponent, delay,
                                                                                matches)
             self.estimate_valid = matches

@@ -130,6 +130,7 @@ module evm_backend (
   reg        symbol_matches;
   reg [4:0]  symbol_level;
   reg [4:0]  estimate_level;
+  reg        delay_unconfirmed;
   reg [3:0]  delay_settle;
   reg [4:0]  average_count;
 
@@ -140,6 +141,8 @@ module evm_backend (
   wire [5:0] estimate_step = {1'b0, cp_level} - {1'b0, estimate_level};
   wire       estimate_jump = ~estimate_step[5] & (estimate_step[4:0] >= 5'd4);
   wire       level_restart = cp_valid & (state == STATE_WAIT) & reference_symbol & est_valid & estimate_jump;
+  wire       unconfirmed_restart;
+  wire       unconfirmed_check;
 
   // unit handshakes
   wire        refgen_ready;
@@ -226,7 +229,7 @@ module evm_backend (
       rec_meas <= desc_meas;
       rec_meas_first <= desc_meas_first;
       rec_meas_last <= desc_meas_last;
-    end else if (level_restart) begin
+    end else if (level_restart | (unconfirmed_check & unconfirmed_restart)) begin
       symbol_estimate_valid <= 1'b0;
     end
   end
@@ -326,18 +329,20 @@ module evm_backend (
       est_valid <= 1'b0;
       average_count <= 5'd0;
       estimate_level <= 5'd0;
+      delay_unconfirmed <= 1'b0;
     end else if ((state == STATE_IDLE) & hand_valid) begin
       if (desc_grid_first | desc_meas_first)
         average_count <= 5'd0;
       if (desc_grid_first)
         est_valid <= 1'b0;
-    end else if (level_restart) begin
+    end else if (level_restart | (unconfirmed_check & unconfirmed_restart)) begin
       est_valid <= 1'b0;
       average_count <= 5'd0;
     end else if (estimate_done) begin
       est_valid <= symbol_matches;
       average_count <= symbol_matches ? average_next : 5'd0;
       estimate_level <= symbol_level;
+      delay_unconfirmed <= ~symbol_estimate_valid & ~timing_trusted;
     end
   end
 
@@ -393,7 +398,14 @@ module evm_backend (
   wire reading_near = (reading_offset >= -13'sd1) & (reading_offset <= 13'sd1);
   // The choice uses the estimate's state at the hand-off, because est_valid rises
   // with the estimate pass and the data pass must keep the same delay.
-  wire take_reading = ~symbol_estimate_valid | (~timing_late_unknown & (timing_trusted | reading_near));
+  // A stored delay that came from a reading nothing confirmed gives way to a later reading more
+  // than a sample from it: that symbol restarts the estimate at its own delay. The restart falls
+  // once the reading and D_p are in, two edges before the passes may start.
+  assign unconfirmed_restart = reference_symbol & symbol_estimate_valid & delay_unconfirmed
+                             & ~timing_late_unknown & ~reading_near;
+  assign unconfirmed_check = delay_settle[1] & ~delay_settle[2];
+  wire take_reading = ~symbol_estimate_valid | unconfirmed_restart
+                    | (~timing_late_unknown & (timing_trusted | reading_near));
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
