@@ -313,8 +313,11 @@ revision    change
             the carrier's first reference symbol takes its own delay. So does a
             reference symbol whose window power is far above the one before, as
             when a carrier appears over a DC offset, and the frequency average
-            starts anew when the window power rises that far.
-            A symbol of noise passes no turn or match class on to the next.
+            starts anew when the window power rises that far. A delay taken from
+            a first reading that nothing confirmed gives way to the next
+            reference symbol's reading when the two differ by more than a
+            sample. A symbol of noise passes no turn or match class on to the
+            next.
             After a reference symbol of noise, the records' estimate flag and
             bit 16 of word 450 read 0
 ==========  ==========================================================================

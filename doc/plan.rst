@@ -444,6 +444,7 @@ tau_s with D_p as it is, and D_p is limited to -60..60 where it is taken:
 reference symbol                                           D
 =========================================================  ==========
 estimate not valid                                         tau_s
+D_H unconfirmed and ``|tau_s - D_p| > 1``                  tau_s
 late side unknown                                          D_p
 tau_s trusted, or ``|tau_s - D_p| <= 1``                   tau_s
 any other reading                                          D_p
@@ -452,6 +453,15 @@ any other reading                                          D_p
 A window that starts d + D samples before the carrier's body multiplies bin k
 by ``exp(-2 pi i k (d + D) / 1024)``, and the turn removes it. Stored
 estimates are kept in this delay-free form.
+
+D_H is unconfirmed when the reference symbol that stored it took tau_s with
+no valid estimate and a reading that was not trusted, and such a symbol
+restarts the estimate when its reading lies more than a sample from D_p
+(Channel estimate). The first reading after a grid start or after noise is
+such a reading. An aligned carrier that switches on inside a reference
+symbol's CP makes that symbol read the switch-on point as a delay, and the
+next reference symbol's own reading then replaces it instead of losing to
+the prediction.
 
 A reading off by delta samples leaves a slope of delta samples in the new
 estimate, which smoothing bears only in part: at comb spacing 6 the mean of
@@ -528,7 +538,9 @@ symbol whose window shift k (CP correlation) lies 4 or more above that of the
 reference symbol before it is taken as if the estimate were invalid: it takes
 D = tau_s, has no pilot pass and restarts the average. A DC offset or a spur
 matches like a carrier, and a carrier that appears over it has nothing to do
-with its estimate or delay. A fall of k does not count, because the first
+with its estimate or delay. A reference symbol whose stored delay D_H is
+unconfirmed (Back-end input scaling) and whose reading lies more than a
+sample from D_p is taken the same way. A fall of k does not count, because the first
 reference symbol of a carrier that steps down by 12 dB can misread its delay,
 which the estimate's prediction then rightly overrules. The back end reads E_H and D_H
 from word 450 at every hand-off. n and the valid flag there
