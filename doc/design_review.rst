@@ -854,9 +854,9 @@ windows.
        with 1 LSB rms of noise) matches like a carrier, so every symbol is
        kept with f from -258 to -482. A carrier at 300 Hz after it read 9.67%
        against 4.11% ideal, as before the change.
-     - No change. The CP test cannot tell a periodic input from a carrier.
-       Listed in the README's known weaknesses.
-     - None.
+     - No change in this revision. Revision 0x0E7A0400 reloads the average
+       when a louder input takes over (row G3).
+     - See row G3.
    * - F5
      - Minor, worse than before the change. QPSK at 30% to 35% EVM keeps only
        a third or less of its symbols, and the average rests on a few biased
@@ -886,8 +886,8 @@ windows.
        its true EVM (8 late: 1.08 times); measured from the carrier's first
        reference symbol, one 8 samples late reads 8 times and one 16 late
        101 times (rms over 20 seeds).
-     - No change in this revision. Listed in the README's known weaknesses.
-     - None.
+     - No change in this revision. Revision 0x0E7A0400 mends it (row G1).
+     - See row G1.
    * - F8
      - Minor, the same before the change. At 300 Hz and 5% EVM the grid's
        first symbol can read its timing 8 samples off, and with no valid
@@ -935,4 +935,183 @@ windows.
        13.1% (rms over 15 seeds).
      - Accepted for the gain of F2. The plan states the delay of one symbol
        (CP correlation).
+     - None.
+
+Revision 0x0E7A0400
+===================
+
+This revision keeps what the block takes from the input before a carrier
+away from the carrier. A reference symbol that does not match like a
+carrier gives no timing reading and leaves the channel estimate invalid. A
+symbol that neither matches nor has a coherent S_A passes neither its turn
+nor its match class on. A reference symbol whose window shift k rises by 4
+or more restarts the estimate, and a kept f whose k rises that far reloads
+the frequency average. A delay taken from a first reading that nothing
+confirmed gives way to the next reading that disagrees. Rows G1 to G3 are
+the faults that the change set out to mend. The change was then reviewed
+from the requirements and the plan alone, twice, once with a focus on the
+CP synchronizer and the channel estimate and once on the frequency average,
+and rows G4 on are what the reviews showed, with the rules changed where
+the row says so. The figures are the model's: "true" is the injected
+noise's EVM over the measured records, with the inter-carrier leakage of a
+residual offset f, ``(pi f / 15 kHz)^2 / 3`` of the power, added where an
+offset is named, and "old" is revision 0x0E7A0300 on the same inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 30 32
+
+   * - id
+     - case
+     - fix or decision
+     - covered by
+   * - G1
+     - Serious (row F7). Six symbols of receiver noise (4.4 LSB rms) before
+       a 2% carrier 16 samples late, measured from the carrier's first
+       reference symbol: the noise reference symbols made the estimate valid
+       with D_H = 0, their readings of 0 were kept, and the carrier's first
+       reference symbol took D_p = 0. 6 of 8 model runs read 107 to 128 times
+       the true EVM.
+     - A reference symbol that does not match gives no reading and leaves
+       the estimate invalid, and the next restarts the average with
+       D = tau_s (the plan, CP correlation, Frame and symbol grid and
+       Channel estimate).
+     - Bench case ``noise_off_grid_first_reference`` (215.1% at 0x0E7A0300,
+       2.178% now, against 2.019%). Model check ``noise_off_grid``: measured over true 1.051 (12
+       runs, tracking off), 1.037 (6 runs, tracking on) and 1.046 (8 samples
+       early), and 95.7, 102.8 and 6.30 under ``--break``.
+       Over 48 runs of the input: rms 1.068, worst 1.175, 8 runs above 1.10.
+   * - G2
+     - Serious, found after G1's fix. The carrier's first symbol after noise
+       is turned by the noise's random f and taken with the loose match
+       class 4 of the noise's few matches. Its first reference symbol then
+       misread a carrier 16 samples late by 2 to 10 samples in 5 of 48 model
+       runs, and with the estimate invalid that reading became D: 1.36 to
+       18.7 times the true EVM.
+     - A symbol that neither matches nor has a coherent S_A
+       (``2 M >= P_S >> j``) gives the next symbol the grid start's turn and
+       class, and that symbol counts as turned by a match (the plan, CP
+       correlation). Two other forms were tried in the model and withdrawn.
+       Setting only the class back to 2 left the random turn and read 107
+       and 397 times in 2 of 24 runs. Letting a symbol that was itself taken
+       with the unity turn pass its S_A turn on (for row G9) passed a
+       noise symbol's turn to the carrier whenever the noise lasted an even
+       number of symbols: a carrier 16 samples late switched on 600 samples
+       before its first reference symbol read 106 times.
+     - Model check ``noise_off_grid`` and the 48 runs of G1.
+   * - G3
+     - Serious (row F4). A DC offset (18.5 LSB with 2.8 LSB rms of noise)
+       before a 2% carrier at -104 Hz that stays under it: the offset
+       matches its CP, its f near 0 loaded F_avg, and the carrier's -458
+       entered at 1/8 a symbol. A measurement of symbols 11 to 24 read 1.14
+       to 1.35 times the true EVM.
+     - A kept f whose window shift k lies 4 or more above the last kept f's
+       reloads F_avg (the plan, Common phase error).
+     - Bench case ``dc_before_offset_carrier`` (2.701% at 0x0E7A0300, 2.485%
+       now, against 2.380%). Model check ``offset_before_carrier``: 1.031 to 1.049 at -104,
+       +85 and -120 Hz after 19 to 64 LSB of offset, 4 runs each, and 1.16
+       to 1.25 under ``--break``.
+   * - G4
+     - Serious, the same as G1 through a DC offset or a spur. Either matches
+       like a carrier, so the estimate was valid at its delay before a
+       carrier 16 samples late: 69 to 79 times the true EVM (16 to 64 LSB of
+       DC, tracking off and on, 10 runs each), and a spur of 20 LSB gave 70
+       to 1,007 times in 5 of 6 runs.
+     - A reference symbol whose k lies 4 or more above the last reference
+       symbol's restarts the estimate at its own reading (the plan, Channel
+       estimate).
+     - Model check ``noise_off_grid``, DC group: 1.038 over 6 runs, 76.5
+       under ``--break``. Review harness, DC of 16,
+       32 and 64 LSB before carriers 3, 8 and 16 late and 8 early, tracking
+       off and on, 10 runs each: rms 1.048 to 1.065 (old up to 79). Spurs of
+       16 LSB before carriers at -15 to -40 dBFS and of 64 LSB before -15 to
+       -30 dBFS, 8 runs each: rms 1.037 to 1.135 (old 2.2 to 11.4). A spur
+       of 64 LSB under a carrier at -40 dBFS still reads 1.2 to 6.3 times
+       (row G8).
+   * - G5
+     - Serious, in the first form of the change. An aligned carrier that switches on
+       10 to 40 samples into the CP of a reference symbol after noise makes
+       that symbol read the switch-on point as its delay, and with the
+       estimate invalid it took that delay. The next reference symbol's
+       right reading then lost to D_p: measured from it, 8.8 to 364 times the
+       true EVM, where 0x0E7A0300 read 1.06 on the grid.
+     - A delay taken with no valid estimate from a reading that was not
+       trusted is unconfirmed, and the next reference symbol whose reading
+       lies more than a sample from D_p restarts the estimate at its own
+       reading (the plan, Back-end input scaling).
+     - Model check ``noise_off_grid``, switch-on group: 1.055 over 6 runs
+       (1.072 under ``--break``, which does not revert this rule). Review harness,
+       switch-on from 600 samples before to 1,070 samples into the symbol,
+       carriers 5 early to 16 late, 6 runs each, measured from the next
+       reference symbol: rms 1.04 to 1.06, worst 1.12.
+   * - G6
+     - Serious, the first form of the change. A reload on a change of k
+       either way and weights of 1/2 and 1/4 after a load made a partly
+       allocated carrier (1 or 2 resource blocks, empty elements elsewhere)
+       reload F_avg from single weak symbols: 1.70 times the ideal EVM
+       against 1.26 (E-TM-like layout, 1 RB, 2% EVM). A fall of 12 dB
+       restarted the estimate at a misread: 5 of 10 runs above 1.10.
+     - Only a rise of k reloads F_avg or restarts the estimate, and every
+       kept f enters F_avg at 1/8 as before.
+     - Review harness: partly allocated carriers read as at 0x0E7A0300
+       (E-TM 1 RB 64-QAM, 1% to 4% EVM: rms 1.219 to 1.298 against 1.221 to
+       1.361), and level steps of -20 to +20 dB as before or better.
+   * - G7
+     - Minor, the cost of G6's decision. F_avg's first f after a load keeps
+       7/8 of its weight, and its noise reaches the first data symbols of a
+       measurement that begins at the carrier's first reference symbol: 8
+       of G1's 48 runs read 1.10 to 1.18 times the true EVM. Weights of 1/2
+       and 1/4 after a load gave 2 of 48.
+     - No change (G6).
+     - The 48 runs of G1.
+   * - G8
+     - Serious, the same before the change. A carrier less than about 13 dB
+       above a DC offset or a spur raises k by less than 4, so F_avg keeps
+       the offset's f: 1.7 to 3.0 times the ideal EVM at 300 Hz and 1 kHz
+       (old 2.0 to 3.2). With the offset under the carrier only, the CP
+       estimate itself is pulled toward 0 (1.2 to 1.7 times).
+     - No change. Listed in the README's known weaknesses.
+     - None.
+   * - G9
+     - Serious, worse than 0x0E7A0300. A carrier 36 to 48 samples off the
+       grid with a residual offset of 1 or 3 kHz keeps only (L - T) / L of
+       its products coherent, under the test's 0.61, so each symbol takes
+       the unity turn and the carrier does not match for up to 56 symbols.
+       Measured over symbols 21 to 34 after a grid start, up to 67 times (1
+       kHz, 48 early) and a median of 15 times (3 kHz, 48 late), where
+       0x0E7A0300 read 0.83 to 1.07 late and, limited by inter-symbol
+       interference, 0.9 to 2.3 early (20 runs each).
+     - Open. G2's withdrawn form mends it but brings back noise turns. No
+       test on S_A tells noise from a carrier that is both far off the grid
+       and far off frequency. Listed in the README's known weaknesses.
+     - None.
+   * - G10
+     - Serious, the same before the change. A change of ``NCO_STEP``
+       mid-stream moves the residual offset by a known amount, but F_avg
+       follows at 1/8 a symbol: 1.6 to 2.4 times from the next symbol.
+     - No change. Listed in the README's known weaknesses.
+     - None.
+   * - G11
+     - Minor. A measurement that spans a gap of noise: the gap's reference
+       symbol restarts the estimate, and the carrier symbols after the gap
+       are equalized with the noise estimate until the next reference
+       symbol (1,900% against 135% at 0x0E7A0300; both are wrong, and from
+       the next reference symbol on the carrier reads 2.1%).
+     - No change. A measurement over a gap measures the gap.
+     - None.
+   * - G12
+     - Minor. A carrier at -88 dBFS (W under 2^10) never matches, so its
+       estimate is never valid and every record flags it: 19.6% against
+       19.2% at 0x0E7A0300, ideal 17%.
+     - No change. The plan gives W = 2^10 as the floor (CP correlation).
+     - None.
+   * - G13
+     - Serious, from the switch-on point of G5. A measurement that begins at
+       the reference symbol in whose CP an aligned carrier switches on reads
+       that symbol's switch-on point as the delay for its first four
+       symbols: 3 to 425 times the true EVM for carriers 5 early to 16 late
+       switched on 10 or 40 samples into the CP (0x0E7A0300: 1.1 on the
+       grid, 4 to 115 off it).
+     - Open. One CP cannot tell a carrier that is late from one that
+       switches on late. Listed in the README's known weaknesses.
      - None.

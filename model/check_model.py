@@ -540,11 +540,12 @@ def check_noise_before_carrier(broken):
     return report("receiver noise before the carrier (Common phase error)", passed, lines)
 
 
-def noise_then_carrier(config, options, noise, start, seed, offset=0j):
-    """Samples with receiver noise (and a DC offset that stays) until the carrier's symbol 6, and the
-    writes that arm a measurement during grid symbol start; returns (stimulus, samples, writes)."""
+def noise_then_carrier(config, options, noise, start, seed, offset=0j, on=6, shift=0):
+    """Samples with receiver noise (and a DC offset that stays) until shift samples into the carrier's
+    symbol on, and the writes that arm a measurement during grid symbol start; returns (stimulus,
+    samples, writes)."""
     stimulus = generate(config, options)
-    carrier = symbol_start(stimulus, 6) + options.timing
+    carrier = symbol_start(stimulus, on) + options.timing + shift
     rng = np.random.default_rng(5000 + seed)
     samples = stimulus.samples.astype(float)
     samples[:carrier, :2] = rng.normal(scale=noise, size=(carrier, 2))
@@ -568,13 +569,21 @@ def check_noise_off_grid(broken):
     lines = []
     passed = True
     with Patch(broken, [(frontend, "cp_results", always_matches),
-                        (frontend.CpTracker, "coherent", lambda self: True)]):
-        for track, timing, seeds in ((False, 16, range(1, 13)), (True, 16, range(1, 7)), (False, -8, range(1, 7))):
+                        (frontend.CpTracker, "coherent", lambda self: True), (backend, "POWER_STEP", 99)]):
+        groups = (("4.4 LSB of noise, carrier 16 samples late, tracking off", False, 16, 4.4, 0j, 0, 6, range(1, 13)),
+                  ("4.4 LSB of noise, carrier 16 samples late, tracking on", True, 16, 4.4, 0j, 0, 6, range(1, 7)),
+                  ("4.4 LSB of noise, carrier 8 samples early, tracking off", False, -8, 4.4, 0j, 0, 6, range(1, 7)),
+                  ("2.8 LSB of noise and 32 LSB of DC offset, carrier 16 samples late", False, 16, 2.8, 32 + 0j, 0, 6,
+                   range(1, 7)),
+                  ("aligned carrier switched on 40 samples into the CP of reference symbol 7, measured from symbol 11",
+                   False, 0, 4.4, 0j, 40, 8, range(1, 7)))
+        for text, track, timing, noise, offset, shift, arm, seeds in groups:
             ratios = []
             for seed in seeds:
                 config = lte_config(mod=1, window=8, track=track, meas_len=14)
-                options = Options(symbols=22, level=-20, evm=0.02, timing=timing, seed=seed)
-                stimulus, samples, writes = noise_then_carrier(config, options, 4.4, 6, seed)
+                options = Options(symbols=26, level=-20, evm=0.02, timing=timing, seed=seed)
+                on = 7 if shift else 6
+                stimulus, samples, writes = noise_then_carrier(config, options, noise, arm, seed, offset, on, shift)
                 block = evm.Block()
                 block.run(samples, writes)
                 measured = [r for r in block.symbols if r.descriptor.meas]
@@ -582,13 +591,12 @@ def check_noise_off_grid(broken):
                 ratios.append(measured_evm(measured) / true_evm(stimulus, config, numbers))
             ratios = np.array(ratios)
             ratio = float(np.sqrt(np.mean(ratios ** 2)))
-            passed = passed and ratio < 1.10 and numbers == list(range(7, 21))
-            lines.append("carrier {} samples {}, tracking {}: measured/true {:.3f} (worst {:.3f}) over {} runs, "
-                         "symbols {} to {}".format(abs(timing), "late" if timing > 0 else "early",
-                                                  "on" if track else "off", ratio, ratios.max(), len(ratios),
-                                                  numbers[0], numbers[-1]))
-    lines.append("six symbols of 4.4 LSB noise, then 16-QAM at 2% EVM measured from its first reference symbol; "
-                 "limit 1.10 on the rms ratio")
+            first = 7 if arm == 6 else 11
+            passed = passed and ratio < 1.10 and numbers == list(range(first, first + 14))
+            lines.append("{}: measured/true {:.3f} (worst {:.3f}) over {} runs, symbols {} to {}".format(
+                text, ratio, ratios.max(), len(ratios), numbers[0], numbers[-1]))
+    lines.append("noise before the carrier's symbol 6 (or until it switches on), then 16-QAM at 2% EVM measured from "
+                 "its first reference symbol unless stated; limit 1.10 on the rms ratio")
     return report("carrier off the grid after receiver noise (Channel estimate)", passed, lines)
 
 
