@@ -14,10 +14,10 @@ the block plan (Ogallala-EVM block plan).
 The figures here come from run 26 unless another run is named. Run 26 is the
 layout of revision 0x0E7A0200 (Ogallala-EVM interface, Revisions), built from
 a fresh clone at commit 65b26bd with an empty build folder. The tree holds
-revision 0x0E7A0300, which changes the frequency average inside the CP
-synchronizer and the common phase error unit and no port, pin, clock or
-budget. Its layout, run 27, is not yet signed off, so these figures are not
-yet its own. Its ECO stage and everything after it ran at commit 7c3ef6c, which
+revision 0x0E7A0400, which changes rules inside the CP synchronizer, the
+channel estimate and the common phase error unit and no port, pin, clock or
+budget. Its layout, run 29, is not yet signed off, so these figures are not
+yet its own. Run 26's ECO stage and everything after it ran at commit 7c3ef6c, which
 changes the ECO stage only. Run 26's sign-off passed slack in both modes at
 every corner (worst setup +0.217 ns at ss, worst hold +0.033 ns at ff),
 clocks, electrical, DRC, LVS and the rest, and every own check of the block
@@ -468,7 +468,7 @@ to a session. Their tables differ from the block's (617 lines of the
 SRAM pins again. A chip that
 takes the revision takes all of its views together, since its GDS holds the
 ECO's cells and wires. ECO 1's stages run at commit b12974b, the last whose
-RTL is revision 0x0E7A0100; revisions 0x0E7A0200 and 0x0E7A0300 carry its
+RTL is revision 0x0E7A0100; revisions 0x0E7A0200 to 0x0E7A0400 carry its
 change in the RTL.
 
 Checks of the views

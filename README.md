@@ -18,40 +18,35 @@ columns.
 
 ## State
 
-The tree holds revision 0x0E7A0300 (RTL of commit c2793ef). It keeps the CP
-frequency errors of symbols that carry no carrier out of the frequency
-average that predicts the phase of data symbols, so a carrier that appears
-after receiver noise reads its own EVM (Ogallala-EVM interface, Revisions).
-The bench passes all 16 of its items on this RTL, the model's 16 checks
-pass, and the mutant check catches 28 of 30 and 16 of 20 (`signoff run
---only lock,design,bench,mutants` on the tree of commit c2793ef; see
-Mutants).
+The tree holds revision 0x0E7A0400 (RTL of commit 60d2727). It keeps what
+the block takes from the input before a carrier (receiver noise, a DC
+offset, a spur) away from the carrier: a reference symbol that does not
+match like a carrier gives no timing reading and leaves the channel estimate
+invalid, noise passes no CP turn on, a carrier that appears far louder than
+what came before restarts the estimate and the frequency average, and a
+delay taken from a first reading that nothing confirmed gives way to the
+next reading that disagrees (Ogallala-EVM interface, Revisions). The bench
+passes all 12 of its entries bit for bit against the model (Verilator,
+functional, commit 60d2727), the model's 18 checks pass and each fails under
+`--break`, and the mutant check catches 27 of 30 and 15 of 20 (`signoff run
+--only mutants` on the tree of commit 60d2727; see Mutants).
 
-Revision 0x0E7A0300 is laid out but not signed off. Run 27 (a fresh clone
-with an empty build folder at commit 3437724) was stopped at global route with
-setup missed by 0.565 ns on the FFT multiplier, whose mapping by ABC had come
-out 1.9 ns slower than run 26's from the same FFT RTL (the run records, Run
-27). Commit c2793ef slices the multipliers' second operand evenly. Run 28,
-`make -j2 views` in a fresh clone with an empty build folder of that content,
-routed with no violation, and its ECO stage left no failing endpoint and no
-electrical violation (flow's own extracted timing: setup +0.011 ns, hold
-+0.031 ns). Its views are committed (commit ddcd40a). No `make signoff` has
-run on revision 0x0E7A0300, so nothing of it is signed off. The next step is
-one `make signoff` in an empty build folder at one commit that holds these
-views, about 4 h 10 min.
+Revision 0x0E7A0400 is not signed off. LAYOUT_STATE No `make signoff` has
+run on it. The next step is one `make signoff` in an empty build folder at
+one commit that holds its views, about 4 h 10 min. Revision 0x0E7A0300
+was laid out (run 28) but never signed off, and it is superseded.
 
 The figures in the table below are run 26's, of revision 0x0E7A0200, whose
 layout was signed off with SIGNOFF PASS (runs/run26/signoff.txt) and
-released as 1.4. signoff/pending is empty, since no sign-off of this revision
-has run.
+released as 1.4. signoff/pending is empty, since no sign-off of this
+revision has run.
 
-Closed for revision 0x0E7A0200: every target below. Open: the layout and
-sign-off of revision 0x0E7A0300, and the known weaknesses further down,
-none of which a target or a bench case measures.
+Closed for revision 0x0E7A0200: every target below. Open: the layout
+sign-off of revision 0x0E7A0400, a regression that revision brings for
+carriers far off both the grid and the frequency (design review, row G9),
+its two new mutant survivors, and the known weaknesses further down.
 
-`.ci/run` with an empty HOME passed in a fresh clone at commit 12e9bf1 (21
-minutes, beside run 28); the commits after it change records and documents.
-The unit benches (`make unit`) pass on the RTL of commit c2793ef.
+CI_STATE UNIT_STATE
 
 | release | commit | run | verdict |
 |---|---|---|---|
@@ -90,8 +85,8 @@ The block is one flat level, so no flat-timing script across levels is needed.
 
 ## Size
 
-The requirements estimate 38,000 cells. Synthesis gives 110,797 standard
-cells (run 28, commit c2793ef) at one twiddle multiplier, the smallest setting and so the one nearest
+The requirements estimate 38,000 cells. Synthesis gives 110,718 standard
+cells (run 29, commit 60d2727) at one twiddle multiplier, the smallest setting and so the one nearest
 the estimate, inside the size check's allowance of 1.5 times the locked
 76,000. Most of the excess is multipliers: a 16x16 product costs about 1,700
 cells in sky130hd, and the block has 29 of them, fourteen in the channel
@@ -101,14 +96,13 @@ step, since global placement removes those buffers anyway.
 
 ## Mutants
 
-The mutant check passes with 28 of 30 mutants of its full draw and 16 of 20
+The mutant check passes with 27 of 30 mutants of its full draw and 15 of 20
 of its control-logic draw caught (bars 85% and 70%; `signoff run --only
-lock,design,bench,mutants` on the tree of commit c2793ef; the six
-survivors are the same as at run 26's sign-off). No mutant of that draw lies in the logic that revision
-0x0E7A0300 adds. Bench cases `noise_before_carrier` and `silent_lsb` fail
-on revision 0x0E7A0200's logic, and `noise_before_carrier_early` on the first
-form of the rule (commit 65fc7b6).
-Six survive. Each was traced in the RTL and argued not to reach the ports:
+mutants` on the tree of commit 60d2727). The draw follows the RTL's lines, so
+it changed with revision 0x0E7A0400. One caught mutant lies in the logic
+that the revision adds (a bit of the frequency average), and so does one
+survivor. Eight survive. Six are the survivors of earlier draws, each traced
+in the RTL and argued not to reach the ports:
 
 - a clock-gate term that another term of the same enable implies (the ACLR
   unit's start in its carrier gate, and the deselected edge of symbol-buffer
@@ -125,6 +119,20 @@ Six survive. Each was traced in the RTL and argued not to reach the ports:
 - the status crossing's acknowledge wait, which only a torn `STATUS` word in
   silicon would show and no simulation can.
 
+Two are new and have no better test yet, which is open:
+
+- the back end's check for an unconfirmed delay (`unconfirmed_check`)
+  inverted in one term, so that the restart falls a cycle later and again
+  in later cycles. The passes wait for the FFT, which ends over a thousand
+  cycles after the CP results, so no bench case starts them within the
+  cycle that would tell the two apart, and the repeats find the estimate
+  already restarted. No legal input was found that does;
+- in the capture's reading history, the kept-reading flag set instead of
+  cleared by a grid move. The cleared readings read 0, so after a move a
+  reading within a sample of 0 counts as trusted. No bench case has a
+  reading near 0 after a move whose prediction lies more than a sample
+  from it.
+
 The last two bench cases written for revision 0x0E7A0200, `cp_sides` and
 `reading_after_restart`, catch the two mutants of its new logic that had
 survived (the one-sided run condition of a decisive reading, and the drop of
@@ -134,19 +142,38 @@ down.
 
 ## Known weaknesses
 
-These were found by probes of the model and the RTL, by the design review of
-revision 0x0E7A0300 (Ogallala-EVM design review, rows F3 to F8) and by
-reasoning. None has a fix in this revision, and no bench case that fails
-exercises them. Figures are the model's.
+These were found by probes of the model and the RTL, by the design reviews
+of revisions 0x0E7A0300 and 0x0E7A0400 (Ogallala-EVM design review, rows F3
+to F12 and G7 to G13) and by reasoning. None has a fix in this revision, and
+no bench case that fails exercises them. Figures are the model's.
 
-- A carrier off the grid that appears after receiver noise takes a wrong
-  delay. The noise symbols' reference passes make the channel estimate valid
-  with a delay of 0, and the carrier's first reference symbol, whose reading
-  is not decisive, keeps that delay (the block plan, Back-end input
-  scaling). With a measurement from symbol 11, a 2% carrier 16 samples late
-  reads 21 times its true EVM, and measured from the carrier's first
-  reference symbol one 8 samples late reads 8 times. A carrier on the grid
-  is not affected.
+- Serious, and new in revision 0x0E7A0400. A carrier 36 to 48 samples off
+  the grid with a residual offset of 1 kHz or more keeps too few of its CP
+  products coherent for the test that tells it from noise, so each of its
+  symbols takes the unity turn and it may not match for up to 56 symbols.
+  Measured over symbols 21 to 34 after a grid start it reads up to 67 times
+  its true EVM (1 kHz, 48 early) and a median of 15 times (3 kHz, 48 late),
+  where revision 0x0E7A0300 read 0.83 to 1.07 late (design review, row G9).
+  A carrier within 32 samples of the grid, or within 300 Hz, is not
+  affected.
+- A measurement that begins at the reference symbol in whose CP an aligned
+  carrier switches on takes the switch-on point as the carrier's delay for
+  its first four symbols (3 to 425 times the true EVM). Measured from the
+  next reference symbol it reads 1.04 to 1.06 (row G13).
+- A carrier less than about 13 dB above a DC offset or a spur before it does
+  not raise the window shift by 4, so the frequency average keeps the
+  offset's frequency error: 1.7 to 3.0 times the ideal EVM at 300 Hz and 1
+  kHz. An offset under the carrier also pulls the CP frequency estimate
+  itself toward 0 (row G8).
+- A change of `NCO_STEP` mid-stream moves the residual offset by a known
+  amount, but the frequency average follows at 1/8 a symbol, so the next
+  measurement reads 1.6 to 2.4 times its true EVM if it starts within a few
+  symbols (row G10).
+- A measurement that begins at the carrier's first reference symbol after
+  noise predicts its first data symbols from one or two CP frequency errors:
+  8 of 48 runs read 1.10 to 1.18 times the true EVM (rms 1.068, row G7). A
+  measurement over a gap of noise equalizes the carrier's symbols after the
+  gap with the gap's estimate until the next reference symbol (row G11).
 - A frequency error counts for the average only when the symbol before also
   matched, so the average starts one symbol after the carrier appears. A
   5% carrier switched on 300 to 1,090 samples into a symbol at 300 Hz
@@ -154,11 +181,8 @@ exercises them. Figures are the model's.
   times its true EVM, where a receiver that knows each symbol's phase reads
   1.29 times, and at 5% EVM a measurement that begins on the carrier's first reference
   symbol after noise reads more than 1.1 times the true EVM for 10 of 100
-  seed pairs (rms 1.06, worst 1.20).
-- A coherent input before the carrier, such as a DC offset or a spur of a
-  few LSB, matches its CP like a carrier, so its frequency errors enter the
-  frequency average. With 4 LSB of DC before a carrier at 300 Hz residual
-  offset, a measurement reads 9.7% against 4.1% ideal.
+  seed pairs (rms 1.06, worst 1.20). These figures are revision
+  0x0E7A0300's model and were not run again on 0x0E7A0400.
 - An input of +-1 LSB on I and Q at random passes the test that keeps a
   frequency error (window power exactly 2^10, pairs that match exactly), and
   about a third of its symbols are kept. Gaussian noise of 0.7 to 5 LSB rms
@@ -172,7 +196,9 @@ exercises them. Figures are the model's.
   or fewer, and reads 32.4% against 30.0% ideal at 100 Hz.
 - At 300 Hz residual offset and 5% EVM the grid's first symbol can misread
   its timing by several samples, and a measurement that starts there reads
-  1.47 times the ideal EVM over 50 seeds.
+  1.47 times the ideal EVM over 50 seeds (revision 0x0E7A0300's model; in
+  0x0E7A0400 the next reference symbol's reading replaces such a delay, which
+  was not measured).
 - Before it averages, the back end turns the stored channel estimate by the
   grid move and by the change of the carrier's delay. That assumes the
   carrier keeps its own timing, so that a change of reading corrects an
@@ -213,25 +239,35 @@ exercises them. Figures are the model's.
 
 ## Revisions
 
-`ID` reads 0x0E7A0300. Against revision 0x0E7A0200 it changes one rule
-(Ogallala-EVM interface, Revisions). A symbol's CP frequency error enters
-the frequency average only when the symbol matches like a carrier (at least
-a quarter of its CP products matched, window power of 2^10 or more) and so
-did the symbol whose error gave its turn, and the grid start empties the
-average (the block plan, CP correlation and Common phase error). Receiver
-noise before the carrier or between its bursts therefore no longer turns
-the data symbols of a measurement. The rule was reviewed from the
-requirements and the plan alone (Ogallala-EVM design review, rows F1 to
-F12), and the plan, the model and the RTL answer every row or list it
-below under Known weaknesses.
+`ID` reads 0x0E7A0400. Against revision 0x0E7A0300 it keeps what comes
+before a carrier away from it (Ogallala-EVM interface, Revisions). A
+reference symbol that does not match like a carrier gives no timing reading
+and leaves the channel estimate invalid. A symbol that neither matches nor
+has a coherent CP sum gives the next symbol the grid start's turn and match
+class. A reference symbol whose window shift rises by 4 or more restarts
+the estimate, and a kept frequency error whose symbol's shift rises that far
+reloads the frequency average. A delay taken from a first reading that
+nothing confirmed gives way to the next reading that lies more than a sample
+from it (the block plan, CP correlation, Frame and symbol grid, Back-end
+input scaling, Channel estimate and Common phase error). The rules were
+reviewed from the requirements and the plan alone, twice (Ogallala-EVM
+design review, rows G1 to G13), and the plan, the model and the RTL answer
+every row or list it above under Known weaknesses.
 
-| figure | revision 0x0E7A0200 | revision 0x0E7A0300 |
+| figure | revision 0x0E7A0300 | revision 0x0E7A0400 |
 |---|---|---|
-| bench `noise_before_carrier`: six symbols of noise, then a 2% carrier, measurement of symbols 11 to 24 | 25.0% against 1.977% | 2.041% |
-| bench `silent_lsb`, whole measurement | 10.8% against 2.018% | 2.101% |
-| bench `noise_before_carrier_early`: 5% carrier, measurement from its first reference symbol | not run | 5.116% against 4.956% |
-| model check `noise_before_carrier`: measured / true, noise of 1 to 5 LSB, tracking on and off, 60 runs | 10.97 to 11.15 (the former rule under `--break`) | 1.054 |
-| model checks | 15 of 15 | 16 of 16 |
+| bench `noise_off_grid_first_reference`: noise, then a 2% carrier 16 samples late, measured from its first reference symbol | 215.1% against 2.019% | 2.178% |
+| bench `dc_before_offset_carrier`: noise and 18.4 LSB of DC, then a 2% carrier at -104 Hz over the DC | 2.701% against 2.380% (the injected EVM with the offset's leakage) | 2.485% |
+| bench `noise_before_carrier`, measurement of symbols 11 to 24 | 2.041% against 1.977% | 2.044% |
+| bench `noise_before_carrier_early`, 5% carrier | 5.116% against 4.956% | 5.097% |
+| bench `silent_lsb`, whole measurement | 2.101% against 2.018% | 2.145% |
+| model check `noise_off_grid`: measured / true, 36 runs in five groups | 95.7 to 102.8, 76.5 with DC (the former rules under `--break`) | 1.037 to 1.055 |
+| model check `offset_before_carrier`: three offsets after DC, 12 runs | 1.16 to 1.25 (`--break`) | 1.031 to 1.049 |
+| model checks | 16 of 16 | 18 of 18 |
+
+Revision 0x0E7A0300 kept the CP frequency errors of symbols without a
+carrier out of the frequency average (design review, rows F1 to F12). It
+was laid out in run 28 and superseded before its sign-off.
 
 Revision 0x0E7A0200 repaired six defects of revision 0x0E7A0101: the timing
 error counts the CP products outside the run of matched ones and a move of
@@ -243,8 +279,8 @@ from the grid start (design review, rows D1 to D14).
 
 Revision 0x0E7A0101 was made by ECO 1 on release 1.2's routed database: an
 APB write to the accumulator memory that meets a data pass waits, with
-`apb_pready` low, until the pass has ended. Revisions 0x0E7A0200 and
-0x0E7A0300 carry that change in their RTL, so ECO 1's patches, stage scripts
+`apb_pready` low, until the pass has ended. Revisions 0x0E7A0200 to
+0x0E7A0400 carry that change in their RTL, so ECO 1's patches, stage scripts
 and views (eco/) stay in the tree outside the build and CI. They run at commit b12974b, the last whose
 rtl/ is revision 0x0E7A0100, where `make eco1-signoff` signs the revision off
 (the run records, ECO 1).
