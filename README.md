@@ -46,7 +46,10 @@ sign-off of revision 0x0E7A0400, a regression that revision brings for
 carriers far off both the grid and the frequency (design review, row G9),
 its two new mutant survivors, and the known weaknesses further down.
 
-CI_STATE UNIT_STATE
+`.ci/run` with an empty HOME passed in a fresh clone at commit ad4f9fb (22
+minutes, beside run 29); it runs the 18 model checks, the bench (16 of 16
+items), the mutant check and the flow through global placement with its
+checks. UNIT_STATE
 
 | release | commit | run | verdict |
 |---|---|---|---|
