@@ -44,6 +44,8 @@ class Symbol:
     trusted: bool = False
     frequency: int = 0
     kept: bool = True
+    matches: bool = True
+    level: int = 4
 
 
 class BackEnd:
@@ -60,7 +62,10 @@ class BackEnd:
         self.estimate_valid = False
         self.average_count = 0
         self.average_frequency = 0
-        self.frequency_loaded = False
+        self.frequency_count = 0
+        self.frequency_level = 0
+        self.estimate_level = 0
+        self.delay_unconfirmed = False
 
     def stored(self):
         return fft.from_words(self.channel_memory[:backend.SUBCARRIERS])
@@ -74,12 +79,24 @@ class BackEnd:
 
     def process(self, d, bin_re, bin_im):
         """Record fields and dump of one symbol."""
-        self.average_frequency, self.frequency_loaded = backend.update_frequency(
-            self.average_frequency, self.frequency_loaded, d.frequency, d.kept, d.grid_first)
+        self.average_frequency, self.frequency_count, self.frequency_level = backend.update_frequency(
+            self.average_frequency, self.frequency_count, self.frequency_level, d.frequency, d.kept, d.grid_first,
+            d.level)
         if d.grid_first or d.meas_first:
             self.average_count = 0
         if d.grid_first:
             self.estimate_valid = False
+        unconfirmed = False
+        if d.type in (2, 3):
+            stored = backend.word_delay(self.channel_memory[backend.EXPONENT_WORD])
+            if self.estimate_valid and d.level - self.estimate_level >= backend.POWER_STEP:
+                self.estimate_valid = False
+                self.average_count = 0
+            if (self.estimate_valid and self.delay_unconfirmed and not d.late_unknown
+                    and abs((d.timing >> 4) - (stored - d.move)) > 1):
+                self.estimate_valid = False
+                self.average_count = 0
+            unconfirmed = not self.estimate_valid and not d.trusted
         spacing = COMB_SPACING[d.code]
         k = np.asarray(backend.subcarrier_bins(d.nr_mode))
         band_re = bin_re[k % SIZE]
@@ -106,8 +123,13 @@ class BackEnd:
                                                    estimate_turn, phase, stored_exponent, d.exponent)
             stored_exponent = d.exponent
             self.channel_memory[:backend.SUBCARRIERS] = fft.to_words(stored_re, stored_im)
-            self.channel_memory[backend.EXPONENT_WORD] = backend.estimate_word(self.average_count, d.exponent, delay)
-            self.estimate_valid = True
+            self.channel_memory[backend.EXPONENT_WORD] = backend.estimate_word(self.average_count, d.exponent, delay,
+                                                                               d.matches)
+            self.estimate_valid = d.matches
+            self.estimate_level = d.level
+            self.delay_unconfirmed = unconfirmed
+            if not d.matches:
+                self.average_count = 0
         else:
             phase = backend.predict_phase(self.average_frequency, d.delta)
             turn = backend.phase_index(phase)
@@ -134,7 +156,8 @@ class BackEnd:
 
 
 def symbol_bins(generator, engine, d, channel, level):
-    """Bins of a symbol: the channel on reference and data elements, noise elsewhere."""
+    """Bins of a symbol: the channel on reference and data elements, noise elsewhere. A symbol that does
+    not match is receiver noise throughout."""
     re = generator.normal(0, 60, SIZE)
     im = generator.normal(0, 60, SIZE)
     spacing = COMB_SPACING[d.code]
@@ -153,11 +176,14 @@ def symbol_bins(generator, engine, d, channel, level):
     # the phase that a data symbol's equalizer takes off is put on here, so decisions stay right
     phase = 0.0
     if d.type not in (2, 3):
-        average = backend.update_frequency(engine.average_frequency, engine.frequency_loaded, d.frequency, d.kept,
-                                           d.grid_first)[0]
+        average = backend.update_frequency(engine.average_frequency, engine.frequency_count, engine.frequency_level,
+                                           d.frequency, d.kept, d.grid_first, d.level)[0]
         phase = backend.predict_phase(average, d.delta) / 65536
     received = channel * values * np.exp(2j * np.pi * (phase - k * (d.window + engine.delay(d)) / SIZE)) * level
-    received += generator.normal(0, 25, backend.SUBCARRIERS) + 1j * generator.normal(0, 25, backend.SUBCARRIERS)
+    if not d.matches:
+        received = np.zeros(backend.SUBCARRIERS, dtype=complex)
+    spread = 25 if d.matches else 300
+    received += generator.normal(0, spread, backend.SUBCARRIERS) + 1j * generator.normal(0, spread, backend.SUBCARRIERS)
     re[k % SIZE] = received.real
     im[k % SIZE] = received.imag
     lower, upper = backend.adjacent_bins()
@@ -185,6 +211,12 @@ def runs():
     rule is taken at least once, and the prediction is limited at both ends. A grid start on a data
     symbol leaves the estimate invalid until the next reference symbol, which then takes its own
     far reading.
+
+    The last grid of the second run starts on a DC offset whose window shift k rises by 3, which
+    leaves F_avg alone. The carrier's k lies 4 above that and loads F_avg and restarts the estimate, and
+    eight kept errors follow while k steps by up to 3 either way. A reference symbol of noise then
+    leaves the estimate invalid and its k is not taken, a fall of k by 4 leaves F_avg alone, and the
+    next reference symbol restarts the average at its own far reading.
     """
     first = [
         Symbol(19, 6, 1, 2, grid_first=True, exponent=10, delta=600, frequency=-250, kept=False),
@@ -227,6 +259,25 @@ def runs():
         # a grid start empties the average, and errors that are not kept leave it empty
         Symbol(5, 2, 1, 2, nr_mode=True, window=16, delta=2 * 1096, exponent=10, cell_id=7, ref_start=0,
                frequency=-5000, kept=False),
+        # DC offset, then the carrier
+        Symbol(6, 0, 2, 1, offset=0, grid_first=True, exponent=9, frequency=260, timing=2 * 16, level=0),
+        Symbol(6, 1, 1, 2, delta=1096 + 8, exponent=9, frequency=300, level=3),
+        Symbol(6, 2, 1, 3, delta=2 * 1096 + 8, exponent=9, frequency=-900, level=7),
+        Symbol(6, 3, 1, 1, delta=3 * 1096 + 8, exponent=9, frequency=-700, level=8),
+        Symbol(6, 4, 2, 2, offset=3, exponent=9, frequency=-1000, timing=2 * 16 + 3, level=7),
+        Symbol(6, 5, 1, 0, delta=1096, exponent=9, frequency=-760, level=7),
+        Symbol(6, 6, 1, 2, delta=2 * 1096, exponent=9, frequency=-880, level=8),
+        Symbol(7, 0, 2, 3, offset=0, exponent=9, frequency=-800, timing=16, level=5),
+        Symbol(7, 1, 1, 1, delta=1096 + 8, exponent=9, frequency=-820, level=8),
+        Symbol(7, 2, 1, 2, delta=2 * 1096 + 8, exponent=9, frequency=-850, level=7),
+        Symbol(7, 3, 1, 3, delta=3 * 1096 + 8, exponent=9, frequency=-905, level=7),
+        # a reference symbol of noise
+        Symbol(7, 4, 2, 0, offset=3, exponent=7, frequency=12000, timing=5 * 16, kept=False, matches=False,
+               level=-4),
+        Symbol(7, 5, 1, 2, delta=1096, exponent=9, frequency=-870, level=7),
+        Symbol(7, 6, 1, 1, delta=2 * 1096, exponent=9, frequency=-860, level=3),
+        Symbol(8, 0, 2, 3, offset=0, exponent=9, frequency=-850, timing=6 * 16 + 4, level=3),
+        Symbol(8, 1, 1, 2, delta=1096 + 8, exponent=9, frequency=-845, level=4),
     ]
     return [first, second]
 
@@ -242,7 +293,7 @@ def descriptor_words(d, number):
     return [d.slot, d.symbol, number, d.window, d.move & 0x3F, d.delta, int(d.grid_first), d.type, d.mod,
             d.offset, d.code, d.ref_start, d.cell_id, d.rb_mask, int(d.nr_mode), int(d.meas), int(d.meas_first),
             int(d.meas_last), d.meas_index, d.timing & 0xFFFF, d.frequency & 0xFFFF, d.exponent, int(d.late_unknown),
-            int(d.trusted), int(d.kept)]
+            int(d.trusted), int(d.kept), int(d.matches), (d.level + 10) & 0x1F]
 
 
 def main():
@@ -268,6 +319,7 @@ def main():
             engine.reset()
         symbol_lines = []
         records = []
+        states = []
         dumps = []
         for index, d in enumerate(run):
             level = 9000.0 * 2.0 ** (9 - d.exponent)
@@ -278,9 +330,11 @@ def main():
             fields = record[:2] + [value & MASK48 for value in record[2:]]
             records += [fields[0], fields[1]] + [part for value in fields[2:] for part in (value >> 32, value & 0xFFFFFFFF)]
             dumps += dump
+            states += [engine.average_frequency & 0xFFFF, engine.channel_memory[backend.EXPONENT_WORD]]
             number += 1
         write_words(os.path.join(folder, f"run{run_index}_symbols.hex"), symbol_lines, 8)
         write_words(os.path.join(folder, f"run{run_index}_records.hex"), records, 8)
+        write_words(os.path.join(folder, f"run{run_index}_states.hex"), states, 8)
         write_words(os.path.join(folder, f"run{run_index}_dumps.hex"), dumps or [0], 8)
         write_words(os.path.join(folder, f"run{run_index}_channel.hex"), engine.channel_memory, 8)
         counts.append((len(run), len(dumps)))

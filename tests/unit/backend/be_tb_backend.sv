@@ -35,6 +35,8 @@ module be_tb_backend;
   reg         cp_late_unknown = 1'b0;
   reg         cp_trusted = 1'b0;
   reg         cp_freq_kept = 1'b0;
+  reg         cp_matches = 1'b0;
+  reg  [4:0]  cp_level = 5'd0;
   reg  [15:0] cp_freq = 16'd0;
   reg         fft_done = 1'b0;
   reg  [3:0]  fft_exponent = 4'd0;
@@ -110,6 +112,8 @@ module be_tb_backend;
     .cp_late_unknown (cp_late_unknown),
     .cp_trusted      (cp_trusted),
     .cp_freq_kept    (cp_freq_kept),
+    .cp_matches      (cp_matches),
+    .cp_level        (cp_level),
     .cp_freq         (cp_freq),
     .fft_done        (fft_done),
     .fft_exponent    (fft_exponent),
@@ -357,9 +361,10 @@ module be_tb_backend;
 
   // results side: records are compared in order; dump words move when dump_ready is high,
   // which it is one cycle in three
-  reg  [31:0] symbol_line [0:24];
-  reg  [31:0] symbol_table [0:25*20-1];
-  reg  [31:0] record_table [0:12*20-1];
+  reg  [31:0] symbol_line [0:26];
+  reg  [31:0] symbol_table [0:27*40-1];
+  reg  [31:0] record_table [0:12*40-1];
+  reg  [31:0] state_table [0:2*40-1];
   reg  [31:0] dump_table [0:1023];
   integer     record_count = 0;
   integer     record_errors = 0;
@@ -400,7 +405,7 @@ module be_tb_backend;
     integer line;
     if (rec_valid) begin
       base = 12 * record_count;
-      line = 25 * record_count;
+      line = 27 * record_count;
       check_field("number", rec_number, symbol_table[line + 2]);
       check_field("slot", rec_slot, symbol_table[line]);
       check_field("symbol", rec_symbol, symbol_table[line + 1]);
@@ -419,6 +424,8 @@ module be_tb_backend;
       check_field("PC", rec_pc, {record_table[base + 6][15:0], record_table[base + 7]});
       check_field("PL", rec_pl, {record_table[base + 8][15:0], record_table[base + 9]});
       check_field("PU", rec_pu, {record_table[base + 10][15:0], record_table[base + 11]});
+      check_field("F_avg", u_backend.u_cpe.freq_average[15:0], state_table[2 * record_count][15:0]);
+      check_field("word 450", u_backend.u_chan_mem.u_sram.mem[450], state_table[2 * record_count + 1]);
       $display("SYMBOL %0d type %0d pilot %0d estimate %0d data %0d cycles, phase %04h", record_count,
                rec_type, pilot_cycles, estimate_cycles, data_cycles, rec_cpe);
       record_count = record_count + 1;
@@ -444,8 +451,8 @@ module be_tb_backend;
   task run_symbol(input integer index, input string folder, input integer run);
     integer line;
     begin
-      line = 25 * index;
-      for (field = 0; field < 25; field = field + 1)
+      line = 27 * index;
+      for (field = 0; field < 27; field = field + 1)
         symbol_line[field] = symbol_table[line + field];
       if (symbol_line[16][0]) begin
         while (dump_busy)
@@ -482,6 +489,8 @@ module be_tb_backend;
       cp_late_unknown <= symbol_line[22][0];
       cp_trusted <= symbol_line[23][0];
       cp_freq_kept <= symbol_line[24][0];
+      cp_matches <= symbol_line[25][0];
+      cp_level <= symbol_line[26][4:0];
       cp_valid <= 1'b1;
       @(posedge clk);
       cp_valid <= 1'b0;
@@ -635,13 +644,14 @@ module be_tb_backend;
     for (run = 0; run < 2; run = run + 1) begin
       $readmemh($sformatf("%s/run%0d_symbols.hex", folder, run), symbol_table);
       $readmemh($sformatf("%s/run%0d_records.hex", folder, run), record_table);
+      $readmemh($sformatf("%s/run%0d_states.hex", folder, run), state_table);
       $readmemh($sformatf("%s/run%0d_dumps.hex", folder, run), dump_table);
       $readmemh($sformatf("%s/run%0d_channel.hex", folder, run), expected_channel);
       record_count = 0;
       dump_count = 0;
       recorded_count = 0;
       for (index = 0; index < symbols[run]; index = index + 1) begin
-        last_symbol = symbol_table[25 * index + 15][0] && symbol_table[25 * index + 17][0];
+        last_symbol = symbol_table[27 * index + 15][0] && symbol_table[27 * index + 17][0];
         if (last_symbol || (run == 0 && index == 0)) begin
           while (busy || dump_busy)
             @(posedge clk);

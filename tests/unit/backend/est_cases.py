@@ -98,23 +98,38 @@ def build_case(generator, code, offset, nr_mode, window, move, delay, stored_del
 
 
 def prediction_steps(generator):
-    """(frequency, kept and first, delta, expected phase) over a run of symbols; two grid starts, one of
-    them on an error that is not kept, and a few more errors that are not kept."""
+    """(frequency, kept and first, delta, expected phase, level, expected F_avg) over a run of symbols; grid
+    starts, one of them on an error that is not kept, and a few more errors that are not kept.
+
+    Levels are the window shift k of each symbol. Changes of k by 3 and falls leave F_avg alone and rises
+    of 4 or more load it, the k of an error that is not kept is never taken, and eight or more kept errors
+    follow two of the loads. The last steps reach both ends of k.
+    """
+    levels = [2, 2, 2, 3, 2, 20, 4, 7, 3, 5, -10, 5, 5, 6, 5, 4, 21, -10, 5, 4, 5, 6, 5, 5,
+              8, 12, 12, 13, 11, 12, 12, 13, 12, 9, 5, 8, 0, 3, -10, 21, -7, -8]
     average = 0
-    loaded = False
+    count = 0
+    level = 0
     steps = []
-    for index in range(24):
-        frequency = int(generator.integers(-32768, 32767, endpoint=True))
-        if index > 12:
-            frequency = int(generator.integers(-300, 300))
-        first = index in (0, 9)
-        kept = index not in (0, 1, 5, 10, 16, 17)
+    for index in range(len(levels)):
+        if index < 24:
+            frequency = int(generator.integers(-32768, 32767, endpoint=True))
+            if index > 12:
+                frequency = int(generator.integers(-300, 300))
+            first = index in (0, 9)
+            kept = index not in (0, 1, 5, 10, 16, 17)
+        else:
+            frequency = int(generator.integers(-2000, 2000))
+            first = index == 36
+            kept = index not in (36, 37)
         delta = int(generator.integers(0, 1 << 14))
         if index % 6 == 5:
             delta = 0
-        average, loaded = backend.update_frequency(average, loaded, frequency, kept, first)
+        average, count, level = backend.update_frequency(average, count, level, frequency, kept, first,
+                                                         levels[index])
         phase = backend.predict_phase(average, delta)
-        steps.append([frequency & 0xFFFF, int(kept) << 1 | int(first), delta, phase & 0xFFFF])
+        steps.append([frequency & 0xFFFF, int(kept) << 1 | int(first), delta, phase & 0xFFFF, levels[index] + 10,
+                      average & 0xFFFF])
     return steps
 
 

@@ -33,6 +33,7 @@ module est_tb_chest;
   reg  [15:0] freq = 16'd0;
   reg         freq_first = 1'b0;
   reg         freq_kept = 1'b0;
+  reg  [4:0]  freq_level = 5'd0;
   reg  [13:0] delta = 14'd0;
 
   wire        ready;
@@ -82,6 +83,7 @@ module est_tb_chest;
     .freq_valid    (freq_valid),
     .freq          (freq),
     .freq_kept     (freq_kept),
+    .freq_level    (freq_level),
     .freq_first    (freq_first),
     .delta         (delta),
     .predict_busy  (predict_busy),
@@ -183,7 +185,7 @@ module est_tb_chest;
   reg [31:0] memory_image [0:511];
   reg [31:0] expected_image [0:511];
   reg [31:0] info [0:19];
-  reg [31:0] prediction [0:95];
+  reg [31:0] prediction [0:6*64-1];
 
   integer case_count;
   integer step_count;
@@ -292,18 +294,24 @@ module est_tb_chest;
     begin
       mismatches = 0;
       for (step = 0; step < step_count; step = step + 1) begin
-        freq <= prediction[4 * step][15:0];
-        freq_first <= prediction[4 * step + 1][0];
-        freq_kept <= prediction[4 * step + 1][1];
-        delta <= prediction[4 * step + 2][13:0];
+        freq <= prediction[6 * step][15:0];
+        freq_first <= prediction[6 * step + 1][0];
+        freq_kept <= prediction[6 * step + 1][1];
+        delta <= prediction[6 * step + 2][13:0];
+        freq_level <= prediction[6 * step + 4][4:0];
         freq_valid <= 1'b1;
         @(posedge clk);
         freq_valid <= 1'b0;
         @(posedge clk);
         while (predict_busy)
           @(posedge clk);
-        if (phase !== prediction[4 * step + 3][15:0]) begin
-          $display("  prediction step %0d: phase %04h, expected %04h", step, phase, prediction[4 * step + 3][15:0]);
+        if (phase !== prediction[6 * step + 3][15:0]) begin
+          $display("  prediction step %0d: phase %04h, expected %04h", step, phase, prediction[6 * step + 3][15:0]);
+          mismatches = mismatches + 1;
+        end
+        if (u_cpe.freq_average[15:0] !== prediction[6 * step + 5][15:0]) begin
+          $display("  prediction step %0d: F_avg %04h, expected %04h", step, u_cpe.freq_average[15:0],
+                   prediction[6 * step + 5][15:0]);
           mismatches = mismatches + 1;
         end
       end

@@ -23,6 +23,7 @@ module est_tb_cpe;
     .freq_valid    (1'b0),
     .freq          (16'd0),
     .freq_kept     (1'b0),
+    .freq_level    (5'd0),
     .freq_first    (1'b0),
     .delta         (14'd0),
     .predict_busy  (predict_busy),

@@ -130,7 +130,8 @@ def run_case(directory, i, q, frames, events):
                       tracker.product_sum[0] & MASK40, tracker.product_sum[1] & MASK40,
                       tracker.matched_sum[0] & MASK40, tracker.matched_sum[1] & MASK40, tracker.power,
                       tracker.rotation[0] & 0xFFFF, tracker.rotation[1] & 0xFFFF,
-                      int(cp.late_unknown), int(cp.trusted), int(cp.kept)]
+                      int(cp.late_unknown), int(cp.trusted), int(cp.kept),
+                      int(cp.matches), cp.level + 10, int(tracker.coherent())]
             f.write(" ".join(f"{value:x}" for value in fields) + "\n")
 
     # buffer image at each hand-off, in location order
@@ -167,8 +168,7 @@ def carrier_case(out, name, timing, evm, frequency=0.0, removed=0.0, symbols=20,
     i = stimulus.samples[:, 0]
     q = stimulus.samples[:, 1]
     frames = set(int(index) for index in np.flatnonzero(stimulus.samples[:, 2]))
-    run_case(os.path.join(out, name), i, q, frames, [(0, config, False)])
-    return name
+    return run_case(os.path.join(out, name), i, q, frames, [(0, config, False)])
 
 
 def base_config(**fields):
@@ -283,14 +283,15 @@ def main():
     names.append("restart_reading")
 
     # LTE-like carriers: aligned, late and early, residual offsets, 0.5% to 5% EVM
-    names.append(carrier_case(arguments.out, "aligned_evm5", 0, 0.05, symbols=22, seed=3))
-    names.append(carrier_case(arguments.out, "late3_evm2", 3, 0.02, seed=4))
-    names.append(carrier_case(arguments.out, "early6_evm05", -6, 0.005, seed=5, window=4))
-    names.append(carrier_case(arguments.out, "late12_evm5", 12, 0.05, seed=6))
-    names.append(carrier_case(arguments.out, "late1_offset300", 1, 0.02, frequency=5300.0, removed=5000.0,
-                              seed=7))
-    names.append(carrier_case(arguments.out, "early2_offset1k", -2, 0.02, frequency=1000.0, seed=8,
-                              window=12))
+    carriers = [("aligned_evm5", 0, 0.05, dict(symbols=22, seed=3)),
+                ("late3_evm2", 3, 0.02, dict(seed=4)),
+                ("early6_evm05", -6, 0.005, dict(seed=5, window=4)),
+                ("late12_evm5", 12, 0.05, dict(seed=6)),
+                ("late1_offset300", 1, 0.02, dict(frequency=5300.0, removed=5000.0, seed=7)),
+                ("early2_offset1k", -2, 0.02, dict(frequency=1000.0, seed=8, window=12))]
+    for name, timing, evm, options in carriers:
+        carrier_case(arguments.out, name, timing, evm, **options)
+        names.append(name)
 
     # the cases below seed their own generators, so their stimuli stay put when cases are added above
 
@@ -365,6 +366,62 @@ def main():
                 and symbol.tracker.best - symbol.tracker.total >= 4 * symbol.tracker.threshold
                 for symbol in captured), "a reading of 4 with the margin but not decisive")
     names.append("run_short_of_end")
+
+    # receiver noise over the first three symbols, reference symbol 0 among them, then a carrier 6
+    # samples late with tracking on. No noise symbol matches or has a coherent S_A, so the carrier's
+    # first symbol is taken with the grid start's turn and match class.
+    generator = np.random.default_rng(47)
+    lead = 20
+    i, q = ofdm_signal(generator, 12, 3000, 6, 0.0, lead)
+    noise = lead + 6 + sum(frontend.cp_length(s % 7) + fft.SIZE for s in range(3))
+    i[:noise] = np.round(generator.normal(0, 400, noise))
+    q[:noise] = np.round(generator.normal(0, 400, noise))
+    captured = run_case(os.path.join(arguments.out, "noise_then_carrier"), i, q, {lead},
+                        [(0, base_config(track=True), False)])
+    require("noise_then_carrier",
+            all(not symbol.tracker.matches() and not symbol.tracker.coherent() and symbol.tracker.power >= 1 << 10
+                for symbol in captured[:3]), "three loud symbols of noise that neither match nor are coherent")
+    carrier = captured[3]
+    require("noise_then_carrier",
+            carrier.tracker.matches() and carrier.tracker.rotation == (frontend.ROTATION_UNITY, 0)
+            and carrier.tracker.match_class == frontend.MATCH_CLASS_START
+            and frontend.cordic_rotate(captured[2].cp.frequency) != (frontend.ROTATION_UNITY, 0)
+            and frontend.next_class(captured[2].tracker.noise, captured[2].tracker.matched_count,
+                                    captured[2].tracker.mean) != frontend.MATCH_CLASS_START,
+            "a matching carrier symbol with the start's turn and class after the noise")
+    names.append("noise_then_carrier")
+
+    # a carrier 7 samples late at 0.9 LSB rms for eight symbols, then at full level. The quiet
+    # reference symbols read 7 decisively but do not match (W below 2^10), so they move nothing,
+    # and the grid moves only after the loud carrier's first reference symbol.
+    generator = np.random.default_rng(48)
+    lead = 20
+    i, q = ofdm_signal(generator, 15, 3000, 7, 0.0, lead)
+    quiet_i, quiet_q = ofdm_signal(generator, 15, 0.9, 7, 0.0, lead)
+    quiet = lead + 7 + sum(frontend.cp_length(s % 7) + fft.SIZE for s in range(8))
+    i[:quiet] = quiet_i[:quiet]
+    q[:quiet] = quiet_q[:quiet]
+    captured = run_case(os.path.join(arguments.out, "quiet_late_carrier"), i, q, {lead},
+                        [(0, base_config(track=True), False)])
+    require("quiet_late_carrier",
+            captured[0].cp.tau == 7 * 16 and captured[0].cp.decisive and not captured[0].cp.matches
+            and not any(symbol.tracker.matches() or symbol.tracker.coherent() for symbol in captured[:8]),
+            "a decisive reading of 7 on a quiet reference symbol that does not match")
+    require("quiet_late_carrier",
+            [symbol.descriptor.move for symbol in captured] == [0] * 14 + [7],
+            "one move of 7, at the reference symbol after the loud carrier's first")
+    names.append("quiet_late_carrier")
+
+    # the grid's first symbol of a carrier with 1 kHz of residual offset matches too few products
+    # but has a coherent S_A, so it still passes its turn on, and the next symbol's f is not kept
+    captured = carrier_case(arguments.out, "offset1k_first", 0, 0.05, frequency=1000.0, symbols=8, seed=49)
+    first, second = captured[:2]
+    require("offset1k_first",
+            not first.tracker.matches() and first.tracker.coherent()
+            and second.tracker.rotation == frontend.cordic_rotate(first.cp.frequency)
+            and second.tracker.rotation != (frontend.ROTATION_UNITY, 0) and not second.cp.kept,
+            "a first symbol that does not match but passes its turn on, and a second that is not kept")
+    names.append("offset1k_first")
 
     with open(os.path.join(arguments.out, "cases.txt"), "w") as f:
         f.write("\n".join(names) + "\n")

@@ -7,7 +7,7 @@ module tb_frontend;
   localparam MAX_WRITES = 40000;
   localparam MAX_SYMBOLS = 64;
   localparam MAX_EVENTS = 16;
-  localparam FIELDS = 45;
+  localparam FIELDS = 48;
 
   reg clk = 1'b0;
   reg rst_n = 1'b0;
@@ -95,6 +95,8 @@ module tb_frontend;
   wire        cp_late_unknown;
   wire        cp_trusted;
   wire        cp_freq_kept;
+  wire        cp_matches;
+  wire [4:0]  cp_level;
   wire [15:0] cp_freq;
 
   evm_frontend u_frontend (
@@ -123,6 +125,7 @@ module tb_frontend;
     .cp_valid         (cp_valid),
     .cp_timing        (cp_timing),
     .cp_decisive      (cp_decisive),
+    .cp_matches       (cp_matches),
     .meas_recorded    (meas_recorded),
     .cap_we           (cap_we),
     .cap_bank         (cap_bank),
@@ -196,7 +199,9 @@ module tb_frontend;
     .cp_decisive  (cp_decisive),
     .cp_late_unknown (cp_late_unknown),
     .cp_trusted   (cp_trusted),
-    .cp_freq_kept (cp_freq_kept)
+    .cp_freq_kept (cp_freq_kept),
+    .cp_matches   (cp_matches),
+    .cp_level     (cp_level)
   );
 
   evm_symbol_buffer u_symbol_buffer (
@@ -482,6 +487,9 @@ module tb_frontend;
         check_field(results_seen, 42, cp_late_unknown, "late unknown");
         check_field(results_seen, 43, cp_trusted, "trusted");
         check_field(results_seen, 44, cp_freq_kept, "frequency kept");
+        check_field(results_seen, 45, cp_matches, "matches");
+        check_field(results_seen, 46, cp_level, "level");
+        check_field(results_seen, 47, u_cp_sync.turn_coherent, "coherent");
       end
       results_seen = results_seen + 1;
     end

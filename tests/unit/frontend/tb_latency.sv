@@ -43,6 +43,7 @@ module tb_latency;
   wire        cp_decisive;
   wire        cp_late_unknown;
   wire        cp_trusted;
+  wire        cp_matches;
   wire        grid_running;
 
   evm_frontend u_frontend (
@@ -71,6 +72,7 @@ module tb_latency;
     .cp_valid         (cp_valid),
     .cp_timing        (cp_timing),
     .cp_decisive      (cp_decisive),
+    .cp_matches       (cp_matches),
     .meas_recorded    (1'b0),
     .cap_we           (cap_we),
     .cap_bank         (cap_bank),
@@ -143,7 +145,8 @@ module tb_latency;
     .cp_freq      (),
     .cp_decisive  (cp_decisive),
     .cp_late_unknown (cp_late_unknown),
-    .cp_trusted   (cp_trusted)
+    .cp_trusted   (cp_trusted),
+    .cp_matches   (cp_matches)
   );
 
   evm_symbol_buffer u_symbol_buffer (
