@@ -378,9 +378,8 @@ Views
 ``build/flow/views``, running the flow up to it first. The abstract and the
 Liberty views are also committed in ``views/``, where ``make handoff-views``
 copies them, and sign-off compares the committed files with each new build.
-The committed views are run 26's, of revision 0x0E7A0200. Its abstract puts
-every pin and strap where run 23's did and differs from it only in the gate
-area of 26 input pins. The GDS, the netlists and the SPEF are
+The committed views are run 29's, of revision 0x0E7A0400 (not yet signed
+off); the figures in these notes are still run 26's. The GDS, the netlists and the SPEF are
 not committed, since make rebuilds them.
 
 .. list-table::

@@ -9,12 +9,12 @@ with a 1,024-point radix-4 FFT, then equalizes, slices and measures it. The
 block (`ogallala_evm`) runs its core at 76.8 MHz (13.02 ns) with ten SRAM
 macros, and has an APB3 slave on its own 50 MHz clock.
 
-![placed ogallala_evm, run 26](runs/run26/placement.png)
+![final ogallala_evm, run 29](runs/run29/final.png)
 
-The picture is run 26's placed database (cell and macro outlines): the eight
+The picture is run 29's final database, revision 0x0E7A0400: the eight
 symbol-buffer SRAMs in two rows, the channel and accumulator memories in the
-north-east and south-east corners, the logic in the middle band, and the tap
-columns.
+north-east and south-east corners, and the logic in the middle band.
+Its placed database is `runs/run29/placement.png`.
 
 ## State
 
@@ -31,8 +31,13 @@ functional, commit 60d2727), the model's 18 checks pass and each fails under
 `--break`, and the mutant check catches 27 of 30 and 15 of 20 (`signoff run
 --only mutants` on the tree of commit 60d2727; see Mutants).
 
-Revision 0x0E7A0400 is not signed off. LAYOUT_STATE No `make signoff` has
-run on it. The next step is one `make signoff` in an empty build folder at
+Revision 0x0E7A0400 is laid out but not signed off. Run 29, `make -j2
+views` in a fresh clone with an empty build folder at commit 60d2727, placed
+and built its tree with no failing endpoint, left one endpoint 0.167 ns
+short at global route with no overflow, and routed with no violation. Its
+ECO stage left no failing endpoint and no electrical violation after one
+round (flow's own extracted timing: setup +0.054 ns, hold +0.065 ns). Its
+views are committed (commit 451cdc3). No `make signoff` has run on it. The next step is one `make signoff` in an empty build folder at
 one commit that holds its views, about 4 h 10 min. Revision 0x0E7A0300
 was laid out (run 28) but never signed off, and it is superseded.
 
@@ -49,7 +54,12 @@ its two new mutant survivors, and the known weaknesses further down.
 `.ci/run` with an empty HOME passed in a fresh clone at commit ad4f9fb (22
 minutes, beside run 29); it runs the 18 model checks, the bench (16 of 16
 items), the mutant check and the flow through global placement with its
-checks. UNIT_STATE
+checks. The unit benches were brought up to the revision's ports and rules;
+the back-end benches (`est_run.sh`, `be_run.sh`) pass on the RTL of commit
+60d2727, and the front-end bench, which takes over an hour on this machine,
+was still running when this was written (the others are unchanged since
+they passed at commit c2793ef). `make unit` as a whole has not run on
+revision 0x0E7A0400.
 
 | release | commit | run | verdict |
 |---|---|---|---|
