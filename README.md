@@ -56,10 +56,12 @@ minutes, beside run 29); it runs the 18 model checks, the bench (16 of 16
 items), the mutant check and the flow through global placement with its
 checks. The unit benches were brought up to the revision's ports and rules;
 the back-end benches (`est_run.sh`, `be_run.sh`) pass on the RTL of commit
-60d2727, and the front-end bench, which takes over an hour on this machine,
-was still running when this was written (the others are unchanged since
-they passed at commit c2793ef). `make unit` as a whole has not run on
-revision 0x0E7A0400.
+60d2727. The front-end bench (`tests/unit/frontend/run.sh`), which takes over
+an hour on this machine, had passed 15 of its 22 cases on that RTL when this
+was written, and the other seven (three of them the new cases for this
+revision) had not finished, so it is open. The arithmetic, FFT, datapath and
+control benches are unchanged and last passed at commit c2793ef. `make unit`
+as a whole has not run on revision 0x0E7A0400.
 
 | release | commit | run | verdict |
 |---|---|---|---|
