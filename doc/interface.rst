@@ -85,7 +85,7 @@ offset        name               access   reset       fields
 0x2000        accumulator mem    RW       -           words 0 to 511 at 0x2000 + 4 word
 ============  =================  =======  ==========  ==========================================================================
 
-``ID`` reads the revision, 0x0E7A0400 (Revisions, below).
+``ID`` reads the revision, 0x0E7A0500 (Revisions, below).
 
 Each reset port must stay low for at least three cycles of its clock, with the
 clock running: the synchronizer samples the assertion too, so a shorter pulse
@@ -127,8 +127,11 @@ access to word ``word mod 512``. ``MEAS_LEN`` reads back as written, and 0
 reaches the core as 1.
 
 The estimate (``STATUS`` bit 2 and header bit 16) becomes valid with the
-passes of a reference symbol. A core reset makes it invalid, and so does a
-grid start, with the passes of the grid's first symbol. Records of a new
+passes of a reference symbol that matches (the plan, CP correlation), and the
+passes of one that does not match leave it invalid. A reference symbol that
+restarts it (the plan, Channel estimate) clears it when its CP results are in,
+before its passes. A core reset makes it invalid, and so does a grid start,
+with the passes of the grid's first symbol. Records of a new
 grid's symbols before its first reference symbol therefore show it invalid.
 
 ``SYMBOLS`` counts records that entered the FIFO and wraps at 16 bits.

@@ -226,7 +226,8 @@ later one is kept. At the symbol end the synchronizer finds:
   reading kept with no move since (Frame and symbol grid), and never when the
   late side is unknown;
 * the frequency error f, the angle of S_M when at least ``L >> 2`` products
-  matched and of S_A otherwise, in 65,536ths of a turn per 1,024 samples
+  matched, and otherwise of the coherent segment (below) or, without one, of
+  S_A, in 65,536ths of a turn per 1,024 samples
   (signed 16 bits). The smallest shift that brings both parts of the sum
   within -2^22..2^22 - 1 is applied, and the CORDIC below gives the angle, or
   f = 0 for a sum of 0. A residual offset f_r gives
@@ -234,19 +235,30 @@ later one is kept. At the symbol end the synchronizer finds:
 * whether the symbol matches: at least ``L >> 2`` products matched and
   ``W >= 2^10`` (k above -10). Only a symbol that matches gives a reading
   (Frame and symbol grid) or a valid estimate (Channel estimate);
-* whether S_A is coherent, for a symbol with fewer than ``L >> 2`` matched
-  products and ``W >= 2^10``: ``2 M >= P_S >> j``, with M the CORDIC's
-  magnitude of S_A after its scaling shift j (M = 0 and j = 0 for a sum of 0)
-  and P_S the sum of P over the formed products;
-* whether f is kept for the frequency average: the symbol matches, and so did
-  the symbol whose f gave its turn. The grid's first symbol counts as turned
-  by a symbol that matched;
+* whether the symbol is coherent, for a symbol with fewer than ``L >> 2``
+  matched products and ``W >= 2^10``: ``2 M >= P_S >> j``, with M the
+  CORDIC's magnitude of the sum after its scaling shift j (M = 0 and j = 0 for
+  a sum of 0) and P_S the sum of P over the same products. The sum is that of
+  the coherent segment, or S_A over the formed products without one;
+* whether a DC offset holds the window: with ``mu = D >> 9`` on I and on Q, D
+  the sum of the window samples n = 512..1023, ``|mu|^2 >= W >> 10``, which is
+  half the window's mean power;
+* whether f is kept for the frequency average: the symbol matches, so did
+  the symbol whose f gave its turn, and no DC offset holds its window. The
+  grid's first symbol counts as turned by a symbol that matched;
 * the next symbol's match class: lambda = 4 when m = 0, else 1 plus the number
   of steps q of 3, 7 and 11 for which ``512 N >= q m P'``;
 * the next symbol's turn (C_f, S_f), by the CORDIC in rotating mode from f.
 
+The synchronizer also keeps two segments of 24 products: the head, the first
+24 formed products, and the tail, the products c = L - 24..L - 1. Each holds
+its own sums S and P. A segment is coherent when its P is not 0 and
+``2 (max(|S_I|, |S_Q|) + (min(|S_I|, |S_Q|) >> 1)) >= P - (P >> 3)``. For a
+symbol with fewer than ``L >> 2`` matched products the head, when coherent,
+or else the tail, when coherent, is the coherent segment.
+
 The grid's first symbol is taken with lambda = 2 and (C_f, S_f) = (16384, 0),
-and so is every symbol after one that neither matches nor has a coherent S_A.
+and so is every symbol after one that neither matches nor is coherent.
 Such a symbol counts as turned by a symbol that matched.
 
 The CORDIC (vectoring mode, 16 iterations) takes a 24-bit (x, y). If x < 0 it
@@ -286,13 +298,29 @@ a grid start with about 1 kHz of residual offset, where the first symbol does
 not match, the second is not kept, and a data symbol between them is predicted
 from an empty F_avg.
 
+A carrier T samples early keeps only its first L - T products coherent, and
+one T samples late its last L - T. Over all the formed products S_A then holds
+(L - T) / L of ``P_S / 2``, which falls under the 0.61 of the test below once
+T passes 28 at L = 72. Under the unity turn with 1.2 to 1.5 kHz of residual
+offset its products turn by 28 to 36 degrees and few of them match, so a
+carrier 45 to 48 samples early with such an offset never matched, gave no
+reading and left the estimate invalid. The shortest CP keeps 24 coherent
+products at the range's 48 samples, so the head of a carrier up to 48 samples
+early and the tail of one up to 48 samples late are coherent, and their angle
+is the carrier's own, while the unmatched products pull the angle of S_A
+away from it. The magnitude estimate ``max + min / 2`` lies between |S| and
+1.118 |S|, so a segment passes at |S| of 0.78 to 0.88 of ``P / 2``. A carrier
+keeps about ``1 / (1 + EVM^2)`` of it, above 0.99 up to 10% EVM.
+
 Receiver noise without a carrier also matches few products, but its products
 have random angles, so its S_A is not coherent. In the model ``|S_A|`` is on
 average a tenth of ``P_S / 2`` for white noise and a fifth for noise of the
 carrier's bandwidth (at most 0.46 over 60 symbols), while the unturned first
 symbol of a carrier at 1 or 3 kHz keeps all of it. The test asks for 0.61
-(2 M against P_S, with the CORDIC gain of 1.65). A
-symbol of noise therefore passes neither its random turn nor the loose match
+(2 M against P_S, with the CORDIC gain of 1.65). Over 24 products noise comes
+closer, and the segment test asks for more. The model's segment check
+(``segment_noise``) counts the symbols of noise whose head or tail passes. A
+symbol of noise therefore rarely passes its random turn or the loose match
 class of its few matches to the next symbol, which may be the carrier's first.
 Taken with them, the first reference symbol of a carrier 16 samples late after
 noise misread its delay by up to ten samples in 5 of 48 model runs. An input

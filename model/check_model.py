@@ -638,6 +638,96 @@ def check_offset_before_carrier(broken):
     return report("carrier with a residual offset after a DC offset (Common phase error)", passed, lines)
 
 
+def offset_reference(true, frequency):
+    """The noise EVM with a residual offset's inter-carrier leakage (pi f / 15 kHz)^2 / 3 added in power."""
+    return float(np.sqrt(true * true + (np.pi * frequency / 15000) ** 2 / 3))
+
+
+def check_early_with_offset(broken):
+    """Plan, CP correlation and Frame and symbol grid: a carrier 45 to 48 samples early with 1.2 to 1.5 kHz of
+    residual offset still shows a coherent part of its CP products, so its reference symbols match, the grid
+    is pulled onto it and a measurement from symbol 28 reads its own EVM."""
+    lines = []
+    passed = True
+    with Patch(broken, [(frontend.CpTracker, "segment", lambda self: None)]):
+        for timing in (-45, -46, -47, -48):
+            rng = np.random.default_rng(4100 - timing)
+            ratios = []
+            placed = 0
+            for i in range(12):
+                frequency = float(np.round(rng.uniform(1200, 1500))) * (1 if i % 2 == 0 else -1)
+                config = lte_config(mod=(i // 2) % 2, window=8, track=True, meas_len=14)
+                options = Options(symbols=42, level=-20, evm=0.02, timing=timing, frequency=frequency,
+                                  seed=4000 - 10 * timing + i)
+                block, stimulus = run(config, options, arm_at=symbol_start(generate(config, options), 27) + 500)
+                measured = [r for r in block.symbols if r.descriptor.meas]
+                numbers = [r.descriptor.number for r in measured]
+                reference = offset_reference(true_evm(stimulus, config, numbers), frequency)
+                ratios.append(measured_evm(measured) / reference)
+                placed += numbers == list(range(28, 42))
+            ratios = np.array(ratios)
+            ratio = float(np.sqrt(np.mean(ratios ** 2)))
+            passed = passed and ratio < 1.10 and placed == len(ratios)
+            lines.append("carrier {} samples early: measured/reference {:.3f} (worst {:.3f}) over {} runs, symbols "
+                         "28 to 41 measured in {}".format(-timing, ratio, ratios.max(), len(ratios), placed))
+    lines.append("QPSK and 16-QAM at -20 dBFS and 2% EVM from the first sample, 1.2 to 1.5 kHz of residual offset "
+                 "of either sign, tracking on, measurement armed during symbol 27; the reference adds the offset's "
+                 "leakage (pi f / 15 kHz)^2 / 3; limit 1.10 on the rms ratio")
+    return report("early carrier with a residual offset of over 1 kHz (CP correlation)", passed, lines)
+
+
+def dc_then_carrier(config, seed, on):
+    """A DC offset of 48 to 64 LSB at a random phase with 1 to 5 LSB rms of noise until grid symbol on, where
+    both stop and a carrier 6 to 8 dB above the offset takes over, with 2% EVM and 80 to 120 Hz of residual
+    offset of either sign; returns (stimulus, samples, frequency)."""
+    rng = np.random.default_rng(6000 + seed)
+    offset = rng.uniform(48, 64) * np.exp(2j * np.pi * rng.uniform())
+    noise = rng.uniform(1, 5)
+    rms = abs(offset) * 10 ** (rng.uniform(6, 8) / 20)
+    frequency = float(rng.uniform(80, 120) * rng.choice((-1, 1)))
+    options = Options(symbols=25, level=20 * np.log10(rms / 32768), evm=0.02, frequency=frequency, seed=seed)
+    stimulus = generate(config, options)
+    carrier = symbol_start(stimulus, on)
+    samples = stimulus.samples.copy()
+    before = rng.normal(scale=noise, size=(carrier, 2)) + (offset.real, offset.imag)
+    samples[:carrier, :2] = np.floor(before + 0.5).astype(np.int64)
+    return stimulus, samples, frequency
+
+
+def check_dc_then_carrier(broken):
+    """Plan, CP correlation and Common phase error: a DC offset that stops where a carrier with a residual
+    offset takes over leaves its f = 0 out of the frequency average, so a measurement from symbol 11 reads
+    the carrier's own EVM."""
+    lines = []
+    passed = True
+    with Patch(broken, [(frontend.CpTracker, "dc_dominant", lambda self: False)]):
+        for track in (False, True):
+            for on in (5, 6):
+                ratios = []
+                placed = 0
+                for i in range(10):
+                    config = lte_config(mod=1, window=8, track=track, meas_len=14)
+                    stimulus, samples, frequency = dc_then_carrier(config, 700 + 100 * track + 10 * on + i, on)
+                    writes = setup(config, start=False) + [(symbol_start(stimulus, 7) + 500, APPLY, 3)]
+                    block = evm.Block()
+                    block.run(samples, writes)
+                    measured = [r for r in block.symbols if r.descriptor.meas]
+                    numbers = [r.descriptor.number for r in measured]
+                    reference = offset_reference(true_evm(stimulus, config, numbers), frequency)
+                    ratios.append(measured_evm(measured) / reference)
+                    placed += numbers == list(range(11, 25))
+                ratios = np.array(ratios)
+                ratio = float(np.sqrt(np.mean(ratios ** 2)))
+                passed = passed and ratio < 1.10 and placed == len(ratios)
+                lines.append("tracking {}, offset on symbols 0 to {}: measured/reference {:.3f} (worst {:.3f}) over "
+                             "{} runs, symbols 11 to 24 measured in {}".format("on" if track else "off", on - 1, ratio,
+                                                                            ratios.max(), len(ratios), placed))
+    lines.append("DC offset of 48 to 64 LSB at a random phase with 1 to 5 LSB rms of noise, then 16-QAM at 2% EVM "
+                 "6 to 8 dB above it with 80 to 120 Hz of residual offset, the offset gone; measurement armed "
+                 "during symbol 7; the reference adds the offset's leakage; limit 1.10 on the rms ratio")
+    return report("carrier with a residual offset after a DC offset that stops (Common phase error)", passed, lines)
+
+
 def early_move_run(old, move, seed):
     """A carrier old samples off the grid, and a move applied at reference symbol 4; returns the block."""
     config = lte_config(mod=1, window=8, track=True)
@@ -799,6 +889,8 @@ CHECKS = {
     "noise_before_carrier": check_noise_before_carrier,
     "noise_off_grid": check_noise_off_grid,
     "offset_before_carrier": check_offset_before_carrier,
+    "early_with_offset": check_early_with_offset,
+    "dc_then_carrier": check_dc_then_carrier,
     "late_after_early_move": check_late_after_early_move,
     "grid_restart": check_grid_restart,
     "cp_rules": check_cp_rules,

@@ -114,6 +114,8 @@ MATCH_CLASS_TOP = 4
 NOISE_STEPS = (3, 7, 11)
 CONFIRM_DEPTH = 2
 POWER_LIMIT = (1 << 17) - 1
+SEGMENT = 24
+DC_SHIFT = 10
 
 
 def cp_product(x_i, x_q, y_i, y_q):
@@ -233,10 +235,15 @@ class CpTracker:
         self.matched_count = 0
         self.noise = 0
         self.power_sum = 0
+        self.head = None
+        self.lead = ([0, 0], 0)
+        self.dc = [0, 0]
         self.products = []
 
     def add_power(self, x_i, x_q):
         self.power += x_i * x_i + x_q * x_q
+        self.dc[0] += x_i
+        self.dc[1] += x_q
 
     def add_product(self, c, x_i, x_q, y_i, y_q):
         if self.shift is None:
@@ -267,6 +274,12 @@ class CpTracker:
             self.end = c + 1
         self.products.append((c, p_i, p_q, error, matched))
 
+        # sums up to the end of the first SEGMENT formed products and up to the start of the last SEGMENT
+        if len(self.products) == SEGMENT:
+            self.head = (list(self.product_sum), self.power_sum)
+        if c < self.length - SEGMENT:
+            self.lead = (list(self.product_sum), self.power_sum)
+
     def timing(self):
         """Timing error in whole samples: late by s when the run starts after the first formed product,
         early by the products after it.
@@ -294,26 +307,61 @@ class CpTracker:
         the window is loud enough (W of 2^10 or more) for the sums to carry an angle."""
         return self.matched_count >= self.length >> 2 and self.power >= 1 << 10
 
+    def segment(self):
+        """Sum and power of the first SEGMENT formed products when they are coherent, else of the last
+        SEGMENT products when those are, else None. A carrier up to L - SEGMENT samples early keeps the
+        first ones coherent and one up to L - SEGMENT samples late the last ones, whatever the rest hold.
+        The test takes max + min / 2 for the magnitude (never below it, at most 1.118 times it) and asks
+        for 2 |S| against 7/8 of the power."""
+        tail = ([self.product_sum[0] - self.lead[0][0], self.product_sum[1] - self.lead[0][1]],
+                self.power_sum - self.lead[1])
+        for part in (self.head, tail):
+            if part is None:
+                continue
+            (s_i, s_q), power = part
+            a, b = abs(s_i), abs(s_q)
+            estimate = max(a, b) + (min(a, b) >> 1)
+            if power != 0 and 2 * estimate >= power - (power >> 3):
+                return part
+        return None
+
+    def coherent_sums(self):
+        """(sum, power) that the coherence test and the frequency of a symbol with few matched products
+        take: a coherent segment, else S_A and P_S."""
+        part = self.segment()
+        if part is not None:
+            return part
+        return self.product_sum, self.power_sum
+
     def coherent(self):
-        """Whether a symbol with few matched products still has a coherent S_A, as a carrier with a large
-        residual offset does: twice the CORDIC magnitude of the scaled S_A reaches the total product power
-        shifted alike, and W is 2^10 or more. Noise, whose products have random angles, does not."""
+        """Whether a symbol with few matched products still has a coherent sum, as a carrier with a large
+        residual offset does: twice the CORDIC magnitude of the scaled sum reaches its power shifted alike,
+        and W is 2^10 or more. Noise, whose products have random angles, does not."""
         if self.matched_count >= self.length >> 2 or self.power < 1 << 10:
             return False
-        if self.product_sum == [0, 0]:
-            return self.power_sum == 0
-        shift, (x, y) = scale24(self.product_sum)
-        return 2 * cordic(x, y)[0] >= self.power_sum >> shift
+        total, power = self.coherent_sums()
+        if total == [0, 0]:
+            return power == 0
+        shift, (x, y) = scale24(total)
+        return 2 * cordic(x, y)[0] >= power >> shift
+
+    def dc_dominant(self):
+        """Whether a DC offset carries half or more of the window power: |mu|^2 >= (W / 512) / 2 with
+        mu = (sum of the window samples) >> 9 on I and Q."""
+        mu_i = self.dc[0] >> POWER_SHIFT
+        mu_q = self.dc[1] >> POWER_SHIFT
+        return mu_i * mu_i + mu_q * mu_q >= self.power >> DC_SHIFT
 
     def frequency_kept(self):
         """Whether f may enter the frequency average: the symbol matches, and so did the one whose f gave
-        its turn (the grid's first symbol counts as turned by a match)."""
-        return self.matches() and self.turn_kept
+        its turn (the grid's first symbol counts as turned by a match), and no DC offset dominates its
+        window, since DC matches its own CP with f = 0 whatever the carrier's offset."""
+        return self.matches() and self.turn_kept and not self.dc_dominant()
 
     def frequency(self):
         """Angle of the matched products' sum, or of all the products' sum when fewer than a quarter of
         the CP's products matched, and 0 for a sum of 0; returns (shift, angle)."""
-        total = self.matched_sum if self.matched_count >= self.length >> 2 else self.product_sum
+        total = self.matched_sum if self.matched_count >= self.length >> 2 else self.coherent_sums()[0]
         if total == [0, 0]:
             return 0, 0
         shift, (x, y) = scale24(total)
@@ -525,6 +573,7 @@ class Frontend:
         self.earlier = []
         self.last_reference_window = None
         self.measurement = None
+        self.free_from = 0
         self.rotation = (ROTATION_UNITY, 0)
         self.turn_kept = True
         self.match_class = MATCH_CLASS_START

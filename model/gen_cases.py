@@ -484,6 +484,72 @@ def case_dc_before_offset_carrier():
     return config, samples, writes, text, extras
 
 
+def case_early_with_offset():
+    # The grid's first symbol has no turn yet, and at 1,235 Hz it matches too few CP products to give a
+    # reading. Every later reference symbol is turned by a coherent first part of the one before.
+    timing = -48
+    frequency = 1235.0
+    config = lte_config(mod=1, window=8, track=True, meas_len=14)
+    options = Options(symbols=42, level=-20, evm=0.02, frequency=frequency, timing=timing, seed=130)
+    stimulus = generate(config, options)
+    writes = setup_writes(config, start=False)
+    writes += [(mid_symbol(options, config, 27), APPLY, 3)]
+    text = ("Early carrier with a residual offset above 1 kHz, tracking on: a 16-QAM carrier at -20 dBFS with 2% "
+            "EVM is present from the first sample, 48 samples early against the grid (its CP starts 48 samples "
+            "before the grid's), and turned by a residual offset of 1,235 Hz (NCO off). Window advance 8. The "
+            "grid's first reference symbol reads 0, because at this offset it matches too few CP products, and "
+            "its reading is not judged. Every later reference symbol must read the carrier within one sample of "
+            "where it stands against the grid, and the grid moves towards it by up to 16 samples at a "
+            "reference symbol until it stands on it. A start applied during symbol 27 arms a measurement of 14 "
+            "symbols, which begins at reference symbol 28 and takes symbols 28 to 41. The residual offset f "
+            "leaks (pi f / 15 kHz)^2 / 3 of the carrier power between subcarriers (14.9% EVM at 1,235 Hz), so "
+            "the EVM in truth.hex is the injected noise's EVM over the 14 records with that leakage added in "
+            "power, sqrt(EVM^2 + (pi f / 15 kHz)^2 / 3). The EVM measured over the 14 records must lie within "
+            "10% of it.")
+    extras = {"carrier": lambda grid, number: timing,
+              "counted": {(0, number) for number in range(28, 42)},
+              "doctored": {(0, 0)},
+              "stimuli": {0: (stimulus, 0)},
+              "leakage": (np.pi * frequency / 15000.0) ** 2 / 3}
+    return config, stimulus.samples, writes, text, extras
+
+
+def case_dc_then_offset_carrier():
+    # The carrier is only 6 dB louder than the DC offset it replaces, so the window shift k rises by less
+    # than 4 and the rise alone does not restart the frequency average.
+    frequency = -119.0
+    offset = complex(40, 40)
+    config = lte_config(mod=1, window=8, track=True, meas_len=14)
+    options = Options(symbols=25, lead=20, level=20 * np.log10(113 / 32768), evm=0.02, frequency=frequency,
+                      seed=126)
+    stimulus = generate(config, options)
+    carrier = boundary_index(options, config, 6)
+    rng = np.random.default_rng(127)
+    samples = stimulus.samples.copy()
+    before = rng.normal(scale=3.5, size=(carrier, 2)) + (offset.real, offset.imag)
+    samples[:carrier, :2] = np.floor(before + 0.5).astype(np.int64)
+    writes = setup_writes(config, start=False)
+    writes += [(mid_symbol(options, config, 7), APPLY, 3)]
+    text = ("DC offset that stops where a carrier with a residual offset takes over, tracking on: the grid starts "
+            "at the frame strobe on a DC offset of 40 + 40j LSB (56.6 LSB) with Gaussian noise of 3.5 LSB rms on "
+            "I and Q, which fills slot 0 symbols 0 to 5, reference symbols 0 and 4 among them. From symbol 6 on "
+            "the offset and the noise are gone, and an aligned 16-QAM carrier at 113 LSB rms (-49.2 dBFS, 6 dB "
+            "above the offset) with 2% EVM takes over, turned by a residual offset of -119 Hz (NCO off). A start "
+            "applied during reference symbol 7 arms a measurement of 14 symbols, which begins at reference "
+            "symbol 11 and takes symbols 11 to 24. The CP readings of symbols 0 to 5 are not judged, because "
+            "the DC offset matches itself over the whole CP. The residual offset f leaks (pi f / 15 kHz)^2 / 3 "
+            "of the carrier power between subcarriers (1.44% EVM at 119 Hz), so the EVM in truth.hex is the "
+            "injected noise's EVM over the 14 records with that leakage added in power, "
+            "sqrt(EVM^2 + (pi f / 15 kHz)^2 / 3). The EVM measured over the 14 records must lie within 10% "
+            "of it.")
+    extras = {"carrier": lambda grid, number: 0,
+              "counted": {(0, number) for number in range(11, 25)},
+              "doctored": {(0, number) for number in range(6)},
+              "stimuli": {0: (stimulus, 0)},
+              "leakage": (np.pi * frequency / 15000.0) ** 2 / 3}
+    return config, samples, writes, text, extras
+
+
 def case_cp_sides():
     # CP samples 0 to 2 and the last body sample of reference symbol 0 are made loud, so its run of
     # matched products is [3, L - 1): it reads 2 with a margin of four thresholds, but reaches neither end.
@@ -575,6 +641,8 @@ CASES = {
     "noise_before_carrier_early": case_noise_before_carrier_early,
     "noise_off_grid_first_reference": case_noise_off_grid_first_reference,
     "dc_before_offset_carrier": case_dc_before_offset_carrier,
+    "early_with_offset": case_early_with_offset,
+    "dc_then_offset_carrier": case_dc_then_offset_carrier,
     "grid_restart": case_grid_restart,
     "reading_after_restart": case_reading_after_restart,
     "cp_sides": case_cp_sides,

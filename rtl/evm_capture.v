@@ -56,6 +56,7 @@ module evm_capture (
 
   // CP correlation
   output reg         corr_request,
+  output reg         corr_tail,
   output reg         corr_window,
   output reg  [1:0]  corr_bank,
   output reg  [7:0]  corr_addr,
@@ -162,6 +163,7 @@ module evm_capture (
   reg        tag1_window;
   reg        tag1_window_first;
   reg        tag1_copy;
+  reg        tag1_tail;
   reg        tag1_power;
   reg        tag1_last;
   reg [9:0]  tag1_location;
@@ -238,6 +240,7 @@ module evm_capture (
   wire        at_write_last = (count == {4'b1000, limit_write});
   wire        at_copy_first = (count == {6'b100000, sym_start});
   wire        at_last = (count == (sym_long ? 11'd1103 : 11'd1095));
+  wire        in_tail = (count >= (sym_long ? 11'd1080 : 11'd1072));
   wire        sample_window = window_flag | at_window_start;
   wire        sample_copy = copy_flag | at_copy_first;
   wire        sample_power = (count[10:9] == 2'b01);
@@ -578,6 +581,7 @@ module evm_capture (
       tag1_window <= 1'b0;
       tag1_window_first <= 1'b0;
       tag1_copy <= 1'b0;
+      tag1_tail <= 1'b0;
       tag1_power <= 1'b0;
       tag1_last <= 1'b0;
     end else begin
@@ -586,6 +590,7 @@ module evm_capture (
       tag1_window <= symbol_sample & sample_window;
       tag1_window_first <= symbol_sample & at_window_start;
       tag1_copy <= symbol_sample & sample_copy;
+      tag1_tail <= in_tail;
       tag1_power <= symbol_sample & sample_power;
       tag1_last <= symbol_sample & at_last;
     end
@@ -605,6 +610,7 @@ module evm_capture (
       tag2_power <= 1'b0;
       tag2_last <= 1'b0;
       corr_request <= 1'b0;
+      corr_tail <= 1'b0;
       corr_window <= 1'b0;
     end else begin
       tag2_write <= tag1_write;
@@ -614,6 +620,7 @@ module evm_capture (
       tag2_power <= tag1_power;
       tag2_last <= tag1_last;
       corr_request <= tag1_copy;
+      corr_tail <= tag1_tail;
       corr_window <= tag1_power;
     end
   end

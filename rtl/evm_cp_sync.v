@@ -8,6 +8,8 @@
 // after the last copy scores the last product. At the symbol end the sequence
 // reads the run for tau, the matched or total sum for the frequency error,
 // and turns that error into the next symbol's (C_f, S_f) with the CORDIC.
+// With few matches, a coherent first or last segment of 24 products stands
+// in for the total sum, and a window held by a DC offset keeps no frequency.
 module evm_cp_sync (
   input  wire        clk,
   input  wire        rst_n,
@@ -15,6 +17,7 @@ module evm_cp_sync (
 
   // front end
   input  wire        corr_request,
+  input  wire        corr_tail,
   input  wire        corr_window,
   input  wire [1:0]  corr_bank,
   input  wire [7:0]  corr_addr,
@@ -59,14 +62,17 @@ module evm_cp_sync (
 
   // read request, one edge after the front end's
   reg window_request;
+  reg tail_request;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cp_re <= 1'b0;
       window_request <= 1'b0;
+      tail_request <= 1'b0;
     end else begin
       cp_re <= corr_request;
       window_request <= corr_window;
+      tail_request <= corr_tail;
     end
   end
 
@@ -85,7 +91,8 @@ module evm_cp_sync (
   reg        product_waiting;
 
   reg [11:0] stage;
-  reg [8:0]  product_stage;
+  reg [9:0]  product_stage;
+  reg [14:0] tail_line;
   reg [9:0]  window_stage;
   reg [11:0] rotate_stage;
   reg [4:0]  last_stage;
@@ -101,7 +108,8 @@ module evm_cp_sync (
       read_pending <= 5'd0;
       window_pending <= 5'd0;
       stage <= 12'd0;
-      product_stage <= 9'd0;
+      product_stage <= 10'd0;
+      tail_line <= 15'd0;
       window_stage <= 10'd0;
       rotate_stage <= 12'd0;
       last_stage <= 5'd0;
@@ -111,7 +119,8 @@ module evm_cp_sync (
       read_pending <= {read_pending[3:0], cp_re};
       window_pending <= {window_pending[3:0], window_request};
       stage <= {stage[10:0], frame_start};
-      product_stage <= {product_stage[7:0], product_start};
+      product_stage <= {product_stage[8:0], product_start};
+      tail_line <= {tail_line[13:0], tail_request};
       window_stage <= {window_stage[8:0], window_start};
       rotate_stage <= {rotate_stage[10:0], frame_start & product_waiting};
       last_stage <= {last_stage[3:0], product_start & end_pending};
@@ -137,9 +146,15 @@ module evm_cp_sync (
   wire [15:0] stored_i = stored_sample[15:0];
   wire [15:0] stored_q = stored_sample[31:16];
 
+  // DC sums over the window, for the mean mu = sum >> 9
+  reg  [24:0] dc_sum_i;
+  reg  [24:0] dc_sum_q;
+  wire [15:0] dc_mean_i = dc_sum_i[24:9];
+  wire [15:0] dc_mean_q = dc_sum_q[24:9];
+
   // finishing sequence state, used by the shared units below
   reg  [2:0]  state;
-  reg  [3:0]  step;
+  reg  [4:0]  step;
   wire        in_measure = (state == STATE_MEASURE);
 
   // multiplier operands: xI yI, xQ yQ, xQ yI, xI yQ, then u C_f of the previous product
@@ -174,15 +189,18 @@ module evm_cp_sync (
       multiplier_b <= rotation_c;
       square_a <= turn_v;
       square_b <= rotation_s;
-    end else if (in_measure & (step < 4'd8)) begin
+    end else if (in_measure & ((step == 5'd8) | (step == 5'd9))) begin
+      square_a <= (step == 5'd8) ? dc_mean_i : dc_mean_q;
+      square_b <= (step == 5'd8) ? dc_mean_i : dc_mean_q;
+    end else if (in_measure & (step < 5'd8)) begin
       case (step)
-        4'd0: multiplier_a <= {11'd0, quarter_cp};
-        4'd1: multiplier_a <= {8'd0, timing_magnitude};
-        4'd2: multiplier_a <= 16'd3;
-        4'd3: multiplier_a <= 16'd7;
+        5'd0: multiplier_a <= {11'd0, quarter_cp};
+        5'd1: multiplier_a <= {8'd0, timing_magnitude};
+        5'd2: multiplier_a <= 16'd3;
+        5'd3: multiplier_a <= 16'd7;
         default: multiplier_a <= 16'd11;
       endcase
-      multiplier_b <= (step < 4'd2) ? {8'd0, threshold} : {9'd0, matched_count};
+      multiplier_b <= (step < 5'd2) ? {8'd0, threshold} : {9'd0, matched_count};
       square_a <= {5'd0, mean};
       square_b <= {6'd0, product[9:0]};
     end else begin
@@ -466,6 +484,20 @@ module evm_cp_sync (
   wire all_fit = fits(all_i) & fits(all_q);
 
   reg         use_matched;
+
+  // segments: sums after the first 24 formed products (head) and before the last 24 CP products (lead)
+  reg  [39:0] head_i;
+  reg  [39:0] head_q;
+  reg  [39:0] head_p;
+  reg  [39:0] lead_i;
+  reg  [39:0] lead_q;
+  reg  [39:0] lead_p;
+  reg         head_ok;
+  reg         tail_ok;
+  wire        segment_load = ~use_matched & (head_ok | tail_ok);
+  wire        power_load = in_measure & (step == 5'd17) & segment_load;
+  wire [39:0] copy_source_i = use_matched ? matched_i : (head_ok ? head_i : lead_i);
+  wire [39:0] copy_source_q = use_matched ? matched_q : (head_ok ? head_q : lead_q);
   reg         symbol_matches;
   reg         freq_kept;
   reg         turn_kept;
@@ -484,8 +516,8 @@ module evm_cp_sync (
   wire add_matched_i = stage[8] & rotate_stage[8];
   wire add_matched_q = stage[9] & rotate_stage[9];
   wire add_window = stage[5] & window_stage[5];
-  wire copy_i_now = in_measure & (step == 4'd0) & use_matched;
-  wire copy_q_now = in_measure & (step == 4'd1) & use_matched;
+  wire copy_i_now = in_measure & (((step == 5'd0) & use_matched) | ((step == 5'd17) & segment_load));
+  wire copy_q_now = in_measure & (((step == 5'd1) & use_matched) | ((step == 5'd18) & segment_load));
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -524,10 +556,10 @@ module evm_cp_sync (
       add_a <= {matched_q[39], matched_q};
       add_b <= {{8{held_q[32]}}, held_q};
     end else if (copy_i_now) begin
-      add_a <= {matched_i[39], matched_i};
+      add_a <= {copy_source_i[39], copy_source_i};
       add_b <= 41'd0;
     end else begin
-      add_a <= {matched_q[39], matched_q};
+      add_a <= {copy_source_q[39], copy_source_q};
       add_b <= 41'd0;
     end
   end
@@ -650,7 +682,7 @@ module evm_cp_sync (
 
   evm_clock_gate u_gate_power (
     .clk         (clk),
-    .enable      (add_power | scale_step | clear_sums),
+    .enable      (add_power | scale_step | clear_sums | power_load),
     .test_enable (scan_en),
     .gated_clk   (clock_power)
   );
@@ -662,8 +694,204 @@ module evm_cp_sync (
       power_total <= 40'd0;
     end else if (scale_step) begin
       power_total <= {1'b0, power_total[39:1]};
+    end else if (power_load) begin
+      power_total <= head_ok ? head_p : lead_p;
     end else begin
       power_total <= power_next;
+    end
+  end
+
+
+  // segment snapshots, taken once a product's three sums are written
+  reg  [4:0]  formed_count;
+  wire        product_done = product_stage[9];
+  wire        product_in_tail = tail_line[14];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      formed_count <= 5'd0;
+      head_i <= 40'd0;
+      head_q <= 40'd0;
+      head_p <= 40'd0;
+    end else if (clear_sums) begin
+      formed_count <= 5'd0;
+      head_i <= 40'd0;
+      head_q <= 40'd0;
+      head_p <= 40'd0;
+    end else if (product_done & (formed_count != 5'd24)) begin
+      formed_count <= formed_count + 5'd1;
+      if (formed_count == 5'd23) begin
+        head_i <= all_i;
+        head_q <= all_q;
+        head_p <= power_total;
+      end
+    end
+  end
+
+  // the lead registers turn into the tail's sums during the measure state
+  reg  [39:0] part_i;
+  reg  [39:0] part_q;
+  reg  [39:0] part_p;
+  reg  [40:0] estimate;
+  reg  [39:0] bar;
+  reg  [42:0] segment_a;
+  reg  [42:0] segment_b;
+  reg         segment_carry;
+  wire [42:0] segment_sum;
+
+  evm_prefix_adder #(.WIDTH(43)) u_segment_adder (
+    .a        (segment_a),
+    .b        (segment_b),
+    .carry_in (segment_carry),
+    .sum      (segment_sum)
+  );
+
+  // one adder operation per step: |I|, |Q|, order, max + min / 2, 7/8 P, then 2 |S| - 7/8 P
+  wire [4:0]  segment_step = (step >= 5'd10) ? step - 5'd10 : step;
+  wire        segment_op = in_measure & (step >= 5'd1) & (step != 5'd7) & (step != 5'd8) & (step != 5'd9)
+                         & (step != 5'd10) & (step <= 5'd16);
+
+  always @* begin
+    segment_a = 43'd0;
+    segment_b = 43'd0;
+    segment_carry = 1'b0;
+    if (in_measure & (step == 5'd7)) begin
+      segment_a = {{3{all_i[39]}}, all_i};
+      segment_b = ~{{3{lead_i[39]}}, lead_i};
+      segment_carry = 1'b1;
+    end else if (in_measure & (step == 5'd8)) begin
+      segment_a = {{3{all_q[39]}}, all_q};
+      segment_b = ~{{3{lead_q[39]}}, lead_q};
+      segment_carry = 1'b1;
+    end else if (in_measure & (step == 5'd9)) begin
+      segment_a = {3'd0, power_total};
+      segment_b = ~{3'd0, lead_p};
+      segment_carry = 1'b1;
+    end else begin
+      case (segment_step)
+        5'd1: begin
+          segment_a = part_i[39] ? ~{{3{part_i[39]}}, part_i} : {3'd0, part_i};
+          segment_carry = part_i[39];
+        end
+        5'd2: begin
+          segment_a = part_q[39] ? ~{{3{part_q[39]}}, part_q} : {3'd0, part_q};
+          segment_carry = part_q[39];
+        end
+        5'd3: begin
+          segment_a = {3'd0, part_i};
+          segment_b = ~{3'd0, part_q};
+          segment_carry = 1'b1;
+        end
+        5'd4: begin
+          segment_a = {3'd0, part_i};
+          segment_b = {4'd0, part_q[39:1]};
+        end
+        5'd5: begin
+          segment_a = {3'd0, part_p};
+          segment_b = ~{6'd0, part_p[39:3]};
+          segment_carry = 1'b1;
+        end
+        default: begin
+          segment_a = {1'b0, estimate, 1'b0};
+          segment_b = ~{3'd0, bar};
+          segment_carry = 1'b1;
+        end
+      endcase
+    end
+  end
+
+  wire        segment_negative = segment_sum[42];
+  wire        segment_power = (part_p != 40'd0);
+
+  always @(posedge clk) begin
+    if (in_measure & (step == 5'd0)) begin
+      part_i <= head_i;
+      part_q <= head_q;
+      part_p <= head_p;
+    end else if (in_measure & (step == 5'd10)) begin
+      part_i <= lead_i;
+      part_q <= lead_q;
+      part_p <= lead_p;
+    end else if (segment_op) begin
+      case (segment_step)
+        5'd1: part_i <= segment_sum[39:0];
+        5'd2: part_q <= segment_sum[39:0];
+        5'd3: begin
+          if (segment_negative) begin
+            part_i <= part_q;
+            part_q <= part_i;
+          end
+        end
+        5'd4: estimate <= segment_sum[40:0];
+        5'd5: bar <= segment_sum[39:0];
+        default: ;
+      endcase
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lead_i <= 40'd0;
+      lead_q <= 40'd0;
+      lead_p <= 40'd0;
+      head_ok <= 1'b0;
+      tail_ok <= 1'b0;
+    end else if (clear_sums) begin
+      lead_i <= 40'd0;
+      lead_q <= 40'd0;
+      lead_p <= 40'd0;
+      head_ok <= 1'b0;
+      tail_ok <= 1'b0;
+    end else if (product_done & ~product_in_tail) begin
+      lead_i <= all_i;
+      lead_q <= all_q;
+      lead_p <= power_total;
+    end else if (in_measure) begin
+      if (step == 5'd6) begin
+        head_ok <= segment_power & ~segment_negative;
+      end
+      if (step == 5'd7) begin
+        lead_i <= segment_sum[39:0];
+      end
+      if (step == 5'd8) begin
+        lead_q <= segment_sum[39:0];
+      end
+      if (step == 5'd9) begin
+        lead_p <= segment_sum[39:0];
+      end
+      if (step == 5'd16) begin
+        tail_ok <= segment_power & ~segment_negative;
+      end
+    end
+  end
+
+  // DC test: |mu|^2 >= (W >> 9) / 2, from the two squares of steps 11 and 12
+  reg  [31:0] dc_square;
+  reg         dc_dominant;
+  wire        window_sample = window_stage[0];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dc_sum_i <= 25'd0;
+      dc_sum_q <= 25'd0;
+    end else if (clear_sums) begin
+      dc_sum_i <= 25'd0;
+      dc_sum_q <= 25'd0;
+    end else if (window_sample) begin
+      dc_sum_i <= dc_sum_i + {{9{copy_i[15]}}, copy_i};
+      dc_sum_q <= dc_sum_q + {{9{copy_q[15]}}, copy_q};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (in_measure & (step == 5'd11)) begin
+      dc_square <= square;
+    end
+    if (in_measure & (step == 5'd12)) begin
+      dc_square <= dc_square + square;
+    end
+    if (in_measure & (step == 5'd13)) begin
+      dc_dominant <= (dc_square >= window_power[40:10]);
     end
   end
 
@@ -750,7 +978,7 @@ module evm_cp_sync (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
-      step <= 4'd0;
+      step <= 5'd0;
       end_pending <= 1'b0;
       handed <= 1'b0;
       cp_long <= 1'b0;
@@ -795,7 +1023,7 @@ module evm_cp_sync (
         STATE_IDLE: begin
           if (flush_stage[12]) begin
             state <= STATE_MEASURE;
-            step <= 4'd0;
+            step <= 5'd0;
             use_matched <= (matched_count >= {2'd0, quarter_cp});
             symbol_matches <= (matched_count >= {2'd0, quarter_cp}) & (window_power[40:10] != 31'd0);
             // A turn from a symbol that did not match (noise) lets through mostly products whose noise
@@ -807,20 +1035,23 @@ module evm_cp_sync (
           end
         end
         STATE_MEASURE: begin
-          step <= step + 4'd1;
-          if (step == 4'd0) begin
+          step <= step + 5'd1;
+          if (step == 5'd0) begin
             class_steps <= 2'd0;
           end
-          if (step == 4'd3) begin
+          if (step == 5'd3) begin
             timing_limit <= product[14:0];
           end
-          if (step == 4'd4) begin
+          if (step == 5'd4) begin
             decisive_limit <= product[14:0];
           end
-          if ((step >= 4'd8) & noise_above) begin
+          if ((step >= 5'd8) & (step <= 5'd10) & noise_above) begin
             class_steps <= class_steps + 2'd1;
           end
-          if (step == 4'd10) begin
+          if (step == 5'd14) begin
+            freq_kept <= freq_kept & ~dc_dominant;
+          end
+          if (step == 5'd19) begin
             state <= STATE_SCALE;
           end
         end

@@ -53,6 +53,7 @@ module evm_frontend (
   output wire        corr_long,
   output wire [4:0]  corr_first,
   output wire        corr_kept,
+  output wire        corr_tail,
   output wire [6:0]  corr_reading,
 
   // hand-off and descriptor
@@ -181,6 +182,7 @@ module evm_frontend (
     .corr_long        (corr_long),
     .corr_first       (corr_first),
     .corr_kept        (corr_kept),
+    .corr_tail        (corr_tail),
     .corr_reading     (corr_reading),
     .hand_valid       (hand_valid),
     .sym_max          (sym_max),

@@ -147,6 +147,7 @@ module ogallala_evm #(
   wire        corr_long;
   wire [4:0]  corr_first;
   wire        corr_kept;
+  wire        corr_tail;
   wire [6:0]  corr_reading;
   wire        hand_valid;
   wire [15:0] sym_max;
@@ -226,6 +227,7 @@ module ogallala_evm #(
     .corr_long        (corr_long),
     .corr_first       (corr_first),
     .corr_kept        (corr_kept),
+    .corr_tail        (corr_tail),
     .corr_reading     (corr_reading),
     .hand_valid       (hand_valid),
     .sym_max          (sym_max),
@@ -276,6 +278,7 @@ module ogallala_evm #(
     .corr_long    (corr_long),
     .corr_first   (corr_first),
     .corr_kept    (corr_kept),
+    .corr_tail    (corr_tail),
     .corr_reading (corr_reading),
     .grid_running (grid_running),
     .cp_re        (cp_re),

@@ -33,6 +33,7 @@ module tb_latency;
   wire        corr_long;
   wire [4:0]  corr_first;
   wire        corr_kept;
+  wire        corr_tail;
   wire [6:0]  corr_reading;
   wire        cp_re;
   wire [1:0]  cp_bank;
@@ -90,6 +91,7 @@ module tb_latency;
     .corr_long        (corr_long),
     .corr_first       (corr_first),
     .corr_kept        (corr_kept),
+    .corr_tail        (corr_tail),
     .corr_reading     (corr_reading),
     .hand_valid       (),
     .sym_max          (),
@@ -134,6 +136,7 @@ module tb_latency;
     .corr_long    (corr_long),
     .corr_first   (corr_first),
     .corr_kept    (corr_kept),
+    .corr_tail    (corr_tail),
     .corr_reading (corr_reading),
     .grid_running (grid_running),
     .cp_re        (cp_re),
