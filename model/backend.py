@@ -13,6 +13,7 @@ WEIGHT_BASE = 300
 EXPONENT_WORD = 450
 ACCUMULATOR_MAX = (1 << 32) - 1
 POWER_STEP = 4
+FREQUENCY_STEP = 2
 EXCLUDED, REFERENCE, DATA = 0, 1, 2
 
 
@@ -286,8 +287,8 @@ def update_frequency(average_frequency, loaded, level, frequency, kept, first, s
     the grid's first symbol, which empties the average; symbol_level: the symbol's window shift k; level:
     that of the last kept f).
 
-    The first kept f loads the average, and so does a kept f whose symbol's k lies POWER_STEP or more
-    above that of the last kept one, since a louder input has taken over. Every other kept f adds
+    The first kept f loads the average, and so does a kept f whose symbol's k lies FREQUENCY_STEP or
+    more above that of the last kept one, since a louder input has taken over. Every other kept f adds
     (f - F_avg) >> 3. The difference wraps to 16 bits, so that an average near half a turn follows f
     across the wrap, and so does the sum.
     """
@@ -295,7 +296,7 @@ def update_frequency(average_frequency, loaded, level, frequency, kept, first, s
         average_frequency, loaded = 0, False
     if not kept:
         return average_frequency, loaded, level
-    if not loaded or symbol_level - level >= POWER_STEP:
+    if not loaded or symbol_level - level >= FREQUENCY_STEP:
         return frequency, True, symbol_level
     return wrap16(average_frequency + (wrap16(frequency - average_frequency) >> 3)), True, symbol_level
 

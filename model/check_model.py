@@ -569,7 +569,8 @@ def check_noise_off_grid(broken):
     lines = []
     passed = True
     with Patch(broken, [(frontend, "cp_results", always_matches),
-                        (frontend.CpTracker, "coherent", lambda self: True), (backend, "POWER_STEP", 99)]):
+                        (frontend.CpTracker, "coherent", lambda self: True), (backend, "POWER_STEP", 99),
+                        (backend, "FREQUENCY_STEP", 99)]):
         groups = (("4.4 LSB of noise, carrier 16 samples late, tracking off", False, 16, 4.4, 0j, 0, 6, range(1, 13)),
                   ("4.4 LSB of noise, carrier 16 samples late, tracking on", True, 16, 4.4, 0j, 0, 6, range(1, 7)),
                   ("4.4 LSB of noise, carrier 8 samples early, tracking off", False, -8, 4.4, 0j, 0, 6, range(1, 7)),
@@ -646,7 +647,8 @@ def offset_reference(true, frequency):
 def check_early_with_offset(broken):
     """Plan, CP correlation and Frame and symbol grid: a carrier 45 to 48 samples early with 1.2 to 1.5 kHz of
     residual offset still shows a coherent part of its CP products, so its reference symbols match, the grid
-    is pulled onto it and a measurement from symbol 28 reads its own EVM."""
+    is pulled onto it and a measurement from symbol 28 reads its own EVM, on a first grid and on a second one
+    started after it."""
     lines = []
     passed = True
     with Patch(broken, [(frontend.CpTracker, "segment", lambda self: None)]):
@@ -657,29 +659,100 @@ def check_early_with_offset(broken):
             for i in range(12):
                 frequency = float(np.round(rng.uniform(1200, 1500))) * (1 if i % 2 == 0 else -1)
                 config = lte_config(mod=(i // 2) % 2, window=8, track=True, meas_len=14)
-                options = Options(symbols=42, level=-20, evm=0.02, timing=timing, frequency=frequency,
-                                  seed=4000 - 10 * timing + i)
-                block, stimulus = run(config, options, arm_at=symbol_start(generate(config, options), 27) + 500)
+                first = generate(config, Options(symbols=43, level=-20, evm=0.02, timing=timing,
+                                                 frequency=frequency, seed=4000 - 10 * timing + i))
+                second = generate(config, Options(symbols=43, level=-20, evm=0.02, timing=timing,
+                                                  frequency=frequency, seed=5000 - 10 * timing + i, lead=300))
+                samples = np.concatenate([first.samples, second.samples])
+                stop = symbol_start(first, 42) + 500
+                restart = len(first.samples)
+                stopped = lte_config(mod=(i // 2) % 2, window=8, track=True, meas_len=14, run=False)
+                writes = setup(config, start=False) + [(symbol_start(first, 27) + 500, APPLY, 3)]
+                writes += [(stop, address, value) for address, value in stopped.to_registers()] + [(stop, APPLY, 1)]
+                writes += [(restart, address, value) for address, value in config.to_registers()]
+                writes += [(restart, APPLY, 1), (restart + symbol_start(second, 27) + 500, APPLY, 3)]
+                block = evm.Block()
+                block.run(samples, writes)
                 measured = [r for r in block.symbols if r.descriptor.meas]
-                numbers = [r.descriptor.number for r in measured]
-                reference = offset_reference(true_evm(stimulus, config, numbers), frequency)
+                grids = ([r for r in measured if r.descriptor.cp_start < restart],
+                         [r for r in measured if r.descriptor.cp_start >= restart])
+                numbers = [[r.descriptor.number for r in grid] for grid in grids]
+                if numbers != [list(range(28, 42))] * 2:
+                    continue
+                true = [true_evm(stimulus, config, grid_numbers)
+                        for stimulus, grid_numbers in zip((first, second), numbers)]
+                reference = offset_reference(float(np.sqrt(np.mean(np.square(true)))), frequency)
                 ratios.append(measured_evm(measured) / reference)
-                placed += numbers == list(range(28, 42))
+                placed += numbers == [list(range(28, 42))] * 2
             ratios = np.array(ratios)
             ratio = float(np.sqrt(np.mean(ratios ** 2)))
-            passed = passed and ratio < 1.10 and placed == len(ratios)
-            lines.append("carrier {} samples early: measured/reference {:.3f} (worst {:.3f}) over {} runs, symbols "
-                         "28 to 41 measured in {}".format(-timing, ratio, ratios.max(), len(ratios), placed))
+            passed = passed and ratio < 1.10 and placed == 12
+            lines.append("carrier {} samples early: measured/reference {:.3f} (worst {:.3f}) over the {} of 12 runs "
+                         "that measured symbols 28 to 41 of both grids".format(-timing, ratio, ratios.max(), placed))
     lines.append("QPSK and 16-QAM at -20 dBFS and 2% EVM from the first sample, 1.2 to 1.5 kHz of residual offset "
-                 "of either sign, tracking on, measurement armed during symbol 27; the reference adds the offset's "
-                 "leakage (pi f / 15 kHz)^2 / 3; limit 1.10 on the rms ratio")
+                 "of either sign, tracking on, measurement armed during symbol 27 of each grid; the grid is stopped "
+                 "after symbol 41 and started again with a frame strobe 300 samples into the next stimulus, and the "
+                 "two measurements are pooled; the reference adds the offset's leakage (pi f / 15 kHz)^2 / 3; "
+                 "limit 1.10 on the rms ratio")
     return report("early carrier with a residual offset of over 1 kHz (CP correlation)", passed, lines)
 
+def noise_symbol(rng, scale, band):
+    """One symbol of Gaussian noise, CP of 72 samples included: white, or of the carrier's bandwidth (300 of
+    1,024 subcarriers), scale LSB rms on I and on Q."""
+    total = 1024 + frontend.SHORT_CP
+    if band:
+        spectrum = np.zeros(4096, complex)
+        bins = np.r_[1:601, -600:0]
+        spectrum[bins % 4096] = rng.normal(size=1200) + 1j * rng.normal(size=1200)
+        x = np.fft.ifft(spectrum)[:total]
+        x *= scale * np.sqrt(2) / np.sqrt(np.mean(np.abs(x) ** 2))
+    else:
+        x = rng.normal(scale=scale, size=total) + 1j * rng.normal(scale=scale, size=total)
+    return np.floor(x.real + 0.5).astype(np.int64), np.floor(x.imag + 0.5).astype(np.int64)
 
-def dc_then_carrier(config, seed, on):
-    """A DC offset of 48 to 64 LSB at a random phase with 1 to 5 LSB rms of noise until grid symbol on, where
-    both stop and a carrier 6 to 8 dB above the offset takes over, with 2% EVM and 80 to 120 Hz of residual
-    offset of either sign; returns (stimulus, samples, frequency)."""
+
+def check_segment_noise(broken):
+    """Plan, CP correlation: a segment of 24 products of receiver noise is seldom coherent, so noise rarely
+    passes a turn on to the carrier's first symbol."""
+    def lax(self):
+        tail = ([self.product_sum[0] - self.lead[0][0], self.product_sum[1] - self.lead[0][1]],
+                self.power_sum - self.lead[1])
+        for part in (self.head, tail):
+            if part is not None and part[1] and 2 * max(abs(part[0][0]), abs(part[0][1])) >= part[1] >> 1:
+                return part
+        return None
+
+    lines = []
+    passed = True
+    symbols = 3000
+    with Patch(broken, [(frontend.CpTracker, "segment", lax)]):
+        for text, scale, band, limit in (("white noise, 4.4 LSB rms", 4.4, False, 0),
+                                         ("white noise, 40 LSB rms", 40.0, False, 0),
+                                         ("noise of the carrier's bandwidth, 4.4 LSB rms", 4.4, True, 15),
+                                         ("noise of the carrier's bandwidth, 100 LSB rms", 100.0, True, 15)):
+            rng = np.random.default_rng(int(scale * 10) + band)
+            count = 0
+            for _ in range(symbols):
+                x_i, x_q = noise_symbol(rng, scale, band)
+                tracker = frontend.CpTracker(frontend.SHORT_CP, 0, (frontend.ROTATION_UNITY, 0),
+                                             frontend.MATCH_CLASS_START)
+                for n in range(frontend.POWER_FIRST, 1024):
+                    tracker.add_power(int(x_i[n]), int(x_q[n]))
+                for c in range(frontend.SHORT_CP):
+                    tracker.add_product(c, int(x_i[c + 1024]), int(x_q[c + 1024]), int(x_i[c]), int(x_q[c]))
+                count += tracker.segment() is not None
+            passed = passed and count <= limit
+            lines.append("{}: {} of {} symbols with a coherent segment (limit {})".format(text, count, symbols,
+                                                                                         limit))
+    lines.append("one symbol of noise at a time, unity turn, class 2; the limit of 15 is half a percent")
+    return report("coherent segments of receiver noise (CP correlation)", passed, lines)
+
+
+def dc_then_carrier(config, seed, on, tone=0.0):
+    """A DC offset of 48 to 64 LSB at a random phase (or a tone of that size at the given frequency) with 1 to
+    5 LSB rms of noise until grid symbol on, where both stop and a carrier 6 to 8 dB above the offset takes
+    over, with 2% EVM and 80 to 120 Hz of residual offset of either sign; returns (stimulus, samples,
+    frequency)."""
     rng = np.random.default_rng(6000 + seed)
     offset = rng.uniform(48, 64) * np.exp(2j * np.pi * rng.uniform())
     noise = rng.uniform(1, 5)
@@ -689,44 +762,49 @@ def dc_then_carrier(config, seed, on):
     stimulus = generate(config, options)
     carrier = symbol_start(stimulus, on)
     samples = stimulus.samples.copy()
-    before = rng.normal(scale=noise, size=(carrier, 2)) + (offset.real, offset.imag)
+    turn = offset * np.exp(2j * np.pi * tone * np.arange(carrier) / SAMPLE_RATE)
+    before = rng.normal(scale=noise, size=(carrier, 2)) + np.stack([turn.real, turn.imag], axis=1)
     samples[:carrier, :2] = np.floor(before + 0.5).astype(np.int64)
     return stimulus, samples, frequency
 
 
 def check_dc_then_carrier(broken):
-    """Plan, CP correlation and Common phase error: a DC offset that stops where a carrier with a residual
-    offset takes over leaves its f = 0 out of the frequency average, so a measurement from symbol 11 reads
-    the carrier's own EVM."""
+    """Plan, Common phase error: a DC offset or a spur that stops where a carrier 6 to 8 dB louder with a
+    residual offset takes over raises the window shift by 2 or more, so the carrier's first kept f reloads
+    the frequency average, and a measurement from symbol 11 reads the carrier's own EVM."""
     lines = []
     passed = True
-    with Patch(broken, [(frontend.CpTracker, "dc_dominant", lambda self: False)]):
-        for track in (False, True):
-            for on in (5, 6):
-                ratios = []
-                placed = 0
-                for i in range(10):
-                    config = lte_config(mod=1, window=8, track=track, meas_len=14)
-                    stimulus, samples, frequency = dc_then_carrier(config, 700 + 100 * track + 10 * on + i, on)
-                    writes = setup(config, start=False) + [(symbol_start(stimulus, 7) + 500, APPLY, 3)]
-                    block = evm.Block()
-                    block.run(samples, writes)
-                    measured = [r for r in block.symbols if r.descriptor.meas]
-                    numbers = [r.descriptor.number for r in measured]
-                    reference = offset_reference(true_evm(stimulus, config, numbers), frequency)
-                    ratios.append(measured_evm(measured) / reference)
-                    placed += numbers == list(range(11, 25))
-                ratios = np.array(ratios)
-                ratio = float(np.sqrt(np.mean(ratios ** 2)))
-                passed = passed and ratio < 1.10 and placed == len(ratios)
-                lines.append("tracking {}, offset on symbols 0 to {}: measured/reference {:.3f} (worst {:.3f}) over "
-                             "{} runs, symbols 11 to 24 measured in {}".format("on" if track else "off", on - 1, ratio,
-                                                                            ratios.max(), len(ratios), placed))
-    lines.append("DC offset of 48 to 64 LSB at a random phase with 1 to 5 LSB rms of noise, then 16-QAM at 2% EVM "
-                 "6 to 8 dB above it with 80 to 120 Hz of residual offset, the offset gone; measurement armed "
-                 "during symbol 7; the reference adds the offset's leakage; limit 1.10 on the rms ratio")
-    return report("carrier with a residual offset after a DC offset that stops (Common phase error)", passed, lines)
-
+    groups = (("tracking off, DC on symbols 0 to 4", False, 5, 0.0), ("tracking off, DC on symbols 0 to 5", False, 6, 0.0),
+              ("tracking on, DC on symbols 0 to 4", True, 5, 0.0), ("tracking on, DC on symbols 0 to 5", True, 6, 0.0),
+              ("tracking on, a spur at 20 kHz on symbols 0 to 5", True, 6, 20e3),
+              ("tracking off, a spur at -100 kHz on symbols 0 to 5", False, 6, -100e3))
+    with Patch(broken, [(backend, "FREQUENCY_STEP", 4)]):
+        for text, track, on, tone in groups:
+            ratios = []
+            placed = 0
+            for i in range(10):
+                config = lte_config(mod=1, window=8, track=track, meas_len=14)
+                seed = 700 + 100 * track + 10 * on + i + (50 if tone else 0)
+                stimulus, samples, frequency = dc_then_carrier(config, seed, on, tone)
+                writes = setup(config, start=False) + [(symbol_start(stimulus, 7) + 500, APPLY, 3)]
+                block = evm.Block()
+                block.run(samples, writes)
+                measured = [r for r in block.symbols if r.descriptor.meas]
+                numbers = [r.descriptor.number for r in measured]
+                reference = offset_reference(true_evm(stimulus, config, numbers), frequency)
+                ratios.append(measured_evm(measured) / reference)
+                placed += numbers == list(range(11, 25))
+            ratios = np.array(ratios)
+            ratio = float(np.sqrt(np.mean(ratios ** 2)))
+            passed = passed and ratio < 1.10 and placed == len(ratios)
+            lines.append("{}: measured/reference {:.3f} (worst {:.3f}) over {} runs, symbols 11 to 24 measured in "
+                         "{}".format(text, ratio, ratios.max(), len(ratios), placed))
+    lines.append("DC offset (or spur) of 48 to 64 LSB at a random phase with 1 to 5 LSB rms of noise, then 16-QAM at "
+                 "2% EVM 6 to 8 dB above it with 80 to 120 Hz of residual offset, the offset gone; NCO off; "
+                 "measurement armed during symbol 7; the reference adds the offset's leakage; limit 1.10 on the "
+                 "rms ratio")
+    return report("carrier with a residual offset after a DC offset or a spur that stops (Common phase error)",
+                  passed, lines)
 
 def early_move_run(old, move, seed):
     """A carrier old samples off the grid, and a move applied at reference symbol 4; returns the block."""
@@ -891,6 +969,7 @@ CHECKS = {
     "offset_before_carrier": check_offset_before_carrier,
     "early_with_offset": check_early_with_offset,
     "dc_then_carrier": check_dc_then_carrier,
+    "segment_noise": check_segment_noise,
     "late_after_early_move": check_late_after_early_move,
     "grid_restart": check_grid_restart,
     "cp_rules": check_cp_rules,

@@ -115,7 +115,6 @@ NOISE_STEPS = (3, 7, 11)
 CONFIRM_DEPTH = 2
 POWER_LIMIT = (1 << 17) - 1
 SEGMENT = 24
-DC_SHIFT = 10
 
 
 def cp_product(x_i, x_q, y_i, y_q):
@@ -237,13 +236,10 @@ class CpTracker:
         self.power_sum = 0
         self.head = None
         self.lead = ([0, 0], 0)
-        self.dc = [0, 0]
         self.products = []
 
     def add_power(self, x_i, x_q):
         self.power += x_i * x_i + x_q * x_q
-        self.dc[0] += x_i
-        self.dc[1] += x_q
 
     def add_product(self, c, x_i, x_q, y_i, y_q):
         if self.shift is None:
@@ -345,22 +341,15 @@ class CpTracker:
         shift, (x, y) = scale24(total)
         return 2 * cordic(x, y)[0] >= power >> shift
 
-    def dc_dominant(self):
-        """Whether a DC offset carries half or more of the window power: |mu|^2 >= (W / 512) / 2 with
-        mu = (sum of the window samples) >> 9 on I and Q."""
-        mu_i = self.dc[0] >> POWER_SHIFT
-        mu_q = self.dc[1] >> POWER_SHIFT
-        return mu_i * mu_i + mu_q * mu_q >= self.power >> DC_SHIFT
-
     def frequency_kept(self):
         """Whether f may enter the frequency average: the symbol matches, and so did the one whose f gave
-        its turn (the grid's first symbol counts as turned by a match), and no DC offset dominates its
-        window, since DC matches its own CP with f = 0 whatever the carrier's offset."""
-        return self.matches() and self.turn_kept and not self.dc_dominant()
+        its turn (the grid's first symbol counts as turned by a match)."""
+        return self.matches() and self.turn_kept
 
     def frequency(self):
-        """Angle of the matched products' sum, or of all the products' sum when fewer than a quarter of
-        the CP's products matched, and 0 for a sum of 0; returns (shift, angle)."""
+        """Angle of the matched products' sum, or, when fewer than a quarter of the CP's products matched,
+        of the coherent segment's sum or else of all the products' sum, and 0 for a sum of 0; returns
+        (shift, angle)."""
         total = self.matched_sum if self.matched_count >= self.length >> 2 else self.coherent_sums()[0]
         if total == [0, 0]:
             return 0, 0

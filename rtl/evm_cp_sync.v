@@ -9,7 +9,7 @@
 // reads the run for tau, the matched or total sum for the frequency error,
 // and turns that error into the next symbol's (C_f, S_f) with the CORDIC.
 // With few matches, a coherent first or last segment of 24 products stands
-// in for the total sum, and a window held by a DC offset keeps no frequency.
+// in for the total sum.
 module evm_cp_sync (
   input  wire        clk,
   input  wire        rst_n,
@@ -146,12 +146,6 @@ module evm_cp_sync (
   wire [15:0] stored_i = stored_sample[15:0];
   wire [15:0] stored_q = stored_sample[31:16];
 
-  // DC sums over the window, for the mean mu = sum >> 9
-  reg  [24:0] dc_sum_i;
-  reg  [24:0] dc_sum_q;
-  wire [15:0] dc_mean_i = dc_sum_i[24:9];
-  wire [15:0] dc_mean_q = dc_sum_q[24:9];
-
   // finishing sequence state, used by the shared units below
   reg  [2:0]  state;
   reg  [4:0]  step;
@@ -189,9 +183,6 @@ module evm_cp_sync (
       multiplier_b <= rotation_c;
       square_a <= turn_v;
       square_b <= rotation_s;
-    end else if (in_measure & ((step == 5'd8) | (step == 5'd9))) begin
-      square_a <= (step == 5'd8) ? dc_mean_i : dc_mean_q;
-      square_b <= (step == 5'd8) ? dc_mean_i : dc_mean_q;
     end else if (in_measure & (step < 5'd8)) begin
       case (step)
         5'd0: multiplier_a <= {11'd0, quarter_cp};
@@ -457,21 +448,31 @@ module evm_cp_sync (
     end
   end
 
-  // shared accumulator adder: S_A and W at +6 and +8, S_M at +9 and +10
-  localparam TARGET_ALL_I = 3'd0;
-  localparam TARGET_ALL_Q = 3'd1;
-  localparam TARGET_MATCHED_I = 3'd2;
-  localparam TARGET_MATCHED_Q = 3'd3;
-  localparam TARGET_WINDOW = 3'd4;
+  // shared accumulator adder: S_A and W at +6 and +8, S_M at +9 and +10, and one step of the segment
+  // tests in each measure step
+  localparam TARGET_ALL_I = 4'd0;
+  localparam TARGET_ALL_Q = 4'd1;
+  localparam TARGET_MATCHED_I = 4'd2;
+  localparam TARGET_MATCHED_Q = 4'd3;
+  localparam TARGET_WINDOW = 4'd4;
+  localparam TARGET_HEAD_I = 4'd5;
+  localparam TARGET_HEAD_Q = 4'd6;
+  localparam TARGET_LEAD_I = 4'd7;
+  localparam TARGET_LEAD_Q = 4'd8;
+  localparam TARGET_LEAD_P = 4'd9;
+  localparam TARGET_TEMP = 4'd10;
+  localparam TARGET_ORDER = 4'd11;
+  localparam TARGET_TEST = 4'd12;
 
   reg  [39:0] all_i;
   reg  [39:0] all_q;
   reg  [39:0] matched_i;
   reg  [39:0] matched_q;
   reg         add_valid;
-  reg  [2:0]  add_target;
+  reg  [3:0]  add_target;
   reg  [40:0] add_a;
   reg  [40:0] add_b;
+  reg         add_carry;
   wire [40:0] add_result;
   // 24-bit range check for the scaling
   function fits;
@@ -485,19 +486,20 @@ module evm_cp_sync (
 
   reg         use_matched;
 
-  // segments: sums after the first 24 formed products (head) and before the last 24 CP products (lead)
-  reg  [39:0] head_i;
-  reg  [39:0] head_q;
-  reg  [39:0] head_p;
-  reg  [39:0] lead_i;
-  reg  [39:0] lead_q;
-  reg  [39:0] lead_p;
+  // segments: sums after the first 24 formed products (head) and before the last 24 CP products (lead).
+  // Twenty-four products need 37 bits and the lead's 56 need 38.
+  reg  [36:0] head_i;
+  reg  [36:0] head_q;
+  reg  [36:0] head_p;
+  reg  [37:0] lead_i;
+  reg  [37:0] lead_q;
+  reg  [37:0] lead_p;
   reg         head_ok;
   reg         tail_ok;
   wire        segment_load = ~use_matched & (head_ok | tail_ok);
-  wire        power_load = in_measure & (step == 5'd17) & segment_load;
-  wire [39:0] copy_source_i = use_matched ? matched_i : (head_ok ? head_i : lead_i);
-  wire [39:0] copy_source_q = use_matched ? matched_q : (head_ok ? head_q : lead_q);
+  wire        power_load = in_measure & (step == 5'd21) & segment_load;
+  wire [39:0] copy_source_i = use_matched ? matched_i : (head_ok ? {{3{head_i[36]}}, head_i} : {{2{lead_i[37]}}, lead_i});
+  wire [39:0] copy_source_q = use_matched ? matched_q : (head_ok ? {{3{head_q[36]}}, head_q} : {{2{lead_q[37]}}, lead_q});
   reg         symbol_matches;
   reg         freq_kept;
   reg         turn_kept;
@@ -507,7 +509,7 @@ module evm_cp_sync (
   evm_prefix_adder #(.WIDTH(41)) u_adder (
     .a        (add_a),
     .b        (add_b),
-    .carry_in (1'b0),
+    .carry_in (add_carry),
     .sum      (add_result)
   );
 
@@ -516,52 +518,185 @@ module evm_cp_sync (
   wire add_matched_i = stage[8] & rotate_stage[8];
   wire add_matched_q = stage[9] & rotate_stage[9];
   wire add_window = stage[5] & window_stage[5];
-  wire copy_i_now = in_measure & (((step == 5'd0) & use_matched) | ((step == 5'd17) & segment_load));
-  wire copy_q_now = in_measure & (((step == 5'd1) & use_matched) | ((step == 5'd18) & segment_load));
+  wire copy_i_now = in_measure & (((step == 5'd0) & use_matched) | ((step == 5'd21) & segment_load));
+  wire copy_q_now = in_measure & (((step == 5'd1) & use_matched) | ((step == 5'd22) & segment_load));
+
+  // segment test steps: |x| and its undoing, a - b, max + min / 2, 2 t + P / 8, t - P
+  reg  [38:0] temp;
+  reg         order;
+  reg         head_neg_i;
+  reg         head_neg_q;
+  reg         lead_neg_i;
+  reg         lead_neg_q;
+
+  wire [40:0] head_i_wide = {{4{head_i[36]}}, head_i};
+  wire [40:0] head_q_wide = {{4{head_q[36]}}, head_q};
+  wire [40:0] lead_i_wide = {{3{lead_i[37]}}, lead_i};
+  wire [40:0] lead_q_wide = {{3{lead_q[37]}}, lead_q};
+  wire [40:0] head_big = order ? head_i_wide : head_q_wide;
+  wire [40:0] head_small = order ? head_q_wide : head_i_wide;
+  wire [40:0] lead_big = order ? lead_i_wide : lead_q_wide;
+  wire [40:0] lead_small = order ? lead_q_wide : lead_i_wide;
+  wire        segment_step = in_measure & ~use_matched & (step <= 5'd19) & (step != 5'd15);
+
+  reg         next_valid;
+  reg  [3:0]  next_target;
+  reg  [40:0] next_a;
+  reg  [40:0] next_b;
+  reg         next_carry;
+
+  always @* begin
+    next_valid = add_all_i | add_all_q | add_matched_i | add_matched_q | add_window | copy_i_now | copy_q_now
+               | segment_step;
+    next_target = TARGET_ALL_I;
+    next_a = {copy_source_q[39], copy_source_q};
+    next_b = 41'd0;
+    next_carry = 1'b0;
+    if (add_window) begin
+      next_target = TARGET_WINDOW;
+      next_a = window_power;
+      next_b = {8'd0, sample_power};
+    end else if (add_all_i) begin
+      next_a = {all_i[39], all_i};
+      next_b = {{8{product_i[32]}}, product_i};
+    end else if (add_all_q) begin
+      next_target = TARGET_ALL_Q;
+      next_a = {all_q[39], all_q};
+      next_b = {{8{product_q[32]}}, product_q};
+    end else if (add_matched_i) begin
+      next_target = TARGET_MATCHED_I;
+      next_a = {matched_i[39], matched_i};
+      next_b = {{8{held_i[32]}}, held_i};
+    end else if (add_matched_q) begin
+      next_target = TARGET_MATCHED_Q;
+      next_a = {matched_q[39], matched_q};
+      next_b = {{8{held_q[32]}}, held_q};
+    end else if (copy_i_now) begin
+      next_a = {copy_source_i[39], copy_source_i};
+    end else if (copy_q_now) begin
+      next_target = TARGET_ALL_Q;
+    end else if (in_measure) begin
+      case (step)
+        5'd0: begin
+          next_target = TARGET_HEAD_I;
+          next_a = head_i[36] ? ~head_i_wide : head_i_wide;
+          next_carry = head_i[36];
+        end
+        5'd1: begin
+          next_target = TARGET_HEAD_Q;
+          next_a = head_q[36] ? ~head_q_wide : head_q_wide;
+          next_carry = head_q[36];
+        end
+        5'd2: begin
+          next_target = TARGET_LEAD_I;
+          next_a = {all_i[39], all_i};
+          next_b = ~lead_i_wide;
+          next_carry = 1'b1;
+        end
+        5'd3: begin
+          next_target = TARGET_ORDER;
+          next_a = head_i_wide;
+          next_b = ~head_q_wide;
+          next_carry = 1'b1;
+        end
+        5'd4: begin
+          next_target = TARGET_LEAD_Q;
+          next_a = {all_q[39], all_q};
+          next_b = ~lead_q_wide;
+          next_carry = 1'b1;
+        end
+        5'd5: begin
+          next_target = TARGET_TEMP;
+          next_a = head_big;
+          next_b = {1'b0, head_small[40:1]};
+        end
+        5'd6: begin
+          next_target = TARGET_LEAD_P;
+          next_a = {1'b0, power_total};
+          next_b = ~{3'd0, lead_p};
+          next_carry = 1'b1;
+        end
+        5'd7: begin
+          next_target = TARGET_TEMP;
+          next_a = {1'b0, temp, 1'b0};
+          next_b = {7'd0, head_p[36:3]};
+        end
+        5'd8: begin
+          next_target = TARGET_LEAD_I;
+          next_a = lead_i[37] ? ~lead_i_wide : lead_i_wide;
+          next_carry = lead_i[37];
+        end
+        5'd9: begin
+          next_target = TARGET_TEST;
+          next_a = {2'd0, temp};
+          next_b = ~{4'd0, head_p};
+          next_carry = 1'b1;
+        end
+        5'd10: begin
+          next_target = TARGET_LEAD_Q;
+          next_a = lead_q[37] ? ~lead_q_wide : lead_q_wide;
+          next_carry = lead_q[37];
+        end
+        5'd11: begin
+          next_target = TARGET_HEAD_I;
+          next_a = head_neg_i ? ~head_i_wide : head_i_wide;
+          next_carry = head_neg_i;
+        end
+        5'd12: begin
+          next_target = TARGET_ORDER;
+          next_a = lead_i_wide;
+          next_b = ~lead_q_wide;
+          next_carry = 1'b1;
+        end
+        5'd13: begin
+          next_target = TARGET_HEAD_Q;
+          next_a = head_neg_q ? ~head_q_wide : head_q_wide;
+          next_carry = head_neg_q;
+        end
+        5'd14: begin
+          next_target = TARGET_TEMP;
+          next_a = lead_big;
+          next_b = {1'b0, lead_small[40:1]};
+        end
+        5'd16: begin
+          next_target = TARGET_TEMP;
+          next_a = {1'b0, temp, 1'b0};
+          next_b = {6'd0, lead_p[37:3]};
+        end
+        5'd17: begin
+          next_target = TARGET_LEAD_I;
+          next_a = lead_neg_i ? ~lead_i_wide : lead_i_wide;
+          next_carry = lead_neg_i;
+        end
+        5'd18: begin
+          next_target = TARGET_TEST;
+          next_a = {2'd0, temp};
+          next_b = ~{3'd0, lead_p};
+          next_carry = 1'b1;
+        end
+        default: begin
+          next_target = TARGET_LEAD_Q;
+          next_a = lead_neg_q ? ~lead_q_wide : lead_q_wide;
+          next_carry = lead_neg_q;
+        end
+      endcase
+    end
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       add_valid <= 1'b0;
       add_target <= TARGET_ALL_I;
     end else begin
-      add_valid <= add_all_i | add_all_q | add_matched_i | add_matched_q | add_window | copy_i_now | copy_q_now;
-      if (add_window) begin
-        add_target <= TARGET_WINDOW;
-      end else if (add_all_q | copy_q_now) begin
-        add_target <= TARGET_ALL_Q;
-      end else if (add_matched_i) begin
-        add_target <= TARGET_MATCHED_I;
-      end else if (add_matched_q) begin
-        add_target <= TARGET_MATCHED_Q;
-      end else begin
-        add_target <= TARGET_ALL_I;
-      end
+      add_valid <= next_valid;
+      add_target <= next_target;
     end
   end
 
   always @(posedge clk) begin
-    if (add_window) begin
-      add_a <= window_power;
-      add_b <= {8'd0, sample_power};
-    end else if (add_all_i) begin
-      add_a <= {all_i[39], all_i};
-      add_b <= {{8{product_i[32]}}, product_i};
-    end else if (add_all_q) begin
-      add_a <= {all_q[39], all_q};
-      add_b <= {{8{product_q[32]}}, product_q};
-    end else if (add_matched_i) begin
-      add_a <= {matched_i[39], matched_i};
-      add_b <= {{8{held_i[32]}}, held_i};
-    end else if (add_matched_q) begin
-      add_a <= {matched_q[39], matched_q};
-      add_b <= {{8{held_q[32]}}, held_q};
-    end else if (copy_i_now) begin
-      add_a <= {copy_source_i[39], copy_source_i};
-      add_b <= 41'd0;
-    end else begin
-      add_a <= {copy_source_q[39], copy_source_q};
-      add_b <= 41'd0;
-    end
+    add_a <= next_a;
+    add_b <= next_b;
+    add_carry <= next_carry;
   end
 
   // a matched product's sums are written only once its match is known
@@ -695,203 +830,96 @@ module evm_cp_sync (
     end else if (scale_step) begin
       power_total <= {1'b0, power_total[39:1]};
     end else if (power_load) begin
-      power_total <= head_ok ? head_p : lead_p;
+      power_total <= head_ok ? {3'd0, head_p} : {2'd0, lead_p};
     end else begin
       power_total <= power_next;
     end
   end
 
 
-  // segment snapshots, taken once a product's three sums are written
+  // segment snapshots, taken once a product's three sums are written, and the results of the test steps
   reg  [4:0]  formed_count;
   wire        product_done = product_stage[9];
   wire        product_in_tail = tail_line[14];
+  wire        write_step = add_valid & in_measure;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       formed_count <= 5'd0;
-      head_i <= 40'd0;
-      head_q <= 40'd0;
-      head_p <= 40'd0;
+      head_i <= 37'd0;
+      head_q <= 37'd0;
+      head_p <= 37'd0;
+      lead_i <= 38'd0;
+      lead_q <= 38'd0;
+      lead_p <= 38'd0;
+      head_ok <= 1'b0;
+      tail_ok <= 1'b0;
     end else if (clear_sums) begin
       formed_count <= 5'd0;
-      head_i <= 40'd0;
-      head_q <= 40'd0;
-      head_p <= 40'd0;
-    end else if (product_done & (formed_count != 5'd24)) begin
-      formed_count <= formed_count + 5'd1;
-      if (formed_count == 5'd23) begin
-        head_i <= all_i;
-        head_q <= all_q;
-        head_p <= power_total;
-      end
-    end
-  end
-
-  // the lead registers turn into the tail's sums during the measure state
-  reg  [39:0] part_i;
-  reg  [39:0] part_q;
-  reg  [39:0] part_p;
-  reg  [40:0] estimate;
-  reg  [39:0] bar;
-  reg  [42:0] segment_a;
-  reg  [42:0] segment_b;
-  reg         segment_carry;
-  wire [42:0] segment_sum;
-
-  evm_prefix_adder #(.WIDTH(43)) u_segment_adder (
-    .a        (segment_a),
-    .b        (segment_b),
-    .carry_in (segment_carry),
-    .sum      (segment_sum)
-  );
-
-  // one adder operation per step: |I|, |Q|, order, max + min / 2, 7/8 P, then 2 |S| - 7/8 P
-  wire [4:0]  segment_step = (step >= 5'd10) ? step - 5'd10 : step;
-  wire        segment_op = in_measure & (step >= 5'd1) & (step != 5'd7) & (step != 5'd8) & (step != 5'd9)
-                         & (step != 5'd10) & (step <= 5'd16);
-
-  always @* begin
-    segment_a = 43'd0;
-    segment_b = 43'd0;
-    segment_carry = 1'b0;
-    if (in_measure & (step == 5'd7)) begin
-      segment_a = {{3{all_i[39]}}, all_i};
-      segment_b = ~{{3{lead_i[39]}}, lead_i};
-      segment_carry = 1'b1;
-    end else if (in_measure & (step == 5'd8)) begin
-      segment_a = {{3{all_q[39]}}, all_q};
-      segment_b = ~{{3{lead_q[39]}}, lead_q};
-      segment_carry = 1'b1;
-    end else if (in_measure & (step == 5'd9)) begin
-      segment_a = {3'd0, power_total};
-      segment_b = ~{3'd0, lead_p};
-      segment_carry = 1'b1;
+      head_i <= 37'd0;
+      head_q <= 37'd0;
+      head_p <= 37'd0;
+      lead_i <= 38'd0;
+      lead_q <= 38'd0;
+      lead_p <= 38'd0;
+      head_ok <= 1'b0;
+      tail_ok <= 1'b0;
     end else begin
-      case (segment_step)
-        5'd1: begin
-          segment_a = part_i[39] ? ~{{3{part_i[39]}}, part_i} : {3'd0, part_i};
-          segment_carry = part_i[39];
+      if (product_done & (formed_count != 5'd24)) begin
+        formed_count <= formed_count + 5'd1;
+        if (formed_count == 5'd23) begin
+          head_i <= all_i[36:0];
+          head_q <= all_q[36:0];
+          head_p <= power_total[36:0];
         end
-        5'd2: begin
-          segment_a = part_q[39] ? ~{{3{part_q[39]}}, part_q} : {3'd0, part_q};
-          segment_carry = part_q[39];
-        end
-        5'd3: begin
-          segment_a = {3'd0, part_i};
-          segment_b = ~{3'd0, part_q};
-          segment_carry = 1'b1;
-        end
-        5'd4: begin
-          segment_a = {3'd0, part_i};
-          segment_b = {4'd0, part_q[39:1]};
-        end
-        5'd5: begin
-          segment_a = {3'd0, part_p};
-          segment_b = ~{6'd0, part_p[39:3]};
-          segment_carry = 1'b1;
-        end
-        default: begin
-          segment_a = {1'b0, estimate, 1'b0};
-          segment_b = ~{3'd0, bar};
-          segment_carry = 1'b1;
-        end
-      endcase
+      end
+      if (product_done & ~product_in_tail) begin
+        lead_i <= all_i[37:0];
+        lead_q <= all_q[37:0];
+        lead_p <= power_total[37:0];
+      end
+      if (write_step & (add_target == TARGET_HEAD_I)) begin
+        head_i <= add_result[36:0];
+      end
+      if (write_step & (add_target == TARGET_HEAD_Q)) begin
+        head_q <= add_result[36:0];
+      end
+      if (write_step & (add_target == TARGET_LEAD_I)) begin
+        lead_i <= add_result[37:0];
+      end
+      if (write_step & (add_target == TARGET_LEAD_Q)) begin
+        lead_q <= add_result[37:0];
+      end
+      if (write_step & (add_target == TARGET_LEAD_P)) begin
+        lead_p <= add_result[37:0];
+      end
+      if (write_step & (add_target == TARGET_TEST) & (step == 5'd10)) begin
+        head_ok <= ~add_result[40] & (head_p != 37'd0);
+      end
+      if (write_step & (add_target == TARGET_TEST) & (step == 5'd19)) begin
+        tail_ok <= ~add_result[40] & (lead_p != 38'd0);
+      end
     end
   end
 
-  wire        segment_negative = segment_sum[42];
-  wire        segment_power = (part_p != 40'd0);
-
   always @(posedge clk) begin
+    if (write_step & (add_target == TARGET_TEMP)) begin
+      temp <= add_result[38:0];
+    end
+    if (write_step & (add_target == TARGET_ORDER)) begin
+      order <= ~add_result[40];
+    end
     if (in_measure & (step == 5'd0)) begin
-      part_i <= head_i;
-      part_q <= head_q;
-      part_p <= head_p;
-    end else if (in_measure & (step == 5'd10)) begin
-      part_i <= lead_i;
-      part_q <= lead_q;
-      part_p <= lead_p;
-    end else if (segment_op) begin
-      case (segment_step)
-        5'd1: part_i <= segment_sum[39:0];
-        5'd2: part_q <= segment_sum[39:0];
-        5'd3: begin
-          if (segment_negative) begin
-            part_i <= part_q;
-            part_q <= part_i;
-          end
-        end
-        5'd4: estimate <= segment_sum[40:0];
-        5'd5: bar <= segment_sum[39:0];
-        default: ;
-      endcase
+      head_neg_i <= head_i[36];
     end
-  end
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lead_i <= 40'd0;
-      lead_q <= 40'd0;
-      lead_p <= 40'd0;
-      head_ok <= 1'b0;
-      tail_ok <= 1'b0;
-    end else if (clear_sums) begin
-      lead_i <= 40'd0;
-      lead_q <= 40'd0;
-      lead_p <= 40'd0;
-      head_ok <= 1'b0;
-      tail_ok <= 1'b0;
-    end else if (product_done & ~product_in_tail) begin
-      lead_i <= all_i;
-      lead_q <= all_q;
-      lead_p <= power_total;
-    end else if (in_measure) begin
-      if (step == 5'd6) begin
-        head_ok <= segment_power & ~segment_negative;
-      end
-      if (step == 5'd7) begin
-        lead_i <= segment_sum[39:0];
-      end
-      if (step == 5'd8) begin
-        lead_q <= segment_sum[39:0];
-      end
-      if (step == 5'd9) begin
-        lead_p <= segment_sum[39:0];
-      end
-      if (step == 5'd16) begin
-        tail_ok <= segment_power & ~segment_negative;
-      end
+    if (in_measure & (step == 5'd1)) begin
+      head_neg_q <= head_q[36];
     end
-  end
-
-  // DC test: |mu|^2 >= (W >> 9) / 2, from the two squares of steps 11 and 12
-  reg  [31:0] dc_square;
-  reg         dc_dominant;
-  wire        window_sample = window_stage[0];
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      dc_sum_i <= 25'd0;
-      dc_sum_q <= 25'd0;
-    end else if (clear_sums) begin
-      dc_sum_i <= 25'd0;
-      dc_sum_q <= 25'd0;
-    end else if (window_sample) begin
-      dc_sum_i <= dc_sum_i + {{9{copy_i[15]}}, copy_i};
-      dc_sum_q <= dc_sum_q + {{9{copy_q[15]}}, copy_q};
+    if (in_measure & (step == 5'd8)) begin
+      lead_neg_i <= lead_i[37];
     end
-  end
-
-  always @(posedge clk) begin
-    if (in_measure & (step == 5'd11)) begin
-      dc_square <= square;
-    end
-    if (in_measure & (step == 5'd12)) begin
-      dc_square <= dc_square + square;
-    end
-    if (in_measure & (step == 5'd13)) begin
-      dc_dominant <= (dc_square >= window_power[40:10]);
+    if (in_measure & (step == 5'd10)) begin
+      lead_neg_q <= lead_q[37];
     end
   end
 
@@ -1048,10 +1076,7 @@ module evm_cp_sync (
           if ((step >= 5'd8) & (step <= 5'd10) & noise_above) begin
             class_steps <= class_steps + 2'd1;
           end
-          if (step == 5'd14) begin
-            freq_kept <= freq_kept & ~dc_dominant;
-          end
-          if (step == 5'd19) begin
+          if (step == 5'd23) begin
             state <= STATE_SCALE;
           end
         end

@@ -74,10 +74,10 @@ module evm_cpe (
 
   // A frequency error that is not kept (noise or a near-silent input) leaves the average as it is.
   // The grid's first symbol empties it, and the first kept error after that loads it. So does one
-  // whose window level lies four or more steps above the last kept one's, because a louder input
-  // (a carrier after a DC offset or a spur) has taken over.
+  // whose window level lies two or more steps above the last kept one's, because a louder input
+  // (a carrier 6 dB or more above a DC offset or a spur) has taken over.
   wire [5:0] level_step = {1'b0, freq_level} - {1'b0, average_level};
-  wire       level_jump = ~level_step[5] & (level_step[4:0] >= 5'd4);
+  wire       level_jump = ~level_step[5] & (level_step[4:0] >= 5'd2);
   wire average_empty = freq_first | ~average_loaded | level_jump;
 
   always @(posedge clk or negedge rst_n) begin
