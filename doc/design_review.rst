@@ -1070,8 +1070,9 @@ offset is named, and "old" is revision 0x0E7A0300 on the same inputs.
        the offset's f: 1.7 to 3.0 times the ideal EVM at 300 Hz and 1 kHz
        (old 2.0 to 3.2). With the offset under the carrier only, the CP
        estimate itself is pulled toward 0 (1.2 to 1.7 times).
-     - No change. Listed in the README's known weaknesses.
-     - None.
+     - Revision 0x0E7A0500 mends it for a carrier 6 dB or more above an
+       offset before it (row H2). An offset under the carrier is row H5.
+     - Row H2.
    * - G9
      - Serious, worse than 0x0E7A0300. A carrier 36 to 48 samples off the
        grid with a residual offset of 1 or 3 kHz keeps only (L - T) / L of
@@ -1081,10 +1082,8 @@ offset is named, and "old" is revision 0x0E7A0300 on the same inputs.
        kHz, 48 early) and a median of 15 times (3 kHz, 48 late), where
        0x0E7A0300 read 0.83 to 1.07 late and, limited by inter-symbol
        interference, 0.9 to 2.3 early (20 runs each).
-     - Open. G2's withdrawn form mends it but brings back noise turns. No
-       test on S_A tells noise from a carrier that is both far off the grid
-       and far off frequency. Listed in the README's known weaknesses.
-     - None.
+     - Revision 0x0E7A0500 mends it with coherent segments (row H1).
+     - Row H1.
    * - G10
      - Serious, the same before the change. A change of ``NCO_STEP``
        mid-stream moves the residual offset by a known amount, but F_avg
@@ -1115,3 +1114,102 @@ offset is named, and "old" is revision 0x0E7A0300 on the same inputs.
      - Open. One CP cannot tell a carrier that is late from one that
        switches on late. Listed in the README's known weaknesses.
      - None.
+
+Revision 0x0E7A0500
+===================
+
+This revision mends rows G9 and G8 of revision 0x0E7A0400 where the carrier
+is 6 dB or more above what came before. A symbol with few matched CP
+products passes on the turn of a coherent segment of 24 products, and a kept
+frequency error whose window shift lies 2 or more above the last kept one's
+reloads the frequency average. Rows H1 and H2 are the faults that the change
+set out to mend. The change was reviewed from the requirements and the plan
+alone, twice, first in a form that kept no frequency error from a window
+that a DC offset held, then in its final form, and rows H3 on are what the
+reviews showed. The figures are the model's, judged as in revision
+0x0E7A0400's rows, and "old" is revision 0x0E7A0400 on the same inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 30 32
+
+   * - id
+     - case
+     - fix or decision
+     - covered by
+   * - H1
+     - Serious (row G9). A 2% carrier 45 to 48 samples early with 1.2 to
+       1.5 kHz of residual offset keeps only (L - T) / L of its CP products
+       coherent, fails the test on S_A, and under the unity turn never
+       matches: no reading, the grid stays, the estimate stays invalid, and
+       a measurement of symbols 28 to 41 reads 21 to 34 times the true EVM
+       (rms over 12 runs at each of 45 to 48 early, two grids pooled).
+     - The head (first 24 formed products) and the tail (products c = L -
+       24..L - 1) keep their own sums, and for a symbol with few matches a
+       coherent segment stands in for S_A in the coherence test and the
+       angle (the plan, CP correlation).
+     - Bench case ``early_with_offset`` (749.1% on revision 0x0E7A0400's
+       RTL, 15.377% now, against 15.066%), also at ``TWIDDLE_MULTIPLIERS``
+       2 and 3. Model check ``early_with_offset``: 1.032 to 1.039, and 21.0
+       to 34.3 under ``--break``. Review harness: carriers 36, 42 and 48
+       samples early and late at +-1, +-1.35 and +-3 kHz, 6 runs each,
+       measured over symbols 21 to 34: 1.024 to 1.036 at 1 and 1.35 kHz and
+       0.82 to 0.84 at 3 kHz, where the leakage term over-counts.
+   * - H2
+     - Serious (row G8, in part). A DC offset of 48 to 64 LSB or a spur
+       before a 2% carrier 6 to 8 dB louder with 80 to 120 Hz of offset: the
+       offset's f loaded F_avg, the carrier raised k by only 2, and its f
+       entered at 1/8 a symbol. Measured from symbol 11: 1.18 to 1.24 times
+       after DC, 10.7 to 10.9 after a spur at 20 or -100 kHz.
+     - A kept f whose k lies 2 or more above the last kept f's reloads
+       F_avg, where 4 did before (the plan, Common phase error).
+     - Bench case ``dc_then_offset_carrier`` (3.094% on revision
+       0x0E7A0400's RTL, 2.536% now, against 2.453%), also at
+       ``TWIDDLE_MULTIPLIERS`` 2 and 3. Model check ``dc_then_carrier``:
+       1.033 to 1.058 after DC and 1.044 to 1.056 after spurs, 10 runs
+       each, and 1.18 to 10.9 under ``--break``.
+   * - H3
+     - Serious, in the first form of the change. A test that kept no f from
+       a window whose DC mean held half its power took the mean after the
+       derotator, so a DC offset turned by the NCO (5 kHz and beyond 12 kHz)
+       or a spur before a carrier 7 dB louder still loaded F_avg: 5.9 to 17.7
+       times the true EVM, as before. The test also took a carrier at -84 to
+       -87 dBFS for DC (mu rounded down).
+     - The DC test was withdrawn for H2's rule, which does not depend on
+       what the offset is. Spurs at 0, 14, 20 and 100 kHz before a carrier
+       at 100 Hz read 1.03 to 1.10 (review harness, 4 runs each).
+     - Model check ``dc_then_carrier``, spur groups.
+   * - H4
+     - Minor, the cost of H1. A segment of noise of the carrier's bandwidth
+       is coherent now and then, and passes its random turn on: 5 and 7 of
+       3,000 symbols at 4.4 and 100 LSB rms (white noise: none).
+     - Accepted. The bar asks for |S| of 0.78 to 0.88 of ``P / 2`` on 24
+       products, against 0.61 on all of them for S_A.
+     - Model check ``segment_noise``: limit 15 of 3,000, and 426 and 436
+       with the bar at half the power under ``--break``.
+   * - H5
+     - Serious, the same before the change. A DC offset or a tone under the
+       carrier pulls its CP frequency error toward the offset's: 1.19 to
+       2.20 times the true EVM for DC at -10 to -3 dBc and 100 or 300 Hz,
+       and with the NCO at 2.5 MHz 1.32 to 1.39 for input DC at -20 dBc and
+       11.5 at -10 dBc.
+     - No change. Listed in the README's known weaknesses.
+     - None.
+   * - H6
+     - Serious, the same before the change. A carrier at 9% or 10% EVM 36
+       to 48 samples off the grid has too few products matched at a full
+       threshold for its run to pass ``th (L >> 2)``, so it gives no
+       reading and the grid never moves: 59 to 122 times the true EVM at
+       10% (36 early reads 1.04), 25 and 48 at 9% for 44 early and 44 late
+       (40 late reads 1.04). At 4% to 8% EVM every offset tried read 1.05
+       or less (review harness, QPSK, no residual offset).
+     - No change. Listed in the README's known weaknesses.
+     - None.
+   * - H7
+     - Minor, the same before the change. An aligned carrier over a mild
+       two-path channel (a second path at 3 samples and 0.3 of the first)
+       reads 1.18 times the true EVM, the cost of smoothing the estimate
+       over nine reference elements (the plan, Channel estimate).
+     - No change.
+     - None.
+

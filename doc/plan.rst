@@ -240,12 +240,9 @@ later one is kept. At the symbol end the synchronizer finds:
   CORDIC's magnitude of the sum after its scaling shift j (M = 0 and j = 0 for
   a sum of 0) and P_S the sum of P over the same products. The sum is that of
   the coherent segment, or S_A over the formed products without one;
-* whether a DC offset holds the window: with ``mu = D >> 9`` on I and on Q, D
-  the sum of the window samples n = 512..1023, ``|mu|^2 >= W >> 10``, which is
-  half the window's mean power;
-* whether f is kept for the frequency average: the symbol matches, so did
-  the symbol whose f gave its turn, and no DC offset holds its window. The
-  grid's first symbol counts as turned by a symbol that matched;
+* whether f is kept for the frequency average: the symbol matches, and so did
+  the symbol whose f gave its turn. The grid's first symbol counts as turned
+  by a symbol that matched;
 * the next symbol's match class: lambda = 4 when m = 0, else 1 plus the number
   of steps q of 3, 7 and 11 for which ``512 N >= q m P'``;
 * the next symbol's turn (C_f, S_f), by the CORDIC in rotating mode from f.
@@ -318,8 +315,9 @@ average a tenth of ``P_S / 2`` for white noise and a fifth for noise of the
 carrier's bandwidth (at most 0.46 over 60 symbols), while the unturned first
 symbol of a carrier at 1 or 3 kHz keeps all of it. The test asks for 0.61
 (2 M against P_S, with the CORDIC gain of 1.65). Over 24 products noise comes
-closer, and the segment test asks for more. The model's segment check
-(``segment_noise``) counts the symbols of noise whose head or tail passes. A
+closer, and the segment test asks for more. In the model's check of segments
+(``segment_noise``) no head or tail of white noise passed in 3,000 symbols,
+and 5 and 7 in 3,000 of noise of the carrier's bandwidth did. A
 symbol of noise therefore rarely passes its random turn or the loose match
 class of its few matches to the next symbol, which may be the carrier's first.
 Taken with them, the first reference symbol of a carrier 16 samples late after
@@ -623,17 +621,21 @@ this symbol's. F_avg averages only the CP frequency errors that are kept (CP
 correlation), so that symbols of noise before the carrier appears, or between
 its bursts, leave it alone. The grid start empties F_avg and sets it to 0. The
 first kept f after that loads it, and so does a kept f whose symbol's window
-shift k (CP correlation) lies 4 or more above that of the last kept f. Every
+shift k (CP correlation) lies 2 or more above that of the last kept f. Every
 other kept f adds ``(f - F_avg) >> 3``, before that symbol's prediction. A
 symbol whose f is not kept leaves F_avg as it stands, and a measurement start
 does not change it. Until the first kept f the predicted phase is 0.
 
-A DC offset or a spur matches its CP like a carrier, so its f is kept, but a
-carrier that appears over it is far louder. A rise of k by 4 or more, which a
-window power 16 times higher always gives and one 8 times higher can, starts
-the average anew with the louder input. A carrier at -20 dBFS over 18.5 LSB of
-DC offset raises k by about 15, while a steady carrier's window power varies
-by a few percent from symbol to symbol. Only a rise counts. A partly
+A DC offset or a spur matches its CP like a carrier, so its f (0 for DC,
+whatever the carrier's offset) is kept. A carrier that appears over it or
+after it is louder. A rise of k by 2 or more, which a window power 4 times
+higher always gives and one 2 times higher can, starts the average anew with
+the louder input. With a step of 4 a carrier 6 to 8 dB above a DC offset or a
+spur that stopped where it began raised k by only 2, its f entered at an
+eighth a symbol on top of the offset's, and a measurement read 1.2 to 11 times
+its true EVM (model check ``dc_then_carrier`` under ``--break``). A carrier
+at -20 dBFS over 18.5 LSB of DC offset raises k by about 15, while a steady
+carrier's window power varies by a few percent from symbol to symbol. Only a rise counts. A partly
 allocated carrier, whose data symbols can be far quieter than its reference
 and control symbols, would otherwise reload F_avg from the noisy f of a weak
 symbol at each fall, and the next rise loads it from a loud one. F_avg is a signed 16-bit
