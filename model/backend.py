@@ -285,12 +285,13 @@ def wrap16(value):
 def update_frequency(average_frequency, loaded, level, frequency, kept, first, symbol_level):
     """(F_avg, loaded, level) after a symbol's CP frequency error f (kept: f may enter the average; first:
     the grid's first symbol, which empties the average; symbol_level: the symbol's window shift k; level:
-    that of the last kept f).
+    the highest k of the kept f since the average was last loaded).
 
     The first kept f loads the average, and so does a kept f whose symbol's k lies FREQUENCY_STEP or
-    more above that of the last kept one, since a louder input has taken over. Every other kept f adds
-    (f - F_avg) >> 3. The difference wraps to 16 bits, so that an average near half a turn follows f
-    across the wrap, and so does the sum.
+    more above that level, since a louder input has taken over. Every other kept f adds (f - F_avg) >> 3
+    and raises the level to its own k if that is higher, so that a carrier whose quiet symbols alternate
+    with loud ones loads the average once. The difference wraps to 16 bits, so that an average near half
+    a turn follows f across the wrap, and so does the sum.
     """
     if first:
         average_frequency, loaded = 0, False
@@ -298,7 +299,8 @@ def update_frequency(average_frequency, loaded, level, frequency, kept, first, s
         return average_frequency, loaded, level
     if not loaded or symbol_level - level >= FREQUENCY_STEP:
         return frequency, True, symbol_level
-    return wrap16(average_frequency + (wrap16(frequency - average_frequency) >> 3)), True, symbol_level
+    return (wrap16(average_frequency + (wrap16(frequency - average_frequency) >> 3)), True,
+            max(level, symbol_level))
 
 
 def predict_phase(average_frequency, delta):

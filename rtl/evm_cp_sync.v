@@ -466,6 +466,7 @@ module evm_cp_sync (
 
   reg  [39:0] all_i;
   reg  [39:0] all_q;
+  reg  [39:0] power_total;
   reg  [39:0] matched_i;
   reg  [39:0] matched_q;
   reg         add_valid;
@@ -803,7 +804,6 @@ module evm_cp_sync (
   end
 
   // total product power, scaled along with S_A
-  reg  [39:0] power_total;
   wire [39:0] power_next;
   wire        clock_power;
   wire        add_power = stage[7] & product_stage[7];

@@ -74,10 +74,12 @@ module evm_cpe (
 
   // A frequency error that is not kept (noise or a near-silent input) leaves the average as it is.
   // The grid's first symbol empties it, and the first kept error after that loads it. So does one
-  // whose window level lies two or more steps above the last kept one's, because a louder input
-  // (a carrier 6 dB or more above a DC offset or a spur) has taken over.
+  // whose window level lies two or more steps above the highest kept since the last load, because a
+  // louder input (a carrier 6 dB or more above a DC offset or a spur) has taken over. Keeping the
+  // highest level lets a carrier whose quiet symbols alternate with loud ones load it only once.
   wire [5:0] level_step = {1'b0, freq_level} - {1'b0, average_level};
   wire       level_jump = ~level_step[5] & (level_step[4:0] >= 5'd2);
+  wire       level_rise = ~level_step[5] & (level_step[4:0] != 5'd0);
   wire average_empty = freq_first | ~average_loaded | level_jump;
 
   always @(posedge clk or negedge rst_n) begin
@@ -87,7 +89,9 @@ module evm_cpe (
       average_level <= 5'd0;
     end else if (freq_valid) begin
       if (freq_kept) begin
-        average_level <= freq_level;
+        if (average_empty | level_rise) begin
+          average_level <= freq_level;
+        end
         freq_average <= average_empty ? freq : freq_next;
         average_loaded <= 1'b1;
       end else if (freq_first) begin
