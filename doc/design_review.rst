@@ -1118,16 +1118,18 @@ offset is named, and "old" is revision 0x0E7A0300 on the same inputs.
 Revision 0x0E7A0500
 ===================
 
-This revision mends rows G9 and G8 of revision 0x0E7A0400 where the carrier
-is 6 dB or more above what came before. A symbol with few matched CP
-products passes on the turn of a coherent segment of 24 products, and a kept
-frequency error whose window shift lies 2 or more above the last kept one's
-reloads the frequency average. Rows H1 and H2 are the faults that the change
-set out to mend. The change was reviewed from the requirements and the plan
-alone, twice, first in a form that kept no frequency error from a window
-that a DC offset held, then in its final form, and rows H3 on are what the
-reviews showed. The figures are the model's, judged as in revision
-0x0E7A0400's rows, and "old" is revision 0x0E7A0400 on the same inputs.
+This revision mends row G9 of revision 0x0E7A0400, and row G8 where the
+carrier is 6 dB or more above what came before it. A symbol with few matched
+CP products passes on the turn of a coherent segment of 24 products, and a
+kept frequency error whose window shift lies 2 or more above the highest
+kept since the last load reloads the frequency average. Rows H1 and H2 are
+the faults that the change set out to mend. The change was reviewed from
+the requirements and the plan alone, twice: first in a form that kept no
+frequency error from a window that a DC offset held, then with the reload
+measured against the last kept error. Rows H3 on are what the reviews
+showed, with the rule changed where the row says so. The figures are the
+model's, judged as in revision 0x0E7A0400's rows, and "old" is revision
+0x0E7A0400 on the same inputs.
 
 .. list-table::
    :header-rows: 1
@@ -1161,8 +1163,9 @@ reviews showed. The figures are the model's, judged as in revision
        offset's f loaded F_avg, the carrier raised k by only 2, and its f
        entered at 1/8 a symbol. Measured from symbol 11: 1.18 to 1.24 times
        after DC, 10.7 to 10.9 after a spur at 20 or -100 kHz.
-     - A kept f whose k lies 2 or more above the last kept f's reloads
-       F_avg, where 4 did before (the plan, Common phase error).
+     - A kept f whose k lies 2 or more above the highest k of the kept f
+       since the last load reloads F_avg, where 4 above the last kept f's
+       did before (the plan, Common phase error).
      - Bench case ``dc_then_offset_carrier`` (3.094% on revision
        0x0E7A0400's RTL, 2.536% now, against 2.453%), also at
        ``TWIDDLE_MULTIPLIERS`` 2 and 3. Model check ``dc_then_carrier``:
@@ -1211,5 +1214,41 @@ reviews showed. The figures are the model's, judged as in revision
        reads 1.18 times the true EVM, the cost of smoothing the estimate
        over nine reference elements (the plan, Channel estimate).
      - No change.
+     - None.
+   * - H8
+     - Serious, in the second form of the change (reload at 2 above the last
+       kept f). A carrier with one resource block and the other elements
+       empty has data symbols about 6 dB under its reference symbols, so
+       every reference symbol reloaded F_avg from its own f: 1.67 times the
+       ideal EVM at 5% and 0 Hz, against 1.33 with the old step (NR, 300
+       Hz: 1.65 against 1.45).
+     - F_avg keeps the highest k since its last load and reloads only above
+       it (the plan, Common phase error). The carrier then loads F_avg once.
+     - Model check ``one_block``: 1.331 and 1.360 at 0 and 200 Hz, as with
+       the old step, and 1.673 and 1.621 under ``--break``.
+   * - H9
+     - Serious, in the second form of the change. A DC burst of two data
+       symbols at the power of a carrier whose k sits just under a bit
+       boundary (-21 to -15 dBFS, 300 Hz) raised k by 2 and reloaded F_avg
+       from the burst's mixed f: 1.70 times the true EVM against 1.13.
+     - H8's rule. The burst now lies 1 above the highest level, and the
+       same inputs read 1.125 as with the old step (review harness, 8
+       runs).
+     - None in the model's checks.
+   * - H10
+     - Minor. A carrier less than 6 dB above a DC offset or a spur before it
+       reloads F_avg only sometimes, and below 3 dB never: after DC 1.24 at
+       0.5 to 3 dB and 1.06 to 1.19 at 3 to 6 dB, after a spur at 20 kHz
+       10.6, and 4.1 to 9.2 at 3 to 6 dB (old 1.24 and 10.6 throughout).
+     - No change. Listed in the README's known weaknesses.
+     - None.
+   * - H11
+     - Serious, the same before the change. A carrier with one resource
+       block reads 1.1 to 1.9 times the ideal EVM with either step, and at
+       1 kHz and 5% to 10% EVM its predicted phase errs by 16 to 50
+       degrees; resource block 12 alone at 5% reads 5.9. A 3 dB level step
+       inside a measurement reads 8.4 times the true EVM, since the channel
+       estimate averages across it.
+     - No change. Listed in the README's known weaknesses.
      - None.
 

@@ -621,8 +621,10 @@ this symbol's. F_avg averages only the CP frequency errors that are kept (CP
 correlation), so that symbols of noise before the carrier appears, or between
 its bursts, leave it alone. The grid start empties F_avg and sets it to 0. The
 first kept f after that loads it, and so does a kept f whose symbol's window
-shift k (CP correlation) lies 2 or more above that of the last kept f. Every
-other kept f adds ``(f - F_avg) >> 3``, before that symbol's prediction. A
+shift k (CP correlation) lies 2 or more above the level L_F, the highest k of
+the kept f since F_avg was last loaded. A load sets L_F to the symbol's k.
+Every other kept f adds ``(f - F_avg) >> 3``, before that symbol's
+prediction, and raises L_F to its k if that is higher. A
 symbol whose f is not kept leaves F_avg as it stands, and a measurement start
 does not change it. Until the first kept f the predicted phase is 0.
 
@@ -635,10 +637,14 @@ spur that stopped where it began raised k by only 2, its f entered at an
 eighth a symbol on top of the offset's, and a measurement read 1.2 to 11 times
 its true EVM (model check ``dc_then_carrier`` under ``--break``). A carrier
 at -20 dBFS over 18.5 LSB of DC offset raises k by about 15, while a steady
-carrier's window power varies by a few percent from symbol to symbol. Only a rise counts. A partly
-allocated carrier, whose data symbols can be far quieter than its reference
-and control symbols, would otherwise reload F_avg from the noisy f of a weak
-symbol at each fall, and the next rise loads it from a loud one. F_avg is a signed 16-bit
+carrier's window power varies by a few percent from symbol to symbol. Only a
+rise above the highest level counts. A partly allocated carrier, whose data
+symbols can be far quieter than its reference and control symbols, then
+loads F_avg once, from a loud symbol. Measured against the last kept f
+instead, a carrier with one resource block reloaded F_avg from a single
+reference symbol at each of them, 6 dB above the data symbol before it (1.67
+times the ideal EVM at 5%, against 1.33 with a step of 4), and a fall in
+level followed by a rise would reload it from the noisy f of a weak symbol. F_avg is a signed 16-bit
 angle, and the difference f - F_avg wraps to 16 bits before the shift, so that an average
 near half a turn follows f across the wrap (F_avg = 32,700 and f = -32,700
 give 32,717). The predicted phi wraps to 16 bits. Its data elements are turned

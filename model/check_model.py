@@ -806,6 +806,43 @@ def check_dc_then_carrier(broken):
     return report("carrier with a residual offset after a DC offset or a spur that stops (Common phase error)",
                   passed, lines)
 
+def check_one_block(broken):
+    """Plan, Common phase error: a carrier with one resource block, whose data symbols lie about 6 dB under
+    its reference symbols, loads the frequency average once and then averages, so its reading stays where
+    a reload only at the old step of 4 left it."""
+    def last_kept(average_frequency, loaded, level, frequency, kept, first, symbol_level):
+        if first:
+            average_frequency, loaded = 0, False
+        if not kept:
+            return average_frequency, loaded, level
+        if not loaded or symbol_level - level >= backend.FREQUENCY_STEP:
+            return frequency, True, symbol_level
+        return backend.wrap16(average_frequency + (backend.wrap16(frequency - average_frequency) >> 3)), True, \
+            symbol_level
+
+    lines = []
+    passed = True
+    with Patch(broken, [(backend, "update_frequency", last_kept)]):
+        for frequency in (0.0, 200.0):
+            ratios = []
+            for seed in range(1, 9):
+                config = lte_config(mod=1, window=8, meas_len=14, rb_mask=0x1)
+                options = Options(symbols=26, level=-20, evm=0.05, frequency=frequency, seed=seed, empty=True)
+                block, stimulus = run(config, options, arm_at=symbol_start(generate(config, options), 7) + 500)
+                measured = [r for r in block.symbols if r.descriptor.meas]
+                numbers = [r.descriptor.number for r in measured]
+                ratios.append(measured_evm(measured) / ideal_evm(block, stimulus, numbers))
+            ratios = np.array(ratios)
+            ratio = float(np.sqrt(np.mean(ratios ** 2)))
+            passed = passed and ratio < 1.40
+            lines.append("{:.0f} Hz: measured/ideal {:.3f} (worst {:.3f}) over {} runs".format(
+                frequency, ratio, ratios.max(), len(ratios)))
+    lines.append("16-QAM at -20 dBFS and 5% EVM in resource block 0, other elements empty, tracking off, symbols 11 "
+                 "to 24; limit 1.40 on the rms ratio to a receiver that knows each symbol's phase (1.33 and 1.36 "
+                 "with the old step of 4)")
+    return report("carrier with one resource block (Common phase error)", passed, lines)
+
+
 def early_move_run(old, move, seed):
     """A carrier old samples off the grid, and a move applied at reference symbol 4; returns the block."""
     config = lte_config(mod=1, window=8, track=True)
@@ -970,6 +1007,7 @@ CHECKS = {
     "early_with_offset": check_early_with_offset,
     "dc_then_carrier": check_dc_then_carrier,
     "segment_noise": check_segment_noise,
+    "one_block": check_one_block,
     "late_after_early_move": check_late_after_early_move,
     "grid_restart": check_grid_restart,
     "cp_rules": check_cp_rules,

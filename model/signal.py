@@ -51,7 +51,8 @@ class Options:
     level is the carrier's rms in dBFS, or peak the largest |I| or |Q|; level_steps maps a
     symbol to its level change in dB from there on; bodies maps a symbol to a fixed window
     content in sample units; switches maps a symbol to the configuration that the signal
-    follows from there on; timing is positive for a late signal.
+    follows from there on; timing is positive for a late signal; empty leaves the elements that
+    the symbol table and RB_MASK do not use empty, as a partly allocated downlink does.
     """
     symbols: int = 14
     lead: int = 64
@@ -67,6 +68,7 @@ class Options:
     adjacent: tuple = None
     bodies: dict = field(default_factory=dict)
     switches: dict = field(default_factory=dict)
+    empty: bool = False
     seed: int = 1
 
 
@@ -141,7 +143,7 @@ def generate(config, options):
         classes = backend.element_map(row.type, row.offset, active.comb_spacing, active.rb_mask)
         values, d_re, d_im = constellation(row.mod, rng, backend.SUBCARRIERS)
         others = constellation(0, rng, backend.SUBCARRIERS)[0]
-        values = np.where(classes == backend.DATA, values, others)
+        values = np.where(classes == backend.DATA, values, 0 if options.empty else others)
         positions = np.flatnonzero(classes == backend.REFERENCE)
         if len(positions):
             values[positions] = backend.reference_values(slot, symbol, active.cell_id, active.ref_start, len(positions))
