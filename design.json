@@ -77,7 +77,7 @@
     "plusargs": [
       "+test=workload",
       "+test=orders +case=orders,cp_sides",
-      "+test=offsets +case=offsets,tracking,off_grid,early_with_offset",
+      "+test=offsets +case=offsets,tracking,off_grid,early_with_offset,late_with_offset",
       "+test=level_step",
       "+test=fullscale +case=fullscale,m0",
       "+test=config_change +case=config_change,measurement",

@@ -514,6 +514,19 @@ def case_early_with_offset():
     return config, stimulus.samples, writes, text, extras
 
 
+def case_late_with_offset():
+    # The grid's first symbol has no turn yet, and at -5 kHz none of its products match. Only its last 24
+    # products are coherent, and their sum, negative in I and in Q, gives the next symbol its turn.
+    config = lte_config(mod=1, window=8, track=False, meas_len=7)
+    options = Options(symbols=8, level=-20, evm=0.02, frequency=-5000.0, timing=46, seed=131)
+    text = ("Late carrier with a large residual offset, tracking off: a 16-QAM carrier at -20 dBFS with 2% EVM "
+            "is present from the first sample, 46 samples late against the grid, and turned by a residual "
+            "offset of -5,000 Hz (NCO off), 120 degrees a symbol. The grid's first symbol matches no CP product, "
+            "and only the last 24 of its products are coherent, so their sum gives its frequency error and the "
+            "next symbol's turn. The bench compares every word with the model's.")
+    return config, options, setup_writes(config), text
+
+
 def case_dc_then_offset_carrier():
     # The carrier is only 6 dB louder than the DC offset it replaces, so the window shift k rises by less
     # than 4 and the rise alone does not restart the frequency average.
@@ -642,6 +655,7 @@ CASES = {
     "noise_off_grid_first_reference": case_noise_off_grid_first_reference,
     "dc_before_offset_carrier": case_dc_before_offset_carrier,
     "early_with_offset": case_early_with_offset,
+    "late_with_offset": case_late_with_offset,
     "dc_then_offset_carrier": case_dc_then_offset_carrier,
     "grid_restart": case_grid_restart,
     "reading_after_restart": case_reading_after_restart,
