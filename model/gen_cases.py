@@ -528,8 +528,8 @@ def case_late_with_offset():
 
 
 def case_dc_then_offset_carrier():
-    # The carrier is only 6 dB louder than the DC offset it replaces, so the window shift k rises by less
-    # than 4 and the rise alone does not restart the frequency average.
+    # The carrier is only 6 dB louder than the DC offset it replaces, so the window shift k rises by 2,
+    # where a step of 4 left the offset's frequency error in the average.
     frequency = -119.0
     offset = complex(40, 40)
     config = lte_config(mod=1, window=8, track=True, meas_len=14)

@@ -485,6 +485,13 @@ module evm_cp_sync (
 
   wire all_fit = fits(all_i) & fits(all_q);
 
+  // The scale state checks in one cycle and acts in the next, since the range and zero checks over the
+  // 80 sum bits missed setup by 0.94 ns ahead of the result registers after placement.
+  reg         scale_check;
+  reg         fit_held;
+  reg         zero_held;
+  reg         power_zero_held;
+
   reg         use_matched;
 
   // segments: sums after the first 24 formed products (head) and before the last 24 CP products (lead).
@@ -505,7 +512,7 @@ module evm_cp_sync (
   reg         freq_kept;
   reg         turn_kept;
   reg         sum_coherent;
-  wire        scale_step = (state == STATE_SCALE) & ~all_fit;
+  wire        scale_step = (state == STATE_SCALE) & scale_check & ~fit_held;
 
   evm_prefix_adder #(.WIDTH(41)) u_adder (
     .a        (add_a),
@@ -925,6 +932,12 @@ module evm_cp_sync (
 
   wire sum_zero = (all_i == 40'd0) & (all_q == 40'd0);
 
+  always @(posedge clk) begin
+    fit_held <= all_fit;
+    zero_held <= sum_zero;
+    power_zero_held <= (power_total == 40'd0);
+  end
+
   // CORDIC: angle of the sum, then the turn of that angle
   reg         cordic_start;
   reg         cordic_rotate;
@@ -1018,6 +1031,7 @@ module evm_cp_sync (
       freq_kept <= 1'b0;
       turn_kept <= 1'b1;
       sum_coherent <= 1'b0;
+      scale_check <= 1'b0;
       timing_raw <= 8'd0;
       timing_limit <= 15'd0;
       decisive_limit <= 15'd0;
@@ -1081,10 +1095,11 @@ module evm_cp_sync (
           end
         end
         STATE_SCALE: begin
-          if (all_fit) begin
-            if (sum_zero) begin
+          scale_check <= ~scale_check;
+          if (scale_check & fit_held) begin
+            if (zero_held) begin
               cp_freq <= 16'd0;
-              sum_coherent <= (power_total == 40'd0);
+              sum_coherent <= power_zero_held;
               state <= STATE_RESULT;
             end else begin
               cordic_start <= 1'b1;
