@@ -515,16 +515,34 @@ def case_early_with_offset():
 
 
 def case_late_with_offset():
-    # The grid's first symbol has no turn yet, and at -5 kHz none of its products match. Only its last 24
-    # products are coherent, and their sum, negative in I and in Q, gives the next symbol its turn.
+    # The grid's first symbol has no turn yet and, at these offsets, too few matched products. Only one end
+    # of its CP products is coherent, and that segment's sum gives the next symbol its turn: the last 24
+    # for the late carriers, negative and then positive in I and Q, the first 24 for the early one.
     config = lte_config(mod=1, window=8, track=False, meas_len=7)
-    options = Options(symbols=8, level=-20, evm=0.02, frequency=-5000.0, timing=46, seed=131)
-    text = ("Late carrier with a large residual offset, tracking off: a 16-QAM carrier at -20 dBFS with 2% EVM "
-            "is present from the first sample, 46 samples late against the grid, and turned by a residual "
-            "offset of -5,000 Hz (NCO off), 120 degrees a symbol. The grid's first symbol matches no CP product, "
-            "and only the last 24 of its products are coherent, so their sum gives its frequency error and the "
-            "next symbol's turn. The bench compares every word with the model's.")
-    return config, options, setup_writes(config), text
+    grids = ((46, -5000.0), (46, 1400.0), (-46, -5000.0))
+    parts = []
+    writes = []
+    for index, (timing, frequency) in enumerate(grids):
+        options = Options(symbols=3, level=-20, evm=0.02, frequency=frequency, timing=timing, seed=131 + index)
+        start = sum(len(part) for part in parts)
+        if index:
+            writes += [(start - 1500, CTRL, 0), (start - 1500, APPLY, 1)]
+            writes += [(start, address, value) for address, value in config.to_registers()] + [(start, APPLY, 1)]
+        else:
+            writes += setup_writes(config, start=False)
+        parts.append(generate(config, options).samples)
+    samples = np.concatenate(parts)
+    text = ("Carriers far off the grid with large residual offsets, tracking off, on three grids in turn: a "
+            "16-QAM carrier at -20 dBFS with 2% EVM, present from the first sample of its grid, 46 samples late "
+            "at -5,000 Hz, then 46 samples late at +1,400 Hz, then 46 samples early at -5,000 Hz (NCO off). The "
+            "grid is stopped 1,500 samples before each new stimulus and started at its frame strobe. Each grid's "
+            "first symbol matches too few CP products, and only the last 24 of them (late) or the first 24 "
+            "(early) are coherent, so their sum gives that symbol's frequency error and the next symbol's turn. "
+            "The first symbols' readings are not judged; the later reference symbols must read the carrier "
+            "within one sample. The bench compares every word with the model's.")
+    extras = {"carrier": lambda grid, number: grids[grid][0],
+              "doctored": {(grid, 0) for grid in range(len(grids))}}
+    return config, samples, writes, text, extras
 
 
 def case_dc_then_offset_carrier():
