@@ -11,58 +11,69 @@ macros, and has an APB3 slave on its own 50 MHz clock.
 
 ![final ogallala_evm, run 29](runs/run29/final.png)
 
-The picture is run 29's final database, revision 0x0E7A0400: the eight
-symbol-buffer SRAMs in two rows, the channel and accumulator memories in the
-north-east and south-east corners, and the logic in the middle band.
-Its placed database is `runs/run29/placement.png`.
+The picture is run 29's final database, revision 0x0E7A0400, the last
+layout that finished: the eight symbol-buffer SRAMs in two rows, the channel
+and accumulator memories in the north-east and south-east corners, and the
+logic in the middle band. Revision 0x0E7A0500's placed database (run 30) is
+`runs/run30/placement.png`.
 
 ## State
 
-The tree holds revision 0x0E7A0400 (RTL of commit 60d2727). It keeps what
-the block takes from the input before a carrier (receiver noise, a DC
-offset, a spur) away from the carrier: a reference symbol that does not
-match like a carrier gives no timing reading and leaves the channel estimate
-invalid, noise passes no CP turn on, a carrier that appears far louder than
-what came before restarts the estimate and the frequency average, and a
-delay taken from a first reading that nothing confirmed gives way to the
-next reading that disagrees (Ogallala-EVM interface, Revisions). The bench
-passes all 12 of its entries bit for bit against the model (Verilator,
-functional, commit 60d2727), the model's 18 checks pass and each fails under
-`--break`, and the mutant check catches 27 of 30 and 15 of 20 (`signoff run
---only mutants` on the tree of commit 60d2727; see Mutants).
+The tree holds revision 0x0E7A0500 (RTL of commit 99cd548). Against revision
+0x0E7A0400 it lets a carrier far off both the grid and the frequency match,
+so a carrier 45 to 48 samples early at 1.2 to 1.5 kHz reads its own EVM
+(1.03 to 1.04 times, where 0x0E7A0400 read 21 to 34 times), and a carrier 6
+dB or more above a DC offset or a spur before it starts the frequency
+average anew (1.03 to 1.06 times, where 0x0E7A0400 read 1.18 to 10.9 times)
+(Revisions, below). The bench passes all 12 of its entries bit for bit
+against the model (`signoff run --only lock,design,bench,coverage,mutants`
+at commit 78a3447: bench 16 of 16, coverage 99.3% of lines and 98.4% of
+branches, mutants 27 of 30 and 15 of 20), the model's 22 checks pass and
+each fails under `--break`, and the new cases and the three earlier ones
+pass at `TWIDDLE_MULTIPLIERS` 1, 2 and 3 (Verilator). `make unit` passed every
+unit bench on the RTL of commit 8b1e8ec, and the front-end bench, the only
+one that commit 99cd548 touches, passed all 23 of its runs on that commit.
 
-Revision 0x0E7A0400 is laid out but not signed off. Run 29, `make -j2
-views` in a fresh clone with an empty build folder at commit 60d2727, placed
-and built its tree with no failing endpoint, left one endpoint 0.167 ns
-short at global route with no overflow, and routed with no violation. Its
-ECO stage left no failing endpoint and no electrical violation after one
-round (flow's own extracted timing: setup +0.054 ns, hold +0.065 ns). Its
-views are committed (commit 451cdc3). No `make signoff` has run on it. The next step is one `make signoff` in an empty build folder at
-one commit that holds its views, about 4 h 10 min. Revision 0x0E7A0300
-was laid out (run 28) but never signed off, and it is superseded.
+Revision 0x0E7A0500 is not laid out: its layout did not finish. Run 30,
+`make -j2 views` in a fresh clone with an empty build folder at commit
+99cd548, synthesized 113,713 cells (the size check allows 114,000), placed
+with no failing endpoint (worst +0.191 ns) and built its tree, and then
+stopped at the global-route guides with overflow on every layer: 9,028 in
+all (met1 1,557, met2 2,506, met3 3,422, met4 1,543), every overflowing
+gcell within x 787 to 2,015 um and y 511 to 1,173 um, and 5,977 of the
+7,018 entries of named nets in the overflowing gcells are the CP
+synchronizer's (`runs/run30/stage_slack.txt`).
+The revision's segment sums and their test run on the synchronizer's shared
+adder, whose 41-bit operands now come from about sixteen sources, beside
+225 bits of segment snapshots. Run 29 routed with no overflow at the same
+placement density of 0.55. Runs 30d and 30e take the flow to global route
+at densities of 0.50 and 0.45 to judge the fix (runs/README.rst, run table).
 
-The figures in the table below are run 26's, of revision 0x0E7A0200, whose
-layout was signed off with SIGNOFF PASS (runs/run26/signoff.txt) and
-released as 1.4. signoff/pending is empty, since no sign-off of this
-revision has run.
+The last layout that finished is run 29, of revision 0x0E7A0400 (commit
+60d2727); its abstract and Liberty views are the ones in views/ (commit
+451cdc3), so they do not match the RTL in the tree. The last layout that
+was signed off is run 26, of revision 0x0E7A0200 (commits 65b26bd and
+7c3ef6c), with SIGNOFF PASS (runs/run26/signoff.txt), released as 1.4. The
+figures in the table below are run 26's. signoff/pending is empty, since no
+sign-off of revision 0x0E7A0500 has run.
 
-Closed for revision 0x0E7A0200: every target below. Open: the layout
-sign-off of revision 0x0E7A0400, a regression that revision brings for
-carriers far off both the grid and the frequency (design review, row G9),
-its two new mutant survivors, and the known weaknesses further down.
+Closed for revision 0x0E7A0200: every target below. Open: the layout of
+revision 0x0E7A0500 (global route overflows; then one `make views`, about
+3 h 15 min, and one `make signoff` in an empty build folder at the commit
+that holds its views, about 4 h 10 min), two mutant survivors without a
+better test (Mutants), and the known weaknesses further down.
 
-`.ci/run` with an empty HOME passed in a fresh clone at commit ad4f9fb (22
-minutes, beside run 29); it runs the 18 model checks, the bench (16 of 16
+`.ci/run` with an empty HOME passed in a fresh clone at commit 78a3447 (20
+minutes, beside run 30); it runs the 22 model checks, the bench (16 of 16
 items), the mutant check and the flow through global placement with its
-checks. The unit benches were brought up to the revision's ports and rules;
-the back-end benches (`est_run.sh`, `be_run.sh`) pass on the RTL of commit
-60d2727. The front-end bench (`tests/unit/frontend/run.sh`), which takes over
-an hour on this machine, had passed all 22 of its cases on that RTL, the
-three new ones for this revision among them, when this was written. Its
-last runs (the tracking case with spread, the CORDIC and the latency
-benches) had not finished, so it is open. The arithmetic, FFT, datapath and
-control benches are unchanged and last passed at commit c2793ef. `make unit`
-as a whole has not run on revision 0x0E7A0400.
+checks. Its run at commit 92ebaba failed once: the repeatability check
+placed `4_1_global.odb` again from the same input while the machine was
+loaded and got a different database (sha1 00632f72 against 60ddf915); the
+same check run again in that build gave the identical database, and so did
+the run at 78a3447. OpenROAD reports occasional divergence of global
+placement on the same input (OpenROAD issue "Fix occasional and mysterious
+divergence in global place"), which the `rebuilt` check of a sign-off would
+also meet, since it needs the views built byte for byte again.
 
 | release | commit | run | verdict |
 |---|---|---|---|
@@ -72,39 +83,42 @@ as a whole has not run on revision 0x0E7A0400.
 | 1.3 | 4808cd4 | block: 24; revision 0x0E7A0101: ECO 1, second run | block SIGNOFF PASS; revision SIGNOFF OPEN, `cells_moved` pending; no release run |
 | 1.4 | 1d89173 | 26 (release run at 1d89173; documents in the commits after it) | revision 0x0E7A0200: SIGNOFF PASS (31 passed, record 16 of 16), every own check passing; built in one build folder at commits 65b26bd and 7c3ef6c |
 
-| target | specification | measured (run 26, revision 0x0E7A0200) | state |
-|---|---|---|---|
-| function, bit-exact against the model | all bench runs pass | 16 of 16 bench items on the RTL, and gatesim 24 of 24 on the synthesized and final netlists | closed |
-| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 99.2% lines, 98.2% branches; 28 of 30 and 16 of 20 caught | closed |
-| throughput | `bench_symbol_cycles` at most 5,480 (the plan's buffer budget: 5,400 with an early move of 16) | 5,292 (5,289 at the moved symbol of the workload) | closed |
-| back-end budget (the plan's schedule) | 1,400 cycles on a reference symbol | 1,397 (back-end unit bench, commit 65b26bd) | closed |
-| size | about 38,000 cells (estimate); sign-off allows 1.5 x 76,000 | 111,475 synthesized cells at `TWIDDLE_MULTIPLIERS` = 1; size check passes | estimate exceeded, see Size |
-| placed timing | func WNS no worse than -0.65 ns (5% of the period), ideal clocks | 0.000 ns, no failing endpoint (worst +0.494 ns) | closed |
-| core clock, func, ss 1.60 V 100 C, 5% OCV, 0.4 ns | WNS 0 at sign-off, extracted | sign-off slack passes in both modes at every corner; worst setup +0.217 ns at ss | closed |
-| hold, every corner, 50 ps | no violation | sign-off passes; worst hold +0.033 ns at ff | closed |
-| electrical | Liberty's and the SDC's limits | sign-off electrical passes, 19 of 19 items (the routed database had 26 violations, four on one clock trunk at 0.94 ns; the ECO stage's two rounds left none) | closed |
-| clock tree | port registers within 0.5 ns of the mean; clock slew at most 150 ps at tt; the plan's insertion and spread targets | sign-off clocks passes: clock slew 119 ps at tt, port registers within 0.149 ns of the mean at ss; mean arrival 4.424 ns at ss and 1.671 ns at ff (targets 5.0 and 2.0); flip-flop spread 0.611 ns at ss and 0.224 ns at ff at the tree stage (targets 0.9 and 0.35) | closed |
-| equivalence, RTL match, crossings, structure, placement, macros, grid, power, parasitics, corners, constraints (sdc, constrained, exceptions) | sign-off checks | pass | closed |
-| antennas | no violation | none | closed |
-| outline | 1.6:1, 45% starting utilization, fixed at RTL freeze | die 3,336 x 2,085 um (unchanged since the freeze); 50% of the core after the ECO stage | closed |
-| pin edges, macro rows, keep-outs, eight chains | the plan's floorplan | the floorplan check passes on the final database, and fails on its bad case | closed |
-| scan shift through every chain | flush pattern in and out of all eight | passes on the final netlist, and fails on its broken chain | closed |
-| static IR drop | 3% per rail, 6 mW per SRAM, fed at the met5 strap ends | 0.51% (9.25 mV on VPWR, 9.27 mV on VGND) at 174.2 mW (estimate: typical-only SRAM views) | closed |
-| RC correlation | median within 5% on met1-met4; 90% of long nets within 15% | medians 0.982, 0.989, 0.996, 0.985; 93.4% of 14,151 nets over 100 um within 15% | closed |
-| stage margins | no endpoint that meets its global-route margin fails extracted | none fails extracted (margins 0.75, 0.75, 0.3 ns; 33,580 of 33,606 endpoints meet the global-route margin) | closed |
-| routing | no DRC marker, open or short | none | closed |
-| LVS | every pin and port on its net | passes (SRAMs as the kit's black boxes) | closed |
-| DRC | the kit's deck finds nothing | passes (the SRAMs as the kit's black boxes; density not checked) | closed |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from run 26's final database (Liberty for func and shift at ss, tt and ff, each in a session of its own), each read back by the tool that takes it (`make check-views` passes); the LEF and Liberty views are committed in views/ and equal the build (`rebuilt`) | made |
+| target | specification | measured (run 26, revision 0x0E7A0200) | revision 0x0E7A0500 (this tree) | state (revision 0x0E7A0200) |
+| --- | --- | --- | --- | --- |
+| function, bit-exact against the model | all bench runs pass | 16 of 16 bench items on the RTL, and gatesim 24 of 24 on the synthesized and final netlists | 16 of 16 bench items on the RTL (commit 78a3447); gatesim not run | closed |
+| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 99.2% lines, 98.2% branches; 28 of 30 and 16 of 20 caught | 99.3% lines, 98.4% branches; 27 of 30 and 15 of 20 caught | closed |
+| throughput | `bench_symbol_cycles` at most 5,480 (the plan's buffer budget: 5,400 with an early move of 16) | 5,292 (5,289 at the moved symbol of the workload) | 5,292 | closed |
+| back-end budget (the plan's schedule) | 1,400 cycles on a reference symbol | 1,397 (back-end unit bench, commit 65b26bd) | 1,362 (back-end unit bench, commit 8b1e8ec) | closed |
+| size | about 38,000 cells (estimate); sign-off allows 1.5 x 76,000 | 111,475 synthesized cells at `TWIDDLE_MULTIPLIERS` = 1; size check passes | 113,713 synthesized cells (run 30) | estimate exceeded, see Size |
+| placed timing | func WNS no worse than -0.65 ns (5% of the period), ideal clocks | 0.000 ns, no failing endpoint (worst +0.494 ns) | 0.000 ns, no failing endpoint (worst +0.191 ns, run 30) | closed |
+| core clock, func, ss 1.60 V 100 C, 5% OCV, 0.4 ns | WNS 0 at sign-off, extracted | sign-off slack passes in both modes at every corner; worst setup +0.217 ns at ss | not reached: run 30 stopped at global route | closed |
+| hold, every corner, 50 ps | no violation | sign-off passes; worst hold +0.033 ns at ff | not reached: run 30 stopped at global route | closed |
+| electrical | Liberty's and the SDC's limits | sign-off electrical passes, 19 of 19 items (the routed database had 26 violations, four on one clock trunk at 0.94 ns; the ECO stage's two rounds left none) | not reached: run 30 stopped at global route | closed |
+| clock tree | port registers within 0.5 ns of the mean; clock slew at most 150 ps at tt; the plan's insertion and spread targets | sign-off clocks passes: clock slew 119 ps at tt, port registers within 0.149 ns of the mean at ss; mean arrival 4.424 ns at ss and 1.671 ns at ff (targets 5.0 and 2.0); flip-flop spread 0.611 ns at ss and 0.224 ns at ff at the tree stage (targets 0.9 and 0.35) | not reached: run 30 stopped at global route | closed |
+| equivalence, RTL match, crossings, structure, placement, macros, grid, power, parasitics, corners, constraints (sdc, constrained, exceptions) | sign-off checks | pass | not reached: run 30 stopped at global route | closed |
+| antennas | no violation | none | not reached: run 30 stopped at global route | closed |
+| outline | 1.6:1, 45% starting utilization, fixed at RTL freeze | die 3,336 x 2,085 um (unchanged since the freeze); 50% of the core after the ECO stage | not reached: run 30 stopped at global route | closed |
+| pin edges, macro rows, keep-outs, eight chains | the plan's floorplan | the floorplan check passes on the final database, and fails on its bad case | not reached: run 30 stopped at global route | closed |
+| scan shift through every chain | flush pattern in and out of all eight | passes on the final netlist, and fails on its broken chain | not reached: run 30 stopped at global route | closed |
+| static IR drop | 3% per rail, 6 mW per SRAM, fed at the met5 strap ends | 0.51% (9.25 mV on VPWR, 9.27 mV on VGND) at 174.2 mW (estimate: typical-only SRAM views) | not reached: run 30 stopped at global route | closed |
+| RC correlation | median within 5% on met1-met4; 90% of long nets within 15% | medians 0.982, 0.989, 0.996, 0.985; 93.4% of 14,151 nets over 100 um within 15% | not reached: run 30 stopped at global route | closed |
+| stage margins | no endpoint that meets its global-route margin fails extracted | none fails extracted (margins 0.75, 0.75, 0.3 ns; 33,580 of 33,606 endpoints meet the global-route margin) | not reached: run 30 stopped at global route | closed |
+| routing | no DRC marker, open or short | none | not reached: run 30 stopped at global route | closed |
+| LVS | every pin and port on its net | passes (SRAMs as the kit's black boxes) | not reached: run 30 stopped at global route | closed |
+| DRC | the kit's deck finds nothing | passes (the SRAMs as the kit's black boxes; density not checked) | not reached: run 30 stopped at global route | closed |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from run 26's final database (Liberty for func and shift at ss, tt and ff, each in a session of its own), each read back by the tool that takes it (`make check-views` passes); the LEF and Liberty views are committed in views/ and equal the build (`rebuilt`) | not reached: run 30 stopped at global route | made |
 
 The block is one flat level, so no flat-timing script across levels is needed.
 
 ## Size
 
-The requirements estimate 38,000 cells. Synthesis gives 110,718 standard
-cells (run 29, commit 60d2727) at one twiddle multiplier, the smallest setting and so the one nearest
+The requirements estimate 38,000 cells. Synthesis gives 113,713 standard
+cells (run 30, commit 99cd548) at one twiddle multiplier, the smallest setting and so the one nearest
 the estimate, inside the size check's allowance of 1.5 times the locked
-76,000. Most of the excess is multipliers: a 16x16 product costs about 1,700
+76,000 by 287 cells. Revision 0x0E7A0500 first synthesized to 114,771, over
+the allowance, and its segment test was then moved onto the CP
+synchronizer's shared adder (runs/README.rst, runs 30a and 30b).
+Most of the excess is multipliers: a 16x16 product costs about 1,700
 cells in sky130hd, and the block has 29 of them, fourteen in the channel
 estimate's one subcarrier a cycle. The block plan (Ogallala-EVM block plan,
 Size) gives the counts per unit. Synthesis runs ABC without its buffering
@@ -114,11 +128,12 @@ step, since global placement removes those buffers anyway.
 
 The mutant check passes with 27 of 30 mutants of its full draw and 15 of 20
 of its control-logic draw caught (bars 85% and 70%; `signoff run --only
-mutants` on the tree of commit 60d2727). The draw follows the RTL's lines, so
-it changed with revision 0x0E7A0400. One caught mutant lies in the logic
-that the revision adds (a bit of the frequency average), and so does one
-survivor. Eight survive. Six are the survivors of earlier draws, each traced
-in the RTL and argued not to reach the ports:
+lock,design,bench,coverage,mutants` at commit 78a3447). The draw follows the
+RTL's lines, so it changed with revision 0x0E7A0500. One drawn mutant lies
+in the logic that the revision adds, the tail segment's I sign never taken,
+and it survived until bench case `late_with_offset` played tail segments of
+both signs; it is caught now. Eight survive. Six are the survivors of
+earlier draws, each traced in the RTL and argued not to reach the ports:
 
 - a clock-gate term that another term of the same enable implies (the ACLR
   unit's start in its carrier gate, and the deselected edge of symbol-buffer
@@ -135,7 +150,8 @@ in the RTL and argued not to reach the ports:
 - the status crossing's acknowledge wait, which only a torn `STATUS` word in
   silicon would show and no simulation can.
 
-Two are new and have no better test yet, which is open:
+Two came with revision 0x0E7A0400 and have no better test yet, which is
+open:
 
 - the back end's check for an unconfirmed delay (`unconfirmed_check`)
   inverted in one term, so that the restart falls a cycle later and again
@@ -152,35 +168,43 @@ Two are new and have no better test yet, which is open:
 The last two bench cases written for revision 0x0E7A0200, `cp_sides` and
 `reading_after_restart`, catch the two mutants of its new logic that had
 survived (the one-sided run condition of a decisive reading, and the drop of
-a reading that arrives after a grid restart). The bench's runs take 40 to
-52 s, over the 40 s at which sign-off notes that gatesim and mutants slow
-down.
+a reading that arrives after a grid restart). The bench's runs take 54 to
+60 s in sign-off's runs on this machine, over the 40 s at which sign-off
+notes that gatesim and mutants slow down.
 
 ## Known weaknesses
 
 These were found by probes of the model and the RTL, by the design reviews
-of revisions 0x0E7A0300 and 0x0E7A0400 (Ogallala-EVM design review, rows F3
-to F12 and G7 to G13) and by reasoning. None has a fix in this revision, and
-no bench case that fails exercises them. Figures are the model's.
+of revisions 0x0E7A0300 to 0x0E7A0500 (Ogallala-EVM design review, rows F3
+to F12, G7 to G13 and H4 to H11) and by reasoning. None has a fix in this
+revision, and no bench case that fails exercises them. Figures are the
+model's.
 
-- Serious, and new in revision 0x0E7A0400. A carrier 36 to 48 samples off
-  the grid with a residual offset of 1 kHz or more keeps too few of its CP
-  products coherent for the test that tells it from noise, so each of its
-  symbols takes the unity turn and it may not match for up to 56 symbols.
-  Measured over symbols 21 to 34 after a grid start it reads up to 67 times
-  its true EVM (1 kHz, 48 early) and a median of 15 times (3 kHz, 48 late),
-  where revision 0x0E7A0300 read 0.83 to 1.07 late (design review, row G9).
-  A carrier within 32 samples of the grid, or within 300 Hz, is not
-  affected.
+- A DC offset or a tone under the carrier pulls its CP frequency error
+  toward the offset's, and the frequency average with it: 1.19 to 2.20
+  times the true EVM for DC at -10 to -3 dBc at 100 or 300 Hz, and with the
+  NCO at 2.5 MHz 1.32 to 1.39 times for input DC at -20 dBc and 11.5 times
+  at -10 dBc (design review, row H5).
+- A carrier less than 6 dB above a DC offset or a spur before it raises the
+  window shift by less than 2, so the frequency average keeps the offset's
+  frequency error: after DC 1.24 times the true EVM at up to 3 dB and 1.06
+  to 1.19 at 3 to 6 dB, after a spur at 20 kHz 10.6 and 4.1 to 9.2 times
+  (row H10). From 6 dB up it reads 1.03 to 1.06 (row H2).
+- A carrier at 9% or 10% EVM 36 to 48 samples off the grid gives no timing
+  reading, so the grid never moves onto it: 25 to 122 times the true EVM
+  (row H6). At 8% EVM or less it reads 1.05 or better.
+- A carrier with one resource block reads 1.1 to 1.9 times the ideal EVM,
+  and at 1 kHz and 5% to 10% EVM its predicted phase errs by 16 to 50
+  degrees. A level step of 3 dB inside a measurement reads 8.4 times the true
+  EVM, because the channel estimate averages across it (row H11).
+- Now and then a symbol of noise of the carrier's bandwidth has a coherent
+  segment of 24 CP products and passes its random turn on to the next
+  symbol: 5 and 7 of 3,000 symbols at 4.4 and 100 LSB rms, none of white
+  noise (model check `segment_noise`, row H4).
 - A measurement that begins at the reference symbol in whose CP an aligned
   carrier switches on takes the switch-on point as the carrier's delay for
   its first four symbols (3 to 425 times the true EVM). Measured from the
   next reference symbol it reads 1.04 to 1.06 (row G13).
-- A carrier less than about 13 dB above a DC offset or a spur before it does
-  not raise the window shift by 4, so the frequency average keeps the
-  offset's frequency error: 1.7 to 3.0 times the ideal EVM at 300 Hz and 1
-  kHz. An offset under the carrier also pulls the CP frequency estimate
-  itself toward 0 (row G8).
 - A change of `NCO_STEP` mid-stream moves the residual offset by a known
   amount, but the frequency average follows at 1/8 a symbol, so the next
   measurement reads 1.6 to 2.4 times its true EVM if it starts within a few
@@ -198,7 +222,7 @@ no bench case that fails exercises them. Figures are the model's.
   1.29 times, and at 5% EVM a measurement that begins on the carrier's first reference
   symbol after noise reads more than 1.1 times the true EVM for 10 of 100
   seed pairs (rms 1.06, worst 1.20). These figures are revision
-  0x0E7A0300's model and were not run again on 0x0E7A0400.
+  0x0E7A0300's model and were not run again on later revisions.
 - An input of +-1 LSB on I and Q at random passes the test that keeps a
   frequency error (window power exactly 2^10, pairs that match exactly), and
   about a third of its symbols are kept. Gaussian noise of 0.7 to 5 LSB rms
@@ -212,7 +236,7 @@ no bench case that fails exercises them. Figures are the model's.
   or fewer, and reads 32.4% against 30.0% ideal at 100 Hz.
 - At 300 Hz residual offset and 5% EVM the grid's first symbol can misread
   its timing by several samples, and a measurement that starts there reads
-  1.47 times the ideal EVM over 50 seeds (revision 0x0E7A0300's model; in
+  1.47 times the ideal EVM over 50 seeds (revision 0x0E7A0300's model; since
   0x0E7A0400 the next reference symbol's reading replaces such a delay, which
   was not measured).
 - Before it averages, the back end turns the stored channel estimate by the
@@ -226,19 +250,19 @@ no bench case that fails exercises them. Figures are the model's.
   over 200% after a step of four, and the RTL gives the same words. Only a
   new measurement restarts the average.
 - The reference model times a measurement's start differently from the RTL
-  in two cases that no bench case plays (the block plan, Measurements). The
+  in a case that no bench case plays (the block plan, Measurements). The
   model lets a measurement begin two symbols after the previous one's last
   symbol, while the RTL waits for that measurement's dump, which ends about
-  590 core cycles into that symbol. The model also keeps the two-symbol wait
-  across a grid start, which the plan says ends it. In both cases the RTL
-  does what the plan says, and the bench would report the difference as a
-  mismatch.
+  590 core cycles into that symbol. The RTL does what the plan says, and the
+  bench would report the difference as a mismatch.
 - Bench case `reading_after_restart` is the only top-level test of the rule
   that a timing reading still on its way at a grid start is dropped (the
   block plan, Frame and symbol grid). It catches a broken stale-reading flag
-  only because the reading reaches the front end 51 core cycles after the new
-  grid starts. If the restart's APB writes took 51 core cycles longer, the
-  reading would arrive while the grid is stopped, where it is dropped anyway.
+  only because the reading reaches the front end after the new grid starts,
+  some tens of core cycles in (51 at revision 0x0E7A0400; revision 0x0E7A0500's
+  longer CP sequence makes it later, which was not measured). If the restart's
+  APB writes took that much longer, the reading would arrive while the grid
+  is stopped, where it is dropped anyway.
 - The accumulator write wait of 633 `pclk` cycles (the interface,
   Accumulator write wait) is a count of the hold and the crossings. No bench
   run issues a write in the first cycle of a data pass, and no simulation
@@ -255,31 +279,40 @@ no bench case that fails exercises them. Figures are the model's.
 
 ## Revisions
 
-`ID` reads 0x0E7A0400. Against revision 0x0E7A0300 it keeps what comes
-before a carrier away from it (Ogallala-EVM interface, Revisions). A
-reference symbol that does not match like a carrier gives no timing reading
-and leaves the channel estimate invalid. A symbol that neither matches nor
-has a coherent CP sum gives the next symbol the grid start's turn and match
-class. A reference symbol whose window shift rises by 4 or more restarts
-the estimate, and a kept frequency error whose symbol's shift rises that far
-reloads the frequency average. A delay taken from a first reading that
-nothing confirmed gives way to the next reading that lies more than a sample
-from it (the block plan, CP correlation, Frame and symbol grid, Back-end
-input scaling, Channel estimate and Common phase error). The rules were
-reviewed from the requirements and the plan alone, twice (Ogallala-EVM
-design review, rows G1 to G13), and the plan, the model and the RTL answer
-every row or list it above under Known weaknesses.
+`ID` reads 0x0E7A0500. Against revision 0x0E7A0400 it lets a carrier far
+off both the grid and the frequency match, and keeps a DC offset or a spur
+before a carrier out of the carrier's frequency average (Ogallala-EVM
+interface, Revisions). A symbol with few matched CP products passes on the
+turn of a coherent first or last segment of 24 products, so a carrier up to
+48 samples early or late with a residual offset of 1 to 3 kHz matches from
+its second symbol. A kept frequency error whose window shift lies 2 or more
+above the highest kept since the last load reloads the frequency average, so
+a carrier 6 dB or more above what came before it starts the average anew
+(the block plan, CP correlation and Common phase error). The rules were
+reviewed from the requirements and the plan alone, twice (Ogallala-EVM design
+review, rows H1 to H11), and the plan, the model and the RTL answer every row
+or list it above under Known weaknesses.
 
-| figure | revision 0x0E7A0300 | revision 0x0E7A0400 |
+| figure | revision 0x0E7A0400 | revision 0x0E7A0500 |
 |---|---|---|
-| bench `noise_off_grid_first_reference`: noise, then a 2% carrier 16 samples late, measured from its first reference symbol | 215.1% against 2.019% | 2.178% |
-| bench `dc_before_offset_carrier`: noise and 18.4 LSB of DC, then a 2% carrier at -104 Hz over the DC | 2.701% against 2.380% (the injected EVM with the offset's leakage) | 2.485% |
-| bench `noise_before_carrier`, measurement of symbols 11 to 24 | 2.041% against 1.977% | 2.044% |
-| bench `noise_before_carrier_early`, 5% carrier | 5.116% against 4.956% | 5.097% |
-| bench `silent_lsb`, whole measurement | 2.101% against 2.018% | 2.145% |
-| model check `noise_off_grid`: measured / true, 36 runs in five groups | 95.7 to 102.8, 76.5 with DC (the former rules under `--break`) | 1.037 to 1.055 |
-| model check `offset_before_carrier`: three offsets after DC, 12 runs | 1.16 to 1.25 (`--break`) | 1.031 to 1.049 |
-| model checks | 16 of 16 | 18 of 18 |
+| bench `early_with_offset`: a 2% carrier 48 samples early at 1,235 Hz, tracking on, symbols 28 to 41 | 749.1% against 15.066% (the injected EVM with the offset's leakage) | 15.377% |
+| bench `dc_then_offset_carrier`: DC of 56.6 LSB, then a 2% carrier 6 to 8 dB above it at -119 Hz | 3.094% against 2.453% | 2.536% |
+| bench `noise_off_grid_first_reference`: noise, then a 2% carrier 16 samples late, measured from its first reference symbol | 2.178% against 2.019% | 2.178% |
+| bench `dc_before_offset_carrier`: noise and 18.4 LSB of DC, then a 2% carrier at -104 Hz over the DC | 2.485% against 2.380% | 2.485% |
+| bench `noise_before_carrier`, measurement of symbols 11 to 24 | 2.044% against 1.977% | 2.044% |
+| model check `early_with_offset`: 45 to 48 samples early, 1.2 to 1.5 kHz, two grids pooled, 48 runs | 21.0 to 34.3 (`--break`) | 1.032 to 1.039 |
+| model check `dc_then_carrier`: DC or a spur, then a carrier 6 to 8 dB above it, 60 runs | 1.18 to 10.9 (`--break`) | 1.033 to 1.058 |
+| model checks `noise_off_grid` and `offset_before_carrier` (the earlier cases) | 1.031 to 1.055 | 1.031 to 1.055 |
+| model checks | 18 of 18 | 22 of 22 |
+
+Revision 0x0E7A0400 kept what comes before a carrier (receiver noise, a DC
+offset, a spur) away from it: a reference symbol that does not match like a
+carrier gives no timing reading and leaves the channel estimate invalid, a
+symbol that neither matches nor is coherent passes no turn on, a reference
+symbol whose window shift rises by 4 or more restarts the estimate, and a
+delay taken from a first reading that nothing confirmed gives way to the
+next reading that disagrees (design review, rows G1 to G13). It was laid out
+in run 29 and superseded before its sign-off.
 
 Revision 0x0E7A0300 kept the CP frequency errors of symbols without a
 carrier out of the frequency average (design review, rows F1 to F12). It
@@ -296,7 +329,7 @@ from the grid start (design review, rows D1 to D14).
 Revision 0x0E7A0101 was made by ECO 1 on release 1.2's routed database: an
 APB write to the accumulator memory that meets a data pass waits, with
 `apb_pready` low, until the pass has ended. Revisions 0x0E7A0200 to
-0x0E7A0400 carry that change in their RTL, so ECO 1's patches, stage scripts
+0x0E7A0500 carry that change in their RTL, so ECO 1's patches, stage scripts
 and views (eco/) stay in the tree outside the build and CI. They run at commit b12974b, the last whose
 rtl/ is revision 0x0E7A0100, where `make eco1-signoff` signs the revision off
 (the run records, ECO 1).
