@@ -744,20 +744,22 @@ Size
 
 Synthesis counts the cells per unit (flat mapping at ss_100C_1v60, each unit
 kept as a module for counting). The table gives the first synthesis (run 2 in
-runs/) and revision 0x0E7A0300 at commit c2793ef, the RTL of run 28.
+runs/), revision 0x0E7A0300 at commit c2793ef, the RTL of run 28, and
+revision 0x0E7A0500 at commit 99cd548, the RTL of run 30, with its
+flip-flops.
 
-=====================  =======================  =========  ===========  ==========  ===========
-unit                   module                   planned    first        0x0E7A0300  flip-flops
-=====================  =======================  =========  ===========  ==========  ===========
-front end              ``evm_frontend``         5,000      9,802        10,981      1,146
-CP synchronizer        ``evm_cp_sync``          2,500      8,624        10,377      1,424
-symbol buffer          ``evm_symbol_buffer``    2,500      3,581        3,484       1,304
-FFT, 1 multiplier      ``evm_fft``              7,500      11,053       11,446      1,389
-back end with ACLR     ``evm_backend``          13,500     60,518       66,920      7,637
-results                ``evm_results``          3,500      6,010        4,838       1,296
-control                ``evm_apb_regs``         2,000      3,048        2,315       880
-total                                           36,500     101,045      110,797     14,968
-=====================  =======================  =========  ===========  ==========  ===========
+=====================  =======================  =========  ===========  ==========  ==========  ===========
+unit                   module                   planned    first        0x0E7A0300  0x0E7A0500  flip-flops
+=====================  =======================  =========  ===========  ==========  ==========  ===========
+front end              ``evm_frontend``         5,000      9,802        10,981      10,984      1,148
+CP synchronizer        ``evm_cp_sync``          2,500      8,624        10,377      13,307      1,784
+symbol buffer          ``evm_symbol_buffer``    2,500      3,581        3,484       3,484       1,304
+FFT, 1 multiplier      ``evm_fft``              7,500      11,053       11,446      11,446      1,389
+back end with ACLR     ``evm_backend``          13,500     60,518       66,920      66,784      7,654
+results                ``evm_results``          3,500      6,010        4,838       4,838       1,296
+control                ``evm_apb_regs``         2,000      3,048        2,315       2,834       880
+total                                           36,500     101,045      110,797     113,713     15,347
+=====================  =======================  =========  ===========  ==========  ==========  ===========
 
 The first count included the buffers that ABC adds for fanout. Global
 placement removes every buffer before it places, so synthesis now maps without
