@@ -323,14 +323,16 @@ revision    change
             next.
             After a reference symbol of noise, the records' estimate flag and
             bit 16 of word 450 read 0
-0x0E7A0500  laid out anew from the RTL. A carrier up to 48 samples off the grid
-            with a residual offset of 1 kHz or more now matches and gives
-            readings and a valid estimate, because a symbol with few matched CP
-            products passes the turn of a coherent first or last segment of 24
-            products on to the next (the plan, CP correlation). The frequency
-            average starts anew when a kept frequency error's window power lies
-            about 6 dB or more above the last kept one's (12 dB before), so a
-            carrier 6 dB above a DC offset or a spur before it no longer
-            inherits the offset's frequency error (the plan, Common phase error)
+0x0E7A0500  made from the RTL for a new layout, not by an ECO. A carrier up to 48
+            samples off the grid with a residual offset of 1 kHz or more now
+            matches and gives readings and a valid estimate, because a symbol
+            with few matched CP products passes the turn of a coherent first or
+            last segment of 24 products on to the next (the plan, CP
+            correlation). The frequency average starts anew when a kept
+            frequency error's window power lies about 6 dB or more above the
+            highest kept since the last load (12 dB above the last kept one's
+            before), so a carrier 6 dB above a DC offset or a spur before it no
+            longer inherits the offset's frequency error (the plan, Common phase
+            error)
 ==========  ==========================================================================
 
