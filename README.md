@@ -46,8 +46,12 @@ synchronizer's (`runs/run30/stage_slack.txt`).
 The revision's segment sums and their test run on the synchronizer's shared
 adder, whose 41-bit operands now come from about sixteen sources, beside
 225 bits of segment snapshots. Run 29 routed with no overflow at the same
-placement density of 0.55. Runs 30d and 30e take the flow to global route
-at densities of 0.50 and 0.45 to judge the fix (runs/README.rst, run table).
+placement density of 0.55. Runs 30d and 30e took the same commit to global
+route at densities of 0.50 and 0.45 and still overflowed (3,626 and 944, the
+CP synchronizer's nets again most of the named ones), so a lower density
+alone does not clear it: the synchronizer's wiring has to come down, or its
+cells be spread by the floorplan, before the next layout (runs/README.rst,
+runs 30 to 30e).
 
 The last layout that finished is run 29, of revision 0x0E7A0400 (commit
 60d2727); its abstract and Liberty views are the ones in views/ (commit
