@@ -52,7 +52,7 @@ $(eval $(call stamp,synth,flow/lib/synth.tcl flow/lib/settings.tcl $(RTL_FILES),
 $(eval $(call stamp,synth_report,flow/lib/synth_report.tcl))
 $(eval $(call stamp,floorplan,flow/lib/floorplan.tcl $(BLOCK_DIR)/floorplan.tcl $(STAGE_COMMON),top|threads|macros|utilization|aspect|core_margin|die_size))
 $(eval $(call stamp,scan,flow/lib/scan.tcl $(STAGE_COMMON),threads))
-$(eval $(call stamp,global,flow/lib/global_place.tcl $(STAGE_COMMON),threads|place_density))
+$(eval $(call stamp,global,flow/lib/global_place.tcl $(STAGE_COMMON),threads|place_density|place_padding))
 $(eval $(call stamp,scan_stitch,flow/lib/scan_stitch.tcl $(BLOCK_DIR)/scan.tcl $(STAGE_COMMON),threads))
 $(eval $(call stamp,place,flow/lib/place.tcl flow/lib/mirror.tcl flow/lib/endpoint_slack.tcl $(LAYER_RC_TABLE) $(STAGE_COMMON) $(FLOW_SDC),threads|sdc|place_[a-z_]+|max_fanout|split_[a-z]+|ideal_clock_transition|route_adjustment))
 $(eval $(call stamp,cts,flow/lib/clock_tree.tcl flow/lib/mirror.tcl flow/lib/clock_balance.tcl flow/lib/clock_report.tcl flow/lib/endpoint_slack.tcl $(LAYER_RC_TABLE) $(BLOCK_DIR)/clock.tcl $(STAGE_COMMON) $(FLOW_SDC),threads|sdc|cts_[a-z_]+|hold_margin))

@@ -34,8 +34,8 @@ ones after it again.
        cones are mapped in ABC runs of their own (``flow(abc_groups)``), the
        SDC of each mode, the macros by master and instance pattern, target
        utilization, aspect ratio and core margin, and the die once it is fixed
-       at the RTL freeze (``flow(die_size)``), placement density, fanout
-       splitting and the ideal clock transition, the setup margins up to
+       at the RTL freeze (``flow(die_size)``), placement density and padding,
+       fanout splitting and the ideal clock transition, the setup margins up to
        global route with the slew and hold margins, and the per-layer routing
        adjustments, antenna margin and rounds. It sources ``eco.tcl``.
    * - ``floorplan.tcl``

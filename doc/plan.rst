@@ -1476,8 +1476,12 @@ script for a delay target without its buffering step, because global placement
 removes every buffer before it places. A second pass keeps each unit as a
 module for counting. The scan stage replaces every flip-flop by its scan
 twin, which shifts its own output until the chains are stitched. Global
-placement is wirelength-driven at a density of 0.55 and is legalized, so that
-the CI checks can judge keep-outs on it. Stitching cuts the flops into eight
+placement is wirelength-driven at a density of 0.55, with every cell padded by
+two sites on each side, and is legalized, so that the CI checks can judge
+keep-outs on it. The padding adds most to the smallest cells, so gate-dense
+logic such as the CP synchronizer's adder operand multiplexers is spread
+further than the register banks, and the repair buffers of the placement stage
+find room beside it. Stitching cuts the flops into eight
 chains by location, as serpentines of 20 um stripes, with the ``pclk`` flops
 first and a lockup latch before the ``clk`` flops. Placement repair first splits
 every signal net of over 200 loads into groups of 32 nearby loads behind a

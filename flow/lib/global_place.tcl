@@ -9,7 +9,7 @@ set_placement_padding -masters $kit(tie_cell) -left 1 -right 1
 # the routability mode reported 38% of the tiles overflowed in every round (about the macros' share of
 # the core) while only inflating cells. Timing is repaired after legalization instead.
 remove_buffers
-global_placement -density $flow(place_density)
+global_placement -density $flow(place_density) -pad_left $flow(place_padding) -pad_right $flow(place_padding)
 
 # Legal positions let the CI and floorplan checks judge keep-outs and overlaps on this database.
 detailed_placement

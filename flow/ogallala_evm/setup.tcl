@@ -41,6 +41,11 @@ set flow(die_size) {3336.0 2085.0}
 
 # placement
 set flow(place_density) 0.55
+# Global placement pads every cell by this many sites on each side. Padding adds most to the smallest
+# cells, so gate-dense logic (the CP synchronizer's adder operand multiplexers) spreads further than
+# the register banks, and the placement stage's repair buffers find room beside it. Without padding that
+# logic packs to the target density, and global routing overflows around it once repair and the tree are in.
+set flow(place_padding) 2
 set flow(max_fanout) 24
 set flow(split_fanout) 200
 set flow(split_group) 32

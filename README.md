@@ -14,8 +14,8 @@ macros, and has an APB3 slave on its own 50 MHz clock.
 The picture is run 29's final database, revision 0x0E7A0400, the last
 layout that finished: the eight symbol-buffer SRAMs in two rows, the channel
 and accumulator memories in the north-east and south-east corners, and the
-logic in the middle band. Revision 0x0E7A0500's placed database (run 30) is
-`runs/run30/placement.png`.
+logic in the middle band. Revision 0x0E7A0500's placed database (run 31d) is
+`runs/run31/placement.png`.
 
 ## State
 
@@ -34,24 +34,18 @@ pass at `TWIDDLE_MULTIPLIERS` 1, 2 and 3 (Verilator). `make unit` passed every
 unit bench on the RTL of commit 8b1e8ec, and the front-end bench, the only
 one that commit 99cd548 touches, passed all 23 of its runs on that commit.
 
-Revision 0x0E7A0500 is not laid out: its layout did not finish. Run 30,
-`make -j2 views` in a fresh clone with an empty build folder at commit
-99cd548, synthesized 113,713 cells (the size check allows 114,000), placed
-with no failing endpoint (worst +0.191 ns) and built its tree, and then
-stopped at the global-route guides with overflow on every layer: 9,028 in
-all (met1 1,557, met2 2,506, met3 3,422, met4 1,543), every overflowing
-gcell within x 787 to 2,015 um and y 511 to 1,173 um, and 5,977 of the
-7,018 entries of named nets in the overflowing gcells are the CP
-synchronizer's (`runs/run30/stage_slack.txt`).
-The revision's segment sums and their test run on the synchronizer's shared
-adder, whose 41-bit operands now come from about sixteen sources, beside
-225 bits of segment snapshots. Run 29 routed with no overflow at the same
-placement density of 0.55. Runs 30d and 30e took the same commit to global
-route at densities of 0.50 and 0.45 and still overflowed (3,626 and 944, the
-CP synchronizer's nets again most of the named ones), so a lower density
-alone does not clear it: the synchronizer's wiring has to come down, or its
-cells be spread by the floorplan, before the next layout (runs/README.rst,
-runs 30 to 30e).
+Revision 0x0E7A0500 is not laid out. At commit 7fb6af2, `make signoff` stopped at
+the global-route guides with overflow (run 30 at commit 99cd548: 9,028 in all), in
+the area where the placer had packed the CP synchronizer's gate-dense logic to
+the target density before placement repair buffered it. Global placement now
+pads every cell by two sites on each side (`flow(place_padding)`), which spreads
+small gates further than flip-flops. In run 31d (commit 7fb6af2 with
+this padding, empty build folder) the global-route guides had no overflow on any
+layer. Placement ended 10 endpoints short (worst -0.026 ns, within the placed
+timing target) and the tree 12 (worst -0.063 ns), with hold met, for the
+global-route and ECO stages to repair. Detailed routing, the
+views and `make signoff` have not run on this flow (runs/README.rst, runs 31 to
+31e).
 
 The last layout that finished is run 29, of revision 0x0E7A0400 (commit
 60d2727); its abstract and Liberty views are the ones in views/ (commit
@@ -62,7 +56,7 @@ figures in the table below are run 26's. signoff/pending is empty, since no
 sign-off of revision 0x0E7A0500 has run.
 
 Closed for revision 0x0E7A0200: every target below. Open: the layout of
-revision 0x0E7A0500 (global route overflows; then one `make views`, about
+revision 0x0E7A0500 (detailed routing and the ECO stage not yet run; then one `make views`, about
 3 h 15 min, and one `make signoff` in an empty build folder at the commit
 that holds its views, about 4 h 10 min), two mutant survivors without a
 better test (Mutants), and the known weaknesses further down.
@@ -94,23 +88,23 @@ also meet, since it needs the views built byte for byte again.
 | throughput | `bench_symbol_cycles` at most 5,480 (the plan's buffer budget: 5,400 with an early move of 16) | 5,292 (5,289 at the moved symbol of the workload) | 5,292 | closed |
 | back-end budget (the plan's schedule) | 1,400 cycles on a reference symbol | 1,397 (back-end unit bench, commit 65b26bd) | 1,362 (back-end unit bench, commit 8b1e8ec) | closed |
 | size | about 38,000 cells (estimate); sign-off allows 1.5 x 76,000 | 111,475 synthesized cells at `TWIDDLE_MULTIPLIERS` = 1; size check passes | 113,713 synthesized cells (run 30) | estimate exceeded, see Size |
-| placed timing | func WNS no worse than -0.65 ns (5% of the period), ideal clocks | 0.000 ns, no failing endpoint (worst +0.494 ns) | 0.000 ns, no failing endpoint (worst +0.191 ns, run 30) | closed |
-| core clock, func, ss 1.60 V 100 C, 5% OCV, 0.4 ns | WNS 0 at sign-off, extracted | sign-off slack passes in both modes at every corner; worst setup +0.217 ns at ss | not reached: run 30 stopped at global route | closed |
-| hold, every corner, 50 ps | no violation | sign-off passes; worst hold +0.033 ns at ff | not reached: run 30 stopped at global route | closed |
-| electrical | Liberty's and the SDC's limits | sign-off electrical passes, 19 of 19 items (the routed database had 26 violations, four on one clock trunk at 0.94 ns; the ECO stage's two rounds left none) | not reached: run 30 stopped at global route | closed |
-| clock tree | port registers within 0.5 ns of the mean; clock slew at most 150 ps at tt; the plan's insertion and spread targets | sign-off clocks passes: clock slew 119 ps at tt, port registers within 0.149 ns of the mean at ss; mean arrival 4.424 ns at ss and 1.671 ns at ff (targets 5.0 and 2.0); flip-flop spread 0.611 ns at ss and 0.224 ns at ff at the tree stage (targets 0.9 and 0.35) | not reached: run 30 stopped at global route | closed |
-| equivalence, RTL match, crossings, structure, placement, macros, grid, power, parasitics, corners, constraints (sdc, constrained, exceptions) | sign-off checks | pass | not reached: run 30 stopped at global route | closed |
-| antennas | no violation | none | not reached: run 30 stopped at global route | closed |
-| outline | 1.6:1, 45% starting utilization, fixed at RTL freeze | die 3,336 x 2,085 um (unchanged since the freeze); 50% of the core after the ECO stage | not reached: run 30 stopped at global route | closed |
-| pin edges, macro rows, keep-outs, eight chains | the plan's floorplan | the floorplan check passes on the final database, and fails on its bad case | not reached: run 30 stopped at global route | closed |
-| scan shift through every chain | flush pattern in and out of all eight | passes on the final netlist, and fails on its broken chain | not reached: run 30 stopped at global route | closed |
-| static IR drop | 3% per rail, 6 mW per SRAM, fed at the met5 strap ends | 0.51% (9.25 mV on VPWR, 9.27 mV on VGND) at 174.2 mW (estimate: typical-only SRAM views) | not reached: run 30 stopped at global route | closed |
-| RC correlation | median within 5% on met1-met4; 90% of long nets within 15% | medians 0.982, 0.989, 0.996, 0.985; 93.4% of 14,151 nets over 100 um within 15% | not reached: run 30 stopped at global route | closed |
-| stage margins | no endpoint that meets its global-route margin fails extracted | none fails extracted (margins 0.75, 0.75, 0.3 ns; 33,580 of 33,606 endpoints meet the global-route margin) | not reached: run 30 stopped at global route | closed |
-| routing | no DRC marker, open or short | none | not reached: run 30 stopped at global route | closed |
-| LVS | every pin and port on its net | passes (SRAMs as the kit's black boxes) | not reached: run 30 stopped at global route | closed |
-| DRC | the kit's deck finds nothing | passes (the SRAMs as the kit's black boxes; density not checked) | not reached: run 30 stopped at global route | closed |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from run 26's final database (Liberty for func and shift at ss, tt and ff, each in a session of its own), each read back by the tool that takes it (`make check-views` passes); the LEF and Liberty views are committed in views/ and equal the build (`rebuilt`) | not reached: run 30 stopped at global route | made |
+| placed timing | func WNS no worse than -0.65 ns (5% of the period), ideal clocks | 0.000 ns, no failing endpoint (worst +0.494 ns) | -0.026 ns, 10 failing endpoints (run 31d) | closed |
+| core clock, func, ss 1.60 V 100 C, 5% OCV, 0.4 ns | WNS 0 at sign-off, extracted | sign-off slack passes in both modes at every corner; worst setup +0.217 ns at ss | not reached: run 31d stopped after the global-route guides | closed |
+| hold, every corner, 50 ps | no violation | sign-off passes; worst hold +0.033 ns at ff | not reached: run 31d stopped after the global-route guides | closed |
+| electrical | Liberty's and the SDC's limits | sign-off electrical passes, 19 of 19 items (the routed database had 26 violations, four on one clock trunk at 0.94 ns; the ECO stage's two rounds left none) | not reached: run 31d stopped after the global-route guides | closed |
+| clock tree | port registers within 0.5 ns of the mean; clock slew at most 150 ps at tt; the plan's insertion and spread targets | sign-off clocks passes: clock slew 119 ps at tt, port registers within 0.149 ns of the mean at ss; mean arrival 4.424 ns at ss and 1.671 ns at ff (targets 5.0 and 2.0); flip-flop spread 0.611 ns at ss and 0.224 ns at ff at the tree stage (targets 0.9 and 0.35) | not reached: run 31d stopped after the global-route guides | closed |
+| equivalence, RTL match, crossings, structure, placement, macros, grid, power, parasitics, corners, constraints (sdc, constrained, exceptions) | sign-off checks | pass | not reached: run 31d stopped after the global-route guides | closed |
+| antennas | no violation | none | not reached: run 31d stopped after the global-route guides | closed |
+| outline | 1.6:1, 45% starting utilization, fixed at RTL freeze | die 3,336 x 2,085 um (unchanged since the freeze); 50% of the core after the ECO stage | not reached: run 31d stopped after the global-route guides | closed |
+| pin edges, macro rows, keep-outs, eight chains | the plan's floorplan | the floorplan check passes on the final database, and fails on its bad case | not reached: run 31d stopped after the global-route guides | closed |
+| scan shift through every chain | flush pattern in and out of all eight | passes on the final netlist, and fails on its broken chain | not reached: run 31d stopped after the global-route guides | closed |
+| static IR drop | 3% per rail, 6 mW per SRAM, fed at the met5 strap ends | 0.51% (9.25 mV on VPWR, 9.27 mV on VGND) at 174.2 mW (estimate: typical-only SRAM views) | not reached: run 31d stopped after the global-route guides | closed |
+| RC correlation | median within 5% on met1-met4; 90% of long nets within 15% | medians 0.982, 0.989, 0.996, 0.985; 93.4% of 14,151 nets over 100 um within 15% | not reached: run 31d stopped after the global-route guides | closed |
+| stage margins | no endpoint that meets its global-route margin fails extracted | none fails extracted (margins 0.75, 0.75, 0.3 ns; 33,580 of 33,606 endpoints meet the global-route margin) | not reached: run 31d stopped after the global-route guides | closed |
+| routing | no DRC marker, open or short | none | not reached: run 31d stopped after the global-route guides | closed |
+| LVS | every pin and port on its net | passes (SRAMs as the kit's black boxes) | not reached: run 31d stopped after the global-route guides | closed |
+| DRC | the kit's deck finds nothing | passes (the SRAMs as the kit's black boxes; density not checked) | not reached: run 31d stopped after the global-route guides | closed |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from run 26's final database (Liberty for func and shift at ss, tt and ff, each in a session of its own), each read back by the tool that takes it (`make check-views` passes); the LEF and Liberty views are committed in views/ and equal the build (`rebuilt`) | not reached: run 31d stopped after the global-route guides | made |
 
 The block is one flat level, so no flat-timing script across levels is needed.
 
