@@ -40,7 +40,8 @@ the area where the placer had packed the CP synchronizer's gate-dense logic to
 the target density before placement repair buffered it. Global placement now
 pads every cell by two sites on each side (`flow(place_padding)`), which spreads
 small gates further than flip-flops. In run 31d (commit 7fb6af2 with
-this padding, empty build folder) the global-route guides had no overflow on any
+this padding, from run 31's synthesis, floorplan and scan databases, which an
+empty build folder gave) the global-route guides had no overflow on any
 layer. Placement ended 10 endpoints short (worst -0.026 ns, within the placed
 timing target) and the tree 12 (worst -0.063 ns), with hold met, for the
 global-route and ECO stages to repair. Detailed routing, the
