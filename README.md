@@ -44,7 +44,9 @@ this padding, from run 31's synthesis, floorplan and scan databases, which an
 empty build folder gave) the global-route guides had no overflow on any
 layer. Placement ended 10 endpoints short (worst -0.026 ns, within the placed
 timing target) and the tree 12 (worst -0.063 ns), with hold met, for the
-global-route and ECO stages to repair. Detailed routing, the
+global-route and ECO stages to repair. The global-route stage on it then ended
+17 endpoints short (worst -0.319 ns, in the CP synchronizer's run search).
+Detailed routing, the ECO stage, the
 views and `make signoff` have not run on this flow (runs/README.rst, runs 31 to
 31e).
 
