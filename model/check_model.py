@@ -748,15 +748,15 @@ def check_segment_noise(broken):
     return report("coherent segments of receiver noise (CP correlation)", passed, lines)
 
 
-def dc_then_carrier(config, seed, on, tone=0.0):
+def dc_then_carrier(config, seed, on, tone=0.0, above=(6, 8)):
     """A DC offset of 48 to 64 LSB at a random phase (or a tone of that size at the given frequency) with 1 to
-    5 LSB rms of noise until grid symbol on, where both stop and a carrier 6 to 8 dB above the offset takes
-    over, with 2% EVM and 80 to 120 Hz of residual offset of either sign; returns (stimulus, samples,
-    frequency)."""
+    5 LSB rms of noise until grid symbol on, where both stop and a carrier above the offset by a level drawn
+    from the range above (dB) takes over, with 2% EVM and 80 to 120 Hz of residual offset of either sign;
+    returns (stimulus, samples, frequency)."""
     rng = np.random.default_rng(6000 + seed)
     offset = rng.uniform(48, 64) * np.exp(2j * np.pi * rng.uniform())
     noise = rng.uniform(1, 5)
-    rms = abs(offset) * 10 ** (rng.uniform(6, 8) / 20)
+    rms = abs(offset) * 10 ** (rng.uniform(*above) / 20)
     frequency = float(rng.uniform(80, 120) * rng.choice((-1, 1)))
     options = Options(symbols=25, level=20 * np.log10(rms / 32768), evm=0.02, frequency=frequency, seed=seed)
     stimulus = generate(config, options)
@@ -805,6 +805,46 @@ def check_dc_then_carrier(broken):
                  "rms ratio")
     return report("carrier with a residual offset after a DC offset or a spur that stops (Common phase error)",
                   passed, lines)
+
+def check_near_level_carrier(broken):
+    """Plan, Common phase error: a carrier only 2 to 4 dB above a DC offset or a spur that stopped where it
+    began does not raise the window shift by 2, so the offset's frequency error stays in the average until
+    the measurement's first symbol empties it, and a measurement from symbol 11 reads the carrier's own EVM."""
+    lines = []
+    passed = True
+    groups = (("tracking off, DC on symbols 0 to 4", False, 5, 0.0),
+              ("tracking on, DC on symbols 0 to 5", True, 6, 0.0),
+              ("tracking on, a spur at -100 kHz on symbols 0 to 4", True, 5, -100e3),
+              ("tracking off, a spur at -100 kHz on symbols 0 to 5", False, 6, -100e3),
+              ("tracking on, a spur at 20 kHz on symbols 0 to 5", True, 6, 20e3))
+    with Patch(broken, [(backend, "frequency_restart", lambda grid_first, meas_first: grid_first)]):
+        for text, track, on, tone in groups:
+            ratios = []
+            placed = 0
+            for i in range(10):
+                config = lte_config(mod=1, window=8, track=track, meas_len=14)
+                seed = 1700 + 100 * track + 10 * on + i + (50 if tone else 0) + (20 if tone > 0 else 0)
+                stimulus, samples, frequency = dc_then_carrier(config, seed, on, tone, above=(2, 4))
+                writes = setup(config, start=False) + [(symbol_start(stimulus, 7) + 500, APPLY, 3)]
+                block = evm.Block()
+                block.run(samples, writes)
+                measured = [r for r in block.symbols if r.descriptor.meas]
+                numbers = [r.descriptor.number for r in measured]
+                reference = offset_reference(true_evm(stimulus, config, numbers), frequency)
+                ratios.append(measured_evm(measured) / reference)
+                placed += numbers == list(range(11, 25))
+            ratios = np.array(ratios)
+            ratio = float(np.sqrt(np.mean(ratios ** 2)))
+            passed = passed and ratio < 1.10 and placed == len(ratios)
+            lines.append("{}: measured/reference {:.3f} (worst {:.3f}) over {} runs, symbols 11 to 24 measured in "
+                         "{}".format(text, ratio, ratios.max(), len(ratios), placed))
+    lines.append("DC offset (or spur) of 48 to 64 LSB at a random phase with 1 to 5 LSB rms of noise, then 16-QAM at "
+                 "2% EVM 2 to 4 dB above it with 80 to 120 Hz of residual offset, the offset gone; NCO off; "
+                 "measurement armed during symbol 7; the reference adds the offset's leakage; limit 1.10 on the "
+                 "rms ratio")
+    return report("carrier with a residual offset 2 to 4 dB above a DC offset or a spur that stops (Common phase "
+                  "error)", passed, lines)
+
 
 def check_one_block(broken):
     """Plan, Common phase error: a carrier with one resource block, whose data symbols lie about 6 dB under
@@ -1006,6 +1046,7 @@ CHECKS = {
     "offset_before_carrier": check_offset_before_carrier,
     "early_with_offset": check_early_with_offset,
     "dc_then_carrier": check_dc_then_carrier,
+    "near_level_carrier": check_near_level_carrier,
     "segment_noise": check_segment_noise,
     "one_block": check_one_block,
     "late_after_early_move": check_late_after_early_move,
