@@ -581,6 +581,69 @@ def case_dc_then_offset_carrier():
     return config, samples, writes, text, extras
 
 
+def near_carrier_case(offset, tone, rms, frequency, track, on, seeds, noise):
+    # A carrier only 2 to 4 dB louder than the DC offset or spur that stops under it does not raise the
+    # window shift by 2, so only the measurement's first symbol clears the offset's frequency error from
+    # the average.
+    config = lte_config(mod=1, window=8, track=track, meas_len=14)
+    carrier_seed, noise_seed = seeds
+    options = Options(symbols=25, lead=20, level=20 * np.log10(rms / 32768), evm=0.02, frequency=frequency,
+                      seed=carrier_seed)
+    stimulus = generate(config, options)
+    carrier = boundary_index(options, config, on)
+    rng = np.random.default_rng(noise_seed)
+    samples = stimulus.samples.copy()
+    turn = offset * np.exp(2j * np.pi * tone * np.arange(carrier) / SAMPLE_RATE)
+    before = rng.normal(scale=noise, size=(carrier, 2)) + np.stack([turn.real, turn.imag], axis=1)
+    samples[:carrier, :2] = np.floor(before + 0.5).astype(np.int64)
+    writes = setup_writes(config, start=False)
+    writes += [(mid_symbol(options, config, 7), APPLY, 3)]
+    extras = {"carrier": lambda grid, number: 0,
+              "counted": {(0, number) for number in range(11, 25)},
+              "doctored": {(0, number) for number in range(on)},
+              "stimuli": {0: (stimulus, 0)},
+              "leakage": (np.pi * frequency / 15000.0) ** 2 / 3}
+    return config, samples, writes, extras
+
+
+def case_spur_then_near_carrier():
+    config, samples, writes, extras = near_carrier_case(complex(20, -48), -100e3, 70.0, 90.0, True, 5, (141, 142),
+                                                        2.5)
+    text = ("Spur that stops where a carrier only 2.6 dB louder takes over, tracking on: the grid starts at the "
+            "frame strobe on a tone of 52 LSB at -100 kHz, which starts at 20 - 48j LSB on sample 0, with "
+            "Gaussian noise of 2.5 LSB rms on I and Q. It fills slot 0 symbols 0 to 4, reference symbols 0 and "
+            "4 among them. From symbol 5 on the tone and the noise are gone, and an aligned 16-QAM carrier at "
+            "70 LSB rms (-53.4 dBFS) with 2% EVM takes over, turned by a residual offset of +90 Hz (NCO off). "
+            "The carrier does not raise the window shift by 2, so the spur's frequency error stays in the "
+            "average until the measurement's first symbol empties it. A start applied during reference symbol "
+            "7 arms a measurement of 14 symbols, which begins at reference symbol 11 and takes symbols 11 to "
+            "24. The CP readings of symbols 0 to 4 are not judged, because the tone matches itself over the "
+            "whole CP. The residual offset leaks 1.09% EVM between subcarriers at 90 Hz, so the EVM in "
+            "truth.hex is the injected noise's EVM over the 14 records with that leakage added in power, "
+            "sqrt(EVM^2 + (pi f / 15 kHz)^2 / 3). The EVM measured over the 14 records must lie within 10% "
+            "of it.")
+    return config, samples, writes, text, extras
+
+
+def case_dc_then_near_carrier():
+    config, samples, writes, extras = near_carrier_case(complex(-21, 53), 0.0, 75.0, -94.0, False, 6, (143, 144),
+                                                        4.0)
+    text = ("DC offset that stops where a carrier only 2.4 dB louder takes over, tracking off: the grid starts "
+            "at the frame strobe on a DC offset of -21 + 53j LSB (57 LSB) with Gaussian noise of 4 LSB rms on "
+            "I and Q, which fills slot 0 symbols 0 to 5, reference symbols 0 and 4 among them. From symbol 6 "
+            "on the offset and the noise are gone, and an aligned 16-QAM carrier at 75 LSB rms (-52.8 dBFS) "
+            "with 2% EVM takes over, turned by a residual offset of -94 Hz (NCO off). The carrier does not "
+            "raise the window shift by 2, so the offset's frequency error of 0 stays in the average until the "
+            "measurement's first symbol empties it. A start applied during reference symbol 7 arms a "
+            "measurement of 14 symbols, which begins at reference symbol 11 and takes symbols 11 to 24. The CP "
+            "readings of symbols 0 to 5 are not judged, because the DC offset matches itself over the whole "
+            "CP. The residual offset leaks 1.14% EVM between subcarriers at 94 Hz, so the EVM in truth.hex is "
+            "the injected noise's EVM over the 14 records with that leakage added in power, "
+            "sqrt(EVM^2 + (pi f / 15 kHz)^2 / 3). The EVM measured over the 14 records must lie within 10% "
+            "of it.")
+    return config, samples, writes, text, extras
+
+
 def case_cp_sides():
     # CP samples 0 to 2 and the last body sample of reference symbol 0 are made loud, so its run of
     # matched products is [3, L - 1): it reads 2 with a margin of four thresholds, but reaches neither end.
@@ -675,6 +738,8 @@ CASES = {
     "early_with_offset": case_early_with_offset,
     "late_with_offset": case_late_with_offset,
     "dc_then_offset_carrier": case_dc_then_offset_carrier,
+    "spur_then_near_carrier": case_spur_then_near_carrier,
+    "dc_then_near_carrier": case_dc_then_near_carrier,
     "grid_restart": case_grid_restart,
     "reading_after_restart": case_reading_after_restart,
     "cp_sides": case_cp_sides,
