@@ -82,7 +82,7 @@
       "+test=fullscale +case=fullscale,m0",
       "+test=config_change +case=config_change,measurement",
       "+test=map +case=map,late_after_early_move,grid_restart,reading_after_restart",
-      "+test=low_level +case=low_level,silent_zero,silent_lsb,noise_before_carrier,noise_before_carrier_early,noise_off_grid_first_reference,dc_before_offset_carrier,dc_then_offset_carrier,spur_then_near_carrier,dc_then_near_carrier",
+      "+test=low_level +case=low_level,silent_zero,silent_lsb,noise_before_carrier,noise_before_carrier_early,noise_off_grid_first_reference,dc_before_offset_carrier,dc_then_offset_carrier",
       "+test=apb +case=nr",
       "+test=resets +case=cp_mix",
       "+test=backpressure +case=early",

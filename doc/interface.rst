@@ -85,7 +85,7 @@ offset        name               access   reset       fields
 0x2000        accumulator mem    RW       -           words 0 to 511 at 0x2000 + 4 word
 ============  =================  =======  ==========  ==========================================================================
 
-``ID`` reads the revision, 0x0E7A0600 (Revisions, below).
+``ID`` reads the revision, 0x0E7A0500 (Revisions, below).
 
 Each reset port must stay low for at least three cycles of its clock, with the
 clock running: the synchronizer samples the assertion too, so a shorter pulse
@@ -334,11 +334,5 @@ revision    change
             before), so a carrier 6 dB above a DC offset or a spur before it no
             longer inherits the offset's frequency error (the plan, Common phase
             error)
-0x0E7A0600  made from the RTL for a new layout, not by an ECO. A measurement's
-            first symbol empties the frequency average as the grid's first symbol
-            does, so a carrier only a few dB above a DC offset or a spur before
-            the measurement reads its own EVM. The two kept frequency errors after
-            a load add a half and a quarter of their difference to the average,
-            later ones an eighth as before (the plan, Common phase error)
 ==========  ==========================================================================
 

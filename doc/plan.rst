@@ -619,42 +619,32 @@ the averaged CP frequency error F_avg: ``phi = (F_avg delta) >> 10``, with
 delta the number of samples from the last reference symbol's window start to
 this symbol's. F_avg averages only the CP frequency errors that are kept (CP
 correlation), so that symbols of noise before the carrier appears, or between
-its bursts, leave it alone. The grid's first symbol and a measurement's first
-symbol empty F_avg and set it to 0. The first kept f after that loads it, and
-so does a kept f whose symbol's window shift k (CP correlation) lies 2 or more
-above the level L_F, the highest k of the kept f since F_avg was last loaded.
-A load sets L_F to the symbol's k. The next two kept f add
-``(f - F_avg) >> 1`` and ``(f - F_avg) >> 2``, and every later one
-``(f - F_avg) >> 3``, each before that symbol's prediction, and each raises
-L_F to its k if that is higher. The first four kept f after a load are so
-weighted 0.33, 0.33, 0.22 and 0.12, where eighths throughout gave 0.67,
-0.10, 0.11 and 0.12. A measurement's first data symbols would feel the
-heavier first f: a single reference symbol at 3% EVM read 1.10 times its
-EVM with eighths throughout, and reads 1.08 so. A symbol
-whose f is not kept leaves F_avg as it stands. Until the first kept f the
-predicted phase is 0.
+its bursts, leave it alone. The grid start empties F_avg and sets it to 0. The
+first kept f after that loads it, and so does a kept f whose symbol's window
+shift k (CP correlation) lies 2 or more above the level L_F, the highest k of
+the kept f since F_avg was last loaded. A load sets L_F to the symbol's k.
+Every other kept f adds ``(f - F_avg) >> 3``, before that symbol's
+prediction, and raises L_F to its k if that is higher. A
+symbol whose f is not kept leaves F_avg as it stands, and a measurement start
+does not change it. Until the first kept f the predicted phase is 0.
 
 A DC offset or a spur matches its CP like a carrier, so its f (0 for DC,
-whatever the carrier's offset) is kept. A carrier that takes over from it is
-louder, but not always by much: one 2 to 4 dB above it raises k by 0 or 1,
-and when F_avg carried the offset's f into the measurement, its own f entered
-at an eighth a symbol on top. A measurement from symbol 11 then read 1.2 times
-its true EVM after DC and 10 times after a spur at -100 or +20 kHz (model
-check ``near_level_carrier`` under ``--break``). Since a measurement starts on
-a reference symbol of the carrier it measures, that symbol empties F_avg and
-nothing kept before it reaches the measurement. A rise of k by 2 or more,
-which a window power 4 times higher always gives and one 2 times higher can,
-also starts the average anew with the louder input, before a measurement and
-inside one. A carrier at -20 dBFS over 18.5 LSB of DC offset raises k by
-about 15, while a steady carrier's window power varies by a few percent from
-symbol to symbol. Only a rise above the highest level counts. A partly
-allocated carrier, whose data symbols can be far quieter than its reference
-and control symbols, then loads F_avg once, from a loud symbol. Measured
-against the last kept f instead, a carrier with one resource block reloaded
-F_avg from a single reference symbol at each of them, 6 dB above the data
-symbol before it (1.67 times the ideal EVM at 5%, against 1.33 with a step of
-4), and a fall in level followed by a rise would reload it from the noisy f
-of a weak symbol. F_avg is a signed 16-bit
+whatever the carrier's offset) is kept. A carrier that appears over it or
+after it is louder. A rise of k by 2 or more, which a window power 4 times
+higher always gives and one 2 times higher can, starts the average anew with
+the louder input. With a step of 4 a carrier 6 to 8 dB above a DC offset or a
+spur that stopped where it began raised k by only 2, its f entered at an
+eighth a symbol on top of the offset's, and a measurement read 1.2 to 11 times
+its true EVM (model check ``dc_then_carrier`` under ``--break``). A carrier
+at -20 dBFS over 18.5 LSB of DC offset raises k by about 15, while a steady
+carrier's window power varies by a few percent from symbol to symbol. Only a
+rise above the highest level counts. A partly allocated carrier, whose data
+symbols can be far quieter than its reference and control symbols, then
+loads F_avg once, from a loud symbol. Measured against the last kept f
+instead, a carrier with one resource block reloaded F_avg from a single
+reference symbol at each of them, 6 dB above the data symbol before it (1.67
+times the ideal EVM at 5%, against 1.33 with a step of 4), and a fall in
+level followed by a rise would reload it from the noisy f of a weak symbol. F_avg is a signed 16-bit
 angle, and the difference f - F_avg wraps to 16 bits before the shift, so that an average
 near half a turn follows f across the wrap (F_avg = 32,700 and f = -32,700
 give 32,717). The predicted phi wraps to 16 bits. Its data elements are turned

@@ -282,32 +282,25 @@ def wrap16(value):
     return value - 0x10000 if value & 0x8000 else value
 
 
-def frequency_restart(grid_first, meas_first):
-    """Whether a symbol empties the frequency average: the grid's first symbol and a measurement's first."""
-    return grid_first or meas_first
-
-
-def update_frequency(average_frequency, count, level, frequency, kept, first, symbol_level):
-    """(F_avg, count, level) after a symbol's CP frequency error f (kept: f may enter the average; first:
-    the grid's or a measurement's first symbol, which empties the average; symbol_level: the symbol's
-    window shift k; count: the kept f since the average was last loaded, up to 3, 0 when empty; level:
-    the highest k of those kept f).
+def update_frequency(average_frequency, loaded, level, frequency, kept, first, symbol_level):
+    """(F_avg, loaded, level) after a symbol's CP frequency error f (kept: f may enter the average; first:
+    the grid's first symbol, which empties the average; symbol_level: the symbol's window shift k; level:
+    the highest k of the kept f since the average was last loaded).
 
     The first kept f loads the average, and so does a kept f whose symbol's k lies FREQUENCY_STEP or
-    more above that level, since a louder input has taken over. The next kept f add (f - F_avg) >> 1, then
-    >> 2, and every later one >> 3, which is close to a plain mean of the first four. Each raises the level
-    to its own k if that is higher, so that a carrier whose quiet symbols alternate with loud ones loads
-    the average once. The difference wraps to 16 bits, so that an average near half a turn follows f
-    across the wrap, and so does the sum.
+    more above that level, since a louder input has taken over. Every other kept f adds (f - F_avg) >> 3
+    and raises the level to its own k if that is higher, so that a carrier whose quiet symbols alternate
+    with loud ones loads the average once. The difference wraps to 16 bits, so that an average near half
+    a turn follows f across the wrap, and so does the sum.
     """
     if first:
-        average_frequency, count = 0, 0
+        average_frequency, loaded = 0, False
     if not kept:
-        return average_frequency, count, level
-    if not count or symbol_level - level >= FREQUENCY_STEP:
-        return frequency, 1, symbol_level
-    step = wrap16(frequency - average_frequency) >> min(count, 3)
-    return wrap16(average_frequency + step), min(count + 1, 3), max(level, symbol_level)
+        return average_frequency, loaded, level
+    if not loaded or symbol_level - level >= FREQUENCY_STEP:
+        return frequency, True, symbol_level
+    return (wrap16(average_frequency + (wrap16(frequency - average_frequency) >> 3)), True,
+            max(level, symbol_level))
 
 
 def predict_phase(average_frequency, delta):

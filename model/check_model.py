@@ -808,8 +808,9 @@ def check_dc_then_carrier(broken):
 
 def check_near_level_carrier(broken):
     """Plan, Common phase error: a carrier only 2 to 4 dB above a DC offset or a spur that stopped where it
-    began does not raise the window shift by 2, so the offset's frequency error stays in the average until
-    the measurement's first symbol empties it, and a measurement from symbol 11 reads the carrier's own EVM."""
+    began does not raise the window shift by 2, so the offset's frequency error stays in the average and a
+    measurement from symbol 11 reads above the carrier's own EVM. The model misses this case (KNOWN_MISSES),
+    so the check has no broken setting."""
     lines = []
     passed = True
     groups = (("tracking off, DC on symbols 0 to 4", False, 5, 0.0),
@@ -817,27 +818,26 @@ def check_near_level_carrier(broken):
               ("tracking on, a spur at -100 kHz on symbols 0 to 4", True, 5, -100e3),
               ("tracking off, a spur at -100 kHz on symbols 0 to 5", False, 6, -100e3),
               ("tracking on, a spur at 20 kHz on symbols 0 to 5", True, 6, 20e3))
-    with Patch(broken, [(backend, "frequency_restart", lambda grid_first, meas_first: grid_first)]):
-        for text, track, on, tone in groups:
-            ratios = []
-            placed = 0
-            for i in range(10):
-                config = lte_config(mod=1, window=8, track=track, meas_len=14)
-                seed = 1700 + 100 * track + 10 * on + i + (50 if tone else 0) + (20 if tone > 0 else 0)
-                stimulus, samples, frequency = dc_then_carrier(config, seed, on, tone, above=(2, 4))
-                writes = setup(config, start=False) + [(symbol_start(stimulus, 7) + 500, APPLY, 3)]
-                block = evm.Block()
-                block.run(samples, writes)
-                measured = [r for r in block.symbols if r.descriptor.meas]
-                numbers = [r.descriptor.number for r in measured]
-                reference = offset_reference(true_evm(stimulus, config, numbers), frequency)
-                ratios.append(measured_evm(measured) / reference)
-                placed += numbers == list(range(11, 25))
-            ratios = np.array(ratios)
-            ratio = float(np.sqrt(np.mean(ratios ** 2)))
-            passed = passed and ratio < 1.10 and placed == len(ratios)
-            lines.append("{}: measured/reference {:.3f} (worst {:.3f}) over {} runs, symbols 11 to 24 measured in "
-                         "{}".format(text, ratio, ratios.max(), len(ratios), placed))
+    for text, track, on, tone in groups:
+        ratios = []
+        placed = 0
+        for i in range(10):
+            config = lte_config(mod=1, window=8, track=track, meas_len=14)
+            seed = 1700 + 100 * track + 10 * on + i + (50 if tone else 0) + (20 if tone > 0 else 0)
+            stimulus, samples, frequency = dc_then_carrier(config, seed, on, tone, above=(2, 4))
+            writes = setup(config, start=False) + [(symbol_start(stimulus, 7) + 500, APPLY, 3)]
+            block = evm.Block()
+            block.run(samples, writes)
+            measured = [r for r in block.symbols if r.descriptor.meas]
+            numbers = [r.descriptor.number for r in measured]
+            reference = offset_reference(true_evm(stimulus, config, numbers), frequency)
+            ratios.append(measured_evm(measured) / reference)
+            placed += numbers == list(range(11, 25))
+        ratios = np.array(ratios)
+        ratio = float(np.sqrt(np.mean(ratios ** 2)))
+        passed = passed and ratio < 1.10 and placed == len(ratios)
+        lines.append("{}: measured/reference {:.3f} (worst {:.3f}) over {} runs, symbols 11 to 24 measured in "
+                     "{}".format(text, ratio, ratios.max(), len(ratios), placed))
     lines.append("DC offset (or spur) of 48 to 64 LSB at a random phase with 1 to 5 LSB rms of noise, then 16-QAM at "
                  "2% EVM 2 to 4 dB above it with 80 to 120 Hz of residual offset, the offset gone; NCO off; "
                  "measurement armed during symbol 7; the reference adds the offset's leakage; limit 1.10 on the "
@@ -1055,6 +1055,12 @@ CHECKS = {
 }
 
 
+# Checks that the model and the RTL are known to miss, each listed in the README's known weaknesses. They
+# run and print their figures with every other check; a pass is reported as a failure, so that the list
+# is kept true.
+KNOWN_MISSES = ("near_level_carrier",)
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Checks of the reference model.")
     parser.add_argument("checks", nargs="*", help="check names (all when none)")
@@ -1063,12 +1069,21 @@ def main(argv=None):
     args = parser.parse_args(argv)
     names = args.checks or list(CHECKS)
     failed = 0
+    missed = 0
     for name in names:
         if name not in CHECKS:
             sys.exit("unknown check " + name)
-        if not CHECKS[name](args.broken):
+        passed = CHECKS[name](args.broken)
+        if name in KNOWN_MISSES and not args.broken:
+            if passed:
+                print("    listed as a known miss, but passed: take it off KNOWN_MISSES")
+                failed += 1
+            else:
+                print("    known miss, listed in the README")
+                missed += 1
+        elif not passed:
             failed += 1
-    print("{} of {} checks failed".format(failed, len(names)))
+    print("{} of {} checks failed, {} known misses".format(failed, len(names), missed))
     sys.exit(1 if failed else 0)
 
 

@@ -493,7 +493,7 @@ module evm_backend (
     .freq         (cp_freq),
     .freq_kept    (cp_freq_kept),
     .freq_level   (cp_level),
-    .freq_first   (symbol_grid_first | (rec_meas & rec_meas_first)),
+    .freq_first   (symbol_grid_first),
     .delta        (symbol_delta),
     .predict_busy (predict_busy),
     .pilot_start  (pilot_start),

@@ -40,7 +40,7 @@ module evm_cpe (
   localparam STATE_ANGLE = 2'd2;
 
   reg signed [15:0] freq_average;
-  reg        [1:0]  average_count;
+  reg               average_loaded;
   reg        [4:0]  average_level;
   reg        [3:0]  predict_steps;
   reg        [13:0] predict_delta;
@@ -65,42 +65,27 @@ module evm_cpe (
     .sum      (freq_step)
   );
 
-  // The three kept errors after a load add a half, a quarter and then an eighth of the difference,
-  // close to a plain mean of the first four, so that a freshly loaded average settles within a few
-  // symbols instead of carrying the first error's noise.
-  reg  [15:0] freq_share;
-
-  always @* begin
-    case (average_count)
-      2'd1:    freq_share = {freq_step[15], freq_step[15:1]};
-      2'd2:    freq_share = {{2{freq_step[15]}}, freq_step[15:2]};
-      default: freq_share = {{3{freq_step[15]}}, freq_step[15:3]};
-    endcase
-  end
-
   evm_prefix_adder #(.WIDTH(16)) u_freq_next (
     .a        (freq_average),
-    .b        (freq_share),
+    .b        ({{3{freq_step[15]}}, freq_step[15:3]}),
     .carry_in (1'b0),
     .sum      (freq_next)
   );
 
   // A frequency error that is not kept (noise or a near-silent input) leaves the average as it is.
-  // The grid's first symbol and a measurement's first symbol empty it, and the first kept error after
-  // that loads it. A DC offset or a spur before the measured carrier matches its CP too, and a carrier
-  // only a few dB louder need not raise the level, so the measurement must not inherit its error. A kept
-  // error whose window level lies two or more steps above the highest kept since the last load also
-  // loads it, because a louder input has taken over. Keeping the highest level lets a carrier whose
-  // quiet symbols alternate with loud ones load it only once.
+  // The grid's first symbol empties it, and the first kept error after that loads it. So does one
+  // whose window level lies two or more steps above the highest kept since the last load, because a
+  // louder input (a carrier 6 dB or more above a DC offset or a spur) has taken over. Keeping the
+  // highest level lets a carrier whose quiet symbols alternate with loud ones load it only once.
   wire [5:0] level_step = {1'b0, freq_level} - {1'b0, average_level};
   wire       level_jump = ~level_step[5] & (level_step[4:0] >= 5'd2);
   wire       level_rise = ~level_step[5] & (level_step[4:0] != 5'd0);
-  wire average_empty = freq_first | (average_count == 2'd0) | level_jump;
+  wire average_empty = freq_first | ~average_loaded | level_jump;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       freq_average <= 16'sd0;
-      average_count <= 2'd0;
+      average_loaded <= 1'b0;
       average_level <= 5'd0;
     end else if (freq_valid) begin
       if (freq_kept) begin
@@ -108,13 +93,10 @@ module evm_cpe (
           average_level <= freq_level;
         end
         freq_average <= average_empty ? freq : freq_next;
-        if (average_empty)
-          average_count <= 2'd1;
-        else if (average_count != 2'd3)
-          average_count <= average_count + 2'd1;
+        average_loaded <= 1'b1;
       end else if (freq_first) begin
         freq_average <= 16'sd0;
-        average_count <= 2'd0;
+        average_loaded <= 1'b0;
       end
     end
   end
