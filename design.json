@@ -78,11 +78,11 @@
       "+test=workload",
       "+test=orders +case=orders,cp_sides",
       "+test=offsets +case=offsets,tracking,off_grid,early_with_offset,late_with_offset",
-      "+test=level_step",
+      "+test=level_step +case=level_step,dc_then_level_carrier,spur_then_level_carrier",
       "+test=fullscale +case=fullscale,m0",
       "+test=config_change +case=config_change,measurement",
       "+test=map +case=map,late_after_early_move,grid_restart,reading_after_restart",
-      "+test=low_level +case=low_level,silent_zero,silent_lsb,noise_before_carrier,noise_before_carrier_early,noise_off_grid_first_reference,dc_before_offset_carrier,dc_then_offset_carrier",
+      "+test=low_level +case=low_level,silent_zero,silent_lsb,noise_before_carrier,noise_before_carrier_early,noise_off_grid_first_reference,dc_before_offset_carrier,dc_then_offset_carrier,spur_then_near_carrier,dc_then_near_carrier",
       "+test=apb +case=nr",
       "+test=resets +case=cp_mix",
       "+test=backpressure +case=early",

@@ -243,6 +243,10 @@ later one is kept. At the symbol end the synchronizer finds:
 * whether f is kept for the frequency average: the symbol matches, and so did
   the symbol whose f gave its turn. The grid's first symbol counts as turned
   by a symbol that matched;
+* whether a kept f is exact: every product formed for the symbol matched;
+* whether the symbol was turned: its products were turned by the f of the
+  symbol before, not by the unity turn that the grid start and a symbol of
+  noise leave;
 * the next symbol's match class: lambda = 4 when m = 0, else 1 plus the number
   of steps q of 3, 7 and 11 for which ``512 N >= q m P'``;
 * the next symbol's turn (C_f, S_f), by the CORDIC in rotating mode from f.
@@ -621,30 +625,49 @@ this symbol's. F_avg averages only the CP frequency errors that are kept (CP
 correlation), so that symbols of noise before the carrier appears, or between
 its bursts, leave it alone. The grid start empties F_avg and sets it to 0. The
 first kept f after that loads it, and so does a kept f whose symbol's window
-shift k (CP correlation) lies 2 or more above the level L_F, the highest k of
-the kept f since F_avg was last loaded. A load sets L_F to the symbol's k.
-Every other kept f adds ``(f - F_avg) >> 3``, before that symbol's
-prediction, and raises L_F to its k if that is higher. A
-symbol whose f is not kept leaves F_avg as it stands, and a measurement start
-does not change it. Until the first kept f the predicted phase is 0.
+shift k (CP correlation) lies above the level L_F, the highest k of the kept f
+since F_avg was last loaded. A load sets L_F to the symbol's k. The next two
+kept f add ``(f - F_avg) >> 1`` and ``(f - F_avg) >> 2``, and every later one
+``(f - F_avg) >> 3``, each before that symbol's prediction, and each raises
+L_F to its k if that is higher. The first four kept f after a load are so
+weighted 0.33, 0.33, 0.22 and 0.12 rather than 0.67, 0.10, 0.11 and 0.12,
+and a fresh average settles within a few symbols. A symbol whose f is not
+kept leaves F_avg as it stands. Until the first kept f the predicted phase is
+0.
 
-A DC offset or a spur matches its CP like a carrier, so its f (0 for DC,
-whatever the carrier's offset) is kept. A carrier that appears over it or
-after it is louder. A rise of k by 2 or more, which a window power 4 times
-higher always gives and one 2 times higher can, starts the average anew with
-the louder input. With a step of 4 a carrier 6 to 8 dB above a DC offset or a
-spur that stopped where it began raised k by only 2, its f entered at an
-eighth a symbol on top of the offset's, and a measurement read 1.2 to 11 times
-its true EVM (model check ``dc_then_carrier`` under ``--break``). A carrier
-at -20 dBFS over 18.5 LSB of DC offset raises k by about 15, while a steady
-carrier's window power varies by a few percent from symbol to symbol. Only a
-rise above the highest level counts. A partly allocated carrier, whose data
-symbols can be far quieter than its reference and control symbols, then
-loads F_avg once, from a loud symbol. Measured against the last kept f
-instead, a carrier with one resource block reloaded F_avg from a single
-reference symbol at each of them, 6 dB above the data symbol before it (1.67
-times the ideal EVM at 5%, against 1.33 with a step of 4), and a fall in
-level followed by a rise would reload it from the noisy f of a weak symbol. F_avg is a signed 16-bit
+A measurement's first symbol, a reference symbol of the carrier it measures,
+also loads F_avg when its kept f is exact (every CP product formed for it
+matched), or when it lies 1,024 (about 234 Hz) or more from F_avg and the
+symbol's products were turned by the f of the symbol before it.
+
+A DC offset or a spur matches its CP like a carrier, so its f (0 for DC, or
+for a tone at a multiple of 15 kHz, and whatever the tone's offset otherwise)
+is kept. A carrier that takes over from it need not be much louder. With a
+reload only at a rise of k by 2 and eighths throughout, a carrier 2 to 4 dB
+above a DC offset or a spur before it read 1.2 times its true EVM after DC and
+10 times after a spur at -100 or +20 kHz, measured from symbol 11 (model check
+``near_level_carrier`` under ``--break``). Such a carrier raises k by 1, or,
+where the offset's window shift reached the carrier's, not at all. A rise of 1
+now reloads F_avg, and where no level rose, the measurement's first symbol
+does. A clean carrier's f is exact, and after a spur a noisier carrier's f
+lies far from F_avg. The f of a carrier with one resource block is neither
+exact nor reliable, since it scatters by about 500 (115 Hz) from symbol to
+symbol, so its long average is worth more than the first symbol's f. A reload
+at every measurement's first symbol took that carrier from 1.33 to 1.51 times
+its ideal EVM. A carrier that resumes after a symbol of noise is taken with
+the unity turn, and at 1 kHz or more of offset its f falls well short of the
+offset when some of its products fail to match (2,832 against 4,369 at 1 kHz),
+so only a turned f counts as far off. Reloads from such an f read 1.15 times the EVM of a 5%
+carrier at 1 kHz measured from the symbol after the gap. A carrier at -20 dBFS over
+18.5 LSB of DC offset raises k by about 15, while a steady carrier's window
+power varies by a few percent from symbol to symbol. Only a rise above the
+highest level counts. A partly allocated carrier, whose data symbols can be
+far quieter than its reference and control symbols, then loads F_avg once,
+from a loud symbol, or once more where its window power first crosses to a
+higher k. Measured against the last kept f instead, a carrier with one
+resource block reloaded F_avg from a single reference symbol at each of them,
+and a fall in level followed by a rise would reload it from the noisy f of a
+weak symbol. F_avg is a signed 16-bit
 angle, and the difference f - F_avg wraps to 16 bits before the shift, so that an average
 near half a turn follows f across the wrap (F_avg = 32,700 and f = -32,700
 give 32,717). The predicted phi wraps to 16 bits. Its data elements are turned

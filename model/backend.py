@@ -13,7 +13,8 @@ WEIGHT_BASE = 300
 EXPONENT_WORD = 450
 ACCUMULATOR_MAX = (1 << 32) - 1
 POWER_STEP = 4
-FREQUENCY_STEP = 2
+FREQUENCY_STEP = 1
+FREQUENCY_JUMP = 1024
 EXCLUDED, REFERENCE, DATA = 0, 1, 2
 
 
@@ -282,25 +283,30 @@ def wrap16(value):
     return value - 0x10000 if value & 0x8000 else value
 
 
-def update_frequency(average_frequency, loaded, level, frequency, kept, first, symbol_level):
-    """(F_avg, loaded, level) after a symbol's CP frequency error f (kept: f may enter the average; first:
-    the grid's first symbol, which empties the average; symbol_level: the symbol's window shift k; level:
-    the highest k of the kept f since the average was last loaded).
+def update_frequency(average_frequency, count, level, frequency, kept, first, symbol_level, meas_first=False,
+                     exact=False, turned=False):
+    """(F_avg, count, level) after a symbol's CP frequency error f (kept: f may enter the average; first:
+    the grid's first symbol, which empties the average; symbol_level: the symbol's window shift k; count:
+    the kept f since the average was last loaded, up to 3, 0 when empty; level: the highest k of those;
+    meas_first: the symbol is a measurement's first; exact: every CP product formed for f matched;
+    turned: the symbol's CP products were turned by the f of the symbol before).
 
-    The first kept f loads the average, and so does a kept f whose symbol's k lies FREQUENCY_STEP or
-    more above that level, since a louder input has taken over. Every other kept f adds (f - F_avg) >> 3
-    and raises the level to its own k if that is higher, so that a carrier whose quiet symbols alternate
-    with loud ones loads the average once. The difference wraps to 16 bits, so that an average near half
-    a turn follows f across the wrap, and so does the sum.
+    The first kept f loads the average, and so does a kept f whose k lies FREQUENCY_STEP or more above the
+    level, since a louder input has taken over. On a measurement's first symbol an exact f loads it too,
+    and so does a turned f that lies FREQUENCY_JUMP or more from the average. The two kept f after a load
+    add (f - F_avg) >> 1 and >> 2, and every later one >> 3. Each raises the level to its own k if that
+    is higher. The difference wraps to 16 bits, so that an average near half a turn follows f across the
+    wrap, and so does the sum.
     """
     if first:
-        average_frequency, loaded = 0, False
+        average_frequency, count = 0, 0
     if not kept:
-        return average_frequency, loaded, level
-    if not loaded or symbol_level - level >= FREQUENCY_STEP:
-        return frequency, True, symbol_level
-    return (wrap16(average_frequency + (wrap16(frequency - average_frequency) >> 3)), True,
-            max(level, symbol_level))
+        return average_frequency, count, level
+    step = wrap16(frequency - average_frequency)
+    jump = turned and (step >= FREQUENCY_JUMP or step < -FREQUENCY_JUMP)
+    if not count or symbol_level - level >= FREQUENCY_STEP or (meas_first and (exact or jump)):
+        return frequency, 1, symbol_level
+    return wrap16(average_frequency + (step >> min(count, 3))), min(count + 1, 3), max(level, symbol_level)
 
 
 def predict_phase(average_frequency, delta):

@@ -505,7 +505,8 @@ def check_silent_input(broken):
 def check_noise_before_carrier(broken):
     """Plan, Common phase error: receiver noise before the carrier leaves the frequency average alone, so a
     measurement that starts after the carrier appears reads the carrier's own EVM."""
-    def every_symbol(average_frequency, loaded, level, frequency, kept, first, symbol_level):
+    def every_symbol(average_frequency, loaded, level, frequency, kept, first, symbol_level, meas_first=False,
+                     exact=False, turned=False):
         if first or not loaded:
             return frequency, True, symbol_level
         return (backend.wrap16(average_frequency + (backend.wrap16(frequency - average_frequency) >> 3)), True,
@@ -604,7 +605,8 @@ def check_noise_off_grid(broken):
 def check_offset_before_carrier(broken):
     """Plan, Common phase error: a DC offset before the carrier does not hold the frequency average of a
     carrier with a residual offset."""
-    def one_eighth(average_frequency, loaded, level, frequency, kept, first, symbol_level):
+    def one_eighth(average_frequency, loaded, level, frequency, kept, first, symbol_level, meas_first=False,
+                   exact=False, turned=False):
         if first:
             average_frequency, loaded = 0, False
         if not kept:
@@ -768,6 +770,23 @@ def dc_then_carrier(config, seed, on, tone=0.0, above=(6, 8)):
     return stimulus, samples, frequency
 
 
+def earlier_rule(step):
+    """The frequency average of revision 0x0E7A0500 (step 2) or 0x0E7A0400 (step 4, against the highest level
+    rather than the last kept f): a reload only at a rise of k by step, eighths throughout, and nothing at a
+    measurement's first symbol."""
+    def update(average_frequency, loaded, level, frequency, kept, first, symbol_level, meas_first=False,
+               exact=False, turned=False):
+        if first:
+            average_frequency, loaded = 0, False
+        if not kept:
+            return average_frequency, loaded, level
+        if not loaded or symbol_level - level >= step:
+            return frequency, True, symbol_level
+        return (backend.wrap16(average_frequency + (backend.wrap16(frequency - average_frequency) >> 3)), True,
+                max(level, symbol_level))
+    return update
+
+
 def check_dc_then_carrier(broken):
     """Plan, Common phase error: a DC offset or a spur that stops where a carrier 6 to 8 dB louder with a
     residual offset takes over raises the window shift by 2 or more, so the carrier's first kept f reloads
@@ -778,7 +797,7 @@ def check_dc_then_carrier(broken):
               ("tracking on, DC on symbols 0 to 4", True, 5, 0.0), ("tracking on, DC on symbols 0 to 5", True, 6, 0.0),
               ("tracking on, a spur at 20 kHz on symbols 0 to 5", True, 6, 20e3),
               ("tracking off, a spur at -100 kHz on symbols 0 to 5", False, 6, -100e3))
-    with Patch(broken, [(backend, "FREQUENCY_STEP", 4)]):
+    with Patch(broken, [(backend, "update_frequency", earlier_rule(4))]):
         for text, track, on, tone in groups:
             ratios = []
             placed = 0
@@ -809,35 +828,37 @@ def check_dc_then_carrier(broken):
 def check_near_level_carrier(broken):
     """Plan, Common phase error: a carrier only 2 to 4 dB above a DC offset or a spur that stopped where it
     began does not raise the window shift by 2, so the offset's frequency error stays in the average and a
-    measurement from symbol 11 reads above the carrier's own EVM. The model misses this case (KNOWN_MISSES),
-    so the check has no broken setting."""
+    measurement from symbol 11 read up to ten times the carrier's own EVM with the rule of revision 0x0E7A0500
+    (a reload only at a rise of 2, eighths throughout, which --break puts back). A rise of 1 now reloads, and
+    so does the measurement's first symbol where its CP matched throughout or its f lies far off."""
     lines = []
     passed = True
-    groups = (("tracking off, DC on symbols 0 to 4", False, 5, 0.0),
-              ("tracking on, DC on symbols 0 to 5", True, 6, 0.0),
-              ("tracking on, a spur at -100 kHz on symbols 0 to 4", True, 5, -100e3),
-              ("tracking off, a spur at -100 kHz on symbols 0 to 5", False, 6, -100e3),
-              ("tracking on, a spur at 20 kHz on symbols 0 to 5", True, 6, 20e3))
-    for text, track, on, tone in groups:
-        ratios = []
-        placed = 0
-        for i in range(10):
-            config = lte_config(mod=1, window=8, track=track, meas_len=14)
-            seed = 1700 + 100 * track + 10 * on + i + (50 if tone else 0) + (20 if tone > 0 else 0)
-            stimulus, samples, frequency = dc_then_carrier(config, seed, on, tone, above=(2, 4))
-            writes = setup(config, start=False) + [(symbol_start(stimulus, 7) + 500, APPLY, 3)]
-            block = evm.Block()
-            block.run(samples, writes)
-            measured = [r for r in block.symbols if r.descriptor.meas]
-            numbers = [r.descriptor.number for r in measured]
-            reference = offset_reference(true_evm(stimulus, config, numbers), frequency)
-            ratios.append(measured_evm(measured) / reference)
-            placed += numbers == list(range(11, 25))
-        ratios = np.array(ratios)
-        ratio = float(np.sqrt(np.mean(ratios ** 2)))
-        passed = passed and ratio < 1.10 and placed == len(ratios)
-        lines.append("{}: measured/reference {:.3f} (worst {:.3f}) over {} runs, symbols 11 to 24 measured in "
-                     "{}".format(text, ratio, ratios.max(), len(ratios), placed))
+    with Patch(broken, [(backend, "update_frequency", earlier_rule(2))]):
+        groups = (("tracking off, DC on symbols 0 to 4", False, 5, 0.0),
+                  ("tracking on, DC on symbols 0 to 5", True, 6, 0.0),
+                  ("tracking on, a spur at -100 kHz on symbols 0 to 4", True, 5, -100e3),
+                  ("tracking off, a spur at -100 kHz on symbols 0 to 5", False, 6, -100e3),
+                  ("tracking on, a spur at 20 kHz on symbols 0 to 5", True, 6, 20e3))
+        for text, track, on, tone in groups:
+            ratios = []
+            placed = 0
+            for i in range(10):
+                config = lte_config(mod=1, window=8, track=track, meas_len=14)
+                seed = 1700 + 100 * track + 10 * on + i + (50 if tone else 0) + (20 if tone > 0 else 0)
+                stimulus, samples, frequency = dc_then_carrier(config, seed, on, tone, above=(2, 4))
+                writes = setup(config, start=False) + [(symbol_start(stimulus, 7) + 500, APPLY, 3)]
+                block = evm.Block()
+                block.run(samples, writes)
+                measured = [r for r in block.symbols if r.descriptor.meas]
+                numbers = [r.descriptor.number for r in measured]
+                reference = offset_reference(true_evm(stimulus, config, numbers), frequency)
+                ratios.append(measured_evm(measured) / reference)
+                placed += numbers == list(range(11, 25))
+            ratios = np.array(ratios)
+            ratio = float(np.sqrt(np.mean(ratios ** 2)))
+            passed = passed and ratio < 1.10 and placed == len(ratios)
+            lines.append("{}: measured/reference {:.3f} (worst {:.3f}) over {} runs, symbols 11 to 24 measured in "
+                         "{}".format(text, ratio, ratios.max(), len(ratios), placed))
     lines.append("DC offset (or spur) of 48 to 64 LSB at a random phase with 1 to 5 LSB rms of noise, then 16-QAM at "
                  "2% EVM 2 to 4 dB above it with 80 to 120 Hz of residual offset, the offset gone; NCO off; "
                  "measurement armed during symbol 7; the reference adds the offset's leakage; limit 1.10 on the "
@@ -850,7 +871,8 @@ def check_one_block(broken):
     """Plan, Common phase error: a carrier with one resource block, whose data symbols lie about 6 dB under
     its reference symbols, loads the frequency average once and then averages, so its reading stays where
     a reload only at the old step of 4 left it."""
-    def last_kept(average_frequency, loaded, level, frequency, kept, first, symbol_level):
+    def last_kept(average_frequency, loaded, level, frequency, kept, first, symbol_level, meas_first=False,
+                  exact=False, turned=False):
         if first:
             average_frequency, loaded = 0, False
         if not kept:
@@ -997,7 +1019,8 @@ def check_cp_rules(broken):
     def both_sides(self, samples):
         return abs(samples) >= 2 and self.best - self.total >= abs(samples) * self.threshold
 
-    def full_width(average_frequency, loaded, level, frequency, kept, first, symbol_level):
+    def full_width(average_frequency, loaded, level, frequency, kept, first, symbol_level, meas_first=False,
+                   exact=False, turned=False):
         if first or not loaded:
             return frequency, True, symbol_level
         return average_frequency + ((frequency - average_frequency) >> 3), True, symbol_level
@@ -1014,7 +1037,7 @@ def check_cp_rules(broken):
         # a loud tail against a quiet window at k = -10
         loud = frontend.match_error(0, 0, 1 << 32, -10, (frontend.ROTATION_UNITY, 0))
         # frequency average across the wrap
-        wrapped = backend.update_frequency(32700, True, 0, -32700, True, False, 0)[0]
+        wrapped = backend.update_frequency(32700, 3, 0, -32700, True, False, 0)[0]
     rotation = max(max(abs(c - 16384 * np.cos(2 * np.pi * f / 65536)), abs(v - 16384 * np.sin(2 * np.pi * f / 65536)))
                    for f in range(-32768, 32768) for c, v in [frontend.cordic_rotate(f)])
     passed = (two_sided == (2, False) and separate == (7, 9) and loud == (1 << 17) - 1 and wrapped == 32717
@@ -1058,7 +1081,7 @@ CHECKS = {
 # Checks that the model and the RTL are known to miss, each listed in the README's known weaknesses. They
 # run and print their figures with every other check; a pass is reported as a failure, so that the list
 # is kept true.
-KNOWN_MISSES = ("near_level_carrier",)
+KNOWN_MISSES = ()
 
 
 def main(argv=None):

@@ -92,7 +92,7 @@ class Block:
         self.estimate_valid = False
         self.average_count = 0
         self.average_frequency = 0
-        self.frequency_loaded = False
+        self.frequency_loaded = 0
         self.estimate_level = 0
         self.delay_unconfirmed = False
         self.frequency_level = 0
@@ -195,7 +195,8 @@ class Block:
         # frequency average and restarts
         self.average_frequency, self.frequency_loaded, self.frequency_level = backend.update_frequency(
             self.average_frequency, self.frequency_loaded, self.frequency_level, captured.cp.frequency,
-            captured.cp.kept, d.grid_first, captured.cp.level)
+            captured.cp.kept, d.grid_first, captured.cp.level, meas_first=d.meas_first,
+            exact=captured.cp.exact, turned=captured.cp.turned)
         if d.grid_first:
             self.average_count = 0
             self.estimate_valid = False

@@ -213,8 +213,9 @@ def correction(tau):
 class CpTracker:
     """CP match detection of one symbol, one product at a time in CP order c = n0..L-1."""
 
-    def __init__(self, length, first, rotation, match_class, turn_kept=True):
+    def __init__(self, length, first, rotation, match_class, turn_kept=True, turned=False):
         self.turn_kept = turn_kept
+        self.turned = turned
         self.length = length
         self.first = first
         self.rotation = rotation
@@ -232,6 +233,7 @@ class CpTracker:
         self.product_sum = [0, 0]
         self.matched_sum = [0, 0]
         self.matched_count = 0
+        self.formed = 0
         self.noise = 0
         self.power_sum = 0
         self.head = None
@@ -246,6 +248,7 @@ class CpTracker:
             self.shift, self.mean = window_scale(self.power)
             self.threshold = match_threshold(self.mean, self.match_class)
         p_i, p_q = cp_product(x_i, x_q, y_i, y_q)
+        self.formed += 1
         self.power_sum += cp_power(x_i, x_q, y_i, y_q)
         self.product_sum[0] += p_i
         self.product_sum[1] += p_q
@@ -346,6 +349,10 @@ class CpTracker:
         its turn (the grid's first symbol counts as turned by a match)."""
         return self.matches() and self.turn_kept
 
+    def frequency_exact(self):
+        """Whether a kept f comes from a CP whose every formed product matched."""
+        return self.frequency_kept() and self.matched_count == self.formed
+
     def frequency(self):
         """Angle of the matched products' sum, or, when fewer than a quarter of the CP's products matched,
         of the coherent segment's sum or else of all the products' sum, and 0 for a sum of 0; returns
@@ -399,6 +406,8 @@ class CpResult:
     kept: bool = False
     matches: bool = False
     level: int = 0
+    exact: bool = False
+    turned: bool = False
 
 
 def cp_results(tracker, earlier=()):
@@ -410,7 +419,8 @@ def cp_results(tracker, earlier=()):
     return CpResult(shift, tau, frequency, correction(tau), decisive, tracker.match_class,
                     tracker.start, tracker.end, tracker.matched_count, tracker.late_unknown(),
                     trusted(samples, decisive, list(earlier)) and not tracker.late_unknown(),
-                    tracker.frequency_kept(), tracker.matches(), window_scale(tracker.power)[0])
+                    tracker.frequency_kept(), tracker.matches(), window_scale(tracker.power)[0],
+                    tracker.frequency_exact(), tracker.turned)
 
 
 # symbol grid and capture
@@ -506,6 +516,7 @@ class Frontend:
         self.free_from = 0
         self.rotation = (ROTATION_UNITY, 0)
         self.turn_kept = True
+        self.turned = False
         self.match_class = MATCH_CLASS_START
 
     @property
@@ -565,6 +576,7 @@ class Frontend:
         self.free_from = 0
         self.rotation = (ROTATION_UNITY, 0)
         self.turn_kept = True
+        self.turned = False
         self.match_class = MATCH_CLASS_START
 
     def begin_symbol(self, now):
@@ -631,7 +643,7 @@ class Frontend:
             "descriptor": descriptor,
             "samples_i": np.zeros(length + SIZE, dtype=np.int64),
             "samples_q": np.zeros(length + SIZE, dtype=np.int64),
-            "tracker": CpTracker(length, first, self.rotation, self.match_class, self.turn_kept),
+            "tracker": CpTracker(length, first, self.rotation, self.match_class, self.turn_kept, self.turned),
             "peak": 0,
         }
         self.grid_first = False
@@ -682,11 +694,13 @@ class Frontend:
         if tracker.matches() or tracker.coherent():
             self.rotation = cordic_rotate(result.frequency)
             self.turn_kept = tracker.matches()
+            self.turned = True
             self.match_class = next_class(tracker.noise, tracker.matched_count, tracker.mean)
         else:
             # noise or a near-silent input says nothing of a carrier: the next symbol starts like the grid's first
             self.rotation = (ROTATION_UNITY, 0)
             self.turn_kept = True
+            self.turned = False
             self.match_class = MATCH_CLASS_START
         if descriptor.reference and result.matches:
             self.arriving = (result.tau >> 4, result.decisive)

@@ -582,9 +582,8 @@ def case_dc_then_offset_carrier():
 
 
 def near_carrier_case(offset, tone, rms, frequency, track, on, seeds, noise):
-    # A carrier only 2 to 4 dB louder than the DC offset or spur that stops under it does not raise the
-    # window shift by 2, so only the measurement's first symbol clears the offset's frequency error from
-    # the average.
+    # A carrier only 2 to 4 dB louder than the DC offset or spur that stops under it raises the window
+    # shift by 1 or not at all, where a rise of 2 was once needed to load the frequency average anew.
     config = lte_config(mod=1, window=8, track=track, meas_len=14)
     carrier_seed, noise_seed = seeds
     options = Options(symbols=25, lead=20, level=20 * np.log10(rms / 32768), evm=0.02, frequency=frequency,
@@ -614,8 +613,8 @@ def case_spur_then_near_carrier():
             "Gaussian noise of 2.5 LSB rms on I and Q. It fills slot 0 symbols 0 to 4, reference symbols 0 and "
             "4 among them. From symbol 5 on the tone and the noise are gone, and an aligned 16-QAM carrier at "
             "70 LSB rms (-53.4 dBFS) with 2% EVM takes over, turned by a residual offset of +90 Hz (NCO off). "
-            "The carrier does not raise the window shift by 2, so the spur's frequency error stays in the "
-            "frequency average, and revision 0x0E7A0500 misses this case. A start applied during reference symbol "
+            "The carrier raises the window shift by 1, which loads the frequency average anew, so the "
+            "spur's frequency error does not reach the measurement. A start applied during reference symbol "
             "7 arms a measurement of 14 symbols, which begins at reference symbol 11 and takes symbols 11 to "
             "24. The CP readings of symbols 0 to 4 are not judged, because the tone matches itself over the "
             "whole CP. The residual offset leaks 1.09% EVM between subcarriers at 90 Hz, so the EVM in "
@@ -632,13 +631,58 @@ def case_dc_then_near_carrier():
             "at the frame strobe on a DC offset of -21 + 53j LSB (57 LSB) with Gaussian noise of 4 LSB rms on "
             "I and Q, which fills slot 0 symbols 0 to 5, reference symbols 0 and 4 among them. From symbol 6 "
             "on the offset and the noise are gone, and an aligned 16-QAM carrier at 75 LSB rms (-52.8 dBFS) "
-            "with 2% EVM takes over, turned by a residual offset of -94 Hz (NCO off). The carrier does not "
-            "raise the window shift by 2, so the offset's frequency error of 0 stays in the frequency average, "
-            "and revision 0x0E7A0500 misses this case. A start applied during reference symbol 7 arms a "
+            "with 2% EVM takes over, turned by a residual offset of -94 Hz (NCO off). The carrier raises "
+            "the window shift by 1, which loads the frequency average anew, so the offset's frequency "
+            "error of 0 does not reach the measurement. A start applied during reference symbol 7 arms a "
             "measurement of 14 symbols, which begins at reference symbol 11 and takes symbols 11 to 24. The CP "
             "readings of symbols 0 to 5 are not judged, because the DC offset matches itself over the whole "
             "CP. The residual offset leaks 1.14% EVM between subcarriers at 94 Hz, so the EVM in truth.hex is "
             "the injected noise's EVM over the 14 records with that leakage added in power, "
+            "sqrt(EVM^2 + (pi f / 15 kHz)^2 / 3). The EVM measured over the 14 records must lie within 10% "
+            "of it.")
+    return config, samples, writes, text, extras
+
+
+def case_dc_then_level_carrier():
+    # The offset's window shift reaches 4 on three of its symbols and the carrier's stays at 4, so no rise
+    # loads the average; the measurement's first symbol does, since every one of its CP products matched.
+    config, samples, writes, extras = near_carrier_case(complex(98, 82), 0.0, 170.0, -94.0, False, 6, (145, 146),
+                                                        4.0)
+    text = ("DC offset that stops where a carrier 2.5 dB louder but at the same window shift takes over, "
+            "tracking off: the grid starts at the frame strobe on a DC offset of 98 + 82j LSB (128 LSB) with "
+            "Gaussian noise of 4 LSB rms on I and Q, which fills slot 0 symbols 0 to 5, reference symbols 0 "
+            "and 4 among them. From symbol 6 on the offset and the noise are gone, and an aligned 16-QAM "
+            "carrier at 170 LSB rms (-45.7 dBFS) with 2% EVM takes over, turned by a residual offset of -94 Hz "
+            "(NCO off). The offset's window shift reaches that of the carrier, so the carrier raises no level, "
+            "and the frequency average still leans toward the offset's frequency error of 0 when the "
+            "measurement starts. Its first symbol, whose CP products all match, loads the average anew. A "
+            "start applied during reference symbol 7 arms a measurement of 14 symbols, which begins at "
+            "reference symbol 11 and takes symbols 11 to 24. The CP readings of symbols 0 to 5 are not judged, "
+            "because the DC offset matches itself over the whole CP. The residual offset leaks 1.14% EVM "
+            "between subcarriers at 94 Hz, so the EVM in truth.hex is the injected noise's EVM over the 14 "
+            "records with that leakage added in power, sqrt(EVM^2 + (pi f / 15 kHz)^2 / 3). The EVM measured "
+            "over the 14 records must lie within 10% of it.")
+    return config, samples, writes, text, extras
+
+
+def case_spur_then_level_carrier():
+    # A tone at 15 kHz turns by a whole turn in 1,024 samples, so its frequency error lies near 0 like a
+    # DC offset's, and the carrier is no louder in window shift.
+    config, samples, writes, extras = near_carrier_case(complex(104, 86), 15e3, 170.0, 110.0, True, 5, (147, 148),
+                                                        3.0)
+    text = ("Spur at 15 kHz that stops where a carrier 2.0 dB louder but at the same window shift takes over, "
+            "tracking on: the grid starts at the frame strobe on a tone of 135 LSB at +15 kHz, which starts at "
+            "104 + 86j LSB on sample 0, with Gaussian noise of 3 LSB rms on I and Q. It fills slot 0 symbols 0 "
+            "to 4, reference symbols 0 and 4 among them. The tone turns by a whole turn over 1,024 samples, so "
+            "its frequency error lies near 0, as a DC offset's does. From symbol 5 on the tone and the noise "
+            "are gone, and an aligned 16-QAM carrier at 170 LSB rms (-45.7 dBFS) with 2% EVM takes over, "
+            "turned by a residual offset of +110 Hz (NCO off). The carrier raises no window level over the "
+            "tone's highest, and the measurement's first symbol, whose CP products all match, loads the "
+            "frequency average anew. A start applied during reference symbol 7 arms a measurement of 14 "
+            "symbols, which begins at reference symbol 11 and takes symbols 11 to 24. The CP readings of "
+            "symbols 0 to 4 are not judged, because the tone matches itself over the whole CP. The residual "
+            "offset leaks 1.33% EVM between subcarriers at 110 Hz, so the EVM in truth.hex is the injected "
+            "noise's EVM over the 14 records with that leakage added in power, "
             "sqrt(EVM^2 + (pi f / 15 kHz)^2 / 3). The EVM measured over the 14 records must lie within 10% "
             "of it.")
     return config, samples, writes, text, extras
@@ -740,6 +784,8 @@ CASES = {
     "dc_then_offset_carrier": case_dc_then_offset_carrier,
     "spur_then_near_carrier": case_spur_then_near_carrier,
     "dc_then_near_carrier": case_dc_then_near_carrier,
+    "dc_then_level_carrier": case_dc_then_level_carrier,
+    "spur_then_level_carrier": case_spur_then_level_carrier,
     "grid_restart": case_grid_restart,
     "reading_after_restart": case_reading_after_restart,
     "cp_sides": case_cp_sides,

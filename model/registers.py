@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass, field
 
-ID_VALUE = 0x0E7A0500
+ID_VALUE = 0x0E7A0600
 
 ID = 0x000
 CTRL = 0x004

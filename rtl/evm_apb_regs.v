@@ -51,7 +51,7 @@ module evm_apb_regs (
   input  wire [15:0] symbols
 );
 
-  localparam [31:0] IDENTITY = 32'h0E7A0500;
+  localparam [31:0] IDENTITY = 32'h0E7A0600;
 
   localparam [9:0] WORD_ID       = 10'd0;
   localparam [9:0] WORD_CTRL     = 10'd1;

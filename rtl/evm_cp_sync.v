@@ -45,6 +45,8 @@ module evm_cp_sync (
   output reg         cp_late_unknown,
   output reg         cp_trusted,
   output reg         cp_freq_kept,
+  output reg         cp_freq_exact,
+  output reg         cp_freq_turned,
   output reg         cp_matches,
   output reg  [4:0]  cp_level
 );
@@ -510,7 +512,10 @@ module evm_cp_sync (
   wire [39:0] copy_source_q = use_matched ? matched_q : (head_ok ? {{3{head_q[36]}}, head_q} : {{2{lead_q[37]}}, lead_q});
   reg         symbol_matches;
   reg         freq_kept;
+  reg         freq_exact;
   reg         turn_kept;
+  reg         turn_from_symbol;
+  reg         freq_turned;
   reg         sum_coherent;
   wire        scale_step = (state == STATE_SCALE) & scale_check & ~fit_held;
 
@@ -1029,7 +1034,10 @@ module evm_cp_sync (
       use_matched <= 1'b0;
       symbol_matches <= 1'b0;
       freq_kept <= 1'b0;
+      freq_exact <= 1'b0;
       turn_kept <= 1'b1;
+      turn_from_symbol <= 1'b0;
+      freq_turned <= 1'b0;
       sum_coherent <= 1'b0;
       scale_check <= 1'b0;
       timing_raw <= 8'd0;
@@ -1046,6 +1054,8 @@ module evm_cp_sync (
       cp_late_unknown <= 1'b0;
       cp_trusted <= 1'b0;
       cp_freq_kept <= 1'b0;
+      cp_freq_exact <= 1'b0;
+      cp_freq_turned <= 1'b0;
       cp_matches <= 1'b0;
       cp_level <= 5'd0;
       first_index <= 5'd0;
@@ -1071,6 +1081,9 @@ module evm_cp_sync (
             // A turn from a symbol that did not match (noise) lets through mostly products whose noise
             // lies along it, so the matched sum leans toward that turn and is not averaged.
             freq_kept <= (matched_count >= {2'd0, quarter_cp}) & (window_power[40:10] != 31'd0) & turn_kept;
+            freq_exact <= (matched_count >= {2'd0, quarter_cp}) & (window_power[40:10] != 31'd0) & turn_kept
+                          & (matched_count == product_index);
+            freq_turned <= turn_from_symbol;
             timing_raw <= run_late + {1'b0, best_end} - {1'b0, product_index};
             run_one_side <= (best_start == 7'd0) | run_to_end;
             run_late_unknown <= (first_index != 5'd0) & (best_start == 7'd0) & run_to_end;
@@ -1122,6 +1135,8 @@ module evm_cp_sync (
           cp_late_unknown <= run_late_unknown;
           cp_trusted <= (decisive_held | kept_near) & ~run_late_unknown;
           cp_freq_kept <= freq_kept;
+          cp_freq_exact <= freq_exact;
+          cp_freq_turned <= freq_turned;
           cp_matches <= symbol_matches;
           cp_level <= scale_shift;
           cordic_start <= 1'b1;
@@ -1136,11 +1151,13 @@ module evm_cp_sync (
               rotation_c <= cordic_cosine;
               rotation_s <= cordic_sine;
               turn_kept <= symbol_matches;
+              turn_from_symbol <= 1'b1;
               match_class <= (matched_count == 7'd0) ? CLASS_TOP : {1'b0, class_steps} + 3'd1;
             end else if (keep_result) begin
               rotation_c <= ROTATION_UNITY;
               rotation_s <= 16'd0;
               turn_kept <= 1'b1;
+              turn_from_symbol <= 1'b0;
               match_class <= CLASS_START;
             end
             clear_sums <= 1'b1;
@@ -1178,6 +1195,7 @@ module evm_cp_sync (
         rotation_c <= ROTATION_UNITY;
         rotation_s <= 16'd0;
         turn_kept <= 1'b1;
+        turn_from_symbol <= 1'b0;
       end
     end
   end

@@ -16,6 +16,9 @@ module evm_cpe (
   input  wire               freq_kept,
   input  wire [4:0]         freq_level,
   input  wire               freq_first,
+  input  wire               freq_meas_first,
+  input  wire               freq_exact,
+  input  wire               freq_turned,
   input  wire [13:0]        delta,
   output wire               predict_busy,
 
@@ -40,7 +43,7 @@ module evm_cpe (
   localparam STATE_ANGLE = 2'd2;
 
   reg signed [15:0] freq_average;
-  reg               average_loaded;
+  reg        [1:0]  average_count;
   reg        [4:0]  average_level;
   reg        [3:0]  predict_steps;
   reg        [13:0] predict_delta;
@@ -65,38 +68,56 @@ module evm_cpe (
     .sum      (freq_step)
   );
 
+  // The two kept errors after a load add a half and a quarter of the difference, later ones an eighth,
+  // so a fresh average settles within a few symbols instead of carrying its first error's noise.
+  reg  [15:0] freq_share;
+
+  always @* begin
+    case (average_count)
+      2'd1:    freq_share = {freq_step[15], freq_step[15:1]};
+      2'd2:    freq_share = {{2{freq_step[15]}}, freq_step[15:2]};
+      default: freq_share = {{3{freq_step[15]}}, freq_step[15:3]};
+    endcase
+  end
+
   evm_prefix_adder #(.WIDTH(16)) u_freq_next (
     .a        (freq_average),
-    .b        ({{3{freq_step[15]}}, freq_step[15:3]}),
+    .b        (freq_share),
     .carry_in (1'b0),
     .sum      (freq_next)
   );
 
   // A frequency error that is not kept (noise or a near-silent input) leaves the average as it is.
   // The grid's first symbol empties it, and the first kept error after that loads it. So does one
-  // whose window level lies two or more steps above the highest kept since the last load, because a
-  // louder input (a carrier 6 dB or more above a DC offset or a spur) has taken over. Keeping the
-  // highest level lets a carrier whose quiet symbols alternate with loud ones load it only once.
+  // whose window level lies above the highest kept since the last load, because a louder input has
+  // taken over. Keeping the highest level lets a carrier whose quiet symbols alternate with loud ones
+  // load it only once. A DC offset or a spur near the carrier's level need raise no level, so a
+  // measurement's first symbol also loads it when every CP product behind its error matched, or when
+  // its error lies 1,024 or more from the average. A symbol taken with the unity turn after noise can
+  // read a carrier far off the grid's frequency short of its offset, so its distance does not count.
   wire [5:0] level_step = {1'b0, freq_level} - {1'b0, average_level};
-  wire       level_jump = ~level_step[5] & (level_step[4:0] >= 5'd2);
   wire       level_rise = ~level_step[5] & (level_step[4:0] != 5'd0);
-  wire average_empty = freq_first | ~average_loaded | level_jump;
+  wire       freq_jump = freq_step[15] ? (freq_step[14:10] != 5'b11111) : (freq_step[14:10] != 5'b00000);
+  wire       meas_load = freq_meas_first & (freq_exact | (freq_turned & freq_jump));
+  wire average_empty = freq_first | (average_count == 2'd0) | level_rise | meas_load;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       freq_average <= 16'sd0;
-      average_loaded <= 1'b0;
+      average_count <= 2'd0;
       average_level <= 5'd0;
     end else if (freq_valid) begin
       if (freq_kept) begin
-        if (average_empty | level_rise) begin
+        if (average_empty)
           average_level <= freq_level;
-        end
         freq_average <= average_empty ? freq : freq_next;
-        average_loaded <= 1'b1;
+        if (average_empty)
+          average_count <= 2'd1;
+        else if (average_count != 2'd3)
+          average_count <= average_count + 2'd1;
       end else if (freq_first) begin
         freq_average <= 16'sd0;
-        average_loaded <= 1'b0;
+        average_count <= 2'd0;
       end
     end
   end

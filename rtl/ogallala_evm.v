@@ -177,6 +177,8 @@ module ogallala_evm #(
   wire        cp_late_unknown;
   wire        cp_trusted;
   wire        cp_freq_kept;
+  wire        cp_freq_exact;
+  wire        cp_freq_turned;
   wire        cp_matches;
   wire [4:0]  cp_level;
   wire        fft_busy;
@@ -292,6 +294,8 @@ module ogallala_evm #(
     .cp_late_unknown (cp_late_unknown),
     .cp_trusted   (cp_trusted),
     .cp_freq_kept (cp_freq_kept),
+    .cp_freq_exact (cp_freq_exact),
+    .cp_freq_turned (cp_freq_turned),
     .cp_matches   (cp_matches),
     .cp_level     (cp_level)
   );
@@ -415,6 +419,8 @@ module ogallala_evm #(
     .cp_late_unknown  (cp_late_unknown),
     .cp_trusted       (cp_trusted),
     .cp_freq_kept     (cp_freq_kept),
+    .cp_freq_exact    (cp_freq_exact),
+    .cp_freq_turned   (cp_freq_turned),
     .cp_matches       (cp_matches),
     .cp_level         (cp_level),
     .fft_done         (fft_done),

@@ -27,7 +27,7 @@ module ogallala_evm_tb;
   localparam logic [13:0] SYMTAB_ADDR = 14'h040;
   localparam logic [13:0] CHANNEL_BASE = 14'h1000;
   localparam logic [13:0] ACCUM_BASE = 14'h2000;
-  localparam logic [31:0] ID_VALUE = 32'h0E7A_0500;
+  localparam logic [31:0] ID_VALUE = 32'h0E7A_0600;
 
   // ports
   logic        clk;

@@ -44,6 +44,8 @@ class Symbol:
     trusted: bool = False
     frequency: int = 0
     kept: bool = True
+    exact: bool = False
+    turned: bool = True
     matches: bool = True
     level: int = 4
 
@@ -81,7 +83,7 @@ class BackEnd:
         """Record fields and dump of one symbol."""
         self.average_frequency, self.frequency_count, self.frequency_level = backend.update_frequency(
             self.average_frequency, self.frequency_count, self.frequency_level, d.frequency, d.kept, d.grid_first,
-            d.level)
+            d.level, meas_first=d.meas_first, exact=d.exact, turned=d.turned)
         if d.grid_first or d.meas_first:
             self.average_count = 0
         if d.grid_first:
@@ -177,7 +179,8 @@ def symbol_bins(generator, engine, d, channel, level):
     phase = 0.0
     if d.type not in (2, 3):
         average = backend.update_frequency(engine.average_frequency, engine.frequency_count, engine.frequency_level,
-                                           d.frequency, d.kept, d.grid_first, d.level)[0]
+                                           d.frequency, d.kept, d.grid_first, d.level,
+                                           meas_first=d.meas_first, exact=d.exact, turned=d.turned)[0]
         phase = backend.predict_phase(average, d.delta) / 65536
     received = channel * values * np.exp(2j * np.pi * (phase - k * (d.window + engine.delay(d)) / SIZE)) * level
     if not d.matches:
@@ -293,7 +296,7 @@ def descriptor_words(d, number):
     return [d.slot, d.symbol, number, d.window, d.move & 0x3F, d.delta, int(d.grid_first), d.type, d.mod,
             d.offset, d.code, d.ref_start, d.cell_id, d.rb_mask, int(d.nr_mode), int(d.meas), int(d.meas_first),
             int(d.meas_last), d.meas_index, d.timing & 0xFFFF, d.frequency & 0xFFFF, d.exponent, int(d.late_unknown),
-            int(d.trusted), int(d.kept), int(d.matches), (d.level + 10) & 0x1F]
+            int(d.trusted), int(d.turned) << 2 | int(d.exact) << 1 | int(d.kept), int(d.matches), (d.level + 10) & 0x1F]
 
 
 def main():

@@ -35,6 +35,8 @@ module be_tb_backend;
   reg         cp_late_unknown = 1'b0;
   reg         cp_trusted = 1'b0;
   reg         cp_freq_kept = 1'b0;
+  reg         cp_freq_exact = 1'b0;
+  reg         cp_freq_turned = 1'b0;
   reg         cp_matches = 1'b0;
   reg  [4:0]  cp_level = 5'd0;
   reg  [15:0] cp_freq = 16'd0;
@@ -112,6 +114,8 @@ module be_tb_backend;
     .cp_late_unknown (cp_late_unknown),
     .cp_trusted      (cp_trusted),
     .cp_freq_kept    (cp_freq_kept),
+    .cp_freq_exact   (cp_freq_exact),
+    .cp_freq_turned  (cp_freq_turned),
     .cp_matches      (cp_matches),
     .cp_level        (cp_level),
     .cp_freq         (cp_freq),
@@ -489,6 +493,8 @@ module be_tb_backend;
       cp_late_unknown <= symbol_line[22][0];
       cp_trusted <= symbol_line[23][0];
       cp_freq_kept <= symbol_line[24][0];
+      cp_freq_exact <= symbol_line[24][1];
+      cp_freq_turned <= symbol_line[24][2];
       cp_matches <= symbol_line[25][0];
       cp_level <= symbol_line[26][4:0];
       cp_valid <= 1'b1;

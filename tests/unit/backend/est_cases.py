@@ -98,12 +98,16 @@ def build_case(generator, code, offset, nr_mode, window, move, delay, stored_del
 
 
 def prediction_steps(generator):
-    """(frequency, kept and first, delta, expected phase, level, expected F_avg) over a run of symbols; grid
-    starts, one of them on an error that is not kept, and a few more errors that are not kept.
+    """(frequency, measurement start with kept and first, delta, expected phase, level, expected F_avg) over a
+    run of symbols; grid starts, one of them on an error that is not kept, and a few more errors that are not
+    kept.
 
-    Levels are the window shift k of each symbol. Changes of k by 3 and falls leave F_avg alone and rises
-    of 4 or more load it, the k of an error that is not kept is never taken, and eight or more kept errors
-    follow two of the loads. The last steps reach both ends of k.
+    Levels are the window shift k of each symbol. Falls leave F_avg alone and rises load it, the k of an
+    error that is not kept is never taken, and eight or more kept errors follow two of the loads. Five
+    symbols start a measurement: one whose CP matched throughout, one far from the average and turned by
+    the symbol before, one as far but taken with the unity turn, one in the wide second run, and one whose
+    error is not kept. An exact error that starts no measurement is only averaged. The last steps reach
+    both ends of k.
     """
     levels = [2, 2, 2, 3, 2, 20, 4, 7, 3, 5, -10, 5, 5, 6, 5, 4, 21, -10, 5, 4, 5, 6, 5, 5,
               8, 12, 12, 13, 11, 12, 12, 13, 12, 9, 5, 8, 0, 3, -10, 21, -7, -8]
@@ -122,14 +126,20 @@ def prediction_steps(generator):
             frequency = int(generator.integers(-2000, 2000))
             first = index == 36
             kept = index not in (36, 37)
+        meas_first = index in (14, 18, 20, 30, 37)
+        exact = index in (14, 21)
+        turned = index != 18
+        if index in (18, 20):
+            frequency = backend.wrap16(average + 5000)
         delta = int(generator.integers(0, 1 << 14))
         if index % 6 == 5:
             delta = 0
         average, count, level = backend.update_frequency(average, count, level, frequency, kept, first,
-                                                         levels[index])
+                                                         levels[index], meas_first=meas_first, exact=exact,
+                                                         turned=turned)
         phase = backend.predict_phase(average, delta)
-        steps.append([frequency & 0xFFFF, int(kept) << 1 | int(first), delta, phase & 0xFFFF, levels[index] + 10,
-                      average & 0xFFFF])
+        flags = int(turned) << 4 | int(exact) << 3 | int(meas_first) << 2 | int(kept) << 1 | int(first)
+        steps.append([frequency & 0xFFFF, flags, delta, phase & 0xFFFF, levels[index] + 10, average & 0xFFFF])
     return steps
 
 

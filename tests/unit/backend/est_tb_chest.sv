@@ -32,6 +32,9 @@ module est_tb_chest;
   reg         freq_valid = 1'b0;
   reg  [15:0] freq = 16'd0;
   reg         freq_first = 1'b0;
+  reg         freq_meas_first = 1'b0;
+  reg         freq_exact = 1'b0;
+  reg         freq_turned = 1'b0;
   reg         freq_kept = 1'b0;
   reg  [4:0]  freq_level = 5'd0;
   reg  [13:0] delta = 14'd0;
@@ -85,6 +88,9 @@ module est_tb_chest;
     .freq_kept     (freq_kept),
     .freq_level    (freq_level),
     .freq_first    (freq_first),
+    .freq_meas_first (freq_meas_first),
+    .freq_exact    (freq_exact),
+    .freq_turned   (freq_turned),
     .delta         (delta),
     .predict_busy  (predict_busy),
     .pilot_start   (pilot_start),
@@ -297,6 +303,9 @@ module est_tb_chest;
         freq <= prediction[6 * step][15:0];
         freq_first <= prediction[6 * step + 1][0];
         freq_kept <= prediction[6 * step + 1][1];
+        freq_meas_first <= prediction[6 * step + 1][2];
+        freq_exact <= prediction[6 * step + 1][3];
+        freq_turned <= prediction[6 * step + 1][4];
         delta <= prediction[6 * step + 2][13:0];
         freq_level <= prediction[6 * step + 4][4:0];
         freq_valid <= 1'b1;

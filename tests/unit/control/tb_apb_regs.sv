@@ -311,7 +311,7 @@ module tb_apb_regs;
   task automatic check_reset_values;
     integer row;
     begin
-      read_expect(ID, 32'h0E7A0500, 1'b0);
+      read_expect(ID, 32'h0E7A0600, 1'b0);
       read_expect(CTRL, 32'd0, 1'b0);
       read_expect(NCO_STEP, 32'd0, 1'b0);
       read_expect(WINDOW, 32'd8, 1'b0);
@@ -449,7 +449,7 @@ module tb_apb_regs;
 
     // read-only and undefined offsets
     write_expect(ID, 32'h12345678, 1'b0);
-    read_expect(ID, 32'h0E7A0500, 1'b0);
+    read_expect(ID, 32'h0E7A0600, 1'b0);
     write_expect(DROPPED, 32'hFFFF, 1'b0);
     read_expect(DROPPED, 32'd0, 1'b0);
     write_expect(SYMBOLS, 32'hFFFF, 1'b0);
@@ -707,7 +707,7 @@ module tb_apb_regs;
     #1;
     presetn_port = 1'b1;
     apb_transfer_now(ID, 1'b0, 32'd0);
-    if (read_error !== 1'b0 || read_data !== 32'h0E7A0500)
+    if (read_error !== 1'b0 || read_data !== 32'h0E7A0600)
       fail("register read in the first cycle after presetn");
     // The slave leaves reset three edges after presetn rises and decides two
     // edges later, once its synchronizers hold the core's levels again.

@@ -96,6 +96,8 @@ module tb_frontend;
   wire        cp_late_unknown;
   wire        cp_trusted;
   wire        cp_freq_kept;
+  wire        cp_freq_exact;
+  wire        cp_freq_turned;
   wire        cp_matches;
   wire [4:0]  cp_level;
   wire [15:0] cp_freq;
@@ -203,6 +205,8 @@ module tb_frontend;
     .cp_late_unknown (cp_late_unknown),
     .cp_trusted   (cp_trusted),
     .cp_freq_kept (cp_freq_kept),
+    .cp_freq_exact (cp_freq_exact),
+    .cp_freq_turned (cp_freq_turned),
     .cp_matches   (cp_matches),
     .cp_level     (cp_level)
   );
