@@ -1240,8 +1240,8 @@ model's, judged as in revision 0x0E7A0400's rows, and "old" is revision
        reloads F_avg only sometimes, and below 3 dB never: after DC 1.24 at
        0.5 to 3 dB and 1.06 to 1.19 at 3 to 6 dB, after a spur at 20 kHz
        10.6, and 4.1 to 9.2 at 3 to 6 dB (old 1.24 and 10.6 throughout).
-     - No change. Listed in the README's known weaknesses.
-     - None.
+     - Mended by revision 0x0E7A0600 (row J1).
+     - Row J1.
    * - H11
      - Serious, the same before the change. A carrier with one resource
        block reads 1.1 to 1.9 times the ideal EVM with either step, and at
@@ -1251,4 +1251,124 @@ model's, judged as in revision 0x0E7A0400's rows, and "old" is revision
        estimate averages across it.
      - No change. Listed in the README's known weaknesses.
      - None.
+
+Revision 0x0E7A0600
+===================
+
+This revision mends row H10 of revision 0x0E7A0500. The frequency average
+reloads at any rise of the window shift above the highest level since the
+last load, and at a measurement's first symbol when that symbol's kept
+frequency error is exact on a carrier of 12 or more resource blocks, or lies
+1,024 or more from the average and was turned by the symbol before. The two
+kept errors after a load add a half and a quarter of the difference. Row J1
+is the fault that the change set out to mend. The change was reviewed from
+the requirements and the plan alone, in a first form in which every
+measurement's first symbol emptied the average, and again in a second form
+without the allocation condition. Rows J2 on are what the reviews and the
+model showed. The figures are the model's, judged as in revision 0x0E7A0500's rows,
+and "old" is revision 0x0E7A0500 on the same inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 30 32
+
+   * - id
+     - case
+     - fix or decision
+     - covered by
+   * - J1
+     - Serious (row H10). A DC offset of 48 to 64 LSB or a spur at -100 or
+       +20 kHz on symbols 0 to 4 or 0 to 5, then a 2% carrier 2 to 4 dB
+       louder with 80 to 120 Hz of residual offset. The carrier raised k by
+       1 or not at all, the offset's f stayed in F_avg, and the carrier's f
+       entered at an eighth a symbol. Measured from symbol 11: 1.20 to 1.24
+       times the true EVM after DC and 9.3 to 10.8 after spurs (10 runs
+       each).
+     - A rise of k by 1 reloads F_avg. Where no level rose, a measurement's
+       first symbol reloads it with an exact f (every formed CP product
+       matched) where 12 or more resource blocks are allocated, or with a
+       turned f 1,024 or more away. The CP synchronizer reports both (the
+       plan, CP correlation and Common phase error).
+     - Model check ``near_level_carrier``: 1.045 to 1.058, and 1.20 to 10.8
+       under ``--break``. Bench cases ``spur_then_near_carrier`` and
+       ``dc_then_near_carrier`` (a rise of 1), ``dc_then_level_carrier``
+       and ``spur_then_level_carrier`` (no rise, an exact first symbol):
+       2.375%, 2.430%, 2.414% and 2.515% against 2.265%, 2.297%, 2.297% and
+       2.416%, where revision 0x0E7A0500's RTL read 23.185% and 2.657% on
+       the first two and its model 2.791% and 2.794% on the others.
+   * - J2
+     - Serious, in the first form. Emptying F_avg at every measurement start
+       threw away the long average of a carrier with one resource block,
+       whose f scatters by about 500 from symbol to symbol: check
+       ``one_block`` read 1.51 and 1.52 (limit 1.40, old 1.33 and 1.36).
+     - The first symbol reloads only with an exact f or a far turned one.
+     - Model check ``one_block``: 1.343 and 1.373.
+   * - J3
+     - Serious, in the first form. A carrier that resumes on the
+       measurement's first symbol after a symbol of noise is taken with the
+       unity turn, and at 1 to 1.5 kHz its f is not kept. The emptied F_avg
+       then predicted phi = 0 for the data symbols after it: 1.08 to 1.11
+       at 2% EVM, 1.16 at 5% and 1 kHz, and 1.11 to 1.21 for QPSK at 25%
+       EVM on a steady carrier (old 1.04, 1.08 and 1.07 to 1.11).
+     - A measurement's first symbol never empties F_avg, and an f that is
+       not kept leaves it alone.
+     - Review harness (10 runs per point, the gap on symbol 10 or symbols 8
+       to 10, measured from symbol 11): 1.034 to 1.040 at 2% and 500 Hz to
+       1.5 kHz, 1.033 to 1.066 at 5% (old 1.035 to 1.043 and 1.034 to
+       1.096).
+   * - J4
+     - Serious, in a second form that reloaded on a far f without the turn
+       condition. After such a gap, a 5% carrier at 1 kHz whose products
+       matched in part read f = 2,832 against 4,369 under the unity turn,
+       and the reload from it read 1.149 (old 1.081).
+     - Only a turned f counts as far off.
+     - The same harness: 1.061 and 1.066.
+   * - J5
+     - Minor. A carrier at 10% EVM 0 to 2 dB above a DC offset before it
+       reads 1.079 (worst of 8 runs 1.22), old 1.060 (worst 1.135). Its f
+       is not exact, and a rise of 1 reloads from one noisy f where the old
+       rule kept averaging.
+     - No change. The rms stays within the bound.
+     - Review harness, 8 runs each at 5% and 10% EVM after DC and after a
+       spur at -100 kHz, 0 to 2 and 2 to 4 dB: 1.048 to 1.086 (old 1.058
+       to 4.73).
+   * - J6
+     - Serious, not from this change. 16-QAM at 10% EVM measured over 14
+       symbols has single runs at 1.99 (LTE) and 1.79 (NR) times the true
+       EVM under the old and the new rule alike.
+     - Not traced yet. Listed in the README's known weaknesses.
+     - None.
+   * - J7
+     - Serious, in the second form. The first reference symbol of a clean
+       partly allocated carrier is exact, but its f scatters by hundreds
+       from symbol to symbol. With one resource block at 2% EVM the reload
+       read 1.76 and 1.40 times the ideal EVM at 0 and 200 Hz (limit 1.40,
+       old 1.31 and 1.20), and with 3 to 8 blocks 1.11 to 1.31 times the
+       true EVM (old 1.07 to 1.16).
+     - An exact f reloads only where ``RB_MASK`` allocates 12 or more
+       resource blocks. With 12 and 20 blocks the exact reload reads 1.08
+       and 1.07 (old 1.05 and 1.05). A DC offset at the carrier's own window
+       shift before a clean carrier 0 to 1 dB louder, which only the exact
+       reload mends, reads 1.042 at 150 to 230 Hz and 1.059 at 80 to 120 Hz
+       (old 1.377 and 1.225, without the exact reload 1.273 and 1.167).
+     - Model check ``one_block`` at 2% EVM: 1.303 and 1.190. Review harness
+       with two measurements per run, 8 runs: 3 and 8 blocks equal to the
+       old rule (1.163 and 1.069 at 0 Hz against the ideal receiver).
+   * - J8
+     - Minor. A far f from a noisy carrier can be an outlier. A steady
+       carrier at -40 dBFS, 15% EVM and 100 Hz reloaded from a turned f
+       1,036 from F_avg and read 1.120 (old 1.033). Over 48 measurements of
+       QPSK at 25% and 30% EVM the rms is 1.099 and 1.093 (old 1.093 and
+       1.079).
+     - No change. The rms stays within the bound.
+     - Review harness only.
+   * - J9
+     - Minor. A weak carrier whose window shift crosses to the next k on one
+       data symbol reloads from that symbol's noisy f: a 10% carrier 1.5 dB
+       above 50 LSB of DC read 1.220 (old 1.077) in one of 25 runs; the
+       other 24 read 1.079 rms (old 1.087).
+     - No change. A steady carrier on a boundary of k reaches the upper k
+       before the measurement starts and reads as before (within 0.01 at
+       10% to 30% EVM, -39 to -57 dBFS).
+     - Review harness only.
 

@@ -85,7 +85,7 @@ offset        name               access   reset       fields
 0x2000        accumulator mem    RW       -           words 0 to 511 at 0x2000 + 4 word
 ============  =================  =======  ==========  ==========================================================================
 
-``ID`` reads the revision, 0x0E7A0500 (Revisions, below).
+``ID`` reads the revision, 0x0E7A0600 (Revisions, below).
 
 Each reset port must stay low for at least three cycles of its clock, with the
 clock running: the synchronizer samples the assertion too, so a shorter pulse
@@ -334,5 +334,13 @@ revision    change
             before), so a carrier 6 dB above a DC offset or a spur before it no
             longer inherits the offset's frequency error (the plan, Common phase
             error)
+0x0E7A0600  made from the RTL for a new layout, not by an ECO. The frequency
+            average starts anew at any rise of the window power's shift above the
+            highest since the last load, and at a measurement's first symbol when
+            every CP product behind its frequency error matched and ``RB_MASK``
+            allocates 12 or more resource blocks, or when that error lies 1,024 or
+            more from the average and the symbol was turned by the one before. The two kept errors after a load add a half and a quarter
+            of their difference. A carrier only a few dB above a DC offset or a
+            spur before it so reads its own EVM (the plan, Common phase error)
 ==========  ==========================================================================
 

@@ -637,8 +637,9 @@ kept leaves F_avg as it stands. Until the first kept f the predicted phase is
 
 A measurement's first symbol, a reference symbol of the carrier it measures,
 also loads F_avg when its kept f is exact (every CP product formed for it
-matched), or when it lies 1,024 (about 234 Hz) or more from F_avg and the
-symbol's products were turned by the f of the symbol before it.
+matched) and ``RB_MASK`` allocates 12 or more resource blocks, or when the f
+lies 1,024 (about 234 Hz) or more from F_avg and the symbol's products were
+turned by the f of the symbol before it.
 
 A DC offset or a spur matches its CP like a carrier, so its f (0 for DC, or
 for a tone at a multiple of 15 kHz, and whatever the tone's offset otherwise)
@@ -650,11 +651,14 @@ above a DC offset or a spur before it read 1.2 times its true EVM after DC and
 where the offset's window shift reached the carrier's, not at all. A rise of 1
 now reloads F_avg, and where no level rose, the measurement's first symbol
 does. A clean carrier's f is exact, and after a spur a noisier carrier's f
-lies far from F_avg. The f of a carrier with one resource block is neither
-exact nor reliable, since it scatters by about 500 (115 Hz) from symbol to
-symbol, so its long average is worth more than the first symbol's f. A reload
-at every measurement's first symbol took that carrier from 1.33 to 1.51 times
-its ideal EVM. A carrier that resumes after a symbol of noise is taken with
+lies far from F_avg. The f of a carrier with few resource blocks scatters by
+hundreds from symbol to symbol (about 500, or 115 Hz, with one block), exact
+or not, so its long average is worth more than the first symbol's f. A
+reload at every measurement's first symbol took a carrier with one block at
+5% EVM from 1.33 to 1.51 times its ideal EVM, and a reload from an exact f
+took one at 2% EVM from 1.31 to 1.76, and carriers with 3 to 8 blocks from
+1.07 to 1.16 to 1.11 to 1.31. With 12 blocks the exact reload reads 1.08,
+with 20 blocks 1.06. A carrier that resumes after a symbol of noise is taken with
 the unity turn, and at 1 kHz or more of offset its f falls well short of the
 offset when some of its products fail to match (2,832 against 4,369 at 1 kHz),
 so only a turned f counts as far off. Reloads from such an f read 1.15 times the EVM of a 5%
@@ -767,22 +771,22 @@ Size
 
 Synthesis counts the cells per unit (flat mapping at ss_100C_1v60, each unit
 kept as a module for counting). The table gives the first synthesis (run 2 in
-runs/), revision 0x0E7A0300 at commit c2793ef, the RTL of run 28, and
-revision 0x0E7A0500 at commit 99cd548, the RTL of run 30, with its
-flip-flops.
+runs/), revision 0x0E7A0300 at commit c2793ef, the RTL of run 28,
+revision 0x0E7A0500 at commit 99cd548, the RTL of run 30, and revision
+0x0E7A0600 at commit e89709a, the RTL of run 32, with its flip-flops.
 
-=====================  =======================  =========  ===========  ==========  ==========  ===========
-unit                   module                   planned    first        0x0E7A0300  0x0E7A0500  flip-flops
-=====================  =======================  =========  ===========  ==========  ==========  ===========
-front end              ``evm_frontend``         5,000      9,802        10,981      10,984      1,148
-CP synchronizer        ``evm_cp_sync``          2,500      8,624        10,377      13,307      1,784
-symbol buffer          ``evm_symbol_buffer``    2,500      3,581        3,484       3,484       1,304
-FFT, 1 multiplier      ``evm_fft``              7,500      11,053       11,446      11,446      1,389
-back end with ACLR     ``evm_backend``          13,500     60,518       66,920      66,784      7,654
-results                ``evm_results``          3,500      6,010        4,838       4,838       1,296
-control                ``evm_apb_regs``         2,000      3,048        2,315       2,834       880
-total                                           36,500     101,045      110,797     113,713     15,347
-=====================  =======================  =========  ===========  ==========  ==========  ===========
+=====================  =======================  =========  ===========  ==========  ==========  ==========  ===========
+unit                   module                   planned    first        0x0E7A0300  0x0E7A0500  0x0E7A0600  flip-flops
+=====================  =======================  =========  ===========  ==========  ==========  ==========  ===========
+front end              ``evm_frontend``         5,000      9,802        10,981      10,984      10,984      1,148
+CP synchronizer        ``evm_cp_sync``          2,500      8,624        10,377      13,307      13,331      1,789
+symbol buffer          ``evm_symbol_buffer``    2,500      3,581        3,484       3,484       3,484       1,304
+FFT, 1 multiplier      ``evm_fft``              7,500      11,053       11,446      11,446      11,446      1,389
+back end with ACLR     ``evm_backend``          13,500     60,518       66,920      66,784      67,136      7,655
+results                ``evm_results``          3,500      6,010        4,838       4,838       4,838       1,296
+control                ``evm_apb_regs``         2,000      3,048        2,315       2,834       2,424       880
+total                                           36,500     101,045      110,797     113,713     113,732     15,353
+=====================  =======================  =========  ===========  ==========  ==========  ==========  ===========
 
 The first count included the buffers that ABC adds for fanout. Global
 placement removes every buffer before it places, so synthesis now maps without

@@ -15,6 +15,7 @@ ACCUMULATOR_MAX = (1 << 32) - 1
 POWER_STEP = 4
 FREQUENCY_STEP = 1
 FREQUENCY_JUMP = 1024
+WIDE_BLOCKS = 12
 EXCLUDED, REFERENCE, DATA = 0, 1, 2
 
 
@@ -283,13 +284,18 @@ def wrap16(value):
     return value - 0x10000 if value & 0x8000 else value
 
 
+def wide_allocation(rb_mask):
+    """Whether WIDE_BLOCKS or more of the 25 resource blocks are allocated."""
+    return bin(rb_mask & 0x1FFFFFF).count("1") >= WIDE_BLOCKS
+
+
 def update_frequency(average_frequency, count, level, frequency, kept, first, symbol_level, meas_first=False,
                      exact=False, turned=False):
     """(F_avg, count, level) after a symbol's CP frequency error f (kept: f may enter the average; first:
     the grid's first symbol, which empties the average; symbol_level: the symbol's window shift k; count:
     the kept f since the average was last loaded, up to 3, 0 when empty; level: the highest k of those;
-    meas_first: the symbol is a measurement's first; exact: every CP product formed for f matched;
-    turned: the symbol's CP products were turned by the f of the symbol before).
+    meas_first: the symbol is a measurement's first; exact: every CP product formed for f matched and the
+    allocation is wide; turned: the symbol's CP products were turned by the f of the symbol before).
 
     The first kept f loads the average, and so does a kept f whose k lies FREQUENCY_STEP or more above the
     level, since a louder input has taken over. On a measurement's first symbol an exact f loads it too,

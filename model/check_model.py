@@ -885,23 +885,25 @@ def check_one_block(broken):
     lines = []
     passed = True
     with Patch(broken, [(backend, "update_frequency", last_kept)]):
-        for frequency in (0.0, 200.0):
-            ratios = []
-            for seed in range(1, 9):
-                config = lte_config(mod=1, window=8, meas_len=14, rb_mask=0x1)
-                options = Options(symbols=26, level=-20, evm=0.05, frequency=frequency, seed=seed, empty=True)
-                block, stimulus = run(config, options, arm_at=symbol_start(generate(config, options), 7) + 500)
-                measured = [r for r in block.symbols if r.descriptor.meas]
-                numbers = [r.descriptor.number for r in measured]
-                ratios.append(measured_evm(measured) / ideal_evm(block, stimulus, numbers))
-            ratios = np.array(ratios)
-            ratio = float(np.sqrt(np.mean(ratios ** 2)))
-            passed = passed and ratio < 1.40
-            lines.append("{:.0f} Hz: measured/ideal {:.3f} (worst {:.3f}) over {} runs".format(
-                frequency, ratio, ratios.max(), len(ratios)))
-    lines.append("16-QAM at -20 dBFS and 5% EVM in resource block 0, other elements empty, tracking off, symbols 11 "
-                 "to 24; limit 1.40 on the rms ratio to a receiver that knows each symbol's phase (1.33 and 1.36 "
-                 "with the old step of 4)")
+        for error in (0.05, 0.02):
+            for frequency in (0.0, 200.0):
+                ratios = []
+                for seed in range(1, 9):
+                    config = lte_config(mod=1, window=8, meas_len=14, rb_mask=0x1)
+                    options = Options(symbols=26, level=-20, evm=error, frequency=frequency, seed=seed, empty=True)
+                    block, stimulus = run(config, options, arm_at=symbol_start(generate(config, options), 7) + 500)
+                    measured = [r for r in block.symbols if r.descriptor.meas]
+                    numbers = [r.descriptor.number for r in measured]
+                    ratios.append(measured_evm(measured) / ideal_evm(block, stimulus, numbers))
+                ratios = np.array(ratios)
+                ratio = float(np.sqrt(np.mean(ratios ** 2)))
+                passed = passed and ratio < 1.40
+                lines.append("{:.0f}% EVM, {:.0f} Hz: measured/ideal {:.3f} (worst {:.3f}) over {} runs".format(
+                    100 * error, frequency, ratio, ratios.max(), len(ratios)))
+    lines.append("16-QAM at -20 dBFS and 5% or 2% EVM in resource block 0, other elements empty, tracking off, "
+                 "symbols 11 to 24; limit 1.40 on the rms ratio to a receiver that knows each symbol's phase (at "
+                 "5%, 1.33 and 1.36 with the old step of 4; at 2% the first reference symbol's CP matches "
+                 "throughout)")
     return report("carrier with one resource block (Common phase error)", passed, lines)
 
 

@@ -196,7 +196,7 @@ class Block:
         self.average_frequency, self.frequency_loaded, self.frequency_level = backend.update_frequency(
             self.average_frequency, self.frequency_loaded, self.frequency_level, captured.cp.frequency,
             captured.cp.kept, d.grid_first, captured.cp.level, meas_first=d.meas_first,
-            exact=captured.cp.exact, turned=captured.cp.turned)
+            exact=captured.cp.exact and backend.wide_allocation(d.rb_mask), turned=captured.cp.turned)
         if d.grid_first:
             self.average_count = 0
             self.estimate_valid = False

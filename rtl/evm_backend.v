@@ -487,6 +487,21 @@ module evm_backend (
     .sign_b  (sign_b)
   );
 
+  // allocated resource blocks
+  // A partly allocated carrier's CP frequency error scatters from symbol to symbol even where every
+  // product matched, so only a carrier with 12 or more resource blocks may reload the frequency
+  // average from a measurement's first symbol alone.
+  reg     [4:0] block_count;
+  integer       block_index;
+
+  always @* begin
+    block_count = 5'd0;
+    for (block_index = 0; block_index < 25; block_index = block_index + 1)
+      block_count = block_count + {4'd0, symbol_rb_mask[block_index]};
+  end
+
+  wire wide_allocation = (block_count >= 5'd12);
+
   // common phase error
   evm_cpe u_cpe (
     .clk          (clk),
@@ -497,7 +512,7 @@ module evm_backend (
     .freq_level   (cp_level),
     .freq_first   (symbol_grid_first),
     .freq_meas_first (rec_meas & rec_meas_first),
-    .freq_exact   (cp_freq_exact),
+    .freq_exact   (cp_freq_exact & wide_allocation),
     .freq_turned  (cp_freq_turned),
     .delta        (symbol_delta),
     .predict_busy (predict_busy),

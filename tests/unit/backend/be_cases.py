@@ -83,7 +83,8 @@ class BackEnd:
         """Record fields and dump of one symbol."""
         self.average_frequency, self.frequency_count, self.frequency_level = backend.update_frequency(
             self.average_frequency, self.frequency_count, self.frequency_level, d.frequency, d.kept, d.grid_first,
-            d.level, meas_first=d.meas_first, exact=d.exact, turned=d.turned)
+            d.level, meas_first=d.meas_first, exact=d.exact and backend.wide_allocation(d.rb_mask),
+            turned=d.turned)
         if d.grid_first or d.meas_first:
             self.average_count = 0
         if d.grid_first:
@@ -180,7 +181,9 @@ def symbol_bins(generator, engine, d, channel, level):
     if d.type not in (2, 3):
         average = backend.update_frequency(engine.average_frequency, engine.frequency_count, engine.frequency_level,
                                            d.frequency, d.kept, d.grid_first, d.level,
-                                           meas_first=d.meas_first, exact=d.exact, turned=d.turned)[0]
+                                           meas_first=d.meas_first,
+                                           exact=d.exact and backend.wide_allocation(d.rb_mask),
+                                           turned=d.turned)[0]
         phase = backend.predict_phase(average, d.delta) / 65536
     received = channel * values * np.exp(2j * np.pi * (phase - k * (d.window + engine.delay(d)) / SIZE)) * level
     if not d.matches:

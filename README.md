@@ -176,21 +176,35 @@ notes that gatesim and mutants slow down.
 ## Known weaknesses
 
 These were found by probes of the model and the RTL, by the design reviews
-of revisions 0x0E7A0300 to 0x0E7A0500 (Ogallala-EVM design review, rows F3
-to F12, G7 to G13 and H4 to H11) and by reasoning. None has a fix in this
-revision, and no bench case that fails exercises them. Figures are the
-model's.
+of revisions 0x0E7A0300 to 0x0E7A0600 (Ogallala-EVM design review, rows F3
+to F12, G7 to G13, H4 to H11 and J5 to J9) and by reasoning. None has a fix
+in this revision, and no bench case that fails exercises them. Figures are
+the model's.
+
+- A 16-QAM carrier at 10% EVM measured over 14 symbols reads 1.99 (LTE) and
+  1.79 (NR) times its true EVM in single runs, with the frequency average of
+  this revision and of the one before alike. The cause has not been traced
+  (row J6).
+- A carrier at 10% EVM only 0 to 2 dB above a DC offset before it reads 1.079
+  times its true EVM (worst of 8 runs 1.22), where revision 0x0E7A0500 read
+  1.060 (worst 1.135): its frequency error is not exact, and a rise of the
+  window shift by 1 reloads the average from one noisy error (row J5). A weak
+  carrier whose window shift crosses to the next step on one data symbol
+  reloads from that symbol's error (1.220 against 1.077 in one of 25 runs,
+  row J9), and a noisy carrier can reload at a measurement's first symbol
+  from an outlying error 1,024 or more from the average (15% EVM at 100 Hz:
+  1.120 against 1.033, row J8).
+- A carrier with 3 to 11 resource blocks gets no reload from an exact error
+  at a measurement's first symbol, so a DC offset at its window shift
+  before it stays in its frequency average as before this revision. With
+  3 blocks at 2% EVM and 0 Hz a measurement reads 1.155 times its true EVM
+  even with nothing before it, as in revision 0x0E7A0500 (rows J7 and H11).
 
 - A DC offset or a tone under the carrier pulls its CP frequency error
   toward the offset's, and the frequency average with it: 1.19 to 2.20
   times the true EVM for DC at -10 to -3 dBc at 100 or 300 Hz, and with the
   NCO at 2.5 MHz 1.32 to 1.39 times for input DC at -20 dBc and 11.5 times
   at -10 dBc (design review, row H5).
-- A carrier less than 6 dB above a DC offset or a spur before it raises the
-  window shift by less than 2, so the frequency average keeps the offset's
-  frequency error: after DC 1.24 times the true EVM at up to 3 dB and 1.06
-  to 1.19 at 3 to 6 dB, after a spur at 20 kHz 10.6 and 4.1 to 9.2 times
-  (row H10). From 6 dB up it reads 1.03 to 1.06 (row H2).
 - A carrier at 9% or 10% EVM 36 to 48 samples off the grid gives no timing
   reading, so the grid never moves onto it: 25 to 122 times the true EVM
   (row H6). At 8% EVM or less it reads 1.05 or better.
@@ -280,31 +294,36 @@ model's.
 
 ## Revisions
 
-`ID` reads 0x0E7A0500. Against revision 0x0E7A0400 it lets a carrier far
-off both the grid and the frequency match, and keeps a DC offset or a spur
-before a carrier out of the carrier's frequency average (Ogallala-EVM
-interface, Revisions). A symbol with few matched CP products passes on the
-turn of a coherent first or last segment of 24 products, so a carrier up to
-48 samples early or late with a residual offset of 1 to 3 kHz matches from
-its second symbol. A kept frequency error whose window shift lies 2 or more
-above the highest kept since the last load reloads the frequency average, so
-a carrier 6 dB or more above what came before it starts the average anew
-(the block plan, CP correlation and Common phase error). The rules were
-reviewed from the requirements and the plan alone, twice (Ogallala-EVM design
-review, rows H1 to H11), and the plan, the model and the RTL answer every row
-or list it above under Known weaknesses.
+`ID` reads 0x0E7A0600. Against revision 0x0E7A0500 it keeps a DC offset or
+a spur before a carrier out of the carrier's frequency average even where
+the carrier is only a few dB louder (Ogallala-EVM interface, Revisions). A
+kept frequency error reloads the average at any rise of the window shift
+above the highest since the last load, where a rise of 2 was needed. Where
+no level rose, a measurement's first symbol reloads it when every CP product
+behind its frequency error matched on a carrier of 12 or more resource
+blocks, or when that error lies 1,024 or more from the average and the symbol
+was turned by the one before. The two kept
+errors after a load add a half and a quarter of their difference (the block
+plan, CP correlation and Common phase error). The rule was reviewed from
+the requirements and the plan alone, in a first form and in the form built
+(Ogallala-EVM design review, rows J1 to J9), and the plan, the model and the
+RTL answer every row or list it above under Known weaknesses.
 
-| figure | revision 0x0E7A0400 | revision 0x0E7A0500 |
+| figure | revision 0x0E7A0500 | revision 0x0E7A0600 |
 |---|---|---|
-| bench `early_with_offset`: a 2% carrier 48 samples early at 1,235 Hz, tracking on, symbols 28 to 41 | 749.1% against 15.066% (the injected EVM with the offset's leakage) | 15.377% |
-| bench `dc_then_offset_carrier`: DC of 56.6 LSB, then a 2% carrier 6 to 8 dB above it at -119 Hz | 3.094% against 2.453% | 2.536% |
-| bench `noise_off_grid_first_reference`: noise, then a 2% carrier 16 samples late, measured from its first reference symbol | 2.178% against 2.019% | 2.178% |
-| bench `dc_before_offset_carrier`: noise and 18.4 LSB of DC, then a 2% carrier at -104 Hz over the DC | 2.485% against 2.380% | 2.485% |
-| bench `noise_before_carrier`, measurement of symbols 11 to 24 | 2.044% against 1.977% | 2.044% |
-| model check `early_with_offset`: 45 to 48 samples early, 1.2 to 1.5 kHz, two grids pooled, 48 runs | 21.0 to 34.3 (`--break`) | 1.032 to 1.039 |
-| model check `dc_then_carrier`: DC or a spur, then a carrier 6 to 8 dB above it, 60 runs | 1.18 to 10.9 (`--break`) | 1.033 to 1.058 |
-| model checks `noise_off_grid` and `offset_before_carrier` (the earlier cases) | 1.031 to 1.055 | 1.031 to 1.055 |
-| model checks | 18 of 18 | 22 of 22 |
+| bench `spur_then_near_carrier`: a spur of 52 LSB at -100 kHz, then a 2% carrier 2.6 dB above it at +90 Hz | 23.185% against 2.265% (the injected EVM with the offset's leakage) | 2.375% |
+| bench `dc_then_near_carrier`: DC of 57 LSB, then a 2% carrier 2.4 dB above it at -94 Hz | 2.657% against 2.297% | 2.430% |
+| bench `dc_then_level_carrier`: DC of 128 LSB, then a 2% carrier 2.5 dB above it at the same window shift | 2.791% against 2.297% (model) | 2.414% |
+| bench `spur_then_level_carrier`: a spur of 135 LSB at 15 kHz, then a 2% carrier 2.0 dB above it at the same window shift | 2.794% against 2.416% (model) | 2.515% |
+| model check `near_level_carrier`: DC or a spur, then a carrier 2 to 4 dB above it, 50 runs | 1.20 to 10.8 (`--break`) | 1.045 to 1.058 |
+| model check `one_block`: one resource block at 5% EVM, 0 and 200 Hz | 1.331 and 1.360 | 1.343 and 1.373 (limit 1.40) |
+| model check `estimation_noise`: one reference symbol at 3% EVM | 1.088 | 1.076 |
+| model checks | 22 of 22 | 23 of 23 |
+
+Revision 0x0E7A0500 let a carrier far off both the grid and the frequency
+match, with a coherent first or last segment of 24 CP products, and started
+the frequency average anew for a carrier 6 dB or more above what came
+before it (design review, rows H1 to H11). It was not laid out.
 
 Revision 0x0E7A0400 kept what comes before a carrier (receiver noise, a DC
 offset, a spur) away from it: a reference symbol that does not match like a
@@ -330,7 +349,7 @@ from the grid start (design review, rows D1 to D14).
 Revision 0x0E7A0101 was made by ECO 1 on release 1.2's routed database: an
 APB write to the accumulator memory that meets a data pass waits, with
 `apb_pready` low, until the pass has ended. Revisions 0x0E7A0200 to
-0x0E7A0500 carry that change in their RTL, so ECO 1's patches, stage scripts
+0x0E7A0600 carry that change in their RTL, so ECO 1's patches, stage scripts
 and views (eco/) stay in the tree outside the build and CI. They run at commit b12974b, the last whose
 rtl/ is revision 0x0E7A0100, where `make eco1-signoff` signs the revision off
 (the run records, ECO 1).
