@@ -19,36 +19,26 @@ logic in the middle band. Revision 0x0E7A0500's placed database (run 31d) is
 
 ## State
 
-The tree holds revision 0x0E7A0500 (RTL of commit 99cd548). Against revision
-0x0E7A0400 it lets a carrier far off both the grid and the frequency match,
-so a carrier 45 to 48 samples early at 1.2 to 1.5 kHz reads its own EVM
-(1.03 to 1.04 times, where 0x0E7A0400 read 21 to 34 times), and a carrier 6
-dB or more above a DC offset or a spur before it starts the frequency
-average anew (1.03 to 1.06 times, where 0x0E7A0400 read 1.18 to 10.9 times)
-(Revisions, below). The bench passes all 12 of its entries bit for bit
-against the model (`signoff run --only lock,design,bench,coverage,mutants`
-at commit 78a3447: bench 16 of 16, coverage 99.3% of lines and 98.4% of
-branches, mutants 27 of 30 and 15 of 20), the model's 22 checks pass and
-each fails under `--break`, and the new cases and the three earlier ones
-pass at `TWIDDLE_MULTIPLIERS` 1, 2 and 3 (Verilator). `make unit` passed every
-unit bench on the RTL of commit 8b1e8ec, and the front-end bench, the only
-one that commit 99cd548 touches, passed all 23 of its runs on that commit.
+The tree holds revision 0x0E7A0600 (RTL of commit 410486d). Against revision
+0x0E7A0500 it keeps a DC offset or a spur before a carrier out of the
+carrier's frequency average where the carrier is only a few dB louder: a
+carrier 2 to 4 dB above such an input reads 1.045 to 1.058 times its true
+EVM, where 0x0E7A0500 read 1.20 to 10.8 times (Revisions, below). The bench
+passes all 12 of its entries bit for bit against the model, four new cases
+of this kind among them (`signoff run --only lock,design,bench` at commit
+410486d), and the model's 23 checks pass and each fails under `--break`.
+The coverage and mutant checks passed on the RTL of commit e89709a (coverage
+3 of 3 items, mutants 2 of 2 items with the same eight survivors as before),
+which differs from 410486d only in the back end's allocation count.
 
-Revision 0x0E7A0500 is not laid out. At commit 7fb6af2, `make signoff` stopped at
-the global-route guides with overflow (run 30 at commit 99cd548: 9,028 in all), in
-the area where the placer had packed the CP synchronizer's gate-dense logic to
-the target density before placement repair buffered it. Global placement now
-pads every cell by two sites on each side (`flow(place_padding)`), which spreads
-small gates further than flip-flops. In run 31d (commit 7fb6af2 with
-this padding, from run 31's synthesis, floorplan and scan databases, which an
-empty build folder gave) the global-route guides had no overflow on any
-layer. Placement ended 10 endpoints short (worst -0.026 ns, within the placed
-timing target) and the tree 12 (worst -0.063 ns), with hold met, for the
-global-route and ECO stages to repair. The global-route stage on it then ended
-17 endpoints short (worst -0.319 ns, in the CP synchronizer's run search).
-Detailed routing, the ECO stage, the
-views and `make signoff` have not run on this flow (runs/README.rst, runs 31 to
-31e).
+Revision 0x0E7A0600 is laid out in run 32, `make signoff` in an empty build
+folder at commit 410486d, which was still running when this was written.
+Global placement pads every cell by two sites on each side
+(`flow(place_padding)`), since without it the global-route guides of
+revision 0x0E7A0500 overflowed (runs 30 and 31, 2,855 to 9,028), and with it
+they did not (run 31d, 17 endpoints short after the global-route stage,
+worst -0.319 ns). Revision 0x0E7A0500 itself was never laid out to the end
+(runs/README.rst, runs 31 to 31e).
 
 The last layout that finished is run 29, of revision 0x0E7A0400 (commit
 60d2727); its abstract and Liberty views are the ones in views/ (commit
@@ -56,12 +46,10 @@ The last layout that finished is run 29, of revision 0x0E7A0400 (commit
 was signed off is run 26, of revision 0x0E7A0200 (commits 65b26bd and
 7c3ef6c), with SIGNOFF PASS (runs/run26/signoff.txt), released as 1.4. The
 figures in the table below are run 26's. signoff/pending is empty, since no
-sign-off of revision 0x0E7A0500 has run.
+sign-off of revision 0x0E7A0600 has finished.
 
-Closed for revision 0x0E7A0200: every target below. Open: the layout of
-revision 0x0E7A0500 (detailed routing and the ECO stage not yet run; then one `make views`, about
-3 h 15 min, and one `make signoff` in an empty build folder at the commit
-that holds its views, about 4 h 10 min), two mutant survivors without a
+Closed for revision 0x0E7A0200: every target below. Open: the layout and
+sign-off of revision 0x0E7A0600 (run 32), two mutant survivors without a
 better test (Mutants), and the known weaknesses further down.
 
 `.ci/run` with an empty HOME passed in a fresh clone at commit 78a3447 (20
@@ -84,37 +72,37 @@ also meet, since it needs the views built byte for byte again.
 | 1.3 | 4808cd4 | block: 24; revision 0x0E7A0101: ECO 1, second run | block SIGNOFF PASS; revision SIGNOFF OPEN, `cells_moved` pending; no release run |
 | 1.4 | 1d89173 | 26 (release run at 1d89173; documents in the commits after it) | revision 0x0E7A0200: SIGNOFF PASS (31 passed, record 16 of 16), every own check passing; built in one build folder at commits 65b26bd and 7c3ef6c |
 
-| target | specification | measured (run 26, revision 0x0E7A0200) | revision 0x0E7A0500 (this tree) | state (revision 0x0E7A0200) |
+| target | specification | measured (run 26, revision 0x0E7A0200) | revision 0x0E7A0600 (this tree; run 32) | state (revision 0x0E7A0200) |
 | --- | --- | --- | --- | --- |
-| function, bit-exact against the model | all bench runs pass | 16 of 16 bench items on the RTL, and gatesim 24 of 24 on the synthesized and final netlists | 16 of 16 bench items on the RTL (commit 78a3447); gatesim not run | closed |
-| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 99.2% lines, 98.2% branches; 28 of 30 and 16 of 20 caught | 99.3% lines, 98.4% branches; 27 of 30 and 15 of 20 caught | closed |
+| function, bit-exact against the model | all bench runs pass | 16 of 16 bench items on the RTL, and gatesim 24 of 24 on the synthesized and final netlists | 16 of 16 bench items on the RTL (commit 410486d); gatesim not yet run | closed |
+| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 99.2% lines, 98.2% branches; 28 of 30 and 16 of 20 caught | 99.3% lines, 98.5% branches; 27 of 30 and 15 of 20 caught (commit e89709a) | closed |
 | throughput | `bench_symbol_cycles` at most 5,480 (the plan's buffer budget: 5,400 with an early move of 16) | 5,292 (5,289 at the moved symbol of the workload) | 5,292 | closed |
 | back-end budget (the plan's schedule) | 1,400 cycles on a reference symbol | 1,397 (back-end unit bench, commit 65b26bd) | 1,362 (back-end unit bench, commit 8b1e8ec) | closed |
-| size | about 38,000 cells (estimate); sign-off allows 1.5 x 76,000 | 111,475 synthesized cells at `TWIDDLE_MULTIPLIERS` = 1; size check passes | 113,713 synthesized cells (run 30) | estimate exceeded, see Size |
-| placed timing | func WNS no worse than -0.65 ns (5% of the period), ideal clocks | 0.000 ns, no failing endpoint (worst +0.494 ns) | -0.026 ns, 10 failing endpoints (run 31d) | closed |
-| core clock, func, ss 1.60 V 100 C, 5% OCV, 0.4 ns | WNS 0 at sign-off, extracted | sign-off slack passes in both modes at every corner; worst setup +0.217 ns at ss | not reached: run 31d stopped after the global-route guides | closed |
-| hold, every corner, 50 ps | no violation | sign-off passes; worst hold +0.033 ns at ff | not reached: run 31d stopped after the global-route guides | closed |
-| electrical | Liberty's and the SDC's limits | sign-off electrical passes, 19 of 19 items (the routed database had 26 violations, four on one clock trunk at 0.94 ns; the ECO stage's two rounds left none) | not reached: run 31d stopped after the global-route guides | closed |
-| clock tree | port registers within 0.5 ns of the mean; clock slew at most 150 ps at tt; the plan's insertion and spread targets | sign-off clocks passes: clock slew 119 ps at tt, port registers within 0.149 ns of the mean at ss; mean arrival 4.424 ns at ss and 1.671 ns at ff (targets 5.0 and 2.0); flip-flop spread 0.611 ns at ss and 0.224 ns at ff at the tree stage (targets 0.9 and 0.35) | not reached: run 31d stopped after the global-route guides | closed |
-| equivalence, RTL match, crossings, structure, placement, macros, grid, power, parasitics, corners, constraints (sdc, constrained, exceptions) | sign-off checks | pass | not reached: run 31d stopped after the global-route guides | closed |
-| antennas | no violation | none | not reached: run 31d stopped after the global-route guides | closed |
-| outline | 1.6:1, 45% starting utilization, fixed at RTL freeze | die 3,336 x 2,085 um (unchanged since the freeze); 50% of the core after the ECO stage | not reached: run 31d stopped after the global-route guides | closed |
-| pin edges, macro rows, keep-outs, eight chains | the plan's floorplan | the floorplan check passes on the final database, and fails on its bad case | not reached: run 31d stopped after the global-route guides | closed |
-| scan shift through every chain | flush pattern in and out of all eight | passes on the final netlist, and fails on its broken chain | not reached: run 31d stopped after the global-route guides | closed |
-| static IR drop | 3% per rail, 6 mW per SRAM, fed at the met5 strap ends | 0.51% (9.25 mV on VPWR, 9.27 mV on VGND) at 174.2 mW (estimate: typical-only SRAM views) | not reached: run 31d stopped after the global-route guides | closed |
-| RC correlation | median within 5% on met1-met4; 90% of long nets within 15% | medians 0.982, 0.989, 0.996, 0.985; 93.4% of 14,151 nets over 100 um within 15% | not reached: run 31d stopped after the global-route guides | closed |
-| stage margins | no endpoint that meets its global-route margin fails extracted | none fails extracted (margins 0.75, 0.75, 0.3 ns; 33,580 of 33,606 endpoints meet the global-route margin) | not reached: run 31d stopped after the global-route guides | closed |
-| routing | no DRC marker, open or short | none | not reached: run 31d stopped after the global-route guides | closed |
-| LVS | every pin and port on its net | passes (SRAMs as the kit's black boxes) | not reached: run 31d stopped after the global-route guides | closed |
-| DRC | the kit's deck finds nothing | passes (the SRAMs as the kit's black boxes; density not checked) | not reached: run 31d stopped after the global-route guides | closed |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from run 26's final database (Liberty for func and shift at ss, tt and ff, each in a session of its own), each read back by the tool that takes it (`make check-views` passes); the LEF and Liberty views are committed in views/ and equal the build (`rebuilt`) | not reached: run 31d stopped after the global-route guides | made |
+| size | about 38,000 cells (estimate); sign-off allows 1.5 x 76,000 | 111,475 synthesized cells at `TWIDDLE_MULTIPLIERS` = 1; size check passes | 113,732 synthesized cells (commit 410486d) | estimate exceeded, see Size |
+| placed timing | func WNS no worse than -0.65 ns (5% of the period), ideal clocks | 0.000 ns, no failing endpoint (worst +0.494 ns) | run 32 not finished | closed |
+| core clock, func, ss 1.60 V 100 C, 5% OCV, 0.4 ns | WNS 0 at sign-off, extracted | sign-off slack passes in both modes at every corner; worst setup +0.217 ns at ss | run 32 not finished | closed |
+| hold, every corner, 50 ps | no violation | sign-off passes; worst hold +0.033 ns at ff | run 32 not finished | closed |
+| electrical | Liberty's and the SDC's limits | sign-off electrical passes, 19 of 19 items (the routed database had 26 violations, four on one clock trunk at 0.94 ns; the ECO stage's two rounds left none) | run 32 not finished | closed |
+| clock tree | port registers within 0.5 ns of the mean; clock slew at most 150 ps at tt; the plan's insertion and spread targets | sign-off clocks passes: clock slew 119 ps at tt, port registers within 0.149 ns of the mean at ss; mean arrival 4.424 ns at ss and 1.671 ns at ff (targets 5.0 and 2.0); flip-flop spread 0.611 ns at ss and 0.224 ns at ff at the tree stage (targets 0.9 and 0.35) | run 32 not finished | closed |
+| equivalence, RTL match, crossings, structure, placement, macros, grid, power, parasitics, corners, constraints (sdc, constrained, exceptions) | sign-off checks | pass | run 32 not finished | closed |
+| antennas | no violation | none | run 32 not finished | closed |
+| outline | 1.6:1, 45% starting utilization, fixed at RTL freeze | die 3,336 x 2,085 um (unchanged since the freeze); 50% of the core after the ECO stage | run 32 not finished | closed |
+| pin edges, macro rows, keep-outs, eight chains | the plan's floorplan | the floorplan check passes on the final database, and fails on its bad case | run 32 not finished | closed |
+| scan shift through every chain | flush pattern in and out of all eight | passes on the final netlist, and fails on its broken chain | run 32 not finished | closed |
+| static IR drop | 3% per rail, 6 mW per SRAM, fed at the met5 strap ends | 0.51% (9.25 mV on VPWR, 9.27 mV on VGND) at 174.2 mW (estimate: typical-only SRAM views) | run 32 not finished | closed |
+| RC correlation | median within 5% on met1-met4; 90% of long nets within 15% | medians 0.982, 0.989, 0.996, 0.985; 93.4% of 14,151 nets over 100 um within 15% | run 32 not finished | closed |
+| stage margins | no endpoint that meets its global-route margin fails extracted | none fails extracted (margins 0.75, 0.75, 0.3 ns; 33,580 of 33,606 endpoints meet the global-route margin) | run 32 not finished | closed |
+| routing | no DRC marker, open or short | none | run 32 not finished | closed |
+| LVS | every pin and port on its net | passes (SRAMs as the kit's black boxes) | run 32 not finished | closed |
+| DRC | the kit's deck finds nothing | passes (the SRAMs as the kit's black boxes; density not checked) | run 32 not finished | closed |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from run 26's final database (Liberty for func and shift at ss, tt and ff, each in a session of its own), each read back by the tool that takes it (`make check-views` passes); the LEF and Liberty views are committed in views/ and equal the build (`rebuilt`) | run 32 not finished | made |
 
 The block is one flat level, so no flat-timing script across levels is needed.
 
 ## Size
 
-The requirements estimate 38,000 cells. Synthesis gives 113,713 standard
-cells (run 30, commit 99cd548) at one twiddle multiplier, the smallest setting and so the one nearest
+The requirements estimate 38,000 cells. Synthesis gives 113,732 standard
+cells (commit 410486d) at one twiddle multiplier, the smallest setting and so the one nearest
 the estimate, inside the size check's allowance of 1.5 times the locked
 76,000 by 287 cells. Revision 0x0E7A0500 first synthesized to 114,771, over
 the allowance, and its segment test was then moved onto the CP
@@ -129,8 +117,9 @@ step, since global placement removes those buffers anyway.
 
 The mutant check passes with 27 of 30 mutants of its full draw and 15 of 20
 of its control-logic draw caught (bars 85% and 70%; `signoff run --only
-lock,design,bench,coverage,mutants` at commit 78a3447). The draw follows the
-RTL's lines, so it changed with revision 0x0E7A0500. One drawn mutant lies
+lock,design,bench,coverage,mutants` at commit e89709a, whose draw gave the
+same survivors as at commit 78a3447). The draw follows the RTL's lines, so
+it changed with revision 0x0E7A0500. One drawn mutant lies
 in the logic that the revision adds, the tail segment's I sign never taken,
 and it survived until bench case `late_with_offset` played tail segments of
 both signs; it is caught now. Eight survive. Six are the survivors of
