@@ -1265,7 +1265,8 @@ is the fault that the change set out to mend. The change was reviewed from
 the requirements and the plan alone, in a first form in which every
 measurement's first symbol emptied the average, and again in a second form
 without the allocation condition. Rows J2 on are what the reviews and the
-model showed. The figures are the model's, judged as in revision 0x0E7A0500's rows,
+model showed, and a third review of the allocation condition gave rows J10
+and J11. The figures are the model's, judged as in revision 0x0E7A0500's rows,
 and "old" is revision 0x0E7A0500 on the same inputs.
 
 .. list-table::
@@ -1370,5 +1371,26 @@ and "old" is revision 0x0E7A0500 on the same inputs.
      - No change. A steady carrier on a boundary of k reaches the upper k
        before the measurement starts and reads as before (within 0.01 at
        10% to 30% EVM, -39 to -57 dBFS).
+     - Review harness only.
+   * - J10
+     - Serious, the same in revision 0x0E7A0500. A DC offset at the
+       carrier's window shift before a 2% carrier 0 to 1 dB louder at 150
+       to 230 Hz, where ``RB_MASK`` selects fewer than 12 blocks: 1.27 to
+       1.47 times the true EVM (old 1.32 to 1.50), with the other blocks
+       loaded (6 and 11 blocks, and 1 block at 1.32) or empty (11
+       contiguous, 11 and 7 spread, NR alike). The count does not tell a
+       narrow signal from a measurement of a few blocks of a full one, or
+       spread blocks from packed ones. Without the condition these read 1.00
+       to 1.05.
+     - Open. A reload that judges the first symbol by its own scatter
+       (successive CP frequency errors) was not built in time for this
+       layout. Listed in the README's known weaknesses.
+     - Review harness only.
+   * - J11
+     - Minor. With 12 to 16 contiguous blocks of a clean carrier at 0.3% to
+       1% EVM and 0 Hz the exact reload reads 1.074 to 1.096 rms (old 1.050
+       to 1.058), single measurements up to 1.34 (old 1.11). At 50 to 300
+       Hz the leakage term loosens the bound (1.076 to 1.024).
+     - No change. The rms stays within the bound.
      - Review harness only.
 

@@ -658,7 +658,10 @@ reload at every measurement's first symbol took a carrier with one block at
 5% EVM from 1.33 to 1.51 times its ideal EVM, and a reload from an exact f
 took one at 2% EVM from 1.31 to 1.76, and carriers with 3 to 8 blocks from
 1.07 to 1.16 to 1.11 to 1.31. With 12 blocks the exact reload reads 1.08,
-with 20 blocks 1.06. A carrier that resumes after a symbol of noise is taken with
+with 20 blocks 1.06, at 2% EVM. The count cannot tell a narrow carrier from a
+measurement of a few blocks of a full one, so there a DC offset at the
+carrier's window shift still reaches the measurement (Ogallala-EVM design
+review, row J10). A carrier that resumes after a symbol of noise is taken with
 the unity turn, and at 1 kHz or more of offset its f falls well short of the
 offset when some of its products fail to match (2,832 against 4,369 at 1 kHz),
 so only a turned f counts as far off. Reloads from such an f read 1.15 times the EVM of a 5%

@@ -166,7 +166,7 @@ notes that gatesim and mutants slow down.
 
 These were found by probes of the model and the RTL, by the design reviews
 of revisions 0x0E7A0300 to 0x0E7A0600 (Ogallala-EVM design review, rows F3
-to F12, G7 to G13, H4 to H11 and J5 to J9) and by reasoning. None has a fix
+to F12, G7 to G13, H4 to H11 and J5 to J11) and by reasoning. None has a fix
 in this revision, and no bench case that fails exercises them. Figures are
 the model's.
 
@@ -183,11 +183,17 @@ the model's.
   row J9), and a noisy carrier can reload at a measurement's first symbol
   from an outlying error 1,024 or more from the average (15% EVM at 100 Hz:
   1.120 against 1.033, row J8).
-- A carrier with 3 to 11 resource blocks gets no reload from an exact error
-  at a measurement's first symbol, so a DC offset at its window shift
-  before it stays in its frequency average as before this revision. With
-  3 blocks at 2% EVM and 0 Hz a measurement reads 1.155 times its true EVM
-  even with nothing before it, as in revision 0x0E7A0500 (rows J7 and H11).
+- A measurement whose `RB_MASK` selects fewer than 12 resource blocks gets
+  no reload from an exact error at its first symbol, so a DC offset at the
+  carrier's window shift before a carrier 0 to 1 dB louder stays in its
+  frequency average as before this revision: 1.27 to 1.47 times the true
+  EVM at 150 to 230 Hz (revision 0x0E7A0500 1.32 to 1.50), whether the
+  other blocks are empty or loaded and the selected ones packed or spread
+  (row J10). With 3 empty-padded blocks at 2% EVM and 0 Hz a measurement
+  reads 1.155 times its true EVM even with nothing before it, as in
+  revision 0x0E7A0500 (rows J7 and H11). With 12 to 16 blocks at 0.3% to 1%
+  EVM the exact reload reads 1.074 to 1.096 rms, single measurements up to
+  1.34 (row J11).
 
 - A DC offset or a tone under the carrier pulls its CP frequency error
   toward the offset's, and the frequency average with it: 1.19 to 2.20
@@ -295,7 +301,7 @@ was turned by the one before. The two kept
 errors after a load add a half and a quarter of their difference (the block
 plan, CP correlation and Common phase error). The rule was reviewed from
 the requirements and the plan alone, in a first form and in the form built
-(Ogallala-EVM design review, rows J1 to J9), and the plan, the model and the
+(Ogallala-EVM design review, rows J1 to J11), and the plan, the model and the
 RTL answer every row or list it above under Known weaknesses.
 
 | figure | revision 0x0E7A0500 | revision 0x0E7A0600 |
