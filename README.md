@@ -52,14 +52,15 @@ Closed for revision 0x0E7A0200: every target below. Open: the layout and
 sign-off of revision 0x0E7A0600 (run 32), two mutant survivors without a
 better test (Mutants), and the known weaknesses further down.
 
-`.ci/run` with an empty HOME passed in a fresh clone at commit 78a3447 (20
-minutes, beside run 30); it runs the 22 model checks, the bench (16 of 16
-items), the mutant check and the flow through global placement with its
-checks. Its run at commit 92ebaba failed once: the repeatability check
-placed `4_1_global.odb` again from the same input while the machine was
-loaded and got a different database (sha1 00632f72 against 60ddf915); the
-same check run again in that build gave the identical database, and so did
-the run at 78a3447. OpenROAD reports occasional divergence of global
+`.ci/run` with an empty HOME passed in a fresh clone at commit 410486d (12
+minutes, beside run 32); it runs the 23 model checks, the bench (16 of 16
+items), the mutant check (27 of 30 and 15 of 20 caught, the same eight
+survivors) and the flow through global placement with its checks. Its run
+at commit 92ebaba failed once: the repeatability check placed
+`4_1_global.odb` again from the same input while the machine was loaded and
+got a different database (sha1 00632f72 against 60ddf915); the same check
+run again in that build gave the identical database, and so did the runs at
+78a3447 and 410486d. OpenROAD reports occasional divergence of global
 placement on the same input (OpenROAD issue "Fix occasional and mysterious
 divergence in global place"), which the `rebuilt` check of a sign-off would
 also meet, since it needs the views built byte for byte again.
@@ -75,9 +76,9 @@ also meet, since it needs the views built byte for byte again.
 | target | specification | measured (run 26, revision 0x0E7A0200) | revision 0x0E7A0600 (this tree; run 32) | state (revision 0x0E7A0200) |
 | --- | --- | --- | --- | --- |
 | function, bit-exact against the model | all bench runs pass | 16 of 16 bench items on the RTL, and gatesim 24 of 24 on the synthesized and final netlists | 16 of 16 bench items on the RTL (commit 410486d); gatesim not yet run | closed |
-| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 99.2% lines, 98.2% branches; 28 of 30 and 16 of 20 caught | 99.3% lines, 98.5% branches; 27 of 30 and 15 of 20 caught (commit e89709a) | closed |
+| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 99.2% lines, 98.2% branches; 28 of 30 and 16 of 20 caught | 99.3% lines, 98.5% branches (commit e89709a); 27 of 30 and 15 of 20 caught (commit 410486d) | closed |
 | throughput | `bench_symbol_cycles` at most 5,480 (the plan's buffer budget: 5,400 with an early move of 16) | 5,292 (5,289 at the moved symbol of the workload) | 5,292 | closed |
-| back-end budget (the plan's schedule) | 1,400 cycles on a reference symbol | 1,397 (back-end unit bench, commit 65b26bd) | 1,362 (back-end unit bench, commit 8b1e8ec) | closed |
+| back-end budget (the plan's schedule) | 1,400 cycles on a reference symbol | 1,397 (back-end unit bench, commit 65b26bd) | 1,362 (back-end unit bench, commit 410486d) | closed |
 | size | about 38,000 cells (estimate); sign-off allows 1.5 x 76,000 | 111,475 synthesized cells at `TWIDDLE_MULTIPLIERS` = 1; size check passes | 113,732 synthesized cells (commit 410486d) | estimate exceeded, see Size |
 | placed timing | func WNS no worse than -0.65 ns (5% of the period), ideal clocks | 0.000 ns, no failing endpoint (worst +0.494 ns) | run 32 not finished | closed |
 | core clock, func, ss 1.60 V 100 C, 5% OCV, 0.4 ns | WNS 0 at sign-off, extracted | sign-off slack passes in both modes at every corner; worst setup +0.217 ns at ss | run 32 not finished | closed |
