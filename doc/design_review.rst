@@ -1382,9 +1382,13 @@ and "old" is revision 0x0E7A0500 on the same inputs.
        narrow signal from a measurement of a few blocks of a full one, or
        spread blocks from packed ones. Without the condition these read 1.00
        to 1.05.
-     - Open. A reload that judges the first symbol by its own scatter
-       (successive CP frequency errors) was not built in time for this
-       layout. Listed in the README's known weaknesses.
+     - Open, listed in the README's known weaknesses. A reload judged by
+       the scatter of successive kept errors, tried in the model only, is no
+       clean fix either: reloading where the first error lies at least twice
+       their mean difference from F_avg mends these cases (1.046 and 1.047)
+       but takes one empty-padded block at 2% EVM to 1.42 against the ideal
+       receiver over two measurements a run, and at four times the mean
+       difference it mends nothing (1.20 to 1.26).
      - Review harness only.
    * - J11
      - Minor. With 12 to 16 contiguous blocks of a clean carrier at 0.3% to
