@@ -9,13 +9,11 @@ with a 1,024-point radix-4 FFT, then equalizes, slices and measures it. The
 block (`ogallala_evm`) runs its core at 76.8 MHz (13.02 ns) with ten SRAM
 macros, and has an APB3 slave on its own 50 MHz clock.
 
-![final ogallala_evm, run 29](runs/run29/final.png)
+![final ogallala_evm, run 32](runs/run32/final.png)
 
-The picture is run 29's final database, revision 0x0E7A0400, the last
-layout that finished: the eight symbol-buffer SRAMs in two rows, the channel
-and accumulator memories in the north-east and south-east corners, and the
-logic in the middle band. Revision 0x0E7A0500's placed database (run 31d) is
-`runs/run31/placement.png`.
+The picture is run 32's final database, revision 0x0E7A0600: the eight
+symbol-buffer SRAMs in two rows, the channel and accumulator memories in the
+north-east and south-east corners, and the logic in the middle band.
 
 ## State
 
@@ -27,30 +25,37 @@ EVM, where 0x0E7A0500 read 1.20 to 10.8 times (Revisions, below). The bench
 passes all 12 of its entries bit for bit against the model, four new cases
 of this kind among them (`signoff run --only lock,design,bench` at commit
 410486d), and the model's 23 checks pass and each fails under `--break`.
-The coverage and mutant checks passed on the RTL of commit e89709a (coverage
-3 of 3 items, mutants 2 of 2 items with the same eight survivors as before),
-which differs from 410486d only in the back end's allocation count.
+In run 32's sign-off at that commit the bench, gate-level simulation of the
+synthesized and final netlists (24 of 24), coverage (99.3% of lines, 98.5%
+of branches) and mutants (27 of 30 and 15 of 20 caught, the same eight
+survivors as before) passed.
 
-Revision 0x0E7A0600 is laid out in run 32, `make signoff` in an empty build
-folder at commit 410486d, which was still running when this was written.
-Global placement pads every cell by two sites on each side
-(`flow(place_padding)`), since without it the global-route guides of
-revision 0x0E7A0500 overflowed (runs 30 and 31, 2,855 to 9,028), and with it
-they did not (run 31d, 17 endpoints short after the global-route stage,
-worst -0.319 ns). Revision 0x0E7A0500 itself was never laid out to the end
-(runs/README.rst, runs 31 to 31e).
+Revision 0x0E7A0600 is laid out in run 32, one `make signoff` in an empty
+build folder at commit 410486d (3 h 25 min, runs/README.rst, Run 32). It ended
+with SIGNOFF FAIL: 28 checks passed, and two failed, both listed in
+signoff/pending. The clock slew at the typical corner reached 157.71 ps
+against 150 ps on 33 of 15,357 clock pins, all on one leaf net of the CP
+synchronizer's gated window clock (`clocks`). The committed views were still
+run 29's (`rebuilt`), and views/ holds run 32's views from the commit after
+it. Every own check passed, and setup (+0.031 ns at ss), hold (+0.075 ns at
+ff), electrical limits, routing, antennas, DRC, LVS, IR drop and gate-level
+simulation passed in sign-off. The flow's clock report also misses three of
+the plan's clock tree targets (clk insertion 5.278 ns against 5.0 at ss, pclk
+spread 0.495 and 0.188 ns against 0.2 and 0.1), which stand in
+signoff/pending as well. This answers the report that `make signoff` at
+commit 7fb6af2 stopped at the global-route guides: global placement now pads
+every cell by two sites on each side (`flow(place_padding)`), and run 32's
+guides routed with no overflow (runs 30, 31 and 31d).
 
-The last layout that finished is run 29, of revision 0x0E7A0400 (commit
-60d2727); its abstract and Liberty views are the ones in views/ (commit
-451cdc3), so they do not match the RTL in the tree. The last layout that
-was signed off is run 26, of revision 0x0E7A0200 (commits 65b26bd and
-7c3ef6c), with SIGNOFF PASS (runs/run26/signoff.txt), released as 1.4. The
-figures in the table below are run 26's. signoff/pending is empty, since no
-sign-off of revision 0x0E7A0600 has finished.
+The last layout that was signed off is run 26, of revision 0x0E7A0200
+(commits 65b26bd and 7c3ef6c), with SIGNOFF PASS (runs/run26/signoff.txt),
+released as 1.4. Its figures stand in the table below beside run 32's.
 
-Closed for revision 0x0E7A0200: every target below. Open: the layout and
-sign-off of revision 0x0E7A0600 (run 32), two mutant survivors without a
-better test (Mutants), and the known weaknesses further down.
+Closed for revision 0x0E7A0600: every target in the table but those marked
+open. Open: the clock slew at tt and the rebuild of the committed views
+(both sign-off checks), the plan's clock insertion and pclk spread targets,
+two mutant survivors without a better test (Mutants), and the known
+weaknesses further down. Revision 0x0E7A0600 is not signed off.
 
 `.ci/run` with an empty HOME passed in a fresh clone at commit 410486d (12
 minutes, beside run 32); it runs the 23 model checks, the bench (16 of 16
@@ -73,30 +78,30 @@ also meet, since it needs the views built byte for byte again.
 | 1.3 | 4808cd4 | block: 24; revision 0x0E7A0101: ECO 1, second run | block SIGNOFF PASS; revision SIGNOFF OPEN, `cells_moved` pending; no release run |
 | 1.4 | 1d89173 | 26 (release run at 1d89173; documents in the commits after it) | revision 0x0E7A0200: SIGNOFF PASS (31 passed, record 16 of 16), every own check passing; built in one build folder at commits 65b26bd and 7c3ef6c |
 
-| target | specification | measured (run 26, revision 0x0E7A0200) | revision 0x0E7A0600 (this tree; run 32) | state (revision 0x0E7A0200) |
+| target | specification | measured (run 26, revision 0x0E7A0200) | measured (run 32, revision 0x0E7A0600, this tree) | state (revision 0x0E7A0600) |
 | --- | --- | --- | --- | --- |
-| function, bit-exact against the model | all bench runs pass | 16 of 16 bench items on the RTL, and gatesim 24 of 24 on the synthesized and final netlists | 16 of 16 bench items on the RTL (commit 410486d); gatesim not yet run | closed |
-| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 99.2% lines, 98.2% branches; 28 of 30 and 16 of 20 caught | 99.3% lines, 98.5% branches (commit e89709a); 27 of 30 and 15 of 20 caught (commit 410486d) | closed |
+| function, bit-exact against the model | all bench runs pass | 16 of 16 bench items on the RTL, and gatesim 24 of 24 on the synthesized and final netlists | 16 of 16 bench items on the RTL and gatesim 24 of 24 on the synthesized and final netlists | closed |
+| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 99.2% lines, 98.2% branches; 28 of 30 and 16 of 20 caught | 99.3% lines, 98.5% branches; 27 of 30 and 15 of 20 caught | closed |
 | throughput | `bench_symbol_cycles` at most 5,480 (the plan's buffer budget: 5,400 with an early move of 16) | 5,292 (5,289 at the moved symbol of the workload) | 5,292 | closed |
 | back-end budget (the plan's schedule) | 1,400 cycles on a reference symbol | 1,397 (back-end unit bench, commit 65b26bd) | 1,362 (back-end unit bench, commit 410486d) | closed |
-| size | about 38,000 cells (estimate); sign-off allows 1.5 x 76,000 | 111,475 synthesized cells at `TWIDDLE_MULTIPLIERS` = 1; size check passes | 113,732 synthesized cells (commit 410486d) | estimate exceeded, see Size |
-| placed timing | func WNS no worse than -0.65 ns (5% of the period), ideal clocks | 0.000 ns, no failing endpoint (worst +0.494 ns) | run 32 not finished | closed |
-| core clock, func, ss 1.60 V 100 C, 5% OCV, 0.4 ns | WNS 0 at sign-off, extracted | sign-off slack passes in both modes at every corner; worst setup +0.217 ns at ss | run 32 not finished | closed |
-| hold, every corner, 50 ps | no violation | sign-off passes; worst hold +0.033 ns at ff | run 32 not finished | closed |
-| electrical | Liberty's and the SDC's limits | sign-off electrical passes, 19 of 19 items (the routed database had 26 violations, four on one clock trunk at 0.94 ns; the ECO stage's two rounds left none) | run 32 not finished | closed |
-| clock tree | port registers within 0.5 ns of the mean; clock slew at most 150 ps at tt; the plan's insertion and spread targets | sign-off clocks passes: clock slew 119 ps at tt, port registers within 0.149 ns of the mean at ss; mean arrival 4.424 ns at ss and 1.671 ns at ff (targets 5.0 and 2.0); flip-flop spread 0.611 ns at ss and 0.224 ns at ff at the tree stage (targets 0.9 and 0.35) | run 32 not finished | closed |
-| equivalence, RTL match, crossings, structure, placement, macros, grid, power, parasitics, corners, constraints (sdc, constrained, exceptions) | sign-off checks | pass | run 32 not finished | closed |
-| antennas | no violation | none | run 32 not finished | closed |
-| outline | 1.6:1, 45% starting utilization, fixed at RTL freeze | die 3,336 x 2,085 um (unchanged since the freeze); 50% of the core after the ECO stage | run 32 not finished | closed |
-| pin edges, macro rows, keep-outs, eight chains | the plan's floorplan | the floorplan check passes on the final database, and fails on its bad case | run 32 not finished | closed |
-| scan shift through every chain | flush pattern in and out of all eight | passes on the final netlist, and fails on its broken chain | run 32 not finished | closed |
-| static IR drop | 3% per rail, 6 mW per SRAM, fed at the met5 strap ends | 0.51% (9.25 mV on VPWR, 9.27 mV on VGND) at 174.2 mW (estimate: typical-only SRAM views) | run 32 not finished | closed |
-| RC correlation | median within 5% on met1-met4; 90% of long nets within 15% | medians 0.982, 0.989, 0.996, 0.985; 93.4% of 14,151 nets over 100 um within 15% | run 32 not finished | closed |
-| stage margins | no endpoint that meets its global-route margin fails extracted | none fails extracted (margins 0.75, 0.75, 0.3 ns; 33,580 of 33,606 endpoints meet the global-route margin) | run 32 not finished | closed |
-| routing | no DRC marker, open or short | none | run 32 not finished | closed |
-| LVS | every pin and port on its net | passes (SRAMs as the kit's black boxes) | run 32 not finished | closed |
-| DRC | the kit's deck finds nothing | passes (the SRAMs as the kit's black boxes; density not checked) | run 32 not finished | closed |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from run 26's final database (Liberty for func and shift at ss, tt and ff, each in a session of its own), each read back by the tool that takes it (`make check-views` passes); the LEF and Liberty views are committed in views/ and equal the build (`rebuilt`) | run 32 not finished | made |
+| size | about 38,000 cells (estimate); sign-off allows 1.5 x 76,000 | 111,475 synthesized cells at `TWIDDLE_MULTIPLIERS` = 1; size check passes | 113,732 synthesized cells; size check passes (113,620 cells, buffers and ties aside) | estimate exceeded, see Size |
+| placed timing | func WNS no worse than -0.65 ns (5% of the period), ideal clocks | 0.000 ns, no failing endpoint (worst +0.494 ns) | 0.000 ns, no failing endpoint | closed |
+| core clock, func, ss 1.60 V 100 C, 5% OCV, 0.4 ns | WNS 0 at sign-off, extracted | sign-off slack passes in both modes at every corner; worst setup +0.217 ns at ss | sign-off slack passes in both modes at every corner; worst setup +0.031 ns at ss | closed |
+| hold, every corner, 50 ps | no violation | sign-off passes; worst hold +0.033 ns at ff | sign-off passes; worst hold +0.075 ns at ff | closed |
+| electrical | Liberty's and the SDC's limits | sign-off electrical passes, 19 of 19 items (the routed database had 26 violations, four on one clock trunk at 0.94 ns; the ECO stage's two rounds left none) | sign-off electrical passes, 19 of 19 items (the routed database had 38 slew and capacitance violations; the ECO stage's three rounds left none) | closed |
+| clock tree | port registers within 0.5 ns of the mean; clock slew at most 150 ps at tt; the plan's insertion and spread targets | sign-off clocks passes: clock slew 119 ps at tt, port registers within 0.149 ns of the mean at ss; mean arrival 4.424 ns at ss and 1.671 ns at ff (targets 5.0 and 2.0); flip-flop spread 0.611 ns at ss and 0.224 ns at ff at the tree stage (targets 0.9 and 0.35) | sign-off clocks fails: clock slew 157.71 ps at tt on 33 of 15,357 pins (one leaf of the CP synchronizer's gated window clock); port registers within 0.279 ns of the mean at ss (clk) and 0.363 ns (pclk); clk mean arrival 5.278 ns at ss (target 5.0, missed) and 1.931 ns at ff; clk spread 0.450 and 0.165 ns; pclk spread 0.495 and 0.188 ns (targets 0.2 and 0.1, missed) | open |
+| equivalence, RTL match, crossings, structure, placement, macros, grid, power, parasitics, corners, constraints (sdc, constrained, exceptions) | sign-off checks | pass | pass | closed |
+| antennas | no violation | none | none | closed |
+| outline | 1.6:1, 45% starting utilization, fixed at RTL freeze | die 3,336 x 2,085 um (unchanged since the freeze); 50% of the core after the ECO stage | die 3,336 x 2,085 um (unchanged since the freeze); 51% of the core after the ECO stage | closed |
+| pin edges, macro rows, keep-outs, eight chains | the plan's floorplan | the floorplan check passes on the final database, and fails on its bad case | the floorplan check passes on the final database, and fails on its bad case | closed |
+| scan shift through every chain | flush pattern in and out of all eight | passes on the final netlist, and fails on its broken chain | passes on the final netlist (chains of 1,919 and 1,920 flip-flops), and fails on its broken chain | closed |
+| static IR drop | 3% per rail, 6 mW per SRAM, fed at the met5 strap ends | 0.51% (9.25 mV on VPWR, 9.27 mV on VGND) at 174.2 mW (estimate: typical-only SRAM views) | 0.50% (8.99 mV on VPWR, 9.00 mV on VGND) at 185.5 mW (estimate: typical-only SRAM views) | closed |
+| RC correlation | median within 5% on met1-met4; 90% of long nets within 15% | medians 0.982, 0.989, 0.996, 0.985; 93.4% of 14,151 nets over 100 um within 15% | medians 0.998, 1.002, 1.000, 0.997; 94.6% of 16,210 nets over 100 um within 15% | closed |
+| stage margins | no endpoint that meets its global-route margin fails extracted | none fails extracted (margins 0.75, 0.75, 0.3 ns; 33,580 of 33,606 endpoints meet the global-route margin) | none fails extracted (margins 0.75, 0.75, 0.3 ns; 34,632 of 34,711 endpoints meet the global-route margin) | closed |
+| routing | no DRC marker, open or short | none | none | closed |
+| LVS | every pin and port on its net | passes (SRAMs as the kit's black boxes) | passes (SRAMs as the kit's black boxes) | closed |
+| DRC | the kit's deck finds nothing | passes (the SRAMs as the kit's black boxes; density not checked) | passes (the SRAMs as the kit's black boxes; density not checked) | closed |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from run 26's final database (Liberty for func and shift at ss, tt and ff, each in a session of its own), each read back by the tool that takes it (`make check-views` passes); the LEF and Liberty views are committed in views/ and equal the build (`rebuilt`) | built from run 32's final database (Liberty for func and shift at ss, tt and ff, each in a session of its own), each read back by the tool that takes it (`make check-views` passes); sign-off's `rebuilt` fails, since the committed views were run 29's at commit 410486d; views/ holds run 32's since | open |
 
 The block is one flat level, so no flat-timing script across levels is needed.
 
