@@ -14,17 +14,21 @@ the block plan (Ogallala-EVM block plan).
 The figures here come from run 26 unless another run is named. Run 26 is the
 layout of revision 0x0E7A0200 (Ogallala-EVM interface, Revisions), built from
 a fresh clone at commit 65b26bd with an empty build folder, and the last
-layout that was signed off. The tree holds revision 0x0E7A0500, which
-changes rules inside the CP synchronizer, the channel estimate and the
-common phase error unit and no port, pin, clock or budget. Its layout, run
-30, stopped at global routing with overflow in the CP synchronizer's region,
-so these figures are not yet its own and the committed views are an older
-revision's (Views). Run 26's
-ECO stage and everything after it ran at commit 7c3ef6c, which changes the
-ECO stage only. Run 26's sign-off passed slack in both modes at
-every corner (worst setup +0.217 ns at ss, worst hold +0.033 ns at ff),
-clocks, electrical, DRC, LVS and the rest, and every own check of the block
-passed.
+layout that was signed off. Run 26's ECO stage and everything after it ran at
+commit 7c3ef6c, which changes the ECO stage only. Run 26's sign-off passed
+slack in both modes at every corner (worst setup +0.217 ns at ss, worst hold
++0.033 ns at ff), clocks, electrical, DRC, LVS and the rest, and every own
+check of the block passed.
+
+The tree holds revision 0x0E7A0600, which changes rules inside the CP
+synchronizer, the channel estimate and the common phase error unit and no
+port, pin, clock or budget. Its layout is run 32, one ``make signoff`` in an
+empty build folder at commit 410486d. Its sign-off passed slack (worst setup
++0.031 ns at ss, worst hold +0.075 ns at ff), electrical, routing, antennas,
+DRC, LVS and IR drop (0.50% at 185.5 mW), and every own check passed, but it
+is not signed off: the clock slew at the typical corner reached 157.71 ps on
+33 clock pins against 150 ps, and the committed views of that commit were an
+older revision's. The committed views are run 32's since (Views).
 
 Outline and placement
 =====================
@@ -381,9 +385,11 @@ Views
 ``build/flow/views``, running the flow up to it first. The abstract and the
 Liberty views are also committed in ``views/``, where ``make handoff-views``
 copies them, and sign-off compares the committed files with each new build.
-The committed views are run 29's, of revision 0x0E7A0400, which is not the
-RTL in the tree: revision 0x0E7A0500's layout (run 30) did not finish, so it
-has no views yet. The figures in these notes are still run 26's. The GDS, the netlists and the SPEF are
+The committed views are run 32's, of revision 0x0E7A0600, the RTL in the
+tree. Run 32's sign-off compared the views committed before them (run 29's)
+and failed its ``rebuilt`` check, so no sign-off has yet compared these with
+a rebuild. The figures in these notes are run 26's where no other run is
+named. The GDS, the netlists and the SPEF are
 not committed, since make rebuilds them.
 
 .. list-table::
@@ -471,7 +477,7 @@ to a session. Their tables differ from the block's (617 lines of the
 SRAM pins again. A chip that
 takes the revision takes all of its views together, since its GDS holds the
 ECO's cells and wires. ECO 1's stages run at commit b12974b, the last whose
-RTL is revision 0x0E7A0100; revisions 0x0E7A0200 to 0x0E7A0500 carry its
+RTL is revision 0x0E7A0100; revisions 0x0E7A0200 to 0x0E7A0600 carry its
 change in the RTL.
 
 Checks of the views
