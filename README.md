@@ -58,7 +58,8 @@ two mutant survivors without a better test (Mutants), and the known
 weaknesses further down. Revision 0x0E7A0600 is not signed off.
 
 `.ci/run` with an empty HOME passed in a fresh clone at commit 410486d (12
-minutes, beside run 32); it runs the 23 model checks, the bench (16 of 16
+minutes, beside run 32) and again at commit 58dbc60, which adds run 32's
+records and views; it runs the 23 model checks, the bench (16 of 16
 items), the mutant check (27 of 30 and 15 of 20 caught, the same eight
 survivors) and the flow through global placement with its checks. Its run
 at commit 92ebaba failed once: the repeatability check placed
